@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it,
+working concrete cases through it.
+A second reading of the plan added cases S1 to S6.
+Each finding below gives the failing case, its severity, the fix taken (or
+the reason for none) and the test or run that covers it.
+A covering item marked *open* does not exist yet or does not pass yet, and is
+listed in ``tb/pending`` or ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Lags up to +8 symbols and the filter spans need 23 samples after the strobe; carrier 0 would read ring words one lap old.
+     - high
+     - Window from 665 samples before the snapshot to 23 after; the front end waits for each word to be written.
+     - bench ``gmsk_perfect`` (burst at +8 symbols on carrier 0), workload ``deadline_slack_cycles``
+   * - R2
+     - A GMSK reference from the main Laurent pulse alone reads 1.7 degrees RMS on a perfect transmitter.
+     - high
+     - GMSK reference from both Laurent pulses.
+     - model accuracy figures (:doc:`measurement`), bench ``gmsk_perfect``
+   * - R3
+     - Timing resolved only to half a symbol leaves floors of 2.7 degrees RMS (GMSK) and 6% EVM.
+     - high
+     - Peak interpolation to 1/16 symbol and a 16-phase pulse table.
+     - model timing sweep, bench ``gmsk_perfect`` (T/4, 3T/16) and ``linear_freq``
+   * - R4
+     - Without frequency correction a 199 Hz offset turns the tails by 19 degrees and 32QAM decisions fail.
+     - high
+     - Frequency from the two training halves; phase ramp removed before detection.
+     - bench ``linear_freq``
+   * - R5
+     - Normalizing metrics inside the ACS loop needs 10.7 ns against 8.5 ns usable.
+     - high
+     - Modulo metrics compared by the sign of their difference; width from the largest spread.
+     - placed ACS timing (:doc:`../runs/README`), model spread check
+   * - R6
+     - A core reset during an AHB transfer lets a write land after ERROR (30 ns reset) or twice (2 ns reset).
+     - high
+     - Core-ready flag cleared asynchronously, released through two ``hclk`` flops; core accepts a request only after seeing it low.
+     - bench ``ahb_race``
+   * - R7
+     - A table write during a slot changes a filter tap under a running front end.
+     - high
+     - ``STATUS.BUSY``; table writes get ERROR unless ``RUN`` and ``BUSY`` are 0.
+     - bench ``registers``
+   * - R8
+     - Macro supply straps parallel to Metal5 stripes are never crossed; a strip stripe may miss a macro's supply band.
+     - high
+     - TopMetal1 macro grid over the turned macros; Metal5 offsets per strip.
+     - flow supply check in CI; ``signoff`` grid and ir on the routed design
+   * - R9
+     - The cell budget missed multipliers, fanout buffers and clock leaves by about 8,000 cells.
+     - medium
+     - Estimates corrected; ``NUM_ACS`` set from the first synthesis.
+     - first synthesis count per unit (:doc:`../runs/README`)
+   * - R10
+     - A core reset in mid-record misframes every later record.
+     - medium
+     - Header word with a code that no other word type can carry.
+     - bench ``core_reset``
+   * - R11
+     - ``bist_start`` while measuring corrupts records; the BIST clock pins make 30 macro clock pins.
+     - medium
+     - BIST accepted only while idle; functional enables held low around ``BIST_EN`` changes; all clock pins on the core tree.
+     - bench ``bist``
+   * - R12
+     - An ignored strobe still moves the snapshot and loads the configuration.
+     - medium
+     - Only an accepted strobe takes the snapshot and loads the configuration.
+     - bench ``strobes``
+   * - R13
+     - The first strobe after reset reads ring words never written.
+     - medium
+     - Fill count per ring; ``NO_WINDOW`` status.
+     - bench ``window``, four-state reset simulation
+   * - R14
+     - The next carrier's front end cannot overlap the current carrier; priority was unstated.
+     - medium
+     - The current carrier has priority; the budget assumes no overlap.
+     - workload ``burst_cycles`` and ``deadline_slack_cycles``
+   * - R15
+     - With 8 ACS, writing states 0-7 in the first cycle corrupts metrics that states 8-15 still need.
+     - medium
+     - First cycle's results held, all sixteen committed with the second.
+     - bench at ``NUM_ACS`` = 8 on every modulation, detector mutants
+   * - R16
+     - Two complex lanes waste multipliers on real-by-complex work.
+     - low
+     - Eight independent multipliers.
+     - workload cycle figures
+   * - R17
+     - The 53% outline is lower than the ring columns with their gaps.
+     - low
+     - Height derived from the ring columns; gaps dropped where needed.
+     - CI floorplan check, placement picture
+   * - R18
+     - The scan step from ``hclk`` to ``core_clk`` flops is hold-critical across two trees.
+     - low
+     - Lockup latch at the chain's domain change.
+     - ``shift`` hold in ``signoff``, scan shift simulation (open)
+   * - S1
+     - A carrier that stops sending after the strobe hangs the block until a core reset.
+     - high
+     - The wait for the last 23 samples ends 3,000 cycles after the strobe with a ``TIMEOUT`` record, and the other carriers go on.
+     - bench ``stall``
+   * - S2
+     - Future-symbol ISI on the matched-filter output makes slicing pick wrong 16QAM and 32QAM points without noise.
+     - high
+     - See :doc:`detector`.
+     - model figures in :doc:`detector`, bench ``linear_freq``
+   * - S3
+     - EVM includes the origin offset.
+     - high
+     - The origin offset is estimated in pass 2 and removed before the error is accumulated.
+     - bench ``leakage``
+   * - S4
+     - The midamble frequency estimate is too coarse for the outer 32QAM symbols.
+     - high
+     - See :doc:`detector`.
+     - model figures in :doc:`detector`, bench ``linear_freq``
+   * - S5
+     - The asynchronous clear of the core-ready flag can change inside the AHB state machine's setup window.
+     - medium
+     - Two more ``hclk`` flops, reset only by ``hresetn``, before any logic uses the flag; the core's request synchronizer resets to 1.
+     - bench ``ahb_race``
+   * - S6
+     - The ring fill check can accept a window whose oldest words are stale, or reject a complete one.
+     - medium
+     - The window check is taken at the accepted strobe (at least 665 words); the last 23 are covered by the front end's wait.
+     - bench ``window``

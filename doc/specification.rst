@@ -1,0 +1,230 @@
+Foligno-MAA specification
+=========================
+
+Foligno-MAA measures the modulation accuracy of four GSM/EDGE/EGPRS2 carriers
+of a transmitter under test.
+Each slot the down-converter delivers four channelized carriers on one sample
+bus.
+We capture each carrier into its own ring, and after the slot strobe we
+measure the four bursts one after another: filter and derotate, find the
+midamble, detect the symbols, regenerate the ideal signal, fit it to the
+measured one, and send a result record with a per-symbol error trace out of
+the east edge.
+Carrier k's record has left within (k + 1) x 7,500 cycles of the accepted
+strobe, so the four carriers use half of each 60,000-cycle slot.
+
+The block is one flat level, ``maa``, in IHP SG13G2.
+Everything runs on the 104 MHz core clock except the AHB-Lite subordinate on
+the 50 MHz fabric clock.
+The ports, registers and records are specified in :doc:`interface`, and the
+signals between units in :doc:`units`.
+The arithmetic of each measurement step is given in :doc:`measurement`,
+:doc:`frontend`, :doc:`sync`, :doc:`detector` and :doc:`fit`; the control
+units in :doc:`control` and :doc:`bus`; the floorplan, pins and power grid in
+:doc:`physical`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+     - memories
+     - planned cells
+   * - ``maa_capture``
+     - carrier-tag demultiplexer, ring write addresses and fill counts, pointer snapshot at an accepted strobe, registered ring read
+     - 4 x ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 1,300
+   * - ``maa_frontend``
+     - measurement filter (16 symmetric taps), derotation, decimation to 2 samples per symbol, burst buffer write and read
+     - 2 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 3,000
+   * - ``maa_mac``
+     - shared multiplier datapath: 8 signed 16 x 16 multipliers, each with its own operand select and 40-bit accumulator
+     -
+     - 10,000
+   * - ``maa_sync``
+     - training sequence correlation over +/-8 symbols, 5-tap energy window, fine timing, gain, phase and frequency
+     -
+     - 2,300
+   * - ``maa_detector``, ``maa_acs``
+     - metric preparation, 16-state trellis in two halves, per-survivor feedback, traceback
+     - 2 x ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 7,600 at 8 ACS
+   * - ``maa_fit``
+     - reference regeneration, three-pass least-squares fit, error figures, error trace
+     - 1 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 5,000
+   * - ``maa_result``
+     - record framing, trace FIFO, east output
+     - 1 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 500
+   * - ``maa_sequencer``
+     - slot and carrier schedule, accepted strobe, busy, stage control, missed-slot count, sample timeout
+     -
+     - 500
+   * - ``maa_ahb``
+     - AHB-Lite subordinate on ``hclk``, request/acknowledge handshake to the core
+     -
+     - 400
+   * - ``maa_regs``
+     - control, carrier configuration, tables, status on ``core_clk``
+     -
+     - 1,900
+   * - ``maa_mbist``
+     - March C- engine over the ten macros
+     -
+     - 1,000
+   * - wrappers
+     - ``maa_sram_*``, ``maa_clock_gate``, ``maa_sync_2ff``, ``maa_reset_sync``
+     -
+     - 300
+
+The sizing parameter is ``NUM_ACS`` (16 planned, 8 allowed, in which case a
+trellis step takes two cycles).
+The measured cell counts and the chosen value are recorded in the run
+records (:doc:`../runs/README`).
+
+Data flow and schedule
+----------------------
+
+A carrier gets one sample every 96 cycles at the nominal rate (4 samples per
+symbol, 1.0833 Msps), and the bus one every 24.
+The burst window of a carrier is 688 samples, from 665 samples before the
+strobe's pointer snapshot to 23 after it.
+It covers the 148-symbol burst, lags of -8 to +8 symbols, and the spans of the
+measurement filter and matched filter.
+The front end stalls while the word it needs has not been written yet, so
+carrier 0 waits for its last 23 samples (up to 2,250 cycles).
+
+Each burst goes through the stages below on one carrier at a time, sharing
+the multiplier datapath.
+The front end of carrier k + 1 starts once the fit of carrier k has issued its
+last multiplication, and runs beside carrier k's solve and record, in the
+other burst buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - planned cycles
+   * - front end
+     - 688 ring reads, 336 outputs at 2 samples per symbol, 20 multiplies each
+     - 860 (carrier 0 is paced by its last samples, done near 2,250)
+   * - sync
+     - 33 lags x 26 training symbols, energy window, interpolation, gain, phase, frequency
+     - 500
+   * - metric preparation
+     - phase ramp removal, matched filter, ISI terms scaled by gain
+     - 450
+   * - trellis and traceback
+     - 2 halves x 64 steps x 16 / ``NUM_ACS`` cycles, then 2 x 64 traceback steps
+     - 386 at 8 ACS
+   * - reference
+     - 296 samples x 5 pulse taps at the fine timing
+     - 600
+   * - fit
+     - 3 passes x 148 symbols
+     - 1,400
+   * - solve and record
+     - divides and square roots, then 157 record words
+     - 600
+
+Carrier 0 then finishes near 6,000 cycles after the strobe and carrier 3 near
+20,500, against 7,500 and 30,000.
+The measured figures come from the testbench's workload run.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_ring_0`` .. ``u_ring_3``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - per-carrier capture ring, port A write, port B read
+   * - ``u_burst_0``, ``u_burst_1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ping-pong burst buffers, two samples a word
+   * - ``u_reference``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - regenerated ideal signal
+   * - ``u_survivor_0``, ``u_survivor_1``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - trellis decisions of states 0-7 and 8-15
+   * - ``u_trace``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - per-symbol error trace FIFO
+
+Every macro sits behind a ``maa_sram_*`` wrapper, which registers its inputs
+and its read data because a read takes 6.4 ns (512 x 64) to 7.5 ns
+(1024 x 32) at the slow corner.
+The slow, typical and fast Liberty views of all four macro types come with
+the kit.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - mode
+   * - ``core_clk``
+     - ``core_clk``
+     - 9.615 ns
+     - ``func``
+   * - ``hclk``
+     - ``hclk``
+     - 20 ns
+     - ``func``, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - ``core_clk`` and ``hclk``
+     - 40 ns
+     - ``shift``; the tester drives both clock ports in phase
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are 0; in ``shift`` mode both are
+1.
+Setup uncertainty is 300 ps and hold uncertainty 40 ps on every clock in both
+modes, with 5% on-chip variation.
+
+``core_rst_n`` and ``hresetn`` are asserted asynchronously and released through
+two-stage ``maa_reset_sync`` instances in their own domains; ``test_mode``
+bypasses them.
+A core reset alone returns every core register, table and counter to its
+reset value and empties the rings (their fill counts restart).
+While the core is in reset, ``dc_valid`` is ignored, ``res_valid`` stays low and
+AHB transfers to core registers complete with ERROR.
+An AHB reset alone returns the subordinate to idle, and measurement goes on.
+The crossing between the two clocks and what each reset does to a transfer
+in flight are specified in :doc:`bus`.
+
+Test
+----
+
+Full scan with eight balanced chains.
+Every register bank has a clock gate (``sg13g2_slgcp_1``) whose test enable is
+``scan_en``.
+The ``hclk`` flip-flops sit on one chain, and that chain's change of clock
+domain has a lockup latch.
+Memory enables are held off while ``scan_en`` is high, so shift never writes a
+macro.
+``maa_mbist`` runs a March C- pass over all ten macros when an accepted
+``bist_start`` rises.
+
+Revision B
+----------
+
+Revision B is an ECO script on the routed revision-A database: hold
+uncertainty 60 ps, maximum transition 0.8 ns on core nets, and hold buffers
+under 8% of standard-cell area.
+Function, clock tree, macros and pins are frozen; added or resized cells stay
+under 3% of instances and moved cells under 2%.
