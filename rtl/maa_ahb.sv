@@ -34,6 +34,7 @@ module maa_ahb (
     WRITE_DATA,
     WAIT_ACK_LOW,
     WAIT_ACK,
+    RESPOND,
     DONE,
     ERROR_FIRST,
     ERROR_SECOND
@@ -44,6 +45,7 @@ module maa_ahb (
   logic   ready_released;
   logic   core_ready;
   logic   ack;
+  logic   error;
   logic   transfer;
   logic   word_size;
 
@@ -67,7 +69,8 @@ module maa_ahb (
     .q    (core_ready)
   );
 
-  // Resets to 1, so a stale acknowledge after a bus reset reads as still high.
+  // Resets to 1, so an acknowledge left high by a transfer that a bus reset
+  // cut off is waited for rather than taken as low.
   maa_sync_2ff #(
     .RESET_VALUE(1'b1)
   ) u_ack_sync (
@@ -128,28 +131,27 @@ module maa_ahb (
             hresp   <= 1'b1;
             state   <= ERROR_FIRST;
           end else if (ack) begin
-            bus_req   <= 1'b0;
-            hreadyout <= 1'b1;
-            if (bus_error) begin
-              hreadyout <= 1'b0;
-              hresp     <= 1'b1;
-              state     <= ERROR_FIRST;
-            end else begin
-              state <= DONE;
-            end
+            bus_req <= 1'b0;
+            state   <= RESPOND;
             if (!bus_write) begin
               hrdata <= bus_rdata;
             end
           end
         end
 
+        RESPOND: begin
+          if (error) begin
+            hresp <= 1'b1;
+            state <= ERROR_FIRST;
+          end else begin
+            hreadyout <= 1'b1;
+            state     <= DONE;
+          end
+        end
+
         ERROR_FIRST: begin
           hreadyout <= 1'b1;
           state     <= ERROR_SECOND;
-        end
-
-        default: begin
-          state <= IDLE;
         end
       endcase
     end
@@ -165,6 +167,16 @@ module maa_ahb (
     end
     if (state == WRITE_DATA) begin
       bus_wdata <= hwdata;
+    end
+  end
+
+  // A core reset sets bus_error at any moment, even while it is sampled here,
+  // so it passes one flop before it steers the response.
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      error <= 1'b1;
+    end else if (state == WAIT_ACK) begin
+      error <= bus_error;
     end
   end
 

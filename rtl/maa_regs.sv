@@ -1,7 +1,10 @@
 // Register map on core_clk, reached from maa_ahb through a four-phase
-// request/acknowledge handshake. A request is taken only after it has been
-// seen low since reset, then decoded in one cycle and answered in the next,
-// when the write lands and the read data and error flag are held for the bus.
+// request/acknowledge handshake. A request is decoded in one cycle and
+// answered in the next, when the write lands and the read data and error
+// flag are held for the bus. Reset leaves the acknowledge high with an error,
+// and it falls only after the request has been seen low for 16 cycles, so a
+// request raised before the bus side has seen the reset gets ERROR and is
+// never performed.
 module maa_regs (
   input  logic              clk,
   input  logic              rst_n,
@@ -41,7 +44,8 @@ module maa_regs (
   localparam logic [31:0] BLOCK_ID = 32'h4D41_4101;
 
   logic        request;
-  logic        armed;
+  logic        settled;
+  logic [3:0]  quiet;
   logic        decoding;
   logic [9:0]  word;
   logic        aligned;
@@ -65,7 +69,7 @@ module maa_regs (
 
   // Request synchronizer
   // Resets to 1, so a request left high across a core reset is never taken
-  // as new. The core must see it low first.
+  // as new. The acknowledge only falls once the request has been seen low.
   maa_sync_2ff #(
     .RESET_VALUE(1'b1)
   ) u_request_sync (
@@ -75,29 +79,45 @@ module maa_regs (
     .q    (request)
   );
 
+  // Settling after reset
+  // The bus side sees a core reset up to three hclk edges late and can raise
+  // a request in that time. Sixteen quiet cycles cover those 60 ns plus the
+  // synchronizer, so such a request is always seen before the acknowledge
+  // falls.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet   <= '0;
+      settled <= 1'b0;
+    end else if (request) begin
+      quiet <= '0;
+    end else if (quiet == 4'd15) begin
+      settled <= 1'b1;
+    end else begin
+      quiet <= quiet + 4'd1;
+    end
+  end
+
   // Handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed    <= 1'b0;
-      decoding <= 1'b0;
-      bus_ack  <= 1'b0;
+      decoding  <= 1'b0;
+      bus_ack   <= 1'b1;
+      bus_error <= 1'b1;
     end else begin
-      if (!request) begin
-        armed <= 1'b1;
-      end
-      decoding <= request & armed & ~bus_ack & ~decoding;
+      decoding <= request & ~bus_ack & ~decoding;
       if (decoding) begin
-        bus_ack <= 1'b1;
-      end else if (!request) begin
+        bus_ack   <= 1'b1;
+        bus_error <= error;
+      end else if (!request && settled) begin
         bus_ack <= 1'b0;
       end
     end
   end
 
-  // The bus holds address and direction from before the request until the
-  // acknowledge, so they are sampled here without a synchronizer.
+  // The bus holds address, direction and write data from before the request
+  // until the acknowledge, so they are used here without a synchronizer.
   always_ff @(posedge clk) begin
-    if (request & armed & ~bus_ack & ~decoding) begin
+    if (request & ~bus_ack & ~decoding) begin
       word    <= bus_addr[11:2];
       aligned <= (bus_addr[1:0] == 2'b00);
       write   <= bus_write;
@@ -169,11 +189,10 @@ module maa_regs (
   assign error = !mapped || (write && !writable) || (write && table_access && (run || busy));
   assign store = decoding && write && !error;
 
-  // Response, held until the next request
+  // Read data, held until the next request
   always_ff @(posedge clk) begin
     if (decoding) begin
       bus_rdata <= read_data;
-      bus_error <= error;
     end
   end
 
