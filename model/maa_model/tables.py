@@ -213,9 +213,14 @@ def combined_c1(t, taps=None):
 
 
 def isi_rho(k, taps=None):
-    """Symbol-spaced autocorrelation of the combined main pulse on the half-symbol grid, times 1/2."""
-    j = np.arange(-20, 21) / 2
-    return 0.5 * float(np.sum(combined_c0(j, taps) * combined_c0(j + k, taps)))
+    """Response at k symbols of the detector's 5-tap matched filter, over its own energy.
+
+    The taps sit on the half-symbol grid at -1 .. 1 symbol. The detector applies the
+    modulation's rotation, s_k = rho_k exp(-j k theta).
+    """
+    j = np.arange(-2, 3) / 2
+    energy = np.sum(combined_c0(j, taps) ** 2)
+    return float(np.sum(combined_c0(j, taps) * combined_c0(j + k, taps)) / energy)
 
 
 def q14(value):
