@@ -1,0 +1,71 @@
+// Shared multiplier datapath: eight signed 16x16 lanes with 40-bit accumulators
+module maa_mac (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [2:0]        owner,
+  input  logic [4*8*16-1:0] client_a,
+  input  logic [4*8*16-1:0] client_b,
+  input  logic [4*8*2-1:0]  client_op,
+  output logic [8*40-1:0]   acc
+);
+
+  localparam logic [1:0] OP_HOLD = 2'd0;
+  localparam logic [1:0] OP_LOAD = 2'd1;
+  localparam logic [1:0] OP_ADD  = 2'd2;
+  localparam logic [1:0] OP_SUB  = 2'd3;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic        [1:0]  op_in;
+    logic signed [15:0] a_in;
+    logic signed [15:0] b_in;
+    logic        [1:0]  op_operand;
+    logic signed [15:0] a_operand;
+    logic signed [15:0] b_operand;
+    logic        [1:0]  op_product;
+    logic signed [31:0] product;
+    logic signed [39:0] product_wide;
+    logic signed [39:0] sum;
+
+    // operand select, owners 4 to 7 hold every lane
+    assign a_in = client_a[128*owner[1:0] + 16*lane +: 16];
+    assign b_in = client_b[128*owner[1:0] + 16*lane +: 16];
+    assign op_in = owner[2] ? OP_HOLD : client_op[16*owner[1:0] + 2*lane +: 2];
+
+    // operation pipeline
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        op_operand <= OP_HOLD;
+        op_product <= OP_HOLD;
+      end else begin
+        op_operand <= op_in;
+        op_product <= op_operand;
+      end
+    end
+
+    // operands and product
+    always_ff @(posedge clk) begin
+      a_operand <= a_in;
+      b_operand <= b_in;
+      product <= a_operand * b_operand;
+    end
+
+    // accumulate
+    assign product_wide = 40'(product);
+
+    always_comb begin
+      case (op_product)
+        OP_LOAD: sum = product_wide;
+        OP_ADD:  sum = acc[40*lane +: 40] + product_wide;
+        OP_SUB:  sum = acc[40*lane +: 40] - product_wide;
+        default: sum = acc[40*lane +: 40];
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (op_product != OP_HOLD) begin
+        acc[40*lane +: 40] <= sum;
+      end
+    end
+  end
+
+endmodule
