@@ -1,0 +1,779 @@
+"""Reference regeneration, three-pass fit and result values, bit-exact with maa_fit."""
+
+import argparse
+import math
+import pathlib
+
+from . import tables
+
+SYMBOLS = 148
+TRAINING_FIRST = 61
+TRAINING_LAST = 86
+
+# statistics and fit cover the useful part, tail symbols excluded
+FIRST = 3
+LAST = 144
+COUNT = LAST - FIRST + 1
+
+# front-end derotation step per output, in pi/16
+ROTATION_STEP = (4, 3, 2, 30)
+
+# sum of (n - 73.5)^2 over the fit range
+TIME_SQUARES = sum((2 * n - 147) ** 2 for n in range(FIRST, LAST + 1)) / 4
+
+CORDIC_STEPS = 24
+CORDIC_GAIN = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(CORDIC_STEPS))
+
+WORD = 64
+
+# symbols on either side that reach a sample through the pulse tables
+MAIN_SPAN = 2
+SECOND_SPAN = 1
+
+
+# tables
+
+def _q(value):
+    return int(round(value))
+
+
+QUARTER_SINE = tuple(_q(32767 * math.sin(i * math.pi / 64)) for i in range(33))
+QUARTER_SINE_2PI = tuple(_q(2 * math.pi * 4096 * math.sin(i * math.pi / 64)) for i in range(33))
+ATAN = tuple(_q(math.atan(2.0 ** -i) * 2 ** 32 / (2 * math.pi)) for i in range(CORDIC_STEPS))
+
+# 1/x for a mantissa in [2^14, 2^15), times 180/pi in 1/1024 degree, 2^13 scale
+RECIPROCAL = tuple(_q(180 / math.pi * 1024 * 8192 / ((i + 128.5) * 128)) for i in range(128))
+
+INVERSE_GAIN = _q(65536 / CORDIC_GAIN)
+GAIN_Q16 = _q(65536 * CORDIC_GAIN)
+
+# frequency and droop from the t-weighted correlation, see doc/fit.rst
+FREQ_SCALE = _q(COUNT * 2 ** 46 / (4 * math.pi * CORDIC_GAIN * TIME_SQUARES))
+DROOP_SCALE = _q(2 ** 24 * COUNT / (2 * CORDIC_GAIN * TIME_SQUARES))
+
+
+def quarter(table, index):
+    """Full-turn lookup of a quarter-wave table, 128 steps a turn."""
+    index &= 127
+    step = index & 31
+    half = index >> 6
+    rising = ((index >> 5) & 1) == 0
+    value = table[step] if rising else table[32 - step]
+    return -value if half else value
+
+
+def sine(index):
+    return quarter(QUARTER_SINE, index)
+
+
+def cosine(index):
+    return quarter(QUARTER_SINE, index + 32)
+
+
+def sat(value, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top - 1, min(top, value))
+
+
+def check(value, bits):
+    assert -(1 << (bits - 1)) <= value < (1 << (bits - 1)), (value, bits)
+    return value
+
+
+# symbols
+
+def points(modulation, tsc_bits, symbols):
+    table = tables.constellation(modulation)
+    out = []
+    for n in range(SYMBOLS):
+        if TRAINING_FIRST <= n <= TRAINING_LAST:
+            out.append((4096 * (1 - 2 * tsc_bits[n - TRAINING_FIRST]), 0))
+        else:
+            out.append(table[symbols[n]])
+    return out
+
+
+def rotated_points(modulation, tsc_bits, symbols):
+    """Symbols turned by the modulation's own rotation, Q14."""
+    step = 8 * ROTATION_STEP[modulation]
+    w = []
+    for n, (si, sq) in enumerate(points(modulation, tsc_bits, symbols)):
+        angle = step * n
+        c = cosine(angle)
+        s = sine(angle)
+        wi = (si * c - sq * s + (1 << 12)) >> 13
+        wq = (si * s + sq * c + (1 << 12)) >> 13
+        w.append((wi, wq))
+    return w
+
+
+# reference
+
+def geometry(timing):
+    first_output = (timing + 4) >> 3
+    offset = 8 * first_output - timing
+    return first_output, offset
+
+
+def pulse_coefficients(modulation, timing, gain, pulse_c0, pulse_c1):
+    """Pulse and slope taps for symbols n-2 .. n+2 (C0) and n-1 .. n+1 (C1), times the gain."""
+    _, offset = geometry(timing)
+    gain = min(gain, 32767)
+
+    def tap(table, q):
+        q = abs(q)
+        return table[q] if q < len(table) else 0
+
+    def scaled(value):
+        return (value * gain + (1 << 13)) >> 14
+
+    c0 = []
+    d0 = []
+    for k in range(-MAIN_SPAN, MAIN_SPAN + 1):
+        q = offset - 16 * k
+        c0.append(scaled(tap(pulse_c0, q)))
+        d0.append(scaled(tap(pulse_c0, q + 1) - tap(pulse_c0, q - 1)))
+    c1 = []
+    d1 = []
+    for k in range(-SECOND_SPAN, SECOND_SPAN + 1):
+        q = offset - 16 * k
+        if modulation == 0:
+            c1.append(scaled(tap(pulse_c1, q)))
+            d1.append(scaled(tap(pulse_c1, q + 1) - tap(pulse_c1, q - 1)))
+        else:
+            c1.append(0)
+            d1.append(0)
+    return c0, d0, c1, d1
+
+
+def reference(modulation, tsc_bits, symbols, timing, gain, pulse_c0, pulse_c1):
+    """Reference word per symbol: (R_I, R_Q, D_I, D_Q) in burst-buffer units."""
+    c0, d0, c1, d1 = pulse_coefficients(modulation, timing, gain, pulse_c0, pulse_c1)
+    w = rotated_points(modulation, tsc_bits, symbols)
+    real = [p[0] for p in points(modulation, tsc_bits, symbols)]
+
+    def main(n):
+        return w[n] if 0 <= n < SYMBOLS else (0, 0)
+
+    def second(n):
+        # GMSK second pulse, pseudo-symbol w_n b_{n-1} b_n+1
+        if n < 1 or n > SYMBOLS - 2:
+            return (0, 0)
+        sign = 1 if (real[n - 1] > 0) == (real[n + 1] > 0) else -1
+        return (sign * w[n][0], sign * w[n][1])
+
+    words = []
+    for n in range(SYMBOLS):
+        acc = [0, 0, 0, 0]
+        for j, k in enumerate(range(-MAIN_SPAN, MAIN_SPAN + 1)):
+            wi, wq = main(n + k)
+            acc[0] += c0[j] * wi
+            acc[1] += c0[j] * wq
+            acc[2] += d0[j] * wi
+            acc[3] += d0[j] * wq
+        for j, k in enumerate(range(-SECOND_SPAN, SECOND_SPAN + 1)):
+            vi, vq = second(n + k)
+            acc[0] += c1[j] * vi
+            acc[1] += c1[j] * vq
+            acc[2] += d1[j] * vi
+            acc[3] += d1[j] * vq
+        words.append(tuple(sat((a + (1 << 13)) >> 14, 16) for a in acc))
+    return words
+
+
+# phasor and rotation
+
+def phasor(alpha):
+    """exp(j alpha) in Q15, alpha in 2 pi / 2^32, from the table and a first-order step."""
+    alpha &= 0xFFFFFFFF
+    index = ((alpha + (1 << 24)) >> 25) & 127
+    rest = (alpha - (index << 25)) & 0xFFFFFFFF
+    if rest >= 1 << 31:
+        rest -= 1 << 32
+    step = rest >> 9
+    c = cosine(index)
+    s = sine(index)
+    c2 = quarter(QUARTER_SINE_2PI, index + 32)
+    s2 = quarter(QUARTER_SINE_2PI, index)
+    ei = sat(c - ((s2 * step + (1 << 19)) >> 20), 16)
+    eq = sat(s + ((c2 * step + (1 << 19)) >> 20), 16)
+    return ei, eq
+
+
+def rotate(y, e):
+    zi = sat((y[0] * e[0] - y[1] * e[1] + (1 << 14)) >> 15, 16)
+    zq = sat((y[0] * e[1] + y[1] * e[0] + (1 << 14)) >> 15, 16)
+    return zi, zq
+
+
+def measured(out, timing):
+    first_output, _ = geometry(timing)
+    return [(int(out[first_output + 2 * n][0]), int(out[first_output + 2 * n][1])) for n in range(SYMBOLS)]
+
+
+def angles(modulation, timing, phase, freq):
+    """Phase accumulator per symbol: undo the derotation, remove phase and frequency."""
+    first_output, _ = geometry(timing)
+    r = ROTATION_STEP[modulation]
+    start = ((first_output * r) << 27) - phase + ((147 * freq) >> 1)
+    step = ((2 * r) << 27) - freq
+    return [(start + n * step) & 0xFFFFFFFF for n in range(SYMBOLS)]
+
+
+# passes
+
+def accumulate(values):
+    """Sum and the sum of running sums, as the hardware reads its accumulators."""
+    total = 0
+    running = 0
+    for v in values:
+        total += v
+        running += total
+    return total, running
+
+
+def corrected(y, alpha, offset_i, offset_q):
+    z = []
+    for n in range(SYMBOLS):
+        zi, zq = rotate(y[n], phasor(alpha[n]))
+        z.append((sat(zi - offset_i, 16), sat(zq - offset_q, 16)))
+    return z
+
+
+def pass_one(y, ref, alpha):
+    """Correlation with the reference, and the reference's own sums."""
+    z = corrected(y, alpha, 0, 0)
+    span = range(FIRST, LAST + 1)
+    x_re = [z[n][0] * ref[n][0] + z[n][1] * ref[n][1] for n in span]
+    x_im = [z[n][1] * ref[n][0] - z[n][0] * ref[n][1] for n in span]
+    power = [ref[n][0] ** 2 + ref[n][1] ** 2 for n in span]
+    a_re, c_re = accumulate(x_re)
+    a_im, c_im = accumulate(x_im)
+    p, c_p = accumulate(power)
+    rd_re, c_rd_re = accumulate([ref[n][2] * ref[n][0] + ref[n][3] * ref[n][1] for n in span])
+    return {
+        "a_re": check(a_re, 40), "a_im": check(a_im, 40), "c_re": check(c_re, 48), "c_im": check(c_im, 48),
+        "p": check(p, 40), "c_p": check(c_p, 48),
+        "pd": check(sum(ref[n][2] ** 2 + ref[n][3] ** 2 for n in span), 40),
+        "rd_re": check(rd_re, 40), "c_rd_re": check(c_rd_re, 48),
+        "sz_i": sum(z[n][0] for n in span), "sz_q": sum(z[n][1] for n in span),
+        "sr_i": sum(ref[n][0] for n in span), "sr_q": sum(ref[n][1] for n in span),
+        "sd_i": sum(ref[n][2] for n in span), "sd_q": sum(ref[n][3] for n in span),
+    }
+
+
+def pass_two(y, ref, alpha, offset_i, offset_q):
+    """Correlation again, now also with the slope, origin offset removed."""
+    z = corrected(y, alpha, offset_i, offset_q)
+    span = range(FIRST, LAST + 1)
+    x_re = [z[n][0] * ref[n][0] + z[n][1] * ref[n][1] for n in span]
+    x_im = [z[n][1] * ref[n][0] - z[n][0] * ref[n][1] for n in span]
+    a_re, c_re = accumulate(x_re)
+    a_im, c_im = accumulate(x_im)
+    rd_im, c_rd_im = accumulate([ref[n][3] * ref[n][0] - ref[n][2] * ref[n][1] for n in span])
+    return {
+        "a_re": check(a_re, 40), "a_im": check(a_im, 40), "c_re": check(c_re, 48), "c_im": check(c_im, 48),
+        "x_re": check(sum(z[n][0] * ref[n][2] + z[n][1] * ref[n][3] for n in span), 40),
+        "x_im": check(sum(z[n][1] * ref[n][2] - z[n][0] * ref[n][3] for n in span), 40),
+        "rd_im": check(rd_im, 40), "c_rd_im": check(c_rd_im, 48),
+        "sz_i": sum(z[n][0] for n in span), "sz_q": sum(z[n][1] for n in span),
+    }
+
+
+def phase_error(e, m):
+    """Per-symbol phase error in 1/1024 degree from Im(e m*) / |m|^2."""
+    im = e[1] * m[0] - e[0] * m[1]
+    mm = m[0] ** 2 + m[1] ** 2
+    if mm == 0:
+        return 0
+    shift = mm.bit_length() - 15
+    if shift >= 0:
+        mantissa = mm >> shift
+        scaled = im >> shift
+    else:
+        mantissa = mm << -shift
+        scaled = im << -shift
+    scaled = sat(scaled, 16)
+    return sat((scaled * RECIPROCAL[(mantissa >> 7) - 128] + (1 << 12)) >> 13, 16)
+
+
+def pass_three(modulation, y, ref, alpha, p):
+    """Apply every term, give the trace words and the error statistics."""
+    gmsk = modulation == 0
+    trace = []
+    total = 0
+    peak = 0
+    slope = p["droop"] * -147
+    for n in range(SYMBOLS):
+        zi, zq = rotate(y[n], phasor(alpha[n]))
+        g = sat(p["gain"] + (slope >> 11), 16)
+        slope += 2 * p["droop"]
+        mi = (g * ref[n][0] + p["timing"] * ref[n][2] + (1 << 13)) >> 14
+        mq = (g * ref[n][1] + p["timing"] * ref[n][3] + (1 << 13)) >> 14
+        if not gmsk:
+            mi += p["offset_i"]
+            mq += p["offset_q"]
+        mi = sat(mi, 16)
+        mq = sat(mq, 16)
+        ei = sat(zi - mi, 16)
+        eq = sat(zq - mq, 16)
+        if gmsk:
+            theta = phase_error((ei, eq), (mi, mq))
+            trace.append(theta & 0x3FFFFFFF)
+            value = theta * theta
+            magnitude = abs(theta)
+        else:
+            vi = sat((ei * p["inverse"] + (1 << 12)) >> 13, 15)
+            vq = sat((eq * p["inverse"] + (1 << 12)) >> 13, 15)
+            trace.append(((vi & 0x7FFF) << 15) | (vq & 0x7FFF))
+            value = ei * ei + eq * eq
+            magnitude = value
+        if FIRST <= n <= LAST:
+            total += value
+            peak = max(peak, magnitude)
+    return trace, {"total": check(total, 48), "peak": peak}
+
+
+# solve: a short program on 64-bit words kept in the reference memory
+
+def divide(numerator, denominator):
+    """Quotient toward zero, clamped to 40 bits; a divisor below 1 counts as 1."""
+    q = abs(numerator) // max(denominator, 1)
+    q = min(q, (1 << 39) - 1)
+    return -q if numerator < 0 else q
+
+
+def cordic_vector(x, y):
+    """Angle of (x, y) in 2 pi / 2^32 and CORDIC_GAIN times its length."""
+    z = 0
+    if x < 0:
+        x, y = -x, -y
+        z = 1 << 31
+    for i in range(CORDIC_STEPS):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
+    z &= 0xFFFFFFFF
+    if z >= 1 << 31:
+        z -= 1 << 32
+    return z, x
+
+
+def cordic_rotate(x, y, angle):
+    """(x, y) turned by angle (2 pi / 2^32), times CORDIC_GAIN."""
+    z = angle & 0xFFFFFFFF
+    if z >= 1 << 31:
+        z -= 1 << 32
+    if z > 1 << 30 or z < -(1 << 30):
+        x, y = -x, -y
+        z = z - (1 << 31) if z > 0 else z + (1 << 31)
+    for i in range(CORDIC_STEPS):
+        if z >= 0:
+            x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
+        else:
+            x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
+    return x, y
+
+
+# operation codes of the solve program
+OPS = ("add", "sub", "mul", "div", "shl", "shr", "sat", "sqrt", "vector", "turn_x", "turn_y", "wrap")
+
+# constants the program can take as an operand
+CONSTANTS = (
+    ("zero", 0),
+    ("count", COUNT),
+    ("span", 143),
+    ("inverse_gain", INVERSE_GAIN),
+    ("gain_q16", GAIN_Q16),
+    ("freq_scale", FREQ_SCALE),
+    ("droop_scale", DROOP_SCALE),
+    ("percent", 25),
+    ("unit", 1 << 39),
+    ("turn", None),
+)
+CONSTANT = {name: value for name, value in CONSTANTS}
+
+# Words of the reference memory from 256 up hold the pass results, the state
+# and the temporaries of the program.
+NAMES = (
+    "timing", "sync_gain",
+    "a_re", "a_im", "c_re", "c_im", "p", "c_p", "pd", "rd_re", "c_rd_re", "rd_im", "c_rd_im", "x_re", "x_im",
+    "sz_i", "sz_q", "sr_i", "sr_q", "sd_i", "sd_q", "total", "peak",
+    "phase", "freq", "gain", "offset_i", "offset_q", "slope", "droop", "inverse",
+    "rms", "peak_value", "origin", "freq_out", "phase_out", "fine_timing", "amplitude", "droop_out",
+    "den", "den_s", "v_re", "v_im", "mu_re", "mu_im", "b_re", "b_im",
+    "t0", "t1", "t2", "t3", "t4", "t5", "t6",
+)
+ADDRESS = {name: 256 + i for i, name in enumerate(NAMES)}
+
+# pass results in the order the datapath writes them
+PASS_ONE_WORDS = ("a_re", "a_im", "c_re", "c_im", "p", "c_p", "pd", "rd_re", "c_rd_re",
+                  "sz_i", "sz_q", "sr_i", "sr_q", "sd_i", "sd_q")
+PASS_TWO_WORDS = ("a_re", "a_im", "c_re", "c_im", "x_re", "x_im", "rd_im", "c_rd_im", "sz_i", "sz_q")
+PASS_THREE_WORDS = ("total", "peak")
+SUMMARY_WORDS = ("rms", "peak_value", "origin", "freq_out", "phase_out", "fine_timing", "amplitude", "droop_out")
+
+
+def op(code, dst, a, b="zero", k=0):
+    return (code, dst, a, b, k)
+
+
+# den = N P - |SR|^2, num = N A - SZ conj(SR), V0 = num / den in Q24
+CORRELATION = [
+    op("mul", "t0", "sr_i", "sr_i"),
+    op("mul", "t1", "sr_q", "sr_q"),
+    op("add", "t0", "t0", "t1"),
+    op("mul", "den", "p", "count"),
+    op("sub", "den", "den", "t0"),
+    op("shr", "den_s", "den", k=14),
+    op("mul", "t0", "sz_i", "sr_i"),
+    op("mul", "t1", "sz_q", "sr_q"),
+    op("add", "t0", "t0", "t1"),
+    op("mul", "t2", "a_re", "count"),
+    op("sub", "t2", "t2", "t0"),
+    op("mul", "t0", "sz_q", "sr_i"),
+    op("mul", "t1", "sz_i", "sr_q"),
+    op("sub", "t0", "t0", "t1"),
+    op("mul", "t3", "a_im", "count"),
+    op("sub", "t3", "t3", "t0"),
+    op("shl", "t2", "t2", k=10),
+    op("div", "v_re", "t2", "den_s"),
+    op("shl", "t3", "t3", k=10),
+    op("div", "v_im", "t3", "den_s"),
+]
+
+# pass 1 has no slope term
+NO_SLOPE = [
+    op("add", "t4", "v_re", "zero"),
+    op("add", "t5", "v_im", "zero"),
+]
+
+# H = (Re X - Re(conj(C) A) / P) / (PD - |C|^2 / P), mu = C / P in Q24, V = V0 - H mu
+SLOPE = [
+    op("shr", "t0", "p", k=12),
+    op("shr", "t1", "a_re", k=12),
+    op("mul", "t1", "t1", "rd_re"),
+    op("shr", "t2", "a_im", k=12),
+    op("mul", "t2", "t2", "rd_im"),
+    op("add", "t1", "t1", "t2"),
+    op("div", "t1", "t1", "t0"),
+    op("sub", "t1", "x_re", "t1"),
+    op("shl", "t1", "t1", k=14),
+    op("shr", "t2", "rd_re", k=8),
+    op("mul", "t2", "t2", "t2"),
+    op("shr", "t3", "rd_im", k=8),
+    op("mul", "t3", "t3", "t3"),
+    op("add", "t2", "t2", "t3"),
+    op("shr", "t3", "p", k=16),
+    op("div", "t2", "t2", "t3"),
+    op("sub", "t2", "pd", "t2"),
+    op("div", "slope", "t1", "t2"),
+    op("sat", "slope", "slope", k=16),
+    op("shr", "t0", "p", k=16),
+    op("shr", "t1", "rd_re", k=6),
+    op("div", "mu_re", "t1", "t0"),
+    op("shr", "t1", "rd_im", k=6),
+    op("div", "mu_im", "t1", "t0"),
+    op("mul", "t1", "mu_re", "slope"),
+    op("shr", "t1", "t1", k=14),
+    op("sub", "t4", "v_re", "t1"),
+    op("mul", "t1", "mu_im", "slope"),
+    op("shr", "t1", "t1", k=14),
+    op("sub", "t5", "v_im", "t1"),
+]
+
+# phase and gain from V
+GAIN = [
+    op("vector", "t6", "t4", "t5"),
+    op("mul", "t6", "t6", "inverse_gain"),
+    op("shr", "t6", "t6", k=26),
+    op("sat", "gain", "t6", k=16),
+]
+
+
+def offset_terms(part_z, part_r, other_r, sign, slope):
+    """Offset component: (SZ - V0 SR - H (SD - mu SR)) / N."""
+    first, second = ("v_re", "v_im")
+    steps = [
+        op("mul", "t0", first, part_r),
+        op("mul", "t1", second, other_r),
+        op("sub" if sign < 0 else "add", "t0", "t0", "t1"),
+        op("shr", "t0", "t0", k=24),
+        op("sub", "t0", part_z, "t0"),
+    ]
+    if slope:
+        steps += [
+            op("mul", "t1", "mu_re", part_r),
+            op("mul", "t6", "mu_im", other_r),
+            op("sub" if sign < 0 else "add", "t1", "t1", "t6"),
+            op("shr", "t1", "t1", k=24),
+            op("sub", "t1", "sd_i" if part_z == "sz_i" else "sd_q", "t1"),
+            op("mul", "t1", "t1", "slope"),
+            op("shr", "t1", "t1", k=14),
+            op("sub", "t0", "t0", "t1"),
+        ]
+    return steps
+
+
+def offset(slope):
+    return (
+        offset_terms("sz_i", "sr_i", "sr_q", -1, slope)
+        + [op("div", "t0", "t0", "count"), op("add", "t2", "offset_i", "t0")]
+        + offset_terms("sz_q", "sr_q", "sr_i", 1, slope)
+        + [op("div", "t0", "t0", "count"), op("add", "t3", "offset_q", "t0")]
+        + [
+            op("turn_x", "t0", "t2", "t3"),
+            op("mul", "t0", "t0", "inverse_gain"),
+            op("shr", "t0", "t0", k=16),
+            op("sat", "offset_i", "t0", k=16),
+            op("turn_y", "t0", "t2", "t3"),
+            op("mul", "t0", "t0", "inverse_gain"),
+            op("shr", "t0", "t0", k=16),
+            op("sat", "offset_q", "t0", k=16),
+        ]
+    )
+
+
+# t-weighted correlation 2 sum (n - 73.5) Z R* = 143 A - 2 C
+WEIGHTED = [
+    op("mul", "t0", "a_re", "span"),
+    op("shl", "t1", "c_re", k=1),
+    op("sub", "t0", "t0", "t1"),
+    op("mul", "t1", "a_im", "span"),
+    op("shl", "t2", "c_im", k=1),
+    op("sub", "t1", "t1", "t2"),
+]
+
+# less the slope term's share, H 2 sum (n - 73.5) D R*
+WEIGHTED_SLOPE = [
+    op("mul", "t2", "rd_re", "span"),
+    op("shl", "t3", "c_rd_re", k=1),
+    op("sub", "t2", "t2", "t3"),
+    op("mul", "t2", "t2", "slope"),
+    op("shr", "t2", "t2", k=14),
+    op("sub", "t0", "t0", "t2"),
+    op("mul", "t2", "rd_im", "span"),
+    op("shl", "t3", "c_rd_im", k=1),
+    op("sub", "t2", "t2", "t3"),
+    op("mul", "t2", "t2", "slope"),
+    op("shr", "t2", "t2", k=14),
+    op("sub", "t1", "t1", "t2"),
+]
+
+# frequency from the t-weighted correlation, turned by the phase found
+FREQUENCY = [
+    op("turn_x", "b_re", "t0", "t1"),
+    op("turn_y", "b_im", "t0", "t1"),
+    op("shr", "t0", "b_im", k=16),
+    op("mul", "t0", "t0", "freq_scale"),
+    op("mul", "t1", "gain", "p"),
+    op("shr", "t1", "t1", k=16),
+    op("div", "t0", "t0", "t1"),
+    op("add", "freq", "freq", "t0"),
+    op("sat", "freq", "freq", k=32),
+    op("add", "phase", "phase", "turn"),
+    op("wrap", "phase", "phase"),
+]
+
+# droop from the real part, less the reference's own t-weighted power
+DROOP = [
+    op("mul", "t0", "p", "span"),
+    op("shl", "t1", "c_p", k=1),
+    op("sub", "t0", "t0", "t1"),
+    op("mul", "t1", "gain", "gain_q16"),
+    op("shr", "t1", "t1", k=16),
+    op("mul", "t0", "t0", "t1"),
+    op("shr", "t0", "t0", k=14),
+    op("sub", "t0", "b_re", "t0"),
+    op("shr", "t0", "t0", k=8),
+    op("mul", "t0", "t0", "droop_scale"),
+    op("shr", "t1", "p", k=8),
+    op("div", "t0", "t0", "t1"),
+    op("sat", "droop", "t0", k=24),
+    op("mul", "t0", "gain", "sync_gain"),
+    op("div", "t0", "unit", "t0"),
+    op("sat", "inverse", "t0", k=16),
+]
+
+# result values common to every modulation
+RESULTS = [
+    op("mul", "t0", "gain", "gain"),
+    op("shr", "t0", "t0", k=14),
+    op("mul", "t0", "t0", "p"),
+    op("shr", "t6", "t0", k=28),
+    op("mul", "t0", "offset_i", "offset_i"),
+    op("mul", "t1", "offset_q", "offset_q"),
+    op("add", "t0", "t0", "t1"),
+    op("mul", "t0", "t0", "count"),
+    op("shl", "t0", "t0", k=14),
+    op("div", "t0", "t0", "t6"),
+    op("sat", "origin", "t0", k=31),
+    op("shr", "freq_out", "freq", k=2),
+    op("shr", "phase_out", "phase", k=2),
+    op("shl", "t0", "timing", k=6),
+    op("shl", "t1", "slope", k=7),
+    op("div", "t1", "t1", "gain"),
+    op("sub", "fine_timing", "t0", "t1"),
+    op("mul", "t0", "gain", "sync_gain"),
+    op("shr", "amplitude", "t0", k=10),
+    op("shl", "t0", "droop", k=14),
+    op("div", "droop_out", "t0", "gain"),
+]
+
+RESULTS_GMSK = [
+    op("div", "t0", "total", "count"),
+    op("sqrt", "rms", "t0"),
+    op("add", "peak_value", "peak", "zero"),
+]
+
+
+def percent(dst, src, scale):
+    steps = [op("mul", "t0", src, "count")] if scale else [op("add", "t0", src, "zero")]
+    return steps + [
+        op("shl", "t0", "t0", k=18),
+        op("div", "t0", "t0", "t6"),
+        op("sat", "t0", "t0", k=33),
+        op("sqrt", "t0", "t0"),
+        op("mul", "t0", "t0", "percent"),
+        op("shr", dst, "t0", k=4),
+    ]
+
+
+RESULTS_LINEAR = percent("rms", "total", False) + percent("peak_value", "peak", True)
+
+PROGRAM_ONE = CORRELATION + NO_SLOPE + GAIN + offset(False) + WEIGHTED + FREQUENCY
+PROGRAM_TWO = CORRELATION + SLOPE + GAIN + offset(True) + WEIGHTED + WEIGHTED_SLOPE + FREQUENCY + DROOP
+PROGRAM_GMSK = RESULTS + RESULTS_GMSK
+PROGRAM_LINEAR = RESULTS + RESULTS_LINEAR
+
+
+class Solver:
+    """Runs solve programs on named 64-bit words, as the serial unit does."""
+
+    def __init__(self):
+        self.word = {}
+        self.turn = 0
+        self.cycles = 0
+
+    def value(self, name):
+        if name in CONSTANT:
+            return self.turn if name == "turn" else CONSTANT[name]
+        return self.word[name]
+
+    def run(self, program):
+        for code, dst, a_name, b_name, k in program:
+            a = self.value(a_name)
+            b = self.value(b_name)
+            if code == "add":
+                r = a + b
+            elif code == "sub":
+                r = a - b
+            elif code == "mul":
+                assert -(1 << 39) <= b < (1 << 39), (dst, b)
+                r = a * b
+            elif code == "div":
+                r = divide(a, b)
+            elif code == "shl":
+                r = a << k
+            elif code == "shr":
+                r = a >> k
+            elif code == "sat":
+                r = sat(a, k)
+            elif code == "sqrt":
+                r = math.isqrt(max(a, 0))
+            elif code == "vector":
+                self.turn, r = cordic_vector(a, b)
+            elif code == "turn_x":
+                r = cordic_rotate(a, b, -self.turn)[0]
+            elif code == "turn_y":
+                r = cordic_rotate(a, b, -self.turn)[1]
+            elif code == "wrap":
+                r = a & 0xFFFFFFFF
+            else:
+                raise ValueError(code)
+            self.word[dst] = check(r, WORD)
+
+
+def fit(out, modulation, tsc_bits, pulse_c0, pulse_c1, sync, symbols):
+    timing = int(sync["timing"])
+    sync_gain = min(int(sync["gain"]), 32767)
+    r = ROTATION_STEP[modulation]
+
+    ref = reference(modulation, tsc_bits, symbols, timing, sync_gain, pulse_c0, pulse_c1)
+    y = measured(out, timing)
+
+    solver = Solver()
+    word = solver.word
+    word.update({
+        "timing": timing,
+        "sync_gain": sync_gain,
+        "phase": ((int(sync["phase"]) << 16) + ((r * timing) << 24)) & 0xFFFFFFFF,
+        "freq": int(sync["freq"]) << 12,
+        "offset_i": 0,
+        "offset_q": 0,
+    })
+
+    # pass 1: phase, frequency, amplitude
+    alpha = angles(modulation, timing, word["phase"], word["freq"])
+    word.update(pass_one(y, ref, alpha))
+    solver.run(PROGRAM_ONE)
+
+    # pass 2: again, with timing, droop and the origin offset removed
+    alpha = angles(modulation, timing, word["phase"], word["freq"])
+    word.update(pass_two(y, ref, alpha, word["offset_i"], word["offset_q"]))
+    solver.run(PROGRAM_TWO)
+
+    # pass 3: apply all terms, error trace and statistics
+    alpha = angles(modulation, timing, word["phase"], word["freq"])
+    terms = {
+        "gain": word["gain"],
+        "droop": word["droop"],
+        "timing": word["slope"],
+        "offset_i": word["offset_i"],
+        "offset_q": word["offset_q"],
+        "inverse": word["inverse"],
+    }
+    trace, statistics = pass_three(modulation, y, ref, alpha, terms)
+    word.update(statistics)
+    solver.run(PROGRAM_GMSK if modulation == 0 else PROGRAM_LINEAR)
+
+    summary = [word[name] & ((1 << 30) - 1) for name in SUMMARY_WORDS]
+    return summary, trace
+
+
+# generated SystemVerilog tables
+
+def package_text():
+    def array(name, width, values, note):
+        body = ", ".join(f"{width}'d{v}" if v >= 0 else f"-{width}'sd{-v}" for v in values)
+        return [f"  // {note}", f"  localparam logic signed [{width - 1}:0] {name} [{len(values)}] = '{{{body}}};", ""]
+
+    lines = ["// Generated by model/maa_model/fit.py, do not edit", "package maa_fit_pkg;", ""]
+    lines += array("QUARTER_SINE", 16, QUARTER_SINE, "sin(i pi/64), Q15")
+    lines += array("QUARTER_SINE_2PI", 16, QUARTER_SINE_2PI, "2 pi sin(i pi/64), Q12")
+    lines += array("ATAN", 32, ATAN, "atan(2^-i) in 2 pi / 2^32")
+    lines += array("RECIPROCAL", 16, RECIPROCAL, "180/pi 1024 2^13 / mantissa, mantissa index i")
+    lines += [
+        f"  localparam int COUNT = {COUNT};",
+        f"  localparam int INVERSE_GAIN = {INVERSE_GAIN};",
+        f"  localparam int GAIN_Q16 = {GAIN_Q16};",
+        f"  localparam int FREQ_SCALE = {FREQ_SCALE};",
+        f"  localparam int DROOP_SCALE = {DROOP_SCALE};",
+        "",
+        "endpackage",
+        "",
+    ]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    root = pathlib.Path(__file__).resolve().parents[2]
+    parser.add_argument("--out", default=str(root / "rtl" / "maa_fit_pkg.sv"))
+    args = parser.parse_args()
+    pathlib.Path(args.out).write_text(package_text())
+
+
+if __name__ == "__main__":
+    main()
