@@ -23,9 +23,21 @@ QUARTER_SINE = tuple(round(16384 * math.sin(2 * math.pi * r / 256)) for r in ran
 UNIT_LEVEL = (1 / 8, 1 / 10, 1 / math.sqrt(10), 1 / math.sqrt(20))
 NORMALIZE = tuple(round(FRACTION * 65536 / unit) for unit in UNIT_LEVEL)
 
-# magnitude codes 1 to 3 are alphabet levels, code 4 is a training symbol
+# alphabet levels per component, on the grid of the branch metric
 LEVELS = ((8, 0, 0), (7, 10, 0), (1, 3, 0), (1, 3, 5))
-TRAINING_LEVEL = tuple(round(FRACTION / unit) for unit in UNIT_LEVEL)
+
+# symbol rotation per symbol in 1/256 turn
+ROTATION = (64, 48, 32, -32)
+
+# Feedback magnitudes in 1/16 level, by code 1 to 10. 8PSK: cos(i pi/8) of 1.0.
+# QAM: codes 1-3 levels 1, 3, 5, codes 4-8 diagonals (2 to 10)/sqrt(2), code 9
+# a training symbol, code 10 a training symbol on a diagonal.
+FEEDBACK_MAGNITUDE = (
+    (128,),
+    (160, 148, 113, 61),
+    (16, 48, 80, 23, 45, 68, 91, 113, 51, 36),
+    (16, 48, 80, 23, 45, 68, 91, 113, 72, 51),
+)
 
 EIGHT_PSK = ((10, 0), (7, 7), (0, 10), (-7, 7), (-10, 0), (-7, -7), (0, -10), (7, -7))
 
@@ -66,11 +78,18 @@ def sine_lookup(index):
     return ((high, low), (-low, high), (-high, -low), (low, -high))[quadrant]
 
 
-def matched_taps(pulse_c0, timing):
+def matched_taps(pulse_c0, timing, modulation):
+    """Real pulse taps and their complex form, which undoes the symbol rotation."""
     base = (timing + 4) >> 3
     offset = ((timing + 4) & 7) - 4
-    taps = [int(pulse_c0[abs(8 * j - offset)]) for j in range(-2, 3)]
-    return base, taps
+    real = []
+    complex_taps = []
+    for j in range(-2, 3):
+        c0 = int(pulse_c0[abs(8 * j - offset)])
+        c, s = sine_lookup((ROTATION[modulation] // 16 * (8 * j - offset)) & 255)
+        real.append(c0)
+        complex_taps.append((rounded_shift(c0 * c, 14), rounded_shift(c0 * s, 14)))
+    return base, real, complex_taps
 
 
 def reciprocal(modulation, gain, energy):
@@ -82,7 +101,7 @@ def reciprocal(modulation, gain, energy):
 
 def metric_inputs(out, modulation, pulse_c0, sync):
     out = np.asarray(out, dtype=np.int64)
-    base, taps = matched_taps(pulse_c0, int(sync["timing"]))
+    base, taps, complex_taps = matched_taps(pulse_c0, int(sync["timing"]), modulation)
     energy = sum(w * w for w in taps)
     assert energy >> 15 < 32768
     scale = reciprocal(modulation, int(sync["gain"]), energy)
@@ -94,8 +113,13 @@ def metric_inputs(out, modulation, pulse_c0, sync):
     samples = {}
     for n in range(SYMBOLS):
         first = base + 2 * n - 2
-        acc_i = sum(taps[j] * int(out[first + j, 0]) for j in range(5))
-        acc_q = sum(taps[j] * int(out[first + j, 1]) for j in range(5))
+        acc_i = 0
+        acc_q = 0
+        for j, (w_re, w_im) in enumerate(complex_taps):
+            d_i = int(out[first + j, 0])
+            d_q = int(out[first + j, 1])
+            acc_i += w_re * d_i - w_im * d_q
+            acc_q += w_re * d_q + w_im * d_i
         u_i = sat(rounded_shift(acc_i, 16), 16)
         u_q = sat(rounded_shift(acc_q, 16), 16)
 
@@ -112,7 +136,7 @@ def metric_inputs(out, modulation, pulse_c0, sync):
 
 
 def feedback_table(modulation, isi_terms):
-    magnitude = [FRACTION * level for level in LEVELS[modulation]] + [TRAINING_LEVEL[modulation]]
+    magnitude = list(FEEDBACK_MAGNITUDE[modulation]) + [0] * (10 - len(FEEDBACK_MAGNITUDE[modulation]))
     table = []
     for k in range(1, 5):
         row = [0] + [rounded_shift(int(isi_terms[k]) * m, 14) for m in magnitude]
@@ -120,12 +144,64 @@ def feedback_table(modulation, isi_terms):
     return table
 
 
-def level_code(modulation, level):
-    if level == 0:
-        return (0, 0)
-    magnitude = abs(level)
-    code = LEVELS[modulation].index(magnitude) + 1
-    return (1 if level < 0 else 0, code)
+def cosine_code(i):
+    """Sign and code of cos(i pi/8) for the 8PSK feedback."""
+    i &= 15
+    magnitude = (1, 2, 3, 4, 0, 4, 3, 2, 1)[i if i <= 8 else 16 - i]
+    return (1 if 4 < i < 12 else 0, magnitude)
+
+
+def grid_code(value):
+    return (1 if value < 0 else 0, (abs(value) + 1) // 2) if value else (0, 0)
+
+
+def diagonal_code(value):
+    return (1 if value < 0 else 0, 3 + abs(value) // 2) if value else (0, 0)
+
+
+def rotated_codes(modulation, entry, k, half):
+    """Feedback codes of a stored symbol k steps back, rotated by the symbol rotation.
+
+    entry is (training, index); a training entry's index is its bit. Half one runs
+    towards earlier symbols, so its ISI terms turn the other way.
+    """
+    training, index = entry
+    turn = k if half == 0 else -k
+    if modulation == 0:
+        sign = index
+        quarter = turn & 3
+        if quarter == 0:
+            return (sign, 1), (0, 0)
+        if quarter == 1:
+            return (0, 0), (sign, 1)
+        if quarter == 2:
+            return (1 - sign, 1), (0, 0)
+        return (0, 0), (1 - sign, 1)
+    if modulation == 1:
+        i = (8 * index if training else 2 * index) + 3 * turn
+        return cosine_code(i), cosine_code(i - 4)
+
+    eighth = (turn if modulation == 2 else -turn) & 7
+    if training:
+        x, y = (1 - 2 * index), 0
+    else:
+        size = 4 if modulation == 2 else 6
+        if size == 4:
+            g_i, g_q = index & 3, index >> 2
+        else:
+            g_i, g_q = QAM32_GRID[index]
+        x, y = 2 * g_i - (size - 1), 2 * g_q - (size - 1)
+    for _ in range(eighth >> 1):
+        x, y = -y, x
+    if training:
+        def code(v, diagonal):
+            return (1 if v < 0 else 0, 10 if diagonal else 9) if v else (0, 0)
+        if eighth & 1:
+            return code(x - y, True), code(x + y, True)
+        return code(x, False), code(y, False)
+    if eighth & 1:
+        return diagonal_code(x - y), diagonal_code(x + y)
+    return grid_code(x), grid_code(y)
 
 
 def qam_slice(y_i, y_q, subset, size):
@@ -192,12 +268,11 @@ def branch_metric(y_i, y_q, level_i, level_q):
     return 2 * (level_i * y_i + level_q * y_q) - FRACTION * (level_i * level_i + level_q * level_q)
 
 
-def run_half(modulation, samples, order, edge_bits, table, stats):
+def run_half(modulation, samples, order, edge_bits, table, stats, half):
     # every state starts on the training symbols beside the half
-    training = [(bit, 4) for bit in edge_bits]
     metric = [0] * STATES
     exact = [0] * STATES
-    survivor = [[(code, (0, 0)) for code in training] for _ in range(STATES)]
+    survivor = [[(1, bit) for bit in edge_bits] for _ in range(STATES)]
     decisions = []
 
     for n in order:
@@ -209,7 +284,7 @@ def run_half(modulation, samples, order, edge_bits, table, stats):
             feedback_i = 0
             feedback_q = 0
             for k in range(4):
-                (sign_i, code_i), (sign_q, code_q) = survivor[state][k]
+                (sign_i, code_i), (sign_q, code_q) = rotated_codes(modulation, survivor[state][k], k + 1, half)
                 term_i = table[k][code_i]
                 term_q = table[k][code_q]
                 feedback_i += -term_i if sign_i else term_i
@@ -246,8 +321,7 @@ def run_half(modulation, samples, order, edge_bits, table, stats):
             previous, index, level_i, level_q, _ = candidates[x]
             new_metric[state] = wrap(sum_1 if x else sum_0, METRIC_BITS)
             new_exact[state] = true_1 if x else true_0
-            head = (level_code(modulation, level_i), level_code(modulation, level_q))
-            new_survivor[state] = [head] + survivor[previous][:3]
+            new_survivor[state] = [(0, index)] + survivor[previous][:3]
             word[state] = (x << 5) | index
         metric = new_metric
         exact = new_exact
@@ -289,8 +363,8 @@ def detect(out, modulation, tsc_bits, isi_terms, pulse_c0, sync, stats=None, tra
     table = feedback_table(modulation, isi_terms)
 
     # symbols 61 to 64 lie next to half one, 86 down to 83 next to half two
-    first, first_decisions = run_half(modulation, samples, HALF_ONE, bits[:4], table, stats)
-    second, second_decisions = run_half(modulation, samples, HALF_TWO, bits[::-1][:4], table, stats)
+    first, first_decisions = run_half(modulation, samples, HALF_ONE, bits[:4], table, stats, 0)
+    second, second_decisions = run_half(modulation, samples, HALF_TWO, bits[::-1][:4], table, stats, 1)
 
     symbols = []
     for n in range(SYMBOLS):
@@ -307,3 +381,130 @@ def detect(out, modulation, tsc_bits, isi_terms, pulse_c0, sync, stats=None, tra
         trace["table"] = table
         trace["decisions"] = (first_decisions, second_decisions)
     return symbols
+
+
+def write_quarter_sine(path):
+    lines = [
+        "// Generated by model/maa_model/detector.py (write_quarter_sine), do not edit",
+        "module maa_quarter_sine (",
+        "  input  logic [6:0]  step,",
+        "  output logic [14:0] value",
+        ");",
+        "",
+        "  always_comb begin",
+        "    case (step)",
+    ]
+    for r, v in enumerate(QUARTER_SINE):
+        lines.append(f"      7'd{r}: value = 15'd{v};")
+    lines += [
+        "      default: value = 15'd16384;",
+        "    endcase",
+        "  end",
+        "",
+        "endmodule",
+    ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# unit bench vectors
+
+def ideal_sync(burst, out):
+    """Sync results from the generator's own parameters, gain fitted to the buffer."""
+    from . import signal, tables
+
+    m = np.arange(len(out))
+    t = (m - 20) / 2 - burst.lag
+    values = signal.symbol_values(burst.modulation, signal.burst_symbols(burst))
+    ideal = np.zeros(len(m), dtype=complex)
+    theta = tables.SYMBOL_ROTATION[burst.modulation]
+    for n in range(SYMBOLS):
+        ideal += values[n] * tables.combined_c0(t - n) * np.exp(-1j * theta * (t - n))
+    omega = 2 * math.pi * burst.frequency / tables.SYMBOL_RATE
+    ideal *= np.exp(1j * (burst.phase + omega * (t - 73.5)))
+    measured = out[:, 0] + 1j * out[:, 1]
+    gain = float(np.real(np.vdot(ideal, measured)) / np.real(np.vdot(ideal, ideal)))
+    return {
+        "ok": 1,
+        "timing": int(round(160 + 16 * burst.lag)),
+        "gain": int(round(gain)),
+        "phase": int(round(burst.phase / (2 * math.pi) * 65536)) % 65536,
+        "freq": int(round(omega / (2 * math.pi) * (1 << 20))),
+    }
+
+
+def bench_case(burst):
+    from . import frontend, signal, tables
+
+    window = signal.window(burst)
+    out = frontend.frontend(window, burst.modulation, tables.FILTER)
+    sync = ideal_sync(burst, out)
+    tsc_bits = list(tables.TSC[burst.tsc])
+    isi_terms = tables.ISI[burst.modulation]
+    stats = new_stats()
+    trace = {}
+    symbols = detect(out, burst.modulation, tsc_bits, isi_terms, tables.PULSE0, sync, stats, trace)
+    return out, sync, symbols, trace, stats
+
+
+def write_case(path, burst):
+    from . import tables
+
+    out, sync, symbols, trace, stats = bench_case(burst)
+    words = [0] * 768
+    words[0] = burst.modulation
+    words[1] = burst.tsc
+    words[2] = sync["timing"]
+    words[3] = sync["gain"]
+    words[4] = sync["phase"]
+    words[5] = sync["freq"] & 0xFFFF
+    for t, bits in enumerate(tables.TSC):
+        words[8 + t] = tables.tsc_word(bits)
+    for m in range(4):
+        for k in range(5):
+            words[16 + 5 * m + k] = tables.ISI[m][k] & 0xFFFF
+    for q, value in enumerate(tables.PULSE0):
+        words[64 + q] = value & 0xFFFF
+    for a in range(168):
+        fields = [out[2 * a, 0], out[2 * a, 1], out[2 * a + 1, 0], out[2 * a + 1, 1]]
+        word = 0
+        for value in fields:
+            word = (word << 16) | (int(value) & 0xFFFF)
+        words[128 + a] = word
+    for n, symbol in enumerate(symbols):
+        words[320 + n] = symbol
+    for n, (y_i, y_q) in trace["samples"].items():
+        words[512 + n] = ((y_i & 0x7FF) << 11) | (y_q & 0x7FF)
+    with open(path, "w") as handle:
+        handle.write("\n".join(f"{w:016x}" for w in words) + "\n")
+    return symbols, stats
+
+
+def bench_bursts():
+    from .signal import Burst
+
+    bursts = []
+    for modulation in range(4):
+        bursts.append(Burst(modulation, tsc=modulation, seed=11 + modulation))
+        bursts.append(Burst(modulation, tsc=(modulation + 5) % 8, seed=21 + modulation, lag=-3.3125,
+                            phase=2.5, frequency=150.0, amplitude=5000.0))
+        bursts.append(Burst(modulation, tsc=7, seed=31 + modulation, lag=6.8, phase=-1.0,
+                            frequency=-199.0, amplitude=12000.0, pattern="alternate"))
+    return bursts
+
+
+def main():
+    import sys
+
+    from . import signal
+
+    directory = sys.argv[1]
+    for number, burst in enumerate(bench_bursts()):
+        symbols, stats = write_case(f"{directory}/case_{number}.hex", burst)
+        errors = sum(1 for a, b in zip(symbols, signal.burst_symbols(burst)) if a != b)
+        print(f"case {number} modulation {burst.modulation} symbol errors {errors} "
+              f"compare {stats['compare_max']} spread {stats['spread_max']}")
+
+
+if __name__ == "__main__":
+    main()
