@@ -50,4 +50,9 @@ if build mbist rtl/maa_mbist.sv $ring $wide $survivor $trace $core1p $core2p; th
   run mbist break_hold reject
 fi
 
+if build capture rtl/maa_capture.sv $ring $core2p; then
+  run capture
+  run capture break_snapshot reject
+fi
+
 exit $failed
