@@ -317,6 +317,7 @@ module maa_bus_tb;
   logic [31:0] q_rdata [QUEUE];
   int          q_count = 0;
   logic        check_model = 1'b1;
+  logic        start_now = 1'b0;
 
   task automatic queue_clear();
     q_count = 0;
@@ -364,7 +365,7 @@ module maa_bus_tb;
     expect_error = (q_size[i] != 3'd2) || !mapped || (q_write[i] && !writable)
                    || (q_write[i] && is_table && (m_run || busy));
     if (hresp !== expect_error) begin
-      fail($sformatf("%s 0x%03h size %0d: response %0b, expected %0b",
+      fail($sformatf("%0s 0x%03h size %0d: response %0b, expected %0b",
                      q_write[i] ? "write" : "read", q_addr[i], q_size[i], hresp, expect_error));
     end else if (!expect_error && !q_write[i] && hrdata !== value) begin
       fail($sformatf("read 0x%03h: 0x%08h, expected 0x%08h", q_addr[i], hrdata, value));
@@ -381,8 +382,11 @@ module maa_bus_tb;
     next    = 0;
     current = 0;
     pending = 1'b0;
-    @(posedge hclk);
-    #2;
+    if (!start_now) begin
+      @(posedge hclk);
+      #2;
+    end
+    start_now = 1'b0;
     drive_address(0);
     while (1) begin
       @(posedge hclk);
@@ -513,7 +517,7 @@ module maa_bus_tb;
   int outcome_okay = 0;
   int outcome_error = 0;
 
-  task automatic core_reset_case(input logic write, input realtime width, input realtime offset);
+  task automatic core_reset_case(input logic write, input realtime width, input realtime offset, input logic late);
     logic [31:0] value;
     logic        mapped;
     logic        writable;
@@ -521,7 +525,8 @@ module maa_bus_tb;
     logic [31:0] prior;
     int          errors;
     string       where;
-    where = $sformatf("core reset %0.0f ns at +%0.0f ns during %s", width, offset, write ? "write" : "read");
+    where = $sformatf("core reset %0.0f ns at +%0.1f ns during a %0s", width, offset, write ? "write" : "read");
+    if (late) where = {where, ", flag seen late"};
     value = 32'h0000_5a00 | int'(offset * 3.0);
     if (!write) begin
       single(1'b1, TARGET, value);
@@ -540,6 +545,15 @@ module maa_bus_tb;
         #(width);
         core_rst_n   = 1'b1;
         release_time = $realtime;
+      end
+      // A metastable first flop that settles to its old value makes the
+      // flag reach the state machine one hclk edge later.
+      if (late) begin
+        #(offset);
+        force u_ahb.u_ready_sync.meta = 1'b1;
+        @(posedge hclk);
+        #1;
+        release u_ahb.u_ready_sync.meta;
       end
     join
     model_reset();
@@ -579,7 +593,7 @@ module maa_bus_tb;
     logic [31:0] sentinel;
     int          errors;
     string       where;
-    where     = $sformatf("bus reset %0.0f ns at +%0.0f ns during %s", width, offset, write ? "write" : "read");
+    where     = $sformatf("bus reset %0.0f ns at +%0.1f ns during a %0s", width, offset, write ? "write" : "read");
     old_value = 32'h0000_3c00 | int'(offset * 5.0);
     new_value = 32'h0000_c300 | int'(offset * 7.0);
     sentinel  = 32'h0000_7e00 | int'(offset);
@@ -627,9 +641,11 @@ module maa_bus_tb;
   endtask
 
   // Access in the first cycle after a reset on an idle bus
+  // Back-to-back transfers from the first hclk cycle after the reset ends.
+  // Only the first gets ERROR, the rest wait for the core if needed.
   task automatic core_reset_idle(input realtime width);
-    int errors;
     string where;
+    int    errors;
     where = $sformatf("first access after a %0.0f ns core reset", width);
     @(posedge hclk);
     #3;
@@ -639,22 +655,26 @@ module maa_bus_tb;
     model_reset();
     clear_stores();
     check_model = 1'b0;
+    if (width < 14.0) #(14.0 - width);
+    else #(34.0 - width);
+    queue_clear();
+    for (int i = 0; i < 4; i++) queue_add(1'b1, FOLLOW, 32'h0000_0070 + i, 3'd2, 2'b10);
+    start_now = 1'b1;
+    run_queue();
     errors = 0;
-    do begin
-      single(1'b1, FOLLOW, 32'h0000_0077);
-      if (q_error[0] === 1'b1) errors++;
-      if (q_error[0] === 1'b1 && stores[FOLLOW[11:2]] != 0) fail({where, ": ERROR write was stored"});
-    end while (q_error[0] !== 1'b0 && errors < 10);
-    if (errors == 0) fail({where, ": accepted while the core was in reset"});
-    if (stores[FOLLOW[11:2]] != 1) fail({where, ": write not stored exactly once"});
-    $display("%s: %0d ERROR responses, then OKAY", where, errors);
-    model_write(FOLLOW, 32'h0000_0077);
+    for (int i = 0; i < 4; i++) if (q_error[i] === 1'b1) errors++;
+    if (q_error[0] !== 1'b1 || q_error[1] !== 1'b0 || q_error[2] !== 1'b0 || q_error[3] !== 1'b0) begin
+      fail($sformatf("%s: responses %b%b%b%b, expected ERROR OKAY OKAY OKAY", where,
+                     q_error[0], q_error[1], q_error[2], q_error[3]));
+    end
+    if (stores[FOLLOW[11:2]] != 4 - errors) fail({where, ": stores differ from OKAY responses"});
+    $display("%s: %0d ERROR response, then OKAY", where, errors);
+    model_write(FOLLOW, 32'h0000_0073);
     check_model = 1'b1;
     check_outputs(where);
   endtask
 
   task automatic bus_reset_idle(input realtime width);
-    int errors;
     string where;
     where = $sformatf("first access after a %0.0f ns bus reset", width);
     @(posedge hclk);
@@ -662,17 +682,21 @@ module maa_bus_tb;
     hresetn = 1'b0;
     #(width);
     hresetn = 1'b1;
-    @(posedge hclk);
-    @(posedge hclk);
+
+    // The master keeps the two synchronizer edges idle.
+    while (hrst_sync_n !== 1'b1) @(posedge hclk);
+    #2;
     check_model = 1'b0;
-    errors = 0;
-    do begin
-      single(1'b0, FOLLOW, 32'h0);
-      if (q_error[0] === 1'b1) errors++;
-    end while (q_error[0] !== 1'b0 && errors < 10);
+    queue_clear();
+    for (int i = 0; i < 3; i++) queue_add(1'b0, FOLLOW, 32'h0, 3'd2, 2'b10);
+    start_now = 1'b1;
+    run_queue();
     check_model = 1'b1;
-    if (q_error[0] !== 1'b0 || q_rdata[0] !== 32'h0000_0077) fail({where, ": first OKAY read wrong"});
-    $display("%s: %0d ERROR responses, then OKAY", where, errors);
+    if (q_error[0] !== 1'b1 || q_error[1] !== 1'b0 || q_error[2] !== 1'b0) begin
+      fail($sformatf("%s: responses %b%b%b, expected ERROR OKAY OKAY", where, q_error[0], q_error[1], q_error[2]));
+    end
+    if (q_rdata[1] !== 32'h0000_0073 || q_rdata[2] !== 32'h0000_0073) fail({where, ": read data wrong"});
+    $display("%s: 1 ERROR response, then OKAY", where);
   endtask
 
   // Scenario
@@ -697,6 +721,17 @@ module maa_bus_tb;
     repeat (4) @(posedge hclk);
     if (hrdata !== 32'h0 || hreadyout !== 1'b1 || hresp !== 1'b0) fail("AHB outputs not at reset values");
     wait_core_ready();
+
+    // Transfer length in hclk cycles, address phase included
+    begin
+      realtime start;
+      start = $realtime;
+      single(1'b0, 12'h000, 32'h0);
+      $display("read of ID: %0.1f hclk cycles", ($realtime - start) / 20.0);
+      start = $realtime;
+      single(1'b1, 12'h004, 32'h0);
+      $display("write of CTRL: %0.1f hclk cycles", ($realtime - start) / 20.0);
+    end
 
     // Reset values and readback of every address
     check_outputs("after reset");
@@ -817,15 +852,17 @@ module maa_bus_tb;
 
     // Resets of one domain alone in mid-transfer, swept over the handshake
     foreach (widths[i]) begin
-      for (realtime offset = 0.0; offset < 320.0; offset += 6.3) begin
-        core_reset_case(1'b1, widths[i], offset);
-        core_reset_case(1'b0, widths[i], offset);
+      for (realtime offset = 0.0; offset < 320.0; offset += 2.7) begin
+        core_reset_case(1'b1, widths[i], offset, 1'b0);
+        core_reset_case(1'b0, widths[i], offset, 1'b0);
+        core_reset_case(1'b1, widths[i], offset, 1'b1);
+        core_reset_case(1'b0, widths[i], offset, 1'b1);
       end
     end
     $display("core reset cases: %0d OKAY and %0d ERROR outcomes, at most %0d ERROR before the next OKAY",
              outcome_okay, outcome_error, most_errors_after_core_reset);
     foreach (widths[i]) begin
-      for (realtime offset = 0.0; offset < 320.0; offset += 6.3) begin
+      for (realtime offset = 0.0; offset < 320.0; offset += 2.7) begin
         bus_reset_case(1'b1, widths[i], offset);
         bus_reset_case(1'b0, widths[i], offset);
       end
