@@ -195,8 +195,12 @@ module maa_sequencer (
     endcase
 
     if (front_post) begin
-      front_state_next   = front_last ? FRONT_IDLE : FRONT_TURN;
       front_carrier_next = front_carrier + 2'd1;
+      if (front_last) begin
+        front_state_next = FRONT_IDLE;
+      end else begin
+        front_state_next = FRONT_TURN;
+      end
     end
 
     if (accept) begin
