@@ -451,7 +451,7 @@ def write_case(path, burst):
     from . import tables
 
     out, sync, symbols, trace, stats = bench_case(burst)
-    words = [0] * 768
+    words = [0] * 1024
     words[0] = burst.modulation
     words[1] = burst.tsc
     words[2] = sync["timing"]
@@ -475,6 +475,13 @@ def write_case(path, burst):
         words[320 + n] = symbol
     for n, (y_i, y_q) in trace["samples"].items():
         words[512 + n] = ((y_i & 0x7FF) << 11) | (y_q & 0x7FF)
+    for half, decisions in enumerate(trace["decisions"]):
+        for step, word in enumerate(decisions):
+            for memory in range(2):
+                value = 0
+                for state in range(8):
+                    value |= word[8 * memory + state] << (6 * state)
+                words[768 + 128 * half + 2 * step + memory] = value
     with open(path, "w") as handle:
         handle.write("\n".join(f"{w:016x}" for w in words) + "\n")
     return symbols, stats

@@ -1,0 +1,1011 @@
+// Symbol detector. Metric preparation runs the matched filter, phase ramp
+// removal and normalization on the shared multipliers and stores one sample
+// per symbol in spare survivor words. The trellis then runs outward from the
+// midamble in two halves with per-survivor feedback, writing 96 decision bits
+// per step, and a traceback per half stores the decided symbols for the fit.
+module maa_detector #(
+  parameter int NUM_ACS = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         mem_hold,
+  input  logic         start,
+  output logic         done,
+  input  logic [1:0]   modulation,
+  input  logic [2:0]   tsc,
+  input  logic [207:0] tsc_table,
+  input  logic [319:0] isi_table,
+  input  logic [655:0] pulse_c0_table,
+  input  logic [8:0]   sync_timing,
+  input  logic [15:0]  sync_gain,
+  input  logic [15:0]  sync_phase,
+  input  logic [15:0]  sync_freq,
+  output logic         bb_rd_en,
+  output logic [8:0]   bb_rd_addr,
+  input  logic [63:0]  bb_rd_data,
+  output logic [127:0] mac_a,
+  output logic [127:0] mac_b,
+  output logic [15:0]  mac_op,
+  input  logic [319:0] mac_acc,
+  input  logic         symbol_rd_en,
+  input  logic [7:0]   symbol_rd_index,
+  output logic [4:0]   symbol_rd_data,
+  input  logic [29:0]  bist_ctl,
+  output logic [1:0]   bist_mismatch
+);
+
+  localparam int STEPS = 61;
+  localparam int METRIC_W = 20;
+  localparam int WIDTH = NUM_ACS / 2;
+  localparam int GROUPS = 16 / NUM_ACS;
+  localparam int BATCHES = 2 * GROUPS;
+  localparam int LAST_CYCLE = 2 * GROUPS + 2;
+
+  localparam logic [1:0] OP_HOLD = 2'd0;
+  localparam logic [1:0] OP_LOAD = 2'd1;
+  localparam logic [1:0] OP_ADD  = 2'd2;
+  localparam logic [1:0] OP_SUB  = 2'd3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SETUP,
+    PREPARE,
+    FETCH,
+    TRELLIS,
+    BEST,
+    TRACE
+  } stage_t;
+
+  stage_t stage;
+  logic   half;
+
+  // ------------------------------------------------------------------
+  // burst constants
+  // ------------------------------------------------------------------
+
+  logic [25:0]        training;
+  logic signed [15:0] tap_window [6];
+  logic [5:0]         word_offset;
+
+  logic [3:0]  tap_offset;
+  logic [5:0]  centre;
+  logic        centre_odd;
+
+  // symbol n is centred at output 2n + centre + offset/8
+  assign centre = 6'((10'(sync_timing) + 10'd4) >> 3);
+  assign tap_offset = 4'(((sync_timing + 9'd4) & 9'd7) - 9'd4);
+  assign centre_odd = centre[0];
+
+  function automatic logic signed [15:0] pulse(input logic [4:0] q);
+    pulse = $signed(pulse_c0_table[16*q +: 16]);
+  endfunction
+
+  // distance of tap j from the centre in 1/16 symbol
+  function automatic logic [4:0] tap_distance(input int j, input logic [3:0] offset);
+    logic signed [6:0] distance;
+    distance = 7'(8 * j) - 7'($signed(offset));
+    tap_distance = distance[6] ? 5'(-distance) : 5'(distance);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (stage == IDLE && start) begin
+      training <= tsc_table[26*tsc +: 26];
+      word_offset <= centre[5:1];
+      for (int p = 0; p < 6; p++) begin
+        if (p - int'(centre_odd) >= 0 && p - int'(centre_odd) <= 4) begin
+          tap_window[p] <= pulse(tap_distance(p - int'(centre_odd) - 2, tap_offset));
+        end else begin
+          tap_window[p] <= '0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // setup on the multipliers: energy, complex taps, feedback, angles
+  // ------------------------------------------------------------------
+
+  logic [5:0]         setup_count;
+  logic signed [15:0] tap_real [6];
+  logic signed [15:0] tap_imag [6];
+  logic signed [9:0]  feedback [4][11];
+  logic [20:0]        angle_first;
+  logic [20:0]        angle_second;
+  logic [15:0]        energy_high;
+  logic [15:0]        divisor;
+  logic [23:0]        dividend;
+  logic [16:0]        remainder;
+  logic [23:0]        quotient;
+  logic [14:0]        scale;
+
+  function automatic logic [39:0] lane_acc(input int lane);
+    lane_acc = mac_acc[40*lane +: 40];
+  endfunction
+
+  // feedback magnitudes in 1/16 level by code 1 to 10
+  function automatic logic [7:0] magnitude(input logic [1:0] kind, input logic [3:0] code);
+    logic [7:0] table_entry [4][10];
+    table_entry[0] = '{8'd128, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0};
+    table_entry[1] = '{8'd160, 8'd148, 8'd113, 8'd61, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0};
+    table_entry[2] = '{8'd16, 8'd48, 8'd80, 8'd23, 8'd45, 8'd68, 8'd91, 8'd113, 8'd51, 8'd36};
+    table_entry[3] = '{8'd16, 8'd48, 8'd80, 8'd23, 8'd45, 8'd68, 8'd91, 8'd113, 8'd72, 8'd51};
+    magnitude = table_entry[kind][code - 4'd1];
+  endfunction
+
+  function automatic logic [23:0] normalizer(input logic [1:0] kind);
+    case (kind)
+      2'd0:    normalizer = 24'd8388608;
+      2'd1:    normalizer = 24'd10485760;
+      2'd2:    normalizer = 24'd3315888;
+      default: normalizer = 24'd4689374;
+    endcase
+  endfunction
+
+  // phase of each tap in 1/256 turn, undoing the symbol rotation over the tap's offset
+  logic signed [3:0] rotation_step;
+  logic [7:0]        tap_angle;
+  logic signed [6:0] tap_position;
+
+  always_comb begin
+    case (modulation)
+      2'd0:    rotation_step = 4'sd4;
+      2'd1:    rotation_step = 4'sd3;
+      2'd2:    rotation_step = 4'sd2;
+      default: rotation_step = -4'sd2;
+    endcase
+  end
+
+  assign tap_position = 7'sd8 * (7'(setup_count[2:0]) - 7'(centre_odd) - 7'sd2) - 7'($signed(tap_offset));
+  assign tap_angle = 8'(11'(tap_position) * 11'(rotation_step));
+
+  logic [16:0] trial;
+
+  assign trial = {remainder[15:0], dividend[23]} - {1'b0, divisor};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_count <= '0;
+    end else if (stage == SETUP) begin
+      setup_count <= setup_count + 6'd1;
+    end else begin
+      setup_count <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage == SETUP) begin
+      if (setup_count >= 6'd4 && setup_count <= 6'd9) begin
+        tap_real[setup_count-6'd4] <= 16'((lane_acc(7) + 40'd8192) >> 14);
+        tap_imag[setup_count-6'd4] <= 16'((lane_acc(6) + 40'd8192) >> 14);
+      end
+
+      // feedback terms, one lane per ISI term
+      if (setup_count >= 6'd4 && setup_count <= 6'd13) begin
+        for (int k = 1; k <= 4; k++) begin
+          feedback[k-1][setup_count-6'd3] <= 10'((lane_acc(k) + 40'd8192) >> 14);
+        end
+      end
+
+      if (setup_count == 6'd5) begin
+        angle_first <= lane_acc(5)[20:0];
+      end
+      if (setup_count == 6'd7) begin
+        angle_second <= lane_acc(5)[20:0];
+      end
+
+      if (setup_count == 6'd9) begin
+        energy_high <= lane_acc(0)[30:15];
+      end
+
+      // restoring division, one quotient bit per cycle
+      if (setup_count == 6'd14) begin
+        divisor <= lane_acc(0)[29:14];
+        dividend <= normalizer(modulation);
+        remainder <= '0;
+      end
+      if (setup_count >= 6'd15 && setup_count <= 6'd38) begin
+        dividend <= dividend << 1;
+        if (!trial[16]) begin
+          remainder <= trial;
+          quotient <= {quotient[22:0], 1'b1};
+        end else begin
+          remainder <= {remainder[15:0], dividend[23]};
+          quotient <= {quotient[22:0], 1'b0};
+        end
+      end
+      if (setup_count == 6'd39) begin
+        scale <= (quotient[23:15] != '0) ? 15'h7fff : quotient[14:0];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_feedback_zero
+    assign feedback[k][0] = '0;
+  end
+
+  // ------------------------------------------------------------------
+  // metric preparation, one symbol every four cycles
+  // ------------------------------------------------------------------
+
+  logic [6:0]  issue_symbol;
+  logic [1:0]  issue_word;
+  logic [23:0] event_line;
+  logic [6:0]  rotate_symbol;
+  logic [20:0] rotate_angle;
+  logic [6:0]  write_symbol;
+
+  logic signed [15:0] filtered_i;
+  logic signed [15:0] filtered_q;
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+  logic signed [15:0] rotated_i;
+  logic signed [15:0] rotated_q;
+  logic signed [10:0] prepared_i;
+  logic signed [10:0] prepared_q;
+
+  // processing order: symbols 60 down to 0, then 87 up to 147
+  function automatic logic [7:0] symbol_of(input logic [6:0] k);
+    symbol_of = (k <= 7'd60) ? 8'd60 - 8'(k) : 8'(k) + 8'd26;
+  endfunction
+
+  // sample and symbol store address in spare survivor words
+  function automatic logic [7:0] store_address(input logic [7:0] n);
+    store_address = (n <= 8'd60) ? n + 8'd64 : n + 8'd105;
+  endfunction
+
+  logic issuing;
+
+  assign issuing = (stage == PREPARE) && (issue_symbol < 7'd122) && (issue_word != 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_symbol <= '0;
+      issue_word <= '0;
+      event_line <= '0;
+      bb_rd_en <= 1'b0;
+    end else begin
+      event_line <= {event_line[22:0], issuing && issue_word == 2'd0};
+      bb_rd_en <= issuing;
+      if (stage == PREPARE) begin
+        issue_word <= issue_word + 2'd1;
+        if (issue_word == 2'd3) begin
+          issue_symbol <= issue_symbol + 7'd1;
+        end
+      end else begin
+        issue_symbol <= '0;
+        issue_word <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issuing) begin
+      bb_rd_addr <= 9'(symbol_of(issue_symbol)) - 9'd1 + 9'(word_offset) + 9'(issue_word);
+    end
+  end
+
+  // sine and cosine, rounded to 1/256 turn
+  logic [7:0]  angle_index;
+  logic [14:0] sine_low;
+  logic [14:0] sine_high;
+  logic signed [15:0] lookup_cosine;
+  logic signed [15:0] lookup_sine;
+
+  assign angle_index = (stage == SETUP) ? tap_angle : 8'((rotate_angle + 21'd4096) >> 13);
+
+  maa_quarter_sine u_sine_low (
+    .step ({1'b0, angle_index[5:0]}),
+    .value(sine_low)
+  );
+
+  maa_quarter_sine u_sine_high (
+    .step (7'd64 - {1'b0, angle_index[5:0]}),
+    .value(sine_high)
+  );
+
+  always_comb begin
+    case (angle_index[7:6])
+      2'd0: begin lookup_cosine = 16'(sine_high); lookup_sine = 16'(sine_low); end
+      2'd1: begin lookup_cosine = -16'(sine_low); lookup_sine = 16'(sine_high); end
+      2'd2: begin lookup_cosine = -16'(sine_high); lookup_sine = -16'(sine_low); end
+      default: begin lookup_cosine = 16'(sine_low); lookup_sine = -16'(sine_high); end
+    endcase
+  end
+
+  logic signed [35:0] filter_sum_i;
+  logic signed [35:0] filter_sum_q;
+  logic signed [35:0] rotate_sum_i;
+  logic signed [35:0] rotate_sum_q;
+
+  function automatic logic signed [35:0] lane_value(input int lane);
+    lane_value = $signed(lane_acc(lane)[35:0]);
+  endfunction
+
+  assign filter_sum_i = lane_value(0) - lane_value(1) + lane_value(4) - lane_value(5) + 36'sd32768;
+  assign filter_sum_q = lane_value(2) + lane_value(3) + lane_value(6) + lane_value(7) + 36'sd32768;
+  assign rotate_sum_i = lane_value(0) + lane_value(1) + 36'sd8192;
+  assign rotate_sum_q = lane_value(2) - lane_value(3) + 36'sd8192;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [35:0] value);
+    if (value > 36'sd32767) begin
+      saturate16 = 16'sh7fff;
+    end else if (value < -36'sd32768) begin
+      saturate16 = 16'sh8000;
+    end else begin
+      saturate16 = 16'(value);
+    end
+  endfunction
+
+  function automatic logic signed [10:0] saturate11(input logic signed [35:0] value);
+    if (value > 36'sd1023) begin
+      saturate11 = 11'sh3ff;
+    end else if (value < -36'sd1024) begin
+      saturate11 = 11'sh400;
+    end else begin
+      saturate11 = 11'(value);
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotate_symbol <= '0;
+      write_symbol <= '0;
+    end else if (stage != PREPARE) begin
+      rotate_symbol <= '0;
+      write_symbol <= '0;
+    end else begin
+      if (event_line[9]) begin
+        rotate_symbol <= rotate_symbol + 7'd1;
+      end
+      if (event_line[23]) begin
+        write_symbol <= write_symbol + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage == SETUP) begin
+      rotate_angle <= angle_first;
+    end else if (event_line[9]) begin
+      if (rotate_symbol == 7'd60) begin
+        rotate_angle <= angle_second;
+      end else if (rotate_symbol < 7'd60) begin
+        rotate_angle <= rotate_angle - 21'($signed({sync_freq, 1'b0}));
+      end else begin
+        rotate_angle <= rotate_angle + 21'($signed({sync_freq, 1'b0}));
+      end
+    end
+
+    if (event_line[9]) begin
+      filtered_i <= saturate16(filter_sum_i >>> 16);
+      filtered_q <= saturate16(filter_sum_q >>> 16);
+      cosine <= lookup_cosine;
+      sine <= lookup_sine;
+    end
+
+    if (event_line[14]) begin
+      rotated_i <= saturate16(rotate_sum_i >>> 14);
+      rotated_q <= saturate16(rotate_sum_q >>> 14);
+    end
+
+    if (event_line[22]) begin
+      prepared_i <= saturate11((lane_value(4) + 36'sd32768) >>> 16);
+      prepared_q <= saturate11((lane_value(5) + 36'sd32768) >>> 16);
+    end
+  end
+
+  // multiplier operands, all from registers
+  logic [1:0] data_word;
+  logic       data_valid;
+
+  assign data_valid = event_line[3] || event_line[4] || event_line[5];
+
+  always_comb begin
+    data_word = 2'd0;
+    if (event_line[4]) begin
+      data_word = 2'd1;
+    end
+    if (event_line[5]) begin
+      data_word = 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_op <= '0;
+    end else begin
+      mac_op <= '0;
+      if (stage == SETUP) begin
+        if (setup_count <= 6'd5) begin
+          mac_op[1:0] <= (setup_count == 6'd0) ? OP_LOAD : OP_ADD;
+          mac_op[15:12] <= {OP_LOAD, OP_LOAD};
+        end
+        if (setup_count <= 6'd9) begin
+          mac_op[9:2] <= {4{OP_LOAD}};
+        end
+        case (setup_count)
+          6'd0:    mac_op[11:10] <= OP_LOAD;
+          6'd1:    mac_op[11:10] <= OP_SUB;
+          6'd2:    mac_op[11:10] <= OP_LOAD;
+          6'd3:    mac_op[11:10] <= OP_ADD;
+          6'd10:   mac_op[1:0] <= OP_LOAD;
+          default: ;
+        endcase
+      end
+      if (data_valid) begin
+        mac_op <= event_line[3] ? {8{OP_LOAD}} : {8{OP_ADD}};
+      end
+      if (event_line[10]) begin
+        mac_op[7:0] <= {4{OP_LOAD}};
+      end
+      if (event_line[18]) begin
+        mac_op[11:8] <= {OP_LOAD, OP_LOAD};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage == SETUP) begin
+      if (setup_count <= 6'd5) begin
+        mac_a[15:0] <= tap_window[setup_count[2:0]];
+        mac_b[15:0] <= tap_window[setup_count[2:0]];
+        mac_a[111:96] <= tap_window[setup_count[2:0]];
+        mac_b[111:96] <= lookup_sine;
+        mac_a[127:112] <= tap_window[setup_count[2:0]];
+        mac_b[127:112] <= lookup_cosine;
+      end
+      for (int k = 1; k <= 4; k++) begin
+        mac_a[16*k +: 16] <= isi_table[16*(5*modulation + k) +: 16];
+        mac_b[16*k +: 16] <= 16'(magnitude(modulation, 4'(setup_count) + 4'd1));
+      end
+      mac_a[95:80] <= setup_count[0] ? sync_freq : sync_phase;
+      mac_b[95:80] <= setup_count[0] ? 16'd27 : 16'd32;
+      if (setup_count == 6'd10) begin
+        mac_a[15:0] <= {1'b0, sync_gain[15:1]};
+        mac_b[15:0] <= energy_high;
+      end
+    end
+
+    // matched filter, both outputs of a word at once
+    if (data_valid) begin
+      for (int half_word = 0; half_word < 2; half_word++) begin
+        mac_a[64*half_word +: 16] <= tap_real[2*data_word + 2'(half_word)];
+        mac_a[64*half_word + 16 +: 16] <= tap_imag[2*data_word + 2'(half_word)];
+        mac_a[64*half_word + 32 +: 16] <= tap_real[2*data_word + 2'(half_word)];
+        mac_a[64*half_word + 48 +: 16] <= tap_imag[2*data_word + 2'(half_word)];
+        mac_b[64*half_word +: 16] <= bb_rd_data[63 - 32*half_word -: 16];
+        mac_b[64*half_word + 16 +: 16] <= bb_rd_data[47 - 32*half_word -: 16];
+        mac_b[64*half_word + 32 +: 16] <= bb_rd_data[47 - 32*half_word -: 16];
+        mac_b[64*half_word + 48 +: 16] <= bb_rd_data[63 - 32*half_word -: 16];
+      end
+    end
+
+    // phase ramp removal and normalization use the slot the filter leaves free
+    if (event_line[10]) begin
+      mac_a[15:0] <= filtered_i;
+      mac_b[15:0] <= cosine;
+      mac_a[31:16] <= filtered_q;
+      mac_b[31:16] <= sine;
+      mac_a[47:32] <= filtered_q;
+      mac_b[47:32] <= cosine;
+      mac_a[63:48] <= filtered_i;
+      mac_b[63:48] <= sine;
+    end
+    if (event_line[18]) begin
+      mac_a[79:64] <= rotated_i;
+      mac_b[79:64] <= {1'b0, scale};
+      mac_a[95:80] <= rotated_q;
+      mac_b[95:80] <= {1'b0, scale};
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // trellis state
+  // ------------------------------------------------------------------
+
+  logic [5:0]          step;
+  logic [2:0]          cycle;
+  logic [METRIC_W-1:0] metric [16];
+  logic [23:0]         survivor [16];
+  logic [95:0]         decision_word;
+  logic                decision_ready;
+  logic                decision_pending;
+  logic signed [10:0]  sample_i;
+  logic signed [10:0]  sample_q;
+  logic signed [10:0]  next_i;
+  logic signed [10:0]  next_q;
+
+  function automatic logic [7:0] step_symbol(input logic half, input logic [5:0] i);
+    step_symbol = half ? 8'd87 + 8'(i) : 8'd60 - 8'(i);
+  endfunction
+
+  // branch preparation stage 1: cancel the past symbols of each predecessor
+  logic signed [10:0] cancelled_i [WIDTH];
+  logic signed [10:0] cancelled_q [WIDTH];
+
+  for (genvar q = 0; q < WIDTH; q++) begin : g_cancel
+    logic [23:0]        entries;
+    logic [4:0]         code_i [4];
+    logic [4:0]         code_q [4];
+    logic signed [12:0] total_i;
+    logic signed [12:0] total_q;
+
+    assign entries = survivor[WIDTH * cycle + q];
+
+    for (genvar k = 0; k < 4; k++) begin : g_distance
+      maa_feedback_code #(
+        .DISTANCE(k + 1)
+      ) u_code (
+        .modulation(modulation),
+        .half      (half),
+        .entry     (entries[6*k +: 6]),
+        .code_i    (code_i[k]),
+        .code_q    (code_q[k])
+      );
+    end
+
+    always_comb begin
+      total_i = 13'(sample_i);
+      total_q = 13'(sample_q);
+      for (int k = 0; k < 4; k++) begin
+        if (code_i[k][4]) begin
+          total_i = total_i + 13'(feedback[k][code_i[k][3:0]]);
+        end else begin
+          total_i = total_i - 13'(feedback[k][code_i[k][3:0]]);
+        end
+        if (code_q[k][4]) begin
+          total_q = total_q + 13'(feedback[k][code_q[k][3:0]]);
+        end else begin
+          total_q = total_q - 13'(feedback[k][code_q[k][3:0]]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage == TRELLIS && cycle < 3'(BATCHES)) begin
+        cancelled_i[q] <= saturate11(36'(total_i));
+        cancelled_q[q] <= saturate11(36'(total_q));
+      end
+    end
+  end
+
+  // stage 2: slice both subsets
+  logic signed [10:0] sliced_sample_i [WIDTH];
+  logic signed [10:0] sliced_sample_q [WIDTH];
+  logic [4:0]         sliced_index [WIDTH][2];
+  logic [3:0]         sliced_code_i [WIDTH][2];
+  logic [3:0]         sliced_code_q [WIDTH][2];
+
+  for (genvar q = 0; q < WIDTH; q++) begin : g_slice
+    for (genvar p = 0; p < 2; p++) begin : g_subset
+      logic [4:0] index;
+      logic [3:0] code_i;
+      logic [3:0] code_q;
+
+      maa_slicer u_slicer (
+        .modulation(modulation),
+        .subset    (p[0]),
+        .sample_i  (cancelled_i[q]),
+        .sample_q  (cancelled_q[q]),
+        .index     (index),
+        .code_i    (code_i),
+        .code_q    (code_q)
+      );
+
+      always_ff @(posedge clk) begin
+        if (stage == TRELLIS) begin
+          sliced_index[q][p] <= index;
+          sliced_code_i[q][p] <= code_i;
+          sliced_code_q[q][p] <= code_q;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage == TRELLIS) begin
+        sliced_sample_i[q] <= cancelled_i[q];
+        sliced_sample_q[q] <= cancelled_q[q];
+      end
+    end
+  end
+
+  // stage 3: branch metrics into the slot of the batch
+  logic signed [17:0] branch [2][WIDTH][2];
+  logic [4:0]         branch_symbol [2][WIDTH][2];
+  logic               slot;
+
+  assign slot = cycle[0];
+
+  for (genvar q = 0; q < WIDTH; q++) begin : g_branch
+    for (genvar p = 0; p < 2; p++) begin : g_subset
+      logic signed [17:0] value;
+
+      maa_branch_metric u_branch_metric (
+        .modulation(modulation),
+        .sample_i  (sliced_sample_i[q]),
+        .sample_q  (sliced_sample_q[q]),
+        .code_i    (sliced_code_i[q][p]),
+        .code_q    (sliced_code_q[q][p]),
+        .metric    (value)
+      );
+
+      always_ff @(posedge clk) begin
+        if (stage == TRELLIS && cycle >= 3'd2 && cycle < 3'(BATCHES + 2)) begin
+          branch[slot][q][p] <= value;
+          branch_symbol[slot][q][p] <= sliced_index[q][p];
+        end
+      end
+    end
+  end
+
+  // add, compare, select for one group of states
+  logic [2:0]          group;
+  logic                acs_fire;
+  logic [METRIC_W-1:0] acs_metric [NUM_ACS];
+  logic                acs_select [NUM_ACS];
+
+  assign group = 3'((cycle - 3'd4) >> 1);
+  assign acs_fire = (stage == TRELLIS) && (cycle >= 3'd4) && !cycle[0];
+
+  for (genvar a = 0; a < NUM_ACS; a++) begin : g_acs
+    localparam int LOCAL = a >> 1;
+    localparam int SUBSET = a & 1;
+    localparam int SLOT_0 = (2 * LOCAL) / WIDTH;
+    localparam int SLOT_1 = (2 * LOCAL + 1) / WIDTH;
+    localparam int LANE_0 = (2 * LOCAL) % WIDTH;
+    localparam int LANE_1 = (2 * LOCAL + 1) % WIDTH;
+
+    logic [METRIC_W-1:0] metric_0;
+    logic [METRIC_W-1:0] metric_1;
+
+    assign metric_0 = metric[2 * (group * (NUM_ACS / 2) + LOCAL)];
+    assign metric_1 = metric[2 * (group * (NUM_ACS / 2) + LOCAL) + 1];
+
+    maa_acs #(
+      .METRIC_W(METRIC_W),
+      .BRANCH_W(18)
+    ) u_acs (
+      .metric_0  (metric_0),
+      .metric_1  (metric_1),
+      .branch_0  (branch[SLOT_0][LANE_0][SUBSET]),
+      .branch_1  (branch[SLOT_1][LANE_1][SUBSET]),
+      .metric_out(acs_metric[a]),
+      .select    (acs_select[a])
+    );
+  end
+
+  // new survivor and decision of ACS a in the current group
+  function automatic logic [23:0] new_survivor(input int a, input logic select);
+    int local_index;
+    int previous;
+    logic [4:0] symbol;
+    local_index = a >> 1;
+    previous = 2 * (int'(group) * (NUM_ACS / 2) + local_index) + int'(select);
+    symbol = branch_symbol[(2 * local_index + int'(select)) / WIDTH][(2 * local_index + int'(select)) % WIDTH][a & 1];
+    new_survivor = {survivor[previous][17:0], 1'b0, symbol};
+  endfunction
+
+  function automatic logic [5:0] new_decision(input int a, input logic select);
+    int local_index;
+    logic [4:0] symbol;
+    local_index = a >> 1;
+    symbol = branch_symbol[(2 * local_index + int'(select)) / WIDTH][(2 * local_index + int'(select)) % WIDTH][a & 1];
+    new_decision = {select, symbol};
+  endfunction
+
+  function automatic logic [3:0] state_of(input int a);
+    state_of = 4'(int'(group) * (NUM_ACS / 2) + (a >> 1) + 8 * (a & 1));
+  endfunction
+
+  // results of earlier groups wait here, because the later groups still need
+  // the old metrics of states that those results replace
+  logic [METRIC_W-1:0] held_metric [16];
+  logic [23:0]         held_survivor [16];
+  logic [5:0]          held_decision [16];
+
+  logic last_step;
+  logic end_of_step;
+
+  assign last_step = (step == 6'(STEPS - 1));
+  assign end_of_step = (stage == TRELLIS) && (cycle == 3'(LAST_CYCLE));
+
+  always_ff @(posedge clk) begin
+    if (acs_fire && !end_of_step) begin
+      for (int a = 0; a < NUM_ACS; a++) begin
+        held_metric[state_of(a)] <= acs_metric[a];
+        held_survivor[state_of(a)] <= new_survivor(a, acs_select[a]);
+        held_decision[state_of(a)] <= new_decision(a, acs_select[a]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage == FETCH) begin
+      for (int s = 0; s < 16; s++) begin
+        metric[s] <= '0;
+        for (int k = 0; k < 4; k++) begin
+          survivor[s][6*k +: 6] <= {1'b1, 4'd0, half ? training[k] : training[25-k]};
+        end
+      end
+    end else if (end_of_step) begin
+      for (int s = 0; s < 16; s++) begin
+        metric[s] <= held_metric[s];
+        survivor[s] <= held_survivor[s];
+        decision_word[6*s +: 6] <= held_decision[s];
+      end
+      for (int a = 0; a < NUM_ACS; a++) begin
+        metric[state_of(a)] <= acs_metric[a];
+        survivor[state_of(a)] <= new_survivor(a, acs_select[a]);
+        decision_word[6*state_of(a) +: 6] <= new_decision(a, acs_select[a]);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // sequencing
+  // ------------------------------------------------------------------
+
+  logic [3:0] best_index;
+  logic [3:0] best_state;
+  logic [7:0] trace_count;
+  logic [3:0] trace_state;
+  logic [5:0] decode_step;
+  logic [4:0] decoded_symbol;
+  logic [7:0] decoded_address;
+  logic       trace_read;
+  logic       trace_data;
+  logic       trace_decoded;
+  logic       trace_write;
+  logic [METRIC_W-1:0] best_difference;
+
+  assign best_difference = metric[best_index] - metric[best_state];
+  assign trace_read = (stage == TRACE) && !trace_count[0] && (trace_count <= 8'd120);
+  assign trace_data = (stage == TRACE) && trace_count[0] && (trace_count >= 8'd3) && (trace_count <= 8'd123);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= IDLE;
+      half <= 1'b0;
+      done <= 1'b0;
+      step <= '0;
+      cycle <= '0;
+      decision_ready <= 1'b0;
+      decision_pending <= 1'b0;
+      best_index <= '0;
+      best_state <= '0;
+      trace_count <= '0;
+      trace_decoded <= 1'b0;
+      trace_write <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      // decisions are written one cycle late, clear of the sample read
+      decision_ready <= end_of_step;
+      decision_pending <= decision_ready;
+      trace_decoded <= trace_data;
+      trace_write <= trace_decoded;
+      case (stage)
+        IDLE: begin
+          half <= 1'b0;
+          if (start) begin
+            stage <= SETUP;
+          end
+        end
+
+        SETUP: begin
+          if (setup_count == 6'd39) begin
+            stage <= PREPARE;
+          end
+        end
+
+        PREPARE: begin
+          if (write_symbol == 7'd121 && event_line[23]) begin
+            stage <= FETCH;
+            cycle <= '0;
+          end
+        end
+
+        // read the first sample of the half
+        FETCH: begin
+          cycle <= cycle + 3'd1;
+          step <= '0;
+          if (cycle == 3'd3) begin
+            stage <= TRELLIS;
+            cycle <= '0;
+          end
+        end
+
+        TRELLIS: begin
+          cycle <= cycle + 3'd1;
+          if (end_of_step) begin
+            cycle <= '0;
+            step <= step + 6'd1;
+            if (last_step) begin
+              stage <= BEST;
+              best_index <= 4'd1;
+              best_state <= '0;
+            end
+          end
+        end
+
+        BEST: begin
+          if (!best_difference[METRIC_W-1] && best_difference != '0) begin
+            best_state <= best_index;
+          end
+          best_index <= best_index + 4'd1;
+          if (best_index == 4'd15) begin
+            stage <= TRACE;
+            trace_count <= '0;
+          end
+        end
+
+        TRACE: begin
+          trace_count <= trace_count + 8'd1;
+          if (trace_count == 8'd125) begin
+            if (half) begin
+              stage <= IDLE;
+              done <= 1'b1;
+            end else begin
+              stage <= FETCH;
+              half <= 1'b1;
+              cycle <= '0;
+            end
+          end
+        end
+
+        default: stage <= IDLE;
+      endcase
+    end
+  end
+
+  // samples for the trellis: the first one in FETCH, then one step ahead
+  logic sample_read;
+  logic sample_arrives;
+  logic [5:0] sample_step;
+
+  assign sample_read = (stage == FETCH && cycle == 3'd0) || (stage == TRELLIS && cycle == 3'd0 && !last_step);
+  assign sample_step = (stage == FETCH) ? 6'd0 : step + 6'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_arrives <= 1'b0;
+    end else begin
+      sample_arrives <= (stage == FETCH && cycle == 3'd2) || (stage == TRELLIS && cycle == 3'd2 && !last_step);
+    end
+  end
+
+  logic [47:0] survivor_rdata [2];
+
+  always_ff @(posedge clk) begin
+    if (sample_arrives) begin
+      next_i <= survivor_rdata[0][21:11];
+      next_q <= survivor_rdata[0][10:0];
+    end
+    if ((stage == FETCH && cycle == 3'd3) || end_of_step) begin
+      sample_i <= (stage == FETCH) ? survivor_rdata[0][21:11] : next_i;
+      sample_q <= (stage == FETCH) ? survivor_rdata[0][10:0] : next_q;
+    end
+  end
+
+  // traceback: read a step on even counts, decode and store on odd counts
+  always_ff @(posedge clk) begin
+    if (stage == BEST && best_index == 4'd15) begin
+      trace_state <= (!best_difference[METRIC_W-1] && best_difference != '0) ? best_index : best_state;
+      decode_step <= 6'(STEPS - 1);
+    end
+    if (trace_data) begin
+      logic [5:0] field;
+      field = {survivor_rdata[1], survivor_rdata[0]}[6*trace_state +: 6];
+      decoded_symbol <= field[4:0];
+      decoded_address <= store_address(step_symbol(half, decode_step));
+      trace_state <= {trace_state[2:0], field[5]};
+      decode_step <= decode_step - 6'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // survivor memories
+  // ------------------------------------------------------------------
+
+  logic        memory_req [2];
+  logic        memory_we [2];
+  logic [7:0]  memory_addr [2];
+  logic [47:0] memory_wdata [2];
+  logic [5:0]  trace_step;
+
+  assign trace_step = 6'(STEPS - 1) - 6'(trace_count >> 1);
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      memory_req[m] = 1'b0;
+      memory_we[m] = 1'b0;
+      memory_addr[m] = '0;
+      memory_wdata[m] = decision_word[48*m +: 48];
+    end
+
+    // samples from preparation
+    if (stage == PREPARE && event_line[23]) begin
+      memory_req[0] = 1'b1;
+      memory_we[0] = 1'b1;
+      memory_addr[0] = store_address(symbol_of(write_symbol));
+      memory_wdata[0] = {26'd0, prepared_i, prepared_q};
+    end
+
+    if (sample_read) begin
+      memory_req[0] = 1'b1;
+      memory_addr[0] = store_address(step_symbol(half, sample_step));
+    end
+
+    // decisions of the previous step
+    if (decision_pending) begin
+      for (int m = 0; m < 2; m++) begin
+        memory_req[m] = 1'b1;
+        memory_we[m] = 1'b1;
+        memory_addr[m] = {half, 1'b0, step - 6'd1};
+      end
+    end
+
+    if (trace_read) begin
+      for (int m = 0; m < 2; m++) begin
+        memory_req[m] = 1'b1;
+        memory_addr[m] = {half, 1'b0, trace_step};
+      end
+    end
+
+    if (trace_write) begin
+      memory_req[1] = 1'b1;
+      memory_we[1] = 1'b1;
+      memory_addr[1] = decoded_address;
+      memory_wdata[1] = {43'd0, decoded_symbol};
+    end
+
+    // symbol port, only while idle
+    if (stage == IDLE && symbol_rd_en) begin
+      memory_req[1] = 1'b1;
+      memory_addr[1] = store_address(symbol_rd_index);
+    end
+  end
+
+  maa_sram_1p_256x48 u_survivor_0 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .mem_hold     (mem_hold),
+    .req          (memory_req[0]),
+    .we           (memory_we[0]),
+    .addr         (memory_addr[0]),
+    .wdata        (memory_wdata[0]),
+    .rdata        (survivor_rdata[0]),
+    .bist_ctl     (bist_ctl[14:0]),
+    .bist_mismatch(bist_mismatch[0])
+  );
+
+  maa_sram_1p_256x48 u_survivor_1 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .mem_hold     (mem_hold),
+    .req          (memory_req[1]),
+    .we           (memory_we[1]),
+    .addr         (memory_addr[1]),
+    .wdata        (memory_wdata[1]),
+    .rdata        (survivor_rdata[1]),
+    .bist_ctl     (bist_ctl[29:15]),
+    .bist_mismatch(bist_mismatch[1])
+  );
+
+  // symbol port: training symbols come from the stored code
+  logic [2:0] symbol_training;
+  logic [2:0] symbol_bit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_training <= '0;
+      symbol_bit <= '0;
+    end else begin
+      symbol_training <= {symbol_training[1:0], symbol_rd_index >= 8'd61 && symbol_rd_index <= 8'd86};
+      symbol_bit <= {symbol_bit[1:0], training[5'(8'd86 - symbol_rd_index)]};
+    end
+  end
+
+  assign symbol_rd_data = symbol_training[2] ? {4'd0, symbol_bit[2]} : survivor_rdata[1][4:0];
+
+endmodule
