@@ -1,0 +1,166 @@
+"""Accuracy floors of the bit-exact chain, printed as FIGURE lines."""
+
+import argparse
+import math
+
+import numpy as np
+
+from . import signal
+from . import tables
+from . import top
+from .signal import Burst
+
+NAMES = ("gmsk", "8psk", "16qam", "32qam")
+METRIC_LIMIT = 1 << 19
+
+# summary word order of the record
+SUMMARY = ("rms", "peak", "origin", "frequency", "phase", "timing", "amplitude", "droop")
+
+# record units: phase error in 1/1024 degree, EVM in 1/1000 percent, origin offset in 1/1000 dB
+PHASE_UNIT = 1 / 1024
+EVM_UNIT = 1 / 1000
+ORIGIN_UNIT = 1 / 1000
+
+
+def signed30(value):
+    return value - (1 << 30) if value >> 29 else value
+
+
+def figure(name, value, note=""):
+    text = f"{value:.4f}" if isinstance(value, float) else str(value)
+    print(f"FIGURE {name} {text}" + (f"  # {note}" if note else ""), flush=True)
+
+
+def measure(burst):
+    window = signal.window(burst)
+    status, found, symbols, summary, trace = top.measure(window, burst.modulation, tables.TSC_WORDS[burst.tsc])
+    if status != top.OK:
+        return {"status": status, "errors": None}
+    truth = signal.burst_symbols(burst)
+    errors = sum(1 for n in range(148) if symbols[n] != truth[n])
+    fields = dict(zip(SUMMARY, [signed30(v) for v in summary]))
+    unit = PHASE_UNIT if burst.modulation == 0 else EVM_UNIT
+    return {
+        "status": status,
+        "errors": errors,
+        "rms": fields["rms"] * unit,
+        "peak": fields["peak"] * unit,
+        "origin": fields["origin"] * ORIGIN_UNIT,
+        "sync": found,
+        "trace": trace,
+    }
+
+
+def describe(result):
+    if result["status"] != top.OK:
+        return f"status {result['status']}"
+    return f"{result['errors']} symbol errors"
+
+
+def perfect_gmsk(count):
+    worst_rms = 0.0
+    worst_peak = 0.0
+    errors = 0
+    for tsc in range(count):
+        result = measure(Burst(0, tsc=tsc, seed=tsc, phase=0.37 * tsc))
+        if result["status"] != top.OK:
+            figure("gmsk_perfect_status", result["status"], f"TSC {tsc}")
+            continue
+        worst_rms = max(worst_rms, result["rms"])
+        worst_peak = max(worst_peak, result["peak"])
+        errors += result["errors"]
+    figure("gmsk_perfect_rms_deg", worst_rms, "bar 0.05")
+    figure("gmsk_perfect_peak_deg", worst_peak)
+    figure("gmsk_perfect_symbol_errors", errors)
+
+
+def timing_sweep():
+    for modulation in range(4):
+        worst = 0.0
+        for step in range(9):
+            result = measure(Burst(modulation, tsc=step % 8, seed=40 + step, lag=step / 16, phase=0.5))
+            name = f"timing_{NAMES[modulation]}_{step}_16"
+            if result["status"] != top.OK:
+                figure(name, -1, describe(result))
+                continue
+            worst = max(worst, result["rms"])
+            unit = "deg" if modulation == 0 else "percent"
+            figure(name, result["rms"], f"{unit}, {describe(result)}")
+        figure(f"timing_{NAMES[modulation]}_worst", worst)
+
+
+def frequency_offset():
+    largest = 199.0
+    for modulation in (2, 3):
+        for sign in (1, -1):
+            result = measure(Burst(modulation, tsc=1, seed=60 + modulation, frequency=sign * largest, phase=-0.8))
+            name = f"frequency_{NAMES[modulation]}_{'plus' if sign > 0 else 'minus'}"
+            if result["status"] != top.OK:
+                figure(name + "_errors", -1, describe(result))
+                continue
+            figure(name + "_errors", result["errors"], "bar 0")
+            figure(name + "_evm", result["rms"], "percent")
+
+
+def leakage():
+    clean = measure(Burst(1, tsc=0, seed=70))
+    leaky = measure(Burst(1, tsc=0, seed=70, origin_offset=-30.0))
+    for name, result in (("clean", clean), ("leakage", leaky)):
+        if result["status"] != top.OK:
+            figure(f"leakage_8psk_{name}_evm", -1, describe(result))
+            continue
+        figure(f"leakage_8psk_{name}_evm", result["rms"], f"percent, {describe(result)}")
+        figure(f"leakage_8psk_{name}_origin_db", result["origin"])
+
+
+def metric_spread():
+    """Largest metric spread and compared difference over full-scale and worst-case bursts."""
+    try:
+        from . import detector
+    except ImportError as error:
+        raise RuntimeError(f"stage model maa_model.detector is missing: {error}") from error
+    if not hasattr(detector, "new_stats"):
+        figure("metric_spread_check", "missing", "detector gives no statistics")
+        return
+
+    frontend = top.stage("frontend")
+    sync = top.stage("sync")
+    spread = 0
+    compare = 0
+    for modulation in range(4):
+        for pattern in ("random", "peak", "alternate"):
+            burst = Burst(modulation, tsc=3, seed=80 + modulation, amplitude=full_scale(modulation), pattern=pattern)
+            bits = list(tables.TSC[burst.tsc])
+            out = frontend(signal.window(burst), modulation, tables.FILTER)
+            found = sync(out, modulation, bits)
+            if not found["ok"]:
+                figure(f"metric_spread_{NAMES[modulation]}_{pattern}", -1, "no sync")
+                continue
+            stats = detector.new_stats()
+            detector.detect(out, modulation, bits, tables.ISI[modulation], tables.PULSE0, found, stats=stats)
+            spread = max(spread, stats["spread_max"])
+            compare = max(compare, stats["compare_max"])
+    figure("metric_spread_max", spread)
+    figure("metric_compare_max", compare, f"limit {METRIC_LIMIT}")
+
+
+def full_scale(modulation):
+    """Amplitude that brings the largest ring sample of a peak-pattern burst near 32,000."""
+    probe = Burst(modulation, tsc=3, seed=80 + modulation, amplitude=4096.0, pattern="peak")
+    peak = float(np.max(np.abs(signal.window(probe))))
+    return math.floor(4096.0 * 32000 / peak)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--quick", action="store_true", help="one perfect GMSK burst instead of eight")
+    args = parser.parse_args()
+    perfect_gmsk(1 if args.quick else 8)
+    timing_sweep()
+    frequency_offset()
+    leakage()
+    metric_spread()
+
+
+if __name__ == "__main__":
+    main()
