@@ -1,37 +1,54 @@
 #!/bin/sh
 # Front-end and sync unit benches against the model's vectors
-set -e
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/../.." || exit 1
 out=build/frontend
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $out
+failed=0
 
-python3 tb/unit/frontend_vectors.py $out/vectors
+python3 tb/unit/frontend_vectors.py $out/vectors || exit 1
+python3 tb/unit/sync_vectors.py $out/sync_vectors || exit 1
 
 verilator --binary -j 2 -Wno-fatal -Wno-SPECIFYIGN -Wno-DECLFILENAME --timing \
   --top-module maa_frontend_tb -Mdir $out/frontend_obj -o frontend_tb \
   tb/unit/maa_frontend_tb.sv rtl/maa_frontend.sv rtl/maa_mac.sv rtl/maa_sram_1p_512x64.sv \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  > $out/frontend_build.log
+  > $out/frontend_build.log 2>&1 || { echo "FAIL front-end bench build"; exit 1; }
 
-failed=0
-for name in $(cat $out/vectors/list); do
-  if ! $out/frontend_obj/frontend_tb +case=$out/vectors/$name > $out/$name.log 2>&1 \
-      || ! grep -q '^PASS' $out/$name.log; then
-    failed=1
-  fi
-  grep -E '^(PASS|FAIL|ERROR|FIGURE)' $out/$name.log | head -8
-done
+verilator --binary -j 2 -Wno-fatal --timing \
+  --top-module maa_sync_tb -Mdir $out/sync_obj -o sync_tb \
+  tb/unit/maa_sync_tb.sv rtl/maa_sync.sv rtl/maa_mac.sv \
+  > $out/sync_build.log 2>&1 || { echo "FAIL sync bench build"; exit 1; }
 
-# one wrong expected word must make the bench fail
-rm -rf $out/vectors/broken
+# run one bench on every case of a list
+run_cases() {
+  bench=$1
+  folder=$2
+  for name in $(cat $folder/list); do
+    log=$out/$(basename $folder)_$name.log
+    if ! $bench +case=$folder/$name > $log 2>&1 || ! grep -q '^PASS' $log; then
+      failed=1
+    fi
+    grep -E '^(PASS|FAIL|ERROR|FIGURE)' $log | head -8
+  done
+}
+
+run_cases $out/frontend_obj/frontend_tb $out/vectors
+run_cases $out/sync_obj/sync_tb $out/sync_vectors
+
+# one wrong expected value must make each bench fail
+rm -rf $out/vectors/broken $out/sync_vectors/broken
 cp -r $out/vectors/noise_m1 $out/vectors/broken
-sed -i '100s/^./f/; 100s/^ff/0f/' $out/vectors/broken/expected.hex
-if $out/frontend_obj/frontend_tb +case=$out/vectors/broken 2>&1 | grep -q '^PASS'; then
-  echo "FAIL bench passed a wrong expected word"
-  failed=1
-else
-  echo "PASS bench rejects a wrong expected word"
-fi
+sed -i '100s/^\(.\)/\1/; 100y/0123456789abcdef/123456789abcdef0/' $out/vectors/broken/expected.hex
+cp -r $out/sync_vectors/lag3_m3 $out/sync_vectors/broken
+sed -i '4y/0123456789abcdef/123456789abcdef0/' $out/sync_vectors/broken/expected.hex
+for bench in $out/frontend_obj/frontend_tb:$out/vectors $out/sync_obj/sync_tb:$out/sync_vectors; do
+  if ${bench%%:*} +case=${bench#*:}/broken 2>&1 | grep -q '^PASS'; then
+    echo "FAIL $(basename ${bench%%:*}) passed a wrong expected value"
+    failed=1
+  else
+    echo "PASS $(basename ${bench%%:*}) rejects a wrong expected value"
+  fi
+done
 
 exit $failed

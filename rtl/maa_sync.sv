@@ -1,0 +1,742 @@
+// Burst synchronization.
+// We correlate the 16-symbol core of the training code against the burst
+// buffer at 40 half-symbol lags, four lags per pass on the multiplier lanes,
+// and square the sums into energies. The best 5-lag energy window gives the
+// lag, and a parabola through the three energies at its centre gives the
+// timing to 1/16 symbol. Two 16-symbol windows of the training sequence at that
+// lag then give phase, gain and frequency through one shared CORDIC.
+module maa_sync (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  output logic         done,
+  output logic         ok,
+  input  logic [1:0]   modulation,
+  input  logic [2:0]   tsc,
+  input  logic [207:0] tsc_table,
+
+  output logic         bb_rd_en,
+  output logic [8:0]   bb_rd_addr,
+  input  logic [63:0]  bb_rd_data,
+
+  output logic [127:0] mac_a,
+  output logic [127:0] mac_b,
+  output logic [15:0]  mac_op,
+  input  logic [319:0] mac_acc,
+
+  output logic [8:0]   timing,
+  output logic [15:0]  gain,
+  output logic [15:0]  phase,
+  output logic [15:0]  freq
+);
+
+  localparam logic [1:0] OP_HOLD = 2'd0;
+  localparam logic [1:0] OP_LOAD = 2'd1;
+  localparam logic [1:0] OP_ADD  = 2'd2;
+
+  localparam int LAGS        = 40;
+  localparam int CENTRE_LOW  = 4;
+  localparam int CENTRE_HIGH = 36;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SEARCH,
+    DIVIDE,
+    REFINE,
+    ROTATE,
+    SCALE
+  } state_t;
+
+  state_t state;
+
+  // Training bits, b[k] for burst training symbol k
+  logic [25:0] code;
+  logic [25:0] bits;
+
+  assign code = tsc_table[26*tsc +: 26];
+
+  always_comb begin
+    for (int k = 0; k < 26; k++) begin
+      bits[k] = code[25 - k];
+    end
+  end
+
+  // Fixed tables, from the model's sync.py
+  function automatic logic [15:0] arctangent(input logic [3:0] i);
+    case (i)
+      4'd0:  return 16'd8192;
+      4'd1:  return 16'd4836;
+      4'd2:  return 16'd2555;
+      4'd3:  return 16'd1297;
+      4'd4:  return 16'd651;
+      4'd5:  return 16'd326;
+      4'd6:  return 16'd163;
+      4'd7:  return 16'd81;
+      4'd8:  return 16'd41;
+      4'd9:  return 16'd20;
+      4'd10: return 16'd10;
+      4'd11: return 16'd5;
+      4'd12: return 16'd3;
+      4'd13: return 16'd1;
+      4'd14: return 16'd1;
+      default: return 16'd0;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] gain_scale(input logic [2:0] fine);
+    case (fine)
+      3'd0: return 16'd19898;
+      3'd1: return 16'd19964;
+      3'd2: return 16'd20164;
+      3'd3: return 16'd20503;
+      default: return 16'd20987;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] freq_scale(input logic [1:0] mode, input logic signed [3:0] step);
+    logic [15:0] value;
+    value = 16'd10923;
+    if (mode == 2'd1) begin
+      case (step)
+        -4'sd4: value = 16'd13803;
+        -4'sd3: value = 16'd12949;
+        -4'sd2: value = 16'd12195;
+        -4'sd1: value = 16'd11524;
+        4'sd1:  value = 16'd10381;
+        4'sd2:  value = 16'd9891;
+        4'sd3:  value = 16'd9445;
+        4'sd4:  value = 16'd9037;
+        default: value = 16'd10923;
+      endcase
+    end else if (mode != 2'd0) begin
+      case (step)
+        -4'sd4: value = 16'd17777;
+        -4'sd3: value = 16'd15367;
+        -4'sd2: value = 16'd13531;
+        -4'sd1: value = 16'd12088;
+        4'sd1:  value = 16'd9962;
+        4'sd2:  value = 16'd9157;
+        4'sd3:  value = 16'd8472;
+        4'sd4:  value = 16'd7883;
+        default: value = 16'd10923;
+      endcase
+    end
+    return value;
+  endfunction
+
+  function automatic logic signed [15:0] sat16(input logic signed [39:0] value);
+    if (value > 40'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (value < -40'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // Search schedule: per pass, one primer read, 16 correlation steps, one free slot
+  logic [3:0] pass;
+  logic [4:0] position;
+  logic       search_reads;
+
+  assign search_reads = (state == SEARCH) && (pass <= 4'd9);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass <= '0;
+      position <= '0;
+    end else if (start) begin
+      pass <= '0;
+      position <= '0;
+    end else if (state == SEARCH && pass <= 4'd10) begin
+      if (position == 5'd17) begin
+        position <= '0;
+        pass <= pass + 4'd1;
+      end else begin
+        position <= position + 5'd1;
+      end
+    end
+  end
+
+  // Refine schedule, training symbols 2 to 23
+  logic [4:0] refine_k;
+  logic       refine_reads;
+
+  assign refine_reads = (state == REFINE) && (refine_k <= 5'd23);
+
+  // Commands, carried with the reads to the cycle their data arrives
+  typedef struct packed {
+    logic       prime;
+    logic       step;
+    logic       first;
+    logic       square_load;
+    logic       square_add;
+    logic       refine;
+    logic [4:0] k;
+    logic       training;
+  } command_t;
+
+  command_t   command;
+  command_t   pipe [4];
+  logic       read;
+  logic [8:0] read_addr;
+
+  logic signed [5:0] best_lag;
+  logic [8:0]        refine_output;
+
+  assign refine_output = 9'(142 + 2 * refine_k) + 9'(signed'(best_lag));
+
+  always_comb begin
+    command = '0;
+    read = 1'b0;
+    read_addr = 9'(66 + 2 * pass + position);
+    if (search_reads && position <= 5'd16) begin
+      read = 1'b1;
+      command.prime = (position == 5'd0);
+      command.step = (position != 5'd0);
+      command.first = (position == 5'd1);
+      command.k = 5'(position + 5'd4);
+    end
+    if (state == SEARCH) begin
+      // The last pass is squared as soon as its sums are captured, one slot after the
+      // previous pass's energies leave the queue.
+      command.square_load = (position == 5'd17 && pass >= 4'd1 && pass <= 4'd9) || (pass == 4'd10 && position == 5'd4);
+      command.square_add = (position == 5'd0 && pass >= 4'd2 && pass <= 4'd10) || (pass == 4'd10 && position == 5'd5);
+    end
+    if (refine_reads) begin
+      read = 1'b1;
+      read_addr = refine_output >> 1;
+      command.refine = 1'b1;
+      command.k = refine_k;
+    end
+    command.training = !bits[command.k];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bb_rd_en <= 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        pipe[s] <= '0;
+      end
+    end else begin
+      bb_rd_en <= read;
+      pipe[0] <= command;
+      for (int s = 1; s < 4; s++) begin
+        pipe[s] <= pipe[s - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bb_rd_addr <= read_addr;
+  end
+
+  // Scale step inputs, set after the CORDIC
+  logic               scale_issue;
+  logic signed [15:0] turn;
+  logic [15:0]        size;
+  logic signed [3:0]  fine;
+  logic [2:0]         fine_size;
+  logic signed [3:0]  code_step;
+
+  assign fine_size = fine[3] ? 3'(-fine) : 3'(fine);
+
+  // Operands at data arrival
+  command_t           arrive;
+  logic [63:0]        previous_word;
+  logic signed [15:0] corr_i [4];
+  logic signed [15:0] corr_q [4];
+  logic signed [15:0] sample_i;
+  logic signed [15:0] sample_q;
+  logic signed [15:0] sign;
+  logic signed [15:0] operand_a [8];
+  logic signed [15:0] operand_b [8];
+  logic [1:0]         operation [8];
+
+  assign arrive = pipe[3];
+  assign sign = arrive.training ? 16'sd1 : -16'sd1;
+  assign sample_i = best_lag[0] ? bb_rd_data[31:16] : bb_rd_data[63:48];
+  assign sample_q = best_lag[0] ? bb_rd_data[15:0] : bb_rd_data[47:32];
+
+  always_ff @(posedge clk) begin
+    if (arrive.prime || arrive.step) begin
+      previous_word <= bb_rd_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        operation[lane] <= OP_HOLD;
+      end
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        operation[lane] <= OP_HOLD;
+      end
+      if (arrive.step) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          operation[lane] <= arrive.first ? OP_LOAD : OP_ADD;
+        end
+      end
+      if (arrive.square_load) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          operation[lane] <= OP_LOAD;
+        end
+      end
+      if (arrive.square_add) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          operation[lane] <= OP_ADD;
+        end
+      end
+      if (arrive.refine) begin
+        if (arrive.k >= 5'd2 && arrive.k <= 5'd17) begin
+          operation[0] <= (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
+          operation[1] <= (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
+        end
+        if (arrive.k >= 5'd8) begin
+          operation[2] <= (arrive.k == 5'd8) ? OP_LOAD : OP_ADD;
+          operation[3] <= (arrive.k == 5'd8) ? OP_LOAD : OP_ADD;
+        end
+        if (arrive.k >= 5'd5 && arrive.k <= 5'd20) begin
+          operation[4] <= (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
+          operation[5] <= (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
+        end
+      end
+      if (scale_issue) begin
+        operation[0] <= OP_LOAD;
+        operation[1] <= OP_LOAD;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive.step) begin
+      for (int lag = 0; lag < 4; lag++) begin
+        logic [63:0] pick;
+        pick = (lag < 2) ? previous_word : bb_rd_data;
+        operand_a[2*lag] <= (lag % 2 == 0) ? pick[63:48] : pick[31:16];
+        operand_a[2*lag + 1] <= (lag % 2 == 0) ? pick[47:32] : pick[15:0];
+        operand_b[2*lag] <= sign;
+        operand_b[2*lag + 1] <= sign;
+      end
+    end
+    if (arrive.square_load) begin
+      for (int lag = 0; lag < 4; lag++) begin
+        operand_a[lag] <= corr_i[lag];
+        operand_b[lag] <= corr_i[lag];
+      end
+    end
+    if (arrive.square_add) begin
+      for (int lag = 0; lag < 4; lag++) begin
+        operand_a[lag] <= corr_q[lag];
+        operand_b[lag] <= corr_q[lag];
+      end
+    end
+    if (arrive.refine) begin
+      operand_a[0] <= sample_i;
+      operand_a[1] <= sample_q;
+      operand_a[2] <= sample_i;
+      operand_a[3] <= sample_q;
+      operand_a[4] <= sample_i;
+      operand_a[5] <= sample_q;
+      operand_b[0] <= sign;
+      operand_b[1] <= sign;
+      operand_b[2] <= sign;
+      operand_b[3] <= sign;
+      operand_b[4] <= sample_i;
+      operand_b[5] <= sample_q;
+    end
+    if (scale_issue) begin
+      operand_a[0] <= signed'(size);
+      operand_b[0] <= signed'(gain_scale(fine_size));
+      operand_a[1] <= turn;
+      operand_b[1] <= signed'(freq_scale(modulation, code_step));
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      mac_a[16*lane +: 16] = operand_a[lane];
+      mac_b[16*lane +: 16] = operand_b[lane];
+      mac_op[2*lane +: 2] = operation[lane];
+    end
+  end
+
+  // Captures, four cycles after the issue that completes a result
+  logic [3:0] capture_corr;
+  logic [3:0] capture_energy;
+  logic [3:0] capture_refine;
+  logic [3:0] capture_scale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_corr <= '0;
+      capture_energy <= '0;
+      capture_refine <= '0;
+      capture_scale <= '0;
+    end else begin
+      capture_corr <= {capture_corr[2:0], arrive.step && arrive.k == 5'd20};
+      capture_energy <= {capture_energy[2:0], arrive.square_add};
+      capture_refine <= {capture_refine[2:0], arrive.refine && arrive.k == 5'd23};
+      capture_scale <= {capture_scale[2:0], scale_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_corr[3]) begin
+      for (int lag = 0; lag < 4; lag++) begin
+        corr_i[lag] <= sat16(signed'(mac_acc[40*(2*lag) +: 40]) >>> 4);
+        corr_q[lag] <= sat16(signed'(mac_acc[40*(2*lag + 1) +: 40]) >>> 4);
+      end
+    end
+  end
+
+  // Energy window over the lags, one lag a cycle
+  logic [31:0] queue [4];
+  logic [2:0]  queue_count;
+  logic [5:0]  pushed;
+  logic [31:0] history [5];
+  logic [34:0] window;
+  logic        compare;
+  logic [34:0] best_window;
+  logic [5:0]  best_centre;
+  logic [31:0] energy_minus;
+  logic [31:0] energy_centre;
+  logic [31:0] energy_plus;
+  logic        search_end;
+
+  assign search_end = (state == SEARCH) && (pushed == 6'(LAGS)) && !compare;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      pushed <= '0;
+      compare <= 1'b0;
+    end else if (start) begin
+      queue_count <= '0;
+      pushed <= '0;
+      compare <= 1'b0;
+    end else begin
+      compare <= 1'b0;
+      if (capture_energy[3]) begin
+        queue_count <= 3'd4;
+      end else if (queue_count != '0) begin
+        queue_count <= queue_count - 3'd1;
+        pushed <= pushed + 6'd1;
+        compare <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int j = 0; j < 5; j++) begin
+        history[j] <= '0;
+      end
+      window <= '0;
+      best_window <= '0;
+      best_centre <= 6'(CENTRE_LOW);
+    end else begin
+      if (capture_energy[3]) begin
+        for (int lag = 0; lag < 4; lag++) begin
+          queue[lag] <= mac_acc[40*lag +: 32];
+        end
+      end else if (queue_count != '0) begin
+        for (int lag = 0; lag < 3; lag++) begin
+          queue[lag] <= queue[lag + 1];
+        end
+        history[0] <= queue[0];
+        for (int j = 1; j < 5; j++) begin
+          history[j] <= history[j - 1];
+        end
+        window <= window + 35'(queue[0]) - 35'(history[4]);
+      end
+
+      // The first window of the range always wins, so the best registers need no other start value.
+      if (compare && pushed >= 6'(CENTRE_LOW + 3) && pushed <= 6'(CENTRE_HIGH + 3)
+          && (window > best_window || pushed == 6'(CENTRE_LOW + 3))) begin
+        best_window <= window;
+        best_centre <= pushed - 6'd3;
+        energy_minus <= history[3];
+        energy_centre <= history[2];
+        energy_plus <= history[1];
+      end
+    end
+  end
+
+  assign best_lag = 6'(best_centre) - 6'sd20;
+
+  // Parabola: ratio = min(127, 64 |N| / D) by restoring division
+  logic signed [33:0] slope;
+  logic [33:0]        slope_size;
+  logic signed [34:0] curve;
+  logic [40:0]        remainder;
+  logic [40:0]        divisor;
+  logic [6:0]         ratio;
+  logic [2:0]         divide_count;
+
+  assign slope = 34'(energy_plus) - 34'(energy_minus);
+  assign curve = 35'({energy_centre, 1'b0}) - 35'(energy_plus) - 35'(energy_minus);
+  assign slope_size = slope[33] ? 34'(-slope) : 34'(slope);
+
+  always_ff @(posedge clk) begin
+    if (search_end) begin
+      remainder <= 41'(slope_size) << 6;
+      divisor <= 41'(curve) << 6;
+      ratio <= '0;
+      divide_count <= 3'd7;
+    end else if (state == DIVIDE && divide_count != '0) begin
+      if (remainder >= divisor) begin
+        remainder <= remainder - divisor;
+        ratio <= {ratio[5:0], 1'b1};
+      end else begin
+        ratio <= {ratio[5:0], 1'b0};
+      end
+      divisor <= divisor >> 1;
+      divide_count <= divide_count - 3'd1;
+    end
+  end
+
+  // A non-positive curve gives no fine offset, and 64 |N| >= 128 D saturates.
+  logic [6:0] ratio_final;
+  logic       saturated;
+
+  always_ff @(posedge clk) begin
+    if (search_end) begin
+      saturated <= (41'(slope_size) << 6) >= (41'(curve) << 7);
+    end
+  end
+
+  always_comb begin
+    if (curve <= 0) begin
+      ratio_final = '0;
+    end else if (saturated) begin
+      ratio_final = 7'd127;
+    end else begin
+      ratio_final = ratio;
+    end
+  end
+
+  logic [2:0] fine_count;
+
+  assign fine_count = 3'(ratio_final >= 7'd7) + 3'(ratio_final >= 7'd20) + 3'(ratio_final >= 7'd36) + 3'(ratio_final >= 7'd54);
+
+  // Code imbalance between the windows, one training symbol a cycle during the search
+  logic [4:0]        imbalance_k;
+  logic signed [9:0] imbalance;
+  logic signed [5:0] weight;
+  logic signed [1:0] neighbours;
+
+  always_comb begin
+    if (imbalance_k < 5'd8) begin
+      weight = 6'sd19 - 6'(2 * imbalance_k);
+    end else if (imbalance_k < 5'd18) begin
+      weight = -6'sd12;
+    end else begin
+      weight = 6'(2 * imbalance_k) - 6'sd31;
+    end
+    case ({bits[imbalance_k] == bits[imbalance_k - 5'd1], bits[imbalance_k] == bits[imbalance_k + 5'd1]})
+      2'b11: neighbours = 2'sd1;
+      2'b00: neighbours = -2'sd1;
+      default: neighbours = 2'sd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      imbalance_k <= 5'd2;
+      imbalance <= '0;
+    end else if (state == SEARCH && imbalance_k <= 5'd23) begin
+      imbalance_k <= imbalance_k + 5'd1;
+      imbalance <= imbalance + 10'(weight) * 10'(neighbours);
+    end
+  end
+
+  logic signed [4:0] imbalance_step;
+
+  assign imbalance_step = 5'((imbalance + 10'sd16) >>> 5);
+  assign code_step = (imbalance_step > 5'sd4) ? 4'sd4 : (imbalance_step < -5'sd4) ? -4'sd4 : 4'(imbalance_step);
+
+  // Refine results
+  logic signed [22:0] early_i;
+  logic signed [22:0] early_q;
+  logic signed [22:0] late_i;
+  logic signed [22:0] late_q;
+  logic [36:0]        power;
+
+  always_ff @(posedge clk) begin
+    if (capture_refine[3]) begin
+      early_i <= 23'(signed'(mac_acc[40*0 +: 40]));
+      early_q <= 23'(signed'(mac_acc[40*1 +: 40]));
+      late_i <= 23'(signed'(mac_acc[40*2 +: 40]));
+      late_q <= 23'(signed'(mac_acc[40*3 +: 40]));
+      power <= mac_acc[40*4 +: 37] + mac_acc[40*5 +: 37];
+    end
+  end
+
+  // CORDIC, vectoring, early window then late window
+  logic signed [22:0] x;
+  logic signed [22:0] y;
+  logic [15:0]        z;
+  logic [4:0]         iteration;
+  logic               second;
+  logic [15:0]        early_angle;
+  logic [22:0]        early_size;
+  logic [15:0]        late_angle;
+  logic [22:0]        late_size;
+  logic               rotate_load;
+
+  always_ff @(posedge clk) begin
+    if (rotate_load) begin
+      if (second ? late_i[22] : early_i[22]) begin
+        x <= second ? -late_i : -early_i;
+        y <= second ? -late_q : -early_q;
+        z <= 16'd32768;
+      end else begin
+        x <= second ? late_i : early_i;
+        y <= second ? late_q : early_q;
+        z <= '0;
+      end
+    end else if (state == ROTATE && iteration < 5'd16) begin
+      if (!y[22]) begin
+        x <= x + (y >>> iteration);
+        y <= y - (x >>> iteration);
+        z <= z + arctangent(iteration[3:0]);
+      end else begin
+        x <= x - (y >>> iteration);
+        y <= y + (x >>> iteration);
+        z <= z - arctangent(iteration[3:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == ROTATE && iteration == 5'd16) begin
+      if (second) begin
+        late_angle <= z;
+        late_size <= x;
+      end else begin
+        early_angle <= z;
+        early_size <= x;
+      end
+    end
+  end
+
+  // Control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      refine_k <= '0;
+      iteration <= '0;
+      second <= 1'b0;
+      rotate_load <= 1'b0;
+      scale_issue <= 1'b0;
+    end else begin
+      rotate_load <= 1'b0;
+      scale_issue <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= SEARCH;
+          end
+        end
+        SEARCH: begin
+          if (search_end) begin
+            state <= DIVIDE;
+          end
+        end
+        DIVIDE: begin
+          if (divide_count == '0) begin
+            state <= REFINE;
+            refine_k <= 5'd2;
+          end
+        end
+        REFINE: begin
+          if (refine_k <= 5'd23) begin
+            refine_k <= refine_k + 5'd1;
+          end
+          if (capture_refine[3]) begin
+            state <= ROTATE;
+            rotate_load <= 1'b1;
+            second <= 1'b0;
+            iteration <= '0;
+          end
+        end
+        ROTATE: begin
+          if (!rotate_load) begin
+            if (iteration == 5'd16) begin
+              if (second) begin
+                state <= SCALE;
+                scale_issue <= 1'b1;
+              end else begin
+                second <= 1'b1;
+                rotate_load <= 1'b1;
+                iteration <= '0;
+              end
+            end else begin
+              iteration <= iteration + 5'd1;
+            end
+          end
+        end
+        SCALE: begin
+          if (capture_scale[3]) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Results
+  logic [22:0]        size_sum;
+  logic signed [15:0] phase_turn;
+  logic signed [7:0]  fine_turn;
+  logic signed [39:0] gain_product;
+  logic signed [39:0] freq_product;
+
+  assign size_sum = early_size + late_size;
+  assign size = 16'((size_sum + 23'd64) >> 7);
+  assign turn = signed'(late_angle - early_angle);
+  assign gain_product = signed'(mac_acc[40*0 +: 40]) + 40'sd4096;
+  assign freq_product = signed'(mac_acc[40*1 +: 40]) + 40'sd2048;
+
+  always_comb begin
+    case (modulation)
+      2'd0: fine_turn = 8'(fine) * 8'sd4;
+      2'd1: fine_turn = 8'(fine) * 8'sd3;
+      2'd2: fine_turn = 8'(fine) * 8'sd2;
+      default: fine_turn = 8'(fine) * -8'sd2;
+    endcase
+  end
+
+  assign phase_turn = 16'(turn >>> 1) - 16'({fine_turn, 8'd0});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      ok <= 1'b0;
+      timing <= '0;
+      gain <= '0;
+      phase <= '0;
+      freq <= '0;
+      fine <= '0;
+    end else begin
+      done <= 1'b0;
+      if (state == DIVIDE && divide_count == '0) begin
+        fine <= (slope[33] && curve > 0) ? -4'(fine_count) : 4'(fine_count);
+      end
+      if (capture_scale[3]) begin
+        done <= 1'b1;
+        ok <= (power < {energy_centre, 5'd0});
+        timing <= 9'({best_centre, 3'd0}) + 9'(signed'(fine));
+        phase <= early_angle + phase_turn;
+        gain <= ((gain_product >>> 13) > 40'sd65535) ? 16'hffff : gain_product[28:13];
+        freq <= sat16(freq_product >>> 12);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Write sync test vectors: generated bursts through the front end, results from the model."""
+
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
+
+from maa_model import signal, tables  # noqa: E402
+from maa_model.frontend import frontend  # noqa: E402
+from maa_model.sync import sync  # noqa: E402
+
+
+def write_case(folder, out, modulation, tsc, codes):
+    folder.mkdir(parents=True, exist_ok=True)
+    bits = [(codes[tsc] >> (25 - k)) & 1 for k in range(26)]
+    result = sync(out, modulation, bits)
+    with open(folder / "buffer.hex", "w") as f:
+        for a in range(168):
+            word = 0
+            for value in (out[2 * a, 0], out[2 * a, 1], out[2 * a + 1, 0], out[2 * a + 1, 1]):
+                word = (word << 16) | (int(value) & 0xFFFF)
+            f.write(f"{word:016x}\n")
+    with open(folder / "params.hex", "w") as f:
+        for value in [modulation, tsc] + list(codes):
+            f.write(f"{value:08x}\n")
+    with open(folder / "expected.hex", "w") as f:
+        for key in ("ok", "timing", "gain", "phase", "freq"):
+            f.write(f"{result[key] & 0xFFFF:04x}\n")
+    return result
+
+
+def burst_out(burst, floor=0.0):
+    return frontend(signal.window(burst, floor=floor, seed=burst.seed), burst.modulation, tables.FILTER)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out", type=pathlib.Path)
+    args = parser.parse_args()
+    codes = list(tables.TSC_WORDS)
+    names = []
+
+    def add(name, out, modulation, tsc, table=codes):
+        write_case(args.out / name, out, modulation, tsc, table)
+        names.append(name)
+
+    # lags over the whole range, fractional timings, every code and modulation
+    lags = [-8.0, 8.0, 0.0, 0.25, 0.1875, -3.3, 5.03, -7.72, 2.5]
+    for n, lag in enumerate(lags):
+        modulation = n % 4
+        tsc = n % 8
+        burst = signal.Burst(modulation=modulation, tsc=tsc, seed=n, lag=lag, phase=0.4 * n - 1.5,
+                             frequency=60.0 * (n - 4))
+        add(f"lag{n}_m{modulation}", burst_out(burst), modulation, tsc)
+
+    # noisy bursts, weak and full-scale ones
+    for n in range(4):
+        burst = signal.Burst(modulation=n, tsc=7 - n, seed=20 + n, lag=1.7 - n, phase=2.0,
+                             frequency=-150.0, evm=0.08)
+        add(f"noisy_m{n}", burst_out(burst, floor=30.0), n, 7 - n)
+    add("weak_m2", burst_out(signal.Burst(modulation=2, tsc=3, seed=30, amplitude=300.0, lag=-1.4)), 2, 3)
+    add("strong_m1", burst_out(signal.Burst(modulation=1, tsc=6, seed=31, amplitude=30000.0, lag=4.6)), 1, 6)
+    add("strong_m0", burst_out(signal.Burst(modulation=0, tsc=2, seed=32, amplitude=32000.0, lag=-6.1)), 0, 2)
+
+    # no burst: noise alone and an empty buffer
+    rng = np.random.default_rng(5)
+    noise = np.clip(np.round(rng.normal(0, 3000, (336, 2))), -32768, 32767).astype(np.int64)
+    add("noise_only", noise, 1, 0)
+    add("empty", np.zeros((336, 2), dtype=np.int64), 3, 4)
+
+    # codes that are not cyclic, so that the imbalance is off the standard steps
+    custom = [int(v) for v in rng.integers(0, 1 << 26, 8)]
+    for n in range(2):
+        bits = [(custom[n] >> (25 - k)) & 1 for k in range(26)]
+        burst = signal.Burst(modulation=2 + n, tsc=0, seed=40 + n, lag=0.6, frequency=120.0,
+                             symbols=None)
+        burst_symbols = signal.burst_symbols(burst)
+        burst_symbols[61:87] = bits
+        burst.symbols = burst_symbols
+        add(f"custom_m{2 + n}", burst_out(burst), 2 + n, n, custom)
+
+    (args.out / "list").write_text("\n".join(names) + "\n")
+
+
+if __name__ == "__main__":
+    main()
