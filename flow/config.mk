@@ -1,0 +1,65 @@
+# ORFS design configuration of maa
+export MAA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = maa
+export DESIGN_NICKNAME = maa
+export PLATFORM = ihp-sg13g2
+
+# sources and constraints
+export VERILOG_FILES = $(sort $(wildcard $(MAA_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(MAA_ROOT)/constraints/func.sdc
+export MAA_SDC_FUNC = $(MAA_ROOT)/constraints/func.sdc
+export MAA_SDC_SHIFT = $(MAA_ROOT)/constraints/shift.sdc
+
+# memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MAA_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist \
+             RM_IHPSG13_1P_512x64_c2_bm_bist \
+             RM_IHPSG13_1P_256x48_c2_bm_bist \
+             RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(MAA_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MAA_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MAA_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(MAA_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(MAA_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# corners
+export CORNERS = slow fast typ
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# synthesis
+export SYNTH_SCRIPT = $(MAA_ROOT)/flow/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9615
+export MAA_CLOCK_GATE_MIN_BITS = 4
+export SYNTH_KEEP_MODULES = maa_ahb maa_regs maa_sequencer maa_capture maa_frontend maa_mac maa_sync \
+                            maa_detector maa_fit maa_result maa_mbist
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(MAA_ROOT)/flow/netlist.tcl
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 10
+export FOOTPRINT_TCL = $(MAA_ROOT)/flow/floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export TAPCELL_TCL = $(MAA_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(MAA_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(MAA_ROOT)/flow/supply_check.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MAA_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,53 @@
+# Synthesis of maa, with a clock gate inferred on every register bank's enable
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# coarse, flat or per unit
+if { $::env(SYNTH_HIERARCHICAL) } {
+  foreach module $::env(SYNTH_KEEP_MODULES) {
+    select -module $module
+    setattr -mod -set keep_hierarchy 1
+    select -clear
+  }
+  synth -top $::env(DESIGN_NAME) -run :fine
+} else {
+  synth -top $::env(DESIGN_NAME) -flatten -run :fine
+}
+
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+
+synth -top $::env(DESIGN_NAME) -run fine: \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# clock gates
+# The test enable is tied low here and moved to scan_en in the scan step, because scan_en is a port that synthesis
+# would otherwise treat as an ordinary fanout of thousands.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(MAA_CLOCK_GATE_MIN_BITS)
+
+# flops and logic
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# reports
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
