@@ -11,7 +11,6 @@ from . import top
 from .signal import Burst
 
 NAMES = ("gmsk", "8psk", "16qam", "32qam")
-METRIC_LIMIT = 1 << 19
 
 # summary word order of the record
 SUMMARY = ("rms", "peak", "origin", "frequency", "phase", "timing", "amplitude", "droop")
@@ -141,7 +140,7 @@ def metric_spread():
             spread = max(spread, stats["spread_max"])
             compare = max(compare, stats["compare_max"])
     figure("metric_spread_max", spread)
-    figure("metric_compare_max", compare, f"limit {METRIC_LIMIT}")
+    figure("metric_compare_max", compare, f"limit {1 << (detector.METRIC_BITS - 1)}")
 
 
 def full_scale(modulation):
