@@ -44,10 +44,10 @@ Each ring keeps the counters below.
      - 10
      - 0
      - samples written since the last core reset or BIST, saturating at 688, held at 0 while ``mem_hold`` is high
-   * - snapshot
+   * - window start
      - 10
      - 0
-     - write address in the cycle of the last ``accept``
+     - write address in the cycle of the last ``accept`` (the snapshot) minus 665, the ring address of window word 0
    * - words after
      - 5
      - 0
@@ -84,7 +84,8 @@ Read port
 
 The front end asks for word j (0 to 687) of carrier c's window with
 ``rd_en``, ``rd_carrier`` and ``rd_index`` in cycle t.
-The ring address is (snapshot - 665 + j) mod 1,024.
+The ring address is (snapshot - 665 + j) mod 1,024, which is the window start
+plus j.
 It is computed in cycle t and goes to port B of that ring's wrapper, so the
 word is in the wrapper's read register in cycle t + 3.
 The capture unit delays the ring select by three registers and drives

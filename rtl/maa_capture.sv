@@ -1,7 +1,7 @@
 // Sample capture into the four carrier rings.
 // Every valid sample is written to its carrier's ring at that ring's write
 // address, and each ring counts the words written since reset or BIST. An
-// accepted strobe freezes the write addresses as the snapshot, and the front
+// accepted strobe takes the snapshot of the write addresses, and the front
 // end then reads window word j of a carrier at snapshot - 665 + j.
 module maa_capture (
   input  logic        clk,
@@ -57,7 +57,7 @@ module maa_capture (
   logic [3:0]  ring_write;
   logic [9:0]  write_address [4];
   logic [9:0]  fill_count [4];
-  logic [9:0]  snapshot [4];
+  logic [9:0]  window_start [4];
   logic [4:0]  words_after [4];
 
   for (genvar c = 0; c < 4; c++) begin : g_ring_write
@@ -67,7 +67,7 @@ module maa_capture (
       if (!rst_n) begin
         write_address[c] <= '0;
         fill_count[c]    <= '0;
-        snapshot[c]      <= '0;
+        window_start[c]  <= '0;
         words_after[c]   <= '0;
         window_ok[c]     <= 1'b0;
       end else begin
@@ -88,9 +88,10 @@ module maa_capture (
           window_ok[c] <= (fill_count[c] + {9'd0, ring_write[c]}) >= WORDS_BEFORE;
         end
 
+        // We keep snapshot - 665 rather than the snapshot, to save an adder in the read path.
         if (accept) begin
-          snapshot[c]    <= write_address[c];
-          words_after[c] <= {4'd0, ring_write[c]};
+          window_start[c] <= write_address[c] - WORDS_BEFORE;
+          words_after[c]  <= {4'd0, ring_write[c]};
         end else if (ring_write[c] && words_after[c] != WORDS_AFTER) begin
           words_after[c] <= words_after[c] + 5'd1;
         end
@@ -100,11 +101,11 @@ module maa_capture (
     assign after_snapshot[5*c +: 5] = words_after[c];
   end
 
-  // read address, snapshot - 665 + j modulo the ring
+  // read address
   logic [9:0] read_address;
   logic [3:0] ring_read;
 
-  assign read_address = snapshot[rd_carrier] + rd_index - WORDS_BEFORE;
+  assign read_address = window_start[rd_carrier] + rd_index;
 
   for (genvar c = 0; c < 4; c++) begin : g_ring_read
     assign ring_read[c] = rd_en && rd_carrier == c;
