@@ -98,7 +98,7 @@ module maa_detector_tb;
   int samples_seen = 0;
 
   always @(posedge clk) begin
-    if (dut.stage == dut.PREPARE && dut.memory_req[0] && dut.memory_we[0]) begin
+    if (dut.event_line[23] && dut.memory_req[0] && dut.memory_we[0]) begin
       int n;
       n = (dut.memory_addr[0] < 8'd192) ? int'(dut.memory_addr[0]) - 64 : int'(dut.memory_addr[0]) - 105;
       samples_seen++;
@@ -113,9 +113,11 @@ module maa_detector_tb;
 
   // decisions as they are written
   int decision_errors = 0;
+  int decisions_seen = 0;
 
   always @(posedge clk) begin
     if (dut.decision_pending) begin
+      decisions_seen++;
       for (int m = 0; m < 2; m++) begin
         if (dut.memory_wdata[m] !== vector[768 + 128 * int'(dut.memory_addr[m][7]) + 2 * int'(dut.memory_addr[m][5:0]) + m][47:0]) begin
           if (decision_errors < 5) begin
@@ -156,16 +158,16 @@ module maa_detector_tb;
     symbol_rd_en = 1'b0;
     symbol_rd_index = '0;
 
-    repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
 
-    start <= 1'b1;
-    @(posedge clk);
-    start <= 1'b0;
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
     cycles = 1;
     while (!done && cycles < 20000) begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
     end
     if (!done) begin
@@ -174,26 +176,23 @@ module maa_detector_tb;
 
     // read every symbol through the symbol port
     symbol_errors = 0;
-    // index n is sampled at the end of iteration n's cycle, data is seen two iterations on
-    for (int n = 0; n < 148 + 2; n++) begin
-      symbol_rd_en <= (n < 148);
-      symbol_rd_index <= 8'(n);
-      @(posedge clk);
-      if (n >= 2) begin
-        #1;
-        if (symbol_rd_data !== vector[320 + n - 2][4:0]) begin
-          if (symbol_errors < 5) begin
-            $display("symbol %0d: rtl %0d model %0d", n - 2, symbol_rd_data, vector[320 + n - 2][4:0]);
-          end
-          symbol_errors++;
+    // requests change on the falling edge, data is checked three cycles later
+    for (int n = 0; n < 148 + 3; n++) begin
+      @(negedge clk);
+      if (n >= 3 && symbol_rd_data !== vector[320 + n - 3][4:0]) begin
+        if (symbol_errors < 5) begin
+          $display("symbol %0d: rtl %0d model %0d", n - 3, symbol_rd_data, vector[320 + n - 3][4:0]);
         end
+        symbol_errors++;
       end
+      symbol_rd_en = (n < 148);
+      symbol_rd_index = 8'(n);
     end
 
     $display("FIGURE detect_cycles %0d", cycles);
-    if (symbol_errors != 0 || sample_errors != 0 || samples_seen != 122 || decision_errors != 0) begin
-      $display("FAIL %s: %0d symbol errors, %0d sample errors, %0d samples, %0d decision errors", case_file, symbol_errors,
-               sample_errors, samples_seen, decision_errors);
+    if (symbol_errors != 0 || sample_errors != 0 || samples_seen != 122 || decision_errors != 0 || decisions_seen != 122) begin
+      $display("FAIL %s: %0d symbol errors, %0d sample errors, %0d samples, %0d decision errors, %0d decision writes", case_file, symbol_errors,
+               sample_errors, samples_seen, decision_errors, decisions_seen);
     end else begin
       $display("PASS %s", case_file);
     end
