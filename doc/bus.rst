@@ -18,8 +18,9 @@ The subordinate samples the address phase, stores ``haddr`` and ``hwrite`` in
 ``bus_addr`` and ``bus_write``, and drives ``hreadyout`` low.
 In the next cycle it raises ``bus_req``.
 On ``core_clk`` the request passes a two-flop synchronizer.
-``maa_regs`` stores the word address in the following cycle, and one cycle
-later it loads ``bus_rdata`` and ``bus_error`` and raises ``bus_ack``.
+``maa_regs`` stores the word address in the following cycle, decodes it into
+registered selects in the next, and one cycle later loads ``bus_rdata`` and
+``bus_error`` and raises ``bus_ack``.
 The acknowledge passes a two-flop synchronizer on ``hclk``.
 When the subordinate sees it high, it drops ``bus_req``, loads ``hrdata`` and
 samples ``bus_error`` into a flip-flop.
@@ -30,8 +31,8 @@ raises its next request only after it has seen the acknowledge low.
 
 A write is one cycle longer, because ``hwdata`` is stored in ``bus_wdata`` in
 the first data-phase cycle, before ``bus_req`` rises.
-With ``hclk`` at 50 MHz and ``core_clk`` at 104 MHz a read has about 6 wait
-states and a write about 7.
+With ``hclk`` at 50 MHz and ``core_clk`` at 104 MHz a read has about 7 wait
+states and a write about 8.
 The next address phase may come in the last cycle of a transfer as usual.
 If the core has not yet dropped its acknowledge, that transfer simply waits.
 
@@ -72,7 +73,8 @@ Responses
 A transfer that ends with ERROR changes nothing, and ``hrdata`` is not
 defined with it.
 ``maa_regs`` checks ``RUN`` and ``BUSY`` in the cycle in which it decodes the
-write, and the write lands at the end of the next cycle.
+write, and the write lands at the end of the next cycle, together with the
+rise of ``bus_ack``.
 A write to ``MISSED`` pulses ``missed_clear`` for one cycle, whatever the data.
 
 Handshake signals
@@ -302,18 +304,25 @@ Wrappers
    * - ``maa_clock_gate``
      - ``sg13g2_slgcp_1``, with ``enable`` on ``GATE`` and ``test_enable`` on ``SCE``
 
-Size
-----
+Size and timing
+---------------
 
 A plain yosys mapping of each unit alone to the slow library, without clock
-gates, gives 218 cells (95 flip-flops) for ``maa_ahb`` and 8,525 cells
-(1,791 flip-flops) for ``maa_regs``.
+gates, gives 220 cells (95 flip-flops) for ``maa_ahb`` and 8,258 cells
+(1,839 flip-flops) for ``maa_regs``.
 The tables hold 1,704 bits, of which 723 reset to 1, and the kit's reset-only
 flip-flop needs an inverter pair for each of those.
 Most of the remaining logic is the per-bit write enable, which becomes a clock
 gate per bank in the real flow, and the read multiplexer over 102 table
 words.
-These figures are estimates until the flow's own synthesis.
+
+The decode is registered because the word index fans out to the whole read
+multiplexer and to every table enable.
+Placed alone with OpenROAD and repaired for the kit's fanout limit of 8, with
+ideal clocks and 300 ps uncertainty, ``maa_regs`` closes at the slow corner
+with 0.56 ns of setup slack.
+The worst path runs from the registered index through the table write enable.
+These figures are estimates until the flow's own synthesis and placement.
 
 Verification
 ------------
@@ -341,7 +350,7 @@ cycles.
    * - six transfers during a long core reset
      - all ERROR
    * - core reset of 2 ns and 30 ns, during a write and a read, 119 offsets 2.7 ns apart, with the flag seen on time and one edge late
-     - 952 cases, 508 OKAY and 444 ERROR, no write after the reset, no write twice
+     - 952 cases, 461 OKAY and 491 ERROR, no write after the reset, no write twice
    * - bus reset of 2 ns and 30 ns, during a write and a read, 119 offsets
      - 476 cases, caught write performed at most once, first read after the reset correct
    * - back-to-back transfers from the first cycle after each reset

@@ -175,7 +175,7 @@ module maa_ahb (
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       error <= 1'b1;
-    end else if (state == WAIT_ACK) begin
+    end else if (state == WAIT_ACK && ack) begin
       error <= bus_error;
     end
   end

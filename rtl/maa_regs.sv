@@ -1,7 +1,7 @@
 // Register map on core_clk, reached from maa_ahb through a four-phase
-// request/acknowledge handshake. A request is decoded in one cycle and
-// answered in the next, when the write lands and the read data and error
-// flag are held for the bus. Reset leaves the acknowledge high with an error,
+// request/acknowledge handshake. A request is captured, decoded into
+// registered selects and answered in three cycles, and in the last one the
+// write lands and the read data and error flag are held for the bus. Reset leaves the acknowledge high with an error,
 // and it falls only after the request has been seen low for 16 cycles, so a
 // request raised before the bus side has seen the reset gets ERROR and is
 // never performed.
@@ -47,9 +47,11 @@ module maa_regs (
   logic        settled;
   logic [3:0]  quiet;
   logic        decoding;
+  logic        responding;
   logic [9:0]  word;
   logic        aligned;
   logic        write;
+  logic [25:0] write_data;
   logic [3:0]  window;
 
   logic        select_config;
@@ -59,11 +61,32 @@ module maa_regs (
   logic        select_isi;
   logic        select_pulse0;
   logic        select_pulse1;
+  logic        select_id;
+  logic        select_ctrl;
+  logic        select_status;
+  logic        select_missed;
+  logic        select_bist_map;
+  logic        select_window;
   logic [4:0]  isi_index;
-  logic        mapped;
   logic        writable;
   logic        table_access;
   logic        error;
+
+  logic        hit_config;
+  logic        hit_cycles;
+  logic        hit_tsc;
+  logic        hit_filter;
+  logic        hit_isi;
+  logic        hit_pulse0;
+  logic        hit_pulse1;
+  logic        hit_id;
+  logic        hit_ctrl;
+  logic        hit_status;
+  logic        hit_missed;
+  logic        hit_bist_map;
+  logic        hit_window;
+  logic [5:0]  index;
+  logic        refused;
   logic        store;
   logic [31:0] read_data;
 
@@ -100,14 +123,18 @@ module maa_regs (
   // Handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decoding  <= 1'b0;
-      bus_ack   <= 1'b1;
-      bus_error <= 1'b1;
+      decoding   <= 1'b0;
+      responding <= 1'b0;
+      store      <= 1'b0;
+      bus_ack    <= 1'b1;
+      bus_error  <= 1'b1;
     end else begin
-      decoding <= request & ~bus_ack & ~decoding;
-      if (decoding) begin
+      decoding   <= request & ~bus_ack & ~decoding & ~responding;
+      responding <= decoding;
+      store      <= decoding & write & ~error;
+      if (responding) begin
         bus_ack   <= 1'b1;
-        bus_error <= error;
+        bus_error <= refused;
       end else if (!request && settled) begin
         bus_ack <= 1'b0;
       end
@@ -115,83 +142,82 @@ module maa_regs (
   end
 
   // The bus holds address, direction and write data from before the request
-  // until the acknowledge, so they are used here without a synchronizer.
+  // until the acknowledge, so they are taken here without a synchronizer,
+  // enabled by the synchronized request alone.
   always_ff @(posedge clk) begin
-    if (request & ~bus_ack & ~decoding) begin
-      word    <= bus_addr[11:2];
-      aligned <= (bus_addr[1:0] == 2'b00);
-      write   <= bus_write;
+    if (request & ~bus_ack & ~decoding & ~responding) begin
+      word       <= bus_addr[11:2];
+      aligned    <= (bus_addr[1:0] == 2'b00);
+      write      <= bus_write;
+      write_data <= bus_wdata[25:0];
     end
   end
 
   // Address decode
-  assign select_config = aligned && (word[9:2] == 8'd2);
-  assign select_cycles = aligned && (word[9:2] == 8'd3);
-  assign select_tsc    = aligned && (word[9:3] == 7'd2);
-  assign select_filter = aligned && (word[9:3] == 7'd4);
-  assign select_isi    = aligned && (word[9:5] == 5'd2) && (word[2:0] < 3'd5);
-  assign select_pulse0 = aligned && (word[9:6] == 4'd4) && (word[5:0] < 6'd41);
-  assign select_pulse1 = aligned && (word[9:6] == 4'd5) && (word[5:0] < 6'd25);
-  assign isi_index     = {1'b0, word[4:3], 2'b00} + {3'b000, word[4:3]} + {2'b00, word[2:0]};
+  assign select_id       = aligned && (word == 10'd0);
+  assign select_ctrl     = aligned && (word == 10'd1);
+  assign select_status   = aligned && (word == 10'd2);
+  assign select_missed   = aligned && (word == 10'd3);
+  assign select_bist_map = aligned && (word == 10'd4);
+  assign select_window   = aligned && (word == 10'd5);
+  assign select_config   = aligned && (word[9:2] == 8'd2);
+  assign select_cycles   = aligned && (word[9:2] == 8'd3);
+  assign select_tsc      = aligned && (word[9:3] == 7'd2);
+  assign select_filter   = aligned && (word[9:3] == 7'd4);
+  assign select_isi      = aligned && (word[9:5] == 5'd2) && (word[2:0] < 3'd5);
+  assign select_pulse0   = aligned && (word[9:6] == 4'd4) && (word[5:0] < 6'd41);
+  assign select_pulse1   = aligned && (word[9:6] == 4'd5) && (word[5:0] < 6'd25);
+  assign isi_index       = {1'b0, word[4:3], 2'b00} + {3'b000, word[4:3]} + {2'b00, word[2:0]};
 
-  // Read data and access rules
-  always_comb begin
-    read_data    = '0;
-    mapped       = 1'b1;
-    writable     = 1'b0;
-    table_access = 1'b0;
-    if (select_config) begin
-      read_data[0]   = carrier_enable[word[1:0]];
-      read_data[2:1] = carrier_modulation[2*word[1:0] +: 2];
-      read_data[6:4] = carrier_tsc[3*word[1:0] +: 3];
-      writable       = 1'b1;
-    end else if (select_cycles) begin
-      read_data[12:0] = burst_cycles[13*word[1:0] +: 13];
-    end else if (select_tsc) begin
-      read_data[25:0] = tsc_table[26*word[2:0] +: 26];
-      writable        = 1'b1;
-      table_access    = 1'b1;
-    end else if (select_filter) begin
-      read_data[15:0] = filter_table[16*word[2:0] +: 16];
-      writable        = 1'b1;
-      table_access    = 1'b1;
-    end else if (select_isi) begin
-      read_data[15:0] = isi_table[16*isi_index +: 16];
-      writable        = 1'b1;
-      table_access    = 1'b1;
-    end else if (select_pulse0) begin
-      read_data[15:0] = pulse_c0_table[16*word[5:0] +: 16];
-      writable        = 1'b1;
-      table_access    = 1'b1;
-    end else if (select_pulse1) begin
-      read_data[15:0] = pulse_c1_table[16*word[4:0] +: 16];
-      writable        = 1'b1;
-      table_access    = 1'b1;
-    end else if (aligned && word == 10'd0) begin
-      read_data = BLOCK_ID;
-    end else if (aligned && word == 10'd1) begin
-      read_data[0] = run;
-      writable     = 1'b1;
-    end else if (aligned && word == 10'd2) begin
-      read_data[3:0] = {bist_fail, bist_done, bist_running, busy};
-    end else if (aligned && word == 10'd3) begin
-      read_data[15:0] = missed_slots;
-      writable        = 1'b1;
-    end else if (aligned && word == 10'd4) begin
-      read_data[9:0] = bist_fail_map;
-    end else if (aligned && word == 10'd5) begin
-      read_data[3:0] = window;
-    end else begin
-      mapped = 1'b0;
+  // Access rules
+  assign table_access = select_tsc | select_filter | select_isi | select_pulse0 | select_pulse1;
+  assign writable     = table_access | select_ctrl | select_missed | select_config;
+  assign error        = ~(table_access | select_id | select_ctrl | select_status | select_missed
+                          | select_bist_map | select_window | select_config | select_cycles)
+                        | (write & ~writable)
+                        | (write & table_access & (run | busy));
+
+  // Registered selects
+  always_ff @(posedge clk) begin
+    if (decoding) begin
+      hit_id       <= select_id;
+      hit_ctrl     <= select_ctrl;
+      hit_status   <= select_status;
+      hit_missed   <= select_missed;
+      hit_bist_map <= select_bist_map;
+      hit_window   <= select_window;
+      hit_config   <= select_config;
+      hit_cycles   <= select_cycles;
+      hit_tsc      <= select_tsc;
+      hit_filter   <= select_filter;
+      hit_isi      <= select_isi;
+      hit_pulse0   <= select_pulse0;
+      hit_pulse1   <= select_pulse1;
+      index        <= select_isi ? {1'b0, isi_index} : word[5:0];
+      refused      <= error;
     end
   end
 
-  assign error = !mapped || (write && !writable) || (write && table_access && (run || busy));
-  assign store = decoding && write && !error;
+  // Read multiplexer
+  // The selects are one-hot, so the terms are simply ORed.
+  assign read_data = ({32{hit_id}} & BLOCK_ID)
+                   | ({32{hit_ctrl}} & {31'd0, run})
+                   | ({32{hit_status}} & {28'd0, bist_fail, bist_done, bist_running, busy})
+                   | ({32{hit_missed}} & {16'd0, missed_slots})
+                   | ({32{hit_bist_map}} & {22'd0, bist_fail_map})
+                   | ({32{hit_window}} & {28'd0, window})
+                   | ({32{hit_config}} & {25'd0, carrier_tsc[3*index[1:0] +: 3], 1'b0,
+                                          carrier_modulation[2*index[1:0] +: 2], carrier_enable[index[1:0]]})
+                   | ({32{hit_cycles}} & {19'd0, burst_cycles[13*index[1:0] +: 13]})
+                   | ({32{hit_tsc}} & {6'd0, tsc_table[26*index[2:0] +: 26]})
+                   | ({32{hit_filter}} & {16'd0, filter_table[16*index[2:0] +: 16]})
+                   | ({32{hit_isi}} & {16'd0, isi_table[16*index[4:0] +: 16]})
+                   | ({32{hit_pulse0}} & {16'd0, pulse_c0_table[16*index +: 16]})
+                   | ({32{hit_pulse1}} & {16'd0, pulse_c1_table[16*index[4:0] +: 16]});
 
   // Read data, held until the next request
   always_ff @(posedge clk) begin
-    if (decoding) begin
+    if (responding) begin
       bus_rdata <= read_data;
     end
   end
@@ -206,17 +232,17 @@ module maa_regs (
       carrier_modulation <= '0;
       carrier_tsc        <= '0;
     end else begin
-      missed_clear <= store && (word == 10'd3);
-      if (store && word == 10'd1) begin
-        run <= bus_wdata[0];
+      missed_clear <= store & hit_missed;
+      if (store && hit_ctrl) begin
+        run <= write_data[0];
       end
       if (accept) begin
         window <= window_ok;
       end
-      if (store && select_config) begin
-        carrier_enable[word[1:0]]            <= bus_wdata[0];
-        carrier_modulation[2*word[1:0] +: 2] <= bus_wdata[2:1];
-        carrier_tsc[3*word[1:0] +: 3]        <= bus_wdata[6:4];
+      if (store && hit_config) begin
+        carrier_enable[index[1:0]]            <= write_data[0];
+        carrier_modulation[2*index[1:0] +: 2] <= write_data[2:1];
+        carrier_tsc[3*index[1:0] +: 3]        <= write_data[6:4];
       end
     end
   end
@@ -230,20 +256,20 @@ module maa_regs (
       pulse_c0_table <= PULSE_C0_DEFAULT;
       pulse_c1_table <= PULSE_C1_DEFAULT;
     end else begin
-      if (store && select_tsc) begin
-        tsc_table[26*word[2:0] +: 26] <= bus_wdata[25:0];
+      if (store && hit_tsc) begin
+        tsc_table[26*index[2:0] +: 26] <= write_data;
       end
-      if (store && select_filter) begin
-        filter_table[16*word[2:0] +: 16] <= bus_wdata[15:0];
+      if (store && hit_filter) begin
+        filter_table[16*index[2:0] +: 16] <= write_data[15:0];
       end
-      if (store && select_isi) begin
-        isi_table[16*isi_index +: 16] <= bus_wdata[15:0];
+      if (store && hit_isi) begin
+        isi_table[16*index[4:0] +: 16] <= write_data[15:0];
       end
-      if (store && select_pulse0) begin
-        pulse_c0_table[16*word[5:0] +: 16] <= bus_wdata[15:0];
+      if (store && hit_pulse0) begin
+        pulse_c0_table[16*index +: 16] <= write_data[15:0];
       end
-      if (store && select_pulse1) begin
-        pulse_c1_table[16*word[4:0] +: 16] <= bus_wdata[15:0];
+      if (store && hit_pulse1) begin
+        pulse_c1_table[16*index[4:0] +: 16] <= write_data[15:0];
       end
     end
   end
