@@ -468,6 +468,59 @@ The last BIST operation can then reach a macro in the cycle right before its
 We accept this, because after a reset every memory is written again before
 it is read.
 
+Size and timing
+---------------
+
+Each unit was synthesized on its own with Yosys and ABC on the slow
+library, without clock gates, scan or wires, and timed with OpenSTA at
+9.615 ns with 300 ps of uncertainty.
+The figures are estimates until the block's own synthesis and placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - worst setup slack
+     - worst path
+   * - ``maa_capture`` with its four ring wrappers
+     - 1,831
+     - 1.55 ns
+     - ring read data into the wrapper's read register
+   * - ``maa_sequencer``
+     - 636
+     - 6.0 ns
+     - next-state logic
+   * - ``maa_result`` with the trace wrapper
+     - 671
+     - 3.6 ns
+     - FIFO read data into the wrapper's read register
+   * - ``maa_mbist``
+     - 270
+     - 6.2 ns
+     - element decode
+   * - ``maa_sram_2p_1024x32``
+     - 231
+     - 1.55 ns
+     - read data, 7.41 ns from the macro clock
+   * - ``maa_sram_1p_512x64``
+     - 375
+     - 2.5 ns
+     - read data
+   * - ``maa_sram_1p_256x48``
+     - 291
+     - 3.7 ns
+     - read data
+   * - ``maa_sram_2p_256x32``
+     - 221
+     - 3.7 ns
+     - read data
+
+The ten wrappers together come to about 2,850 cells, most of them the
+address, write data and read data registers that the macro timing asks for.
+The read data registers must be placed beside their macro, because the
+1,024 x 32 ring leaves only 1.55 ns for the wire from its pins.
+
 Unit benches
 ------------
 
