@@ -490,7 +490,7 @@ The figures are estimates until the block's own synthesis and placement.
    * - ``maa_sequencer``
      - 636
      - 6.0 ns
-     - next-state logic
+     - carrier configuration select into the stage registers
    * - ``maa_result`` with the trace wrapper
      - 671
      - 3.6 ns
@@ -498,7 +498,7 @@ The figures are estimates until the block's own synthesis and placement.
    * - ``maa_mbist``
      - 270
      - 6.2 ns
-     - element decode
+     - address end and element decode
    * - ``maa_sram_2p_1024x32``
      - 231
      - 1.55 ns
