@@ -1,0 +1,1275 @@
+// Fit of one burst. We regenerate the ideal signal at the sync's timing from
+// the pulse tables into the reference memory, then run three passes over the
+// burst on the shared multipliers: two that correlate against the reference
+// (gain, phase, origin offset, frequency, then timing and droop) and one that
+// applies every term and writes the error trace. Between passes a serial
+// solve unit turns the sums into the next estimates and, at the end, into
+// the summary words.
+module maa_fit
+  import maa_fit_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                mem_hold,
+  input  logic                start,
+  output logic                mac_done,
+  output logic                done,
+  input  logic [1:0]          modulation,
+  input  logic [2:0]          tsc,
+  input  logic [8*26-1:0]     tsc_table,
+  input  logic [41*16-1:0]    pulse_c0_table,
+  input  logic [25*16-1:0]    pulse_c1_table,
+  input  logic [8:0]          sync_timing,
+  input  logic [15:0]         sync_gain,
+  input  logic [15:0]         sync_phase,
+  input  logic [15:0]         sync_freq,
+  output logic                bb_rd_en,
+  output logic [8:0]          bb_rd_addr,
+  input  logic [63:0]         bb_rd_data,
+  output logic                symbol_rd_en,
+  output logic [7:0]          symbol_rd_index,
+  input  logic [4:0]          symbol_rd_data,
+  output logic [8*16-1:0]     mac_a,
+  output logic [8*16-1:0]     mac_b,
+  output logic [8*2-1:0]      mac_op,
+  input  logic [8*40-1:0]     mac_acc,
+  output logic                trace_we,
+  output logic [29:0]         trace_data,
+  output logic [8*30-1:0]     summary,
+  input  logic [14:0]         bist_ctl,
+  output logic                bist_mismatch
+);
+
+  localparam logic [1:0] HOLD = 2'd0;
+  localparam logic [1:0] LOAD = 2'd1;
+  localparam logic [1:0] ADD  = 2'd2;
+  localparam logic [1:0] SUB  = 2'd3;
+
+  localparam int SYMBOLS = 148;
+  localparam int FIRST = 3;
+  localparam int LAST = 144;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    INIT,
+    SETUP,
+    REGEN,
+    PASS,
+    RESULTS,
+    SOLVE,
+    LOAD_STATE,
+    SUMMARY
+  } stage_t;
+
+  stage_t      stage;
+
+  // accumulators of the eight lanes, signed
+  logic signed [39:0] lane_acc [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      lane_acc[i] = mac_acc[40*i +: 40];
+    end
+  end
+
+  logic [1:0]  pass;
+  logic [9:0]  count;
+  logic [2:0]  phase5;
+  logic [7:0]  slot;
+  logic        ph;
+
+  // burst geometry
+  logic [4:0]  rotation;
+  logic [5:0]  first_output;
+  logic signed [3:0] offset16;
+  logic [15:0] gain_clamped;
+  logic        gmsk;
+
+  always_comb begin
+    case (modulation)
+      2'd0:    rotation = 5'd4;
+      2'd1:    rotation = 5'd3;
+      2'd2:    rotation = 5'd2;
+      default: rotation = 5'd30;
+    endcase
+  end
+
+  assign first_output = 6'((10'(sync_timing) + 10'd4) >> 3);
+  assign offset16 = 4'(signed'({1'b0, first_output, 3'b000}) - signed'({1'b0, sync_timing}));
+  assign gain_clamped = sync_gain[15] ? 16'h7FFF : sync_gain;
+  assign gmsk = modulation == 2'd0;
+
+  // state loaded from the solve words
+  logic [31:0] phase_word;
+  logic signed [31:0] freq_word;
+  logic signed [15:0] gain_word;
+  logic signed [15:0] offset_i;
+  logic signed [15:0] offset_q;
+  logic signed [15:0] slope_word;
+  logic signed [23:0] droop_word;
+  logic signed [15:0] inverse_word;
+
+  //--------------------------------------------------------------------------
+  // sequence
+
+  logic        solve_start;
+  logic        solve_done;
+  logic [7:0]  solve_first;
+  logic [7:0]  solve_last;
+  logic [9:0]  pass_slots;
+  logic [7:0]  pass_first;
+  logic [4:0]  result_words;
+  logic [3:0]  load_words;
+
+  always_comb begin
+    case (pass)
+      2'd1: begin
+        solve_first = 8'(PROGRAM_ONE);
+        solve_last = 8'(PROGRAM_TWO);
+        result_words = 5'd15;
+        load_words = 4'd4;
+      end
+      2'd2: begin
+        solve_first = 8'(PROGRAM_TWO);
+        solve_last = 8'(PROGRAM_GMSK);
+        result_words = 5'd10;
+        load_words = 4'd8;
+      end
+      default: begin
+        solve_first = gmsk ? 8'(PROGRAM_GMSK) : 8'(PROGRAM_LINEAR);
+        solve_last = gmsk ? 8'(PROGRAM_LINEAR) : 8'(PROGRAM_END);
+        result_words = 5'd2;
+        load_words = 4'd8;
+      end
+    endcase
+  end
+
+  // Pass 3 runs over every symbol and its GMSK tail is 17 slots deep; the
+  // correlation passes cover the fit range and end 9 slots after it.
+  assign pass_first = (pass == 2'd3) ? 8'd0 : 8'(FIRST);
+  assign pass_slots = (pass == 2'd3) ? 10'(SYMBOLS + 17) : 10'(LAST - FIRST + 1 + 9);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= IDLE;
+      pass <= 2'd1;
+      count <= '0;
+      phase5 <= '0;
+      slot <= '0;
+      ph <= 1'b0;
+      done <= 1'b0;
+      mac_done <= 1'b0;
+      solve_start <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      mac_done <= 1'b0;
+      solve_start <= 1'b0;
+      case (stage)
+        IDLE: begin
+          if (start) begin
+            stage <= INIT;
+            pass <= 2'd1;
+            count <= '0;
+          end
+        end
+        INIT: begin
+          count <= count + 10'd1;
+          if (count == 10'd5) begin
+            stage <= SETUP;
+            count <= '0;
+          end
+        end
+        SETUP: begin
+          count <= count + 10'd1;
+          if (count == 10'd29) begin
+            stage <= REGEN;
+            count <= '0;
+            phase5 <= '0;
+            slot <= '0;
+          end
+        end
+        REGEN: begin
+          phase5 <= (phase5 == 3'd4) ? 3'd0 : phase5 + 3'd1;
+          if (phase5 == 3'd4) begin
+            slot <= slot + 8'd1;
+            if (slot == 8'd153) begin
+              stage <= PASS;
+              count <= '0;
+              ph <= 1'b0;
+            end
+          end
+        end
+        PASS: begin
+          ph <= ~ph;
+          if (ph) begin
+            count <= count + 10'd1;
+            if (count == pass_slots - 10'd1) begin
+              stage <= RESULTS;
+              count <= '0;
+              mac_done <= pass == 2'd3;
+            end
+          end
+        end
+        RESULTS: begin
+          count <= count + 10'd1;
+          if (count == 10'(result_words) - 10'd1) begin
+            stage <= SOLVE;
+            solve_start <= 1'b1;
+          end
+        end
+        SOLVE: begin
+          count <= '0;
+          if (solve_done) begin
+            stage <= (pass == 2'd3) ? SUMMARY : LOAD_STATE;
+          end
+        end
+        LOAD_STATE: begin
+          count <= count + 10'd1;
+          if (count == 10'(load_words) + 10'd2) begin
+            stage <= PASS;
+            pass <= pass + 2'd1;
+            count <= '0;
+            ph <= 1'b0;
+          end
+        end
+        default: begin
+          count <= count + 10'd1;
+          if (count == 10'd10) begin
+            stage <= IDLE;
+            done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // pulse coefficients: three table reads per tap, then times the gain
+
+  logic [2:0]  setup_tap;
+  logic [1:0]  setup_read;
+  logic signed [6:0] setup_q;
+  logic [5:0]  setup_index;
+  logic signed [15:0] table_value;
+  logic signed [15:0] table_low;
+  logic signed [15:0] table_middle;
+  logic signed [15:0] raw_c [8];
+  logic signed [15:0] raw_d [8];
+  logic signed [15:0] coef_c [8];
+  logic signed [15:0] coef_d [8];
+  logic signed [16:0] difference;
+
+  // taps 0-4 are the main pulse for symbols n-2..n+2, taps 5-7 the second pulse for n-1..n+1
+  assign setup_tap = 3'(count / 3);
+  assign setup_read = 2'(count % 3);
+
+  logic signed [6:0] tap_k;
+
+  always_comb begin
+    tap_k = (setup_tap < 3'd5) ? 7'(setup_tap) - 7'sd2 : 7'(setup_tap) - 7'sd6;
+    setup_q = 7'(offset16) - (tap_k <<< 4) + 7'(setup_read) - 7'sd1;
+    setup_index = 6'(setup_q[6] ? -setup_q : setup_q);
+    if (setup_tap < 3'd5) begin
+      table_value = pulse_c0_table[16*setup_index +: 16];
+    end else if (gmsk && setup_index < 6'd25) begin
+      table_value = pulse_c1_table[16*setup_index +: 16];
+    end else begin
+      table_value = '0;
+    end
+  end
+
+  assign difference = 17'(table_value) - 17'(table_low);
+
+  always_ff @(posedge clk) begin
+    if (stage == SETUP && count < 10'd24) begin
+      case (setup_read)
+        2'd0: table_low <= table_value;
+        2'd1: table_middle <= table_value;
+        default: begin
+          raw_c[setup_tap] <= table_middle;
+          if (difference > 17'sd32767) begin
+            raw_d[setup_tap] <= 16'sh7FFF;
+          end else if (difference < -17'sd32768) begin
+            raw_d[setup_tap] <= 16'sh8000;
+          end else begin
+            raw_d[setup_tap] <= difference[15:0];
+          end
+        end
+      endcase
+    end
+  end
+
+  function automatic logic signed [15:0] round14(input logic signed [39:0] value);
+    logic signed [39:0] shifted;
+    shifted = (value + 40'sd8192) >>> 14;
+    if (shifted > 40'sd32767) begin
+      return 16'sh7FFF;
+    end
+    if (shifted < -40'sd32768) begin
+      return 16'sh8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (stage == SETUP && count == 10'd27) begin
+      for (int i = 0; i < 8; i++) begin
+        coef_c[i] <= round14(lane_acc[i]);
+      end
+    end
+    if (stage == SETUP && count == 10'd28) begin
+      for (int i = 0; i < 8; i++) begin
+        coef_d[i] <= round14(lane_acc[i]);
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // quarter-wave tables
+
+  function automatic logic signed [15:0] quarter(input logic [6:0] index, input logic wide);
+    logic [5:0] step;
+    logic signed [16:0] value;
+    step = index[5] ? 6'd32 - 6'(index[4:0]) : 6'(index[4:0]);
+    value = wide ? QUARTER_SINE_2PI[step] : QUARTER_SINE[step];
+    return index[6] ? -value[15:0] : value[15:0];
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // regeneration: five cycles a symbol
+
+  logic [7:0]  symbol_index;
+  logic        symbol_valid;
+  logic        training;
+  logic [4:0]  training_bit;
+  logic [5:0]  point_index;
+  logic signed [15:0] symbol_i;
+  logic signed [15:0] symbol_q;
+  logic [6:0]  symbol_angle;
+  logic signed [15:0] window_i [5];
+  logic signed [15:0] window_q [5];
+  logic        window_negative [5];
+  logic signed [15:0] fresh_i;
+  logic signed [15:0] fresh_q;
+  logic        fresh_negative;
+  logic        symbol_negative;
+  logic signed [39:0] second_part [4];
+  logic [7:0]  regen_symbol;
+  logic        regen_active;
+  logic [63:0] regen_word;
+  logic [7:0]  regen_address;
+  logic [7:0]  fresh_symbol;
+
+  // symbol u is asked for in the last cycle of slot u, so it arrives in slot u + 1
+  assign regen_symbol = slot - 8'd5;
+  assign regen_active = slot >= 8'd5 && slot <= 8'd152;
+  assign symbol_rd_en = stage == REGEN && phase5 == 3'd4 && slot < 8'(SYMBOLS);
+  assign symbol_rd_index = slot;
+
+  always_comb begin
+    case (modulation)
+      2'd0:    point_index = 6'(symbol_rd_data[0]);
+      2'd1:    point_index = 6'd2 + 6'(symbol_rd_data[2:0]);
+      2'd2:    point_index = 6'd10 + 6'(symbol_rd_data[3:0]);
+      default: point_index = 6'd26 + 6'(symbol_rd_data);
+    endcase
+  end
+
+  assign symbol_index = slot - 8'd1;
+  assign symbol_valid = slot >= 8'd1 && slot <= 8'(SYMBOLS);
+  assign training = symbol_index >= 8'd61 && symbol_index <= 8'd86;
+  assign training_bit = 5'(8'd86 - symbol_index);
+
+  always_ff @(posedge clk) begin
+    if (stage == REGEN && phase5 == 3'd2) begin
+      symbol_angle <= {4'(rotation[3:0] * symbol_index[3:0]), 3'b000};
+      if (!symbol_valid) begin
+        symbol_i <= '0;
+        symbol_q <= '0;
+      end else if (training) begin
+        symbol_i <= tsc_table[26*tsc + 32'(training_bit)] ? -16'sd4096 : 16'sd4096;
+        symbol_q <= '0;
+      end else begin
+        symbol_i <= POINT_I[point_index];
+        symbol_q <= POINT_Q[point_index];
+      end
+    end
+  end
+
+  assign symbol_negative = symbol_i[15];
+
+  // rotated symbol of slot u - 2, captured in the third cycle of slot u
+  assign fresh_symbol = slot - 8'd2;
+
+  always_ff @(posedge clk) begin
+    if (stage == REGEN && phase5 == 3'd2) begin
+      if (slot >= 8'd2 && fresh_symbol < 8'(SYMBOLS)) begin
+        fresh_i <= 16'((lane_acc[4] + 40'sd4096) >>> 13);
+        fresh_q <= 16'((lane_acc[5] + 40'sd4096) >>> 13);
+      end else begin
+        fresh_i <= '0;
+        fresh_q <= '0;
+      end
+      fresh_negative <= symbol_negative;
+    end
+    if (stage == SETUP) begin
+      for (int k = 0; k < 5; k++) begin
+        window_i[k] <= '0;
+        window_q[k] <= '0;
+        window_negative[k] <= 1'b0;
+      end
+    end else if (stage == REGEN && phase5 == 3'd4) begin
+      for (int k = 0; k < 4; k++) begin
+        window_i[k] <= window_i[k+1];
+        window_q[k] <= window_q[k+1];
+        window_negative[k] <= window_negative[k+1];
+      end
+      window_i[4] <= fresh_i;
+      window_q[4] <= fresh_q;
+      window_negative[4] <= fresh_negative;
+    end
+  end
+
+  // GMSK second-pulse pseudo-symbol of symbol n + j - 1, zero at the burst edges
+  logic [7:0]  second_symbol;
+  logic        second_inside;
+  logic        second_flip;
+  logic signed [15:0] second_i;
+  logic signed [15:0] second_q;
+  logic [1:0]  second_tap;
+
+  assign second_tap = phase5[1:0];
+  assign second_symbol = regen_symbol + 8'(second_tap) - 8'd1;
+  assign second_inside = regen_symbol + 8'(second_tap) >= 8'd2 && second_symbol <= 8'd146;
+  assign second_flip = window_negative[phase5] ^ window_negative[phase5 + 3'd2];
+  assign second_i = !second_inside ? 16'sd0 : second_flip ? -window_i[phase5 + 3'd1] : window_i[phase5 + 3'd1];
+  assign second_q = !second_inside ? 16'sd0 : second_flip ? -window_q[phase5 + 3'd1] : window_q[phase5 + 3'd1];
+
+  // reference word of symbol n, written in the fourth cycle of slot n + 6
+  always_ff @(posedge clk) begin
+    if (stage == REGEN && phase5 == 3'd0) begin
+      for (int i = 0; i < 4; i++) begin
+        second_part[i] <= lane_acc[4+i];
+      end
+    end
+    if (stage == REGEN && phase5 == 3'd2) begin
+      regen_word <= {round14(lane_acc[0] + second_part[0]),
+                     round14(lane_acc[1] + second_part[1]),
+                     round14(lane_acc[2] + second_part[2]),
+                     round14(lane_acc[3] + second_part[3])};
+      regen_address <= slot - 8'd6;
+    end
+  end
+
+  logic regen_write;
+
+  assign regen_write = stage == REGEN && phase5 == 3'd3 && slot >= 8'd6 && slot <= 8'd153;
+
+  //--------------------------------------------------------------------------
+  // passes: two cycles a symbol, stages named by the symbol's age in slots
+
+  logic [31:0] alpha;
+  logic [31:0] alpha_start;
+  logic [31:0] alpha_step;
+  logic [39:0] freq_147;
+  logic [6:0]  phasor_index;
+  logic [31:0] phasor_rest;
+  logic signed [15:0] phasor_step;
+  logic [7:0]  pass_symbol;
+  logic        pass_issue;
+
+  assign freq_147 = 40'(signed'(freq_word)) * 40'sd147;
+  assign alpha_start = {5'(first_output * rotation), 27'd0} - phase_word + 32'(freq_147 >>> 1);
+  assign alpha_step = {rotation[3:0], 28'd0} - freq_word;
+
+  assign pass_symbol = pass_first + 8'(count);
+  assign pass_issue = stage == PASS && count < ((pass == 2'd3) ? 10'(SYMBOLS) : 10'(LAST - FIRST + 1));
+
+  always_ff @(posedge clk) begin
+    if ((stage == LOAD_STATE && count == 10'(load_words) + 10'd2) || (stage == REGEN && slot == 8'd153)) begin
+      alpha <= (stage == LOAD_STATE && pass == 2'd2) ? alpha_start : alpha_start + alpha_step + (alpha_step << 1);
+    end else if (stage == PASS && ph) begin
+      alpha <= alpha + alpha_step;
+    end
+  end
+
+  assign phasor_index = 7'((alpha + 32'h0100_0000) >> 25);
+  assign phasor_rest = alpha - {phasor_index, 25'd0};
+  assign phasor_step = 16'(signed'(phasor_rest) >>> 9);
+
+  // age pipelines
+  logic        valid_age [18];
+  logic [7:0]  symbol_age [18];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 18; k++) begin
+        valid_age[k] <= 1'b0;
+      end
+    end else if (stage != PASS) begin
+      for (int k = 0; k < 18; k++) begin
+        valid_age[k] <= 1'b0;
+      end
+    end else if (ph) begin
+      valid_age[1] <= pass_issue;
+      for (int k = 1; k < 17; k++) begin
+        valid_age[k+1] <= valid_age[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage == PASS && ph) begin
+      symbol_age[1] <= pass_symbol;
+      for (int k = 1; k < 17; k++) begin
+        symbol_age[k+1] <= symbol_age[k];
+      end
+    end
+  end
+
+  // table values of the phasor, kept until E is formed
+  logic signed [15:0] sine_1;
+  logic signed [15:0] cosine_1;
+  logic signed [15:0] sine_2;
+  logic signed [15:0] cosine_2;
+  logic signed [15:0] sine_3;
+  logic signed [15:0] e_i;
+  logic signed [15:0] e_q;
+  logic signed [15:0] e_i_3;
+  logic signed [15:0] e_q_3;
+
+  function automatic logic signed [15:0] sat16(input logic signed [39:0] value);
+    if (value > 40'sd32767) begin
+      return 16'sh7FFF;
+    end
+    if (value < -40'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (stage == PASS) begin
+      if (!ph) begin
+        sine_1 <= quarter(phasor_index, 1'b0);
+        cosine_1 <= quarter(phasor_index + 7'd32, 1'b0);
+      end else begin
+        sine_2 <= sine_1;
+        cosine_2 <= cosine_1;
+      end
+
+      // age 1, second cycle: E_I; age 2, first cycle: E_Q
+      if (ph) begin
+        e_i <= sat16(40'(cosine_2) - ((lane_acc[0] + 40'sd524288) >>> 20));
+        sine_3 <= sine_2;
+      end else begin
+        e_q <= sat16(40'(sine_3) + ((lane_acc[0] + 40'sd524288) >>> 20));
+      end
+      if (ph) begin
+        e_i_3 <= e_i;
+        e_q_3 <= e_q;
+      end
+    end
+  end
+
+  // memory data: sample and reference word arrive at age 1, second cycle
+  logic signed [15:0] y_i [2:3];
+  logic signed [15:0] y_q [2:3];
+  logic signed [15:0] r_i [2:8];
+  logic signed [15:0] r_q [2:8];
+  logic signed [15:0] d_i [2:8];
+  logic signed [15:0] d_q [2:8];
+
+  always_ff @(posedge clk) begin
+    if (stage == PASS && ph) begin
+      y_i[2] <= first_output[0] ? bb_rd_data[31:16] : bb_rd_data[63:48];
+      y_q[2] <= first_output[0] ? bb_rd_data[15:0] : bb_rd_data[47:32];
+      y_i[3] <= y_i[2];
+      y_q[3] <= y_q[2];
+      r_i[2] <= ref_rdata[63:48];
+      r_q[2] <= ref_rdata[47:32];
+      d_i[2] <= ref_rdata[31:16];
+      d_q[2] <= ref_rdata[15:0];
+      for (int k = 2; k < 8; k++) begin
+        r_i[k+1] <= r_i[k];
+        r_q[k+1] <= r_q[k];
+        d_i[k+1] <= d_i[k];
+        d_q[k+1] <= d_q[k];
+      end
+    end
+  end
+
+  // Z at age 5, first cycle, less the origin offset in passes 2 and 3
+  logic signed [15:0] z_i [6:8];
+  logic signed [15:0] z_q [6:8];
+  logic signed [15:0] z_new_i;
+  logic signed [15:0] z_new_q;
+  logic signed [15:0] z_take_i;
+  logic signed [15:0] z_take_q;
+
+  assign z_new_i = sat16((lane_acc[1] + 40'sd16384) >>> 15);
+  assign z_new_q = sat16((lane_acc[2] + 40'sd16384) >>> 15);
+  assign z_take_i = (pass == 2'd2) ? sat16(40'(z_new_i) - 40'(offset_i)) : z_new_i;
+  assign z_take_q = (pass == 2'd2) ? sat16(40'(z_new_q) - 40'(offset_q)) : z_new_q;
+
+  logic signed [15:0] z5_i;
+  logic signed [15:0] z5_q;
+
+  always_ff @(posedge clk) begin
+    if (stage == PASS) begin
+      if (!ph) begin
+        z5_i <= z_take_i;
+        z5_q <= z_take_q;
+      end else begin
+        z_i[6] <= z5_i;
+        z_q[6] <= z5_q;
+        z_i[7] <= z_i[6];
+        z_q[7] <= z_q[6];
+        z_i[8] <= z_i[7];
+        z_q[8] <= z_q[7];
+      end
+    end
+  end
+
+  // local sums at age 6 and running sums of the accumulators at age 8
+  logic signed [31:0] sum_z_i;
+  logic signed [31:0] sum_z_q;
+  logic signed [31:0] sum_r_i;
+  logic signed [31:0] sum_r_q;
+  logic signed [31:0] sum_d_i;
+  logic signed [31:0] sum_d_q;
+  logic signed [47:0] running_re;
+  logic signed [47:0] running_im;
+  logic signed [47:0] running_p;
+  logic signed [47:0] running_rd;
+
+  always_ff @(posedge clk) begin
+    if (stage == LOAD_STATE || stage == REGEN) begin
+      sum_z_i <= '0;
+      sum_z_q <= '0;
+      sum_r_i <= '0;
+      sum_r_q <= '0;
+      sum_d_i <= '0;
+      sum_d_q <= '0;
+      running_re <= '0;
+      running_im <= '0;
+      running_p <= '0;
+      running_rd <= '0;
+    end else if (stage == PASS && !ph) begin
+      if (valid_age[6]) begin
+        sum_z_i <= sum_z_i + 32'(z_i[6]);
+        sum_z_q <= sum_z_q + 32'(z_q[6]);
+        sum_r_i <= sum_r_i + 32'(r_i[6]);
+        sum_r_q <= sum_r_q + 32'(r_q[6]);
+        sum_d_i <= sum_d_i + 32'(d_i[6]);
+        sum_d_q <= sum_d_q + 32'(d_q[6]);
+      end
+      if (valid_age[8]) begin
+        running_re <= running_re + 48'((lane_acc[3]));
+        running_im <= running_im + 48'((lane_acc[4]));
+        running_p <= running_p + 48'((lane_acc[5]));
+        running_rd <= running_rd + 48'((lane_acc[7]));
+      end
+    end
+  end
+
+  // pass 3: model M at age 8, error at age 9
+  logic signed [15:0] gain_n;
+  logic signed [39:0] droop_acc;
+  logic signed [15:0] m_i;
+  logic signed [15:0] m_q;
+  logic signed [15:0] err_i;
+  logic signed [15:0] err_q;
+  logic signed [15:0] m9_i;
+  logic signed [15:0] m9_q;
+  logic signed [39:0] m_raw_i;
+  logic signed [39:0] m_raw_q;
+
+  always_ff @(posedge clk) begin
+    if (stage == LOAD_STATE) begin
+      droop_acc <= 40'(droop_word) * -40'sd147;
+    end else if (stage == PASS && ph && valid_age[5] && pass == 2'd3) begin
+      droop_acc <= droop_acc + 40'(droop_word) + 40'(droop_word);
+    end
+    if (stage == PASS && ph) begin
+      gain_n <= sat16(40'(gain_word) + (droop_acc >>> 11));
+    end
+  end
+
+  assign m_raw_i = ((lane_acc[3] + 40'sd8192) >>> 14) + (gmsk ? 40'sd0 : 40'(offset_i));
+  assign m_raw_q = ((lane_acc[4] + 40'sd8192) >>> 14) + (gmsk ? 40'sd0 : 40'(offset_q));
+
+  always_ff @(posedge clk) begin
+    if (stage == PASS) begin
+      if (!ph) begin
+        m_i <= sat16(m_raw_i);
+        m_q <= sat16(m_raw_q);
+      end else begin
+        err_i <= sat16(40'(z_i[8]) - 40'(m_i));
+        err_q <= sat16(40'(z_q[8]) - 40'(m_q));
+        m9_i <= m_i;
+        m9_q <= m_q;
+      end
+    end
+  end
+
+  // linear trace and statistics at age 11
+  logic signed [14:0] trace_i;
+  logic signed [39:0] total;
+  logic [31:0] peak;
+  logic        counted_11;
+  logic        counted_16;
+  logic        counted_14;
+  logic [31:0] error_power;
+
+  function automatic logic signed [14:0] round13(input logic signed [39:0] value);
+    logic signed [39:0] shifted;
+    shifted = (value + 40'sd4096) >>> 13;
+    if (shifted > 40'sd16383) begin
+      return 15'sh3FFF;
+    end
+    if (shifted < -40'sd16384) begin
+      return 15'sh4000;
+    end
+    return shifted[14:0];
+  endfunction
+
+  assign counted_11 = symbol_age[11] >= 8'(FIRST) && symbol_age[11] <= 8'(LAST);
+  assign counted_16 = symbol_age[16] >= 8'(FIRST) && symbol_age[16] <= 8'(LAST);
+  assign counted_14 = symbol_age[14] >= 8'(FIRST) && symbol_age[14] <= 8'(LAST);
+  assign error_power = mac_acc[240 +: 32];
+
+  // GMSK phase error: Im(e m*) and |m|^2 at age 11, normalized at age 12, times 1/|m|^2 at age 14
+  logic signed [39:0] cross_term;
+  logic [31:0] magnitude;
+  logic [5:0]  length;
+  logic signed [15:0] cross_scaled;
+  logic [16:0] reciprocal;
+  logic signed [15:0] theta;
+  logic        magnitude_zero;
+  logic signed [15:0] theta_new;
+  logic [31:0] theta_magnitude;
+
+  assign theta_new = magnitude_zero ? 16'sd0 : sat16((lane_acc[7] + 40'sd4096) >>> 13);
+  assign theta_magnitude = {16'd0, theta_new[15] ? 16'(-theta_new) : theta_new};
+
+  always_comb begin
+    length = 6'd0;
+    for (int i = 0; i < 32; i++) begin
+      if (magnitude[i]) begin
+        length = 6'(i + 1);
+      end
+    end
+  end
+
+  logic [31:0] mantissa;
+  logic signed [39:0] cross_shifted;
+
+  always_comb begin
+    if (length >= 6'd15) begin
+      mantissa = magnitude >> (length - 6'd15);
+      cross_shifted = cross_term >>> (length - 6'd15);
+    end else begin
+      mantissa = magnitude << (6'd15 - length);
+      cross_shifted = cross_term <<< (6'd15 - length);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage == PASS && pass == 2'd3) begin
+      if (!ph) begin
+        cross_term <= (lane_acc[5]);
+        magnitude <= mac_acc[240 +: 32];
+        if (gmsk) begin
+          if (valid_age[14]) begin
+            theta <= theta_new;
+          end
+        end
+      end else begin
+        cross_scaled <= sat16(cross_shifted);
+        reciprocal <= RECIPROCAL[mantissa[13:7]];
+        magnitude_zero <= magnitude == 32'd0;
+        if (!gmsk) begin
+          trace_i <= round13(lane_acc[5]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_we <= 1'b0;
+      trace_data <= '0;
+    end else begin
+      trace_we <= 1'b0;
+      if (stage == PASS && pass == 2'd3 && !ph) begin
+        if (!gmsk && valid_age[11]) begin
+          trace_we <= 1'b1;
+          trace_data <= {trace_i, round13(lane_acc[5])};
+        end
+        if (gmsk && valid_age[14]) begin
+          trace_we <= 1'b1;
+          trace_data <= 30'(signed'(theta_new));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage == LOAD_STATE) begin
+      total <= '0;
+      peak <= '0;
+    end else if (stage == PASS && pass == 2'd3) begin
+      if (!gmsk && !ph && valid_age[11] && counted_11) begin
+        total <= total + 40'(error_power);
+        if (error_power > peak) begin
+          peak <= error_power;
+        end
+      end
+      if (gmsk && ph && valid_age[16] && counted_16) begin
+        total <= total + 40'((lane_acc[7]));
+      end
+      if (gmsk && !ph && valid_age[14] && counted_14 && theta_magnitude > peak) begin
+        peak <= theta_magnitude;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // multiplier operations
+
+  logic [15:0] lane_a [8];
+  logic [15:0] lane_b [8];
+  logic [1:0]  lane_op [8];
+  logic        first_6;
+
+  assign first_6 = symbol_age[6] == pass_first;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      lane_a[i] = '0;
+      lane_b[i] = '0;
+      lane_op[i] = HOLD;
+    end
+    case (stage)
+      SETUP: begin
+        if (count == 10'd24 || count == 10'd25) begin
+          for (int i = 0; i < 8; i++) begin
+            lane_a[i] = (count == 10'd24) ? raw_c[i] : raw_d[i];
+            lane_b[i] = gain_clamped;
+            lane_op[i] = LOAD;
+          end
+        end
+      end
+      REGEN: begin
+        // main pulse taps, one symbol a cycle
+        if (regen_active) begin
+          for (int i = 0; i < 4; i++) begin
+            lane_a[i] = (i < 2) ? coef_c[phase5] : coef_d[phase5];
+            lane_b[i] = (i % 2 == 0) ? window_i[phase5] : window_q[phase5];
+            lane_op[i] = (phase5 == 3'd0) ? LOAD : ADD;
+          end
+        end
+        // second pulse taps in cycles 0-2, symbol rotation in cycles 3-4
+        if (phase5 < 3'd3) begin
+          if (regen_active) begin
+            for (int i = 4; i < 8; i++) begin
+              lane_a[i] = (i < 6) ? coef_c[5 + 32'(phase5)] : coef_d[5 + 32'(phase5)];
+              lane_b[i] = (i % 2 == 0) ? second_i : second_q;
+              lane_op[i] = (phase5 == 3'd0) ? LOAD : ADD;
+            end
+          end
+        end else begin
+          lane_a[4] = (phase5 == 3'd3) ? symbol_i : symbol_q;
+          lane_b[4] = (phase5 == 3'd3) ? quarter(symbol_angle + 7'd32, 1'b0) : quarter(symbol_angle, 1'b0);
+          lane_op[4] = (phase5 == 3'd3) ? LOAD : SUB;
+          lane_a[5] = (phase5 == 3'd3) ? symbol_i : symbol_q;
+          lane_b[5] = (phase5 == 3'd3) ? quarter(symbol_angle, 1'b0) : quarter(symbol_angle + 7'd32, 1'b0);
+          lane_op[5] = (phase5 == 3'd3) ? LOAD : ADD;
+        end
+      end
+      PASS: begin
+        // age 0: phasor step products
+        if (pass_issue) begin
+          lane_a[0] = ph ? quarter(phasor_index + 7'd32, 1'b1) : quarter(phasor_index, 1'b1);
+          lane_b[0] = phasor_step;
+          lane_op[0] = LOAD;
+        end
+
+        // age 3: Z = Y E
+        if (valid_age[3]) begin
+          lane_a[1] = ph ? y_q[3] : y_i[3];
+          lane_b[1] = ph ? e_q_3 : e_i_3;
+          lane_op[1] = ph ? SUB : LOAD;
+          lane_a[2] = ph ? y_q[3] : y_i[3];
+          lane_b[2] = ph ? e_i_3 : e_q_3;
+          lane_op[2] = ph ? ADD : LOAD;
+        end
+
+        // age 6: correlations, or the model M in pass 3
+        if (valid_age[6]) begin
+          if (pass == 2'd3) begin
+            lane_a[3] = ph ? slope_word : gain_n;
+            lane_b[3] = ph ? d_i[6] : r_i[6];
+            lane_op[3] = ph ? ADD : LOAD;
+            lane_a[4] = ph ? slope_word : gain_n;
+            lane_b[4] = ph ? d_q[6] : r_q[6];
+            lane_op[4] = ph ? ADD : LOAD;
+          end else begin
+            lane_a[3] = ph ? z_q[6] : z_i[6];
+            lane_b[3] = ph ? r_q[6] : r_i[6];
+            lane_op[3] = (!ph && first_6) ? LOAD : ADD;
+            lane_a[4] = ph ? z_i[6] : z_q[6];
+            lane_b[4] = ph ? r_q[6] : r_i[6];
+            lane_op[4] = ph ? SUB : (first_6 ? LOAD : ADD);
+          end
+          if (pass == 2'd1) begin
+            lane_a[5] = ph ? r_q[6] : r_i[6];
+            lane_b[5] = ph ? r_q[6] : r_i[6];
+            lane_op[5] = (!ph && first_6) ? LOAD : ADD;
+            lane_a[6] = ph ? d_q[6] : d_i[6];
+            lane_b[6] = ph ? d_q[6] : d_i[6];
+            lane_op[6] = (!ph && first_6) ? LOAD : ADD;
+            lane_a[7] = ph ? d_q[6] : d_i[6];
+            lane_b[7] = ph ? r_q[6] : r_i[6];
+            lane_op[7] = (!ph && first_6) ? LOAD : ADD;
+          end
+          if (pass == 2'd2) begin
+            lane_a[5] = ph ? z_q[6] : z_i[6];
+            lane_b[5] = ph ? d_q[6] : d_i[6];
+            lane_op[5] = (!ph && first_6) ? LOAD : ADD;
+            lane_a[6] = ph ? z_i[6] : z_q[6];
+            lane_b[6] = ph ? d_q[6] : d_i[6];
+            lane_op[6] = ph ? SUB : (first_6 ? LOAD : ADD);
+            lane_a[7] = ph ? d_i[6] : d_q[6];
+            lane_b[7] = ph ? r_q[6] : r_i[6];
+            lane_op[7] = ph ? SUB : (first_6 ? LOAD : ADD);
+          end
+        end
+
+        // age 9: trace and error power, or the GMSK cross_term term and |M|^2
+        if (pass == 2'd3 && valid_age[9]) begin
+          if (gmsk) begin
+            lane_a[5] = ph ? err_i : err_q;
+            lane_b[5] = ph ? m9_q : m9_i;
+            lane_op[5] = ph ? SUB : LOAD;
+            lane_a[6] = ph ? m9_q : m9_i;
+            lane_b[6] = ph ? m9_q : m9_i;
+            lane_op[6] = ph ? ADD : LOAD;
+          end else begin
+            lane_a[5] = ph ? err_q : err_i;
+            lane_b[5] = inverse_word;
+            lane_op[5] = LOAD;
+            lane_a[6] = ph ? err_q : err_i;
+            lane_b[6] = ph ? err_q : err_i;
+            lane_op[6] = ph ? ADD : LOAD;
+          end
+        end
+
+        // GMSK phase error at age 12 (second cycle) and its square at age 15 (first cycle)
+        if (pass == 2'd3 && gmsk) begin
+          if (ph && valid_age[12]) begin
+            lane_a[7] = cross_scaled;
+            lane_b[7] = reciprocal[15:0];
+            lane_op[7] = LOAD;
+          end
+          if (!ph && valid_age[15]) begin
+            lane_a[7] = theta;
+            lane_b[7] = theta;
+            lane_op[7] = LOAD;
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      mac_a[16*i +: 16] = lane_a[i];
+      mac_b[16*i +: 16] = lane_b[i];
+      mac_op[2*i +: 2] = lane_op[i];
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // reference memory: reference words at 0-147, solve words from 256
+
+  logic        ref_req;
+  logic        ref_we;
+  logic [8:0]  ref_addr;
+  logic [63:0] ref_wdata;
+  logic [63:0] ref_rdata;
+  logic        solve_req;
+  logic        solve_we;
+  logic [5:0]  solve_word;
+  logic [63:0] solve_wdata;
+
+  maa_fit_solve u_solve (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (solve_start),
+    .first    (solve_first),
+    .last     (solve_last),
+    .done     (solve_done),
+    .mem_req  (solve_req),
+    .mem_we   (solve_we),
+    .mem_word (solve_word),
+    .mem_wdata(solve_wdata),
+    .mem_rdata(ref_rdata)
+  );
+
+  // words written before the passes
+  logic [5:0]  init_word;
+  logic [63:0] init_value;
+  logic [7:0]  phase_product;
+
+  assign phase_product = 8'(rotation * sync_timing);
+
+  always_comb begin
+    case (count[2:0])
+      3'd0: begin
+        init_word = 6'(WORD_TIMING);
+        init_value = 64'(sync_timing);
+      end
+      3'd1: begin
+        init_word = 6'(WORD_SYNC_GAIN);
+        init_value = 64'(gain_clamped);
+      end
+      3'd2: begin
+        init_word = 6'(WORD_PHASE);
+        init_value = {32'd0, {sync_phase, 16'd0} + {phase_product, 24'd0}};
+      end
+      3'd3: begin
+        init_word = 6'(WORD_FREQ);
+        init_value = 64'(signed'({sync_freq, 12'd0}));
+      end
+      3'd4: begin
+        init_word = 6'(WORD_OFFSET_I);
+        init_value = '0;
+      end
+      default: begin
+        init_word = 6'(WORD_OFFSET_Q);
+        init_value = '0;
+      end
+    endcase
+  end
+
+  // pass results in the order of the solve words
+  logic [5:0]  result_word;
+  logic [63:0] result_value;
+
+  function automatic logic [63:0] lane_value(input int lane, input logic [8*40-1:0] acc);
+    return 64'(signed'(acc[40*lane +: 40]));
+  endfunction
+
+  always_comb begin
+    result_word = 6'(WORD_A_RE);
+    result_value = lane_value(3, mac_acc);
+    if (pass == 2'd3) begin
+      result_word = count[0] ? 6'(WORD_PEAK) : 6'(WORD_TOTAL);
+      result_value = count[0] ? 64'(peak) : 64'(total);
+    end else begin
+      case (count[4:0])
+        5'd0: begin
+          result_word = 6'(WORD_A_RE);
+          result_value = lane_value(3, mac_acc);
+        end
+        5'd1: begin
+          result_word = 6'(WORD_A_IM);
+          result_value = lane_value(4, mac_acc);
+        end
+        5'd2: begin
+          result_word = 6'(WORD_C_RE);
+          result_value = 64'(running_re);
+        end
+        5'd3: begin
+          result_word = 6'(WORD_C_IM);
+          result_value = 64'(running_im);
+        end
+        5'd4: begin
+          result_word = 6'(WORD_SZ_I);
+          result_value = 64'(sum_z_i);
+        end
+        5'd5: begin
+          result_word = 6'(WORD_SZ_Q);
+          result_value = 64'(sum_z_q);
+        end
+        5'd6: begin
+          result_word = (pass == 2'd1) ? 6'(WORD_RD_RE) : 6'(WORD_RD_IM);
+          result_value = lane_value(7, mac_acc);
+        end
+        5'd7: begin
+          result_word = (pass == 2'd1) ? 6'(WORD_C_RD_RE) : 6'(WORD_C_RD_IM);
+          result_value = 64'(running_rd);
+        end
+        5'd8: begin
+          result_word = (pass == 2'd1) ? 6'(WORD_P) : 6'(WORD_X_RE);
+          result_value = lane_value(5, mac_acc);
+        end
+        5'd9: begin
+          result_word = (pass == 2'd1) ? 6'(WORD_PD) : 6'(WORD_X_IM);
+          result_value = lane_value(6, mac_acc);
+        end
+        5'd10: begin
+          result_word = (pass == 2'd1) ? 6'(WORD_C_P) : 6'(WORD_C_RD_IM);
+          result_value = (pass == 2'd1) ? 64'(running_p) : 64'(running_rd);
+        end
+        5'd11: begin
+          result_word = 6'(WORD_SR_I);
+          result_value = 64'(sum_r_i);
+        end
+        5'd12: begin
+          result_word = 6'(WORD_SR_Q);
+          result_value = 64'(sum_r_q);
+        end
+        5'd13: begin
+          result_word = 6'(WORD_SD_I);
+          result_value = 64'(sum_d_i);
+        end
+        5'd14: begin
+          result_word = 6'(WORD_SD_Q);
+          result_value = 64'(sum_d_q);
+        end
+        default: begin
+          result_word = 6'(WORD_C_P);
+          result_value = 64'(running_p);
+        end
+      endcase
+    end
+  end
+
+  // state and summary words read back
+  logic [5:0]  load_word;
+
+  always_comb begin
+    case (count[2:0])
+      3'd0:    load_word = (stage == SUMMARY) ? 6'(WORD_RMS) : 6'(WORD_PHASE);
+      3'd1:    load_word = (stage == SUMMARY) ? 6'(WORD_PEAK_VALUE) : 6'(WORD_FREQ);
+      3'd2:    load_word = (stage == SUMMARY) ? 6'(WORD_ORIGIN) : 6'(WORD_OFFSET_I);
+      3'd3:    load_word = (stage == SUMMARY) ? 6'(WORD_FREQ_OUT) : 6'(WORD_OFFSET_Q);
+      3'd4:    load_word = (stage == SUMMARY) ? 6'(WORD_PHASE_OUT) : 6'(WORD_GAIN);
+      3'd5:    load_word = (stage == SUMMARY) ? 6'(WORD_FINE_TIMING) : 6'(WORD_SLOPE);
+      3'd6:    load_word = (stage == SUMMARY) ? 6'(WORD_AMPLITUDE) : 6'(WORD_DROOP);
+      default: load_word = (stage == SUMMARY) ? 6'(WORD_DROOP_OUT) : 6'(WORD_INVERSE);
+    endcase
+  end
+
+  logic        loading;
+  logic [2:0]  loaded_1;
+  logic [2:0]  loaded_2;
+  logic [2:0]  loaded_3;
+  logic        load_valid_1;
+  logic        load_valid_2;
+  logic        load_valid_3;
+
+  assign loading = (stage == LOAD_STATE && count < 10'(load_words)) || (stage == SUMMARY && count < 10'd8);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid_1 <= 1'b0;
+      load_valid_2 <= 1'b0;
+      load_valid_3 <= 1'b0;
+    end else begin
+      load_valid_1 <= loading;
+      load_valid_2 <= load_valid_1;
+      load_valid_3 <= load_valid_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    loaded_1 <= count[2:0];
+    loaded_2 <= loaded_1;
+    loaded_3 <= loaded_2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage == INIT) begin
+      phase_word <= {sync_phase, 16'd0} + {phase_product, 24'd0};
+      freq_word <= 32'(signed'({sync_freq, 12'd0}));
+      offset_i <= '0;
+      offset_q <= '0;
+    end else if (load_valid_3 && stage == LOAD_STATE) begin
+      case (loaded_3)
+        3'd0: phase_word <= ref_rdata[31:0];
+        3'd1: freq_word <= ref_rdata[31:0];
+        3'd2: offset_i <= ref_rdata[15:0];
+        3'd3: offset_q <= ref_rdata[15:0];
+        3'd4: gain_word <= ref_rdata[15:0];
+        3'd5: slope_word <= ref_rdata[15:0];
+        3'd6: droop_word <= ref_rdata[23:0];
+        default: inverse_word <= ref_rdata[15:0];
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      summary <= '0;
+    end else if (load_valid_3 && stage == SUMMARY) begin
+      summary[30*loaded_3 +: 30] <= ref_rdata[29:0];
+    end
+  end
+
+  always_comb begin
+    ref_req = 1'b0;
+    ref_we = 1'b0;
+    ref_addr = '0;
+    ref_wdata = '0;
+    case (stage)
+      INIT: begin
+        ref_req = 1'b1;
+        ref_we = 1'b1;
+        ref_addr = {3'b100, init_word};
+        ref_wdata = init_value;
+      end
+      REGEN: begin
+        ref_req = regen_write;
+        ref_we = 1'b1;
+        ref_addr = {1'b0, regen_address};
+        ref_wdata = regen_word;
+      end
+      PASS: begin
+        ref_req = pass_issue && !ph;
+        ref_addr = {1'b0, pass_symbol};
+      end
+      RESULTS: begin
+        ref_req = 1'b1;
+        ref_we = 1'b1;
+        ref_addr = {3'b100, result_word};
+        ref_wdata = result_value;
+      end
+      SOLVE: begin
+        ref_req = solve_req;
+        ref_we = solve_we;
+        ref_addr = {3'b100, solve_word};
+        ref_wdata = solve_wdata;
+      end
+      LOAD_STATE, SUMMARY: begin
+        ref_req = loading;
+        ref_addr = {3'b100, load_word};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign bb_rd_en = pass_issue && !ph;
+  assign bb_rd_addr = 9'(first_output >> 1) + 9'(pass_symbol);
+
+  maa_sram_1p_512x64 u_reference (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .mem_hold     (mem_hold),
+    .req          (ref_req),
+    .we           (ref_we),
+    .addr         (ref_addr),
+    .wdata        (ref_wdata),
+    .rdata        (ref_rdata),
+    .bist_ctl     (bist_ctl),
+    .bist_mismatch(bist_mismatch)
+  );
+
+endmodule

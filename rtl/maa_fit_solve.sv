@@ -1,0 +1,395 @@
+// Fit solve unit: runs one program segment on 64-bit words held in the
+// reference memory. Each instruction reads up to two words, runs one serial
+// operation (multiply, divide, square root, CORDIC) or a one-cycle one, and
+// writes its result back. A result is forwarded to the next instruction
+// without a memory read.
+module maa_fit_solve
+  import maa_fit_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [7:0]  first,
+  input  logic [7:0]  last,
+  output logic        done,
+  output logic        mem_req,
+  output logic        mem_we,
+  output logic [5:0]  mem_word,
+  output logic [63:0] mem_wdata,
+  input  logic [63:0] mem_rdata
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    FETCH,
+    EXEC,
+    WRITE
+  } state_t;
+
+  state_t state;
+  logic [7:0] pc;
+  logic [2:0] step;
+  logic [31:0] instruction;
+
+  // instruction fields
+  logic [3:0] code;
+  logic [5:0] dst;
+  logic [6:0] a_sel;
+  logic [6:0] b_sel;
+  logic [5:0] shift;
+
+  assign instruction = PROGRAM[pc];
+  assign code = instruction[31:28];
+  assign dst = instruction[27:22];
+  assign a_sel = instruction[21:15];
+  assign b_sel = instruction[14:8];
+  assign shift = instruction[5:0];
+
+  // operand sources
+  logic        last_valid;
+  logic [5:0]  last_dst;
+  logic [63:0] result;
+  logic [31:0] turn;
+  logic        a_forward;
+  logic        b_forward;
+  logic        a_read;
+  logic        b_read;
+  logic [63:0] a_fixed;
+  logic [63:0] b_fixed;
+
+  assign a_forward = last_valid && !a_sel[6] && a_sel[5:0] == last_dst;
+  assign b_forward = last_valid && !b_sel[6] && b_sel[5:0] == last_dst;
+  assign a_read = !a_sel[6] && !a_forward;
+  assign b_read = !b_sel[6] && !b_forward;
+
+  function automatic logic [63:0] constant_value(input logic [3:0] index, input logic [31:0] angle);
+    if (index == 4'd9) begin
+      return {{32{angle[31]}}, angle};
+    end
+    return CONSTANT[index][63:0];
+  endfunction
+
+  assign a_fixed = a_forward ? result : constant_value(a_sel[3:0], turn);
+  assign b_fixed = b_forward ? result : constant_value(b_sel[3:0], turn);
+
+  // memory requests: A in step 0, B in step 1, results in WRITE
+  always_comb begin
+    mem_req = 1'b0;
+    mem_we = 1'b0;
+    mem_word = a_sel[5:0];
+    if (state == FETCH && step == 3'd0 && a_read) begin
+      mem_req = 1'b1;
+    end
+    if (state == FETCH && step == 3'd1 && b_read) begin
+      mem_req = 1'b1;
+      mem_word = b_sel[5:0];
+    end
+    if (state == WRITE) begin
+      mem_req = 1'b1;
+      mem_we = 1'b1;
+      mem_word = dst;
+    end
+  end
+
+  assign mem_wdata = result;
+
+  // operands
+  logic signed [63:0] a;
+  logic signed [63:0] b;
+  logic        operands_ready;
+
+  always_comb begin
+    if (b_read) begin
+      operands_ready = step == 3'd4;
+    end else if (a_read) begin
+      operands_ready = step == 3'd3;
+    end else begin
+      operands_ready = 1'b1;
+    end
+  end
+
+  // serial units
+  logic signed [63:0] multiplicand;
+  logic        [39:0] multiplier;
+  logic               negative;
+  logic signed [63:0] sum;
+  logic        [38:0] dividend;
+  logic        [39:0] remainder;
+  logic        [39:0] divisor;
+  logic        [38:0] quotient;
+  logic        [5:0]  count;
+  logic        [63:0] radicand;
+  logic        [32:0] root_rest;
+  logic        [31:0] root;
+  logic signed [63:0] x;
+  logic signed [63:0] y;
+  logic signed [31:0] z;
+  logic               vectoring;
+
+  // one-cycle operations
+  logic signed [63:0] quick;
+  logic signed [63:0] limit;
+
+  always_comb begin
+    limit = (64'sd1 <<< (shift - 6'd1)) - 64'sd1;
+    case (code)
+      OP_ADD[3:0]:  quick = a + b;
+      OP_SUB[3:0]:  quick = a - b;
+      OP_SHL[3:0]:  quick = a <<< shift;
+      OP_SHR[3:0]:  quick = a >>> shift;
+      OP_WRAP[3:0]: quick = {32'd0, a[31:0]};
+      default: begin
+        if (a > limit) begin
+          quick = limit;
+        end else if (a < -limit - 64'sd1) begin
+          quick = -limit - 64'sd1;
+        end else begin
+          quick = a;
+        end
+      end
+    endcase
+  end
+
+  // division setup
+  logic signed [63:0] numerator;
+  logic        [63:0] numerator_abs;
+  logic        [39:0] divisor_min;
+  logic               overflow;
+
+  assign numerator = a <<< shift;
+  assign numerator_abs = numerator[63] ? -numerator : numerator;
+  assign divisor_min = (b < 64'sd1) ? 40'd1 : b[39:0];
+  assign overflow = {15'd0, numerator_abs[63:39]} >= divisor_min;
+
+  // CORDIC step
+  logic signed [63:0] x_shift;
+  logic signed [63:0] y_shift;
+  logic               turn_up;
+  logic signed [31:0] z_start;
+
+  assign x_shift = x >>> count;
+  assign y_shift = y >>> count;
+  assign turn_up = vectoring ? (y >= 0) : (z < 0);
+  assign z_start = -$signed(turn);
+
+  // square root step
+  logic [34:0] root_trial;
+  logic [34:0] root_next;
+
+  assign root_next = {root_rest, radicand[63:62]};
+  assign root_trial = {1'b0, root, 2'b01};
+
+  // divide step
+  logic [40:0] remainder_next;
+
+  assign remainder_next = {remainder[39:0], dividend[38]};
+
+  logic exec_done;
+  logic signed [63:0] exec_result;
+
+  always_comb begin
+    exec_done = 1'b0;
+    exec_result = quick;
+    case (code)
+      OP_MUL[3:0]: begin
+        exec_done = multiplier == 40'd0;
+        exec_result = (negative ? -sum : sum) >>> shift;
+      end
+      OP_DIV[3:0]: begin
+        exec_done = count == 6'd0;
+        exec_result = negative ? -$signed({25'd0, quotient}) : $signed({25'd0, quotient});
+      end
+      OP_SQRT[3:0]: begin
+        exec_done = count == 6'd0;
+        exec_result = {32'd0, root};
+      end
+      OP_VECTOR[3:0], OP_TURN_X[3:0]: begin
+        exec_done = count == 6'd24;
+        exec_result = x;
+      end
+      OP_TURN_Y[3:0]: begin
+        exec_done = count == 6'd24;
+        exec_result = y;
+      end
+      default: begin
+        exec_done = 1'b1;
+      end
+    endcase
+  end
+
+  // control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      pc <= '0;
+      step <= '0;
+      done <= 1'b0;
+      last_valid <= 1'b0;
+      last_dst <= '0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            pc <= first;
+            step <= '0;
+            last_valid <= 1'b0;
+            state <= FETCH;
+          end
+        end
+        FETCH: begin
+          step <= step + 3'd1;
+          if (operands_ready) begin
+            step <= '0;
+            state <= EXEC;
+          end
+        end
+        EXEC: begin
+          step <= 3'd1;
+          if (exec_done && step != 3'd0) begin
+            state <= WRITE;
+          end
+        end
+        default: begin
+          last_valid <= 1'b1;
+          last_dst <= dst;
+          step <= '0;
+          pc <= pc + 8'd1;
+          if (pc + 8'd1 == last) begin
+            done <= 1'b1;
+            state <= IDLE;
+          end else begin
+            state <= FETCH;
+          end
+        end
+      endcase
+    end
+  end
+
+  // operand capture
+  always_ff @(posedge clk) begin
+    if (state == FETCH) begin
+      if (step == 3'd0) begin
+        a <= a_fixed;
+        b <= b_fixed;
+      end
+      if (step == 3'd3 && a_read) begin
+        a <= mem_rdata;
+      end
+      if (step == 3'd4 && b_read) begin
+        b <= mem_rdata;
+      end
+    end
+  end
+
+  // datapath of the serial operations, loaded in the first EXEC cycle
+  always_ff @(posedge clk) begin
+    if (state == EXEC && step == 3'd0) begin
+      multiplicand <= a;
+      multiplier <= b[63] ? -b[39:0] : b[39:0];
+      negative <= (code == OP_DIV[3:0]) ? numerator[63] : b[63];
+      sum <= '0;
+      dividend <= numerator_abs[38:0];
+      remainder <= {15'd0, numerator_abs[63:39]};
+      divisor <= divisor_min;
+      quotient <= '0;
+      radicand <= a[63] ? 64'd0 : a;
+      root_rest <= '0;
+      root <= '0;
+      vectoring <= code == OP_VECTOR[3:0];
+      if (code == OP_VECTOR[3:0]) begin
+        x <= a[63] ? -a : a;
+        y <= a[63] ? -b : b;
+        z <= a[63] ? 32'sh8000_0000 : 32'sd0;
+        count <= '0;
+      end else if (code == OP_TURN_X[3:0] || code == OP_TURN_Y[3:0]) begin
+        if (z_start > 32'sd1073741824 || z_start < -32'sd1073741824) begin
+          x <= -a;
+          y <= -b;
+          z <= z_start + 32'sh8000_0000;
+        end else begin
+          x <= a;
+          y <= b;
+          z <= z_start;
+        end
+        count <= '0;
+      end else if (code == OP_SQRT[3:0]) begin
+        count <= 6'd32;
+      end else begin
+        count <= 6'd39;
+      end
+      if (code == OP_DIV[3:0] && overflow) begin
+        quotient <= '1;
+        count <= '0;
+      end
+    end else if (state == EXEC) begin
+      case (code)
+        OP_MUL[3:0]: begin
+          if (multiplier[0]) begin
+            sum <= sum + multiplicand;
+          end
+          multiplicand <= multiplicand <<< 1;
+          multiplier <= multiplier >> 1;
+        end
+        OP_DIV[3:0]: begin
+          if (count != 6'd0) begin
+            if (remainder_next >= {1'b0, divisor}) begin
+              remainder <= 40'(remainder_next - {1'b0, divisor});
+              quotient <= {quotient[37:0], 1'b1};
+            end else begin
+              remainder <= remainder_next[39:0];
+              quotient <= {quotient[37:0], 1'b0};
+            end
+            dividend <= dividend << 1;
+            count <= count - 6'd1;
+          end
+        end
+        OP_SQRT[3:0]: begin
+          if (count != 6'd0) begin
+            if (root_next >= root_trial) begin
+              root_rest <= 33'(root_next - root_trial);
+              root <= {root[30:0], 1'b1};
+            end else begin
+              root_rest <= root_next[32:0];
+              root <= {root[30:0], 1'b0};
+            end
+            radicand <= radicand << 2;
+            count <= count - 6'd1;
+          end
+        end
+        OP_VECTOR[3:0], OP_TURN_X[3:0], OP_TURN_Y[3:0]: begin
+          if (count != 6'd24) begin
+            if (turn_up) begin
+              x <= x + y_shift;
+              y <= y - x_shift;
+              z <= z + ATAN[count[4:0]][31:0];
+            end else begin
+              x <= x - y_shift;
+              y <= y + x_shift;
+              z <= z - ATAN[count[4:0]][31:0];
+            end
+            count <= count + 6'd1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // result and the phase found
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (state == EXEC && exec_done && step != 3'd0 && code == OP_VECTOR[3:0]) begin
+      turn <= z;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == EXEC && exec_done && step != 3'd0) begin
+      result <= exec_result;
+    end
+  end
+
+endmodule
