@@ -183,9 +183,18 @@ module maa_frontend (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo[fifo_write[1:0]] <= cap_rd_data;
+  for (genvar entry = 0; entry < 4; entry++) begin : g_fifo
+    logic entry_clk;
+
+    maa_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (fifo_push && fifo_write[1:0] == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo[entry] <= cap_rd_data;
     end
   end
 
@@ -265,13 +274,20 @@ module maa_frontend (
   // Sample window, shifted by one word per fill or filter step
   logic [31:0] window [SPAN];
 
-  always_ff @(posedge clk) begin
-    if (stepping && !rotate_step) begin
-      for (int j = 0; j < SPAN - 1; j++) begin
-        window[j] <= window[j + 1];
-      end
-      window[SPAN - 1] <= fifo_head;
+  logic window_clk;
+
+  maa_clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (stepping && !rotate_step),
+    .test_enable(scan_en),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int j = 0; j < SPAN - 1; j++) begin
+      window[j] <= window[j + 1];
     end
+    window[SPAN - 1] <= fifo_head;
   end
 
   // Pre-added tap pairs, halved with floor
@@ -344,15 +360,24 @@ module maa_frontend (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stepping && filter_step) begin
+  logic operand_clk;
+
+  maa_clock_gate u_operand_gate (
+    .clk        (clk),
+    .enable     (stepping && state == RUN),
+    .test_enable(scan_en),
+    .gated_clk  (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (filter_step) begin
       for (int o = 0; o < 4; o++) begin
         operand_a[o] <= filter_table[16*step[2:0] +: 16];
       end
       for (int lane = 0; lane < 8; lane++) begin
         operand_b[lane] <= pair[lane];
       end
-    end else if (stepping && rotate_step) begin
+    end else begin
       for (int o = 0; o < 4; o++) begin
         if (step == 4'd8) begin
           operand_a[o] <= cosine(angle[o]);
@@ -390,11 +415,18 @@ module maa_frontend (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (filter_done[3]) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        filtered[lane] <= sat16((signed'(mac_acc[40*lane +: 40]) + 40'sd8192) >>> 14);
-      end
+  logic filtered_clk;
+
+  maa_clock_gate u_filtered_gate (
+    .clk        (clk),
+    .enable     (filter_done[3]),
+    .test_enable(scan_en),
+    .gated_clk  (filtered_clk)
+  );
+
+  always_ff @(posedge filtered_clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      filtered[lane] <= sat16((signed'(mac_acc[40*lane +: 40]) + 40'sd8192) >>> 14);
     end
   end
 
@@ -440,10 +472,17 @@ module maa_frontend (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rotate_done[3]) begin
-      second_word <= {rotated[4], rotated[5], rotated[6], rotated[7]};
-    end
+  logic second_clk;
+
+  maa_clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (rotate_done[3]),
+    .test_enable(scan_en),
+    .gated_clk  (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_word <= {rotated[4], rotated[5], rotated[6], rotated[7]};
   end
 
   // Read port owners: 1 sync, 2 detector, 3 fit

@@ -124,6 +124,14 @@ module maa_sync (
     return value;
   endfunction
 
+  // Bits 20:4 of a 16-symbol sum, which fits 21 bits, so only +2^19 overflows.
+  function automatic logic signed [15:0] scaled(input logic [16:0] sum);
+    if (!sum[16] && sum[15]) begin
+      return 16'sh7fff;
+    end
+    return sum[15:0];
+  endfunction
+
   function automatic logic signed [15:0] sat16(input logic signed [39:0] value);
     if (value > 40'sd32767) begin
       return 16'sh7fff;
@@ -385,8 +393,8 @@ module maa_sync (
   always_ff @(posedge clk) begin
     if (capture_corr[3]) begin
       for (int lag = 0; lag < 4; lag++) begin
-        corr_i[lag] <= sat16(signed'(mac_acc[40*(2*lag) +: 40]) >>> 4);
-        corr_q[lag] <= sat16(signed'(mac_acc[40*(2*lag + 1) +: 40]) >>> 4);
+        corr_i[lag] <= scaled(mac_acc[40*(2*lag) + 4 +: 17]);
+        corr_q[lag] <= scaled(mac_acc[40*(2*lag + 1) + 4 +: 17]);
       end
     end
   end
@@ -466,14 +474,16 @@ module maa_sync (
 
   assign best_lag = 6'(best_centre) - 6'sd20;
 
-  // Parabola: ratio = min(127, 64 |N| / D) by restoring division
+  // Parabola: ratio = min(127, 64 |N| / D) by restoring division. Eight quotient
+  // bits cover 64 |N| < 256 D, and a larger quotient comes out as all ones.
   logic signed [33:0] slope;
   logic [33:0]        slope_size;
   logic signed [34:0] curve;
-  logic [40:0]        remainder;
-  logic [40:0]        divisor;
-  logic [6:0]         ratio;
-  logic [2:0]         divide_count;
+  logic [41:0]        remainder;
+  logic [41:0]        divisor;
+  logic [7:0]         ratio;
+  logic [3:0]         divide_count;
+  logic [6:0]         ratio_final;
 
   assign slope = 34'(energy_plus) - 34'(energy_minus);
   assign curve = 35'({energy_centre, 1'b0}) - 35'(energy_plus) - 35'(energy_minus);
@@ -481,39 +491,29 @@ module maa_sync (
 
   always_ff @(posedge clk) begin
     if (search_end) begin
-      remainder <= 41'(slope_size) << 6;
-      divisor <= 41'(curve) << 6;
+      remainder <= 42'(slope_size) << 6;
+      divisor <= 42'(curve[33:0]) << 7;
       ratio <= '0;
-      divide_count <= 3'd7;
+      divide_count <= 4'd8;
     end else if (state == DIVIDE && divide_count != '0) begin
       if (remainder >= divisor) begin
         remainder <= remainder - divisor;
-        ratio <= {ratio[5:0], 1'b1};
+        ratio <= {ratio[6:0], 1'b1};
       end else begin
-        ratio <= {ratio[5:0], 1'b0};
+        ratio <= {ratio[6:0], 1'b0};
       end
       divisor <= divisor >> 1;
-      divide_count <= divide_count - 3'd1;
-    end
-  end
-
-  // A non-positive curve gives no fine offset, and 64 |N| >= 128 D saturates.
-  logic [6:0] ratio_final;
-  logic       saturated;
-
-  always_ff @(posedge clk) begin
-    if (search_end) begin
-      saturated <= (41'(slope_size) << 6) >= (41'(curve) << 7);
+      divide_count <= divide_count - 4'd1;
     end
   end
 
   always_comb begin
     if (curve <= 0) begin
       ratio_final = '0;
-    end else if (saturated) begin
+    end else if (ratio[7]) begin
       ratio_final = 7'd127;
     end else begin
-      ratio_final = ratio;
+      ratio_final = ratio[6:0];
     end
   end
 
