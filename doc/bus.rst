@@ -329,6 +329,8 @@ Verification
 
 ``tb/unit/run_bus.sh`` runs ``tb/unit/maa_bus_tb.sv`` under Icarus with
 ``maa_ahb``, ``maa_regs``, both reset synchronizers and the clock gate.
+It runs the bench four times, with ``core_clk`` started 0.7, 3.3, 6.1 and
+8.9 ns after ``hclk``, and every run must pass.
 The bench drives a pipelined AHB-Lite master, keeps its own model of the
 register map, and checks every response, every read value and every table
 output.
@@ -350,7 +352,7 @@ cycles.
    * - six transfers during a long core reset
      - all ERROR
    * - core reset of 2 ns and 30 ns, during a write and a read, 119 offsets 2.7 ns apart, with the flag seen on time and one edge late
-     - 952 cases, 461 OKAY and 491 ERROR, no write after the reset, no write twice
+     - 952 cases per run, about 460 OKAY and 490 ERROR, no write after the reset, no write twice
    * - bus reset of 2 ns and 30 ns, during a write and a read, 119 offsets
      - 476 cases, caught write performed at most once, first read after the reset correct
    * - back-to-back transfers from the first cycle after each reset

@@ -16,8 +16,12 @@ module maa_bus_tb;
 
   always #10 hclk = ~hclk;
 
+  // The phase of core_clk against hclk is a plusarg, so the script can run
+  // several alignments.
   initial begin
-    #3.3;
+    real phase;
+    if (!$value$plusargs("core_phase=%f", phase)) phase = 3.3;
+    #(phase);
     forever #4.8075 core_clk = ~core_clk;
   end
 

@@ -25,5 +25,8 @@ iverilog -g2012 -o "$work/maa_bus_tb.vvp" -s maa_bus_tb \
   "$cells/sg13g2_stdcell.v" \
   "$cells/sg13g2_udp.v"
 
-vvp -n "$work/maa_bus_tb.vvp" | tee "$work/maa_bus_tb.log"
-grep -q '^PASS maa_bus_tb' "$work/maa_bus_tb.log"
+for phase in 3.3 0.7 6.1 8.9; do
+  echo "core_clk phase $phase ns"
+  vvp -n "$work/maa_bus_tb.vvp" +core_phase=$phase | tee "$work/maa_bus_tb_$phase.log"
+  grep -q '^PASS maa_bus_tb' "$work/maa_bus_tb_$phase.log"
+done
