@@ -15,10 +15,10 @@ NAMES = ("gmsk", "8psk", "16qam", "32qam")
 # summary word order of the record
 SUMMARY = ("rms", "peak", "origin", "frequency", "phase", "timing", "amplitude", "droop")
 
-# record units: phase error in 1/1024 degree, EVM in 1/1000 percent, origin offset in 1/1000 dB
+# record units: phase error in 1/1024 degree, EVM in 1/1000 percent, origin power in 2^-28
 PHASE_UNIT = 1 / 1024
 EVM_UNIT = 1 / 1000
-ORIGIN_UNIT = 1 / 1000
+ORIGIN_ONE = 1 << 28
 
 
 def signed30(value):
@@ -44,7 +44,7 @@ def measure(burst):
         "errors": errors,
         "rms": fields["rms"] * unit,
         "peak": fields["peak"] * unit,
-        "origin": fields["origin"] * ORIGIN_UNIT,
+        "origin": 10 * math.log10(fields["origin"] / ORIGIN_ONE) if fields["origin"] > 0 else -math.inf,
         "sync": found,
         "trace": trace,
     }
