@@ -147,7 +147,6 @@ module maa_sequencer (
   logic       front_begin;
   logic       start_front_end;
   logic       stop_front_end;
-  logic       busy_end;
 
   assign datapath_free = measure_state == MEASURE_WAIT
                       || measure_state == MEASURE_RECORD
@@ -219,6 +218,7 @@ module maa_sequencer (
   logic       begin_fit;
   logic       begin_record;
   logic [3:0] begin_record_status;
+  logic       busy_end;
 
   always_comb begin
     measure_state_next  = measure_state;
