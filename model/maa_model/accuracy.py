@@ -30,12 +30,13 @@ def figure(name, value, note=""):
     print(f"FIGURE {name} {text}" + (f"  # {note}" if note else ""), flush=True)
 
 
-def measure(burst):
+def measure(burst, known=False):
     window = signal.window(burst)
-    status, found, symbols, summary, trace = top.measure(window, burst.modulation, tables.TSC_WORDS[burst.tsc])
+    truth = signal.burst_symbols(burst)
+    status, found, symbols, summary, trace = top.measure(window, burst.modulation, tables.TSC_WORDS[burst.tsc],
+                                                         known=truth if known else None)
     if status != top.OK:
         return {"status": status, "errors": None}
-    truth = signal.burst_symbols(burst)
     errors = sum(1 for n in range(148) if symbols[n] != truth[n])
     fields = dict(zip(SUMMARY, [signed30(v) for v in summary]))
     unit = PHASE_UNIT if burst.modulation == 0 else EVM_UNIT
@@ -86,6 +87,22 @@ def timing_sweep():
             unit = "deg" if modulation == 0 else "percent"
             figure(name, result["rms"], f"{unit}, {describe(result)}")
         figure(f"timing_{NAMES[modulation]}_worst", worst)
+
+
+def known_symbols():
+    """The fit alone: the burst's own symbols replace the detector's, over the same sweeps."""
+    for modulation in range(4):
+        worst = 0.0
+        for step in range(9):
+            for frequency in (0.0, 199.0):
+                burst = Burst(modulation, tsc=step % 8, seed=40 + step, lag=step / 16, phase=0.5, frequency=frequency)
+                result = measure(burst, known=True)
+                if result["status"] != top.OK:
+                    figure(f"known_{NAMES[modulation]}_{step}_16", -1, describe(result))
+                    continue
+                worst = max(worst, result["rms"])
+        unit = "deg" if modulation == 0 else "percent"
+        figure(f"known_{NAMES[modulation]}_worst", worst, f"{unit}, lags 0 to T/2, 0 and 199 Hz")
 
 
 def frequency_offset():
@@ -156,6 +173,7 @@ def main():
     args = parser.parse_args()
     perfect_gmsk(1 if args.quick else 8)
     timing_sweep()
+    known_symbols()
     frequency_offset()
     leakage()
     metric_spread()

@@ -92,8 +92,11 @@ def record_words(carrier, modulation, status, summary=None, trace=None):
     return words
 
 
-def measure(window, modulation, tsc_word, table=None):
-    """Front end to fit on one window of 688 words: (status, sync, symbols, summary, trace)."""
+def measure(window, modulation, tsc_word, table=None, known=None):
+    """Front end to fit on one window of 688 words: (status, sync, symbols, summary, trace).
+
+    known replaces the detector's decisions, to see the fit alone.
+    """
     table = table or Tables()
     frontend = stage("frontend")
     sync = stage("sync")
@@ -105,7 +108,10 @@ def measure(window, modulation, tsc_word, table=None):
     found = sync(out, modulation, bits)
     if not found["ok"]:
         return NO_SYNC, found, None, None, None
-    symbols = detect(out, modulation, bits, table.isi[modulation], table.pulse0, found)
+    if known is None:
+        symbols = detect(out, modulation, bits, table.isi[modulation], table.pulse0, found)
+    else:
+        symbols = list(known)
     summary, trace = fit(out, modulation, bits, table.pulse0, table.pulse1, found, symbols)
     return OK, found, symbols, list(summary), list(trace)
 
