@@ -5,8 +5,6 @@ import dataclasses
 import pathlib
 import shutil
 
-import numpy as np
-
 from . import signal
 from . import top
 from .signal import Burst

@@ -232,7 +232,6 @@ PULSE0 = [q14(v) for v in combined_c0(np.arange(PULSE0_TAPS) / 16)]
 PULSE1 = [q14(v) for v in combined_c1(np.arange(PULSE1_TAPS) / 16)]
 ISI = [[q14(isi_rho(k)) for k in range(ISI_TERMS)] for _ in MODULATIONS]
 TSC_WORDS = [tsc_word(bits) for bits in TSC]
-POINTS = [constellation(m) for m in range(4)]
 
 
 # SystemVerilog package
