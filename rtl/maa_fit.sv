@@ -127,7 +127,7 @@ module maa_fit
       2'd1: begin
         solve_first = 8'(PROGRAM_ONE);
         solve_last = 8'(PROGRAM_TWO);
-        result_words = 5'd15;
+        result_words = 5'd17;
         load_words = 4'd4;
       end
       2'd2: begin
@@ -643,6 +643,8 @@ module maa_fit
   logic signed [47:0] running_im;
   logic signed [47:0] running_p;
   logic signed [47:0] running_rd;
+  logic signed [47:0] running_sr_i;
+  logic signed [47:0] running_sr_q;
 
   always_ff @(posedge clk) begin
     if (stage == LOAD_STATE || stage == REGEN) begin
@@ -656,8 +658,12 @@ module maa_fit
       running_im <= '0;
       running_p <= '0;
       running_rd <= '0;
+      running_sr_i <= '0;
+      running_sr_q <= '0;
     end else if (stage == PASS && !ph) begin
       if (valid_age[6]) begin
+        running_sr_i <= running_sr_i + 48'(sum_r_i) + 48'(r_i[6]);
+        running_sr_q <= running_sr_q + 48'(sum_r_q) + 48'(r_q[6]);
         sum_z_i <= sum_z_i + 32'(z_i[6]);
         sum_z_q <= sum_z_q + 32'(z_q[6]);
         sum_r_i <= sum_r_i + 32'(r_i[6]);
@@ -1133,9 +1139,13 @@ module maa_fit
           result_word = 6'(WORD_SD_Q);
           result_value = 64'(sum_d_q);
         end
+        5'd15: begin
+          result_word = 6'(WORD_C_SR_I);
+          result_value = 64'(running_sr_i);
+        end
         default: begin
-          result_word = 6'(WORD_C_P);
-          result_value = 64'(running_p);
+          result_word = 6'(WORD_C_SR_Q);
+          result_value = 64'(running_sr_q);
         end
       endcase
     end

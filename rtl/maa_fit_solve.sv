@@ -63,7 +63,7 @@ module maa_fit_solve
   assign b_read = !b_sel[6] && !b_forward;
 
   function automatic logic [63:0] constant_value(input logic [3:0] index, input logic [31:0] angle);
-    if (index == 4'd9) begin
+    if (index == 4'(CONSTANT_TURN)) begin
       return {{32{angle[31]}}, angle};
     end
     return CONSTANT[index][63:0];
@@ -110,13 +110,16 @@ module maa_fit_solve
 
   // serial units
   logic signed [63:0] multiplicand;
+  logic signed [63:0] multiplicand_3;
   logic        [39:0] multiplier;
   logic               negative;
   logic signed [63:0] sum;
-  logic        [38:0] dividend;
+  logic        [39:0] dividend;
   logic        [39:0] remainder;
-  logic        [39:0] divisor;
-  logic        [38:0] quotient;
+  logic        [41:0] divisor_1;
+  logic        [41:0] divisor_2;
+  logic        [41:0] divisor_3;
+  logic        [39:0] quotient;
   logic        [5:0]  count;
   logic        [63:0] radicand;
   logic        [32:0] root_rest;
@@ -180,9 +183,26 @@ module maa_fit_solve
   assign root_trial = {1'b0, root, 2'b01};
 
   // divide step
-  logic [40:0] remainder_next;
+  logic [41:0] remainder_next;
 
-  assign remainder_next = {remainder[39:0], dividend[38]};
+  assign remainder_next = {remainder, dividend[39:38]};
+
+  // multiply step: four multiplier bits a cycle, as two radix-4 digits
+  logic signed [63:0] digit_low;
+  logic signed [63:0] digit_high;
+
+  function automatic logic signed [63:0] multiple(input logic [1:0] digit, input logic signed [63:0] one,
+                                                  input logic signed [63:0] three);
+    case (digit)
+      2'd0:    return 64'sd0;
+      2'd1:    return one;
+      2'd2:    return one <<< 1;
+      default: return three;
+    endcase
+  endfunction
+
+  assign digit_low = multiple(multiplier[1:0], multiplicand, multiplicand_3);
+  assign digit_high = multiple(multiplier[3:2], multiplicand, multiplicand_3) <<< 2;
 
   logic exec_done;
   logic signed [63:0] exec_result;
@@ -197,7 +217,7 @@ module maa_fit_solve
       end
       OP_DIV[3:0]: begin
         exec_done = count == 6'd0;
-        exec_result = negative ? -$signed({25'd0, quotient}) : $signed({25'd0, quotient});
+        exec_result = negative ? -$signed({24'd0, quotient}) : $signed({24'd0, quotient});
       end
       OP_SQRT[3:0]: begin
         exec_done = count == 6'd0;
@@ -286,12 +306,15 @@ module maa_fit_solve
   always_ff @(posedge clk) begin
     if (state == EXEC && step == 3'd0) begin
       multiplicand <= a;
+      multiplicand_3 <= a + (a <<< 1);
       multiplier <= b[63] ? -b[39:0] : b[39:0];
       negative <= (code == OP_DIV[3:0]) ? numerator[63] : b[63];
       sum <= '0;
-      dividend <= numerator_abs[38:0];
-      remainder <= {15'd0, numerator_abs[63:39]};
-      divisor <= divisor_min;
+      dividend <= numerator_abs[39:0];
+      remainder <= {16'd0, numerator_abs[63:40]};
+      divisor_1 <= {2'd0, divisor_min};
+      divisor_2 <= {1'd0, divisor_min, 1'b0};
+      divisor_3 <= {2'd0, divisor_min} + {1'd0, divisor_min, 1'b0};
       quotient <= '0;
       radicand <= a[63] ? 64'd0 : a;
       root_rest <= '0;
@@ -316,31 +339,36 @@ module maa_fit_solve
       end else if (code == OP_SQRT[3:0]) begin
         count <= 6'd32;
       end else begin
-        count <= 6'd39;
+        count <= 6'd20;
       end
       if (code == OP_DIV[3:0] && overflow) begin
-        quotient <= '1;
+        quotient <= 40'h7F_FFFF_FFFF;
         count <= '0;
       end
     end else if (state == EXEC) begin
       case (code)
         OP_MUL[3:0]: begin
-          if (multiplier[0]) begin
-            sum <= sum + multiplicand;
-          end
-          multiplicand <= multiplicand <<< 1;
-          multiplier <= multiplier >> 1;
+          sum <= sum + digit_low + digit_high;
+          multiplicand <= multiplicand <<< 4;
+          multiplicand_3 <= multiplicand_3 <<< 4;
+          multiplier <= multiplier >> 4;
         end
         OP_DIV[3:0]: begin
           if (count != 6'd0) begin
-            if (remainder_next >= {1'b0, divisor}) begin
-              remainder <= 40'(remainder_next - {1'b0, divisor});
-              quotient <= {quotient[37:0], 1'b1};
+            if (remainder_next >= divisor_3) begin
+              remainder <= 40'(remainder_next - divisor_3);
+              quotient <= {quotient[37:0], 2'd3};
+            end else if (remainder_next >= divisor_2) begin
+              remainder <= 40'(remainder_next - divisor_2);
+              quotient <= {quotient[37:0], 2'd2};
+            end else if (remainder_next >= divisor_1) begin
+              remainder <= 40'(remainder_next - divisor_1);
+              quotient <= {quotient[37:0], 2'd1};
             end else begin
               remainder <= remainder_next[39:0];
-              quotient <= {quotient[37:0], 1'b0};
+              quotient <= {quotient[37:0], 2'd0};
             end
-            dividend <= dividend << 1;
+            dividend <= dividend << 2;
             count <= count - 6'd1;
           end
         end

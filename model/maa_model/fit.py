@@ -251,13 +251,15 @@ def pass_one(y, ref, alpha):
     a_im, c_im = accumulate(x_im)
     p, c_p = accumulate(power)
     rd_re, c_rd_re = accumulate([ref[n][2] * ref[n][0] + ref[n][3] * ref[n][1] for n in span])
+    sr_i, c_sr_i = accumulate([ref[n][0] for n in span])
+    sr_q, c_sr_q = accumulate([ref[n][1] for n in span])
     return {
         "a_re": check(a_re, 40), "a_im": check(a_im, 40), "c_re": check(c_re, 48), "c_im": check(c_im, 48),
         "p": check(p, 40), "c_p": check(c_p, 48),
         "pd": check(sum(ref[n][2] ** 2 + ref[n][3] ** 2 for n in span), 40),
         "rd_re": check(rd_re, 40), "c_rd_re": check(c_rd_re, 48),
         "sz_i": sum(z[n][0] for n in span), "sz_q": sum(z[n][1] for n in span),
-        "sr_i": sum(ref[n][0] for n in span), "sr_q": sum(ref[n][1] for n in span),
+        "sr_i": sr_i, "sr_q": sr_q, "c_sr_i": check(c_sr_i, 48), "c_sr_q": check(c_sr_q, 48),
         "sd_i": sum(ref[n][2] for n in span), "sd_q": sum(ref[n][3] for n in span),
     }
 
@@ -390,6 +392,7 @@ CONSTANTS = (
     ("droop_scale", DROOP_SCALE),
     ("percent", 3125),
     ("unit", 1 << 39),
+    ("double_count", 2 * COUNT),
     ("turn", None),
 )
 CONSTANT = {name: value for name, value in CONSTANTS}
@@ -399,7 +402,7 @@ CONSTANT = {name: value for name, value in CONSTANTS}
 NAMES = (
     "timing", "sync_gain",
     "a_re", "a_im", "c_re", "c_im", "p", "c_p", "pd", "rd_re", "c_rd_re", "rd_im", "c_rd_im", "x_re", "x_im",
-    "sz_i", "sz_q", "sr_i", "sr_q", "sd_i", "sd_q", "total", "peak",
+    "sz_i", "sz_q", "sr_i", "sr_q", "c_sr_i", "c_sr_q", "sd_i", "sd_q", "total", "peak",
     "phase", "freq", "gain", "offset_i", "offset_q", "slope", "droop", "inverse",
     "rms", "peak_value", "origin", "freq_out", "phase_out", "fine_timing", "amplitude", "droop_out",
     "den", "den_s", "v_re", "v_im", "mu_re", "mu_im", "b_re", "b_im",
@@ -409,7 +412,7 @@ ADDRESS = {name: 256 + i for i, name in enumerate(NAMES)}
 
 # pass results in the order the datapath writes them
 PASS_ONE_WORDS = ("a_re", "a_im", "c_re", "c_im", "p", "c_p", "pd", "rd_re", "c_rd_re",
-                  "sz_i", "sz_q", "sr_i", "sr_q", "sd_i", "sd_q")
+                  "sz_i", "sz_q", "sr_i", "sr_q", "sd_i", "sd_q", "c_sr_i", "c_sr_q")
 PASS_TWO_WORDS = ("a_re", "a_im", "c_re", "c_im", "x_re", "x_im", "rd_im", "c_rd_im", "sz_i", "sz_q")
 PASS_THREE_WORDS = ("total", "peak")
 SUMMARY_WORDS = ("rms", "peak_value", "origin", "freq_out", "phase_out", "fine_timing", "amplitude", "droop_out")
@@ -580,17 +583,36 @@ FREQUENCY = [
 DROOP = [
     op("mul", "t0", "p", "span"),
     op("shl", "t1", "c_p", k=1),
-    op("sub", "t0", "t0", "t1"),
-    op("mul", "t1", "gain", "gain_q16"),
-    op("shr", "t1", "t1", k=16),
-    op("mul", "t0", "t0", "t1"),
-    op("shr", "t0", "t0", k=14),
+    op("sub", "t2", "t0", "t1"),
+    op("mul", "t1", "gain", "gain_q16", k=16),
+    op("mul", "t0", "t2", "t1", k=14),
     op("sub", "t0", "b_re", "t0"),
     op("shr", "t0", "t0", k=8),
     op("mul", "t0", "t0", "droop_scale"),
     op("shr", "t1", "p", k=8),
     op("div", "t0", "t0", "t1"),
     op("sat", "droop", "t0", k=24),
+    # the gain took up the droop's share of sum (n - 73.5) |R|^2 / P
+    op("mul", "t0", "t2", "droop", k=11),
+    op("div", "t0", "t0", "p"),
+    op("sub", "t0", "gain", "t0"),
+    op("sat", "gain", "t0", k=16),
+    # and the offset its mean, droop sum (n - 73.5) R / N
+    op("mul", "t0", "sr_i", "span"),
+    op("shl", "t1", "c_sr_i", k=1),
+    op("sub", "t0", "t0", "t1"),
+    op("mul", "t0", "t0", "droop", k=24),
+    op("div", "t0", "t0", "double_count"),
+    op("sub", "t0", "offset_i", "t0"),
+    op("sat", "offset_i", "t0", k=16),
+    op("mul", "t0", "sr_q", "span"),
+    op("shl", "t1", "c_sr_q", k=1),
+    op("sub", "t0", "t0", "t1"),
+    op("mul", "t0", "t0", "droop", k=24),
+    op("div", "t0", "t0", "double_count"),
+    op("sub", "t0", "offset_q", "t0"),
+    op("sat", "offset_q", "t0", k=16),
+    # error trace scale, 2^39 / (gain x sync gain)
     op("mul", "t0", "gain", "sync_gain"),
     op("div", "t0", "unit", "t0"),
     op("sat", "inverse", "t0", k=16),
@@ -812,7 +834,8 @@ def package_text():
     lines += array("POINT_I", 16, point_i, "alphabets of GMSK, 8PSK, 16QAM, 32QAM in turn, Q12")
     lines += array("POINT_Q", 16, point_q, "the same points, Q component")
     lines += array("CONSTANT", 65, [v if v is not None else 0 for _, v in CONSTANTS],
-                   "second operands; the last entry stands for the phase found")
+                   "constant operands; the last entry stands for the phase found")
+    lines += [f"  localparam int CONSTANT_TURN = {len(CONSTANTS) - 1};", ""]
     lines += [f"  localparam logic [31:0] PROGRAM [{len(words)}] = '{{"]
     lines += [f"    32'h{w:08x}{',' if i + 1 < len(words) else ''}" for i, w in enumerate(words)]
     lines += ["  };", ""]
