@@ -369,4 +369,8 @@ Removing the settling count, the reset value of ``bus_ack`` or of
 the bench fail.
 Removing the reset value 1 of either synchronizer does not, because the
 settling count already covers those cases at the simulated clock ratio.
-No gate-level simulation of these units has been run.
+The same bench also passed once on the yosys netlists of the two units with
+the kit's cell models (zero delay, one phase).
+There the forced flip-flop is a net and snaps back on release, so the late
+flag is not reproduced.
+The flow's own netlist has not been simulated here.
