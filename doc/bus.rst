@@ -171,8 +171,8 @@ Core reset alone
 A core reset returns every core register and table to its reset value.
 The bus side goes on and answers every transfer with ERROR while the flag is
 low.
-For a transfer in flight we need two things: the master must never get OKAY
-for a write that did not happen, and a write must never land after the reset.
+For a transfer in flight we need the master never to get OKAY for a write
+that did not happen, and no write to land after the reset.
 
 ``maa_regs`` comes out of reset with ``bus_ack`` and ``bus_error`` both high,
 and its request synchronizer reads 1.
