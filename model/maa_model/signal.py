@@ -130,6 +130,21 @@ def linear_baseband(values, theta, u):
     return out
 
 
+def phase_noise(u, rms, rng):
+    """Phase noise smoothed over four symbols, with exactly this RMS over the burst.
+
+    The mean and the linear trend over the burst are removed first, because the fit
+    takes them as phase and frequency.
+    """
+    smooth = np.convolve(rng.standard_normal(len(u)), np.hanning(18)[1:-1], mode="same")
+    useful = (u >= 0) & (u <= 147)
+    if np.count_nonzero(useful) < 2:
+        return np.zeros_like(u)
+    slope, offset = np.polyfit(u[useful], smooth[useful], 1)
+    smooth = smooth - (slope * u + offset)
+    return rms * smooth / math.sqrt(np.mean(smooth[useful] ** 2))
+
+
 def waveform(burst, t, rng):
     """Complex samples of one burst at symbol times t (from burst symbol 0 at lag 0), floats."""
     t = np.asarray(t, dtype=float)
@@ -154,15 +169,15 @@ def waveform(burst, t, rng):
     omega = 2 * math.pi * burst.frequency / tables.SYMBOL_RATE
     angle = burst.phase + theta * (burst.lag + 10) + omega * (u - 73.5)
     if burst.phase_noise > 0:
-        walk = rng.standard_normal(len(t))
-        smooth = np.convolve(walk, np.ones(4) / 2.0, mode="same")
-        angle = angle + math.radians(burst.phase_noise) * smooth
+        angle = angle + phase_noise(u, math.radians(burst.phase_noise), rng)
     gain = scale * (1 + burst.droop * (u - 73.5))
     signal = gain * np.exp(1j * angle) * base
 
+    # EVM is taken against the reference's RMS at the symbol centres, neighbours included.
     if burst.evm > 0:
         taps = tables.filter_taps16()
-        sigma = burst.evm * burst.amplitude / math.sqrt(np.sum(taps ** 2))
+        reference = math.sqrt(np.sum(tables.combined_c0(np.arange(-4, 5)) ** 2))
+        sigma = burst.evm * burst.amplitude * reference / math.sqrt(np.sum(taps ** 2))
         noise = rng.standard_normal(len(t)) + 1j * rng.standard_normal(len(t))
         signal = signal + on * sigma / math.sqrt(2) * noise
     return signal
