@@ -193,9 +193,13 @@ module maa_frontend (
       .gated_clk  (entry_clk)
     );
 
+    logic [31:0] word;
+
     always_ff @(posedge entry_clk) begin
-      fifo[entry] <= cap_rd_data;
+      word <= cap_rd_data;
     end
+
+    assign fifo[entry] = word;
   end
 
   // Step sequencing

@@ -11,7 +11,6 @@ module maa_mac (
 
   localparam logic [1:0] OP_HOLD = 2'd0;
   localparam logic [1:0] OP_LOAD = 2'd1;
-  localparam logic [1:0] OP_ADD  = 2'd2;
   localparam logic [1:0] OP_SUB  = 2'd3;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -49,17 +48,21 @@ module maa_mac (
       product <= a_operand * b_operand;
     end
 
-    // accumulate
     assign product_wide = 40'(product);
 
-    always_comb begin
-      case (op_product)
-        OP_LOAD: sum = product_wide;
-        OP_ADD:  sum = acc[40*lane +: 40] + product_wide;
-        OP_SUB:  sum = acc[40*lane +: 40] - product_wide;
-        default: sum = acc[40*lane +: 40];
-      endcase
-    end
+    // accumulate
+    // Subtract adds the inverted product with a carry in, and load clears the
+    // old value, so the operation sits one gate ahead of the carry chain.
+    logic        subtract;
+    logic        keep;
+    logic [39:0] base;
+    logic [39:0] addend;
+
+    assign subtract = (op_product == OP_SUB);
+    assign keep = (op_product != OP_LOAD);
+    assign base = keep ? acc[40*lane +: 40] : 40'd0;
+    assign addend = subtract ? ~product_wide : product_wide;
+    assign sum = base + addend + 40'(subtract);
 
     always_ff @(posedge clk) begin
       if (op_product != OP_HOLD) begin

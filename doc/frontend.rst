@@ -1,0 +1,220 @@
+Front end
+=========
+
+The front end turns one carrier's window of 688 ring words into the 336
+samples of a burst buffer, two per symbol.
+It filters with the 16-tap measurement filter, keeps every second filter
+output, and takes off the modulation's symbol rotation, so that the training
+symbols come out real.
+The multiplications run on the shared datapath (``maa_mac``, owner 0), and the
+front end itself holds only a 22-word sample window, a four-word input FIFO
+and the operand registers.
+``maa_frontend`` also contains the two burst buffers and the read port that
+sync, detector and fit share.
+
+Arithmetic
+----------
+
+Window word j holds x_j = (I_j, Q_j), with I in bits 31:16 and Q in bits 15:0.
+Output m (0 to 335) uses words 2m to 2m + 15.
+Every step below is exact in integers, and ``model/maa_model/frontend.py`` is
+the reference.
+
+1. Pre-add the symmetric pairs, per component, with an arithmetic shift (floor):
+   u_i = (x_{2m+i} + x_{2m+15-i}) >> 1 for i = 0 to 7.
+2. Filter with the Q15 taps h_i = ``FILTER[i]`` and round:
+   y = sat16((sum_i h_i u_i + 2^13) >> 14).
+3. Derotate by exp(-j k pi/16) with k = (m r) mod 32, where r is 4 for GMSK,
+   3 for 8PSK, 2 for 16QAM and 30 for 32QAM.
+   With c = round(32767 cos(k pi/16)) and s = round(32767 sin(k pi/16)):
+   d_I = sat16((y_I c + y_Q s + 2^14) >> 15) and
+   d_Q = sat16((y_Q c - y_I s + 2^14) >> 15).
+
+sat16 clamps to -32768 and 32767.
+Since each u_i is the mean of two 16-bit samples, it fits 16 bits, and the
+products fit the datapath's 16 x 16 multipliers unchanged.
+The filter sum needs at most 34 bits and the derotation sum 33 bits, both well
+inside the 40-bit accumulators.
+
+The derotation table has nine distinct magnitudes, 32767, 32137, 30273,
+27245, 23170, 18204, 12539, 6393 and 0, for k = 0 to 8.
+The RTL folds k into that range and sets the sign from bits 4 and 3 of k, and
+uses s(k) = c(k - 8).
+As an example, 8PSK output 5 has k = 15, so c = -32137 and s = 6393.
+
+d is written to the burst buffer as output m, two outputs per word as
+specified in :doc:`units`.
+
+Schedule
+--------
+
+We work on four outputs at a time.
+Lane 2o + c of the datapath (o = 0 to 3, c = 0 for I and 1 for Q) builds
+component c of output 4g + o, where g (0 to 83) is the group.
+A group takes ten steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - lane 2o (I)
+     - lane 2o + 1 (Q)
+   * - 0
+     - load h_0 u_0
+     - load h_0 u_0
+   * - 1 to 7
+     - add h_i u_i
+     - add h_i u_i
+   * - 8
+     - load c y_I of group g - 1
+     - load c y_Q of group g - 1
+   * - 9
+     - add s y_Q of group g - 1
+     - subtract s y_I of group g - 1
+
+The filter sums of group g are visible on ``mac_acc`` for exactly one cycle,
+four cycles after step 7 (one cycle for our operand register and three in the
+datapath), and are rounded into y there.
+The derotation sums of group g - 1 appear two cycles later, also for one
+cycle, and become the two burst buffer words of that group.
+Group 0 has no steps 8 and 9, and a last group 84 consists of steps 8 and 9
+alone.
+That group would read y before it is captured, so it waits two cycles for it.
+
+The 22-word window holds words 8g to 8g + 21 at step 0 of group g.
+It shifts by one word at each fill step and at steps 0 to 7, taking the next
+word from the FIFO, so at step i lane pair o reads its near sample at the
+fixed position 2o and its far sample at position 2o + 15 - 2i.
+Before group 0, 22 fill steps load words 0 to 21.
+Groups 0 to 82 each take eight new words, so words 0 to 685 are read.
+Words 686 and 687 are never needed and never read, which lets carrier 0 finish
+two samples earlier.
+
+With every sample present, a burst takes 873 cycles from ``start`` to
+``done``.
+They are made up of 5 cycles until the first word can leave the FIFO, 22 fill
+steps, 842 group steps (840 plus the 2 cycles of the last group) and 4 cycles
+to capture and write the last two words.
+
+Capture reads
+-------------
+
+The front end requests word j of its carrier with ``cap_rd_en`` and takes the
+data in the cycle of ``cap_rd_valid``, three cycles later.
+Word j is requested only when j < 665 or j - 665 < ``after_snapshot[5c +: 5]``.
+``waiting`` is a register that is high in the cycle after one in which the
+next word was not yet written.
+A request also needs a free FIFO slot.
+We count a slot as taken from its request until its word leaves the FIFO, and
+a slot that leaves in the same cycle can be requested again, so four slots
+carry one word per cycle around the four-cycle loop.
+
+For carrier 0 the last 21 words arrive one every 96 cycles after the strobe,
+and the front end finishes about 26 cycles after word 685 is written.
+
+Abort and restart
+-----------------
+
+``abort`` takes effect in its own cycle: no request, no datapath operation
+and no burst buffer write is issued from that cycle on, and the front end is
+idle in the next cycle.
+Words still on their way from the capture port are dropped, because the
+front end marks each request in a three-stage shift register that ``abort``
+clears, and takes only returns that are marked.
+A ``start`` in the cycle after ``abort`` is therefore safe.
+An aborted run leaves part of its buffer written, and the next run of that
+buffer rewrites all 168 words.
+
+Burst buffers
+-------------
+
+``u_burst_0`` and ``u_burst_1`` are ``maa_sram_1p_512x64`` wrappers.
+The front end writes buffer ``buffer``, and the read port serves buffer
+``measure_buffer`` for the stage that ``bb_owner`` names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bb_owner``
+     - read request taken from
+   * - 1
+     - ``sync_bb_rd_en``, ``sync_bb_rd_addr``
+   * - 2
+     - ``detect_bb_rd_en``, ``detect_bb_rd_addr``
+   * - 3
+     - ``fit_bb_rd_en``, ``fit_bb_rd_addr``
+   * - any other
+     - none
+
+``bb_rd_data`` is the selected wrapper's read data register, chosen by
+``measure_buffer``, so it must not change between a request and its data.
+The sequencer keeps ``buffer`` and ``measure_buffer`` on different buffers
+while both are in use.
+If they ever met, the write would win the cycle and the read would return
+stale data.
+Words 168 to 511 are never written or read.
+
+Size and timing
+---------------
+
+Every wide register bank sits behind its own ``maa_clock_gate`` with
+``scan_en`` as test enable: the window, each FIFO entry, the operands, the
+filter outputs and the second write word.
+
+.. list-table:: trial synthesis, Yosys with ``-booth``, slow corner library
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+   * - ``maa_frontend`` with both wrappers
+     - 6,039
+     - 1,599
+   * - ``maa_mac``
+     - 12,100
+     - 864
+
+The datapath's three register stages (operands, product, accumulator) keep the
+16 x 16 multiplier and the 40-bit add in separate cycles.
+In the front end the longest paths are the accumulator through rounding and
+saturation into y or into the write data, and the window through the 8:1 far
+sample select and the 17-bit pre-add into the operand register.
+
+Verification
+------------
+
+``tb/unit/run_frontend.sh`` writes vectors with ``tb/unit/frontend_vectors.py``
+into ``build/frontend/``, builds ``tb/unit/maa_frontend_tb.sv`` with the
+front end, the datapath, the wrappers and the kit's SRAM and cell models in
+Verilator, and compares all 168 words of each case with the model.
+The bench also checks every capture request against ``after_snapshot``, that
+the other datapath clients never reach a lane, the ``waiting`` flag and the
+cycle budget of 880.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it covers
+     - cycles
+   * - ``noise_m0`` to ``noise_m3``
+     - noise through the default filter, every modulation, both buffers
+     - 873
+   * - ``overdrive_m1``
+     - random full-range taps and overdriven input, so both roundings saturate
+     - 873
+   * - ``extreme_m3``
+     - constant full-scale words and taps of 32767
+     - 873
+   * - ``tone_m0``
+     - a tone at the rotation rate
+     - 873
+   * - ``late_m2``
+     - carrier 0 with its last 23 words arriving every 96 cycles during the run
+     - 2,042
+   * - ``abort_m1``
+     - abort after 300 cycles, restart in the next cycle with reads in flight
+     - 873
+
+All nine cases match the model, and a copy of one case with a single wrong
+expected word is rejected.
