@@ -66,7 +66,7 @@ module maa_detector #(
 
   logic [25:0]        training;
   logic signed [15:0] tap_window [6];
-  logic [5:0]         word_offset;
+  logic [4:0]         word_offset;
 
   logic [3:0]  tap_offset;
   logic [5:0]  centre;
@@ -109,13 +109,13 @@ module maa_detector #(
   logic [5:0]         setup_count;
   logic signed [15:0] tap_real [6];
   logic signed [15:0] tap_imag [6];
-  logic signed [9:0]  feedback [4][11];
+  logic signed [9:0]  feedback [4][10];
   logic [20:0]        angle_first;
   logic [20:0]        angle_second;
   logic [15:0]        energy_high;
   logic [15:0]        divisor;
   logic [23:0]        dividend;
-  logic [16:0]        remainder;
+  logic [15:0]        remainder;
   logic [23:0]        quotient;
   logic [14:0]        scale;
 
@@ -183,7 +183,7 @@ module maa_detector #(
       // feedback terms, one lane per ISI term
       if (setup_count >= 6'd4 && setup_count <= 6'd13) begin
         for (int k = 1; k <= 4; k++) begin
-          feedback[k-1][setup_count-6'd3] <= 10'((lane_acc(k) + 40'd8192) >> 14);
+          feedback[k-1][4'(setup_count-6'd4)] <= 10'((lane_acc(k) + 40'd8192) >> 14);
         end
       end
 
@@ -207,10 +207,10 @@ module maa_detector #(
       if (setup_count >= 6'd15 && setup_count <= 6'd38) begin
         dividend <= dividend << 1;
         if (!trial[16]) begin
-          remainder <= trial;
+          remainder <= trial[15:0];
           quotient <= {quotient[22:0], 1'b1};
         end else begin
-          remainder <= {remainder[15:0], dividend[23]};
+          remainder <= {remainder[14:0], dividend[23]};
           quotient <= {quotient[22:0], 1'b0};
         end
       end
@@ -218,10 +218,6 @@ module maa_detector #(
         scale <= (quotient[23:15] != '0) ? 15'h7fff : quotient[14:0];
       end
     end
-  end
-
-  for (genvar k = 0; k < 4; k++) begin : g_feedback_zero
-    assign feedback[k][0] = '0;
   end
 
   // ------------------------------------------------------------------
@@ -415,7 +411,7 @@ module maa_detector #(
     if (!rst_n) begin
       mac_op <= '0;
     end else begin
-      mac_op <= '0;
+      mac_op <= {8{OP_HOLD}};
       if (stage == SETUP) begin
         if (setup_count <= 6'd5) begin
           mac_op[1:0] <= (setup_count == 6'd0) ? OP_LOAD : OP_ADD;
@@ -545,19 +541,24 @@ module maa_detector #(
       );
     end
 
+    // code 0 is a zero component
+    function automatic logic signed [12:0] term(input int k, input logic [4:0] code);
+      term = (code[3:0] == 4'd0) ? 13'sd0 : 13'(feedback[k][code[3:0] - 4'd1]);
+    endfunction
+
     always_comb begin
       total_i = 13'(sample_i);
       total_q = 13'(sample_q);
       for (int k = 0; k < 4; k++) begin
         if (code_i[k][4]) begin
-          total_i = total_i + 13'(feedback[k][code_i[k][3:0]]);
+          total_i = total_i + term(k, code_i[k]);
         end else begin
-          total_i = total_i - 13'(feedback[k][code_i[k][3:0]]);
+          total_i = total_i - term(k, code_i[k]);
         end
         if (code_q[k][4]) begin
-          total_q = total_q + 13'(feedback[k][code_q[k][3:0]]);
+          total_q = total_q + term(k, code_q[k]);
         end else begin
-          total_q = total_q - 13'(feedback[k][code_q[k][3:0]]);
+          total_q = total_q - term(k, code_q[k]);
         end
       end
     end

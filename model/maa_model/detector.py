@@ -497,6 +497,11 @@ def bench_bursts():
                             phase=2.5, frequency=150.0, amplitude=5000.0))
         bursts.append(Burst(modulation, tsc=7, seed=31 + modulation, lag=6.8, phase=-1.0,
                             frequency=-199.0, amplitude=12000.0, pattern="alternate"))
+
+    # full scale, where the normalized samples saturate
+    for modulation in (0, 1):
+        bursts.append(Burst(modulation, tsc=3, seed=41 + modulation, lag=-7.9, phase=0.7,
+                            frequency=60.0, amplitude=30000.0, pattern="peak"))
     return bursts
 
 

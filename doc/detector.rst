@@ -1,0 +1,454 @@
+Symbol detector
+===============
+
+The detector (``maa_detector``) turns the burst buffer into the 148 symbol
+decisions that the fit uses as its reference.
+It works in three phases on one carrier.
+Metric preparation runs a matched filter at the sync timing, removes the
+carrier phase ramp and normalizes each symbol to the alphabet grid, using the
+shared multipliers, and stores one sample per symbol in spare words of the
+survivor memories.
+The trellis then runs outward from the midamble in two halves, symbols 60 down
+to 0 and 87 up to 147, each starting from the known training symbols beside it.
+A traceback per half stores the decided symbols, which the fit reads through
+the symbol port.
+
+The trellis has 16 states and works on the matched-filter (Ungerboeck) metric.
+GMSK uses the full trellis (the state is the last four bits).
+8PSK, 16QAM and 32QAM use a reduced-state trellis: the state holds one subset
+bit for each of the last four symbols, the best point of a subset is chosen by
+slicing, and the intersymbol interference of the last four symbols is cancelled
+from each survivor's own stored symbols.
+GMSK runs through the same per-survivor machinery, where the stored symbols are
+exactly the state bits.
+
+The model ``model/maa_model/detector.py`` is the bit-exact reference of
+everything below.
+
+Metric preparation
+------------------
+
+Timing and taps
+~~~~~~~~~~~~~~~
+
+Symbol n is centred at front-end output (``timing`` + 16 n) / 8.
+We write this as output c + 2n + f/8 with c = (``timing`` + 4) >> 3 and
+f = ((``timing`` + 4) & 7) - 4, so that f lies in -4 to 3.
+The matched filter has five taps, on outputs c + 2n + j for j = -2 to 2.
+Tap j sits 8j - f sixteenths of a symbol from the symbol centre, so its pulse
+value is ``PULSE0[|8j - f|]`` (indices 0 to 20 are used).
+
+After the front end's derotation the pulse of a symbol is turned by the
+modulation's symbol rotation over the pulse's own length, so the pulse that
+the filter must match is complex, c0(t) exp(-j theta t).
+Each tap therefore carries the phase r (8j - f) in 1/256 turn, with r = 4, 3, 2
+and -2 for GMSK, 8PSK, 16QAM and 32QAM (theta = pi/2, 3 pi/8, pi/4, -pi/4):
+
+   w_j = ((p_j cos a_j + 2^13) >> 14, (p_j sin a_j + 2^13) >> 14)
+
+where p_j is the pulse value and (cos a_j, sin a_j) come from the sine table
+below.
+Without this rotation the 8PSK residual after cancelling the ISI was about
+0.6 of a symbol, with it 0.0025.
+
+Per symbol
+~~~~~~~~~~
+
+For each of the 122 data and tail symbols (in trellis order) we compute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - definition
+     - format
+   * - filter output u
+     - sat16((sum_j w_j d_(c+2n+j) + 2^15) >> 16), complex product per tap
+     - 16 bit per component
+   * - ramp angle
+     - (``phase`` << 5) + ``freq`` (2n - 147), mod 2^21
+     - 2 pi / 2^21
+   * - table index
+     - ((angle + 2^12) >> 13) & 255
+     - 1/256 turn
+   * - rotated z
+     - sat16((u exp(-j angle) + 2^13) >> 14), with (cos, sin) in Q14
+     - 16 bit per component
+   * - normalized y
+     - sat11((z R + 2^15) >> 16)
+     - 11 bit, 16 per grid level
+
+The sine table holds round(16384 sin(2 pi r / 256)) for r = 0 to 64, and the
+quadrant logic builds cos and sin from it.
+Its 1.4 degree step costs at most 0.7 degree, which is small next to the
+32QAM decision angle.
+The file ``rtl/maa_quarter_sine.sv`` is generated from the model.
+
+Normalization puts one grid level at 16 LSB of y, on a per-modulation grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - grid level
+     - alphabet levels
+     - training symbol
+   * - GMSK
+     - 1/8
+     - 8
+     - 8
+   * - 8PSK
+     - 1/10
+     - (10, 0) and (7, 7), rotated by k pi/2
+     - 10
+   * - 16QAM
+     - d = 1/sqrt(10)
+     - 1, 3
+     - sqrt(10) = 3.16
+   * - 32QAM
+     - d = 1/sqrt(20)
+     - 1, 3, 5
+     - sqrt(20) = 4.47
+
+The 8PSK grid uses 7 for cos(pi/4) times 10, so that the branch metric needs
+only shifts and adds.
+The odd points lie 1% inside the circle, which the metric absorbs.
+
+The reciprocal is R = min(32767, N / s0) by restoring division, with
+N = 8388608, 10485760, 3315888 and 4689374 (16 x 65536 per grid level) and
+s0 = (((``gain`` >> 1) x (E >> 15)) >> 14), where E is the sum of the five
+squared pulse values.
+s0 is the filter's main term for a unit symbol, in the units of z.
+
+Multiplier schedule
+~~~~~~~~~~~~~~~~~~~
+
+Setup takes 40 cycles: lane 0 sums E and then forms s0, lanes 6 and 7 form the
+complex taps, lanes 1 to 4 form the feedback table (below), lane 5 forms the
+two starting angles (for symbols 60 and 87), and a 24-cycle division follows.
+After that one symbol is issued every four cycles.
+Three burst-buffer words are read per symbol, and each word feeds all eight
+lanes (four real products for each of its two outputs).
+The filter leaves every fourth cycle free on the lanes, and that cycle carries
+the rotation (lanes 0 to 3) of one symbol and the normalization (lanes 4 and
+5) of an older one.
+A symbol's sample is written 23 cycles after its first read, so preparation
+takes 40 + 4 x 122 + 24 = 552 cycles.
+Every multiplier operand comes from a register in the detector.
+
+Trellis
+-------
+
+States and branches
+~~~~~~~~~~~~~~~~~~~
+
+A state is s = 8 p_n + 4 p_(n-1) + 2 p_(n-2) + p_(n-3), where p is the subset
+bit of a symbol.
+State s has the predecessors 2(s & 7) and 2(s & 7) + 1, so states j and j + 8
+share the predecessor pair 2j, 2j + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - subset bit of a symbol
+     - points per subset
+   * - GMSK
+     - the bit
+     - 1
+   * - 8PSK
+     - k & 1
+     - 4
+   * - 16QAM
+     - (i + q) & 1 on the 4 x 4 grid
+     - 8
+   * - 32QAM
+     - (i + q) & 1 on the 6 x 6 grid, corners excluded
+     - 16
+
+Per predecessor, we first cancel the ISI of its four stored symbols:
+
+   y = sat11(z - sum_(k=1..4) rho_k exp(+- j theta k) A_k)
+
+where A_k is the survivor's symbol k steps back in trellis order and rho_k is
+``ISI[m][k]`` (Q14, the response of this five-tap filter at k symbols over its
+own energy).
+The sign of the exponent is + in half 1, which runs towards earlier symbols,
+and - in half 2.
+Each rotated stored point has components that are a sign times one of at most
+ten magnitudes, so the feedback table holds rho_k times each magnitude,
+rounded (``(rho_k M + 2^13) >> 14``, M in 1/16 grid level):
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - magnitudes by code 1, 2, ...
+   * - GMSK
+     - 128
+   * - 8PSK
+     - 160, 148, 113, 61 (cos of 0, pi/8, pi/4, 3 pi/8)
+   * - 16QAM
+     - 16, 48, 80, 23, 45, 68, 91, 113, 51, 36
+   * - 32QAM
+     - 16, 48, 80, 23, 45, 68, 91, 113, 72, 51
+
+For QAM, codes 1 to 3 are levels 1, 3 and 5, codes 4 to 8 are the diagonal
+values 2 to 10 over sqrt(2) (a point turned by an odd multiple of pi/4), and
+codes 9 and 10 are the training symbol and the training symbol on a diagonal.
+``maa_feedback_code`` derives the codes from the stored symbol index, the
+distance k and the half.
+
+Then, for both subsets, the slicer picks a point and the branch metric is
+
+   B = 2 (a_I y_I + a_Q y_Q) - 16 (a_I^2 + a_Q^2)
+
+in grid levels.
+Slicing rules:
+
+- GMSK: the point is the subset's only point.
+- 8PSK, even subset: the axis of the larger of ``|y_I|`` and ``|y_Q|``, with its sign (a tie goes to I).
+- 8PSK, odd subset: the diagonal in the quadrant of y.
+- QAM: each component goes to its nearest level (clamped).
+  If the grid point is in the wrong subset, the component with the larger error
+  (I on a tie) moves one level towards y, or inward at the edge.
+  A 32QAM corner then moves to the diagonal neighbour inside.
+
+Add, compare, select
+~~~~~~~~~~~~~~~~~~~~
+
+Each ACS adds the branch metric of both predecessors to their metrics,
+subtracts the two sums and selects by the sign of the difference
+(predecessor 1 wins only when its sum is strictly larger).
+The new survivor is the branch's symbol followed by the first three symbols of
+the chosen predecessor's survivor.
+A state's decision is 6 bits, the predecessor bit and the 5-bit symbol index.
+
+Metrics are 20-bit modulo numbers and are never normalized.
+The derivation of that width is as follows.
+y is saturated to +-1024 and no level exceeds 10, so
+B lies in -44,160 to 40,960 (a range of 85,120).
+Any state can be reached from any state in four steps, so after four steps the
+spread of the 16 metrics is at most 4 x 85,120 = 340,480.
+The two sums that one ACS compares differ by at most the spread plus one
+branch range, 425,600, which is below 2^19 = 524,288.
+The sign of a 20-bit difference is therefore always right.
+Every state starts at metric 0, so the bound holds from the first step.
+The model checks on every compare that the modulo difference equals the true
+difference, and records the largest values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bursts (bench set)
+     - largest compared difference
+     - largest spread
+   * - GMSK
+     - 5,344
+     - 18,688
+   * - 8PSK
+     - 5,830
+     - 5,706
+   * - 16QAM, 32QAM
+     - 654
+     - 800
+
+Step timing
+~~~~~~~~~~~
+
+With ``NUM_ACS`` = 8, branch preparation handles four predecessors per cycle
+in three register stages (cancel, slice, branch metric), and an ACS group
+of eight states fires every second cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - cancel
+     - slice
+     - branch metric
+     - ACS
+   * - 0
+     - predecessors 0-3
+     -
+     -
+     -
+   * - 1
+     - 4-7
+     - 0-3
+     -
+     -
+   * - 2
+     - 8-11
+     - 4-7
+     - 0-3
+     -
+   * - 3
+     - 12-15
+     - 8-11
+     - 4-7
+     -
+   * - 4
+     -
+     - 12-15
+     - 8-11
+     - states 0-3, 8-11 (held)
+   * - 5
+     -
+     -
+     - 12-15
+     -
+   * - 6
+     -
+     -
+     -
+     - states 4-7, 12-15, all 16 committed
+
+The first group's results wait in holding registers because the second group
+still reads the old metrics of states 8 to 11.
+A step takes 7 cycles (5 with ``NUM_ACS`` = 16, where all 16 ACS fire in
+cycle 4).
+The feedback of a step depends on the previous step's decisions, so the cancel
+stage of step n + 1 can only start after the commit of step n.
+This is why a step is longer than the two cycles the ACS itself needs.
+
+Every stage is one register-to-register cycle.
+The expected depths, at the slow corner, are:
+
+- cancel: feedback code logic, table select, a five-input sum (three adder levels, 13 bits), saturation, about 7 ns
+- slice: 13-bit offset add, clamp, error subtract, magnitude compare, neighbour select, about 6.5 ns
+- branch metric: shift-add product, two adds, about 5.5 ns
+- ACS: group select (2:1), 20-bit add, 20-bit subtract, sign, 2:1 select with its fan-out to 20 metric, 24 survivor and 6 decision bits, about 6 ns
+
+Memory use
+~~~~~~~~~~
+
+Decisions of states 0-7 go to ``u_survivor_0`` and of states 8-15 to
+``u_survivor_1``, 6 bits per state (state s at bits 6s +: 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - addresses
+     - ``u_survivor_0``
+     - ``u_survivor_1``
+   * - 0-60
+     - half 1 decisions, step i (symbol 60 - i)
+     - half 1 decisions
+   * - 64-124
+     - prepared sample of symbol n at 64 + n (I at bits 21:11, Q at 10:0)
+     - decided symbol n at 64 + n (bits 4:0)
+   * - 128-188
+     - half 2 decisions, step i (symbol 87 + i) at 128 + i
+     - half 2 decisions
+   * - 192-252
+     - prepared sample of symbol n at n + 105
+     - decided symbol n at n + 105
+
+The decisions of a step are written one cycle after the sample read of the next
+step, so the single port never sees two requests in one cycle.
+
+Traceback
+---------
+
+At the end of a half, the state with the largest metric is found by comparing
+states 1 to 15 in turn against the best so far (sign of the 20-bit difference,
+15 cycles).
+The traceback then reads one step every second cycle from both memories,
+starting at step 60, and in the cycles between it writes the symbol decoded
+two cycles earlier.
+From state s and its decision (x, symbol), the symbol is stored and the
+previous state is 2(s & 7) + x.
+A half takes 126 cycles.
+
+Symbol port
+-----------
+
+While the detector is idle, ``symbol_rd_en`` reads ``u_survivor_1`` at the
+symbol's address, so the data arrives three cycles later as the interface
+requires.
+Symbols 61 to 86 are answered from the training code captured at
+``start`` (bit 25 - (n - 61)), as the training bit b, on every modulation.
+The symbols stay valid until the next ``start``.
+
+Cycles
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``NUM_ACS`` = 8
+     - ``NUM_ACS`` = 16
+   * - setup and preparation
+     - 552
+     - 552
+   * - trellis, 2 x (4 + 61 steps)
+     - 862
+     - 618
+   * - best state and traceback, 2 x (15 + 126)
+     - 282
+     - 282
+   * - total, start to done (measured)
+     - 1,694
+     - 1,450
+
+The plan budgeted 836 cycles (450 + 256 + 130).
+The excess comes from the per-survivor feedback loop, which sets the step
+length, and from the traceback's shared port.
+
+Verification
+------------
+
+``tb/unit/run_detector.sh`` writes twelve bursts from the transmitter
+generator through the front-end model (three per modulation: random data,
+lag -3.3 symbols with 150 Hz, and lag +6.8 symbols with -199 Hz and the
+alternating worst-case pattern beside the midamble), with sync results taken
+from the generator's own parameters.
+The Verilator bench checks every prepared sample, every decision word and all
+148 symbols against the model, at ``NUM_ACS`` 8 and 16.
+It also checks that a case with one wrong expected symbol fails.
+All twelve cases are bit-exact at both sizes.
+
+Detection quality
+-----------------
+
+Symbol errors of the model against the transmitted symbols, noise free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - random data (two bursts)
+     - worst-case pattern, +6.8 symbols, -199 Hz
+   * - GMSK
+     - 0
+     - 0
+   * - 8PSK
+     - 0
+     - 7 of 122
+   * - 16QAM
+     - 91 and 86 of 122
+     - 92 of 122
+   * - 32QAM
+     - 95 and 101 of 122
+     - 105 of 122
+
+The QAM failures are the slicing hazard.
+Slicing sees the ISI of the symbols that are not yet decided (0.59 of the main
+term one symbol away), and for 16QAM and 32QAM that exceeds half the distance
+inside a subset.
+Even with the true past symbols cancelled, slicing on 16QAM picks a wrong
+point for 64 of 122 symbols, and on 32QAM for 90 of 122.
+Tentative symbols from a linear MMSE equalizer on the prepared samples do not
+cure this, because the response has a near null at half the symbol rate.
+With 13 taps such an equalizer still decides 30% (16QAM) and 43% (32QAM) of the
+symbols wrongly without noise.
+QAM detection is therefore not usable yet, although the hardware matches the
+model bit for bit.
+
+A residual frequency error (rotation at 74 symbols from the midamble) gives
+these errors over two 8PSK bursts: 0 at 0 degrees, 2 at 5, 9 at 10, 34 at 15
+and 62 at 19 degrees.
+GMSK has no errors up to 19 degrees.
+No re-estimation of phase and frequency after a first detection pass is done.
