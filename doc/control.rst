@@ -138,29 +138,34 @@ in :doc:`units`.
    :header-rows: 1
 
    * - state
+     - condition
      - action
-     - next
+     - next state
    * - idle
-     - waits for ``accept``
+     - ``accept``
+     -
      - turn, carrier 0
    * - turn
-     - carrier disabled: hands over ``DISABLED``
+     - carrier disabled, hand-over register empty
+     - hands over ``DISABLED``
      - turn, next carrier (idle after carrier 3)
    * -
-     - no window: hands over ``NO_WINDOW``
+     - carrier without window, hand-over register empty
+     - hands over ``NO_WINDOW``
      - turn, next carrier
    * -
-     - otherwise, once the hand-over register is empty and the datapath is free: pulses ``frontend_start``
+     - hand-over register empty and datapath free
+     - pulses ``frontend_start``
      - run
    * - run
-     - ``frontend_done``: hands over the carrier for measurement
+     - ``frontend_done``
+     - hands over the carrier for measurement
      - turn, next carrier
    * -
-     - ``frontend_waiting`` high 3,000 or more cycles after the accept: pulses ``frontend_abort`` and hands over ``TIMEOUT``
+     - ``frontend_waiting`` 3,000 or more cycles after the accept
+     - pulses ``frontend_abort``, hands over ``TIMEOUT``
      - turn, next carrier
 
-A carrier that is disabled or has no window is handed over only when the
-register is empty as well.
 The datapath counts as free while the measurement thread waits for a
 carrier, while it sends a record, and while the fit runs after its
 ``mac_done``.
@@ -172,32 +177,45 @@ burst buffer.
    :header-rows: 1
 
    * - state
+     - condition
      - action
-     - next
+     - next state
    * - idle
-     - waits for ``accept``
+     - ``accept``
+     -
      - wait, carrier 0
    * - wait
-     - takes the hand-over: a carrier for measurement gets ``sync_start``
+     - carrier handed over for measurement
+     - ``sync_start``
      - sync
    * -
-     - any other status gets ``record_start`` with that status
+     - carrier handed over with another status
+     - ``record_start`` with that status
      - record
    * - sync
-     - ``sync_done`` with ``sync_ok``: ``detect_start``
+     - ``sync_done`` with ``sync_ok``
+     - ``detect_start``
      - detector
    * -
-     - ``sync_done`` without ``sync_ok``: ``record_start`` with ``NO_SYNC``
+     - ``sync_done`` without ``sync_ok``
+     - ``record_start`` with ``NO_SYNC``
      - record
    * - detector
-     - ``detect_done``: ``fit_start``
+     - ``detect_done``
+     - ``fit_start``
      - fit
    * - fit
-     - ``fit_done``: ``record_start`` with ``OK``
+     - ``fit_done``
+     - ``record_start`` with ``OK``
      - record
    * - record
-     - ``record_done``: next carrier, or after carrier 3 clears ``busy``
-     - wait, or idle after carrier 3
+     - ``record_done`` of carriers 0 to 2
+     - next carrier
+     - wait
+   * -
+     - ``record_done`` of carrier 3
+     - clears ``busy``
+     - idle
 
 Sync of carrier k + 1 thus starts only after carrier k's record has left.
 ``busy`` is high from the accept cycle to the cycle of carrier 3's last
@@ -214,7 +232,7 @@ Stage signals
    * - ``mac_owner``
      - 0 while the front end runs, otherwise 1 in sync, 2 in the detector, 3 in the fit, 7 at any other time
    * - ``stage_carrier``, ``stage_modulation``, ``stage_tsc``
-     - the carrier in the measurement thread and its active configuration, from its hand-over to its ``record_done``
+     - the carrier of the measurement thread and its active configuration, which move on to the next carrier in the cycle after ``record_done``
    * - ``measure_buffer``
      - bit 0 of ``stage_carrier``
    * - ``frontend_carrier``, ``frontend_modulation``
