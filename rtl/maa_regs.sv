@@ -1,10 +1,9 @@
-// Register map on core_clk, reached from maa_ahb through a four-phase
+// Register map on core_clk, reached from maa_ahb over a four-phase
 // request/acknowledge handshake. A request is captured, decoded into
-// registered selects and answered in three cycles, and in the last one the
-// write lands and the read data and error flag are held for the bus. Reset leaves the acknowledge high with an error,
-// and it falls only after the request has been seen low for 16 cycles, so a
-// request raised before the bus side has seen the reset gets ERROR and is
-// never performed.
+// registered selects and answered in three cycles, and the write lands with
+// the acknowledge. After reset the acknowledge stays high with an error until
+// the request has been low for 16 cycles, so a request from before the bus
+// side saw the reset gets ERROR and is never performed.
 module maa_regs (
   input  logic              clk,
   input  logic              rst_n,
