@@ -1,0 +1,416 @@
+Burst sync
+==========
+
+Sync finds the training sequence in the burst buffer and measures the burst's
+timing, gain, carrier phase and frequency for the detector and the fit.
+We correlate the training code's 16-symbol core against the buffer at 40 lags
+on the half-symbol grid, pick the lag with the most energy in a 5-lag window,
+and place the timing within 1/16 symbol with a parabola through the energies
+around it.
+Two 16-symbol windows of the training sequence at that lag give the phase,
+gain and frequency through a CORDIC.
+The correlations and the few products run on the shared datapath (owner 1),
+and a burst takes 281 cycles.
+``model/maa_model/sync.py`` is the bit-exact reference.
+
+Why the core
+------------
+
+Every GSM training code is a 16-symbol core extended cyclically by five
+symbols on each side.
+Over any 16 consecutive training symbols the code's autocorrelation is zero
+at shifts of 1 to 5 symbols, so the neighbours of the correlated symbols
+cancel as long as they are training symbols too.
+The combined pulse is 0.409 at one symbol and 0.009 at two, so two symbols of
+known neighbours on each side are enough.
+A correlation of 16 symbols at offset delta from the true timing is then
+16 G c0(delta) exp(j(phi - theta delta)), with no contribution from data or
+from the other training symbols.
+The exp(-j theta delta) factor comes from the front end's derotation, which
+turns the pulse between symbol instants.
+Correlating all 26 symbols would pick up the data symbols next to the
+training sequence at 0.41 of a symbol, which biases both the timing and the
+phase.
+
+Notation
+--------
+
+r[m] = (I, Q) is burst buffer output m, and training symbol k (0 to 25) is
+t_k = 1 - 2 b_k, where b_k is bit 25 - k of ``tsc_table[26 tsc +: 26]``.
+At lag l (half symbols), training symbol k sits at output 142 + 2k + l.
+Lag index lambda = l + 20 runs from 0 to 39.
+
+Search
+------
+
+For each lambda, with sums taken per component:
+
+* C(lambda) = sum over k = 5 to 20 of t_k r[142 + 2k + lambda - 20].
+* c = (C >> 4) per component, clamped to 16 bits (only +2^19 can overflow).
+* E(lambda) = c_I^2 + c_Q^2, at most 2^31.
+
+The window W(lambda) = E(lambda - 2) + ... + E(lambda + 2) is formed for the
+centres lambda = 4 to 36, which are the lags -8 to +8 symbols.
+The first centre with the largest W wins (a later one must be strictly
+larger), and we call it lambda_b, with E-, E0 and E+ the energies at
+lambda_b - 1, lambda_b and lambda_b + 1.
+
+Fine timing
+-----------
+
+N = E+ - E- and D = 2 E0 - E+ - E-.
+ratio = min(127, floor(64 |N| / D)) when D > 0, and 0 otherwise.
+A parabola through the three energies peaks at ratio/256 symbol from the
+grid, but the energy c0^2 is not a parabola, so we compare ratio with
+thresholds taken at the true boundaries rather than rounding it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fine offset magnitude at least
+     - 1
+     - 2
+     - 3
+     - 4
+   * - ratio at least
+     - 7
+     - 20
+     - 36
+     - 54
+
+Each threshold is ceil(64 N/D) for a clean peak (j - 1/2)/16 symbol from the
+grid, computed from the default combined pulse.
+The fine offset q (-4 to 4) takes the sign of N, and
+``timing`` = 8 lambda_b + q, which equals 160 + 16 L for a burst at lag L.
+For example, a burst at lag -3.3 gives lambda_b = 13 (lag -3.5) and q = 3,
+because 3/16 is the step nearest to the true 3.2/16, so ``timing`` = 107.
+
+Phase, frequency and gain
+-------------------------
+
+At lag l_b = lambda_b - 20 the refine pass forms
+
+* A = sum over k = 2 to 17 of t_k r[142 + 2k + l_b] (centred on symbol 70.5),
+* B = sum over k = 8 to 23 of t_k r[142 + 2k + l_b] (centred on symbol 76.5),
+* P = sum over k = 5 to 20 of r_I^2 + r_Q^2 (the signal energy under the core).
+
+A CORDIC in vectoring mode takes each of A and B to an angle in units of
+2 pi/65536 and a magnitude times 1.64676.
+If x < 0 it starts from (-x, -y) with angle 32768.
+Then for i = 0 to 15, with arithmetic shifts:
+
+* y >= 0: x += y >> i, y -= x >> i, angle += atan_i,
+* y < 0: x -= y >> i, y += x >> i, angle -= atan_i,
+
+where both updates use the old x and y, and atan_i is 8192, 4836, 2555, 1297,
+651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+The angle wraps at 16 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - computation
+   * - ``phase``
+     - (angle_A + (turn >> 1) - 256 rho q) mod 65536, with turn = angle_B - angle_A as a signed 16-bit value and rho = 4, 3, 2, -2 for GMSK, 8PSK, 16QAM, 32QAM
+   * - ``freq``
+     - sat16((turn F + 2^11) >> 12)
+   * - ``gain``
+     - min(65535, (s G_|q| + 2^12) >> 13), with s = (|A| + |B| + 64) >> 7 from the CORDIC magnitudes
+   * - ``ok``
+     - 1 when 32 E0 > P
+
+The mean of the two window angles is the phase at symbol 73.5.
+The term 256 rho q takes out the derotation's turn between the grid lag and
+the fine timing, so ``phase`` is the phase the detector sees at ``timing``.
+G_q = round(2^20 / (32 x 1.64676 x c0(q/16))) is 19898, 19964, 20164, 20503
+and 20987 for |q| = 0 to 4.
+
+The windows are 6 symbols apart, which makes F = 65536/6 = 10923 in Q12 for a
+perfect estimator.
+Once the carrier turns, though, the ISI terms of a window no longer cancel
+exactly, and each window's phase moves by an amount that depends on
+cos(theta) and on the code.
+We therefore divide by the effective spacing
+6 + 0.409 cos(theta) x 2 S,
+where S is the code's imbalance step:
+
+* v_k = (t_k t_{k-1} + t_k t_{k+1}) / 2, which is 1, 0 or -1,
+* imbalance = sum over k = 2 to 23 of w_k v_k, with w_k = 19 - 2k below 8,
+  -12 from 8 to 17, and 2k - 31 from 18,
+* S = clamp((imbalance + 16) >> 5, -4, 4).
+
+The eight standard codes have imbalance -96, -96, 96, 96, -96, 0, 32 and 32,
+exact multiples of 32.
+Another code is rounded to the nearest step, which leaves part of the bias.
+
+.. list-table:: F in Q12
+   :header-rows: 1
+
+   * - S
+     - -4
+     - -3
+     - -2
+     - -1
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - GMSK
+     - 10923
+     - 10923
+     - 10923
+     - 10923
+     - 10923
+     - 10923
+     - 10923
+     - 10923
+     - 10923
+   * - 8PSK
+     - 13803
+     - 12949
+     - 12195
+     - 11524
+     - 10923
+     - 10381
+     - 9891
+     - 9445
+     - 9037
+   * - 16QAM, 32QAM
+     - 17777
+     - 15367
+     - 13531
+     - 12088
+     - 10923
+     - 9962
+     - 9157
+     - 8472
+     - 7883
+
+No burst
+--------
+
+The test compares the correlation with the energy under it.
+|C|^2 can reach 16 P (Cauchy-Schwarz), and since E0 is about |C|^2/256 the
+test 32 E0 > P asks for half of that limit.
+For a burst, |C| is close to 16 G while P is about 16 x 1.34 G^2 because of
+the ISI at one symbol, so 32 E0/P is about 1.5.
+Over 40 clean bursts it was 1.35 at least, and over 200 windows of noise
+alone it averaged 0.26 and never passed 0.86.
+A window of zeros gives ``ok`` = 0 as well.
+
+Schedule
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - work
+   * - search
+     - 200
+     - 10 passes of 18 cycles: one primer read and 16 correlation steps for four lags (lanes 2p and 2p + 1 for lag 4P + p), and one free slot; the squares of the previous pass fill the free slot and the next primer
+   * - window
+     - (overlaps)
+     - the four energies of a pass enter the window one a cycle
+   * - divide
+     - 9
+     - eight-bit restoring division
+   * - refine
+     - 30
+     - 22 reads (k = 2 to 23), lanes 0 to 5 for A, B and P
+   * - CORDIC
+     - 36
+     - A, then B, 16 iterations each
+   * - scale
+     - 5
+     - one datapath step for s G and turn F
+
+Each pass P reads words 66 + 2P to 82 + 2P, and the step for symbol k uses
+the word before and the word just read, so consecutive steps share a word and
+one read a cycle feeds four lags.
+A sum is visible on ``mac_acc`` four cycles after the step that completes it,
+and for a single cycle, so every capture is timed by a shift register from
+that step.
+The squares of the last pass go into a slot of their own once its sums are
+captured.
+The imbalance is summed one symbol a cycle during the search.
+
+Sync reads words 65 to 102 of the buffer.
+Its operations hold outside its run, and its results stay in their registers
+until the next ``start``.
+
+Accuracy
+--------
+
+``python3 tb/unit/sync_accuracy.py --bursts 40`` measures the model on bursts
+from ``signal.py`` at random lags over -8 to +8 symbols with random fractions
+of a 1/16 symbol, random phase, frequencies within +/-200 Hz and all eight
+codes.
+The phase error is taken against the phase at the reported timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bursts
+     - ok
+     - timing error max (1/16)
+     - phase RMS (deg)
+     - phase max
+     - gain RMS (%)
+     - gain max
+     - freq RMS (Hz)
+     - freq max
+   * - GMSK clean
+     - 40/40
+     - 0.55
+     - 0.015
+     - 0.044
+     - 0.43
+     - 1.33
+     - 1.0
+     - 2.8
+   * - 8PSK clean
+     - 40/40
+     - 0.53
+     - 0.018
+     - 0.065
+     - 0.44
+     - 0.85
+     - 2.1
+     - 5.3
+   * - 16QAM clean
+     - 40/40
+     - 0.53
+     - 0.027
+     - 0.054
+     - 0.39
+     - 1.07
+     - 2.7
+     - 10.8
+   * - 32QAM clean
+     - 40/40
+     - 0.53
+     - 0.022
+     - 0.046
+     - 0.43
+     - 1.04
+     - 2.9
+     - 10.4
+   * - GMSK, EVM 5%
+     - 40/40
+     - 0.64
+     - 0.41
+     - 0.90
+     - 0.95
+     - 2.33
+     - 45
+     - 125
+   * - 8PSK, EVM 5%
+     - 40/40
+     - 0.51
+     - 0.46
+     - 1.12
+     - 0.99
+     - 2.76
+     - 55
+     - 158
+   * - 16QAM, EVM 5%
+     - 40/40
+     - 0.67
+     - 0.45
+     - 1.26
+     - 0.90
+     - 2.21
+     - 60
+     - 217
+   * - 32QAM, EVM 5%
+     - 40/40
+     - 0.64
+     - 0.44
+     - 0.87
+     - 0.93
+     - 2.28
+     - 62
+     - 195
+   * - GMSK, EVM 15%
+     - 40/40
+     - 1.39
+     - 1.12
+     - 2.82
+     - 2.25
+     - 4.61
+     - 153
+     - 358
+   * - 8PSK, EVM 15%
+     - 40/40
+     - 1.47
+     - 1.51
+     - 3.34
+     - 2.82
+     - 7.84
+     - 152
+     - 415
+   * - 16QAM, EVM 15%
+     - 40/40
+     - 1.66
+     - 1.63
+     - 5.00
+     - 2.33
+     - 4.85
+     - 149
+     - 334
+   * - 32QAM, EVM 15%
+     - 40/40
+     - 1.12
+     - 1.58
+     - 3.22
+     - 2.21
+     - 6.03
+     - 158
+     - 336
+
+A timing error up to 0.5 is the 1/16 quantization itself.
+Noise alone, at levels from 10 to 10,000 LSB, gave ``ok`` = 1 in none of 160
+windows.
+
+The frequency is the weak result.
+The two windows share ten symbols, so only six symbols at each end carry the
+turn, and with 5% EVM the estimate is off by about 60 Hz RMS.
+Over the 74 symbols from the midamble to a tail that is about 6 degrees, which
+the detector's decisions must tolerate until the fit measures the frequency
+again.
+The gain scale and the fine-timing thresholds come from the default pulse, so
+a rewritten filter table leaves them slightly off.
+
+Verification
+------------
+
+``tb/unit/run_frontend.sh`` also writes sync vectors with
+``tb/unit/sync_vectors.py`` (bursts from ``signal.py`` through the front-end
+model) and runs ``tb/unit/maa_sync_tb.sv`` on each, with ``maa_mac`` and a
+three-cycle burst buffer model.
+The bench runs sync twice per case, compares all five results with the model,
+checks that no datapath operation follows ``done``, and holds the run to 500
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cases
+     - what they cover
+   * - ``lag0`` to ``lag8``
+     - lags -8, +8, 0, 1/4, 3/16, -3.3, 5.03, -7.72 and 2.5, every modulation and code, frequencies from -240 to +240 Hz
+   * - ``noisy_m0`` to ``noisy_m3``
+     - EVM 8% with a 30 LSB noise floor
+   * - ``weak_m2``, ``strong_m1``, ``strong_m0``
+     - amplitudes 300, 30,000 and 32,000
+   * - ``noise_only``, ``empty``
+     - no burst (``ok`` = 0), and a buffer of zeros (D = 0)
+   * - ``custom_m2``, ``custom_m3``
+     - random codes that are not cyclic, with imbalances off the standard steps
+
+All 20 cases match the model in 281 cycles, and a case with one wrong
+expected value is rejected.
