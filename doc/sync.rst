@@ -116,7 +116,7 @@ The angle wraps at 16 bits.
    * - ``freq``
      - sat16((turn F + 2^11) >> 12)
    * - ``gain``
-     - min(65535, (s G_|q| + 2^12) >> 13), with s = (|A| + |B| + 64) >> 7 from the CORDIC magnitudes
+     - (s G_|q| + 2^12) >> 13, with s = (|A| + |B| + 64) >> 7 from the CORDIC magnitudes, at most 19,076, so the gain stays below 48,870
    * - ``ok``
      - 1 when 32 E0 > P
 

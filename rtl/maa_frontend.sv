@@ -1,9 +1,8 @@
-// Measurement filter, derotation and burst buffers.
-// We shift the carrier's window words through a 22-word register and work on
-// four outputs at once: lane 2o + c (c = 0 for I, 1 for Q) sums the eight
-// pre-added tap pairs of output o over eight steps, and two more steps derotate
-// the previous group of four. Each group of four outputs becomes two burst
-// buffer words. The buffer not being written is read by sync, detector or fit.
+// Measurement filter, derotation and the two burst buffers.
+// Window words shift through a 22-word register, and the eight datapath lanes
+// work on four outputs at once, with eight filter steps and two derotation
+// steps per group. Each group becomes two burst buffer words, and the buffer
+// that is not being written serves the reads of sync, detector and fit.
 module maa_frontend (
   input  logic         clk,
   input  logic         rst_n,

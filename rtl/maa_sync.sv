@@ -1,10 +1,9 @@
 // Burst synchronization.
-// We correlate the 16-symbol core of the training code against the burst
-// buffer at 40 half-symbol lags, four lags per pass on the multiplier lanes,
-// and square the sums into energies. The best 5-lag energy window gives the
-// lag, and a parabola through the three energies at its centre gives the
-// timing to 1/16 symbol. Two 16-symbol windows of the training sequence at that
-// lag then give phase, gain and frequency through one shared CORDIC.
+// The 16-symbol core of the training code is correlated against the burst
+// buffer at 40 half-symbol lags, four lags per pass on the datapath, and the
+// best 5-lag energy window gives the lag, refined to 1/16 symbol by a parabola.
+// Two 16-symbol windows at that lag then give phase, gain and frequency
+// through one shared CORDIC.
 module maa_sync (
   input  logic         clk,
   input  logic         rst_n,
@@ -694,13 +693,11 @@ module maa_sync (
   logic [22:0]        size_sum;
   logic signed [15:0] phase_turn;
   logic signed [7:0]  fine_turn;
-  logic signed [39:0] gain_product;
   logic signed [39:0] freq_product;
 
   assign size_sum = early_size + late_size;
   assign size = 16'((size_sum + 23'd64) >> 7);
   assign turn = signed'(late_angle - early_angle);
-  assign gain_product = signed'(mac_acc[40*0 +: 40]) + 40'sd4096;
   assign freq_product = signed'(mac_acc[40*1 +: 40]) + 40'sd2048;
 
   always_comb begin
@@ -733,7 +730,7 @@ module maa_sync (
         ok <= (power < {energy_centre, 5'd0});
         timing <= 9'({best_centre, 3'd0}) + 9'(signed'(fine));
         phase <= early_angle + phase_turn;
-        gain <= ((gain_product >>> 13) > 40'sd65535) ? 16'hffff : gain_product[28:13];
+        gain <= 16'((mac_acc[28:0] + 29'd4096) >> 13);
         freq <= sat16(freq_product >>> 12);
       end
     end

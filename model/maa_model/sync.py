@@ -151,6 +151,7 @@ def sync(out, modulation, tsc_bits):
     freq = sat((turn * FREQ_SCALE[modulation][step + 4] + (1 << 11)) >> 12, 16)
 
     size = (early_size + late_size + 64) >> 7
-    gain = min(65535, (size * GAIN_SCALE[abs(fine)] + (1 << 12)) >> 13)
+    # size is at most 19,076, so the gain stays below 48,870
+    gain = (size * GAIN_SCALE[abs(fine)] + (1 << 12)) >> 13
 
     return dict(ok=int(ok), timing=timing, gain=gain, phase=phase, freq=freq)
