@@ -183,7 +183,8 @@ module maa_frontend (
   end
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_fifo
-    logic entry_clk;
+    logic        entry_clk;
+    logic [31:0] word;
 
     maa_clock_gate u_gate (
       .clk        (clk),
@@ -191,8 +192,6 @@ module maa_frontend (
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
-
-    logic [31:0] word;
 
     always_ff @(posedge entry_clk) begin
       word <= cap_rd_data;
@@ -210,6 +209,7 @@ module maa_frontend (
   assign filter_step = (state == RUN) && (step < 4'd8);
   assign rotate_step = (state == RUN) && (step >= 4'd8);
   assign consume = (state == FILL) || (filter_step && group != 7'(LAST_GROUP));
+
   // The last group is rotated right after its own filter steps, so it waits
   // until their sums have been captured.
   logic sums_pending;
@@ -276,8 +276,7 @@ module maa_frontend (
 
   // Sample window, shifted by one word per fill or filter step
   logic [31:0] window [SPAN];
-
-  logic window_clk;
+  logic        window_clk;
 
   maa_clock_gate u_window_gate (
     .clk        (clk),
@@ -403,8 +402,9 @@ module maa_frontend (
     end
   end
 
-  // Result capture, four cycles after the step that completes a sum
-
+  // Results are captured four cycles after the step that completes a sum. A
+  // filter sum fits 35 bits and a derotation sum 33 bits, so only those
+  // accumulator bits are read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_done <= '0;
@@ -429,7 +429,7 @@ module maa_frontend (
 
   always_ff @(posedge filtered_clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      filtered[lane] <= sat16((signed'(mac_acc[40*lane +: 40]) + 40'sd8192) >>> 14);
+      filtered[lane] <= sat16((40'(signed'(mac_acc[40*lane +: 35])) + 40'sd8192) >>> 14);
     end
   end
 
@@ -438,27 +438,27 @@ module maa_frontend (
   logic [63:0]        first_word;
   logic [63:0]        second_word;
   logic               second_pending;
-  logic [7:0]         write_address;
+  logic [7:0]         write_group;
   logic               write_en;
   logic [8:0]         write_addr;
   logic [63:0]        write_data;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      rotated[lane] = sat16((signed'(mac_acc[40*lane +: 40]) + 40'sd16384) >>> 15);
+      rotated[lane] = sat16((40'(signed'(mac_acc[40*lane +: 33])) + 40'sd16384) >>> 15);
     end
   end
 
   assign first_word = {rotated[0], rotated[1], rotated[2], rotated[3]};
   assign write_en = (rotate_done[3] || second_pending) && !abort;
-  assign write_addr = {write_address, second_pending};
+  assign write_addr = {write_group, second_pending};
   assign write_data = second_pending ? second_word : first_word;
-  assign write_last = second_pending && (write_address == 8'd83);
+  assign write_last = second_pending && (write_group == 8'd83);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_pending <= 1'b0;
-      write_address <= '0;
+      write_group <= '0;
       done <= 1'b0;
     end else begin
       done <= write_last && !abort;
@@ -468,9 +468,9 @@ module maa_frontend (
         second_pending <= rotate_done[3];
       end
       if (start) begin
-        write_address <= '0;
+        write_group <= '0;
       end else if (second_pending) begin
-        write_address <= write_address + 8'd1;
+        write_group <= write_group + 8'd1;
       end
     end
   end
