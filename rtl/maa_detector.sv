@@ -676,15 +676,17 @@ module maa_detector #(
     );
   end
 
-  // new survivor and decision of ACS a in the current group
-  function automatic logic [23:0] new_survivor(input int a, input logic select);
+  // new survivor and decision of ACS a when it works on group g
+  function automatic logic [23:0] new_survivor(input int a, input int g, input logic select);
     int local_index;
-    int previous;
     logic [4:0] symbol;
     local_index = a >> 1;
-    previous = 2 * (int'(group) * (NUM_ACS / 2) + local_index) + int'(select);
     symbol = branch_symbol[(2 * local_index + int'(select)) / WIDTH][(2 * local_index + int'(select)) % WIDTH][a & 1];
-    new_survivor = {survivor[previous][17:0], 1'b0, symbol};
+    if (select) begin
+      new_survivor = {survivor[2 * (g * (NUM_ACS / 2) + local_index) + 1][17:0], 1'b0, symbol};
+    end else begin
+      new_survivor = {survivor[2 * (g * (NUM_ACS / 2) + local_index)][17:0], 1'b0, symbol};
+    end
   endfunction
 
   function automatic logic [5:0] new_decision(input int a, input logic select);
@@ -695,12 +697,12 @@ module maa_detector #(
     new_decision = {select, symbol};
   endfunction
 
-  function automatic logic [3:0] state_of(input int a);
-    state_of = 4'(int'(group) * (NUM_ACS / 2) + (a >> 1) + 8 * (a & 1));
+  function automatic int state_of(input int a, input int g);
+    state_of = g * (NUM_ACS / 2) + (a >> 1) + 8 * (a & 1);
   endfunction
 
-  // results of earlier groups wait here, because the later groups still need
-  // the old metrics of states that those results replace
+  // Results of earlier groups wait here, because the later groups still need
+  // the old metrics of states that those results replace.
   logic [METRIC_W-1:0] held_metric [16];
   logic [23:0]         held_survivor [16];
   logic [5:0]          held_decision [16];
@@ -712,11 +714,13 @@ module maa_detector #(
   assign end_of_step = (stage == TRELLIS) && (cycle == 3'(LAST_CYCLE));
 
   always_ff @(posedge clk) begin
-    if (acs_fire && !end_of_step) begin
-      for (int a = 0; a < NUM_ACS; a++) begin
-        held_metric[state_of(a)] <= acs_metric[a];
-        held_survivor[state_of(a)] <= new_survivor(a, acs_select[a]);
-        held_decision[state_of(a)] <= new_decision(a, acs_select[a]);
+    for (int g = 0; g < GROUPS - 1; g++) begin
+      if (acs_fire && group == 3'(g)) begin
+        for (int a = 0; a < NUM_ACS; a++) begin
+          held_metric[state_of(a, g)] <= acs_metric[a];
+          held_survivor[state_of(a, g)] <= new_survivor(a, g, acs_select[a]);
+          held_decision[state_of(a, g)] <= new_decision(a, acs_select[a]);
+        end
       end
     end
   end
@@ -730,15 +734,17 @@ module maa_detector #(
         end
       end
     end else if (end_of_step) begin
-      for (int s = 0; s < 16; s++) begin
-        metric[s] <= held_metric[s];
-        survivor[s] <= held_survivor[s];
-        decision_word[6*s +: 6] <= held_decision[s];
+      for (int g = 0; g < GROUPS - 1; g++) begin
+        for (int a = 0; a < NUM_ACS; a++) begin
+          metric[state_of(a, g)] <= held_metric[state_of(a, g)];
+          survivor[state_of(a, g)] <= held_survivor[state_of(a, g)];
+          decision_word[6*state_of(a, g) +: 6] <= held_decision[state_of(a, g)];
+        end
       end
       for (int a = 0; a < NUM_ACS; a++) begin
-        metric[state_of(a)] <= acs_metric[a];
-        survivor[state_of(a)] <= new_survivor(a, acs_select[a]);
-        decision_word[6*state_of(a) +: 6] <= new_decision(a, acs_select[a]);
+        metric[state_of(a, GROUPS - 1)] <= acs_metric[a];
+        survivor[state_of(a, GROUPS - 1)] <= new_survivor(a, GROUPS - 1, acs_select[a]);
+        decision_word[6*state_of(a, GROUPS - 1) +: 6] <= new_decision(a, acs_select[a]);
       end
     end
   end
