@@ -186,7 +186,8 @@ Verification
 ``tb/unit/run_frontend.sh`` writes vectors with ``tb/unit/frontend_vectors.py``
 into ``build/frontend/``, builds ``tb/unit/maa_frontend_tb.sv`` with the
 front end, the datapath, the wrappers and the kit's SRAM and cell models in
-Verilator, and compares all 168 words of each case with the model.
+Verilator and in Icarus (four-state), and compares all 168 words of each case
+with the model.
 The bench also checks every capture request against ``after_snapshot``, that
 the other datapath clients never reach a lane, the ``waiting`` flag and the
 cycle budget of 880.
@@ -216,5 +217,5 @@ cycle budget of 880.
      - abort after 300 cycles, restart in the next cycle with reads in flight
      - 873
 
-All nine cases match the model, and a copy of one case with a single wrong
-expected word is rejected.
+All nine cases match the model in both simulators, and a copy of one case
+with a single wrong expected word is rejected.

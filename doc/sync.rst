@@ -390,8 +390,8 @@ Verification
 
 ``tb/unit/run_frontend.sh`` also writes sync vectors with
 ``tb/unit/sync_vectors.py`` (bursts from ``signal.py`` through the front-end
-model) and runs ``tb/unit/maa_sync_tb.sv`` on each, with ``maa_mac`` and a
-three-cycle burst buffer model.
+model) and runs ``tb/unit/maa_sync_tb.sv`` on each in Verilator and in
+Icarus, with ``maa_mac`` and a three-cycle burst buffer model.
 The bench runs sync twice per case, compares all five results with the model,
 checks that no datapath operation follows ``done``, and holds the run to 500
 cycles.
@@ -412,5 +412,5 @@ cycles.
    * - ``custom_m2``, ``custom_m3``
      - random codes that are not cyclic, with imbalances off the standard steps
 
-All 20 cases match the model in 281 cycles, and a case with one wrong
-expected value is rejected.
+All 20 cases match the model in 281 cycles in both simulators, and a case
+with one wrong expected value is rejected.

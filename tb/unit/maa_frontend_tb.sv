@@ -98,28 +98,27 @@ module maa_frontend_tb;
     .acc      (mac_acc)
   );
 
-  // capture read port, three cycles, sampled mid-cycle to stay clear of the DUT's edge
-  logic [31:0] read_pipe [4];
-  logic [3:0]  valid_pipe = '0;
+  // capture read port, three cycles
+  logic [31:0] read_pipe [3];
+  logic [2:0]  valid_pipe = '0;
   int          errors = 0;
   int          late_words = 0;
   int          cycle = 0;
 
-  assign cap_rd_data = read_pipe[3];
-  assign cap_rd_valid = valid_pipe[3];
+  assign cap_rd_data = read_pipe[2];
+  assign cap_rd_valid = valid_pipe[2];
 
   always_comb begin
     after_snapshot = '0;
     after_snapshot[5*carrier +: 5] = 5'(late_words);
   end
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     cycle <= cycle + 1;
-    valid_pipe <= {valid_pipe[2:0], cap_rd_en};
+    valid_pipe <= {valid_pipe[1:0], cap_rd_en};
     read_pipe[0] <= cap_rd_en ? window[cap_rd_index] : 32'hx;
     read_pipe[1] <= read_pipe[0];
     read_pipe[2] <= read_pipe[1];
-    read_pipe[3] <= read_pipe[2];
     if (cap_rd_en) begin
       if (cap_rd_carrier != carrier || cap_rd_index > 10'd687) begin
         $display("ERROR read of carrier %0d word %0d", cap_rd_carrier, cap_rd_index);

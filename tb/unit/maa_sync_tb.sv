@@ -75,20 +75,17 @@ module maa_sync_tb;
     .acc      (mac_acc)
   );
 
-  // burst buffer read port, three cycles, sampled mid-cycle
-  logic [63:0] read_pipe [4];
-  logic [3:0]  read_valid = '0;
+  // burst buffer read port, three cycles
+  logic [63:0] read_pipe [3];
   int          errors = 0;
   int          reads = 0;
 
-  assign bb_rd_data = read_pipe[3];
+  assign bb_rd_data = read_pipe[2];
 
-  always @(negedge clk) begin
-    read_valid <= {read_valid[2:0], bb_rd_en};
+  always @(posedge clk) begin
     read_pipe[0] <= bb_rd_en ? buffer[bb_rd_addr] : 64'hx;
     read_pipe[1] <= read_pipe[0];
     read_pipe[2] <= read_pipe[1];
-    read_pipe[3] <= read_pipe[2];
     if (bb_rd_en) begin
       reads <= reads + 1;
       if (bb_rd_addr > 9'd167) begin

@@ -22,12 +22,22 @@ verilator --binary -j 2 -Wno-fatal --timing \
   tb/unit/maa_sync_tb.sv rtl/maa_sync.sv rtl/maa_mac.sv \
   > $out/sync_build.log 2>&1 || { echo "FAIL sync bench build"; exit 1; }
 
+# the same benches in Icarus, four-state
+iverilog -g2012 -o $out/frontend_tb.vvp \
+  tb/unit/maa_frontend_tb.sv rtl/maa_frontend.sv rtl/maa_mac.sv rtl/maa_sram_1p_512x64.sv \
+  rtl/maa_clock_gate.sv $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \
+  $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  > $out/frontend_icarus.log 2>&1 || { echo "FAIL front-end bench build in Icarus"; exit 1; }
+iverilog -g2012 -o $out/sync_tb.vvp tb/unit/maa_sync_tb.sv rtl/maa_sync.sv rtl/maa_mac.sv \
+  > $out/sync_icarus.log 2>&1 || { echo "FAIL sync bench build in Icarus"; exit 1; }
+
 # run one bench on every case of a list
 run_cases() {
-  bench=$1
-  folder=$2
+  simulator=$1
+  bench=$2
+  folder=$3
   for name in $(cat $folder/list); do
-    log=$out/$(basename $folder)_$name.log
+    log=$out/$(basename $folder)_$name.$simulator.log
     if ! $bench +case=$folder/$name > $log 2>&1 || ! grep -q '^PASS' $log; then
       failed=1
     fi
@@ -35,13 +45,15 @@ run_cases() {
   done
 }
 
-run_cases $out/frontend_obj/frontend_tb $out/vectors
-run_cases $out/sync_obj/sync_tb $out/sync_vectors
+run_cases verilator $out/frontend_obj/frontend_tb $out/vectors
+run_cases verilator $out/sync_obj/sync_tb $out/sync_vectors
+run_cases icarus "vvp -n $out/frontend_tb.vvp" $out/vectors
+run_cases icarus "vvp -n $out/sync_tb.vvp" $out/sync_vectors
 
 # one wrong expected value must make each bench fail
 rm -rf $out/vectors/broken $out/sync_vectors/broken
 cp -r $out/vectors/noise_m1 $out/vectors/broken
-sed -i '100s/^\(.\)/\1/; 100y/0123456789abcdef/123456789abcdef0/' $out/vectors/broken/expected.hex
+sed -i '100y/0123456789abcdef/123456789abcdef0/' $out/vectors/broken/expected.hex
 cp -r $out/sync_vectors/lag3_m3 $out/sync_vectors/broken
 sed -i '4y/0123456789abcdef/123456789abcdef0/' $out/sync_vectors/broken/expected.hex
 for bench in $out/frontend_obj/frontend_tb:$out/vectors $out/sync_obj/sync_tb:$out/sync_vectors; do
