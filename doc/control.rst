@@ -544,8 +544,11 @@ Unit benches
 
 ``tb/unit/run_control.sh`` builds three unit benches with Verilator and
 Icarus and runs each of them on both.
-Every bench is also run once with a deliberately wrong expectation or a
-broken hold, and must fail then.
+Every bench also checks in every cycle after reset that no control output
+of its units is unknown, which only the four-state Icarus run can see.
+Each bench is run once more with a deliberately wrong expectation or a
+broken hold, and must fail then, and the capture bench is run on Icarus
+with an unknown forced onto ``window_ok`` for two cycles.
 
 .. list-table::
    :header-rows: 1

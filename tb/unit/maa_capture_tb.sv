@@ -61,7 +61,7 @@ module maa_capture_tb;
   end
 
   task automatic check(input logic condition, input string message);
-    if (!condition) begin
+    if (condition !== 1'b1) begin
       $display("ERROR %s", message);
       errors++;
     end
@@ -127,6 +127,13 @@ module maa_capture_tb;
     end
   endtask
 
+  // no control output unknown once out of reset
+  always @(negedge clk) begin
+    if (rst_n) begin
+      check((^{slot_pulse, window_ok, after_snapshot, rd_valid}) !== 1'bx, "control output unknown");
+    end
+  end
+
   // read port: request at a negedge, data three cycles later
   int        expect_cycle [$];
   logic [31:0] expect_word [$];
@@ -169,6 +176,16 @@ module maa_capture_tb;
   initial begin
     if ($test$plusargs("break_snapshot")) begin
       offset = 1;
+    end
+    if ($test$plusargs("break_unknown")) begin
+      fork
+        begin
+          repeat (500) @(posedge clk);
+          force u_dut.window_ok[2] = 1'bx;
+          repeat (2) @(posedge clk);
+          release u_dut.window_ok[2];
+        end
+      join_none
     end
     for (int c = 0; c < 4; c++) begin
       written[c] = 0;

@@ -164,6 +164,13 @@ module maa_mbist_tb;
     end
   end
 
+  // no control output unknown once out of reset
+  always @(negedge clk) begin
+    if (rst_n) begin
+      check((^{mem_hold, bist_ctl, running, done, fail, fail_map}) !== 1'bx, "control output unknown");
+    end
+  end
+
   task automatic cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -175,7 +182,7 @@ module maa_mbist_tb;
   endtask
 
   task automatic check(input logic condition, input string message);
-    if (!condition) begin
+    if (condition !== 1'b1) begin
       $display("ERROR %s", message);
       errors++;
     end

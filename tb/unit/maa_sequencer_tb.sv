@@ -132,7 +132,7 @@ module maa_sequencer_tb;
   int errors = 0;
 
   task automatic check(input logic condition, input string message);
-    if (!condition) begin
+    if (condition !== 1'b1) begin
       $display("ERROR cycle %0d: %s", cycle, message);
       errors++;
     end
@@ -269,6 +269,16 @@ module maa_sequencer_tb;
         default: begin
         end
       endcase
+    end
+  end
+
+  // no control output unknown once out of reset
+  always @(negedge clk) begin
+    if (rst_n) begin
+      check((^{accept, busy, missed_slots, burst_cycles, mac_owner, stage_carrier, stage_modulation, stage_tsc,
+               frontend_start, frontend_abort, frontend_carrier, sync_start, detect_start, fit_start,
+               record_start, record_status, record_done, res_valid}) !== 1'bx,
+            "control output unknown");
     end
   end
 

@@ -25,12 +25,12 @@ build() {
   fi
 }
 
-# run NAME [PLUSARG reject]: expect PASS on both, or with "reject" expect FAIL
+# run NAME [PLUSARG reject [SIMULATORS]]: expect PASS, or with "reject" expect FAIL
 run() {
   name=$1
   plusarg=$2
   expect=$3
-  for simulator in verilator icarus; do
+  for simulator in ${4:-verilator icarus}; do
     log=$out/${name}${plusarg:+_$plusarg}_$simulator.log
     if [ $simulator = verilator ]; then
       $out/${name}_obj/${name}_tb ${plusarg:++$plusarg} > $log 2>&1
@@ -67,6 +67,7 @@ fi
 if build capture rtl/maa_capture.sv $ring $core2p; then
   run capture
   run capture break_snapshot reject
+  run capture break_unknown reject icarus
 fi
 
 if build sequencer rtl/maa_sequencer.sv rtl/maa_result.sv $trace $core2p; then
