@@ -199,12 +199,14 @@ def stall():
 
 
 def strobes():
+    """The accepted strobe shares its cycle with carrier 3's last sample of the slot."""
     snapshot = 700
     bursts = [Burst(0, seed=20), Burst(1, seed=21), Burst(2, seed=22), Burst(3, seed=23)]
-    first = strobe_cycle(snapshot)
+    first = nominal_cycle(3, snapshot - 1)
     case = single_strobe("strobes", "", bursts, total=snapshot + 50, strobes=[snapshot])
     case.strobes = [first, first + 4000]
-    case.summary = "A second strobe 4,000 cycles after the accepted one is ignored and counted; the records are those of the first."
+    case.summary = ("The strobe comes with carrier 3's last sample of the slot, and a second strobe 4,000 cycles "
+                    "later is ignored and counted.")
     return case
 
 
