@@ -158,24 +158,43 @@ Size and timing
 ---------------
 
 Every wide register bank sits behind its own ``maa_clock_gate`` with
-``scan_en`` as test enable: the window, each FIFO entry, the operands, the
-filter outputs and the second write word.
+``scan_en`` as test enable.
+These are the window, each FIFO entry, the operands, the filter outputs and
+the second write word.
 
-.. list-table:: trial synthesis, Yosys with ``-booth``, slow corner library
+.. list-table:: trial synthesis (Yosys with ``-booth``, ABC at 9 ns, slow corner library), then OpenROAD fanout repair without placement
    :header-rows: 1
 
    * - unit
-     - cells
+     - cells, ripple adders
+     - cells, Kogge-Stone adders
      - flip-flops
+     - worst setup slack, Kogge-Stone
    * - ``maa_frontend`` with both wrappers
-     - 6,039
+     - 5,942
+     - 6,104
      - 1,599
+     - +1.08 ns
    * - ``maa_mac``
-     - 12,100
+     - 11,972
+     - 12,940
      - 864
+     - +1.06 ns
+
+The slack is taken at 9.615 ns with 0.3 ns uncertainty and no wires, so it is
+an estimate until placement.
+With the plain ripple adders that Yosys maps by default, the datapath's 40-bit
+accumulate misses by about 0.5 ns and the product by 0.2 ns.
+Mapping the carry chains as Kogge-Stone adders (``techmap`` with
+``+/choices/kogge-stone.v`` before the fine synthesis) closes both, for 8% more
+datapath cells.
+The 8-lane datapath is 30% above its planned 10,000 cells, because a
+16 x 16 multiplier without a full-adder cell costs about 1,200 cells.
 
 The datapath's three register stages (operands, product, accumulator) keep the
 16 x 16 multiplier and the 40-bit add in separate cycles.
+The operation code is decoded into an inverted addend with a carry in and a
+cleared old value, so it sits one gate ahead of the accumulator's carry chain.
 In the front end the longest paths are the accumulator through rounding and
 saturation into y or into the write data, and the window through the 8:1 far
 sample select and the 17-bit pre-add into the operand register.
