@@ -57,6 +57,38 @@ def describe(result):
     return f"{result['errors']} symbol errors"
 
 
+def laurent_floor():
+    """Float phase error of the Laurent form (C0 and C1) against a true GMSK burst after the filter."""
+    burst = Burst(0, tsc=0, seed=3)
+    pseudo = signal.symbol_values(0, signal.burst_symbols(burst)).real
+    b = {n: -1.0 for n in range(-12, 162)}
+    b.update({n: pseudo[n] for n in range(148)})
+
+    taps = tables.filter_taps16()
+    x = signal.waveform(burst, signal.window_time(np.arange(688)), None)
+    m = np.arange(336)
+    d = np.array([np.sum(taps * x[2 * k:2 * k + 16]) for k in m]) * np.exp(-1j * np.pi / 4 * m)
+    t = m / 2 - 10
+
+    def reference(times, main_span, second_span):
+        out = np.zeros(len(times), dtype=complex)
+        for i, time in enumerate(times):
+            centre = int(round(time))
+            for n in range(centre - main_span, centre + main_span + 1):
+                out[i] += b[n] * tables.combined_c0(np.array([time - n]))[0] * np.exp(-0.5j * np.pi * (time - n))
+            for n in range(centre - second_span, centre + second_span + 1):
+                weight = b[n - 1] * b[n] * b[n + 1]
+                out[i] += weight * tables.combined_c1(np.array([time - n]))[0] * np.exp(-0.5j * np.pi * (time - n))
+        return burst.amplitude * out
+
+    useful = (t >= 3) & (t <= 144)
+    error = np.angle(d[useful] / reference(t[useful], 5, 4))
+    figure("laurent_floor_all_outputs_deg", math.degrees(math.sqrt(np.mean(error ** 2))))
+    centres = (t >= 3) & (t <= 144) & (m % 2 == 0)
+    error = np.angle(d[centres] / reference(t[centres], 2, 1))
+    figure("laurent_floor_fit_spans_deg", math.degrees(math.sqrt(np.mean(error ** 2))), "c0 over +-2, c1 over +-1 symbol")
+
+
 def perfect_gmsk(count):
     worst_rms = 0.0
     worst_peak = 0.0
@@ -171,6 +203,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--quick", action="store_true", help="one perfect GMSK burst instead of eight")
     args = parser.parse_args()
+    laurent_floor()
     perfect_gmsk(1 if args.quick else 8)
     timing_sweep()
     known_symbols()
