@@ -215,10 +215,10 @@ CASES = (workload, gmsk_perfect, linear_freq, leakage, window, stall, strobes)
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default="../tests/cases")
+    parser.add_argument("--out", default="tests/cases", help="relative to the repository root")
     parser.add_argument("names", nargs="*", help="cases to write, all when empty")
     args = parser.parse_args()
-    root = pathlib.Path(args.out)
+    root = pathlib.Path(__file__).resolve().parents[2] / args.out
     for make in CASES:
         if args.names and make.__name__ not in args.names:
             continue
