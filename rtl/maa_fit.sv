@@ -64,6 +64,13 @@ module maa_fit
 
   stage_t      stage;
 
+  // reference memory port
+  logic        ref_req;
+  logic        ref_we;
+  logic [8:0]  ref_addr;
+  logic [63:0] ref_wdata;
+  logic [63:0] ref_rdata;
+
   // accumulators of the eight lanes, signed
   logic signed [39:0] lane_acc [8];
 
@@ -266,14 +273,31 @@ module maa_fit
 
   logic signed [6:0] tap_k;
 
+  // table words as arrays, so that a read is a word multiplexer
+  logic [15:0] main_pulse [41];
+  logic [15:0] second_pulse [25];
+  logic [25:0] training_code [8];
+
+  always_comb begin
+    for (int q = 0; q < 41; q++) begin
+      main_pulse[q] = pulse_c0_table[16*q +: 16];
+    end
+    for (int q = 0; q < 25; q++) begin
+      second_pulse[q] = pulse_c1_table[16*q +: 16];
+    end
+    for (int t = 0; t < 8; t++) begin
+      training_code[t] = tsc_table[26*t +: 26];
+    end
+  end
+
   always_comb begin
     tap_k = (setup_tap < 3'd5) ? 7'(setup_tap) - 7'sd2 : 7'(setup_tap) - 7'sd6;
     setup_q = 7'(offset16) - (tap_k <<< 4) + 7'(setup_read) - 7'sd1;
     setup_index = 6'(setup_q[6] ? -setup_q : setup_q);
     if (setup_tap < 3'd5) begin
-      table_value = pulse_c0_table[16*setup_index +: 16];
+      table_value = main_pulse[setup_index];
     end else if (gmsk && setup_index < 6'd25) begin
-      table_value = pulse_c1_table[16*setup_index +: 16];
+      table_value = second_pulse[setup_index];
     end else begin
       table_value = '0;
     end
@@ -388,7 +412,7 @@ module maa_fit
         symbol_i <= '0;
         symbol_q <= '0;
       end else if (training) begin
-        symbol_i <= tsc_table[26*tsc + 32'(training_bit)] ? -16'sd4096 : 16'sd4096;
+        symbol_i <= training_code[tsc][training_bit] ? -16'sd4096 : 16'sd4096;
         symbol_q <= '0;
       end else begin
         symbol_i <= POINT_I[point_index];
@@ -1003,11 +1027,6 @@ module maa_fit
   //--------------------------------------------------------------------------
   // reference memory: reference words at 0-147, solve words from 256
 
-  logic        ref_req;
-  logic        ref_we;
-  logic [8:0]  ref_addr;
-  logic [63:0] ref_wdata;
-  logic [63:0] ref_rdata;
   logic        solve_req;
   logic        solve_we;
   logic [5:0]  solve_word;

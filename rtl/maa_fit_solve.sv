@@ -72,22 +72,71 @@ module maa_fit_solve
   assign a_fixed = a_forward ? result : constant_value(a_sel[3:0], turn);
   assign b_fixed = b_forward ? result : constant_value(b_sel[3:0], turn);
 
-  // memory requests: A in step 0, B in step 1, results in WRITE
+  // The operands of the next instruction are read while this one runs,
+  // unless they are this one's result, which is forwarded.
+  logic [31:0] next_instruction;
+  logic [6:0]  next_a_sel;
+  logic [6:0]  next_b_sel;
+  logic        has_next;
+  logic [2:0]  exec_age;
+  logic        prefetch_a;
+  logic        prefetch_b;
+
+  assign next_instruction = PROGRAM[pc + 8'd1];
+  assign next_a_sel = next_instruction[21:15];
+  assign next_b_sel = next_instruction[14:8];
+  assign has_next = pc + 8'd1 != last;
+  assign prefetch_a = state == EXEC && exec_age == 3'd0 && has_next && !next_a_sel[6] && next_a_sel[5:0] != dst;
+  assign prefetch_b = state == EXEC && exec_age == 3'd1 && has_next && !next_b_sel[6] && next_b_sel[5:0] != dst;
+
+  // reads still missing in FETCH: A first, then B
+  logic a_wait;
+  logic b_wait;
+  logic a_have;
+  logic b_have;
+  logic fetch_a;
+  logic fetch_b;
+
+  assign fetch_a = state == FETCH && a_read && !a_wait;
+  assign fetch_b = state == FETCH && b_read && !b_wait && !fetch_a;
+
   always_comb begin
     mem_req = 1'b0;
     mem_we = 1'b0;
     mem_word = a_sel[5:0];
-    if (state == FETCH && step == 3'd0 && a_read) begin
+    if (fetch_a) begin
       mem_req = 1'b1;
     end
-    if (state == FETCH && step == 3'd1 && b_read) begin
+    if (fetch_b) begin
       mem_req = 1'b1;
       mem_word = b_sel[5:0];
+    end
+    if (prefetch_a) begin
+      mem_req = 1'b1;
+      mem_word = next_a_sel[5:0];
+    end
+    if (prefetch_b) begin
+      mem_req = 1'b1;
+      mem_word = next_b_sel[5:0];
     end
     if (state == WRITE) begin
       mem_req = 1'b1;
       mem_we = 1'b1;
       mem_word = dst;
+    end
+  end
+
+  // read data returns three cycles after the request, tagged A or B
+  logic [2:0] return_valid;
+  logic [2:0] return_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+      return_b <= '0;
+    end else begin
+      return_valid <= {return_valid[1:0], fetch_a | fetch_b | prefetch_a | prefetch_b};
+      return_b <= {return_b[1:0], fetch_b | prefetch_b};
     end
   end
 
@@ -98,15 +147,7 @@ module maa_fit_solve
   logic signed [63:0] b;
   logic        operands_ready;
 
-  always_comb begin
-    if (b_read) begin
-      operands_ready = step == 3'd4;
-    end else if (a_read) begin
-      operands_ready = step == 3'd3;
-    end else begin
-      operands_ready = 1'b1;
-    end
-  end
+  assign operands_ready = (!a_read || a_have) && (!b_read || b_have);
 
   // serial units
   logic signed [63:0] multiplicand;
@@ -246,6 +287,7 @@ module maa_fit_solve
       done <= 1'b0;
       last_valid <= 1'b0;
       last_dst <= '0;
+      exec_age <= '0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -261,11 +303,13 @@ module maa_fit_solve
           step <= step + 3'd1;
           if (operands_ready) begin
             step <= '0;
+            exec_age <= '0;
             state <= EXEC;
           end
         end
         EXEC: begin
           step <= 3'd1;
+          exec_age <= (exec_age == 3'd7) ? exec_age : exec_age + 3'd1;
           if (exec_done && step != 3'd0) begin
             state <= WRITE;
           end
@@ -287,18 +331,52 @@ module maa_fit_solve
   end
 
   // operand capture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_wait <= 1'b0;
+      b_wait <= 1'b0;
+      a_have <= 1'b0;
+      b_have <= 1'b0;
+    end else begin
+      if (state == EXEC && exec_age == 3'd0) begin
+        a_wait <= prefetch_a;
+        a_have <= 1'b0;
+      end else if (fetch_a) begin
+        a_wait <= 1'b1;
+      end
+      if (state == EXEC && exec_age == 3'd0) begin
+        b_wait <= 1'b0;
+        b_have <= 1'b0;
+      end else if (prefetch_b || fetch_b) begin
+        b_wait <= 1'b1;
+      end
+      if (state == IDLE) begin
+        a_wait <= 1'b0;
+        b_wait <= 1'b0;
+      end
+      if (return_valid[2] && !return_b[2]) begin
+        a_have <= 1'b1;
+      end
+      if (return_valid[2] && return_b[2]) begin
+        b_have <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (state == FETCH) begin
-      if (step == 3'd0) begin
+    if (state == FETCH && step == 3'd0) begin
+      if (!a_read) begin
         a <= a_fixed;
+      end
+      if (!b_read) begin
         b <= b_fixed;
       end
-      if (step == 3'd3 && a_read) begin
-        a <= mem_rdata;
-      end
-      if (step == 3'd4 && b_read) begin
-        b <= mem_rdata;
-      end
+    end
+    if (return_valid[2] && !return_b[2]) begin
+      a <= mem_rdata;
+    end
+    if (return_valid[2] && return_b[2]) begin
+      b <= mem_rdata;
     end
   end
 
