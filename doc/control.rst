@@ -110,8 +110,12 @@ Carrier 3 has finished with its window by its 30,000-cycle deadline.
 Slot schedule
 -------------
 
-A strobe is accepted when ``slot_pulse``, ``run`` and not ``bist_running``
-and not ``busy`` all hold in one cycle.
+A strobe is accepted when ``slot_pulse`` and ``run`` are high and
+``bist_running`` and ``busy`` are low in one cycle, and ``busy`` was also low
+in the cycle before.
+The last condition makes a strobe on the pins in the same cycle as the last
+record word count as a strobe during the slot, so it is ignored, and a strobe
+one cycle later is accepted.
 ``accept`` and ``busy`` are then set together, one cycle after
 ``slot_pulse`` and two cycles after ``dc_slot`` on the pins.
 Every other strobe increments ``missed_slots``, which saturates at 65,535.
@@ -563,7 +567,7 @@ with an unknown forced onto ``window_ok`` for two cycles.
      - window flags before and after a ring lap, a strobe together with a sample, every word of the windows read back at three cycles while samples keep arriving, an ignored strobe, fill counts after BIST hold and after reset
      - expected window shifted by one word
    * - ``maa_sequencer_tb``
-     - with stand-in stages: four ``OK`` records, ``DISABLED``, ``NO_WINDOW`` and ``NO_SYNC``, a ``TIMEOUT`` abort, the datapath owner in every stage, stage inputs stable, no gap inside a record, ``busy`` and ``BURST_CYCLES``, strobes while busy, stopped or in BIST, ``MISSED`` clear meeting a strobe, and a reset during a record
+     - with stand-in stages: four ``OK`` records, ``DISABLED``, ``NO_WINDOW`` and ``NO_SYNC``, a ``TIMEOUT`` abort, the datapath owner in every stage, stage inputs stable, no gap inside a record, ``busy`` and ``BURST_CYCLES``, strobes while busy, stopped or in BIST, a strobe with the last record word and one a cycle later, ``MISSED`` clear meeting a strobe, and a reset during a record
      - one trace word expected with a flipped bit
 
 With stand-in stages of 860 (front end), 500 (sync), 836 (detector) and

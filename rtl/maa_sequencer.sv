@@ -81,8 +81,19 @@ module maa_sequencer (
 
   // strobe acceptance
   logic accept_now;
+  logic busy_before;
 
-  assign accept_now = slot_pulse && run && !bist_running && !busy;
+  // A strobe that reaches the pins together with the last record word still
+  // falls in the slot, so the accept also looks at busy one cycle back.
+  assign accept_now = slot_pulse && run && !bist_running && !busy && !busy_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_before <= 1'b0;
+    end else begin
+      busy_before <= busy;
+    end
+  end
 
   // active carrier configuration
   logic [3:0]  active_enable;

@@ -434,6 +434,35 @@ module maa_sequencer_tb;
     check(missed_slots == 16'd0, "missed_slots not cleared");
     run = 1'b1;
 
+    // A strobe on the pins with the last word reaches slot_pulse one cycle
+    // later and is ignored, one cycle after that it is accepted.
+    fork
+      slot("back_to_back");
+      begin
+        while (!(record_done && stage_carrier == 2'd3)) begin
+          @(negedge clk);
+        end
+        @(negedge clk);
+        slot_pulse = 1'b1;
+        @(negedge clk);
+        check(!accept && missed_slots == 16'd1, "strobe with the last word not ignored");
+        @(negedge clk);
+        check(accept && busy, "strobe one cycle after the last word not accepted");
+        slot_pulse = 1'b0;
+        accept_cycle = cycle;
+        plan_enable = carrier_enable;
+        plan_modulation = carrier_modulation;
+        plan_tsc = carrier_tsc;
+        plan_window = window_ok;
+      end
+    join
+    while (busy) begin
+      @(negedge clk);
+    end
+    check_records("after_back_to_back");
+    missed_clear = 1'b1;
+    @(negedge clk) missed_clear = 1'b0;
+
     // core reset in the middle of carrier 1's record
     strobe();
     while (!(record_start && stage_carrier == 2'd1)) begin
