@@ -40,8 +40,9 @@ class Burst:
 
 
 def largest_point(modulation):
-    points = tables.constellation_float(modulation)
-    return int(np.argmax(np.abs(points) + 1e-6 * np.arange(len(points))))
+    """Index of the largest point, the last one among equals."""
+    magnitude = np.round(np.abs(tables.constellation_float(modulation)), 6)
+    return int(len(magnitude) - 1 - np.argmax(magnitude[::-1]))
 
 
 def negated_point(modulation, index):

@@ -192,7 +192,6 @@ class Block:
             if slot:
                 self.strobe(cycle)
             cycle += 1
-        self.end = cycle
         return self.finish()
 
     def finish(self):
