@@ -126,7 +126,7 @@ def known_symbols():
     for modulation in range(4):
         worst = 0.0
         for step in range(9):
-            for frequency in (0.0, 199.0):
+            for frequency in (0.0, signal.LARGEST_OFFSET):
                 burst = Burst(modulation, tsc=step % 8, seed=40 + step, lag=step / 16, phase=0.5, frequency=frequency)
                 result = measure(burst, known=True)
                 if result["status"] != top.OK:
@@ -138,7 +138,7 @@ def known_symbols():
 
 
 def frequency_offset():
-    largest = 199.0
+    largest = signal.LARGEST_OFFSET
     for modulation in (2, 3):
         for sign in (1, -1):
             result = measure(Burst(modulation, tsc=1, seed=60 + modulation, frequency=sign * largest, phase=-0.8))

@@ -13,9 +13,6 @@ CARRIER_PERIOD = 96
 BUS_PERIOD = 24
 FIRST_CYCLE = 16
 
-# 0.1 ppm at 1,990 MHz, the largest frequency offset the measurement accepts
-LARGEST_OFFSET = 199.0
-
 
 @dataclasses.dataclass
 class Case:
@@ -147,10 +144,10 @@ def gmsk_perfect():
 
 def linear_freq():
     bursts = [
-        Burst(2, tsc=0, seed=5, frequency=LARGEST_OFFSET, phase=1.0),
-        Burst(3, tsc=1, seed=6, frequency=-LARGEST_OFFSET, phase=-0.5),
+        Burst(2, tsc=0, seed=5, frequency=signal.LARGEST_OFFSET, phase=1.0),
+        Burst(3, tsc=1, seed=6, frequency=-signal.LARGEST_OFFSET, phase=-0.5),
         Burst(1, tsc=2, seed=7, lag=3 / 16, pattern="alternate"),
-        Burst(3, tsc=3, seed=8, lag=-3 / 16, frequency=LARGEST_OFFSET, pattern="peak"),
+        Burst(3, tsc=3, seed=8, lag=-3 / 16, frequency=signal.LARGEST_OFFSET, pattern="peak"),
     ]
     return single_strobe("linear_freq",
                          "16QAM and 32QAM at +-199 Hz, 8PSK at 3T/16 with alternating peak symbols beside the midamble, 32QAM at 199 Hz with peak symbols beside it.",

@@ -17,6 +17,9 @@ WINDOW_ORIGIN = -10.0 - 7.5 / tables.SAMPLES_PER_SYMBOL
 DATA_RANGES = ((3, 61), (87, 145))
 TRAINING_START = 61
 
+# 0.1 ppm at 1,990 MHz, the largest frequency offset the measurement accepts
+LARGEST_OFFSET = 199.0
+
 # GMSK stays modulated with dummy symbols this far beyond the burst, then ramps over one symbol.
 GUARD_ON = 3.0
 RAMP = 1.0
