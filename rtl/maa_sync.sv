@@ -205,10 +205,10 @@ module maa_sync (
       command.k = 5'(position + 5'd4);
     end
     if (state == SEARCH) begin
-      // The last pass is squared as soon as its sums are captured, one slot after the
-      // previous pass's energies leave the queue.
-      command.square_load = (position == 5'd17 && pass >= 4'd1 && pass <= 4'd9) || (pass == 4'd10 && position == 5'd4);
-      command.square_add = (position == 5'd0 && pass >= 4'd2 && pass <= 4'd10) || (pass == 4'd10 && position == 5'd5);
+      // The last pass is squared in slots of its own, late enough that its
+      // energies reach the queue after the previous pass's have left it.
+      command.square_load = (position == 5'd17 && pass >= 4'd1 && pass <= 4'd9) || (pass == 4'd10 && position == 5'd7);
+      command.square_add = (position == 5'd0 && pass >= 4'd2 && pass <= 4'd10) || (pass == 4'd10 && position == 5'd8);
     end
     if (refine_reads) begin
       read = 1'b1;
@@ -398,13 +398,18 @@ module maa_sync (
     end
   end
 
-  // Energy window over the lags, one lag a cycle
+  // Energy window over the lags. A lag enters every second cycle, the window
+  // is compared with the best one in the cycle between, and a better window is
+  // kept in the cycle after, so the 35-bit compare has a cycle to itself.
   logic [31:0] queue [4];
   logic [2:0]  queue_count;
+  logic        pace;
+  logic        push;
   logic [5:0]  pushed;
   logic [31:0] history [5];
   logic [34:0] window;
   logic        compare;
+  logic        better;
   logic [34:0] best_window;
   logic [5:0]  best_centre;
   logic [31:0] energy_minus;
@@ -412,25 +417,38 @@ module maa_sync (
   logic [31:0] energy_plus;
   logic        search_end;
 
-  assign search_end = (state == SEARCH) && (pushed == 6'(LAGS)) && !compare;
+  assign push = (queue_count != '0) && !pace && !capture_energy[3];
+  assign search_end = (state == SEARCH) && (pushed == 6'(LAGS)) && !compare && !better;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
+      pace <= 1'b0;
       pushed <= '0;
       compare <= 1'b0;
+      better <= 1'b0;
     end else if (start) begin
       queue_count <= '0;
+      pace <= 1'b0;
       pushed <= '0;
       compare <= 1'b0;
+      better <= 1'b0;
     end else begin
-      compare <= 1'b0;
+      compare <= push;
+
+      // The first window of the range always wins, so the best registers need no other start value.
+      better <= compare && pushed >= 6'(CENTRE_LOW + 3) && pushed <= 6'(CENTRE_HIGH + 3)
+                && (window > best_window || pushed == 6'(CENTRE_LOW + 3));
+
       if (capture_energy[3]) begin
         queue_count <= 3'd4;
+        pace <= 1'b0;
       end else if (queue_count != '0) begin
-        queue_count <= queue_count - 3'd1;
-        pushed <= pushed + 6'd1;
-        compare <= 1'b1;
+        pace <= !pace;
+        if (push) begin
+          queue_count <= queue_count - 3'd1;
+          pushed <= pushed + 6'd1;
+        end
       end
     end
   end
@@ -448,7 +466,7 @@ module maa_sync (
         for (int lag = 0; lag < 4; lag++) begin
           queue[lag] <= mac_acc[40*lag +: 32];
         end
-      end else if (queue_count != '0) begin
+      end else if (push) begin
         for (int lag = 0; lag < 3; lag++) begin
           queue[lag] <= queue[lag + 1];
         end
@@ -459,9 +477,9 @@ module maa_sync (
         window <= window + 35'(queue[0]) - 35'(history[4]);
       end
 
-      // The first window of the range always wins, so the best registers need no other start value.
-      if (compare && pushed >= 6'(CENTRE_LOW + 3) && pushed <= 6'(CENTRE_HIGH + 3)
-          && (window > best_window || pushed == 6'(CENTRE_LOW + 3))) begin
+      // No lag enters between the compare and this update, so the history
+      // still holds the window that was compared.
+      if (better) begin
         best_window <= window;
         best_centre <= pushed - 6'd3;
         energy_minus <= history[3];
@@ -562,14 +580,22 @@ module maa_sync (
   logic signed [22:0] late_i;
   logic signed [22:0] late_q;
   logic [36:0]        power;
+  logic               power_carry;
+  logic               power_upper;
 
+  // The energy lanes hold after their last step, so the upper half of their
+  // sum is added a cycle later to keep the carry chain short.
   always_ff @(posedge clk) begin
+    power_upper <= capture_refine[3];
     if (capture_refine[3]) begin
       early_i <= 23'(signed'(mac_acc[40*0 +: 40]));
       early_q <= 23'(signed'(mac_acc[40*1 +: 40]));
       late_i <= 23'(signed'(mac_acc[40*2 +: 40]));
       late_q <= 23'(signed'(mac_acc[40*3 +: 40]));
-      power <= mac_acc[40*4 +: 37] + mac_acc[40*5 +: 37];
+      {power_carry, power[19:0]} <= 21'(mac_acc[40*4 +: 20]) + 21'(mac_acc[40*5 +: 20]);
+    end
+    if (power_upper) begin
+      power[36:20] <= mac_acc[40*4 + 20 +: 17] + mac_acc[40*5 + 20 +: 17] + 17'(power_carry);
     end
   end
 
