@@ -261,8 +261,9 @@ module maa_fit
   logic signed [15:0] table_value;
   logic signed [15:0] table_low;
   logic signed [15:0] table_middle;
-  logic signed [15:0] raw_c [8];
-  logic signed [15:0] raw_d [8];
+  logic signed [15:0] slope_raw;
+  logic [2:0]  scaled_tap [3];
+  logic        scaled_valid [3];
   logic signed [15:0] coef_c [8];
   logic signed [15:0] coef_d [8];
   logic signed [16:0] difference;
@@ -305,22 +306,44 @@ module maa_fit
 
   assign difference = 17'(table_value) - 17'(table_low);
 
+  always_comb begin
+    if (difference > 17'sd32767) begin
+      slope_raw = 16'sh7FFF;
+    end else if (difference < -17'sd32768) begin
+      slope_raw = 16'sh8000;
+    end else begin
+      slope_raw = difference[15:0];
+    end
+  end
+
+  // the third read of a tap issues its two products with the gain
+  logic setup_issue;
+
+  assign setup_issue = stage == SETUP && count < 10'd24 && setup_read == 2'd2;
+
   always_ff @(posedge clk) begin
     if (stage == SETUP && count < 10'd24) begin
       case (setup_read)
         2'd0: table_low <= table_value;
         2'd1: table_middle <= table_value;
         default: begin
-          raw_c[setup_tap] <= table_middle;
-          if (difference > 17'sd32767) begin
-            raw_d[setup_tap] <= 16'sh7FFF;
-          end else if (difference < -17'sd32768) begin
-            raw_d[setup_tap] <= 16'sh8000;
-          end else begin
-            raw_d[setup_tap] <= difference[15:0];
-          end
         end
       endcase
+    end
+    scaled_tap[0] <= setup_tap;
+    scaled_tap[1] <= scaled_tap[0];
+    scaled_tap[2] <= scaled_tap[1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        scaled_valid[k] <= 1'b0;
+      end
+    end else begin
+      scaled_valid[0] <= setup_issue;
+      scaled_valid[1] <= scaled_valid[0];
+      scaled_valid[2] <= scaled_valid[1];
     end
   end
 
@@ -337,15 +360,9 @@ module maa_fit
   endfunction
 
   always_ff @(posedge clk) begin
-    if (stage == SETUP && count == 10'd27) begin
-      for (int i = 0; i < 8; i++) begin
-        coef_c[i] <= round14(lane_acc[i]);
-      end
-    end
-    if (stage == SETUP && count == 10'd28) begin
-      for (int i = 0; i < 8; i++) begin
-        coef_d[i] <= round14(lane_acc[i]);
-      end
+    if (scaled_valid[2]) begin
+      coef_c[scaled_tap[2]] <= round14(lane_acc[0]);
+      coef_d[scaled_tap[2]] <= round14(lane_acc[1]);
     end
   end
 
@@ -597,13 +614,14 @@ module maa_fit
     end
   end
 
-  // memory data: sample and reference word arrive at age 1, second cycle
+  // memory data: the sample, asked for at age 0, arrives at age 1 and the
+  // reference word, asked for at age 4, at age 5 (second cycles)
   logic signed [15:0] y_i [2:3];
   logic signed [15:0] y_q [2:3];
-  logic signed [15:0] r_i [2:8];
-  logic signed [15:0] r_q [2:8];
-  logic signed [15:0] d_i [2:8];
-  logic signed [15:0] d_q [2:8];
+  logic signed [15:0] r_i [6:6];
+  logic signed [15:0] r_q [6:6];
+  logic signed [15:0] d_i [6:6];
+  logic signed [15:0] d_q [6:6];
 
   always_ff @(posedge clk) begin
     if (stage == PASS && ph) begin
@@ -611,16 +629,10 @@ module maa_fit
       y_q[2] <= first_output[0] ? bb_rd_data[15:0] : bb_rd_data[47:32];
       y_i[3] <= y_i[2];
       y_q[3] <= y_q[2];
-      r_i[2] <= ref_rdata[63:48];
-      r_q[2] <= ref_rdata[47:32];
-      d_i[2] <= ref_rdata[31:16];
-      d_q[2] <= ref_rdata[15:0];
-      for (int k = 2; k < 8; k++) begin
-        r_i[k+1] <= r_i[k];
-        r_q[k+1] <= r_q[k];
-        d_i[k+1] <= d_i[k];
-        d_q[k+1] <= d_q[k];
-      end
+      r_i[6] <= ref_rdata[63:48];
+      r_q[6] <= ref_rdata[47:32];
+      d_i[6] <= ref_rdata[31:16];
+      d_q[6] <= ref_rdata[15:0];
     end
   end
 
@@ -884,12 +896,13 @@ module maa_fit
     end
     case (stage)
       SETUP: begin
-        if (count == 10'd24 || count == 10'd25) begin
-          for (int i = 0; i < 8; i++) begin
-            lane_a[i] = (count == 10'd24) ? raw_c[i] : raw_d[i];
-            lane_b[i] = gain_clamped;
-            lane_op[i] = LOAD;
-          end
+        if (setup_issue) begin
+          lane_a[0] = table_middle;
+          lane_b[0] = gain_clamped;
+          lane_op[0] = LOAD;
+          lane_a[1] = slope_raw;
+          lane_b[1] = gain_clamped;
+          lane_op[1] = LOAD;
         end
       end
       REGEN: begin
@@ -1261,8 +1274,8 @@ module maa_fit
         ref_wdata = regen_word;
       end
       PASS: begin
-        ref_req = pass_issue && !ph;
-        ref_addr = {1'b0, pass_symbol};
+        ref_req = valid_age[4] && !ph;
+        ref_addr = {1'b0, symbol_age[4]};
       end
       RESULTS: begin
         ref_req = 1'b1;

@@ -172,23 +172,36 @@ module maa_fit_solve
 
   // one-cycle operations
   logic signed [63:0] quick;
-  logic signed [63:0] limit;
+  // One left and one right shifter serve every operation. A saturation to k
+  // bits shifts a right by k - 1 to see whether it fits, and -1 left by
+  // k - 1 for the lower bound.
+  logic               saturate;
+  logic [5:0]         shift_amount;
+  logic signed [63:0] product;
+  logic signed [63:0] left_out;
+  logic signed [63:0] right_out;
+  logic               fits;
+
+  assign saturate = code == OP_SAT[3:0];
+  assign shift_amount = saturate ? shift - 6'd1 : shift;
+  assign left_out = (saturate ? -64'sd1 : a) <<< shift_amount;
+  assign right_out = ((code == OP_MUL[3:0]) ? product : a) >>> shift_amount;
+  assign fits = right_out == 64'sd0 || right_out == -64'sd1;
 
   always_comb begin
-    limit = (64'sd1 <<< (shift - 6'd1)) - 64'sd1;
     case (code)
       OP_ADD[3:0]:  quick = a + b;
       OP_SUB[3:0]:  quick = a - b;
-      OP_SHL[3:0]:  quick = a <<< shift;
-      OP_SHR[3:0]:  quick = a >>> shift;
+      OP_SHL[3:0]:  quick = left_out;
+      OP_SHR[3:0]:  quick = right_out;
       OP_WRAP[3:0]: quick = {32'd0, a[31:0]};
       default: begin
-        if (a > limit) begin
-          quick = limit;
-        end else if (a < -limit - 64'sd1) begin
-          quick = -limit - 64'sd1;
-        end else begin
+        if (fits) begin
           quick = a;
+        end else if (a[63]) begin
+          quick = left_out;
+        end else begin
+          quick = ~left_out;
         end
       end
     endcase
@@ -200,7 +213,7 @@ module maa_fit_solve
   logic        [39:0] divisor_min;
   logic               overflow;
 
-  assign numerator = a <<< shift;
+  assign numerator = left_out;
   assign numerator_abs = numerator[63] ? -numerator : numerator;
   assign divisor_min = (b < 64'sd1) ? 40'd1 : b[39:0];
   assign overflow = {15'd0, numerator_abs[63:39]} >= divisor_min;
@@ -248,13 +261,15 @@ module maa_fit_solve
   logic exec_done;
   logic signed [63:0] exec_result;
 
+  assign product = negative ? -sum : sum;
+
   always_comb begin
     exec_done = 1'b0;
     exec_result = quick;
     case (code)
       OP_MUL[3:0]: begin
         exec_done = multiplier == 40'd0;
-        exec_result = (negative ? -sum : sum) >>> shift;
+        exec_result = right_out;
       end
       OP_DIV[3:0]: begin
         exec_done = count == 6'd0;
