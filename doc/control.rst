@@ -102,10 +102,11 @@ the macro at the end of cycle t + 2.
 The two ports of a ring therefore never meet on one address in one edge.
 
 The window must be read before the ring laps it.
-The write address passes word 0 of the window 359 samples after the
-snapshot (1,024 - 665), which at the nominal rate of one sample every 96
-cycles is 34,464 cycles after the strobe.
-Carrier 3 has finished with its window by its 30,000-cycle deadline.
+The 360th sample after the snapshot overwrites window word 0, because
+1,024 - 665 = 359 words lie between the end of the window and its start.
+At the nominal rate of one sample every 96 cycles that is 34,560 cycles
+after the strobe, and carrier 3's front end has read its window well before
+its record is due at 30,000 cycles.
 
 Slot schedule
 -------------
@@ -271,6 +272,9 @@ pulses ``frontend_abort`` in the next cycle and hands the carrier over with
 ``TIMEOUT``.
 A later carrier whose samples have stopped is aborted in the first cycle in
 which its front end waits.
+Note that a later carrier whose last samples come after the 3,000th cycle,
+but before its front end starts, is measured as usual, because the
+sequencer sees only ``frontend_waiting`` and not the sample counts.
 The next front end may start at once, because the measurement thread then
 sends only a short record.
 
