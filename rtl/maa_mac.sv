@@ -52,17 +52,25 @@ module maa_mac (
 
     // accumulate
     // Subtract adds the inverted product with a carry in, and load clears the
-    // old value, so the operation sits one gate ahead of the carry chain.
+    // old value, so the operation sits one gate ahead of the carry chain. The
+    // upper 16 bits are added for both carries and selected, so that the
+    // 40-bit add meets the cycle with plain ripple adders.
     logic        subtract;
     logic        keep;
     logic [39:0] base;
     logic [39:0] addend;
+    logic [24:0] lower;
+    logic [15:0] upper_carry;
+    logic [15:0] upper_plain;
 
     assign subtract = (op_product == OP_SUB);
     assign keep = (op_product != OP_LOAD);
     assign base = keep ? acc[40*lane +: 40] : 40'd0;
     assign addend = subtract ? ~product_wide : product_wide;
-    assign sum = base + addend + 40'(subtract);
+    assign lower = 25'(base[23:0]) + 25'(addend[23:0]) + 25'(subtract);
+    assign upper_plain = base[39:24] + addend[39:24];
+    assign upper_carry = base[39:24] + addend[39:24] + 16'd1;
+    assign sum = {lower[24] ? upper_carry : upper_plain, lower[23:0]};
 
     always_ff @(posedge clk) begin
       if (op_product != OP_HOLD) begin
