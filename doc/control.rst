@@ -498,8 +498,11 @@ Size and timing
 ---------------
 
 Each unit was synthesized on its own with Yosys and ABC on the slow
-library, without clock gates, scan or wires, and timed with OpenSTA at
-9.615 ns with 300 ps of uncertainty.
+library, with clock gates inferred on banks of four bits or more as in the
+block's synthesis, and without scan or wires.
+Its setup slack was taken with OpenSTA at 9.615 ns and 300 ps of
+uncertainty, on a netlist without clock gates, whose load-enable
+multiplexers make it slightly slower.
 The figures are estimates until the block's own synthesis and placement.
 
 .. list-table::
@@ -507,43 +510,53 @@ The figures are estimates until the block's own synthesis and placement.
 
    * - unit
      - cells
+     - planned
      - worst setup slack
      - worst path
    * - ``maa_capture`` with its four ring wrappers
-     - 1,831
+     - 1,357
+     - 1,300
      - 1.55 ns
      - ring read data into the wrapper's read register
    * - ``maa_sequencer``
-     - 636
+     - 550
+     - 500
      - 6.0 ns
      - carrier configuration select into the stage registers
    * - ``maa_result`` with the trace wrapper
-     - 671
+     - 584
+     - 500
      - 3.6 ns
      - FIFO read data into the wrapper's read register
    * - ``maa_mbist``
-     - 270
+     - 234
+     - 1,000
      - 6.2 ns
      - address end and element decode
    * - ``maa_sram_2p_1024x32``
-     - 231
+     - 150
+     -
      - 1.55 ns
      - read data, 7.41 ns from the macro clock
    * - ``maa_sram_1p_512x64``
-     - 375
+     - 238
+     -
      - 2.5 ns
      - read data
    * - ``maa_sram_1p_256x48``
-     - 291
+     - 187
+     -
      - 3.7 ns
      - read data
    * - ``maa_sram_2p_256x32``
-     - 221
+     - 144
+     -
      - 3.7 ns
      - read data
 
-The ten wrappers together come to about 2,850 cells, most of them the
-address, write data and read data registers that the macro timing asks for.
+The ten wrappers together come to about 1,830 cells, most of them the
+address, write data and read data registers that the macro timing asks for,
+against 300 planned for all wrappers.
 The read data registers must be placed beside their macro, because the
 1,024 x 32 ring leaves only 1.55 ns for the wire from its pins.
 
