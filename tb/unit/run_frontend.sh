@@ -22,6 +22,10 @@ verilator --binary -j 2 -Wno-fatal --timing \
   tb/unit/maa_sync_tb.sv rtl/maa_sync.sv rtl/maa_mac.sv \
   > $out/sync_build.log 2>&1 || { echo "FAIL sync bench build"; exit 1; }
 
+verilator --binary -j 2 -Wno-fatal --timing \
+  --top-module maa_mac_tb -Mdir $out/mac_obj -o mac_tb tb/unit/maa_mac_tb.sv rtl/maa_mac.sv \
+  > $out/mac_build.log 2>&1 || { echo "FAIL datapath bench build"; exit 1; }
+
 # the same benches in Icarus, four-state
 iverilog -g2012 -o $out/frontend_tb.vvp \
   tb/unit/maa_frontend_tb.sv rtl/maa_frontend.sv rtl/maa_mac.sv rtl/maa_sram_1p_512x64.sv \
@@ -30,6 +34,8 @@ iverilog -g2012 -o $out/frontend_tb.vvp \
   > $out/frontend_icarus.log 2>&1 || { echo "FAIL front-end bench build in Icarus"; exit 1; }
 iverilog -g2012 -o $out/sync_tb.vvp tb/unit/maa_sync_tb.sv rtl/maa_sync.sv rtl/maa_mac.sv \
   > $out/sync_icarus.log 2>&1 || { echo "FAIL sync bench build in Icarus"; exit 1; }
+iverilog -g2012 -o $out/mac_tb.vvp tb/unit/maa_mac_tb.sv rtl/maa_mac.sv \
+  > $out/mac_icarus.log 2>&1 || { echo "FAIL datapath bench build in Icarus"; exit 1; }
 
 # run one bench on every case of a list
 run_cases() {
@@ -50,7 +56,26 @@ run_cases verilator $out/sync_obj/sync_tb $out/sync_vectors
 run_cases icarus "vvp -n $out/frontend_tb.vvp" $out/vectors
 run_cases icarus "vvp -n $out/sync_tb.vvp" $out/sync_vectors
 
+# random operations on the datapath from every owner
+for seed in 1 2 3; do
+  run="$out/mac_obj/mac_tb +seed=$seed"
+  if [ $seed = 3 ]; then
+    run="vvp -n $out/mac_tb.vvp +seed=$seed +cycles=3000"
+  fi
+  log=$out/mac_seed$seed.log
+  if ! $run > $log 2>&1 || ! grep -q '^PASS' $log; then
+    failed=1
+  fi
+  grep -E '^(PASS|FAIL|ERROR|FIGURE)' $log | head -4
+done
+
 # one wrong expected value must make each bench fail
+if $out/mac_obj/mac_tb +seed=1 +cycles=2000 +corrupt=1000 2>&1 | grep -q '^PASS'; then
+  echo "FAIL mac_tb passed a wrong reference"
+  failed=1
+else
+  echo "PASS mac_tb rejects a wrong reference"
+fi
 rm -rf $out/vectors/broken $out/sync_vectors/broken
 cp -r $out/vectors/noise_m1 $out/vectors/broken
 sed -i '100y/0123456789abcdef/123456789abcdef0/' $out/vectors/broken/expected.hex
