@@ -195,6 +195,9 @@ The datapath's three register stages (operands, product, accumulator) keep the
 16 x 16 multiplier and the 40-bit add in separate cycles.
 The operation code is decoded into an inverted addend with a carry in and a
 cleared old value, so it sits one gate ahead of the accumulator's carry chain.
+The upper 16 accumulator bits are added for both values of the carry from
+the lower 24 and then selected, which keeps the 40-bit add within the cycle
+even with ripple adders.
 In the front end the longest paths are the accumulator through rounding and
 saturation into y or into the write data, and the window through the 8:1 far
 sample select and the 17-bit pre-add into the operand register.
@@ -238,3 +241,11 @@ cycle budget of 880.
 
 All nine cases match the model in both simulators, and a copy of one case
 with a single wrong expected word is rejected.
+
+The same script runs ``tb/unit/maa_mac_tb.sv``, which drives random operands
+(with the extremes -32768, 32767 and -1 weighted in) and random operations
+from all four clients while ``owner`` changes at random, including to the
+values 4 to 7.
+It compares every lane with a reference accumulator three cycles later,
+about 160,000 comparisons per seed in Verilator and 23,000 in Icarus, and
+rejects a reference that is off by one in a single cycle.
