@@ -40,7 +40,7 @@ module maa_detector #(
   localparam int WIDTH = NUM_ACS / 2;
   localparam int GROUPS = 16 / NUM_ACS;
   localparam int BATCHES = 2 * GROUPS;
-  localparam int LAST_CYCLE = 2 * GROUPS + 2;
+  localparam int LAST_CYCLE = 2 * GROUPS + 3;
 
   localparam logic [1:0] OP_HOLD = 2'd0;
   localparam logic [1:0] OP_LOAD = 2'd1;
@@ -516,7 +516,8 @@ module maa_detector #(
     step_symbol = half ? 8'd87 + 8'(i) : 8'd60 - 8'(i);
   endfunction
 
-  // branch preparation stage 1: cancel the past symbols of each predecessor
+  // branch preparation: feedback codes of each predecessor's stored symbols,
+  // then the cancelled sample one cycle later
   logic signed [10:0] cancelled_i [WIDTH];
   logic signed [10:0] cancelled_q [WIDTH];
 
@@ -524,6 +525,10 @@ module maa_detector #(
     logic [23:0]        entries;
     logic [4:0]         code_i [4];
     logic [4:0]         code_q [4];
+    logic [4:0]         held_code_i [4];
+    logic [4:0]         held_code_q [4];
+    logic signed [12:0] pair_i [2];
+    logic signed [12:0] pair_q [2];
     logic signed [12:0] total_i;
     logic signed [12:0] total_q;
 
@@ -539,32 +544,33 @@ module maa_detector #(
         .code_i    (code_i[k]),
         .code_q    (code_q[k])
       );
-    end
 
-    // code 0 is a zero component
-    function automatic logic signed [12:0] term(input int k, input logic [4:0] code);
-      term = (code[3:0] == 4'd0) ? 13'sd0 : 13'(feedback[k][code[3:0] - 4'd1]);
-    endfunction
-
-    always_comb begin
-      total_i = 13'(sample_i);
-      total_q = 13'(sample_q);
-      for (int k = 0; k < 4; k++) begin
-        if (code_i[k][4]) begin
-          total_i = total_i + term(k, code_i[k]);
-        end else begin
-          total_i = total_i - term(k, code_i[k]);
-        end
-        if (code_q[k][4]) begin
-          total_q = total_q + term(k, code_q[k]);
-        end else begin
-          total_q = total_q - term(k, code_q[k]);
+      always_ff @(posedge clk) begin
+        if (stage == TRELLIS) begin
+          held_code_i[k] <= code_i[k];
+          held_code_q[k] <= code_q[k];
         end
       end
     end
 
+    // signed feedback term, code 0 is a zero component
+    function automatic logic signed [12:0] term(input int k, input logic [4:0] code);
+      logic signed [12:0] value;
+      value = (code[3:0] == 4'd0) ? 13'sd0 : 13'(feedback[k][code[3:0] - 4'd1]);
+      term = code[4] ? -value : value;
+    endfunction
+
+    always_comb begin
+      for (int pair = 0; pair < 2; pair++) begin
+        pair_i[pair] = term(2 * pair, held_code_i[2 * pair]) + term(2 * pair + 1, held_code_i[2 * pair + 1]);
+        pair_q[pair] = term(2 * pair, held_code_q[2 * pair]) + term(2 * pair + 1, held_code_q[2 * pair + 1]);
+      end
+      total_i = 13'(sample_i) - pair_i[0] - pair_i[1];
+      total_q = 13'(sample_q) - pair_q[0] - pair_q[1];
+    end
+
     always_ff @(posedge clk) begin
-      if (stage == TRELLIS && cycle < 3'(BATCHES)) begin
+      if (stage == TRELLIS && cycle >= 3'd1 && cycle <= 3'(BATCHES)) begin
         cancelled_i[q] <= saturate11(36'(total_i));
         cancelled_q[q] <= saturate11(36'(total_q));
       end
@@ -616,7 +622,7 @@ module maa_detector #(
   logic [4:0]         branch_symbol [2][WIDTH][2];
   logic               slot;
 
-  assign slot = cycle[0];
+  assign slot = ~cycle[0];
 
   for (genvar q = 0; q < WIDTH; q++) begin : g_branch
     for (genvar p = 0; p < 2; p++) begin : g_subset
@@ -632,7 +638,7 @@ module maa_detector #(
       );
 
       always_ff @(posedge clk) begin
-        if (stage == TRELLIS && cycle >= 3'd2 && cycle < 3'(BATCHES + 2)) begin
+        if (stage == TRELLIS && cycle >= 3'd3 && cycle < 3'(BATCHES + 3)) begin
           branch[slot][q][p] <= value;
           branch_symbol[slot][q][p] <= sliced_index[q][p];
         end
@@ -646,8 +652,8 @@ module maa_detector #(
   logic [METRIC_W-1:0] acs_metric [NUM_ACS];
   logic                acs_select [NUM_ACS];
 
-  assign group = 3'((cycle - 3'd4) >> 1);
-  assign acs_fire = (stage == TRELLIS) && (cycle >= 3'd4) && !cycle[0];
+  assign group = 3'((cycle - 3'd5) >> 1);
+  assign acs_fire = (stage == TRELLIS) && (cycle >= 3'd5) && cycle[0];
 
   for (genvar a = 0; a < NUM_ACS; a++) begin : g_acs
     localparam int LOCAL = a >> 1;
