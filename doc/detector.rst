@@ -248,22 +248,23 @@ difference, and records the largest values:
      - 18,688
    * - 8PSK
      - 5,830
-     - 5,706
+     - 5,194
    * - 16QAM, 32QAM
-     - 654
-     - 800
+     - 516
+     - 558
 
 Step timing
 ~~~~~~~~~~~
 
 With ``NUM_ACS`` = 8, branch preparation handles four predecessors per cycle
-in three register stages (cancel, slice, branch metric), and an ACS group
-of eight states fires every second cycle:
+in four register stages (feedback codes, cancel, slice, branch metric), and an
+ACS group of eight states fires every second cycle:
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
+     - codes
      - cancel
      - slice
      - branch metric
@@ -273,9 +274,11 @@ of eight states fires every second cycle:
      -
      -
      -
+     -
    * - 1
      - 4-7
      - 0-3
+     -
      -
      -
    * - 2
@@ -283,22 +286,33 @@ of eight states fires every second cycle:
      - 4-7
      - 0-3
      -
+     -
    * - 3
      - 12-15
      - 8-11
      - 4-7
+     - 0-3
      -
    * - 4
      -
      - 12-15
      - 8-11
-     - states 0-3, 8-11 (held)
+     - 4-7
+     -
    * - 5
      -
      -
      - 12-15
-     -
+     - 8-11
+     - states 0-3, 8-11 (held)
    * - 6
+     -
+     -
+     -
+     - 12-15
+     -
+   * - 7
+     -
      -
      -
      -
@@ -306,19 +320,22 @@ of eight states fires every second cycle:
 
 The first group's results wait in holding registers because the second group
 still reads the old metrics of states 8 to 11.
-A step takes 7 cycles (5 with ``NUM_ACS`` = 16, where all 16 ACS fire in
-cycle 4).
-The feedback of a step depends on the previous step's decisions, so the cancel
+A step takes 8 cycles (6 with ``NUM_ACS`` = 16, where all 16 ACS fire in
+cycle 5).
+The feedback of a step depends on the previous step's decisions, so the code
 stage of step n + 1 can only start after the commit of step n.
 This is why a step is longer than the two cycles the ACS itself needs.
 
 Every stage is one register-to-register cycle.
+The code stage was first merged with the cancel sum, and that path came to
+13.4 ns in a trial synthesis at the slow corner, so it was split.
 The expected depths, at the slow corner, are:
 
-- cancel: feedback code logic, table select, a five-input sum (three adder levels, 13 bits), saturation, about 7 ns
+- codes: 4:1 survivor select, feedback code logic, about 4.5 ns
+- cancel: 10:1 table select, two pair sums and a three-input sum (13 bits), saturation, about 6 ns
 - slice: 13-bit offset add, clamp, error subtract, magnitude compare, neighbour select, about 6.5 ns
 - branch metric: shift-add product, two adds, about 5.5 ns
-- ACS: group select (2:1), 20-bit add, 20-bit subtract, sign, 2:1 select with its fan-out to 20 metric, 24 survivor and 6 decision bits, about 6 ns
+- ACS: group select (2:1), 20-bit add, 20-bit subtract, sign, 2:1 select with its fan-out to 20 metric, 24 survivor and 6 decision bits, about 6.5 ns
 
 Memory use
 ~~~~~~~~~~
@@ -384,14 +401,14 @@ Cycles
      - 552
      - 552
    * - trellis, 2 x (4 + 61 steps)
-     - 862
-     - 618
+     - 984
+     - 740
    * - best state and traceback, 2 x (15 + 126)
      - 282
      - 282
    * - total, start to done (measured)
-     - 1,694
-     - 1,450
+     - 1,816
+     - 1,572
 
 The plan budgeted 836 cycles (450 + 256 + 130).
 The excess comes from the per-survivor feedback loop, which sets the step
@@ -400,15 +417,17 @@ length, and from the traceback's shared port.
 Verification
 ------------
 
-``tb/unit/run_detector.sh`` writes twelve bursts from the transmitter
-generator through the front-end model (three per modulation: random data,
-lag -3.3 symbols with 150 Hz, and lag +6.8 symbols with -199 Hz and the
-alternating worst-case pattern beside the midamble), with sync results taken
-from the generator's own parameters.
+``tb/unit/run_detector.sh`` writes fourteen bursts from the transmitter
+generator through the front-end model, with sync results taken from the
+generator's own parameters.
+There are three per modulation (random data, lag -3.3 symbols with 150 Hz, and
+lag +6.8 symbols with -199 Hz and the alternating worst-case pattern beside the
+midamble) and two full-scale bursts (GMSK and 8PSK at amplitude 30,000, lag
+-7.9 symbols, largest point repeated beside the midamble).
 The Verilator bench checks every prepared sample, every decision word and all
 148 symbols against the model, at ``NUM_ACS`` 8 and 16.
 It also checks that a case with one wrong expected symbol fails.
-All twelve cases are bit-exact at both sizes.
+All fourteen cases are bit-exact at both sizes.
 
 Detection quality
 -----------------
@@ -421,20 +440,26 @@ Symbol errors of the model against the transmitted symbols, noise free:
    * - modulation
      - random data (two bursts)
      - worst-case pattern, +6.8 symbols, -199 Hz
+     - full scale, repeated peak, -7.9 symbols
    * - GMSK
+     - 0
      - 0
      - 0
    * - 8PSK
      - 0
      - 7 of 122
+     - 9 of 122
    * - 16QAM
      - 91 and 86 of 122
      - 92 of 122
+     -
    * - 32QAM
      - 95 and 101 of 122
      - 105 of 122
+     -
 
-The QAM failures are the slicing hazard.
+The QAM failures, and the 8PSK errors on worst-case data, are the slicing
+hazard.
 Slicing sees the ISI of the symbols that are not yet decided (0.59 of the main
 term one symbol away), and for 16QAM and 32QAM that exceeds half the distance
 inside a subset.
