@@ -2,6 +2,7 @@
   "top": "maa",
   "files": [
     "rtl/maa_tables_pkg.sv",
+    "rtl/maa_fit_pkg.sv",
     "rtl/maa_reset_sync.sv",
     "rtl/maa_sync_2ff.sv",
     "rtl/maa_clock_gate.sv",
@@ -16,8 +17,13 @@
     "rtl/maa_mac.sv",
     "rtl/maa_frontend.sv",
     "rtl/maa_sync.sv",
+    "rtl/maa_quarter_sine.sv",
+    "rtl/maa_feedback_code.sv",
+    "rtl/maa_slicer.sv",
+    "rtl/maa_branch_metric.sv",
     "rtl/maa_acs.sv",
     "rtl/maa_detector.sv",
+    "rtl/maa_fit_solve.sv",
     "rtl/maa_fit.sv",
     "rtl/maa_result.sv",
     "rtl/maa_mbist.sv",
@@ -25,16 +31,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.615, "target_ns": 9.615},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.615,
+      "target_ns": 9.615
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "maa_tb",
-    "files": ["tb/maa_tb.sv"],
+    "files": [
+      "tb/maa_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -60,7 +88,18 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_deadline_slack_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_deadline_slack_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
