@@ -392,9 +392,12 @@ windows.
 The frequency is the weak result.
 The two windows share ten symbols, so only six symbols at each end carry the
 turn, and with 5% EVM the estimate is off by about 60 Hz RMS.
-Over the 74 symbols from the midamble to a tail that is about 6 degrees, which
-the detector's decisions must tolerate until the fit measures the frequency
-again.
+That is close to what any estimate from these 22 symbols can do: a
+least-squares slope over 22 independent symbol phases has a variance only 13%
+lower than the window difference.
+Over the 74 symbols from the midamble to a tail, 60 Hz turns the signal by
+about 6 degrees, which the detector's decisions must tolerate until the fit
+measures the frequency again.
 The gain scale and the fine-timing thresholds come from the default pulse, so
 a rewritten filter table leaves them slightly off.
 
