@@ -38,7 +38,17 @@ module maa_fit_solve
   logic [6:0] b_sel;
   logic [5:0] shift;
 
-  assign instruction = PROGRAM[pc];
+  // The program is read once per instruction, one ahead: the word read for
+  // pc + 1 serves the prefetch and becomes the next instruction.
+  logic [7:0] rom_address;
+
+  assign rom_address = (state == IDLE) ? first : pc + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE && start) || state == WRITE) begin
+      instruction <= PROGRAM[rom_address];
+    end
+  end
   assign code = instruction[31:28];
   assign dst = instruction[27:22];
   assign a_sel = instruction[21:15];
@@ -82,7 +92,7 @@ module maa_fit_solve
   logic        prefetch_a;
   logic        prefetch_b;
 
-  assign next_instruction = PROGRAM[pc + 8'd1];
+  assign next_instruction = PROGRAM[rom_address];
   assign next_a_sel = next_instruction[21:15];
   assign next_b_sel = next_instruction[14:8];
   assign has_next = pc + 8'd1 != last;

@@ -47,7 +47,7 @@ RECIPROCAL = tuple(_q(180 / math.pi * 1024 * 8192 / ((i + 128.5) * 128)) for i i
 INVERSE_GAIN = _q(65536 / CORDIC_GAIN)
 GAIN_Q16 = _q(65536 * CORDIC_GAIN)
 
-# frequency and droop from the t-weighted correlation, see doc/fit.rst
+# frequency and droop scales of the t-weighted correlation
 FREQ_SCALE = _q(COUNT * 2 ** 46 / (4 * math.pi * CORDIC_GAIN * TIME_SQUARES))
 DROOP_SCALE = _q(2 ** 24 * COUNT / (2 * CORDIC_GAIN * TIME_SQUARES))
 

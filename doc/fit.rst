@@ -1,0 +1,392 @@
+Fit
+===
+
+The fit compares one measured burst with the ideal burst built from the
+decided symbols.
+We regenerate the ideal signal at the sync's timing into the reference
+memory, one word per symbol, and then make three passes over the burst on
+the shared multipliers.
+Passes 1 and 2 correlate the measured samples with the reference and a
+serial solve unit turns the sums into gain, phase, frequency, origin offset,
+timing and droop.
+Pass 3 applies every term, writes the per-symbol error trace and sums the
+error, and a last solve gives the eight summary words.
+
+Everything below is integer arithmetic and bit-exact with the model
+(``maa_model.fit``), which is the reference when this page and the code
+disagree.
+``>>`` is an arithmetic shift (floor), sat16 clamps to -32768..32767,
+round14(x) is sat16((x + 2^13) >> 14), and a division truncates toward zero.
+
+Sample and reference
+--------------------
+
+We use one front-end output per symbol, the one nearest the symbol centre.
+With the sync timing T (1/16 symbol), symbol n uses output m0 + 2n, where
+m0 = (T + 4) >> 3, and that output lies q0 = 8 m0 - T sixteenths of a symbol
+from the centre, with q0 between -4 and 3 for every symbol.
+For example, T = 163 gives m0 = 20 and q0 = -3, and symbol n is read from
+burst-buffer word 10 + n, bits 63:32.
+
+The transmitter turns symbol n by n theta before the pulse, and the front end
+undoes that turn sample by sample, which leaves the pulse turned inside its
+own span.
+We work in the transmitter's frame instead, where the pulse is real.
+The symbol s_n (alphabet point in Q12, or (4096 (1 - 2b), 0) for training
+symbols 61 to 86 from the training code, whatever the symbol port returns
+there) is turned by 8 r n steps of pi/64, with r the front-end step of the
+modulation (4, 3, 2, 30):
+
+.. math::
+
+   w_n = ((s_I c - s_Q s + 2^{12}) >> 13,\ (s_I s + s_Q c + 2^{12}) >> 13)
+
+where c and s are cos and sin of the quarter-wave table
+round(32767 sin(i pi/64)), i = 0 to 32, folded to a full turn of 128 steps.
+For GMSK the second Laurent pulse carries v_n = w_n b_{n-1} b_{n+1}, with
+b_n the sign of the real symbol, and v_0 = v_147 = 0.
+Symbols outside 0 to 147 are zero.
+
+The pulse taps are scaled by the sync gain g (clamped to 32767), for
+k = -2 to 2 on the main pulse and k = -1 to 1 on the second pulse (GMSK only,
+zero otherwise), with q = q0 - 16k:
+
+.. math::
+
+   c_k = \mathrm{round14}(P[|q|] g), \qquad
+   d_k = \mathrm{round14}(\mathrm{sat16}(P[|q+1|] - P[|q-1|]) g)
+
+The reference word of symbol n holds R_n and its slope D_n, in burst-buffer
+units:
+
+.. math::
+
+   R_n = \mathrm{round14}\Big(\sum_k c^0_k w_{n+k} + \sum_k c^1_k v_{n+k}\Big),
+   \qquad
+   D_n = \mathrm{round14}\Big(\sum_k d^0_k w_{n+k} + \sum_k d^1_k v_{n+k}\Big)
+
+D_n is R one sixteenth of a symbol later less R one sixteenth earlier, so a
+measured sample that matches R_n + kappa D_n sits 2 kappa sixteenths later
+than the reference.
+
+.. list-table:: reference memory
+   :header-rows: 1
+
+   * - word
+     - bits
+     - contents
+   * - n = 0 to 147
+     - 63:48, 47:32, 31:16, 15:0
+     - R_I, R_Q, D_I, D_Q of symbol n
+   * - 256 + i
+     - 63:0
+     - solve word i (pass sums, estimates, temporaries), signed
+
+Frame and phasor
+----------------
+
+A 32-bit phase accumulator (2 pi / 2^32) undoes the front end's derotation
+and removes the carrier at the same time.
+With phase phi and frequency omega (per symbol) in the same unit,
+
+.. math::
+
+   \alpha_n = ((m_0 r) \ll 27) - \phi + ((147 \omega) \gg 1) - n \omega
+              + n ((2r) \ll 27) \pmod{2^{32}}
+
+Pass 1 starts from the sync results, phi = (phase << 16) + ((r T) << 24)
+and omega = freq << 12; the second term refers the sync phase, taken in the
+derotated frame, to ours.
+The phasor E_n = exp(j alpha_n) in Q15 comes from table step
+i = (alpha + 2^24) >> 25 and the remainder f = (alpha - (i << 25)) >> 9:
+
+.. math::
+
+   E_I = \mathrm{sat16}(c_i - ((S_i f + 2^{19}) \gg 20)), \qquad
+   E_Q = \mathrm{sat16}(s_i + ((C_i f + 2^{19}) \gg 20))
+
+with C and S from the second table round(2 pi 4096 sin(i pi/64)).
+The measured sample Y_n becomes
+Z_n = sat16((Y E + 2^14) >> 15) as a complex product, less the current
+origin offset (saturated) in pass 2.
+
+Passes
+------
+
+Passes 1 and 2 run over the useful part, symbols 3 to 144 (N = 142, time
+t_n = n - 73.5), pass 3 over all 148.
+A running sum C of a sum S is the sum over the pass of S after each symbol,
+so that 143 S - 2 C = 2 sum t_n x_n.
+
+.. list-table:: pass sums
+   :header-rows: 1
+
+   * - pass
+     - sum over the pass
+     - also its running sum
+   * - 1 and 2
+     - A = sum Z R*
+     - yes
+   * - 1 and 2
+     - SZ = sum Z
+     -
+   * - 1
+     - P = sum abs(R)^2, PD = sum abs(D)^2, Re sum D R*
+     - P and Re sum D R*
+   * - 1
+     - SR = sum R, SD = sum D
+     - SR
+   * - 2
+     - X = sum Z D*, Im sum D R*
+     - Im sum D R*
+
+Solve
+-----
+
+The solve unit runs a program of 243 instructions on 64-bit words.
+Each instruction takes two operands (solve words or constants) and writes
+one word.
+
+.. list-table:: operations
+   :header-rows: 1
+
+   * - operation
+     - result
+   * - add, sub
+     - a + b, a - b
+   * - mul
+     - (a b) >> k, with abs(b) below 2^39
+   * - div
+     - (a << k) / b, b below 1 taken as 1, quotient clamped to 2^39 - 1
+   * - shl, shr, sat
+     - a << k, a >> k, a clamped to k signed bits
+   * - sqrt
+     - floor square root of a (0 if negative)
+   * - vector
+     - 24 CORDIC steps: angle of (a, b) kept as the phase found, length times K = 1.64676 as result
+   * - turn_x, turn_y
+     - (a, b) turned back by the phase found, times K
+   * - wrap
+     - a modulo 2^32
+
+After each correlation pass the program solves for the complex gain and the
+origin offset together,
+
+.. math::
+
+   G = \frac{N A - SZ\,\overline{SR}}{N P - |SR|^2}, \qquad
+   \Delta O = \frac{SZ - G\,SR}{N}
+
+In pass 2 it first takes out the slope term: with mu = sum D R* / P,
+H = (Re X - Re(conj(mu) A)) / (PD - |sum D R*|^2 / P) and the gain becomes
+G - H mu, because D and R are far from orthogonal once the symbols turn.
+The phase of the gain corrects phi, and its length gives the gain in Q14.
+The offset is turned into the next frame.
+The frequency step comes from Im of 2 sum t Z R* (less H times the slope's
+own share) turned back by the phase found, divided by the gain, P and
+sum t^2 = 238,595.5.
+In pass 2 the real part gives the droop, less the reference's own term
+sum t abs(R)^2, and the droop's share is then taken out of the gain and the
+origin offset.
+The exact instruction order and the rounding shifts are those of the
+program lists in ``maa_model.fit``, which also generate the package the RTL
+reads.
+
+Pass 3 and trace
+----------------
+
+Pass 3 models each symbol as
+
+.. math::
+
+   M_n = \mathrm{sat16}\big(((G_n R_n + H D_n + 2^{13}) \gg 14) + O\big),
+   \qquad G_n = \mathrm{sat16}(G + ((\delta (2n - 147)) \gg 11))
+
+with delta the droop word and O the origin offset for the linear modulations
+(zero for GMSK, whose phase error keeps the leakage as a transmitter would
+show it).
+The error is e_n = sat16(Z_n - M_n).
+
+A linear modulation's trace word holds e_n times 2^39 / (G g), that is the
+error in Q12 of a unit symbol: bits 29:15 I and 14:0 Q, each
+(e x + 2^12) >> 13 clamped to 15 signed bits.
+A GMSK trace word holds the phase error in 1/1024 degree, sign-extended to 30
+bits:
+
+.. math::
+
+   \theta_n = \mathrm{sat16}\big((\mathrm{sat16}(\mathrm{Im}(e M^*) \gg s)\,
+   Q[(\lvert M\rvert^2 \gg s) \gg 7 - 128] + 2^{12}) \gg 13\big)
+
+where s = bitlength(abs(M)^2) - 15 (a negative s shifts left) and
+Q[i] = round(1024 (180/pi) 2^13 / ((i + 128.5) 2^7)), i = 0 to 127.
+theta is 0 when M is 0.
+
+Summary words
+-------------
+
+Statistics cover symbols 3 to 144.
+E is sum abs(e)^2 and Pref = (((G^2 >> 14) P) >> 28), the reference power
+in 2^-14 units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - field
+     - unit
+     - value
+   * - 0
+     - RMS error
+     - 1/1024 degree (GMSK), 1/1000 percent
+     - GMSK sqrt(sum theta^2 / N); linear (3125 sqrt((E << 18) / Pref)) >> 11
+   * - 1
+     - peak error
+     - as word 0
+     - GMSK largest abs(theta); linear as word 0 with N max abs(e)^2 for E
+   * - 2
+     - origin offset
+     - 2^-28, power ratio
+     - ((abs(O)^2 N) << 14) / Pref, clamped to 2^30 - 1
+   * - 3
+     - frequency
+     - 2 pi / 2^30 per symbol, signed
+     - omega >> 2, 0.25 mHz per LSB
+   * - 4
+     - phase
+     - 2 pi / 2^30
+     - phi >> 2, carrier phase at symbol 73.5 in the transmitter's frame
+   * - 5
+     - timing
+     - 1/1024 symbol
+     - 64 T - (128 H) / G, on the scale of the sync timing
+   * - 6
+     - amplitude
+     - 1/16 burst-buffer LSB
+     - (G g) >> 10, the fitted unit-symbol peak
+   * - 7
+     - droop
+     - 2^-24 per symbol, signed
+     - (delta << 14) / G, relative amplitude change per symbol
+
+The origin offset in dB is 10 log10(word / 2^28), against the filtered
+reference, so it reads about 0.7 dB above the leakage set against the
+unfiltered burst.
+
+Schedule and hardware
+---------------------
+
+``maa_fit`` holds the reference memory (``u_reference``, a 512x64
+single-port macro) and the solve unit ``maa_fit_solve``.
+Regeneration takes five cycles a symbol: lanes 0 to 3 take the five main taps
+of R and D, lanes 4 to 7 the three second-pulse taps, and lanes 4 and 5 also
+turn the next symbols.
+A pass takes two cycles a symbol.
+Each symbol moves through fixed stages, named by its age in two-cycle slots.
+
+.. list-table:: pass stages
+   :header-rows: 1
+
+   * - age
+     - lanes
+     - work
+   * - 0
+     - 0
+     - phasor step products; memory and burst-buffer reads
+   * - 3
+     - 1, 2
+     - Z = Y E
+   * - 6
+     - 3 to 7
+     - pass sums, or G_n R + H D in pass 3
+   * - 9
+     - 5, 6
+     - trace scaling and abs(e)^2, or Im(e M*) and abs(M)^2 (GMSK)
+   * - 12, 15
+     - 7
+     - GMSK phase error and its square
+
+``mac_done`` is pulsed after the last pass-3 operation, before the final
+solve.
+
+.. list-table:: cycles from ``start`` (unit bench)
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - setup and regeneration
+     - 806
+   * - passes and their sums
+     - 963
+   * - solves 1 and 2, state loads
+     - about 1,830
+   * - to ``mac_done``
+     - 3,588 to 3,623
+   * - final solve and summary, total
+     - 3,820 to 3,946
+
+The solve programs dominate.
+Most of their time goes to 4-bit multiply steps, radix-4 divide steps and the
+memory reads of operands that are not prefetched.
+
+A stand-alone synthesis (Yosys, slow-corner library, no clock gating or
+scan) gives about 35,700 cells for ``maa_fit``, of which 3,811 are
+flip-flops and 13,446 are in ``maa_fit_solve``.
+The remaining logic is spread over the lane operand multiplexers, the
+rounding and saturation of lane results, the running sums (48 bits) and the
+tables (quarter sine, reciprocal, alphabets).
+These figures are estimates, because the flow's clock gates remove the
+enable multiplexers of most register banks.
+
+Accuracy
+--------
+
+Figures from the bit-exact chain (front end, sync and fit on the transmitted
+symbols) with bursts from the transmitter model and no noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - GMSK (degree)
+     - 8PSK (%)
+     - 16QAM (%)
+     - 32QAM (%)
+   * - perfect, lag 0
+     - 0.044
+     - 0.056
+     - 0.059
+     - 0.054
+   * - perfect, worst of lags 0 to 8/16
+     - 0.062
+     - 0.115
+     - 0.128
+     - 0.123
+   * - -30 dBc leakage
+     - 1.449
+     - 0.064
+     - 0.154
+     - 0.083
+   * - leakage read as origin offset (dB)
+     - -29.3
+     - -29.3
+     - -29.4
+     - -29.2
+   * - droop 5e-4 per symbol
+     - 0.048
+     - 0.076
+     - 0.077
+     - 0.085
+   * - 199 Hz
+     -
+     -
+     - 0.105
+     - 0.097
+
+GMSK misses the 0.05 degree bar by up to 0.012 degree.
+The cause is the main-pulse table, which ends at 2.5 symbols: the taps three
+symbols away (about -8/16384 each) are missing.
+With the table extended to q = 56 and seven main taps, the worst figure of
+the same sweep is 0.039 degree.
+The first-order timing term leaves about 0.1 percent at a residual of 1/32
+symbol, so the sync's timing must stay within that of the burst.
