@@ -166,29 +166,34 @@ the second write word.
    :header-rows: 1
 
    * - unit
-     - cells, ripple adders
-     - cells, Kogge-Stone adders
      - flip-flops
-     - worst setup slack, Kogge-Stone
+     - cells, ripple adders
+     - worst slack
+     - cells, Kogge-Stone adders
+     - worst slack
    * - ``maa_frontend`` with both wrappers
-     - 5,942
-     - 6,104
      - 1,599
+     - 5,942
+     - +2.12 ns
+     - 6,104
      - +1.08 ns
    * - ``maa_mac``
-     - 11,972
-     - 12,940
      - 864
-     - +1.06 ns
+     - 12,296
+     - +0.10 ns
+     - 13,252
+     - +0.76 ns
 
 The slack is taken at 9.615 ns with 0.3 ns uncertainty and no wires, so it is
 an estimate until placement.
-With the plain ripple adders that Yosys maps by default, the datapath's 40-bit
-accumulate misses by about 0.5 ns and the product by 0.2 ns.
+The datapath's limit is the product stage, a 16 x 16 Booth multiplier with
+its final 32-bit add, which has only 0.10 ns left with the ripple adders that
+Yosys maps by default.
 Mapping the carry chains as Kogge-Stone adders (``techmap`` with
-``+/choices/kogge-stone.v`` before the fine synthesis) closes both, for 8% more
-datapath cells.
-The 8-lane datapath is 30% above its planned 10,000 cells, because a
+``+/choices/kogge-stone.v`` before the fine synthesis) gives it 0.76 ns for
+8% more datapath cells, and we expect the flow to need that margin once
+wires and OCV are added.
+The 8-lane datapath is 23% above its planned 10,000 cells, because a
 16 x 16 multiplier without a full-adder cell costs about 1,200 cells.
 
 The datapath's three register stages (operands, product, accumulator) keep the

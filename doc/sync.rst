@@ -246,11 +246,13 @@ Size and timing
 ---------------
 
 A trial synthesis (Yosys with ``-booth``, ABC at 9 ns, slow corner library)
-gives 8,536 cells with ripple adders and 8,931 with Kogge-Stone adders, of
-which 1,432 are flip-flops.
-After OpenROAD fanout repair without placement, the Kogge-Stone netlist has
-+0.86 ns of setup slack at 9.615 ns with 0.3 ns uncertainty, and the ripple
-netlist misses by 1.45 ns in the divider's 42-bit compare and subtract.
+gives 8,532 cells with ripple adders and 8,901 with Kogge-Stone adders, of
+which 1,436 are flip-flops.
+After OpenROAD fanout repair without placement, the worst setup slack at
+9.615 ns with 0.3 ns uncertainty is +0.25 ns with ripple adders and +0.86 ns
+with Kogge-Stone adders.
+The window compare has a cycle of its own and the energy sum P is added in two
+20-bit halves, because with ripple adders both missed the cycle.
 Sync is well above its planned 2,300 cells, mostly in the 32 to 42-bit
 energy, window and divider arithmetic, the CORDIC, and the operand selection
 for five kinds of datapath step.
