@@ -10,7 +10,7 @@ around it.
 Two 16-symbol windows of the training sequence at that lag give the phase,
 gain and frequency through a CORDIC.
 The correlations and the few products run on the shared datapath (owner 1),
-and a burst takes 281 cycles.
+and a burst takes 287 cycles.
 ``model/maa_model/sync.py`` is the bit-exact reference.
 
 Why the core
@@ -210,11 +210,11 @@ Schedule
      - cycles
      - work
    * - search
-     - 200
-     - 10 passes of 18 cycles: one primer read and 16 correlation steps for four lags (lanes 2p and 2p + 1 for lag 4P + p), and one free slot; the squares of the previous pass fill the free slot and the next primer
+     - 206
+     - 10 passes of 18 cycles, each with one primer read, 16 correlation steps for four lags (lanes 2p and 2p + 1 for lag 4P + p) and one free slot, then the last pass's squares and window
    * - window
      - (overlaps)
-     - the four energies of a pass enter the window one a cycle
+     - the four energies of a pass enter the window every second cycle
    * - divide
      - 9
      - eight-bit restoring division
@@ -234,8 +234,10 @@ one read a cycle feeds four lags.
 A sum is visible on ``mac_acc`` four cycles after the step that completes it,
 and for a single cycle, so every capture is timed by a shift register from
 that step.
-The squares of the last pass go into a slot of their own once its sums are
-captured.
+The squares of the previous pass use the free slot and the next pass's
+primer slot, where no correlation step runs.
+The squares of the last pass go into slots of their own, late enough that
+their energies reach the queue after the previous pass's have left it.
 The imbalance is summed one symbol a cycle during the search.
 
 Sync reads words 65 to 102 of the buffer.
@@ -430,5 +432,5 @@ cycles.
    * - ``custom_m2``, ``custom_m3``
      - random codes that are not cyclic, with imbalances off the standard steps
 
-All 20 cases match the model in 281 cycles in both simulators, and a case
+All 20 cases match the model in 287 cycles in both simulators, and a case
 with one wrong expected value is rejected.
