@@ -274,14 +274,15 @@ module maa_tb;
     slot_count++;
   endfunction
 
-  // status the bench can predict for one carrier, -1 where more than one is allowed
+  // Status the bench can predict for one carrier, -1 where more than one is allowed. A later carrier
+  // whose last samples come after the limit but before its front end starts is still measured.
   function automatic int predicted_status(int carrier);
     longint due = strobe_cycle + SAMPLE_TIMEOUT;
 
     if (!active_config[carrier][0]) return STATUS_DISABLED;
     if (!window_predicted[carrier]) return STATUS_NO_WINDOW;
     if (after_cycle[carrier] < 0 && cycle > due + TIMEOUT_MARGIN) return STATUS_TIMEOUT;
-    if (after_cycle[carrier] > due + TIMEOUT_MARGIN) return STATUS_TIMEOUT;
+    if (carrier == 0 && after_cycle[carrier] > due + TIMEOUT_MARGIN) return STATUS_TIMEOUT;
     return -1;
   endfunction
 
@@ -568,13 +569,13 @@ module maa_tb;
       fail($sformatf("read of %03x size %0d got %s, expected ERROR", address, size, result_name(result)));
   endtask
 
-  // The core answers again once its reset has passed the handshake's synchronizers.
-  task automatic wait_core_ready();
+  // Registers answer again once a reset has passed the synchronizers on both sides.
+  task automatic wait_registers();
     logic [31:0] data;
     int result = AHB_ERROR;
 
     for (int attempt = 0; attempt < 40 && result != AHB_OKAY; attempt++) ahb_read(ADDR_ID, data, result);
-    if (result != AHB_OKAY) fail("core registers do not answer after reset");
+    if (result != AHB_OKAY) fail("registers do not answer after a reset");
     else if (data !== ID_VALUE) fail($sformatf("ID reads %08x", data));
   endtask
 
@@ -833,7 +834,7 @@ module maa_tb;
     #2.1ns;
     core_rst_n = 1'b1;
     repeat (2) @(posedge hclk);
-    wait_core_ready();
+    wait_registers();
   endtask
 
   task automatic configure_noise_carriers();
@@ -921,11 +922,11 @@ module maa_tb;
     ahb_write(ADDR_CARRIER, 32'h25, result);
     if (result == AHB_OKAY) expect_read(ADDR_CARRIER, 32'h25);
     else if (result == AHB_ERROR) begin
-      wait_core_ready();
+      wait_registers();
       expect_read(ADDR_CARRIER, 32'h0);
     end
     else fail("write after core reset aborted");
-    wait_core_ready();
+    wait_registers();
     expect_read(ADDR_CTRL, 32'h0);
     expect_read(ADDR_CARRIER + 12'h4, 32'h0);
     expect_read(ADDR_MISSED, 32'h0);
@@ -948,6 +949,7 @@ module maa_tb;
   task automatic bus_reset_run();
     logic [31:0] data;
     logic [31:0] previous;
+    logic [31:0] first_value;
     int result;
 
     load_case("gmsk_perfect");
@@ -973,16 +975,19 @@ module maa_tb;
     repeat (3) @(posedge hclk);
     #0.5ns;
     hresetn = 1'b1;
+
+    // read in the first hclk cycle after the reset: the right value or ERROR
     ahb_read(ADDR_CARRIER + 12'hC, data, result);
     if (result == AHB_OKAY && data !== {25'd0, shadow_config[3]})
-      fail($sformatf("first read after the bus reset gives %08x", data));
-    if (result == AHB_ABORTED) fail("first read after the bus reset aborted");
+      fail($sformatf("read in the first cycle after the bus reset gives OKAY with %08x", data));
+    if (result == AHB_ABORTED) fail("read in the first cycle after the bus reset aborted");
+    wait_registers();
     expect_read(ADDR_CARRIER + 12'hC, {25'd0, shadow_config[3]});
 
     wait (stimulus_done);
     wait_records();
 
-    // write caught by the reset; it lands once or not at all
+    // write caught by the reset, then a write in the first cycle after it
     previous = {25'd0, shadow_config[3]};
     fork
       ahb_write(ADDR_CARRIER + 12'hC, previous ^ 32'h70, result);
@@ -998,11 +1003,21 @@ module maa_tb;
     repeat (2) @(posedge hclk);
     #0.5ns;
     hresetn = 1'b1;
-    ahb_read(ADDR_CARRIER + 12'hC, data, result);
-    if (result == AHB_ABORTED) fail("first read after the second bus reset aborted");
+    first_value = {25'd0, shadow_config[2]} ^ 32'h40;
+    ahb_write(ADDR_CARRIER + 12'h8, first_value, result);
+    wait_registers();
+
     read_okay(ADDR_CARRIER + 12'hC, data);
-    if (data !== previous && data !== (previous ^ 32'h70)) fail($sformatf("CARRIER_CFG[3] reads %08x after a caught write", data));
+    if (data !== previous && data !== (previous ^ 32'h70))
+      fail($sformatf("CARRIER_CFG[3] reads %08x after a write caught by the bus reset", data));
     shadow_config[3] = data[6:0];
+    read_okay(ADDR_CARRIER + 12'h8, data);
+    if (result == AHB_OKAY && data !== first_value)
+      fail($sformatf("write in the first cycle after the bus reset got OKAY, register reads %08x", data));
+    if (result == AHB_ERROR && data !== {25'd0, shadow_config[2]})
+      fail($sformatf("write in the first cycle after the bus reset got ERROR, register reads %08x", data));
+    if (result == AHB_ABORTED) fail("write in the first cycle after the bus reset aborted");
+    shadow_config[2] = data[6:0];
 
     check_quiet(200);
     check_end_registers();
@@ -1031,7 +1046,7 @@ module maa_tb;
 
           delay_ns = 1.3 + 11.0 * phase;
 
-          wait_core_ready();
+          wait_registers();
           if (!write) write_okay(address, 32'h55);
           fork
             begin
@@ -1047,23 +1062,23 @@ module maa_tb;
           join
 
           if (result == AHB_ABORTED) fail("transfer aborted by a core reset");
+          if (result == AHB_ERROR) refused++;
           if (!write) begin
-            if (result == AHB_OKAY && data !== 32'h55 && data !== 32'h0)
+            if (result == AHB_OKAY && data !== 32'h55)
               fail($sformatf("read across a %0d ns reset at %0.1f ns gives %08x", widths[width], delay_ns, data));
             continue;
           end
 
-          wait_core_ready();
+          // A write caught by a core reset leaves the register at its reset value on either side of it.
+          wait_registers();
           read_okay(address, data);
-          if (data !== 32'h0 && data !== value)
-            fail($sformatf("write across a %0d ns reset at %0.1f ns left %08x", widths[width], delay_ns, data));
-          if (result == AHB_ERROR && data !== 32'h0)
-            fail($sformatf("write across a %0d ns reset at %0.1f ns got ERROR but landed", widths[width], delay_ns));
-          if (data === value) landed++;
-          if (result == AHB_ERROR) refused++;
+          if (data !== 32'h0)
+            fail($sformatf("write across a %0d ns reset at %0.1f ns left %08x (%s)", widths[width], delay_ns, data,
+                           result_name(result)));
+          if (result == AHB_OKAY) landed++;
         end
-    note($sformatf("%0d of 24 writes landed after the reset, %0d got ERROR", landed, refused));
-    wait_core_ready();
+    note($sformatf("%0d of 24 writes got OKAY, %0d of 48 transfers got ERROR", landed, refused));
+    wait_registers();
     expect_read(ADDR_CTRL, 32'h0);
   endtask
 

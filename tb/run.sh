@@ -7,14 +7,16 @@ cd "$root" || exit 1
 
 build=build/tb/bench
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
 # build
 mkdir -p "$build"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
   --top-module maa_tb -Mdir "$build/obj" -o maa_tb \
+  "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
