@@ -250,9 +250,16 @@ module maa_detector #(
     store_address = (n <= 8'd60) ? n + 8'd64 : n + 8'd105;
   endfunction
 
+  // Preparation runs on beside the first half of the trellis, and its sample
+  // writes wait for the cycles that the trellis leaves free on survivor 1.
+  logic preparing;
   logic issuing;
+  logic sample_pending;
+  logic sample_store;
+  logic survivor_1_busy;
 
-  assign issuing = (stage == PREPARE) && (issue_symbol < 7'd122) && (issue_word != 2'd3);
+  assign issuing = preparing && (issue_symbol < 7'd122) && (issue_word != 2'd3);
+  assign sample_store = sample_pending && !survivor_1_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,7 +270,7 @@ module maa_detector #(
     end else begin
       event_line <= {event_line[22:0], issuing && issue_word == 2'd0};
       bb_rd_en <= issuing;
-      if (stage == PREPARE) begin
+      if (preparing) begin
         issue_word <= issue_word + 2'd1;
         if (issue_word == 2'd3) begin
           issue_symbol <= issue_symbol + 7'd1;
@@ -345,17 +352,29 @@ module maa_detector #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      preparing <= 1'b0;
       rotate_symbol <= '0;
       write_symbol <= '0;
-    end else if (stage != PREPARE) begin
+      sample_pending <= 1'b0;
+    end else if (stage == SETUP) begin
+      preparing <= (setup_count == 6'd39);
       rotate_symbol <= '0;
       write_symbol <= '0;
+      sample_pending <= 1'b0;
     end else begin
       if (event_line[9]) begin
         rotate_symbol <= rotate_symbol + 7'd1;
       end
       if (event_line[23]) begin
+        sample_pending <= 1'b1;
+      end else if (sample_store) begin
+        sample_pending <= 1'b0;
+      end
+      if (sample_store) begin
         write_symbol <= write_symbol + 7'd1;
+        if (write_symbol == 7'd121) begin
+          preparing <= 1'b0;
+        end
       end
     end
   end
@@ -811,8 +830,9 @@ module maa_detector #(
           end
         end
 
+        // the trellis starts once it is four samples behind preparation
         PREPARE: begin
-          if (write_symbol == 7'd121 && event_line[23]) begin
+          if (write_symbol >= 7'd4) begin
             stage <= FETCH;
             cycle <= '0;
           end
@@ -891,12 +911,12 @@ module maa_detector #(
 
   always_ff @(posedge clk) begin
     if (sample_arrives) begin
-      next_i <= survivor_rdata[0][21:11];
-      next_q <= survivor_rdata[0][10:0];
+      next_i <= survivor_rdata[1][21:11];
+      next_q <= survivor_rdata[1][10:0];
     end
     if ((stage == FETCH && cycle == 3'd3) || end_of_step) begin
-      sample_i <= (stage == FETCH) ? survivor_rdata[0][21:11] : next_i;
-      sample_q <= (stage == FETCH) ? survivor_rdata[0][10:0] : next_q;
+      sample_i <= (stage == FETCH) ? survivor_rdata[1][21:11] : next_i;
+      sample_q <= (stage == FETCH) ? survivor_rdata[1][10:0] : next_q;
     end
   end
 
@@ -936,17 +956,17 @@ module maa_detector #(
       memory_wdata[m] = decision_word[48*m +: 48];
     end
 
-    // samples from preparation
-    if (stage == PREPARE && event_line[23]) begin
-      memory_req[0] = 1'b1;
-      memory_we[0] = 1'b1;
-      memory_addr[0] = store_address(symbol_of(write_symbol));
-      memory_wdata[0] = {26'd0, prepared_i, prepared_q};
+    // samples from preparation, when the trellis leaves survivor 1 free
+    if (sample_store) begin
+      memory_req[1] = 1'b1;
+      memory_we[1] = 1'b1;
+      memory_addr[1] = store_address(symbol_of(write_symbol));
+      memory_wdata[1] = {26'd0, prepared_i, prepared_q};
     end
 
     if (sample_read) begin
-      memory_req[0] = 1'b1;
-      memory_addr[0] = store_address(step_symbol(half, sample_step));
+      memory_req[1] = 1'b1;
+      memory_addr[1] = store_address(step_symbol(half, sample_step));
     end
 
     // decisions of the previous step
@@ -966,18 +986,20 @@ module maa_detector #(
     end
 
     if (trace_write) begin
-      memory_req[1] = 1'b1;
-      memory_we[1] = 1'b1;
-      memory_addr[1] = decoded_address;
-      memory_wdata[1] = {43'd0, decoded_symbol};
+      memory_req[0] = 1'b1;
+      memory_we[0] = 1'b1;
+      memory_addr[0] = decoded_address;
+      memory_wdata[0] = {43'd0, decoded_symbol};
     end
 
     // symbol port, only while idle
     if (stage == IDLE && symbol_rd_en) begin
-      memory_req[1] = 1'b1;
-      memory_addr[1] = store_address(symbol_rd_index);
+      memory_req[0] = 1'b1;
+      memory_addr[0] = store_address(symbol_rd_index);
     end
   end
+
+  assign survivor_1_busy = sample_read || decision_pending || trace_read;
 
   maa_sram_1p_256x48 u_survivor_0 (
     .clk          (clk),
@@ -1019,6 +1041,6 @@ module maa_detector #(
     end
   end
 
-  assign symbol_rd_data = symbol_training[2] ? {4'd0, symbol_bit[2]} : survivor_rdata[1][4:0];
+  assign symbol_rd_data = symbol_training[2] ? {4'd0, symbol_bit[2]} : survivor_rdata[0][4:0];
 
 endmodule

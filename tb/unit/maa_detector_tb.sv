@@ -98,13 +98,13 @@ module maa_detector_tb;
   int samples_seen = 0;
 
   always @(posedge clk) begin
-    if (dut.event_line[23] && dut.memory_req[0] && dut.memory_we[0]) begin
+    if (dut.sample_store) begin
       int n;
-      n = (dut.memory_addr[0] < 8'd192) ? int'(dut.memory_addr[0]) - 64 : int'(dut.memory_addr[0]) - 105;
+      n = (dut.memory_addr[1] < 8'd192) ? int'(dut.memory_addr[1]) - 64 : int'(dut.memory_addr[1]) - 105;
       samples_seen++;
-      if (dut.memory_wdata[0][21:0] !== vector[512 + n][21:0]) begin
+      if (dut.memory_wdata[1][21:0] !== vector[512 + n][21:0]) begin
         if (sample_errors < 5) begin
-          $display("sample %0d: rtl %h model %h", n, dut.memory_wdata[0][21:0], vector[512 + n][21:0]);
+          $display("sample %0d: rtl %h model %h", n, dut.memory_wdata[1][21:0], vector[512 + n][21:0]);
         end
         sample_errors++;
       end
