@@ -115,9 +115,9 @@ and the front end finishes about 26 cycles after word 685 is written.
 Abort and restart
 -----------------
 
-``abort`` takes effect in its own cycle: no request, no datapath operation
-and no burst buffer write is issued from that cycle on, and the front end is
-idle in the next cycle.
+``abort`` takes effect in its own cycle.
+From that cycle on no request, datapath operation or burst buffer write is
+issued, and the front end is idle in the next cycle.
 Words still on their way from the capture port are dropped, because the
 front end marks each request in a three-stage shift register that ``abort``
 clears, and takes only returns that are marked.
@@ -254,3 +254,8 @@ values 4 to 7.
 It compares every lane with a reference accumulator three cycles later,
 about 160,000 comparisons per seed in Verilator and 23,000 in Icarus, and
 rejects a reference that is off by one in a single cycle.
+
+Trial Yosys netlists of the front end and the datapath also passed a few
+cases each in Icarus with the kit's cell, clock gate and SRAM models, their
+unreset flip-flops starting unknown.
+This was a single check by hand and is not part of the script.

@@ -99,8 +99,8 @@ A CORDIC in vectoring mode takes each of A and B to an angle in units of
 If x < 0 it starts from (-x, -y) with angle 32768.
 Then for i = 0 to 15, with arithmetic shifts:
 
-* y >= 0: x += y >> i, y -= x >> i, angle += atan_i,
-* y < 0: x -= y >> i, y += x >> i, angle -= atan_i,
+* if y >= 0, x += y >> i, y -= x >> i and angle += atan_i,
+* if y < 0, x -= y >> i, y += x >> i and angle -= atan_i,
 
 where both updates use the old x and y, and atan_i is 8192, 4836, 2555, 1297,
 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
@@ -396,7 +396,7 @@ windows.
 The frequency is the weak result.
 The two windows share ten symbols, so only six symbols at each end carry the
 turn, and with 5% EVM the estimate is off by about 60 Hz RMS.
-That is close to what any estimate from these 22 symbols can do: a
+That is close to what any estimate from these 22 symbols can do, since a
 least-squares slope over 22 independent symbol phases has a variance only 13%
 lower than the window difference.
 Over the 74 symbols from the midamble to a tail, 60 Hz turns the signal by
@@ -434,3 +434,6 @@ cycles.
 
 All 20 cases match the model in 287 cycles in both simulators, and a case
 with one wrong expected value is rejected.
+A trial Yosys netlist of sync also passed three of the cases in Icarus with
+the kit's cell models, its unreset flip-flops starting unknown.
+This was a single check by hand and is not part of the script.
