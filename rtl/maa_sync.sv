@@ -60,7 +60,7 @@ module maa_sync (
     end
   end
 
-  // Fixed tables, from the model's sync.py
+  // Constant tables, as in the model
   function automatic logic [15:0] arctangent(input logic [3:0] i);
     case (i)
       4'd0:  return 16'd8192;
@@ -141,7 +141,7 @@ module maa_sync (
     return value[15:0];
   endfunction
 
-  // Search schedule: per pass, one primer read, 16 correlation steps, one free slot
+  // Search schedule, 18 cycles a pass
   logic [3:0] pass;
   logic [4:0] position;
   logic       search_reads;
@@ -171,7 +171,7 @@ module maa_sync (
 
   assign refine_reads = (state == REFINE) && (refine_k <= 5'd23);
 
-  // Commands, carried with the reads to the cycle their data arrives
+  // Commands, delayed with the reads
   typedef struct packed {
     logic       prime;
     logic       step;
@@ -369,7 +369,7 @@ module maa_sync (
     end
   end
 
-  // Captures, four cycles after the issue that completes a result
+  // Result captures
   logic [3:0] capture_corr;
   logic [3:0] capture_energy;
   logic [3:0] capture_refine;
@@ -436,7 +436,8 @@ module maa_sync (
     end else begin
       compare <= push;
 
-      // The first window of the range always wins, so the best registers need no other start value.
+      // The first window of the range always wins, so the best registers
+      // need no other start value.
       better <= compare && pushed >= 6'(CENTRE_LOW + 3) && pushed <= 6'(CENTRE_HIGH + 3)
                 && (window > best_window || pushed == 6'(CENTRE_LOW + 3));
 
@@ -538,7 +539,7 @@ module maa_sync (
 
   assign fine_count = 3'(ratio_final >= 7'd7) + 3'(ratio_final >= 7'd20) + 3'(ratio_final >= 7'd36) + 3'(ratio_final >= 7'd54);
 
-  // Code imbalance between the windows, one training symbol a cycle during the search
+  // Code imbalance, one symbol a cycle
   logic [4:0]        imbalance_k;
   logic signed [9:0] imbalance;
   logic signed [5:0] weight;
@@ -599,7 +600,7 @@ module maa_sync (
     end
   end
 
-  // CORDIC, vectoring, early window then late window
+  // CORDIC on A, then B
   logic signed [22:0] x;
   logic signed [22:0] y;
   logic [15:0]        z;
