@@ -64,6 +64,7 @@ module maa_detector #(
   // burst constants
   // ------------------------------------------------------------------
 
+  logic [1:0]         kind;
   logic [25:0]        training;
   logic signed [15:0] tap_window [6];
   logic [4:0]         word_offset;
@@ -90,6 +91,7 @@ module maa_detector #(
 
   always_ff @(posedge clk) begin
     if (stage == IDLE && start) begin
+      kind <= modulation;
       training <= tsc_table[26*tsc +: 26];
       word_offset <= centre[5:1];
       for (int p = 0; p < 6; p++) begin
@@ -124,17 +126,17 @@ module maa_detector #(
   endfunction
 
   // feedback magnitudes in 1/16 level by code 1 to 10
-  function automatic logic [7:0] magnitude(input logic [1:0] kind, input logic [3:0] code);
+  function automatic logic [7:0] magnitude(input logic [1:0] form, input logic [3:0] code);
     logic [7:0] table_entry [4][10];
     table_entry[0] = '{8'd128, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0};
     table_entry[1] = '{8'd160, 8'd148, 8'd113, 8'd61, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0};
     table_entry[2] = '{8'd16, 8'd48, 8'd80, 8'd23, 8'd45, 8'd68, 8'd91, 8'd113, 8'd51, 8'd36};
     table_entry[3] = '{8'd16, 8'd48, 8'd80, 8'd23, 8'd45, 8'd68, 8'd91, 8'd113, 8'd72, 8'd51};
-    magnitude = table_entry[kind][code - 4'd1];
+    magnitude = table_entry[form][code - 4'd1];
   endfunction
 
-  function automatic logic [23:0] normalizer(input logic [1:0] kind);
-    case (kind)
+  function automatic logic [23:0] normalizer(input logic [1:0] form);
+    case (form)
       2'd0:    normalizer = 24'd8388608;
       2'd1:    normalizer = 24'd10485760;
       2'd2:    normalizer = 24'd3315888;
@@ -148,7 +150,7 @@ module maa_detector #(
   logic signed [6:0] tap_position;
 
   always_comb begin
-    case (modulation)
+    case (kind)
       2'd0:    rotation_step = 4'sd4;
       2'd1:    rotation_step = 4'sd3;
       2'd2:    rotation_step = 4'sd2;
@@ -201,7 +203,7 @@ module maa_detector #(
       // restoring division, one quotient bit per cycle
       if (setup_count == 6'd14) begin
         divisor <= lane_acc(0)[29:14];
-        dividend <= normalizer(modulation);
+        dividend <= normalizer(kind);
         remainder <= '0;
       end
       if (setup_count >= 6'd15 && setup_count <= 6'd38) begin
@@ -471,8 +473,8 @@ module maa_detector #(
         mac_b[127:112] <= lookup_cosine;
       end
       for (int k = 1; k <= 4; k++) begin
-        mac_a[16*k +: 16] <= isi_table[16*(5*modulation + k) +: 16];
-        mac_b[16*k +: 16] <= 16'(magnitude(modulation, 4'(setup_count) + 4'd1));
+        mac_a[16*k +: 16] <= isi_table[16*(5*kind + k) +: 16];
+        mac_b[16*k +: 16] <= 16'(magnitude(kind, 4'(setup_count) + 4'd1));
       end
       mac_a[95:80] <= setup_count[0] ? sync_freq : sync_phase;
       mac_b[95:80] <= setup_count[0] ? 16'd27 : 16'd32;
@@ -557,7 +559,7 @@ module maa_detector #(
       maa_feedback_code #(
         .DISTANCE(k + 1)
       ) u_code (
-        .modulation(modulation),
+        .modulation(kind),
         .half      (half),
         .entry     (entries[6*k +: 6]),
         .code_i    (code_i[k]),
@@ -610,7 +612,7 @@ module maa_detector #(
       logic [3:0] code_q;
 
       maa_slicer u_slicer (
-        .modulation(modulation),
+        .modulation(kind),
         .subset    (p[0]),
         .sample_i  (cancelled_i[q]),
         .sample_q  (cancelled_q[q]),
@@ -648,7 +650,7 @@ module maa_detector #(
       logic signed [17:0] value;
 
       maa_branch_metric u_branch_metric (
-        .modulation(modulation),
+        .modulation(kind),
         .sample_i  (sliced_sample_i[q]),
         .sample_q  (sliced_sample_q[q]),
         .code_i    (sliced_code_i[q][p]),
