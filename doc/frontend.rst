@@ -157,10 +157,9 @@ Words 168 to 511 are never written or read.
 Size and timing
 ---------------
 
-Every wide register bank sits behind its own ``maa_clock_gate`` with
-``scan_en`` as test enable.
-These are the window, each FIFO entry, the operands, the filter outputs and
-the second write word.
+The wide register banks (the window, each FIFO entry, the operands, the
+filter outputs and the second write word) are written with enables, so that
+synthesis gives each of them its own clock gate, as in every unit.
 
 .. list-table:: trial synthesis (Yosys with ``-booth``, ABC at 9 ns, slow corner library), then OpenROAD fanout repair without placement
    :header-rows: 1
@@ -212,9 +211,9 @@ Verification
 
 ``tb/unit/run_frontend.sh`` writes vectors with ``tb/unit/frontend_vectors.py``
 into ``build/frontend/``, builds ``tb/unit/maa_frontend_tb.sv`` with the
-front end, the datapath, the wrappers and the kit's SRAM and cell models in
-Verilator and in Icarus (four-state), and compares all 168 words of each case
-with the model.
+front end, the datapath, the wrappers and the kit's SRAM model in Verilator
+and in Icarus (four-state), and compares all 168 words of each case with the
+model.
 The bench also checks every capture request against ``after_snapshot``, that
 the other datapath clients never reach a lane, the ``waiting`` flag and the
 cycle budget of 880.

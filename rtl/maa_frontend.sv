@@ -183,18 +183,12 @@ module maa_frontend (
   end
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_fifo
-    logic        entry_clk;
     logic [31:0] word;
 
-    maa_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (fifo_push && fifo_write[1:0] == 2'(entry)),
-      .test_enable(scan_en),
-      .gated_clk  (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      word <= cap_rd_data;
+    always_ff @(posedge clk) begin
+      if (fifo_push && fifo_write[1:0] == 2'(entry)) begin
+        word <= cap_rd_data;
+      end
     end
 
     assign fifo[entry] = word;
@@ -276,20 +270,14 @@ module maa_frontend (
 
   // Sample window, shifted by one word per fill or filter step
   logic [31:0] window [SPAN];
-  logic        window_clk;
 
-  maa_clock_gate u_window_gate (
-    .clk        (clk),
-    .enable     (stepping && !rotate_step),
-    .test_enable(scan_en),
-    .gated_clk  (window_clk)
-  );
-
-  always_ff @(posedge window_clk) begin
-    for (int j = 0; j < SPAN - 1; j++) begin
-      window[j] <= window[j + 1];
+  always_ff @(posedge clk) begin
+    if (stepping && !rotate_step) begin
+      for (int j = 0; j < SPAN - 1; j++) begin
+        window[j] <= window[j + 1];
+      end
+      window[SPAN - 1] <= fifo_head;
     end
-    window[SPAN - 1] <= fifo_head;
   end
 
   // Pre-added tap pairs, halved with floor
@@ -362,24 +350,15 @@ module maa_frontend (
     end
   end
 
-  logic operand_clk;
-
-  maa_clock_gate u_operand_gate (
-    .clk        (clk),
-    .enable     (stepping && state == RUN),
-    .test_enable(scan_en),
-    .gated_clk  (operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
-    if (filter_step) begin
+  always_ff @(posedge clk) begin
+    if (stepping && filter_step) begin
       for (int o = 0; o < 4; o++) begin
         operand_a[o] <= filter_table[16*step[2:0] +: 16];
       end
       for (int lane = 0; lane < 8; lane++) begin
         operand_b[lane] <= pair[lane];
       end
-    end else begin
+    end else if (stepping && rotate_step) begin
       for (int o = 0; o < 4; o++) begin
         if (step == 4'd8) begin
           operand_a[o] <= cosine(angle[o]);
@@ -418,18 +397,11 @@ module maa_frontend (
     end
   end
 
-  logic filtered_clk;
-
-  maa_clock_gate u_filtered_gate (
-    .clk        (clk),
-    .enable     (filter_done[3]),
-    .test_enable(scan_en),
-    .gated_clk  (filtered_clk)
-  );
-
-  always_ff @(posedge filtered_clk) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      filtered[lane] <= sat16((40'(signed'(mac_acc[40*lane +: 35])) + 40'sd8192) >>> 14);
+  always_ff @(posedge clk) begin
+    if (filter_done[3]) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        filtered[lane] <= sat16((40'(signed'(mac_acc[40*lane +: 35])) + 40'sd8192) >>> 14);
+      end
     end
   end
 
@@ -475,17 +447,10 @@ module maa_frontend (
     end
   end
 
-  logic second_clk;
-
-  maa_clock_gate u_second_gate (
-    .clk        (clk),
-    .enable     (rotate_done[3]),
-    .test_enable(scan_en),
-    .gated_clk  (second_clk)
-  );
-
-  always_ff @(posedge second_clk) begin
-    second_word <= {rotated[4], rotated[5], rotated[6], rotated[7]};
+  always_ff @(posedge clk) begin
+    if (rotate_done[3]) begin
+      second_word <= {rotated[4], rotated[5], rotated[6], rotated[7]};
+    end
   end
 
   // Read port owners: 1 sync, 2 detector, 3 fit

@@ -3,17 +3,15 @@
 cd "$(dirname "$0")/../.." || exit 1
 out=build/frontend
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $out
 failed=0
 
 python3 tb/unit/frontend_vectors.py $out/vectors || exit 1
 python3 tb/unit/sync_vectors.py $out/sync_vectors || exit 1
 
-verilator --binary -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timing \
+verilator --binary -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-DECLFILENAME --timing \
   --top-module maa_frontend_tb -Mdir $out/frontend_obj -o frontend_tb \
   tb/unit/maa_frontend_tb.sv rtl/maa_frontend.sv rtl/maa_mac.sv rtl/maa_sram_1p_512x64.sv \
-  rtl/maa_clock_gate.sv $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   > $out/frontend_build.log 2>&1 || { echo "FAIL front-end bench build"; exit 1; }
 
@@ -29,7 +27,6 @@ verilator --binary -j 2 -Wno-fatal --timing \
 # the same benches in Icarus, four-state
 iverilog -g2012 -o $out/frontend_tb.vvp \
   tb/unit/maa_frontend_tb.sv rtl/maa_frontend.sv rtl/maa_mac.sv rtl/maa_sram_1p_512x64.sv \
-  rtl/maa_clock_gate.sv $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   > $out/frontend_icarus.log 2>&1 || { echo "FAIL front-end bench build in Icarus"; exit 1; }
 iverilog -g2012 -o $out/sync_tb.vvp tb/unit/maa_sync_tb.sv rtl/maa_sync.sv rtl/maa_mac.sv \
