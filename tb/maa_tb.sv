@@ -18,6 +18,22 @@ module maa_tb;
   localparam logic [31:0] ID_VALUE      = 32'h4D41_4101;
   localparam logic [31:0] CARRIER_MASK  = 32'h0000_0077;
 
+  // default tables, the reset values of the table registers
+  localparam logic [25:0] TSC_DEFAULT [8] = '{26'h097_0897, 26'h0B7_78B7, 26'h10E_E90E, 26'h11E_D11E,
+                                              26'h06B_906B, 26'h13A_C13A, 26'h29F_629F, 26'h3BC_4BBC};
+  localparam int FILTER_DEFAULT [8] = '{-10, -117, -247, 2, 1105, 3135, 5469, 7047};
+  localparam int ISI_DEFAULT [5] = '{16384, 9720, 1649, 7, -1};
+  localparam int PULSE0_DEFAULT [41] = '{16384, 16330, 16168, 15901, 15534, 15074, 14527, 13904,
+                                         13215, 12470, 11682, 10863, 10024, 9178, 8335, 7506,
+                                         6701, 5928, 5194, 4506, 3867, 3282, 2752, 2277,
+                                         1857, 1490, 1175, 907, 683, 500, 352, 235,
+                                         145, 78, 30, -4, -25, -38, -43, -44,
+                                         -42};
+  localparam int PULSE1_DEFAULT [25] = '{1011, 1006, 990, 964, 928, 885, 833, 776,
+                                         715, 650, 584, 518, 453, 390, 331, 276,
+                                         226, 181, 142, 109, 80, 57, 38, 24,
+                                         12};
+
   // records
   localparam logic [7:0] HEADER_CODE = 8'hEA;
   localparam int STATUS_OK        = 0;
@@ -1111,27 +1127,12 @@ module maa_tb;
       expect_read(ADDR_CARRIER + 12'(4 * k), 32'h0);
       expect_read(ADDR_BURST + 12'(4 * k), 32'h0);
     end
-    for (int t = 0; t < 8; t++) begin
-      read_okay(ADDR_TSC + 12'(4 * t), data);
-      if (data[31:26] != 0) fail($sformatf("TSC[%0d] reads %08x", t, data));
-    end
-    for (int i = 0; i < 8; i++) begin
-      read_okay(ADDR_FILTER + 12'(4 * i), data);
-      if (data[31:16] != 0) fail($sformatf("FILTER[%0d] reads %08x", i, data));
-    end
+    for (int t = 0; t < 8; t++) expect_read(ADDR_TSC + 12'(4 * t), {6'd0, TSC_DEFAULT[t]});
+    for (int i = 0; i < 8; i++) expect_read(ADDR_FILTER + 12'(4 * i), {16'd0, 16'(FILTER_DEFAULT[i])});
     for (int m = 0; m < 4; m++)
-      for (int k = 0; k < 5; k++) begin
-        read_okay(ADDR_ISI + 12'(32 * m + 4 * k), data);
-        if (data[31:16] != 0) fail($sformatf("ISI[%0d][%0d] reads %08x", m, k, data));
-      end
-    for (int q = 0; q <= 40; q++) begin
-      read_okay(ADDR_PULSE0 + 12'(4 * q), data);
-      if (data[31:16] != 0) fail($sformatf("PULSE0[%0d] reads %08x", q, data));
-    end
-    for (int q = 0; q <= 24; q++) begin
-      read_okay(ADDR_PULSE1 + 12'(4 * q), data);
-      if (data[31:16] != 0) fail($sformatf("PULSE1[%0d] reads %08x", q, data));
-    end
+      for (int k = 0; k < 5; k++) expect_read(ADDR_ISI + 12'(32 * m + 4 * k), {16'd0, 16'(ISI_DEFAULT[k])});
+    for (int q = 0; q <= 40; q++) expect_read(ADDR_PULSE0 + 12'(4 * q), {16'd0, 16'(PULSE0_DEFAULT[q])});
+    for (int q = 0; q <= 24; q++) expect_read(ADDR_PULSE1 + 12'(4 * q), {16'd0, 16'(PULSE1_DEFAULT[q])});
 
     // read and write of every RW register
     write_okay(ADDR_CTRL, 32'hFFFF_FFFF);
