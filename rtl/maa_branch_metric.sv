@@ -1,35 +1,41 @@
-// Branch metric 2 Re(a* y) - 16 |a|^2 for one sliced point
+// Branch metrics 2 Re(a* y) - 16 |a|^2 of both subsets of one predecessor
 module maa_branch_metric (
   input  logic [1:0]         modulation,
   input  logic signed [10:0] sample_i,
   input  logic signed [10:0] sample_q,
-  input  logic [3:0]         code_i,
-  input  logic [3:0]         code_q,
-  output logic signed [17:0] metric
+  input  logic [3:0]         code_i [2],
+  input  logic [3:0]         code_q [2],
+  output logic signed [17:0] metric [2]
 );
 
-  // level times sample by shift and add, levels 1, 3, 5, 7, 8 and 10
-  function automatic logic signed [15:0] scaled(input logic signed [10:0] y, input logic [1:0] modulation, input logic [2:0] code);
+  // sample times the alphabet levels, by shift and add: 8 (GMSK), 7 and 10
+  // (8PSK), 1, 3 and 5 (QAM)
+  function automatic void level_products(input logic signed [10:0] y, input logic [1:0] form,
+                                         output logic signed [15:0] product [3]);
     logic signed [15:0] wide;
     wide = 16'(y);
-    scaled = '0;
-    case (modulation)
-      2'd0: if (code == 3'd1) scaled = wide <<< 3;
+    case (form)
+      2'd0: begin
+        product[0] = wide <<< 3;
+        product[1] = '0;
+        product[2] = '0;
+      end
       2'd1: begin
-        if (code == 3'd1) scaled = (wide <<< 3) - wide;
-        if (code == 3'd2) scaled = (wide <<< 3) + (wide <<< 1);
+        product[0] = (wide <<< 3) - wide;
+        product[1] = (wide <<< 3) + (wide <<< 1);
+        product[2] = '0;
       end
       default: begin
-        if (code == 3'd1) scaled = wide;
-        if (code == 3'd2) scaled = (wide <<< 1) + wide;
-        if (code == 3'd3) scaled = (wide <<< 2) + wide;
+        product[0] = wide;
+        product[1] = (wide <<< 1) + wide;
+        product[2] = (wide <<< 2) + wide;
       end
     endcase
   endfunction
 
-  function automatic logic [10:0] energy(input logic [1:0] modulation, input logic [2:0] code);
+  function automatic logic [10:0] energy(input logic [1:0] form, input logic [2:0] code);
     energy = '0;
-    case (modulation)
+    case (form)
       2'd0: if (code == 3'd1) energy = 11'd1024;
       2'd1: begin
         if (code == 3'd1) energy = 11'd784;
@@ -43,29 +49,27 @@ module maa_branch_metric (
     endcase
   endfunction
 
-  logic signed [15:0] product_i;
-  logic signed [15:0] product_q;
-  logic signed [17:0] correlation;
-  logic [11:0]        power;
+  function automatic logic signed [17:0] signed_product(input logic signed [15:0] product [3], input logic [3:0] code);
+    logic signed [17:0] value;
+    value = (code[2:0] == 3'd0) ? 18'sd0 : 18'(product[code[1:0] - 2'd1]);
+    signed_product = code[3] ? -value : value;
+  endfunction
 
-  assign product_i = scaled(sample_i, modulation, code_i[2:0]);
-  assign product_q = scaled(sample_q, modulation, code_q[2:0]);
+  logic signed [15:0] product_i [3];
+  logic signed [15:0] product_q [3];
 
   always_comb begin
-    correlation = '0;
-    if (code_i[3]) begin
-      correlation = correlation - 18'(product_i);
-    end else begin
-      correlation = correlation + 18'(product_i);
-    end
-    if (code_q[3]) begin
-      correlation = correlation - 18'(product_q);
-    end else begin
-      correlation = correlation + 18'(product_q);
-    end
+    level_products(sample_i, modulation, product_i);
+    level_products(sample_q, modulation, product_q);
   end
 
-  assign power = 12'(energy(modulation, code_i[2:0])) + 12'(energy(modulation, code_q[2:0]));
-  assign metric = (correlation <<< 1) - 18'($signed({1'b0, power}));
+  for (genvar p = 0; p < 2; p++) begin : g_subset
+    logic signed [17:0] correlation;
+    logic [11:0]        power;
+
+    assign correlation = signed_product(product_i, code_i[p]) + signed_product(product_q, code_q[p]);
+    assign power = 12'(energy(modulation, code_i[p][2:0])) + 12'(energy(modulation, code_q[p][2:0]));
+    assign metric[p] = (correlation <<< 1) - 18'($signed({1'b0, power}));
+  end
 
 endmodule

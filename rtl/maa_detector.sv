@@ -646,21 +646,21 @@ module maa_detector #(
   assign slot = ~cycle[0];
 
   for (genvar q = 0; q < WIDTH; q++) begin : g_branch
-    for (genvar p = 0; p < 2; p++) begin : g_subset
-      logic signed [17:0] value;
+    logic signed [17:0] value [2];
 
-      maa_branch_metric u_branch_metric (
-        .modulation(kind),
-        .sample_i  (sliced_sample_i[q]),
-        .sample_q  (sliced_sample_q[q]),
-        .code_i    (sliced_code_i[q][p]),
-        .code_q    (sliced_code_q[q][p]),
-        .metric    (value)
-      );
+    maa_branch_metric u_branch_metric (
+      .modulation(kind),
+      .sample_i  (sliced_sample_i[q]),
+      .sample_q  (sliced_sample_q[q]),
+      .code_i    (sliced_code_i[q]),
+      .code_q    (sliced_code_q[q]),
+      .metric    (value)
+    );
 
-      always_ff @(posedge clk) begin
-        if (stage == TRELLIS && cycle >= 3'd3 && cycle < 3'(BATCHES + 3)) begin
-          branch[slot][q][p] <= value;
+    always_ff @(posedge clk) begin
+      if (stage == TRELLIS && cycle >= 3'd3 && cycle < 3'(BATCHES + 3)) begin
+        for (int p = 0; p < 2; p++) begin
+          branch[slot][q][p] <= value[p];
           branch_symbol[slot][q][p] <= sliced_index[q][p];
         end
       end
