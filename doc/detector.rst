@@ -132,9 +132,16 @@ lanes (four real products for each of its two outputs).
 The filter leaves every fourth cycle free on the lanes, and that cycle carries
 the rotation (lanes 0 to 3) of one symbol and the normalization (lanes 4 and
 5) of an older one.
-A symbol's sample is written 23 cycles after its first read, so preparation
-takes 40 + 4 x 122 + 24 = 552 cycles.
-Every multiplier operand comes from a register in the detector.
+A symbol's sample is ready 23 cycles after its first read and is written to
+``u_survivor_1`` in the next cycle that the trellis leaves free (at most two
+cycles later).
+Every multiplier operand comes from a register in the detector, and the
+modulation is captured at ``start``.
+
+Preparation runs beside the first half of the trellis.
+The trellis starts once four samples are stored, and because a step (8 cycles)
+is slower than a prepared symbol (4 cycles), the sample of the next step is
+always stored before it is read.
 
 Trellis
 -------
@@ -353,17 +360,18 @@ Decisions of states 0-7 go to ``u_survivor_0`` and of states 8-15 to
      - half 1 decisions, step i (symbol 60 - i)
      - half 1 decisions
    * - 64-124
-     - prepared sample of symbol n at 64 + n (I at bits 21:11, Q at 10:0)
      - decided symbol n at 64 + n (bits 4:0)
+     - prepared sample of symbol n at 64 + n (I at bits 21:11, Q at 10:0)
    * - 128-188
      - half 2 decisions, step i (symbol 87 + i) at 128 + i
      - half 2 decisions
    * - 192-252
-     - prepared sample of symbol n at n + 105
      - decided symbol n at n + 105
+     - prepared sample of symbol n at n + 105
 
-The decisions of a step are written one cycle after the sample read of the next
-step, so the single port never sees two requests in one cycle.
+In a step, the next step's sample is read from ``u_survivor_1`` in cycle 0 and
+the previous step's decisions are written in cycle 1.
+Sample writes from preparation take any other cycle.
 
 Traceback
 ---------
@@ -373,7 +381,7 @@ states 1 to 15 in turn against the best so far (sign of the 20-bit difference,
 15 cycles).
 The traceback then reads one step every second cycle from both memories,
 starting at step 60, and in the cycles between it writes the symbol decoded
-two cycles earlier.
+two cycles earlier into ``u_survivor_0``.
 From state s and its decision (x, symbol), the symbol is stored and the
 previous state is 2(s & 7) + x.
 A half takes 126 cycles.
@@ -381,7 +389,7 @@ A half takes 126 cycles.
 Symbol port
 -----------
 
-While the detector is idle, ``symbol_rd_en`` reads ``u_survivor_1`` at the
+While the detector is idle, ``symbol_rd_en`` reads ``u_survivor_0`` at the
 symbol's address, so the data arrives three cycles later as the interface
 requires.
 Symbols 61 to 86 are answered from the training code captured at
@@ -397,22 +405,23 @@ Cycles
    * - phase
      - ``NUM_ACS`` = 8
      - ``NUM_ACS`` = 16
-   * - setup and preparation
-     - 552
-     - 552
-   * - trellis, 2 x (4 + 61 steps)
-     - 984
-     - 740
-   * - best state and traceback, 2 x (15 + 126)
-     - 282
-     - 282
+   * - setup, and preparation up to the fourth sample
+     - 77
+     - 77
+   * - half 1: trellis (4 + 61 steps), best state, traceback
+     - 633
+     - 511
+   * - half 2: the same
+     - 633
+     - 511
    * - total, start to done (measured)
-     - 1,816
-     - 1,572
+     - 1,346
+     - 1,102
 
+The rest of preparation (about 475 cycles) is hidden under half 1.
 The plan budgeted 836 cycles (450 + 256 + 130).
 The excess comes from the per-survivor feedback loop, which sets the step
-length, and from the traceback's shared port.
+length, and from the traceback sharing the survivor ports.
 
 Verification
 ------------
