@@ -4,12 +4,18 @@ WORK := $(ROOT)/build/flow
 VARIANT ?= base
 RESULTS := $(WORK)/results/ihp-sg13g2/maa/$(VARIANT)
 LOGS := $(WORK)/logs/ihp-sg13g2/maa/$(VARIANT)
+REPORTS := $(WORK)/reports/ihp-sg13g2/maa/$(VARIANT)
+PLACED := $(RESULTS)/3_3_place_gp.odb
 export NUM_CORES ?= 8
+SHELL := /bin/bash
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
        WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
+OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+           openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final gds flow-ci flow-checks cells clean-flow
+.PHONY: synth floorplan place cts route final gds cells flow-ci flow-checks timing check-floorplan \
+        check-floorplan-bad clean-flow
 
 synth:
 	$(ORFS) synth
@@ -18,9 +24,9 @@ floorplan:
 	$(ORFS) floorplan
 
 place:
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) $(PLACED)
 
-# later stages, run by the stock ORFS steps until their own hooks are written
+# later stages run the stock ORFS steps with the hooks of flow/config.mk
 cts:
 	$(ORFS) cts
 
@@ -38,13 +44,25 @@ cells:
 	$(MAKE) VARIANT=cells SYNTH_HIERARCHICAL=1 synth
 
 flow-checks:
-	openroad -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/checks.tcl 2>&1 | tee $(LOGS)/flow_checks.log
+	MAA_MODE=func $(OPENROAD) $(ROOT)/flow/checks.tcl 2>&1 | tee $(LOGS)/checks_func.log; exit $${PIPESTATUS[0]}
+	MAA_MODE=shift $(OPENROAD) $(ROOT)/flow/checks.tcl 2>&1 | tee $(LOGS)/checks_shift.log; exit $${PIPESTATUS[0]}
+
+timing:
+	$(OPENROAD) $(ROOT)/flow/report_timing.tcl 2>&1 | tee $(REPORTS)/timing_place.txt; exit $${PIPESTATUS[0]}
+
+check-floorplan:
+	$(OPENROAD) -python $(ROOT)/scripts/check_floorplan.py $(PLACED)
+
+# The floorplan check must refuse a copy of the placed design with one ring turned away from its channel.
+check-floorplan-bad:
+	mkdir -p $(WORK)/tests
+	$(OPENROAD) -python $(ROOT)/tests/floorplan/turned_macro.py $(PLACED) $(WORK)/tests/turned_macro.odb
+	! $(OPENROAD) -python $(ROOT)/scripts/check_floorplan.py $(WORK)/tests/turned_macro.odb \
+	  $(RESULTS)/2_floorplan.odb > $(WORK)/tests/turned_macro.log 2>&1
+	grep -q "FAIL ring2 has its pins facing east" $(WORK)/tests/turned_macro.log
 
 flow-ci: place
-	$(MAKE) flow-checks
-	openroad -exit -no_init -python $(ROOT)/scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb
-	$(MAKE) -s check-floorplan-bad
+	$(MAKE) flow-checks check-floorplan check-floorplan-bad timing
 
 clean-flow:
-	rm -rf $(WORK)/results/ihp-sg13g2/maa/$(VARIANT) $(WORK)/logs/ihp-sg13g2/maa/$(VARIANT) \
-	       $(WORK)/objects/ihp-sg13g2/maa/$(VARIANT) $(WORK)/reports/ihp-sg13g2/maa/$(VARIANT)
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/ihp-sg13g2/maa/$(VARIANT)

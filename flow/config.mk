@@ -6,7 +6,8 @@ export DESIGN_NICKNAME = maa
 export PLATFORM = ihp-sg13g2
 
 # sources and constraints
-export VERILOG_FILES = $(sort $(wildcard $(MAA_ROOT)/rtl/*.sv))
+MAA_RTL ?= $(MAA_ROOT)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(MAA_RTL)/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(MAA_ROOT)/constraints/func.sdc
 export MAA_SDC_FUNC = $(MAA_ROOT)/constraints/func.sdc
@@ -31,6 +32,7 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 # synthesis
 export SYNTH_SCRIPT = $(MAA_ROOT)/flow/synth.tcl
 export ABC_AREA = 1
+export SYNTH_MEMORY_MAX_BITS = 16384
 export ABC_CLOCK_PERIOD_IN_PS = 9615
 export MAA_CLOCK_GATE_MIN_BITS = 4
 export SYNTH_KEEP_MODULES = maa_ahb maa_regs maa_sequencer maa_capture maa_frontend maa_mac maa_sync \
@@ -52,6 +54,7 @@ export POST_PDN_TCL = $(MAA_ROOT)/flow/supply_check.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(MAA_ROOT)/flow/stitch.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

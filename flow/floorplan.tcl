@@ -94,11 +94,9 @@ foreach key {burst0 burst1} {
 }
 
 # north strip, pins south
-# The strip is bottom-aligned on the reference, so that every pin edge and supply band of the strip lies on one line.
 lassign [size_of [dict get $macros reference]] reference_width reference_height
 lassign [size_of [dict get $macros survivor1]] survivor_width survivor_height
 lassign [size_of [dict get $macros trace]] trace_length trace_depth
-set north_y [expr {$core_y1 - $spacing - $reference_height - $row_height}]
 set strip_end [expr {$strip_x + $reference_width + 2 * $survivor_width + 3 * $spacing}]
 set survivor_fits [expr {$strip_end <= $core_x1 - $spacing}]
 set north_keys {reference survivor0}
@@ -107,7 +105,8 @@ if {$survivor_fits} {
 }
 set x $strip_x
 foreach key $north_keys {
-  place_at [dict get $macros $key] $x $north_y R0
+  lassign [size_of [dict get $macros $key]] width height
+  place_at [dict get $macros $key] $x [expr {$core_y1 - $spacing - $height - $row_height}] R0
   set x [expr {[right_of [dict get $macros $key]] + $spacing}]
 }
 

@@ -1,7 +1,6 @@
 # Scan flops and clock gate test enables
 
 # The kit's scan flop replacement crashes once the power grid exists, so this runs before the floorplan.
-set_dft_config -max_chains 8 -clock_mixing clock_mix
 scan_replace
 
 # clock gate test enables

@@ -1,0 +1,47 @@
+# Setup timing of the placed maa at the slow corner, with the worst endpoints and their units
+
+read_db $::env(MAA_PLACED)
+foreach lib [glob $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib] {
+  read_liberty $lib
+}
+read_sdc $::env(MAA_ROOT)/constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+report_tns
+report_wns
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+
+# The unit is the first level of the flattened instance name.
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_[a-z0-9_]+)} $name -> unit]} {
+    return $unit
+  }
+  return top
+}
+
+puts "\nworst endpoints"
+puts [format "%-4s %9s  %-10s %-10s %s" rank slack end_unit start_unit "endpoint <- startpoint"]
+set rank 0
+foreach path [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+  set end_pin [get_property $path endpoint]
+  set start_pin [get_property $path startpoint]
+  puts [format "%-4d %9.3f  %-10s %-10s %s <- %s" [incr rank] [get_property $path slack] [unit_of $end_pin] \
+    [unit_of $start_pin] [get_full_name $end_pin] [get_full_name $start_pin]]
+}
+
+# cells and area
+set cells 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts [format "\nstandard cells %d, area %.0f um2" $cells $area]
