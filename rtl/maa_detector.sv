@@ -178,8 +178,8 @@ module maa_detector #(
   always_ff @(posedge clk) begin
     if (stage == SETUP) begin
       if (setup_count >= 6'd4 && setup_count <= 6'd9) begin
-        tap_real[setup_count-6'd4] <= 16'((lane_acc(7) + 40'd8192) >> 14);
-        tap_imag[setup_count-6'd4] <= 16'((lane_acc(6) + 40'd8192) >> 14);
+        tap_real[3'(setup_count - 6'd4)] <= 16'((lane_acc(7) + 40'd8192) >> 14);
+        tap_imag[3'(setup_count - 6'd4)] <= 16'((lane_acc(6) + 40'd8192) >> 14);
       end
 
       // feedback terms, one lane per ISI term
@@ -533,8 +533,8 @@ module maa_detector #(
   logic signed [10:0]  next_i;
   logic signed [10:0]  next_q;
 
-  function automatic logic [7:0] step_symbol(input logic half, input logic [5:0] i);
-    step_symbol = half ? 8'd87 + 8'(i) : 8'd60 - 8'(i);
+  function automatic logic [7:0] step_symbol(input logic second, input logic [5:0] i);
+    step_symbol = second ? 8'd87 + 8'(i) : 8'd60 - 8'(i);
   endfunction
 
   // branch preparation: feedback codes of each predecessor's stored symbols,

@@ -43,12 +43,12 @@ module maa_feedback_code #(
     grid_code = (value == '0) ? 5'd0 : {value[4], 4'((size + 5'd1) >> 1)};
   endfunction
 
-  function automatic logic [4:0] diagonal_code(input logic signed [4:0] value, input logic training);
+  function automatic logic [4:0] diagonal_code(input logic signed [4:0] value, input logic marked);
     logic [4:0] size;
     size = value[4] ? 5'(-value) : 5'(value);
     if (value == '0) begin
       diagonal_code = 5'd0;
-    end else if (training) begin
+    end else if (marked) begin
       diagonal_code = {value[4], 4'd10};
     end else begin
       diagonal_code = {value[4], 4'(5'd3 + (size >> 1))};

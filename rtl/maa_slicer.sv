@@ -24,7 +24,7 @@ module maa_slicer (
 
   function automatic logic signed [12:0] grid_error(input logic signed [10:0] y, input logic [2:0] g, input logic wide);
     logic signed [12:0] level;
-    level = ($signed({7'd0, g, 1'b0}) - (wide ? 13'sd5 : 13'sd3)) <<< 4;
+    level = ($signed({9'd0, g, 1'b0}) - (wide ? 13'sd5 : 13'sd3)) <<< 4;
     grid_error = 13'(y) - level;
   endfunction
 
