@@ -958,7 +958,9 @@ module maa_tb;
     if (records_received - records_before != 4) fail($sformatf("%0d records after the reset", records_received - records_before));
     if (status_count[STATUS_NO_WINDOW] != 4) fail($sformatf("%0d NO_WINDOW records after the reset", status_count[STATUS_NO_WINDOW]));
     expect_read(ADDR_WINDOW, 32'h0);
-    note($sformatf("%0d records before the reset, one cut, %0d after it", records_before, records_received - records_before));
+    note($sformatf("%0d records before the reset, one cut, %0d after it (%0d OK, %0d NO_WINDOW, %0d TIMEOUT, %0d NO_SYNC in all)",
+                   records_before, records_received - records_before, status_count[STATUS_OK],
+                   status_count[STATUS_NO_WINDOW], status_count[STATUS_TIMEOUT], status_count[STATUS_NO_SYNC]));
   endtask
 
   // bus reset during a read and during a write, with records flowing
@@ -1054,7 +1056,7 @@ module maa_tb;
     int refused = 0;
 
     for (int width = 0; width < 2; width++)
-      for (int phase = 0; phase < 12; phase++)
+      for (int phase = 0; phase < 18; phase++)
         for (int write = 0; write < 2; write++) begin
           logic [11:0] address = ADDR_CARRIER + 12'h8;
           logic [31:0] value = 32'h63;
@@ -1093,7 +1095,7 @@ module maa_tb;
                            result_name(result)));
           if (result == AHB_OKAY) landed++;
         end
-    note($sformatf("%0d of 24 writes got OKAY, %0d of 48 transfers got ERROR", landed, refused));
+    note($sformatf("%0d of 36 writes got OKAY, %0d of 72 transfers got ERROR", landed, refused));
     wait_registers();
     expect_read(ADDR_CTRL, 32'h0);
   endtask
