@@ -66,7 +66,6 @@ module maa_detector #(
 
   logic [1:0]         kind;
   logic [25:0]        training;
-  logic signed [15:0] tap_window [6];
   logic [4:0]         word_offset;
 
   logic [3:0]  tap_offset;
@@ -82,25 +81,11 @@ module maa_detector #(
     pulse = $signed(pulse_c0_table[16*q +: 16]);
   endfunction
 
-  // distance of tap j from the centre in 1/16 symbol
-  function automatic logic [4:0] tap_distance(input int j, input logic [3:0] offset);
-    logic signed [6:0] distance;
-    distance = 7'(8 * j) - 7'($signed(offset));
-    tap_distance = distance[6] ? 5'(-distance) : 5'(distance);
-  endfunction
-
   always_ff @(posedge clk) begin
     if (stage == IDLE && start) begin
       kind <= modulation;
       training <= tsc_table[26*tsc +: 26];
       word_offset <= centre[5:1];
-      for (int p = 0; p < 6; p++) begin
-        if (p - int'(centre_odd) >= 0 && p - int'(centre_odd) <= 4) begin
-          tap_window[p] <= pulse(tap_distance(p - int'(centre_odd) - 2, tap_offset));
-        end else begin
-          tap_window[p] <= '0;
-        end
-      end
     end
   end
 
@@ -158,8 +143,17 @@ module maa_detector #(
     endcase
   end
 
+  // Window position p (setup count 0 to 5) holds tap p - 2 - centre[0], which
+  // sits 8 j - offset sixteenths of a symbol from the centre.
+  logic               tap_valid;
+  logic [4:0]         tap_distance;
+  logic signed [15:0] setup_tap;
+
   assign tap_position = 7'sd8 * (7'(setup_count[2:0]) - 7'(centre_odd) - 7'sd2) - 7'($signed(tap_offset));
   assign tap_angle = 8'(11'(tap_position) * 11'(rotation_step));
+  assign tap_valid = (setup_count[2:0] >= 3'(centre_odd)) && (setup_count[2:0] <= 3'd4 + 3'(centre_odd));
+  assign tap_distance = tap_position[6] ? 5'(-tap_position) : 5'(tap_position);
+  assign setup_tap = tap_valid ? pulse(tap_distance) : 16'sd0;
 
   logic [16:0] trial;
 
@@ -465,11 +459,11 @@ module maa_detector #(
   always_ff @(posedge clk) begin
     if (stage == SETUP) begin
       if (setup_count <= 6'd5) begin
-        mac_a[15:0] <= tap_window[setup_count[2:0]];
-        mac_b[15:0] <= tap_window[setup_count[2:0]];
-        mac_a[111:96] <= tap_window[setup_count[2:0]];
+        mac_a[15:0] <= setup_tap;
+        mac_b[15:0] <= setup_tap;
+        mac_a[111:96] <= setup_tap;
         mac_b[111:96] <= lookup_sine;
-        mac_a[127:112] <= tap_window[setup_count[2:0]];
+        mac_a[127:112] <= setup_tap;
         mac_b[127:112] <= lookup_cosine;
       end
       for (int k = 1; k <= 4; k++) begin
