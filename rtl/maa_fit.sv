@@ -636,7 +636,7 @@ module maa_fit
     end
   end
 
-  // Z at age 5, first cycle, less the origin offset in passes 2 and 3
+  // Z at age 5, first cycle, less the origin offset in pass 2
   logic signed [15:0] z_i [6:8];
   logic signed [15:0] z_q [6:8];
   logic signed [15:0] z_new_i;
@@ -906,7 +906,7 @@ module maa_fit
         end
       end
       REGEN: begin
-        // main pulse taps, one symbol a cycle
+        // main pulse taps, one tap a cycle
         if (regen_active) begin
           for (int i = 0; i < 4; i++) begin
             lane_a[i] = (i < 2) ? coef_c[phase5] : coef_d[phase5];
@@ -991,7 +991,7 @@ module maa_fit
           end
         end
 
-        // age 9: trace and error power, or the GMSK cross_term term and |M|^2
+        // age 9: trace and error power, or the GMSK cross term and |M|^2
         if (pass == 2'd3 && valid_age[9]) begin
           if (gmsk) begin
             lane_a[5] = ph ? err_i : err_q;
