@@ -143,7 +143,7 @@ so that 143 S - 2 C = 2 sum t_n x_n.
 Solve
 -----
 
-The solve unit runs a program of 243 instructions on 64-bit words.
+The solve unit runs a program of 237 instructions on 64-bit words.
 Each instruction takes two operands (solve words or constants) and writes
 one word.
 
@@ -319,11 +319,11 @@ solve.
    * - passes and their sums
      - 963
    * - solves 1 and 2, state loads
-     - about 1,830
+     - about 1,790
    * - to ``mac_done``
-     - 3,588 to 3,623
+     - 3,550 to 3,584
    * - final solve and summary, total
-     - 3,820 to 3,946
+     - 3,782 to 3,907
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps and the

@@ -3,9 +3,9 @@ package maa_fit_pkg;
 
   localparam int PROGRAM_ONE = 0;
   localparam int PROGRAM_TWO = 59;
-  localparam int PROGRAM_GMSK = 200;
-  localparam int PROGRAM_LINEAR = 218;
-  localparam int PROGRAM_END = 243;
+  localparam int PROGRAM_GMSK = 194;
+  localparam int PROGRAM_LINEAR = 212;
+  localparam int PROGRAM_END = 237;
 
   // sin(i pi/64), Q15
   localparam logic signed [16:0] QUARTER_SINE [33] = '{17'sd0, 17'sd1608, 17'sd3212, 17'sd4808, 17'sd6393, 17'sd7962, 17'sd9512, 17'sd11039, 17'sd12539, 17'sd14010, 17'sd15446, 17'sd16846, 17'sd18204, 17'sd19519, 17'sd20787, 17'sd22005, 17'sd23170, 17'sd24279, 17'sd25329, 17'sd26319, 17'sd27245, 17'sd28105, 17'sd28898, 17'sd29621, 17'sd30273, 17'sd30852, 17'sd31356, 17'sd31785, 17'sd32137, 17'sd32412, 17'sd32609, 17'sd32728, 17'sd32767};
@@ -30,7 +30,7 @@ package maa_fit_pkg;
 
   localparam int CONSTANT_TURN = 10;
 
-  localparam logic [31:0] PROGRAM [243] = '{
+  localparam logic [31:0] PROGRAM [237] = '{
     32'h2c489100,
     32'h2c891200,
     32'h0c58b200,
@@ -90,12 +90,6 @@ package maa_fit_pkg;
     32'h668d4020,
     32'h064cca00,
     32'hb64cc000,
-    32'h2c489100,
-    32'h2c891200,
-    32'h0c58b200,
-    32'h2a434100,
-    32'h1a54b100,
-    32'h5a94c00e,
     32'h2c479100,
     32'h2c881200,
     32'h0c58b200,

@@ -422,14 +422,18 @@ def op(code, dst, a, b="zero", k=0):
     return (code, dst, a, b, k)
 
 
-# den = N P - |SR|^2, num = N A - SZ conj(SR), V0 = num / den in Q24
-CORRELATION = [
+# den = N P - |SR|^2, from the reference alone, so pass 2 keeps it
+DENOMINATOR = [
     op("mul", "t0", "sr_i", "sr_i"),
     op("mul", "t1", "sr_q", "sr_q"),
     op("add", "t0", "t0", "t1"),
     op("mul", "den", "p", "count"),
     op("sub", "den", "den", "t0"),
     op("shr", "den_s", "den", k=14),
+]
+
+# num = N A - SZ conj(SR), V0 = num / den in Q24
+CORRELATION = [
     op("mul", "t0", "sz_i", "sr_i"),
     op("mul", "t1", "sz_q", "sr_q"),
     op("add", "t0", "t0", "t1"),
@@ -698,7 +702,7 @@ def fuse(program):
     return out
 
 
-PROGRAM_ONE = fuse(CORRELATION + NO_SLOPE + GAIN + offset(False) + WEIGHTED + FREQUENCY)
+PROGRAM_ONE = fuse(DENOMINATOR + CORRELATION + NO_SLOPE + GAIN + offset(False) + WEIGHTED + FREQUENCY)
 PROGRAM_TWO = fuse(CORRELATION + SLOPE + GAIN + offset(True) + WEIGHTED + WEIGHTED_SLOPE + FREQUENCY + DROOP)
 PROGRAM_GMSK = fuse(RESULTS + RESULTS_GMSK)
 PROGRAM_LINEAR = fuse(RESULTS + RESULTS_LINEAR)
