@@ -507,12 +507,21 @@ module maa_sync (
   assign curve = 35'({energy_centre, 1'b0}) - 35'(energy_plus) - 35'(energy_minus);
   assign slope_size = slope[33] ? 34'(-slope) : 34'(slope);
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_count <= '0;
+    end else if (search_end) begin
+      divide_count <= 4'd8;
+    end else if (state == DIVIDE && divide_count != '0) begin
+      divide_count <= divide_count - 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (search_end) begin
       remainder <= 42'(slope_size) << 6;
       divisor <= 42'(curve[33:0]) << 7;
       ratio <= '0;
-      divide_count <= 4'd8;
     end else if (state == DIVIDE && divide_count != '0) begin
       if (remainder >= divisor) begin
         remainder <= remainder - divisor;
@@ -521,7 +530,6 @@ module maa_sync (
         ratio <= {ratio[6:0], 1'b0};
       end
       divisor <= divisor >> 1;
-      divide_count <= divide_count - 4'd1;
     end
   end
 
@@ -560,12 +568,20 @@ module maa_sync (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      imbalance_k <= '0;
+    end else if (start) begin
       imbalance_k <= 5'd2;
-      imbalance <= '0;
     end else if (state == SEARCH && imbalance_k <= 5'd23) begin
       imbalance_k <= imbalance_k + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      imbalance <= '0;
+    end else if (state == SEARCH && imbalance_k <= 5'd23) begin
       imbalance <= imbalance + 10'(weight) * 10'(neighbours);
     end
   end
