@@ -161,39 +161,38 @@ The wide register banks (the window, each FIFO entry, the operands, the
 filter outputs and the second write word) are written with enables, so that
 synthesis gives each of them its own clock gate, as in every unit.
 
-.. list-table:: trial synthesis (Yosys with ``-booth``, ABC at 9 ns, slow corner library), then OpenROAD fanout repair without placement
+We synthesized each unit alone the way the flow does, with Yosys, Booth
+multipliers, Kogge-Stone carry chains, a clock gate inferred on every register
+bank of four bits or more, and ABC at 9.615 ns on the slow corner library.
+OpenROAD then repaired fanout without placement, and the slack below is taken
+with 0.3 ns uncertainty and no wires, so it is an estimate until placement.
+
+.. list-table::
    :header-rows: 1
 
    * - unit
+     - cells
      - flip-flops
-     - cells, ripple adders
-     - worst slack
-     - cells, Kogge-Stone adders
-     - worst slack
+     - clock gates
+     - worst setup slack
    * - ``maa_frontend`` with both wrappers
+     - 5,850
      - 1,599
-     - 5,942
-     - +2.12 ns
-     - 6,104
-     - +1.08 ns
+     - 17
+     - +1.29 ns
    * - ``maa_mac``
+     - 12,565
      - 864
-     - 12,296
-     - +0.10 ns
-     - 13,252
-     - +0.76 ns
+     - 8
+     - +1.15 ns
 
-The slack is taken at 9.615 ns with 0.3 ns uncertainty and no wires, so it is
-an estimate until placement.
 The datapath's limit is the product stage, a 16 x 16 Booth multiplier with
-its final 32-bit add, which has only 0.10 ns left with the ripple adders that
-Yosys maps by default.
-Mapping the carry chains as Kogge-Stone adders (``techmap`` with
-``+/choices/kogge-stone.v`` before the fine synthesis) gives it 0.76 ns for
-8% more datapath cells, and we expect the flow to need that margin once
-wires and OCV are added.
-The 8-lane datapath is 23% above its planned 10,000 cells, because a
-16 x 16 multiplier without a full-adder cell costs about 1,200 cells.
+its final 32-bit add.
+Without ``-booth`` the datapath grows to 17,417 cells, and with ripple
+instead of Kogge-Stone carry chains its product stage keeps only 0.10 ns.
+Even with Booth multipliers the datapath is 26% above its planned 10,000
+cells, because a 16 x 16 multiplier without a full-adder cell costs about
+1,200 cells.
 
 The datapath's three register stages (operands, product, accumulator) keep the
 16 x 16 multiplier and the 40-bit add in separate cycles.
@@ -254,7 +253,7 @@ It compares every lane with a reference accumulator three cycles later,
 about 160,000 comparisons per seed in Verilator and 23,000 in Icarus, and
 rejects a reference that is off by one in a single cycle.
 
-Trial Yosys netlists of the front end and the datapath also passed a few
+The trial netlists of the front end and the datapath also passed a few
 cases each in Icarus with the kit's cell, clock gate and SRAM models, their
 unreset flip-flops starting unknown.
-This was a single check by hand and is not part of the script.
+This was a check by hand and is not part of the script.

@@ -247,12 +247,11 @@ until the next ``start``.
 Size and timing
 ---------------
 
-A trial synthesis (Yosys with ``-booth``, ABC at 9 ns, slow corner library)
-gives 8,532 cells with ripple adders and 8,901 with Kogge-Stone adders, of
-which 1,436 are flip-flops.
-After OpenROAD fanout repair without placement, the worst setup slack at
-9.615 ns with 0.3 ns uncertainty is +0.25 ns with ripple adders and +0.86 ns
-with Kogge-Stone adders.
+Synthesized alone the way the flow does it (see :doc:`frontend` for the
+settings), sync has 7,125 cells, of which 1,436 are flip-flops, with 24
+inferred clock gates.
+After fanout repair without placement its worst setup slack at 9.615 ns with
+0.3 ns uncertainty is +1.08 ns, and +0.25 ns with ripple carry chains.
 The window compare has a cycle of its own and the energy sum P is added in two
 20-bit halves, because with ripple adders both missed the cycle.
 Sync is well above its planned 2,300 cells, mostly in the 32 to 42-bit
@@ -434,6 +433,8 @@ cycles.
 
 All 20 cases match the model in 287 cycles in both simulators, and a case
 with one wrong expected value is rejected.
-A trial Yosys netlist of sync also passed three of the cases in Icarus with
-the kit's cell models, its unreset flip-flops starting unknown.
-This was a single check by hand and is not part of the script.
+The trial netlist of sync also passed four of the cases in Icarus with the
+kit's cell models, its unreset flip-flops starting unknown.
+That check first failed because the divider's step counter had no reset and
+came out unknown, and the counter is now reset with the other control state.
+It was run by hand and is not part of the script.
