@@ -414,6 +414,10 @@ Icarus, with ``maa_mac`` and a three-cycle burst buffer model.
 The bench runs sync twice per case, compares all five results with the model,
 checks that no datapath operation follows ``done``, and holds the run to 500
 cycles.
+Before writing the vectors, ``sync_vectors.py`` checks that the tables typed
+into ``rtl/maa_sync.sv`` (arctangents, G, F and the fine-timing thresholds)
+equal the ones the model derives from the default tables, so a new default
+pulse or filter is caught there first.
 
 .. list-table::
    :header-rows: 1

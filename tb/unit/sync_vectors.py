@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import re
 import sys
 
 import numpy as np
@@ -11,7 +12,37 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 from maa_model import signal, tables  # noqa: E402
 from maa_model.frontend import frontend  # noqa: E402
+from maa_model import sync as model_sync  # noqa: E402
 from maa_model.sync import sync  # noqa: E402
+
+RTL = pathlib.Path(__file__).resolve().parents[2] / "rtl" / "maa_sync.sv"
+
+
+def function_values(text, name):
+    body = re.search(r"function automatic [^;]*\b" + name + r"\(.*?endfunction", text, re.S).group(0)
+    return [int(v) for v in re.findall(r"16'd(\d+)", body)]
+
+
+def check_constants():
+    """The RTL's typed-in tables must equal the ones the model derives from the default pulse."""
+    text = RTL.read_text()
+    problems = []
+    if function_values(text, "arctangent") != model_sync.ATAN:
+        problems.append("arctangent")
+    if function_values(text, "gain_scale") != model_sync.GAIN_SCALE:
+        problems.append("gain_scale")
+    freq = function_values(text, "freq_scale")
+    centre = model_sync.FREQ_SCALE[1][4]
+    want = [centre]
+    for row in (model_sync.FREQ_SCALE[1], model_sync.FREQ_SCALE[2]):
+        want += row[:4] + row[5:] + [centre]
+    if freq != want or model_sync.FREQ_SCALE[2] != model_sync.FREQ_SCALE[3] or set(model_sync.FREQ_SCALE[0]) != {centre}:
+        problems.append("freq_scale")
+    thresholds = [int(v) for v in re.findall(r"ratio_final >= 7'd(\d+)", text)]
+    if thresholds != model_sync.FINE_THRESHOLD:
+        problems.append("fine thresholds")
+    if problems:
+        sys.exit("maa_sync.sv differs from the model in: " + ", ".join(problems))
 
 
 def write_case(folder, out, modulation, tsc, codes):
@@ -41,6 +72,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=pathlib.Path)
     args = parser.parse_args()
+    check_constants()
     codes = list(tables.TSC_WORDS)
     names = []
 
