@@ -33,8 +33,9 @@ the reference.
 sat16 clamps to -32768 and 32767.
 Since each u_i is the mean of two 16-bit samples, it fits 16 bits, and the
 products fit the datapath's 16 x 16 multipliers unchanged.
-The filter sum needs at most 34 bits and the derotation sum 33 bits, both well
-inside the 40-bit accumulators.
+The filter sum fits 35 bits (it reaches +2^33 when every tap and sample is
+-32768) and the derotation sum 33 bits, so the rounding reads only those bits
+of the 40-bit accumulators.
 
 The derotation table has nine distinct magnitudes, 32767, 32137, 30273,
 27245, 23170, 18204, 12539, 6393 and 0, for k = 0 to 8.
