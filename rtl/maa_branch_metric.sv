@@ -3,33 +3,20 @@ module maa_branch_metric (
   input  logic [1:0]         modulation,
   input  logic signed [10:0] sample_i,
   input  logic signed [10:0] sample_q,
-  input  logic [3:0]         code_i [2],
-  input  logic [3:0]         code_q [2],
-  output logic signed [17:0] metric [2]
+  input  logic [7:0]         code_i,
+  input  logic [7:0]         code_q,
+  output logic [35:0]        metric
 );
 
   // sample times the alphabet levels, by shift and add: 8 (GMSK), 7 and 10
   // (8PSK), 1, 3 and 5 (QAM)
-  function automatic void level_products(input logic signed [10:0] y, input logic [1:0] form,
-                                         output logic signed [15:0] product [3]);
+  function automatic logic [47:0] level_products(input logic signed [10:0] y, input logic [1:0] form);
     logic signed [15:0] wide;
     wide = 16'(y);
     case (form)
-      2'd0: begin
-        product[0] = wide <<< 3;
-        product[1] = '0;
-        product[2] = '0;
-      end
-      2'd1: begin
-        product[0] = (wide <<< 3) - wide;
-        product[1] = (wide <<< 3) + (wide <<< 1);
-        product[2] = '0;
-      end
-      default: begin
-        product[0] = wide;
-        product[1] = (wide <<< 1) + wide;
-        product[2] = (wide <<< 2) + wide;
-      end
+      2'd0:    level_products = {32'd0, wide <<< 3};
+      2'd1:    level_products = {16'd0, (wide <<< 3) + (wide <<< 1), (wide <<< 3) - wide};
+      default: level_products = {(wide <<< 2) + wide, (wide <<< 1) + wide, wide};
     endcase
   endfunction
 
@@ -49,27 +36,25 @@ module maa_branch_metric (
     endcase
   endfunction
 
-  function automatic logic signed [17:0] signed_product(input logic signed [15:0] product [3], input logic [3:0] code);
+  function automatic logic signed [17:0] signed_product(input logic [47:0] products, input logic [3:0] code);
     logic signed [17:0] value;
-    value = (code[2:0] == 3'd0) ? 18'sd0 : 18'(product[code[1:0] - 2'd1]);
+    value = (code[2:0] == 3'd0) ? 18'sd0 : 18'($signed(products[16*(code[1:0] - 2'd1) +: 16]));
     signed_product = code[3] ? -value : value;
   endfunction
 
-  logic signed [15:0] product_i [3];
-  logic signed [15:0] product_q [3];
+  logic [47:0] products_i;
+  logic [47:0] products_q;
 
-  always_comb begin
-    level_products(sample_i, modulation, product_i);
-    level_products(sample_q, modulation, product_q);
-  end
+  assign products_i = level_products(sample_i, modulation);
+  assign products_q = level_products(sample_q, modulation);
 
   for (genvar p = 0; p < 2; p++) begin : g_subset
     logic signed [17:0] correlation;
     logic [11:0]        power;
 
-    assign correlation = signed_product(product_i, code_i[p]) + signed_product(product_q, code_q[p]);
-    assign power = 12'(energy(modulation, code_i[p][2:0])) + 12'(energy(modulation, code_q[p][2:0]));
-    assign metric[p] = (correlation <<< 1) - 18'($signed({1'b0, power}));
+    assign correlation = signed_product(products_i, code_i[4*p +: 4]) + signed_product(products_q, code_q[4*p +: 4]);
+    assign power = 12'(energy(modulation, code_i[4*p +: 3])) + 12'(energy(modulation, code_q[4*p +: 3]));
+    assign metric[18*p +: 18] = (correlation <<< 1) - 18'($signed({1'b0, power}));
   end
 
 endmodule

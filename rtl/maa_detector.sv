@@ -77,9 +77,6 @@ module maa_detector #(
   assign tap_offset = 4'(((sync_timing + 9'd4) & 9'd7) - 9'd4);
   assign centre_odd = centre[0];
 
-  function automatic logic signed [15:0] pulse(input logic [4:0] q);
-    pulse = $signed(pulse_c0_table[16*q +: 16]);
-  endfunction
 
   always_ff @(posedge clk) begin
     if (stage == IDLE && start) begin
@@ -106,18 +103,23 @@ module maa_detector #(
   logic [23:0]        quotient;
   logic [14:0]        scale;
 
-  function automatic logic [39:0] lane_acc(input int lane);
-    lane_acc = mac_acc[40*lane +: 40];
-  endfunction
+  // accumulator of each lane, 36 bits are enough for every sum formed here
+  logic signed [35:0] lane [8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    assign lane[i] = $signed(mac_acc[40*i +: 36]);
+  end
 
   // feedback magnitudes in 1/16 level by code 1 to 10
   function automatic logic [7:0] magnitude(input logic [1:0] form, input logic [3:0] code);
-    logic [7:0] table_entry [4][10];
-    table_entry[0] = '{8'd128, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0};
-    table_entry[1] = '{8'd160, 8'd148, 8'd113, 8'd61, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0};
-    table_entry[2] = '{8'd16, 8'd48, 8'd80, 8'd23, 8'd45, 8'd68, 8'd91, 8'd113, 8'd51, 8'd36};
-    table_entry[3] = '{8'd16, 8'd48, 8'd80, 8'd23, 8'd45, 8'd68, 8'd91, 8'd113, 8'd72, 8'd51};
-    magnitude = table_entry[form][code - 4'd1];
+    logic [79:0] row;
+    case (form)
+      2'd0:    row = {72'd0, 8'd128};
+      2'd1:    row = {48'd0, 8'd61, 8'd113, 8'd148, 8'd160};
+      2'd2:    row = {8'd36, 8'd51, 8'd113, 8'd91, 8'd68, 8'd45, 8'd23, 8'd80, 8'd48, 8'd16};
+      default: row = {8'd51, 8'd72, 8'd113, 8'd91, 8'd68, 8'd45, 8'd23, 8'd80, 8'd48, 8'd16};
+    endcase
+    magnitude = (code >= 4'd1 && code <= 4'd10) ? row[8*(code - 4'd1) +: 8] : 8'd0;
   endfunction
 
   function automatic logic [23:0] normalizer(input logic [1:0] form);
@@ -153,7 +155,7 @@ module maa_detector #(
   assign tap_angle = 8'(11'(tap_position) * 11'(rotation_step));
   assign tap_valid = (setup_count[2:0] >= 3'(centre_odd)) && (setup_count[2:0] <= 3'd4 + 3'(centre_odd));
   assign tap_distance = tap_position[6] ? 5'(-tap_position) : 5'(tap_position);
-  assign setup_tap = tap_valid ? pulse(tap_distance) : 16'sd0;
+  assign setup_tap = tap_valid ? $signed(pulse_c0_table[16*tap_distance +: 16]) : 16'sd0;
 
   logic [16:0] trial;
 
@@ -172,31 +174,31 @@ module maa_detector #(
   always_ff @(posedge clk) begin
     if (stage == SETUP) begin
       if (setup_count >= 6'd4 && setup_count <= 6'd9) begin
-        tap_real[3'(setup_count - 6'd4)] <= 16'((lane_acc(7) + 40'd8192) >> 14);
-        tap_imag[3'(setup_count - 6'd4)] <= 16'((lane_acc(6) + 40'd8192) >> 14);
+        tap_real[3'(setup_count - 6'd4)] <= 16'((lane[7] + 36'sd8192) >>> 14);
+        tap_imag[3'(setup_count - 6'd4)] <= 16'((lane[6] + 36'sd8192) >>> 14);
       end
 
       // feedback terms, one lane per ISI term
       if (setup_count >= 6'd4 && setup_count <= 6'd13) begin
         for (int k = 1; k <= 4; k++) begin
-          feedback[k-1][4'(setup_count-6'd4)] <= 10'((lane_acc(k) + 40'd8192) >> 14);
+          feedback[k-1][4'(setup_count-6'd4)] <= 10'((lane[k] + 36'sd8192) >>> 14);
         end
       end
 
       if (setup_count == 6'd5) begin
-        angle_first <= lane_acc(5)[20:0];
+        angle_first <= mac_acc[40*5 +: 21];
       end
       if (setup_count == 6'd7) begin
-        angle_second <= lane_acc(5)[20:0];
+        angle_second <= mac_acc[40*5 +: 21];
       end
 
       if (setup_count == 6'd9) begin
-        energy_high <= lane_acc(0)[30:15];
+        energy_high <= mac_acc[15 +: 16];
       end
 
       // restoring division, one quotient bit per cycle
       if (setup_count == 6'd14) begin
-        divisor <= lane_acc(0)[29:14];
+        divisor <= mac_acc[14 +: 16];
         dividend <= normalizer(kind);
         remainder <= '0;
       end
@@ -317,14 +319,10 @@ module maa_detector #(
   logic signed [35:0] rotate_sum_i;
   logic signed [35:0] rotate_sum_q;
 
-  function automatic logic signed [35:0] lane_value(input int lane);
-    lane_value = $signed(lane_acc(lane)[35:0]);
-  endfunction
-
-  assign filter_sum_i = lane_value(0) - lane_value(1) + lane_value(4) - lane_value(5) + 36'sd32768;
-  assign filter_sum_q = lane_value(2) + lane_value(3) + lane_value(6) + lane_value(7) + 36'sd32768;
-  assign rotate_sum_i = lane_value(0) + lane_value(1) + 36'sd8192;
-  assign rotate_sum_q = lane_value(2) - lane_value(3) + 36'sd8192;
+  assign filter_sum_i = lane[0] - lane[1] + lane[4] - lane[5] + 36'sd32768;
+  assign filter_sum_q = lane[2] + lane[3] + lane[6] + lane[7] + 36'sd32768;
+  assign rotate_sum_i = lane[0] + lane[1] + 36'sd8192;
+  assign rotate_sum_q = lane[2] - lane[3] + 36'sd8192;
 
   function automatic logic signed [15:0] saturate16(input logic signed [35:0] value);
     if (value > 36'sd32767) begin
@@ -401,8 +399,8 @@ module maa_detector #(
     end
 
     if (event_line[22]) begin
-      prepared_i <= saturate11((lane_value(4) + 36'sd32768) >>> 16);
-      prepared_q <= saturate11((lane_value(5) + 36'sd32768) >>> 16);
+      prepared_i <= saturate11((lane[4] + 36'sd32768) >>> 16);
+      prepared_q <= saturate11((lane[5] + 36'sd32768) >>> 16);
     end
   end
 
@@ -568,21 +566,26 @@ module maa_detector #(
       end
     end
 
-    // signed feedback term, code 0 is a zero component
-    function automatic logic signed [12:0] term(input int k, input logic [4:0] code);
-      logic signed [12:0] value;
-      value = (code[3:0] == 4'd0) ? 13'sd0 : 13'(feedback[k][code[3:0] - 4'd1]);
-      term = code[4] ? -value : value;
-    endfunction
+    // signed feedback terms, code 0 is a zero component
+    logic signed [12:0] term_i [4];
+    logic signed [12:0] term_q [4];
 
-    always_comb begin
-      for (int pair = 0; pair < 2; pair++) begin
-        pair_i[pair] = term(2 * pair, held_code_i[2 * pair]) + term(2 * pair + 1, held_code_i[2 * pair + 1]);
-        pair_q[pair] = term(2 * pair, held_code_q[2 * pair]) + term(2 * pair + 1, held_code_q[2 * pair + 1]);
-      end
-      total_i = 13'(sample_i) - pair_i[0] - pair_i[1];
-      total_q = 13'(sample_q) - pair_q[0] - pair_q[1];
+    for (genvar k = 0; k < 4; k++) begin : g_term
+      logic signed [12:0] size_i;
+      logic signed [12:0] size_q;
+
+      assign size_i = (held_code_i[k][3:0] == 4'd0) ? 13'sd0 : 13'(feedback[k][held_code_i[k][3:0] - 4'd1]);
+      assign size_q = (held_code_q[k][3:0] == 4'd0) ? 13'sd0 : 13'(feedback[k][held_code_q[k][3:0] - 4'd1]);
+      assign term_i[k] = held_code_i[k][4] ? -size_i : size_i;
+      assign term_q[k] = held_code_q[k][4] ? -size_q : size_q;
     end
+
+    assign pair_i[0] = term_i[0] + term_i[1];
+    assign pair_i[1] = term_i[2] + term_i[3];
+    assign pair_q[0] = term_q[0] + term_q[1];
+    assign pair_q[1] = term_q[2] + term_q[3];
+    assign total_i = 13'(sample_i) - pair_i[0] - pair_i[1];
+    assign total_q = 13'(sample_q) - pair_q[0] - pair_q[1];
 
     always_ff @(posedge clk) begin
       if (stage == TRELLIS && cycle >= 3'd1 && cycle <= 3'(BATCHES)) begin
@@ -640,21 +643,21 @@ module maa_detector #(
   assign slot = ~cycle[0];
 
   for (genvar q = 0; q < WIDTH; q++) begin : g_branch
-    logic signed [17:0] value [2];
+    logic [35:0] value;
 
     maa_branch_metric u_branch_metric (
       .modulation(kind),
       .sample_i  (sliced_sample_i[q]),
       .sample_q  (sliced_sample_q[q]),
-      .code_i    (sliced_code_i[q]),
-      .code_q    (sliced_code_q[q]),
+      .code_i    ({sliced_code_i[q][1], sliced_code_i[q][0]}),
+      .code_q    ({sliced_code_q[q][1], sliced_code_q[q][0]}),
       .metric    (value)
     );
 
     always_ff @(posedge clk) begin
       if (stage == TRELLIS && cycle >= 3'd3 && cycle < 3'(BATCHES + 3)) begin
         for (int p = 0; p < 2; p++) begin
-          branch[slot][q][p] <= value[p];
+          branch[slot][q][p] <= value[18*p +: 18];
           branch_symbol[slot][q][p] <= sliced_index[q][p];
         end
       end
@@ -904,6 +907,9 @@ module maa_detector #(
   end
 
   logic [47:0] survivor_rdata [2];
+  logic [95:0] trace_word;
+
+  assign trace_word = {survivor_rdata[1], survivor_rdata[0]};
 
   always_ff @(posedge clk) begin
     if (sample_arrives) begin
@@ -924,7 +930,7 @@ module maa_detector #(
     end
     if (trace_data) begin
       logic [5:0] field;
-      field = {survivor_rdata[1], survivor_rdata[0]}[6*trace_state +: 6];
+      field = trace_word[6*trace_state +: 6];
       decoded_symbol <= field[4:0];
       decoded_address <= store_address(step_symbol(half, decode_step));
       trace_state <= {trace_state[2:0], field[5]};

@@ -30,6 +30,21 @@ for vector in "$build"/vectors/case_*.hex; do
   fi
 done
 
+# four-state run of every case in Icarus, default size
+iverilog -g2012 -DFUNCTIONAL -s maa_detector_tb -o "$build/icarus.vvp" \
+  "$root/tb/unit/maa_detector_tb.sv" \
+  "$root/rtl/maa_detector.sv" "$root/rtl/maa_acs.sv" "$root/rtl/maa_slicer.sv" \
+  "$root/rtl/maa_branch_metric.sv" "$root/rtl/maa_feedback_code.sv" "$root/rtl/maa_quarter_sine.sv" \
+  "$root/rtl/maa_sram_1p_256x48.sv" "$root/rtl/maa_mac.sv" \
+  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  > "$build/icarus.log" 2>&1
+for vector in "$build"/vectors/case_*.hex; do
+  if ! vvp -n "$build/icarus.vvp" +case="$vector" | grep -q '^PASS'; then
+    echo "FAIL Icarus $vector"
+    failed=1
+  fi
+done
+
 # The bench must notice a wrong expected symbol.
 bad=$build/vectors/corrupted.hex
 python3 - "$build/vectors/case_0.hex" "$bad" <<'CORRUPT'
