@@ -10,7 +10,7 @@ around it.
 Two 16-symbol windows of the training sequence at that lag give the phase,
 gain and frequency through a CORDIC.
 The correlations and the few products run on the shared datapath (owner 1),
-and a burst takes 287 cycles.
+and a burst takes 278 cycles.
 ``model/maa_model/sync.py`` is the bit-exact reference.
 
 Why the core
@@ -215,12 +215,9 @@ Schedule
    * - window
      - (overlaps)
      - the four energies of a pass enter the window every second cycle
-   * - divide
-     - 9
-     - eight-bit restoring division
    * - refine
      - 30
-     - 22 reads (k = 2 to 23), lanes 0 to 5 for A, B and P
+     - 22 reads (k = 2 to 23), lanes 0 to 5 for A, B and P, with the eight-bit restoring division beside it
    * - CORDIC
      - 36
      - A, then B, 16 iterations each
@@ -435,7 +432,7 @@ pulse or filter is caught there first.
    * - ``custom_m2``, ``custom_m3``
      - random codes that are not cyclic, with imbalances off the standard steps
 
-All 20 cases match the model in 287 cycles in both simulators, and a case
+All 20 cases match the model in 278 cycles in both simulators, and a case
 with one wrong expected value is rejected.
 The trial netlist of sync also passed four of the cases in Icarus with the
 kit's cell models, its unreset flip-flops starting unknown.

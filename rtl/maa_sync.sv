@@ -40,7 +40,6 @@ module maa_sync (
   typedef enum logic [2:0] {
     IDLE,
     SEARCH,
-    DIVIDE,
     REFINE,
     ROTATE,
     SCALE
@@ -507,13 +506,20 @@ module maa_sync (
   assign curve = 35'({energy_centre, 1'b0}) - 35'(energy_plus) - 35'(energy_minus);
   assign slope_size = slope[33] ? 34'(-slope) : 34'(slope);
 
+  // The division runs beside the refine pass, which needs only the lag.
+  logic divide_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       divide_count <= '0;
-    end else if (search_end) begin
-      divide_count <= 4'd8;
-    end else if (state == DIVIDE && divide_count != '0) begin
-      divide_count <= divide_count - 4'd1;
+      divide_last <= 1'b0;
+    end else begin
+      divide_last <= (divide_count == 4'd1);
+      if (search_end) begin
+        divide_count <= 4'd8;
+      end else if (divide_count != '0) begin
+        divide_count <= divide_count - 4'd1;
+      end
     end
   end
 
@@ -522,7 +528,7 @@ module maa_sync (
       remainder <= 42'(slope_size) << 6;
       divisor <= 42'(curve[33:0]) << 7;
       ratio <= '0;
-    end else if (state == DIVIDE && divide_count != '0) begin
+    end else if (divide_count != '0) begin
       if (remainder >= divisor) begin
         remainder <= remainder - divisor;
         ratio <= {ratio[6:0], 1'b1};
@@ -684,11 +690,6 @@ module maa_sync (
         end
         SEARCH: begin
           if (search_end) begin
-            state <= DIVIDE;
-          end
-        end
-        DIVIDE: begin
-          if (divide_count == '0) begin
             state <= REFINE;
             refine_k <= 5'd2;
           end
@@ -765,7 +766,7 @@ module maa_sync (
       fine <= '0;
     end else begin
       done <= 1'b0;
-      if (state == DIVIDE && divide_count == '0) begin
+      if (divide_last) begin
         fine <= (slope[33] && curve > 0) ? -4'(fine_count) : 4'(fine_count);
       end
       if (capture_scale[3]) begin
