@@ -245,10 +245,10 @@ Size and timing
 ---------------
 
 Synthesized alone the way the flow does it (see :doc:`frontend` for the
-settings), sync has 7,125 cells, of which 1,436 are flip-flops, with 24
+settings), sync has 7,105 cells, of which 1,436 are flip-flops, with 24
 inferred clock gates.
 After fanout repair without placement its worst setup slack at 9.615 ns with
-0.3 ns uncertainty is +1.08 ns, and +0.25 ns with ripple carry chains.
+0.3 ns uncertainty is +1.16 ns, and +0.25 ns with ripple carry chains.
 The window compare has a cycle of its own and the energy sum P is added in two
 20-bit halves, because with ripple adders both missed the cycle.
 Sync is well above its planned 2,300 cells, mostly in the 32 to 42-bit
