@@ -28,9 +28,9 @@ A correlation of 16 symbols at offset delta from the true timing is then
 from the other training symbols.
 The exp(-j theta delta) factor comes from the front end's derotation, which
 turns the pulse between symbol instants.
-Correlating all 26 symbols would pick up the data symbols next to the
-training sequence at 0.41 of a symbol, which biases both the timing and the
-phase.
+A correlation over all 26 symbols would also pick up the data symbols next
+to the training sequence, with a weight of 0.41 each, and that biases both
+the timing and the phase.
 
 Notation
 --------
