@@ -261,6 +261,7 @@ module maa_fit
   logic signed [15:0] table_value;
   logic signed [15:0] table_low;
   logic signed [15:0] table_middle;
+  logic signed [15:0] table_high;
   logic signed [15:0] slope_raw;
   logic [2:0]  scaled_tap [3];
   logic        scaled_valid [3];
@@ -269,8 +270,20 @@ module maa_fit
   logic signed [16:0] difference;
 
   // taps 0-4 are the main pulse for symbols n-2..n+2, taps 5-7 the second pulse for n-1..n+1
-  assign setup_tap = 3'(count / 3);
-  assign setup_read = 2'(count % 3);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_tap <= '0;
+      setup_read <= '0;
+    end else if (stage != SETUP) begin
+      setup_tap <= '0;
+      setup_read <= '0;
+    end else if (setup_read == 2'd2) begin
+      setup_tap <= setup_tap + 3'd1;
+      setup_read <= '0;
+    end else begin
+      setup_read <= setup_read + 2'd1;
+    end
+  end
 
   logic signed [6:0] tap_k;
 
@@ -304,7 +317,7 @@ module maa_fit
     end
   end
 
-  assign difference = 17'(table_value) - 17'(table_low);
+  assign difference = 17'(table_high) - 17'(table_low);
 
   always_comb begin
     if (difference > 17'sd32767) begin
@@ -316,21 +329,28 @@ module maa_fit
     end
   end
 
-  // the third read of a tap issues its two products with the gain
-  logic setup_issue;
+  // the cycle after a tap's third read issues its two products with the gain
+  logic       setup_issue;
+  logic [2:0] issue_tap;
 
-  assign setup_issue = stage == SETUP && count < 10'd24 && setup_read == 2'd2;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_issue <= 1'b0;
+    end else begin
+      setup_issue <= stage == SETUP && count < 10'd24 && setup_read == 2'd2;
+    end
+  end
 
   always_ff @(posedge clk) begin
+    issue_tap <= setup_tap;
     if (stage == SETUP && count < 10'd24) begin
       case (setup_read)
         2'd0: table_low <= table_value;
         2'd1: table_middle <= table_value;
-        default: begin
-        end
+        default: table_high <= table_value;
       endcase
     end
-    scaled_tap[0] <= setup_tap;
+    scaled_tap[0] <= issue_tap;
     scaled_tap[1] <= scaled_tap[0];
     scaled_tap[2] <= scaled_tap[1];
   end
