@@ -8,9 +8,9 @@ on the half-symbol grid, pick the lag with the most energy in a 5-lag window,
 and place the timing within 1/16 symbol with a parabola through the energies
 around it.
 Two 16-symbol windows of the training sequence at that lag give the phase,
-gain and frequency through a CORDIC.
+gain and frequency through two CORDICs.
 The correlations and the few products run on the shared datapath (owner 1),
-and a burst takes 278 cycles.
+and a burst takes 259 cycles.
 ``model/maa_model/sync.py`` is the bit-exact reference.
 
 Why the core
@@ -94,8 +94,8 @@ At lag l_b = lambda_b - 20 the refine pass forms
 * B = sum over k = 8 to 23 of t_k r[142 + 2k + l_b] (centred on symbol 76.5),
 * P = sum over k = 5 to 20 of r_I^2 + r_Q^2 (the signal energy under the core).
 
-A CORDIC in vectoring mode takes each of A and B to an angle in units of
-2 pi/65536 and a magnitude times 1.64676.
+Two CORDICs in vectoring mode take A and B to angles in units of
+2 pi/65536 and magnitudes times 1.64676.
 If x < 0 it starts from (-x, -y) with angle 32768.
 Then for i = 0 to 15, with arithmetic shifts:
 
@@ -219,8 +219,8 @@ Schedule
      - 30
      - 22 reads (k = 2 to 23), lanes 0 to 5 for A, B and P, with the eight-bit restoring division beside it
    * - CORDIC
-     - 36
-     - A, then B, 16 iterations each
+     - 17
+     - A and B side by side, 16 iterations, loaded straight from the lanes
    * - scale
      - 5
      - one datapath step for s G and turn F
@@ -245,14 +245,14 @@ Size and timing
 ---------------
 
 Synthesized alone the way the flow does it (see :doc:`frontend` for the
-settings), sync has 7,105 cells, of which 1,436 are flip-flops, with 24
+settings), sync has 7,780 cells, of which 1,326 are flip-flops, with 22
 inferred clock gates.
 After fanout repair without placement its worst setup slack at 9.615 ns with
-0.3 ns uncertainty is +1.16 ns, and +0.25 ns with ripple carry chains.
+0.3 ns uncertainty is +1.04 ns.
 The window compare has a cycle of its own and the energy sum P is added in two
 20-bit halves, because with ripple adders both missed the cycle.
 Sync is well above its planned 2,300 cells, mostly in the 32 to 42-bit
-energy, window and divider arithmetic, the CORDIC, and the operand selection
+energy, window and divider arithmetic, the two CORDICs, and the operand selection
 for five kinds of datapath step.
 
 Accuracy
@@ -432,7 +432,7 @@ pulse or filter is caught there first.
    * - ``custom_m2``, ``custom_m3``
      - random codes that are not cyclic, with imbalances off the standard steps
 
-All 20 cases match the model in 278 cycles in both simulators, and a case
+All 20 cases match the model in 259 cycles in both simulators, and a case
 with one wrong expected value is rejected.
 The trial netlist of sync also passed four of the cases in Icarus with the
 kit's cell models, its unreset flip-flops starting unknown.

@@ -3,7 +3,7 @@
 // buffer at 40 half-symbol lags, four lags per pass on the datapath, and the
 // best 5-lag energy window gives the lag, refined to 1/16 symbol by a parabola.
 // Two 16-symbol windows at that lag then give phase, gain and frequency
-// through one shared CORDIC.
+// through a pair of CORDICs.
 module maa_sync (
   input  logic         clk,
   input  logic         rst_n,
@@ -598,10 +598,6 @@ module maa_sync (
   assign code_step = (imbalance_step > 5'sd4) ? 4'sd4 : (imbalance_step < -5'sd4) ? -4'sd4 : 4'(imbalance_step);
 
   // Refine results
-  logic signed [22:0] early_i;
-  logic signed [22:0] early_q;
-  logic signed [22:0] late_i;
-  logic signed [22:0] late_q;
   logic [36:0]        power;
   logic               power_carry;
   logic               power_upper;
@@ -611,10 +607,6 @@ module maa_sync (
   always_ff @(posedge clk) begin
     power_upper <= capture_refine[3];
     if (capture_refine[3]) begin
-      early_i <= 23'(signed'(mac_acc[40*0 +: 40]));
-      early_q <= 23'(signed'(mac_acc[40*1 +: 40]));
-      late_i <= 23'(signed'(mac_acc[40*2 +: 40]));
-      late_q <= 23'(signed'(mac_acc[40*3 +: 40]));
       {power_carry, power[19:0]} <= 21'(mac_acc[40*4 +: 20]) + 21'(mac_acc[40*5 +: 20]);
     end
     if (power_upper) begin
@@ -622,53 +614,46 @@ module maa_sync (
     end
   end
 
-  // CORDIC on A, then B
-  logic signed [22:0] x;
-  logic signed [22:0] y;
-  logic [15:0]        z;
-  logic [4:0]         iteration;
-  logic               second;
-  logic [15:0]        early_angle;
-  logic [22:0]        early_size;
-  logic [15:0]        late_angle;
-  logic [22:0]        late_size;
-  logic               rotate_load;
+  // CORDIC on A and B side by side, loaded straight from lanes 0 to 3
+  logic [4:0]  iteration;
+  logic [15:0] early_angle;
+  logic [22:0] early_size;
+  logic [15:0] late_angle;
+  logic [22:0] late_size;
 
-  always_ff @(posedge clk) begin
-    if (rotate_load) begin
-      if (second ? late_i[22] : early_i[22]) begin
-        x <= second ? -late_i : -early_i;
-        y <= second ? -late_q : -early_q;
-        z <= 16'd32768;
-      end else begin
-        x <= second ? late_i : early_i;
-        y <= second ? late_q : early_q;
-        z <= '0;
-      end
-    end else if (state == ROTATE && iteration < 5'd16) begin
-      if (!y[22]) begin
-        x <= x + (y >>> iteration);
-        y <= y - (x >>> iteration);
-        z <= z + arctangent(iteration[3:0]);
-      end else begin
-        x <= x - (y >>> iteration);
-        y <= y + (x >>> iteration);
-        z <= z - arctangent(iteration[3:0]);
+  for (genvar w = 0; w < 2; w++) begin : g_cordic
+    logic signed [22:0] start_x;
+    logic signed [22:0] start_y;
+    logic signed [22:0] x;
+    logic signed [22:0] y;
+    logic [15:0]        z;
+
+    assign start_x = 23'(signed'(mac_acc[40*(2*w) +: 40]));
+    assign start_y = 23'(signed'(mac_acc[40*(2*w + 1) +: 40]));
+
+    always_ff @(posedge clk) begin
+      if (capture_refine[3]) begin
+        x <= start_x[22] ? -start_x : start_x;
+        y <= start_x[22] ? -start_y : start_y;
+        z <= start_x[22] ? 16'd32768 : 16'd0;
+      end else if (state == ROTATE && iteration < 5'd16) begin
+        if (!y[22]) begin
+          x <= x + (y >>> iteration);
+          y <= y - (x >>> iteration);
+          z <= z + arctangent(iteration[3:0]);
+        end else begin
+          x <= x - (y >>> iteration);
+          y <= y + (x >>> iteration);
+          z <= z - arctangent(iteration[3:0]);
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == ROTATE && iteration == 5'd16) begin
-      if (second) begin
-        late_angle <= z;
-        late_size <= x;
-      end else begin
-        early_angle <= z;
-        early_size <= x;
-      end
-    end
-  end
+  assign early_angle = g_cordic[0].z;
+  assign early_size = g_cordic[0].x;
+  assign late_angle = g_cordic[1].z;
+  assign late_size = g_cordic[1].x;
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -676,11 +661,8 @@ module maa_sync (
       state <= IDLE;
       refine_k <= '0;
       iteration <= '0;
-      second <= 1'b0;
-      rotate_load <= 1'b0;
       scale_issue <= 1'b0;
     end else begin
-      rotate_load <= 1'b0;
       scale_issue <= 1'b0;
       case (state)
         IDLE: begin
@@ -700,25 +682,15 @@ module maa_sync (
           end
           if (capture_refine[3]) begin
             state <= ROTATE;
-            rotate_load <= 1'b1;
-            second <= 1'b0;
             iteration <= '0;
           end
         end
         ROTATE: begin
-          if (!rotate_load) begin
-            if (iteration == 5'd16) begin
-              if (second) begin
-                state <= SCALE;
-                scale_issue <= 1'b1;
-              end else begin
-                second <= 1'b1;
-                rotate_load <= 1'b1;
-                iteration <= '0;
-              end
-            end else begin
-              iteration <= iteration + 5'd1;
-            end
+          if (iteration == 5'd16) begin
+            state <= SCALE;
+            scale_issue <= 1'b1;
+          end else begin
+            iteration <= iteration + 5'd1;
           end
         end
         SCALE: begin
