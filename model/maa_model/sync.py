@@ -11,7 +11,6 @@ LAGS = 40
 FIRST_LAG = -20
 CENTRE_LOW = 4
 CENTRE_HIGH = 36
-PASSES = 10
 
 # training symbol 0 of a burst at timing 160 sits at output 142
 TRAINING_OUTPUT = 142
@@ -31,7 +30,8 @@ PULSE_ONE = float(tables.combined_c0(np.array([1.0]))[0])
 
 
 def _freq_scale(modulation, step):
-    spacing = 6 + PULSE_ONE * math.cos(tables.SYMBOL_ROTATION[modulation]) * 32 * step / 16
+    # imbalance step 1 stands for 32, and the centres move by imbalance / 16 symbols
+    spacing = 6 + PULSE_ONE * math.cos(tables.SYMBOL_ROTATION[modulation]) * 2 * step
     return int(round(4096 * 16 / spacing))
 
 
@@ -53,7 +53,7 @@ def imbalance(t):
     return total
 
 
-# derotation step per symbol, in 2 pi / 65536 for 1/16 symbol
+# derotation turn per 1/16 symbol, in units of 256 x 2 pi / 65536
 ROTATION = (4, 3, 2, -2)
 
 
