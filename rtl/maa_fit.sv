@@ -233,7 +233,7 @@ module maa_fit
         end
         LOAD_STATE: begin
           count <= count + 10'd1;
-          if (count == 10'(load_words) + 10'd2) begin
+          if (count == 10'(load_words) + 10'd4) begin
             stage <= PASS;
             pass <= pass + 2'd1;
             count <= '0;
@@ -540,16 +540,23 @@ module maa_fit
   logic [7:0]  pass_symbol;
   logic        pass_issue;
 
-  assign freq_147 = 40'(signed'(freq_word)) * 40'sd147;
-  assign alpha_start = {5'(first_output * rotation), 27'd0} - phase_word + 32'(freq_147 >>> 1);
-  assign alpha_step = {rotation[3:0], 28'd0} - freq_word;
+  // The start angle is built over three registers, so the state words must
+  // be loaded three cycles before a pass begins.
+  logic [31:0] alpha_first;
+
+  always_ff @(posedge clk) begin
+    freq_147 <= 40'(signed'(freq_word)) * 40'sd147;
+    alpha_start <= {5'(first_output * rotation), 27'd0} - phase_word + 32'(freq_147 >>> 1);
+    alpha_step <= {rotation[3:0], 28'd0} - freq_word;
+    alpha_first <= (stage == LOAD_STATE && pass == 2'd2) ? alpha_start : alpha_start + alpha_step + (alpha_step << 1);
+  end
 
   assign pass_symbol = pass_first + 8'(count);
   assign pass_issue = stage == PASS && count < ((pass == 2'd3) ? 10'(SYMBOLS) : 10'(LAST - FIRST + 1));
 
   always_ff @(posedge clk) begin
-    if ((stage == LOAD_STATE && count == 10'(load_words) + 10'd2) || (stage == REGEN && slot == 8'd153)) begin
-      alpha <= (stage == LOAD_STATE && pass == 2'd2) ? alpha_start : alpha_start + alpha_step + (alpha_step << 1);
+    if ((stage == LOAD_STATE && count == 10'(load_words) + 10'd4) || (stage == REGEN && slot == 8'd153)) begin
+      alpha <= alpha_first;
     end else if (stage == PASS && ph) begin
       alpha <= alpha + alpha_step;
     end
@@ -661,25 +668,25 @@ module maa_fit
   logic signed [15:0] z_q [6:8];
   logic signed [15:0] z_new_i;
   logic signed [15:0] z_new_q;
+  logic signed [15:0] z5_i;
+  logic signed [15:0] z5_q;
   logic signed [15:0] z_take_i;
   logic signed [15:0] z_take_q;
 
   assign z_new_i = sat16((lane_acc[1] + 40'sd16384) >>> 15);
   assign z_new_q = sat16((lane_acc[2] + 40'sd16384) >>> 15);
-  assign z_take_i = (pass == 2'd2) ? sat16(40'(z_new_i) - 40'(offset_i)) : z_new_i;
-  assign z_take_q = (pass == 2'd2) ? sat16(40'(z_new_q) - 40'(offset_q)) : z_new_q;
+  assign z_take_i = (pass == 2'd2) ? sat16(40'(z5_i) - 40'(offset_i)) : z5_i;
+  assign z_take_q = (pass == 2'd2) ? sat16(40'(z5_q) - 40'(offset_q)) : z5_q;
 
-  logic signed [15:0] z5_i;
-  logic signed [15:0] z5_q;
 
   always_ff @(posedge clk) begin
     if (stage == PASS) begin
       if (!ph) begin
-        z5_i <= z_take_i;
-        z5_q <= z_take_q;
+        z5_i <= z_new_i;
+        z5_q <= z_new_q;
       end else begin
-        z_i[6] <= z5_i;
-        z_q[6] <= z5_q;
+        z_i[6] <= z_take_i;
+        z_q[6] <= z_take_q;
         z_i[7] <= z_i[6];
         z_q[7] <= z_q[6];
         z_i[8] <= z_i[7];
@@ -814,7 +821,7 @@ module maa_fit
   logic [31:0] theta_magnitude;
 
   assign theta_new = magnitude_zero ? 16'sd0 : sat16((lane_acc[7] + 40'sd4096) >>> 13);
-  assign theta_magnitude = {16'd0, theta_new[15] ? 16'(-theta_new) : theta_new};
+  assign theta_magnitude = {16'd0, theta[15] ? 16'(-theta) : theta};
 
   always_comb begin
     length = 6'd0;
@@ -892,7 +899,7 @@ module maa_fit
       if (gmsk && ph && valid_age[16] && counted_16) begin
         total <= total + 40'((lane_acc[7]));
       end
-      if (gmsk && !ph && valid_age[14] && counted_14 && theta_magnitude > peak) begin
+      if (gmsk && ph && valid_age[14] && counted_14 && theta_magnitude > peak) begin
         peak <= theta_magnitude;
       end
     end
