@@ -958,9 +958,34 @@ module maa_tb;
     if (records_received - records_before != 4) fail($sformatf("%0d records after the reset", records_received - records_before));
     if (status_count[STATUS_NO_WINDOW] != 4) fail($sformatf("%0d NO_WINDOW records after the reset", status_count[STATUS_NO_WINDOW]));
     expect_read(ADDR_WINDOW, 32'h0);
+
+    // A strobe in the cycle of the last record word still falls in the slot, and one a cycle later is
+    // accepted.
+    pulse_strobe();
+    strobe_at_last_word(0);
+    check_quiet(300);
+    if (missed_predicted != 1) fail("strobe with the last record word not taken as ignored");
+    pulse_strobe();
+    strobe_at_last_word(1);
+    wait_records();
+    if (slot_count != 5) fail($sformatf("%0d strobes accepted, 5 expected", slot_count));
+    check_quiet(200);
+    expect_read(ADDR_MISSED, 32'h1);
     note($sformatf("%0d records before the reset, one cut, %0d after it (%0d OK, %0d NO_WINDOW, %0d TIMEOUT, %0d NO_SYNC in all)",
                    records_before, records_received - records_before, status_count[STATUS_OK],
                    status_count[STATUS_NO_WINDOW], status_count[STATUS_TIMEOUT], status_count[STATUS_NO_SYNC]));
+  endtask
+
+  // The receiver has taken the last but one word at the falling edge, so the strobe set there shares
+  // its cycle with the last word.
+  task automatic strobe_at_last_word(input int delay);
+    do @(negedge core_clk);
+    while (!(in_record && record_carrier == 3 && record_position == record_length - 1));
+    repeat (delay) @(negedge core_clk);
+    extra_slot = 1'b1;
+    @(negedge core_clk);
+    extra_slot = 1'b0;
+    @(posedge core_clk);
   endtask
 
   // bus reset during a read and during a write, with records flowing
@@ -1208,18 +1233,26 @@ module maa_tb;
       play_stimulus();
     join_none
     wait (slot_count == 1);
+
+    // a strobe while busy is ignored and moves nothing; RUN cleared lets the slot finish
+    repeat (40) @(posedge core_clk);
+    pulse_strobe();
     write_okay(ADDR_CTRL, 32'h0);
     expect_read(ADDR_STATUS, 32'h1);
     expect_write_error(filter_address, filter_value ^ 32'h0101, 3'd2);
     expect_write_error(ADDR_TSC, 32'h0, 3'd2);
     expect_read(filter_address, filter_value);
-    pulse_strobe();
     wait (stimulus_done);
     wait_records();
     check_quiet(200);
     expect_read(ADDR_STATUS, 32'h0);
-    expect_read(ADDR_MISSED, missed_predicted);
-    if (missed_predicted == 0) fail("no strobe was ignored");
+    expect_read(ADDR_MISSED, 32'h1);
+
+    // with RUN clear the next strobe is ignored as well
+    pulse_strobe();
+    check_quiet(200);
+    expect_read(ADDR_MISSED, 32'h2);
+    if (missed_predicted != 2) fail($sformatf("bench expected %0d missed strobes", missed_predicted));
     write_okay(ADDR_MISSED, 32'h0);
     expect_read(ADDR_MISSED, 32'h0);
     write_okay(filter_address, filter_value ^ 32'h0101);
