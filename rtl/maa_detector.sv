@@ -673,6 +673,22 @@ module maa_detector #(
   assign group = 3'((cycle - 3'd5) >> 1);
   assign acs_fire = (stage == TRELLIS) && (cycle >= 3'd5) && cycle[0];
 
+  // The old metrics of a group are picked one cycle ahead, so that the ACS
+  // path starts at a register.
+  logic [METRIC_W-1:0] pair_metric [NUM_ACS / 2][2];
+  logic [2:0]          next_group;
+
+  assign next_group = 3'((cycle - 3'd4) >> 1);
+
+  always_ff @(posedge clk) begin
+    if (stage == TRELLIS && cycle >= 3'd4 && !cycle[0]) begin
+      for (int pair = 0; pair < NUM_ACS / 2; pair++) begin
+        pair_metric[pair][0] <= metric[2 * (int'(next_group) * (NUM_ACS / 2) + pair)];
+        pair_metric[pair][1] <= metric[2 * (int'(next_group) * (NUM_ACS / 2) + pair) + 1];
+      end
+    end
+  end
+
   for (genvar a = 0; a < NUM_ACS; a++) begin : g_acs
     localparam int LOCAL = a >> 1;
     localparam int SUBSET = a & 1;
@@ -681,18 +697,12 @@ module maa_detector #(
     localparam int LANE_0 = (2 * LOCAL) % WIDTH;
     localparam int LANE_1 = (2 * LOCAL + 1) % WIDTH;
 
-    logic [METRIC_W-1:0] metric_0;
-    logic [METRIC_W-1:0] metric_1;
-
-    assign metric_0 = metric[2 * (group * (NUM_ACS / 2) + LOCAL)];
-    assign metric_1 = metric[2 * (group * (NUM_ACS / 2) + LOCAL) + 1];
-
     maa_acs #(
       .METRIC_W(METRIC_W),
       .BRANCH_W(18)
     ) u_acs (
-      .metric_0  (metric_0),
-      .metric_1  (metric_1),
+      .metric_0  (pair_metric[LOCAL][0]),
+      .metric_1  (pair_metric[LOCAL][1]),
       .branch_0  (branch[SLOT_0][LANE_0][SUBSET]),
       .branch_1  (branch[SLOT_1][LANE_1][SUBSET]),
       .metric_out(acs_metric[a]),
