@@ -223,8 +223,12 @@ module maa_fit_solve
   logic        [39:0] divisor_min;
   logic               overflow;
 
+  // The numerator is registered in the first EXEC cycle and its magnitude
+  // taken in the second, so that no cycle holds a shift and a 64-bit negation.
+  logic signed [63:0] numerator_held;
+
   assign numerator = left_out;
-  assign numerator_abs = numerator[63] ? -numerator : numerator;
+  assign numerator_abs = numerator_held[63] ? -numerator_held : numerator_held;
   assign divisor_min = (b < 64'sd1) ? 40'd1 : b[39:0];
   assign overflow = {15'd0, numerator_abs[63:39]} >= divisor_min;
 
@@ -271,18 +275,18 @@ module maa_fit_solve
   logic exec_done;
   logic signed [63:0] exec_result;
 
-  assign product = negative ? -sum : sum;
+  assign product = sum;
 
   always_comb begin
     exec_done = 1'b0;
     exec_result = quick;
     case (code)
       OP_MUL[3:0]: begin
-        exec_done = multiplier == 40'd0;
+        exec_done = multiplier == 40'd0 && exec_age >= 3'd2;
         exec_result = right_out;
       end
       OP_DIV[3:0]: begin
-        exec_done = count == 6'd0;
+        exec_done = count == 6'd0 && exec_age >= 3'd2;
         exec_result = negative ? -$signed({24'd0, quotient}) : $signed({24'd0, quotient});
       end
       OP_SQRT[3:0]: begin
@@ -408,13 +412,11 @@ module maa_fit_solve
   // datapath of the serial operations, loaded in the first EXEC cycle
   always_ff @(posedge clk) begin
     if (state == EXEC && step == 3'd0) begin
-      multiplicand <= a;
-      multiplicand_3 <= a + (a <<< 1);
+      multiplicand <= b[63] ? -a : a;
       multiplier <= b[63] ? -b[39:0] : b[39:0];
-      negative <= (code == OP_DIV[3:0]) ? numerator[63] : b[63];
+      negative <= numerator[63];
+      numerator_held <= numerator;
       sum <= '0;
-      dividend <= numerator_abs[39:0];
-      remainder <= {16'd0, numerator_abs[63:40]};
       divisor_1 <= {2'd0, divisor_min};
       divisor_2 <= {1'd0, divisor_min, 1'b0};
       divisor_3 <= {2'd0, divisor_min} + {1'd0, divisor_min, 1'b0};
@@ -444,7 +446,11 @@ module maa_fit_solve
       end else begin
         count <= 6'd20;
       end
-      if (code == OP_DIV[3:0] && overflow) begin
+    end else if (state == EXEC && exec_age == 3'd1 && (code == OP_MUL[3:0] || code == OP_DIV[3:0])) begin
+      multiplicand_3 <= multiplicand + (multiplicand <<< 1);
+      dividend <= numerator_abs[39:0];
+      remainder <= {16'd0, numerator_abs[63:40]};
+      if (overflow) begin
         quotient <= 40'h7F_FFFF_FFFF;
         count <= '0;
       end
