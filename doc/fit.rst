@@ -319,11 +319,11 @@ solve.
    * - passes and their sums
      - 963
    * - solves 1 and 2, state loads
-     - about 1,790
+     - about 1,880
    * - to ``mac_done``
-     - 3,550 to 3,584
+     - 3,631 to 3,671
    * - final solve and summary, total
-     - 3,782 to 3,907
+     - 3,872 to 4,008
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps and the
