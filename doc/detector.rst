@@ -342,7 +342,11 @@ The expected depths, at the slow corner, are:
 - cancel: 10:1 table select, two pair sums and a three-input sum (13 bits), saturation, about 6 ns
 - slice: 13-bit offset add, clamp, error subtract, magnitude compare, neighbour select, about 6.5 ns
 - branch metric: shift-add product, two adds, about 5.5 ns
-- ACS: group select (2:1), 20-bit add, 20-bit subtract, sign, 2:1 select with its fan-out to 20 metric, 24 survivor and 6 decision bits, about 6.5 ns
+- ACS: 20-bit add, 20-bit subtract, sign, 2:1 select with its fan-out to 20 metric, 24 survivor and 6 decision bits, about 6 ns
+
+The old metrics of a group's predecessors are copied into registers one cycle
+before the group fires, so the ACS starts at a register and holds nothing but
+add, compare, select.
 
 Memory use
 ~~~~~~~~~~
@@ -419,9 +423,10 @@ Cycles
      - 1,102
 
 The rest of preparation (about 475 cycles) is hidden under half 1.
-The plan budgeted 836 cycles (450 + 256 + 130).
-The excess comes from the per-survivor feedback loop, which sets the step
-length, and from the traceback sharing the survivor ports.
+The specification's schedule (Data flow and schedule) allows 836 cycles, 450
+for metric preparation and 386 for trellis and traceback at 8 ACS.
+The excess of 510 cycles comes from the per-survivor feedback loop, which sets
+the step length, and from the traceback sharing the survivor ports.
 
 Verification
 ------------
@@ -474,6 +479,9 @@ term one symbol away), and for 16QAM and 32QAM that exceeds half the distance
 inside a subset.
 Even with the true past symbols cancelled, slicing on 16QAM picks a wrong
 point for 64 of 122 symbols, and on 32QAM for 90 of 122.
+On 8PSK the future ISI (0.59 + 0.10) is just below the half distance inside a
+subset (0.71), so only worst-case data fails, with 2 and 4 wrong slices in
+the two worst-case bursts.
 Tentative symbols from a linear MMSE equalizer on the prepared samples do not
 cure this, because the response has a near null at half the symbol rate.
 With 13 taps such an equalizer still decides 30% (16QAM) and 43% (32QAM) of the
