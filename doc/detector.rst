@@ -428,6 +428,41 @@ for metric preparation and 386 for trellis and traceback at 8 ACS.
 The excess of 510 cycles comes from the per-survivor feedback loop, which sets
 the step length, and from the traceback sharing the survivor ports.
 
+Size and timing
+---------------
+
+We synthesized ``maa_detector`` alone (Yosys with the slang front end, ABC
+at 9.615 ns, the slow 1.08 V, 125 C library) and placed it with its two
+survivor macros in a 1,300 x 1,100 um trial outline (OpenROAD global
+placement, wire estimates on Metal3, fan-out and timing repair, ideal clock,
+300 ps uncertainty, 5% OCV derate, 1 ns input and output delays).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``NUM_ACS`` = 8
+   * - cells after synthesis
+     - 31,315, of them 3,635 flip-flops
+   * - cells after placement repair
+     - 35,002 (3,687 repair buffers)
+   * - standard-cell area
+     - 0.492 mm2 (macros 0.142 mm2)
+   * - worst setup slack, register to register
+     - -0.004 ns (``kind`` through a slicer to ``sliced_index``)
+   * - ACS path
+     - not among the worst paths
+
+The unit is about four times the 7,600 cells that the specification (Units)
+plans at 8 ACS.
+Branch preparation accounts for most of it: per cycle it serves four
+predecessors, each with four feedback-code decoders, a cancel sum, two
+slicers and a branch-metric pair (about 10,700 cells), and the eight ACS add
+about 2,400.
+Halving the branch preparation width would save about 5,000 cells and cost
+four cycles per step (488 more cycles per burst).
+These are trial figures without clock tree, routing or extraction.
+
 Verification
 ------------
 
@@ -439,7 +474,8 @@ lag +6.8 symbols with -199 Hz and the alternating worst-case pattern beside the
 midamble) and two full-scale bursts (GMSK and 8PSK at amplitude 30,000, lag
 -7.9 symbols, largest point repeated beside the midamble).
 The Verilator bench checks every prepared sample, every decision word and all
-148 symbols against the model, at ``NUM_ACS`` 8 and 16.
+148 symbols against the model, at ``NUM_ACS`` 8 and 16, and the same bench
+runs every case four-state in Icarus at ``NUM_ACS`` 8.
 It also checks that a case with one wrong expected symbol fails.
 All fourteen cases are bit-exact at both sizes.
 
