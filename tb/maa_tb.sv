@@ -337,8 +337,8 @@ module maa_tb;
     int status = word[19:16];
     int length = word[8:0];
 
-    if (in_record)
-      fail($sformatf("header %08x inside a record at word %0d of %0d", word, record_position, record_length));
+    assert (!in_record)
+      else fail($sformatf("header %08x inside a record at word %0d of %0d", word, record_position, record_length));
     in_record = 1'b0;
     if (word[31:24] != HEADER_CODE) fail($sformatf("header code %02x in %08x", word[31:24], word));
     if (word[15:9] != 0) fail($sformatf("header %08x has bits 15:9 set", word));
@@ -431,8 +431,11 @@ module maa_tb;
         if (res_data_seen[31:30] == 2'b11) receive_header(res_data_seen);
         else if (res_data_seen[31:30] != 2'b00) receive_body(res_data_seen);
       end
-      else if (in_record) begin
-        assert (0) else fail($sformatf("gap after word %0d of carrier %0d record", record_position, record_carrier));
+      assert (res_valid_seen || !in_record)
+        else fail($sformatf("gap after word %0d of carrier %0d record", record_position, record_carrier));
+
+      // A record cut by a gap counts as delivered, so the next one is still checked in order.
+      if (!res_valid_seen && in_record) begin
         in_record = 1'b0;
         outstanding--;
         next_carrier++;
