@@ -115,7 +115,7 @@ only shifts and adds.
 The odd points lie 1% inside the circle, which the metric absorbs.
 
 The reciprocal is R = min(32767, N / s0) by restoring division, with
-N = 8388608, 10485760, 3315888 and 4689374 (16 x 65536 per grid level) and
+N = 8388608, 10485760, 3315888 and 4689374 (16 x 65536 over the grid level) and
 s0 = (((``gain`` >> 1) x (E >> 15)) >> 14), where E is the sum of the five
 squared pulse values.
 s0 is the filter's main term for a unit symbol, in the units of z.
@@ -179,7 +179,10 @@ Per predecessor, we first cancel the ISI of its four stored symbols:
 
 where A_k is the survivor's symbol k steps back in trellis order and rho_k is
 ``ISI[m][k]`` (Q14, the response of this five-tap filter at k symbols over its
-own energy).
+own energy, ``ISI[m][0]`` is not used).
+Every survivor starts with the four training symbols beside its half (61 to 64
+for half 1, 86 down to 83 for half 2), so the first steps cancel the training
+symbols' ISI exactly.
 The sign of the exponent is + in half 1, which runs towards earlier symbols,
 and - in half 2.
 Each rotated stored point has components that are a sign times one of at most
