@@ -23,15 +23,13 @@ QUARTER_SINE = tuple(round(16384 * math.sin(2 * math.pi * r / 256)) for r in ran
 UNIT_LEVEL = (1 / 8, 1 / 10, 1 / math.sqrt(10), 1 / math.sqrt(20))
 NORMALIZE = tuple(round(FRACTION * 65536 / unit) for unit in UNIT_LEVEL)
 
-# alphabet levels per component, on the grid of the branch metric
-LEVELS = ((8, 0, 0), (7, 10, 0), (1, 3, 0), (1, 3, 5))
-
 # symbol rotation per symbol in 1/256 turn
 ROTATION = (64, 48, 32, -32)
 
-# Feedback magnitudes in 1/16 level, by code 1 to 10. 8PSK: cos(i pi/8) of 1.0.
-# QAM: codes 1-3 levels 1, 3, 5, codes 4-8 diagonals (2 to 10)/sqrt(2), code 9
-# a training symbol, code 10 a training symbol on a diagonal.
+# Feedback magnitudes in 1/16 level, by code 1 to 10. For 8PSK they are
+# cos(i pi/8) of a unit symbol. For QAM, codes 1 to 3 are the levels 1, 3 and 5,
+# codes 4 to 8 the diagonal values 2 to 10 over sqrt(2), code 9 a training
+# symbol and code 10 a training symbol turned onto a diagonal.
 FEEDBACK_MAGNITUDE = (
     (128,),
     (160, 148, 113, 61),
@@ -251,17 +249,6 @@ def slice_point(modulation, y_i, y_q, subset):
     else:
         index = QAM32_INDEX[(g_i, g_q)]
     return index, 2 * g_i - (size - 1), 2 * g_q - (size - 1)
-
-
-def subset_of(modulation, index):
-    if modulation == 0:
-        return index
-    if modulation == 1:
-        return index & 1
-    if modulation == 2:
-        return ((index >> 2) + index) & 1
-    g_i, g_q = QAM32_GRID[index]
-    return (g_i + g_q) & 1
 
 
 def branch_metric(y_i, y_q, level_i, level_q):
