@@ -15,7 +15,7 @@ OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platf
            openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final gds cells flow-ci flow-checks timing check-floorplan \
-        check-floorplan-bad clean-flow
+        check-floorplan-bad check-constraints-bad clean-flow
 
 synth:
 	$(ORFS) synth
@@ -61,8 +61,18 @@ check-floorplan-bad:
 	  $(RESULTS)/2_floorplan.odb > $(WORK)/tests/turned_macro.log 2>&1
 	grep -q "FAIL ring2 has its pins facing east" $(WORK)/tests/turned_macro.log
 
+# The constraint checks must refuse a copy of func.sdc that leaves the result outputs without budget and names a
+# port that does not exist.
+check-constraints-bad:
+	mkdir -p $(WORK)/tests
+	grep -v "east_outputs$$" $(ROOT)/constraints/func.sdc > $(WORK)/tests/func_bad.sdc
+	echo "set_false_path -to [get_ports res_ready]" >> $(WORK)/tests/func_bad.sdc
+	! MAA_MODE=func MAA_SDC=$(WORK)/tests/func_bad.sdc $(OPENROAD) $(ROOT)/flow/checks.tcl > $(WORK)/tests/func_bad.log 2>&1
+	grep -q "get_ports res_ready matches nothing" $(WORK)/tests/func_bad.log
+	grep -q "unconstrained endpoints" $(WORK)/tests/func_bad.log
+
 flow-ci: place
-	$(MAKE) flow-checks check-floorplan check-floorplan-bad timing
+	$(MAKE) flow-checks check-constraints-bad check-floorplan check-floorplan-bad timing
 
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/ihp-sg13g2/maa/$(VARIANT)

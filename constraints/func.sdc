@@ -73,9 +73,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # scan ports
-set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_in[*]}]
-# The tester holds scan_in still in functional mode, and a scan input reaches only scan multiplexers that scan_en
+# The tester holds the scan inputs low in functional mode, and they reach only scan multiplexer inputs that scan_en
 # deselects here.
-set_false_path -from [get_ports {scan_in[*]}]
+set_case_analysis 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # A scan output carries the last flop of its chain, which nobody samples outside shift.
 set_false_path -to [get_ports {scan_out[*]}]

@@ -1,4 +1,4 @@
-# Constraint and macro checks of the placed maa, in one mode (MAA_MODE)
+# Constraint checks of the placed maa, in one mode (MAA_MODE)
 
 set mode $::env(MAA_MODE)
 set placed $::env(MAA_PLACED)
@@ -21,8 +21,12 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     return $found
   }]
 }
-if {[catch {read_sdc $::env(MAA_ROOT)/constraints/$mode.sdc} message]} {
-  puts "FAIL $mode.sdc: $message"
+set sdc $::env(MAA_ROOT)/constraints/$mode.sdc
+if {[info exists ::env(MAA_SDC)]} {
+  set sdc $::env(MAA_SDC)
+}
+if {[catch {read_sdc $sdc} message]} {
+  puts "FAIL [file tail $sdc]: $message"
   incr failures
 }
 
@@ -34,19 +38,6 @@ puts $setup_report
 if {[string trim $setup_report] ne ""} {
   puts "FAIL check_setup in $mode"
   incr failures
-}
-
-# macro legality, judged with the standard cells taken out, since these are not legalized yet
-if {$mode eq "func"} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus UNPLACED
-    }
-  }
-  if {[catch {check_placement -verbose} message]} {
-    puts "FAIL macro placement: $message"
-    incr failures
-  }
 }
 
 if {$failures} {

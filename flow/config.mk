@@ -4,6 +4,7 @@ export MAA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export DESIGN_NAME = maa
 export DESIGN_NICKNAME = maa
 export PLATFORM = ihp-sg13g2
+export SKIP_REPORT_METRICS = 1
 
 # sources and constraints
 MAA_RTL ?= $(MAA_ROOT)/rtl
@@ -53,7 +54,7 @@ export POST_PDN_TCL = $(MAA_ROOT)/flow/supply_check.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(MAA_ROOT)/flow/stitch.tcl
 
 # clock tree

@@ -33,6 +33,22 @@ foreach path [find_timing_paths -path_delay max -group_path_count 30 -endpoint_p
     [unit_of $start_pin] [get_full_name $end_pin] [get_full_name $start_pin]]
 }
 
+# worst slack of each unit, over the worst path to each endpoint
+set unit_slack [dict create]
+set unit_count [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.0] {
+  set unit [unit_of [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  dict incr unit_count $unit
+  if {![dict exists $unit_slack $unit] || $slack < [dict get $unit_slack $unit]} {
+    dict set unit_slack $unit $slack
+  }
+}
+puts "\nfailing endpoints by unit"
+foreach unit [lsort [dict keys $unit_slack]] {
+  puts [format "%-22s worst %8.3f  endpoints %6d" $unit [dict get $unit_slack $unit] [dict get $unit_count $unit]]
+}
+
 # cells and area
 set cells 0
 set area 0.0

@@ -129,6 +129,11 @@ if macros:
             fail(f"{key} has its pins facing {side}, not {faces[key]}")
         if macros[key].getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             fail(f"{key} is not fixed")
+        x0, y0 = places[key][0], places[key][1]
+        off_x = (x0 - core_x0) / site_width
+        off_y = (y0 - core_y0) / row_height
+        if abs(off_x - round(off_x)) > 1e-3 or abs(off_y - round(off_y)) > 1e-3:
+            fail(f"{key} is off the site and row grid")
 
     # places of the plan
     step = max(site_width, row_height) + TOLERANCE
