@@ -304,14 +304,41 @@ module maa_fit
     end
   end
 
+  // table index registered before the word multiplexer
+  logic [5:0] index_held;
+  logic [1:0] read_held;
+  logic [2:0] tap_held;
+  logic       read_active;
+  logic       main_held;
+  logic       second_held;
+
   always_comb begin
     tap_k = (setup_tap < 3'd5) ? 7'(setup_tap) - 7'sd2 : 7'(setup_tap) - 7'sd6;
     setup_q = 7'(offset16) - (tap_k <<< 4) + 7'(setup_read) - 7'sd1;
     setup_index = 6'(setup_q[6] ? -setup_q : setup_q);
-    if (setup_tap < 3'd5) begin
-      table_value = main_pulse[setup_index];
-    end else if (gmsk && setup_index < 6'd25) begin
-      table_value = second_pulse[setup_index];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+    end else begin
+      read_active <= stage == SETUP && count < 10'd24;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    index_held <= setup_index;
+    read_held <= setup_read;
+    tap_held <= setup_tap;
+    main_held <= setup_tap < 3'd5;
+    second_held <= gmsk && setup_index < 6'd25;
+  end
+
+  always_comb begin
+    if (main_held) begin
+      table_value = main_pulse[index_held];
+    end else if (second_held) begin
+      table_value = second_pulse[index_held[4:0]];
     end else begin
       table_value = '0;
     end
@@ -329,7 +356,7 @@ module maa_fit
     end
   end
 
-  // the cycle after a tap's third read issues its two products with the gain
+  // the cycle after a tap's third word issues its two products with the gain
   logic       setup_issue;
   logic [2:0] issue_tap;
 
@@ -337,14 +364,14 @@ module maa_fit
     if (!rst_n) begin
       setup_issue <= 1'b0;
     end else begin
-      setup_issue <= stage == SETUP && count < 10'd24 && setup_read == 2'd2;
+      setup_issue <= read_active && read_held == 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_tap <= setup_tap;
-    if (stage == SETUP && count < 10'd24) begin
-      case (setup_read)
+    issue_tap <= tap_held;
+    if (read_active) begin
+      case (read_held)
         2'd0: table_low <= table_value;
         2'd1: table_middle <= table_value;
         default: table_high <= table_value;
