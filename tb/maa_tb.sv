@@ -54,6 +54,9 @@ module maa_tb;
   // sequencer add a few cycles that the interface does not pin down.
   localparam int TIMEOUT_MARGIN = 16;
 
+  // Carrier 0's front end is aborted at the limit and its short record follows at once.
+  localparam int TIMEOUT_RECORD = 40;
+
   // case files
   localparam int CONFIG_MAX    = 1024;
   localparam int STIMULUS_MAX  = 65536;
@@ -325,6 +328,9 @@ module maa_tb;
     status_log[slot][record_carrier] = record_status;
     if (latency > deadline)
       fail($sformatf("carrier %0d record ends %0d cycles after the strobe, deadline %0d", record_carrier, latency, deadline));
+    if (record_carrier == 0 && record_status == STATUS_TIMEOUT &&
+        (latency < SAMPLE_TIMEOUT || latency > SAMPLE_TIMEOUT + TIMEOUT_RECORD))
+      fail($sformatf("carrier 0 TIMEOUT record ends %0d cycles after the strobe", latency));
     if (deadline - latency < slack_min) slack_min = int'(deadline - latency);
     outstanding--;
     next_carrier++;
