@@ -258,7 +258,7 @@ difference, and records the largest values:
      - 18,688
    * - 8PSK
      - 5,830
-     - 5,194
+     - 5,618
    * - 16QAM, 32QAM
      - 516
      - 558
@@ -469,18 +469,20 @@ These are trial figures without clock tree, routing or extraction.
 Verification
 ------------
 
-``tb/unit/run_detector.sh`` writes fourteen bursts from the transmitter
-generator through the front-end model, with sync results taken from the
-generator's own parameters.
-There are three per modulation (random data, lag -3.3 symbols with 150 Hz, and
-lag +6.8 symbols with -199 Hz and the alternating worst-case pattern beside the
-midamble) and two full-scale bursts (GMSK and 8PSK at amplitude 30,000, lag
--7.9 symbols, largest point repeated beside the midamble).
+``tb/unit/run_detector.sh`` writes 23 bursts from the transmitter generator
+through the front-end model, with sync results taken from the generator's own
+parameters:
+
+- three per modulation: random data, lag -3.3 symbols with 150 Hz, and lag +6.8 symbols with -199 Hz and the alternating worst-case pattern beside the midamble
+- GMSK and 8PSK at full scale (amplitude 30,000, lag -7.9 symbols, largest point repeated beside the midamble)
+- the window edges (GMSK at lag +8 with amplitude 100, where the reciprocal saturates, and 8PSK at lag -8 with -199 Hz)
+- seven bursts that cover the timing fractions f = -4 to 3 on all modulations
+
 The Verilator bench checks every prepared sample, every decision word and all
 148 symbols against the model, at ``NUM_ACS`` 8 and 16, and the same bench
 runs every case four-state in Icarus at ``NUM_ACS`` 8.
 It also checks that a case with one wrong expected symbol fails.
-All fourteen cases are bit-exact at both sizes.
+All 23 cases are bit-exact in every run.
 
 Detection quality
 -----------------
@@ -510,6 +512,11 @@ Symbol errors of the model against the transmitted symbols, noise free:
      - 95 and 101 of 122
      - 105 of 122
      -
+
+Over the seven timing-fraction bursts, GMSK and 8PSK have no errors and
+16QAM and 32QAM fail as above.
+8PSK at the window edge (lag -8, -199 Hz, random data) has 4 errors, and the
+weak GMSK burst at lag +8 has none.
 
 The QAM failures, and the 8PSK errors on worst-case data, are the slicing
 hazard.

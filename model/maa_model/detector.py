@@ -485,10 +485,18 @@ def bench_bursts():
         bursts.append(Burst(modulation, tsc=7, seed=31 + modulation, lag=6.8, phase=-1.0,
                             frequency=-199.0, amplitude=12000.0, pattern="alternate"))
 
-    # full scale, where the normalized samples saturate
+    # full scale
     for modulation in (0, 1):
         bursts.append(Burst(modulation, tsc=3, seed=41 + modulation, lag=-7.9, phase=0.7,
                             frequency=60.0, amplitude=30000.0, pattern="peak"))
+
+    # window edges, every timing fraction, phase near the wrap, and a weak
+    # GMSK burst whose reciprocal saturates
+    bursts.append(Burst(0, tsc=4, seed=51, lag=8.0, phase=3.1, frequency=199.0, amplitude=100.0))
+    bursts.append(Burst(1, tsc=5, seed=52, lag=-8.0, phase=-3.1, frequency=-199.0))
+    for number, lag in enumerate((0.0625, 0.125, 0.1875, -0.25, -0.0625, -0.125, -0.1875)):
+        bursts.append(Burst(number % 4, tsc=number, seed=61 + number, lag=lag, phase=0.3 * number,
+                            frequency=25.0 * number))
     return bursts
 
 
