@@ -528,8 +528,17 @@ point for 64 of 122 symbols, and on 32QAM for 90 of 122.
 On 8PSK the future ISI (0.59 + 0.10) is just below the half distance inside a
 subset (0.71), so only worst-case data fails, with 2 and 4 wrong slices in
 the two worst-case bursts.
+A second effect shows on 8PSK at the window edge (4 errors, symbols 6 to 9),
+where slicing with the true past makes no error.
+Two paths that merge in the reduced-state trellis share only the subsets of
+their last four symbols, and in the Ungerboeck form their metrics still miss
+the cross terms with the symbols that follow, so the compare can drop the
+right path.
+A whitened (Forney) metric for the linear modulations would remove both
+effects, because its ISI is causal in the trellis direction, but it is not
+the metric that the specification asks for.
 Tentative symbols from a linear MMSE equalizer on the prepared samples do not
-cure this, because the response has a near null at half the symbol rate.
+cure the slicing errors, because the response has a near null at half the symbol rate.
 With 13 taps such an equalizer still decides 30% (16QAM) and 43% (32QAM) of the
 symbols wrongly without noise.
 QAM detection is therefore not usable yet, although the hardware matches the
