@@ -227,8 +227,10 @@ module maa_fit
         end
         SOLVE: begin
           count <= '0;
-          if (solve_done) begin
-            stage <= (pass == 2'd3) ? SUMMARY : LOAD_STATE;
+          if (solve_done && pass == 2'd3) begin
+            stage <= SUMMARY;
+          end else if (solve_done) begin
+            stage <= LOAD_STATE;
           end
         end
         LOAD_STATE: begin
@@ -420,7 +422,7 @@ module maa_fit
     logic [5:0] step;
     logic signed [16:0] value;
     step = index[5] ? 6'd32 - 6'(index[4:0]) : 6'(index[4:0]);
-    value = wide ? QUARTER_SINE_2PI[step] : QUARTER_SINE[step];
+    value = wide ? quarter_sine_2pi(step) : quarter_sine(step);
     return index[6] ? -value[15:0] : value[15:0];
   endfunction
 
@@ -479,8 +481,8 @@ module maa_fit
         symbol_i <= training_code[tsc][training_bit] ? -16'sd4096 : 16'sd4096;
         symbol_q <= '0;
       end else begin
-        symbol_i <= POINT_I[point_index];
-        symbol_q <= POINT_Q[point_index];
+        symbol_i <= point_i(point_index);
+        symbol_q <= point_q(point_index);
       end
     end
   end
@@ -884,7 +886,7 @@ module maa_fit
         end
       end else begin
         cross_scaled <= sat16(cross_shifted);
-        reciprocal <= RECIPROCAL[mantissa[13:7]];
+        reciprocal <= reciprocal_value(mantissa[13:7]);
         magnitude_zero <= magnitude == 32'd0;
         if (!gmsk) begin
           trace_i <= round13(lane_acc[5]);

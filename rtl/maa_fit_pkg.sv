@@ -6,269 +6,645 @@ package maa_fit_pkg;
   localparam int PROGRAM_GMSK = 194;
   localparam int PROGRAM_LINEAR = 212;
   localparam int PROGRAM_END = 237;
-
-  // sin(i pi/64), Q15
-  localparam logic signed [16:0] QUARTER_SINE [33] = '{17'sd0, 17'sd1608, 17'sd3212, 17'sd4808, 17'sd6393, 17'sd7962, 17'sd9512, 17'sd11039, 17'sd12539, 17'sd14010, 17'sd15446, 17'sd16846, 17'sd18204, 17'sd19519, 17'sd20787, 17'sd22005, 17'sd23170, 17'sd24279, 17'sd25329, 17'sd26319, 17'sd27245, 17'sd28105, 17'sd28898, 17'sd29621, 17'sd30273, 17'sd30852, 17'sd31356, 17'sd31785, 17'sd32137, 17'sd32412, 17'sd32609, 17'sd32728, 17'sd32767};
-
-  // 2 pi sin(i pi/64), Q12
-  localparam logic signed [16:0] QUARTER_SINE_2PI [33] = '{17'sd0, 17'sd1263, 17'sd2523, 17'sd3776, 17'sd5021, 17'sd6253, 17'sd7471, 17'sd8670, 17'sd9849, 17'sd11004, 17'sd12132, 17'sd13231, 17'sd14298, 17'sd15331, 17'sd16327, 17'sd17283, 17'sd18198, 17'sd19069, 17'sd19894, 17'sd20671, 17'sd21399, 17'sd22074, 17'sd22697, 17'sd23265, 17'sd23777, 17'sd24232, 17'sd24628, 17'sd24965, 17'sd25241, 17'sd25457, 17'sd25612, 17'sd25705, 17'sd25736};
-
-  // atan(2^-i) in 2 pi / 2^32
-  localparam logic signed [32:0] ATAN [24] = '{33'sd536870912, 33'sd316933406, 33'sd167458907, 33'sd85004756, 33'sd42667331, 33'sd21354465, 33'sd10679838, 33'sd5340245, 33'sd2670163, 33'sd1335087, 33'sd667544, 33'sd333772, 33'sd166886, 33'sd83443, 33'sd41722, 33'sd20861, 33'sd10430, 33'sd5215, 33'sd2608, 33'sd1304, 33'sd652, 33'sd326, 33'sd163, 33'sd81};
-
-  // 1024 180/pi 2^13 / mantissa, mantissa (i + 128.5) 2^7
-  localparam logic signed [16:0] RECIPROCAL [128] = '{17'sd29221, 17'sd28996, 17'sd28773, 17'sd28555, 17'sd28339, 17'sd28127, 17'sd27918, 17'sd27712, 17'sd27509, 17'sd27309, 17'sd27111, 17'sd26917, 17'sd26726, 17'sd26537, 17'sd26350, 17'sd26167, 17'sd25986, 17'sd25807, 17'sd25631, 17'sd25457, 17'sd25286, 17'sd25117, 17'sd24950, 17'sd24785, 17'sd24623, 17'sd24462, 17'sd24304, 17'sd24147, 17'sd23993, 17'sd23841, 17'sd23690, 17'sd23542, 17'sd23395, 17'sd23250, 17'sd23107, 17'sd22966, 17'sd22826, 17'sd22688, 17'sd22552, 17'sd22418, 17'sd22284, 17'sd22153, 17'sd22023, 17'sd21895, 17'sd21768, 17'sd21642, 17'sd21518, 17'sd21396, 17'sd21274, 17'sd21155, 17'sd21036, 17'sd20919, 17'sd20803, 17'sd20688, 17'sd20575, 17'sd20463, 17'sd20352, 17'sd20242, 17'sd20134, 17'sd20026, 17'sd19920, 17'sd19815, 17'sd19711, 17'sd19608, 17'sd19506, 17'sd19405, 17'sd19306, 17'sd19207, 17'sd19109, 17'sd19012, 17'sd18917, 17'sd18822, 17'sd18728, 17'sd18635, 17'sd18543, 17'sd18452, 17'sd18362, 17'sd18272, 17'sd18184, 17'sd18096, 17'sd18009, 17'sd17923, 17'sd17838, 17'sd17754, 17'sd17670, 17'sd17588, 17'sd17506, 17'sd17424, 17'sd17344, 17'sd17264, 17'sd17185, 17'sd17107, 17'sd17029, 17'sd16952, 17'sd16876, 17'sd16801, 17'sd16726, 17'sd16652, 17'sd16578, 17'sd16505, 17'sd16433, 17'sd16361, 17'sd16290, 17'sd16220, 17'sd16150, 17'sd16081, 17'sd16013, 17'sd15945, 17'sd15877, 17'sd15810, 17'sd15744, 17'sd15678, 17'sd15613, 17'sd15548, 17'sd15484, 17'sd15421, 17'sd15358, 17'sd15295, 17'sd15233, 17'sd15171, 17'sd15110, 17'sd15050, 17'sd14990, 17'sd14930, 17'sd14871, 17'sd14812, 17'sd14754, 17'sd14696};
-
-  // alphabets of GMSK, 8PSK, 16QAM, 32QAM in turn, Q12
-  localparam logic signed [15:0] POINT_I [58] = '{16'sd4096, -16'sd4096, 16'sd4096, 16'sd2896, 16'sd0, -16'sd2896, -16'sd4096, -16'sd2896, 16'sd0, 16'sd2896, -16'sd3886, -16'sd1295, 16'sd1295, 16'sd3886, -16'sd3886, -16'sd1295, 16'sd1295, 16'sd3886, -16'sd3886, -16'sd1295, 16'sd1295, 16'sd3886, -16'sd3886, -16'sd1295, 16'sd1295, 16'sd3886, -16'sd2748, -16'sd916, 16'sd916, 16'sd2748, -16'sd4579, -16'sd2748, -16'sd916, 16'sd916, 16'sd2748, 16'sd4579, -16'sd4579, -16'sd2748, -16'sd916, 16'sd916, 16'sd2748, 16'sd4579, -16'sd4579, -16'sd2748, -16'sd916, 16'sd916, 16'sd2748, 16'sd4579, -16'sd4579, -16'sd2748, -16'sd916, 16'sd916, 16'sd2748, 16'sd4579, -16'sd2748, -16'sd916, 16'sd916, 16'sd2748};
-
-  // the same points, Q component
-  localparam logic signed [15:0] POINT_Q [58] = '{16'sd0, 16'sd0, 16'sd0, 16'sd2896, 16'sd4096, 16'sd2896, 16'sd0, -16'sd2896, -16'sd4096, -16'sd2896, -16'sd3886, -16'sd3886, -16'sd3886, -16'sd3886, -16'sd1295, -16'sd1295, -16'sd1295, -16'sd1295, 16'sd1295, 16'sd1295, 16'sd1295, 16'sd1295, 16'sd3886, 16'sd3886, 16'sd3886, 16'sd3886, -16'sd4579, -16'sd4579, -16'sd4579, -16'sd4579, -16'sd2748, -16'sd2748, -16'sd2748, -16'sd2748, -16'sd2748, -16'sd2748, -16'sd916, -16'sd916, -16'sd916, -16'sd916, -16'sd916, -16'sd916, 16'sd916, 16'sd916, 16'sd916, 16'sd916, 16'sd916, 16'sd916, 16'sd2748, 16'sd2748, 16'sd2748, 16'sd2748, 16'sd2748, 16'sd2748, 16'sd4579, 16'sd4579, 16'sd4579, 16'sd4579};
-
-  // constant operands; the last entry stands for the phase found
-  localparam logic signed [64:0] CONSTANT [11] = '{65'sd0, 65'sd142, 65'sd143, 65'sd39797, 65'sd107922, 65'sd2023790976, 65'sd3032, 65'sd3125, 65'sd549755813888, 65'sd284, 65'sd0};
-
   localparam int CONSTANT_TURN = 10;
 
-  localparam logic [31:0] PROGRAM [237] = '{
-    32'h2c489100,
-    32'h2c891200,
-    32'h0c58b200,
-    32'h2a434100,
-    32'h1a54b100,
-    32'h5a94c00e,
-    32'h2c479100,
-    32'h2c881200,
-    32'h0c58b200,
-    32'h2cc14100,
-    32'h1cd9b100,
-    32'h2c481100,
-    32'h2c879200,
-    32'h1c58b200,
-    32'h2d01c100,
-    32'h1d1a3100,
-    32'h3ad9aa0a,
-    32'h3b1a2a0a,
-    32'h0d55c000,
-    32'h0d964000,
-    32'h8ddab600,
-    32'h2ddbc31a,
-    32'h66dbc010,
-    32'h2c559100,
-    32'h2c961200,
-    32'h1c58b200,
-    32'h5c58c018,
-    32'h1c47b100,
-    32'h3c58c100,
-    32'h0cce3100,
-    32'h2c559200,
-    32'h2c961100,
-    32'h0c58b200,
-    32'h5c58c018,
-    32'h1c483100,
-    32'h3c58c100,
-    32'h0d0eb100,
-    32'h9c59b400,
-    32'h2c58c310,
-    32'h6718c010,
-    32'hac59b400,
-    32'h2c58c310,
-    32'h6758c010,
-    32'h2c414200,
-    32'h4c824001,
-    32'h1c58b200,
-    32'h2c81c200,
-    32'h4cc2c001,
-    32'h1c993300,
-    32'h9bd8b200,
-    32'hac18b200,
-    32'h5c584010,
-    32'h2c58c500,
-    32'h2c8d8610,
-    32'h3c58b200,
-    32'h068d3100,
-    32'h668d4020,
-    32'h064cca00,
-    32'hb64cc000,
-    32'h2c479100,
-    32'h2c881200,
-    32'h0c58b200,
-    32'h2cc14100,
-    32'h1cd9b100,
-    32'h2c481100,
-    32'h2c879200,
-    32'h1c58b200,
-    32'h2d01c100,
-    32'h1d1a3100,
-    32'h3ad9aa0a,
-    32'h3b1a2a0a,
-    32'h5c43400c,
-    32'h5c81400c,
-    32'h2c990900,
-    32'h5cc1c00c,
-    32'h2cd98b00,
-    32'h0c993300,
-    32'h3c993100,
-    32'h1c86b200,
-    32'h4c99400e,
-    32'h5cc4c008,
-    32'h2cd9b300,
-    32'h5d05c008,
-    32'h2d1a3400,
-    32'h0cd9b400,
-    32'h5d034010,
-    32'h3cd9b400,
-    32'h1cc43300,
-    32'h37993300,
-    32'h678f4010,
-    32'h5c434010,
-    32'h5c84c006,
-    32'h3b593100,
-    32'h5c85c006,
-    32'h3b993100,
-    32'h2c969e0e,
-    32'h1d55b200,
-    32'h2c971e0e,
-    32'h1d963200,
-    32'h8ddab600,
-    32'h2ddbc31a,
-    32'h66dbc010,
-    32'h2c559100,
-    32'h2c961200,
-    32'h1c58b200,
-    32'h5c58c018,
-    32'h1c47b100,
-    32'h2c969100,
-    32'h2dd71200,
-    32'h1c993700,
-    32'h5c994018,
-    32'h1c8ab200,
-    32'h2c991e0e,
-    32'h1c58b200,
-    32'h3c58c100,
-    32'h0cce3100,
-    32'h2c559200,
-    32'h2c961100,
-    32'h0c58b200,
-    32'h5c58c018,
-    32'h1c483100,
-    32'h2c969200,
-    32'h2dd71100,
-    32'h0c993700,
-    32'h5c994018,
-    32'h1c8b3200,
-    32'h2c991e0e,
-    32'h1c58b200,
-    32'h3c58c100,
-    32'h0d0eb100,
-    32'h9c59b400,
-    32'h2c58c310,
-    32'h6718c010,
-    32'hac59b400,
-    32'h2c58c310,
-    32'h6758c010,
-    32'h2c414200,
-    32'h4c824001,
-    32'h1c58b200,
-    32'h2c81c200,
-    32'h4cc2c001,
-    32'h1c993300,
-    32'h2cc4c200,
-    32'h4d054001,
-    32'h1cd9b400,
-    32'h2cd99e0e,
-    32'h1c58b300,
-    32'h2cc5c200,
-    32'h4d064001,
-    32'h1cd9b400,
-    32'h2cd99e0e,
-    32'h1c993300,
-    32'h9bd8b200,
-    32'hac18b200,
-    32'h5c584010,
-    32'h2c58c500,
-    32'h2c8d8610,
-    32'h3c58b200,
-    32'h068d3100,
-    32'h668d4020,
-    32'h064cca00,
-    32'hb64cc000,
-    32'h2c434200,
-    32'h4c83c001,
-    32'h1cd8b200,
-    32'h2c8dc410,
-    32'h2c59b20e,
-    32'h1c57b100,
-    32'h5c58c008,
-    32'h2c58c600,
-    32'h5c834008,
-    32'h3c58b200,
-    32'h67d8c018,
-    32'h2c599f0b,
-    32'h3c588600,
-    32'h1c4db100,
-    32'h66d8c010,
-    32'h2c48c200,
-    32'h4c89c001,
-    32'h1c58b200,
-    32'h2c589f18,
-    32'h3c58c900,
-    32'h1c4e3100,
-    32'h6718c010,
-    32'h2c494200,
-    32'h4c8a4001,
-    32'h1c58b200,
-    32'h2c589f18,
-    32'h3c58c900,
-    32'h1c4eb100,
-    32'h6758c010,
-    32'h2c4d8100,
-    32'h3c643100,
-    32'h6818c010,
-    32'h2c4d9b0e,
-    32'h2dd8861c,
-    32'h2c4e1c00,
-    32'h2c8e9d00,
-    32'h0c58b200,
-    32'h2c58c100,
-    32'h3c58b70e,
-    32'h68d8c01f,
-    32'h590d4002,
-    32'h594cc002,
-    32'h4c404006,
-    32'h3c8f1b07,
-    32'h1998b200,
-    32'h29cd810a,
-    32'h3a0f9b0e,
-    32'h3c4bc100,
-    32'h7858c000,
-    32'h088c4000,
-    32'h2c4d9b0e,
-    32'h2dd8861c,
-    32'h2c4e1c00,
-    32'h2c8e9d00,
-    32'h0c58b200,
-    32'h2c58c100,
-    32'h3c58b70e,
-    32'h68d8c01f,
-    32'h590d4002,
-    32'h594cc002,
-    32'h4c404006,
-    32'h3c8f1b07,
-    32'h1998b200,
-    32'h29cd810a,
-    32'h3a0f9b0e,
-    32'h0c4bc000,
-    32'h3c58b712,
-    32'h6c58c021,
-    32'h7c58c000,
-    32'h2858c70b,
-    32'h2c4c4100,
-    32'h3c58b712,
-    32'h6c58c021,
-    32'h7c58c000,
-    32'h2898c70b
-  };
+  // sin(i pi/64), Q15
+  function automatic logic signed [16:0] quarter_sine(input logic [5:0] index);
+    case (index)
+      6'd0: return 17'sd0;
+      6'd1: return 17'sd1608;
+      6'd2: return 17'sd3212;
+      6'd3: return 17'sd4808;
+      6'd4: return 17'sd6393;
+      6'd5: return 17'sd7962;
+      6'd6: return 17'sd9512;
+      6'd7: return 17'sd11039;
+      6'd8: return 17'sd12539;
+      6'd9: return 17'sd14010;
+      6'd10: return 17'sd15446;
+      6'd11: return 17'sd16846;
+      6'd12: return 17'sd18204;
+      6'd13: return 17'sd19519;
+      6'd14: return 17'sd20787;
+      6'd15: return 17'sd22005;
+      6'd16: return 17'sd23170;
+      6'd17: return 17'sd24279;
+      6'd18: return 17'sd25329;
+      6'd19: return 17'sd26319;
+      6'd20: return 17'sd27245;
+      6'd21: return 17'sd28105;
+      6'd22: return 17'sd28898;
+      6'd23: return 17'sd29621;
+      6'd24: return 17'sd30273;
+      6'd25: return 17'sd30852;
+      6'd26: return 17'sd31356;
+      6'd27: return 17'sd31785;
+      6'd28: return 17'sd32137;
+      6'd29: return 17'sd32412;
+      6'd30: return 17'sd32609;
+      6'd31: return 17'sd32728;
+      6'd32: return 17'sd32767;
+      default: return 17'sd0;
+    endcase
+  endfunction
+
+  // 2 pi sin(i pi/64), Q12
+  function automatic logic signed [16:0] quarter_sine_2pi(input logic [5:0] index);
+    case (index)
+      6'd0: return 17'sd0;
+      6'd1: return 17'sd1263;
+      6'd2: return 17'sd2523;
+      6'd3: return 17'sd3776;
+      6'd4: return 17'sd5021;
+      6'd5: return 17'sd6253;
+      6'd6: return 17'sd7471;
+      6'd7: return 17'sd8670;
+      6'd8: return 17'sd9849;
+      6'd9: return 17'sd11004;
+      6'd10: return 17'sd12132;
+      6'd11: return 17'sd13231;
+      6'd12: return 17'sd14298;
+      6'd13: return 17'sd15331;
+      6'd14: return 17'sd16327;
+      6'd15: return 17'sd17283;
+      6'd16: return 17'sd18198;
+      6'd17: return 17'sd19069;
+      6'd18: return 17'sd19894;
+      6'd19: return 17'sd20671;
+      6'd20: return 17'sd21399;
+      6'd21: return 17'sd22074;
+      6'd22: return 17'sd22697;
+      6'd23: return 17'sd23265;
+      6'd24: return 17'sd23777;
+      6'd25: return 17'sd24232;
+      6'd26: return 17'sd24628;
+      6'd27: return 17'sd24965;
+      6'd28: return 17'sd25241;
+      6'd29: return 17'sd25457;
+      6'd30: return 17'sd25612;
+      6'd31: return 17'sd25705;
+      6'd32: return 17'sd25736;
+      default: return 17'sd0;
+    endcase
+  endfunction
+
+  // atan(2^-i) in 2 pi / 2^32
+  function automatic logic signed [32:0] atan_step(input logic [4:0] index);
+    case (index)
+      5'd0: return 33'sd536870912;
+      5'd1: return 33'sd316933406;
+      5'd2: return 33'sd167458907;
+      5'd3: return 33'sd85004756;
+      5'd4: return 33'sd42667331;
+      5'd5: return 33'sd21354465;
+      5'd6: return 33'sd10679838;
+      5'd7: return 33'sd5340245;
+      5'd8: return 33'sd2670163;
+      5'd9: return 33'sd1335087;
+      5'd10: return 33'sd667544;
+      5'd11: return 33'sd333772;
+      5'd12: return 33'sd166886;
+      5'd13: return 33'sd83443;
+      5'd14: return 33'sd41722;
+      5'd15: return 33'sd20861;
+      5'd16: return 33'sd10430;
+      5'd17: return 33'sd5215;
+      5'd18: return 33'sd2608;
+      5'd19: return 33'sd1304;
+      5'd20: return 33'sd652;
+      5'd21: return 33'sd326;
+      5'd22: return 33'sd163;
+      5'd23: return 33'sd81;
+      default: return 33'sd0;
+    endcase
+  endfunction
+
+  // 1024 180/pi 2^13 / mantissa, mantissa (i + 128.5) 2^7
+  function automatic logic signed [16:0] reciprocal_value(input logic [6:0] index);
+    case (index)
+      7'd0: return 17'sd29221;
+      7'd1: return 17'sd28996;
+      7'd2: return 17'sd28773;
+      7'd3: return 17'sd28555;
+      7'd4: return 17'sd28339;
+      7'd5: return 17'sd28127;
+      7'd6: return 17'sd27918;
+      7'd7: return 17'sd27712;
+      7'd8: return 17'sd27509;
+      7'd9: return 17'sd27309;
+      7'd10: return 17'sd27111;
+      7'd11: return 17'sd26917;
+      7'd12: return 17'sd26726;
+      7'd13: return 17'sd26537;
+      7'd14: return 17'sd26350;
+      7'd15: return 17'sd26167;
+      7'd16: return 17'sd25986;
+      7'd17: return 17'sd25807;
+      7'd18: return 17'sd25631;
+      7'd19: return 17'sd25457;
+      7'd20: return 17'sd25286;
+      7'd21: return 17'sd25117;
+      7'd22: return 17'sd24950;
+      7'd23: return 17'sd24785;
+      7'd24: return 17'sd24623;
+      7'd25: return 17'sd24462;
+      7'd26: return 17'sd24304;
+      7'd27: return 17'sd24147;
+      7'd28: return 17'sd23993;
+      7'd29: return 17'sd23841;
+      7'd30: return 17'sd23690;
+      7'd31: return 17'sd23542;
+      7'd32: return 17'sd23395;
+      7'd33: return 17'sd23250;
+      7'd34: return 17'sd23107;
+      7'd35: return 17'sd22966;
+      7'd36: return 17'sd22826;
+      7'd37: return 17'sd22688;
+      7'd38: return 17'sd22552;
+      7'd39: return 17'sd22418;
+      7'd40: return 17'sd22284;
+      7'd41: return 17'sd22153;
+      7'd42: return 17'sd22023;
+      7'd43: return 17'sd21895;
+      7'd44: return 17'sd21768;
+      7'd45: return 17'sd21642;
+      7'd46: return 17'sd21518;
+      7'd47: return 17'sd21396;
+      7'd48: return 17'sd21274;
+      7'd49: return 17'sd21155;
+      7'd50: return 17'sd21036;
+      7'd51: return 17'sd20919;
+      7'd52: return 17'sd20803;
+      7'd53: return 17'sd20688;
+      7'd54: return 17'sd20575;
+      7'd55: return 17'sd20463;
+      7'd56: return 17'sd20352;
+      7'd57: return 17'sd20242;
+      7'd58: return 17'sd20134;
+      7'd59: return 17'sd20026;
+      7'd60: return 17'sd19920;
+      7'd61: return 17'sd19815;
+      7'd62: return 17'sd19711;
+      7'd63: return 17'sd19608;
+      7'd64: return 17'sd19506;
+      7'd65: return 17'sd19405;
+      7'd66: return 17'sd19306;
+      7'd67: return 17'sd19207;
+      7'd68: return 17'sd19109;
+      7'd69: return 17'sd19012;
+      7'd70: return 17'sd18917;
+      7'd71: return 17'sd18822;
+      7'd72: return 17'sd18728;
+      7'd73: return 17'sd18635;
+      7'd74: return 17'sd18543;
+      7'd75: return 17'sd18452;
+      7'd76: return 17'sd18362;
+      7'd77: return 17'sd18272;
+      7'd78: return 17'sd18184;
+      7'd79: return 17'sd18096;
+      7'd80: return 17'sd18009;
+      7'd81: return 17'sd17923;
+      7'd82: return 17'sd17838;
+      7'd83: return 17'sd17754;
+      7'd84: return 17'sd17670;
+      7'd85: return 17'sd17588;
+      7'd86: return 17'sd17506;
+      7'd87: return 17'sd17424;
+      7'd88: return 17'sd17344;
+      7'd89: return 17'sd17264;
+      7'd90: return 17'sd17185;
+      7'd91: return 17'sd17107;
+      7'd92: return 17'sd17029;
+      7'd93: return 17'sd16952;
+      7'd94: return 17'sd16876;
+      7'd95: return 17'sd16801;
+      7'd96: return 17'sd16726;
+      7'd97: return 17'sd16652;
+      7'd98: return 17'sd16578;
+      7'd99: return 17'sd16505;
+      7'd100: return 17'sd16433;
+      7'd101: return 17'sd16361;
+      7'd102: return 17'sd16290;
+      7'd103: return 17'sd16220;
+      7'd104: return 17'sd16150;
+      7'd105: return 17'sd16081;
+      7'd106: return 17'sd16013;
+      7'd107: return 17'sd15945;
+      7'd108: return 17'sd15877;
+      7'd109: return 17'sd15810;
+      7'd110: return 17'sd15744;
+      7'd111: return 17'sd15678;
+      7'd112: return 17'sd15613;
+      7'd113: return 17'sd15548;
+      7'd114: return 17'sd15484;
+      7'd115: return 17'sd15421;
+      7'd116: return 17'sd15358;
+      7'd117: return 17'sd15295;
+      7'd118: return 17'sd15233;
+      7'd119: return 17'sd15171;
+      7'd120: return 17'sd15110;
+      7'd121: return 17'sd15050;
+      7'd122: return 17'sd14990;
+      7'd123: return 17'sd14930;
+      7'd124: return 17'sd14871;
+      7'd125: return 17'sd14812;
+      7'd126: return 17'sd14754;
+      7'd127: return 17'sd14696;
+      default: return 17'sd0;
+    endcase
+  endfunction
+
+  // alphabets of GMSK, 8PSK, 16QAM, 32QAM in turn, Q12
+  function automatic logic signed [15:0] point_i(input logic [5:0] index);
+    case (index)
+      6'd0: return 16'sd4096;
+      6'd1: return -16'sd4096;
+      6'd2: return 16'sd4096;
+      6'd3: return 16'sd2896;
+      6'd4: return 16'sd0;
+      6'd5: return -16'sd2896;
+      6'd6: return -16'sd4096;
+      6'd7: return -16'sd2896;
+      6'd8: return 16'sd0;
+      6'd9: return 16'sd2896;
+      6'd10: return -16'sd3886;
+      6'd11: return -16'sd1295;
+      6'd12: return 16'sd1295;
+      6'd13: return 16'sd3886;
+      6'd14: return -16'sd3886;
+      6'd15: return -16'sd1295;
+      6'd16: return 16'sd1295;
+      6'd17: return 16'sd3886;
+      6'd18: return -16'sd3886;
+      6'd19: return -16'sd1295;
+      6'd20: return 16'sd1295;
+      6'd21: return 16'sd3886;
+      6'd22: return -16'sd3886;
+      6'd23: return -16'sd1295;
+      6'd24: return 16'sd1295;
+      6'd25: return 16'sd3886;
+      6'd26: return -16'sd2748;
+      6'd27: return -16'sd916;
+      6'd28: return 16'sd916;
+      6'd29: return 16'sd2748;
+      6'd30: return -16'sd4579;
+      6'd31: return -16'sd2748;
+      6'd32: return -16'sd916;
+      6'd33: return 16'sd916;
+      6'd34: return 16'sd2748;
+      6'd35: return 16'sd4579;
+      6'd36: return -16'sd4579;
+      6'd37: return -16'sd2748;
+      6'd38: return -16'sd916;
+      6'd39: return 16'sd916;
+      6'd40: return 16'sd2748;
+      6'd41: return 16'sd4579;
+      6'd42: return -16'sd4579;
+      6'd43: return -16'sd2748;
+      6'd44: return -16'sd916;
+      6'd45: return 16'sd916;
+      6'd46: return 16'sd2748;
+      6'd47: return 16'sd4579;
+      6'd48: return -16'sd4579;
+      6'd49: return -16'sd2748;
+      6'd50: return -16'sd916;
+      6'd51: return 16'sd916;
+      6'd52: return 16'sd2748;
+      6'd53: return 16'sd4579;
+      6'd54: return -16'sd2748;
+      6'd55: return -16'sd916;
+      6'd56: return 16'sd916;
+      6'd57: return 16'sd2748;
+      default: return 16'sd0;
+    endcase
+  endfunction
+
+  // the same points, Q component
+  function automatic logic signed [15:0] point_q(input logic [5:0] index);
+    case (index)
+      6'd0: return 16'sd0;
+      6'd1: return 16'sd0;
+      6'd2: return 16'sd0;
+      6'd3: return 16'sd2896;
+      6'd4: return 16'sd4096;
+      6'd5: return 16'sd2896;
+      6'd6: return 16'sd0;
+      6'd7: return -16'sd2896;
+      6'd8: return -16'sd4096;
+      6'd9: return -16'sd2896;
+      6'd10: return -16'sd3886;
+      6'd11: return -16'sd3886;
+      6'd12: return -16'sd3886;
+      6'd13: return -16'sd3886;
+      6'd14: return -16'sd1295;
+      6'd15: return -16'sd1295;
+      6'd16: return -16'sd1295;
+      6'd17: return -16'sd1295;
+      6'd18: return 16'sd1295;
+      6'd19: return 16'sd1295;
+      6'd20: return 16'sd1295;
+      6'd21: return 16'sd1295;
+      6'd22: return 16'sd3886;
+      6'd23: return 16'sd3886;
+      6'd24: return 16'sd3886;
+      6'd25: return 16'sd3886;
+      6'd26: return -16'sd4579;
+      6'd27: return -16'sd4579;
+      6'd28: return -16'sd4579;
+      6'd29: return -16'sd4579;
+      6'd30: return -16'sd2748;
+      6'd31: return -16'sd2748;
+      6'd32: return -16'sd2748;
+      6'd33: return -16'sd2748;
+      6'd34: return -16'sd2748;
+      6'd35: return -16'sd2748;
+      6'd36: return -16'sd916;
+      6'd37: return -16'sd916;
+      6'd38: return -16'sd916;
+      6'd39: return -16'sd916;
+      6'd40: return -16'sd916;
+      6'd41: return -16'sd916;
+      6'd42: return 16'sd916;
+      6'd43: return 16'sd916;
+      6'd44: return 16'sd916;
+      6'd45: return 16'sd916;
+      6'd46: return 16'sd916;
+      6'd47: return 16'sd916;
+      6'd48: return 16'sd2748;
+      6'd49: return 16'sd2748;
+      6'd50: return 16'sd2748;
+      6'd51: return 16'sd2748;
+      6'd52: return 16'sd2748;
+      6'd53: return 16'sd2748;
+      6'd54: return 16'sd4579;
+      6'd55: return 16'sd4579;
+      6'd56: return 16'sd4579;
+      6'd57: return 16'sd4579;
+      default: return 16'sd0;
+    endcase
+  endfunction
+
+  // constant operands; the last entry stands for the phase found
+  function automatic logic signed [64:0] constant_value(input logic [3:0] index);
+    case (index)
+      4'd0: return 65'sd0;
+      4'd1: return 65'sd142;
+      4'd2: return 65'sd143;
+      4'd3: return 65'sd39797;
+      4'd4: return 65'sd107922;
+      4'd5: return 65'sd2023790976;
+      4'd6: return 65'sd3032;
+      4'd7: return 65'sd3125;
+      4'd8: return 65'sd549755813888;
+      4'd9: return 65'sd284;
+      4'd10: return 65'sd0;
+      default: return 65'sd0;
+    endcase
+  endfunction
+
+  // solve program
+  function automatic logic [31:0] program_word(input logic [7:0] index);
+    case (index)
+      8'd0: return 32'h2c489100;
+      8'd1: return 32'h2c891200;
+      8'd2: return 32'h0c58b200;
+      8'd3: return 32'h2a434100;
+      8'd4: return 32'h1a54b100;
+      8'd5: return 32'h5a94c00e;
+      8'd6: return 32'h2c479100;
+      8'd7: return 32'h2c881200;
+      8'd8: return 32'h0c58b200;
+      8'd9: return 32'h2cc14100;
+      8'd10: return 32'h1cd9b100;
+      8'd11: return 32'h2c481100;
+      8'd12: return 32'h2c879200;
+      8'd13: return 32'h1c58b200;
+      8'd14: return 32'h2d01c100;
+      8'd15: return 32'h1d1a3100;
+      8'd16: return 32'h3ad9aa0a;
+      8'd17: return 32'h3b1a2a0a;
+      8'd18: return 32'h0d55c000;
+      8'd19: return 32'h0d964000;
+      8'd20: return 32'h8ddab600;
+      8'd21: return 32'h2ddbc31a;
+      8'd22: return 32'h66dbc010;
+      8'd23: return 32'h2c559100;
+      8'd24: return 32'h2c961200;
+      8'd25: return 32'h1c58b200;
+      8'd26: return 32'h5c58c018;
+      8'd27: return 32'h1c47b100;
+      8'd28: return 32'h3c58c100;
+      8'd29: return 32'h0cce3100;
+      8'd30: return 32'h2c559200;
+      8'd31: return 32'h2c961100;
+      8'd32: return 32'h0c58b200;
+      8'd33: return 32'h5c58c018;
+      8'd34: return 32'h1c483100;
+      8'd35: return 32'h3c58c100;
+      8'd36: return 32'h0d0eb100;
+      8'd37: return 32'h9c59b400;
+      8'd38: return 32'h2c58c310;
+      8'd39: return 32'h6718c010;
+      8'd40: return 32'hac59b400;
+      8'd41: return 32'h2c58c310;
+      8'd42: return 32'h6758c010;
+      8'd43: return 32'h2c414200;
+      8'd44: return 32'h4c824001;
+      8'd45: return 32'h1c58b200;
+      8'd46: return 32'h2c81c200;
+      8'd47: return 32'h4cc2c001;
+      8'd48: return 32'h1c993300;
+      8'd49: return 32'h9bd8b200;
+      8'd50: return 32'hac18b200;
+      8'd51: return 32'h5c584010;
+      8'd52: return 32'h2c58c500;
+      8'd53: return 32'h2c8d8610;
+      8'd54: return 32'h3c58b200;
+      8'd55: return 32'h068d3100;
+      8'd56: return 32'h668d4020;
+      8'd57: return 32'h064cca00;
+      8'd58: return 32'hb64cc000;
+      8'd59: return 32'h2c479100;
+      8'd60: return 32'h2c881200;
+      8'd61: return 32'h0c58b200;
+      8'd62: return 32'h2cc14100;
+      8'd63: return 32'h1cd9b100;
+      8'd64: return 32'h2c481100;
+      8'd65: return 32'h2c879200;
+      8'd66: return 32'h1c58b200;
+      8'd67: return 32'h2d01c100;
+      8'd68: return 32'h1d1a3100;
+      8'd69: return 32'h3ad9aa0a;
+      8'd70: return 32'h3b1a2a0a;
+      8'd71: return 32'h5c43400c;
+      8'd72: return 32'h5c81400c;
+      8'd73: return 32'h2c990900;
+      8'd74: return 32'h5cc1c00c;
+      8'd75: return 32'h2cd98b00;
+      8'd76: return 32'h0c993300;
+      8'd77: return 32'h3c993100;
+      8'd78: return 32'h1c86b200;
+      8'd79: return 32'h4c99400e;
+      8'd80: return 32'h5cc4c008;
+      8'd81: return 32'h2cd9b300;
+      8'd82: return 32'h5d05c008;
+      8'd83: return 32'h2d1a3400;
+      8'd84: return 32'h0cd9b400;
+      8'd85: return 32'h5d034010;
+      8'd86: return 32'h3cd9b400;
+      8'd87: return 32'h1cc43300;
+      8'd88: return 32'h37993300;
+      8'd89: return 32'h678f4010;
+      8'd90: return 32'h5c434010;
+      8'd91: return 32'h5c84c006;
+      8'd92: return 32'h3b593100;
+      8'd93: return 32'h5c85c006;
+      8'd94: return 32'h3b993100;
+      8'd95: return 32'h2c969e0e;
+      8'd96: return 32'h1d55b200;
+      8'd97: return 32'h2c971e0e;
+      8'd98: return 32'h1d963200;
+      8'd99: return 32'h8ddab600;
+      8'd100: return 32'h2ddbc31a;
+      8'd101: return 32'h66dbc010;
+      8'd102: return 32'h2c559100;
+      8'd103: return 32'h2c961200;
+      8'd104: return 32'h1c58b200;
+      8'd105: return 32'h5c58c018;
+      8'd106: return 32'h1c47b100;
+      8'd107: return 32'h2c969100;
+      8'd108: return 32'h2dd71200;
+      8'd109: return 32'h1c993700;
+      8'd110: return 32'h5c994018;
+      8'd111: return 32'h1c8ab200;
+      8'd112: return 32'h2c991e0e;
+      8'd113: return 32'h1c58b200;
+      8'd114: return 32'h3c58c100;
+      8'd115: return 32'h0cce3100;
+      8'd116: return 32'h2c559200;
+      8'd117: return 32'h2c961100;
+      8'd118: return 32'h0c58b200;
+      8'd119: return 32'h5c58c018;
+      8'd120: return 32'h1c483100;
+      8'd121: return 32'h2c969200;
+      8'd122: return 32'h2dd71100;
+      8'd123: return 32'h0c993700;
+      8'd124: return 32'h5c994018;
+      8'd125: return 32'h1c8b3200;
+      8'd126: return 32'h2c991e0e;
+      8'd127: return 32'h1c58b200;
+      8'd128: return 32'h3c58c100;
+      8'd129: return 32'h0d0eb100;
+      8'd130: return 32'h9c59b400;
+      8'd131: return 32'h2c58c310;
+      8'd132: return 32'h6718c010;
+      8'd133: return 32'hac59b400;
+      8'd134: return 32'h2c58c310;
+      8'd135: return 32'h6758c010;
+      8'd136: return 32'h2c414200;
+      8'd137: return 32'h4c824001;
+      8'd138: return 32'h1c58b200;
+      8'd139: return 32'h2c81c200;
+      8'd140: return 32'h4cc2c001;
+      8'd141: return 32'h1c993300;
+      8'd142: return 32'h2cc4c200;
+      8'd143: return 32'h4d054001;
+      8'd144: return 32'h1cd9b400;
+      8'd145: return 32'h2cd99e0e;
+      8'd146: return 32'h1c58b300;
+      8'd147: return 32'h2cc5c200;
+      8'd148: return 32'h4d064001;
+      8'd149: return 32'h1cd9b400;
+      8'd150: return 32'h2cd99e0e;
+      8'd151: return 32'h1c993300;
+      8'd152: return 32'h9bd8b200;
+      8'd153: return 32'hac18b200;
+      8'd154: return 32'h5c584010;
+      8'd155: return 32'h2c58c500;
+      8'd156: return 32'h2c8d8610;
+      8'd157: return 32'h3c58b200;
+      8'd158: return 32'h068d3100;
+      8'd159: return 32'h668d4020;
+      8'd160: return 32'h064cca00;
+      8'd161: return 32'hb64cc000;
+      8'd162: return 32'h2c434200;
+      8'd163: return 32'h4c83c001;
+      8'd164: return 32'h1cd8b200;
+      8'd165: return 32'h2c8dc410;
+      8'd166: return 32'h2c59b20e;
+      8'd167: return 32'h1c57b100;
+      8'd168: return 32'h5c58c008;
+      8'd169: return 32'h2c58c600;
+      8'd170: return 32'h5c834008;
+      8'd171: return 32'h3c58b200;
+      8'd172: return 32'h67d8c018;
+      8'd173: return 32'h2c599f0b;
+      8'd174: return 32'h3c588600;
+      8'd175: return 32'h1c4db100;
+      8'd176: return 32'h66d8c010;
+      8'd177: return 32'h2c48c200;
+      8'd178: return 32'h4c89c001;
+      8'd179: return 32'h1c58b200;
+      8'd180: return 32'h2c589f18;
+      8'd181: return 32'h3c58c900;
+      8'd182: return 32'h1c4e3100;
+      8'd183: return 32'h6718c010;
+      8'd184: return 32'h2c494200;
+      8'd185: return 32'h4c8a4001;
+      8'd186: return 32'h1c58b200;
+      8'd187: return 32'h2c589f18;
+      8'd188: return 32'h3c58c900;
+      8'd189: return 32'h1c4eb100;
+      8'd190: return 32'h6758c010;
+      8'd191: return 32'h2c4d8100;
+      8'd192: return 32'h3c643100;
+      8'd193: return 32'h6818c010;
+      8'd194: return 32'h2c4d9b0e;
+      8'd195: return 32'h2dd8861c;
+      8'd196: return 32'h2c4e1c00;
+      8'd197: return 32'h2c8e9d00;
+      8'd198: return 32'h0c58b200;
+      8'd199: return 32'h2c58c100;
+      8'd200: return 32'h3c58b70e;
+      8'd201: return 32'h68d8c01f;
+      8'd202: return 32'h590d4002;
+      8'd203: return 32'h594cc002;
+      8'd204: return 32'h4c404006;
+      8'd205: return 32'h3c8f1b07;
+      8'd206: return 32'h1998b200;
+      8'd207: return 32'h29cd810a;
+      8'd208: return 32'h3a0f9b0e;
+      8'd209: return 32'h3c4bc100;
+      8'd210: return 32'h7858c000;
+      8'd211: return 32'h088c4000;
+      8'd212: return 32'h2c4d9b0e;
+      8'd213: return 32'h2dd8861c;
+      8'd214: return 32'h2c4e1c00;
+      8'd215: return 32'h2c8e9d00;
+      8'd216: return 32'h0c58b200;
+      8'd217: return 32'h2c58c100;
+      8'd218: return 32'h3c58b70e;
+      8'd219: return 32'h68d8c01f;
+      8'd220: return 32'h590d4002;
+      8'd221: return 32'h594cc002;
+      8'd222: return 32'h4c404006;
+      8'd223: return 32'h3c8f1b07;
+      8'd224: return 32'h1998b200;
+      8'd225: return 32'h29cd810a;
+      8'd226: return 32'h3a0f9b0e;
+      8'd227: return 32'h0c4bc000;
+      8'd228: return 32'h3c58b712;
+      8'd229: return 32'h6c58c021;
+      8'd230: return 32'h7c58c000;
+      8'd231: return 32'h2858c70b;
+      8'd232: return 32'h2c4c4100;
+      8'd233: return 32'h3c58b712;
+      8'd234: return 32'h6c58c021;
+      8'd235: return 32'h7c58c000;
+      8'd236: return 32'h2898c70b;
+      default: return 32'h0;
+    endcase
+  endfunction
 
   localparam int OP_ADD = 0;
   localparam int OP_SUB = 1;

@@ -46,7 +46,7 @@ module maa_fit_solve
 
   always_ff @(posedge clk) begin
     if ((state == IDLE && start) || state == WRITE) begin
-      instruction <= PROGRAM[rom_address];
+      instruction <= program_word(rom_address);
     end
   end
   assign code = instruction[31:28];
@@ -72,15 +72,17 @@ module maa_fit_solve
   assign a_read = !a_sel[6] && !a_forward;
   assign b_read = !b_sel[6] && !b_forward;
 
-  function automatic logic [63:0] constant_value(input logic [3:0] index, input logic [31:0] angle);
+  function automatic logic [63:0] operand_constant(input logic [3:0] index, input logic [31:0] angle);
+    logic signed [64:0] value;
     if (index == 4'(CONSTANT_TURN)) begin
       return {{32{angle[31]}}, angle};
     end
-    return CONSTANT[index][63:0];
+    value = constant_value(index);
+    return value[63:0];
   endfunction
 
-  assign a_fixed = a_forward ? result : constant_value(a_sel[3:0], turn);
-  assign b_fixed = b_forward ? result : constant_value(b_sel[3:0], turn);
+  assign a_fixed = a_forward ? result : operand_constant(a_sel[3:0], turn);
+  assign b_fixed = b_forward ? result : operand_constant(b_sel[3:0], turn);
 
   // The operands of the next instruction are read while this one runs,
   // unless they are this one's result, which is forwarded.
@@ -92,7 +94,7 @@ module maa_fit_solve
   logic        prefetch_a;
   logic        prefetch_b;
 
-  assign next_instruction = PROGRAM[rom_address];
+  assign next_instruction = program_word(rom_address);
   assign next_a_sel = next_instruction[21:15];
   assign next_b_sel = next_instruction[14:8];
   assign has_next = pc + 8'd1 != last;
@@ -238,6 +240,9 @@ module maa_fit_solve
   logic               turn_up;
   logic signed [31:0] z_start;
 
+  logic signed [32:0] angle_step;
+
+  assign angle_step = atan_step(count[4:0]);
   assign x_shift = x >>> count;
   assign y_shift = y >>> count;
   assign turn_up = vectoring ? (y >= 0) : (z < 0);
@@ -499,11 +504,11 @@ module maa_fit_solve
             if (turn_up) begin
               x <= x + y_shift;
               y <= y - x_shift;
-              z <= z + ATAN[count[4:0]][31:0];
+              z <= z + angle_step[31:0];
             end else begin
               x <= x - y_shift;
               y <= y + x_shift;
-              z <= z - ATAN[count[4:0]][31:0];
+              z <= z - angle_step[31:0];
             end
             count <= count + 6'd1;
           end

@@ -817,9 +817,16 @@ def encode(instruction):
 
 
 def package_text():
-    def array(name, width, values, note):
-        body = ", ".join(f"{width}'sd{v}" if v >= 0 else f"-{width}'sd{-v}" for v in values)
-        return [f"  // {note}", f"  localparam logic signed [{width - 1}:0] {name} [{len(values)}] = '{{{body}}};", ""]
+    def literal(width, value):
+        return f"{width}'sd{value}" if value >= 0 else f"-{width}'sd{-value}"
+
+    def table(name, width, index_width, values, note):
+        lines = [f"  // {note}",
+                 f"  function automatic logic signed [{width - 1}:0] {name}(input logic [{index_width - 1}:0] index);",
+                 "    case (index)"]
+        lines += [f"      {index_width}'d{i}: return {literal(width, v)};" for i, v in enumerate(values)]
+        lines += [f"      default: return {literal(width, 0)};", "    endcase", "  endfunction", ""]
+        return lines
 
     programs = (("ONE", PROGRAM_ONE), ("TWO", PROGRAM_TWO), ("GMSK", PROGRAM_GMSK), ("LINEAR", PROGRAM_LINEAR))
     words = []
@@ -828,21 +835,21 @@ def package_text():
         lines.append(f"  localparam int PROGRAM_{name} = {len(words)};")
         words += [encode(i) for i in program]
     lines.append(f"  localparam int PROGRAM_END = {len(words)};")
+    lines.append(f"  localparam int CONSTANT_TURN = {len(CONSTANTS) - 1};")
     lines.append("")
-    lines += array("QUARTER_SINE", 17, QUARTER_SINE, "sin(i pi/64), Q15")
-    lines += array("QUARTER_SINE_2PI", 17, QUARTER_SINE_2PI, "2 pi sin(i pi/64), Q12")
-    lines += array("ATAN", 33, ATAN, "atan(2^-i) in 2 pi / 2^32")
-    lines += array("RECIPROCAL", 17, RECIPROCAL, "1024 180/pi 2^13 / mantissa, mantissa (i + 128.5) 2^7")
+    lines += table("quarter_sine", 17, 6, QUARTER_SINE, "sin(i pi/64), Q15")
+    lines += table("quarter_sine_2pi", 17, 6, QUARTER_SINE_2PI, "2 pi sin(i pi/64), Q12")
+    lines += table("atan_step", 33, 5, ATAN, "atan(2^-i) in 2 pi / 2^32")
+    lines += table("reciprocal_value", 17, 7, RECIPROCAL, "1024 180/pi 2^13 / mantissa, mantissa (i + 128.5) 2^7")
     point_i = [p[0] for m in range(4) for p in tables.constellation(m)]
     point_q = [p[1] for m in range(4) for p in tables.constellation(m)]
-    lines += array("POINT_I", 16, point_i, "alphabets of GMSK, 8PSK, 16QAM, 32QAM in turn, Q12")
-    lines += array("POINT_Q", 16, point_q, "the same points, Q component")
-    lines += array("CONSTANT", 65, [v if v is not None else 0 for _, v in CONSTANTS],
+    lines += table("point_i", 16, 6, point_i, "alphabets of GMSK, 8PSK, 16QAM, 32QAM in turn, Q12")
+    lines += table("point_q", 16, 6, point_q, "the same points, Q component")
+    lines += table("constant_value", 65, 4, [v if v is not None else 0 for _, v in CONSTANTS],
                    "constant operands; the last entry stands for the phase found")
-    lines += [f"  localparam int CONSTANT_TURN = {len(CONSTANTS) - 1};", ""]
-    lines += [f"  localparam logic [31:0] PROGRAM [{len(words)}] = '{{"]
-    lines += [f"    32'h{w:08x}{',' if i + 1 < len(words) else ''}" for i, w in enumerate(words)]
-    lines += ["  };", ""]
+    lines += ["  // solve program", "  function automatic logic [31:0] program_word(input logic [7:0] index);", "    case (index)"]
+    lines += [f"      8'd{i}: return 32'h{w:08x};" for i, w in enumerate(words)]
+    lines += ["      default: return 32'h0;", "    endcase", "  endfunction", ""]
     lines += [f"  localparam int OP_{code.upper()} = {i};" for i, code in enumerate(OPS)]
     lines.append("")
     lines += [f"  localparam int WORD_{name.upper()} = {i};" for i, name in enumerate(NAMES)]

@@ -115,7 +115,7 @@ module maa_fit_tb;
   int mac_cycles = 0;
   bit running = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (running) begin
       cycles <= cycles + 1;
       if (mac_done) begin

@@ -15,6 +15,13 @@ verilator --binary -j 2 -Wno-fatal -Wno-SPECIFYIGN -Wno-DECLFILENAME --timing \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   > $out/fit_build.log
 
+# the same bench in four-state simulation
+iverilog -g2012 -o $out/fit_tb.vvp \
+  tb/unit/maa_fit_tb.sv rtl/maa_fit_pkg.sv rtl/maa_fit.sv rtl/maa_fit_solve.sv rtl/maa_mac.sv \
+  rtl/maa_sram_1p_512x64.sv \
+  $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  > $out/fit_icarus_build.log 2>&1
+
 failed=0
 for name in $(cat $out/vectors/list); do
   if ! $out/fit_obj/fit_tb +case=$out/vectors/$name > $out/$name.log 2>&1 \
@@ -22,6 +29,11 @@ for name in $(cat $out/vectors/list); do
     failed=1
   fi
   grep -E '^(PASS|FAIL|ERROR|FIGURE)' $out/$name.log | head -8
+  if ! vvp $out/fit_tb.vvp +case=$out/vectors/$name > $out/$name.icarus.log 2>&1 \
+      || ! grep -q '^PASS' $out/$name.icarus.log; then
+    failed=1
+    echo "FAIL four-state $name"
+  fi
 done
 
 # one wrong expected trace word must make the bench fail
