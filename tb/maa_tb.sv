@@ -1312,7 +1312,7 @@ module maa_tb;
     if (data[1] !== 1'b1 && bist_done_seen !== 1'b1) fail($sformatf("STATUS %08x while memory BIST runs", data));
     write_okay(ADDR_CTRL, 32'h1);
     missed_before = missed_predicted;
-    feed_noise(100);
+    feed_noise(600);
     pulse_strobe();
     waited = 0;
     while (bist_done_seen !== 1'b1 && waited < 200000) begin
