@@ -390,3 +390,53 @@ With the table extended to q = 56 and seven main taps, the worst figure of
 the same sweep is 0.039 degree.
 The first-order timing term leaves about 0.1 percent at a residual of 1/32
 symbol, so the sync's timing must stay within that of the burst.
+
+Verification
+------------
+
+``tb/unit/run_fit.sh`` writes eight bursts with the transmitter model, runs
+the model's front end and sync on them, and gives the fit the transmitted
+symbols.
+The testbench drives ``maa_fit`` with ``maa_mac`` as the only client, a
+burst buffer and a symbol port with three cycles of latency, and compares
+every trace word as it is written and the eight summary words at ``done``.
+Each case runs in Verilator and in Icarus (four-state), and a copy of one
+case with one expected trace word changed must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - burst
+     - result
+   * - ``gmsk_perfect``
+     - GMSK, lag 0
+     - pass, both simulators
+   * - ``gmsk_lag``
+     - GMSK, lag -5.3, 120 Hz
+     - pass, both simulators
+   * - ``gmsk_phase_noise``
+     - GMSK, 3 degree phase noise, droop 4e-4
+     - pass, both simulators
+   * - ``8psk_perfect``
+     - 8PSK, lag 2
+     - pass, both simulators
+   * - ``8psk_leakage``
+     - 8PSK, -30 dBc leakage
+     - pass, both simulators
+   * - ``8psk_noise``
+     - 8PSK, 4 percent EVM, lag 7.4
+     - pass, both simulators
+   * - ``16qam_frequency``
+     - 16QAM, -199 Hz, lag -7.9
+     - pass, both simulators
+   * - ``32qam_droop``
+     - 32QAM, droop -5e-4, amplitude 12,000
+     - pass, both simulators
+
+The clamped divide and the saturations of the solve program are not reached
+by these cases.
+A trial timing run of the unit (Yosys, fan-out repair without placement, ideal
+clock) no longer shows the table path of the setup; its deepest remaining
+paths end in the solve unit's result register and CORDIC registers, and they
+must be checked in the placed design.
