@@ -312,6 +312,20 @@ module maa_fit_solve
     endcase
   end
 
+  // The next instruction skips FETCH when its operands are already here:
+  // forwarded, constant, or prefetched and arrived.
+  logic next_a_forward;
+  logic next_b_forward;
+  logic next_a_read;
+  logic next_b_read;
+  logic next_ready;
+
+  assign next_a_forward = !next_a_sel[6] && next_a_sel[5:0] == dst;
+  assign next_b_forward = !next_b_sel[6] && next_b_sel[5:0] == dst;
+  assign next_a_read = !next_a_sel[6] && !next_a_forward;
+  assign next_b_read = !next_b_sel[6] && !next_b_forward;
+  assign next_ready = (!next_a_read || a_have) && (!next_b_read || b_have);
+
   // control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,6 +370,9 @@ module maa_fit_solve
           if (pc + 8'd1 == last) begin
             done <= 1'b1;
             state <= IDLE;
+          end else if (next_ready) begin
+            exec_age <= '0;
+            state <= EXEC;
           end else begin
             state <= FETCH;
           end
@@ -404,6 +421,14 @@ module maa_fit_solve
       end
       if (!b_read) begin
         b <= b_fixed;
+      end
+    end
+    if (state == WRITE) begin
+      if (!next_a_read) begin
+        a <= next_a_forward ? result : operand_constant(next_a_sel[3:0], turn);
+      end
+      if (!next_b_read) begin
+        b <= next_b_forward ? result : operand_constant(next_b_sel[3:0], turn);
       end
     end
     if (return_valid[2] && !return_b[2]) begin
