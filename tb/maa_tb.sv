@@ -225,6 +225,8 @@ module maa_tb;
   bit          window_predicted [4];
   int          missed_predicted = 0;
   int          core_resets = 0;
+  logic [31:0] last_word = '0;
+  bit          bist_started = 1'b0;
 
   // receiver
   bit          in_record = 1'b0;
@@ -412,10 +414,12 @@ module maa_tb;
     if (checks_on && !core_rst_n) begin
       if (!core_rst_n_seen && res_valid_seen !== 1'b0) fail("res_valid is not low during core reset");
       clear_core_model();
+      last_word = '0;
     end
     else if (checks_on) begin
       if ($isunknown({res_valid_seen, bist_done_seen, bist_fail_seen})) fail("res_valid, bist_done or bist_fail unknown");
       if (bist_fail_seen === 1'b1) fail("bist_fail asserted");
+      if (!bist_started && bist_done_seen !== 1'b0) fail("bist_done without memory BIST");
 
       if (dc_valid && !bist_model) begin
         if (fill[dc_carrier] < 1024) fill[dc_carrier]++;
@@ -436,7 +440,9 @@ module maa_tb;
         compare_word(res_data_seen);
         if (res_data_seen[31:30] == 2'b11) receive_header(res_data_seen);
         else if (res_data_seen[31:30] != 2'b00) receive_body(res_data_seen);
+        last_word = res_data_seen;
       end
+      else assert (res_data_seen === last_word) else fail($sformatf("res_data changes to %08x between records", res_data_seen));
       assert (res_valid_seen || !in_record)
         else fail($sformatf("gap after word %0d of carrier %0d record", record_position, record_carrier));
 
@@ -1304,6 +1310,7 @@ module maa_tb;
     // run while idle; a strobe during it is ignored and counted
     @(negedge core_clk);
     bist_start = 1'b1;
+    bist_started = 1'b1;
     repeat (4) @(posedge core_clk);
     bist_start = 1'b0;
     bist_model = 1'b1;
