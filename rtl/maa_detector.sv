@@ -595,7 +595,7 @@ module maa_detector #(
     end
   end
 
-  // stage 2: slice both subsets
+  // slice both subsets
   logic signed [10:0] sliced_sample_i [WIDTH];
   logic signed [10:0] sliced_sample_q [WIDTH];
   logic [4:0]         sliced_index [WIDTH][2];
@@ -635,7 +635,7 @@ module maa_detector #(
     end
   end
 
-  // stage 3: branch metrics into the slot of the batch
+  // branch metrics, kept per batch until their ACS group fires
   logic signed [17:0] branch [2][WIDTH][2];
   logic [4:0]         branch_symbol [2][WIDTH][2];
   logic               slot;
