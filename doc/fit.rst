@@ -319,11 +319,11 @@ solve.
    * - passes and their sums
      - 963
    * - solves 1 and 2, state loads
-     - about 1,760
+     - about 1,680
    * - to ``mac_done``
-     - 3,519 to 3,553
+     - 3,441 to 3,475
    * - final solve and summary, total
-     - 3,749 to 3,872
+     - 3,671 to 3,794
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps and the

@@ -392,7 +392,7 @@ CONSTANTS = (
     ("droop_scale", DROOP_SCALE),
     ("percent", 3125),
     ("unit", 1 << 39),
-    ("double_count", 2 * COUNT),
+    ("per_count", _q(2 ** 32 / COUNT)),
     ("turn", None),
 )
 CONSTANT = {name: value for name, value in CONSTANTS}
@@ -526,9 +526,9 @@ def offset_terms(part_z, part_r, other_r, sign, slope):
 def offset(slope):
     return (
         offset_terms("sz_i", "sr_i", "sr_q", -1, slope)
-        + [op("div", "t0", "t0", "count"), op("add", "t2", "offset_i", "t0")]
+        + [op("mul", "t0", "t0", "per_count", k=32), op("add", "t2", "offset_i", "t0")]
         + offset_terms("sz_q", "sr_q", "sr_i", 1, slope)
-        + [op("div", "t0", "t0", "count"), op("add", "t3", "offset_q", "t0")]
+        + [op("mul", "t0", "t0", "per_count", k=32), op("add", "t3", "offset_q", "t0")]
         + [
             op("turn_x", "t0", "t2", "t3"),
             op("mul", "t0", "t0", "inverse_gain"),
@@ -606,14 +606,14 @@ DROOP = [
     op("shl", "t1", "c_sr_i", k=1),
     op("sub", "t0", "t0", "t1"),
     op("mul", "t0", "t0", "droop", k=24),
-    op("div", "t0", "t0", "double_count"),
+    op("mul", "t0", "t0", "per_count", k=33),
     op("sub", "t0", "offset_i", "t0"),
     op("sat", "offset_i", "t0", k=16),
     op("mul", "t0", "sr_q", "span"),
     op("shl", "t1", "c_sr_q", k=1),
     op("sub", "t0", "t0", "t1"),
     op("mul", "t0", "t0", "droop", k=24),
-    op("div", "t0", "t0", "double_count"),
+    op("mul", "t0", "t0", "per_count", k=33),
     op("sub", "t0", "offset_q", "t0"),
     op("sat", "offset_q", "t0", k=16),
     # error trace scale, 2^39 / (gain x sync gain)
