@@ -164,8 +164,10 @@ one word.
      - floor square root of a (0 if negative)
    * - vector
      - 24 CORDIC steps: angle of (a, b) kept as the phase found, length times K = 1.64676 as result
-   * - turn_x, turn_y
-     - (a, b) turned back by the phase found, times K
+   * - turn_x
+     - x of (a, b) turned back by the phase found, times K
+   * - turn_y
+     - y of the last turn_x, which must have turned the same operands
    * - wrap
      - a modulo 2^32
 
@@ -319,11 +321,11 @@ solve.
    * - passes and their sums
      - 963
    * - solves 1 and 2, state loads
-     - about 1,680
+     - about 1,590
    * - to ``mac_done``
-     - 3,441 to 3,475
+     - 3,345 to 3,379
    * - final solve and summary, total
-     - 3,671 to 3,794
+     - 3,575 to 3,698
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps and the

@@ -302,6 +302,7 @@ module maa_fit_solve
         exec_done = count == 6'd24;
         exec_result = x;
       end
+      // y is left from the turn_x just before, which turned the same operands
       OP_TURN_Y[3:0]: begin
         exec_done = count == 6'd24;
         exec_result = y;
@@ -460,7 +461,7 @@ module maa_fit_solve
         y <= a[63] ? -b : b;
         z <= a[63] ? 32'sh8000_0000 : 32'sd0;
         count <= '0;
-      end else if (code == OP_TURN_X[3:0] || code == OP_TURN_Y[3:0]) begin
+      end else if (code == OP_TURN_X[3:0]) begin
         if (z_start > 32'sd1073741824 || z_start < -32'sd1073741824) begin
           x <= -a;
           y <= -b;
@@ -473,7 +474,7 @@ module maa_fit_solve
         count <= '0;
       end else if (code == OP_SQRT[3:0]) begin
         count <= 6'd32;
-      end else begin
+      end else if (code == OP_DIV[3:0]) begin
         count <= 6'd20;
       end
     end else if (state == EXEC && exec_age == 3'd1 && (code == OP_MUL[3:0] || code == OP_DIV[3:0])) begin

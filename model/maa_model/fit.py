@@ -714,7 +714,8 @@ class Solver:
     def __init__(self):
         self.word = {}
         self.turn = 0
-        self.cycles = 0
+        self.turned = None
+        self.turned_y = 0
 
     def value(self, name):
         if name in CONSTANT:
@@ -746,9 +747,12 @@ class Solver:
             elif code == "vector":
                 self.turn, r = cordic_vector(a, b)
             elif code == "turn_x":
-                r = cordic_rotate(a, b, -self.turn)[0]
+                r, self.turned_y = cordic_rotate(a, b, -self.turn)
+                self.turned = (a_name, b_name)
             elif code == "turn_y":
-                r = cordic_rotate(a, b, -self.turn)[1]
+                # the other half of the last turn_x, which turned the same operands
+                assert self.turned == (a_name, b_name), (dst, a_name, b_name)
+                r = self.turned_y
             elif code == "wrap":
                 r = a & 0xFFFFFFFF
             else:
