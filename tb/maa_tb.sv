@@ -205,10 +205,7 @@ module maa_tb;
     finish_run();
   end
 
-  // ---------------------------------------------------------------------------
-  // Bench model of the sample port and of strobe acceptance
-  // ---------------------------------------------------------------------------
-
+  // bench model of the sample port and of strobe acceptance
   bit          checks_on = 1'b0;
   bit          ahb_checks_on = 1'b0;
   int          fill [4];
@@ -460,10 +457,7 @@ module maa_tb;
   assert property (@(posedge core_clk) disable iff (!checks_on || !core_rst_n) res_valid_seen |-> res_data_seen[31:30] != 2'b00)
     else fail($sformatf("word %08x of type 00", res_data_seen));
 
-  // ---------------------------------------------------------------------------
   // AHB-Lite subordinate protocol
-  // ---------------------------------------------------------------------------
-
   bit ahb_pending = 1'b0;
   bit ahb_error_first = 1'b0;
 
@@ -487,10 +481,7 @@ module maa_tb;
                    (hresp_seen && !hreadyout_seen) |=> (hresp_seen && hreadyout_seen))
     else fail("ERROR response not two cycles long");
 
-  // ---------------------------------------------------------------------------
   // AHB-Lite manager
-  // ---------------------------------------------------------------------------
-
   int bus_resets = 0;
   always @(negedge hresetn) bus_resets++;
 
@@ -502,7 +493,7 @@ module maa_tb;
     endcase
   endfunction
 
-  // One single transfer. The address phase is driven at the next falling edge of hclk.
+  // one single transfer, address phase from the next falling edge
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
                               input logic [31:0] write_data, output logic [31:0] read_data, output int result);
     int resets_previous = bus_resets;
@@ -610,10 +601,7 @@ module maa_tb;
     else if (data !== ID_VALUE) fail($sformatf("ID reads %08x", data));
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Sample port drivers
-  // ---------------------------------------------------------------------------
-
+  // sample port drivers
   bit stimulus_done = 1'b0;
   logic [31:0] noise_state = 32'h1D87_2B41;
 
@@ -701,10 +689,7 @@ module maa_tb;
     extra_slot = 1'b0;
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Case files
-  // ---------------------------------------------------------------------------
-
+  // case files
   function automatic bit file_exists(string path);
     int handle = $fopen(path, "r");
 
@@ -763,10 +748,7 @@ module maa_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Checks after a slot and at the end of a case
-  // ---------------------------------------------------------------------------
-
+  // checks after a slot and at the end of a case
   int burst_cycles_max = 0;
   int slots_read = 0;
 
@@ -801,7 +783,7 @@ module maa_tb;
                    last_word_cycle[index][2] - strobe_log[index], last_word_cycle[index][3] - strobe_log[index]));
   endtask
 
-  // Records of an accepted strobe must be complete within the deadline of carrier 3.
+  // records of the last accepted strobe
   task automatic wait_records();
     while (outstanding > 0) begin
       @(posedge core_clk);
@@ -848,10 +830,7 @@ module maa_tb;
       fail($sformatf("%0d record words received, %0d expected", expected_position, expected_count));
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Runs
-  // ---------------------------------------------------------------------------
-
+  // runs
   task automatic reset_block();
     core_rst_n = 1'b0;
     hresetn = 1'b0;
