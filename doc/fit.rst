@@ -321,11 +321,11 @@ solve.
    * - passes and their sums
      - 963
    * - solves 1 and 2, state loads
-     - about 1,590
+     - about 1,560
    * - to ``mac_done``
-     - 3,345 to 3,379
+     - 3,318 to 3,352
    * - final solve and summary, total
-     - 3,575 to 3,698
+     - 3,548 to 3,669
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps and the

@@ -98,8 +98,14 @@ module maa_fit_solve
   assign next_a_sel = next_instruction[21:15];
   assign next_b_sel = next_instruction[14:8];
   assign has_next = pc + 8'd1 != last;
-  assign prefetch_a = state == EXEC && exec_age == 3'd0 && has_next && !next_a_sel[6] && next_a_sel[5:0] != dst;
-  assign prefetch_b = state == EXEC && exec_age == 3'd1 && has_next && !next_b_sel[6] && next_b_sel[5:0] != dst;
+  logic        want_a;
+  logic        want_b;
+
+  // B goes first when A needs no read, so a one-cycle operation gets it too
+  assign want_a = has_next && !next_a_sel[6] && next_a_sel[5:0] != dst;
+  assign want_b = has_next && !next_b_sel[6] && next_b_sel[5:0] != dst;
+  assign prefetch_a = state == EXEC && exec_age == 3'd0 && want_a;
+  assign prefetch_b = state == EXEC && want_b && ((exec_age == 3'd0 && !want_a) || (exec_age == 3'd1 && want_a));
 
   // reads still missing in FETCH: A first, then B
   logic a_wait;
@@ -279,6 +285,11 @@ module maa_fit_solve
 
   logic exec_done;
   logic signed [63:0] exec_result;
+  logic serial;
+
+  // operations that run past their first cycle
+  assign serial = code == OP_MUL[3:0] || code == OP_DIV[3:0] || code == OP_SQRT[3:0]
+                  || code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0];
 
   assign product = sum;
 
@@ -359,7 +370,7 @@ module maa_fit_solve
         EXEC: begin
           step <= 3'd1;
           exec_age <= (exec_age == 3'd7) ? exec_age : exec_age + 3'd1;
-          if (exec_done && step != 3'd0) begin
+          if (exec_done && (step != 3'd0 || !serial)) begin
             state <= WRITE;
           end
         end
@@ -397,7 +408,7 @@ module maa_fit_solve
         a_wait <= 1'b1;
       end
       if (state == EXEC && exec_age == 3'd0) begin
-        b_wait <= 1'b0;
+        b_wait <= prefetch_b;
         b_have <= 1'b0;
       end else if (prefetch_b || fetch_b) begin
         b_wait <= 1'b1;
@@ -555,7 +566,7 @@ module maa_fit_solve
   end
 
   always_ff @(posedge clk) begin
-    if (state == EXEC && exec_done && step != 3'd0) begin
+    if (state == EXEC && exec_done && (step != 3'd0 || !serial)) begin
       result <= exec_result;
     end
   end
