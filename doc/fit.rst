@@ -280,9 +280,12 @@ Schedule and hardware
 
 ``maa_fit`` holds the reference memory (``u_reference``, a 512x64
 single-port macro) and the solve unit ``maa_fit_solve``.
-Regeneration takes five cycles a symbol: lanes 0 to 3 take the five main taps
-of R and D, lanes 4 to 7 the three second-pulse taps, and lanes 4 and 5 also
-turn the next symbols.
+Regeneration takes four cycles a symbol.
+Lanes 0 to 3 take four main taps of R and D, and lanes 4 to 7 the fifth main
+tap and, for GMSK, the three second-pulse taps.
+Lanes 4 and 5 turn the symbols of the other modulations.
+A GMSK symbol turns by quarter turns, so its turned value (1 + c)/2 or
+(1 - c)/2 needs no multiplier.
 A pass takes two cycles a symbol.
 Each symbol moves through fixed stages, named by its age in two-cycle slots.
 
@@ -317,15 +320,15 @@ solve.
    * - part
      - cycles
    * - setup and regeneration
-     - 806
+     - 656
    * - passes and their sums
      - 963
    * - solves 1 and 2, state loads
      - about 1,560
    * - to ``mac_done``
-     - 3,318 to 3,352
+     - 3,168 to 3,202
    * - final solve and summary, total
-     - 3,548 to 3,669
+     - 3,398 to 3,519
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps and the

@@ -82,7 +82,7 @@ module maa_fit
 
   logic [1:0]  pass;
   logic [9:0]  count;
-  logic [2:0]  phase5;
+  logic [2:0]  regen_cycle;
   logic [7:0]  slot;
   logic        ph;
 
@@ -162,7 +162,7 @@ module maa_fit
       stage <= IDLE;
       pass <= 2'd1;
       count <= '0;
-      phase5 <= '0;
+      regen_cycle <= '0;
       slot <= '0;
       ph <= 1'b0;
       done <= 1'b0;
@@ -192,15 +192,15 @@ module maa_fit
           if (count == 10'd29) begin
             stage <= REGEN;
             count <= '0;
-            phase5 <= '0;
+            regen_cycle <= '0;
             slot <= '0;
           end
         end
         REGEN: begin
-          phase5 <= (phase5 == 3'd4) ? 3'd0 : phase5 + 3'd1;
-          if (phase5 == 3'd4) begin
+          regen_cycle <= (regen_cycle == 3'd3) ? 3'd0 : regen_cycle + 3'd1;
+          if (regen_cycle == 3'd3) begin
             slot <= slot + 8'd1;
-            if (slot == 8'd153) begin
+            if (slot == 8'd154) begin
               stage <= PASS;
               count <= '0;
               ph <= 1'b0;
@@ -427,7 +427,7 @@ module maa_fit
   endfunction
 
   //--------------------------------------------------------------------------
-  // regeneration: five cycles a symbol
+  // regeneration: four cycles a symbol
 
   logic [7:0]  symbol_index;
   logic        symbol_valid;
@@ -443,7 +443,9 @@ module maa_fit
   logic signed [15:0] fresh_i;
   logic signed [15:0] fresh_q;
   logic        fresh_negative;
-  logic        symbol_negative;
+  logic signed [15:0] turned_i;
+  logic signed [15:0] turned_q;
+  logic        turned_negative;
   logic signed [39:0] second_part [4];
   logic [7:0]  regen_symbol;
   logic        regen_active;
@@ -451,10 +453,10 @@ module maa_fit
   logic [7:0]  regen_address;
   logic [7:0]  fresh_symbol;
 
-  // symbol u is asked for in the last cycle of slot u, so it arrives in slot u + 1
-  assign regen_symbol = slot - 8'd5;
-  assign regen_active = slot >= 8'd5 && slot <= 8'd152;
-  assign symbol_rd_en = stage == REGEN && phase5 == 3'd4 && slot < 8'(SYMBOLS);
+  // symbol u is asked for in the last cycle of slot u and arrives in slot u + 1
+  assign regen_symbol = slot - 8'd6;
+  assign regen_active = slot >= 8'd6 && slot <= 8'd153;
+  assign symbol_rd_en = stage == REGEN && regen_cycle == 3'd3 && slot < 8'(SYMBOLS);
   assign symbol_rd_index = slot;
 
   always_comb begin
@@ -472,7 +474,7 @@ module maa_fit
   assign training_bit = 5'(8'd86 - symbol_index);
 
   always_ff @(posedge clk) begin
-    if (stage == REGEN && phase5 == 3'd2) begin
+    if (stage == REGEN && regen_cycle == 3'd2) begin
       symbol_angle <= {4'(rotation[3:0] * symbol_index[3:0]), 3'b000};
       if (!symbol_valid) begin
         symbol_i <= '0;
@@ -487,21 +489,35 @@ module maa_fit
     end
   end
 
-  assign symbol_negative = symbol_i[15];
+  // A GMSK symbol is +-4096 on I and turns by quarter turns, so its rotated
+  // value is (1 +- c) / 2 and (1 +- s) / 2, which the model's products give.
+  logic signed [15:0] cosine_symbol;
+  logic signed [15:0] sine_symbol;
 
-  // rotated symbol of slot u - 2, captured in the third cycle of slot u
-  assign fresh_symbol = slot - 8'd2;
+  assign cosine_symbol = quarter(symbol_angle + 7'd32, 1'b0);
+  assign sine_symbol = quarter(symbol_angle, 1'b0);
 
   always_ff @(posedge clk) begin
-    if (stage == REGEN && phase5 == 3'd2) begin
-      if (slot >= 8'd2 && fresh_symbol < 8'(SYMBOLS)) begin
-        fresh_i <= 16'((lane_acc[4] + 40'sd4096) >>> 13);
-        fresh_q <= 16'((lane_acc[5] + 40'sd4096) >>> 13);
+    if (stage == REGEN && regen_cycle == 3'd2) begin
+      turned_i <= 16'((17'sd1 + (symbol_i[15] ? -17'(cosine_symbol) : 17'(cosine_symbol))) >>> 1);
+      turned_q <= 16'((17'sd1 + (symbol_i[15] ? -17'(sine_symbol) : 17'(sine_symbol))) >>> 1);
+      turned_negative <= symbol_i[15];
+    end
+  end
+
+  // rotated symbol of slot u - 3, captured in the second cycle of slot u
+  assign fresh_symbol = slot - 8'd3;
+
+  always_ff @(posedge clk) begin
+    if (stage == REGEN && regen_cycle == 3'd1) begin
+      if (slot >= 8'd3 && fresh_symbol < 8'(SYMBOLS)) begin
+        fresh_i <= gmsk ? turned_i : 16'((lane_acc[4] + 40'sd4096) >>> 13);
+        fresh_q <= gmsk ? turned_q : 16'((lane_acc[5] + 40'sd4096) >>> 13);
       end else begin
         fresh_i <= '0;
         fresh_q <= '0;
       end
-      fresh_negative <= symbol_negative;
+      fresh_negative <= turned_negative;
     end
     if (stage == SETUP) begin
       for (int k = 0; k < 5; k++) begin
@@ -509,7 +525,7 @@ module maa_fit
         window_q[k] <= '0;
         window_negative[k] <= 1'b0;
       end
-    end else if (stage == REGEN && phase5 == 3'd4) begin
+    end else if (stage == REGEN && regen_cycle == 3'd3) begin
       for (int k = 0; k < 4; k++) begin
         window_i[k] <= window_i[k+1];
         window_q[k] <= window_q[k+1];
@@ -521,40 +537,43 @@ module maa_fit
     end
   end
 
-  // GMSK second-pulse pseudo-symbol of symbol n + j - 1, zero at the burst edges
+  // GMSK second-pulse pseudo-symbol of symbol n + j - 1 in cycle j + 1, zero at the burst edges
+  logic [1:0]  second_tap;
   logic [7:0]  second_symbol;
   logic        second_inside;
   logic        second_flip;
   logic signed [15:0] second_i;
   logic signed [15:0] second_q;
-  logic [1:0]  second_tap;
 
-  assign second_tap = phase5[1:0];
+  assign second_tap = 2'(regen_cycle - 3'd1);
   assign second_symbol = regen_symbol + 8'(second_tap) - 8'd1;
   assign second_inside = regen_symbol + 8'(second_tap) >= 8'd2 && second_symbol <= 8'd146;
-  assign second_flip = window_negative[phase5] ^ window_negative[phase5 + 3'd2];
-  assign second_i = !second_inside ? 16'sd0 : second_flip ? -window_i[phase5 + 3'd1] : window_i[phase5 + 3'd1];
-  assign second_q = !second_inside ? 16'sd0 : second_flip ? -window_q[phase5 + 3'd1] : window_q[phase5 + 3'd1];
+  assign second_flip = window_negative[second_tap] ^ window_negative[3'(second_tap) + 3'd2];
+  assign second_i = !second_inside ? 16'sd0 : second_flip ? -window_i[3'(second_tap) + 3'd1] : window_i[3'(second_tap) + 3'd1];
+  assign second_q = !second_inside ? 16'sd0 : second_flip ? -window_q[3'(second_tap) + 3'd1] : window_q[3'(second_tap) + 3'd1];
 
-  // reference word of symbol n, written in the fourth cycle of slot n + 6
+  // Reference word of symbol n, written in the last cycle of slot n + 7. Lanes
+  // 4 to 7 hold the last main tap and, for GMSK, the second pulse; otherwise
+  // lanes 4 and 5 turn symbols from the second cycle on, so their main tap is
+  // kept from the last cycle of slot n + 6.
   always_ff @(posedge clk) begin
-    if (stage == REGEN && phase5 == 3'd0) begin
+    if (stage == REGEN && regen_cycle == 3'd3) begin
       for (int i = 0; i < 4; i++) begin
         second_part[i] <= lane_acc[4+i];
       end
     end
-    if (stage == REGEN && phase5 == 3'd2) begin
-      regen_word <= {round14(lane_acc[0] + second_part[0]),
-                     round14(lane_acc[1] + second_part[1]),
-                     round14(lane_acc[2] + second_part[2]),
-                     round14(lane_acc[3] + second_part[3])};
-      regen_address <= slot - 8'd6;
+    if (stage == REGEN && regen_cycle == 3'd2) begin
+      regen_word <= {round14(lane_acc[0] + (gmsk ? lane_acc[4] : second_part[0])),
+                     round14(lane_acc[1] + (gmsk ? lane_acc[5] : second_part[1])),
+                     round14(lane_acc[2] + (gmsk ? lane_acc[6] : second_part[2])),
+                     round14(lane_acc[3] + (gmsk ? lane_acc[7] : second_part[3]))};
+      regen_address <= slot - 8'd7;
     end
   end
 
   logic regen_write;
 
-  assign regen_write = stage == REGEN && phase5 == 3'd3 && slot >= 8'd6 && slot <= 8'd153;
+  assign regen_write = stage == REGEN && regen_cycle == 3'd3 && slot >= 8'd7 && slot <= 8'd154;
 
   //--------------------------------------------------------------------------
   // passes: two cycles a symbol, stages named by the symbol's age in slots
@@ -584,7 +603,7 @@ module maa_fit
   assign pass_issue = stage == PASS && count < ((pass == 2'd3) ? 10'(SYMBOLS) : 10'(LAST - FIRST + 1));
 
   always_ff @(posedge clk) begin
-    if ((stage == LOAD_STATE && count == 10'(load_words) + 10'd4) || (stage == REGEN && slot == 8'd153)) begin
+    if ((stage == LOAD_STATE && count == 10'(load_words) + 10'd4) || (stage == REGEN && slot == 8'd154)) begin
       alpha <= alpha_first;
     end else if (stage == PASS && ph) begin
       alpha <= alpha + alpha_step;
@@ -962,30 +981,39 @@ module maa_fit
         end
       end
       REGEN: begin
-        // main pulse taps, one tap a cycle
+        // main pulse taps 0-3 on lanes 0-3, one tap a cycle
         if (regen_active) begin
           for (int i = 0; i < 4; i++) begin
-            lane_a[i] = (i < 2) ? coef_c[phase5] : coef_d[phase5];
-            lane_b[i] = (i % 2 == 0) ? window_i[phase5] : window_q[phase5];
-            lane_op[i] = (phase5 == 3'd0) ? LOAD : ADD;
+            lane_a[i] = (i < 2) ? coef_c[regen_cycle] : coef_d[regen_cycle];
+            lane_b[i] = (i % 2 == 0) ? window_i[regen_cycle] : window_q[regen_cycle];
+            lane_op[i] = (regen_cycle == 3'd0) ? LOAD : ADD;
           end
         end
-        // second pulse taps in cycles 0-2, symbol rotation in cycles 3-4
-        if (phase5 < 3'd3) begin
-          if (regen_active) begin
-            for (int i = 4; i < 8; i++) begin
-              lane_a[i] = (i < 6) ? coef_c[5 + 32'(phase5)] : coef_d[5 + 32'(phase5)];
-              lane_b[i] = (i % 2 == 0) ? second_i : second_q;
-              lane_op[i] = (phase5 == 3'd0) ? LOAD : ADD;
-            end
+
+        // main pulse tap 4 on lanes 4-7, then the GMSK second pulse
+        if (regen_active && regen_cycle == 3'd0) begin
+          for (int i = 4; i < 8; i++) begin
+            lane_a[i] = (i < 6) ? coef_c[4] : coef_d[4];
+            lane_b[i] = (i % 2 == 0) ? window_i[4] : window_q[4];
+            lane_op[i] = LOAD;
           end
-        end else begin
-          lane_a[4] = (phase5 == 3'd3) ? symbol_i : symbol_q;
-          lane_b[4] = (phase5 == 3'd3) ? quarter(symbol_angle + 7'd32, 1'b0) : quarter(symbol_angle, 1'b0);
-          lane_op[4] = (phase5 == 3'd3) ? LOAD : SUB;
-          lane_a[5] = (phase5 == 3'd3) ? symbol_i : symbol_q;
-          lane_b[5] = (phase5 == 3'd3) ? quarter(symbol_angle, 1'b0) : quarter(symbol_angle + 7'd32, 1'b0);
-          lane_op[5] = (phase5 == 3'd3) ? LOAD : ADD;
+        end
+        if (regen_active && gmsk && regen_cycle != 3'd0) begin
+          for (int i = 4; i < 8; i++) begin
+            lane_a[i] = (i < 6) ? coef_c[5 + 32'(second_tap)] : coef_d[5 + 32'(second_tap)];
+            lane_b[i] = (i % 2 == 0) ? second_i : second_q;
+            lane_op[i] = ADD;
+          end
+        end
+
+        // symbol rotation of the other modulations in cycles 1-2
+        if (!gmsk && (regen_cycle == 3'd1 || regen_cycle == 3'd2)) begin
+          lane_a[4] = (regen_cycle == 3'd1) ? symbol_i : symbol_q;
+          lane_b[4] = (regen_cycle == 3'd1) ? cosine_symbol : sine_symbol;
+          lane_op[4] = (regen_cycle == 3'd1) ? LOAD : SUB;
+          lane_a[5] = (regen_cycle == 3'd1) ? symbol_i : symbol_q;
+          lane_b[5] = (regen_cycle == 3'd1) ? sine_symbol : cosine_symbol;
+          lane_op[5] = (regen_cycle == 3'd1) ? LOAD : ADD;
         end
       end
       PASS: begin
