@@ -326,9 +326,9 @@ solve.
    * - solves 1 and 2, state loads
      - about 1,560
    * - to ``mac_done``
-     - 3,168 to 3,202
+     - 3,158 to 3,192
    * - final solve and summary, total
-     - 3,398 to 3,519
+     - 3,398 to 3,509
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps and the

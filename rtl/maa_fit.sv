@@ -152,10 +152,19 @@ module maa_fit
     endcase
   end
 
-  // Pass 3 runs over every symbol and its GMSK tail is 17 slots deep; the
-  // correlation passes cover the fit range and end 9 slots after it.
+  // Pass 3 runs over every symbol and ends 12 slots after it (17 for the
+  // GMSK phase error); the correlation passes cover the fit range and end 9
+  // slots after it.
   assign pass_first = (pass == 2'd3) ? 8'd0 : 8'(FIRST);
-  assign pass_slots = (pass == 2'd3) ? 10'(SYMBOLS + 17) : 10'(LAST - FIRST + 1 + 9);
+  always_comb begin
+    if (pass != 2'd3) begin
+      pass_slots = 10'(LAST - FIRST + 1 + 9);
+    end else if (gmsk) begin
+      pass_slots = 10'(SYMBOLS + 17);
+    end else begin
+      pass_slots = 10'(SYMBOLS + 12);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
