@@ -408,13 +408,7 @@ NAMES = (
     "den", "den_s", "v_re", "v_im", "mu_re", "mu_im", "b_re", "b_im",
     "t0", "t1", "t2", "t3", "t4", "t5", "t6",
 )
-ADDRESS = {name: 256 + i for i, name in enumerate(NAMES)}
 
-# pass results in the order the datapath writes them
-PASS_ONE_WORDS = ("a_re", "a_im", "c_re", "c_im", "p", "c_p", "pd", "rd_re", "c_rd_re",
-                  "sz_i", "sz_q", "sr_i", "sr_q", "sd_i", "sd_q", "c_sr_i", "c_sr_q")
-PASS_TWO_WORDS = ("a_re", "a_im", "c_re", "c_im", "x_re", "x_im", "rd_im", "c_rd_im", "sz_i", "sz_q")
-PASS_THREE_WORDS = ("total", "peak")
 SUMMARY_WORDS = ("rms", "peak_value", "origin", "freq_out", "phase_out", "fine_timing", "amplitude", "droop_out")
 
 
