@@ -789,20 +789,57 @@ module maa_detector #(
 
   logic [3:0] best_index;
   logic [3:0] best_state;
-  logic [7:0] trace_count;
+  logic       best_found;
+  logic [METRIC_W-1:0] best_difference;
+
+  assign best_difference = metric[best_index] - metric[best_state];
+  assign best_found = (stage == BEST) && (best_index == 4'd15);
+
+  // Traceback of a half: one step read from both memories in a read slot, its
+  // symbol decoded three cycles later and stored in the next cycle that leaves
+  // survivor 0 free. Half 1 is traced back in the odd cycles from 3 on of the
+  // steps of half 2, which no other request uses.
+  logic       trace_half;
+  logic [6:0] reads_left;
+  logic [5:0] read_step;
+  logic       read_slot;
+  logic       trace_read;
+  logic [2:0] trace_flight;
+  logic       trace_data;
+  logic       trace_pending;
+  logic       trace_write;
+  logic       trace_idle;
   logic [3:0] trace_state;
   logic [5:0] decode_step;
   logic [4:0] decoded_symbol;
   logic [7:0] decoded_address;
-  logic       trace_read;
-  logic       trace_data;
-  logic       trace_decoded;
-  logic       trace_write;
-  logic [METRIC_W-1:0] best_difference;
 
-  assign best_difference = metric[best_index] - metric[best_state];
-  assign trace_read = (stage == TRACE) && !trace_count[0] && (trace_count <= 8'd120);
-  assign trace_data = (stage == TRACE) && trace_count[0] && (trace_count >= 8'd3) && (trace_count <= 8'd123);
+  assign read_slot = (stage == TRACE && !cycle[0]) || (stage == TRELLIS && half && cycle[0] && cycle >= 3'd3);
+  // A waiting sample write goes first, because its data only lasts four cycles.
+  assign trace_read = read_slot && (reads_left != '0) && !sample_pending;
+  assign trace_data = trace_flight[2];
+  assign trace_write = trace_pending && !trace_read && !decision_pending;
+  assign trace_idle = (reads_left == '0) && (trace_flight == '0) && !trace_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reads_left <= '0;
+      trace_flight <= '0;
+      trace_pending <= 1'b0;
+    end else begin
+      trace_flight <= {trace_flight[1:0], trace_read};
+      if (best_found) begin
+        reads_left <= 7'(STEPS);
+      end else if (trace_read) begin
+        reads_left <= reads_left - 7'd1;
+      end
+      if (trace_data) begin
+        trace_pending <= 1'b1;
+      end else if (trace_write) begin
+        trace_pending <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -815,16 +852,11 @@ module maa_detector #(
       decision_pending <= 1'b0;
       best_index <= '0;
       best_state <= '0;
-      trace_count <= '0;
-      trace_decoded <= 1'b0;
-      trace_write <= 1'b0;
     end else begin
       done <= 1'b0;
       // decisions are written one cycle late, clear of the sample read
       decision_ready <= end_of_step;
       decision_pending <= decision_ready;
-      trace_decoded <= trace_data;
-      trace_write <= trace_decoded;
       case (stage)
         IDLE: begin
           half <= 1'b0;
@@ -875,23 +907,23 @@ module maa_detector #(
             best_state <= best_index;
           end
           best_index <= best_index + 4'd1;
+          cycle <= '0;
           if (best_index == 4'd15) begin
-            stage <= TRACE;
-            trace_count <= '0;
-          end
-        end
-
-        TRACE: begin
-          trace_count <= trace_count + 8'd1;
-          if (trace_count == 8'd125) begin
             if (half) begin
-              stage <= IDLE;
-              done <= 1'b1;
+              stage <= TRACE;
             end else begin
               stage <= FETCH;
               half <= 1'b1;
-              cycle <= '0;
             end
+          end
+        end
+
+        // the traceback of half 2, alone
+        TRACE: begin
+          cycle <= cycle + 3'd1;
+          if (trace_idle) begin
+            stage <= IDLE;
+            done <= 1'b1;
           end
         end
 
@@ -932,17 +964,22 @@ module maa_detector #(
     end
   end
 
-  // traceback: read a step on even counts, decode and store on odd counts
+  // traceback decode, from the best state of the half
   always_ff @(posedge clk) begin
-    if (stage == BEST && best_index == 4'd15) begin
+    if (best_found) begin
+      trace_half <= half;
+      read_step <= 6'(STEPS - 1);
       trace_state <= (!best_difference[METRIC_W-1] && best_difference != '0) ? best_index : best_state;
       decode_step <= 6'(STEPS - 1);
+    end
+    if (trace_read) begin
+      read_step <= read_step - 6'd1;
     end
     if (trace_data) begin
       logic [5:0] field;
       field = trace_word[6*trace_state +: 6];
       decoded_symbol <= field[4:0];
-      decoded_address <= store_address(step_symbol(half, decode_step));
+      decoded_address <= store_address(step_symbol(trace_half, decode_step));
       trace_state <= {trace_state[2:0], field[5]};
       decode_step <= decode_step - 6'd1;
     end
@@ -956,9 +993,6 @@ module maa_detector #(
   logic        memory_we [2];
   logic [7:0]  memory_addr [2];
   logic [47:0] memory_wdata [2];
-  logic [5:0]  trace_step;
-
-  assign trace_step = 6'(STEPS - 1) - 6'(trace_count >> 1);
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -993,7 +1027,7 @@ module maa_detector #(
     if (trace_read) begin
       for (int m = 0; m < 2; m++) begin
         memory_req[m] = 1'b1;
-        memory_addr[m] = {half, 1'b0, trace_step};
+        memory_addr[m] = {trace_half, 1'b0, read_step};
       end
     end
 
