@@ -376,9 +376,10 @@ Decisions of states 0-7 go to ``u_survivor_0`` and of states 8-15 to
      - decided symbol n at n + 105
      - prepared sample of symbol n at n + 105
 
-In a step, the next step's sample is read from ``u_survivor_1`` in cycle 0 and
-the previous step's decisions are written in cycle 1.
-Sample writes from preparation take any other cycle.
+In a step, the next step's sample is read from ``u_survivor_1`` in cycle 0
+and the previous step's decisions are written in cycle 1.
+Sample writes from preparation and the traceback of half 1 take the other
+cycles.
 
 Traceback
 ---------
@@ -386,12 +387,19 @@ Traceback
 At the end of a half, the state with the largest metric is found by comparing
 states 1 to 15 in turn against the best so far (sign of the 20-bit difference,
 15 cycles).
-The traceback then reads one step every second cycle from both memories,
-starting at step 60, and in the cycles between it writes the symbol decoded
-two cycles earlier into ``u_survivor_0``.
+The traceback then reads one step at a time from both memories, starting at
+step 60.
 From state s and its decision (x, symbol), the symbol is stored and the
 previous state is 2(s & 7) + x.
-A half takes 126 cycles.
+A decoded symbol is written to ``u_survivor_0`` in the next cycle that leaves
+that memory free.
+
+The traceback of half 1 runs while the trellis of half 2 works.
+It reads in the odd cycles from cycle 3 on of each step, which no other
+request uses, so three steps are traced per trellis step (two with
+``NUM_ACS`` = 16), and it waits while a prepared sample is waiting for its
+write.
+The traceback of half 2 runs alone and reads every second cycle (126 cycles).
 
 Symbol port
 -----------
@@ -415,21 +423,24 @@ Cycles
    * - setup, and preparation up to the fourth sample
      - 77
      - 77
-   * - half 1: trellis (4 + 61 steps), best state, traceback
-     - 633
-     - 511
-   * - half 2: the same
-     - 633
-     - 511
+   * - half 1: trellis (4 + 61 steps) and best state
+     - 507
+     - 385
+   * - half 2: the same, with the traceback of half 1
+     - 507
+     - 385
+   * - traceback of half 2
+     - 129
+     - 129
    * - total, start to done (measured)
-     - 1,346
-     - 1,102
+     - 1,220
+     - 976
 
 The rest of preparation (about 475 cycles) is hidden under half 1.
 The specification's schedule (Data flow and schedule) allows 836 cycles, 450
 for metric preparation and 386 for trellis and traceback at 8 ACS.
-The excess of 510 cycles comes from the per-survivor feedback loop, which sets
-the step length, and from the traceback sharing the survivor ports.
+The excess of 384 cycles comes from the per-survivor feedback loop, which
+sets the step length.
 
 Size and timing
 ---------------
