@@ -335,8 +335,8 @@ Most of their time goes to 4-bit multiply steps, radix-4 divide steps and the
 memory reads of operands that are not prefetched.
 
 A stand-alone synthesis (Yosys, slow-corner library, no clock gating or
-scan) gives about 35,700 cells for ``maa_fit``, of which 3,811 are
-flip-flops and 13,446 are in ``maa_fit_solve``.
+scan) gives about 37,700 cells for ``maa_fit``, of which 4,128 are
+flip-flops and 13,948 are in ``maa_fit_solve``.
 The remaining logic is spread over the lane operand multiplexers, the
 rounding and saturation of lane results, the running sums (48 bits) and the
 tables (quarter sine, reciprocal, alphabets).
