@@ -297,10 +297,13 @@ Each symbol moves through fixed stages, named by its age in two-cycle slots.
      - work
    * - 0
      - 0
-     - phasor step products; memory and burst-buffer reads
+     - phasor step products; burst-buffer read
    * - 3
      - 1, 2
      - Z = Y E
+   * - 4
+     -
+     - reference-memory read
    * - 6
      - 3 to 7
      - pass sums, or G_n R + H D in pass 3
@@ -322,7 +325,7 @@ solve.
    * - setup and regeneration
      - 656
    * - passes and their sums
-     - 963
+     - 953 (GMSK 963)
    * - solves 1 and 2, state loads
      - about 1,560
    * - to ``mac_done``
