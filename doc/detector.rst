@@ -457,13 +457,13 @@ placement, wire estimates on Metal3, fan-out and timing repair, ideal clock,
    * - figure
      - ``NUM_ACS`` = 8
    * - cells after synthesis
-     - 31,315, of them 3,635 flip-flops
+     - 31,042, of them 3,643 flip-flops
    * - cells after placement repair
-     - 35,002 (3,687 repair buffers)
+     - 34,740 (3,698 repair buffers)
    * - standard-cell area
      - 0.492 mm2 (macros 0.142 mm2)
    * - worst setup slack, register to register
-     - -0.004 ns (``kind`` through a slicer to ``sliced_index``)
+     - 0.00 ns, met (``kind`` through a slicer to ``sliced_index``)
    * - ACS path
      - not among the worst paths
 
