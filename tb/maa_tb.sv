@@ -682,6 +682,28 @@ module maa_tb;
     feeder_running = 1'b0;
   endtask
 
+  task automatic feed_carrier(input int carrier, input int count);
+    repeat (count) begin
+      @(negedge core_clk);
+      dc_valid = 1'b1;
+      dc_carrier = carrier[1:0];
+      dc_data = next_noise();
+    end
+    @(negedge core_clk);
+    idle_sample_port();
+  endtask
+
+  task automatic feed_carrier_with_strobe(input int carrier);
+    @(negedge core_clk);
+    dc_valid = 1'b1;
+    dc_carrier = carrier[1:0];
+    dc_data = next_noise();
+    extra_slot = 1'b1;
+    @(negedge core_clk);
+    idle_sample_port();
+    extra_slot = 1'b0;
+  endtask
+
   task automatic pulse_strobe();
     @(negedge core_clk);
     extra_slot = 1'b1;
@@ -965,6 +987,16 @@ module maa_tb;
     if (slot_count != 5) fail($sformatf("%0d strobes accepted, 5 expected", slot_count));
     check_quiet(200);
     expect_read(ADDR_MISSED, 32'h1);
+
+    // window edge: the sample that comes with the strobe is the 665th of carrier 0
+    feed_carrier(0, WINDOW_BEFORE - 1 - fill[0]);
+    feed_carrier(1, WINDOW_BEFORE - 1 - fill[1]);
+    feed_carrier(2, WINDOW_BEFORE - fill[2]);
+    feed_carrier_with_strobe(0);
+    feed_noise(30);
+    wait_records();
+    check_quiet(200);
+    expect_read(ADDR_WINDOW, 32'h5);
     note($sformatf("%0d records before the reset, one cut, %0d after it (%0d OK, %0d NO_WINDOW, %0d TIMEOUT, %0d NO_SYNC in all)",
                    records_before, records_received - records_before, status_count[STATUS_OK],
                    status_count[STATUS_NO_WINDOW], status_count[STATUS_TIMEOUT], status_count[STATUS_NO_SYNC]));
