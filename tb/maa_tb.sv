@@ -997,6 +997,16 @@ module maa_tb;
     wait_records();
     check_quiet(200);
     expect_read(ADDR_WINDOW, 32'h5);
+
+    // carrier 2 gets no samples after the strobe and times out in its turn
+    feed_noise(700);
+    pulse_strobe();
+    for (int sample = 0; sample < 30; sample++)
+      for (int carrier = 0; carrier < 4; carrier++)
+        if (carrier != 2) feed_carrier(carrier, 1);
+    wait_records();
+    check_quiet(200);
+    if (status_log[(slot_count - 1) % SLOT_MAX][2] != STATUS_TIMEOUT) fail("carrier 2 without samples did not time out");
     note($sformatf("%0d records before the reset, one cut, %0d after it (%0d OK, %0d NO_WINDOW, %0d TIMEOUT, %0d NO_SYNC in all)",
                    records_before, records_received - records_before, status_count[STATUS_OK],
                    status_count[STATUS_NO_WINDOW], status_count[STATUS_TIMEOUT], status_count[STATUS_NO_SYNC]));
