@@ -1273,6 +1273,7 @@ module maa_tb;
     // a strobe while busy is ignored and moves nothing; RUN cleared lets the slot finish
     repeat (40) @(posedge core_clk);
     pulse_strobe();
+    for (int k = 1; k < 4; k++) write_okay(ADDR_CARRIER + 12'(4 * k), {25'd0, shadow_config[k]} ^ 32'h17);
     write_okay(ADDR_CTRL, 32'h0);
     expect_read(ADDR_STATUS, 32'h1);
     expect_write_error(filter_address, filter_value ^ 32'h0101, 3'd2);
