@@ -15,7 +15,7 @@ OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platf
            openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final gds cells flow-ci flow-checks timing check-floorplan \
-        check-floorplan-bad check-constraints-bad clean-flow
+        check-floorplan-bad check-constraints-bad picture clean-flow
 
 synth:
 	$(ORFS) synth
@@ -70,6 +70,12 @@ check-constraints-bad:
 	! MAA_MODE=func MAA_SDC=$(WORK)/tests/func_bad.sdc $(OPENROAD) $(ROOT)/flow/checks.tcl > $(WORK)/tests/func_bad.log 2>&1
 	grep -q "get_ports res_ready matches nothing" $(WORK)/tests/func_bad.log
 	grep -q "unconstrained endpoints" $(WORK)/tests/func_bad.log
+
+# small picture of the placed design for the records
+picture:
+	MAA_DEF=$(RESULTS)/3_3_place_gp.def $(OPENROAD) $(ROOT)/flow/write_def.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MAA_DEF=$(RESULTS)/3_3_place_gp.def \
+	  MAA_PICTURE=$(ROOT)/runs/placement.png klayout -zz -r $(ROOT)/flow/picture.py
 
 flow-ci: place
 	$(MAKE) flow-checks check-constraints-bad check-floorplan check-floorplan-bad timing

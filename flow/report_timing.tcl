@@ -26,7 +26,8 @@ proc unit_of {pin} {
 puts "\nworst endpoints"
 puts [format "%-4s %9s  %-10s %-10s %s" rank slack end_unit start_unit "endpoint <- startpoint"]
 set rank 0
-foreach path [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+set worst [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack]
+foreach path [lrange $worst 0 29] {
   set end_pin [get_property $path endpoint]
   set start_pin [get_property $path startpoint]
   puts [format "%-4d %9.3f  %-10s %-10s %s <- %s" [incr rank] [get_property $path slack] [unit_of $end_pin] \
@@ -36,17 +37,20 @@ foreach path [find_timing_paths -path_delay max -group_path_count 30 -endpoint_p
 # worst slack of each unit, over the worst path to each endpoint
 set unit_slack [dict create]
 set unit_count [dict create]
+set unit_path [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.0] {
   set unit [unit_of [get_property $path endpoint]]
   set slack [get_property $path slack]
   dict incr unit_count $unit
   if {![dict exists $unit_slack $unit] || $slack < [dict get $unit_slack $unit]} {
     dict set unit_slack $unit $slack
+    dict set unit_path $unit "[get_full_name [get_property $path endpoint]] <- [get_full_name [get_property $path startpoint]]"
   }
 }
 puts "\nfailing endpoints by unit"
 foreach unit [lsort [dict keys $unit_slack]] {
-  puts [format "%-22s worst %8.3f  endpoints %6d" $unit [dict get $unit_slack $unit] [dict get $unit_count $unit]]
+  puts [format "%-18s worst %8.3f  endpoints %6d  %s" $unit [dict get $unit_slack $unit] [dict get $unit_count $unit] \
+    [dict get $unit_path $unit]]
 }
 
 # cells and area

@@ -4,16 +4,16 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # coarse, flat or per unit
+# The frontend makes a module of every instance, so a unit is found as the module name followed by its instance path.
+# Each memory wrapper keeps its own module, because flat synthesis would merge the equal request registers of all
+# wrappers into one flop that then drives every macro across the die.
+setattr -mod -set keep_hierarchy 1 maa_sram_*
 if { $::env(SYNTH_HIERARCHICAL) } {
   foreach module $::env(SYNTH_KEEP_MODULES) {
-    select -module $module
-    setattr -mod -set keep_hierarchy 1
-    select -clear
+    setattr -mod -set keep_hierarchy 1 "$module\$*"
   }
-  synth -top $::env(DESIGN_NAME) -run :fine
-} else {
-  synth -top $::env(DESIGN_NAME) -flatten -run :fine
 }
+synth -top $::env(DESIGN_NAME) -flatten -run :fine
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \

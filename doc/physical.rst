@@ -1,0 +1,285 @@
+Foligno-MAA physical design
+===========================
+
+The block is one flat ``maa`` in the IHP SG13G2 kit, with ten SRAM macros set
+around the edges of a 2:1 core so that the data can run west to east through the
+middle.
+Samples come in at the west edge, where the four capture rings stand in two
+columns.
+The burst buffers lie along the south edge, the reference and survivor macros
+along the north edge, and the trace FIFO stands on the east edge beside the
+result pins.
+The logic fills the middle, and the flow places it without regions.
+All figures below are from the run recorded in ``runs/``, and the flow
+recomputes them from the netlist on every run.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist at 53% utilization with a
+height of half the width.
+The netlist is counted after the ABC buffers are removed, the flops are
+replaced by scan flops and every held reset pin has its tie cell, because all
+three happen before the core is sized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after synthesis, scan replacement and tie cells
+     - 1.915 mm2 (128,881 cells, of them 14,161 scan flops and 12,745 tie cells)
+   * - macros
+     - 1.745 mm2
+   * - core area, (1.915 + 1.745) / 0.53
+     - 6.897 mm2
+   * - core, width x height
+     - 3,716.2 x 1,856.0 um
+   * - die, with a 10 um margin
+     - 3,736.4 x 1,878.2 um (ratio 1.989)
+
+For example, the ring columns need a core height of at least
+2 x 685.49 + 3 x 10 = 1,401 um, and with 1,856 um they leave a gap of 464 um
+between the two rings of a column.
+That is more than the 120 um that the west pins and the front end's data need,
+so the gap is kept at mid-height and no net has to cross a ring.
+
+The plan counted about 0.7 mm2 of standard cells.
+The netlist is 2.7 times larger, mostly because of flops in ``maa_fit``,
+``maa_detector``, ``maa_regs``, ``maa_frontend`` and ``maa_sync``, so the core
+grew with it.
+The cell count per unit is kept in ``runs/``.
+
+Macros
+------
+
+The script ``flow/floorplan.tcl`` finds each macro by its instance name and
+places it from the core edges.
+Every macro keeps 10 um from the core edge and from its neighbours, and
+lower-left corners are moved outwards onto the site and row grid, so a spacing
+is never below 10 um.
+A turned macro is as wide as its master is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - pins face
+     - lower-left corner (um)
+     - rule
+   * - ``u_ring_1``
+     - R90
+     - east
+     - 20.16, 22.68
+     - column 1, south edge
+   * - ``u_ring_0``
+     - R90
+     - east
+     - 20.16, 1,171.80
+     - column 1, north edge
+   * - ``u_ring_2``
+     - R270
+     - west
+     - 605.76, 22.68
+     - column 2, 200 um east of column 1, south edge
+   * - ``u_ring_3``
+     - R270
+     - west
+     - 605.76, 1,171.80
+     - column 2, north edge
+   * - ``u_burst_0``
+     - MX
+     - north
+     - 1,001.28, 22.68
+     - south strip, 10 um east of column 2
+   * - ``u_burst_1``
+     - MX
+     - north
+     - 1,796.16, 22.68
+     - south strip
+   * - ``u_reference``
+     - R0
+     - south
+     - 1,001.28, 1,663.20
+     - north strip, 10 um east of column 2
+   * - ``u_survivor_0``
+     - R0
+     - south
+     - 1,796.16, 1,735.02
+     - north strip
+   * - ``u_survivor_1``
+     - R0
+     - south
+     - 2,402.88, 1,735.02
+     - north strip
+   * - ``u_trace``
+     - R270
+     - west
+     - 3,578.88, 589.68
+     - east edge, centred on the core height
+
+The north strip needs 784.48 + 2 x 596.48 + 3 x 10 = 2,007 um east of
+column 2, which starts at 1,001.28 um, so it ends at 2,999.36 um, 717 um
+inside the core edge.
+The macros of both strips stand 10 um (plus at most one row) from their core
+edge, so the survivor macros, which are 72.56 um lower than the reference,
+leave that height to the detector below them.
+If a smaller netlist ever makes the core narrower than that, the script moves
+``u_survivor_1`` to the east edge above ``u_trace`` (R270, pins west) and the
+result pins to the south-east corner.
+
+Each macro has a hard placement blockage over its outline and 10 um around it,
+and a halo of the same size.
+Rows are cut at the halos, so no cell can be placed in a 10 um gap.
+
+Pins
+----
+
+``flow/pins.tcl`` places the pins by edge, each group in a span next to the
+macros or channel that it serves.
+Horizontal pins are on Metal3 and vertical ones on Metal2, at least 1 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span (um)
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``dc_*``
+     - 160 um centred on the gap of column 1 (860.0 to 1,020.0)
+   * - north
+     - ``hclk``, ``hresetn``, ``h*``
+     - above the ring channel, 10 um in from each side (415.5 to 595.5)
+   * - south
+     - ``test_mode``, ``scan_*``, ``bist_*``
+     - 150 um from 20 um east of ``u_burst_1`` (2,600.6 to 2,750.6)
+   * - east
+     - ``res_*``
+     - 150 um from 20 um above ``u_trace`` (1,312.5 to 1,462.5)
+
+Power grid
+----------
+
+The block grid uses Metal1, Metal5 and TopMetal1, and its pins are the
+TopMetal1 stripes, which the chip's TopMetal2 grid feeds from above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width, spacing (um)
+     - pitch (um)
+     - offset from the core edge (um)
+   * - Metal1
+     - horizontal
+     - 0.44
+     - row pitch 3.78, followpins
+     -
+   * - Metal5
+     - horizontal
+     - 2.0, 2.0
+     - 60.48 (16 rows)
+     - 28.0
+   * - TopMetal1
+     - vertical
+     - 2.2, 2.0
+     - 75.6 (20 rows)
+     - 13.6
+
+Metal1 joins TopMetal1 by via stacks, and Metal5 joins TopMetal1 where they
+cross.
+Metal5 also carries the signals that cross the macros, so its stripes are kept
+to 6.6% of the layer.
+
+The macros need more than the core grid.
+A macro's ``VDD!`` straps reach only a band at its pin edge, 38.83 um deep on
+a single-port macro and 47.05 um on a two-port one, while ``VDDARRAY!`` and
+``VSS!`` run over the array.
+The straps are on Metal4, upright in an R0 or MX macro and lying in a turned
+one.
+
+* Strip macros (R0, MX) get a Metal5 grid of their own: pairs of 2 um stripes
+  at a 40 um pitch, with the offset chosen so that one pair lies 6 um inside
+  the band.
+  The offset is 6.0 um for R0 and (191.34 - 38.83 + 6) mod 40 = 38.51 um for
+  the burst buffers in MX.
+  These stripes join the Metal4 straps below and the core's TopMetal1 above.
+* Turned macros (R90, R270) are crossed by the core's TopMetal1 stripes.
+  Where no core pair falls inside the band, one more TopMetal1 pair is added
+  6 um inside it.
+  Their own grids only add the via stacks from TopMetal1 down to Metal4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - x range (um)
+     - TopMetal1 pair at (um)
+   * - ring column 1 (R90, east side)
+     - 358.49 to 405.53
+     - 364.49, added
+   * - ring column 2 (R270, west side)
+     - 605.76 to 652.80
+     - 628.48, from the core pitch
+   * - ``u_trace`` (R270, west side)
+     - 3,578.88 to 3,625.93
+     - 3,584.88, added
+
+The step after the grid runs ``check_power_grid`` on both nets and stops the
+flow if any fixed pin or stripe is not connected.
+Static IR drop has not been analysed yet.
+
+Clocks
+------
+
+``core_clk`` enters at the west edge in the middle of column 1's gap, and its
+tree will be built with leaf clusters of 8 at most and buffers every 100 um,
+because the kit's fanout limit of 8 binds the tree too.
+The 30 macro clock pins sit on the same tree as the registers.
+``hclk`` enters on the north edge above the ring channel, next to
+``maa_ahb``.
+In shift mode the tester drives both clock ports with ``scan_clk``.
+Synthesis infers a ``sg13g2_slgcp_1`` clock gate on every bank of at least
+four flops that share an enable (297 gates in this netlist), and the scan step
+ties each gate's test enable to ``scan_en``.
+
+Scan
+----
+
+Every flop is replaced by its scan flop (``sg13g2_sdfrbpq_1``) before the
+floorplan, because the kit's replacement crashes once the grid exists.
+After global placement, ``execute_dft_plan`` stitches eight chains on the
+existing ``scan_in`` and ``scan_out`` ports and ties every scan enable to
+``scan_en``.
+The chains are not yet ordered by place, and where a chain passes from
+``hclk`` flops to ``core_clk`` flops it still needs a lockup latch.
+Both are work of the clock tree stage.
+
+Routing
+-------
+
+Signals use Metal2 to Metal5.
+The macros block Metal1 to Metal4, so a net that crosses a strip or a ring
+column runs on Metal5.
+
+Checks
+------
+
+``make flow-ci`` runs the flow to global placement and then checks the placed
+design.
+The flow itself stops on a supply pin or stripe that is off the grid
+(``check_power_grid`` after the grid step).
+``flow/checks.tcl`` reads each mode's SDC on the placed design and fails on a
+query that matches nothing and on any finding of ``check_setup`` (unconstrained
+endpoints, missing port delays, loops, unclocked registers).
+``scripts/check_floorplan.py`` holds the placed design to this page: the
+utilization at the floorplan (53% within one point), the die ratio (2 within
+2%), the place, orientation, grid alignment and spacing of every macro, the
+keep-outs, the edge of every pin, the top routing layer, the grid layers and
+pins, scan flops everywhere and eight chains.
+Both checks are shown to fail on bad inputs within the same target: a copy of
+``func.sdc`` without the result budgets and with a query on a missing port,
+and a copy of the placed design with ``u_ring_2`` turned to face east.

@@ -1,0 +1,63 @@
+Runs
+====
+
+Every run that decided something, with its record.
+Setup figures are at the slow corner with ideal clocks and placement
+parasitics, areas are standard-cell area without the macros, and "not run"
+marks a figure that the stage reached does not give yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (mm2)
+     - cells
+   * - ``grid-turned-macros``
+     - scratch netlist
+     - power grid, failed, then passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.26
+     - 17,678
+   * - ``synthesis-size``
+     - working tree
+     - synthesis, failed, then passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.785
+     - 113,518
+   * - ``trial-placement``
+     - working tree
+     - global placement
+     - -8.62
+     - -3,851.5
+     - not run
+     - 17.5% of tiles (placer estimate)
+     - not run
+     - 2.088
+     - 150,366
+   * - ``base-placement``
+     - 2a41c45
+     - global placement
+     - -8.34
+     - -1,535.6
+     - not run
+     - not run
+     - not run
+     - 2.059
+     - 146,148
+
+The cell count per unit of the committed RTL is in ``cells.rst``.
