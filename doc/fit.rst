@@ -444,7 +444,32 @@ case with one expected trace word changed must fail.
 
 The clamped divide and the saturations of the solve program are not reached
 by these cases.
-A trial timing run of the unit (Yosys, fan-out repair without placement, ideal
-clock) no longer shows the table path of the setup; its deepest remaining
-paths end in the solve unit's result register and CORDIC registers, and they
-must be checked in the placed design.
+
+A trial placement of the unit alone (Yosys with the Kogge-Stone adder map,
+OpenROAD global placement in a 1,200 x 1,200 um outline, fan-out and timing
+repair, ideal clock, 300 ps uncertainty, 5% derate, 1 ns port delays) gives
+0.756 mm2 at 55% utilization and a worst setup slack of -5.26 ns.
+Every one of the 200 worst endpoints is in ``maa_fit_solve``.
+
+.. list-table:: worst endpoints of the trial placement
+   :header-rows: 1
+
+   * - register
+     - slack (ns)
+     - path
+   * - ``x``, ``y``
+     - -5.26
+     - CORDIC step: shift by the step count, then a 64-bit add
+   * - ``result``
+     - -4.63
+     - one-cycle operations and the product shift
+   * - ``sum``
+     - -3.90
+     - multiply step: two radix-4 multiples and a three-input add
+   * - ``quotient``
+     - -3.02
+     - divide step: three compares, then a subtract
+
+The divide's 3d was moved out of the first cycle after this run.
+Splitting each of these steps over two cycles would close them and cost
+about 150 (CORDIC), 150 (one-cycle operations) and 280 (multiply) cycles.

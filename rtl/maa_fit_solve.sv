@@ -461,7 +461,6 @@ module maa_fit_solve
       sum <= '0;
       divisor_1 <= {2'd0, divisor_min};
       divisor_2 <= {1'd0, divisor_min, 1'b0};
-      divisor_3 <= {2'd0, divisor_min} + {1'd0, divisor_min, 1'b0};
       quotient <= '0;
       radicand <= a[63] ? 64'd0 : a;
       root_rest <= '0;
@@ -490,6 +489,7 @@ module maa_fit_solve
       end
     end else if (state == EXEC && exec_age == 3'd1 && (code == OP_MUL[3:0] || code == OP_DIV[3:0])) begin
       multiplicand_3 <= multiplicand + (multiplicand <<< 1);
+      divisor_3 <= divisor_1 + divisor_2;
       dividend <= numerator_abs[39:0];
       remainder <= {16'd0, numerator_abs[63:40]};
       if (overflow) begin
