@@ -249,8 +249,13 @@ module maa_fit_solve
   logic signed [32:0] angle_step;
 
   assign angle_step = atan_step(count[4:0]);
-  assign x_shift = x >>> count;
-  assign y_shift = y >>> count;
+  // Each shifter has its own copy of the step count, to halve the fan-out of
+  // the shift selects.
+  logic [4:0] x_step;
+  logic [4:0] y_step;
+
+  assign x_shift = x >>> x_step;
+  assign y_shift = y >>> y_step;
   assign turn_up = vectoring ? (y >= 0) : (z < 0);
   assign z_start = -$signed(turn);
 
@@ -466,6 +471,8 @@ module maa_fit_solve
       root_rest <= '0;
       root <= '0;
       vectoring <= code == OP_VECTOR[3:0];
+      x_step <= '0;
+      y_step <= '0;
       if (code == OP_VECTOR[3:0]) begin
         x <= a[63] ? -a : a;
         y <= a[63] ? -b : b;
@@ -548,6 +555,8 @@ module maa_fit_solve
               z <= z - angle_step[31:0];
             end
             count <= count + 6'd1;
+            x_step <= x_step + 5'd1;
+            y_step <= y_step + 5'd1;
           end
         end
         default: begin
