@@ -1178,6 +1178,9 @@ module maa_tb;
     logic [31:0] table_saved [5];
     logic [11:0] filter_address = ADDR_FILTER + 12'h8;
     logic [31:0] filter_value;
+    bit strobes_held;
+    longint write_start;
+    longint strobes_end;
 
     // reset values
     expect_read(ADDR_ID, ID_VALUE);
@@ -1295,6 +1298,30 @@ module maa_tb;
     write_okay(filter_address, filter_value ^ 32'h0101);
     expect_read(filter_address, (filter_value ^ 32'h0101) & 32'hFFFF);
     write_okay(filter_address, filter_value);
+
+    // A MISSED write meets ignored strobes in every cycle, so the count restarts near 1.
+    strobes_held = 1'b1;
+    fork
+      begin
+        @(negedge core_clk);
+        extra_slot = 1'b1;
+        wait (!strobes_held);
+        @(negedge core_clk);
+        extra_slot = 1'b0;
+      end
+      begin
+        repeat (300) @(posedge core_clk);
+        write_start = cycle;
+        write_okay(ADDR_MISSED, 32'h0);
+        repeat (8) @(posedge core_clk);
+        strobes_held = 1'b0;
+        strobes_end = cycle;
+      end
+    join
+    read_okay(ADDR_MISSED, data);
+    if (data == 0 || data > strobes_end - write_start + 2)
+      fail($sformatf("MISSED reads %0d after a clear among %0d strobes", data, strobes_end - write_start));
+    missed_predicted = data;
     check_end_registers();
   endtask
 
