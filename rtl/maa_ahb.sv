@@ -1,7 +1,8 @@
 // AHB-Lite subordinate on hclk. Every word transfer is passed to maa_regs on
 // core_clk over one four-phase request/acknowledge handshake, with wait states
-// until the acknowledge returns. Transfers that are not word sized, and every
-// transfer while the core-ready flag is low, end with a two-cycle ERROR.
+// until the acknowledge returns. The state machine leaves a bus reset on the
+// first hclk edge, so a transfer there is held until the core-ready flag has
+// settled, then performed, or answered with ERROR if the core is in reset.
 module maa_ahb (
   input  logic        hclk,
   input  logic        hrst_n,
@@ -31,7 +32,6 @@ module maa_ahb (
 
   typedef enum logic [2:0] {
     IDLE,
-    WRITE_DATA,
     WAIT_ACK_LOW,
     WAIT_ACK,
     RESPOND,
@@ -40,14 +40,19 @@ module maa_ahb (
     ERROR_SECOND
   } state_t;
 
-  state_t state;
-  logic   ready_release_n;
-  logic   ready_released;
-  logic   core_ready;
-  logic   ack;
-  logic   error;
-  logic   transfer;
-  logic   word_size;
+  state_t      state;
+  logic        ready_release_n;
+  logic        ready_released;
+  logic        core_ready;
+  logic [2:0]  flag_settle;
+  logic        flag_valid;
+  logic        ack;
+  logic        error;
+  logic        transfer;
+  logic        word_size;
+  logic        start_request;
+  logic [11:0] address;
+  logic        write;
 
   // Core-ready flag
   // The first pair clears asynchronously on either raw reset, so even a core
@@ -69,6 +74,22 @@ module maa_ahb (
     .q    (core_ready)
   );
 
+  // Flag settling after a bus reset
+  // A bus reset clears the flag too, so a low flag means nothing until it has
+  // had time to rise again. This chain is one stage longer than the flag's
+  // path from the bus reset, because the two release chains may take an
+  // ambiguous release edge differently. Requests wait for it as well, which
+  // also lets a request cut off by the reset finish in the core first.
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      flag_settle <= '0;
+    end else begin
+      flag_settle <= {flag_settle[1:0], 1'b1};
+    end
+  end
+
+  assign flag_valid = flag_settle[2];
+
   // Resets to 1, so an acknowledge left high by a transfer that a bus reset
   // cut off is waited for rather than taken as low.
   maa_sync_2ff #(
@@ -81,12 +102,16 @@ module maa_ahb (
   );
 
   // Address phase
-  assign transfer  = hsel & hready & htrans[1];
-  assign word_size = (hsize == 3'd2);
+  assign transfer      = hsel & hready & htrans[1];
+  assign word_size     = (hsize == 3'd2);
+  assign start_request = (state == WAIT_ACK_LOW) & flag_valid & core_ready & ~ack;
 
   // Transfer state and response
-  always_ff @(posedge hclk or negedge hrst_n) begin
-    if (!hrst_n) begin
+  // Released by the raw hresetn, not the synchronized one. On an edge that
+  // hits the release the master is still in reset and drives IDLE, so every
+  // flop here is loaded with its own reset value and cannot go metastable.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       state     <= IDLE;
       hreadyout <= 1'b1;
       hresp     <= 1'b0;
@@ -100,28 +125,22 @@ module maa_ahb (
           state     <= IDLE;
           if (transfer) begin
             hreadyout <= 1'b0;
-            if (!word_size || !core_ready) begin
+            if (!word_size || (flag_valid && !core_ready)) begin
               hresp <= 1'b1;
               state <= ERROR_FIRST;
-            end else if (hwrite) begin
-              state <= WRITE_DATA;
             end else begin
               state <= WAIT_ACK_LOW;
             end
           end
         end
 
-        WRITE_DATA: begin
-          state <= WAIT_ACK_LOW;
-        end
-
         WAIT_ACK_LOW: begin
-          if (!core_ready) begin
-            hresp <= 1'b1;
-            state <= ERROR_FIRST;
-          end else if (!ack) begin
+          if (start_request) begin
             bus_req <= 1'b1;
             state   <= WAIT_ACK;
+          end else if (flag_valid && !core_ready) begin
+            hresp <= 1'b1;
+            state <= ERROR_FIRST;
           end
         end
 
@@ -158,22 +177,26 @@ module maa_ahb (
   end
 
   // Held transfer
-  // These stay stable from before bus_req rises until the acknowledge has
-  // returned, so they need no reset and no synchronizer on the core side.
+  // The handshake word is loaded only with the rise of bus_req. A request cut
+  // off by a bus reset can still be taken by the core up to two core cycles
+  // after bus_req fell, so the word must not change in the address phase.
+  // The master holds hwdata through the wait states, so it is taken here too.
   always_ff @(posedge hclk) begin
-    if (transfer && hreadyout && word_size && core_ready) begin
-      bus_addr  <= haddr;
-      bus_write <= hwrite;
+    if (transfer && hreadyout) begin
+      address <= haddr;
+      write   <= hwrite;
     end
-    if (state == WRITE_DATA) begin
+    if (start_request) begin
+      bus_addr  <= address;
+      bus_write <= write;
       bus_wdata <= hwdata;
     end
   end
 
   // A core reset sets bus_error at any moment, even while it is sampled here,
   // so it passes one flop before it steers the response.
-  always_ff @(posedge hclk or negedge hrst_n) begin
-    if (!hrst_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       error <= 1'b1;
     end else if (state == WAIT_ACK && ack) begin
       error <= bus_error;

@@ -421,7 +421,7 @@ module maa_bus_tb;
   int   wait_cycles = 0;
 
   always @(posedge hclk) begin
-    if (hrst_sync_n !== 1'b1) begin
+    if (hresetn !== 1'b1) begin
       if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("hreadyout low or hresp high in bus reset");
       idle_phase <= 1'b0;
       wait_cycles = 0;
@@ -517,7 +517,6 @@ module maa_bus_tb;
   localparam logic [11:0] SENTINEL = 12'h098;
 
   int most_errors_after_core_reset = 0;
-  int most_errors_after_bus_reset = 0;
   int outcome_okay = 0;
   int outcome_error = 0;
 
@@ -591,18 +590,27 @@ module maa_bus_tb;
   endtask
 
   // Bus reset in the middle of a transfer
-  task automatic bus_reset_case(input logic write, input realtime width, input realtime offset);
+  // The next transfers start on the first hclk edge after the release, a
+  // write to FOLLOW or a read, so a handshake word changed under a request
+  // that the reset cut off would be seen.
+  task automatic bus_reset_case(input logic write, input realtime width, input realtime offset,
+                                input logic follow_write);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] sentinel;
-    int          errors;
+    logic [31:0] follow_value;
+    logic [31:0] target_value;
+    int          other_stores;
     string       where;
-    where     = $sformatf("bus reset %0.0f ns at +%0.1f ns during a %0s", width, offset, write ? "write" : "read");
-    old_value = 32'h0000_3c00 | int'(offset * 5.0);
-    new_value = 32'h0000_c300 | int'(offset * 7.0);
-    sentinel  = 32'h0000_7e00 | int'(offset);
+    where        = $sformatf("bus reset %0.0f ns at +%0.1f ns during a %0s, then a %0s", width, offset,
+                             write ? "write" : "read", follow_write ? "write" : "read");
+    old_value    = 32'h0000_3c00 | int'(offset * 5.0);
+    new_value    = 32'h0000_c300 | int'(offset * 7.0);
+    sentinel     = 32'h0000_7e00 | int'(offset);
+    follow_value = 32'h0000_0500 | int'(offset * 3.0);
     single(1'b1, TARGET, old_value);
     single(1'b1, SENTINEL, sentinel);
+    single(1'b1, FOLLOW, 32'h0);
     clear_stores();
     check_model = 1'b0;
     queue_clear();
@@ -621,32 +629,41 @@ module maa_bus_tb;
       end
     join
 
-    // The master leaves the two synchronizer edges idle.
-    @(posedge hclk);
-    while (hresetn !== 1'b1) @(posedge hclk);
-    @(posedge hclk);
-    errors = 0;
-    do begin
-      queue_clear();
-      queue_add(1'b0, SENTINEL, 32'h0, 3'd2, 2'b10);
-      run_queue();
-      if (q_error[0] === 1'b1) errors++;
-    end while (q_error[0] !== 1'b0 && errors < 10);
-    if (errors > most_errors_after_bus_reset) most_errors_after_bus_reset = errors;
-    if (q_error[0] !== 1'b0) fail({where, ": no OKAY after bus reset"});
-    else if (q_rdata[0] !== sentinel) fail({where, $sformatf(": first read gave 0x%08h", q_rdata[0])});
+    #0.1;
+    queue_clear();
+    if (follow_write) queue_add(1'b1, FOLLOW, follow_value, 3'd2, 2'b10);
+    else queue_add(1'b0, SENTINEL, 32'h0, 3'd2, 2'b10);
+    queue_add(1'b0, TARGET, 32'h0, 3'd2, 2'b10);
+    queue_add(1'b0, SENTINEL, 32'h0, 3'd2, 2'b10);
+    start_now = 1'b1;
+    run_queue();
 
+    // A bus reset alone leaves the core up, so nothing after it gets ERROR.
+    target_value = (stores[TARGET[11:2]] == 1) ? new_value : old_value;
+    if (q_error[0] !== 1'b0 || q_error[1] !== 1'b0 || q_error[2] !== 1'b0) begin
+      fail($sformatf("%s: responses %b%b%b after the reset, expected OKAY", where, q_error[0], q_error[1], q_error[2]));
+    end
     if (stores[TARGET[11:2]] > (write ? 1 : 0)) fail({where, ": caught write stored more than once"});
+    if (follow_write && stores[FOLLOW[11:2]] != 1) fail({where, ": write in the first cycle not stored once"});
+    if (!follow_write && q_rdata[0] !== sentinel) fail({where, $sformatf(": first read gave 0x%08h", q_rdata[0])});
+    if (q_rdata[1] !== (target_value & 32'hffff)) fail({where, $sformatf(": TARGET reads 0x%08h", q_rdata[1])});
+    if (q_rdata[2] !== sentinel) fail({where, $sformatf(": SENTINEL reads 0x%08h", q_rdata[2])});
+    other_stores = 0;
+    foreach (stores[i]) if (i != TARGET[11:2] && i != FOLLOW[11:2]) other_stores += stores[i];
+    if (other_stores != 0) fail({where, ": a store to another address"});
+
     check_model = 1'b1;
-    model_write(TARGET, stores[TARGET[11:2]] == 1 ? new_value : old_value);
+    model_write(TARGET, target_value);
     model_write(SENTINEL, sentinel);
-    check_read(TARGET, stores[TARGET[11:2]] == 1 ? new_value & 32'hffff : old_value & 32'hffff, where);
+    model_write(FOLLOW, follow_write ? follow_value : 32'h0);
+    check_read(FOLLOW, follow_write ? follow_value & 32'hffff : 32'h0, where);
     check_outputs(where);
   endtask
 
   // Access in the first cycle after a reset on an idle bus
   // Back-to-back transfers from the first hclk cycle after the reset ends.
-  // Only the first gets ERROR, the rest wait for the core if needed.
+  // Those that meet the low flag get ERROR, at least the first and at most
+  // two, and the rest wait for the core if needed.
   task automatic core_reset_idle(input realtime width);
     string where;
     int    errors;
@@ -667,40 +684,74 @@ module maa_bus_tb;
     run_queue();
     errors = 0;
     for (int i = 0; i < 4; i++) if (q_error[i] === 1'b1) errors++;
-    if (q_error[0] !== 1'b1 || q_error[1] !== 1'b0 || q_error[2] !== 1'b0 || q_error[3] !== 1'b0) begin
-      fail($sformatf("%s: responses %b%b%b%b, expected ERROR OKAY OKAY OKAY", where,
+    if (errors < 1 || errors > 2 || q_error[0] !== 1'b1 || q_error[errors - 1] !== 1'b1 || q_error[errors] !== 1'b0
+        || q_error[3] !== 1'b0) begin
+      fail($sformatf("%s: responses %b%b%b%b, expected one or two ERROR, then OKAY", where,
                      q_error[0], q_error[1], q_error[2], q_error[3]));
     end
     if (stores[FOLLOW[11:2]] != 4 - errors) fail({where, ": stores differ from OKAY responses"});
-    $display("%s: %0d ERROR response, then OKAY", where, errors);
+    $display("%s: %0d ERROR, then OKAY", where, errors);
     model_write(FOLLOW, 32'h0000_0073);
     check_model = 1'b1;
     check_outputs(where);
   endtask
 
-  task automatic bus_reset_idle(input realtime width);
-    string where;
-    where = $sformatf("first access after a %0.0f ns bus reset", width);
+  // Transfers from the first, second or third hclk edge after the release,
+  // with hresetn rising at a chosen point of the hclk cycle. With the core up
+  // they are all performed, and with the core in reset all get ERROR.
+  task automatic bus_reset_idle(input realtime width, input realtime release_delay, input int first_edge,
+                                input logic write, input logic core_down);
+    string       where;
+    int          stored;
+    logic        mapped;
+    logic        writable;
+    logic        is_table;
+    logic [31:0] expected;
+    where = $sformatf("%0s from edge %0d after a %0.0f ns bus reset released %0.1f ns after an edge%0s",
+                      write ? "writes" : "reads", first_edge, width, release_delay,
+                      core_down ? ", core in reset" : "");
+    single(1'b1, FOLLOW, 32'h0000_0073);
+    clear_stores();
     @(posedge hclk);
     #3;
     hresetn = 1'b0;
+    if (core_down) core_rst_n = 1'b0;
     #(width);
+    @(posedge hclk);
+    #(release_delay);
     hresetn = 1'b1;
 
-    // The master keeps the two synchronizer edges idle.
-    while (hrst_sync_n !== 1'b1) @(posedge hclk);
-    #2;
+    for (int i = 1; i < first_edge; i++) @(posedge hclk);
+    #0.2;
     check_model = 1'b0;
     queue_clear();
-    for (int i = 0; i < 3; i++) queue_add(1'b0, FOLLOW, 32'h0, 3'd2, 2'b10);
+    for (int i = 0; i < 3; i++) queue_add(write, FOLLOW, 32'h0000_0080 + i, 3'd2, 2'b10);
     start_now = 1'b1;
     run_queue();
-    check_model = 1'b1;
-    if (q_error[0] !== 1'b1 || q_error[1] !== 1'b0 || q_error[2] !== 1'b0) begin
-      fail($sformatf("%s: responses %b%b%b, expected ERROR OKAY OKAY", where, q_error[0], q_error[1], q_error[2]));
+
+    stored = stores[FOLLOW[11:2]];
+    if (core_down) begin
+      if (q_error[0] !== 1'b1 || q_error[1] !== 1'b1 || q_error[2] !== 1'b1) begin
+        fail($sformatf("%s: responses %b%b%b, expected ERROR", where, q_error[0], q_error[1], q_error[2]));
+      end
+      if (stored != 0) fail({where, ": a write was stored"});
+      core_rst_n = 1'b1;
+      model_reset();
+      wait_core_ready();
+    end else begin
+      if (q_error[0] !== 1'b0 || q_error[1] !== 1'b0 || q_error[2] !== 1'b0) begin
+        fail($sformatf("%s: responses %b%b%b, expected OKAY", where, q_error[0], q_error[1], q_error[2]));
+      end
+      if (write && stored != 3) fail($sformatf("%s: %0d of 3 writes stored", where, stored));
+      if (!write && (q_rdata[0] !== 32'h73 || q_rdata[1] !== 32'h73 || q_rdata[2] !== 32'h73)) begin
+        fail({where, ": read data wrong"});
+      end
+      model_write(FOLLOW, write ? 32'h0000_0082 : 32'h0000_0073);
     end
-    if (q_rdata[1] !== 32'h0000_0073 || q_rdata[2] !== 32'h0000_0073) fail({where, ": read data wrong"});
-    $display("%s: 1 ERROR response, then OKAY", where);
+    check_model = 1'b1;
+    model_decode(FOLLOW, mapped, writable, is_table, expected);
+    check_read(FOLLOW, expected, where);
+    check_outputs(where);
   endtask
 
   // Scenario
@@ -708,11 +759,17 @@ module maa_bus_tb;
     logic [31:0] value;
     int          edges;
     realtime     widths [2];
+    realtime     release_delays [3];
+    int          bus_cases;
 
     model_reset();
     build_address_list();
     widths[0] = 2.0;
     widths[1] = 30.0;
+    release_delays[0] = 0.5;
+    release_delays[1] = 9.7;
+    release_delays[2] = 19.5;
+    bus_cases = 0;
     burst_cycles = {13'd7012, 13'd4999, 13'd1, 13'd8191};
     bist_fail_map = 10'h2a5;
 
@@ -852,7 +909,17 @@ module maa_bus_tb;
 
     // Resets of one domain alone on an idle bus
     foreach (widths[i]) core_reset_idle(widths[i]);
-    foreach (widths[i]) bus_reset_idle(widths[i]);
+    foreach (widths[i]) begin
+      foreach (release_delays[j]) begin
+        for (int first_edge = 1; first_edge <= 3; first_edge++) begin
+          bus_reset_idle(widths[i], release_delays[j], first_edge, 1'b1, 1'b0);
+          bus_reset_idle(widths[i], release_delays[j], first_edge, 1'b0, 1'b0);
+        end
+        bus_reset_idle(widths[i], release_delays[j], 1, 1'b1, 1'b1);
+        bus_reset_idle(widths[i], release_delays[j], 1, 1'b0, 1'b1);
+      end
+    end
+    $display("bus reset on an idle bus: %0d cases", 2 * 3 * 8);
 
     // Resets of one domain alone in mid-transfer, swept over the handshake
     foreach (widths[i]) begin
@@ -867,11 +934,14 @@ module maa_bus_tb;
              outcome_okay, outcome_error, most_errors_after_core_reset);
     foreach (widths[i]) begin
       for (realtime offset = 0.0; offset < 320.0; offset += 2.7) begin
-        bus_reset_case(1'b1, widths[i], offset);
-        bus_reset_case(1'b0, widths[i], offset);
+        bus_reset_case(1'b1, widths[i], offset, 1'b1);
+        bus_reset_case(1'b1, widths[i], offset, 1'b0);
+        bus_reset_case(1'b0, widths[i], offset, 1'b1);
+        bus_reset_case(1'b0, widths[i], offset, 1'b0);
+        bus_cases += 4;
       end
     end
-    $display("bus reset cases: at most %0d ERROR before the first OKAY", most_errors_after_bus_reset);
+    $display("bus reset cases: %0d, transfers from the first edge after the release", bus_cases);
 
     // Test mode bypass of the reset synchronizers
     test_mode = 1'b1;

@@ -3,7 +3,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work="$root/build/bus"
+work="${BUS_WORK:-$root/build/bus}"
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 tables="${TABLES_PKG:-$root/rtl/maa_tables_pkg.sv}"
 
