@@ -448,8 +448,10 @@ by these cases.
 A trial placement of the unit alone (Yosys with the Kogge-Stone adder map,
 OpenROAD global placement in a 1,200 x 1,200 um outline, fan-out and timing
 repair, ideal clock, 300 ps uncertainty, 5% derate, 1 ns port delays) gives
-0.756 mm2 at 55% utilization and a worst setup slack of -5.26 ns.
-Every one of the 200 worst endpoints is in ``maa_fit_solve``.
+0.753 mm2 at 54% utilization and a worst setup slack of -5.17 ns.
+The 200 worst endpoints are in ``maa_fit_solve`` and at the reference
+memory's write port (``regen_word`` -2.94 ns, the wrapper's data register
+-3.23 ns).
 
 .. list-table:: worst endpoints of the trial placement
    :header-rows: 1
@@ -458,18 +460,14 @@ Every one of the 200 worst endpoints is in ``maa_fit_solve``.
      - slack (ns)
      - path
    * - ``x``, ``y``
-     - -5.26
+     - -5.17
      - CORDIC step: shift by the step count, then a 64-bit add
    * - ``result``
-     - -4.63
+     - -4.88
      - one-cycle operations and the product shift
    * - ``sum``
-     - -3.90
+     - -4.39
      - multiply step: two radix-4 multiples and a three-input add
-   * - ``quotient``
-     - -3.02
-     - divide step: three compares, then a subtract
 
-The divide's 3d was moved out of the first cycle after this run.
 Splitting each of these steps over two cycles would close them and cost
 about 150 (CORDIC), 150 (one-cycle operations) and 280 (multiply) cycles.
