@@ -1344,7 +1344,12 @@ module maa_fit
     if (!rst_n) begin
       summary <= '0;
     end else if (load_valid_3 && stage == SUMMARY) begin
-      summary[30*loaded_3 +: 30] <= ref_rdata[29:0];
+      // Fixed slices, because Yosys read the variable part-select with a product of the index's width
+      for (int word = 0; word < 8; word++) begin
+        if (loaded_3 == 3'(word)) begin
+          summary[30*word +: 30] <= ref_rdata[29:0];
+        end
+      end
     end
   end
 
