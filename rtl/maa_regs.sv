@@ -197,6 +197,39 @@ module maa_regs (
     end
   end
 
+  // Table words
+  // Every variable slice of a packed bus goes through these fixed views, because Yosys read a variable
+  // part-select write of this unit wrongly and the netlist then lost carrier configuration writes.
+  logic [25:0] tsc_word       [8];
+  logic [15:0] filter_word    [8];
+  logic [15:0] isi_word       [20];
+  logic [15:0] pulse_c0_word  [41];
+  logic [15:0] pulse_c1_word  [25];
+  logic [6:0]  config_word    [4];
+  logic [12:0] cycles_word    [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_carrier_view
+    assign config_word[k] = {carrier_tsc[3*k +: 3], 1'b0, carrier_modulation[2*k +: 2], carrier_enable[k]};
+    assign cycles_word[k] = burst_cycles[13*k +: 13];
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : g_code_view
+    assign tsc_word[t] = tsc_table[26*t +: 26];
+    assign filter_word[t] = filter_table[16*t +: 16];
+  end
+
+  for (genvar k = 0; k < 20; k++) begin : g_isi_view
+    assign isi_word[k] = isi_table[16*k +: 16];
+  end
+
+  for (genvar q = 0; q < 41; q++) begin : g_pulse0_view
+    assign pulse_c0_word[q] = pulse_c0_table[16*q +: 16];
+  end
+
+  for (genvar q = 0; q < 25; q++) begin : g_pulse1_view
+    assign pulse_c1_word[q] = pulse_c1_table[16*q +: 16];
+  end
+
   // Read multiplexer
   // The selects are one-hot, so the terms are simply ORed.
   assign read_data = ({32{hit_id}} & BLOCK_ID)
@@ -205,14 +238,13 @@ module maa_regs (
                    | ({32{hit_missed}} & {16'd0, missed_slots})
                    | ({32{hit_bist_map}} & {22'd0, bist_fail_map})
                    | ({32{hit_window}} & {28'd0, window})
-                   | ({32{hit_config}} & {25'd0, carrier_tsc[3*index[1:0] +: 3], 1'b0,
-                                          carrier_modulation[2*index[1:0] +: 2], carrier_enable[index[1:0]]})
-                   | ({32{hit_cycles}} & {19'd0, burst_cycles[13*index[1:0] +: 13]})
-                   | ({32{hit_tsc}} & {6'd0, tsc_table[26*index[2:0] +: 26]})
-                   | ({32{hit_filter}} & {16'd0, filter_table[16*index[2:0] +: 16]})
-                   | ({32{hit_isi}} & {16'd0, isi_table[16*index[4:0] +: 16]})
-                   | ({32{hit_pulse0}} & {16'd0, pulse_c0_table[16*index +: 16]})
-                   | ({32{hit_pulse1}} & {16'd0, pulse_c1_table[16*index[4:0] +: 16]});
+                   | ({32{hit_config}} & {25'd0, config_word[index[1:0]]})
+                   | ({32{hit_cycles}} & {19'd0, cycles_word[index[1:0]]})
+                   | ({32{hit_tsc}} & {6'd0, tsc_word[index[2:0]]})
+                   | ({32{hit_filter}} & {16'd0, filter_word[index[2:0]]})
+                   | ({32{hit_isi}} & {16'd0, isi_word[index[4:0]]})
+                   | ({32{hit_pulse0}} & {16'd0, pulse_c0_word[index]})
+                   | ({32{hit_pulse1}} & {16'd0, pulse_c1_word[index[4:0]]});
 
   // Read data, held until the next request
   always_ff @(posedge clk) begin
@@ -238,10 +270,12 @@ module maa_regs (
       if (accept) begin
         window <= window_ok;
       end
-      if (store && hit_config) begin
-        carrier_enable[index[1:0]]            <= write_data[0];
-        carrier_modulation[2*index[1:0] +: 2] <= write_data[2:1];
-        carrier_tsc[3*index[1:0] +: 3]        <= write_data[6:4];
+      for (int k = 0; k < 4; k++) begin
+        if (store && hit_config && index[1:0] == 2'(k)) begin
+          carrier_enable[k]            <= write_data[0];
+          carrier_modulation[2*k +: 2] <= write_data[2:1];
+          carrier_tsc[3*k +: 3]        <= write_data[6:4];
+        end
       end
     end
   end
@@ -255,20 +289,28 @@ module maa_regs (
       pulse_c0_table <= PULSE_C0_DEFAULT;
       pulse_c1_table <= PULSE_C1_DEFAULT;
     end else begin
-      if (store && hit_tsc) begin
-        tsc_table[26*index[2:0] +: 26] <= write_data;
+      for (int k = 0; k < 8; k++) begin
+        if (store && hit_tsc && index[2:0] == 3'(k)) begin
+          tsc_table[26*k +: 26] <= write_data;
+        end
+        if (store && hit_filter && index[2:0] == 3'(k)) begin
+          filter_table[16*k +: 16] <= write_data[15:0];
+        end
       end
-      if (store && hit_filter) begin
-        filter_table[16*index[2:0] +: 16] <= write_data[15:0];
+      for (int k = 0; k < 20; k++) begin
+        if (store && hit_isi && index[4:0] == 5'(k)) begin
+          isi_table[16*k +: 16] <= write_data[15:0];
+        end
       end
-      if (store && hit_isi) begin
-        isi_table[16*index[4:0] +: 16] <= write_data[15:0];
+      for (int q = 0; q < 41; q++) begin
+        if (store && hit_pulse0 && index == 6'(q)) begin
+          pulse_c0_table[16*q +: 16] <= write_data[15:0];
+        end
       end
-      if (store && hit_pulse0) begin
-        pulse_c0_table[16*index +: 16] <= write_data[15:0];
-      end
-      if (store && hit_pulse1) begin
-        pulse_c1_table[16*index[4:0] +: 16] <= write_data[15:0];
+      for (int q = 0; q < 25; q++) begin
+        if (store && hit_pulse1 && index[4:0] == 5'(q)) begin
+          pulse_c1_table[16*q +: 16] <= write_data[15:0];
+        end
       end
     end
   end
