@@ -14,9 +14,10 @@ A normal transfer
 -----------------
 
 Take a read of ``STATUS``.
-The subordinate samples the address phase, stores ``haddr`` and ``hwrite`` in
-``bus_addr`` and ``bus_write``, and drives ``hreadyout`` low.
-In the next cycle it raises ``bus_req``.
+The subordinate samples the address phase, keeps ``haddr`` and ``hwrite``, and
+drives ``hreadyout`` low.
+In the next cycle it copies them into ``bus_addr`` and ``bus_write`` and raises
+``bus_req``.
 On ``core_clk`` the request passes a two-flop synchronizer.
 ``maa_regs`` stores the word address in the following cycle, decodes it into
 registered selects in the next, and one cycle later loads ``bus_rdata`` and
@@ -29,10 +30,11 @@ response.
 The core drops ``bus_ack`` once it sees the request low, and the subordinate
 raises its next request only after it has seen the acknowledge low.
 
-A write is one cycle longer, because ``hwdata`` is stored in ``bus_wdata`` in
-the first data-phase cycle, before ``bus_req`` rises.
-With ``hclk`` at 50 MHz and ``core_clk`` at 104 MHz a read has about 7 wait
-states and a write about 8.
+A write takes the same cycles.
+The master holds ``hwdata`` through the wait states, so the subordinate loads
+it into ``bus_wdata`` in the same cycle as ``bus_addr``.
+With ``hclk`` at 50 MHz and ``core_clk`` at 104 MHz a read or a write has about
+7 wait states.
 The next address phase may come in the last cycle of a transfer as usual.
 If the core has not yet dropped its acknowledge, that transfer simply waits.
 
@@ -51,7 +53,7 @@ Responses
    * - ``hsize`` other than 2 (word)
      - ``maa_ahb``
      - ERROR, nothing crosses
-   * - any transfer while the core-ready flag is low
+   * - any transfer while the core-ready flag is low (after a bus reset, once the flag has settled)
      - ``maa_ahb``
      - ERROR, nothing crosses
    * - core-ready flag falls while the transfer waits for ``bus_ack``
@@ -91,14 +93,10 @@ Handshake signals
      - ``maa_ahb``
      - 0 (bus reset)
      - raised only while ``bus_ack`` is seen low, dropped when it is seen high or when the transfer is abandoned
-   * - ``bus_addr``, ``bus_write``
+   * - ``bus_addr``, ``bus_write``, ``bus_wdata``
      - ``maa_ahb``
      - none
-     - loaded in the address phase, before ``bus_req`` rises, and held until the acknowledge is seen
-   * - ``bus_wdata``
-     - ``maa_ahb``
-     - none
-     - loaded in the first data-phase cycle, before ``bus_req`` rises, and held until the acknowledge is seen
+     - loaded with the rise of ``bus_req`` and held until the acknowledge is seen
    * - ``bus_ack``
      - ``maa_regs``
      - 1 (core reset)
@@ -114,6 +112,9 @@ Handshake signals
 
 The held signals need no synchronizer because their owner never changes them
 while the other side may sample them.
+The core takes the handshake word two core cycles after its synchronizer first
+sees ``bus_req`` high, so the word has settled by then although it is loaded
+on the same ``hclk`` edge as the request.
 ``bus_error`` is the exception, since a core reset sets it at any moment.
 The subordinate therefore samples it into a flip-flop and uses it one cycle
 later, which gives a metastable sample a full ``hclk`` period to settle.
@@ -146,6 +147,10 @@ The flag and both synchronizers are listed here for the crossing checks.
      - either
      - none, held stable
      -
+   * - release of raw ``hresetn``
+     - ``hclk``
+     - none, ``u_ahb`` state machine, ``hreadyout``, ``hresp``, ``hrdata``, ``bus_req`` and the sampled ``bus_error``
+     - IDLE, 1, 0, 0, 0, 1
 
 Core-ready flag
 ---------------
@@ -159,6 +164,16 @@ flip-flops (``u_ready_sync``), reset only by the synchronized bus reset, before
 the state machine uses it.
 In test mode only ``hresetn`` clears the flag, so that each reset pin reaches
 only its own clock domain.
+
+Because a bus reset clears the flag too, a low flag says nothing about the
+core until the flag has had time to rise again after a bus reset.
+A chain of three flip-flops (``flag_settle``), reset by the synchronized bus
+reset and shifting in ones, marks that point as ``flag_valid``.
+It is one stage longer than the flag's own path from the bus reset, because
+``u_ready_release`` and the bus reset synchronizer may each take an edge that
+hits the release of ``hresetn`` either way.
+Until ``flag_valid`` is high the state machine neither answers ERROR for a low
+flag nor raises a request.
 
 The state machine sees the flag fall within three ``hclk`` edges of the reset
 being asserted, or four if the first of the two later stages goes metastable
@@ -216,16 +231,19 @@ The cases below hold for a 2 ns and for a 30 ns reset alike.
 A transfer whose address phase falls in the first ``hclk`` cycle after
 ``core_rst_n`` rises gets ERROR, because the flag is low by the time the
 request would be raised.
-The next transfer is accepted once the flag is high and waits in wait states
-until the core drops its acknowledge after 16 quiet cycles, about 190 ns
-after ``core_rst_n`` rises.
+A transfer right behind it can meet the low flag as well, and the bench sees
+one or two ERROR responses in a row.
+The first transfer that finds the flag high waits in wait states until the
+core drops its acknowledge after 16 quiet cycles, about 190 ns after
+``core_rst_n`` rises.
 It then completes normally and is performed exactly once.
 
 Bus reset alone
 ---------------
 
 A bus reset returns the subordinate to idle with ``hreadyout`` high,
-``hresp`` low, ``hrdata`` at 0 and ``bus_req`` low.
+``hresp`` low, ``hrdata`` at 0 and ``bus_req`` low, and clears the core-ready
+flag.
 The core and measurement go on.
 A master is reset with the bus, so a transfer in flight gets no response.
 If the core had already taken the request, it performs it once and then drops
@@ -236,15 +254,70 @@ The acknowledge synchronizer on ``hclk`` resets to 1, so the subordinate waits
 for the real acknowledge to be low before its first request and cannot take
 a leftover acknowledge for a new one.
 
-The subordinate leaves reset on the second rising ``hclk`` edge at which
-``hresetn`` is high, because the bus reset passes its own two-stage
-synchronizer.
-The master must keep ``htrans`` IDLE on those two edges.
-AMBA allows a master to start on the first of them, so an integrator must
-make sure it does not (a transfer there would complete with OKAY without
-being performed).
-A transfer on the third edge gets ERROR, since the flag is still low, and
-transfers from the fifth edge on complete normally.
+A master may start a transfer on the first ``hclk`` edge after ``hresetn``
+rises, and the subordinate takes it there.
+The state machine and its outputs (``state``, ``hreadyout``, ``hresp``,
+``hrdata``, ``bus_req`` and the sampled ``bus_error``) are therefore released
+by ``hresetn`` itself and not through ``u_bus_reset_sync``.
+The transfer then waits until ``flag_valid`` is high, and is performed with
+OKAY if the flag shows the core up, or ends with ERROR if the core is in
+reset.
+For a read on the first edge after the release, with the core up, the edges
+count as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after the release
+     - what happens
+   * - 1
+     - address phase taken, ``hreadyout`` low, first flops of ``u_bus_reset_sync`` and ``u_ready_release`` load 1
+   * - 2
+     - ``hrst_n`` and the first flag pair released
+   * - 3
+     - ``flag_settle[0]`` and the first flop of ``u_ready_sync`` load 1, ``u_ack_sync`` starts to follow ``bus_ack``
+   * - 4
+     - ``core_ready`` high
+   * - 5
+     - ``flag_valid`` high
+   * - 6
+     - ``bus_req`` raised with ``bus_addr``, ``bus_write`` and ``bus_wdata``
+
+From edge 6 on the transfer runs as in the normal case, so the first transfer
+after a bus reset has four more wait states than usual.
+Transfers whose address phase comes later wait less, and from edge 5 on none
+waits for the flag.
+
+The flip-flops released by ``hresetn`` itself cannot go metastable at the
+release.
+If ``hresetn`` rises inside the recovery or removal window of an edge, that
+edge still finds the master in reset, because AHB-Lite resets the master with
+the same ``hresetn`` and requires ``htrans`` to be IDLE during reset.
+With ``htrans`` IDLE and the state machine in IDLE, each of these flops is
+loaded with its own reset value, so it holds the same value whether the edge
+counts as inside the reset or not.
+The master can start a transfer on the following edge at the earliest, one
+full ``hclk`` period after the release.
+Note that this needs the master and the block to share ``hresetn``, as the
+protocol intends.
+The flag, ``flag_settle`` and the acknowledge synchronizer keep the two-flop
+release, because their inputs can differ from their reset values at the
+release.
+
+The handshake word is loaded only when ``bus_req`` rises, never in the address
+phase.
+This is because a request cut off by a bus reset may already have been seen by
+the core's synchronizer, and the core then takes the word up to two core
+cycles (19.2 ns) after ``bus_req`` fell.
+A transfer taken on the first edge after a 2 ns bus reset would otherwise
+change the word inside that window, and the cut-off request could be performed
+at the new address.
+Waiting for ``flag_valid`` also puts the first request at least 80 ns after
+the release.
+By then the core has answered any cut-off request (its acknowledge rises at
+most four core cycles, 38.5 ns, after ``bus_req`` fell) and the acknowledge
+synchronizer has seen that answer.
+
 The cases below were checked for a 2 ns and a 30 ns bus reset.
 
 .. list-table::
@@ -262,6 +335,12 @@ The cases below were checked for a 2 ns and a 30 ns bus reset.
    * - after the response
      - performed once
      - no effect
+   * - before a transfer on the first edge after the release, core up
+     - performed once, OKAY
+     - OKAY with the current value
+   * - before a transfer on the first edge after the release, core in reset
+     - ERROR, not performed
+     - ERROR
 
 Where requests meet
 -------------------
@@ -308,7 +387,7 @@ Size and timing
 ---------------
 
 A plain yosys mapping of each unit alone to the slow library, without clock
-gates, gives 220 cells (95 flip-flops) for ``maa_ahb`` and 8,258 cells
+gates, gives 247 cells (110 flip-flops) for ``maa_ahb`` and 8,258 cells
 (1,839 flip-flops) for ``maa_regs``.
 The tables hold 1,704 bits, of which 723 reset to 1, and the kit's reset-only
 flip-flop needs an inverter pair for each of those.
@@ -335,8 +414,9 @@ The bench drives a pipelined AHB-Lite master, keeps its own model of the
 register map, and checks every response, every read value and every table
 output.
 A protocol monitor checks the two-cycle ERROR, zero-wait IDLE and BUSY,
-``hreadyout`` high in reset, no unknown output, and no transfer stuck for 200
-cycles.
+``hreadyout`` high while ``hresetn`` is low, no unknown output, and no
+transfer stuck for 200 cycles.
+The figures below are those of each of the four runs.
 
 .. list-table::
    :header-rows: 1
@@ -352,25 +432,47 @@ cycles.
    * - six transfers during a long core reset
      - all ERROR
    * - core reset of 2 ns and 30 ns, during a write and a read, 119 offsets 2.7 ns apart, with the flag seen on time and one edge late
-     - 952 cases per run, about 460 OKAY and 490 ERROR, no write after the reset, no write twice
-   * - bus reset of 2 ns and 30 ns, during a write and a read, 119 offsets
-     - 476 cases, caught write performed at most once, first read after the reset correct
-   * - back-to-back transfers from the first cycle after each reset
-     - one ERROR, then OKAY
+     - 952 cases, about 490 OKAY and 460 ERROR, no write after the reset, no write twice
+   * - back-to-back writes from the first cycle after a core reset
+     - one ERROR (2 ns) or two (30 ns), then OKAY, each OKAY stored once
+   * - bus reset of 2 ns and 30 ns, during a write and a read, 119 offsets, then from the first edge after the release a write to another register or a read, and reads of both
+     - 952 cases, every transfer after the reset OKAY, caught write performed at most once, no store to a third address
+   * - three back-to-back reads or writes from the first, second or third edge after a bus reset of 2 ns and 30 ns, released 0.5, 9.7 and 19.5 ns after an edge
+     - 36 cases, all OKAY and performed
+   * - the same from the first edge with the core held in reset
+     - 12 cases, all ERROR, nothing stored
    * - ``MISSED`` write
      - one ``missed_clear`` pulse
    * - test-mode bypass, clock gate with ``enable`` and with ``test_enable``
      - pass
 
+A read of ``ID`` takes 9 or 10 ``hclk`` cycles from the bench's first drive
+to the response, depending on the phase, and a write of ``CTRL`` 10.
+
 Metastability is not simulated, except that the bench can hold the flag's
 third flip-flop at its old value for one edge.
-Removing the settling count, the reset value of ``bus_ack`` or of
-``bus_error``, the raw core reset on the flag, or the table write rule makes
-the bench fail.
-Removing the reset value 1 of either synchronizer does not, because the
-settling count already covers those cases at the simulated clock ratio.
-The same bench also passed once on the yosys netlists of the two units with
-the kit's cell models (zero delay, one phase).
-There the forced flip-flop is a net and snaps back on release, so the late
-flag is not reproduced.
-The flow's own netlist has not been simulated here.
+An edge that hits the release of ``hresetn`` is seen at two offsets of the bus
+reset sweep, where ``hresetn`` rises exactly on an ``hclk`` edge.
+There the simulator releases ``u_bus_reset_sync`` one delta cycle before
+``u_ready_release``, which sits behind the gate that adds the core reset.
+The bench fails on each of these faults:
+
+* the state machine released through ``u_bus_reset_sync`` (the transfers of
+  the first two edges are lost with OKAY),
+* the handshake word loaded in the address phase (11 failures, at 62 to 65 ns
+  offsets of a 2 ns bus reset, where the cut-off write lands at the new
+  address),
+* ERROR for a low flag without waiting for ``flag_valid``,
+* a ``flag_settle`` of one stage, or of two (24 failures at the two offsets
+  above),
+* the settling count, the reset value of ``bus_ack`` or of ``bus_error``, the
+  raw core reset on the flag, or the table write rule removed.
+
+It does not fail with requests raised before ``flag_valid``, because
+``core_ready`` alone already keeps the first request clear of the core's
+38.5 ns bound at this clock ratio.
+Removing the reset value 1 of either synchronizer is not caught either,
+because the settling count already covers those cases at this ratio.
+The previous revision of these two units passed once on their yosys netlists
+with the kit's cell models.
+The current revision has not been simulated as a netlist here.

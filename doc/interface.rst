@@ -65,7 +65,7 @@ Ports
      - in
      -
      - north
-     - AHB-Lite reset, asserted asynchronously, released through two ``hclk`` flip-flops
+     - AHB-Lite reset, asserted asynchronously, a transfer may start on the first ``hclk`` edge after it rises
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
      - in
      - ``hclk``
@@ -209,6 +209,9 @@ Every other transfer, a write to a read-only register, and any transfer to a
 core register while the core is in reset complete with a two-cycle ERROR
 response and change nothing.
 IDLE and BUSY transfers get a zero-wait OKAY response.
+A transfer may start on the first ``hclk`` edge after ``hresetn`` rises.
+One that starts on the first four edges gets up to four more wait states than
+usual, and is then performed, or answered with ERROR if the core is in reset.
 
 .. list-table::
    :header-rows: 1
