@@ -127,9 +127,11 @@ written before the snapshot and the 23 samples written after it.
 The window is checked at the accepted strobe: if fewer than 665 samples had
 been written to that ring since the last core reset or memory BIST, the
 carrier's record carries status ``NO_WINDOW``.
-If the last 23 samples of carrier k have not arrived 3,000 cycles after the
+The front end reads the first 686 words of the window, so it needs 21 of the
+samples written after the snapshot.
+If those 21 samples of carrier k have not all arrived 3,000 cycles after the
 accepted strobe, the carrier's record carries status ``TIMEOUT`` and the
-block goes on to the next carrier.
+block goes on to the next carrier, whether or not the samples come later.
 
 Records
 -------

@@ -231,6 +231,7 @@ module maa #(
     .carrier_modulation (carrier_modulation),
     .carrier_tsc        (carrier_tsc),
     .window_ok          (window_ok),
+    .after_snapshot     (after_snapshot),
     .accept             (accept),
     .busy               (busy),
     .missed_slots       (missed_slots),

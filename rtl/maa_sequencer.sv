@@ -15,6 +15,7 @@ module maa_sequencer (
   input  logic [7:0]   carrier_modulation,
   input  logic [11:0]  carrier_tsc,
   input  logic [3:0]   window_ok,
+  input  logic [19:0]  after_snapshot,
 
   output logic         accept,
   output logic         busy,
@@ -138,6 +139,22 @@ module maa_sequencer (
     end
   end
 
+  // Carriers still short of the 21 words after the snapshot that the front end reads are marked
+  // one cycle before the timeout, so a later carrier whose samples come after it gets TIMEOUT too.
+  logic [3:0] late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late <= '0;
+    end else if (accept) begin
+      late <= '0;
+    end else if (busy && slot_cycles == SAMPLE_TIMEOUT - 12'd1) begin
+      for (int k = 0; k < 4; k++) begin
+        late[k] <= after_snapshot[5*k +: 5] < 5'd21;
+      end
+    end
+  end
+
   // thread state
   front_state_t   front_state;
   front_state_t   front_state_next;
@@ -182,6 +199,10 @@ module maa_sequencer (
           end else if (!active_window[front_carrier]) begin
             front_post        = 1'b1;
             front_post_status = STATUS_NO_WINDOW;
+            front_begin       = 1'b1;
+          end else if (late[front_carrier]) begin
+            front_post        = 1'b1;
+            front_post_status = STATUS_TIMEOUT;
             front_begin       = 1'b1;
           end else if (datapath_free) begin
             start_front_end   = 1'b1;
