@@ -10,8 +10,8 @@ The burst buffers lie along the south edge, the reference and survivor macros
 along the north edge, and the trace FIFO stands on the east edge beside the
 result pins.
 The logic fills the middle, and the flow places it without regions.
-All figures below are from the run recorded in ``runs/``, and the flow
-recomputes them from the netlist on every run.
+All figures below are from the run ``wrapper-registers`` of the run records,
+and the flow recomputes them from the netlist on every run.
 
 Outline
 -------
@@ -28,27 +28,26 @@ three happen before the core is sized.
    * - item
      - value
    * - standard cells after synthesis, scan replacement and tie cells
-     - 1.915 mm2 (128,881 cells, of them 14,161 scan flops and 12,745 tie cells)
+     - 1.929 mm2 (129,412 cells, of them 14,317 scan flops and 12,901 tie cells)
    * - macros
      - 1.745 mm2
-   * - core area, (1.915 + 1.745) / 0.53
-     - 6.897 mm2
+   * - core area, (1.929 + 1.745) / 0.53
+     - 6.925 mm2
    * - core, width x height
-     - 3,716.2 x 1,856.0 um
+     - 3,723.4 x 1,859.8 um
    * - die, with a 10 um margin
-     - 3,736.4 x 1,878.2 um (ratio 1.989)
+     - 3,743.5 x 1,881.7 um (ratio 1.989)
 
 For example, the ring columns need a core height of at least
-2 x 685.49 + 3 x 10 = 1,401 um, and with 1,856 um they leave a gap of 464 um
+2 x 685.49 + 3 x 10 = 1,401 um, and with 1,860 um they leave a gap of 467 um
 between the two rings of a column.
 That is more than the 120 um that the west pins and the front end's data need,
 so the gap is kept at mid-height and no net has to cross a ring.
 
 The plan counted about 0.7 mm2 of standard cells.
-The netlist is 2.7 times larger, mostly because of flops in ``maa_fit``,
-``maa_detector``, ``maa_regs``, ``maa_frontend`` and ``maa_sync``, so the core
-grew with it.
-The cell count per unit is kept in ``runs/``.
+The netlist is 2.8 times larger, mostly in ``maa_fit`` (49,600 cells),
+``maa_detector`` (36,600) and ``maa_mac`` (20,800), so the core grew with it.
+The cell count of every unit is recorded with the runs.
 
 Macros
 ------
@@ -76,7 +75,7 @@ A turned macro is as wide as its master is high.
    * - ``u_ring_0``
      - R90
      - east
-     - 20.16, 1,171.80
+     - 20.16, 1,175.58
      - column 1, north edge
    * - ``u_ring_2``
      - R270
@@ -86,7 +85,7 @@ A turned macro is as wide as its master is high.
    * - ``u_ring_3``
      - R270
      - west
-     - 605.76, 1,171.80
+     - 605.76, 1,175.58
      - column 2, north edge
    * - ``u_burst_0``
      - MX
@@ -101,26 +100,26 @@ A turned macro is as wide as its master is high.
    * - ``u_reference``
      - R0
      - south
-     - 1,001.28, 1,663.20
+     - 1,001.28, 1,666.98
      - north strip, 10 um east of column 2
    * - ``u_survivor_0``
      - R0
      - south
-     - 1,796.16, 1,735.02
+     - 1,796.16, 1,738.80
      - north strip
    * - ``u_survivor_1``
      - R0
      - south
-     - 2,402.88, 1,735.02
+     - 2,402.88, 1,738.80
      - north strip
    * - ``u_trace``
      - R270
      - west
-     - 3,578.88, 589.68
+     - 3,586.08, 593.46
      - east edge, centred on the core height
 
 The north strip needs 784.48 + 2 x 596.48 + 3 x 10 = 2,007 um east of
-column 2, which starts at 1,001.28 um, so it ends at 2,999.36 um, 717 um
+column 2, which starts at 1,001.28 um, so it ends at 2,999.36 um, 724 um
 inside the core edge.
 The macros of both strips stand 10 um (plus at most one row) from their core
 edge, so the survivor macros, which are 72.56 um lower than the reference,
@@ -148,7 +147,7 @@ Horizontal pins are on Metal3 and vertical ones on Metal2, at least 1 um apart.
      - span (um)
    * - west
      - ``core_clk``, ``core_rst_n``, ``dc_*``
-     - 160 um centred on the gap of column 1 (860.0 to 1,020.0)
+     - 160 um centred on the gap of column 1 (861.9 to 1,021.9)
    * - north
      - ``hclk``, ``hresetn``, ``h*``
      - above the ring channel, 10 um in from each side (415.5 to 595.5)
@@ -157,7 +156,7 @@ Horizontal pins are on Metal3 and vertical ones on Metal2, at least 1 um apart.
      - 150 um from 20 um east of ``u_burst_1`` (2,600.6 to 2,750.6)
    * - east
      - ``res_*``
-     - 150 um from 20 um above ``u_trace`` (1,312.5 to 1,462.5)
+     - 150 um from 20 um above ``u_trace`` (1,316.3 to 1,466.3)
 
 Power grid
 ----------
@@ -225,8 +224,8 @@ one.
      - 605.76 to 652.80
      - 628.48, from the core pitch
    * - ``u_trace`` (R270, west side)
-     - 3,578.88 to 3,625.93
-     - 3,584.88, added
+     - 3,586.08 to 3,633.12
+     - 3,592.08, added
 
 The step after the grid runs ``check_power_grid`` on both nets and stops the
 flow if any fixed pin or stripe is not connected.
@@ -243,7 +242,7 @@ The 30 macro clock pins sit on the same tree as the registers.
 ``maa_ahb``.
 In shift mode the tester drives both clock ports with ``scan_clk``.
 Synthesis infers a ``sg13g2_slgcp_1`` clock gate on every bank of at least
-four flops that share an enable (297 gates in this netlist), and the scan step
+four flops that share an enable (303 gates in this netlist), and the scan step
 ties each gate's test enable to ``scan_en``.
 
 Scan
@@ -256,7 +255,10 @@ existing ``scan_in`` and ``scan_out`` ports and ties every scan enable to
 ``scan_en``.
 The chains are not yet ordered by place, and where a chain passes from
 ``hclk`` flops to ``core_clk`` flops it still needs a lockup latch.
-Both are work of the clock tree stage.
+``scan_en`` is not buffered yet either, because the functional constraints
+hold it by case analysis and the resizer leaves such a net alone, so the flow
+must read its constraints with the test pins free.
+All three are work of the clock tree stage.
 
 Routing
 -------

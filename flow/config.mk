@@ -45,6 +45,8 @@ export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 10
+# The macro and pin script runs as the footprint hook, because ORFS then keeps the pins where the script put them.
+# The kit's pad views, which that hook would load too, are left out.
 export FOOTPRINT_TCL = $(MAA_ROOT)/flow/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export TAPCELL_TCL = $(MAA_ROOT)/flow/tapcell.tcl

@@ -59,5 +59,15 @@ marks a figure that the stage reached does not give yet.
      - not run
      - 2.059
      - 146,148
+   * - ``wrapper-registers``
+     - 2a41c45
+     - global placement
+     - -74.77 (-6.09 without five macro enables)
+     - -1,398.1
+     - not run
+     - not run
+     - not run
+     - 2.075
+     - 147,234
 
 The cell count per unit of the committed RTL is in ``cells.rst``.

@@ -30,27 +30,39 @@ clock gates in)::
 Worst endpoints
 ---------------
 
-The 30 worst endpoints all lie in the fit's solver (``maa_fit_solve``).
+The 30 worst endpoints all lie in the fit's solver (``maa_fit_solve``)::
 
-.. list-table::
-   :header-rows: 1
-
-   * - rank
-     - slack (ns)
-     - endpoint
-     - start point
-   * - 1, 3, 4, 7, 9, 11, 13, 14, 17, 21, 28
-     - -8.34 to -6.24
-     - ``u_fit.u_solve.x[63:53]``
-     - ``u_fit.u_solve.a[0]``
-   * - 2, 5, 6, 8, 10, 12, 15, 16, 18, 20
-     - -8.29 to -6.58
-     - ``u_fit.u_solve.multiplicand[63:54]``
-     - ``u_fit.u_solve.a[0]``
-   * - 19, 22 to 27, 29, 30
-     - -6.62 to -6.20
-     - ``u_fit.u_solve.divisor_3[41:32]``
-     - ``u_fit.u_solve.b[0]``
+  rank     slack  end_unit   start_unit endpoint <- startpoint
+  1       -8.339  u_fit      u_fit      u_fit.u_solve.x[63]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  2       -8.289  u_fit      u_fit      u_fit.u_solve.multiplicand[63]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  3       -8.280  u_fit      u_fit      u_fit.u_solve.x[62]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  4       -8.147  u_fit      u_fit      u_fit.u_solve.x[61]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  5       -8.133  u_fit      u_fit      u_fit.u_solve.multiplicand[62]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  6       -8.050  u_fit      u_fit      u_fit.u_solve.multiplicand[61]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  7       -8.007  u_fit      u_fit      u_fit.u_solve.x[60]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  8       -7.899  u_fit      u_fit      u_fit.u_solve.multiplicand[60]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  9       -7.752  u_fit      u_fit      u_fit.u_solve.x[59]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  10      -7.687  u_fit      u_fit      u_fit.u_solve.multiplicand[59]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  11      -7.632  u_fit      u_fit      u_fit.u_solve.x[58]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  12      -7.507  u_fit      u_fit      u_fit.u_solve.multiplicand[58]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  13      -7.459  u_fit      u_fit      u_fit.u_solve.x[57]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  14      -7.428  u_fit      u_fit      u_fit.u_solve.x[56]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  15      -7.327  u_fit      u_fit      u_fit.u_solve.multiplicand[57]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  16      -7.258  u_fit      u_fit      u_fit.u_solve.multiplicand[56]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  17      -7.150  u_fit      u_fit      u_fit.u_solve.x[55]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  18      -6.991  u_fit      u_fit      u_fit.u_solve.multiplicand[55]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  19      -6.619  u_fit      u_fit      u_fit.u_solve.divisor_3[37]$_DFFE_PP_/D <- u_fit.u_solve.b[0]$_DFFE_PP_/Q
+  20      -6.577  u_fit      u_fit      u_fit.u_solve.multiplicand[54]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  21      -6.538  u_fit      u_fit      u_fit.u_solve.x[54]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  22      -6.483  u_fit      u_fit      u_fit.u_solve.divisor_3[41]$_DFFE_PP_/D <- u_fit.u_solve.b[0]$_DFFE_PP_/Q
+  23      -6.421  u_fit      u_fit      u_fit.u_solve.divisor_3[39]$_DFFE_PP_/D <- u_fit.u_solve.b[0]$_DFFE_PP_/Q
+  24      -6.421  u_fit      u_fit      u_fit.u_solve.divisor_3[34]$_DFFE_PP_/D <- u_fit.u_solve.b[0]$_DFFE_PP_/Q
+  25      -6.419  u_fit      u_fit      u_fit.u_solve.divisor_3[36]$_DFFE_PP_/D <- u_fit.u_solve.b[0]$_DFFE_PP_/Q
+  26      -6.413  u_fit      u_fit      u_fit.u_solve.divisor_3[38]$_DFFE_PP_/D <- u_fit.u_solve.b[0]$_DFFE_PP_/Q
+  27      -6.377  u_fit      u_fit      u_fit.u_solve.divisor_3[40]$_DFFE_PP_/D <- u_fit.u_solve.b[0]$_DFFE_PP_/Q
+  28      -6.242  u_fit      u_fit      u_fit.u_solve.x[53]$_DFFE_PP_/D <- u_fit.u_solve.a[0]$_DFFE_PP_/Q
+  29      -6.206  u_fit      u_fit      u_fit.u_solve.divisor_3[35]$_DFFE_PP_/D <- u_fit.u_solve.b[0]$_DFFE_PP_/Q
+  30      -6.196  u_fit      u_fit      u_fit.u_solve.divisor_3[32]$_DFFE_PP_/D <- u_fit.u_solve.b[0]$_DFFE_PP_/Q
 
 Worst path of every unit with failing endpoints:
 
@@ -117,8 +129,8 @@ registers of another macro's wrapper.
 The BIST request registers of all ten wrappers have the same inputs, so flat
 synthesis merged them into one flop per bit, which then drives every macro
 across the die.
-Synthesis now keeps each wrapper as a module of its own; the run with that
-change is recorded in ``runs/wrapper-registers.rst``.
+Synthesis now keeps each wrapper as a module of its own, and the run with that
+change is recorded as ``wrapper-registers``.
 
 The rest are within 0.7 ns and are left to the timing repair after the
 clock tree, except the two ``hresetn`` paths.
@@ -128,6 +140,6 @@ north pins.
 
 Not checked in this run: hold (no repair before the clock tree), the
 ``shift`` timing, and routing congestion (the placer's routability mode was
-off, see ``runs/trial-placement.rst``).
+off, see ``trial-placement``).
 ``signoff run signoff/maa.toml --early`` on this database passed lock, sdc,
 constrained and exceptions in 1 min 45 s.
