@@ -300,9 +300,9 @@ The master can start a transfer on the following edge at the earliest, one
 full ``hclk`` period after the release.
 Note that this needs the master and the block to share ``hresetn``, as the
 protocol intends.
-The flag, ``flag_settle`` and the acknowledge synchronizer keep the two-flop
-release, because their inputs can differ from their reset values at the
-release.
+The flag, ``flag_settle`` and the acknowledge synchronizer are still released
+through two-flop synchronizers, because their inputs can differ from their
+reset values at the release.
 
 The handshake word is loaded only when ``bus_req`` rises, never in the address
 phase.
@@ -473,6 +473,8 @@ It does not fail with requests raised before ``flag_valid``, because
 38.5 ns bound at this clock ratio.
 Removing the reset value 1 of either synchronizer is not caught either,
 because the settling count already covers those cases at this ratio.
-The previous revision of these two units passed once on their yosys netlists
-with the kit's cell models.
-The current revision has not been simulated as a netlist here.
+The bench also passed once on yosys netlists of the two units with the kit's
+cell models (zero delay, ``core_clk`` phase 3.3 ns).
+There the forced flip-flop is a net and snaps back on release, so the late
+flag is not reproduced.
+The flow's own netlist has not been simulated here.
