@@ -14,6 +14,8 @@ RING_WORDS = 1024
 WINDOW_BEFORE = 665
 WINDOW_AFTER = 23
 WINDOW = WINDOW_BEFORE + WINDOW_AFTER
+# the front end reads 686 words, so it waits for 21 of the words written after the snapshot
+READ_AFTER = 21
 FILL_LIMIT = 688
 SAMPLE_TIMEOUT = 3000
 CARRIER_DEADLINE = 7500
@@ -213,7 +215,7 @@ class Block:
 
         start = slot.snapshot[k] - WINDOW_BEFORE
         after = self.arrival[k][slot.snapshot[k]:]
-        if len(after) < WINDOW_AFTER or after[WINDOW_AFTER - 1] - slot.cycle > SAMPLE_TIMEOUT:
+        if len(after) < READ_AFTER or after[READ_AFTER - 1] - slot.cycle > SAMPLE_TIMEOUT:
             return record_words(k, config.modulation, TIMEOUT), TIMEOUT
 
         # Words written until the carrier's deadline must not reach the window's first word.
