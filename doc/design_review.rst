@@ -27,7 +27,7 @@ listed in ``tb/pending`` or ``signoff/pending``.
      - A GMSK reference from the main Laurent pulse alone reads 1.7 degrees RMS on a perfect transmitter.
      - high
      - GMSK reference from both Laurent pulses.
-     - model accuracy figures (:doc:`measurement`), bench ``gmsk_perfect``
+     - *open*: the model reads 0.052 degrees RMS on a perfect GMSK transmitter and up to 0.062 over the timing sweep, against 0.05; a 57-entry main pulse table brings it to 0.039 in the model. Bench ``gmsk_perfect`` checks the records against the model
    * - R3
      - Timing resolved only to half a symbol leaves floors of 2.7 degrees RMS (GMSK) and 6% EVM.
      - high
@@ -41,13 +41,13 @@ listed in ``tb/pending`` or ``signoff/pending``.
    * - R5
      - Normalizing metrics inside the ACS loop needs 10.7 ns against 8.5 ns usable.
      - high
-     - Modulo metrics compared by the sign of their difference; width from the largest spread.
-     - placed ACS timing (:doc:`../runs/README`), model spread check
+     - Modulo metrics compared by the sign of their difference; 20-bit metrics, largest compared difference 425,600 against 2^19.
+     - placed ACS timing (runs records), model spread check (largest seen 5,258)
    * - R6
      - A core reset during an AHB transfer lets a write land after ERROR (30 ns reset) or twice (2 ns reset).
      - high
-     - Core-ready flag cleared asynchronously, released through two ``hclk`` flops; core accepts a request only after seeing it low.
-     - bench ``ahb_race``
+     - Core-ready flag cleared asynchronously, released through two ``hclk`` flops. Seeing the request low after a core reset was not enough, because the bus side can still raise a request up to three ``hclk`` edges after the reset: the core therefore comes out of reset with acknowledge and error high, answers any earlier request with ERROR, and drops the acknowledge only after the request has been low for 16 core cycles (valid for ``hclk`` above 21 MHz). See :doc:`bus`.
+     - bench ``ahb_race`` (2 ns and 30 ns resets across writes and reads); unit bench sweep of 952 reset cases
    * - R7
      - A table write during a slot changes a filter tap under a running front end.
      - high
@@ -62,7 +62,7 @@ listed in ``tb/pending`` or ``signoff/pending``.
      - The cell budget missed multipliers, fanout buffers and clock leaves by about 8,000 cells.
      - medium
      - Estimates corrected; ``NUM_ACS`` set from the first synthesis.
-     - first synthesis count per unit (:doc:`../runs/README`)
+     - first synthesis count per unit (runs ``cells``); the design is far above the corrected plan, see :doc:`specification`
    * - R10
      - A core reset in mid-record misframes every later record.
      - medium
@@ -107,7 +107,7 @@ listed in ``tb/pending`` or ``signoff/pending``.
      - The scan step from ``hclk`` to ``core_clk`` flops is hold-critical across two trees.
      - low
      - Lockup latch at the chain's domain change.
-     - ``shift`` hold in ``signoff``, scan shift simulation (open)
+     - *open*: chains are stitched without the latch yet; ``shift`` hold in ``signoff`` and the scan shift simulation come with the routed design
    * - S1
      - A carrier that stops sending after the strobe hangs the block until a core reset.
      - high
@@ -116,8 +116,8 @@ listed in ``tb/pending`` or ``signoff/pending``.
    * - S2
      - Future-symbol ISI on the matched-filter output makes slicing pick wrong 16QAM and 32QAM points without noise.
      - high
-     - See :doc:`detector`.
-     - model figures in :doc:`detector`, bench ``linear_freq``
+     - Not fixed. The model confirms the case: 16QAM and 32QAM bursts get 75 to 110 of 122 symbols wrong without noise, and 8PSK 3 to 7 at T/4 and 5T/16. A linear equalizer's tentative symbols did not help (30% and 43% wrong), because the pulse has a near-null at half the symbol rate. A whitened (Forney) metric would remove the fault, but the requirements ask for the matched-filter metric, so the choice is open.
+     - *open*: model accuracy figures (:doc:`measurement`); bench ``linear_freq`` compares records with the model only
    * - S3
      - EVM includes the origin offset.
      - high
@@ -126,15 +126,15 @@ listed in ``tb/pending`` or ``signoff/pending``.
    * - S4
      - The midamble frequency estimate is too coarse for the outer 32QAM symbols.
      - high
-     - See :doc:`detector`.
-     - model figures in :doc:`detector`, bench ``linear_freq``
+     - Not fixed. Measured in the model: 8PSK bursts with a residual rotation at 74 symbols of 0, 5, 10, 15 and 19 degrees get 0, 2, 9, 34 and 62 wrong symbols; GMSK none up to 19 degrees. No second estimation pass yet.
+     - *open*: model figures in :doc:`detector`
    * - S5
      - The asynchronous clear of the core-ready flag can change inside the AHB state machine's setup window.
      - medium
      - Two more ``hclk`` flops, reset only by ``hresetn``, before any logic uses the flag; the core's request synchronizer resets to 1.
-     - bench ``ahb_race``
+     - bench ``ahb_race``, unit bench with the flag seen one edge late
    * - S6
      - The ring fill check can accept a window whose oldest words are stale, or reject a complete one.
      - medium
-     - The window check is taken at the accepted strobe (at least 665 words); the last 23 are covered by the front end's wait.
-     - bench ``window``
+     - The window check is taken at the accepted strobe (at least 665 words). The words after the snapshot are covered by the front end's wait and the 3,000-cycle timeout.
+     - bench ``window`` (a carrier with 665 to 687 words is accepted)
