@@ -84,8 +84,23 @@ Units
 
 The sizing parameter is ``NUM_ACS`` (16 planned, 8 allowed, in which case a
 trellis step takes two cycles).
-The measured cell counts and the chosen value are recorded in the run
-records (:doc:`../runs/README`).
+It is set to 8, the smaller choice, because the first synthesis is far above
+the planned size at either value.
+
+The first synthesis with every unit kept (run ``cells`` in ``runs/``, RTL of
+commit 2a41c45) gave about 135,000 cells without the synthesis buffers,
+against about 36,000 planned at 8 ACS.
+Most of the excess is in three units: ``maa_fit`` (49,600 cells, 4,060
+flip-flops), ``maa_detector`` (36,600) and ``maa_sync`` (9,600).
+The fit computes its solve in a 64-bit serial unit and selects lane operands
+in wide multiplexers, where the plan assumed the shared multiplier datapath
+and a few accumulators; the detector prepares every branch of every state in
+parallel.
+The register map holds about 1,700 table bits in flip-flops, which the plan's
+1,900 cells for ``maa_regs`` did not count (7,500 measured).
+The planned size is therefore not corrected to the measured figure yet: the
+fit, detector and sync units are to be restructured towards the plan first,
+and the figure that is left then becomes the planned size.
 
 Data flow and schedule
 ----------------------
@@ -135,7 +150,14 @@ other burst buffer.
 
 Carrier 0 then finishes near 6,000 cycles after the strobe and carrier 3 near
 20,500, against 7,500 and 30,000.
-The measured figures come from the testbench's workload run.
+
+The RTL takes longer than planned in the detector (1,220 cycles at 8 ACS,
+because each trellis step waits for four register stages of survivor
+feedback) and in the fit (about 3,500 cycles, most of it in the solve
+program).
+The testbench's workload run measures a longest burst of 7,011 cycles and a
+least deadline slack of 486 cycles; carrier 0's record of the
+``linear_freq`` case leaves 7,104 cycles after the strobe.
 
 Memories
 --------
