@@ -473,8 +473,8 @@ It does not fail with requests raised before ``flag_valid``, because
 38.5 ns bound at this clock ratio.
 Removing the reset value 1 of either synchronizer is not caught either,
 because the settling count already covers those cases at this ratio.
-The bench also passed once on yosys netlists of the two units with the kit's
-cell models (zero delay, ``core_clk`` phase 3.3 ns).
+The bench also passed on yosys netlists of the two units with the kit's
+cell models (zero delay, ``core_clk`` phases 3.3 and 8.9 ns).
 There the forced flip-flop is a net and snaps back on release, so the late
 flag is not reproduced.
 The flow's own netlist has not been simulated here.
