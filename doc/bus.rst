@@ -387,8 +387,10 @@ Size and timing
 ---------------
 
 A plain yosys mapping of each unit alone to the slow library, without clock
-gates, gives 247 cells (110 flip-flops) for ``maa_ahb`` and 8,258 cells
+gates, gives 247 cells (110 flip-flops) for ``maa_ahb`` and 6,949 cells
 (1,839 flip-flops) for ``maa_regs``.
+The address phase register (13 flip-flops) and the flag settling chain (3)
+are what a transfer on the first edge after a bus reset costs.
 The tables hold 1,704 bits, of which 723 reset to 1, and the kit's reset-only
 flip-flop needs an inverter pair for each of those.
 Most of the remaining logic is the per-bit write enable, which becomes a clock
@@ -398,8 +400,9 @@ words.
 The decode is registered because the word index fans out to the whole read
 multiplexer and to every table enable.
 Placed alone with OpenROAD and repaired for the kit's fanout limit of 8, with
-ideal clocks and 300 ps uncertainty, ``maa_regs`` closes at the slow corner
-with 0.56 ns of setup slack.
+ideal clocks and 300 ps uncertainty, ``maa_regs`` closed at the slow corner
+with 0.56 ns of setup slack, measured before its table writes were rewritten
+as fixed slices.
 The worst path runs from the registered index through the table write enable.
 These figures are estimates until the flow's own synthesis and placement.
 
