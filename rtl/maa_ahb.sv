@@ -102,8 +102,10 @@ module maa_ahb (
   );
 
   // Address phase
-  assign transfer      = hsel & hready & htrans[1];
-  assign word_size     = (hsize == 3'd2);
+  assign transfer  = hsel & hready & htrans[1];
+  assign word_size = (hsize == 3'd2);
+
+  // Request start
   assign start_request = (state == WAIT_ACK_LOW) & flag_valid & core_ready & ~ack;
 
   // Transfer state and response
