@@ -47,7 +47,7 @@ module maa_tb;
   // schedule
   localparam int DEADLINE       = 7500;
   localparam int WINDOW_BEFORE  = 665;
-  localparam int WINDOW_AFTER   = 23;
+  localparam int SAMPLES_NEEDED = 21;
   localparam int SAMPLE_TIMEOUT = 3000;
 
   // The sample timeout is only judged this far from its edge, because the input registers and the
@@ -56,6 +56,14 @@ module maa_tb;
 
   // Carrier 0's front end is aborted at the limit and its short record follows at once.
   localparam int TIMEOUT_RECORD = 40;
+
+  // The synchronizer holds the core in reset for two edges after core_rst_n rises.
+  localparam int RELEASE_EDGES = 2;
+
+  // one March C- pass, from the bist_start edge to bist_done
+  localparam int BIST_SYNC_EDGES = 3;
+  localparam int BIST_CYCLES     = 10252;
+  localparam int BIST_TOLERANCE  = 2;
 
   // case files
   localparam int CONFIG_MAX    = 1024;
@@ -224,6 +232,10 @@ module maa_tb;
   int          core_resets = 0;
   logic [31:0] last_word = '0;
   bit          bist_started = 1'b0;
+  bit          bist_done_model = 1'b0;
+  int          release_count = 0;
+  bit          core_held = 1'b1;
+  logic [31:0] table_shadow [1024];
 
   // receiver
   bit          in_record = 1'b0;
@@ -251,6 +263,27 @@ module maa_tb;
     endcase
   endfunction
 
+  // table registers, indexed by word address
+  function automatic logic [31:0] table_mask(logic [11:0] address);
+    if (address[1:0] != 0) return '0;
+    if (address >= ADDR_TSC && address < ADDR_TSC + 12'h20) return 32'h03FF_FFFF;
+    if (address >= ADDR_FILTER && address < ADDR_FILTER + 12'h20) return 32'h0000_FFFF;
+    if (address >= ADDR_ISI && address < ADDR_ISI + 12'h80 && address[4:2] < 5) return 32'h0000_FFFF;
+    if (address >= ADDR_PULSE0 && address <= ADDR_PULSE0 + 12'hA0) return 32'h0000_FFFF;
+    if (address >= ADDR_PULSE1 && address <= ADDR_PULSE1 + 12'h60) return 32'h0000_FFFF;
+    return '0;
+  endfunction
+
+  function automatic void reset_tables();
+    for (int word = 0; word < 1024; word++) table_shadow[word] = '0;
+    for (int t = 0; t < 8; t++) table_shadow[(ADDR_TSC >> 2) + t] = {6'd0, TSC_DEFAULT[t]};
+    for (int i = 0; i < 8; i++) table_shadow[(ADDR_FILTER >> 2) + i] = {16'd0, 16'(FILTER_DEFAULT[i])};
+    for (int m = 0; m < 4; m++)
+      for (int k = 0; k < 5; k++) table_shadow[(ADDR_ISI >> 2) + 8 * m + k] = {16'd0, 16'(ISI_DEFAULT[k])};
+    for (int q = 0; q <= 40; q++) table_shadow[(ADDR_PULSE0 >> 2) + q] = {16'd0, 16'(PULSE0_DEFAULT[q])};
+    for (int q = 0; q <= 24; q++) table_shadow[(ADDR_PULSE1 >> 2) + q] = {16'd0, 16'(PULSE1_DEFAULT[q])};
+  endfunction
+
   function automatic void clear_core_model();
     for (int k = 0; k < 4; k++) begin
       fill[k] = 0;
@@ -260,7 +293,10 @@ module maa_tb;
     end
     run_model = 1'b0;
     bist_model = 1'b0;
+    bist_done_model = 1'b0;
     missed_predicted = 0;
+    release_count = 0;
+    reset_tables();
     outstanding = 0;
     if (in_record) records_cut++;
     in_record = 1'b0;
@@ -292,15 +328,15 @@ module maa_tb;
     slot_count++;
   endfunction
 
-  // Status the bench can predict for one carrier, -1 where more than one is allowed. A later carrier
-  // whose last samples come after the limit but before its front end starts is still measured.
+  // Status the bench can predict for one carrier, -1 where more than one is allowed. Samples that
+  // come after the limit give TIMEOUT on every carrier, even when they are in before its turn.
   function automatic int predicted_status(int carrier);
     longint due = strobe_cycle + SAMPLE_TIMEOUT;
 
     if (!active_config[carrier][0]) return STATUS_DISABLED;
     if (!window_predicted[carrier]) return STATUS_NO_WINDOW;
     if (after_cycle[carrier] < 0 && cycle > due + TIMEOUT_MARGIN) return STATUS_TIMEOUT;
-    if (carrier == 0 && after_cycle[carrier] > due + TIMEOUT_MARGIN) return STATUS_TIMEOUT;
+    if (after_cycle[carrier] > due + TIMEOUT_MARGIN) return STATUS_TIMEOUT;
     return -1;
   endfunction
 
@@ -397,8 +433,24 @@ module maa_tb;
   int expected_count = 0;
   bit have_expected = 1'b0;
 
+  // A carrier made late by the bench gets a TIMEOUT record in place of the model's.
+  bit replace_record [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int replaced_words = 0;
+
   function automatic void compare_word(logic [31:0] word);
+    logic [31:0] model_header = expected_words[expected_position];
+
     if (!compare_expected) return;
+    if (word[31:30] == 2'b11 && replace_record[word[23:22]]) begin
+      if (expected_position < expected_count && model_header[31:30] == 2'b11 && model_header[23:22] == word[23:22])
+        expected_position += int'(model_header[8:0]);
+      else fail($sformatf("no model record of carrier %0d to replace at word %0d", word[23:22], expected_position));
+      replaced_words = word[8:0];
+    end
+    if (replaced_words > 0) begin
+      replaced_words--;
+      return;
+    end
     if (expected_position >= expected_count)
       fail($sformatf("word %08x beyond the %0d expected words", word, expected_count));
     else if (word !== expected_words[expected_position])
@@ -418,15 +470,18 @@ module maa_tb;
       if (bist_fail_seen === 1'b1) fail("bist_fail asserted");
       if (!bist_started && bist_done_seen !== 1'b0) fail("bist_done without memory BIST");
 
-      if (dc_valid && !bist_model) begin
+      core_held = release_count < RELEASE_EDGES;
+      if (core_held) release_count++;
+
+      if (dc_valid && !bist_model && !core_held) begin
         if (fill[dc_carrier] < 1024) fill[dc_carrier]++;
-        if (slot_count > 0 && after_count[dc_carrier] < WINDOW_AFTER) begin
+        if (slot_count > 0 && after_count[dc_carrier] < SAMPLES_NEEDED) begin
           after_count[dc_carrier]++;
-          if (after_count[dc_carrier] == WINDOW_AFTER) after_cycle[dc_carrier] = cycle;
+          if (after_count[dc_carrier] == SAMPLES_NEEDED) after_cycle[dc_carrier] = cycle;
         end
       end
 
-      if (dc_slot) begin
+      if (dc_slot && !core_held) begin
         if (run_model && !bist_model && outstanding == 0 && !in_record) accept_strobe();
         else if (missed_predicted < 65535) missed_predicted++;
       end
@@ -536,6 +591,7 @@ module maa_tb;
     if (address == ADDR_MISSED) missed_predicted = 0;
     if (address >= ADDR_CARRIER && address < ADDR_BURST && address[1:0] == 2'b00)
       shadow_config[address[3:2]] = data[6:0] & CARRIER_MASK[6:0];
+    if (table_mask(address) != 0) table_shadow[address[11:2]] = data & table_mask(address);
   endfunction
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output int result);
@@ -623,25 +679,64 @@ module maa_tb;
     stimulus_slot = 1'b0;
   endtask
 
+  // cycles added by a run to a carrier's samples after the first strobe
+  int carrier_delay [4] = '{0, 0, 0, 0};
+
+  function automatic longint place_of(logic [63:0] word, longint offset);
+    if (offset > 0 && word[40]) return offset + carrier_delay[word[33:32]];
+    return offset;
+  endfunction
+
+  task automatic drive_word(input logic [63:0] word);
+    dc_valid = word[40];
+    stimulus_slot = word[36];
+    dc_carrier = word[33:32];
+    dc_data = word[31:0];
+  endtask
+
   // Idle gaps before the first strobe are dropped, because only the ring contents matter there.
   task automatic play_stimulus();
-    bit strobe_seen = 1'b0;
+    int first = 0;
+    longint offset = 0;
+    longint span = 0;
+    logic [63:0] timeline [];
+    bit timeline_used [];
 
     stimulus_done = 1'b0;
-    for (int index = 0; index < stimulus_count; index++) begin
-      logic [63:0] word = stimulus_words[index];
-      int idle = strobe_seen ? int'(word[63:48]) : 0;
 
-      repeat (idle) begin
-        @(negedge core_clk);
-        idle_sample_port();
-      end
+    // rings filled at one sample per cycle
+    while (first < stimulus_count && !stimulus_words[first][36]) begin
       @(negedge core_clk);
-      dc_valid = word[40];
-      stimulus_slot = word[36];
-      dc_carrier = word[33:32];
-      dc_data = word[31:0];
-      if (word[36]) strobe_seen = 1'b1;
+      drive_word(stimulus_words[first]);
+      first++;
+    end
+
+    // timing of the file from the strobe on, with the delays of the run
+    for (int index = first; index < stimulus_count; index++) begin
+      logic [63:0] word = stimulus_words[index];
+
+      if (index > first) offset += word[63:48] + 1;
+      if (place_of(word, offset) > span) span = place_of(word, offset);
+    end
+    timeline = new[span + 1];
+    timeline_used = new[span + 1];
+    offset = 0;
+    for (int index = first; index < stimulus_count; index++) begin
+      logic [63:0] word = stimulus_words[index];
+      longint place;
+
+      if (index > first) offset += word[63:48] + 1;
+      place = place_of(word, offset);
+      if (timeline_used[place] && timeline[place][40] && word[40])
+        fail($sformatf("delayed sample meets another at %0d cycles after the strobe", place));
+      timeline[place] = (timeline_used[place] ? timeline[place] : 64'd0) | {16'd0, word[47:0]};
+      timeline_used[place] = 1'b1;
+    end
+
+    for (longint place = 0; first < stimulus_count && place <= span; place++) begin
+      @(negedge core_clk);
+      if (timeline_used[place]) drive_word(timeline[place]);
+      else idle_sample_port();
     end
     @(negedge core_clk);
     idle_sample_port();
@@ -838,16 +933,26 @@ module maa_tb;
     if (words_received != words_before) fail("record words after the last record");
   endtask
 
+  // every table word, so that a write to one register is seen if it reaches another
+  task automatic check_tables();
+    for (int word = 0; word < 1024; word++) begin
+      logic [11:0] address = 12'(4 * word);
+
+      if (table_mask(address) != 0) expect_read(address, table_shadow[word]);
+    end
+  endtask
+
   task automatic check_end_registers();
     logic [3:0] window_bits;
 
-    expect_read(ADDR_STATUS, 32'h0);
+    expect_read(ADDR_STATUS, {29'd0, bist_done_model, 2'b00});
     expect_read(ADDR_MISSED, missed_predicted);
     for (int carrier = 0; carrier < 4; carrier++) begin
       window_bits[carrier] = window_predicted[carrier];
       expect_read(ADDR_CARRIER + 12'(4 * carrier), {25'd0, shadow_config[carrier]});
     end
     if (slot_count > 0) expect_read(ADDR_WINDOW, {28'd0, window_bits});
+    check_tables();
     if (compare_expected && expected_position != expected_count)
       fail($sformatf("%0d record words received, %0d expected", expected_position, expected_count));
   endtask
@@ -875,9 +980,35 @@ module maa_tb;
     write_okay(ADDR_CTRL, 32'h1);
   endtask
 
+  // cycles from the first strobe of the case to a carrier's nth sample after it
+  function automatic longint sample_offset(int carrier, int number);
+    longint offset = -1;
+    int count = 0;
+
+    for (int index = 0; index < stimulus_count; index++) begin
+      logic [63:0] word = stimulus_words[index];
+
+      if (offset >= 0) offset += word[63:48] + 1;
+      else if (word[36]) offset = 0;
+      if (offset > 0 && word[40] && word[33:32] == carrier) count++;
+      if (count == number) return offset;
+    end
+    fail($sformatf("case has no sample %0d of carrier %0d after the strobe", number, carrier));
+    return 0;
+  endfunction
+
   // one of the seven cases from the model
   task automatic case_run(input string name);
     load_case(name);
+
+    // Carrier 2 of the stall case is made late by 20 cycles, carrier 3 is left 20 cycles early.
+    if (name == "stall") begin
+      carrier_delay[2] = int'(SAMPLE_TIMEOUT + 20 - sample_offset(2, SAMPLES_NEEDED));
+      carrier_delay[3] = int'(SAMPLE_TIMEOUT - 20 - sample_offset(3, SAMPLES_NEEDED));
+      replace_record[2] = 1'b1;
+      note($sformatf("carriers 2 and 3 delayed by %0d and %0d cycles", carrier_delay[2], carrier_delay[3]));
+    end
+
     apply_config();
     compare_expected = have_expected;
     fork
@@ -887,6 +1018,10 @@ module maa_tb;
     check_quiet(200);
     check_end_registers();
     if (slot_count == 0) fail("no strobe accepted");
+    if (name == "stall" && (status_log[0][0] != STATUS_TIMEOUT || status_log[0][1] != STATUS_OK ||
+                            status_log[0][2] != STATUS_TIMEOUT || status_log[0][3] != STATUS_OK))
+      fail($sformatf("stall statuses %0d %0d %0d %0d, expected TIMEOUT, OK, TIMEOUT, OK",
+                     status_log[0][0], status_log[0][1], status_log[0][2], status_log[0][3]));
     note($sformatf("%0d records (%0d OK, %0d NO_WINDOW, %0d TIMEOUT, %0d NO_SYNC, %0d DISABLED), %0d missed strobes",
                    records_received, status_count[0], status_count[1], status_count[2], status_count[3],
                    status_count[4], missed_predicted));
@@ -1010,6 +1145,27 @@ module maa_tb;
     note($sformatf("%0d records before the reset, one cut, %0d after it (%0d OK, %0d NO_WINDOW, %0d TIMEOUT, %0d NO_SYNC in all)",
                    records_before, records_received - records_before, status_count[STATUS_OK],
                    status_count[STATUS_NO_WINDOW], status_count[STATUS_TIMEOUT], status_count[STATUS_NO_SYNC]));
+
+    // Samples in the release cycle and the next are lost, so only carriers 2 and 3 reach 665.
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (3) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    drive_word({23'd0, 1'b1, 8'd0, 32'h0100_0100});
+    @(negedge core_clk);
+    drive_word({23'd0, 1'b1, 8'd1, 32'h0200_0200});
+    @(negedge core_clk);
+    drive_word({23'd0, 1'b1, 8'd2, 32'h0300_0300});
+    feed_noise(WINDOW_BEFORE - 1);
+    feed_carrier(3, 1);
+    wait_registers();
+    configure_noise_carriers();
+    pulse_strobe();
+    feed_noise(30);
+    wait_records();
+    check_quiet(200);
+    expect_read(ADDR_WINDOW, 32'hC);
+    check_end_registers();
   endtask
 
   // The receiver has taken the last but one word at the falling edge, so the strobe set there shares
@@ -1212,6 +1368,7 @@ module maa_tb;
     for (int k = 0; k < 4; k++) write_okay(ADDR_CARRIER + 12'(4 * k), 32'h0);
     write_okay(ADDR_MISSED, 32'hFFFF_FFFF);
     expect_read(ADDR_MISSED, 32'h0);
+    check_tables();
 
     // unmapped addresses, read-only registers and sizes
     foreach (unmapped[index]) begin
@@ -1331,6 +1488,8 @@ module maa_tb;
     int records_before;
     int missed_before;
     int waited;
+    int edges;
+    int done_edge;
 
     load_case("gmsk_perfect");
     apply_config();
@@ -1360,6 +1519,16 @@ module maa_tb;
     @(negedge core_clk);
     bist_start = 1'b1;
     bist_started = 1'b1;
+    fork
+      begin
+        edges = 0;
+        do begin
+          @(posedge core_clk);
+          edges++;
+        end
+        while (bist_done_seen !== 1'b1 && edges < 2 * BIST_CYCLES);
+      end
+    join_none
     repeat (4) @(posedge core_clk);
     bist_start = 1'b0;
     bist_model = 1'b1;
@@ -1370,6 +1539,10 @@ module maa_tb;
     missed_before = missed_predicted;
     feed_noise(600);
     pulse_strobe();
+    check_tables();
+    for (int carrier = 0; carrier < 4; carrier++) expect_read(ADDR_CARRIER + 12'(4 * carrier), {25'd0, shadow_config[carrier]});
+    read_okay(ADDR_STATUS, data);
+    if (data !== 32'h2) fail($sformatf("STATUS %08x late in memory BIST", data));
     waited = 0;
     while (bist_done_seen !== 1'b1 && waited < 200000) begin
       @(posedge core_clk);
@@ -1377,8 +1550,15 @@ module maa_tb;
     end
     if (bist_done_seen !== 1'b1) fail("no bist_done");
     bist_model = 1'b0;
-    note($sformatf("memory BIST done about %0d cycles after the strobe", waited));
-    repeat (4) @(posedge core_clk);
+    bist_done_model = 1'b1;
+
+    // bist_done is seen one edge after it is set
+    @(posedge core_clk);
+    done_edge = edges - 1;
+    note($sformatf("bist_done rises %0d edges after bist_start", done_edge));
+    if (done_edge < BIST_SYNC_EDGES + BIST_CYCLES - BIST_TOLERANCE || done_edge > BIST_SYNC_EDGES + BIST_CYCLES + BIST_TOLERANCE)
+      fail($sformatf("bist_done rises %0d edges after bist_start, expected %0d", done_edge, BIST_SYNC_EDGES + BIST_CYCLES));
+    repeat (3) @(posedge core_clk);
     if (bist_fail_seen !== 1'b0) fail("bist_fail after a clean pass");
     if (missed_predicted != missed_before + 1) fail("the strobe during BIST was not taken as missed");
     expect_read(ADDR_MISSED, missed_predicted);
@@ -1394,6 +1574,16 @@ module maa_tb;
     check_quiet(200);
     if (records_received - records_before != 4) fail($sformatf("%0d records after BIST", records_received - records_before));
     expect_read(ADDR_WINDOW, 32'h0);
+
+    // the memories measure as before once BIST has handed them back
+    load_case("gmsk_perfect");
+    apply_config();
+    expected_position = 0;
+    compare_expected = have_expected;
+    play_stimulus();
+    wait_records();
+    check_quiet(200);
+    check_end_registers();
   endtask
 
   initial begin
