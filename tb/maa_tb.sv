@@ -679,8 +679,9 @@ module maa_tb;
     stimulus_slot = 1'b0;
   endtask
 
-  // cycles added by a run to a carrier's samples after the first strobe
+  // cycles added by a run to a carrier's samples after the first strobe, and how many of them it sends
   int carrier_delay [4] = '{0, 0, 0, 0};
+  int carrier_limit [4] = '{STIMULUS_MAX, STIMULUS_MAX, STIMULUS_MAX, STIMULUS_MAX};
 
   function automatic longint place_of(logic [63:0] word, longint offset);
     if (offset > 0 && word[40]) return offset + carrier_delay[word[33:32]];
@@ -701,6 +702,7 @@ module maa_tb;
     longint span = 0;
     logic [63:0] timeline [];
     bit timeline_used [];
+    int sent [4] = '{0, 0, 0, 0};
 
     stimulus_done = 1'b0;
 
@@ -726,6 +728,10 @@ module maa_tb;
       longint place;
 
       if (index > first) offset += word[63:48] + 1;
+      if (offset > 0 && word[40]) begin
+        if (sent[word[33:32]] == carrier_limit[word[33:32]]) continue;
+        sent[word[33:32]]++;
+      end
       place = place_of(word, offset);
       if (timeline_used[place] && timeline[place][40] && word[40])
         fail($sformatf("delayed sample meets another at %0d cycles after the strobe", place));
@@ -1001,10 +1007,12 @@ module maa_tb;
   task automatic case_run(input string name);
     load_case(name);
 
-    // Carrier 2 of the stall case is made late by 20 cycles, carrier 3 is left 20 cycles early.
+    // Carrier 2 of the stall case is made late by 20 cycles, and carrier 3 sends only the samples it
+    // needs, the last 20 cycles early.
     if (name == "stall") begin
       carrier_delay[2] = int'(SAMPLE_TIMEOUT + 20 - sample_offset(2, SAMPLES_NEEDED));
       carrier_delay[3] = int'(SAMPLE_TIMEOUT - 20 - sample_offset(3, SAMPLES_NEEDED));
+      carrier_limit[3] = SAMPLES_NEEDED;
       replace_record[2] = 1'b1;
       note($sformatf("carriers 2 and 3 delayed by %0d and %0d cycles", carrier_delay[2], carrier_delay[3]));
     end
@@ -1482,7 +1490,7 @@ module maa_tb;
     check_end_registers();
   endtask
 
-  // memory BIST refused while busy, run while idle
+  // memory BIST run while idle, then refused while busy
   task automatic bist_run();
     logic [31:0] data;
     int records_before;
@@ -1491,31 +1499,9 @@ module maa_tb;
     int edges;
     int done_edge;
 
-    load_case("gmsk_perfect");
-    apply_config();
-    compare_expected = have_expected;
-    fork
-      play_stimulus();
-    join_none
-    wait (slot_count == 1);
-
-    // refused while busy, with RUN already cleared
-    write_okay(ADDR_CTRL, 32'h0);
-    bist_start = 1'b1;
-    repeat (4) @(posedge core_clk);
-    bist_start = 1'b0;
-    repeat (20) @(posedge core_clk);
-    expect_read(ADDR_STATUS, 32'h1);
-    if (bist_done_seen !== 1'b0) fail("bist_done while busy");
-    wait (stimulus_done);
-    wait_records();
-    check_quiet(200);
-    if (compare_expected && expected_position != expected_count)
-      fail($sformatf("%0d record words received, %0d expected", expected_position, expected_count));
-    compare_expected = 1'b0;
-    expect_read(ADDR_STATUS, 32'h0);
-
     // run while idle; a strobe during it is ignored and counted
+    for (int carrier = 0; carrier < 4; carrier++)
+      write_okay(ADDR_CARRIER + 12'(4 * carrier), 32'h1 | (32'(carrier) << 4));
     @(negedge core_clk);
     bist_start = 1'b1;
     bist_started = 1'b1;
@@ -1573,14 +1559,26 @@ module maa_tb;
     wait_records();
     check_quiet(200);
     if (records_received - records_before != 4) fail($sformatf("%0d records after BIST", records_received - records_before));
+    if (status_count[STATUS_NO_WINDOW] != 4) fail($sformatf("%0d NO_WINDOW records after BIST", status_count[STATUS_NO_WINDOW]));
     expect_read(ADDR_WINDOW, 32'h0);
 
-    // the memories measure as before once BIST has handed them back
+    // Records after BIST must equal the model, and a bist_start while busy must leave them and
+    // bist_done alone.
     load_case("gmsk_perfect");
     apply_config();
-    expected_position = 0;
     compare_expected = have_expected;
-    play_stimulus();
+    fork
+      play_stimulus();
+    join_none
+    wait (slot_count == 2);
+    write_okay(ADDR_CTRL, 32'h0);
+    bist_start = 1'b1;
+    repeat (4) @(posedge core_clk);
+    bist_start = 1'b0;
+    repeat (20) @(posedge core_clk);
+    expect_read(ADDR_STATUS, 32'h5);
+    if (bist_done_seen !== 1'b1) fail("bist_done cleared by a bist_start while busy");
+    wait (stimulus_done);
     wait_records();
     check_quiet(200);
     check_end_registers();
