@@ -221,6 +221,10 @@ modes, with 5% on-chip variation.
 ``core_rst_n`` and ``hresetn`` are asserted asynchronously and released through
 two-stage ``maa_reset_sync`` instances in their own domains; ``test_mode``
 bypasses them.
+The AHB subordinate's state machine and response flops are the exception:
+they are released by ``hresetn`` directly, so that a transfer on the first
+``hclk`` edge after the release is taken, which is safe because the AHB master
+is reset by the same ``hresetn`` and drives IDLE on that edge (see :doc:`bus`).
 A core reset alone returns every core register, table and counter to its
 reset value and empties the rings (their fill counts restart).
 While the core is in reset, ``dc_valid`` is ignored, ``res_valid`` stays low and
