@@ -327,15 +327,52 @@ solve.
    * - passes and their sums
      - 953 (GMSK 963)
    * - solves 1 and 2, state loads
-     - about 1,560
+     - about 1,675
    * - to ``mac_done``
-     - 3,158 to 3,192
+     - 3,284 to 3,303
    * - final solve and summary, total
-     - 3,398 to 3,509
+     - 3,511 to 3,613
 
 The solve programs dominate.
-Most of their time goes to 4-bit multiply steps, radix-4 divide steps and the
-memory reads of operands that are not prefetched.
+Most of their time goes to 4-bit multiply steps, radix-4 divide steps, the
+two-cycle CORDIC steps and the memory reads of operands that are not
+prefetched.
+
+Solve timing
+~~~~~~~~~~~~
+
+The flow maps logic with the ABC area script, which turns every carry chain
+into a ripple of about 0.12 to 0.2 ns a bit at the slow corner.
+A 64-bit adder or negation then takes 7 to 8 ns on its own, so the solve unit
+never puts a 64-bit carry behind another carry, a shifter or a wide
+multiplexer in the same cycle.
+We get there as follows.
+
+* The multiply recodes the signed multiplier into radix-4 Booth digits, two a
+  cycle, so neither operand is negated on load and no 3a multiple is formed.
+  A negative digit adds the inverted multiple with a carry of one.
+  The loop ends once the multiplier bits still to come all equal the pending
+  Booth bit, which takes one step for every four bits of b, counting its sign
+  bit (b = 7 takes one step, b = 8 two).
+* The divide checks the quotient bound in its first step, on the registered
+  magnitude of the numerator.
+  The quotient less one is built beside the quotient, so a negative quotient
+  is the inverse of that word.
+* A CORDIC operation negates its operands over two cycles in the same way and
+  loads in its third cycle.
+  Each step then takes two cycles, one to shift x and y into the term
+  registers and one to add.
+* Add and sub are decoded when the instruction is read, and their adder
+  reaches the result register through a single multiplexer.
+  The shift of a saturation (k - 1) is also formed there.
+* The CORDIC shifters are written as fixed shifts.
+  Yosys shares a variable shift with the right shifter of the one-cycle
+  operations, which would put the operation decode in front of the CORDIC
+  adders.
+
+Against the earlier schedule a multiply is usually one cycle shorter and a
+CORDIC operation 26 cycles longer.
+The fit grows by 104 to 138 cycles in the unit bench.
 
 A stand-alone synthesis (Yosys, slow-corner library, no clock gating or
 scan) gives about 37,700 cells for ``maa_fit``, of which 4,128 are
@@ -445,29 +482,70 @@ case with one expected trace word changed must fail.
 The clamped divide and the saturations of the solve program are not reached
 by these cases.
 
-A trial placement of the unit alone (Yosys with the Kogge-Stone adder map,
-OpenROAD global placement in a 1,200 x 1,200 um outline, fan-out and timing
-repair, ideal clock, 300 ps uncertainty, 5% derate, 1 ns port delays) gives
-0.753 mm2 at 54% utilization and a worst setup slack of -5.17 ns.
-The 200 worst endpoints are in ``maa_fit_solve`` and at the reference
-memory's write port (``regen_word`` -2.94 ns, the wrapper's data register
--3.23 ns).
+Over the eight cases the solve unit runs 615 multiplies (103 with a
+negative b) and 149 divides (42 with a negative numerator).
+The clamped divide and the clamping of a saturation are not reached.
 
-.. list-table:: worst endpoints of the trial placement
+A trial placement of ``maa_fit`` alone follows the flow's synthesis
+(Kogge-Stone adder map, clock gates, ABC area script at 9,615 ps), removes
+the ABC buffers and runs OpenROAD's timing-driven global placement in a
+1,200 x 1,200 um outline with the macro in place.
+Timing uses wires estimated from the placement, an ideal clock, 300 ps
+uncertainty, 5% derate and 1 ns port delays, with no repair.
+The table compares the solve unit before and after the timing changes of
+the section on solve timing.
+
+.. list-table:: trial placement of ``maa_fit``
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - worst setup slack (ns)
+     - -6.06
+     - -0.36
+   * - failing endpoints
+     - 272
+     - 11
+   * - total negative slack (ns)
+     - -469.1
+     - -1.9
+   * - cells, ABC buffers removed
+     - 46,904
+     - 45,147
+   * - flip-flops
+     - 4,139
+     - 4,291
+   * - fit cycles (unit bench)
+     - 3,398 to 3,509
+     - 3,511 to 3,613
+
+Before the change the worst paths were the negations of a and b on the load
+of x, y and the multiplicand (-6.06 ns), the quotient bound, whose negation
+and compare drove the step counter, the quotient and a clock gate
+(-2.22 ns), and the result multiplexer behind the one-cycle adder
+(-2.09 ns).
+The remaining endpoints are listed below.
+
+.. list-table:: failing endpoints after the change
    :header-rows: 1
 
    * - register
      - slack (ns)
      - path
-   * - ``x``, ``y``
-     - -5.17
-     - CORDIC step: shift by the step count, then a 64-bit add
-   * - ``result``
-     - -4.88
-     - one-cycle operations and the product shift
+   * - ``x``
+     - -0.36
+     - CORDIC add, 64-bit adder and the add or subtract multiplexer
+   * - ``total``
+     - -0.30
+     - pass-3 error sum, 40-bit add behind the lane result
+   * - ``remainder``
+     - -0.25
+     - divide setup, 64-bit negation of the numerator
    * - ``sum``
-     - -4.39
-     - multiply step: two radix-4 multiples and a three-input add
+     - 0.00
+     - Booth multiply step
 
-Splitting each of these steps over two cycles would close them and cost
-about 150 (CORDIC), 150 (one-cycle operations) and 280 (multiply) cycles.
+Paths that the change did not touch move by up to a nanosecond between
+trial runs of slightly different RTL (the divisor load from -0.40 ns to
+-1.00 ns), because ABC picks a different carry structure each time.

@@ -36,7 +36,6 @@ module maa_fit_solve
   logic [5:0] dst;
   logic [6:0] a_sel;
   logic [6:0] b_sel;
-  logic [5:0] shift;
 
   // The program is read once per instruction, one ahead: the word read for
   // pc + 1 serves the prefetch and becomes the next instruction.
@@ -44,16 +43,28 @@ module maa_fit_solve
 
   assign rom_address = (state == IDLE) ? first : pc + 8'd1;
 
+  logic [31:0] rom_word;
+  logic [5:0]  shift_amount;
+  logic        add_sub;
+  logic        subtract;
+
+  assign rom_word = program_word(rom_address);
+
+  // Decoded with the instruction, off the operation paths: a saturation to
+  // k bits shifts by k - 1, and add and sub go to the result past the other
+  // operations, since the mapped 64-bit adder alone takes most of a cycle.
   always_ff @(posedge clk) begin
     if ((state == IDLE && start) || state == WRITE) begin
-      instruction <= program_word(rom_address);
+      instruction <= rom_word;
+      shift_amount <= (rom_word[31:28] == OP_SAT[3:0]) ? rom_word[5:0] - 6'd1 : rom_word[5:0];
+      add_sub <= rom_word[31:28] == OP_ADD[3:0] || rom_word[31:28] == OP_SUB[3:0];
+      subtract <= rom_word[31:28] == OP_SUB[3:0];
     end
   end
   assign code = instruction[31:28];
   assign dst = instruction[27:22];
   assign a_sel = instruction[21:15];
   assign b_sel = instruction[14:8];
-  assign shift = instruction[5:0];
 
   // operand sources
   logic        last_valid;
@@ -94,7 +105,7 @@ module maa_fit_solve
   logic        prefetch_a;
   logic        prefetch_b;
 
-  assign next_instruction = program_word(rom_address);
+  assign next_instruction = rom_word;
   assign next_a_sel = next_instruction[21:15];
   assign next_b_sel = next_instruction[14:8];
   assign has_next = pc + 8'd1 != last;
@@ -169,8 +180,8 @@ module maa_fit_solve
 
   // serial units
   logic signed [63:0] multiplicand;
-  logic signed [63:0] multiplicand_3;
-  logic        [39:0] multiplier;
+  logic signed [39:0] multiplier;
+  logic               multiplier_carry;
   logic               negative;
   logic signed [63:0] sum;
   logic        [39:0] dividend;
@@ -179,6 +190,10 @@ module maa_fit_solve
   logic        [41:0] divisor_2;
   logic        [41:0] divisor_3;
   logic        [39:0] quotient;
+  // The quotient less one is built beside the quotient, digit by digit, so a
+  // negative quotient is its inverse and needs no 40-bit carry.
+  logic        [39:0] quotient_less;
+  logic               quotient_nonzero;
   logic        [5:0]  count;
   logic        [63:0] radicand;
   logic        [32:0] root_rest;
@@ -190,26 +205,25 @@ module maa_fit_solve
 
   // one-cycle operations
   logic signed [63:0] quick;
+  logic signed [63:0] add_out;
+
+  assign add_out = a + (subtract ? ~b : b) + 64'(subtract);
   // One left and one right shifter serve every operation. A saturation to k
   // bits shifts a right by k - 1 to see whether it fits, and -1 left by
   // k - 1 for the lower bound.
   logic               saturate;
-  logic [5:0]         shift_amount;
   logic signed [63:0] product;
   logic signed [63:0] left_out;
   logic signed [63:0] right_out;
   logic               fits;
 
   assign saturate = code == OP_SAT[3:0];
-  assign shift_amount = saturate ? shift - 6'd1 : shift;
   assign left_out = (saturate ? -64'sd1 : a) <<< shift_amount;
   assign right_out = ((code == OP_MUL[3:0]) ? product : a) >>> shift_amount;
   assign fits = right_out == 64'sd0 || right_out == -64'sd1;
 
   always_comb begin
     case (code)
-      OP_ADD[3:0]:  quick = a + b;
-      OP_SUB[3:0]:  quick = a - b;
       OP_SHL[3:0]:  quick = left_out;
       OP_SHR[3:0]:  quick = right_out;
       OP_WRAP[3:0]: quick = {32'd0, a[31:0]};
@@ -230,6 +244,7 @@ module maa_fit_solve
   logic        [63:0] numerator_abs;
   logic        [39:0] divisor_min;
   logic               overflow;
+  logic               divide_check;
 
   // The numerator is registered in the first EXEC cycle and its magnitude
   // taken in the second, so that no cycle holds a shift and a 64-bit negation.
@@ -238,26 +253,66 @@ module maa_fit_solve
   assign numerator = left_out;
   assign numerator_abs = numerator_held[63] ? -numerator_held : numerator_held;
   assign divisor_min = (b < 64'sd1) ? 40'd1 : b[39:0];
-  assign overflow = {15'd0, numerator_abs[63:39]} >= divisor_min;
+  // The quotient bound is checked in the first divide step, on the registered
+  // magnitude, because a 64-bit negation and a compare do not fit one cycle.
+  assign overflow = {15'd0, remainder[23:0], dividend[39]} >= divisor_1[39:0];
+  assign divide_check = exec_age == 3'd2;
 
   // CORDIC step
   logic signed [63:0] x_shift;
   logic signed [63:0] y_shift;
   logic               turn_up;
-  logic signed [31:0] z_start;
+  logic               turn_flip;
 
   logic signed [32:0] angle_step;
 
   assign angle_step = atan_step(count[4:0]);
   // Each shifter has its own copy of the step count, to halve the fan-out of
-  // the shift selects.
+  // the shift selects. They are built from fixed shifts, because Yosys shares
+  // a variable shift with the right shifter of the one-cycle operations, which
+  // puts the operation decode and an operand multiplexer in front of the adders.
   logic [4:0] x_step;
   logic [4:0] y_step;
 
-  assign x_shift = x >>> x_step;
-  assign y_shift = y >>> y_step;
+  function automatic logic signed [63:0] shift_down(input logic signed [63:0] value, input logic [4:0] amount);
+    logic signed [63:0] shifted;
+    shifted = value;
+    if (amount[0]) begin
+      shifted = {shifted[63], shifted[63:1]};
+    end
+    if (amount[1]) begin
+      shifted = {{2{shifted[63]}}, shifted[63:2]};
+    end
+    if (amount[2]) begin
+      shifted = {{4{shifted[63]}}, shifted[63:4]};
+    end
+    if (amount[3]) begin
+      shifted = {{8{shifted[63]}}, shifted[63:8]};
+    end
+    if (amount[4]) begin
+      shifted = {{16{shifted[63]}}, shifted[63:16]};
+    end
+    return shifted;
+  endfunction
+
+  assign x_shift = shift_down(x, x_step);
+  assign y_shift = shift_down(y, y_step);
   assign turn_up = vectoring ? (y >= 0) : (z < 0);
-  assign z_start = -$signed(turn);
+
+  // The terms hold -a and -b for the start of a CORDIC operation, and then
+  // the shifted y and x of each step. A step takes two cycles, shift and add,
+  // because the mapped 64-bit adder alone takes most of a cycle. The negation
+  // is also split, low half first, since its borrow ripples through every bit.
+  logic        [63:0] x_term;
+  logic        [63:0] y_term;
+  logic               a_borrow;
+  logic               b_borrow;
+  logic               cordic_load;
+  logic               cordic_run;
+  logic               cordic_add;
+
+  assign cordic_load = exec_age == 3'd2;
+  assign cordic_run = exec_age >= 3'd3;
 
   // square root step
   logic [34:0] root_trial;
@@ -271,22 +326,30 @@ module maa_fit_solve
 
   assign remainder_next = {remainder, dividend[39:38]};
 
-  // multiply step: four multiplier bits a cycle, as two radix-4 digits
+  // multiply step: four multiplier bits a cycle, as two radix-4 Booth digits
+  // of the signed multiplier, so neither operand is negated on load. A negative
+  // digit adds the inverted multiple and a carry of one.
   logic signed [63:0] digit_low;
   logic signed [63:0] digit_high;
+  logic               negative_low;
+  logic               negative_high;
+  logic               multiplier_empty;
 
-  function automatic logic signed [63:0] multiple(input logic [1:0] digit, input logic signed [63:0] one,
-                                                  input logic signed [63:0] three);
-    case (digit)
-      2'd0:    return 64'sd0;
-      2'd1:    return one;
-      2'd2:    return one <<< 1;
-      default: return three;
+  function automatic logic signed [63:0] booth(input logic [2:0] bits, input logic signed [63:0] one);
+    case (bits)
+      3'b001, 3'b010: return one;
+      3'b011:         return one <<< 1;
+      3'b100:         return ~(one <<< 1);
+      3'b101, 3'b110: return ~one;
+      default:        return 64'sd0;
     endcase
   endfunction
 
-  assign digit_low = multiple(multiplier[1:0], multiplicand, multiplicand_3);
-  assign digit_high = multiple(multiplier[3:2], multiplicand, multiplicand_3) <<< 2;
+  assign digit_low = booth({multiplier[1:0], multiplier_carry}, multiplicand);
+  assign digit_high = booth(multiplier[3:1], multiplicand <<< 2);
+  assign negative_low = multiplier[1] && !(multiplier[0] && multiplier_carry);
+  assign negative_high = multiplier[3] && !(multiplier[2] && multiplier[1]);
+  assign multiplier_empty = multiplier == {40{multiplier_carry}};
 
   logic exec_done;
   logic signed [63:0] exec_result;
@@ -303,19 +366,19 @@ module maa_fit_solve
     exec_result = quick;
     case (code)
       OP_MUL[3:0]: begin
-        exec_done = multiplier == 40'd0 && exec_age >= 3'd2;
+        exec_done = multiplier_empty;
         exec_result = right_out;
       end
       OP_DIV[3:0]: begin
         exec_done = count == 6'd0 && exec_age >= 3'd2;
-        exec_result = negative ? -$signed({24'd0, quotient}) : $signed({24'd0, quotient});
+        exec_result = negative ? {{24{quotient_nonzero}}, ~quotient_less} : {24'd0, quotient};
       end
       OP_SQRT[3:0]: begin
         exec_done = count == 6'd0;
         exec_result = {32'd0, root};
       end
       OP_VECTOR[3:0], OP_TURN_X[3:0]: begin
-        exec_done = count == 6'd24;
+        exec_done = count == 6'd24 && cordic_run;
         exec_result = x;
       end
       // y is left from the turn_x just before, which turned the same operands
@@ -456,75 +519,93 @@ module maa_fit_solve
     end
   end
 
-  // datapath of the serial operations, loaded in the first EXEC cycle
+  // datapath of the serial operations, loaded in the first EXEC cycle (CORDIC in the third)
   always_ff @(posedge clk) begin
     if (state == EXEC && step == 3'd0) begin
-      multiplicand <= b[63] ? -a : a;
-      multiplier <= b[63] ? -b[39:0] : b[39:0];
+      multiplicand <= a;
+      multiplier <= b[39:0];
+      multiplier_carry <= 1'b0;
       negative <= numerator[63];
       numerator_held <= numerator;
       sum <= '0;
       divisor_1 <= {2'd0, divisor_min};
       divisor_2 <= {1'd0, divisor_min, 1'b0};
       quotient <= '0;
+      quotient_less <= '1;
+      quotient_nonzero <= 1'b0;
       radicand <= a[63] ? 64'd0 : a;
       root_rest <= '0;
       root <= '0;
-      vectoring <= code == OP_VECTOR[3:0];
-      x_step <= '0;
-      y_step <= '0;
-      if (code == OP_VECTOR[3:0]) begin
-        x <= a[63] ? -a : a;
-        y <= a[63] ? -b : b;
-        z <= a[63] ? 32'sh8000_0000 : 32'sd0;
-        count <= '0;
-      end else if (code == OP_TURN_X[3:0]) begin
-        if (z_start > 32'sd1073741824 || z_start < -32'sd1073741824) begin
-          x <= -a;
-          y <= -b;
-          z <= z_start + 32'sh8000_0000;
-        end else begin
-          x <= a;
-          y <= b;
-          z <= z_start;
-        end
+      x_term <= {~a[63:32], -a[31:0]};
+      y_term <= {~b[63:32], -b[31:0]};
+      a_borrow <= a[31:0] == 32'd0;
+      b_borrow <= b[31:0] == 32'd0;
+      z <= -$signed(turn);
+      if (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0]) begin
         count <= '0;
       end else if (code == OP_SQRT[3:0]) begin
         count <= 6'd32;
       end else if (code == OP_DIV[3:0]) begin
         count <= 6'd20;
       end
-    end else if (state == EXEC && exec_age == 3'd1 && (code == OP_MUL[3:0] || code == OP_DIV[3:0])) begin
-      multiplicand_3 <= multiplicand + (multiplicand <<< 1);
+    end else if (state == EXEC && exec_age == 3'd1 && code == OP_DIV[3:0]) begin
       divisor_3 <= divisor_1 + divisor_2;
       dividend <= numerator_abs[39:0];
       remainder <= {16'd0, numerator_abs[63:40]};
-      if (overflow) begin
-        quotient <= 40'h7F_FFFF_FFFF;
-        count <= '0;
+    end else if (state == EXEC && exec_age == 3'd1 && (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])) begin
+      x_term[63:32] <= x_term[63:32] + 32'(a_borrow);
+      y_term[63:32] <= y_term[63:32] + 32'(b_borrow);
+      turn_flip <= z > 32'sd1073741824 || z < -32'sd1073741824;
+    end else if (state == EXEC && cordic_load && (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])) begin
+      vectoring <= code == OP_VECTOR[3:0];
+      x_step <= '0;
+      y_step <= '0;
+      if (code == OP_VECTOR[3:0]) begin
+        x <= a[63] ? x_term : a;
+        y <= a[63] ? y_term : b;
+        z <= a[63] ? 32'sh8000_0000 : 32'sd0;
+      end else if (turn_flip) begin
+        x <= x_term;
+        y <= y_term;
+        z <= z + 32'sh8000_0000;
+      end else begin
+        x <= a;
+        y <= b;
       end
     end else if (state == EXEC) begin
       case (code)
         OP_MUL[3:0]: begin
-          sum <= sum + digit_low + digit_high;
+          sum <= sum + digit_low + digit_high + 64'(2'(negative_low) + 2'(negative_high));
           multiplicand <= multiplicand <<< 4;
-          multiplicand_3 <= multiplicand_3 <<< 4;
-          multiplier <= multiplier >> 4;
+          multiplier <= multiplier >>> 4;
+          multiplier_carry <= multiplier[3];
         end
         OP_DIV[3:0]: begin
-          if (count != 6'd0) begin
+          if (divide_check && overflow) begin
+            quotient <= 40'h7F_FFFF_FFFF;
+            quotient_less <= 40'h7F_FFFF_FFFE;
+            quotient_nonzero <= 1'b1;
+            count <= '0;
+          end else if (count != 6'd0) begin
             if (remainder_next >= divisor_3) begin
               remainder <= 40'(remainder_next - divisor_3);
               quotient <= {quotient[37:0], 2'd3};
+              quotient_less <= {quotient[37:0], 2'd2};
+              quotient_nonzero <= 1'b1;
             end else if (remainder_next >= divisor_2) begin
               remainder <= 40'(remainder_next - divisor_2);
               quotient <= {quotient[37:0], 2'd2};
+              quotient_less <= {quotient[37:0], 2'd1};
+              quotient_nonzero <= 1'b1;
             end else if (remainder_next >= divisor_1) begin
               remainder <= 40'(remainder_next - divisor_1);
               quotient <= {quotient[37:0], 2'd1};
+              quotient_less <= {quotient[37:0], 2'd0};
+              quotient_nonzero <= 1'b1;
             end else begin
               remainder <= remainder_next[39:0];
               quotient <= {quotient[37:0], 2'd0};
+              quotient_less <= {quotient_less[37:0], 2'd3};
             end
             dividend <= dividend << 2;
             count <= count - 6'd1;
@@ -544,14 +625,17 @@ module maa_fit_solve
           end
         end
         OP_VECTOR[3:0], OP_TURN_X[3:0], OP_TURN_Y[3:0]: begin
-          if (count != 6'd24) begin
+          if (count != 6'd24 && !cordic_add) begin
+            x_term <= y_shift;
+            y_term <= x_shift;
+          end else if (count != 6'd24) begin
             if (turn_up) begin
-              x <= x + y_shift;
-              y <= y - x_shift;
+              x <= x + $signed(x_term);
+              y <= y - $signed(y_term);
               z <= z + angle_step[31:0];
             end else begin
-              x <= x - y_shift;
-              y <= y + x_shift;
+              x <= x - $signed(x_term);
+              y <= y + $signed(y_term);
               z <= z - angle_step[31:0];
             end
             count <= count + 6'd1;
@@ -562,6 +646,16 @@ module maa_fit_solve
         default: begin
         end
       endcase
+    end
+  end
+
+  // CORDIC step half
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_add <= 1'b0;
+    end else if (state == EXEC && cordic_run && (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])
+                 && count != 6'd24) begin
+      cordic_add <= !cordic_add;
     end
   end
 
@@ -576,7 +670,7 @@ module maa_fit_solve
 
   always_ff @(posedge clk) begin
     if (state == EXEC && exec_done && (step != 3'd0 || !serial)) begin
-      result <= exec_result;
+      result <= add_sub ? add_out : exec_result;
     end
   end
 

@@ -2,7 +2,7 @@
 # Fit unit bench against the model's vectors
 set -e
 cd "$(dirname "$0")/../.."
-out=build/fit
+out=${FIT_BUILD:-build/fit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $out
 
