@@ -344,8 +344,8 @@ Solve timing
 The flow maps logic with the ABC area script, which turns every carry chain
 into a ripple of about 0.12 to 0.2 ns a bit at the slow corner.
 A 64-bit adder or negation then takes 7 to 8 ns on its own, so the solve unit
-never puts a 64-bit carry behind another carry, a shifter or a wide
-multiplexer in the same cycle.
+keeps a 64-bit carry apart from another carry, a shifter or a wide
+multiplexer.
 We get there as follows.
 
 * The multiply recodes the signed multiplier into radix-4 Booth digits, two a
@@ -358,8 +358,9 @@ We get there as follows.
   magnitude of the numerator.
   The quotient less one is built beside the quotient, so a negative quotient
   is the inverse of that word.
-* A CORDIC operation negates its operands over two cycles in the same way and
-  loads in its third cycle.
+  The magnitude itself is still one 64-bit negation in the second cycle.
+* A CORDIC operation negates its operands over two cycles, low half first,
+  and loads in its third cycle.
   Each step then takes two cycles, one to shift x and y into the term
   registers and one to add.
 * Add and sub are decoded when the instruction is read, and their adder
@@ -374,14 +375,11 @@ Against the earlier schedule a multiply is usually one cycle shorter and a
 CORDIC operation 26 cycles longer.
 The fit grows by 104 to 138 cycles in the unit bench.
 
-A stand-alone synthesis (Yosys, slow-corner library, no clock gating or
-scan) gives about 37,700 cells for ``maa_fit``, of which 4,128 are
-flip-flops and 13,948 are in ``maa_fit_solve``.
-The remaining logic is spread over the lane operand multiplexers, the
-rounding and saturation of lane results, the running sums (48 bits) and the
-tables (quarter sine, reciprocal, alphabets).
-These figures are estimates, because the flow's clock gates remove the
-enable multiplexers of most register banks.
+With the flow's synthesis and the ABC buffers removed, ``maa_fit`` has
+45,147 cells, of which 4,291 are flip-flops.
+Outside the solve unit the logic is spread over the lane operand
+multiplexers, the rounding and saturation of lane results, the running sums
+(48 bits) and the tables (quarter sine, reciprocal, alphabets).
 
 Accuracy
 --------
