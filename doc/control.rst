@@ -264,17 +264,17 @@ They are read as ``BURST_CYCLES[k]``.
 Sample timeout
 ~~~~~~~~~~~~~~
 
-Carrier 0's front end normally waits for its last 23 samples, which arrive
-by 23 x 96 = 2,208 cycles after the strobe at the nominal rate.
-The sequencer counts cycles from the accept, and in any cycle from the
-3,000th on in which the running front end reports ``frontend_waiting``, it
-pulses ``frontend_abort`` in the next cycle and hands the carrier over with
-``TIMEOUT``.
-A later carrier whose samples have stopped is aborted in the first cycle in
-which its front end waits.
-Note that a later carrier whose last samples come after the 3,000th cycle,
-but before its front end starts, is measured as usual, because the
-sequencer sees only ``frontend_waiting`` and not the sample counts.
+Carrier 0's front end normally waits for the 21 samples after the snapshot
+that it reads, which arrive by 21 x 96 = 2,016 cycles after the strobe at the
+nominal rate.
+The sequencer counts cycles from the accept.
+In the cycle before the 3,000th it marks every carrier whose
+``after_snapshot`` count is still below 21 as late.
+A late carrier gets ``TIMEOUT`` at its turn without starting its front end,
+even if its samples come in meanwhile.
+A front end that is running and reports ``frontend_waiting`` in any cycle
+from the 3,000th on is stopped by ``frontend_abort`` in the next cycle, and
+its carrier is handed over with ``TIMEOUT``.
 The next front end may start at once, because the measurement thread then
 sends only a short record.
 
