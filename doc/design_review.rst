@@ -7,7 +7,7 @@ A second reading of the plan added cases S1 to S6.
 Each finding below gives the failing case, its severity, the fix taken (or
 the reason for none) and the test or run that covers it.
 A covering item marked *open* does not exist yet or does not pass yet, and is
-listed in ``tb/pending`` or ``signoff/pending``.
+listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
