@@ -15,7 +15,7 @@ OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platf
            openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final gds cells flow-ci flow-checks timing check-floorplan \
-        check-floorplan-bad check-constraints-bad picture clean-flow
+        check-floorplan-bad check-constraints-bad picture congestion clean-flow test
 
 synth:
 	$(ORFS) synth
@@ -71,6 +71,11 @@ check-constraints-bad:
 	grep -q "get_ports res_ready matches nothing" $(WORK)/tests/func_bad.log
 	grep -q "unconstrained endpoints" $(WORK)/tests/func_bad.log
 
+# global routing estimate of the placed design, outside flow-ci because it takes minutes
+congestion:
+	MAA_CONGESTION=$(REPORTS)/congestion_place.rpt $(OPENROAD) $(ROOT)/flow/congestion.tcl 2>&1 \
+	  | tee $(LOGS)/congestion_place.log; exit $${PIPESTATUS[0]}
+
 # small picture of the placed design for the records
 picture:
 	MAA_DEF=$(RESULTS)/3_3_place_gp.def $(OPENROAD) $(ROOT)/flow/write_def.tcl
@@ -79,6 +84,25 @@ picture:
 
 flow-ci: place
 	$(MAKE) flow-checks check-constraints-bad check-floorplan check-floorplan-bad timing
+
+# project test: function checks, placement with its checks, then the early sign-off of the placed design
+# A partial sign-off run counts as passed only when its verdict is PARTIAL and no check printed FAIL.
+CHECKS := $(ROOT)/build/signoff
+partial = grep -q "^SIGNOFF PARTIAL" $(1) && ! grep -q "^FAIL" $(1)
+
+test:
+	@mkdir -p $(CHECKS); passed=0; failed=0; \
+	signoff run signoff/maa.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function \
+	  2>&1 | tee $(CHECKS)/ci-function.log; \
+	if $(call partial,$(CHECKS)/ci-function.log); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "test: function checks failed"; fi; \
+	if $(MAKE) flow-ci; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "test: flow-ci failed"; fi; \
+	signoff run signoff/maa.toml --early $(PLACED) --out build/signoff/ci-early 2>&1 | tee $(CHECKS)/ci-early.log; \
+	if $(call partial,$(CHECKS)/ci-early.log); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "test: early sign-off failed"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/ihp-sg13g2/maa/$(VARIANT)

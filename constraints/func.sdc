@@ -56,10 +56,13 @@ set_output_delay {*}$bus_outside -max 8.0 $north_outputs
 set_output_delay {*}$bus_outside -min 0.0 $north_outputs
 
 # asynchronous inputs
-# The two resets are asserted at any time and released through two-flop synchronizers, and bist_start is synchronized
-# into core_clk. They are bounded to one core cycle from the pin so that the synchronizer sees a clean level, and get no
-# hold check because the synchronizer takes the metastable case.
-set async_inputs [get_ports {core_rst_n hresetn bist_start}]
+# core_rst_n is asserted at any time and released through a two-flop synchronizer, and bist_start is synchronized into
+# core_clk. Both are bounded to one core cycle from the pin so that the synchronizer sees a clean level, and get no hold
+# check because the synchronizer takes the metastable case.
+# hresetn is left out on purpose. The bus releases it on an hclk edge, and it resets only hclk flops, so it keeps the
+# 9.0 ns bus budget above and is timed by their recovery and removal checks. Under the 9.6 ns bound as well it would
+# have 0.6 ns left for a net of a hundred loads.
+set async_inputs [get_ports {core_rst_n bist_start}]
 set_max_delay 9.6 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 

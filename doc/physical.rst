@@ -253,12 +253,44 @@ floorplan, because the kit's replacement crashes once the grid exists.
 After global placement, ``execute_dft_plan`` stitches eight chains on the
 existing ``scan_in`` and ``scan_out`` ports and ties every scan enable to
 ``scan_en``.
+That gives ``scan_en`` a load on every flop (14,761 in the last run), and the
+placement stage has no resize step after the stitching, so the same hook then
+buffers ``scan_en`` and ``test_mode`` with the resizer's single-net repair.
+After placement ``scan_en`` is a tree of 2,624 buffers with a worst slew of
+1.19 ns at its loads, against the 1.2 ns limit.
 The chains are not yet ordered by place, and where a chain passes from
 ``hclk`` flops to ``core_clk`` flops it still needs a lockup latch.
-``scan_en`` is not buffered yet either, because the functional constraints
-hold it by case analysis and the resizer leaves such a net alone, so the flow
-must read its constraints with the test pins free.
-All three are work of the clock tree stage.
+Both are work of the clock tree stage.
+
+Constraints
+-----------
+
+Sign-off times two modes, each from its own file.
+``constraints/func.sdc`` holds ``test_mode`` and ``scan_en`` at 0 by case
+analysis, and ``constraints/shift.sdc`` holds both at 1 and runs both clock
+ports as the 40 ns ``scan_clk``.
+The flow reads neither file directly.
+Its ``SDC_FILE`` is ``constraints/flow.sdc``, which sources ``func.sdc`` and
+then releases the case analysis on the two test controls.
+The resizer leaves a net alone while case analysis holds it constant, so with
+``func.sdc`` alone ``scan_en`` kept all its loads on one driver (290 ns of
+slew), and that slew reached five macro enables through their gates
+(-74.8 ns).
+With the controls free, the resizer and the hold repair after the tree also
+see the shift paths between neighbouring scan flops, at the functional clock
+periods, which is stricter than shift needs.
+
+The bus reset ``hresetn`` is timed as an ``hclk`` input with the 9.0 ns bus
+budget, like the other north inputs.
+AHB-Lite releases it just after an ``hclk`` edge, and every flop that it
+reaches runs on ``hclk``, so the recovery and removal checks of those flops
+bound it.
+The other two asynchronous inputs, ``core_rst_n`` and ``bist_start``, keep the
+9.6 ns ``set_max_delay`` without a hold check.
+``hresetn`` was under that bound too at first, which left 0.6 ns after the
+budget for a net of about 40 loads (-0.24 ns at placement).
+Sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks pass with this
+form.
 
 Routing
 -------
@@ -266,6 +298,18 @@ Routing
 Signals use Metal2 to Metal5.
 The macros block Metal1 to Metal4, so a net that crosses a strip or a ring
 column runs on Metal5.
+
+The platform gives each layer one track pitch in both directions, which
+misses the cells' grid on every other layer.
+``flow/make_tracks.tcl`` sets 0.48 um across and 0.42 um up on Metal1 to
+Metal5, the site width and the track height of the 3.78 um row.
+``flow/fastroute.tcl`` reserves part of each layer for the detailed router:
+65% of Metal2, which carries the pin access, 50% of Metal3 and 15% above.
+Both are set at the floorplan and stay in the database for the later stages.
+
+``make congestion`` runs the global router on the placed design with these
+settings and writes its congestion report next to the timing report.
+It is not part of ``flow-ci``, because it takes several minutes.
 
 Checks
 ------
@@ -285,3 +329,14 @@ pins, scan flops everywhere and eight chains.
 Both checks are shown to fail on bad inputs within the same target: a copy of
 ``func.sdc`` without the result budgets and with a query on a missing port,
 and a copy of the placed design with ``u_ring_2`` turned to face east.
+The timing report also lists the worst slew on the ``scan_en``,
+``test_mode``, ``core_rst_n`` and ``hresetn`` trees and on the flops' reset
+pins.
+
+``make test`` is the project's test command, and CI runs it.
+It runs sign-off's ``lock``, ``design``, ``bench`` and ``mutants`` checks,
+then ``make flow-ci``, then ``signoff run --early`` on the placed design.
+A sign-off step passes when its verdict is ``SIGNOFF PARTIAL`` and no check
+printed ``FAIL``.
+The target always runs all three steps, prints ``N passed, N failed`` and fails
+if any step failed.

@@ -10,9 +10,9 @@ export SKIP_REPORT_METRICS = 1
 MAA_RTL ?= $(MAA_ROOT)/rtl
 export VERILOG_FILES = $(sort $(wildcard $(MAA_RTL)/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(MAA_ROOT)/constraints/func.sdc
-export MAA_SDC_FUNC = $(MAA_ROOT)/constraints/func.sdc
-export MAA_SDC_SHIFT = $(MAA_ROOT)/constraints/shift.sdc
+# The flow reads func.sdc with both test controls free, so that scan_en and the shift paths are repaired.
+export SDC_FILE = $(MAA_ROOT)/constraints/flow.sdc
+export MAA_SDC_FLOW = $(MAA_ROOT)/constraints/flow.sdc
 
 # memories
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -52,6 +52,8 @@ export LOAD_ADDITIONAL_FILES = 0
 export TAPCELL_TCL = $(MAA_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(MAA_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(MAA_ROOT)/flow/supply_check.tcl
+export MAKE_TRACKS = $(MAA_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(MAA_ROOT)/flow/fastroute.tcl
 
 # placement
 export PLACE_DENSITY = 0.60

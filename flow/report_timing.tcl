@@ -53,6 +53,50 @@ foreach unit [lsort [dict keys $unit_slack]] {
     [dict get $unit_path $unit]]
 }
 
+# test controls and resets
+# A tree is followed from its port through buffers and inverters to the cells that use it.
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+puts "\ntest control and reset slews"
+puts [format "%-20s %7s %8s %10s" tree loads buffers "slew (ns)"]
+set block [ord::get_db_block]
+foreach port {scan_en test_mode core_rst_n hresetn} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  set buffers 0
+  set loads {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+          incr buffers
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        } else {
+          lappend loads [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+        }
+      }
+    }
+    set nets $next
+  }
+  puts [format "%-20s %7d %8d %10.3f" $port [llength $loads] $buffers [worst_slew $loads]]
+}
+set reset_pins [get_pins */RESET_B]
+puts [format "%-20s %7d %8s %10.3f" "flop RESET_B pins" [llength $reset_pins] "" [worst_slew $reset_pins]]
+
 # cells and area
 set cells 0
 set area 0.0
