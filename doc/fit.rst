@@ -547,3 +547,7 @@ The remaining endpoints are listed below.
 Paths that the change did not touch move by up to a nanosecond between
 trial runs of slightly different RTL (the divisor load from -0.40 ns to
 -1.00 ns), because ABC picks a different carry structure each time.
+Even a 32-bit carry is not safe.
+The upper-half increment of a CORDIC term meets timing here, but failed by
+1.11 ns in a run that only changed the divide setup, with a ripple of
+about 0.3 ns a bit.
