@@ -10,7 +10,12 @@ The burst buffers lie along the south edge, the reference and survivor macros
 along the north edge, and the trace FIFO stands on the east edge beside the
 result pins.
 The logic fills the middle, and the flow places it without regions.
-All figures below are from the run ``wrapper-registers`` of the run records,
+
+.. figure:: ../runs/placement.png
+
+   The placed design: macros in grey, standard-cell area in steps of 20% of
+   each 40 um square (darker is denser), signal pins in red.
+All figures below are from the run ``test-control-trees`` of the run records,
 and the flow recomputes them from the netlist on every run.
 
 Outline
@@ -28,15 +33,15 @@ three happen before the core is sized.
    * - item
      - value
    * - standard cells after synthesis, scan replacement and tie cells
-     - 1.929 mm2 (129,412 cells, of them 14,317 scan flops and 12,901 tie cells)
+     - 1.927 mm2 (128,239 cells, of them 14,426 scan flops and 13,003 tie cells)
    * - macros
      - 1.745 mm2
-   * - core area, (1.929 + 1.745) / 0.53
-     - 6.925 mm2
+   * - core area, (1.927 + 1.745) / 0.53, on whole rows and sites
+     - 6.922 mm2
    * - core, width x height
-     - 3,723.4 x 1,859.8 um
+     - 3,721.9 x 1,859.8 um
    * - die, with a 10 um margin
-     - 3,743.5 x 1,881.7 um (ratio 1.989)
+     - 3,742.3 x 1,881.1 um (ratio 1.989)
 
 For example, the ring columns need a core height of at least
 2 x 685.49 + 3 x 10 = 1,401 um, and with 1,860 um they leave a gap of 467 um
@@ -115,11 +120,11 @@ A turned macro is as wide as its master is high.
    * - ``u_trace``
      - R270
      - west
-     - 3,586.08, 593.46
+     - 3,584.64, 593.46
      - east edge, centred on the core height
 
 The north strip needs 784.48 + 2 x 596.48 + 3 x 10 = 2,007 um east of
-column 2, which starts at 1,001.28 um, so it ends at 2,999.36 um, 724 um
+column 2, which starts at 1,001.28 um, so it ends at 2,999.36 um, 723 um
 inside the core edge.
 The macros of both strips stand 10 um (plus at most one row) from their core
 edge, so the survivor macros, which are 72.56 um lower than the reference,
@@ -224,8 +229,8 @@ one.
      - 605.76 to 652.80
      - 628.48, from the core pitch
    * - ``u_trace`` (R270, west side)
-     - 3,586.08 to 3,633.12
-     - 3,592.08, added
+     - 3,584.64 to 3,631.68
+     - 3,590.64, added
 
 The step after the grid runs ``check_power_grid`` on both nets and stops the
 flow if any fixed pin or stripe is not connected.
@@ -309,7 +314,13 @@ Both are set at the floorplan and stay in the database for the later stages.
 
 ``make congestion`` runs the global router on the placed design with these
 settings and writes its congestion report next to the timing report.
-It is not part of ``flow-ci``, because it takes several minutes.
+It is not part of ``flow-ci``, because it takes over 10 minutes.
+In the last run the standard-cell area had almost no overflow (59 gcells),
+but 3,246 gcells over ring column 2 and ``u_trace`` had no capacity left.
+They lie under the TopMetal1 stripes, whose via stacks down to the turned
+macros' Metal4 straps block Metal5, the only layer free over a macro.
+The macro grid of the turned macros must leave Metal5 tracks between the
+stacks before the routing stage.
 
 Checks
 ------

@@ -69,5 +69,23 @@ marks a figure that the stage reached does not give yet.
      - not run
      - 2.075
      - 147,234
+   * - ``test-control-trees``
+     - bb1cdf8
+     - global placement
+     - -8.27
+     - -1,470.7
+     - not run
+     - 2.2% of gcells (router estimate), 59 outside the turned macros
+     - not run
+     - 2.098
+     - 149,168
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
+
+.. image:: placement.png
+   :width: 100%
+
+The picture shows the last run at global placement: macros in grey,
+standard-cell area in steps of 20% of each 40 um square (darker is denser),
+and signal pins in red.
+It is drawn by ``make picture``.

@@ -106,6 +106,30 @@ The RTL differs from the previous run's (register map, sequencer and bus
 subordinate), so the small units' figures are not a clean comparison.
 The fit's solver still holds the 30 worst endpoints (-8.27 ns), as before.
 
+Congestion
+----------
+
+``make congestion`` ran the global router on the placed design with the new
+tracks and layer adjustments, single-threaded, in 11 min 30 s::
+
+  [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its report lists 3,305 overflowing gcell edges in 2,913 gcells of 7.2 um, about
+2.2% of the die's 135,000, with a total overflow of 3,685 and at most 5 on
+one gcell.
+Only 59 of them lie in the standard-cell area.
+The other 3,246 have no capacity at all and sit over the turned macros of ring
+column 2 (x from 605 to 991 um) and ``u_trace`` (x from 3,585 to 3,632 um),
+lined up in columns under the TopMetal1 stripes (x = 626.4, 705.6, 777.6,
+856.8 and 928.8 um against stripe pairs at 628.48 um and every 75.6 um).
+The via stacks that join those stripes to the macros' Metal4 straps wall off
+Metal5, which is the only free layer over a macro, so every net that crosses
+ring column 2 or ``u_trace`` away from the ring gap is forced through them.
+Column 1 has the same stacks but no overflow, because no net needs to cross it.
+The next stage must leave Metal5 tracks free between the stacks (fewer
+straps joined over the turned macros, or stacks only in the pin band) before
+it routes.
+
 Not checked in this run: hold, ``shift`` timing, and the reason for the slower
 placer.
 The placed design still has 276 slew, 107 capacitance and 322 fanout misses
