@@ -61,7 +61,7 @@ set_output_delay {*}$bus_outside -min 0.0 $north_outputs
 # check because the synchronizer takes the metastable case.
 # hresetn is left out on purpose. The bus releases it on an hclk edge, and it resets only hclk flops, so it keeps the
 # 9.0 ns bus budget above and is timed by their recovery and removal checks. Under the 9.6 ns bound as well it would
-# have 0.6 ns left for a net of a hundred loads.
+# have 0.6 ns left for a net of about 40 loads.
 set async_inputs [get_ports {core_rst_n bist_start}]
 set_max_delay 9.6 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
