@@ -126,9 +126,35 @@ The via stacks that join those stripes to the macros' Metal4 straps wall off
 Metal5, which is the only free layer over a macro, so every net that crosses
 ring column 2 or ``u_trace`` away from the ring gap is forced through them.
 Column 1 has the same stacks but no overflow, because no net needs to cross it.
+
+To check this, a scratch session rebuilt the grid of the placed design
+without the macro grids of the six turned macros and ran the same estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grid as committed
+     - without the turned macros' stacks
+   * - overflowing gcell edges
+     - 3,305
+     - 935
+   * - total overflow
+     - 3,685
+     - 1,029
+   * - edges with no capacity
+     - 3,246
+     - 887
+   * - global routing time
+     - 11 min 30 s
+     - 6 min 4 s
+
+The rest lies over ring column 2 between the stripes (x from 640 to 763 um).
+It is the traffic from the cells in the ring channel to the logic east of the
+column, which has only Metal5 over the macros.
 The next stage must leave Metal5 tracks free between the stacks (fewer
-straps joined over the turned macros, or stacks only in the pin band) before
-it routes.
+straps joined over the turned macros, or stacks only in the pin band) and
+keep cells that talk to the east out of the ring channel, before it routes.
 
 Not checked in this run: hold, ``shift`` timing, and the reason for the slower
 placer.
