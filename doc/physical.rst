@@ -319,6 +319,8 @@ In the last run the standard-cell area had almost no overflow (59 gcells),
 but 3,246 gcells over ring column 2 and ``u_trace`` had no capacity left.
 They lie under the TopMetal1 stripes, whose via stacks down to the turned
 macros' Metal4 straps block Metal5, the only layer free over a macro.
+Without those stacks, the same estimate had 935 overflowing gcell edges
+instead of 3,305, and the rest was traffic across ring column 2.
 The macro grid of the turned macros must leave Metal5 tracks between the
 stacks before the routing stage.
 
