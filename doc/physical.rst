@@ -258,11 +258,12 @@ floorplan, because the kit's replacement crashes once the grid exists.
 After global placement, ``execute_dft_plan`` stitches eight chains on the
 existing ``scan_in`` and ``scan_out`` ports and ties every scan enable to
 ``scan_en``.
-That gives ``scan_en`` a load on every flop (14,761 in the last run), and the
-placement stage has no resize step after the stitching, so the same hook then
-buffers ``scan_en`` and ``test_mode`` with the resizer's single-net repair.
-After placement ``scan_en`` is a tree of 2,624 buffers with a worst slew of
-1.19 ns at its loads, against the 1.2 ns limit.
+That gives ``scan_en`` a load on every flop (14,915 in the run
+``fit-timing-placement``), and the placement stage has no resize step after
+the stitching, so the same hook then buffers ``scan_en`` and ``test_mode``
+with the resizer's single-net repair.
+After placement ``scan_en`` is a tree of 2,672 buffers with a worst slew of
+1.00 ns at its loads, against the 1.2 ns limit.
 The chains are not yet ordered by place, and where a chain passes from
 ``hclk`` flops to ``core_clk`` flops it still needs a lockup latch.
 Both are work of the clock tree stage.
@@ -315,8 +316,9 @@ Both are set at the floorplan and stay in the database for the later stages.
 ``make congestion`` runs the global router on the placed design with these
 settings and writes its congestion report next to the timing report.
 It is not part of ``flow-ci``, because it takes over 10 minutes.
-In the last run the standard-cell area had almost no overflow (59 gcells),
-but 3,246 gcells over ring column 2 and ``u_trace`` had no capacity left.
+In the run ``test-control-trees`` the standard-cell area had almost no
+overflow (59 gcells), but 3,246 gcells over ring column 2 and ``u_trace`` had
+no capacity left.
 They lie under the TopMetal1 stripes, whose via stacks down to the turned
 macros' Metal4 straps block Metal5, the only layer free over a macro.
 Without those stacks, the same estimate had 935 overflowing gcell edges

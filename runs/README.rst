@@ -79,6 +79,16 @@ marks a figure that the stage reached does not give yet.
      - not run
      - 2.098
      - 149,168
+   * - ``fit-timing-placement``
+     - d87a190
+     - global placement
+     - -1.92
+     - -187.0
+     - not run
+     - not run
+     - not run
+     - 2.089
+     - 147,527
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 
