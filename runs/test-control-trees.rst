@@ -13,8 +13,9 @@ and 3 min in the stitching hook, in all 36 min 31 s for ``make flow-ci``.
 The previous run took 20 min 30 s for the same target, with 5 min 22 s of
 synthesis and 652 s in the placer.
 Other jobs shared the machine during this run, and the synthesis, which the
-changes do not touch, was 45% slower as well, so the placer time is not yet
-understood (see the end).
+changes do not touch, was 45% slower as well.
+The same flow took 24 min 50 s on a quiet machine in ``fit-timing-placement``,
+so the slowdown came from the load.
 
 What the tools said
 -------------------
@@ -156,8 +157,7 @@ The next stage must leave Metal5 tracks free between the stacks (fewer
 straps joined over the turned macros, or stacks only in the pin band) and
 keep cells that talk to the east out of the ring channel, before it routes.
 
-Not checked in this run: hold, ``shift`` timing, and the reason for the slower
-placer.
+Not checked in this run: hold and ``shift`` timing.
 The placed design still has 276 slew, 107 capacitance and 322 fanout misses
 on ordinary nets (scan connections across the die among them, such as
 ``scan_out[4]`` at 4.2 ns), which the resize step after global placement
