@@ -122,7 +122,7 @@ in one cycle, about 17 ns of logic at the slow corner.
 No placement can recover that, so ``maa_fit_solve`` must be pipelined or
 iterated over more cycles, and its clock gate enable must come from a
 register.
-It is far outside the milestone's bound of -0.48 ns.
+It is far outside the trial netlist's bound of -0.48 ns.
 
 The memory paths in ``u_frontend``, ``u_capture`` and ``u_result`` start at
 registers of another macro's wrapper.

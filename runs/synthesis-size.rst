@@ -30,7 +30,7 @@ Without that, the core at 53% would have been a quarter larger, and the placer's
 own repair inserts what the slews need anyway.
 We kept ``ABC_AREA = 1``, whose script maps for delay, and did not measure the
 stock speed script on this netlist, because a second synthesis of this size
-did not fit this milestone.
+did not fit the time of the trial netlist.
 
 .. list-table::
    :header-rows: 1

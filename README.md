@@ -20,7 +20,7 @@ The figures below come from the RTL of commit 37e7ad1, which the later commits l
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better (this milestone: -0.48 ns at placement) | -1.92 ns at global placement, TNS -187 ns; 337 of the failing endpoints in the fit's solve unit | `fit-timing-placement` |
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better (-0.48 ns at global placement for the trial netlist) | -1.92 ns at global placement, TNS -187 ns; 337 of the failing endpoints in the fit's solve unit | `fit-timing-placement` |
 | hold, slow and fast, 40 ps | closed | not run (no clock tree yet) | |
 | maximum transition | 1.2 ns | not run in full; `scan_en` 1.00 ns, resets 0.72 ns at placement | `fit-timing-placement` |
 | port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | `signoff --early`: sdc, constrained, exceptions pass | `fit-timing-placement` |
@@ -51,7 +51,7 @@ Open, each listed with its figure in `signoff/pending`:
 - 16QAM and 32QAM detection fails on future-symbol ISI (design review S2), and the residual frequency case (S4) is measured but not fixed; the metric form needs a decision, since the requirements ask for the matched-filter metric;
 - the GMSK floor is 0.052 degrees against 0.05;
 - no lockup latch on the scan chain's clock-domain step yet;
-- clock tree, routing, GDS, the full sign-off and revision B are the next milestones.
+- clock tree, routing, GDS, the full sign-off and revision B are still to come.
 CI (`make test`) took 40 minutes in a dry run with the flow at 4 threads, against an aim of 20.
 
 ## Tools
