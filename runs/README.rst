@@ -85,7 +85,7 @@ marks a figure that the stage reached does not give yet.
      - -1.92
      - -187.0
      - not run
-     - not run
+     - 2.1% of gcells (router estimate), 73 outside the turned macros
      - not run
      - 2.089
      - 147,527

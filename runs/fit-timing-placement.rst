@@ -129,5 +129,10 @@ enables pass.
      - 36 min 31 s (busy machine)
      - 24 min 50 s
 
-Not checked in this run: hold, ``shift`` timing, and the routing congestion,
-which is in ``test-control-trees`` for the previous RTL.
+``make congestion`` on this placement took 10 min 16 s and found the picture
+of ``test-control-trees`` again: 3,239 overflowing gcell edges in 2,883
+gcells (2.1%), a total overflow of 3,645 and at most 6 on one gcell.
+Only 73 edges lie outside the zero-capacity gcells over ring column 2 and
+``u_trace``.
+
+Not checked in this run: hold and ``shift`` timing.
