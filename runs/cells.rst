@@ -88,3 +88,8 @@ is twice its estimate (2,600 cells a lane against about 1,000 for the
 multiplier alone).
 The design is 3.8 times its planned size, so the plan's outline of about
 3,000 x 1,500 um does not hold, and the flow sizes the core from this netlist.
+
+``NUM_ACS`` stays at 8.
+At 16 the detector would only grow, and the block is already about four times
+the required 33,000 cells at 8, so the smaller value is the one nearest the
+target.
