@@ -15,7 +15,7 @@ OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platf
            openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final gds cells flow-ci flow-checks timing check-floorplan \
-        check-floorplan-bad check-constraints-bad picture congestion clean-flow test
+        check-floorplan-bad check-constraints-bad picture congestion clean-flow test signoff
 
 synth:
 	$(ORFS) synth
@@ -33,11 +33,11 @@ cts:
 route:
 	$(ORFS) route
 
+# fill, final report and the merged GDS
 final:
 	$(ORFS) finish
 
-gds:
-	$(ORFS) gds
+gds: final
 
 # cell count per unit, from a synthesis that keeps the units
 cells:
@@ -106,3 +106,19 @@ test:
 
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/ihp-sg13g2/maa/$(VARIANT)
+
+# full sign-off of the routed block: every check in both modes, then the project's own scripts
+# Each part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/maa
+signoff: final
+	@mkdir -p $(CHECKS); status=0; \
+	signoff run signoff/maa.toml --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/maa.log; \
+	grep -q "^SIGNOFF PASS" $(CHECKS)/maa.log || status=1; \
+	bash scripts/scan_shift.sh $(RESULTS)/6_final.odb 2>&1 | tee $(CHECKS)/scan_shift.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	bash tb/reset/run.sh 2>&1 | tee $(CHECKS)/reset.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	MAA_DB=$(RESULTS)/6_final.odb $(OPENROAD) $(ROOT)/scripts/port_clocks.tcl 2>&1 | tee $(CHECKS)/port_clocks.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	tail -n 1 $(CHECKS)/maa.log; \
+	exit $$status

@@ -24,8 +24,17 @@ Outline
 The core is sized from the synthesized netlist at 53% utilization with a
 height of half the width.
 The netlist is counted after the ABC buffers are removed, the flops are
-replaced by scan flops and every held reset pin has its tie cell, because all
-three happen before the core is sized.
+replaced by scan flops and the held reset pins have their tie cells, because
+all three happen before the core is sized.
+
+Every flop of the kit has a reset pin, so a register without a reset holds
+that pin high with a tie cell.
+The stock repair gives each load a tie cell of its own, which cost 13,003
+cells in the trial netlist.
+``flow/ties.tcl`` instead gives each tie cell up to eight loads (the kit's
+fanout limit), taken in name order so that one tie net stays inside one
+register bank.
+On the netlist of the run ``fit-timing-placement`` that makes 1,692 tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -264,9 +273,22 @@ the stitching, so the same hook then buffers ``scan_en`` and ``test_mode``
 with the resizer's single-net repair.
 After placement ``scan_en`` is a tree of 2,672 buffers with a worst slew of
 1.00 ns at its loads, against the 1.2 ns limit.
-The chains are not yet ordered by place, and where a chain passes from
-``hclk`` flops to ``core_clk`` flops it still needs a lockup latch.
-Both are work of the clock tree stage.
+
+The stitcher puts the ``hclk`` flops into one chain but adds no lockup latch
+where that chain changes clock.
+The same hook therefore walks every chain from ``scan_in`` to ``scan_out``,
+finds the clock port behind each flop through the clock gates, and puts a
+``sg13g2_dllrq_1`` latch wherever two neighbours run on different ports
+(``flow/scan_lib.tcl`` has the walk).
+The latch is open while the launching flop's clock is low, so the data it
+passes on changes only after the launching edge has reached the other tree,
+and its reset pin has a tie cell of its own.
+On the trial netlist the ``hclk`` flops sat in the middle of chain 0, which
+took two latches (``scan_lockup_0`` from ``core_clk`` to ``hclk`` and
+``scan_lockup_1`` back).
+The hook stops the flow if a chain ends on the first stage of a
+synchronizer, because the crossing check would then see the scan output as a
+second reader of that stage.
 
 Constraints
 -----------
@@ -277,14 +299,22 @@ analysis, and ``constraints/shift.sdc`` holds both at 1 and runs both clock
 ports as the 40 ns ``scan_clk``.
 The flow reads neither file directly.
 Its ``SDC_FILE`` is ``constraints/flow.sdc``, which sources ``func.sdc`` and
-then releases the case analysis on the two test controls.
+then releases the case analysis on ``scan_en``.
 The resizer leaves a net alone while case analysis holds it constant, so with
 ``func.sdc`` alone ``scan_en`` kept all its loads on one driver (290 ns of
 slew), and that slew reached five macro enables through their gates
 (-74.8 ns).
-With the controls free, the resizer and the hold repair after the tree also
+With ``scan_en`` free, the resizer and the hold repair after the tree also
 see the shift paths between neighbouring scan flops, at the functional clock
 periods, which is stricter than shift needs.
+``test_mode`` stays at 0 in the flow.
+Released as well, it let the timing repair after the tree chase the reset
+bypass from ``core_rst_n`` through the reset synchronizer's test multiplexer
+to every flop's reset pin, a path that only shift mode uses and that its
+40 ns period covers.
+In a trial after the clock tree on the netlist of ``fit-timing-placement``,
+the worst endpoint of that repair was such a reset pin, at -3.1 ns against the
+9.6 ns bound of ``core_rst_n``.
 
 The bus reset ``hresetn`` is timed as an ``hclk`` input with the 9.0 ns bus
 budget, like the other north inputs.

@@ -42,6 +42,8 @@ export SYNTH_KEEP_MODULES = maa_ahb maa_regs maa_sequencer maa_capture maa_front
 # floorplan
 export PRE_FLOORPLAN_TCL = $(MAA_ROOT)/flow/netlist.tcl
 export REMOVE_ABC_BUFFERS = 1
+# The netlist step shares tie cells among eight loads each (flow/ties.tcl).
+export SKIP_REPAIR_TIE_FANOUT = 1
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 10
@@ -71,3 +73,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finishing
+# Decap cells are left out of the fill, because placed after detailed routing they break the kit's Metal1 rules.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -13,14 +13,22 @@ if { $::env(SYNTH_HIERARCHICAL) } {
     setattr -mod -set keep_hierarchy 1 "$module\$*"
   }
 }
-synth -top $::env(DESIGN_NAME) -flatten -run :fine
+# Booth-encoded multipliers
+set coarse_args {}
+if { [env_var_equals MAA_SYNTH_BOOTH 1] } {
+  lappend coarse_args -booth
+}
+synth -top $::env(DESIGN_NAME) -flatten {*}$coarse_args -run :fine
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
-synth -top $::env(DESIGN_NAME) -run fine: \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set fine_args {}
+if { ![env_var_equals MAA_SYNTH_RIPPLE 1] } {
+  lappend fine_args -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+}
+synth -top $::env(DESIGN_NAME) -run fine: {*}$fine_args
 
 chformal -remove
 delete t:\$print

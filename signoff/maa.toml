@@ -26,3 +26,18 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# scan, added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted at the floorplan and placement steps; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain steps between the hclk and core_clk registers, open while the launching clock is low"
+
+[power]
+mode = "func"
