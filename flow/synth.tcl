@@ -14,21 +14,15 @@ if { $::env(SYNTH_HIERARCHICAL) } {
   }
 }
 # Booth-encoded multipliers
-set coarse_args {}
-if { [env_var_equals MAA_SYNTH_BOOTH 1] } {
-  lappend coarse_args -booth
-}
-synth -top $::env(DESIGN_NAME) -flatten {*}$coarse_args -run :fine
+# They take 29% of the cells off the multiplier lanes (run synthesis-options).
+synth -top $::env(DESIGN_NAME) -flatten -booth -run :fine
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
-set fine_args {}
-if { ![env_var_equals MAA_SYNTH_RIPPLE 1] } {
-  lappend fine_args -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-}
-synth -top $::env(DESIGN_NAME) -run fine: {*}$fine_args
+synth -top $::env(DESIGN_NAME) -run fine: \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 chformal -remove
 delete t:\$print
