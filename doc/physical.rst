@@ -274,21 +274,25 @@ with the resizer's single-net repair.
 After placement ``scan_en`` is a tree of 2,672 buffers with a worst slew of
 1.00 ns at its loads, against the 1.2 ns limit.
 
-The stitcher puts the ``hclk`` flops into one chain but adds no lockup latch
-where that chain changes clock.
-The same hook therefore walks every chain from ``scan_in`` to ``scan_out``,
-finds the clock port behind each flop through the clock gates, and puts a
-``sg13g2_dllrq_1`` latch wherever two neighbours run on different ports
-(``flow/scan_lib.tcl`` has the walk).
-The latch is open while the launching flop's clock is low, so the data it
-passes on changes only after the launching edge has reached the other tree,
-and its reset pin has a tie cell of its own.
-On the trial netlist the ``hclk`` flops sat in the middle of chain 0, which
-took two latches (``scan_lockup_0`` from ``core_clk`` to ``hclk`` and
-``scan_lockup_1`` back).
-The hook stops the flow if a chain ends on the first stage of a
-synchronizer, because the crossing check would then see the scan output as a
-second reader of that stage.
+The stitcher orders each chain by place and mixes clocks in it, so the
+``hclk`` flops of the bus side end up spread through one chain, and it adds no
+lockup latch.
+The same hook therefore walks every chain from ``scan_in`` to ``scan_out``
+(``flow/scan_lib.tcl``), finds the clock port behind each flop through the
+clock gates, moves the ``hclk`` flops of a mixed chain to its start in their
+order, stitches that chain again, and puts one ``sg13g2_dllrq_1`` latch
+between the last ``hclk`` flop and the first ``core_clk`` flop.
+The latch is open while ``hclk`` is low, so the data it passes on changes only
+after the launching edge has reached the other tree, and its reset pin has a
+tie cell of its own.
+On the trial netlist the 101 ``hclk`` flops had been spread over chain 0 with
+four changes of clock, and now lead it with one.
+The last ``hclk`` flop must not be a synchronizer's first stage, because the
+crossing check would then see the latch as a second reader of that stage (it
+failed so when the latch followed ``u_regs.u_request_sync.meta``), and no
+chain may end on such a stage either.
+The hook moves such a flop to the front of its group and stops the flow on
+the second case.
 
 Constraints
 -----------

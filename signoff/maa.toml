@@ -41,3 +41,46 @@ reason = "lockup latches where a scan chain steps between the hclk and core_clk 
 
 [power]
 mode = "func"
+
+# register map bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "no register of the map holds these bits; unused bits read as 0 (interface, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register is wider than 26 bits, and a sequential transfer is served like a non-sequential one, so only htrans[1] marks a transfer"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "core reset, asserted asynchronously and released through two core_clk flops, and through two hclk flops to the bus side's core-ready flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "asynchronous pin, two-flop synchronizer into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bus_req"]
+reason = "four-phase bus request, two core_clk flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.bus_ack"]
+reason = "four-phase core acknowledge, two hclk flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bus_wdata", "u_ahb.bus_addr", "u_ahb.bus_write"]
+reason = "loaded with the rise of the bus request and held until the acknowledge is seen; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_rdata", "u_regs.bus_error"]
+reason = "loaded with the rise of the acknowledge and held until the next request; the bus side takes them on the synchronized acknowledge"
