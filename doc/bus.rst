@@ -386,23 +386,46 @@ Wrappers
 Size and timing
 ---------------
 
-A plain yosys mapping of each unit alone to the slow library, without clock
-gates, gives 247 cells (110 flip-flops) for ``maa_ahb`` and 6,949 cells
-(1,839 flip-flops) for ``maa_regs``.
+In the flow's synthesis with every unit kept, ``maa_ahb`` takes 177 cells
+(110 flip-flops) and ``maa_regs`` 5,960 cells (1,839 flip-flops), ABC buffers
+left out.
 The address phase register (13 flip-flops) and the flag settling chain (3)
 are what a transfer on the first edge after a bus reset costs.
-The tables hold 1,704 bits, of which 723 reset to 1, and the kit's reset-only
-flip-flop needs an inverter pair for each of those.
-Most of the remaining logic is the per-bit write enable, which becomes a clock
-gate per bank in the real flow, and the read multiplexer over 102 table
-words.
+
+Most of ``maa_regs`` is its tables, and we cannot bring it near the 1,900
+cells of the plan while the tables stay as specified.
+They hold 1,712 bits (``TSC`` 208, ``FILTER`` 128, ``ISI`` 320, ``PULSE0``
+656 and ``PULSE1`` 400), and these must be flip-flops, because the front end,
+sync, detector and fit read their tables in parallel and the ten macros are
+all in use.
+Each table word has its own clock gate, so a write costs no multiplexer in
+front of the flip-flops.
+The read multiplexer over the 107 table words is the largest block of logic.
+Each word is gated by the product of two one-of-eight decodes of the index,
+and the gated words are ORed, which the flow's ABC script maps at about 1.7
+cells per table bit (about 2,900 cells).
+The kit's reset-only flip-flop also needs an inverter behind most of the 723
+table bits that reset to 1.
+
+.. list-table:: ``maa_regs`` in the flow's synthesis
+   :header-rows: 1
+
+   * - version
+     - cells
+     - flip-flops
+   * - index multiplexer per table, ISI index computed as 5m + k
+     - 6,564
+     - 1,839
+   * - decoded AND-OR read, ISI addressed as m and k
+     - 5,960
+     - 1,839
 
 The decode is registered because the word index fans out to the whole read
 multiplexer and to every table enable.
 Placed alone with OpenROAD and repaired for the kit's fanout limit of 8, with
 ideal clocks and 300 ps uncertainty, ``maa_regs`` closed at the slow corner
 with 0.56 ns of setup slack, measured before its table writes were rewritten
-as fixed slices.
+as fixed slices and before the read multiplexer took its present form.
 The worst path runs from the registered index through the table write enable.
 These figures are estimates until the flow's own synthesis and placement.
 

@@ -39,15 +39,15 @@ Each ring keeps the counters below.
    * - write address
      - 10
      - 0
-     - address of the next sample, incremented by every write and wrapping at 1,024
-   * - fill count
+     - address of the next sample, incremented by every write and wrapping at 1,024, held at 0 while ``mem_hold`` is high
+   * - full flag
+     - 1
+     - 0
+     - set by the 665th write since the last core reset or BIST, cleared while ``mem_hold`` is high
+   * - snapshot
      - 10
      - 0
-     - samples written since the last core reset or BIST, saturating at 688, held at 0 while ``mem_hold`` is high
-   * - window start
-     - 10
-     - 0
-     - write address in the cycle of the last ``accept`` (the snapshot) minus 665, the ring address of window word 0
+     - write address in the cycle of the last ``accept``
    * - words after
      - 5
      - 0
@@ -55,10 +55,15 @@ Each ring keeps the counters below.
    * - window flag
      - 1
      - 0
-     - fill count at the last strobe was 665 or more, output as ``window_ok[c]``
+     - the ring held 665 samples or more at the last strobe, output as ``window_ok[c]``
+
+Because the write address starts from 0 after a reset and after the BIST
+hold, it also counts the samples written until the window is full.
+The 665th write is the one made while the address is 664, and it sets the
+full flag, so we need no separate fill counter.
 
 The registered ``dc_slot`` is passed to the sequencer as ``slot_pulse``.
-In that cycle every ring's window flag is set from its fill count, the sample
+In that cycle every ring's window flag is set from its full flag, the sample
 of the same cycle included.
 The sequencer answers with ``accept`` one cycle later, and in the accept
 cycle every ring's snapshot is taken from its write address.
@@ -84,8 +89,7 @@ Read port
 
 The front end asks for word j (0 to 687) of carrier c's window with
 ``rd_en``, ``rd_carrier`` and ``rd_index`` in cycle t.
-The ring address is (snapshot - 665 + j) mod 1,024, which is the window start
-plus j.
+The ring address is (snapshot - 665 + j) mod 1,024.
 It is computed in cycle t and goes to port B of that ring's wrapper, so the
 word is in the wrapper's read register in cycle t + 3.
 The capture unit delays the ring select by three registers and drives
@@ -425,7 +429,8 @@ mismatch in the march and drain phases sets the macro's bit in ``fail_map``.
 burst 0 and 1, reference, survivor 0 and 1, trace.
 
 While ``mem_hold`` is high, every functional request to a macro is dropped,
-samples included, and capture holds every fill count at 0.
+samples included, and capture holds every write address at 0 and clears the
+full flags.
 After a pass each carrier therefore needs 665 new samples before its window
 is valid again, and the first strobe after BIST reports ``NO_WINDOW``.
 A strobe during BIST is ignored and counted in ``MISSED``.
@@ -497,64 +502,87 @@ it is read.
 Size and timing
 ---------------
 
-Each unit was synthesized on its own with Yosys and ABC on the slow
-library, with clock gates inferred on banks of four bits or more as in the
-block's synthesis, and without scan or wires.
-Its setup slack was taken with OpenSTA at 9.615 ns and 300 ps of
-uncertainty, on a netlist without clock gates, whose load-enable
-multiplexers make it slightly slower.
-The figures are estimates until the block's own synthesis and placement.
+The cell counts below come from the flow's synthesis with every unit and
+every memory wrapper kept as a module, ABC buffers left out.
+The slacks were taken earlier with OpenSTA at 9.615 ns and 300 ps of
+uncertainty, on each unit synthesized alone without clock gates, whose
+load-enable multiplexers make it slightly slower.
+They are estimates until the block's own placement.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - cells
+     - flip-flops
      - planned
      - worst setup slack
      - worst path
    * - ``maa_capture`` with its four ring wrappers
-     - 1,357
+     - 1,476
+     - 584
      - 1,300
      - 1.55 ns
      - ring read data into the wrapper's read register
    * - ``maa_sequencer``
-     - 550
+     - 762
+     - 158
      - 500
      - 6.0 ns
      - carrier configuration select into the stage registers
    * - ``maa_result`` with the trace wrapper
-     - 584
+     - 791
+     - 163
      - 500
      - 3.6 ns
      - FIFO read data into the wrapper's read register
    * - ``maa_mbist``
-     - 234
+     - 293
+     - 54
      - 1,000
      - 6.2 ns
      - address end and element decode
    * - ``maa_sram_2p_1024x32``
-     - 150
+     - 188
+     - 107
      -
      - 1.55 ns
      - read data, 7.41 ns from the macro clock
    * - ``maa_sram_1p_512x64``
-     - 238
+     - 299
+     - 159
      -
      - 2.5 ns
      - read data
    * - ``maa_sram_1p_256x48``
-     - 187
+     - 231
+     - 125
      -
      - 3.7 ns
      - read data
    * - ``maa_sram_2p_256x32``
-     - 144
+     - 182
+     - 101
      -
      - 3.7 ns
      - read data
 
-The ten wrappers together come to about 1,830 cells, most of them the
+Capture's own logic is 724 cells.
+We dropped its fill counters, because the write address already counts the
+samples until the window is full, and we keep the raw snapshot, so that one
+subtraction in the read address replaces four at the snapshot (934 cells
+before).
+What remains is mostly the ring write addresses, snapshots and "words after"
+counters (156 flip-flops) and the AND-OR of the four 32-bit ring outputs.
+In the sequencer, the four saturating 13-bit burst cycle counters take 266
+cells, and the rest of the unit is about 495.
+Keeping one start time per carrier parity and subtracting at the record's
+end came out 27 cells larger, so the counters stay.
+The result unit selects its summary word through fixed slices and a decoded
+select, which the flow maps to 609 cells against 699 for a variable
+part-select, and that select over 240 summary bits is most of what is left.
+
+The ten wrappers together come to 2,293 cells, most of them the
 address, write data and read data registers that the macro timing asks for,
 against 300 planned for all wrappers.
 The read data registers must be placed beside their macro, because the
@@ -581,7 +609,7 @@ with an unknown forced onto ``window_ok`` for two cycles.
      - a clean pass over the ten wrappers takes 10,252 cycles with no fail, a stuck-at-1 bit in survivor 0 and a stuck-at-0 bit in ring 2 give ``fail_map`` 0010000100, starts are refused while ``run`` or ``busy`` is 1, a reset mid-pass stops it, and no macro is accessed within two cycles of a ``BIST_EN`` change while the functional ports are kept busy
      - ``mem_hold`` cut off from the wrappers
    * - ``maa_capture_tb``
-     - window flags before and after a ring lap, a strobe together with a sample, every word of the windows read back at three cycles while samples keep arriving, an ignored strobe, fill counts after BIST hold and after reset
+     - window flags before and after a ring lap, a strobe together with a sample, every word of the windows read back at three cycles while samples keep arriving, an ignored strobe, window flags after BIST hold and after reset
      - expected window shifted by one word
    * - ``maa_sequencer_tb``
      - with stand-in stages: four ``OK`` records, ``DISABLED``, ``NO_WINDOW`` and ``NO_SYNC``, a ``TIMEOUT`` abort, the datapath owner in every stage, stage inputs stable, no gap inside a record, ``busy`` and ``BURST_CYCLES``, strobes while busy, stopped or in BIST, a strobe with the last record word and one a cycle later, ``MISSED`` clear meeting a strobe, and a reset during a record

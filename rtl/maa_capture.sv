@@ -1,8 +1,9 @@
 // Sample capture into the four carrier rings.
 // Every valid sample is written to its carrier's ring at that ring's write
-// address, and each ring counts the words written since reset or BIST. An
-// accepted strobe takes the snapshot of the write addresses, and the front
-// end then reads window word j of a carrier at snapshot - 665 + j.
+// address. The address starts from 0 after reset and BIST, so it also counts
+// the words written until the ring holds a full window. An accepted strobe
+// takes the snapshot of the write addresses, and the front end then reads
+// window word j of a carrier at snapshot - 665 + j.
 module maa_capture (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,7 +31,6 @@ module maa_capture (
 );
 
   localparam logic [9:0] WORDS_BEFORE = 10'd665;
-  localparam logic [9:0] FILL_FULL    = 10'd688;
   localparam logic [4:0] WORDS_AFTER  = 5'd23;
 
   // pin registers
@@ -56,42 +56,44 @@ module maa_capture (
   // per-ring write side
   logic [3:0]  ring_write;
   logic [9:0]  write_address [4];
-  logic [9:0]  fill_count [4];
-  logic [9:0]  window_start [4];
+  logic [3:0]  ring_full;
+  logic [3:0]  filling_last;
+  logic [9:0]  snapshot [4];
   logic [4:0]  words_after [4];
 
   for (genvar c = 0; c < 4; c++) begin : g_ring_write
     assign ring_write[c] = sample_valid && sample_carrier == c;
 
+    // The 665th word since reset or BIST completes the window.
+    assign filling_last[c] = ring_write[c] && write_address[c] == WORDS_BEFORE - 10'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_address[c] <= '0;
-        fill_count[c]    <= '0;
-        window_start[c]  <= '0;
+        ring_full[c]     <= 1'b0;
+        snapshot[c]      <= '0;
         words_after[c]   <= '0;
         window_ok[c]     <= 1'b0;
       end else begin
-        if (ring_write[c]) begin
-          write_address[c] <= write_address[c] + 10'd1;
-        end
-
-        // Hold the count at zero for the whole BIST hold, because BIST
-        // overwrites every word of the ring.
+        // BIST overwrites every word of the ring, so the count starts again after its hold.
         if (mem_hold) begin
-          fill_count[c] <= '0;
-        end else if (ring_write[c] && fill_count[c] != FILL_FULL) begin
-          fill_count[c] <= fill_count[c] + 10'd1;
+          write_address[c] <= '0;
+          ring_full[c]     <= 1'b0;
+        end else if (ring_write[c]) begin
+          write_address[c] <= write_address[c] + 10'd1;
+          if (filling_last[c]) begin
+            ring_full[c] <= 1'b1;
+          end
         end
 
         // The sample written in the strobe's own cycle counts as before it.
         if (slot_pulse) begin
-          window_ok[c] <= (fill_count[c] + {9'd0, ring_write[c]}) >= WORDS_BEFORE;
+          window_ok[c] <= ring_full[c] | filling_last[c];
         end
 
-        // We keep snapshot - 665 rather than the snapshot, to save an adder in the read path.
         if (accept) begin
-          window_start[c] <= write_address[c] - WORDS_BEFORE;
-          words_after[c]  <= {4'd0, ring_write[c]};
+          snapshot[c]    <= write_address[c];
+          words_after[c] <= {4'd0, ring_write[c]};
         end else if (ring_write[c] && words_after[c] != WORDS_AFTER) begin
           words_after[c] <= words_after[c] + 5'd1;
         end
@@ -105,7 +107,7 @@ module maa_capture (
   logic [9:0] read_address;
   logic [3:0] ring_read;
 
-  assign read_address = window_start[rd_carrier] + rd_index;
+  assign read_address = snapshot[rd_carrier] + (rd_index - WORDS_BEFORE);
 
   for (genvar c = 0; c < 4; c++) begin : g_ring_read
     assign ring_read[c] = rd_en && rd_carrier == c;

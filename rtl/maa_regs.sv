@@ -66,7 +66,6 @@ module maa_regs (
   logic        select_missed;
   logic        select_bist_map;
   logic        select_window;
-  logic [4:0]  isi_index;
   logic        writable;
   logic        table_access;
   logic        error;
@@ -166,7 +165,6 @@ module maa_regs (
   assign select_isi      = aligned && (word[9:5] == 5'd2) && (word[2:0] < 3'd5);
   assign select_pulse0   = aligned && (word[9:6] == 4'd4) && (word[5:0] < 6'd41);
   assign select_pulse1   = aligned && (word[9:6] == 4'd5) && (word[5:0] < 6'd25);
-  assign isi_index       = {1'b0, word[4:3], 2'b00} + {3'b000, word[4:3]} + {2'b00, word[2:0]};
 
   // Access rules
   assign table_access = select_tsc | select_filter | select_isi | select_pulse0 | select_pulse1;
@@ -192,7 +190,7 @@ module maa_regs (
       hit_isi      <= select_isi;
       hit_pulse0   <= select_pulse0;
       hit_pulse1   <= select_pulse1;
-      index        <= select_isi ? {1'b0, isi_index} : word[5:0];
+      index        <= word[5:0];
       refused      <= error;
     end
   end
@@ -202,7 +200,7 @@ module maa_regs (
   // part-select write of this unit wrongly and the netlist then lost carrier configuration writes.
   logic [25:0] tsc_word       [8];
   logic [15:0] filter_word    [8];
-  logic [15:0] isi_word       [20];
+  logic [15:0] isi_word       [4][5];
   logic [15:0] pulse_c0_word  [41];
   logic [15:0] pulse_c1_word  [25];
   logic [6:0]  config_word    [4];
@@ -218,8 +216,10 @@ module maa_regs (
     assign filter_word[t] = filter_table[16*t +: 16];
   end
 
-  for (genvar k = 0; k < 20; k++) begin : g_isi_view
-    assign isi_word[k] = isi_table[16*k +: 16];
+  for (genvar m = 0; m < 4; m++) begin : g_isi_view
+    for (genvar k = 0; k < 5; k++) begin : g_term
+      assign isi_word[m][k] = isi_table[16*(5*m + k) +: 16];
+    end
   end
 
   for (genvar q = 0; q < 41; q++) begin : g_pulse0_view
@@ -231,7 +231,44 @@ module maa_regs (
   end
 
   // Read multiplexer
-  // The selects are one-hot, so the terms are simply ORed.
+  // Each table word is gated by the product of two one-of-eight decodes of the index, and the gated
+  // words are ORed. Yosys would build an index multiplexer over the tables that maps to 10% more cells.
+  logic [7:0]  low_select;
+  logic [7:0]  high_select;
+  logic [25:0] tsc_read;
+  logic [15:0] filter_read;
+  logic [15:0] isi_read;
+  logic [15:0] pulse0_read;
+  logic [15:0] pulse1_read;
+
+  for (genvar i = 0; i < 8; i++) begin : g_index_decode
+    assign low_select[i]  = index[2:0] == 3'(i);
+    assign high_select[i] = index[5:3] == 3'(i);
+  end
+
+  always_comb begin
+    tsc_read    = '0;
+    filter_read = '0;
+    isi_read    = '0;
+    pulse0_read = '0;
+    pulse1_read = '0;
+    for (int t = 0; t < 8; t++) begin
+      tsc_read    = tsc_read | (tsc_word[t] & {26{low_select[t]}});
+      filter_read = filter_read | (filter_word[t] & {16{low_select[t]}});
+    end
+    for (int m = 0; m < 4; m++) begin
+      for (int k = 0; k < 5; k++) begin
+        isi_read = isi_read | (isi_word[m][k] & {16{low_select[k] & high_select[m]}});
+      end
+    end
+    for (int q = 0; q < 41; q++) begin
+      pulse0_read = pulse0_read | (pulse_c0_word[q] & {16{low_select[q % 8] & high_select[q / 8]}});
+    end
+    for (int q = 0; q < 25; q++) begin
+      pulse1_read = pulse1_read | (pulse_c1_word[q] & {16{low_select[q % 8] & high_select[q / 8]}});
+    end
+  end
+
   assign read_data = ({32{hit_id}} & BLOCK_ID)
                    | ({32{hit_ctrl}} & {31'd0, run})
                    | ({32{hit_status}} & {28'd0, bist_fail, bist_done, bist_running, busy})
@@ -240,11 +277,11 @@ module maa_regs (
                    | ({32{hit_window}} & {28'd0, window})
                    | ({32{hit_config}} & {25'd0, config_word[index[1:0]]})
                    | ({32{hit_cycles}} & {19'd0, cycles_word[index[1:0]]})
-                   | ({32{hit_tsc}} & {6'd0, tsc_word[index[2:0]]})
-                   | ({32{hit_filter}} & {16'd0, filter_word[index[2:0]]})
-                   | ({32{hit_isi}} & {16'd0, isi_word[index[4:0]]})
-                   | ({32{hit_pulse0}} & {16'd0, pulse_c0_word[index]})
-                   | ({32{hit_pulse1}} & {16'd0, pulse_c1_word[index[4:0]]});
+                   | ({32{hit_tsc}} & {6'd0, tsc_read})
+                   | ({32{hit_filter}} & {16'd0, filter_read})
+                   | ({32{hit_isi}} & {16'd0, isi_read})
+                   | ({32{hit_pulse0}} & {16'd0, pulse0_read})
+                   | ({32{hit_pulse1}} & {16'd0, pulse1_read});
 
   // Read data, held until the next request
   always_ff @(posedge clk) begin
@@ -297,9 +334,11 @@ module maa_regs (
           filter_table[16*k +: 16] <= write_data[15:0];
         end
       end
-      for (int k = 0; k < 20; k++) begin
-        if (store && hit_isi && index[4:0] == 5'(k)) begin
-          isi_table[16*k +: 16] <= write_data[15:0];
+      for (int m = 0; m < 4; m++) begin
+        for (int k = 0; k < 5; k++) begin
+          if (store && hit_isi && index[4:3] == 2'(m) && index[2:0] == 3'(k)) begin
+            isi_table[16*(5*m + k) +: 16] <= write_data[15:0];
+          end
         end
       end
       for (int q = 0; q < 41; q++) begin

@@ -117,12 +117,25 @@ module maa_result (
   );
 
   // next word
+  // The summary words go through fixed slices and a decoded select, because the flow maps a variable
+  // part-select of the 240-bit bus to about 90 more cells.
   logic [31:0] next_word;
   logic [2:0]  summary_index;
+  logic [29:0] summary_word [8];
   logic [29:0] summary_field;
 
   assign summary_index = 3'(word_index - 9'd1);
-  assign summary_field = send_ok ? summary[30*summary_index +: 30] : 30'd0;
+
+  for (genvar i = 0; i < 8; i++) begin : g_summary_view
+    assign summary_word[i] = summary[30*i +: 30];
+  end
+
+  always_comb begin
+    summary_field = '0;
+    for (int i = 0; i < 8; i++) begin
+      summary_field = summary_field | (summary_word[i] & {30{send_ok && summary_index == 3'(i)}});
+    end
+  end
 
   always_comb begin
     if (start) begin

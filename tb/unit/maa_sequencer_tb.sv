@@ -30,6 +30,7 @@ module maa_sequencer_tb;
   logic [7:0]  carrier_modulation = 8'b11_10_01_00;
   logic [11:0] carrier_tsc = 12'o7531;
   logic [3:0]  window_ok = 4'hf;
+  logic [19:0] after_snapshot;
   logic        missed_clear = 1'b0;
 
   // sequencer outputs
@@ -80,6 +81,7 @@ module maa_sequencer_tb;
     .carrier_modulation (carrier_modulation),
     .carrier_tsc        (carrier_tsc),
     .window_ok          (window_ok),
+    .after_snapshot     (after_snapshot),
     .accept             (accept),
     .busy               (busy),
     .missed_slots       (missed_slots),
@@ -150,6 +152,11 @@ module maa_sequencer_tb;
   int         last_word_cycle [4];
   logic [29:0] trace_written [4][148];
   logic [29:0] summary_sent [4][8];
+
+  // Capture stand-in: a stuck carrier never gets a sample after the snapshot, the others have all 23.
+  for (genvar k = 0; k < 4; k++) begin : g_after
+    assign after_snapshot[5*k +: 5] = stuck[k] ? 5'd0 : 5'd23;
+  end
 
   // front end stand-in
   logic       frontend_busy = 1'b0;
