@@ -568,10 +568,11 @@ They are estimates until the block's own placement.
      - read data
 
 Capture's own logic is 724 cells.
-We dropped its fill counters, because the write address already counts the
-samples until the window is full, and we keep the raw snapshot, so that one
-subtraction in the read address replaces four at the snapshot (934 cells
-before).
+It needs no fill counter, because the write address already counts the
+samples until the window is full, and it keeps the raw snapshot, so that one
+subtraction in the read address serves all four rings.
+With a fill counter and the window start subtracted at the snapshot it was
+934 cells.
 What remains is mostly the ring write addresses, snapshots and "words after"
 counters (156 flip-flops) and the AND-OR of the four 32-bit ring outputs.
 In the sequencer, the four saturating 13-bit burst cycle counters take 266
