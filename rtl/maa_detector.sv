@@ -603,32 +603,26 @@ module maa_detector #(
   logic [3:0]         sliced_code_q [WIDTH][2];
 
   for (genvar q = 0; q < WIDTH; q++) begin : g_slice
-    for (genvar p = 0; p < 2; p++) begin : g_subset
-      logic [4:0] index;
-      logic [3:0] code_i;
-      logic [3:0] code_q;
+    logic [9:0] index;
+    logic [7:0] code_i;
+    logic [7:0] code_q;
 
-      maa_slicer u_slicer (
-        .modulation(kind),
-        .subset    (p[0]),
-        .sample_i  (cancelled_i[q]),
-        .sample_q  (cancelled_q[q]),
-        .index     (index),
-        .code_i    (code_i),
-        .code_q    (code_q)
-      );
-
-      always_ff @(posedge clk) begin
-        if (stage == TRELLIS) begin
-          sliced_index[q][p] <= index;
-          sliced_code_i[q][p] <= code_i;
-          sliced_code_q[q][p] <= code_q;
-        end
-      end
-    end
+    maa_slicer u_slicer (
+      .modulation(kind),
+      .sample_i  (cancelled_i[q]),
+      .sample_q  (cancelled_q[q]),
+      .index     (index),
+      .code_i    (code_i),
+      .code_q    (code_q)
+    );
 
     always_ff @(posedge clk) begin
       if (stage == TRELLIS) begin
+        for (int p = 0; p < 2; p++) begin
+          sliced_index[q][p] <= index[5*p +: 5];
+          sliced_code_i[q][p] <= code_i[4*p +: 4];
+          sliced_code_q[q][p] <= code_q[4*p +: 4];
+        end
         sliced_sample_i[q] <= cancelled_i[q];
         sliced_sample_q[q] <= cancelled_q[q];
       end
@@ -735,11 +729,10 @@ module maa_detector #(
     state_of = g * (NUM_ACS / 2) + (a >> 1) + 8 * (a & 1);
   endfunction
 
-  // Results of earlier groups wait here, because the later groups still need
-  // the old metrics of states that those results replace.
-  logic [METRIC_W-1:0] held_metric [16];
-  logic [23:0]         held_survivor [16];
-  logic [5:0]          held_decision [16];
+  // The first group's results for states 8 to 11 wait here, because the
+  // second group still reads the old metrics and survivors of those states.
+  logic [METRIC_W-1:0] held_metric [NUM_ACS / 2];
+  logic [23:0]         held_survivor [NUM_ACS / 2];
 
   logic last_step;
   logic end_of_step;
@@ -748,13 +741,10 @@ module maa_detector #(
   assign end_of_step = (stage == TRELLIS) && (cycle == 3'(LAST_CYCLE));
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS - 1; g++) begin
-      if (acs_fire && group == 3'(g)) begin
-        for (int a = 0; a < NUM_ACS; a++) begin
-          held_metric[state_of(a, g)] <= acs_metric[a];
-          held_survivor[state_of(a, g)] <= new_survivor(a, g, acs_select[a]);
-          held_decision[state_of(a, g)] <= new_decision(a, acs_select[a]);
-        end
+    if (GROUPS > 1 && acs_fire && group == 3'd0) begin
+      for (int a = 1; a < NUM_ACS; a += 2) begin
+        held_metric[a >> 1] <= acs_metric[a];
+        held_survivor[a >> 1] <= new_survivor(a, 0, acs_select[a]);
       end
     end
   end
@@ -767,18 +757,23 @@ module maa_detector #(
           survivor[s][6*k +: 6] <= {1'b1, 4'd0, half ? training[k] : training[25-k]};
         end
       end
-    end else if (end_of_step) begin
-      for (int g = 0; g < GROUPS - 1; g++) begin
-        for (int a = 0; a < NUM_ACS; a++) begin
-          metric[state_of(a, g)] <= held_metric[state_of(a, g)];
-          survivor[state_of(a, g)] <= held_survivor[state_of(a, g)];
-          decision_word[6*state_of(a, g) +: 6] <= held_decision[state_of(a, g)];
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (acs_fire && group == 3'(g)) begin
+          for (int a = 0; a < NUM_ACS; a++) begin
+            decision_word[6*state_of(a, g) +: 6] <= new_decision(a, acs_select[a]);
+            if (g == GROUPS - 1 || a % 2 == 0) begin
+              metric[state_of(a, g)] <= acs_metric[a];
+              survivor[state_of(a, g)] <= new_survivor(a, g, acs_select[a]);
+            end
+          end
         end
       end
-      for (int a = 0; a < NUM_ACS; a++) begin
-        metric[state_of(a, GROUPS - 1)] <= acs_metric[a];
-        survivor[state_of(a, GROUPS - 1)] <= new_survivor(a, GROUPS - 1, acs_select[a]);
-        decision_word[6*state_of(a, GROUPS - 1) +: 6] <= new_decision(a, acs_select[a]);
+      if (GROUPS > 1 && end_of_step) begin
+        for (int a = 1; a < NUM_ACS; a += 2) begin
+          metric[state_of(a, 0)] <= held_metric[a >> 1];
+          survivor[state_of(a, 0)] <= held_survivor[a >> 1];
+        end
       end
     end
   end
