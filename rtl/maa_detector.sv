@@ -37,10 +37,10 @@ module maa_detector #(
 
   localparam int STEPS = 61;
   localparam int METRIC_W = 20;
-  localparam int WIDTH = NUM_ACS / 2;
+  localparam int WIDTH = NUM_ACS / 4;
   localparam int GROUPS = 16 / NUM_ACS;
-  localparam int BATCHES = 2 * GROUPS;
-  localparam int LAST_CYCLE = 2 * GROUPS + 3;
+  localparam int BATCHES = 16 / WIDTH;
+  localparam int FRAME = 2 * BATCHES;
 
   localparam logic [1:0] OP_HOLD = 2'd0;
   localparam logic [1:0] OP_LOAD = 2'd1;
@@ -185,13 +185,6 @@ module maa_detector #(
         end
       end
 
-      if (setup_count == 6'd5) begin
-        angle_first <= mac_acc[40*5 +: 21];
-      end
-      if (setup_count == 6'd7) begin
-        angle_second <= mac_acc[40*5 +: 21];
-      end
-
       if (setup_count == 6'd9) begin
         energy_high <= mac_acc[15 +: 16];
       end
@@ -227,6 +220,7 @@ module maa_detector #(
   logic [23:0] event_line;
   logic [6:0]  rotate_symbol;
   logic [20:0] rotate_angle;
+  logic [20:0] angle_step;
   logic [6:0]  write_symbol;
 
   logic signed [15:0] filtered_i;
@@ -238,9 +232,9 @@ module maa_detector #(
   logic signed [10:0] prepared_i;
   logic signed [10:0] prepared_q;
 
-  // processing order: symbols 60 down to 0, then 87 up to 147
+  // processing order alternates between the halves: 60, 87, 59, 88 and so on
   function automatic logic [7:0] symbol_of(input logic [6:0] k);
-    symbol_of = (k <= 7'd60) ? 8'd60 - 8'(k) : 8'(k) + 8'd26;
+    symbol_of = k[0] ? 8'd87 + 8'(k[6:1]) : 8'd60 - 8'(k[6:1]);
   endfunction
 
   // sample and symbol store address in spare survivor words
@@ -373,16 +367,23 @@ module maa_detector #(
     end
   end
 
+  // each half keeps its own running angle
+  assign rotate_angle = rotate_symbol[0] ? angle_second : angle_first;
+  assign angle_step = 21'($signed({sync_freq, 1'b0}));
+
   always_ff @(posedge clk) begin
     if (stage == SETUP) begin
-      rotate_angle <= angle_first;
+      if (setup_count == 6'd5) begin
+        angle_first <= mac_acc[40*5 +: 21];
+      end
+      if (setup_count == 6'd7) begin
+        angle_second <= mac_acc[40*5 +: 21];
+      end
     end else if (event_line[9]) begin
-      if (rotate_symbol == 7'd60) begin
-        rotate_angle <= angle_second;
-      end else if (rotate_symbol < 7'd60) begin
-        rotate_angle <= rotate_angle - 21'($signed({sync_freq, 1'b0}));
+      if (rotate_symbol[0]) begin
+        angle_second <= angle_second + angle_step;
       end else begin
-        rotate_angle <= rotate_angle + 21'($signed({sync_freq, 1'b0}));
+        angle_first <= angle_first - angle_step;
       end
     end
 
@@ -513,26 +514,48 @@ module maa_detector #(
   // trellis state
   // ------------------------------------------------------------------
 
+  // The two halves run at once, half 2 offset by BATCHES cycles, so that
+  // branch preparation serves one half while the other waits for its ACS.
   logic [5:0]          step;
-  logic [2:0]          cycle;
-  logic [METRIC_W-1:0] metric [16];
-  logic [23:0]         survivor [16];
+  logic [3:0]          cycle;
+  logic [METRIC_W-1:0] metric [2][16];
+  logic [23:0]         survivor [2][16];
   logic [95:0]         decision_word;
-  logic                decision_ready;
-  logic                decision_pending;
-  logic signed [10:0]  sample_i;
-  logic signed [10:0]  sample_q;
-  logic signed [10:0]  next_i;
-  logic signed [10:0]  next_q;
+  logic signed [10:0]  sample_i [2];
+  logic signed [10:0]  sample_q [2];
+  logic [47:0]         survivor_rdata [2];
 
   function automatic logic [7:0] step_symbol(input logic second, input logic [5:0] i);
     step_symbol = second ? 8'd87 + 8'(i) : 8'd60 - 8'(i);
   endfunction
 
+  // frame cycle and frame lag of an event at an offset from a half's step start
+  function automatic int frame_cycle(input int second, input int offset);
+    frame_cycle = (second * BATCHES + offset) % FRAME;
+  endfunction
+
+  function automatic int frame_lag(input int second, input int offset);
+    frame_lag = (second * BATCHES + offset) / FRAME;
+  endfunction
+
+  function automatic logic step_valid(input logic [5:0] frame, input int lag);
+    step_valid = (frame >= 6'(lag)) && (frame < 6'(STEPS + lag));
+  endfunction
+
   // branch preparation: feedback codes of each predecessor's stored symbols,
   // then the cancelled sample one cycle later
+  logic               code_half;
+  logic [3:0]         code_batch;
+  logic               cancel_half;
   logic signed [10:0] cancelled_i [WIDTH];
   logic signed [10:0] cancelled_q [WIDTH];
+
+  assign code_half = (cycle >= 4'(BATCHES));
+  assign code_batch = code_half ? cycle - 4'(BATCHES) : cycle;
+
+  always_ff @(posedge clk) begin
+    cancel_half <= code_half;
+  end
 
   for (genvar q = 0; q < WIDTH; q++) begin : g_cancel
     logic [23:0]        entries;
@@ -545,14 +568,14 @@ module maa_detector #(
     logic signed [12:0] total_i;
     logic signed [12:0] total_q;
 
-    assign entries = survivor[WIDTH * cycle + q];
+    assign entries = survivor[code_half][4'(WIDTH) * code_batch + 4'(q)];
 
     for (genvar k = 0; k < 4; k++) begin : g_distance
       maa_feedback_code #(
         .DISTANCE(k + 1)
       ) u_code (
         .modulation(kind),
-        .half      (half),
+        .half      (code_half),
         .entry     (entries[6*k +: 6]),
         .code_i    (code_i[k]),
         .code_q    (code_q[k])
@@ -584,11 +607,11 @@ module maa_detector #(
     assign pair_i[1] = term_i[2] + term_i[3];
     assign pair_q[0] = term_q[0] + term_q[1];
     assign pair_q[1] = term_q[2] + term_q[3];
-    assign total_i = 13'(sample_i) - pair_i[0] - pair_i[1];
-    assign total_q = 13'(sample_q) - pair_q[0] - pair_q[1];
+    assign total_i = 13'(sample_i[cancel_half]) - pair_i[0] - pair_i[1];
+    assign total_q = 13'(sample_q[cancel_half]) - pair_q[0] - pair_q[1];
 
     always_ff @(posedge clk) begin
-      if (stage == TRELLIS && cycle >= 3'd1 && cycle <= 3'(BATCHES)) begin
+      if (stage == TRELLIS) begin
         cancelled_i[q] <= saturate11(36'(total_i));
         cancelled_q[q] <= saturate11(36'(total_q));
       end
@@ -630,11 +653,11 @@ module maa_detector #(
   end
 
   // branch metrics, kept per batch until their ACS group fires
-  logic signed [17:0] branch [2][WIDTH][2];
-  logic [4:0]         branch_symbol [2][WIDTH][2];
-  logic               slot;
+  logic signed [17:0] branch [4][WIDTH][2];
+  logic [4:0]         branch_symbol [4][WIDTH][2];
+  logic [1:0]         slot;
 
-  assign slot = ~cycle[0];
+  assign slot = 2'(cycle + 4'd1);
 
   for (genvar q = 0; q < WIDTH; q++) begin : g_branch
     logic [35:0] value;
@@ -649,36 +672,59 @@ module maa_detector #(
     );
 
     always_ff @(posedge clk) begin
-      if (stage == TRELLIS && cycle >= 3'd3 && cycle < 3'(BATCHES + 3)) begin
-        for (int p = 0; p < 2; p++) begin
-          branch[slot][q][p] <= value[18*p +: 18];
-          branch_symbol[slot][q][p] <= sliced_index[q][p];
+      for (int t = 0; t < 4; t++) begin
+        if (stage == TRELLIS && slot == 2'(t)) begin
+          for (int p = 0; p < 2; p++) begin
+            branch[t][q][p] <= value[18*p +: 18];
+            branch_symbol[t][q][p] <= sliced_index[q][p];
+          end
         end
       end
     end
   end
 
-  // add, compare, select for one group of states
-  logic [2:0]          group;
-  logic                acs_fire;
+  // A group's last batch reaches the branch registers at offset 4 g + 6 of
+  // its half's step, so the group fires at 4 g + 7, with the old metrics of
+  // its predecessors picked in the cycle before.
+  logic acs_fire;
+  logic acs_half;
+  logic acs_group;
+  logic pair_load;
+  logic load_half;
+  logic load_group;
+
+  always_comb begin
+    acs_fire = 1'b0;
+    acs_half = 1'b0;
+    acs_group = 1'b0;
+    pair_load = 1'b0;
+    load_half = 1'b0;
+    load_group = 1'b0;
+    for (int h = 0; h < 2; h++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (cycle == 4'(frame_cycle(h, 4 * g + 7))) begin
+          acs_fire = (stage == TRELLIS) && step_valid(step, frame_lag(h, 4 * g + 7));
+          acs_half = h[0];
+          acs_group = g[0];
+        end
+        if (cycle == 4'(frame_cycle(h, 4 * g + 6))) begin
+          pair_load = (stage == TRELLIS);
+          load_half = h[0];
+          load_group = g[0];
+        end
+      end
+    end
+  end
+
   logic [METRIC_W-1:0] acs_metric [NUM_ACS];
   logic                acs_select [NUM_ACS];
-
-  assign group = 3'((cycle - 3'd5) >> 1);
-  assign acs_fire = (stage == TRELLIS) && (cycle >= 3'd5) && cycle[0];
-
-  // The old metrics of a group are picked one cycle ahead, so that the ACS
-  // path starts at a register.
   logic [METRIC_W-1:0] pair_metric [NUM_ACS / 2][2];
-  logic [2:0]          next_group;
-
-  assign next_group = 3'((cycle - 3'd4) >> 1);
 
   always_ff @(posedge clk) begin
-    if (stage == TRELLIS && cycle >= 3'd4 && !cycle[0]) begin
+    if (pair_load) begin
       for (int pair = 0; pair < NUM_ACS / 2; pair++) begin
-        pair_metric[pair][0] <= metric[2 * (int'(next_group) * (NUM_ACS / 2) + pair)];
-        pair_metric[pair][1] <= metric[2 * (int'(next_group) * (NUM_ACS / 2) + pair) + 1];
+        pair_metric[pair][0] <= metric[load_half][2 * (int'(load_group) * (NUM_ACS / 2) + pair)];
+        pair_metric[pair][1] <= metric[load_half][2 * (int'(load_group) * (NUM_ACS / 2) + pair) + 1];
       end
     end
   end
@@ -704,24 +750,22 @@ module maa_detector #(
     );
   end
 
-  // new survivor and decision of ACS a when it works on group g
-  function automatic logic [23:0] new_survivor(input int a, input int g, input logic select);
-    int local_index;
+  // new survivor and decision of ACS a
+  function automatic logic [23:0] new_survivor(input int a, input logic select);
+    int pair;
     logic [4:0] symbol;
-    local_index = a >> 1;
-    symbol = branch_symbol[(2 * local_index + int'(select)) / WIDTH][(2 * local_index + int'(select)) % WIDTH][a & 1];
-    if (select) begin
-      new_survivor = {survivor[2 * (g * (NUM_ACS / 2) + local_index) + 1][17:0], 1'b0, symbol};
-    end else begin
-      new_survivor = {survivor[2 * (g * (NUM_ACS / 2) + local_index)][17:0], 1'b0, symbol};
-    end
+    logic [23:0] previous;
+    pair = a >> 1;
+    symbol = branch_symbol[(2 * pair + int'(select)) / WIDTH][(2 * pair + int'(select)) % WIDTH][a & 1];
+    previous = survivor[acs_half][2 * (int'(acs_group) * (NUM_ACS / 2) + pair) + int'(select)];
+    new_survivor = {previous[17:0], 1'b0, symbol};
   endfunction
 
   function automatic logic [5:0] new_decision(input int a, input logic select);
-    int local_index;
+    int pair;
     logic [4:0] symbol;
-    local_index = a >> 1;
-    symbol = branch_symbol[(2 * local_index + int'(select)) / WIDTH][(2 * local_index + int'(select)) % WIDTH][a & 1];
+    pair = a >> 1;
+    symbol = branch_symbol[(2 * pair + int'(select)) / WIDTH][(2 * pair + int'(select)) % WIDTH][a & 1];
     new_decision = {select, symbol};
   endfunction
 
@@ -734,46 +778,110 @@ module maa_detector #(
   logic [METRIC_W-1:0] held_metric [NUM_ACS / 2];
   logic [23:0]         held_survivor [NUM_ACS / 2];
 
-  logic last_step;
-  logic end_of_step;
-
-  assign last_step = (step == 6'(STEPS - 1));
-  assign end_of_step = (stage == TRELLIS) && (cycle == 3'(LAST_CYCLE));
-
   always_ff @(posedge clk) begin
-    if (GROUPS > 1 && acs_fire && group == 3'd0) begin
+    if (GROUPS > 1 && acs_fire && !acs_group) begin
       for (int a = 1; a < NUM_ACS; a += 2) begin
         held_metric[a >> 1] <= acs_metric[a];
-        held_survivor[a >> 1] <= new_survivor(a, 0, acs_select[a]);
+        held_survivor[a >> 1] <= new_survivor(a, acs_select[a]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage == FETCH) begin
-      for (int s = 0; s < 16; s++) begin
-        metric[s] <= '0;
-        for (int k = 0; k < 4; k++) begin
-          survivor[s][6*k +: 6] <= {1'b1, 4'd0, half ? training[k] : training[25-k]};
+      for (int h = 0; h < 2; h++) begin
+        for (int s = 0; s < 16; s++) begin
+          metric[h][s] <= '0;
+          for (int k = 0; k < 4; k++) begin
+            survivor[h][s][6*k +: 6] <= {1'b1, 4'd0, (h == 1) ? training[k] : training[25-k]};
+          end
         end
       end
-    end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (acs_fire && group == 3'(g)) begin
-          for (int a = 0; a < NUM_ACS; a++) begin
-            decision_word[6*state_of(a, g) +: 6] <= new_decision(a, acs_select[a]);
-            if (g == GROUPS - 1 || a % 2 == 0) begin
-              metric[state_of(a, g)] <= acs_metric[a];
-              survivor[state_of(a, g)] <= new_survivor(a, g, acs_select[a]);
+    end else if (acs_fire) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          if (acs_half == h[0] && acs_group == g[0]) begin
+            for (int a = 0; a < NUM_ACS; a++) begin
+              decision_word[6*state_of(a, g) +: 6] <= new_decision(a, acs_select[a]);
+              if (g == GROUPS - 1 || a % 2 == 0) begin
+                metric[h][state_of(a, g)] <= acs_metric[a];
+                survivor[h][state_of(a, g)] <= new_survivor(a, acs_select[a]);
+              end
+              if (g == GROUPS - 1 && GROUPS > 1 && a % 2 == 1) begin
+                metric[h][state_of(a, 0)] <= held_metric[a >> 1];
+                survivor[h][state_of(a, 0)] <= held_survivor[a >> 1];
+              end
             end
           end
         end
       end
-      if (GROUPS > 1 && end_of_step) begin
-        for (int a = 1; a < NUM_ACS; a += 2) begin
-          metric[state_of(a, 0)] <= held_metric[a >> 1];
-          survivor[state_of(a, 0)] <= held_survivor[a >> 1];
-        end
+    end
+  end
+
+  // Decisions of a half's step go to both memories two cycles after its last
+  // group, before the other half's first group overwrites the word.
+  localparam int WRITE_OFFSET = 4 * (GROUPS - 1) + 9;
+  localparam int END_LAG = (BATCHES + WRITE_OFFSET) / FRAME;
+  localparam int END_CYCLE = (BATCHES + WRITE_OFFSET) % FRAME;
+
+  logic       decision_write;
+  logic       decision_half;
+  logic [5:0] decision_step;
+
+  always_comb begin
+    decision_write = 1'b0;
+    decision_half = 1'b0;
+    decision_step = step;
+    for (int h = 0; h < 2; h++) begin
+      if (cycle == 4'(frame_cycle(h, WRITE_OFFSET))) begin
+        decision_write = (stage == TRELLIS) && step_valid(step, frame_lag(h, WRITE_OFFSET));
+        decision_half = h[0];
+        decision_step = step - 6'(frame_lag(h, WRITE_OFFSET));
+      end
+    end
+  end
+
+  // samples for the trellis: half 1's next one after its last cancel, half 2's
+  // at the frame start
+  logic       sample_read;
+  logic       sample_half;
+  logic [5:0] sample_step;
+  logic [2:0] sample_flight;
+  logic [2:0] sample_flight_half;
+
+  always_comb begin
+    sample_read = 1'b0;
+    sample_half = 1'b0;
+    sample_step = step;
+    if (stage == FETCH) begin
+      sample_read = (cycle == 4'd0);
+      sample_step = '0;
+    end else if (stage == TRELLIS) begin
+      if (cycle == 4'(BATCHES)) begin
+        sample_read = (step < 6'(STEPS - 1));
+        sample_step = step + 6'd1;
+      end
+      if (cycle == 4'd0) begin
+        sample_read = (step < 6'(STEPS));
+        sample_half = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_flight <= '0;
+    end else begin
+      sample_flight <= {sample_flight[1:0], sample_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_flight_half <= {sample_flight_half[1:0], sample_half};
+    for (int h = 0; h < 2; h++) begin
+      if (sample_flight[2] && sample_flight_half[2] == h[0]) begin
+        sample_i[h] <= survivor_rdata[1][21:11];
+        sample_q[h] <= survivor_rdata[1][10:0];
       end
     end
   end
@@ -786,18 +894,17 @@ module maa_detector #(
   logic [3:0] best_state;
   logic       best_found;
   logic [METRIC_W-1:0] best_difference;
+  logic       trellis_done;
 
-  assign best_difference = metric[best_index] - metric[best_state];
+  assign best_difference = metric[half][best_index] - metric[half][best_state];
   assign best_found = (stage == BEST) && (best_index == 4'd15);
+  assign trellis_done = (stage == TRELLIS) && (step == 6'(STEPS - 1 + END_LAG)) && (cycle == 4'(END_CYCLE));
 
-  // Traceback of a half: one step read from both memories in a read slot, its
-  // symbol decoded three cycles later and stored in the next cycle that leaves
-  // survivor 0 free. Half 1 is traced back in the odd cycles from 3 on of the
-  // steps of half 2, which no other request uses.
+  // Traceback of a half: one step read from both memories every second
+  // cycle, its symbol decoded three cycles later and stored in the next cycle.
   logic       trace_half;
   logic [6:0] reads_left;
   logic [5:0] read_step;
-  logic       read_slot;
   logic       trace_read;
   logic [2:0] trace_flight;
   logic       trace_data;
@@ -809,11 +916,9 @@ module maa_detector #(
   logic [4:0] decoded_symbol;
   logic [7:0] decoded_address;
 
-  assign read_slot = (stage == TRACE && !cycle[0]) || (stage == TRELLIS && half && cycle[0] && cycle >= 3'd3);
-  // A waiting sample write goes first, because its data only lasts four cycles.
-  assign trace_read = read_slot && (reads_left != '0) && !sample_pending;
+  assign trace_read = (stage == TRACE) && !cycle[0] && (reads_left != '0);
   assign trace_data = trace_flight[2];
-  assign trace_write = trace_pending && !trace_read && !decision_pending;
+  assign trace_write = trace_pending && !trace_read;
   assign trace_idle = (reads_left == '0) && (trace_flight == '0) && !trace_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -843,15 +948,10 @@ module maa_detector #(
       done <= 1'b0;
       step <= '0;
       cycle <= '0;
-      decision_ready <= 1'b0;
-      decision_pending <= 1'b0;
       best_index <= '0;
       best_state <= '0;
     end else begin
       done <= 1'b0;
-      // decisions are written one cycle late, clear of the sample read
-      decision_ready <= end_of_step;
-      decision_pending <= decision_ready;
       case (stage)
         IDLE: begin
           half <= 1'b0;
@@ -874,26 +974,26 @@ module maa_detector #(
           end
         end
 
-        // read the first sample of the half
+        // read the first sample of half 1
         FETCH: begin
-          cycle <= cycle + 3'd1;
+          cycle <= cycle + 4'd1;
           step <= '0;
-          if (cycle == 3'd3) begin
+          if (cycle == 4'd3) begin
             stage <= TRELLIS;
             cycle <= '0;
           end
         end
 
         TRELLIS: begin
-          cycle <= cycle + 3'd1;
-          if (end_of_step) begin
+          cycle <= cycle + 4'd1;
+          if (cycle == 4'(FRAME - 1)) begin
             cycle <= '0;
             step <= step + 6'd1;
-            if (last_step) begin
-              stage <= BEST;
-              best_index <= 4'd1;
-              best_state <= '0;
-            end
+          end
+          if (trellis_done) begin
+            stage <= BEST;
+            best_index <= 4'd1;
+            best_state <= '0;
           end
         end
 
@@ -904,21 +1004,23 @@ module maa_detector #(
           best_index <= best_index + 4'd1;
           cycle <= '0;
           if (best_index == 4'd15) begin
-            if (half) begin
-              stage <= TRACE;
-            end else begin
-              stage <= FETCH;
-              half <= 1'b1;
-            end
+            stage <= TRACE;
           end
         end
 
-        // the traceback of half 2, alone
+        // half 1 is traced back first, then half 2
         TRACE: begin
-          cycle <= cycle + 3'd1;
+          cycle <= cycle + 4'd1;
           if (trace_idle) begin
-            stage <= IDLE;
-            done <= 1'b1;
+            if (half) begin
+              stage <= IDLE;
+              done <= 1'b1;
+            end else begin
+              stage <= BEST;
+              half <= 1'b1;
+              best_index <= 4'd1;
+              best_state <= '0;
+            end
           end
         end
 
@@ -927,37 +1029,9 @@ module maa_detector #(
     end
   end
 
-  // samples for the trellis: the first one in FETCH, then one step ahead
-  logic sample_read;
-  logic sample_arrives;
-  logic [5:0] sample_step;
-
-  assign sample_read = (stage == FETCH && cycle == 3'd0) || (stage == TRELLIS && cycle == 3'd0 && !last_step);
-  assign sample_step = (stage == FETCH) ? 6'd0 : step + 6'd1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_arrives <= 1'b0;
-    end else begin
-      sample_arrives <= (stage == FETCH && cycle == 3'd2) || (stage == TRELLIS && cycle == 3'd2 && !last_step);
-    end
-  end
-
-  logic [47:0] survivor_rdata [2];
   logic [95:0] trace_word;
 
   assign trace_word = {survivor_rdata[1], survivor_rdata[0]};
-
-  always_ff @(posedge clk) begin
-    if (sample_arrives) begin
-      next_i <= survivor_rdata[1][21:11];
-      next_q <= survivor_rdata[1][10:0];
-    end
-    if ((stage == FETCH && cycle == 3'd3) || end_of_step) begin
-      sample_i <= (stage == FETCH) ? survivor_rdata[1][21:11] : next_i;
-      sample_q <= (stage == FETCH) ? survivor_rdata[1][10:0] : next_q;
-    end
-  end
 
   // traceback decode, from the best state of the half
   always_ff @(posedge clk) begin
@@ -1007,15 +1081,14 @@ module maa_detector #(
 
     if (sample_read) begin
       memory_req[1] = 1'b1;
-      memory_addr[1] = store_address(step_symbol(half, sample_step));
+      memory_addr[1] = store_address(step_symbol(sample_half, sample_step));
     end
 
-    // decisions of the previous step
-    if (decision_pending) begin
+    if (decision_write) begin
       for (int m = 0; m < 2; m++) begin
         memory_req[m] = 1'b1;
         memory_we[m] = 1'b1;
-        memory_addr[m] = {half, 1'b0, step - 6'd1};
+        memory_addr[m] = {decision_half, 1'b0, decision_step};
       end
     end
 
@@ -1040,7 +1113,7 @@ module maa_detector #(
     end
   end
 
-  assign survivor_1_busy = sample_read || decision_pending || trace_read;
+  assign survivor_1_busy = sample_read || decision_write || trace_read;
 
   maa_sram_1p_256x48 u_survivor_0 (
     .clk          (clk),

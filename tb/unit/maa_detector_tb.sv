@@ -116,7 +116,7 @@ module maa_detector_tb;
   int decisions_seen = 0;
 
   always @(posedge clk) begin
-    if (dut.decision_pending) begin
+    if (dut.decision_write) begin
       decisions_seen++;
       for (int m = 0; m < 2; m++) begin
         if (dut.memory_wdata[m] !== vector[768 + 128 * int'(dut.memory_addr[m][7]) + 2 * int'(dut.memory_addr[m][5:0]) + m][47:0]) begin
