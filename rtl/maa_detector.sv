@@ -237,7 +237,7 @@ module maa_detector #(
     symbol_of = k[0] ? 8'd87 + 8'(k[6:1]) : 8'd60 - 8'(k[6:1]);
   endfunction
 
-  // sample and symbol store address in spare survivor words
+  // prepared sample address in spare words of survivor 1
   function automatic logic [7:0] store_address(input logic [7:0] n);
     store_address = (n <= 8'd60) ? n + 8'd64 : n + 8'd105;
   endfunction
@@ -900,32 +900,37 @@ module maa_detector #(
   assign best_found = (stage == BEST) && (best_index == 4'd15);
   assign trellis_done = (stage == TRELLIS) && (step == 6'(STEPS - 1 + END_LAG)) && (cycle == 4'(END_CYCLE));
 
-  // Traceback of a half: one step read from both memories every second
-  // cycle, its symbol decoded three cycles later and stored in the next cycle.
-  logic       trace_half;
-  logic [6:0] reads_left;
-  logic [5:0] read_step;
-  logic       trace_read;
-  logic [2:0] trace_flight;
-  logic       trace_data;
-  logic       trace_pending;
-  logic       trace_write;
-  logic       trace_idle;
-  logic [3:0] trace_state;
-  logic [5:0] decode_step;
-  logic [4:0] decoded_symbol;
-  logic [7:0] decoded_address;
+  // Traceback of a half: one step read from both memories per cycle, and its
+  // symbol decoded three cycles later into a word of eight symbols. A full
+  // word goes to survivor 0 in the next cycle, which skips a read.
+  logic        trace_half;
+  logic [6:0]  reads_left;
+  logic [5:0]  read_step;
+  logic        trace_read;
+  logic [2:0]  trace_flight;
+  logic        trace_data;
+  logic        trace_write;
+  logic        trace_idle;
+  logic [3:0]  trace_state;
+  logic [5:0]  decode_step;
+  logic [7:0]  decode_symbol;
+  logic        word_last;
+  logic [39:0] symbol_word;
+  logic [7:0]  word_address;
 
-  assign trace_read = (stage == TRACE) && !cycle[0] && (reads_left != '0);
+  assign trace_read = (stage == TRACE) && (reads_left != '0) && !trace_write;
   assign trace_data = trace_flight[2];
-  assign trace_write = trace_pending && !trace_read;
-  assign trace_idle = (reads_left == '0) && (trace_flight == '0) && !trace_pending;
+  assign trace_idle = (reads_left == '0) && (trace_flight == '0) && !trace_write;
+
+  // half 1 is decoded from symbol 0 upwards, half 2 from 147 downwards
+  assign decode_symbol = step_symbol(trace_half, decode_step);
+  assign word_last = (decode_step == '0) || (decode_symbol[2:0] == (trace_half ? 3'd0 : 3'd7));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reads_left <= '0;
       trace_flight <= '0;
-      trace_pending <= 1'b0;
+      trace_write <= 1'b0;
     end else begin
       trace_flight <= {trace_flight[1:0], trace_read};
       if (best_found) begin
@@ -933,11 +938,7 @@ module maa_detector #(
       end else if (trace_read) begin
         reads_left <= reads_left - 7'd1;
       end
-      if (trace_data) begin
-        trace_pending <= 1'b1;
-      end else if (trace_write) begin
-        trace_pending <= 1'b0;
-      end
+      trace_write <= trace_data && word_last;
     end
   end
 
@@ -966,9 +967,9 @@ module maa_detector #(
           end
         end
 
-        // the trellis starts once it is four samples behind preparation
+        // the trellis starts once two samples are stored
         PREPARE: begin
-          if (write_symbol >= 7'd4) begin
+          if (write_symbol >= 7'd2) begin
             stage <= FETCH;
             cycle <= '0;
           end
@@ -1047,8 +1048,12 @@ module maa_detector #(
     if (trace_data) begin
       logic [5:0] field;
       field = trace_word[6*trace_state +: 6];
-      decoded_symbol <= field[4:0];
-      decoded_address <= store_address(step_symbol(trace_half, decode_step));
+      for (int f = 0; f < 8; f++) begin
+        if (decode_symbol[2:0] == 3'(f)) begin
+          symbol_word[5*f +: 5] <= field[4:0];
+        end
+      end
+      word_address <= 8'd64 + 8'(decode_symbol[7:3]);
       trace_state <= {trace_state[2:0], field[5]};
       decode_step <= decode_step - 6'd1;
     end
@@ -1102,14 +1107,14 @@ module maa_detector #(
     if (trace_write) begin
       memory_req[0] = 1'b1;
       memory_we[0] = 1'b1;
-      memory_addr[0] = decoded_address;
-      memory_wdata[0] = {43'd0, decoded_symbol};
+      memory_addr[0] = word_address;
+      memory_wdata[0] = {8'd0, symbol_word};
     end
 
     // symbol port, only while idle
     if (stage == IDLE && symbol_rd_en) begin
       memory_req[0] = 1'b1;
-      memory_addr[0] = store_address(symbol_rd_index);
+      memory_addr[0] = 8'd64 + 8'(symbol_rd_index[7:3]);
     end
   end
 
@@ -1141,20 +1146,29 @@ module maa_detector #(
     .bist_mismatch(bist_mismatch[1])
   );
 
-  // symbol port: training symbols come from the stored code
+  // symbol port: eight symbols per word, training symbols from the stored code
   logic [2:0] symbol_training;
   logic [2:0] symbol_bit;
+  logic [2:0] symbol_field [3];
+  logic [4:0] symbol_stored;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_training <= '0;
       symbol_bit <= '0;
+      for (int d = 0; d < 3; d++) begin
+        symbol_field[d] <= '0;
+      end
     end else begin
       symbol_training <= {symbol_training[1:0], symbol_rd_index >= 8'd61 && symbol_rd_index <= 8'd86};
       symbol_bit <= {symbol_bit[1:0], training[5'(8'd86 - symbol_rd_index)]};
+      symbol_field[0] <= symbol_rd_index[2:0];
+      symbol_field[1] <= symbol_field[0];
+      symbol_field[2] <= symbol_field[1];
     end
   end
 
-  assign symbol_rd_data = symbol_training[2] ? {4'd0, symbol_bit[2]} : survivor_rdata[0][4:0];
+  assign symbol_stored = survivor_rdata[0][5*symbol_field[2] +: 5];
+  assign symbol_rd_data = symbol_training[2] ? {4'd0, symbol_bit[2]} : symbol_stored;
 
 endmodule
