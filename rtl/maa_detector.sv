@@ -729,6 +729,24 @@ module maa_detector #(
     end
   end
 
+  // the first three symbols of both predecessors of a pair, for the new survivors
+  logic [17:0] candidate [NUM_ACS / 2][2];
+  logic [23:0] acs_survivor [NUM_ACS];
+  logic [5:0]  acs_decision [NUM_ACS];
+
+  for (genvar pair = 0; pair < NUM_ACS / 2; pair++) begin : g_candidate
+    for (genvar x = 0; x < 2; x++) begin : g_side
+      localparam int FIRST = 2 * pair + x;
+      localparam int SECOND = (GROUPS > 1) ? NUM_ACS + 2 * pair + x : FIRST;
+
+      logic [23:0] entries;
+
+      assign entries = (acs_group ? (acs_half ? survivor[1][SECOND] : survivor[0][SECOND])
+                                  : (acs_half ? survivor[1][FIRST] : survivor[0][FIRST]));
+      assign candidate[pair][x] = entries[17:0];
+    end
+  end
+
   for (genvar a = 0; a < NUM_ACS; a++) begin : g_acs
     localparam int LOCAL = a >> 1;
     localparam int SUBSET = a & 1;
@@ -748,26 +766,13 @@ module maa_detector #(
       .metric_out(acs_metric[a]),
       .select    (acs_select[a])
     );
+
+    logic [4:0] symbol;
+
+    assign symbol = acs_select[a] ? branch_symbol[SLOT_1][LANE_1][SUBSET] : branch_symbol[SLOT_0][LANE_0][SUBSET];
+    assign acs_survivor[a] = {acs_select[a] ? candidate[LOCAL][1] : candidate[LOCAL][0], 1'b0, symbol};
+    assign acs_decision[a] = {acs_select[a], symbol};
   end
-
-  // new survivor and decision of ACS a
-  function automatic logic [23:0] new_survivor(input int a, input logic select);
-    int pair;
-    logic [4:0] symbol;
-    logic [23:0] previous;
-    pair = a >> 1;
-    symbol = branch_symbol[(2 * pair + int'(select)) / WIDTH][(2 * pair + int'(select)) % WIDTH][a & 1];
-    previous = survivor[acs_half][2 * (int'(acs_group) * (NUM_ACS / 2) + pair) + int'(select)];
-    new_survivor = {previous[17:0], 1'b0, symbol};
-  endfunction
-
-  function automatic logic [5:0] new_decision(input int a, input logic select);
-    int pair;
-    logic [4:0] symbol;
-    pair = a >> 1;
-    symbol = branch_symbol[(2 * pair + int'(select)) / WIDTH][(2 * pair + int'(select)) % WIDTH][a & 1];
-    new_decision = {select, symbol};
-  endfunction
 
   function automatic int state_of(input int a, input int g);
     state_of = g * (NUM_ACS / 2) + (a >> 1) + 8 * (a & 1);
@@ -782,7 +787,7 @@ module maa_detector #(
     if (GROUPS > 1 && acs_fire && !acs_group) begin
       for (int a = 1; a < NUM_ACS; a += 2) begin
         held_metric[a >> 1] <= acs_metric[a];
-        held_survivor[a >> 1] <= new_survivor(a, acs_select[a]);
+        held_survivor[a >> 1] <= acs_survivor[a];
       end
     end
   end
@@ -802,10 +807,10 @@ module maa_detector #(
         for (int g = 0; g < GROUPS; g++) begin
           if (acs_half == h[0] && acs_group == g[0]) begin
             for (int a = 0; a < NUM_ACS; a++) begin
-              decision_word[6*state_of(a, g) +: 6] <= new_decision(a, acs_select[a]);
+              decision_word[6*state_of(a, g) +: 6] <= acs_decision[a];
               if (g == GROUPS - 1 || a % 2 == 0) begin
                 metric[h][state_of(a, g)] <= acs_metric[a];
-                survivor[h][state_of(a, g)] <= new_survivor(a, acs_select[a]);
+                survivor[h][state_of(a, g)] <= acs_survivor[a];
               end
               if (g == GROUPS - 1 && GROUPS > 1 && a % 2 == 1) begin
                 metric[h][state_of(a, 0)] <= held_metric[a >> 1];
@@ -896,7 +901,20 @@ module maa_detector #(
   logic [METRIC_W-1:0] best_difference;
   logic       trellis_done;
 
-  assign best_difference = metric[half][best_index] - metric[half][best_state];
+  // the best metric so far is kept, so that only the compared state is selected
+  logic [METRIC_W-1:0] best_metric;
+
+  assign best_difference = metric[half][best_index] - best_metric;
+
+  always_ff @(posedge clk) begin
+    if (trellis_done) begin
+      best_metric <= metric[0][0];
+    end else if (stage == TRACE) begin
+      best_metric <= metric[1][0];
+    end else if (stage == BEST && !best_difference[METRIC_W-1] && best_difference != '0) begin
+      best_metric <= metric[half][best_index];
+    end
+  end
   assign best_found = (stage == BEST) && (best_index == 4'd15);
   assign trellis_done = (stage == TRELLIS) && (step == 6'(STEPS - 1 + END_LAG)) && (cycle == 4'(END_CYCLE));
 
