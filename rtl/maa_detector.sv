@@ -519,7 +519,7 @@ module maa_detector #(
   logic [5:0]          step;
   logic [3:0]          cycle;
   logic [METRIC_W-1:0] metric [2][16];
-  logic [23:0]         survivor [2][16];
+  logic [19:0]         survivor [2][16];
   logic [95:0]         decision_word;
   logic signed [10:0]  sample_i [2];
   logic signed [10:0]  sample_q [2];
@@ -553,12 +553,26 @@ module maa_detector #(
   assign code_half = (cycle >= 4'(BATCHES));
   assign code_batch = code_half ? cycle - 4'(BATCHES) : cycle;
 
+  // In the first steps, a survivor's older symbols are the training symbols
+  // beside the half, the same for every state, so they are not stored. Entry
+  // k holds training symbol k - step, counted away from the half.
+  logic [5:0] training_entry [4];
+  logic       from_training [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_training
+    logic [1:0] distance;
+
+    assign distance = 2'(6'(k) - step);
+    assign from_training[k] = (step <= 6'(k));
+    assign training_entry[k] = {1'b1, 4'd0, code_half ? training[distance] : training[5'd25 - 5'(distance)]};
+  end
+
   always_ff @(posedge clk) begin
     cancel_half <= code_half;
   end
 
   for (genvar q = 0; q < WIDTH; q++) begin : g_cancel
-    logic [23:0]        entries;
+    logic [19:0]        entries;
     logic [4:0]         code_i [4];
     logic [4:0]         code_q [4];
     logic [4:0]         held_code_i [4];
@@ -576,7 +590,7 @@ module maa_detector #(
       ) u_code (
         .modulation(kind),
         .half      (code_half),
-        .entry     (entries[6*k +: 6]),
+        .entry     (from_training[k] ? training_entry[k] : {1'b0, entries[5*k +: 5]}),
         .code_i    (code_i[k]),
         .code_q    (code_q[k])
       );
@@ -730,8 +744,8 @@ module maa_detector #(
   end
 
   // the first three symbols of both predecessors of a pair, for the new survivors
-  logic [17:0] candidate [NUM_ACS / 2][2];
-  logic [23:0] acs_survivor [NUM_ACS];
+  logic [14:0] candidate [NUM_ACS / 2][2];
+  logic [19:0] acs_survivor [NUM_ACS];
   logic [5:0]  acs_decision [NUM_ACS];
 
   for (genvar pair = 0; pair < NUM_ACS / 2; pair++) begin : g_candidate
@@ -739,11 +753,11 @@ module maa_detector #(
       localparam int FIRST = 2 * pair + x;
       localparam int SECOND = (GROUPS > 1) ? NUM_ACS + 2 * pair + x : FIRST;
 
-      logic [23:0] entries;
+      logic [19:0] entries;
 
       assign entries = (acs_group ? (acs_half ? survivor[1][SECOND] : survivor[0][SECOND])
                                   : (acs_half ? survivor[1][FIRST] : survivor[0][FIRST]));
-      assign candidate[pair][x] = entries[17:0];
+      assign candidate[pair][x] = entries[14:0];
     end
   end
 
@@ -770,7 +784,7 @@ module maa_detector #(
     logic [4:0] symbol;
 
     assign symbol = acs_select[a] ? branch_symbol[SLOT_1][LANE_1][SUBSET] : branch_symbol[SLOT_0][LANE_0][SUBSET];
-    assign acs_survivor[a] = {acs_select[a] ? candidate[LOCAL][1] : candidate[LOCAL][0], 1'b0, symbol};
+    assign acs_survivor[a] = {acs_select[a] ? candidate[LOCAL][1] : candidate[LOCAL][0], symbol};
     assign acs_decision[a] = {acs_select[a], symbol};
   end
 
@@ -781,7 +795,7 @@ module maa_detector #(
   // The first group's results for states 8 to 11 wait here, because the
   // second group still reads the old metrics and survivors of those states.
   logic [METRIC_W-1:0] held_metric [NUM_ACS / 2];
-  logic [23:0]         held_survivor [NUM_ACS / 2];
+  logic [19:0]         held_survivor [NUM_ACS / 2];
 
   always_ff @(posedge clk) begin
     if (GROUPS > 1 && acs_fire && !acs_group) begin
@@ -797,9 +811,6 @@ module maa_detector #(
       for (int h = 0; h < 2; h++) begin
         for (int s = 0; s < 16; s++) begin
           metric[h][s] <= '0;
-          for (int k = 0; k < 4; k++) begin
-            survivor[h][s][6*k +: 6] <= {1'b1, 4'd0, (h == 1) ? training[k] : training[25-k]};
-          end
         end
       end
     end else if (acs_fire) begin
