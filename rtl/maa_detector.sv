@@ -42,6 +42,10 @@ module maa_detector #(
   localparam int BATCHES = 16 / WIDTH;
   localparam int FRAME = 2 * BATCHES;
 
+  // With 16 ACS the trellis takes a sample every 4 cycles, twice as fast as
+  // preparation delivers them, so it waits until 63 samples are stored.
+  localparam int START_SAMPLES = (NUM_ACS == 16) ? 63 : 2;
+
   localparam logic [1:0] OP_HOLD = 2'd0;
   localparam logic [1:0] OP_LOAD = 2'd1;
   localparam logic [1:0] OP_ADD  = 2'd2;
@@ -212,12 +216,12 @@ module maa_detector #(
   end
 
   // ------------------------------------------------------------------
-  // metric preparation, one symbol every four cycles
+  // metric preparation, one symbol every eight cycles
   // ------------------------------------------------------------------
 
   logic [6:0]  issue_symbol;
-  logic [1:0]  issue_word;
-  logic [23:0] event_line;
+  logic [2:0]  issue_read;
+  logic [24:0] event_line;
   logic [6:0]  rotate_symbol;
   logic [20:0] rotate_angle;
   logic [20:0] angle_step;
@@ -242,41 +246,42 @@ module maa_detector #(
     store_address = (n <= 8'd60) ? n + 8'd64 : n + 8'd105;
   endfunction
 
-  // Preparation runs on beside the first half of the trellis, and its sample
-  // writes wait for the cycles that the trellis leaves free on survivor 1.
+  // Preparation runs beside the trellis, and its sample writes wait for the
+  // cycles that the trellis leaves free on survivor 1. Each burst-buffer word
+  // is read twice, once for the real and once for the imaginary tap parts.
   logic preparing;
   logic issuing;
   logic sample_pending;
   logic sample_store;
   logic survivor_1_busy;
 
-  assign issuing = preparing && (issue_symbol < 7'd122) && (issue_word != 2'd3);
+  assign issuing = preparing && (issue_symbol < 7'd122) && (issue_read < 3'd6);
   assign sample_store = sample_pending && !survivor_1_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_symbol <= '0;
-      issue_word <= '0;
+      issue_read <= '0;
       event_line <= '0;
       bb_rd_en <= 1'b0;
     end else begin
-      event_line <= {event_line[22:0], issuing && issue_word == 2'd0};
+      event_line <= {event_line[23:0], issuing && issue_read == 3'd0};
       bb_rd_en <= issuing;
       if (preparing) begin
-        issue_word <= issue_word + 2'd1;
-        if (issue_word == 2'd3) begin
+        issue_read <= issue_read + 3'd1;
+        if (issue_read == 3'd7) begin
           issue_symbol <= issue_symbol + 7'd1;
         end
       end else begin
         issue_symbol <= '0;
-        issue_word <= '0;
+        issue_read <= '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (issuing) begin
-      bb_rd_addr <= 9'(symbol_of(issue_symbol)) - 9'd1 + 9'(word_offset) + 9'(issue_word);
+      bb_rd_addr <= 9'(symbol_of(issue_symbol)) - 9'd1 + 9'(word_offset) + 9'(issue_read[2:1]);
     end
   end
 
@@ -313,10 +318,10 @@ module maa_detector #(
   logic signed [35:0] rotate_sum_i;
   logic signed [35:0] rotate_sum_q;
 
-  assign filter_sum_i = lane[0] - lane[1] + lane[4] - lane[5] + 36'sd32768;
-  assign filter_sum_q = lane[2] + lane[3] + lane[6] + lane[7] + 36'sd32768;
-  assign rotate_sum_i = lane[0] + lane[1] + 36'sd8192;
-  assign rotate_sum_q = lane[2] - lane[3] + 36'sd8192;
+  assign filter_sum_i = lane[0] + lane[1] + 36'sd32768;
+  assign filter_sum_q = lane[2] + lane[3] + 36'sd32768;
+  assign rotate_sum_i = lane[4] + 36'sd8192;
+  assign rotate_sum_q = lane[5] + 36'sd8192;
 
   function automatic logic signed [15:0] saturate16(input logic signed [35:0] value);
     if (value > 36'sd32767) begin
@@ -350,10 +355,10 @@ module maa_detector #(
       write_symbol <= '0;
       sample_pending <= 1'b0;
     end else begin
-      if (event_line[9]) begin
+      if (event_line[12]) begin
         rotate_symbol <= rotate_symbol + 7'd1;
       end
-      if (event_line[23]) begin
+      if (event_line[24]) begin
         sample_pending <= 1'b1;
       end else if (sample_store) begin
         sample_pending <= 1'b0;
@@ -379,7 +384,7 @@ module maa_detector #(
       if (setup_count == 6'd7) begin
         angle_second <= mac_acc[40*5 +: 21];
       end
-    end else if (event_line[9]) begin
+    end else if (event_line[12]) begin
       if (rotate_symbol[0]) begin
         angle_second <= angle_second + angle_step;
       end else begin
@@ -387,36 +392,40 @@ module maa_detector #(
       end
     end
 
-    if (event_line[9]) begin
+    if (event_line[12]) begin
       filtered_i <= saturate16(filter_sum_i >>> 16);
       filtered_q <= saturate16(filter_sum_q >>> 16);
       cosine <= lookup_cosine;
       sine <= lookup_sine;
     end
 
-    if (event_line[14]) begin
+    if (event_line[18]) begin
       rotated_i <= saturate16(rotate_sum_i >>> 14);
       rotated_q <= saturate16(rotate_sum_q >>> 14);
     end
 
-    if (event_line[22]) begin
-      prepared_i <= saturate11((lane[4] + 36'sd32768) >>> 16);
-      prepared_q <= saturate11((lane[5] + 36'sd32768) >>> 16);
+    if (event_line[23]) begin
+      prepared_i <= saturate11((lane[6] + 36'sd32768) >>> 16);
+      prepared_q <= saturate11((lane[7] + 36'sd32768) >>> 16);
     end
   end
 
-  // multiplier operands, all from registers
+  // Multiplier operands, all from registers. The filter reads each word twice:
+  // lanes 0 and 1 sum the I part of the word's two outputs, lanes 2 and 3
+  // the Q part, with the real tap parts first and the imaginary ones second.
   logic [1:0] data_word;
   logic       data_valid;
+  logic       data_second;
 
-  assign data_valid = event_line[3] || event_line[4] || event_line[5];
+  assign data_valid = |event_line[8:3];
+  assign data_second = event_line[4] || event_line[6] || event_line[8];
 
   always_comb begin
     data_word = 2'd0;
-    if (event_line[4]) begin
+    if (event_line[5] || event_line[6]) begin
       data_word = 2'd1;
     end
-    if (event_line[5]) begin
+    if (event_line[7] || event_line[8]) begin
       data_word = 2'd2;
     end
   end
@@ -444,13 +453,22 @@ module maa_detector #(
         endcase
       end
       if (data_valid) begin
-        mac_op <= event_line[3] ? {8{OP_LOAD}} : {8{OP_ADD}};
+        if (event_line[3]) begin
+          mac_op[7:0] <= {4{OP_LOAD}};
+        end else if (data_second) begin
+          mac_op[7:0] <= {OP_ADD, OP_ADD, OP_SUB, OP_SUB};
+        end else begin
+          mac_op[7:0] <= {4{OP_ADD}};
+        end
       end
-      if (event_line[10]) begin
-        mac_op[7:0] <= {4{OP_LOAD}};
-      end
-      if (event_line[18]) begin
+      if (event_line[13]) begin
         mac_op[11:8] <= {OP_LOAD, OP_LOAD};
+      end
+      if (event_line[14]) begin
+        mac_op[11:8] <= {OP_SUB, OP_ADD};
+      end
+      if (event_line[19]) begin
+        mac_op[15:12] <= {OP_LOAD, OP_LOAD};
       end
     end
   end
@@ -480,33 +498,37 @@ module maa_detector #(
     // matched filter, both outputs of a word at once
     if (data_valid) begin
       for (int half_word = 0; half_word < 2; half_word++) begin
-        mac_a[64*half_word +: 16] <= tap_real[2*data_word + 2'(half_word)];
-        mac_a[64*half_word + 16 +: 16] <= tap_imag[2*data_word + 2'(half_word)];
-        mac_a[64*half_word + 32 +: 16] <= tap_real[2*data_word + 2'(half_word)];
-        mac_a[64*half_word + 48 +: 16] <= tap_imag[2*data_word + 2'(half_word)];
-        mac_b[64*half_word +: 16] <= bb_rd_data[63 - 32*half_word -: 16];
-        mac_b[64*half_word + 16 +: 16] <= bb_rd_data[47 - 32*half_word -: 16];
-        mac_b[64*half_word + 32 +: 16] <= bb_rd_data[47 - 32*half_word -: 16];
-        mac_b[64*half_word + 48 +: 16] <= bb_rd_data[63 - 32*half_word -: 16];
+        logic signed [15:0] tap;
+        logic signed [15:0] data_i;
+        logic signed [15:0] data_q;
+        tap = data_second ? tap_imag[2*data_word + 2'(half_word)] : tap_real[2*data_word + 2'(half_word)];
+        data_i = bb_rd_data[63 - 32*half_word -: 16];
+        data_q = bb_rd_data[47 - 32*half_word -: 16];
+        mac_a[16*half_word +: 16] <= tap;
+        mac_a[32 + 16*half_word +: 16] <= tap;
+        mac_b[16*half_word +: 16] <= data_second ? data_q : data_i;
+        mac_b[32 + 16*half_word +: 16] <= data_second ? data_i : data_q;
       end
     end
 
-    // phase ramp removal and normalization use the slot the filter leaves free
-    if (event_line[10]) begin
-      mac_a[15:0] <= filtered_i;
-      mac_b[15:0] <= cosine;
-      mac_a[31:16] <= filtered_q;
-      mac_b[31:16] <= sine;
-      mac_a[47:32] <= filtered_q;
-      mac_b[47:32] <= cosine;
-      mac_a[63:48] <= filtered_i;
-      mac_b[63:48] <= sine;
+    // phase ramp removal on lanes 4 and 5, normalization on lanes 6 and 7
+    if (event_line[13]) begin
+      mac_a[79:64] <= filtered_i;
+      mac_b[79:64] <= cosine;
+      mac_a[95:80] <= filtered_q;
+      mac_b[95:80] <= cosine;
     end
-    if (event_line[18]) begin
-      mac_a[79:64] <= rotated_i;
-      mac_b[79:64] <= {1'b0, scale};
-      mac_a[95:80] <= rotated_q;
-      mac_b[95:80] <= {1'b0, scale};
+    if (event_line[14]) begin
+      mac_a[79:64] <= filtered_q;
+      mac_b[79:64] <= sine;
+      mac_a[95:80] <= filtered_i;
+      mac_b[95:80] <= sine;
+    end
+    if (event_line[19]) begin
+      mac_a[111:96] <= rotated_i;
+      mac_b[111:96] <= {1'b0, scale};
+      mac_a[127:112] <= rotated_q;
+      mac_b[127:112] <= {1'b0, scale};
     end
   end
 
@@ -996,9 +1018,8 @@ module maa_detector #(
           end
         end
 
-        // the trellis starts once two samples are stored
         PREPARE: begin
-          if (write_symbol >= 7'd2) begin
+          if (write_symbol >= 7'(START_SAMPLES)) begin
             stage <= FETCH;
             cycle <= '0;
           end
