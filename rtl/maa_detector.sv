@@ -657,20 +657,20 @@ module maa_detector #(
   // slice both subsets
   logic signed [10:0] sliced_sample_i [WIDTH];
   logic signed [10:0] sliced_sample_q [WIDTH];
-  logic [4:0]         sliced_index [WIDTH][2];
+  logic [5:0]         sliced_point [WIDTH][2];
   logic [3:0]         sliced_code_i [WIDTH][2];
   logic [3:0]         sliced_code_q [WIDTH][2];
 
   for (genvar q = 0; q < WIDTH; q++) begin : g_slice
-    logic [9:0] index;
-    logic [7:0] code_i;
-    logic [7:0] code_q;
+    logic [11:0] point;
+    logic [7:0]  code_i;
+    logic [7:0]  code_q;
 
     maa_slicer u_slicer (
       .modulation(kind),
       .sample_i  (cancelled_i[q]),
       .sample_q  (cancelled_q[q]),
-      .index     (index),
+      .point     (point),
       .code_i    (code_i),
       .code_q    (code_q)
     );
@@ -678,7 +678,7 @@ module maa_detector #(
     always_ff @(posedge clk) begin
       if (stage == TRELLIS) begin
         for (int p = 0; p < 2; p++) begin
-          sliced_index[q][p] <= index[5*p +: 5];
+          sliced_point[q][p] <= point[6*p +: 6];
           sliced_code_i[q][p] <= code_i[4*p +: 4];
           sliced_code_q[q][p] <= code_q[4*p +: 4];
         end
@@ -687,6 +687,27 @@ module maa_detector #(
       end
     end
   end
+
+  // symbol index of a sliced point, QAM from its grid column and row
+  function automatic logic [4:0] symbol_index(input logic [1:0] form, input logic [5:0] point);
+    logic [2:0] column;
+    logic [2:0] row;
+    column = point[5:3];
+    row = point[2:0];
+    case (form)
+      2'd2: symbol_index = {1'b0, row[1:0], column[1:0]};
+      2'd3: begin
+        if (row == 3'd0) begin
+          symbol_index = 5'(column) - 5'd1;
+        end else if (row == 3'd5) begin
+          symbol_index = 5'd27 + 5'(column);
+        end else begin
+          symbol_index = 5'd4 + 5'(row - 3'd1) * 5'd6 + 5'(column);
+        end
+      end
+      default: symbol_index = point[4:0];
+    endcase
+  endfunction
 
   // branch metrics, kept per batch until their ACS group fires
   logic signed [17:0] branch [4][WIDTH][2];
@@ -712,7 +733,7 @@ module maa_detector #(
         if (stage == TRELLIS && slot == 2'(t)) begin
           for (int p = 0; p < 2; p++) begin
             branch[t][q][p] <= value[18*p +: 18];
-            branch_symbol[t][q][p] <= sliced_index[q][p];
+            branch_symbol[t][q][p] <= symbol_index(kind, sliced_point[q][p]);
           end
         end
       end
@@ -928,27 +949,46 @@ module maa_detector #(
   // sequencing
   // ------------------------------------------------------------------
 
-  logic [3:0] best_index;
-  logic [3:0] best_state;
-  logic       best_found;
+  logic [4:0]          best_index;
+  logic [3:0]          best_state;
+  logic                best_found;
   logic [METRIC_W-1:0] best_difference;
-  logic       trellis_done;
+  logic                trellis_done;
 
-  // the best metric so far is kept, so that only the compared state is selected
+  // Best state: each metric is registered before its compare against the
+  // best so far, so the 32:1 select and the subtract take separate cycles.
   logic [METRIC_W-1:0] best_metric;
+  logic [METRIC_W-1:0] compare_metric;
+  logic [3:0]          compare_index;
+  logic                compare_valid;
+  logic                better;
 
-  assign best_difference = metric[half][best_index] - best_metric;
+  assign best_difference = compare_metric - best_metric;
+  assign better = compare_valid && !best_difference[METRIC_W-1] && (best_difference != '0);
+  assign best_found = (stage == BEST) && compare_valid && (compare_index == 4'd15);
 
   always_ff @(posedge clk) begin
+    if (stage == BEST) begin
+      compare_metric <= metric[half][best_index[3:0]];
+    end
     if (trellis_done) begin
       best_metric <= metric[0][0];
     end else if (stage == TRACE) begin
       best_metric <= metric[1][0];
-    end else if (stage == BEST && !best_difference[METRIC_W-1] && best_difference != '0) begin
-      best_metric <= metric[half][best_index];
+    end else if (better) begin
+      best_metric <= compare_metric;
     end
   end
-  assign best_found = (stage == BEST) && (best_index == 4'd15);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_index <= '0;
+      compare_valid <= 1'b0;
+    end else begin
+      compare_index <= best_index[3:0];
+      compare_valid <= (stage == BEST) && !best_index[4];
+    end
+  end
   assign trellis_done = (stage == TRELLIS) && (step == 6'(STEPS - 1 + END_LAG)) && (cycle == 4'(END_CYCLE));
 
   // Traceback of a half: one step read from both memories per cycle, and its
@@ -1043,18 +1083,20 @@ module maa_detector #(
           end
           if (trellis_done) begin
             stage <= BEST;
-            best_index <= 4'd1;
+            best_index <= 5'd1;
             best_state <= '0;
           end
         end
 
         BEST: begin
-          if (!best_difference[METRIC_W-1] && best_difference != '0) begin
-            best_state <= best_index;
+          if (better) begin
+            best_state <= compare_index;
           end
-          best_index <= best_index + 4'd1;
+          if (!best_index[4]) begin
+            best_index <= best_index + 5'd1;
+          end
           cycle <= '0;
-          if (best_index == 4'd15) begin
+          if (best_found) begin
             stage <= TRACE;
           end
         end
@@ -1069,7 +1111,7 @@ module maa_detector #(
             end else begin
               stage <= BEST;
               half <= 1'b1;
-              best_index <= 4'd1;
+              best_index <= 5'd1;
               best_state <= '0;
             end
           end
@@ -1089,7 +1131,7 @@ module maa_detector #(
     if (best_found) begin
       trace_half <= half;
       read_step <= 6'(STEPS - 1);
-      trace_state <= (!best_difference[METRIC_W-1] && best_difference != '0) ? best_index : best_state;
+      trace_state <= better ? compare_index : best_state;
       decode_step <= 6'(STEPS - 1);
     end
     if (trace_read) begin

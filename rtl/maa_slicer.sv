@@ -1,4 +1,4 @@
-// Best point of both subsets: symbol index and level codes per component.
+// Best point of both subsets: point and level codes per component.
 // For QAM the nearest grid point is the best point of its own subset, and the
 // best point of the other subset is that point with one component moved, so
 // the grid search and the error compare are shared by both subsets.
@@ -6,7 +6,7 @@ module maa_slicer (
   input  logic [1:0]         modulation,
   input  logic signed [10:0] sample_i,
   input  logic signed [10:0] sample_q,
-  output logic [9:0]         index,
+  output logic [11:0]        point,
   output logic [7:0]         code_i,
   output logic [7:0]         code_q
 );
@@ -71,7 +71,7 @@ module maa_slicer (
   logic [2:0]         moved_q;
   logic [5:0]         near_point;
   logic [5:0]         moved_point;
-  logic [5:0]         point [2];
+  logic [5:0]         choice [2];
 
   // QAM: nearest grid point, and the other subset's point by moving the
   // component with the larger error
@@ -89,8 +89,8 @@ module maa_slicer (
 
   assign near_point = alphabet_point(grid_i, grid_q, wide);
   assign moved_point = alphabet_point(moved_i, moved_q, wide);
-  assign point[0] = parity ? moved_point : near_point;
-  assign point[1] = parity ? near_point : moved_point;
+  assign choice[0] = parity ? moved_point : near_point;
+  assign choice[1] = parity ? near_point : moved_point;
 
   // 8PSK
   logic       larger_i;
@@ -108,25 +108,27 @@ module maa_slicer (
     endcase
   end
 
-  // index and codes per subset
+  // Point and codes per subset. The point is the symbol index for GMSK and
+  // 8PSK and the grid column and row for QAM, whose index is formed in the
+  // next stage to keep the slicer path short.
   for (genvar p = 0; p < 2; p++) begin : g_subset
     logic [2:0] final_i;
     logic [2:0] final_q;
     logic [2:0] phase;
 
-    assign final_i = point[p][5:3];
-    assign final_q = point[p][2:0];
+    assign final_i = choice[p][5:3];
+    assign final_q = choice[p][2:0];
     assign phase = p ? phase_odd : phase_even;
 
     always_comb begin
       case (modulation)
         2'd0: begin
-          index[5*p +: 5] = 5'(p);
+          point[6*p +: 6] = 6'(p);
           code_i[4*p +: 4] = {p[0], 3'd1};
           code_q[4*p +: 4] = 4'd0;
         end
         2'd1: begin
-          index[5*p +: 5] = {2'd0, phase};
+          point[6*p +: 6] = {3'd0, phase};
           case (phase)
             3'd0: begin code_i[4*p +: 4] = 4'b0010; code_q[4*p +: 4] = 4'b0000; end
             3'd1: begin code_i[4*p +: 4] = 4'b0001; code_q[4*p +: 4] = 4'b0001; end
@@ -139,18 +141,12 @@ module maa_slicer (
           endcase
         end
         2'd2: begin
-          index[5*p +: 5] = {1'b0, final_q[1:0], final_i[1:0]};
+          point[6*p +: 6] = choice[p];
           code_i[4*p +: 4] = level_code(final_i, 1'b0);
           code_q[4*p +: 4] = level_code(final_q, 1'b0);
         end
         default: begin
-          if (final_q == 3'd0) begin
-            index[5*p +: 5] = 5'(final_i) - 5'd1;
-          end else if (final_q == 3'd5) begin
-            index[5*p +: 5] = 5'd27 + 5'(final_i);
-          end else begin
-            index[5*p +: 5] = 5'd4 + 5'(final_q - 3'd1) * 5'd6 + 5'(final_i);
-          end
+          point[6*p +: 6] = choice[p];
           code_i[4*p +: 4] = level_code(final_i, 1'b1);
           code_q[4*p +: 4] = level_code(final_q, 1'b1);
         end
