@@ -10,6 +10,8 @@ shared multipliers, and stores one sample per symbol in spare words of the
 survivor memories.
 The trellis then runs outward from the midamble in two halves, symbols 60 down
 to 0 and 87 up to 147, each starting from the known training symbols beside it.
+The two halves run at the same time on one set of branch hardware, interleaved
+cycle by cycle.
 A traceback per half stores the decided symbols, which the fit reads through
 the symbol port.
 
@@ -54,7 +56,7 @@ Without this rotation the 8PSK residual after cancelling the ISI was about
 Per symbol
 ~~~~~~~~~~
 
-For each of the 122 data and tail symbols (in trellis order) we compute:
+For each of the 122 data and tail symbols we compute:
 
 .. list-table::
    :header-rows: 1
@@ -126,22 +128,30 @@ Multiplier schedule
 Setup takes 40 cycles: lane 0 sums E and then forms s0, lanes 6 and 7 form the
 complex taps, lanes 1 to 4 form the feedback table (below), lane 5 forms the
 two starting angles (for symbols 60 and 87), and a 24-cycle division follows.
-After that one symbol is issued every four cycles.
-Three burst-buffer words are read per symbol, and each word feeds all eight
-lanes (four real products for each of its two outputs).
-The filter leaves every fourth cycle free on the lanes, and that cycle carries
-the rotation (lanes 0 to 3) of one symbol and the normalization (lanes 4 and
-5) of an older one.
-A symbol's sample is ready 23 cycles after its first read and is written to
-``u_survivor_1`` in the next cycle that the trellis leaves free (at most two
-cycles later).
+After that one symbol is issued every eight cycles.
+The three burst-buffer words of a symbol are each read twice.
+In the first read of a word, lane h (h = 0, 1) multiplies output h of the word
+by the real tap part for I and lane 2 + h for Q, and in the second read the
+same lanes take the imaginary tap part, with a subtract on the I lanes.
+The filter output is then lanes 0 + 1 (I) and 2 + 3 (Q), so only two cross-lane
+sums are needed.
+The phase ramp removal accumulates in one lane per component over two cycles
+(lane 4 for I, lane 5 for Q), and the normalization uses lanes 6 and 7.
+The three parts of consecutive symbols use different lanes, so they overlap.
+Symbols are prepared in the order 60, 87, 59, 88 and so on, alternating
+between the halves, and each half keeps its own running ramp angle.
+A symbol's sample is ready 24 cycles after its first read and is written to
+``u_survivor_1`` in the next cycle that the trellis leaves free (at most one
+cycle later).
 Every multiplier operand comes from a register in the detector, and the
 modulation is captured at ``start``.
 
-Preparation runs beside the first half of the trellis.
-The trellis starts once four samples are stored, and because a step (8 cycles)
-is slower than a prepared symbol (4 cycles), the sample of the next step is
-always stored before it is read.
+Preparation runs beside the trellis.
+With ``NUM_ACS`` = 8 the trellis takes two samples every 16 cycles, as fast as
+preparation delivers them, and it starts once two samples are stored.
+Each sample is then stored at least 5 cycles before its read.
+With ``NUM_ACS`` = 16 the trellis takes samples twice as fast, so it starts
+only once 63 samples are stored.
 
 Trellis
 -------
@@ -224,6 +234,10 @@ Slicing rules:
   (I on a tie) moves one level towards y, or inward at the edge.
   A 32QAM corner then moves to the diagonal neighbour inside.
 
+For QAM the nearest grid point is always the answer for its own subset, and
+the moved point for the other one, so one slicer (``maa_slicer``) serves both
+subsets of a predecessor with a single grid search and error compare.
+
 Add, compare, select
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -266,90 +280,94 @@ difference, and records the largest values:
 Step timing
 ~~~~~~~~~~~
 
-With ``NUM_ACS`` = 8, branch preparation handles four predecessors per cycle
-in four register stages (feedback codes, cancel, slice, branch metric), and an
-ACS group of eight states fires every second cycle:
+Branch preparation runs in four register stages (feedback codes, cancel,
+slice, branch metric) on ``NUM_ACS`` / 4 predecessors per cycle, so two lanes
+at ``NUM_ACS`` = 8.
+A half needs 8 cycles to pass its 16 predecessors through a stage, and its
+next step can only start once the last group of the current step has
+committed, which is 12 cycles after its start.
+We therefore run the two halves together in a frame of 16 cycles: half 1
+starts its step at frame cycle 0 and half 2 at cycle 8.
+Every stage then works in every cycle, on half 1 in one cycle and on half 2 a
+batch run later.
+The table gives the step of half 1, and the step of half 2 is the same 8 cycles
+later (modulo 16).
 
 .. list-table::
    :header-rows: 1
 
-   * - cycle
+   * - frame cycle
      - codes
      - cancel
      - slice
      - branch metric
      - ACS
-   * - 0
-     - predecessors 0-3
-     -
-     -
-     -
-     -
-   * - 1
-     - 4-7
+   * - 0-3
+     - predecessors 0-7
+     - 0-5
      - 0-3
+     - 0-1
      -
+   * - 4-7
+     - 8-15
+     - 6-13
+     - 4-11
+     - 2-9
+     - cycle 7: states 0-3, 8-11 (8-11 held)
+   * - 8-11
      -
-     -
-   * - 2
-     - 8-11
-     - 4-7
-     - 0-3
-     -
-     -
-   * - 3
+     - 14-15
      - 12-15
-     - 8-11
-     - 4-7
-     - 0-3
-     -
-   * - 4
-     -
-     - 12-15
-     - 8-11
-     - 4-7
-     -
-   * - 5
-     -
-     -
-     - 12-15
-     - 8-11
-     - states 0-3, 8-11 (held)
-   * - 6
-     -
-     -
-     -
-     - 12-15
-     -
-   * - 7
+     - 10-15
+     - cycle 11: states 4-7, 12-15, all 16 committed
+   * - 13
      -
      -
      -
      -
-     - states 4-7, 12-15, all 16 committed
+     - decisions written
 
-The first group's results wait in holding registers because the second group
-still reads the old metrics of states 8 to 11.
-A step takes 8 cycles (6 with ``NUM_ACS`` = 16, where all 16 ACS fire in
-cycle 5).
-The feedback of a step depends on the previous step's decisions, so the code
-stage of step n + 1 can only start after the commit of step n.
-This is why a step is longer than the two cycles the ACS itself needs.
+A group fires four cycles after its last batch of codes, at offsets 7 and 11
+of its half's step, and the old metrics of its predecessors are copied into
+registers in the cycle before, so the ACS starts at a register and holds
+nothing but add, compare, select.
+Half 2's groups fire at frame cycles 15 and 3, so the eight ACS never serve
+both halves in one cycle.
+The first group writes states 0 to 3 at once, but its results for states 8 to
+11 wait in holding registers, because the second group still reads the old
+metrics and survivors of those states.
+The holding registers and the decision word are shared by the halves, because
+their use does not overlap.
+Branch metrics are kept in four batch slots, which the later batches of a step
+overwrite only after the first group has fired.
+
+With ``NUM_ACS`` = 16 there are four lanes and the frame is 8 cycles.
+All 16 states fire at offset 7 of a half's step, and the halves fire at frame
+cycles 7 and 3.
 
 Every stage is one register-to-register cycle.
 The code stage was first merged with the cancel sum, and that path came to
 13.4 ns in a trial synthesis at the slow corner, so it was split.
 The expected depths, at the slow corner, are:
 
-- codes: 4:1 survivor select, feedback code logic, about 4.5 ns
-- cancel: 10:1 table select, two pair sums and a three-input sum (13 bits), saturation, about 6 ns
-- slice: 13-bit offset add, clamp, error subtract, magnitude compare, neighbour select, about 6.5 ns
+- codes: 32:1 survivor select, training substitution, feedback code logic, about 5.5 ns
+- cancel: half select of the sample, 10:1 table select, two pair sums and a three-input sum (13 bits), saturation, about 6.5 ns
+- slice: 13-bit offset add, clamp, error subtract, magnitude compare, neighbour select and subset swap, about 6.5 ns (the 32QAM symbol index is formed from the registered point in the next stage)
 - branch metric: shift-add product, two adds, about 5.5 ns
-- ACS: 20-bit add, 20-bit subtract, sign, 2:1 select with its fan-out to 20 metric, 24 survivor and 6 decision bits, about 6 ns
+- ACS: 20-bit add, 20-bit subtract, sign, 2:1 select with its fan-out to 20 metric, 20 survivor and 6 decision bits, about 6 ns
 
-The old metrics of a group's predecessors are copied into registers one cycle
-before the group fires, so the ACS starts at a register and holds nothing but
-add, compare, select.
+Survivors
+~~~~~~~~~
+
+A survivor holds the last four decided symbols of its path, 5 bits each, so
+20 bits per state and half.
+In the first four steps of a half, the older entries of every survivor are the
+training symbols beside the half, the same for all states.
+They are not stored: in step i, entry k (distance k + 1) is a training symbol
+when k is at least i, and the code stage takes it from the training code
+instead (bit 25 - (k - i) in half 1, bit k - i in half 2).
+The survivors are therefore not initialized, and only the metrics are cleared
+at the start of the trellis.
 
 Memory use
 ~~~~~~~~~~
@@ -366,49 +384,51 @@ Decisions of states 0-7 go to ``u_survivor_0`` and of states 8-15 to
    * - 0-60
      - half 1 decisions, step i (symbol 60 - i)
      - half 1 decisions
-   * - 64-124
-     - decided symbol n at 64 + n (bits 4:0)
-     - prepared sample of symbol n at 64 + n (I at bits 21:11, Q at 10:0)
+   * - 64-82
+     - decided symbols, eight per word (symbol n in word 64 + n / 8, bits 5 (n mod 8) +: 5)
+     - prepared sample of symbol n at 64 + n (I at bits 21:11, Q at 10:0), n up to 60
    * - 128-188
      - half 2 decisions, step i (symbol 87 + i) at 128 + i
      - half 2 decisions
    * - 192-252
-     - decided symbol n at n + 105
+     -
      - prepared sample of symbol n at n + 105
 
-In a step, the next step's sample is read from ``u_survivor_1`` in cycle 0
-and the previous step's decisions are written in cycle 1.
-Sample writes from preparation and the traceback of half 1 take the other
-cycles.
+Per frame (``NUM_ACS`` = 8), ``u_survivor_1`` serves two sample reads (half 2 at
+cycle 0, half 1's next sample at cycle 8) and both memories take the decisions
+of half 2 at cycle 5 and of half 1 at cycle 13.
+Sample writes from preparation take the other cycles.
 
 Traceback
 ---------
 
-At the end of a half, the state with the largest metric is found by comparing
-states 1 to 15 in turn against the best so far (sign of the 20-bit difference,
-15 cycles).
-The traceback then reads one step at a time from both memories, starting at
+When both halves are done, the state with the largest metric of half 1 is
+found by comparing states 1 to 15 in turn against the best metric so far (sign
+of the 20-bit difference).
+Each metric is registered before its compare, so the search takes 16 cycles.
+The traceback then reads one step per cycle from both memories, starting at
 step 60.
-From state s and its decision (x, symbol), the symbol is stored and the
-previous state is 2(s & 7) + x.
-A decoded symbol is written to ``u_survivor_0`` in the next cycle that leaves
-that memory free.
-
-The traceback of half 1 runs while the trellis of half 2 works.
-It reads in the odd cycles from cycle 3 on of each step, which no other
-request uses, so three steps are traced per trellis step (two with
-``NUM_ACS`` = 16), and it waits while a prepared sample is waiting for its
-write.
-The traceback of half 2 runs alone and reads every second cycle (126 cycles).
+From state s and its decision (x, symbol), the symbol is kept and the previous
+state is 2(s & 7) + x.
+Half 1 is decoded from symbol 0 upwards, and eight symbols fill a word of
+``u_survivor_0``.
+A full word is written in the cycle after its last symbol, which takes the
+place of one read, so a half needs 61 reads, 8 writes and the 3-cycle read
+latency.
+Half 2 follows in the same way, from symbol 147 downwards.
+No word holds symbols of both halves, because symbols 61 to 86 lie between
+them.
 
 Symbol port
 -----------
 
-While the detector is idle, ``symbol_rd_en`` reads ``u_survivor_0`` at the
-symbol's address, so the data arrives three cycles later as the interface
-requires.
+While the detector is idle, ``symbol_rd_en`` reads word 64 + n / 8 of
+``u_survivor_0``, and field n mod 8 of the data is returned three cycles later,
+as the interface requires.
 Symbols 61 to 86 are answered from the training code captured at
 ``start`` (bit 25 - (n - 61)), as the training bit b, on every modulation.
+The fields of a word that belong to training symbols, or lie beyond symbol
+147, are never returned.
 The symbols stay valid until the next ``start``.
 
 Cycles
@@ -420,62 +440,82 @@ Cycles
    * - phase
      - ``NUM_ACS`` = 8
      - ``NUM_ACS`` = 16
-   * - setup, and preparation up to the fourth sample
-     - 77
-     - 77
-   * - half 1: trellis (4 + 61 steps) and best state
-     - 507
-     - 385
-   * - half 2: the same, with the traceback of half 1
-     - 507
-     - 385
-   * - traceback of half 2
-     - 129
-     - 129
+   * - setup, and preparation up to the samples that the trellis waits for
+     - about 77
+     - about 565
+   * - both halves: first sample, 61 frames and the last decision write
+     - 986
+     - 498
+   * - per half: best state and traceback
+     - about 2 x 89
+     - about 2 x 89
    * - total, start to done (measured)
-     - 1,220
-     - 976
+     - 1,241
+     - 1,241
 
-The rest of preparation (about 475 cycles) is hidden under half 1.
+The rest of preparation is hidden under the trellis.
 The specification's schedule (Data flow and schedule) allows 836 cycles, 450
 for metric preparation and 386 for trellis and traceback at 8 ACS.
-The excess of 384 cycles comes from the per-survivor feedback loop, which
+The excess of 405 cycles comes from the per-survivor feedback loop, which
 sets the step length.
 
-Size and timing
----------------
+Size
+----
 
-We synthesized ``maa_detector`` alone (Yosys with the slang front end, ABC
-at 9.615 ns, the slow 1.08 V, 125 C library) and placed it with its two
-survivor macros in a 1,300 x 1,100 um trial outline (OpenROAD global
-placement, wire estimates on Metal3, fan-out and timing repair, ideal clock,
-300 ps uncertainty, 5% OCV derate, 1 ns input and output delays).
+We synthesized ``maa_detector`` alone with its submodules kept (Yosys with the
+slang front end, ABC at 9.615 ns with the slow 1.08 V, 125 C library, the
+flow's clock gating), counting cells without the ABC buffers and the macros.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - ``NUM_ACS`` = 8
-   * - cells after synthesis
-     - 31,042, of them 3,643 flip-flops
-   * - cells after placement repair
-     - 34,740 (3,698 repair buffers)
-   * - standard-cell area
-     - 0.492 mm2 (macros 0.142 mm2)
-   * - worst setup slack, register to register
-     - 0.00 ns, met (``kind`` through a slicer to ``sliced_index``)
-   * - ACS path
-     - not among the worst paths
+   * - module
+     - instances
+     - cells
+   * - ``maa_acs``
+     - 8
+     - 3,448
+   * - ``maa_branch_metric``
+     - 2
+     - 2,594
+   * - ``maa_feedback_code``
+     - 8
+     - 1,156
+   * - ``maa_slicer``
+     - 2
+     - 970
+   * - ``maa_sram_1p_256x48``
+     - 2
+     - 460
+   * - ``maa_detector`` itself
+     - 1
+     - 19,006
+   * - total
+     -
+     - 27,634, of them 3,961 flip-flops
 
-The unit is about four times the 7,600 cells that the specification (Units)
-plans at 8 ACS.
-Branch preparation accounts for most of it: per cycle it serves four
-predecessors, each with four feedback-code decoders, a cancel sum, two
-slicers and a branch-metric pair (about 10,700 cells), and the eight ACS add
-about 2,400.
-Halving the branch preparation width would save about 5,000 cells and cost
-four cycles per step (488 more cycles per burst).
-These are trial figures without clock tree, routing or extraction.
+In the flow's synthesis of the whole block, where the detector is one kept
+unit, it comes to 26,153 cells with its two memory wrappers, of them 3,825
+flip-flops.
+
+Branch preparation costs about 4,400 cells per lane (codes, feedback table
+select, cancel sums, slicer and branch metrics), so the interleaved halves
+save about 8,800 cells against four lanes, and the second set of metrics and
+survivors costs about 2,000 back.
+The rest of the unit itself is storage and selection: metrics and survivors of
+both halves (1,280 flip-flops with their 32:1 selects), the feedback table
+(400), the complex taps (192), the multiplier operands (272) and the branch
+slots (368), and the preparation sums and saturations on the 36-bit lane
+results.
+The unit is still about 3.4 times the 7,600 cells that the specification
+(Units) plans at 8 ACS.
+
+A static timing run of the unit netlist after fan-out repair, without wires,
+leaves 1.6 ns of slack on the worst register path (``kind`` through the setup
+tap angle and the sine table to a multiplier operand, 7.8 ns).
+The next ones are the code stage (7.2 ns from ``code_half``) and the cancel
+stage (6.7 ns).
+These figures have no placement, clock tree or extraction.
 
 Verification
 ------------
@@ -492,6 +532,9 @@ parameters:
 The Verilator bench checks every prepared sample, every decision word and all
 148 symbols against the model, at ``NUM_ACS`` 8 and 16, and the same bench
 runs every case four-state in Icarus at ``NUM_ACS`` 8.
+Icarus does not follow a continuous assignment that reads a two-dimensional
+array at a variable index, so the ACS pairs pick their predecessors' survivors
+with constant indices.
 It also checks that a case with one wrong expected symbol fails.
 All 23 cases are bit-exact in every run.
 

@@ -1,8 +1,9 @@
 // Symbol detector. Metric preparation runs the matched filter, phase ramp
 // removal and normalization on the shared multipliers and stores one sample
 // per symbol in spare survivor words. The trellis then runs outward from the
-// midamble in two halves with per-survivor feedback, writing 96 decision bits
-// per step, and a traceback per half stores the decided symbols for the fit.
+// midamble in two halves with per-survivor feedback, both halves interleaved
+// on the same branch hardware, writing 96 decision bits per step. A traceback
+// per half packs the decided symbols eight to a word for the fit.
 module maa_detector #(
   parameter int NUM_ACS = 8
 ) (
@@ -586,7 +587,7 @@ module maa_detector #(
 
     assign distance = 2'(6'(k) - step);
     assign from_training[k] = (step <= 6'(k));
-    assign training_entry[k] = {1'b1, 4'd0, code_half ? training[distance] : training[5'd25 - 5'(distance)]};
+    assign training_entry[k] = {1'b1, 4'd0, code_half ? training[5'(distance)] : training[5'd25 - 5'(distance)]};
   end
 
   always_ff @(posedge clk) begin
