@@ -787,7 +787,9 @@ module maa_detector #(
     end
   end
 
-  // the first three symbols of both predecessors of a pair, for the new survivors
+  // The first three symbols of both predecessors of a pair, for the new
+  // survivors. The selects use constant indices, because Icarus missed updates
+  // of this select when it was written with variable ones.
   logic [14:0] candidate [NUM_ACS / 2][2];
   logic [19:0] acs_survivor [NUM_ACS];
   logic [5:0]  acs_decision [NUM_ACS];
