@@ -43,8 +43,6 @@ set_output_delay {*}$core_outside -max 4.8 [get_ports {bist_done bist_fail}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {bist_done bist_fail}]
 set_input_delay {*}$core_outside -max 4.8 [get_ports bist_start]
 set_input_delay {*}$core_outside -min 0.0 [get_ports bist_start]
-set_input_delay {*}$core_outside -max 4.3 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
 
 # north: AHB-Lite
 set bus_outside [at_mean_arrival hclk]
@@ -56,15 +54,17 @@ set_output_delay {*}$bus_outside -max 8.0 $north_outputs
 set_output_delay {*}$bus_outside -min 0.0 $north_outputs
 
 # asynchronous inputs
-# core_rst_n is asserted at any time and released through a two-flop synchronizer, and bist_start is synchronized into
-# core_clk. Both are bounded to one core cycle from the pin so that the synchronizer sees a clean level, and get no hold
-# check because the synchronizer takes the metastable case.
+# core_rst_n is asserted at any time and released through two-flop synchronizers on both clocks. It is bounded to one
+# core cycle from the pin, so that the synchronizers see a clean level, and gets no hold check because they take the
+# metastable case. Its delay is given against the ideal clock, so that the bound counts from the pin rather than from
+# the registers' clock arrival, which after the tree would eat most of the cycle.
+# bist_start is synchronized as well, but it also has a budget of 4.8 ns against core_clk (south, above), under which
+# it is timed like any other input.
 # hresetn is left out on purpose. The bus releases it on an hclk edge, and it resets only hclk flops, so it keeps the
-# 9.0 ns bus budget above and is timed by their recovery and removal checks. Under the 9.6 ns bound as well it would
-# have 0.6 ns left for a net of about 40 loads.
-set async_inputs [get_ports {core_rst_n bist_start}]
-set_max_delay 9.6 -ignore_clock_latency -from $async_inputs
-set_false_path -hold -from $async_inputs
+# 9.0 ns bus budget above and is timed by their recovery and removal checks.
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_max_delay 9.6 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
 
 # clock domain crossings
 # The AHB handshake crosses in both directions through two-flop synchronizers, with the address and data held stable

@@ -249,7 +249,7 @@ Clocks
 ------
 
 ``core_clk`` enters at the west edge in the middle of column 1's gap, and its
-tree will be built with leaf clusters of 8 at most and buffers every 100 um,
+tree will be built with leaf clusters of 8 at most and buffers every 200 um,
 because the kit's fanout limit of 8 binds the tree too.
 The 30 macro clock pins sit on the same tree as the registers.
 ``hclk`` enters on the north edge above the ring channel, next to
@@ -325,12 +325,25 @@ budget, like the other north inputs.
 AHB-Lite releases it just after an ``hclk`` edge, and every flop that it
 reaches runs on ``hclk``, so the recovery and removal checks of those flops
 bound it.
-The other two asynchronous inputs, ``core_rst_n`` and ``bist_start``, keep the
-9.6 ns ``set_max_delay`` without a hold check.
+``core_rst_n`` has no clock and keeps a 9.6 ns ``set_max_delay`` from the pin
+without a hold check.
+Its input delay is 0 against the ideal clock, so the bound counts from the pin.
+With the budget taken against the registers' mean clock arrival, as at first,
+the arrival after the tree (4.6 ns in a trial) counted into the bound too.
+That is how ``bist_start`` failed by 0.54 ns after the tree in the same trial,
+and it is now timed as a plain ``core_clk`` input with its 4.8 ns budget; its
+synchronizer is still there for a tester that drives it from another clock.
 ``hresetn`` was under that bound too at first, which left 0.6 ns after the
 budget for a net of about 40 loads (-0.24 ns at placement).
 Sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks pass with this
 form.
+
+The block is one flat level with no hardened partitions, so its timing is
+always flat and there is no timing across a hierarchy to compare with.
+The registers at the ports matter to the chip instead, because the port
+budgets count from the mean clock arrival at the registers.
+``scripts/port_clocks.tcl`` reports their insertion delay and skew after the
+tree, beside the utilization.
 
 Routing
 -------

@@ -65,7 +65,8 @@ export POST_GLOBAL_PLACE_TCL = $(MAA_ROOT)/flow/stitch.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Buffers every 200 um on the trunk: at 100 um the tree took 4.6 ns to reach the registers in a trial on a 3.5 mm die.
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MAA_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
