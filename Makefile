@@ -15,7 +15,7 @@ OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platf
            openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final gds cells flow-ci flow-checks timing check-floorplan \
-        check-floorplan-bad check-constraints-bad picture congestion clean-flow test signoff
+        check-floorplan-bad check-constraints-bad picture layout-picture congestion clean-flow test signoff
 
 synth:
 	$(ORFS) synth
@@ -81,6 +81,10 @@ picture:
 	MAA_DEF=$(RESULTS)/3_3_place_gp.def $(OPENROAD) $(ROOT)/flow/write_def.tcl
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MAA_DEF=$(RESULTS)/3_3_place_gp.def \
 	  MAA_PICTURE=$(ROOT)/runs/placement.png klayout -zz -r $(ROOT)/flow/picture.py
+
+# small picture of the routed design for the records
+layout-picture:
+	MAA_GDS=$(RESULTS)/6_final.gds MAA_PICTURE=$(ROOT)/runs/layout.png klayout -zz -r $(ROOT)/flow/layout_picture.py
 
 flow-ci: place
 	$(MAKE) flow-checks check-constraints-bad check-floorplan check-floorplan-bad timing
