@@ -9,8 +9,11 @@ PLACED := $(RESULTS)/3_3_place_gp.odb
 export NUM_CORES ?= 8
 SHELL := /bin/bash
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
-       WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+            WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT)
+# A stage whose inputs are unchanged in content is kept, whatever the dates of a fresh checkout.
+STAMPS = $(ROOT)/scripts/stage_stamps.sh
+ORFS = $(STAMPS) restore $(ROOT) $(WORK) $(VARIANT) && $(ORFS_MAKE)
 OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
            openroad -exit -no_init -threads $(NUM_CORES)
 
@@ -19,23 +22,29 @@ OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platf
 
 synth:
 	$(ORFS) synth
+	$(STAMPS) record $(ROOT) $(WORK) $(VARIANT)
 
 floorplan:
 	$(ORFS) floorplan
+	$(STAMPS) record $(ROOT) $(WORK) $(VARIANT)
 
 place:
 	$(ORFS) $(PLACED)
+	$(STAMPS) record $(ROOT) $(WORK) $(VARIANT)
 
 # later stages run the stock ORFS steps with the hooks of flow/config.mk
 cts:
 	$(ORFS) cts
+	$(STAMPS) record $(ROOT) $(WORK) $(VARIANT)
 
 route:
 	$(ORFS) route
+	$(STAMPS) record $(ROOT) $(WORK) $(VARIANT)
 
 # fill, final report and the merged GDS
 final:
 	$(ORFS) finish
+	$(STAMPS) record $(ROOT) $(WORK) $(VARIANT)
 
 gds: final
 

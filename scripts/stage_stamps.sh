@@ -1,0 +1,61 @@
+#!/bin/bash
+# Content stamps for the flow stages, so that a fresh checkout reuses a build whose inputs are unchanged.
+# usage: stage_stamps.sh restore|record ROOT WORK VARIANT
+# restore: each stage whose stamp matches its inputs, in order, gets its files touched, so make takes them as current
+# record: each stage that is newer than the stage before it gets the stamp of its present inputs
+set -euo pipefail
+
+mode=$1
+root=$2
+work=$3
+variant=$4
+stamps=$work/stamps/$variant
+results=$work/results/ihp-sg13g2/maa/$variant
+
+# inputs added at each stage, and the file that marks the stage as built
+stage_inputs=(
+  "rtl/*.sv flow/config.mk flow/synth.tcl constraints/*.sdc"
+  "flow/netlist.tcl flow/scan.tcl flow/ties.tcl flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+   flow/supply_check.tcl flow/make_tracks.tcl flow/fastroute.tcl"
+  "flow/stitch.tcl flow/scan_lib.tcl"
+  "flow/post_cts.tcl"
+  ""
+  ""
+)
+stage_marks=(1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.gds)
+
+digest=$(echo "$FLOW_HOME $PDK_ROOT" | sha256sum | cut -d' ' -f1)
+mkdir -p "$stamps"
+previous=""
+for stage in 0 1 2 3 4 5; do
+  number=$((stage + 1))
+  files=$(cd "$root" && for pattern in ${stage_inputs[$stage]}; do ls $pattern; done | sort)
+  digest=$( (echo "$digest"; cd "$root" && cat $files) | sha256sum | cut -d' ' -f1)
+  mark=$results/${stage_marks[$stage]}
+  case $mode in
+    restore)
+      if [ ! -f "$mark" ] || [ "$(cat "$stamps/$number" 2>/dev/null)" != "$digest" ]; then
+        exit 0
+      fi
+      find "$work"/{results,logs,reports,objects}/ihp-sg13g2/maa/"$variant" -maxdepth 1 -name "${number}_*" \
+        -exec touch {} + 2>/dev/null || true
+      if [ "$number" -eq 1 ]; then
+        find "$results" "$work"/objects/ihp-sg13g2/maa/"$variant" -maxdepth 2 -type f ! -name "[2-6]_*" \
+          -exec touch {} + 2>/dev/null || true
+      fi
+      echo "stamps: stage $number unchanged, kept"
+      sleep 1
+      ;;
+    record)
+      if [ ! -f "$mark" ] || { [ -n "$previous" ] && [ ! "$mark" -nt "$previous" ]; }; then
+        exit 0
+      fi
+      echo "$digest" > "$stamps/$number"
+      previous=$mark
+      ;;
+    *)
+      echo "stage_stamps.sh: unknown mode $mode" >&2
+      exit 2
+      ;;
+  esac
+done
