@@ -86,6 +86,19 @@ module maa_fit
   logic [7:0]  slot;
   logic        ph;
 
+  // The modulation is held from start, because it stays fixed for the burst
+  // and the sequencer's register would otherwise drive the solve operands,
+  // the reference address and clock-gate enables through the decode below.
+  logic [1:0]  burst_modulation;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_modulation <= '0;
+    end else if (stage == IDLE && start) begin
+      burst_modulation <= modulation;
+    end
+  end
+
   // burst geometry
   logic [4:0]  rotation;
   logic [5:0]  first_output;
@@ -94,7 +107,7 @@ module maa_fit
   logic        gmsk;
 
   always_comb begin
-    case (modulation)
+    case (burst_modulation)
       2'd0:    rotation = 5'd4;
       2'd1:    rotation = 5'd3;
       2'd2:    rotation = 5'd2;
@@ -105,7 +118,7 @@ module maa_fit
   assign first_output = 6'((10'(sync_timing) + 10'd4) >> 3);
   assign offset16 = 4'(signed'({1'b0, first_output, 3'b000}) - signed'({1'b0, sync_timing}));
   assign gain_clamped = sync_gain[15] ? 16'h7FFF : sync_gain;
-  assign gmsk = modulation == 2'd0;
+  assign gmsk = burst_modulation == 2'd0;
 
   // state loaded from the solve words
   logic [31:0] phase_word;
@@ -132,22 +145,36 @@ module maa_fit
   always_comb begin
     case (pass)
       2'd1: begin
-        solve_first = 8'(PROGRAM_ONE);
-        solve_last = 8'(PROGRAM_TWO);
         result_words = 5'd17;
         load_words = 4'd4;
       end
       2'd2: begin
-        solve_first = 8'(PROGRAM_TWO);
-        solve_last = 8'(PROGRAM_GMSK);
         result_words = 5'd10;
         load_words = 4'd8;
       end
       default: begin
-        solve_first = gmsk ? 8'(PROGRAM_GMSK) : 8'(PROGRAM_LINEAR);
-        solve_last = gmsk ? 8'(PROGRAM_LINEAR) : 8'(PROGRAM_END);
         result_words = 5'd2;
         load_words = 4'd8;
+      end
+    endcase
+  end
+
+  // Program bounds are registered, since they reach the program table and
+  // the solve unit's memory requests. Pass and modulation are settled for
+  // the whole result stage before a solve starts.
+  always_ff @(posedge clk) begin
+    case (pass)
+      2'd1: begin
+        solve_first <= 8'(PROGRAM_ONE);
+        solve_last <= 8'(PROGRAM_TWO);
+      end
+      2'd2: begin
+        solve_first <= 8'(PROGRAM_TWO);
+        solve_last <= 8'(PROGRAM_GMSK);
+      end
+      default: begin
+        solve_first <= gmsk ? 8'(PROGRAM_GMSK) : 8'(PROGRAM_LINEAR);
+        solve_last <= gmsk ? 8'(PROGRAM_LINEAR) : 8'(PROGRAM_END);
       end
     endcase
   end
@@ -469,7 +496,7 @@ module maa_fit
   assign symbol_rd_index = slot;
 
   always_comb begin
-    case (modulation)
+    case (burst_modulation)
       2'd0:    point_index = 6'(symbol_rd_data[0]);
       2'd1:    point_index = 6'd2 + 6'(symbol_rd_data[2:0]);
       2'd2:    point_index = 6'd10 + 6'(symbol_rd_data[3:0]);
@@ -653,9 +680,13 @@ module maa_fit
     end
   end
 
-  // table values of the phasor, kept until E is formed
+  // Table values of the phasor, kept until E is formed. The sine is read in
+  // the first cycle of a slot and the cosine in the second, from the same
+  // angle, so both tables are read once a cycle.
+  logic [6:0]  phasor_turn;
+  logic signed [15:0] phasor_narrow;
+  logic signed [15:0] phasor_wide;
   logic signed [15:0] sine_1;
-  logic signed [15:0] cosine_1;
   logic signed [15:0] sine_2;
   logic signed [15:0] cosine_2;
   logic signed [15:0] sine_3;
@@ -663,6 +694,12 @@ module maa_fit
   logic signed [15:0] e_q;
   logic signed [15:0] e_i_3;
   logic signed [15:0] e_q_3;
+
+  // E_I is cos - r, formed as the inverse of ~cos + r, so that E_Q's sin + r
+  // uses the same adder
+  logic signed [39:0] phasor_sum;
+
+  assign phasor_sum = 40'(ph ? ~cosine_2 : sine_3) + ((lane_acc[0] + 40'sd524288) >>> 20);
 
   function automatic logic signed [15:0] sat16(input logic signed [39:0] value);
     if (value > 40'sd32767) begin
@@ -674,22 +711,25 @@ module maa_fit
     return value[15:0];
   endfunction
 
+  assign phasor_turn = ph ? phasor_index + 7'd32 : phasor_index;
+  assign phasor_narrow = quarter(phasor_turn, 1'b0);
+  assign phasor_wide = quarter(phasor_turn, 1'b1);
+
   always_ff @(posedge clk) begin
     if (stage == PASS) begin
       if (!ph) begin
-        sine_1 <= quarter(phasor_index, 1'b0);
-        cosine_1 <= quarter(phasor_index + 7'd32, 1'b0);
+        sine_1 <= phasor_narrow;
       end else begin
         sine_2 <= sine_1;
-        cosine_2 <= cosine_1;
+        cosine_2 <= phasor_narrow;
       end
 
       // age 1, second cycle: E_I; age 2, first cycle: E_Q
       if (ph) begin
-        e_i <= sat16(40'(cosine_2) - ((lane_acc[0] + 40'sd524288) >>> 20));
+        e_i <= sat16(~phasor_sum);
         sine_3 <= sine_2;
       end else begin
-        e_q <= sat16(40'(sine_3) + ((lane_acc[0] + 40'sd524288) >>> 20));
+        e_q <= sat16(phasor_sum);
       end
       if (ph) begin
         e_i_3 <= e_i;
@@ -752,19 +792,22 @@ module maa_fit
     end
   end
 
-  // local sums at age 6 and running sums of the accumulators at age 8
-  logic signed [31:0] sum_z_i;
-  logic signed [31:0] sum_z_q;
-  logic signed [31:0] sum_r_i;
-  logic signed [31:0] sum_r_q;
-  logic signed [31:0] sum_d_i;
-  logic signed [31:0] sum_d_q;
-  logic signed [47:0] running_re;
-  logic signed [47:0] running_im;
-  logic signed [47:0] running_p;
-  logic signed [47:0] running_rd;
-  logic signed [47:0] running_sr_i;
-  logic signed [47:0] running_sr_q;
+  // Local sums at age 6 and running sums of the accumulators at age 8. The
+  // widths hold 142 symbols exactly: a sum of 16-bit values stays below 2^23,
+  // its running sum below 10,153 x 2^15, and a running sum of an accumulator,
+  // which grows by at most 2^31 a symbol, below 10,153 x 2^31.
+  logic signed [23:0] sum_z_i;
+  logic signed [23:0] sum_z_q;
+  logic signed [23:0] sum_r_i;
+  logic signed [23:0] sum_r_q;
+  logic signed [23:0] sum_d_i;
+  logic signed [23:0] sum_d_q;
+  logic signed [45:0] running_re;
+  logic signed [45:0] running_im;
+  logic signed [45:0] running_p;
+  logic signed [45:0] running_rd;
+  logic signed [29:0] running_sr_i;
+  logic signed [29:0] running_sr_q;
 
   always_ff @(posedge clk) begin
     if (stage == LOAD_STATE || stage == REGEN) begin
@@ -782,20 +825,20 @@ module maa_fit
       running_sr_q <= '0;
     end else if (stage == PASS && !ph) begin
       if (valid_age[6]) begin
-        running_sr_i <= running_sr_i + 48'(sum_r_i) + 48'(r_i[6]);
-        running_sr_q <= running_sr_q + 48'(sum_r_q) + 48'(r_q[6]);
-        sum_z_i <= sum_z_i + 32'(z_i[6]);
-        sum_z_q <= sum_z_q + 32'(z_q[6]);
-        sum_r_i <= sum_r_i + 32'(r_i[6]);
-        sum_r_q <= sum_r_q + 32'(r_q[6]);
-        sum_d_i <= sum_d_i + 32'(d_i[6]);
-        sum_d_q <= sum_d_q + 32'(d_q[6]);
+        running_sr_i <= running_sr_i + 30'(sum_r_i) + 30'(r_i[6]);
+        running_sr_q <= running_sr_q + 30'(sum_r_q) + 30'(r_q[6]);
+        sum_z_i <= sum_z_i + 24'(z_i[6]);
+        sum_z_q <= sum_z_q + 24'(z_q[6]);
+        sum_r_i <= sum_r_i + 24'(r_i[6]);
+        sum_r_q <= sum_r_q + 24'(r_q[6]);
+        sum_d_i <= sum_d_i + 24'(d_i[6]);
+        sum_d_q <= sum_d_q + 24'(d_q[6]);
       end
       if (valid_age[8]) begin
-        running_re <= running_re + 48'((lane_acc[3]));
-        running_im <= running_im + 48'((lane_acc[4]));
-        running_p <= running_p + 48'((lane_acc[5]));
-        running_rd <= running_rd + 48'((lane_acc[7]));
+        running_re <= running_re + 46'(lane_acc[3]);
+        running_im <= running_im + 46'(lane_acc[4]);
+        running_p <= running_p + 46'(lane_acc[5]);
+        running_rd <= running_rd + 46'(lane_acc[7]);
       end
     end
   end
@@ -848,6 +891,7 @@ module maa_fit
   logic        counted_16;
   logic        counted_14;
   logic [31:0] error_power;
+  logic signed [39:0] total_step;
 
   function automatic logic signed [14:0] round13(input logic signed [39:0] value);
     logic signed [39:0] shifted;
@@ -865,6 +909,7 @@ module maa_fit
   assign counted_16 = symbol_age[16] >= 8'(FIRST) && symbol_age[16] <= 8'(LAST);
   assign counted_14 = symbol_age[14] >= 8'(FIRST) && symbol_age[14] <= 8'(LAST);
   assign error_power = mac_acc[240 +: 32];
+  assign total_step = gmsk ? lane_acc[7] : 40'(error_power);
 
   // GMSK phase error: Im(e m*) and |m|^2 at age 11, normalized at age 12, times 1/|m|^2 at age 14
   logic signed [39:0] cross_term;
@@ -889,18 +934,13 @@ module maa_fit
     end
   end
 
-  logic [31:0] mantissa;
-  logic signed [39:0] cross_shifted;
+  // Shifting by 15 - length either way is a fixed left shift by 15 and a
+  // right shift by length, with no bit lost, so one shifter serves each value.
+  logic [46:0] mantissa;
+  logic signed [54:0] cross_shifted;
 
-  always_comb begin
-    if (length >= 6'd15) begin
-      mantissa = magnitude >> (length - 6'd15);
-      cross_shifted = cross_term >>> (length - 6'd15);
-    end else begin
-      mantissa = magnitude << (6'd15 - length);
-      cross_shifted = cross_term <<< (6'd15 - length);
-    end
-  end
+  assign mantissa = {magnitude, 15'd0} >> length;
+  assign cross_shifted = signed'({cross_term, 15'd0}) >>> length;
 
   always_ff @(posedge clk) begin
     if (stage == PASS && pass == 2'd3) begin
@@ -913,7 +953,7 @@ module maa_fit
           end
         end
       end else begin
-        cross_scaled <= sat16(cross_shifted);
+        cross_scaled <= sat16(40'(cross_shifted));
         reciprocal <= reciprocal_value(mantissa[13:7]);
         magnitude_zero <= magnitude == 32'd0;
         if (!gmsk) begin
@@ -948,13 +988,13 @@ module maa_fit
       peak <= '0;
     end else if (stage == PASS && pass == 2'd3) begin
       if (!gmsk && !ph && valid_age[11] && counted_11) begin
-        total <= total + 40'(error_power);
+        total <= total + total_step;
         if (error_power > peak) begin
           peak <= error_power;
         end
       end
       if (gmsk && ph && valid_age[16] && counted_16) begin
-        total <= total + 40'((lane_acc[7]));
+        total <= total + total_step;
       end
       if (gmsk && ph && valid_age[14] && counted_14 && theta_magnitude > peak) begin
         peak <= theta_magnitude;
@@ -1028,7 +1068,7 @@ module maa_fit
       PASS: begin
         // age 0: phasor step products
         if (pass_issue) begin
-          lane_a[0] = ph ? quarter(phasor_index + 7'd32, 1'b1) : quarter(phasor_index, 1'b1);
+          lane_a[0] = phasor_wide;
           lane_b[0] = phasor_step;
           lane_op[0] = LOAD;
         end
@@ -1189,11 +1229,13 @@ module maa_fit
   end
 
   // pass results in the order of the solve words
+  // Every result fits 48 bits, so the word multiplexer is that wide and the
+  // sign is extended behind it.
   logic [5:0]  result_word;
-  logic [63:0] result_value;
+  logic [47:0] result_value;
 
-  function automatic logic [63:0] lane_value(input int lane, input logic [8*40-1:0] acc);
-    return 64'(signed'(acc[40*lane +: 40]));
+  function automatic logic [47:0] lane_value(input int lane, input logic [8*40-1:0] acc);
+    return 48'(signed'(acc[40*lane +: 40]));
   endfunction
 
   always_comb begin
@@ -1201,7 +1243,7 @@ module maa_fit
     result_value = lane_value(3, mac_acc);
     if (pass == 2'd3) begin
       result_word = count[0] ? 6'(WORD_PEAK) : 6'(WORD_TOTAL);
-      result_value = count[0] ? 64'(peak) : 64'(total);
+      result_value = count[0] ? 48'(peak) : 48'(total);
     end else begin
       case (count[4:0])
         5'd0: begin
@@ -1214,19 +1256,19 @@ module maa_fit
         end
         5'd2: begin
           result_word = 6'(WORD_C_RE);
-          result_value = 64'(running_re);
+          result_value = 48'(running_re);
         end
         5'd3: begin
           result_word = 6'(WORD_C_IM);
-          result_value = 64'(running_im);
+          result_value = 48'(running_im);
         end
         5'd4: begin
           result_word = 6'(WORD_SZ_I);
-          result_value = 64'(sum_z_i);
+          result_value = 48'(sum_z_i);
         end
         5'd5: begin
           result_word = 6'(WORD_SZ_Q);
-          result_value = 64'(sum_z_q);
+          result_value = 48'(sum_z_q);
         end
         5'd6: begin
           result_word = (pass == 2'd1) ? 6'(WORD_RD_RE) : 6'(WORD_RD_IM);
@@ -1234,7 +1276,7 @@ module maa_fit
         end
         5'd7: begin
           result_word = (pass == 2'd1) ? 6'(WORD_C_RD_RE) : 6'(WORD_C_RD_IM);
-          result_value = 64'(running_rd);
+          result_value = 48'(running_rd);
         end
         5'd8: begin
           result_word = (pass == 2'd1) ? 6'(WORD_P) : 6'(WORD_X_RE);
@@ -1246,31 +1288,31 @@ module maa_fit
         end
         5'd10: begin
           result_word = (pass == 2'd1) ? 6'(WORD_C_P) : 6'(WORD_C_RD_IM);
-          result_value = (pass == 2'd1) ? 64'(running_p) : 64'(running_rd);
+          result_value = (pass == 2'd1) ? 48'(running_p) : 48'(running_rd);
         end
         5'd11: begin
           result_word = 6'(WORD_SR_I);
-          result_value = 64'(sum_r_i);
+          result_value = 48'(sum_r_i);
         end
         5'd12: begin
           result_word = 6'(WORD_SR_Q);
-          result_value = 64'(sum_r_q);
+          result_value = 48'(sum_r_q);
         end
         5'd13: begin
           result_word = 6'(WORD_SD_I);
-          result_value = 64'(sum_d_i);
+          result_value = 48'(sum_d_i);
         end
         5'd14: begin
           result_word = 6'(WORD_SD_Q);
-          result_value = 64'(sum_d_q);
+          result_value = 48'(sum_d_q);
         end
         5'd15: begin
           result_word = 6'(WORD_C_SR_I);
-          result_value = 64'(running_sr_i);
+          result_value = 48'(running_sr_i);
         end
         default: begin
           result_word = 6'(WORD_C_SR_Q);
-          result_value = 64'(running_sr_q);
+          result_value = 48'(running_sr_q);
         end
       endcase
     end
@@ -1379,7 +1421,7 @@ module maa_fit
         ref_req = 1'b1;
         ref_we = 1'b1;
         ref_addr = {3'b100, result_word};
-        ref_wdata = result_value;
+        ref_wdata = 64'(signed'(result_value));
       end
       SOLVE: begin
         ref_req = solve_req;

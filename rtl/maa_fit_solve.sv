@@ -37,18 +37,27 @@ module maa_fit_solve
   logic [6:0] a_sel;
   logic [6:0] b_sel;
 
-  // The program is read once per instruction, one ahead: the word read for
-  // pc + 1 serves the prefetch and becomes the next instruction.
-  logic [7:0] rom_address;
-
-  assign rom_address = (state == IDLE) ? first : pc + 8'd1;
-
+  // The program word after the current one is read into a register, so that
+  // no operand or memory request waits for the table. It serves the prefetch
+  // and becomes the next instruction. A write moves pc on, so the read there
+  // already looks two ahead.
+  logic [7:0]  rom_address;
   logic [31:0] rom_word;
   logic [5:0]  shift_amount;
   logic        add_sub;
   logic        subtract;
 
-  assign rom_word = program_word(rom_address);
+  always_comb begin
+    case (state)
+      IDLE:    rom_address = first;
+      WRITE:   rom_address = pc + 8'd2;
+      default: rom_address = pc + 8'd1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    rom_word <= program_word(rom_address);
+  end
 
   // Decoded with the instruction, off the operation paths: a saturation to
   // k bits shifts by k - 1, and add and sub go to the result past the other
@@ -70,7 +79,7 @@ module maa_fit_solve
   logic        last_valid;
   logic [5:0]  last_dst;
   logic [63:0] result;
-  logic [31:0] turn;
+  logic signed [31:0] turn;
   logic        a_forward;
   logic        b_forward;
   logic        a_read;
@@ -299,20 +308,41 @@ module maa_fit_solve
   assign y_shift = shift_down(y, y_step);
   assign turn_up = vectoring ? (y >= 0) : (z < 0);
 
-  // The terms hold -a and -b for the start of a CORDIC operation, and then
-  // the shifted y and x of each step. A step takes two cycles, shift and add,
-  // because the mapped 64-bit adder alone takes most of a cycle. The negation
-  // is also split, low half first, since its borrow ripples through every bit.
-  logic        [63:0] x_term;
-  logic        [63:0] y_term;
-  logic               a_borrow;
-  logic               b_borrow;
+  // A CORDIC step adds in two cycles, low half first, because a 64-bit carry
+  // behind the shifter does not fit one cycle. The low cycle shifts, adds the
+  // low half and keeps the carry and the high half of the term, already
+  // inverted for a subtraction. The high cycle adds on the same 32-bit adder.
+  // The negation on load is split the same way, its high half passing the
+  // adder with a zero term.
+  logic        [31:0] x_term;
+  logic        [31:0] y_term;
+  logic               x_carry;
+  logic               y_carry;
+  logic               negate;
   logic               cordic_load;
   logic               cordic_run;
   logic               cordic_add;
+  logic               cordic_high;
+  logic        [32:0] x_sum;
+  logic        [32:0] y_sum;
 
-  assign cordic_load = exec_age == 3'd2;
-  assign cordic_run = exec_age >= 3'd3;
+  assign cordic_load = exec_age == 3'd1;
+  assign cordic_run = exec_age >= 3'd2;
+  assign cordic_high = cordic_add || cordic_load;
+
+  always_comb begin
+    if (cordic_high) begin
+      x_sum = {1'b0, x[63:32]} + {1'b0, x_term} + 33'(x_carry);
+      y_sum = {1'b0, y[63:32]} + {1'b0, y_term} + 33'(y_carry);
+    end else begin
+      x_sum = {1'b0, x[31:0]} + {1'b0, turn_up ? y_shift[31:0] : ~y_shift[31:0]} + 33'(!turn_up);
+      y_sum = {1'b0, y[31:0]} + {1'b0, turn_up ? ~x_shift[31:0] : x_shift[31:0]} + 33'(turn_up);
+    end
+  end
+
+  // The phase found is turned back by a half turn, with the operands negated,
+  // when it lies outside a quarter turn either way.
+  assign negate = (code == OP_VECTOR[3:0]) ? a[63] : (turn < -32'sd1073741824 || turn > 32'sd1073741824);
 
   // square root step
   logic [34:0] root_trial;
@@ -325,6 +355,7 @@ module maa_fit_solve
   logic [41:0] remainder_next;
 
   assign remainder_next = {remainder, dividend[39:38]};
+  assign divisor_2 = {divisor_1[40:0], 1'b0};
 
   // multiply step: four multiplier bits a cycle, as two radix-4 Booth digits
   // of the signed multiplier, so neither operand is negated on load. A negative
@@ -529,19 +560,21 @@ module maa_fit_solve
       numerator_held <= numerator;
       sum <= '0;
       divisor_1 <= {2'd0, divisor_min};
-      divisor_2 <= {1'd0, divisor_min, 1'b0};
       quotient <= '0;
       quotient_less <= '1;
       quotient_nonzero <= 1'b0;
       radicand <= a[63] ? 64'd0 : a;
       root_rest <= '0;
       root <= '0;
-      x_term <= {~a[63:32], -a[31:0]};
-      y_term <= {~b[63:32], -b[31:0]};
-      a_borrow <= a[31:0] == 32'd0;
-      b_borrow <= b[31:0] == 32'd0;
-      z <= -$signed(turn);
       if (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0]) begin
+        x <= negate ? {~a[63:32], -a[31:0]} : a;
+        y <= negate ? {~b[63:32], -b[31:0]} : b;
+        x_carry <= negate && a[31:0] == 32'd0;
+        y_carry <= negate && b[31:0] == 32'd0;
+        x_term <= '0;
+        y_term <= '0;
+        turn_flip <= negate;
+        z <= -turn;
         count <= '0;
       end else if (code == OP_SQRT[3:0]) begin
         count <= 6'd32;
@@ -552,25 +585,16 @@ module maa_fit_solve
       divisor_3 <= divisor_1 + divisor_2;
       dividend <= numerator_abs[39:0];
       remainder <= {16'd0, numerator_abs[63:40]};
-    end else if (state == EXEC && exec_age == 3'd1 && (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])) begin
-      x_term[63:32] <= x_term[63:32] + 32'(a_borrow);
-      y_term[63:32] <= y_term[63:32] + 32'(b_borrow);
-      turn_flip <= z > 32'sd1073741824 || z < -32'sd1073741824;
     end else if (state == EXEC && cordic_load && (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])) begin
+      x[63:32] <= x_sum[31:0];
+      y[63:32] <= y_sum[31:0];
       vectoring <= code == OP_VECTOR[3:0];
       x_step <= '0;
       y_step <= '0;
       if (code == OP_VECTOR[3:0]) begin
-        x <= a[63] ? x_term : a;
-        y <= a[63] ? y_term : b;
-        z <= a[63] ? 32'sh8000_0000 : 32'sd0;
+        z <= turn_flip ? 32'sh8000_0000 : 32'sd0;
       end else if (turn_flip) begin
-        x <= x_term;
-        y <= y_term;
-        z <= z + 32'sh8000_0000;
-      end else begin
-        x <= a;
-        y <= b;
+        z <= {~z[31], z[30:0]};
       end
     end else if (state == EXEC) begin
       case (code)
@@ -626,21 +650,19 @@ module maa_fit_solve
         end
         OP_VECTOR[3:0], OP_TURN_X[3:0], OP_TURN_Y[3:0]: begin
           if (count != 6'd24 && !cordic_add) begin
-            x_term <= y_shift;
-            y_term <= x_shift;
-          end else if (count != 6'd24) begin
-            if (turn_up) begin
-              x <= x + $signed(x_term);
-              y <= y - $signed(y_term);
-              z <= z + angle_step[31:0];
-            end else begin
-              x <= x - $signed(x_term);
-              y <= y + $signed(y_term);
-              z <= z - angle_step[31:0];
-            end
-            count <= count + 6'd1;
+            x[31:0] <= x_sum[31:0];
+            y[31:0] <= y_sum[31:0];
+            x_carry <= x_sum[32];
+            y_carry <= y_sum[32];
+            x_term <= turn_up ? y_shift[63:32] : ~y_shift[63:32];
+            y_term <= turn_up ? ~x_shift[63:32] : x_shift[63:32];
+            z <= z + (turn_up ? angle_step[31:0] : ~angle_step[31:0]) + 32'(!turn_up);
             x_step <= x_step + 5'd1;
             y_step <= y_step + 5'd1;
+          end else if (count != 6'd24) begin
+            x[63:32] <= x_sum[31:0];
+            y[63:32] <= y_sum[31:0];
+            count <= count + 6'd1;
           end
         end
         default: begin
