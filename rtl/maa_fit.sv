@@ -432,16 +432,16 @@ module maa_fit
     end
   end
 
+  // A value fits when every bit above its range equals the sign
+  function automatic logic signed [15:0] sat16(input logic signed [39:0] value);
+    if (value[39:15] != {25{value[39]}}) begin
+      return value[39] ? 16'sh8000 : 16'sh7FFF;
+    end
+    return value[15:0];
+  endfunction
+
   function automatic logic signed [15:0] round14(input logic signed [39:0] value);
-    logic signed [39:0] shifted;
-    shifted = (value + 40'sd8192) >>> 14;
-    if (shifted > 40'sd32767) begin
-      return 16'sh7FFF;
-    end
-    if (shifted < -40'sd32768) begin
-      return 16'sh8000;
-    end
-    return shifted[15:0];
+    return sat16((value + 40'sd8192) >>> 14);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -482,7 +482,7 @@ module maa_fit
   logic signed [15:0] turned_i;
   logic signed [15:0] turned_q;
   logic        turned_negative;
-  logic signed [39:0] second_part [4];
+  logic signed [34:0] second_part [4];
   logic [7:0]  regen_symbol;
   logic        regen_active;
   logic [63:0] regen_word;
@@ -591,18 +591,19 @@ module maa_fit
   // Reference word of symbol n, written in the last cycle of slot n + 7. Lanes
   // 4 to 7 hold the last main tap and, for GMSK, the second pulse; otherwise
   // lanes 4 and 5 turn symbols from the second cycle on, so their main tap is
-  // kept from the last cycle of slot n + 6.
+  // kept from the last cycle of slot n + 6. A lane holds at most four
+  // products of 16-bit values, 2^32, so the two halves are added in 35 bits.
   always_ff @(posedge clk) begin
     if (stage == REGEN && regen_cycle == 3'd3) begin
       for (int i = 0; i < 4; i++) begin
-        second_part[i] <= lane_acc[4+i];
+        second_part[i] <= 35'(lane_acc[4+i]);
       end
     end
     if (stage == REGEN && regen_cycle == 3'd2) begin
-      regen_word <= {round14(lane_acc[0] + (gmsk ? lane_acc[4] : second_part[0])),
-                     round14(lane_acc[1] + (gmsk ? lane_acc[5] : second_part[1])),
-                     round14(lane_acc[2] + (gmsk ? lane_acc[6] : second_part[2])),
-                     round14(lane_acc[3] + (gmsk ? lane_acc[7] : second_part[3]))};
+      regen_word <= {round14(40'(35'(lane_acc[0]) + (gmsk ? 35'(lane_acc[4]) : second_part[0]))),
+                     round14(40'(35'(lane_acc[1]) + (gmsk ? 35'(lane_acc[5]) : second_part[1]))),
+                     round14(40'(35'(lane_acc[2]) + (gmsk ? 35'(lane_acc[6]) : second_part[2]))),
+                     round14(40'(35'(lane_acc[3]) + (gmsk ? 35'(lane_acc[7]) : second_part[3])))};
       regen_address <= slot - 8'd7;
     end
   end
@@ -701,15 +702,6 @@ module maa_fit
 
   assign phasor_sum = 40'(ph ? ~cosine_2 : sine_3) + ((lane_acc[0] + 40'sd524288) >>> 20);
 
-  function automatic logic signed [15:0] sat16(input logic signed [39:0] value);
-    if (value > 40'sd32767) begin
-      return 16'sh7FFF;
-    end
-    if (value < -40'sd32768) begin
-      return 16'sh8000;
-    end
-    return value[15:0];
-  endfunction
 
   assign phasor_turn = ph ? phasor_index + 7'd32 : phasor_index;
   assign phasor_narrow = quarter(phasor_turn, 1'b0);
@@ -809,6 +801,29 @@ module maa_fit
   logic signed [29:0] running_sr_i;
   logic signed [29:0] running_sr_q;
 
+  // The inputs of the local sums hold for both cycles of a slot, so I parts
+  // are added in the first cycle and Q parts in the second on the same
+  // adders. A running sum of R adds the sum just updated, one cycle later.
+  logic signed [23:0] next_sum_z;
+  logic signed [23:0] next_sum_r;
+  logic signed [23:0] next_sum_d;
+  logic signed [29:0] next_running_sr;
+
+  assign next_sum_z = (ph ? sum_z_q : sum_z_i) + 24'(ph ? z_q[6] : z_i[6]);
+  assign next_sum_r = (ph ? sum_r_q : sum_r_i) + 24'(ph ? r_q[6] : r_i[6]);
+  assign next_sum_d = (ph ? sum_d_q : sum_d_i) + 24'(ph ? d_q[6] : d_i[6]);
+  assign next_running_sr = (ph ? running_sr_i : running_sr_q) + 30'(ph ? sum_r_i : sum_r_q);
+
+  // The running sums of the accumulators share two adders the same way. The
+  // lanes move on in the second cycle, so lanes 5 and 7 are held from the first.
+  logic signed [39:0] held_p;
+  logic signed [39:0] held_rd;
+  logic signed [45:0] next_running_a;
+  logic signed [45:0] next_running_b;
+
+  assign next_running_a = (ph ? running_p : running_re) + 46'(ph ? held_p : lane_acc[3]);
+  assign next_running_b = (ph ? running_rd : running_im) + 46'(ph ? held_rd : lane_acc[4]);
+
   always_ff @(posedge clk) begin
     if (stage == LOAD_STATE || stage == REGEN) begin
       sum_z_i <= '0;
@@ -823,22 +838,31 @@ module maa_fit
       running_rd <= '0;
       running_sr_i <= '0;
       running_sr_q <= '0;
-    end else if (stage == PASS && !ph) begin
+    end else if (stage == PASS && ph) begin
       if (valid_age[6]) begin
-        running_sr_i <= running_sr_i + 30'(sum_r_i) + 30'(r_i[6]);
-        running_sr_q <= running_sr_q + 30'(sum_r_q) + 30'(r_q[6]);
-        sum_z_i <= sum_z_i + 24'(z_i[6]);
-        sum_z_q <= sum_z_q + 24'(z_q[6]);
-        sum_r_i <= sum_r_i + 24'(r_i[6]);
-        sum_r_q <= sum_r_q + 24'(r_q[6]);
-        sum_d_i <= sum_d_i + 24'(d_i[6]);
-        sum_d_q <= sum_d_q + 24'(d_q[6]);
+        sum_z_q <= next_sum_z;
+        sum_r_q <= next_sum_r;
+        sum_d_q <= next_sum_d;
+        running_sr_i <= next_running_sr;
       end
       if (valid_age[8]) begin
-        running_re <= running_re + 46'(lane_acc[3]);
-        running_im <= running_im + 46'(lane_acc[4]);
-        running_p <= running_p + 46'(lane_acc[5]);
-        running_rd <= running_rd + 46'(lane_acc[7]);
+        running_p <= next_running_a;
+        running_rd <= next_running_b;
+      end
+    end else if (stage == PASS) begin
+      if (valid_age[6]) begin
+        sum_z_i <= next_sum_z;
+        sum_r_i <= next_sum_r;
+        sum_d_i <= next_sum_d;
+      end
+      if (valid_age[7]) begin
+        running_sr_q <= next_running_sr;
+      end
+      if (valid_age[8]) begin
+        running_re <= next_running_a;
+        running_im <= next_running_b;
+        held_p <= lane_acc[5];
+        held_rd <= lane_acc[7];
       end
     end
   end
@@ -866,8 +890,10 @@ module maa_fit
     end
   end
 
-  assign m_raw_i = ((lane_acc[3] + 40'sd8192) >>> 14) + (gmsk ? 40'sd0 : 40'(offset_i));
-  assign m_raw_q = ((lane_acc[4] + 40'sd8192) >>> 14) + (gmsk ? 40'sd0 : 40'(offset_q));
+  // The offset goes in above the rounding bit, (x + 2^13 + O 2^14) >> 14, so
+  // one adder rounds and offsets.
+  assign m_raw_i = 40'((41'(lane_acc[3]) + 41'(signed'({gmsk ? 16'sd0 : offset_i, 14'h2000}))) >>> 14);
+  assign m_raw_q = 40'((41'(lane_acc[4]) + 41'(signed'({gmsk ? 16'sd0 : offset_q, 14'h2000}))) >>> 14);
 
   always_ff @(posedge clk) begin
     if (stage == PASS) begin
@@ -896,11 +922,8 @@ module maa_fit
   function automatic logic signed [14:0] round13(input logic signed [39:0] value);
     logic signed [39:0] shifted;
     shifted = (value + 40'sd4096) >>> 13;
-    if (shifted > 40'sd16383) begin
-      return 15'sh3FFF;
-    end
-    if (shifted < -40'sd16384) begin
-      return 15'sh4000;
+    if (shifted[39:14] != {26{shifted[39]}}) begin
+      return shifted[39] ? 15'sh4000 : 15'sh3FFF;
     end
     return shifted[14:0];
   endfunction

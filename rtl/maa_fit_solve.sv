@@ -193,7 +193,11 @@ module maa_fit_solve
   logic               multiplier_carry;
   logic               negative;
   logic signed [63:0] sum;
-  logic        [39:0] dividend;
+  // The divide and the square root share their registers: dividend holds
+  // the bits still to come from the top, remainder the partial remainder,
+  // quotient the quotient or root and divisor_1 the divisor or the trial
+  // root 4 root + 1.
+  logic        [63:0] dividend;
   logic        [39:0] remainder;
   logic        [41:0] divisor_1;
   logic        [41:0] divisor_2;
@@ -204,9 +208,6 @@ module maa_fit_solve
   logic        [39:0] quotient_less;
   logic               quotient_nonzero;
   logic        [5:0]  count;
-  logic        [63:0] radicand;
-  logic        [32:0] root_rest;
-  logic        [31:0] root;
   logic signed [63:0] x;
   logic signed [63:0] y;
   logic signed [31:0] z;
@@ -250,22 +251,18 @@ module maa_fit_solve
 
   // division setup
   logic signed [63:0] numerator;
-  logic        [63:0] numerator_abs;
   logic        [39:0] divisor_min;
   logic               overflow;
   logic               divide_check;
 
-  // The numerator is registered in the first EXEC cycle and its magnitude
-  // taken in the second, so that no cycle holds a shift and a 64-bit negation.
-  logic signed [63:0] numerator_held;
-
-  assign numerator = left_out;
-  assign numerator_abs = numerator_held[63] ? -numerator_held : numerator_held;
-  assign divisor_min = (b < 64'sd1) ? 40'd1 : b[39:0];
+  // The magnitude of the numerator and three times the divisor are formed on
+  // the CORDIC adders in the second and third EXEC cycles, low half first.
   // The quotient bound is checked in the first divide step, on the registered
-  // magnitude, because a 64-bit negation and a compare do not fit one cycle.
-  assign overflow = {15'd0, remainder[23:0], dividend[39]} >= divisor_1[39:0];
-  assign divide_check = exec_age == 3'd2;
+  // magnitude.
+  assign numerator = left_out;
+  assign divisor_min = (b < 64'sd1) ? 40'd1 : b[39:0];
+  assign overflow = {15'd0, remainder[23:0], dividend[63]} >= divisor_1[39:0];
+  assign divide_check = exec_age == 3'd3;
 
   // CORDIC step
   logic signed [63:0] x_shift;
@@ -312,8 +309,10 @@ module maa_fit_solve
   // behind the shifter does not fit one cycle. The low cycle shifts, adds the
   // low half and keeps the carry and the high half of the term, already
   // inverted for a subtraction. The high cycle adds on the same 32-bit adder.
-  // The negation on load is split the same way, its high half passing the
-  // adder with a zero term.
+  // Before the steps, the second and third EXEC cycles add the term and carry
+  // as loaded, which completes a negation (inverse plus one) or, for a
+  // divide, forms 3d as d + 2d. A divide leaves y changed, so the program
+  // must not place one between a turn_x and its turn_y.
   logic        [31:0] x_term;
   logic        [31:0] y_term;
   logic               x_carry;
@@ -323,39 +322,45 @@ module maa_fit_solve
   logic               cordic_run;
   logic               cordic_add;
   logic               cordic_high;
+  logic               cordic_plain;
+  logic        [31:0] x_part;
+  logic        [31:0] y_part;
+  logic        [31:0] x_addend;
+  logic        [31:0] y_addend;
+  logic               x_carry_in;
+  logic               y_carry_in;
   logic        [32:0] x_sum;
   logic        [32:0] y_sum;
 
-  assign cordic_load = exec_age == 3'd1;
-  assign cordic_run = exec_age >= 3'd2;
+  assign cordic_load = exec_age == 3'd2;
+  assign cordic_run = exec_age >= 3'd3;
   assign cordic_high = cordic_add || cordic_load;
+  assign cordic_plain = cordic_add || !cordic_run;
 
-  always_comb begin
-    if (cordic_high) begin
-      x_sum = {1'b0, x[63:32]} + {1'b0, x_term} + 33'(x_carry);
-      y_sum = {1'b0, y[63:32]} + {1'b0, y_term} + 33'(y_carry);
-    end else begin
-      x_sum = {1'b0, x[31:0]} + {1'b0, turn_up ? y_shift[31:0] : ~y_shift[31:0]} + 33'(!turn_up);
-      y_sum = {1'b0, y[31:0]} + {1'b0, turn_up ? ~x_shift[31:0] : x_shift[31:0]} + 33'(turn_up);
-    end
-  end
+  assign x_part = cordic_high ? x[63:32] : x[31:0];
+  assign y_part = cordic_high ? y[63:32] : y[31:0];
+  assign x_addend = cordic_plain ? x_term : (turn_up ? y_shift[31:0] : ~y_shift[31:0]);
+  assign y_addend = cordic_plain ? y_term : (turn_up ? ~x_shift[31:0] : x_shift[31:0]);
+  assign x_carry_in = cordic_plain ? x_carry : !turn_up;
+  assign y_carry_in = cordic_plain ? y_carry : turn_up;
+  assign x_sum = {1'b0, x_part} + {1'b0, x_addend} + 33'(x_carry_in);
+  assign y_sum = {1'b0, y_part} + {1'b0, y_addend} + 33'(y_carry_in);
 
   // The phase found is turned back by a half turn, with the operands negated,
   // when it lies outside a quarter turn either way.
   assign negate = (code == OP_VECTOR[3:0]) ? a[63] : (turn < -32'sd1073741824 || turn > 32'sd1073741824);
 
-  // square root step
-  logic [34:0] root_trial;
-  logic [34:0] root_next;
-
-  assign root_next = {root_rest, radicand[63:62]};
-  assign root_trial = {1'b0, root, 2'b01};
-
-  // divide step
+  // divide step: each trial subtraction also gives its compare as the borrow
   logic [41:0] remainder_next;
+  logic [42:0] less_1;
+  logic [42:0] less_2;
+  logic [42:0] less_3;
 
-  assign remainder_next = {remainder, dividend[39:38]};
+  assign remainder_next = {remainder, dividend[63:62]};
   assign divisor_2 = {divisor_1[40:0], 1'b0};
+  assign less_1 = {1'b0, remainder_next} - {1'b0, divisor_1};
+  assign less_2 = {1'b0, remainder_next} - {1'b0, divisor_2};
+  assign less_3 = {1'b0, remainder_next} - {1'b0, divisor_3};
 
   // multiply step: four multiplier bits a cycle, as two radix-4 Booth digits
   // of the signed multiplier, so neither operand is negated on load. A negative
@@ -401,12 +406,12 @@ module maa_fit_solve
         exec_result = right_out;
       end
       OP_DIV[3:0]: begin
-        exec_done = count == 6'd0 && exec_age >= 3'd2;
+        exec_done = count == 6'd0 && exec_age >= 3'd3;
         exec_result = negative ? {{24{quotient_nonzero}}, ~quotient_less} : {24'd0, quotient};
       end
       OP_SQRT[3:0]: begin
         exec_done = count == 6'd0;
-        exec_result = {32'd0, root};
+        exec_result = {32'd0, quotient[31:0]};
       end
       OP_VECTOR[3:0], OP_TURN_X[3:0]: begin
         exec_done = count == 6'd24 && cordic_run;
@@ -550,27 +555,25 @@ module maa_fit_solve
     end
   end
 
-  // datapath of the serial operations, loaded in the first EXEC cycle (CORDIC in the third)
+  // datapath of the serial operations, loaded in the first EXEC cycle
   always_ff @(posedge clk) begin
     if (state == EXEC && step == 3'd0) begin
       multiplicand <= a;
       multiplier <= b[39:0];
       multiplier_carry <= 1'b0;
       negative <= numerator[63];
-      numerator_held <= numerator;
       sum <= '0;
-      divisor_1 <= {2'd0, divisor_min};
+      divisor_1 <= (code == OP_SQRT[3:0]) ? 42'd1 : {2'd0, divisor_min};
       quotient <= '0;
       quotient_less <= '1;
       quotient_nonzero <= 1'b0;
-      radicand <= a[63] ? 64'd0 : a;
-      root_rest <= '0;
-      root <= '0;
+      dividend <= a[63] ? 64'd0 : a;
+      remainder <= '0;
       if (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0]) begin
-        x <= negate ? {~a[63:32], -a[31:0]} : a;
-        y <= negate ? {~b[63:32], -b[31:0]} : b;
-        x_carry <= negate && a[31:0] == 32'd0;
-        y_carry <= negate && b[31:0] == 32'd0;
+        x <= a ^ {64{negate}};
+        y <= b ^ {64{negate}};
+        x_carry <= negate;
+        y_carry <= negate;
         x_term <= '0;
         y_term <= '0;
         turn_flip <= negate;
@@ -579,12 +582,28 @@ module maa_fit_solve
       end else if (code == OP_SQRT[3:0]) begin
         count <= 6'd32;
       end else if (code == OP_DIV[3:0]) begin
+        x <= numerator ^ {64{numerator[63]}};
+        x_carry <= numerator[63];
+        x_term <= '0;
+        y <= 64'(divisor_min);
+        y_carry <= 1'b0;
+        y_term <= {divisor_min[30:0], 1'b0};
         count <= 6'd20;
       end
-    end else if (state == EXEC && exec_age == 3'd1 && code == OP_DIV[3:0]) begin
-      divisor_3 <= divisor_1 + divisor_2;
-      dividend <= numerator_abs[39:0];
-      remainder <= {16'd0, numerator_abs[63:40]};
+    end else if (state == EXEC && exec_age == 3'd1 && (code == OP_DIV[3:0] || code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])) begin
+      x[31:0] <= x_sum[31:0];
+      y[31:0] <= y_sum[31:0];
+      x_carry <= x_sum[32];
+      y_carry <= y_sum[32];
+      if (code == OP_DIV[3:0]) begin
+        y_term <= {22'd0, divisor_1[40:31]};
+      end
+    end else if (state == EXEC && cordic_load && code == OP_DIV[3:0]) begin
+      x[63:32] <= x_sum[31:0];
+      y[63:32] <= y_sum[31:0];
+      divisor_3 <= {y_sum[9:0], y[31:0]};
+      dividend <= {x_sum[7:0], x[31:0], 24'd0};
+      remainder <= {16'd0, x_sum[31:8]};
     end else if (state == EXEC && cordic_load && (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])) begin
       x[63:32] <= x_sum[31:0];
       y[63:32] <= y_sum[31:0];
@@ -611,18 +630,18 @@ module maa_fit_solve
             quotient_nonzero <= 1'b1;
             count <= '0;
           end else if (count != 6'd0) begin
-            if (remainder_next >= divisor_3) begin
-              remainder <= 40'(remainder_next - divisor_3);
+            if (!less_3[42]) begin
+              remainder <= less_3[39:0];
               quotient <= {quotient[37:0], 2'd3};
               quotient_less <= {quotient[37:0], 2'd2};
               quotient_nonzero <= 1'b1;
-            end else if (remainder_next >= divisor_2) begin
-              remainder <= 40'(remainder_next - divisor_2);
+            end else if (!less_2[42]) begin
+              remainder <= less_2[39:0];
               quotient <= {quotient[37:0], 2'd2};
               quotient_less <= {quotient[37:0], 2'd1};
               quotient_nonzero <= 1'b1;
-            end else if (remainder_next >= divisor_1) begin
-              remainder <= 40'(remainder_next - divisor_1);
+            end else if (!less_1[42]) begin
+              remainder <= less_1[39:0];
               quotient <= {quotient[37:0], 2'd1};
               quotient_less <= {quotient[37:0], 2'd0};
               quotient_nonzero <= 1'b1;
@@ -637,14 +656,16 @@ module maa_fit_solve
         end
         OP_SQRT[3:0]: begin
           if (count != 6'd0) begin
-            if (root_next >= root_trial) begin
-              root_rest <= 33'(root_next - root_trial);
-              root <= {root[30:0], 1'b1};
+            if (!less_1[42]) begin
+              remainder <= less_1[39:0];
+              quotient <= {quotient[38:0], 1'b1};
+              divisor_1 <= {8'd0, quotient[30:0], 1'b1, 2'b01};
             end else begin
-              root_rest <= root_next[32:0];
-              root <= {root[30:0], 1'b0};
+              remainder <= remainder_next[39:0];
+              quotient <= {quotient[38:0], 1'b0};
+              divisor_1 <= {8'd0, quotient[30:0], 1'b0, 2'b01};
             end
-            radicand <= radicand << 2;
+            dividend <= dividend << 2;
             count <= count - 6'd1;
           end
         end

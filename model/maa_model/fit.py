@@ -730,6 +730,8 @@ class Solver:
             elif code == "div":
                 assert 0 <= b < (1 << 40), (dst, b)
                 r = divide(check(a << k, WORD), b)
+                # the unit forms the divide's magnitudes on the CORDIC registers
+                self.turned = None
             elif code == "shl":
                 r = a << k
             elif code == "shr":
