@@ -271,7 +271,7 @@ module maa_fit
         end
         LOAD_STATE: begin
           count <= count + 10'd1;
-          if (count == 10'(load_words) + 10'd4) begin
+          if (count == ((pass == 2'd1) ? 10'd15 : 10'd13)) begin
             stage <= PASS;
             pass <= pass + 2'd1;
             count <= '0;
@@ -616,36 +616,86 @@ module maa_fit
   // passes: two cycles a symbol, stages named by the symbol's age in slots
 
   logic [31:0] alpha;
-  logic [31:0] alpha_start;
-  logic [31:0] alpha_step;
-  logic [39:0] freq_147;
   logic [6:0]  phasor_index;
   logic [31:0] phasor_rest;
   logic signed [15:0] phasor_step;
   logic [7:0]  pass_symbol;
   logic        pass_issue;
 
-  // The start angle is built over three registers, so the state words must
-  // be loaded three cycles before a pass begins.
-  logic [31:0] alpha_first;
+  // The angle register holds twice alpha, so that 147 omega / 2 is summed
+  // exactly as 128 + 16 + 2 + 1 times omega. A short sequence on the angle's
+  // own adder forms 2 (step), then 2 (start), and for passes 1 and 2 adds
+  // three steps, because they begin at symbol 3. It runs at the start of the
+  // setup for pass 1 and from cycle 5 of a state load, once phase and
+  // frequency are in.
+  logic [32:0] angle;
+  logic [32:0] angle_step;
+  logic        angle_busy;
+  logic [3:0]  angle_index;
+  logic [3:0]  angle_last;
+  logic [32:0] angle_base;
+  logic [32:0] angle_addend;
+  logic        angle_carry;
 
-  always_ff @(posedge clk) begin
-    freq_147 <= 40'(signed'(freq_word)) * 40'sd147;
-    alpha_start <= {5'(first_output * rotation), 27'd0} - phase_word + 32'(freq_147 >>> 1);
-    alpha_step <= {rotation[3:0], 28'd0} - freq_word;
-    alpha_first <= (stage == LOAD_STATE && pass == 2'd2) ? alpha_start : alpha_start + alpha_step + (alpha_step << 1);
-  end
-
-  assign pass_symbol = pass_first + 8'(count);
-  assign pass_issue = stage == PASS && count < ((pass == 2'd3) ? 10'(SYMBOLS) : 10'(LAST - FIRST + 1));
-
-  always_ff @(posedge clk) begin
-    if ((stage == LOAD_STATE && count == 10'(load_words) + 10'd4) || (stage == REGEN && slot == 8'd154)) begin
-      alpha <= alpha_first;
-    end else if (stage == PASS && ph) begin
-      alpha <= alpha + alpha_step;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_busy <= 1'b0;
+      angle_index <= '0;
+      angle_last <= '0;
+    end else if ((stage == SETUP && count == 10'd0) || (stage == LOAD_STATE && count == 10'd4)) begin
+      angle_busy <= 1'b1;
+      angle_index <= '0;
+      angle_last <= (stage == LOAD_STATE && pass == 2'd2) ? 4'd7 : 4'd10;
+    end else if (angle_busy) begin
+      angle_index <= angle_index + 4'd1;
+      angle_busy <= angle_index != angle_last;
     end
   end
+
+  always_comb begin
+    angle_base = angle;
+    angle_addend = angle_step;
+    angle_carry = 1'b0;
+    if (angle_busy) begin
+      case (angle_index)
+        4'd0: begin
+          angle_base = '0;
+          angle_addend = {rotation[3:0], 29'd0};
+        end
+        4'd1: begin
+          angle_addend = ~{freq_word, 1'b0};
+          angle_carry = 1'b1;
+        end
+        4'd2: begin
+          angle_base = '0;
+          angle_addend = {5'(first_output * rotation), 28'd0};
+        end
+        4'd3: begin
+          angle_addend = ~{phase_word, 1'b0};
+          angle_carry = 1'b1;
+        end
+        4'd4: angle_addend = 33'(freq_word) <<< 7;
+        4'd5: angle_addend = 33'(freq_word) <<< 4;
+        4'd6: angle_addend = 33'(freq_word) <<< 1;
+        4'd7: angle_addend = 33'(freq_word);
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (angle_busy || (stage == PASS && ph)) begin
+      angle <= angle_base + angle_addend + 33'(angle_carry);
+    end
+    if (angle_busy && angle_index == 4'd2) begin
+      angle_step <= angle;
+    end
+  end
+
+  assign alpha = angle[32:1];
+  assign pass_symbol = pass_first + 8'(count);
+  assign pass_issue = stage == PASS && count < ((pass == 2'd3) ? 10'(SYMBOLS) : 10'(LAST - FIRST + 1));
 
   assign phasor_index = 7'((alpha + 32'h0100_0000) >> 25);
   assign phasor_rest = alpha - {phasor_index, 25'd0};
@@ -879,11 +929,37 @@ module maa_fit
   logic signed [39:0] m_raw_i;
   logic signed [39:0] m_raw_q;
 
+  // The droop term starts at -147 delta, formed on its own adder in four
+  // cycles once the droop word is in (cycle 10 of the state load), and then
+  // grows by 2 delta a symbol.
+  logic signed [39:0] droop_base;
+  logic signed [39:0] droop_addend;
+  logic               droop_carry;
+  logic               droop_setup;
+
+  assign droop_setup = stage == LOAD_STATE && pass == 2'd2 && count >= 10'd10;
+
+  always_comb begin
+    droop_base = droop_acc;
+    droop_addend = 40'(droop_word) <<< 1;
+    droop_carry = 1'b0;
+    if (droop_setup) begin
+      droop_carry = 1'b1;
+      case (count[1:0])
+        2'd2: begin
+          droop_base = '0;
+          droop_addend = ~(40'(droop_word) <<< 7);
+        end
+        2'd3: droop_addend = ~(40'(droop_word) <<< 4);
+        2'd0: droop_addend = ~(40'(droop_word) <<< 1);
+        default: droop_addend = ~40'(droop_word);
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (stage == LOAD_STATE) begin
-      droop_acc <= 40'(droop_word) * -40'sd147;
-    end else if (stage == PASS && ph && valid_age[5] && pass == 2'd3) begin
-      droop_acc <= droop_acc + 40'(droop_word) + 40'(droop_word);
+    if (droop_setup || (stage == PASS && ph && valid_age[5] && pass == 2'd3)) begin
+      droop_acc <= droop_base + droop_addend + 40'(droop_carry);
     end
     if (stage == PASS && ph) begin
       gain_n <= sat16(40'(gain_word) + (droop_acc >>> 11));
