@@ -747,10 +747,10 @@ module maa_fit
   logic signed [15:0] e_q_3;
 
   // E_I is cos - r, formed as the inverse of ~cos + r, so that E_Q's sin + r
-  // uses the same adder
-  logic signed [39:0] phasor_sum;
+  // uses the same adder. The step product is a single one, below 2^30.
+  logic signed [17:0] phasor_sum;
 
-  assign phasor_sum = 40'(ph ? ~cosine_2 : sine_3) + ((lane_acc[0] + 40'sd524288) >>> 20);
+  assign phasor_sum = 18'(ph ? ~cosine_2 : sine_3) + 18'((32'(lane_acc[0]) + 32'sd524288) >>> 20);
 
 
   assign phasor_turn = ph ? phasor_index + 7'd32 : phasor_index;
@@ -768,10 +768,10 @@ module maa_fit
 
       // age 1, second cycle: E_I; age 2, first cycle: E_Q
       if (ph) begin
-        e_i <= sat16(~phasor_sum);
+        e_i <= sat16(40'(~phasor_sum));
         sine_3 <= sine_2;
       end else begin
-        e_q <= sat16(phasor_sum);
+        e_q <= sat16(40'(phasor_sum));
       end
       if (ph) begin
         e_i_3 <= e_i;
@@ -919,7 +919,7 @@ module maa_fit
 
   // pass 3: model M at age 8, error at age 9
   logic signed [15:0] gain_n;
-  logic signed [39:0] droop_acc;
+  logic signed [31:0] droop_acc;
   logic signed [15:0] m_i;
   logic signed [15:0] m_q;
   logic signed [15:0] err_i;
@@ -931,9 +931,9 @@ module maa_fit
 
   // The droop term starts at -147 delta, formed on its own adder in four
   // cycles once the droop word is in (cycle 10 of the state load), and then
-  // grows by 2 delta a symbol.
-  logic signed [39:0] droop_base;
-  logic signed [39:0] droop_addend;
+  // grows by 2 delta a symbol. It stays within 149 x 2^23, so 32 bits hold it.
+  logic signed [31:0] droop_base;
+  logic signed [31:0] droop_addend;
   logic               droop_carry;
   logic               droop_setup;
 
@@ -941,35 +941,36 @@ module maa_fit
 
   always_comb begin
     droop_base = droop_acc;
-    droop_addend = 40'(droop_word) <<< 1;
+    droop_addend = 32'(droop_word) <<< 1;
     droop_carry = 1'b0;
     if (droop_setup) begin
       droop_carry = 1'b1;
       case (count[1:0])
         2'd2: begin
           droop_base = '0;
-          droop_addend = ~(40'(droop_word) <<< 7);
+          droop_addend = ~(32'(droop_word) <<< 7);
         end
-        2'd3: droop_addend = ~(40'(droop_word) <<< 4);
-        2'd0: droop_addend = ~(40'(droop_word) <<< 1);
-        default: droop_addend = ~40'(droop_word);
+        2'd3: droop_addend = ~(32'(droop_word) <<< 4);
+        2'd0: droop_addend = ~(32'(droop_word) <<< 1);
+        default: droop_addend = ~32'(droop_word);
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
     if (droop_setup || (stage == PASS && ph && valid_age[5] && pass == 2'd3)) begin
-      droop_acc <= droop_base + droop_addend + 40'(droop_carry);
+      droop_acc <= droop_base + droop_addend + 32'(droop_carry);
     end
     if (stage == PASS && ph) begin
-      gain_n <= sat16(40'(gain_word) + (droop_acc >>> 11));
+      gain_n <= sat16(40'(gain_word) + 40'(droop_acc >>> 11));
     end
   end
 
   // The offset goes in above the rounding bit, (x + 2^13 + O 2^14) >> 14, so
-  // one adder rounds and offsets.
-  assign m_raw_i = 40'((41'(lane_acc[3]) + 41'(signed'({gmsk ? 16'sd0 : offset_i, 14'h2000}))) >>> 14);
-  assign m_raw_q = 40'((41'(lane_acc[4]) + 41'(signed'({gmsk ? 16'sd0 : offset_q, 14'h2000}))) >>> 14);
+  // one adder rounds and offsets. Two products stay below 2^31, so 34 bits
+  // hold the sum.
+  assign m_raw_i = 40'((34'(lane_acc[3]) + 34'(signed'({gmsk ? 16'sd0 : offset_i, 14'h2000}))) >>> 14);
+  assign m_raw_q = 40'((34'(lane_acc[4]) + 34'(signed'({gmsk ? 16'sd0 : offset_q, 14'h2000}))) >>> 14);
 
   always_ff @(posedge clk) begin
     if (stage == PASS) begin

@@ -60,8 +60,7 @@ module maa_fit_solve
   end
 
   // Decoded with the instruction, off the operation paths: a saturation to
-  // k bits shifts by k - 1, and add and sub go to the result past the other
-  // operations, since the mapped 64-bit adder alone takes most of a cycle.
+  // k bits shifts by k - 1, and add and sub take over the CORDIC adders.
   always_ff @(posedge clk) begin
     if ((state == IDLE && start) || state == WRITE) begin
       instruction <= rom_word;
@@ -215,9 +214,7 @@ module maa_fit_solve
 
   // one-cycle operations
   logic signed [63:0] quick;
-  logic signed [63:0] add_out;
 
-  assign add_out = a + (subtract ? ~b : b) + 64'(subtract);
   // One left and one right shifter serve every operation. A saturation to k
   // bits shifts a right by k - 1 to see whether it fits, and -1 left by
   // k - 1 for the lower bound.
@@ -337,18 +334,31 @@ module maa_fit_solve
   assign cordic_high = cordic_add || cordic_load;
   assign cordic_plain = cordic_add || !cordic_run;
 
-  assign x_part = cordic_high ? x[63:32] : x[31:0];
+  // Add and sub run on the x adder in two cycles, low half first.
+  always_comb begin
+    if (add_sub) begin
+      x_part = (exec_age == 3'd0) ? a[31:0] : a[63:32];
+      x_addend = ((exec_age == 3'd0) ? b[31:0] : b[63:32]) ^ {32{subtract}};
+      x_carry_in = (exec_age == 3'd0) ? subtract : x_carry;
+    end else begin
+      x_part = cordic_high ? x[63:32] : x[31:0];
+      x_addend = cordic_plain ? x_term : (turn_up ? y_shift[31:0] : ~y_shift[31:0]);
+      x_carry_in = cordic_plain ? x_carry : !turn_up;
+    end
+  end
+
   assign y_part = cordic_high ? y[63:32] : y[31:0];
-  assign x_addend = cordic_plain ? x_term : (turn_up ? y_shift[31:0] : ~y_shift[31:0]);
   assign y_addend = cordic_plain ? y_term : (turn_up ? ~x_shift[31:0] : x_shift[31:0]);
-  assign x_carry_in = cordic_plain ? x_carry : !turn_up;
   assign y_carry_in = cordic_plain ? y_carry : turn_up;
   assign x_sum = {1'b0, x_part} + {1'b0, x_addend} + 33'(x_carry_in);
   assign y_sum = {1'b0, y_part} + {1'b0, y_addend} + 33'(y_carry_in);
 
   // The phase found is turned back by a half turn, with the operands negated,
-  // when it lies outside a quarter turn either way.
-  assign negate = (code == OP_VECTOR[3:0]) ? a[63] : (turn < -32'sd1073741824 || turn > 32'sd1073741824);
+  // when it lies outside a quarter turn either way. That is decided when the
+  // phase is found, to keep the compare off the operand load.
+  logic turn_outside;
+
+  assign negate = (code == OP_VECTOR[3:0]) ? a[63] : turn_outside;
 
   // divide step: each trial subtraction also gives its compare as the borrow
   logic [41:0] remainder_next;
@@ -393,7 +403,7 @@ module maa_fit_solve
 
   // operations that run past their first cycle
   assign serial = code == OP_MUL[3:0] || code == OP_DIV[3:0] || code == OP_SQRT[3:0]
-                  || code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0];
+                  || code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0] || add_sub;
 
   assign product = sum;
 
@@ -416,6 +426,10 @@ module maa_fit_solve
       OP_VECTOR[3:0], OP_TURN_X[3:0]: begin
         exec_done = count == 6'd24 && cordic_run;
         exec_result = x;
+      end
+      OP_ADD[3:0], OP_SUB[3:0]: begin
+        exec_done = exec_age != 3'd0;
+        exec_result = {x_sum[31:0], x[31:0]};
       end
       // y is left from the turn_x just before, which turned the same operands
       OP_TURN_Y[3:0]: begin
@@ -579,6 +593,9 @@ module maa_fit_solve
         turn_flip <= negate;
         z <= -turn;
         count <= '0;
+      end else if (add_sub) begin
+        x[31:0] <= x_sum[31:0];
+        x_carry <= x_sum[32];
       end else if (code == OP_SQRT[3:0]) begin
         count <= 6'd32;
       end else if (code == OP_DIV[3:0]) begin
@@ -706,14 +723,16 @@ module maa_fit_solve
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn <= '0;
+      turn_outside <= 1'b0;
     end else if (state == EXEC && exec_done && step != 3'd0 && code == OP_VECTOR[3:0]) begin
       turn <= z;
+      turn_outside <= z < -32'sd1073741824 || z > 32'sd1073741824;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == EXEC && exec_done && (step != 3'd0 || !serial)) begin
-      result <= add_sub ? add_out : exec_result;
+      result <= exec_result;
     end
   end
 
