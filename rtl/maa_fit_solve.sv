@@ -191,16 +191,14 @@ module maa_fit_solve
   logic signed [39:0] multiplier;
   logic               multiplier_carry;
   logic               negative;
-  logic signed [63:0] sum;
-  // The divide and the square root share their registers: dividend holds
-  // the bits still to come from the top, remainder the partial remainder,
-  // quotient the quotient or root and divisor_1 the divisor or the trial
-  // root 4 root + 1.
-  logic        [63:0] dividend;
+  // The divide and the square root share their registers: x holds the bits
+  // still to come (the numerator's magnitude from bit 39 down, the radicand
+  // from bit 63), remainder the partial remainder, quotient the quotient or
+  // root, divisor_1 the divisor or the trial root 4 root + 1, and y three
+  // times the divisor.
   logic        [39:0] remainder;
   logic        [41:0] divisor_1;
   logic        [41:0] divisor_2;
-  logic        [41:0] divisor_3;
   logic        [39:0] quotient;
   // The quotient less one is built beside the quotient, digit by digit, so a
   // negative quotient is its inverse and needs no 40-bit carry.
@@ -215,19 +213,39 @@ module maa_fit_solve
   // one-cycle operations
   logic signed [63:0] quick;
 
-  // One left and one right shifter serve every operation. A saturation to k
-  // bits shifts a right by k - 1 to see whether it fits, and -1 left by
-  // k - 1 for the lower bound.
-  logic               saturate;
+  // One right shifter serves every operation. A left shift (shl, and the
+  // numerator of a divide) shifts the bit-reversed operand with zeros coming
+  // in. A saturation to k bits shifts a right by k - 1 to see whether it
+  // fits, and takes its lower bound -1 << (k - 1) from a compare per bit.
+  logic               shift_left;
   logic signed [63:0] product;
+  logic        [63:0] shift_in;
+  logic               shift_fill;
+  logic signed [63:0] shift_out;
   logic signed [63:0] left_out;
   logic signed [63:0] right_out;
+  logic        [63:0] bound;
   logic               fits;
 
-  assign saturate = code == OP_SAT[3:0];
-  assign left_out = (saturate ? -64'sd1 : a) <<< shift_amount;
-  assign right_out = ((code == OP_MUL[3:0]) ? product : a) >>> shift_amount;
+  function automatic logic [63:0] reversed(input logic [63:0] value);
+    for (int i = 0; i < 64; i++) begin
+      reversed[i] = value[63 - i];
+    end
+  endfunction
+
+  assign shift_left = code == OP_SHL[3:0] || code == OP_DIV[3:0];
+  assign shift_in = shift_left ? reversed(a) : ((code == OP_MUL[3:0]) ? product : a);
+  assign shift_fill = !shift_left && shift_in[63];
+  assign shift_out = 64'({{64{shift_fill}}, shift_in} >> shift_amount);
+  assign left_out = reversed(shift_out);
+  assign right_out = shift_out;
   assign fits = right_out == 64'sd0 || right_out == -64'sd1;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      bound[i] = 6'(i) >= shift_amount;
+    end
+  end
 
   always_comb begin
     case (code)
@@ -238,9 +256,9 @@ module maa_fit_solve
         if (fits) begin
           quick = a;
         end else if (a[63]) begin
-          quick = left_out;
+          quick = bound;
         end else begin
-          quick = ~left_out;
+          quick = ~bound;
         end
       end
     endcase
@@ -258,7 +276,7 @@ module maa_fit_solve
   // magnitude.
   assign numerator = left_out;
   assign divisor_min = (b < 64'sd1) ? 40'd1 : b[39:0];
-  assign overflow = {15'd0, remainder[23:0], dividend[63]} >= divisor_1[39:0];
+  assign overflow = {15'd0, remainder[23:0], x[39]} >= divisor_1[39:0];
   assign divide_check = exec_age == 3'd3;
 
   // CORDIC step
@@ -366,11 +384,11 @@ module maa_fit_solve
   logic [42:0] less_2;
   logic [42:0] less_3;
 
-  assign remainder_next = {remainder, dividend[63:62]};
+  assign remainder_next = {remainder, (code == OP_SQRT[3:0]) ? x[63:62] : x[39:38]};
   assign divisor_2 = {divisor_1[40:0], 1'b0};
   assign less_1 = {1'b0, remainder_next} - {1'b0, divisor_1};
   assign less_2 = {1'b0, remainder_next} - {1'b0, divisor_2};
-  assign less_3 = {1'b0, remainder_next} - {1'b0, divisor_3};
+  assign less_3 = {1'b0, remainder_next} - {1'b0, y[41:0]};
 
   // multiply step: four multiplier bits a cycle, as two radix-4 Booth digits
   // of the signed multiplier, so neither operand is negated on load. A negative
@@ -405,7 +423,9 @@ module maa_fit_solve
   assign serial = code == OP_MUL[3:0] || code == OP_DIV[3:0] || code == OP_SQRT[3:0]
                   || code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0] || add_sub;
 
-  assign product = sum;
+  // the product is summed in x, which a multiply between a turn_x and its
+  // turn_y may change
+  assign product = x;
 
   always_comb begin
     exec_done = 1'b0;
@@ -576,12 +596,10 @@ module maa_fit_solve
       multiplier <= b[39:0];
       multiplier_carry <= 1'b0;
       negative <= numerator[63];
-      sum <= '0;
       divisor_1 <= (code == OP_SQRT[3:0]) ? 42'd1 : {2'd0, divisor_min};
       quotient <= '0;
       quotient_less <= '1;
       quotient_nonzero <= 1'b0;
-      dividend <= a[63] ? 64'd0 : a;
       remainder <= '0;
       if (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0]) begin
         x <= a ^ {64{negate}};
@@ -593,10 +611,13 @@ module maa_fit_solve
         turn_flip <= negate;
         z <= -turn;
         count <= '0;
+      end else if (code == OP_MUL[3:0]) begin
+        x <= '0;
       end else if (add_sub) begin
         x[31:0] <= x_sum[31:0];
         x_carry <= x_sum[32];
       end else if (code == OP_SQRT[3:0]) begin
+        x <= a[63] ? 64'd0 : a;
         count <= 6'd32;
       end else if (code == OP_DIV[3:0]) begin
         x <= numerator ^ {64{numerator[63]}};
@@ -618,8 +639,6 @@ module maa_fit_solve
     end else if (state == EXEC && cordic_load && code == OP_DIV[3:0]) begin
       x[63:32] <= x_sum[31:0];
       y[63:32] <= y_sum[31:0];
-      divisor_3 <= {y_sum[9:0], y[31:0]};
-      dividend <= {x_sum[7:0], x[31:0], 24'd0};
       remainder <= {16'd0, x_sum[31:8]};
     end else if (state == EXEC && cordic_load && (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])) begin
       x[63:32] <= x_sum[31:0];
@@ -635,7 +654,7 @@ module maa_fit_solve
     end else if (state == EXEC) begin
       case (code)
         OP_MUL[3:0]: begin
-          sum <= sum + digit_low + digit_high + 64'(2'(negative_low) + 2'(negative_high));
+          x <= x + digit_low + digit_high + 64'(2'(negative_low) + 2'(negative_high));
           multiplicand <= multiplicand <<< 4;
           multiplier <= multiplier >>> 4;
           multiplier_carry <= multiplier[3];
@@ -667,7 +686,7 @@ module maa_fit_solve
               quotient <= {quotient[37:0], 2'd0};
               quotient_less <= {quotient_less[37:0], 2'd3};
             end
-            dividend <= dividend << 2;
+            x <= x << 2;
             count <= count - 6'd1;
           end
         end
@@ -682,7 +701,7 @@ module maa_fit_solve
               quotient <= {quotient[38:0], 1'b0};
               divisor_1 <= {8'd0, quotient[30:0], 1'b0, 2'b01};
             end
-            dividend <= dividend << 2;
+            x <= x << 2;
             count <= count - 6'd1;
           end
         end
