@@ -529,8 +529,10 @@ module maa_fit
   // value is (1 +- c) / 2 and (1 +- s) / 2, which the model's products give.
   logic signed [15:0] cosine_symbol;
   logic signed [15:0] sine_symbol;
+  logic [6:0]  phasor_turn;
+  logic signed [15:0] phasor_narrow;
 
-  assign cosine_symbol = quarter(symbol_angle + 7'd32, 1'b0);
+  assign cosine_symbol = phasor_narrow;
   assign sine_symbol = quarter(symbol_angle, 1'b0);
 
   always_ff @(posedge clk) begin
@@ -734,8 +736,6 @@ module maa_fit
   // Table values of the phasor, kept until E is formed. The sine is read in
   // the first cycle of a slot and the cosine in the second, from the same
   // angle, so both tables are read once a cycle.
-  logic [6:0]  phasor_turn;
-  logic signed [15:0] phasor_narrow;
   logic signed [15:0] phasor_wide;
   logic signed [15:0] sine_1;
   logic signed [15:0] sine_2;
@@ -753,8 +753,9 @@ module maa_fit
   assign phasor_sum = 18'(ph ? ~cosine_2 : sine_3) + 18'((32'(lane_acc[0]) + 32'sd524288) >>> 20);
 
 
+  // The narrow table also gives the symbol cosine during regeneration
   assign phasor_turn = ph ? phasor_index + 7'd32 : phasor_index;
-  assign phasor_narrow = quarter(phasor_turn, 1'b0);
+  assign phasor_narrow = quarter((stage == REGEN) ? symbol_angle + 7'd32 : phasor_turn, 1'b0);
   assign phasor_wide = quarter(phasor_turn, 1'b1);
 
   always_ff @(posedge clk) begin
@@ -990,6 +991,8 @@ module maa_fit
   logic signed [14:0] trace_i;
   logic signed [39:0] total;
   logic [31:0] peak;
+  logic [31:0] peak_candidate;
+  logic        peak_above;
   logic        counted_11;
   logic        counted_16;
   logic        counted_14;
@@ -1024,6 +1027,8 @@ module maa_fit
 
   assign theta_new = magnitude_zero ? 16'sd0 : sat16((lane_acc[7] + 40'sd4096) >>> 13);
   assign theta_magnitude = {16'd0, theta[15] ? 16'(-theta) : theta};
+  assign peak_candidate = gmsk ? theta_magnitude : error_power;
+  assign peak_above = peak_candidate > peak;
 
   always_comb begin
     length = 6'd0;
@@ -1089,15 +1094,15 @@ module maa_fit
     end else if (stage == PASS && pass == 2'd3) begin
       if (!gmsk && !ph && valid_age[11] && counted_11) begin
         total <= total + total_step;
-        if (error_power > peak) begin
-          peak <= error_power;
+        if (peak_above) begin
+          peak <= peak_candidate;
         end
       end
       if (gmsk && ph && valid_age[16] && counted_16) begin
         total <= total + total_step;
       end
-      if (gmsk && ph && valid_age[14] && counted_14 && theta_magnitude > peak) begin
-        peak <= theta_magnitude;
+      if (gmsk && ph && valid_age[14] && counted_14 && peak_above) begin
+        peak <= peak_candidate;
       end
     end
   end
