@@ -191,6 +191,7 @@ module maa_fit_solve
   logic signed [39:0] multiplier;
   logic               multiplier_carry;
   logic               negative;
+  logic signed [63:0] sum;
   // The divide and the square root share their registers: x holds the bits
   // still to come (the numerator's magnitude from bit 39 down, the radicand
   // from bit 63), remainder the partial remainder, quotient the quotient or
@@ -423,9 +424,7 @@ module maa_fit_solve
   assign serial = code == OP_MUL[3:0] || code == OP_DIV[3:0] || code == OP_SQRT[3:0]
                   || code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0] || add_sub;
 
-  // the product is summed in x, which a multiply between a turn_x and its
-  // turn_y may change
-  assign product = x;
+  assign product = sum;
 
   always_comb begin
     exec_done = 1'b0;
@@ -596,6 +595,7 @@ module maa_fit_solve
       multiplier <= b[39:0];
       multiplier_carry <= 1'b0;
       negative <= numerator[63];
+      sum <= '0;
       divisor_1 <= (code == OP_SQRT[3:0]) ? 42'd1 : {2'd0, divisor_min};
       quotient <= '0;
       quotient_less <= '1;
@@ -611,8 +611,6 @@ module maa_fit_solve
         turn_flip <= negate;
         z <= -turn;
         count <= '0;
-      end else if (code == OP_MUL[3:0]) begin
-        x <= '0;
       end else if (add_sub) begin
         x[31:0] <= x_sum[31:0];
         x_carry <= x_sum[32];
@@ -654,7 +652,7 @@ module maa_fit_solve
     end else if (state == EXEC) begin
       case (code)
         OP_MUL[3:0]: begin
-          x <= x + digit_low + digit_high + 64'(2'(negative_low) + 2'(negative_high));
+          sum <= sum + digit_low + digit_high + 64'(2'(negative_low) + 2'(negative_high));
           multiplicand <= multiplicand <<< 4;
           multiplier <= multiplier >>> 4;
           multiplier_carry <= multiplier[3];
