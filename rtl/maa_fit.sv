@@ -529,10 +529,8 @@ module maa_fit
   // value is (1 +- c) / 2 and (1 +- s) / 2, which the model's products give.
   logic signed [15:0] cosine_symbol;
   logic signed [15:0] sine_symbol;
-  logic [6:0]  phasor_turn;
-  logic signed [15:0] phasor_narrow;
 
-  assign cosine_symbol = phasor_narrow;
+  assign cosine_symbol = quarter(symbol_angle + 7'd32, 1'b0);
   assign sine_symbol = quarter(symbol_angle, 1'b0);
 
   always_ff @(posedge clk) begin
@@ -736,6 +734,8 @@ module maa_fit
   // Table values of the phasor, kept until E is formed. The sine is read in
   // the first cycle of a slot and the cosine in the second, from the same
   // angle, so both tables are read once a cycle.
+  logic [6:0]  phasor_turn;
+  logic signed [15:0] phasor_narrow;
   logic signed [15:0] phasor_wide;
   logic signed [15:0] sine_1;
   logic signed [15:0] sine_2;
@@ -753,9 +753,8 @@ module maa_fit
   assign phasor_sum = 18'(ph ? ~cosine_2 : sine_3) + 18'((32'(lane_acc[0]) + 32'sd524288) >>> 20);
 
 
-  // The narrow table also gives the symbol cosine during regeneration
   assign phasor_turn = ph ? phasor_index + 7'd32 : phasor_index;
-  assign phasor_narrow = quarter((stage == REGEN) ? symbol_angle + 7'd32 : phasor_turn, 1'b0);
+  assign phasor_narrow = quarter(phasor_turn, 1'b0);
   assign phasor_wide = quarter(phasor_turn, 1'b1);
 
   always_ff @(posedge clk) begin
