@@ -990,8 +990,6 @@ module maa_fit
   logic signed [14:0] trace_i;
   logic signed [39:0] total;
   logic [31:0] peak;
-  logic [31:0] peak_candidate;
-  logic        peak_above;
   logic        counted_11;
   logic        counted_16;
   logic        counted_14;
@@ -1026,8 +1024,6 @@ module maa_fit
 
   assign theta_new = magnitude_zero ? 16'sd0 : sat16((lane_acc[7] + 40'sd4096) >>> 13);
   assign theta_magnitude = {16'd0, theta[15] ? 16'(-theta) : theta};
-  assign peak_candidate = gmsk ? theta_magnitude : error_power;
-  assign peak_above = peak_candidate > peak;
 
   always_comb begin
     length = 6'd0;
@@ -1093,15 +1089,15 @@ module maa_fit
     end else if (stage == PASS && pass == 2'd3) begin
       if (!gmsk && !ph && valid_age[11] && counted_11) begin
         total <= total + total_step;
-        if (peak_above) begin
-          peak <= peak_candidate;
+        if (error_power > peak) begin
+          peak <= error_power;
         end
       end
       if (gmsk && ph && valid_age[16] && counted_16) begin
         total <= total + total_step;
       end
-      if (gmsk && ph && valid_age[14] && counted_14 && peak_above) begin
-        peak <= peak_candidate;
+      if (gmsk && ph && valid_age[14] && counted_14 && theta_magnitude > peak) begin
+        peak <= theta_magnitude;
       end
     end
   end

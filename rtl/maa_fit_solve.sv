@@ -46,6 +46,7 @@ module maa_fit_solve
   logic [5:0]  shift_amount;
   logic        add_sub;
   logic        subtract;
+  logic        rooting;
 
   always_comb begin
     case (state)
@@ -60,13 +61,16 @@ module maa_fit_solve
   end
 
   // Decoded with the instruction, off the operation paths: a saturation to
-  // k bits shifts by k - 1, and add and sub take over the CORDIC adders.
+  // k bits shifts by k - 1, add and sub take over the x adder, whose high
+  // half reaches the result through a single multiplexer, and a square root
+  // takes its next bits from the top of x.
   always_ff @(posedge clk) begin
     if ((state == IDLE && start) || state == WRITE) begin
       instruction <= rom_word;
       shift_amount <= (rom_word[31:28] == OP_SAT[3:0]) ? rom_word[5:0] - 6'd1 : rom_word[5:0];
       add_sub <= rom_word[31:28] == OP_ADD[3:0] || rom_word[31:28] == OP_SUB[3:0];
       subtract <= rom_word[31:28] == OP_SUB[3:0];
+      rooting <= rom_word[31:28] == OP_SQRT[3:0];
     end
   end
   assign code = instruction[31:28];
@@ -385,7 +389,7 @@ module maa_fit_solve
   logic [42:0] less_2;
   logic [42:0] less_3;
 
-  assign remainder_next = {remainder, (code == OP_SQRT[3:0]) ? x[63:62] : x[39:38]};
+  assign remainder_next = {remainder, rooting ? x[63:62] : x[39:38]};
   assign divisor_2 = {divisor_1[40:0], 1'b0};
   assign less_1 = {1'b0, remainder_next} - {1'b0, divisor_1};
   assign less_2 = {1'b0, remainder_next} - {1'b0, divisor_2};
@@ -448,7 +452,6 @@ module maa_fit_solve
       end
       OP_ADD[3:0], OP_SUB[3:0]: begin
         exec_done = exec_age != 3'd0;
-        exec_result = {x_sum[31:0], x[31:0]};
       end
       // y is left from the turn_x just before, which turned the same operands
       OP_TURN_Y[3:0]: begin
@@ -749,7 +752,7 @@ module maa_fit_solve
 
   always_ff @(posedge clk) begin
     if (state == EXEC && exec_done && (step != 3'd0 || !serial)) begin
-      result <= exec_result;
+      result <= add_sub ? {x_sum[31:0], x[31:0]} : exec_result;
     end
   end
 
