@@ -593,6 +593,14 @@ module maa_fit
   // lanes 4 and 5 turn symbols from the second cycle on, so their main tap is
   // kept from the last cycle of slot n + 6. A lane holds at most four
   // products of 16-bit values, 2^32, so the two halves are added in 35 bits.
+  logic signed [34:0] regen_sum [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      regen_sum[i] = 35'(lane_acc[i]) + (gmsk ? 35'(lane_acc[4+i]) : second_part[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage == REGEN && regen_cycle == 3'd3) begin
       for (int i = 0; i < 4; i++) begin
@@ -600,10 +608,10 @@ module maa_fit
       end
     end
     if (stage == REGEN && regen_cycle == 3'd2) begin
-      regen_word <= {round14(40'(35'(lane_acc[0]) + (gmsk ? 35'(lane_acc[4]) : second_part[0]))),
-                     round14(40'(35'(lane_acc[1]) + (gmsk ? 35'(lane_acc[5]) : second_part[1]))),
-                     round14(40'(35'(lane_acc[2]) + (gmsk ? 35'(lane_acc[6]) : second_part[2]))),
-                     round14(40'(35'(lane_acc[3]) + (gmsk ? 35'(lane_acc[7]) : second_part[3])))};
+      regen_word <= {round14(40'(regen_sum[0])),
+                     round14(40'(regen_sum[1])),
+                     round14(40'(regen_sum[2])),
+                     round14(40'(regen_sum[3]))};
       regen_address <= slot - 8'd7;
     end
   end
@@ -969,8 +977,13 @@ module maa_fit
   // The offset goes in above the rounding bit, (x + 2^13 + O 2^14) >> 14, so
   // one adder rounds and offsets. Two products stay below 2^31, so 34 bits
   // hold the sum.
-  assign m_raw_i = 40'((34'(lane_acc[3]) + 34'(signed'({gmsk ? 16'sd0 : offset_i, 14'h2000}))) >>> 14);
-  assign m_raw_q = 40'((34'(lane_acc[4]) + 34'(signed'({gmsk ? 16'sd0 : offset_q, 14'h2000}))) >>> 14);
+  logic signed [33:0] m_sum_i;
+  logic signed [33:0] m_sum_q;
+
+  assign m_sum_i = 34'(lane_acc[3]) + 34'(signed'({gmsk ? 16'sd0 : offset_i, 14'h2000}));
+  assign m_sum_q = 34'(lane_acc[4]) + 34'(signed'({gmsk ? 16'sd0 : offset_q, 14'h2000}));
+  assign m_raw_i = 40'(m_sum_i >>> 14);
+  assign m_raw_q = 40'(m_sum_q >>> 14);
 
   always_ff @(posedge clk) begin
     if (stage == PASS) begin
