@@ -280,6 +280,8 @@ Schedule and hardware
 
 ``maa_fit`` holds the reference memory (``u_reference``, a 512x64
 single-port macro) and the solve unit ``maa_fit_solve``.
+The modulation is held from ``start``, since the sequencer keeps it for the
+whole burst.
 Regeneration takes four cycles a symbol.
 Lanes 0 to 3 take four main taps of R and D, and lanes 4 to 7 the fifth main
 tap and, for GMSK, the three second-pulse taps.
@@ -317,6 +319,25 @@ Each symbol moves through fixed stages, named by its age in two-cycle slots.
 ``mac_done`` is pulsed after the last pass-3 operation, before the final
 solve.
 
+The inputs of the local sums (Z, R and D at age 6) hold for both cycles of a
+slot, so the I parts are added in the first cycle and the Q parts in the
+second, on the same three adders.
+The running sums of the accumulators share two adders the same way, with
+lanes 5 and 7 held from the first cycle because the lanes move on.
+The sums are as wide as 142 symbols need: 24 bits for a sum of 16-bit
+values, 30 bits for its running sum and 46 bits for the running sum of an
+accumulator, which grows by at most 2^31 a symbol.
+
+The phase accumulator holds 2 alpha in 33 bits, so that (147 omega) >> 1 is
+exact when 147 omega is summed as 128 + 16 + 2 + 1 times omega.
+A sequence of additions on the accumulator's own adder forms twice the step,
+(r << 29) - 2 omega, then twice the start angle, and for passes 1 and 2 adds
+three steps, because those passes begin at symbol 3.
+The sequence runs at the start of the setup for pass 1 and in cycles 5 to 15
+of a state load (5 to 12 before pass 3), once phase and frequency are in.
+The droop term of pass 3 starts at -147 delta, summed on its own adder in
+cycles 10 to 13 of the second state load.
+
 .. list-table:: cycles from ``start`` (unit bench)
    :header-rows: 1
 
@@ -327,59 +348,118 @@ solve.
    * - passes and their sums
      - 953 (GMSK 963)
    * - solves 1 and 2, state loads
-     - about 1,675
+     - about 1,710
    * - to ``mac_done``
-     - 3,284 to 3,303
+     - 3,317 to 3,336
    * - final solve and summary, total
-     - 3,511 to 3,613
+     - 3,549 to 3,651
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps, the
 two-cycle CORDIC steps and the memory reads of operands that are not
 prefetched.
 
-Solve timing
-~~~~~~~~~~~~
+Solve datapath
+~~~~~~~~~~~~~~
 
 The flow maps logic with the ABC area script, which turns every carry chain
-into a ripple of about 0.12 to 0.2 ns a bit at the slow corner.
-A 64-bit adder or negation then takes 7 to 8 ns on its own, so the solve unit
-keeps a 64-bit carry apart from another carry, a shifter or a wide
-multiplexer.
-We get there as follows.
+into a ripple of about 0.12 to 0.2 ns a bit at the slow corner, and a mapped
+adder costs about ten cells a bit.
+The solve unit therefore has few wide adders, and the only 64-bit carry left
+is the multiply's.
 
+* Two 33-bit adders, one on x and one on y, do the adds that are not multiply
+  or divide steps.
+  A CORDIC step takes two cycles.
+  The first shifts, adds the low halves and keeps the carry and the high half
+  of the shifted term, already inverted for a subtraction.
+  The second adds the high halves.
+* Before the CORDIC steps, two cycles add the term and carry as loaded.
+  The operands are loaded inverted with a carry of one when they must be
+  negated, so these cycles complete the negation.
+* Add and sub run on the x adder, low half first, and take two cycles.
+* A divide loads the numerator (inverted when negative) into x and the
+  divisor into y, with 2d as y's term, so the same two cycles leave the
+  numerator's magnitude in x and 3d in y.
+  The steps then take the numerator's bits from x, from bit 39 down, and try
+  d, 2d and 3d at once.
+  Each trial subtraction gives its compare as the borrow.
+  The quotient bound is checked in the first step, on the registered
+  magnitude.
+  The quotient less one is built beside the quotient, so a negative quotient
+  is the inverse of that word.
+* The square root runs on the divide's registers and its first trial
+  subtraction: x holds the radicand, ``quotient`` the root and ``divisor_1``
+  the trial 4 root + 1.
 * The multiply recodes the signed multiplier into radix-4 Booth digits, two a
   cycle, so neither operand is negated on load and no 3a multiple is formed.
   A negative digit adds the inverted multiple with a carry of one.
   The loop ends once the multiplier bits still to come all equal the pending
   Booth bit, which takes one step for every four bits of b, counting its sign
   bit (b = 7 takes one step, b = 8 two).
-* The divide checks the quotient bound in its first step, on the registered
-  magnitude of the numerator.
-  The quotient less one is built beside the quotient, so a negative quotient
-  is the inverse of that word.
-  The magnitude itself is still one 64-bit negation in the second cycle.
-* A CORDIC operation negates its operands over two cycles, low half first,
-  and loads in its third cycle.
-  Each step then takes two cycles, one to shift x and y into the term
-  registers and one to add.
-* Add and sub are decoded when the instruction is read, and their adder
-  reaches the result register through a single multiplexer.
-  The shift of a saturation (k - 1) is also formed there.
-* The CORDIC shifters are written as fixed shifts.
-  Yosys shares a variable shift with the right shifter of the one-cycle
-  operations, which would put the operation decode in front of the CORDIC
-  adders.
+* One right shifter serves shr, the multiply's result and the saturation
+  test.
+  A left shift (shl, and the numerator of a divide) shifts the bit-reversed
+  operand with zeros coming in.
+  A saturation to k bits takes its lower bound -1 << (k - 1) from a compare
+  per bit.
+* The program word after the current one is read into a register, and the
+  program bounds and the quarter-turn test of the phase found are
+  registered, so no operand load or memory request waits for a table or a
+  compare.
 
-Against the earlier schedule a multiply is usually one cycle shorter and a
-CORDIC operation 26 cycles longer.
-The fit grows by 104 to 138 cycles in the unit bench.
+Since divides, add and sub use x, and divides also y, turn_y takes y from
+its turn_x only when no divide lies between them.
+The model's solver refuses a program that breaks this order.
+Against the schedule before these changes, a divide, an add and a sub take
+one cycle more, and the two state loads 7 and 1 cycles more.
+The fit grows by 38 cycles at most in the unit bench.
 
-With the flow's synthesis and the ABC buffers removed, ``maa_fit`` has
-45,147 cells, of which 4,291 are flip-flops.
-Outside the solve unit the logic is spread over the lane operand
-multiplexers, the rounding and saturation of lane results, the running sums
-(48 bits) and the tables (quarter sine, reciprocal, alphabets).
+Size
+~~~~
+
+With the flow's synthesis (units kept, ABC buffers removed), ``maa_fit`` has
+33,625 cells, of which 3,697 are flip-flops, against 42,310 and 4,132
+before the changes of this section.
+A synthesis of the fit alone in the same way, with the solve unit kept,
+shows where they are.
+
+.. list-table:: cells of the fit alone, ABC buffers removed
+   :header-rows: 1
+
+   * - part
+     - before
+     - after
+   * - ``maa_fit_solve``
+     - 16,779 (1,276 flip-flops)
+     - 14,165 (970 flip-flops)
+   * - rest of ``maa_fit``
+     - 26,177 (2,856 flip-flops)
+     - 19,957 (2,727 flip-flops)
+   * - reference memory wrapper
+     - 299
+     - 299
+
+Outside the solve unit the cells went down with the pass sums (two adders
+shared by four running sums, three by six local sums, and widths cut to the
+ranges above), the start angle and droop start (formed serially instead of
+by multiplies by 147), the result-word multiplexer (48 bits wide, the sign
+extended behind it), one table and one adder for the phasor, one normalizing
+shifter for the GMSK phase error, and saturation by sign bits.
+In the solve unit they went down with the shared x and y adders, the square
+root on the divide's registers and the single shifter.
+
+The largest parts left are needed at the present rate of work.
+In the solve unit these are the Booth adder (three 64-bit operands), the
+three 43-bit trial subtractions of the radix-4 divide, the program table
+(about 1,150 cells for 237 words) and the shifters.
+Outside it they are the lane operand and result-word multiplexers, the pulse
+table word multiplexers (about 1,000 cells), the four 35-bit adds with
+rounding in regeneration, the 46-bit running sums and the per-symbol
+saturations.
+A narrower solve unit would need more cycles than the burst allows.
+Halving the multiply to one Booth digit a cycle alone would add about 350
+cycles.
 
 Accuracy
 --------
@@ -487,11 +567,12 @@ The clamped divide and the clamping of a saturation are not reached.
 A trial placement of ``maa_fit`` alone follows the flow's synthesis
 (Kogge-Stone adder map, clock gates, ABC area script at 9,615 ps), removes
 the ABC buffers and runs OpenROAD's timing-driven global placement in a
-1,200 x 1,200 um outline with the macro in place.
+1,200 x 1,200 um outline with the macro in place and the pins spread along
+the edges.
 Timing uses wires estimated from the placement, an ideal clock, 300 ps
-uncertainty, 5% derate and 1 ns port delays, with no repair.
-The table compares the solve unit before and after the timing changes of
-the section on solve timing.
+uncertainty, 5% derate and 1 ns port delays.
+The table compares the fit before and after the changes of the sections on
+the solve datapath and size.
 
 .. list-table:: trial placement of ``maa_fit``
    :header-rows: 1
@@ -500,54 +581,37 @@ the section on solve timing.
      - before
      - after
    * - worst setup slack (ns)
-     - -6.06
-     - -0.36
+     - -0.85
+     - -0.54
    * - failing endpoints
-     - 272
-     - 11
+     - 35
+     - 25
    * - total negative slack (ns)
-     - -469.1
-     - -1.9
-   * - cells, ABC buffers removed
-     - 46,904
-     - 45,147
-   * - flip-flops
-     - 4,139
-     - 4,291
+     - -11.03
+     - -6.36
    * - fit cycles (unit bench)
-     - 3,398 to 3,509
      - 3,511 to 3,613
+     - 3,549 to 3,651
 
-Before the change the worst paths were the negations of a and b on the load
-of x, y and the multiplicand (-6.06 ns), the quotient bound, whose negation
-and compare drove the step counter, the quotient and a clock gate
-(-2.22 ns), and the result multiplexer behind the one-cycle adder
-(-2.09 ns).
-The remaining endpoints are listed below.
-
-.. list-table:: failing endpoints after the change
-   :header-rows: 1
-
-   * - register
-     - slack (ns)
-     - path
-   * - ``x``
-     - -0.36
-     - CORDIC add, 64-bit adder and the add or subtract multiplexer
-   * - ``total``
-     - -0.30
-     - pass-3 error sum, 40-bit add behind the lane result
-   * - ``remainder``
-     - -0.25
-     - divide setup, 64-bit negation of the numerator
-   * - ``sum``
-     - 0.00
-     - Booth multiply step
-
-Paths that the change did not touch move by up to a nanosecond between
-trial runs of slightly different RTL (the divisor load from -0.40 ns to
--1.00 ns), because ABC picks a different carry structure each time.
-Even a 32-bit carry is not safe.
-The upper-half increment of a CORDIC term meets timing here, but failed by
-1.11 ns in a run that only changed the divide setup, with a ripple of
-about 0.3 ns a bit.
+Before, the worst paths were the 64-bit CORDIC adds into y and x (-0.85 ns
+and -0.53 ns), the modulation port through the program bounds and the
+program table into the reference memory's request (-0.60 ns) and the model
+M behind lane 3 (-0.14 ns).
+After, every failing endpoint is a pass-3 trace register (``trace_data`` and
+``trace_i``, -0.54 ns), on the rounding of lane 5 straight from the
+``mac_acc`` port.
+A run of the RTL one change earlier failed instead on the three pulse-table
+words of the setup (-0.32 ns, 9 endpoints), from the table ports through
+the 41-word multiplexer.
+Both start at a pin with a 1 ns delay, where the block has a register of
+``maa_mac`` or ``maa_regs``.
+Neither failed before the changes, although only the trace rounding's
+saturation test was rewritten (by sign bits, the same function).
+No path of the solve unit fails in either run.
+Without wires, OpenSTA finds no register-to-register path in the fit with
+more than 6.4 ns of logic at the slow corner (5% derate included).
+Paths move by up to a nanosecond between trial runs of slightly different
+RTL, because ABC picks a different carry structure each time, so a path
+near zero slack here is not safe.
+An earlier run showed the divide step into ``remainder`` at -0.68 ns, which
+led to decoding the square root's bit select with the instruction.
