@@ -180,7 +180,7 @@ origin offset together,
    \Delta O = \frac{SZ - G\,SR}{N}
 
 In pass 2 it first takes out the slope term: with mu = sum D R* / P,
-H = (Re X - Re(conj(mu) A)) / (PD - |sum D R*|^2 / P) and the gain becomes
+H = (Re X - Re(conj(mu) A)) / (PD - abs(sum D R*)^2 / P) and the gain becomes
 G - H mu, because D and R are far from orthogonal once the symbols turn.
 The phase of the gain corrects phi, and its length gives the gain in Q14.
 The offset is turned into the next frame.
