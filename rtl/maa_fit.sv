@@ -86,6 +86,19 @@ module maa_fit
   logic [7:0]  slot;
   logic        ph;
 
+  // The modulation is held from start, because it stays fixed for the burst
+  // and the sequencer's register would otherwise drive the solve operands,
+  // the reference address and clock-gate enables through the decode below.
+  logic [1:0]  burst_modulation;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_modulation <= '0;
+    end else if (stage == IDLE && start) begin
+      burst_modulation <= modulation;
+    end
+  end
+
   // burst geometry
   logic [4:0]  rotation;
   logic [5:0]  first_output;
@@ -94,7 +107,7 @@ module maa_fit
   logic        gmsk;
 
   always_comb begin
-    case (modulation)
+    case (burst_modulation)
       2'd0:    rotation = 5'd4;
       2'd1:    rotation = 5'd3;
       2'd2:    rotation = 5'd2;
@@ -105,7 +118,7 @@ module maa_fit
   assign first_output = 6'((10'(sync_timing) + 10'd4) >> 3);
   assign offset16 = 4'(signed'({1'b0, first_output, 3'b000}) - signed'({1'b0, sync_timing}));
   assign gain_clamped = sync_gain[15] ? 16'h7FFF : sync_gain;
-  assign gmsk = modulation == 2'd0;
+  assign gmsk = burst_modulation == 2'd0;
 
   // state loaded from the solve words
   logic [31:0] phase_word;
@@ -132,22 +145,36 @@ module maa_fit
   always_comb begin
     case (pass)
       2'd1: begin
-        solve_first = 8'(PROGRAM_ONE);
-        solve_last = 8'(PROGRAM_TWO);
         result_words = 5'd17;
         load_words = 4'd4;
       end
       2'd2: begin
-        solve_first = 8'(PROGRAM_TWO);
-        solve_last = 8'(PROGRAM_GMSK);
         result_words = 5'd10;
         load_words = 4'd8;
       end
       default: begin
-        solve_first = gmsk ? 8'(PROGRAM_GMSK) : 8'(PROGRAM_LINEAR);
-        solve_last = gmsk ? 8'(PROGRAM_LINEAR) : 8'(PROGRAM_END);
         result_words = 5'd2;
         load_words = 4'd8;
+      end
+    endcase
+  end
+
+  // Program bounds are registered, since they reach the program table and
+  // the solve unit's memory requests. Pass and modulation are settled for
+  // the whole result stage before a solve starts.
+  always_ff @(posedge clk) begin
+    case (pass)
+      2'd1: begin
+        solve_first <= 8'(PROGRAM_ONE);
+        solve_last <= 8'(PROGRAM_TWO);
+      end
+      2'd2: begin
+        solve_first <= 8'(PROGRAM_TWO);
+        solve_last <= 8'(PROGRAM_GMSK);
+      end
+      default: begin
+        solve_first <= gmsk ? 8'(PROGRAM_GMSK) : 8'(PROGRAM_LINEAR);
+        solve_last <= gmsk ? 8'(PROGRAM_LINEAR) : 8'(PROGRAM_END);
       end
     endcase
   end
@@ -244,7 +271,7 @@ module maa_fit
         end
         LOAD_STATE: begin
           count <= count + 10'd1;
-          if (count == 10'(load_words) + 10'd4) begin
+          if (count == ((pass == 2'd1) ? 10'd15 : 10'd13)) begin
             stage <= PASS;
             pass <= pass + 2'd1;
             count <= '0;
@@ -405,16 +432,16 @@ module maa_fit
     end
   end
 
+  // A value fits when every bit above its range equals the sign
+  function automatic logic signed [15:0] sat16(input logic signed [39:0] value);
+    if (value[39:15] != {25{value[39]}}) begin
+      return value[39] ? 16'sh8000 : 16'sh7FFF;
+    end
+    return value[15:0];
+  endfunction
+
   function automatic logic signed [15:0] round14(input logic signed [39:0] value);
-    logic signed [39:0] shifted;
-    shifted = (value + 40'sd8192) >>> 14;
-    if (shifted > 40'sd32767) begin
-      return 16'sh7FFF;
-    end
-    if (shifted < -40'sd32768) begin
-      return 16'sh8000;
-    end
-    return shifted[15:0];
+    return sat16((value + 40'sd8192) >>> 14);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -455,7 +482,7 @@ module maa_fit
   logic signed [15:0] turned_i;
   logic signed [15:0] turned_q;
   logic        turned_negative;
-  logic signed [39:0] second_part [4];
+  logic signed [34:0] second_part [4];
   logic [7:0]  regen_symbol;
   logic        regen_active;
   logic [63:0] regen_word;
@@ -469,7 +496,7 @@ module maa_fit
   assign symbol_rd_index = slot;
 
   always_comb begin
-    case (modulation)
+    case (burst_modulation)
       2'd0:    point_index = 6'(symbol_rd_data[0]);
       2'd1:    point_index = 6'd2 + 6'(symbol_rd_data[2:0]);
       2'd2:    point_index = 6'd10 + 6'(symbol_rd_data[3:0]);
@@ -564,18 +591,27 @@ module maa_fit
   // Reference word of symbol n, written in the last cycle of slot n + 7. Lanes
   // 4 to 7 hold the last main tap and, for GMSK, the second pulse; otherwise
   // lanes 4 and 5 turn symbols from the second cycle on, so their main tap is
-  // kept from the last cycle of slot n + 6.
+  // kept from the last cycle of slot n + 6. A lane holds at most four
+  // products of 16-bit values, 2^32, so the two halves are added in 35 bits.
+  logic signed [34:0] regen_sum [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      regen_sum[i] = 35'(lane_acc[i]) + (gmsk ? 35'(lane_acc[4+i]) : second_part[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage == REGEN && regen_cycle == 3'd3) begin
       for (int i = 0; i < 4; i++) begin
-        second_part[i] <= lane_acc[4+i];
+        second_part[i] <= 35'(lane_acc[4+i]);
       end
     end
     if (stage == REGEN && regen_cycle == 3'd2) begin
-      regen_word <= {round14(lane_acc[0] + (gmsk ? lane_acc[4] : second_part[0])),
-                     round14(lane_acc[1] + (gmsk ? lane_acc[5] : second_part[1])),
-                     round14(lane_acc[2] + (gmsk ? lane_acc[6] : second_part[2])),
-                     round14(lane_acc[3] + (gmsk ? lane_acc[7] : second_part[3]))};
+      regen_word <= {round14(40'(regen_sum[0])),
+                     round14(40'(regen_sum[1])),
+                     round14(40'(regen_sum[2])),
+                     round14(40'(regen_sum[3]))};
       regen_address <= slot - 8'd7;
     end
   end
@@ -588,36 +624,86 @@ module maa_fit
   // passes: two cycles a symbol, stages named by the symbol's age in slots
 
   logic [31:0] alpha;
-  logic [31:0] alpha_start;
-  logic [31:0] alpha_step;
-  logic [39:0] freq_147;
   logic [6:0]  phasor_index;
   logic [31:0] phasor_rest;
   logic signed [15:0] phasor_step;
   logic [7:0]  pass_symbol;
   logic        pass_issue;
 
-  // The start angle is built over three registers, so the state words must
-  // be loaded three cycles before a pass begins.
-  logic [31:0] alpha_first;
+  // The angle register holds twice alpha, so that 147 omega / 2 is summed
+  // exactly as 128 + 16 + 2 + 1 times omega. A short sequence on the angle's
+  // own adder forms 2 (step), then 2 (start), and for passes 1 and 2 adds
+  // three steps, because they begin at symbol 3. It runs at the start of the
+  // setup for pass 1 and from cycle 5 of a state load, once phase and
+  // frequency are in.
+  logic [32:0] angle;
+  logic [32:0] angle_step;
+  logic        angle_busy;
+  logic [3:0]  angle_index;
+  logic [3:0]  angle_last;
+  logic [32:0] angle_base;
+  logic [32:0] angle_addend;
+  logic        angle_carry;
 
-  always_ff @(posedge clk) begin
-    freq_147 <= 40'(signed'(freq_word)) * 40'sd147;
-    alpha_start <= {5'(first_output * rotation), 27'd0} - phase_word + 32'(freq_147 >>> 1);
-    alpha_step <= {rotation[3:0], 28'd0} - freq_word;
-    alpha_first <= (stage == LOAD_STATE && pass == 2'd2) ? alpha_start : alpha_start + alpha_step + (alpha_step << 1);
-  end
-
-  assign pass_symbol = pass_first + 8'(count);
-  assign pass_issue = stage == PASS && count < ((pass == 2'd3) ? 10'(SYMBOLS) : 10'(LAST - FIRST + 1));
-
-  always_ff @(posedge clk) begin
-    if ((stage == LOAD_STATE && count == 10'(load_words) + 10'd4) || (stage == REGEN && slot == 8'd154)) begin
-      alpha <= alpha_first;
-    end else if (stage == PASS && ph) begin
-      alpha <= alpha + alpha_step;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_busy <= 1'b0;
+      angle_index <= '0;
+      angle_last <= '0;
+    end else if ((stage == SETUP && count == 10'd0) || (stage == LOAD_STATE && count == 10'd4)) begin
+      angle_busy <= 1'b1;
+      angle_index <= '0;
+      angle_last <= (stage == LOAD_STATE && pass == 2'd2) ? 4'd7 : 4'd10;
+    end else if (angle_busy) begin
+      angle_index <= angle_index + 4'd1;
+      angle_busy <= angle_index != angle_last;
     end
   end
+
+  always_comb begin
+    angle_base = angle;
+    angle_addend = angle_step;
+    angle_carry = 1'b0;
+    if (angle_busy) begin
+      case (angle_index)
+        4'd0: begin
+          angle_base = '0;
+          angle_addend = {rotation[3:0], 29'd0};
+        end
+        4'd1: begin
+          angle_addend = ~{freq_word, 1'b0};
+          angle_carry = 1'b1;
+        end
+        4'd2: begin
+          angle_base = '0;
+          angle_addend = {5'(first_output * rotation), 28'd0};
+        end
+        4'd3: begin
+          angle_addend = ~{phase_word, 1'b0};
+          angle_carry = 1'b1;
+        end
+        4'd4: angle_addend = 33'(freq_word) <<< 7;
+        4'd5: angle_addend = 33'(freq_word) <<< 4;
+        4'd6: angle_addend = 33'(freq_word) <<< 1;
+        4'd7: angle_addend = 33'(freq_word);
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (angle_busy || (stage == PASS && ph)) begin
+      angle <= angle_base + angle_addend + 33'(angle_carry);
+    end
+    if (angle_busy && angle_index == 4'd2) begin
+      angle_step <= angle;
+    end
+  end
+
+  assign alpha = angle[32:1];
+  assign pass_symbol = pass_first + 8'(count);
+  assign pass_issue = stage == PASS && count < ((pass == 2'd3) ? 10'(SYMBOLS) : 10'(LAST - FIRST + 1));
 
   assign phasor_index = 7'((alpha + 32'h0100_0000) >> 25);
   assign phasor_rest = alpha - {phasor_index, 25'd0};
@@ -653,9 +739,13 @@ module maa_fit
     end
   end
 
-  // table values of the phasor, kept until E is formed
+  // Table values of the phasor, kept until E is formed. The sine is read in
+  // the first cycle of a slot and the cosine in the second, from the same
+  // angle, so both tables are read once a cycle.
+  logic [6:0]  phasor_turn;
+  logic signed [15:0] phasor_narrow;
+  logic signed [15:0] phasor_wide;
   logic signed [15:0] sine_1;
-  logic signed [15:0] cosine_1;
   logic signed [15:0] sine_2;
   logic signed [15:0] cosine_2;
   logic signed [15:0] sine_3;
@@ -664,32 +754,32 @@ module maa_fit
   logic signed [15:0] e_i_3;
   logic signed [15:0] e_q_3;
 
-  function automatic logic signed [15:0] sat16(input logic signed [39:0] value);
-    if (value > 40'sd32767) begin
-      return 16'sh7FFF;
-    end
-    if (value < -40'sd32768) begin
-      return 16'sh8000;
-    end
-    return value[15:0];
-  endfunction
+  // E_I is cos - r, formed as the inverse of ~cos + r, so that E_Q's sin + r
+  // uses the same adder. The step product is a single one, below 2^30.
+  logic signed [17:0] phasor_sum;
+
+  assign phasor_sum = 18'(ph ? ~cosine_2 : sine_3) + 18'((32'(lane_acc[0]) + 32'sd524288) >>> 20);
+
+
+  assign phasor_turn = ph ? phasor_index + 7'd32 : phasor_index;
+  assign phasor_narrow = quarter(phasor_turn, 1'b0);
+  assign phasor_wide = quarter(phasor_turn, 1'b1);
 
   always_ff @(posedge clk) begin
     if (stage == PASS) begin
       if (!ph) begin
-        sine_1 <= quarter(phasor_index, 1'b0);
-        cosine_1 <= quarter(phasor_index + 7'd32, 1'b0);
+        sine_1 <= phasor_narrow;
       end else begin
         sine_2 <= sine_1;
-        cosine_2 <= cosine_1;
+        cosine_2 <= phasor_narrow;
       end
 
       // age 1, second cycle: E_I; age 2, first cycle: E_Q
       if (ph) begin
-        e_i <= sat16(40'(cosine_2) - ((lane_acc[0] + 40'sd524288) >>> 20));
+        e_i <= sat16(40'(~phasor_sum));
         sine_3 <= sine_2;
       end else begin
-        e_q <= sat16(40'(sine_3) + ((lane_acc[0] + 40'sd524288) >>> 20));
+        e_q <= sat16(40'(phasor_sum));
       end
       if (ph) begin
         e_i_3 <= e_i;
@@ -752,19 +842,45 @@ module maa_fit
     end
   end
 
-  // local sums at age 6 and running sums of the accumulators at age 8
-  logic signed [31:0] sum_z_i;
-  logic signed [31:0] sum_z_q;
-  logic signed [31:0] sum_r_i;
-  logic signed [31:0] sum_r_q;
-  logic signed [31:0] sum_d_i;
-  logic signed [31:0] sum_d_q;
-  logic signed [47:0] running_re;
-  logic signed [47:0] running_im;
-  logic signed [47:0] running_p;
-  logic signed [47:0] running_rd;
-  logic signed [47:0] running_sr_i;
-  logic signed [47:0] running_sr_q;
+  // Local sums at age 6 and running sums of the accumulators at age 8. The
+  // widths hold 142 symbols exactly: a sum of 16-bit values stays below 2^23,
+  // its running sum below 10,153 x 2^15, and a running sum of an accumulator,
+  // which grows by at most 2^31 a symbol, below 10,153 x 2^31.
+  logic signed [23:0] sum_z_i;
+  logic signed [23:0] sum_z_q;
+  logic signed [23:0] sum_r_i;
+  logic signed [23:0] sum_r_q;
+  logic signed [23:0] sum_d_i;
+  logic signed [23:0] sum_d_q;
+  logic signed [45:0] running_re;
+  logic signed [45:0] running_im;
+  logic signed [45:0] running_p;
+  logic signed [45:0] running_rd;
+  logic signed [29:0] running_sr_i;
+  logic signed [29:0] running_sr_q;
+
+  // The inputs of the local sums hold for both cycles of a slot, so I parts
+  // are added in the first cycle and Q parts in the second on the same
+  // adders. A running sum of R adds the sum just updated, one cycle later.
+  logic signed [23:0] next_sum_z;
+  logic signed [23:0] next_sum_r;
+  logic signed [23:0] next_sum_d;
+  logic signed [29:0] next_running_sr;
+
+  assign next_sum_z = (ph ? sum_z_q : sum_z_i) + 24'(ph ? z_q[6] : z_i[6]);
+  assign next_sum_r = (ph ? sum_r_q : sum_r_i) + 24'(ph ? r_q[6] : r_i[6]);
+  assign next_sum_d = (ph ? sum_d_q : sum_d_i) + 24'(ph ? d_q[6] : d_i[6]);
+  assign next_running_sr = (ph ? running_sr_i : running_sr_q) + 30'(ph ? sum_r_i : sum_r_q);
+
+  // The running sums of the accumulators share two adders the same way. The
+  // lanes move on in the second cycle, so lanes 5 and 7 are held from the first.
+  logic signed [39:0] held_p;
+  logic signed [39:0] held_rd;
+  logic signed [45:0] next_running_a;
+  logic signed [45:0] next_running_b;
+
+  assign next_running_a = (ph ? running_p : running_re) + 46'(ph ? held_p : lane_acc[3]);
+  assign next_running_b = (ph ? running_rd : running_im) + 46'(ph ? held_rd : lane_acc[4]);
 
   always_ff @(posedge clk) begin
     if (stage == LOAD_STATE || stage == REGEN) begin
@@ -780,29 +896,38 @@ module maa_fit
       running_rd <= '0;
       running_sr_i <= '0;
       running_sr_q <= '0;
-    end else if (stage == PASS && !ph) begin
+    end else if (stage == PASS && ph) begin
       if (valid_age[6]) begin
-        running_sr_i <= running_sr_i + 48'(sum_r_i) + 48'(r_i[6]);
-        running_sr_q <= running_sr_q + 48'(sum_r_q) + 48'(r_q[6]);
-        sum_z_i <= sum_z_i + 32'(z_i[6]);
-        sum_z_q <= sum_z_q + 32'(z_q[6]);
-        sum_r_i <= sum_r_i + 32'(r_i[6]);
-        sum_r_q <= sum_r_q + 32'(r_q[6]);
-        sum_d_i <= sum_d_i + 32'(d_i[6]);
-        sum_d_q <= sum_d_q + 32'(d_q[6]);
+        sum_z_q <= next_sum_z;
+        sum_r_q <= next_sum_r;
+        sum_d_q <= next_sum_d;
+        running_sr_i <= next_running_sr;
       end
       if (valid_age[8]) begin
-        running_re <= running_re + 48'((lane_acc[3]));
-        running_im <= running_im + 48'((lane_acc[4]));
-        running_p <= running_p + 48'((lane_acc[5]));
-        running_rd <= running_rd + 48'((lane_acc[7]));
+        running_p <= next_running_a;
+        running_rd <= next_running_b;
+      end
+    end else if (stage == PASS) begin
+      if (valid_age[6]) begin
+        sum_z_i <= next_sum_z;
+        sum_r_i <= next_sum_r;
+        sum_d_i <= next_sum_d;
+      end
+      if (valid_age[7]) begin
+        running_sr_q <= next_running_sr;
+      end
+      if (valid_age[8]) begin
+        running_re <= next_running_a;
+        running_im <= next_running_b;
+        held_p <= lane_acc[5];
+        held_rd <= lane_acc[7];
       end
     end
   end
 
   // pass 3: model M at age 8, error at age 9
   logic signed [15:0] gain_n;
-  logic signed [39:0] droop_acc;
+  logic signed [31:0] droop_acc;
   logic signed [15:0] m_i;
   logic signed [15:0] m_q;
   logic signed [15:0] err_i;
@@ -812,19 +937,53 @@ module maa_fit
   logic signed [39:0] m_raw_i;
   logic signed [39:0] m_raw_q;
 
-  always_ff @(posedge clk) begin
-    if (stage == LOAD_STATE) begin
-      droop_acc <= 40'(droop_word) * -40'sd147;
-    end else if (stage == PASS && ph && valid_age[5] && pass == 2'd3) begin
-      droop_acc <= droop_acc + 40'(droop_word) + 40'(droop_word);
-    end
-    if (stage == PASS && ph) begin
-      gain_n <= sat16(40'(gain_word) + (droop_acc >>> 11));
+  // The droop term starts at -147 delta, formed on its own adder in four
+  // cycles once the droop word is in (cycle 10 of the state load), and then
+  // grows by 2 delta a symbol. It stays within 149 x 2^23, so 32 bits hold it.
+  logic signed [31:0] droop_base;
+  logic signed [31:0] droop_addend;
+  logic               droop_carry;
+  logic               droop_setup;
+
+  assign droop_setup = stage == LOAD_STATE && pass == 2'd2 && count >= 10'd10;
+
+  always_comb begin
+    droop_base = droop_acc;
+    droop_addend = 32'(droop_word) <<< 1;
+    droop_carry = 1'b0;
+    if (droop_setup) begin
+      droop_carry = 1'b1;
+      case (count[1:0])
+        2'd2: begin
+          droop_base = '0;
+          droop_addend = ~(32'(droop_word) <<< 7);
+        end
+        2'd3: droop_addend = ~(32'(droop_word) <<< 4);
+        2'd0: droop_addend = ~(32'(droop_word) <<< 1);
+        default: droop_addend = ~32'(droop_word);
+      endcase
     end
   end
 
-  assign m_raw_i = ((lane_acc[3] + 40'sd8192) >>> 14) + (gmsk ? 40'sd0 : 40'(offset_i));
-  assign m_raw_q = ((lane_acc[4] + 40'sd8192) >>> 14) + (gmsk ? 40'sd0 : 40'(offset_q));
+  always_ff @(posedge clk) begin
+    if (droop_setup || (stage == PASS && ph && valid_age[5] && pass == 2'd3)) begin
+      droop_acc <= droop_base + droop_addend + 32'(droop_carry);
+    end
+    if (stage == PASS && ph) begin
+      gain_n <= sat16(40'(gain_word) + 40'(droop_acc >>> 11));
+    end
+  end
+
+  // The offset goes in above the rounding bit, (x + 2^13 + O 2^14) >> 14, so
+  // one adder rounds and offsets. Two products stay below 2^31, so 34 bits
+  // hold the sum.
+  logic signed [33:0] m_sum_i;
+  logic signed [33:0] m_sum_q;
+
+  assign m_sum_i = 34'(lane_acc[3]) + 34'(signed'({gmsk ? 16'sd0 : offset_i, 14'h2000}));
+  assign m_sum_q = 34'(lane_acc[4]) + 34'(signed'({gmsk ? 16'sd0 : offset_q, 14'h2000}));
+  assign m_raw_i = 40'(m_sum_i >>> 14);
+  assign m_raw_q = 40'(m_sum_q >>> 14);
 
   always_ff @(posedge clk) begin
     if (stage == PASS) begin
@@ -848,15 +1007,13 @@ module maa_fit
   logic        counted_16;
   logic        counted_14;
   logic [31:0] error_power;
+  logic signed [39:0] total_step;
 
   function automatic logic signed [14:0] round13(input logic signed [39:0] value);
     logic signed [39:0] shifted;
     shifted = (value + 40'sd4096) >>> 13;
-    if (shifted > 40'sd16383) begin
-      return 15'sh3FFF;
-    end
-    if (shifted < -40'sd16384) begin
-      return 15'sh4000;
+    if (shifted[39:14] != {26{shifted[39]}}) begin
+      return shifted[39] ? 15'sh4000 : 15'sh3FFF;
     end
     return shifted[14:0];
   endfunction
@@ -865,6 +1022,7 @@ module maa_fit
   assign counted_16 = symbol_age[16] >= 8'(FIRST) && symbol_age[16] <= 8'(LAST);
   assign counted_14 = symbol_age[14] >= 8'(FIRST) && symbol_age[14] <= 8'(LAST);
   assign error_power = mac_acc[240 +: 32];
+  assign total_step = gmsk ? lane_acc[7] : 40'(error_power);
 
   // GMSK phase error: Im(e m*) and |m|^2 at age 11, normalized at age 12, times 1/|m|^2 at age 14
   logic signed [39:0] cross_term;
@@ -889,18 +1047,13 @@ module maa_fit
     end
   end
 
-  logic [31:0] mantissa;
-  logic signed [39:0] cross_shifted;
+  // Shifting by 15 - length either way is a fixed left shift by 15 and a
+  // right shift by length, with no bit lost, so one shifter serves each value.
+  logic [46:0] mantissa;
+  logic signed [54:0] cross_shifted;
 
-  always_comb begin
-    if (length >= 6'd15) begin
-      mantissa = magnitude >> (length - 6'd15);
-      cross_shifted = cross_term >>> (length - 6'd15);
-    end else begin
-      mantissa = magnitude << (6'd15 - length);
-      cross_shifted = cross_term <<< (6'd15 - length);
-    end
-  end
+  assign mantissa = {magnitude, 15'd0} >> length;
+  assign cross_shifted = signed'({cross_term, 15'd0}) >>> length;
 
   always_ff @(posedge clk) begin
     if (stage == PASS && pass == 2'd3) begin
@@ -913,7 +1066,7 @@ module maa_fit
           end
         end
       end else begin
-        cross_scaled <= sat16(cross_shifted);
+        cross_scaled <= sat16(40'(cross_shifted));
         reciprocal <= reciprocal_value(mantissa[13:7]);
         magnitude_zero <= magnitude == 32'd0;
         if (!gmsk) begin
@@ -948,13 +1101,13 @@ module maa_fit
       peak <= '0;
     end else if (stage == PASS && pass == 2'd3) begin
       if (!gmsk && !ph && valid_age[11] && counted_11) begin
-        total <= total + 40'(error_power);
+        total <= total + total_step;
         if (error_power > peak) begin
           peak <= error_power;
         end
       end
       if (gmsk && ph && valid_age[16] && counted_16) begin
-        total <= total + 40'((lane_acc[7]));
+        total <= total + total_step;
       end
       if (gmsk && ph && valid_age[14] && counted_14 && theta_magnitude > peak) begin
         peak <= theta_magnitude;
@@ -1028,7 +1181,7 @@ module maa_fit
       PASS: begin
         // age 0: phasor step products
         if (pass_issue) begin
-          lane_a[0] = ph ? quarter(phasor_index + 7'd32, 1'b1) : quarter(phasor_index, 1'b1);
+          lane_a[0] = phasor_wide;
           lane_b[0] = phasor_step;
           lane_op[0] = LOAD;
         end
@@ -1189,11 +1342,13 @@ module maa_fit
   end
 
   // pass results in the order of the solve words
+  // Every result fits 48 bits, so the word multiplexer is that wide and the
+  // sign is extended behind it.
   logic [5:0]  result_word;
-  logic [63:0] result_value;
+  logic [47:0] result_value;
 
-  function automatic logic [63:0] lane_value(input int lane, input logic [8*40-1:0] acc);
-    return 64'(signed'(acc[40*lane +: 40]));
+  function automatic logic [47:0] lane_value(input int lane, input logic [8*40-1:0] acc);
+    return 48'(signed'(acc[40*lane +: 40]));
   endfunction
 
   always_comb begin
@@ -1201,7 +1356,7 @@ module maa_fit
     result_value = lane_value(3, mac_acc);
     if (pass == 2'd3) begin
       result_word = count[0] ? 6'(WORD_PEAK) : 6'(WORD_TOTAL);
-      result_value = count[0] ? 64'(peak) : 64'(total);
+      result_value = count[0] ? 48'(peak) : 48'(total);
     end else begin
       case (count[4:0])
         5'd0: begin
@@ -1214,19 +1369,19 @@ module maa_fit
         end
         5'd2: begin
           result_word = 6'(WORD_C_RE);
-          result_value = 64'(running_re);
+          result_value = 48'(running_re);
         end
         5'd3: begin
           result_word = 6'(WORD_C_IM);
-          result_value = 64'(running_im);
+          result_value = 48'(running_im);
         end
         5'd4: begin
           result_word = 6'(WORD_SZ_I);
-          result_value = 64'(sum_z_i);
+          result_value = 48'(sum_z_i);
         end
         5'd5: begin
           result_word = 6'(WORD_SZ_Q);
-          result_value = 64'(sum_z_q);
+          result_value = 48'(sum_z_q);
         end
         5'd6: begin
           result_word = (pass == 2'd1) ? 6'(WORD_RD_RE) : 6'(WORD_RD_IM);
@@ -1234,7 +1389,7 @@ module maa_fit
         end
         5'd7: begin
           result_word = (pass == 2'd1) ? 6'(WORD_C_RD_RE) : 6'(WORD_C_RD_IM);
-          result_value = 64'(running_rd);
+          result_value = 48'(running_rd);
         end
         5'd8: begin
           result_word = (pass == 2'd1) ? 6'(WORD_P) : 6'(WORD_X_RE);
@@ -1246,31 +1401,31 @@ module maa_fit
         end
         5'd10: begin
           result_word = (pass == 2'd1) ? 6'(WORD_C_P) : 6'(WORD_C_RD_IM);
-          result_value = (pass == 2'd1) ? 64'(running_p) : 64'(running_rd);
+          result_value = (pass == 2'd1) ? 48'(running_p) : 48'(running_rd);
         end
         5'd11: begin
           result_word = 6'(WORD_SR_I);
-          result_value = 64'(sum_r_i);
+          result_value = 48'(sum_r_i);
         end
         5'd12: begin
           result_word = 6'(WORD_SR_Q);
-          result_value = 64'(sum_r_q);
+          result_value = 48'(sum_r_q);
         end
         5'd13: begin
           result_word = 6'(WORD_SD_I);
-          result_value = 64'(sum_d_i);
+          result_value = 48'(sum_d_i);
         end
         5'd14: begin
           result_word = 6'(WORD_SD_Q);
-          result_value = 64'(sum_d_q);
+          result_value = 48'(sum_d_q);
         end
         5'd15: begin
           result_word = 6'(WORD_C_SR_I);
-          result_value = 64'(running_sr_i);
+          result_value = 48'(running_sr_i);
         end
         default: begin
           result_word = 6'(WORD_C_SR_Q);
-          result_value = 64'(running_sr_q);
+          result_value = 48'(running_sr_q);
         end
       endcase
     end
@@ -1379,7 +1534,7 @@ module maa_fit
         ref_req = 1'b1;
         ref_we = 1'b1;
         ref_addr = {3'b100, result_word};
-        ref_wdata = result_value;
+        ref_wdata = 64'(signed'(result_value));
       end
       SOLVE: begin
         ref_req = solve_req;

@@ -37,28 +37,40 @@ module maa_fit_solve
   logic [6:0] a_sel;
   logic [6:0] b_sel;
 
-  // The program is read once per instruction, one ahead: the word read for
-  // pc + 1 serves the prefetch and becomes the next instruction.
-  logic [7:0] rom_address;
-
-  assign rom_address = (state == IDLE) ? first : pc + 8'd1;
-
+  // The program word after the current one is read into a register, so that
+  // no operand or memory request waits for the table. It serves the prefetch
+  // and becomes the next instruction. A write moves pc on, so the read there
+  // already looks two ahead.
+  logic [7:0]  rom_address;
   logic [31:0] rom_word;
   logic [5:0]  shift_amount;
   logic        add_sub;
   logic        subtract;
+  logic        rooting;
 
-  assign rom_word = program_word(rom_address);
+  always_comb begin
+    case (state)
+      IDLE:    rom_address = first;
+      WRITE:   rom_address = pc + 8'd2;
+      default: rom_address = pc + 8'd1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    rom_word <= program_word(rom_address);
+  end
 
   // Decoded with the instruction, off the operation paths: a saturation to
-  // k bits shifts by k - 1, and add and sub go to the result past the other
-  // operations, since the mapped 64-bit adder alone takes most of a cycle.
+  // k bits shifts by k - 1, add and sub take over the x adder, whose high
+  // half reaches the result through a single multiplexer, and a square root
+  // takes its next bits from the top of x.
   always_ff @(posedge clk) begin
     if ((state == IDLE && start) || state == WRITE) begin
       instruction <= rom_word;
       shift_amount <= (rom_word[31:28] == OP_SAT[3:0]) ? rom_word[5:0] - 6'd1 : rom_word[5:0];
       add_sub <= rom_word[31:28] == OP_ADD[3:0] || rom_word[31:28] == OP_SUB[3:0];
       subtract <= rom_word[31:28] == OP_SUB[3:0];
+      rooting <= rom_word[31:28] == OP_SQRT[3:0];
     end
   end
   assign code = instruction[31:28];
@@ -70,7 +82,7 @@ module maa_fit_solve
   logic        last_valid;
   logic [5:0]  last_dst;
   logic [63:0] result;
-  logic [31:0] turn;
+  logic signed [31:0] turn;
   logic        a_forward;
   logic        b_forward;
   logic        a_read;
@@ -184,20 +196,20 @@ module maa_fit_solve
   logic               multiplier_carry;
   logic               negative;
   logic signed [63:0] sum;
-  logic        [39:0] dividend;
+  // The divide and the square root share their registers: x holds the bits
+  // still to come (the numerator's magnitude from bit 39 down, the radicand
+  // from bit 63), remainder the partial remainder, quotient the quotient or
+  // root, divisor_1 the divisor or the trial root 4 root + 1, and y three
+  // times the divisor.
   logic        [39:0] remainder;
   logic        [41:0] divisor_1;
   logic        [41:0] divisor_2;
-  logic        [41:0] divisor_3;
   logic        [39:0] quotient;
   // The quotient less one is built beside the quotient, digit by digit, so a
   // negative quotient is its inverse and needs no 40-bit carry.
   logic        [39:0] quotient_less;
   logic               quotient_nonzero;
   logic        [5:0]  count;
-  logic        [63:0] radicand;
-  logic        [32:0] root_rest;
-  logic        [31:0] root;
   logic signed [63:0] x;
   logic signed [63:0] y;
   logic signed [31:0] z;
@@ -205,22 +217,40 @@ module maa_fit_solve
 
   // one-cycle operations
   logic signed [63:0] quick;
-  logic signed [63:0] add_out;
 
-  assign add_out = a + (subtract ? ~b : b) + 64'(subtract);
-  // One left and one right shifter serve every operation. A saturation to k
-  // bits shifts a right by k - 1 to see whether it fits, and -1 left by
-  // k - 1 for the lower bound.
-  logic               saturate;
+  // One right shifter serves every operation. A left shift (shl, and the
+  // numerator of a divide) shifts the bit-reversed operand with zeros coming
+  // in. A saturation to k bits shifts a right by k - 1 to see whether it
+  // fits, and takes its lower bound -1 << (k - 1) from a compare per bit.
+  logic               shift_left;
   logic signed [63:0] product;
+  logic        [63:0] shift_in;
+  logic               shift_fill;
+  logic signed [63:0] shift_out;
   logic signed [63:0] left_out;
   logic signed [63:0] right_out;
+  logic        [63:0] bound;
   logic               fits;
 
-  assign saturate = code == OP_SAT[3:0];
-  assign left_out = (saturate ? -64'sd1 : a) <<< shift_amount;
-  assign right_out = ((code == OP_MUL[3:0]) ? product : a) >>> shift_amount;
+  function automatic logic [63:0] reversed(input logic [63:0] value);
+    for (int i = 0; i < 64; i++) begin
+      reversed[i] = value[63 - i];
+    end
+  endfunction
+
+  assign shift_left = code == OP_SHL[3:0] || code == OP_DIV[3:0];
+  assign shift_in = shift_left ? reversed(a) : ((code == OP_MUL[3:0]) ? product : a);
+  assign shift_fill = !shift_left && shift_in[63];
+  assign shift_out = 64'({{64{shift_fill}}, shift_in} >> shift_amount);
+  assign left_out = reversed(shift_out);
+  assign right_out = shift_out;
   assign fits = right_out == 64'sd0 || right_out == -64'sd1;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      bound[i] = 6'(i) >= shift_amount;
+    end
+  end
 
   always_comb begin
     case (code)
@@ -231,9 +261,9 @@ module maa_fit_solve
         if (fits) begin
           quick = a;
         end else if (a[63]) begin
-          quick = left_out;
+          quick = bound;
         end else begin
-          quick = ~left_out;
+          quick = ~bound;
         end
       end
     endcase
@@ -241,22 +271,18 @@ module maa_fit_solve
 
   // division setup
   logic signed [63:0] numerator;
-  logic        [63:0] numerator_abs;
   logic        [39:0] divisor_min;
   logic               overflow;
   logic               divide_check;
 
-  // The numerator is registered in the first EXEC cycle and its magnitude
-  // taken in the second, so that no cycle holds a shift and a 64-bit negation.
-  logic signed [63:0] numerator_held;
-
-  assign numerator = left_out;
-  assign numerator_abs = numerator_held[63] ? -numerator_held : numerator_held;
-  assign divisor_min = (b < 64'sd1) ? 40'd1 : b[39:0];
+  // The magnitude of the numerator and three times the divisor are formed on
+  // the CORDIC adders in the second and third EXEC cycles, low half first.
   // The quotient bound is checked in the first divide step, on the registered
-  // magnitude, because a 64-bit negation and a compare do not fit one cycle.
-  assign overflow = {15'd0, remainder[23:0], dividend[39]} >= divisor_1[39:0];
-  assign divide_check = exec_age == 3'd2;
+  // magnitude.
+  assign numerator = left_out;
+  assign divisor_min = (b < 64'sd1) ? 40'd1 : b[39:0];
+  assign overflow = {15'd0, remainder[23:0], x[39]} >= divisor_1[39:0];
+  assign divide_check = exec_age == 3'd3;
 
   // CORDIC step
   logic signed [63:0] x_shift;
@@ -299,32 +325,75 @@ module maa_fit_solve
   assign y_shift = shift_down(y, y_step);
   assign turn_up = vectoring ? (y >= 0) : (z < 0);
 
-  // The terms hold -a and -b for the start of a CORDIC operation, and then
-  // the shifted y and x of each step. A step takes two cycles, shift and add,
-  // because the mapped 64-bit adder alone takes most of a cycle. The negation
-  // is also split, low half first, since its borrow ripples through every bit.
-  logic        [63:0] x_term;
-  logic        [63:0] y_term;
-  logic               a_borrow;
-  logic               b_borrow;
+  // A CORDIC step adds in two cycles, low half first, because a 64-bit carry
+  // behind the shifter does not fit one cycle. The low cycle shifts, adds the
+  // low half and keeps the carry and the high half of the term, already
+  // inverted for a subtraction. The high cycle adds on the same 32-bit adder.
+  // Before the steps, the second and third EXEC cycles add the term and carry
+  // as loaded, which completes a negation (inverse plus one) or, for a
+  // divide, forms 3d as d + 2d. A divide leaves y changed, so the program
+  // must not place one between a turn_x and its turn_y.
+  logic        [31:0] x_term;
+  logic        [31:0] y_term;
+  logic               x_carry;
+  logic               y_carry;
+  logic               negate;
   logic               cordic_load;
   logic               cordic_run;
   logic               cordic_add;
+  logic               cordic_high;
+  logic               cordic_plain;
+  logic        [31:0] x_part;
+  logic        [31:0] y_part;
+  logic        [31:0] x_addend;
+  logic        [31:0] y_addend;
+  logic               x_carry_in;
+  logic               y_carry_in;
+  logic        [32:0] x_sum;
+  logic        [32:0] y_sum;
 
   assign cordic_load = exec_age == 3'd2;
   assign cordic_run = exec_age >= 3'd3;
+  assign cordic_high = cordic_add || cordic_load;
+  assign cordic_plain = cordic_add || !cordic_run;
 
-  // square root step
-  logic [34:0] root_trial;
-  logic [34:0] root_next;
+  // Add and sub run on the x adder in two cycles, low half first.
+  always_comb begin
+    if (add_sub) begin
+      x_part = (exec_age == 3'd0) ? a[31:0] : a[63:32];
+      x_addend = ((exec_age == 3'd0) ? b[31:0] : b[63:32]) ^ {32{subtract}};
+      x_carry_in = (exec_age == 3'd0) ? subtract : x_carry;
+    end else begin
+      x_part = cordic_high ? x[63:32] : x[31:0];
+      x_addend = cordic_plain ? x_term : (turn_up ? y_shift[31:0] : ~y_shift[31:0]);
+      x_carry_in = cordic_plain ? x_carry : !turn_up;
+    end
+  end
 
-  assign root_next = {root_rest, radicand[63:62]};
-  assign root_trial = {1'b0, root, 2'b01};
+  assign y_part = cordic_high ? y[63:32] : y[31:0];
+  assign y_addend = cordic_plain ? y_term : (turn_up ? ~x_shift[31:0] : x_shift[31:0]);
+  assign y_carry_in = cordic_plain ? y_carry : turn_up;
+  assign x_sum = {1'b0, x_part} + {1'b0, x_addend} + 33'(x_carry_in);
+  assign y_sum = {1'b0, y_part} + {1'b0, y_addend} + 33'(y_carry_in);
 
-  // divide step
+  // The phase found is turned back by a half turn, with the operands negated,
+  // when it lies outside a quarter turn either way. That is decided when the
+  // phase is found, to keep the compare off the operand load.
+  logic turn_outside;
+
+  assign negate = (code == OP_VECTOR[3:0]) ? a[63] : turn_outside;
+
+  // divide step: each trial subtraction also gives its compare as the borrow
   logic [41:0] remainder_next;
+  logic [42:0] less_1;
+  logic [42:0] less_2;
+  logic [42:0] less_3;
 
-  assign remainder_next = {remainder, dividend[39:38]};
+  assign remainder_next = {remainder, rooting ? x[63:62] : x[39:38]};
+  assign divisor_2 = {divisor_1[40:0], 1'b0};
+  assign less_1 = {1'b0, remainder_next} - {1'b0, divisor_1};
+  assign less_2 = {1'b0, remainder_next} - {1'b0, divisor_2};
+  assign less_3 = {1'b0, remainder_next} - {1'b0, y[41:0]};
 
   // multiply step: four multiplier bits a cycle, as two radix-4 Booth digits
   // of the signed multiplier, so neither operand is negated on load. A negative
@@ -357,7 +426,7 @@ module maa_fit_solve
 
   // operations that run past their first cycle
   assign serial = code == OP_MUL[3:0] || code == OP_DIV[3:0] || code == OP_SQRT[3:0]
-                  || code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0];
+                  || code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0] || add_sub;
 
   assign product = sum;
 
@@ -370,16 +439,19 @@ module maa_fit_solve
         exec_result = right_out;
       end
       OP_DIV[3:0]: begin
-        exec_done = count == 6'd0 && exec_age >= 3'd2;
+        exec_done = count == 6'd0 && exec_age >= 3'd3;
         exec_result = negative ? {{24{quotient_nonzero}}, ~quotient_less} : {24'd0, quotient};
       end
       OP_SQRT[3:0]: begin
         exec_done = count == 6'd0;
-        exec_result = {32'd0, root};
+        exec_result = {32'd0, quotient[31:0]};
       end
       OP_VECTOR[3:0], OP_TURN_X[3:0]: begin
         exec_done = count == 6'd24 && cordic_run;
         exec_result = x;
+      end
+      OP_ADD[3:0], OP_SUB[3:0]: begin
+        exec_done = exec_age != 3'd0;
       end
       // y is left from the turn_x just before, which turned the same operands
       OP_TURN_Y[3:0]: begin
@@ -519,58 +591,66 @@ module maa_fit_solve
     end
   end
 
-  // datapath of the serial operations, loaded in the first EXEC cycle (CORDIC in the third)
+  // datapath of the serial operations, loaded in the first EXEC cycle
   always_ff @(posedge clk) begin
     if (state == EXEC && step == 3'd0) begin
       multiplicand <= a;
       multiplier <= b[39:0];
       multiplier_carry <= 1'b0;
       negative <= numerator[63];
-      numerator_held <= numerator;
       sum <= '0;
-      divisor_1 <= {2'd0, divisor_min};
-      divisor_2 <= {1'd0, divisor_min, 1'b0};
+      divisor_1 <= (code == OP_SQRT[3:0]) ? 42'd1 : {2'd0, divisor_min};
       quotient <= '0;
       quotient_less <= '1;
       quotient_nonzero <= 1'b0;
-      radicand <= a[63] ? 64'd0 : a;
-      root_rest <= '0;
-      root <= '0;
-      x_term <= {~a[63:32], -a[31:0]};
-      y_term <= {~b[63:32], -b[31:0]};
-      a_borrow <= a[31:0] == 32'd0;
-      b_borrow <= b[31:0] == 32'd0;
-      z <= -$signed(turn);
+      remainder <= '0;
       if (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0]) begin
+        x <= a ^ {64{negate}};
+        y <= b ^ {64{negate}};
+        x_carry <= negate;
+        y_carry <= negate;
+        x_term <= '0;
+        y_term <= '0;
+        turn_flip <= negate;
+        z <= -turn;
         count <= '0;
+      end else if (add_sub) begin
+        x[31:0] <= x_sum[31:0];
+        x_carry <= x_sum[32];
       end else if (code == OP_SQRT[3:0]) begin
+        x <= a[63] ? 64'd0 : a;
         count <= 6'd32;
       end else if (code == OP_DIV[3:0]) begin
+        x <= numerator ^ {64{numerator[63]}};
+        x_carry <= numerator[63];
+        x_term <= '0;
+        y <= 64'(divisor_min);
+        y_carry <= 1'b0;
+        y_term <= {divisor_min[30:0], 1'b0};
         count <= 6'd20;
       end
-    end else if (state == EXEC && exec_age == 3'd1 && code == OP_DIV[3:0]) begin
-      divisor_3 <= divisor_1 + divisor_2;
-      dividend <= numerator_abs[39:0];
-      remainder <= {16'd0, numerator_abs[63:40]};
-    end else if (state == EXEC && exec_age == 3'd1 && (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])) begin
-      x_term[63:32] <= x_term[63:32] + 32'(a_borrow);
-      y_term[63:32] <= y_term[63:32] + 32'(b_borrow);
-      turn_flip <= z > 32'sd1073741824 || z < -32'sd1073741824;
+    end else if (state == EXEC && exec_age == 3'd1 && (code == OP_DIV[3:0] || code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])) begin
+      x[31:0] <= x_sum[31:0];
+      y[31:0] <= y_sum[31:0];
+      x_carry <= x_sum[32];
+      y_carry <= y_sum[32];
+      if (code == OP_DIV[3:0]) begin
+        y_term <= {22'd0, divisor_1[40:31]};
+      end
+    end else if (state == EXEC && cordic_load && code == OP_DIV[3:0]) begin
+      x[63:32] <= x_sum[31:0];
+      y[63:32] <= y_sum[31:0];
+      remainder <= {16'd0, x_sum[31:8]};
     end else if (state == EXEC && cordic_load && (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])) begin
+      x[63:32] <= x_sum[31:0];
+      y[63:32] <= y_sum[31:0];
       vectoring <= code == OP_VECTOR[3:0];
       x_step <= '0;
       y_step <= '0;
       if (code == OP_VECTOR[3:0]) begin
-        x <= a[63] ? x_term : a;
-        y <= a[63] ? y_term : b;
-        z <= a[63] ? 32'sh8000_0000 : 32'sd0;
+        z <= turn_flip ? 32'sh8000_0000 : 32'sd0;
       end else if (turn_flip) begin
-        x <= x_term;
-        y <= y_term;
-        z <= z + 32'sh8000_0000;
-      end else begin
-        x <= a;
-        y <= b;
+        z <= {~z[31], z[30:0]};
       end
     end else if (state == EXEC) begin
       case (code)
@@ -587,18 +667,18 @@ module maa_fit_solve
             quotient_nonzero <= 1'b1;
             count <= '0;
           end else if (count != 6'd0) begin
-            if (remainder_next >= divisor_3) begin
-              remainder <= 40'(remainder_next - divisor_3);
+            if (!less_3[42]) begin
+              remainder <= less_3[39:0];
               quotient <= {quotient[37:0], 2'd3};
               quotient_less <= {quotient[37:0], 2'd2};
               quotient_nonzero <= 1'b1;
-            end else if (remainder_next >= divisor_2) begin
-              remainder <= 40'(remainder_next - divisor_2);
+            end else if (!less_2[42]) begin
+              remainder <= less_2[39:0];
               quotient <= {quotient[37:0], 2'd2};
               quotient_less <= {quotient[37:0], 2'd1};
               quotient_nonzero <= 1'b1;
-            end else if (remainder_next >= divisor_1) begin
-              remainder <= 40'(remainder_next - divisor_1);
+            end else if (!less_1[42]) begin
+              remainder <= less_1[39:0];
               quotient <= {quotient[37:0], 2'd1};
               quotient_less <= {quotient[37:0], 2'd0};
               quotient_nonzero <= 1'b1;
@@ -607,40 +687,40 @@ module maa_fit_solve
               quotient <= {quotient[37:0], 2'd0};
               quotient_less <= {quotient_less[37:0], 2'd3};
             end
-            dividend <= dividend << 2;
+            x <= x << 2;
             count <= count - 6'd1;
           end
         end
         OP_SQRT[3:0]: begin
           if (count != 6'd0) begin
-            if (root_next >= root_trial) begin
-              root_rest <= 33'(root_next - root_trial);
-              root <= {root[30:0], 1'b1};
+            if (!less_1[42]) begin
+              remainder <= less_1[39:0];
+              quotient <= {quotient[38:0], 1'b1};
+              divisor_1 <= {8'd0, quotient[30:0], 1'b1, 2'b01};
             end else begin
-              root_rest <= root_next[32:0];
-              root <= {root[30:0], 1'b0};
+              remainder <= remainder_next[39:0];
+              quotient <= {quotient[38:0], 1'b0};
+              divisor_1 <= {8'd0, quotient[30:0], 1'b0, 2'b01};
             end
-            radicand <= radicand << 2;
+            x <= x << 2;
             count <= count - 6'd1;
           end
         end
         OP_VECTOR[3:0], OP_TURN_X[3:0], OP_TURN_Y[3:0]: begin
           if (count != 6'd24 && !cordic_add) begin
-            x_term <= y_shift;
-            y_term <= x_shift;
-          end else if (count != 6'd24) begin
-            if (turn_up) begin
-              x <= x + $signed(x_term);
-              y <= y - $signed(y_term);
-              z <= z + angle_step[31:0];
-            end else begin
-              x <= x - $signed(x_term);
-              y <= y + $signed(y_term);
-              z <= z - angle_step[31:0];
-            end
-            count <= count + 6'd1;
+            x[31:0] <= x_sum[31:0];
+            y[31:0] <= y_sum[31:0];
+            x_carry <= x_sum[32];
+            y_carry <= y_sum[32];
+            x_term <= turn_up ? y_shift[63:32] : ~y_shift[63:32];
+            y_term <= turn_up ? ~x_shift[63:32] : x_shift[63:32];
+            z <= z + (turn_up ? angle_step[31:0] : ~angle_step[31:0]) + 32'(!turn_up);
             x_step <= x_step + 5'd1;
             y_step <= y_step + 5'd1;
+          end else if (count != 6'd24) begin
+            x[63:32] <= x_sum[31:0];
+            y[63:32] <= y_sum[31:0];
+            count <= count + 6'd1;
           end
         end
         default: begin
@@ -663,14 +743,16 @@ module maa_fit_solve
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn <= '0;
+      turn_outside <= 1'b0;
     end else if (state == EXEC && exec_done && step != 3'd0 && code == OP_VECTOR[3:0]) begin
       turn <= z;
+      turn_outside <= z < -32'sd1073741824 || z > 32'sd1073741824;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == EXEC && exec_done && (step != 3'd0 || !serial)) begin
-      result <= add_sub ? add_out : exec_result;
+      result <= add_sub ? {x_sum[31:0], x[31:0]} : exec_result;
     end
   end
 
