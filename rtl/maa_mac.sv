@@ -21,14 +21,38 @@ module maa_mac (
     logic signed [15:0] a_operand;
     logic signed [15:0] b_operand;
     logic        [1:0]  op_product;
+    logic signed [31:0] product_next;
     logic signed [31:0] product;
-    logic signed [39:0] product_wide;
     logic signed [39:0] sum;
 
     // operand select, owners 4 to 7 hold every lane
-    assign a_in = client_a[128*owner[1:0] + 16*lane +: 16];
-    assign b_in = client_b[128*owner[1:0] + 16*lane +: 16];
-    assign op_in = owner[2] ? OP_HOLD : client_op[16*owner[1:0] + 2*lane +: 2];
+    always_comb begin
+      case (owner[1:0])
+        2'd0: begin
+          a_in = client_a[16*lane +: 16];
+          b_in = client_b[16*lane +: 16];
+          op_in = client_op[2*lane +: 2];
+        end
+        2'd1: begin
+          a_in = client_a[128 + 16*lane +: 16];
+          b_in = client_b[128 + 16*lane +: 16];
+          op_in = client_op[16 + 2*lane +: 2];
+        end
+        2'd2: begin
+          a_in = client_a[256 + 16*lane +: 16];
+          b_in = client_b[256 + 16*lane +: 16];
+          op_in = client_op[32 + 2*lane +: 2];
+        end
+        default: begin
+          a_in = client_a[384 + 16*lane +: 16];
+          b_in = client_b[384 + 16*lane +: 16];
+          op_in = client_op[48 + 2*lane +: 2];
+        end
+      endcase
+      if (owner[2]) begin
+        op_in = OP_HOLD;
+      end
+    end
 
     // operation pipeline
     always_ff @(posedge clk or negedge rst_n) begin
@@ -42,32 +66,33 @@ module maa_mac (
     end
 
     // operands and product
+    // A subtraction negates the product inside the multiplier, so the
+    // accumulate stage is a plain add.
+    maa_mac_multiplier u_multiplier (
+      .a      (a_operand),
+      .b      (b_operand),
+      .negate (op_operand == OP_SUB),
+      .product(product_next)
+    );
+
     always_ff @(posedge clk) begin
       a_operand <= a_in;
       b_operand <= b_in;
-      product <= a_operand * b_operand;
+      product <= product_next;
     end
 
-    assign product_wide = 40'(product);
-
     // accumulate
-    // Subtract adds the inverted product with a carry in, and load clears the
-    // old value, so the operation sits one gate ahead of the carry chain. The
-    // upper 16 bits are added for both carries and selected, so that the
+    // The upper 16 bits are added for both carries and selected, so that the
     // 40-bit add meets the cycle with plain ripple adders.
-    logic        subtract;
-    logic        keep;
     logic [39:0] base;
     logic [39:0] addend;
     logic [24:0] lower;
     logic [15:0] upper_carry;
     logic [15:0] upper_plain;
 
-    assign subtract = (op_product == OP_SUB);
-    assign keep = (op_product != OP_LOAD);
-    assign base = keep ? acc[40*lane +: 40] : 40'd0;
-    assign addend = subtract ? ~product_wide : product_wide;
-    assign lower = 25'(base[23:0]) + 25'(addend[23:0]) + 25'(subtract);
+    assign base = (op_product == OP_LOAD) ? 40'd0 : acc[40*lane +: 40];
+    assign addend = 40'(product);
+    assign lower = 25'(base[23:0]) + 25'(addend[23:0]);
     assign upper_plain = base[39:24] + addend[39:24];
     assign upper_carry = base[39:24] + addend[39:24] + 16'd1;
     assign sum = {lower[24] ? upper_carry : upper_plain, lower[23:0]};
