@@ -195,8 +195,8 @@ module maa_frontend (
   end
 
   // Step sequencing
-  logic [3:0] filter_done;
-  logic [3:0] rotate_done;
+  logic [2:0] filter_done;
+  logic [2:0] rotate_done;
   logic filter_step;
   logic rotate_step;
 
@@ -328,46 +328,42 @@ module maa_frontend (
   // Filter outputs of the previous group
   logic signed [15:0] filtered [8];
 
-  // Operands, registered on their way to the datapath
+  // Operands go to the datapath unregistered, because it registers them
+  // itself.
   logic signed [15:0] operand_a [4];
   logic signed [15:0] operand_b [8];
   logic [1:0]         op_even;
   logic [1:0]         op_odd;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      op_even <= OP_HOLD;
-      op_odd <= OP_HOLD;
-    end else if (stepping && filter_step) begin
-      op_even <= (step == 4'd0) ? OP_LOAD : OP_ADD;
-      op_odd <= (step == 4'd0) ? OP_LOAD : OP_ADD;
-    end else if (stepping && rotate_step) begin
-      op_even <= (step == 4'd8) ? OP_LOAD : OP_ADD;
-      op_odd <= (step == 4'd8) ? OP_LOAD : OP_SUB;
-    end else begin
-      op_even <= OP_HOLD;
-      op_odd <= OP_HOLD;
+  always_comb begin
+    op_even = OP_HOLD;
+    op_odd = OP_HOLD;
+    for (int o = 0; o < 4; o++) begin
+      operand_a[o] = filter_table[16*step[2:0] +: 16];
     end
-  end
+    for (int lane = 0; lane < 8; lane++) begin
+      operand_b[lane] = pair[lane];
+    end
 
-  always_ff @(posedge clk) begin
     if (stepping && filter_step) begin
-      for (int o = 0; o < 4; o++) begin
-        operand_a[o] <= filter_table[16*step[2:0] +: 16];
-      end
-      for (int lane = 0; lane < 8; lane++) begin
-        operand_b[lane] <= pair[lane];
-      end
-    end else if (stepping && rotate_step) begin
+      op_even = (step == 4'd0) ? OP_LOAD : OP_ADD;
+      op_odd = (step == 4'd0) ? OP_LOAD : OP_ADD;
+    end
+    if (stepping && rotate_step) begin
+      op_even = (step == 4'd8) ? OP_LOAD : OP_ADD;
+      op_odd = (step == 4'd8) ? OP_LOAD : OP_SUB;
+    end
+
+    if (rotate_step) begin
       for (int o = 0; o < 4; o++) begin
         if (step == 4'd8) begin
-          operand_a[o] <= cosine(angle[o]);
-          operand_b[2*o] <= filtered[2*o];
-          operand_b[2*o + 1] <= filtered[2*o + 1];
+          operand_a[o] = cosine(angle[o]);
+          operand_b[2*o] = filtered[2*o];
+          operand_b[2*o + 1] = filtered[2*o + 1];
         end else begin
-          operand_a[o] <= cosine(angle[o] - 5'd8);
-          operand_b[2*o] <= filtered[2*o + 1];
-          operand_b[2*o + 1] <= filtered[2*o];
+          operand_a[o] = cosine(angle[o] - 5'd8);
+          operand_b[2*o] = filtered[2*o + 1];
+          operand_b[2*o + 1] = filtered[2*o];
         end
       end
     end
@@ -381,7 +377,7 @@ module maa_frontend (
     end
   end
 
-  // Results are captured four cycles after the step that completes a sum. A
+  // Results are captured three cycles after the step that completes a sum. A
   // filter sum fits 35 bits and a derotation sum 33 bits, so only those
   // accumulator bits are read.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -392,13 +388,13 @@ module maa_frontend (
       filter_done <= '0;
       rotate_done <= '0;
     end else begin
-      filter_done <= {filter_done[2:0], stepping && filter_step && step == 4'd7};
-      rotate_done <= {rotate_done[2:0], stepping && step == 4'd9};
+      filter_done <= {filter_done[1:0], stepping && filter_step && step == 4'd7};
+      rotate_done <= {rotate_done[1:0], stepping && step == 4'd9};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (filter_done[3]) begin
+    if (filter_done[2]) begin
       for (int lane = 0; lane < 8; lane++) begin
         filtered[lane] <= sat16((40'(signed'(mac_acc[40*lane +: 35])) + 40'sd8192) >>> 14);
       end
@@ -422,7 +418,7 @@ module maa_frontend (
   end
 
   assign first_word = {rotated[0], rotated[1], rotated[2], rotated[3]};
-  assign write_en = (rotate_done[3] || second_pending) && !abort;
+  assign write_en = (rotate_done[2] || second_pending) && !abort;
   assign write_addr = {write_group, second_pending};
   assign write_data = second_pending ? second_word : first_word;
   assign write_last = second_pending && (write_group == 8'd83);
@@ -437,7 +433,7 @@ module maa_frontend (
       if (abort) begin
         second_pending <= 1'b0;
       end else begin
-        second_pending <= rotate_done[3];
+        second_pending <= rotate_done[2];
       end
       if (start) begin
         write_group <= '0;
@@ -448,7 +444,7 @@ module maa_frontend (
   end
 
   always_ff @(posedge clk) begin
-    if (rotate_done[3]) begin
+    if (rotate_done[2]) begin
       second_word <= {rotated[4], rotated[5], rotated[6], rotated[7]};
     end
   end

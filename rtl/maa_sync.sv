@@ -270,93 +270,81 @@ module maa_sync (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        operation[lane] <= OP_HOLD;
-      end
-    end else begin
-      for (int lane = 0; lane < 8; lane++) begin
-        operation[lane] <= OP_HOLD;
-      end
-      if (arrive.step) begin
-        for (int lane = 0; lane < 8; lane++) begin
-          operation[lane] <= arrive.first ? OP_LOAD : OP_ADD;
-        end
-      end
-      if (arrive.square_load) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          operation[lane] <= OP_LOAD;
-        end
-      end
-      if (arrive.square_add) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          operation[lane] <= OP_ADD;
-        end
-      end
-      if (arrive.refine) begin
-        if (arrive.k >= 5'd2 && arrive.k <= 5'd17) begin
-          operation[0] <= (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
-          operation[1] <= (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
-        end
-        if (arrive.k >= 5'd8) begin
-          operation[2] <= (arrive.k == 5'd8) ? OP_LOAD : OP_ADD;
-          operation[3] <= (arrive.k == 5'd8) ? OP_LOAD : OP_ADD;
-        end
-        if (arrive.k >= 5'd5 && arrive.k <= 5'd20) begin
-          operation[4] <= (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
-          operation[5] <= (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
-        end
-      end
-      if (scale_issue) begin
-        operation[0] <= OP_LOAD;
-        operation[1] <= OP_LOAD;
-      end
+  // The datapath registers its operands, so they are driven straight from
+  // the arriving word and command.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      operation[lane] = OP_HOLD;
+      operand_a[lane] = '0;
+      operand_b[lane] = '0;
     end
-  end
 
-  always_ff @(posedge clk) begin
+    // correlation step
     if (arrive.step) begin
       for (int lag = 0; lag < 4; lag++) begin
         logic [63:0] pick;
         pick = (lag < 2) ? previous_word : bb_rd_data;
-        operand_a[2*lag] <= (lag % 2 == 0) ? pick[63:48] : pick[31:16];
-        operand_a[2*lag + 1] <= (lag % 2 == 0) ? pick[47:32] : pick[15:0];
-        operand_b[2*lag] <= sign;
-        operand_b[2*lag + 1] <= sign;
+        operation[2*lag] = arrive.first ? OP_LOAD : OP_ADD;
+        operation[2*lag + 1] = arrive.first ? OP_LOAD : OP_ADD;
+        operand_a[2*lag] = (lag % 2 == 0) ? pick[63:48] : pick[31:16];
+        operand_a[2*lag + 1] = (lag % 2 == 0) ? pick[47:32] : pick[15:0];
+        operand_b[2*lag] = sign;
+        operand_b[2*lag + 1] = sign;
       end
     end
+
+    // energies
     if (arrive.square_load) begin
       for (int lag = 0; lag < 4; lag++) begin
-        operand_a[lag] <= corr_i[lag];
-        operand_b[lag] <= corr_i[lag];
+        operation[lag] = OP_LOAD;
+        operand_a[lag] = corr_i[lag];
+        operand_b[lag] = corr_i[lag];
       end
     end
     if (arrive.square_add) begin
       for (int lag = 0; lag < 4; lag++) begin
-        operand_a[lag] <= corr_q[lag];
-        operand_b[lag] <= corr_q[lag];
+        operation[lag] = OP_ADD;
+        operand_a[lag] = corr_q[lag];
+        operand_b[lag] = corr_q[lag];
       end
     end
+
+    // refine sums
     if (arrive.refine) begin
-      operand_a[0] <= sample_i;
-      operand_a[1] <= sample_q;
-      operand_a[2] <= sample_i;
-      operand_a[3] <= sample_q;
-      operand_a[4] <= sample_i;
-      operand_a[5] <= sample_q;
-      operand_b[0] <= sign;
-      operand_b[1] <= sign;
-      operand_b[2] <= sign;
-      operand_b[3] <= sign;
-      operand_b[4] <= sample_i;
-      operand_b[5] <= sample_q;
+      if (arrive.k >= 5'd2 && arrive.k <= 5'd17) begin
+        operation[0] = (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
+        operation[1] = (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
+      end
+      if (arrive.k >= 5'd8) begin
+        operation[2] = (arrive.k == 5'd8) ? OP_LOAD : OP_ADD;
+        operation[3] = (arrive.k == 5'd8) ? OP_LOAD : OP_ADD;
+      end
+      if (arrive.k >= 5'd5 && arrive.k <= 5'd20) begin
+        operation[4] = (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
+        operation[5] = (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
+      end
+      operand_a[0] = sample_i;
+      operand_a[1] = sample_q;
+      operand_a[2] = sample_i;
+      operand_a[3] = sample_q;
+      operand_a[4] = sample_i;
+      operand_a[5] = sample_q;
+      operand_b[0] = sign;
+      operand_b[1] = sign;
+      operand_b[2] = sign;
+      operand_b[3] = sign;
+      operand_b[4] = sample_i;
+      operand_b[5] = sample_q;
     end
+
+    // gain and frequency scaling
     if (scale_issue) begin
-      operand_a[0] <= signed'(size);
-      operand_b[0] <= signed'(gain_scale(fine_size));
-      operand_a[1] <= turn;
-      operand_b[1] <= signed'(freq_scale(modulation, code_step));
+      operation[0] = OP_LOAD;
+      operation[1] = OP_LOAD;
+      operand_a[0] = signed'(size);
+      operand_b[0] = signed'(gain_scale(fine_size));
+      operand_a[1] = turn;
+      operand_b[1] = signed'(freq_scale(modulation, code_step));
     end
   end
 
@@ -369,10 +357,10 @@ module maa_sync (
   end
 
   // Result captures
-  logic [3:0] capture_corr;
-  logic [3:0] capture_energy;
-  logic [3:0] capture_refine;
-  logic [3:0] capture_scale;
+  logic [2:0] capture_corr;
+  logic [2:0] capture_energy;
+  logic [2:0] capture_refine;
+  logic [2:0] capture_scale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -381,15 +369,15 @@ module maa_sync (
       capture_refine <= '0;
       capture_scale <= '0;
     end else begin
-      capture_corr <= {capture_corr[2:0], arrive.step && arrive.k == 5'd20};
-      capture_energy <= {capture_energy[2:0], arrive.square_add};
-      capture_refine <= {capture_refine[2:0], arrive.refine && arrive.k == 5'd23};
-      capture_scale <= {capture_scale[2:0], scale_issue};
+      capture_corr <= {capture_corr[1:0], arrive.step && arrive.k == 5'd20};
+      capture_energy <= {capture_energy[1:0], arrive.square_add};
+      capture_refine <= {capture_refine[1:0], arrive.refine && arrive.k == 5'd23};
+      capture_scale <= {capture_scale[1:0], scale_issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture_corr[3]) begin
+    if (capture_corr[2]) begin
       for (int lag = 0; lag < 4; lag++) begin
         corr_i[lag] <= scaled(mac_acc[40*(2*lag) + 4 +: 17]);
         corr_q[lag] <= scaled(mac_acc[40*(2*lag + 1) + 4 +: 17]);
@@ -416,7 +404,7 @@ module maa_sync (
   logic [31:0] energy_plus;
   logic        search_end;
 
-  assign push = (queue_count != '0) && !pace && !capture_energy[3];
+  assign push = (queue_count != '0) && !pace && !capture_energy[2];
   assign search_end = (state == SEARCH) && (pushed == 6'(LAGS)) && !compare && !better;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -440,7 +428,7 @@ module maa_sync (
       better <= compare && pushed >= 6'(CENTRE_LOW + 3) && pushed <= 6'(CENTRE_HIGH + 3)
                 && (window > best_window || pushed == 6'(CENTRE_LOW + 3));
 
-      if (capture_energy[3]) begin
+      if (capture_energy[2]) begin
         queue_count <= 3'd4;
         pace <= 1'b0;
       end else if (queue_count != '0) begin
@@ -462,7 +450,7 @@ module maa_sync (
       best_window <= '0;
       best_centre <= 6'(CENTRE_LOW);
     end else begin
-      if (capture_energy[3]) begin
+      if (capture_energy[2]) begin
         for (int lag = 0; lag < 4; lag++) begin
           queue[lag] <= mac_acc[40*lag +: 32];
         end
@@ -605,8 +593,8 @@ module maa_sync (
   // The energy lanes hold after their last step, so the upper half of their
   // sum is added a cycle later to keep the carry chain short.
   always_ff @(posedge clk) begin
-    power_upper <= capture_refine[3];
-    if (capture_refine[3]) begin
+    power_upper <= capture_refine[2];
+    if (capture_refine[2]) begin
       {power_carry, power[19:0]} <= 21'(mac_acc[40*4 +: 20]) + 21'(mac_acc[40*5 +: 20]);
     end
     if (power_upper) begin
@@ -632,7 +620,7 @@ module maa_sync (
     assign start_y = 23'(signed'(mac_acc[40*(2*w + 1) +: 40]));
 
     always_ff @(posedge clk) begin
-      if (capture_refine[3]) begin
+      if (capture_refine[2]) begin
         x <= start_x[22] ? -start_x : start_x;
         y <= start_x[22] ? -start_y : start_y;
         z <= start_x[22] ? 16'd32768 : 16'd0;
@@ -680,7 +668,7 @@ module maa_sync (
           if (refine_k <= 5'd23) begin
             refine_k <= refine_k + 5'd1;
           end
-          if (capture_refine[3]) begin
+          if (capture_refine[2]) begin
             state <= ROTATE;
             iteration <= '0;
           end
@@ -694,7 +682,7 @@ module maa_sync (
           end
         end
         SCALE: begin
-          if (capture_scale[3]) begin
+          if (capture_scale[2]) begin
             state <= IDLE;
           end
         end
@@ -741,7 +729,7 @@ module maa_sync (
       if (divide_last) begin
         fine <= (slope[33] && curve > 0) ? -4'(fine_count) : 4'(fine_count);
       end
-      if (capture_scale[3]) begin
+      if (capture_scale[2]) begin
         done <= 1'b1;
         ok <= (power < {energy_centre, 5'd0});
         timing <= 9'({best_centre, 3'd0}) + 9'(signed'(fine));
