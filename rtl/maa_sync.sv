@@ -3,7 +3,7 @@
 // buffer at 40 half-symbol lags, four lags per pass on the datapath, and the
 // best 5-lag energy window gives the lag, refined to 1/16 symbol by a parabola.
 // Two 16-symbol windows at that lag then give phase, gain and frequency
-// through a pair of CORDICs.
+// through one CORDIC that turns them in turn.
 module maa_sync (
   input  logic         clk,
   input  logic         rst_n,
@@ -602,46 +602,50 @@ module maa_sync (
     end
   end
 
-  // CORDIC on A and B side by side, loaded straight from lanes 0 to 3
-  logic [4:0]  iteration;
-  logic [15:0] early_angle;
-  logic [22:0] early_size;
-  logic [15:0] late_angle;
-  logic [22:0] late_size;
+  // One CORDIC for A and then B, each loaded straight from its lanes. The
+  // datapath is idle until the scale step, so lanes 2 and 3 still hold B when
+  // A is done.
+  logic [4:0]         iteration;
+  logic               late;
+  logic               reload;
+  logic [15:0]        early_angle;
+  logic [22:0]        early_size;
+  logic [15:0]        late_angle;
+  logic [22:0]        late_size;
+  logic signed [22:0] start_x;
+  logic signed [22:0] start_y;
+  logic signed [22:0] x;
+  logic signed [22:0] y;
+  logic [15:0]        z;
 
-  for (genvar w = 0; w < 2; w++) begin : g_cordic
-    logic signed [22:0] start_x;
-    logic signed [22:0] start_y;
-    logic signed [22:0] x;
-    logic signed [22:0] y;
-    logic [15:0]        z;
+  assign reload = (state == ROTATE) && (iteration == 5'd16) && !late;
+  assign start_x = reload ? 23'(mac_acc[40*2 +: 23]) : 23'(mac_acc[40*0 +: 23]);
+  assign start_y = reload ? 23'(mac_acc[40*3 +: 23]) : 23'(mac_acc[40*1 +: 23]);
 
-    assign start_x = 23'(signed'(mac_acc[40*(2*w) +: 40]));
-    assign start_y = 23'(signed'(mac_acc[40*(2*w + 1) +: 40]));
-
-    always_ff @(posedge clk) begin
-      if (capture_refine[2]) begin
-        x <= start_x[22] ? -start_x : start_x;
-        y <= start_x[22] ? -start_y : start_y;
-        z <= start_x[22] ? 16'd32768 : 16'd0;
-      end else if (state == ROTATE && iteration < 5'd16) begin
-        if (!y[22]) begin
-          x <= x + (y >>> iteration);
-          y <= y - (x >>> iteration);
-          z <= z + arctangent(iteration[3:0]);
-        end else begin
-          x <= x - (y >>> iteration);
-          y <= y + (x >>> iteration);
-          z <= z - arctangent(iteration[3:0]);
-        end
+  always_ff @(posedge clk) begin
+    if (capture_refine[2] || reload) begin
+      x <= start_x[22] ? -start_x : start_x;
+      y <= start_x[22] ? -start_y : start_y;
+      z <= start_x[22] ? 16'd32768 : 16'd0;
+    end else if (state == ROTATE && iteration < 5'd16) begin
+      if (!y[22]) begin
+        x <= x + (y >>> iteration);
+        y <= y - (x >>> iteration);
+        z <= z + arctangent(iteration[3:0]);
+      end else begin
+        x <= x - (y >>> iteration);
+        y <= y + (x >>> iteration);
+        z <= z - arctangent(iteration[3:0]);
       end
+    end
+    if (reload) begin
+      early_angle <= z;
+      early_size <= x;
     end
   end
 
-  assign early_angle = g_cordic[0].z;
-  assign early_size = g_cordic[0].x;
-  assign late_angle = g_cordic[1].z;
-  assign late_size = g_cordic[1].x;
+  assign late_angle = z;
+  assign late_size = x;
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -649,6 +653,7 @@ module maa_sync (
       state <= IDLE;
       refine_k <= '0;
       iteration <= '0;
+      late <= 1'b0;
       scale_issue <= 1'b0;
     end else begin
       scale_issue <= 1'b0;
@@ -671,10 +676,14 @@ module maa_sync (
           if (capture_refine[2]) begin
             state <= ROTATE;
             iteration <= '0;
+            late <= 1'b0;
           end
         end
         ROTATE: begin
-          if (iteration == 5'd16) begin
+          if (reload) begin
+            iteration <= '0;
+            late <= 1'b1;
+          end else if (iteration == 5'd16) begin
             state <= SCALE;
             scale_issue <= 1'b1;
           end else begin
