@@ -140,7 +140,7 @@ module maa_sync (
     return value[15:0];
   endfunction
 
-  // Search schedule, 18 cycles a pass
+  // Search schedule, 20 cycles a pass
   logic [3:0] pass;
   logic [4:0] position;
   logic       search_reads;
@@ -155,7 +155,7 @@ module maa_sync (
       pass <= '0;
       position <= '0;
     end else if (state == SEARCH && pass <= 4'd10) begin
-      if (position == 5'd17) begin
+      if (position == 5'd19) begin
         position <= '0;
         pass <= pass + 4'd1;
       end else begin
@@ -172,14 +172,14 @@ module maa_sync (
 
   // Commands, delayed with the reads
   typedef struct packed {
-    logic       prime;
-    logic       step;
-    logic       first;
+    logic       early;
+    logic       late;
     logic       square_load;
     logic       square_add;
     logic       refine;
     logic [4:0] k;
     logic       training;
+    logic       training_next;
   } command_t;
 
   command_t   command;
@@ -198,16 +198,16 @@ module maa_sync (
     read_addr = 9'(66 + 2 * pass + position);
     if (search_reads && position <= 5'd16) begin
       read = 1'b1;
-      command.prime = (position == 5'd0);
-      command.step = (position != 5'd0);
-      command.first = (position == 5'd1);
+      command.early = (position != 5'd16);
+      command.late = (position != 5'd0);
       command.k = 5'(position + 5'd4);
     end
+
+    // A pass's squares take its correlations straight from the lanes, in
+    // the two slots after its last step has settled.
     if (state == SEARCH) begin
-      // The last pass is squared in slots of its own, late enough that its
-      // energies reach the queue after the previous pass's have left it.
-      command.square_load = (position == 5'd17 && pass >= 4'd1 && pass <= 4'd9) || (pass == 4'd10 && position == 5'd7);
-      command.square_add = (position == 5'd0 && pass >= 4'd2 && pass <= 4'd10) || (pass == 4'd10 && position == 5'd8);
+      command.square_load = (position == 5'd19 && pass <= 4'd9);
+      command.square_add = (position == 5'd0 && pass >= 4'd1 && pass <= 4'd10);
     end
     if (refine_reads) begin
       read = 1'b1;
@@ -216,6 +216,7 @@ module maa_sync (
       command.k = refine_k;
     end
     command.training = !bits[command.k];
+    command.training_next = !bits[command.k + 5'd1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -249,63 +250,62 @@ module maa_sync (
 
   // Operands at data arrival
   command_t           arrive;
-  logic [63:0]        previous_word;
   logic signed [15:0] corr_i [4];
   logic signed [15:0] corr_q [4];
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
   logic signed [15:0] sign;
+  logic signed [15:0] sign_next;
   logic signed [15:0] operand_a [8];
   logic signed [15:0] operand_b [8];
   logic [1:0]         operation [8];
 
   assign arrive = pipe[3];
   assign sign = arrive.training ? 16'sd1 : -16'sd1;
+  assign sign_next = arrive.training_next ? 16'sd1 : -16'sd1;
   assign sample_i = best_lag[0] ? bb_rd_data[31:16] : bb_rd_data[63:48];
   assign sample_q = best_lag[0] ? bb_rd_data[15:0] : bb_rd_data[47:32];
-
-  always_ff @(posedge clk) begin
-    if (arrive.prime || arrive.step) begin
-      previous_word <= bb_rd_data;
-    end
-  end
 
   // The datapath registers its operands, so they are driven straight from
   // the arriving word and command.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       operation[lane] = OP_HOLD;
-      operand_a[lane] = '0;
-      operand_b[lane] = '0;
     end
 
-    // correlation step
-    if (arrive.step) begin
-      for (int lag = 0; lag < 4; lag++) begin
-        logic [63:0] pick;
-        pick = (lag < 2) ? previous_word : bb_rd_data;
-        operation[2*lag] = arrive.first ? OP_LOAD : OP_ADD;
-        operation[2*lag + 1] = arrive.first ? OP_LOAD : OP_ADD;
-        operand_a[2*lag] = (lag % 2 == 0) ? pick[63:48] : pick[31:16];
-        operand_a[2*lag + 1] = (lag % 2 == 0) ? pick[47:32] : pick[15:0];
-        operand_b[2*lag] = sign;
-        operand_b[2*lag + 1] = sign;
+    // correlation steps
+    // Lags 0 and 1 take each word one cycle ahead of lags 2 and 3, with the
+    // next symbol's sign, so that no step needs the word before.
+    for (int lag = 0; lag < 4; lag++) begin
+      operand_a[2*lag] = (lag % 2 == 0) ? bb_rd_data[63:48] : bb_rd_data[31:16];
+      operand_a[2*lag + 1] = (lag % 2 == 0) ? bb_rd_data[47:32] : bb_rd_data[15:0];
+      operand_b[2*lag] = (lag < 2) ? sign_next : sign;
+      operand_b[2*lag + 1] = (lag < 2) ? sign_next : sign;
+    end
+    if (arrive.early) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        operation[lane] = (arrive.k == 5'd4) ? OP_LOAD : OP_ADD;
+      end
+    end
+    if (arrive.late) begin
+      for (int lane = 4; lane < 8; lane++) begin
+        operation[lane] = (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
       end
     end
 
-    // energies
+    // energies in lanes 4 to 7
     if (arrive.square_load) begin
       for (int lag = 0; lag < 4; lag++) begin
-        operation[lag] = OP_LOAD;
-        operand_a[lag] = corr_i[lag];
-        operand_b[lag] = corr_i[lag];
+        operation[4 + lag] = OP_LOAD;
+        operand_a[4 + lag] = corr_i[lag];
+        operand_b[4 + lag] = corr_i[lag];
       end
     end
     if (arrive.square_add) begin
       for (int lag = 0; lag < 4; lag++) begin
-        operation[lag] = OP_ADD;
-        operand_a[lag] = corr_q[lag];
-        operand_b[lag] = corr_q[lag];
+        operation[4 + lag] = OP_ADD;
+        operand_a[4 + lag] = corr_q[lag];
+        operand_b[4 + lag] = corr_q[lag];
       end
     end
 
@@ -357,31 +357,26 @@ module maa_sync (
   end
 
   // Result captures
-  logic [2:0] capture_corr;
   logic [2:0] capture_energy;
   logic [2:0] capture_refine;
   logic [2:0] capture_scale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_corr <= '0;
       capture_energy <= '0;
       capture_refine <= '0;
       capture_scale <= '0;
     end else begin
-      capture_corr <= {capture_corr[1:0], arrive.step && arrive.k == 5'd20};
       capture_energy <= {capture_energy[1:0], arrive.square_add};
       capture_refine <= {capture_refine[1:0], arrive.refine && arrive.k == 5'd23};
       capture_scale <= {capture_scale[1:0], scale_issue};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_corr[2]) begin
-      for (int lag = 0; lag < 4; lag++) begin
-        corr_i[lag] <= scaled(mac_acc[40*(2*lag) + 4 +: 17]);
-        corr_q[lag] <= scaled(mac_acc[40*(2*lag + 1) + 4 +: 17]);
-      end
+  always_comb begin
+    for (int lag = 0; lag < 4; lag++) begin
+      corr_i[lag] = scaled(mac_acc[40*(2*lag) + 4 +: 17]);
+      corr_q[lag] = scaled(mac_acc[40*(2*lag + 1) + 4 +: 17]);
     end
   end
 
@@ -452,7 +447,7 @@ module maa_sync (
     end else begin
       if (capture_energy[2]) begin
         for (int lag = 0; lag < 4; lag++) begin
-          queue[lag] <= mac_acc[40*lag +: 32];
+          queue[lag] <= mac_acc[40*(4 + lag) +: 32];
         end
       end else if (push) begin
         for (int lag = 0; lag < 3; lag++) begin
