@@ -393,16 +393,28 @@ module maa_frontend (
     end
   end
 
+  // One rounding serves both captures, which never fall in the same cycle.
+  // A derotation sum is halved first, because floor(x / 2) rounded at bit 14
+  // equals x rounded at bit 15.
+  logic signed [15:0] rounded [8];
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic signed [34:0] sum;
+      sum = rotate_done[2] ? 35'(signed'(mac_acc[40*lane + 1 +: 32])) : signed'(mac_acc[40*lane +: 35]);
+      rounded[lane] = sat16((40'(sum) + 40'sd8192) >>> 14);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (filter_done[2]) begin
       for (int lane = 0; lane < 8; lane++) begin
-        filtered[lane] <= sat16((40'(signed'(mac_acc[40*lane +: 35])) + 40'sd8192) >>> 14);
+        filtered[lane] <= rounded[lane];
       end
     end
   end
 
   // Burst buffer writes, two words per group
-  logic signed [15:0] rotated [8];
   logic [63:0]        first_word;
   logic [63:0]        second_word;
   logic               second_pending;
@@ -411,13 +423,7 @@ module maa_frontend (
   logic [8:0]         write_addr;
   logic [63:0]        write_data;
 
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      rotated[lane] = sat16((40'(signed'(mac_acc[40*lane +: 33])) + 40'sd16384) >>> 15);
-    end
-  end
-
-  assign first_word = {rotated[0], rotated[1], rotated[2], rotated[3]};
+  assign first_word = {rounded[0], rounded[1], rounded[2], rounded[3]};
   assign write_en = (rotate_done[2] || second_pending) && !abort;
   assign write_addr = {write_group, second_pending};
   assign write_data = second_pending ? second_word : first_word;
@@ -445,7 +451,7 @@ module maa_frontend (
 
   always_ff @(posedge clk) begin
     if (rotate_done[2]) begin
-      second_word <= {rotated[4], rotated[5], rotated[6], rotated[7]};
+      second_word <= {rounded[4], rounded[5], rounded[6], rounded[7]};
     end
   end
 
