@@ -14,6 +14,7 @@
     "rtl/maa_regs.sv",
     "rtl/maa_sequencer.sv",
     "rtl/maa_capture.sv",
+    "rtl/maa_mac_adder.sv",
     "rtl/maa_mac_multiplier.sv",
     "rtl/maa_mac.sv",
     "rtl/maa_frontend.sv",

@@ -83,7 +83,7 @@ module maa_mac (
 
     // accumulate
     // The upper 16 bits are added for both carries and selected, so that the
-    // 40-bit add meets the cycle with plain ripple adders.
+    // 40-bit add keeps its margin.
     logic [39:0] base;
     logic [39:0] addend;
     logic [24:0] lower;
@@ -92,9 +92,34 @@ module maa_mac (
 
     assign base = (op_product == OP_LOAD) ? 40'd0 : acc[40*lane +: 40];
     assign addend = 40'(product);
-    assign lower = 25'(base[23:0]) + 25'(addend[23:0]);
-    assign upper_plain = base[39:24] + addend[39:24];
-    assign upper_carry = base[39:24] + addend[39:24] + 16'd1;
+
+    maa_mac_adder #(
+      .WIDTH(25)
+    ) u_lower (
+      .a       ({1'b0, base[23:0]}),
+      .b       ({1'b0, addend[23:0]}),
+      .carry_in(1'b0),
+      .sum     (lower)
+    );
+
+    maa_mac_adder #(
+      .WIDTH(16)
+    ) u_upper_plain (
+      .a       (base[39:24]),
+      .b       (addend[39:24]),
+      .carry_in(1'b0),
+      .sum     (upper_plain)
+    );
+
+    maa_mac_adder #(
+      .WIDTH(16)
+    ) u_upper_carry (
+      .a       (base[39:24]),
+      .b       (addend[39:24]),
+      .carry_in(1'b1),
+      .sum     (upper_carry)
+    );
+
     assign sum = {lower[24] ? upper_carry : upper_plain, lower[23:0]};
 
     always_ff @(posedge clk) begin

@@ -11,27 +11,27 @@ python3 tb/unit/sync_vectors.py $out/sync_vectors || exit 1
 
 verilator --binary -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-DECLFILENAME --timing \
   --top-module maa_frontend_tb -Mdir $out/frontend_obj -o frontend_tb \
-  tb/unit/maa_frontend_tb.sv rtl/maa_frontend.sv rtl/maa_mac_multiplier.sv rtl/maa_mac.sv rtl/maa_sram_1p_512x64.sv \
+  tb/unit/maa_frontend_tb.sv rtl/maa_frontend.sv rtl/maa_mac_adder.sv rtl/maa_mac_multiplier.sv rtl/maa_mac.sv rtl/maa_sram_1p_512x64.sv \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   > $out/frontend_build.log 2>&1 || { echo "FAIL front-end bench build"; exit 1; }
 
 verilator --binary -j 2 -Wno-fatal --timing \
   --top-module maa_sync_tb -Mdir $out/sync_obj -o sync_tb \
-  tb/unit/maa_sync_tb.sv rtl/maa_sync.sv rtl/maa_mac_multiplier.sv rtl/maa_mac.sv \
+  tb/unit/maa_sync_tb.sv rtl/maa_sync.sv rtl/maa_mac_adder.sv rtl/maa_mac_multiplier.sv rtl/maa_mac.sv \
   > $out/sync_build.log 2>&1 || { echo "FAIL sync bench build"; exit 1; }
 
 verilator --binary -j 2 -Wno-fatal --timing \
-  --top-module maa_mac_tb -Mdir $out/mac_obj -o mac_tb tb/unit/maa_mac_tb.sv rtl/maa_mac_multiplier.sv rtl/maa_mac.sv \
+  --top-module maa_mac_tb -Mdir $out/mac_obj -o mac_tb tb/unit/maa_mac_tb.sv rtl/maa_mac_adder.sv rtl/maa_mac_multiplier.sv rtl/maa_mac.sv \
   > $out/mac_build.log 2>&1 || { echo "FAIL datapath bench build"; exit 1; }
 
 # the same benches in Icarus, four-state
 iverilog -g2012 -o $out/frontend_tb.vvp \
-  tb/unit/maa_frontend_tb.sv rtl/maa_frontend.sv rtl/maa_mac_multiplier.sv rtl/maa_mac.sv rtl/maa_sram_1p_512x64.sv \
+  tb/unit/maa_frontend_tb.sv rtl/maa_frontend.sv rtl/maa_mac_adder.sv rtl/maa_mac_multiplier.sv rtl/maa_mac.sv rtl/maa_sram_1p_512x64.sv \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   > $out/frontend_icarus.log 2>&1 || { echo "FAIL front-end bench build in Icarus"; exit 1; }
-iverilog -g2012 -o $out/sync_tb.vvp tb/unit/maa_sync_tb.sv rtl/maa_sync.sv rtl/maa_mac_multiplier.sv rtl/maa_mac.sv \
+iverilog -g2012 -o $out/sync_tb.vvp tb/unit/maa_sync_tb.sv rtl/maa_sync.sv rtl/maa_mac_adder.sv rtl/maa_mac_multiplier.sv rtl/maa_mac.sv \
   > $out/sync_icarus.log 2>&1 || { echo "FAIL sync bench build in Icarus"; exit 1; }
-iverilog -g2012 -o $out/mac_tb.vvp tb/unit/maa_mac_tb.sv rtl/maa_mac_multiplier.sv rtl/maa_mac.sv \
+iverilog -g2012 -o $out/mac_tb.vvp tb/unit/maa_mac_tb.sv rtl/maa_mac_adder.sv rtl/maa_mac_multiplier.sv rtl/maa_mac.sv \
   > $out/mac_icarus.log 2>&1 || { echo "FAIL datapath bench build in Icarus"; exit 1; }
 
 # run one bench on every case of a list
