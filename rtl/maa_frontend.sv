@@ -281,21 +281,28 @@ module maa_frontend (
   end
 
   // Pre-added tap pairs, halved with floor
+  // The adders are our own (see maa_mac_adder), smaller than the flow's.
   logic signed [15:0] pair [8];
 
-  always_comb begin
-    for (int o = 0; o < 4; o++) begin
-      logic [31:0]        near;
-      logic [31:0]        far;
-      logic signed [16:0] sum_i;
-      logic signed [16:0] sum_q;
-      near = window[2*o];
-      far = window[2*o + 15 - 2*step[2:0]];
-      sum_i = 17'($signed(near[31:16])) + 17'($signed(far[31:16]));
-      sum_q = 17'($signed(near[15:0])) + 17'($signed(far[15:0]));
-      pair[2*o] = 16'(sum_i >>> 1);
-      pair[2*o + 1] = 16'(sum_q >>> 1);
-    end
+  for (genvar lane = 0; lane < 8; lane++) begin : g_pair
+    localparam int O = lane / 2;
+    localparam int LOW = (lane % 2 == 0) ? 16 : 0;
+
+    logic [31:0] far;
+    logic [16:0] pair_sum;
+
+    assign far = window[2*O + 15 - 2*step[2:0]];
+
+    maa_mac_adder #(
+      .WIDTH(17)
+    ) u_adder (
+      .a       (17'($signed(window[2*O][LOW +: 16]))),
+      .b       (17'($signed(far[LOW +: 16]))),
+      .carry_in(1'b0),
+      .sum     (pair_sum)
+    );
+
+    assign pair[lane] = pair_sum[16:1];
   end
 
   // Derotation angles of the group being rotated
@@ -396,14 +403,25 @@ module maa_frontend (
   // One rounding serves both captures, which never fall in the same cycle.
   // A derotation sum is halved first, because floor(x / 2) rounded at bit 14
   // equals x rounded at bit 15.
+  // Only bits 34 to 13 take part, so the rounding is an increment there.
   logic signed [15:0] rounded [8];
 
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      logic signed [34:0] sum;
-      sum = rotate_done[2] ? 35'(signed'(mac_acc[40*lane + 1 +: 32])) : signed'(mac_acc[40*lane +: 35]);
-      rounded[lane] = sat16((40'(sum) + 40'sd8192) >>> 14);
-    end
+  for (genvar lane = 0; lane < 8; lane++) begin : g_round
+    logic signed [34:0] sum;
+    logic [22:0]        halves;
+
+    assign sum = rotate_done[2] ? 35'(signed'(mac_acc[40*lane + 1 +: 32])) : signed'(mac_acc[40*lane +: 35]);
+
+    maa_mac_adder #(
+      .WIDTH(23)
+    ) u_adder (
+      .a       (23'(signed'(sum[34:13]))),
+      .b       (23'd0),
+      .carry_in(1'b1),
+      .sum     (halves)
+    );
+
+    assign rounded[lane] = sat16(40'(signed'(halves[22:1])));
   end
 
   always_ff @(posedge clk) begin

@@ -390,6 +390,9 @@ module maa_sync (
   logic [5:0]  pushed;
   logic [31:0] history [5];
   logic [34:0] window;
+  logic [34:0] window_added;
+  logic [34:0] window_next;
+  logic [35:0] window_margin;
   logic        compare;
   logic        better;
   logic [34:0] best_window;
@@ -421,7 +424,7 @@ module maa_sync (
       // The first window of the range always wins, so the best registers
       // need no other start value.
       better <= compare && pushed >= 6'(CENTRE_LOW + 3) && pushed <= 6'(CENTRE_HIGH + 3)
-                && (window > best_window || pushed == 6'(CENTRE_LOW + 3));
+                && (window_margin[35] || pushed == 6'(CENTRE_LOW + 3));
 
       if (capture_energy[2]) begin
         queue_count <= 3'd4;
@@ -435,6 +438,35 @@ module maa_sync (
       end
     end
   end
+
+  // Window arithmetic on adders of our own, see maa_mac_adder. The margin is
+  // best minus window, negative exactly when the window is larger.
+  maa_mac_adder #(
+    .WIDTH(35)
+  ) u_window_add (
+    .a       (window),
+    .b       (35'(queue[0])),
+    .carry_in(1'b0),
+    .sum     (window_added)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(35)
+  ) u_window_sub (
+    .a       (window_added),
+    .b       (~35'(history[4])),
+    .carry_in(1'b1),
+    .sum     (window_next)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(36)
+  ) u_window_compare (
+    .a       ({1'b0, best_window}),
+    .b       ({1'b1, ~window}),
+    .carry_in(1'b1),
+    .sum     (window_margin)
+  );
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -457,7 +489,7 @@ module maa_sync (
         for (int j = 1; j < 5; j++) begin
           history[j] <= history[j - 1];
         end
-        window <= window + 35'(queue[0]) - 35'(history[4]);
+        window <= window_next;
       end
 
       // No lag enters between the compare and this update, so the history
@@ -481,6 +513,7 @@ module maa_sync (
   logic signed [34:0] curve;
   logic [41:0]        remainder;
   logic [41:0]        divisor;
+  logic [42:0]        reduced;
   logic [7:0]         ratio;
   logic [3:0]         divide_count;
   logic [6:0]         ratio_final;
@@ -488,6 +521,16 @@ module maa_sync (
   assign slope = 34'(energy_plus) - 34'(energy_minus);
   assign curve = 35'({energy_centre, 1'b0}) - 35'(energy_plus) - 35'(energy_minus);
   assign slope_size = slope[33] ? 34'(-slope) : 34'(slope);
+
+  // One subtraction gives both the compare and the new remainder.
+  maa_mac_adder #(
+    .WIDTH(43)
+  ) u_divide (
+    .a       ({1'b0, remainder}),
+    .b       ({1'b1, ~divisor}),
+    .carry_in(1'b1),
+    .sum     (reduced)
+  );
 
   // The division runs beside the refine pass, which needs only the lag.
   logic divide_last;
@@ -512,8 +555,8 @@ module maa_sync (
       divisor <= 42'(curve[33:0]) << 7;
       ratio <= '0;
     end else if (divide_count != '0) begin
-      if (remainder >= divisor) begin
-        remainder <= remainder - divisor;
+      if (!reduced[42]) begin
+        remainder <= reduced[41:0];
         ratio <= {ratio[6:0], 1'b1};
       end else begin
         ratio <= {ratio[6:0], 1'b0};
