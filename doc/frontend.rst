@@ -8,7 +8,7 @@ output, and takes off the modulation's symbol rotation, so that the training
 symbols come out real.
 The multiplications run on the shared datapath (``maa_mac``, owner 0), and the
 front end itself holds only a 22-word sample window, a four-word input FIFO
-and the operand registers.
+and the filter outputs of one group.
 ``maa_frontend`` also contains the two burst buffers and the read port that
 sync, detector and fit share.
 
@@ -73,14 +73,18 @@ A group takes ten steps:
      - add s y_Q of group g - 1
      - subtract s y_I of group g - 1
 
-The filter sums of group g are visible on ``mac_acc`` for exactly one cycle,
-four cycles after step 7 (one cycle for our operand register and three in the
-datapath), and are rounded into y there.
+The operands go to the datapath unregistered, because the datapath registers
+them itself.
+The filter sums of group g are therefore visible on ``mac_acc`` for exactly
+one cycle, three cycles after step 7, and are rounded into y there.
 The derotation sums of group g - 1 appear two cycles later, also for one
 cycle, and become the two burst buffer words of that group.
+Both captures share one rounding, since they never fall in the same cycle.
+A derotation sum is halved (floor) on its way in, because floor(x/2) rounded
+at bit 14 equals x rounded at bit 15.
 Group 0 has no steps 8 and 9, and a last group 84 consists of steps 8 and 9
 alone.
-That group would read y before it is captured, so it waits two cycles for it.
+That group would read y before it is captured, so it waits one cycle for it.
 
 The 22-word window holds words 8g to 8g + 21 at step 0 of group g.
 It shifts by one word at each fill step and at steps 0 to 7, taking the next
@@ -91,10 +95,10 @@ Groups 0 to 82 each take eight new words, so words 0 to 685 are read.
 Words 686 and 687 are never needed and never read, which lets carrier 0 finish
 two samples earlier.
 
-With every sample present, a burst takes 873 cycles from ``start`` to
+With every sample present, a burst takes 871 cycles from ``start`` to
 ``done``.
 They are made up of 5 cycles until the first word can leave the FIFO, 22 fill
-steps, 842 group steps (840 plus the 2 cycles of the last group) and 4 cycles
+steps, 841 group steps (840 plus the wait of the last group) and 3 cycles
 to capture and write the last two words.
 
 Capture reads
@@ -158,53 +162,68 @@ Words 168 to 511 are never written or read.
 Size and timing
 ---------------
 
-The wide register banks (the window, each FIFO entry, the operands, the
-filter outputs and the second write word) are written with enables, so that
-synthesis gives each of them its own clock gate, as in every unit.
-
-We synthesized each unit alone the way the flow does, with Yosys, Booth
-multipliers, Kogge-Stone carry chains, a clock gate inferred on every register
-bank of four bits or more, and ABC at 9.615 ns on the slow corner library.
-OpenROAD then repaired fanout without placement, and the slack below is taken
-with 0.3 ns uncertainty and no wires, so it is an estimate until placement.
+The cell counts below come from the flow's own synthesis with every unit kept
+as a module (``FLOW_VARIANT=cells``, ``SYNTH_HIERARCHICAL=1``), counted
+without the ABC buffers that the flow removes.
+They are the same measurement as in the block's cells record.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells
-     - flip-flops
-     - clock gates
-     - worst setup slack
-   * - ``maa_frontend`` with both wrappers
-     - 5,850
-     - 1,599
-     - 17
-     - +1.29 ns
+     - cells before
+     - flip-flops before
+     - cells now
+     - flip-flops now
+     - plan
    * - ``maa_mac``
-     - 12,565
+     - 20,025
      - 864
-     - 8
-     - +1.15 ns
+     - 11,997
+     - 864
+     - 10,000
+   * - ``maa_frontend``
+     - 6,691
+     - 1,281
+     - 5,924
+     - 1,084
+     - 3,000
 
-The datapath's limit is the product stage, a 16 x 16 Booth multiplier with
-its final 32-bit add.
-Without ``-booth`` the datapath grows to 17,417 cells, and with ripple
-instead of Kogge-Stone carry chains its product stage keeps only 0.10 ns.
-Even with Booth multipliers the datapath is 26% above its planned 10,000
-cells, because a 16 x 16 multiplier without a full-adder cell costs about
-1,200 cells.
+The burst buffer wrappers add 299 cells and 159 flip-flops each to the front
+end.
 
-The datapath's three register stages (operands, product, accumulator) keep the
-16 x 16 multiplier and the 40-bit add in separate cycles.
-The operation code is decoded into an inverted addend with a carry in and a
-cleared old value, so it sits one gate ahead of the accumulator's carry chain.
-The upper 16 accumulator bits are added for both values of the carry from
-the lower 24 and then selected, which keeps the 40-bit add within the cycle
-even with ripple adders.
-In the front end the longest paths are the accumulator through rounding and
-saturation into y or into the write data, and the window through the 8:1 far
-sample select and the 17-bit pre-add into the operand register.
+Most of the datapath is its eight multipliers.
+Each is a radix-4 Booth multiplier written out in ``maa_mac_multiplier``,
+so the size does not depend on a synthesis option, and at about 1,050 cells
+it is the bulk of a lane.
+A subtraction flips the Booth digits' signs instead of inverting the product,
+so the accumulate stage is a plain 40-bit add.
+The flow maps every ``+`` to a Kogge-Stone adder, which is larger than a
+Brent-Kung adder and faster than these adders need to be.
+The accumulator and the front end's pre-add and rounding adders are therefore
+instances of ``maa_mac_adder``, a Brent-Kung adder.
+Synthesized alone, the datapath has 13,340 cells with its accumulator on
+Kogge-Stone adders and 11,992 with Brent-Kung adders.
+The accumulator keeps its carry select on top of them, which costs 57 cells
+and gains 0.26 ns.
+The front end has no operand registers of its own (196 flip-flops), because
+the datapath registers its operands anyway, and one rounding serves both of
+its captures.
+
+What remains in the front end is mostly the window (704 flip-flops), the
+8:1 far sample select (four 32-bit words) and the eight 17-bit pre-adds.
+The window cannot be narrower than the 22 words that one group reads, and the
+capture port delivers one word a cycle, so those words must be held here.
+The datapath lane is about 1,500 cells, against the 1,250 that the plan
+allows, so the datapath stays about a fifth above its plan.
+
+Synthesized alone with the same settings and timed at the slow corner
+without wires or fanout repair, the datapath's longest path is 6.76 ns (a
+product through the 40-bit add).
+In the front end the longest path runs from the step counter through the far
+sample select and a pre-add into the datapath's operand register, about 4 ns
+of logic behind the step counter, whose fanout of about 400 is left to the
+flow's repair.
 
 Verification
 ------------
@@ -226,22 +245,22 @@ cycle budget of 880.
      - cycles
    * - ``noise_m0`` to ``noise_m3``
      - noise through the default filter, every modulation, both buffers
-     - 873
+     - 871
    * - ``overdrive_m1``
      - random full-range taps and overdriven input, so both roundings saturate
-     - 873
+     - 871
    * - ``extreme_m3``
      - constant full-scale words and taps of 32767
-     - 873
+     - 871
    * - ``tone_m0``
      - a tone at the rotation rate
-     - 873
+     - 871
    * - ``late_m2``
      - carrier 0 with its last 23 words arriving every 96 cycles during the run
-     - 2,042
+     - 2,040
    * - ``abort_m1``
      - abort after 300 cycles, restart in the next cycle with reads in flight
-     - 873
+     - 871
 
 All nine cases match the model in both simulators, and a copy of one case
 with a single wrong expected word is rejected.
@@ -254,7 +273,8 @@ It compares every lane with a reference accumulator three cycles later,
 about 160,000 comparisons per seed in Verilator and 23,000 in Icarus, and
 rejects a reference that is off by one in a single cycle.
 
-The trial netlists of the front end and the datapath also passed a few
-cases each in Icarus with the kit's cell, clock gate and SRAM models, their
-unreset flip-flops starting unknown.
-This was a check by hand and is not part of the script.
+The trial netlists of an earlier version of the front end and the datapath
+passed a few cases each in Icarus with the kit's cell, clock gate and SRAM
+models, their unreset flip-flops starting unknown.
+That check is not part of the script and has not been repeated on the
+present RTL.

@@ -8,9 +8,9 @@ on the half-symbol grid, pick the lag with the most energy in a 5-lag window,
 and place the timing within 1/16 symbol with a parabola through the energies
 around it.
 Two 16-symbol windows of the training sequence at that lag give the phase,
-gain and frequency through two CORDICs.
+gain and frequency through a CORDIC that turns one window after the other.
 The correlations and the few products run on the shared datapath (owner 1),
-and a burst takes 259 cycles.
+and a burst takes 285 cycles.
 ``model/maa_model/sync.py`` is the bit-exact reference.
 
 Why the core
@@ -94,7 +94,7 @@ At lag l_b = lambda_b - 20 the refine pass forms
 * B = sum over k = 8 to 23 of t_k r[142 + 2k + l_b] (centred on symbol 76.5),
 * P = sum over k = 5 to 20 of r_I^2 + r_Q^2 (the signal energy under the core).
 
-Two CORDICs in vectoring mode take A and B to angles in units of
+A CORDIC in vectoring mode takes A and then B to angles in units of
 2 pi/65536 and magnitudes times 1.64676.
 If x < 0 it starts from (-x, -y) with angle 32768.
 Then for i = 0 to 15, with arithmetic shifts:
@@ -210,32 +210,43 @@ Schedule
      - cycles
      - work
    * - search
-     - 206
-     - 10 passes of 18 cycles, each with one primer read, 16 correlation steps for four lags (lanes 2p and 2p + 1 for lag 4P + p) and one free slot, then the last pass's squares and window
+     - 217
+     - 10 passes of 20 cycles, each with 17 reads, 16 correlation steps for four lags (lanes 2p and 2p + 1 for lag 4P + p) and two square steps, then the last pass's window
    * - window
      - (overlaps)
      - the four energies of a pass enter the window every second cycle
    * - refine
-     - 30
+     - 29
      - 22 reads (k = 2 to 23), lanes 0 to 5 for A, B and P, with the eight-bit restoring division beside it
    * - CORDIC
-     - 17
-     - A and B side by side, 16 iterations, loaded straight from the lanes
+     - 34
+     - A, then B, 16 iterations each, each loaded straight from its lanes
    * - scale
-     - 5
+     - 4
      - one datapath step for s G and turn F
 
-Each pass P reads words 66 + 2P to 82 + 2P, and the step for symbol k uses
-the word before and the word just read, so consecutive steps share a word and
-one read a cycle feeds four lags.
-A sum is visible on ``mac_acc`` four cycles after the step that completes it,
-and for a single cycle, so every capture is timed by a shift register from
-that step.
-The squares of the previous pass use the free slot and the next pass's
-primer slot, where no correlation step runs.
-The squares of the last pass go into slots of their own, late enough that
-their energies reach the queue after the previous pass's have left it.
+Each pass P reads words 66 + 2P to 82 + 2P.
+For the same symbol k, lags 4P and 4P + 1 need the word before the one that
+lags 4P + 2 and 4P + 3 need.
+Lanes 0 to 3 therefore take each word as it arrives, with the sign of symbol
+k + 1, one step ahead of lanes 4 to 7, so one read a cycle feeds four lags
+and no word is held.
+The operands go to the datapath unregistered, because it registers them
+itself, so a sum is visible on ``mac_acc`` three cycles after the step that
+completes it, and for a single cycle.
+Every capture is timed by a shift register from that step.
+The two square steps of a pass come three cycles after its last correlation
+step and take the correlations straight from the lanes, so no correlation is
+held in sync.
+They write the energies into lanes 4 to 7, which the next pass loads one
+cycle later, and the energies enter a four-entry queue in that cycle.
 The imbalance is summed one symbol a cycle during the search.
+
+As an example, pass 0 reads word 66 in its cycle 0 and word 82 in cycle 16.
+Word 66 reaches lanes 0 to 3 four cycles later as their first step (symbol
+5), and word 67 reaches lanes 4 to 7 as theirs (symbol 5 as well).
+The squares follow in cycles 23 and 24, and cycle 24 is also when the first
+word of pass 1 arrives.
 
 Sync reads words 65 to 102 of the buffer.
 Its operations hold outside its run, and its results stay in their registers
@@ -244,16 +255,26 @@ until the next ``start``.
 Size and timing
 ---------------
 
-Synthesized alone the way the flow does it (see :doc:`frontend` for the
-settings), sync has 7,780 cells, of which 1,326 are flip-flops, with 22
-inferred clock gates.
-After fanout repair without placement its worst setup slack at 9.615 ns with
-0.3 ns uncertainty is +1.04 ns.
+Measured the way :doc:`frontend` describes, sync came down from 9,357 to
+7,499 cells and from 1,326 to 872 flip-flops, against 2,300 planned.
+The operand registers went first (272 flip-flops), since the datapath
+registers its operands.
+The correlation registers (128) went with the square steps that read the
+lanes, at two cycles a pass, and the held previous word (64) went with the
+early lanes 0 to 3.
+One CORDIC instead of two saves about 1,100 cells for 17 cycles.
+The window, compare and divider adders are instances of ``maa_mac_adder``,
+because the flow's Kogge-Stone adders are larger, and the divider's compare
+is the borrow of its subtraction.
+
+What remains is mostly the energy arithmetic.
+The queue and history hold nine 32-bit energies, the best window's three
+energies are kept for the parabola, and the window, compare and divider work
+on 35 to 43 bits, all of which the bit-exact model fixes.
+The CORDIC, with its two 23-bit shifters, is the longest path, about 6.6 ns
+of logic from the iteration counter (fanout 86 before repair) into y.
 The window compare has a cycle of its own and the energy sum P is added in two
 20-bit halves, because with ripple adders both missed the cycle.
-Sync is well above its planned 2,300 cells, mostly in the 32 to 42-bit
-energy, window and divider arithmetic, the two CORDICs, and the operand selection
-for five kinds of datapath step.
 
 Accuracy
 --------
@@ -432,10 +453,10 @@ pulse or filter is caught there first.
    * - ``custom_m2``, ``custom_m3``
      - random codes that are not cyclic, with imbalances off the standard steps
 
-All 20 cases match the model in 259 cycles in both simulators, and a case
+All 20 cases match the model in 285 cycles in both simulators, and a case
 with one wrong expected value is rejected.
-The trial netlist of sync also passed four of the cases in Icarus with the
-kit's cell models, its unreset flip-flops starting unknown.
+The trial netlist of an earlier version of sync passed four of the cases in
+Icarus with the kit's cell models, its unreset flip-flops starting unknown.
 That check first failed because the divider's step counter had no reset and
 came out unknown, and the counter is now reset with the other control state.
-It was run by hand and is not part of the script.
+It is not part of the script and has not been repeated on the present RTL.

@@ -1,6 +1,6 @@
 // Brent-Kung adder
-// Synthesis maps every + to a Kogge-Stone adder, which is about half again as
-// large, so the wide adders that have time to spare use this one instead.
+// Synthesis maps every + to a Kogge-Stone adder, which is larger, so the wide
+// adders that have time to spare use this one instead.
 module maa_mac_adder #(
   parameter int WIDTH = 32
 ) (
