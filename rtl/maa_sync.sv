@@ -518,9 +518,43 @@ module maa_sync (
   logic [3:0]         divide_count;
   logic [6:0]         ratio_final;
 
-  assign slope = 34'(energy_plus) - 34'(energy_minus);
-  assign curve = 35'({energy_centre, 1'b0}) - 35'(energy_plus) - 35'(energy_minus);
-  assign slope_size = slope[33] ? 34'(-slope) : 34'(slope);
+  logic [34:0] curve_partial;
+
+  maa_mac_adder #(
+    .WIDTH(34)
+  ) u_slope (
+    .a       (34'(energy_plus)),
+    .b       (~34'(energy_minus)),
+    .carry_in(1'b1),
+    .sum     (slope)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(35)
+  ) u_curve_partial (
+    .a       (35'({energy_centre, 1'b0})),
+    .b       (~35'(energy_plus)),
+    .carry_in(1'b1),
+    .sum     (curve_partial)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(35)
+  ) u_curve (
+    .a       (curve_partial),
+    .b       (~35'(energy_minus)),
+    .carry_in(1'b1),
+    .sum     (curve)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(34)
+  ) u_slope_size (
+    .a       (slope ^ {34{slope[33]}}),
+    .b       (34'd0),
+    .carry_in(slope[33]),
+    .sum     (slope_size)
+  );
 
   // One subtraction gives both the compare and the new remainder.
   maa_mac_adder #(
@@ -627,16 +661,36 @@ module maa_sync (
   logic [36:0]        power;
   logic               power_carry;
   logic               power_upper;
+  logic [20:0]        power_lower_sum;
+  logic [16:0]        power_upper_sum;
+
+  maa_mac_adder #(
+    .WIDTH(21)
+  ) u_power_lower (
+    .a       (21'(mac_acc[40*4 +: 20])),
+    .b       (21'(mac_acc[40*5 +: 20])),
+    .carry_in(1'b0),
+    .sum     (power_lower_sum)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(17)
+  ) u_power_upper (
+    .a       (mac_acc[40*4 + 20 +: 17]),
+    .b       (mac_acc[40*5 + 20 +: 17]),
+    .carry_in(power_carry),
+    .sum     (power_upper_sum)
+  );
 
   // The energy lanes hold after their last step, so the upper half of their
   // sum is added a cycle later to keep the carry chain short.
   always_ff @(posedge clk) begin
     power_upper <= capture_refine[2];
     if (capture_refine[2]) begin
-      {power_carry, power[19:0]} <= 21'(mac_acc[40*4 +: 20]) + 21'(mac_acc[40*5 +: 20]);
+      {power_carry, power[19:0]} <= power_lower_sum;
     end
     if (power_upper) begin
-      power[36:20] <= mac_acc[40*4 + 20 +: 17] + mac_acc[40*5 + 20 +: 17] + 17'(power_carry);
+      power[36:20] <= power_upper_sum;
     end
   end
 
@@ -744,12 +798,49 @@ module maa_sync (
   logic [22:0]        size_sum;
   logic signed [15:0] phase_turn;
   logic signed [7:0]  fine_turn;
-  logic signed [39:0] freq_product;
+  logic [16:0]        size_rounded;
+  logic [28:0]        freq_rounded;
+  logic [16:0]        gain_rounded;
 
-  assign size_sum = early_size + late_size;
-  assign size = 16'((size_sum + 23'd64) >> 7);
+  // A rounding adds one at the top bit that is cut off and shifts one less.
+  maa_mac_adder #(
+    .WIDTH(23)
+  ) u_size_sum (
+    .a       (early_size),
+    .b       (late_size),
+    .carry_in(1'b0),
+    .sum     (size_sum)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(17)
+  ) u_size_round (
+    .a       (size_sum[22:6]),
+    .b       (17'd0),
+    .carry_in(1'b1),
+    .sum     (size_rounded)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(29)
+  ) u_freq_round (
+    .a       (mac_acc[40*1 + 11 +: 29]),
+    .b       (29'd0),
+    .carry_in(1'b1),
+    .sum     (freq_rounded)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(17)
+  ) u_gain_round (
+    .a       (mac_acc[12 +: 17]),
+    .b       (17'd0),
+    .carry_in(1'b1),
+    .sum     (gain_rounded)
+  );
+
+  assign size = size_rounded[16:1];
   assign turn = signed'(late_angle - early_angle);
-  assign freq_product = signed'(mac_acc[40*1 +: 40]) + 40'sd2048;
 
   always_comb begin
     case (modulation)
@@ -781,8 +872,8 @@ module maa_sync (
         ok <= (power < {energy_centre, 5'd0});
         timing <= 9'({best_centre, 3'd0}) + 9'(signed'(fine));
         phase <= early_angle + phase_turn;
-        gain <= 16'((mac_acc[28:0] + 29'd4096) >> 13);
-        freq <= sat16(freq_product >>> 12);
+        gain <= gain_rounded[16:1];
+        freq <= sat16(40'(signed'(freq_rounded[28:1])));
       end
     end
   end
