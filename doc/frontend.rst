@@ -185,7 +185,7 @@ They are the same measurement as in the block's cells record.
    * - ``maa_frontend``
      - 6,691
      - 1,281
-     - 5,924
+     - 5,917
      - 1,084
      - 3,000
 

@@ -256,16 +256,18 @@ Size and timing
 ---------------
 
 Measured the way :doc:`frontend` describes, sync came down from 9,357 to
-7,499 cells and from 1,326 to 872 flip-flops, against 2,300 planned.
+7,240 cells and from 1,326 to 872 flip-flops, against 2,300 planned.
 The operand registers went first (272 flip-flops), since the datapath
 registers its operands.
 The correlation registers (128) went with the square steps that read the
 lanes, at two cycles a pass, and the held previous word (64) went with the
 early lanes 0 to 3.
 One CORDIC instead of two saves about 1,100 cells for 17 cycles.
-The window, compare and divider adders are instances of ``maa_mac_adder``,
-because the flow's Kogge-Stone adders are larger, and the divider's compare
-is the borrow of its subtraction.
+The window, compare, divider, parabola, energy sum and rounding adders are
+instances of ``maa_mac_adder``, because the flow's Kogge-Stone adders are
+larger.
+The divider's compare is the borrow of its subtraction, and each rounding is
+an increment of only the bits that are kept.
 
 What remains is mostly the energy arithmetic.
 The queue and history hold nine 32-bit energies, the best window's three
