@@ -195,8 +195,8 @@ module maa_frontend (
   end
 
   // Step sequencing
-  logic [3:0] filter_done;
-  logic [3:0] rotate_done;
+  logic [2:0] filter_done;
+  logic [2:0] rotate_done;
   logic filter_step;
   logic rotate_step;
 
@@ -281,21 +281,28 @@ module maa_frontend (
   end
 
   // Pre-added tap pairs, halved with floor
+  // The adders are our own (see maa_mac_adder), smaller than the flow's.
   logic signed [15:0] pair [8];
 
-  always_comb begin
-    for (int o = 0; o < 4; o++) begin
-      logic [31:0]        near;
-      logic [31:0]        far;
-      logic signed [16:0] sum_i;
-      logic signed [16:0] sum_q;
-      near = window[2*o];
-      far = window[2*o + 15 - 2*step[2:0]];
-      sum_i = 17'($signed(near[31:16])) + 17'($signed(far[31:16]));
-      sum_q = 17'($signed(near[15:0])) + 17'($signed(far[15:0]));
-      pair[2*o] = 16'(sum_i >>> 1);
-      pair[2*o + 1] = 16'(sum_q >>> 1);
-    end
+  for (genvar lane = 0; lane < 8; lane++) begin : g_pair
+    localparam int O = lane / 2;
+    localparam int LOW = (lane % 2 == 0) ? 16 : 0;
+
+    logic [31:0] far;
+    logic [16:0] pair_sum;
+
+    assign far = window[2*O + 15 - 2*step[2:0]];
+
+    maa_mac_adder #(
+      .WIDTH(17)
+    ) u_adder (
+      .a       (17'($signed(window[2*O][LOW +: 16]))),
+      .b       (17'($signed(far[LOW +: 16]))),
+      .carry_in(1'b0),
+      .sum     (pair_sum)
+    );
+
+    assign pair[lane] = pair_sum[16:1];
   end
 
   // Derotation angles of the group being rotated
@@ -328,46 +335,42 @@ module maa_frontend (
   // Filter outputs of the previous group
   logic signed [15:0] filtered [8];
 
-  // Operands, registered on their way to the datapath
+  // Operands go to the datapath unregistered, because it registers them
+  // itself.
   logic signed [15:0] operand_a [4];
   logic signed [15:0] operand_b [8];
   logic [1:0]         op_even;
   logic [1:0]         op_odd;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      op_even <= OP_HOLD;
-      op_odd <= OP_HOLD;
-    end else if (stepping && filter_step) begin
-      op_even <= (step == 4'd0) ? OP_LOAD : OP_ADD;
-      op_odd <= (step == 4'd0) ? OP_LOAD : OP_ADD;
-    end else if (stepping && rotate_step) begin
-      op_even <= (step == 4'd8) ? OP_LOAD : OP_ADD;
-      op_odd <= (step == 4'd8) ? OP_LOAD : OP_SUB;
-    end else begin
-      op_even <= OP_HOLD;
-      op_odd <= OP_HOLD;
+  always_comb begin
+    op_even = OP_HOLD;
+    op_odd = OP_HOLD;
+    for (int o = 0; o < 4; o++) begin
+      operand_a[o] = filter_table[16*step[2:0] +: 16];
     end
-  end
+    for (int lane = 0; lane < 8; lane++) begin
+      operand_b[lane] = pair[lane];
+    end
 
-  always_ff @(posedge clk) begin
     if (stepping && filter_step) begin
-      for (int o = 0; o < 4; o++) begin
-        operand_a[o] <= filter_table[16*step[2:0] +: 16];
-      end
-      for (int lane = 0; lane < 8; lane++) begin
-        operand_b[lane] <= pair[lane];
-      end
-    end else if (stepping && rotate_step) begin
+      op_even = (step == 4'd0) ? OP_LOAD : OP_ADD;
+      op_odd = (step == 4'd0) ? OP_LOAD : OP_ADD;
+    end
+    if (stepping && rotate_step) begin
+      op_even = (step == 4'd8) ? OP_LOAD : OP_ADD;
+      op_odd = (step == 4'd8) ? OP_LOAD : OP_SUB;
+    end
+
+    if (rotate_step) begin
       for (int o = 0; o < 4; o++) begin
         if (step == 4'd8) begin
-          operand_a[o] <= cosine(angle[o]);
-          operand_b[2*o] <= filtered[2*o];
-          operand_b[2*o + 1] <= filtered[2*o + 1];
+          operand_a[o] = cosine(angle[o]);
+          operand_b[2*o] = filtered[2*o];
+          operand_b[2*o + 1] = filtered[2*o + 1];
         end else begin
-          operand_a[o] <= cosine(angle[o] - 5'd8);
-          operand_b[2*o] <= filtered[2*o + 1];
-          operand_b[2*o + 1] <= filtered[2*o];
+          operand_a[o] = cosine(angle[o] - 5'd8);
+          operand_b[2*o] = filtered[2*o + 1];
+          operand_b[2*o + 1] = filtered[2*o];
         end
       end
     end
@@ -381,7 +384,7 @@ module maa_frontend (
     end
   end
 
-  // Results are captured four cycles after the step that completes a sum. A
+  // Results are captured three cycles after the step that completes a sum. A
   // filter sum fits 35 bits and a derotation sum 33 bits, so only those
   // accumulator bits are read.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -392,21 +395,44 @@ module maa_frontend (
       filter_done <= '0;
       rotate_done <= '0;
     end else begin
-      filter_done <= {filter_done[2:0], stepping && filter_step && step == 4'd7};
-      rotate_done <= {rotate_done[2:0], stepping && step == 4'd9};
+      filter_done <= {filter_done[1:0], stepping && filter_step && step == 4'd7};
+      rotate_done <= {rotate_done[1:0], stepping && step == 4'd9};
     end
   end
 
+  // One rounding serves both captures, which never fall in the same cycle.
+  // A derotation sum is halved first, because floor(x / 2) rounded at bit 14
+  // equals x rounded at bit 15.
+  // Only bits 34 to 13 take part, so the rounding is an increment there.
+  logic signed [15:0] rounded [8];
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_round
+    logic signed [34:0] sum;
+    logic [22:0]        halves;
+
+    assign sum = rotate_done[2] ? 35'(signed'(mac_acc[40*lane + 1 +: 32])) : signed'(mac_acc[40*lane +: 35]);
+
+    maa_mac_adder #(
+      .WIDTH(23)
+    ) u_adder (
+      .a       (23'(signed'(sum[34:13]))),
+      .b       (23'd0),
+      .carry_in(1'b1),
+      .sum     (halves)
+    );
+
+    assign rounded[lane] = sat16(40'(signed'(halves[22:1])));
+  end
+
   always_ff @(posedge clk) begin
-    if (filter_done[3]) begin
+    if (filter_done[2]) begin
       for (int lane = 0; lane < 8; lane++) begin
-        filtered[lane] <= sat16((40'(signed'(mac_acc[40*lane +: 35])) + 40'sd8192) >>> 14);
+        filtered[lane] <= rounded[lane];
       end
     end
   end
 
   // Burst buffer writes, two words per group
-  logic signed [15:0] rotated [8];
   logic [63:0]        first_word;
   logic [63:0]        second_word;
   logic               second_pending;
@@ -415,14 +441,8 @@ module maa_frontend (
   logic [8:0]         write_addr;
   logic [63:0]        write_data;
 
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      rotated[lane] = sat16((40'(signed'(mac_acc[40*lane +: 33])) + 40'sd16384) >>> 15);
-    end
-  end
-
-  assign first_word = {rotated[0], rotated[1], rotated[2], rotated[3]};
-  assign write_en = (rotate_done[3] || second_pending) && !abort;
+  assign first_word = {rounded[0], rounded[1], rounded[2], rounded[3]};
+  assign write_en = (rotate_done[2] || second_pending) && !abort;
   assign write_addr = {write_group, second_pending};
   assign write_data = second_pending ? second_word : first_word;
   assign write_last = second_pending && (write_group == 8'd83);
@@ -437,7 +457,7 @@ module maa_frontend (
       if (abort) begin
         second_pending <= 1'b0;
       end else begin
-        second_pending <= rotate_done[3];
+        second_pending <= rotate_done[2];
       end
       if (start) begin
         write_group <= '0;
@@ -448,8 +468,8 @@ module maa_frontend (
   end
 
   always_ff @(posedge clk) begin
-    if (rotate_done[3]) begin
-      second_word <= {rotated[4], rotated[5], rotated[6], rotated[7]};
+    if (rotate_done[2]) begin
+      second_word <= {rounded[4], rounded[5], rounded[6], rounded[7]};
     end
   end
 

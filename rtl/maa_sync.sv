@@ -3,7 +3,7 @@
 // buffer at 40 half-symbol lags, four lags per pass on the datapath, and the
 // best 5-lag energy window gives the lag, refined to 1/16 symbol by a parabola.
 // Two 16-symbol windows at that lag then give phase, gain and frequency
-// through a pair of CORDICs.
+// through one CORDIC that turns them in turn.
 module maa_sync (
   input  logic         clk,
   input  logic         rst_n,
@@ -140,7 +140,7 @@ module maa_sync (
     return value[15:0];
   endfunction
 
-  // Search schedule, 18 cycles a pass
+  // Search schedule, 20 cycles a pass
   logic [3:0] pass;
   logic [4:0] position;
   logic       search_reads;
@@ -155,7 +155,7 @@ module maa_sync (
       pass <= '0;
       position <= '0;
     end else if (state == SEARCH && pass <= 4'd10) begin
-      if (position == 5'd17) begin
+      if (position == 5'd19) begin
         position <= '0;
         pass <= pass + 4'd1;
       end else begin
@@ -172,14 +172,14 @@ module maa_sync (
 
   // Commands, delayed with the reads
   typedef struct packed {
-    logic       prime;
-    logic       step;
-    logic       first;
+    logic       early;
+    logic       late;
     logic       square_load;
     logic       square_add;
     logic       refine;
     logic [4:0] k;
     logic       training;
+    logic       training_next;
   } command_t;
 
   command_t   command;
@@ -198,16 +198,16 @@ module maa_sync (
     read_addr = 9'(66 + 2 * pass + position);
     if (search_reads && position <= 5'd16) begin
       read = 1'b1;
-      command.prime = (position == 5'd0);
-      command.step = (position != 5'd0);
-      command.first = (position == 5'd1);
+      command.early = (position != 5'd16);
+      command.late = (position != 5'd0);
       command.k = 5'(position + 5'd4);
     end
+
+    // A pass's squares take its correlations straight from the lanes, in
+    // the two slots after its last step has settled.
     if (state == SEARCH) begin
-      // The last pass is squared in slots of its own, late enough that its
-      // energies reach the queue after the previous pass's have left it.
-      command.square_load = (position == 5'd17 && pass >= 4'd1 && pass <= 4'd9) || (pass == 4'd10 && position == 5'd7);
-      command.square_add = (position == 5'd0 && pass >= 4'd2 && pass <= 4'd10) || (pass == 4'd10 && position == 5'd8);
+      command.square_load = (position == 5'd19 && pass <= 4'd9);
+      command.square_add = (position == 5'd0 && pass >= 4'd1 && pass <= 4'd10);
     end
     if (refine_reads) begin
       read = 1'b1;
@@ -216,6 +216,7 @@ module maa_sync (
       command.k = refine_k;
     end
     command.training = !bits[command.k];
+    command.training_next = !bits[command.k + 5'd1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -249,114 +250,101 @@ module maa_sync (
 
   // Operands at data arrival
   command_t           arrive;
-  logic [63:0]        previous_word;
   logic signed [15:0] corr_i [4];
   logic signed [15:0] corr_q [4];
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
   logic signed [15:0] sign;
+  logic signed [15:0] sign_next;
   logic signed [15:0] operand_a [8];
   logic signed [15:0] operand_b [8];
   logic [1:0]         operation [8];
 
   assign arrive = pipe[3];
   assign sign = arrive.training ? 16'sd1 : -16'sd1;
+  assign sign_next = arrive.training_next ? 16'sd1 : -16'sd1;
   assign sample_i = best_lag[0] ? bb_rd_data[31:16] : bb_rd_data[63:48];
   assign sample_q = best_lag[0] ? bb_rd_data[15:0] : bb_rd_data[47:32];
 
-  always_ff @(posedge clk) begin
-    if (arrive.prime || arrive.step) begin
-      previous_word <= bb_rd_data;
+  // The datapath registers its operands, so they are driven straight from
+  // the arriving word and command.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      operation[lane] = OP_HOLD;
     end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        operation[lane] <= OP_HOLD;
-      end
-    end else begin
-      for (int lane = 0; lane < 8; lane++) begin
-        operation[lane] <= OP_HOLD;
-      end
-      if (arrive.step) begin
-        for (int lane = 0; lane < 8; lane++) begin
-          operation[lane] <= arrive.first ? OP_LOAD : OP_ADD;
-        end
-      end
-      if (arrive.square_load) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          operation[lane] <= OP_LOAD;
-        end
-      end
-      if (arrive.square_add) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          operation[lane] <= OP_ADD;
-        end
-      end
-      if (arrive.refine) begin
-        if (arrive.k >= 5'd2 && arrive.k <= 5'd17) begin
-          operation[0] <= (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
-          operation[1] <= (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
-        end
-        if (arrive.k >= 5'd8) begin
-          operation[2] <= (arrive.k == 5'd8) ? OP_LOAD : OP_ADD;
-          operation[3] <= (arrive.k == 5'd8) ? OP_LOAD : OP_ADD;
-        end
-        if (arrive.k >= 5'd5 && arrive.k <= 5'd20) begin
-          operation[4] <= (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
-          operation[5] <= (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
-        end
-      end
-      if (scale_issue) begin
-        operation[0] <= OP_LOAD;
-        operation[1] <= OP_LOAD;
+    // correlation steps
+    // Lags 0 and 1 take each word one cycle ahead of lags 2 and 3, with the
+    // next symbol's sign, so that no step needs the word before.
+    for (int lag = 0; lag < 4; lag++) begin
+      operand_a[2*lag] = (lag % 2 == 0) ? bb_rd_data[63:48] : bb_rd_data[31:16];
+      operand_a[2*lag + 1] = (lag % 2 == 0) ? bb_rd_data[47:32] : bb_rd_data[15:0];
+      operand_b[2*lag] = (lag < 2) ? sign_next : sign;
+      operand_b[2*lag + 1] = (lag < 2) ? sign_next : sign;
+    end
+    if (arrive.early) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        operation[lane] = (arrive.k == 5'd4) ? OP_LOAD : OP_ADD;
       end
     end
-  end
+    if (arrive.late) begin
+      for (int lane = 4; lane < 8; lane++) begin
+        operation[lane] = (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
+      end
+    end
 
-  always_ff @(posedge clk) begin
-    if (arrive.step) begin
-      for (int lag = 0; lag < 4; lag++) begin
-        logic [63:0] pick;
-        pick = (lag < 2) ? previous_word : bb_rd_data;
-        operand_a[2*lag] <= (lag % 2 == 0) ? pick[63:48] : pick[31:16];
-        operand_a[2*lag + 1] <= (lag % 2 == 0) ? pick[47:32] : pick[15:0];
-        operand_b[2*lag] <= sign;
-        operand_b[2*lag + 1] <= sign;
-      end
-    end
+    // energies in lanes 4 to 7
     if (arrive.square_load) begin
       for (int lag = 0; lag < 4; lag++) begin
-        operand_a[lag] <= corr_i[lag];
-        operand_b[lag] <= corr_i[lag];
+        operation[4 + lag] = OP_LOAD;
+        operand_a[4 + lag] = corr_i[lag];
+        operand_b[4 + lag] = corr_i[lag];
       end
     end
     if (arrive.square_add) begin
       for (int lag = 0; lag < 4; lag++) begin
-        operand_a[lag] <= corr_q[lag];
-        operand_b[lag] <= corr_q[lag];
+        operation[4 + lag] = OP_ADD;
+        operand_a[4 + lag] = corr_q[lag];
+        operand_b[4 + lag] = corr_q[lag];
       end
     end
+
+    // refine sums
     if (arrive.refine) begin
-      operand_a[0] <= sample_i;
-      operand_a[1] <= sample_q;
-      operand_a[2] <= sample_i;
-      operand_a[3] <= sample_q;
-      operand_a[4] <= sample_i;
-      operand_a[5] <= sample_q;
-      operand_b[0] <= sign;
-      operand_b[1] <= sign;
-      operand_b[2] <= sign;
-      operand_b[3] <= sign;
-      operand_b[4] <= sample_i;
-      operand_b[5] <= sample_q;
+      if (arrive.k >= 5'd2 && arrive.k <= 5'd17) begin
+        operation[0] = (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
+        operation[1] = (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
+      end
+      if (arrive.k >= 5'd8) begin
+        operation[2] = (arrive.k == 5'd8) ? OP_LOAD : OP_ADD;
+        operation[3] = (arrive.k == 5'd8) ? OP_LOAD : OP_ADD;
+      end
+      if (arrive.k >= 5'd5 && arrive.k <= 5'd20) begin
+        operation[4] = (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
+        operation[5] = (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
+      end
+      operand_a[0] = sample_i;
+      operand_a[1] = sample_q;
+      operand_a[2] = sample_i;
+      operand_a[3] = sample_q;
+      operand_a[4] = sample_i;
+      operand_a[5] = sample_q;
+      operand_b[0] = sign;
+      operand_b[1] = sign;
+      operand_b[2] = sign;
+      operand_b[3] = sign;
+      operand_b[4] = sample_i;
+      operand_b[5] = sample_q;
     end
+
+    // gain and frequency scaling
     if (scale_issue) begin
-      operand_a[0] <= signed'(size);
-      operand_b[0] <= signed'(gain_scale(fine_size));
-      operand_a[1] <= turn;
-      operand_b[1] <= signed'(freq_scale(modulation, code_step));
+      operation[0] = OP_LOAD;
+      operation[1] = OP_LOAD;
+      operand_a[0] = signed'(size);
+      operand_b[0] = signed'(gain_scale(fine_size));
+      operand_a[1] = turn;
+      operand_b[1] = signed'(freq_scale(modulation, code_step));
     end
   end
 
@@ -369,31 +357,26 @@ module maa_sync (
   end
 
   // Result captures
-  logic [3:0] capture_corr;
-  logic [3:0] capture_energy;
-  logic [3:0] capture_refine;
-  logic [3:0] capture_scale;
+  logic [2:0] capture_energy;
+  logic [2:0] capture_refine;
+  logic [2:0] capture_scale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_corr <= '0;
       capture_energy <= '0;
       capture_refine <= '0;
       capture_scale <= '0;
     end else begin
-      capture_corr <= {capture_corr[2:0], arrive.step && arrive.k == 5'd20};
-      capture_energy <= {capture_energy[2:0], arrive.square_add};
-      capture_refine <= {capture_refine[2:0], arrive.refine && arrive.k == 5'd23};
-      capture_scale <= {capture_scale[2:0], scale_issue};
+      capture_energy <= {capture_energy[1:0], arrive.square_add};
+      capture_refine <= {capture_refine[1:0], arrive.refine && arrive.k == 5'd23};
+      capture_scale <= {capture_scale[1:0], scale_issue};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_corr[3]) begin
-      for (int lag = 0; lag < 4; lag++) begin
-        corr_i[lag] <= scaled(mac_acc[40*(2*lag) + 4 +: 17]);
-        corr_q[lag] <= scaled(mac_acc[40*(2*lag + 1) + 4 +: 17]);
-      end
+  always_comb begin
+    for (int lag = 0; lag < 4; lag++) begin
+      corr_i[lag] = scaled(mac_acc[40*(2*lag) + 4 +: 17]);
+      corr_q[lag] = scaled(mac_acc[40*(2*lag + 1) + 4 +: 17]);
     end
   end
 
@@ -407,6 +390,9 @@ module maa_sync (
   logic [5:0]  pushed;
   logic [31:0] history [5];
   logic [34:0] window;
+  logic [34:0] window_added;
+  logic [34:0] window_next;
+  logic [35:0] window_margin;
   logic        compare;
   logic        better;
   logic [34:0] best_window;
@@ -416,7 +402,7 @@ module maa_sync (
   logic [31:0] energy_plus;
   logic        search_end;
 
-  assign push = (queue_count != '0) && !pace && !capture_energy[3];
+  assign push = (queue_count != '0) && !pace && !capture_energy[2];
   assign search_end = (state == SEARCH) && (pushed == 6'(LAGS)) && !compare && !better;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -438,9 +424,9 @@ module maa_sync (
       // The first window of the range always wins, so the best registers
       // need no other start value.
       better <= compare && pushed >= 6'(CENTRE_LOW + 3) && pushed <= 6'(CENTRE_HIGH + 3)
-                && (window > best_window || pushed == 6'(CENTRE_LOW + 3));
+                && (window_margin[35] || pushed == 6'(CENTRE_LOW + 3));
 
-      if (capture_energy[3]) begin
+      if (capture_energy[2]) begin
         queue_count <= 3'd4;
         pace <= 1'b0;
       end else if (queue_count != '0) begin
@@ -453,6 +439,35 @@ module maa_sync (
     end
   end
 
+  // Window arithmetic on adders of our own, see maa_mac_adder. The margin is
+  // best minus window, negative exactly when the window is larger.
+  maa_mac_adder #(
+    .WIDTH(35)
+  ) u_window_add (
+    .a       (window),
+    .b       (35'(queue[0])),
+    .carry_in(1'b0),
+    .sum     (window_added)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(35)
+  ) u_window_sub (
+    .a       (window_added),
+    .b       (~35'(history[4])),
+    .carry_in(1'b1),
+    .sum     (window_next)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(36)
+  ) u_window_compare (
+    .a       ({1'b0, best_window}),
+    .b       ({1'b1, ~window}),
+    .carry_in(1'b1),
+    .sum     (window_margin)
+  );
+
   always_ff @(posedge clk) begin
     if (start) begin
       for (int j = 0; j < 5; j++) begin
@@ -462,9 +477,9 @@ module maa_sync (
       best_window <= '0;
       best_centre <= 6'(CENTRE_LOW);
     end else begin
-      if (capture_energy[3]) begin
+      if (capture_energy[2]) begin
         for (int lag = 0; lag < 4; lag++) begin
-          queue[lag] <= mac_acc[40*lag +: 32];
+          queue[lag] <= mac_acc[40*(4 + lag) +: 32];
         end
       end else if (push) begin
         for (int lag = 0; lag < 3; lag++) begin
@@ -474,7 +489,7 @@ module maa_sync (
         for (int j = 1; j < 5; j++) begin
           history[j] <= history[j - 1];
         end
-        window <= window + 35'(queue[0]) - 35'(history[4]);
+        window <= window_next;
       end
 
       // No lag enters between the compare and this update, so the history
@@ -498,13 +513,58 @@ module maa_sync (
   logic signed [34:0] curve;
   logic [41:0]        remainder;
   logic [41:0]        divisor;
+  logic [42:0]        reduced;
   logic [7:0]         ratio;
   logic [3:0]         divide_count;
   logic [6:0]         ratio_final;
 
-  assign slope = 34'(energy_plus) - 34'(energy_minus);
-  assign curve = 35'({energy_centre, 1'b0}) - 35'(energy_plus) - 35'(energy_minus);
-  assign slope_size = slope[33] ? 34'(-slope) : 34'(slope);
+  logic [34:0] curve_partial;
+
+  maa_mac_adder #(
+    .WIDTH(34)
+  ) u_slope (
+    .a       (34'(energy_plus)),
+    .b       (~34'(energy_minus)),
+    .carry_in(1'b1),
+    .sum     (slope)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(35)
+  ) u_curve_partial (
+    .a       (35'({energy_centre, 1'b0})),
+    .b       (~35'(energy_plus)),
+    .carry_in(1'b1),
+    .sum     (curve_partial)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(35)
+  ) u_curve (
+    .a       (curve_partial),
+    .b       (~35'(energy_minus)),
+    .carry_in(1'b1),
+    .sum     (curve)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(34)
+  ) u_slope_size (
+    .a       (slope ^ {34{slope[33]}}),
+    .b       (34'd0),
+    .carry_in(slope[33]),
+    .sum     (slope_size)
+  );
+
+  // One subtraction gives both the compare and the new remainder.
+  maa_mac_adder #(
+    .WIDTH(43)
+  ) u_divide (
+    .a       ({1'b0, remainder}),
+    .b       ({1'b1, ~divisor}),
+    .carry_in(1'b1),
+    .sum     (reduced)
+  );
 
   // The division runs beside the refine pass, which needs only the lag.
   logic divide_last;
@@ -529,8 +589,8 @@ module maa_sync (
       divisor <= 42'(curve[33:0]) << 7;
       ratio <= '0;
     end else if (divide_count != '0) begin
-      if (remainder >= divisor) begin
-        remainder <= remainder - divisor;
+      if (!reduced[42]) begin
+        remainder <= reduced[41:0];
         ratio <= {ratio[6:0], 1'b1};
       end else begin
         ratio <= {ratio[6:0], 1'b0};
@@ -601,59 +661,83 @@ module maa_sync (
   logic [36:0]        power;
   logic               power_carry;
   logic               power_upper;
+  logic [20:0]        power_lower_sum;
+  logic [16:0]        power_upper_sum;
+
+  maa_mac_adder #(
+    .WIDTH(21)
+  ) u_power_lower (
+    .a       (21'(mac_acc[40*4 +: 20])),
+    .b       (21'(mac_acc[40*5 +: 20])),
+    .carry_in(1'b0),
+    .sum     (power_lower_sum)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(17)
+  ) u_power_upper (
+    .a       (mac_acc[40*4 + 20 +: 17]),
+    .b       (mac_acc[40*5 + 20 +: 17]),
+    .carry_in(power_carry),
+    .sum     (power_upper_sum)
+  );
 
   // The energy lanes hold after their last step, so the upper half of their
   // sum is added a cycle later to keep the carry chain short.
   always_ff @(posedge clk) begin
-    power_upper <= capture_refine[3];
-    if (capture_refine[3]) begin
-      {power_carry, power[19:0]} <= 21'(mac_acc[40*4 +: 20]) + 21'(mac_acc[40*5 +: 20]);
+    power_upper <= capture_refine[2];
+    if (capture_refine[2]) begin
+      {power_carry, power[19:0]} <= power_lower_sum;
     end
     if (power_upper) begin
-      power[36:20] <= mac_acc[40*4 + 20 +: 17] + mac_acc[40*5 + 20 +: 17] + 17'(power_carry);
+      power[36:20] <= power_upper_sum;
     end
   end
 
-  // CORDIC on A and B side by side, loaded straight from lanes 0 to 3
-  logic [4:0]  iteration;
-  logic [15:0] early_angle;
-  logic [22:0] early_size;
-  logic [15:0] late_angle;
-  logic [22:0] late_size;
+  // One CORDIC for A and then B, each loaded straight from its lanes. The
+  // datapath is idle until the scale step, so lanes 2 and 3 still hold B when
+  // A is done.
+  logic [4:0]         iteration;
+  logic               late;
+  logic               reload;
+  logic [15:0]        early_angle;
+  logic [22:0]        early_size;
+  logic [15:0]        late_angle;
+  logic [22:0]        late_size;
+  logic signed [22:0] start_x;
+  logic signed [22:0] start_y;
+  logic signed [22:0] x;
+  logic signed [22:0] y;
+  logic [15:0]        z;
 
-  for (genvar w = 0; w < 2; w++) begin : g_cordic
-    logic signed [22:0] start_x;
-    logic signed [22:0] start_y;
-    logic signed [22:0] x;
-    logic signed [22:0] y;
-    logic [15:0]        z;
+  assign reload = (state == ROTATE) && (iteration == 5'd16) && !late;
+  assign start_x = reload ? 23'(mac_acc[40*2 +: 23]) : 23'(mac_acc[40*0 +: 23]);
+  assign start_y = reload ? 23'(mac_acc[40*3 +: 23]) : 23'(mac_acc[40*1 +: 23]);
 
-    assign start_x = 23'(signed'(mac_acc[40*(2*w) +: 40]));
-    assign start_y = 23'(signed'(mac_acc[40*(2*w + 1) +: 40]));
-
-    always_ff @(posedge clk) begin
-      if (capture_refine[3]) begin
-        x <= start_x[22] ? -start_x : start_x;
-        y <= start_x[22] ? -start_y : start_y;
-        z <= start_x[22] ? 16'd32768 : 16'd0;
-      end else if (state == ROTATE && iteration < 5'd16) begin
-        if (!y[22]) begin
-          x <= x + (y >>> iteration);
-          y <= y - (x >>> iteration);
-          z <= z + arctangent(iteration[3:0]);
-        end else begin
-          x <= x - (y >>> iteration);
-          y <= y + (x >>> iteration);
-          z <= z - arctangent(iteration[3:0]);
-        end
+  always_ff @(posedge clk) begin
+    if (capture_refine[2] || reload) begin
+      x <= start_x[22] ? -start_x : start_x;
+      y <= start_x[22] ? -start_y : start_y;
+      z <= start_x[22] ? 16'd32768 : 16'd0;
+    end else if (state == ROTATE && iteration < 5'd16) begin
+      if (!y[22]) begin
+        x <= x + (y >>> iteration);
+        y <= y - (x >>> iteration);
+        z <= z + arctangent(iteration[3:0]);
+      end else begin
+        x <= x - (y >>> iteration);
+        y <= y + (x >>> iteration);
+        z <= z - arctangent(iteration[3:0]);
       end
     end
+    if (reload) begin
+      early_angle <= z;
+      early_size <= x;
+    end
   end
 
-  assign early_angle = g_cordic[0].z;
-  assign early_size = g_cordic[0].x;
-  assign late_angle = g_cordic[1].z;
-  assign late_size = g_cordic[1].x;
+  assign late_angle = z;
+  assign late_size = x;
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -661,6 +745,7 @@ module maa_sync (
       state <= IDLE;
       refine_k <= '0;
       iteration <= '0;
+      late <= 1'b0;
       scale_issue <= 1'b0;
     end else begin
       scale_issue <= 1'b0;
@@ -680,13 +765,17 @@ module maa_sync (
           if (refine_k <= 5'd23) begin
             refine_k <= refine_k + 5'd1;
           end
-          if (capture_refine[3]) begin
+          if (capture_refine[2]) begin
             state <= ROTATE;
             iteration <= '0;
+            late <= 1'b0;
           end
         end
         ROTATE: begin
-          if (iteration == 5'd16) begin
+          if (reload) begin
+            iteration <= '0;
+            late <= 1'b1;
+          end else if (iteration == 5'd16) begin
             state <= SCALE;
             scale_issue <= 1'b1;
           end else begin
@@ -694,7 +783,7 @@ module maa_sync (
           end
         end
         SCALE: begin
-          if (capture_scale[3]) begin
+          if (capture_scale[2]) begin
             state <= IDLE;
           end
         end
@@ -709,12 +798,49 @@ module maa_sync (
   logic [22:0]        size_sum;
   logic signed [15:0] phase_turn;
   logic signed [7:0]  fine_turn;
-  logic signed [39:0] freq_product;
+  logic [16:0]        size_rounded;
+  logic [28:0]        freq_rounded;
+  logic [16:0]        gain_rounded;
 
-  assign size_sum = early_size + late_size;
-  assign size = 16'((size_sum + 23'd64) >> 7);
+  // A rounding adds one at the top bit that is cut off and shifts one less.
+  maa_mac_adder #(
+    .WIDTH(23)
+  ) u_size_sum (
+    .a       (early_size),
+    .b       (late_size),
+    .carry_in(1'b0),
+    .sum     (size_sum)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(17)
+  ) u_size_round (
+    .a       (size_sum[22:6]),
+    .b       (17'd0),
+    .carry_in(1'b1),
+    .sum     (size_rounded)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(29)
+  ) u_freq_round (
+    .a       (mac_acc[40*1 + 11 +: 29]),
+    .b       (29'd0),
+    .carry_in(1'b1),
+    .sum     (freq_rounded)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(17)
+  ) u_gain_round (
+    .a       (mac_acc[12 +: 17]),
+    .b       (17'd0),
+    .carry_in(1'b1),
+    .sum     (gain_rounded)
+  );
+
+  assign size = size_rounded[16:1];
   assign turn = signed'(late_angle - early_angle);
-  assign freq_product = signed'(mac_acc[40*1 +: 40]) + 40'sd2048;
 
   always_comb begin
     case (modulation)
@@ -741,13 +867,13 @@ module maa_sync (
       if (divide_last) begin
         fine <= (slope[33] && curve > 0) ? -4'(fine_count) : 4'(fine_count);
       end
-      if (capture_scale[3]) begin
+      if (capture_scale[2]) begin
         done <= 1'b1;
         ok <= (power < {energy_centre, 5'd0});
         timing <= 9'({best_centre, 3'd0}) + 9'(signed'(fine));
         phase <= early_angle + phase_turn;
-        gain <= 16'((mac_acc[28:0] + 29'd4096) >> 13);
-        freq <= sat16(freq_product >>> 12);
+        gain <= gain_rounded[16:1];
+        freq <= sat16(40'(signed'(freq_rounded[28:1])));
       end
     end
   end
