@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=gmsk_perfect",
-      "+test=linear_freq",
+      "+test=linear_freq +then=isi_tables",
       "+test=leakage",
       "+test=window",
       "+test=stall",

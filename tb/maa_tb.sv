@@ -470,7 +470,7 @@ module maa_tb;
       if (bist_fail_seen === 1'b1) fail("bist_fail asserted");
       if (!bist_started && bist_done_seen !== 1'b0) fail("bist_done without memory BIST");
 
-      core_held = release_count < RELEASE_EDGES;
+      core_held = release_count < (test_mode ? 0 : RELEASE_EDGES);
       if (core_held) release_count++;
 
       if (dc_valid && !bist_model && !core_held) begin
@@ -1039,6 +1039,14 @@ module maa_tb;
     end
   endtask
 
+  // A second case follows the first once RUN is clear, because its configuration may write tables.
+  task automatic next_case_run(input string name);
+    write_okay(ADDR_CTRL, 32'h0);
+    expect_read(ADDR_STATUS, 32'h0);
+    expected_position = 0;
+    case_run(name);
+  endtask
+
   // core reset in the middle of a record, with samples flowing
   task automatic core_reset_run();
     logic [31:0] data;
@@ -1173,6 +1181,28 @@ module maa_tb;
     wait_records();
     check_quiet(200);
     expect_read(ADDR_WINDOW, 32'hC);
+
+    // Test mode bypasses the synchronizer, so the same release keeps every sample and all four
+    // carriers reach 665.
+    test_mode = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (3) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    drive_word({23'd0, 1'b1, 8'd0, 32'h0100_0100});
+    @(negedge core_clk);
+    drive_word({23'd0, 1'b1, 8'd1, 32'h0200_0200});
+    feed_noise(WINDOW_BEFORE - 1);
+    feed_carrier(2, 1);
+    feed_carrier(3, 1);
+    wait_registers();
+    configure_noise_carriers();
+    pulse_strobe();
+    feed_noise(30);
+    wait_records();
+    check_quiet(200);
+    expect_read(ADDR_WINDOW, 32'hF);
+    test_mode = 1'b0;
     check_end_registers();
   endtask
 
@@ -1487,6 +1517,16 @@ module maa_tb;
     if (data == 0 || data > strobes_end - write_start + 2)
       fail($sformatf("MISSED reads %0d after a clear among %0d strobes", data, strobes_end - write_start));
     missed_predicted = data;
+
+    // MISSED saturates at 65,535 and holds there
+    @(negedge core_clk);
+    extra_slot = 1'b1;
+    repeat (65540) @(negedge core_clk);
+    extra_slot = 1'b0;
+    if (missed_predicted != 65535) fail($sformatf("bench expected %0d missed strobes", missed_predicted));
+    expect_read(ADDR_MISSED, 32'hFFFF);
+    pulse_strobe();
+    expect_read(ADDR_MISSED, 32'hFFFF);
     check_end_registers();
   endtask
 
@@ -1585,10 +1625,12 @@ module maa_tb;
   endtask
 
   initial begin
+    string next_case;
+
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
     case (test_name)
       "workload": watchdog_us = 2500.0;
-      "bist":     watchdog_us = 3000.0;
+      "bist", "registers": watchdog_us = 3000.0;
       default:    watchdog_us = 1000.0;
     endcase
     for (int status = 0; status < 5; status++) status_count[status] = 0;
@@ -1603,6 +1645,7 @@ module maa_tb;
       "bist":       bist_run();
       default:      fail({"unknown test ", test_name});
     endcase
+    if ($value$plusargs("then=%s", next_case)) next_case_run(next_case);
     finish_run();
   end
 
