@@ -20,15 +20,15 @@ ISI_WRITES = [
 ]
 
 SUMMARY = ("16QAM and 32QAM bursts measured with ISI terms 3 and 4 written far from their defaults, "
-           "beside a 16QAM burst at 1/20 of the usual amplitude.")
+           "with carrier 2 at 1/80 of the usual amplitude and carrier 3 at 2.7 times it.")
 
 
 def main():
     bursts = [
         Burst(2, tsc=3, seed=31, lag=0.5, phase=0.6),
         Burst(3, tsc=5, seed=32, lag=-0.25, phase=-1.7),
-        Burst(2, tsc=6, seed=33, amplitude=400.0, phase=2.2),
-        Burst(3, tsc=2, seed=34, lag=2.0, phase=0.2),
+        Burst(2, tsc=6, seed=33, amplitude=100.0, phase=2.2),
+        Burst(3, tsc=2, seed=34, lag=2.0, phase=0.2, amplitude=22000.0),
     ]
     case = cases.single_strobe("isi_tables", SUMMARY, bursts)
     case.writes = ISI_WRITES + case.writes
