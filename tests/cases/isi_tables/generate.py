@@ -7,6 +7,7 @@ FOLDER = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(FOLDER.parents[2] / "model"))
 
 from maa_model import cases  # noqa: E402
+from maa_model import tables  # noqa: E402
 from maa_model import top  # noqa: E402
 from maa_model.signal import Burst  # noqa: E402
 
@@ -19,11 +20,27 @@ ISI_WRITES = [
     (top.ISI_BASE + 32 * 3 + 4 * 4, 0x1000),
 ]
 
+# Training codes of 16 bits with five repeated on either side, whose energy window imbalance
+# gives steps -4, -2 and 4, which the default codes do not reach.
+CODES = {
+    5: "01101010011000000110101001",
+    6: "00101000110111110010100011",
+    2: "01100000011001010110000001",
+}
+
 SUMMARY = ("16QAM and 32QAM bursts measured with ISI terms 3 and 4 written far from their defaults, "
-           "with carrier 2 at 1/80 of the usual amplitude and carrier 3 at 2.7 times it.")
+           "carriers 1 to 3 on written training codes, carrier 2 at 1/80 of the usual amplitude "
+           "and carrier 3 at 2.7 times it.")
 
 
 def main():
+    codes = list(tables.TSC)
+    for index, text in CODES.items():
+        codes[index] = tuple(int(bit) for bit in text)
+    tables.check_tsc(codes)
+    tables.TSC = tuple(codes)
+    tsc_writes = [(top.TSC_BASE + 4 * index, tables.tsc_word(codes[index])) for index in CODES]
+
     bursts = [
         Burst(2, tsc=3, seed=31, lag=0.5, phase=0.6),
         Burst(3, tsc=5, seed=32, lag=-0.25, phase=-1.7),
@@ -31,7 +48,7 @@ def main():
         Burst(3, tsc=2, seed=34, lag=2.0, phase=0.2, amplitude=22000.0),
     ]
     case = cases.single_strobe("isi_tables", SUMMARY, bursts)
-    case.writes = ISI_WRITES + case.writes
+    case.writes = ISI_WRITES + tsc_writes + case.writes
 
     fields = cases.stimulus_words(case)
     block = top.Block(case.writes)
