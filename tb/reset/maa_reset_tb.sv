@@ -109,7 +109,7 @@ module maa_reset_tb;
     finish_run();
   end
 
-  // output checks, from the end of reset on
+  // output checks, once both resets have acted
   bit core_checks = 1'b0;
   bit bus_checks = 1'b0;
 
