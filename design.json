@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=gmsk_perfect",
       "+test=linear_freq +then=isi_tables",
-      "+test=leakage",
+      "+test=leakage +then=training_codes",
       "+test=window",
       "+test=stall",
       "+test=strobes",
