@@ -60,10 +60,11 @@ module maa_tb;
   // The synchronizer holds the core in reset for two edges after core_rst_n rises.
   localparam int RELEASE_EDGES = 2;
 
-  // one March C- pass, from the bist_start edge to bist_done
+  // One March C- pass, from the bist_start edge to bist_done. The bench changes bist_start half a
+  // cycle from any edge, so the synchronizer takes exactly two edges and no tolerance is needed.
   localparam int BIST_SYNC_EDGES = 3;
   localparam int BIST_CYCLES     = 10252;
-  localparam int BIST_TOLERANCE  = 2;
+  localparam int BIST_TOLERANCE  = 0;
 
   // case files
   localparam int CONFIG_MAX    = 1024;
@@ -1249,11 +1250,11 @@ module maa_tb;
     #0.5ns;
     hresetn = 1'b1;
 
-    // read in the first hclk cycle after the reset: the right value or ERROR
+    // The core stays up, so a read in the first hclk cycle after the reset is performed.
     ahb_read(ADDR_CARRIER + 12'hC, data, result);
-    if (result == AHB_OKAY && data !== {25'd0, shadow_config[3]})
-      fail($sformatf("read in the first cycle after the bus reset gives OKAY with %08x", data));
-    if (result == AHB_ABORTED) fail("read in the first cycle after the bus reset aborted");
+    if (result != AHB_OKAY) fail($sformatf("read in the first cycle after the bus reset got %s", result_name(result)));
+    else if (data !== {25'd0, shadow_config[3]})
+      fail($sformatf("read in the first cycle after the bus reset gives %08x", data));
     wait_registers();
     expect_read(ADDR_CARRIER + 12'hC, {25'd0, shadow_config[3]});
 
@@ -1285,11 +1286,9 @@ module maa_tb;
       fail($sformatf("CARRIER_CFG[3] reads %08x after a write caught by the bus reset", data));
     shadow_config[3] = data[6:0];
     read_okay(ADDR_CARRIER + 12'h8, data);
-    if (result == AHB_OKAY && data !== first_value)
-      fail($sformatf("write in the first cycle after the bus reset got OKAY, register reads %08x", data));
-    if (result == AHB_ERROR && data !== {25'd0, shadow_config[2]})
-      fail($sformatf("write in the first cycle after the bus reset got ERROR, register reads %08x", data));
-    if (result == AHB_ABORTED) fail("write in the first cycle after the bus reset aborted");
+    if (result != AHB_OKAY) fail($sformatf("write in the first cycle after the bus reset got %s", result_name(result)));
+    if (data !== first_value)
+      fail($sformatf("write in the first cycle after the bus reset left %08x", data));
     shadow_config[2] = data[6:0];
 
     check_quiet(200);
@@ -1445,6 +1444,17 @@ module maa_tb;
     @(negedge hclk);
     expect_read(ADDR_CTRL, 32'h0);
 
+    // transfers to another subordinate, with hsel low, are not taken
+    @(negedge hclk);
+    haddr = ADDR_CTRL;
+    hwrite = 1'b1;
+    hwdata = 32'h1;
+    htrans = 2'b10;
+    repeat (4) @(negedge hclk);
+    idle_bus();
+    @(negedge hclk);
+    expect_read(ADDR_CTRL, 32'h0);
+
     // table writes while idle take effect
     foreach (tables[index]) begin
       read_okay(tables[index], table_saved[index]);
@@ -1527,6 +1537,13 @@ module maa_tb;
     expect_read(ADDR_MISSED, 32'hFFFF);
     pulse_strobe();
     expect_read(ADDR_MISSED, 32'hFFFF);
+
+    // every table word gets its own value, so a write that also reaches another word is seen
+    for (int word = 0; word < 1024; word++) begin
+      logic [11:0] address = 12'(4 * word);
+
+      if (table_mask(address) != 0) write_okay(address, {word[9:0], 6'h2B, ~word[9:0], 6'h15});
+    end
     check_end_registers();
   endtask
 
