@@ -69,8 +69,8 @@
     "plusargs": [
       "+test=workload",
       "+test=gmsk_perfect",
-      "+test=linear_freq",
-      "+test=leakage",
+      "+test=linear_freq +then=isi_tables",
+      "+test=leakage +then=training_codes",
       "+test=window",
       "+test=stall",
       "+test=strobes",

@@ -60,10 +60,11 @@ module maa_tb;
   // The synchronizer holds the core in reset for two edges after core_rst_n rises.
   localparam int RELEASE_EDGES = 2;
 
-  // one March C- pass, from the bist_start edge to bist_done
+  // One March C- pass, from the bist_start edge to bist_done. The bench changes bist_start half a
+  // cycle from any edge, so the synchronizer takes exactly two edges and no tolerance is needed.
   localparam int BIST_SYNC_EDGES = 3;
   localparam int BIST_CYCLES     = 10252;
-  localparam int BIST_TOLERANCE  = 2;
+  localparam int BIST_TOLERANCE  = 0;
 
   // case files
   localparam int CONFIG_MAX    = 1024;
@@ -470,7 +471,7 @@ module maa_tb;
       if (bist_fail_seen === 1'b1) fail("bist_fail asserted");
       if (!bist_started && bist_done_seen !== 1'b0) fail("bist_done without memory BIST");
 
-      core_held = release_count < RELEASE_EDGES;
+      core_held = release_count < (test_mode ? 0 : RELEASE_EDGES);
       if (core_held) release_count++;
 
       if (dc_valid && !bist_model && !core_held) begin
@@ -1039,6 +1040,14 @@ module maa_tb;
     end
   endtask
 
+  // A second case follows the first once RUN is clear, because its configuration may write tables.
+  task automatic next_case_run(input string name);
+    write_okay(ADDR_CTRL, 32'h0);
+    expect_read(ADDR_STATUS, 32'h0);
+    expected_position = 0;
+    case_run(name);
+  endtask
+
   // core reset in the middle of a record, with samples flowing
   task automatic core_reset_run();
     logic [31:0] data;
@@ -1173,6 +1182,28 @@ module maa_tb;
     wait_records();
     check_quiet(200);
     expect_read(ADDR_WINDOW, 32'hC);
+
+    // Test mode bypasses the synchronizer, so the same release keeps every sample and all four
+    // carriers reach 665.
+    test_mode = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (3) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    drive_word({23'd0, 1'b1, 8'd0, 32'h0100_0100});
+    @(negedge core_clk);
+    drive_word({23'd0, 1'b1, 8'd1, 32'h0200_0200});
+    feed_noise(WINDOW_BEFORE - 1);
+    feed_carrier(2, 1);
+    feed_carrier(3, 1);
+    wait_registers();
+    configure_noise_carriers();
+    pulse_strobe();
+    feed_noise(30);
+    wait_records();
+    check_quiet(200);
+    expect_read(ADDR_WINDOW, 32'hF);
+    test_mode = 1'b0;
     check_end_registers();
   endtask
 
@@ -1219,11 +1250,11 @@ module maa_tb;
     #0.5ns;
     hresetn = 1'b1;
 
-    // read in the first hclk cycle after the reset: the right value or ERROR
+    // The core stays up, so a read in the first hclk cycle after the reset is performed.
     ahb_read(ADDR_CARRIER + 12'hC, data, result);
-    if (result == AHB_OKAY && data !== {25'd0, shadow_config[3]})
-      fail($sformatf("read in the first cycle after the bus reset gives OKAY with %08x", data));
-    if (result == AHB_ABORTED) fail("read in the first cycle after the bus reset aborted");
+    if (result != AHB_OKAY) fail($sformatf("read in the first cycle after the bus reset got %s", result_name(result)));
+    else if (data !== {25'd0, shadow_config[3]})
+      fail($sformatf("read in the first cycle after the bus reset gives %08x", data));
     wait_registers();
     expect_read(ADDR_CARRIER + 12'hC, {25'd0, shadow_config[3]});
 
@@ -1255,11 +1286,9 @@ module maa_tb;
       fail($sformatf("CARRIER_CFG[3] reads %08x after a write caught by the bus reset", data));
     shadow_config[3] = data[6:0];
     read_okay(ADDR_CARRIER + 12'h8, data);
-    if (result == AHB_OKAY && data !== first_value)
-      fail($sformatf("write in the first cycle after the bus reset got OKAY, register reads %08x", data));
-    if (result == AHB_ERROR && data !== {25'd0, shadow_config[2]})
-      fail($sformatf("write in the first cycle after the bus reset got ERROR, register reads %08x", data));
-    if (result == AHB_ABORTED) fail("write in the first cycle after the bus reset aborted");
+    if (result != AHB_OKAY) fail($sformatf("write in the first cycle after the bus reset got %s", result_name(result)));
+    if (data !== first_value)
+      fail($sformatf("write in the first cycle after the bus reset left %08x", data));
     shadow_config[2] = data[6:0];
 
     check_quiet(200);
@@ -1415,6 +1444,17 @@ module maa_tb;
     @(negedge hclk);
     expect_read(ADDR_CTRL, 32'h0);
 
+    // transfers to another subordinate, with hsel low, are not taken
+    @(negedge hclk);
+    haddr = ADDR_CTRL;
+    hwrite = 1'b1;
+    hwdata = 32'h1;
+    htrans = 2'b10;
+    repeat (4) @(negedge hclk);
+    idle_bus();
+    @(negedge hclk);
+    expect_read(ADDR_CTRL, 32'h0);
+
     // table writes while idle take effect
     foreach (tables[index]) begin
       read_okay(tables[index], table_saved[index]);
@@ -1487,6 +1527,23 @@ module maa_tb;
     if (data == 0 || data > strobes_end - write_start + 2)
       fail($sformatf("MISSED reads %0d after a clear among %0d strobes", data, strobes_end - write_start));
     missed_predicted = data;
+
+    // MISSED saturates at 65,535 and holds there
+    @(negedge core_clk);
+    extra_slot = 1'b1;
+    repeat (65540) @(negedge core_clk);
+    extra_slot = 1'b0;
+    if (missed_predicted != 65535) fail($sformatf("bench expected %0d missed strobes", missed_predicted));
+    expect_read(ADDR_MISSED, 32'hFFFF);
+    pulse_strobe();
+    expect_read(ADDR_MISSED, 32'hFFFF);
+
+    // every table word gets its own value, so a write that also reaches another word is seen
+    for (int word = 0; word < 1024; word++) begin
+      logic [11:0] address = 12'(4 * word);
+
+      if (table_mask(address) != 0) write_okay(address, {word[9:0], 6'h2B, ~word[9:0], 6'h15});
+    end
     check_end_registers();
   endtask
 
@@ -1585,10 +1642,12 @@ module maa_tb;
   endtask
 
   initial begin
+    string next_case;
+
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
     case (test_name)
       "workload": watchdog_us = 2500.0;
-      "bist":     watchdog_us = 3000.0;
+      "bist", "registers": watchdog_us = 3000.0;
       default:    watchdog_us = 1000.0;
     endcase
     for (int status = 0; status < 5; status++) status_count[status] = 0;
@@ -1603,6 +1662,7 @@ module maa_tb;
       "bist":       bist_run();
       default:      fail({"unknown test ", test_name});
     endcase
+    if ($value$plusargs("then=%s", next_case)) next_case_run(next_case);
     finish_run();
   end
 
