@@ -81,8 +81,8 @@ listed in ``signoff/pending``.
    * - R13
      - The first strobe after reset reads ring words never written.
      - medium
-     - Fill count per ring; ``NO_WINDOW`` status.
-     - bench ``window``, four-state reset simulation
+     - Each ring's write address counts the words written since reset or BIST; ``NO_WINDOW`` status.
+     - bench ``window``, ``core_reset`` and ``bist`` (``NO_WINDOW`` at the first strobe after a reset or BIST); four-state reset check ``tb/reset/run.sh`` (Icarus: no unknown control output from power-up through a first strobe, BIST and each reset alone)
    * - R14
      - The next carrier's front end cannot overlap the current carrier; priority was unstated.
      - medium

@@ -363,15 +363,16 @@ Both are set at the floorplan and stay in the database for the later stages.
 ``make congestion`` runs the global router on the placed design with these
 settings and writes its congestion report next to the timing report.
 It is not part of ``flow-ci``, because it takes over 10 minutes.
-In the run ``test-control-trees`` the standard-cell area had almost no
-overflow (59 gcells), but 3,246 gcells over ring column 2 and ``u_trace`` had
-no capacity left.
-They lie under the TopMetal1 stripes, whose via stacks down to the turned
-macros' Metal4 straps block Metal5, the only layer free over a macro.
-Without those stacks, the same estimate had 935 overflowing gcell edges
-instead of 3,305, and the rest was traffic across ring column 2.
-The macro grid of the turned macros must leave Metal5 tracks between the
-stacks before the routing stage.
+It reads the globally placed design, which is not legal yet.
+In the run ``test-control-trees`` it found 3,246 gcells without capacity over
+ring column 2 and ``u_trace``, which we first put down to the via stacks of
+the turned macros' grid.
+The nets behind that overflow were tie cells of the macros' constant pins and
+placement buffers that the global placer had left on top of the macros, which
+the legalizer moves off them later.
+The flow's own global route, after detailed placement and the clock tree, had
+no overflow on any layer in the run ``merged-trial`` (33.5% of the derated
+resources in use, 53% on Metal2), with the grid unchanged.
 
 Checks
 ------

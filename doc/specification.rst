@@ -34,7 +34,7 @@ Units
      - memories
      - planned cells
    * - ``maa_capture``
-     - carrier-tag demultiplexer, ring write addresses and fill counts, pointer snapshot at an accepted strobe, registered ring read
+     - carrier-tag demultiplexer, ring write addresses that also count the words written, pointer snapshot at an accepted strobe, registered ring read
      - 4 x ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
      - 1,300
    * - ``maa_frontend``
@@ -151,13 +151,18 @@ other burst buffer.
 Carrier 0 then finishes near 6,000 cycles after the strobe and carrier 3 near
 20,500, against 7,500 and 30,000.
 
-The RTL takes longer than planned in the detector (1,220 cycles at 8 ACS,
-because each trellis step waits for four register stages of survivor
-feedback) and in the fit (about 3,500 cycles, most of it in the solve
-program).
-The testbench's workload run measures a longest burst of 7,011 cycles and a
-least deadline slack of 486 cycles; carrier 0's record of the
-``linear_freq`` case leaves 7,104 cycles after the strobe.
+The RTL takes longer than planned in the detector (1,241 cycles at 8 ACS,
+with both halves of the trellis interleaved) and in the fit (3,549 to 3,651
+cycles, most of it in the solve program).
+On the frozen RTL the testbench's workload run measures a longest burst of
+7,206 cycles and a least deadline slack of 291 cycles.
+
+The deadline holds for samples at the nominal rate.
+A carrier whose samples come late can still be measured, since the front end
+waits up to 3,000 cycles for the last 21 samples after the snapshot, but its
+record then leaves after the deadline.
+For example, a carrier 0 whose 21st sample after the snapshot comes 2,980
+cycles after the strobe gets a correct record 8,160 cycles after the strobe.
 
 Memories
 --------
@@ -226,7 +231,7 @@ they are released by ``hresetn`` directly, so that a transfer on the first
 ``hclk`` edge after the release is taken, which is safe because the AHB master
 is reset by the same ``hresetn`` and drives IDLE on that edge (see :doc:`bus`).
 A core reset alone returns every core register, table and counter to its
-reset value and empties the rings (their fill counts restart).
+reset value and empties the rings (their write counts restart).
 While the core is in reset, ``dc_valid`` is ignored, ``res_valid`` stays low and
 AHB transfers to core registers complete with ERROR.
 An AHB reset alone returns the subordinate to idle, and measurement goes on.
