@@ -355,3 +355,136 @@ A sign-off step passes when its verdict is ``SIGNOFF PARTIAL`` and no check
 printed ``FAIL``.
 The target always runs all three steps, prints ``N passed, N failed`` and fails
 if any step failed.
+
+Scan chains and port clocks
+---------------------------
+
+Two scripts look at a database from the clock tree stage on: a shift
+simulation through every scan chain, and a table of clock insertion delays at
+the registers next to the ports.
+Both end with status 1 and a line starting with ``FAIL`` whenever they can't
+give a complete answer.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.sh <database> [build directory]`` simulates the shift on
+the database's own netlist, by default in ``build/scan/<database name>``.
+It runs in three steps, and a failure in any of them ends the script:
+
+1. ``tb/scan/chains.tcl`` traces the chains in the database and writes the
+   netlist with ``write_verilog``.
+2. Icarus builds the netlist with the kit's cell and SRAM models and the bench
+   ``tb/scan/maa_scan_tb.sv``.
+3. The bench shifts a pattern through all eight chains and compares what comes
+   out.
+
+A chain is traced from its ``scan_in`` port from one flop's scan input
+(``SCD``) to the next.
+From a flop's ``Q`` the trace follows buffers, delay cells, inverters and the
+data input of a latch, and it ignores the functional loads, until it finds
+exactly one scan input or the chain's own ``scan_out`` port.
+It fails on a net with no scan load or with two, on a flop reached twice, on a
+chain that ends at another chain's port, and on a scan flop that is on no
+chain.
+The trace also finds the clock port behind every flop through the clock
+gates, so its table shows where a chain changes clock and how many latches it
+passes.
+
+The bench holds the block in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - value
+   * - ``core_clk``, ``hclk``
+     - one 40 ns clock
+   * - ``test_mode``, ``scan_en``
+     - 1
+   * - ``core_rst_n``, ``hresetn``, ``hready``
+     - 1
+   * - all other inputs
+     - 0
+
+With ``test_mode`` high the reset synchronizers pass the reset pins straight
+on, so no flop is reset and every flop starts at X.
+Each chain gets its own 16-bit LFSR sequence, as long as the longest chain plus
+256 bits.
+The bench changes ``scan_in`` and reads ``scan_out`` at the falling edge.
+A chain must give X until exactly its traced length in cycles, and from then
+on every bit it was given, inverted if the trace counted an odd number of
+inverters.
+The first known bit is reported per chain next to the traced length.
+
+The kit's flop and latch models change ``Q`` in zero time, and so do the
+buffers of the clock tree.
+A flop on a deeper branch of the tree can then see its neighbour's new value
+in the same time step, and the chain loses a bit.
+On a tree built from the placed design, every chain lost between 2 and 103
+bits this way.
+The script therefore builds against a copy of the cell models in its build
+directory in which every flop and latch output has a delay of 100 ps, and the
+kit's files stay as they are.
+
+A lockup latch from the stitch step needs no special case.
+It is open while its clock is low, so it closes at the rising edge before the
+flop behind it changes 100 ps later, and it passes the bit on at the falling
+edge.
+A chain has the same length in cycles with its latches as without them.
+
+``tb/scan/break_chain.tcl`` writes a copy of a database with one defect, and
+the script must refuse both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MAA_SCAN_DEFECT``
+     - defect
+     - what fails
+   * - ``swap``
+     - the scan inputs of the middle flops of chains 2 and 5 are swapped
+     - the trace, because both chains end at the other's port
+   * - ``enable``
+     - the middle flop of chain 3 has its scan enable tied low
+     - the shift, because chain 3 gives X from its first bit on
+
+The trace can't see the second defect, which is why the shift is simulated at
+all.
+
+Port clocks
+~~~~~~~~~~~
+
+``MAA_DB=<database> openroad -exit scripts/port_clocks.tcl`` prints the core
+utilization and, for each clock, the insertion delay at its port registers next
+to that of all its registers and its macro clock pins.
+It reads the kit's slow Liberty files and ``constraints/func.sdc`` (or the file
+in ``MAA_SDC``) with ``::clock_tree_built`` set, so every clock is propagated,
+and it estimates the parasitics from the placement with the platform's layer
+RC.
+
+The port registers are the first register behind each data input and the last
+register ahead of each data output, found in the timing graph with
+``get_fanout`` to the endpoints and ``get_fanin`` to the startpoints.
+The test ports are left out, because ``func.sdc`` holds them constant or
+false.
+A register's insertion delay is the arrival of the rising clock edge at its
+clock pin, midway between the early and the late arrival, which is also how
+the port budgets of ``func.sdc`` pick their reference register.
+The skew of a group is its largest insertion delay minus its smallest.
+The utilization counts standard cells and macros over the core area and leaves
+fillers out, so it can be compared from placement to the final database.
+
+The port budgets are set against the register nearest the mean arrival of all
+registers.
+If the port registers sit earlier in the tree than the mean, an input path to
+them loses that difference and an output path from them gains it.
+
+The script refuses a database it can't read, a clock that the SDC leaves
+ideal, a clock without port registers, and a clock whose port net still
+reaches registers, clock gates or macros directly.
+The last is the case before the tree is built, where the SDC would propagate
+the clock over one huge net.
+On the placed design it stops with
+``FAIL core_clk is ideal in 3_3_place_gp.odb: its port drives 2891 sinks
+directly, so no tree is built``.
