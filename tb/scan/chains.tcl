@@ -33,7 +33,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set inverted 0
   set latches 0
   set changes [dict create]
-  set domain ""
+  set previous_clock ""
   set domains [dict create]
   set last "scan_in\[$chain\]"
   while {1} {
@@ -62,13 +62,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     dict set on_chain $name $chain
     incr length
 
-    # domain changes along the chain
+    # clock changes along the chain
     set clock [clock_port [pin_net $target CLK]]
     dict incr domains $clock
-    if {$domain ne "" && $clock ne $domain} {
-      dict incr changes "$domain to $clock"
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      dict incr changes "$previous_clock to $clock"
     }
-    set domain $clock
+    set previous_clock $clock
 
     set net [pin_net $target Q]
     set last $name
@@ -97,16 +97,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # Every scan flop must be on a chain, because one left off is never tested.
 set scan_flops 0
+set unchained 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
   }
   incr scan_flops
   if {![dict exists $on_chain [$inst getName]]} {
-    puts "FAIL $master [$inst getName] is on no chain"
-    incr failures
+    if {$unchained < 5} {
+      puts "FAIL [$inst getName] is on no chain"
+    }
+    incr unchained
   }
+}
+if {$unchained} {
+  puts "FAIL $unchained scan flops on no chain"
+  incr failures
 }
 
 puts "chain  length  inverted  latches  flops by clock            clock changes"

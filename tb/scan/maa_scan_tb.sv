@@ -76,12 +76,21 @@ module maa_scan_tb;
     end
   end
 
-  // pattern per chain
-  // A 16-bit LFSR with its own seed on each chain, so that a chain that picks up its neighbour's bits fails.
+  // shift and compare
+  // Every flop starts at X, so a chain gives X until the first bit comes through, and the cycle of the first known
+  // bit is the chain's length as the simulation sees it. The outputs are read at the falling edge, well away from the
+  // rising edge, and the inputs change right after.
   bit pattern [CHAINS][CYCLES];
+  int first_known [CHAINS];
+  int checked [CHAINS];
+  int errors [CHAINS];
+  int failures;
 
-  initial begin : fill
+  initial begin : shift
     logic [15:0] lfsr;
+    logic expected;
+
+    // A 16-bit LFSR with its own seed on each chain, so that a chain that picks up its neighbour's bits fails.
     for (int chain = 0; chain < CHAINS; chain++) begin
       lfsr = 16'hACE1 ^ (16'h1111 * (chain + 1));
       for (int cycle = 0; cycle < CYCLES; cycle++) begin
@@ -89,19 +98,7 @@ module maa_scan_tb;
         lfsr = {lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5], lfsr[15:1]};
       end
     end
-  end
 
-  // shift and compare
-  // Every flop starts at X, so a chain gives X until the first bit comes through, and the cycle of the first known
-  // bit is the chain's length as the simulation sees it. Inputs change after the falling edge and outputs are read
-  // there too, well away from the rising edge.
-  int first_known [CHAINS];
-  int checked [CHAINS];
-  int errors [CHAINS];
-  int failures;
-
-  initial begin : shift
-    logic expected;
     for (int chain = 0; chain < CHAINS; chain++) begin
       first_known[chain] = -1;
       checked[chain] = 0;

@@ -24,7 +24,7 @@ proc pin_net {inst pin} {
 # The scan path may pass buffers and delay cells from hold repair, inverters and lockup latches. Every other load
 # of a net is functional and is left alone.
 proc is_repeater {master} {
-  return [regexp {^sg13g2_(buf|dlygate|inv)_} $master]
+  return [regexp {^sg13g2_(buf_|dlygate|inv_)} $master]
 }
 
 proc is_latch {master} {
