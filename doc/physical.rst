@@ -434,7 +434,8 @@ edge.
 A chain has the same length in cycles with its latches as without them.
 
 ``tb/scan/break_chain.tcl`` writes a copy of a database with one defect, and
-the script must refuse both.
+``tb/scan/refuse.sh <database>`` makes both copies and fails unless the
+script refuses each of them with the expected line.
 
 .. list-table::
    :header-rows: 1
