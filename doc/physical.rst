@@ -448,7 +448,8 @@ script refuses each of them with the expected line.
      - the trace, because both chains end at the other's port
    * - ``enable``
      - the middle flop of chain 3 has its scan enable tied low
-     - the shift, because chain 3 gives X from its first bit on
+     - the shift, because chain 3 then passes on the flop's functional
+       value instead of the pattern
 
 The trace can't see the second defect, which is why the shift is simulated at
 all.
