@@ -433,6 +433,39 @@ flop behind it changes 100 ps later, and it passes the bit on at the falling
 edge.
 A chain has the same length in cycles with its latches as without them.
 
+On the current flow's clock tree database (``4_cts.odb``) all 14,140 scan
+flops are on the chains, and the shift of 2,024 cycles passes on every chain.
+The trace and build take under a minute and the shift 6 to 10 minutes,
+depending on the load of the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - clocks in shift order
+     - lockup latches
+     - first bit back after (cycles)
+     - bits checked
+   * - 0
+     - 1,768
+     - 1,667 ``core_clk``, then 101 ``hclk``
+     - 1
+     - 1,768
+     - 256
+   * - 1 to 6
+     - 1,768 each
+     - ``core_clk``
+     - 0
+     - 1,768
+     - 256
+   * - 7
+     - 1,764
+     - ``core_clk``
+     - 0
+     - 1,764
+     - 260
+
 ``tb/scan/break_chain.tcl`` writes a copy of a database with one defect, and
 ``tb/scan/refuse.sh <database>`` makes both copies and fails unless the
 script refuses each of them with the expected line.
@@ -481,6 +514,61 @@ The port budgets are set against the register nearest the mean arrival of all
 registers.
 If the port registers sit earlier in the tree than the mean, an input path to
 them loses that difference and an output path from them gains it.
+
+On the same ``4_cts.odb`` the core utilization is 59.2% (2.095 mm2 of
+standard cells and 1.745 mm2 of macros in 6.483 mm2), with these insertion
+delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - count
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+     - skew (ns)
+   * - ``core_clk``
+     - port registers
+     - 74
+     - 4.150
+     - 4.270
+     - 4.312
+     - 0.162
+   * - ``core_clk``
+     - all registers
+     - 14,040
+     - 3.870
+     - 4.355
+     - 4.715
+     - 0.846
+   * - ``core_clk``
+     - macro clock pins
+     - 15
+     - 4.241
+     - 4.425
+     - 4.556
+     - 0.314
+   * - ``hclk``
+     - port registers
+     - 81
+     - 0.788
+     - 0.828
+     - 0.868
+     - 0.079
+   * - ``hclk``
+     - all registers
+     - 101
+     - 0.788
+     - 0.832
+     - 0.868
+     - 0.079
+
+The ``core_clk`` port registers sit 85 ps ahead of the mean of all registers,
+so the west and east port paths lose or gain about that much against their
+budgets.
+Among themselves they have a skew of only 0.162 ns.
 
 The script refuses a database it can't read, a clock that the SDC leaves
 ideal, a clock without port registers, and a clock whose port net still
