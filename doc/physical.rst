@@ -428,9 +428,9 @@ directory in which every flop and latch output has a delay of 100 ps, and the
 kit's files stay as they are.
 
 A lockup latch from the stitch step needs no special case.
-It is open while its clock is low, so it closes at the rising edge before the
-flop behind it changes 100 ps later, and it passes the bit on at the falling
-edge.
+It is open while its clock is low, so it closes at the rising edge 100 ps
+before the new value of the flop ahead of it arrives, and it passes that value
+on at the falling edge.
 A chain has the same length in cycles with its latches as without them.
 
 On the current flow's clock tree database (``4_cts.odb``) all 14,140 scan
@@ -578,3 +578,8 @@ the clock over one huge net.
 On the placed design it stops with
 ``FAIL core_clk is ideal in 3_3_place_gp.odb: its port drives 2891 sinks
 directly, so no tree is built``.
+On ``4_cts.odb``, a copy of ``func.sdc`` that ends with
+``unset_propagated_clock [all_clocks]`` stops it with
+``FAIL core_clk is an ideal clock``, and a copy that holds every bus port except
+``hclk`` at 0 by case analysis stops it with
+``FAIL hclk has no registers at the ports``.
