@@ -141,5 +141,20 @@ puts $include "localparam logic \[CHAINS*16-1:0\] LENGTHS = {[join $packed_lengt
 puts $include "localparam logic \[CHAINS-1:0\] INVERTED = $chains'b$packed_inversions;"
 close $include
 
-write_verilog $out/maa.v
+# Fillers and decaps carry no signal, so they stay out of the netlist.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL"} {
+        incr signals
+      }
+    }
+    if {!$signals && ![$master isBlock]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out/maa.v
 puts "chains: netlist written to $out/maa.v"
