@@ -421,8 +421,8 @@ The kit's flop and latch models change ``Q`` in zero time, and so do the
 buffers of the clock tree.
 A flop on a deeper branch of the tree can then see its neighbour's new value
 in the same time step, and the chain loses a bit.
-On a tree built from the placed design, every chain lost between 2 and 103
-bits this way.
+With the kit's models as they are, every chain of ``4_cts.odb`` lost between
+1 and 55 bits this way.
 The script therefore builds against a copy of the cell models in its build
 directory in which every flop and latch output has a delay of 100 ps, and the
 kit's files stay as they are.
