@@ -508,7 +508,8 @@ clock pin, midway between the early and the late arrival, which is also how
 the port budgets of ``func.sdc`` pick their reference register.
 The skew of a group is its largest insertion delay minus its smallest.
 The utilization counts standard cells and macros over the core area and leaves
-fillers out, so it can be compared from placement to the final database.
+fillers and decaps out, so it can be compared from placement to the final
+database.
 
 The port budgets are set against the register nearest the mean arrival of all
 registers.

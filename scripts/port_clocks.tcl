@@ -21,15 +21,27 @@ read_db $database
 set block [ord::get_db_block]
 
 # utilization
-# Fillers are left out, so that the figure stays comparable from placement to the final database.
+# Fillers and decaps carry no signal and are left out, so that the figure stays comparable from placement to the
+# final database.
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
 set macro_area 0.0
+set signal_free [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
+  set name [$master getName]
+  if {![dict exists $signal_free $name]} {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL"} {
+        incr signals
+      }
+    }
+    dict set signal_free $name [expr {$signals == 0}]
+  }
+  if {[dict get $signal_free $name]} {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
