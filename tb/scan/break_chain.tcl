@@ -1,6 +1,4 @@
 # Copy of a database with one scan defect (MAA_SCAN_DEFECT), for the scan shift simulation to refuse
-#   swap    the scan inputs of the middle flops of chains 2 and 5 are swapped, so both chains end on the wrong port
-#   enable  the middle flop of chain 3 has its scan enable tied low, which only the simulation can see
 
 read_db $::env(MAA_SCAN_DB)
 set block [ord::get_db_block]
@@ -27,6 +25,7 @@ proc middle_flop {block chain} {
 
 set defect $::env(MAA_SCAN_DEFECT)
 if {$defect eq "swap"} {
+  # Chains 2 and 5 then end at each other's port.
   set first [[middle_flop $block 2] findITerm SCD]
   set second [[middle_flop $block 5] findITerm SCD]
   set first_net [$first getNet]
@@ -37,6 +36,7 @@ if {$defect eq "swap"} {
   $second connect $first_net
   puts "break_chain: scan inputs of [[$first getInst] getName] and [[$second getInst] getName] swapped"
 } elseif {$defect eq "enable"} {
+  # The chain stays whole, so only the shift can find this one.
   set flop [middle_flop $block 3]
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] broken_scan_enable_tie]
   set low [odb::dbNet_create $block broken_scan_enable]
