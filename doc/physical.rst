@@ -390,6 +390,11 @@ chain.
 The trace also finds the clock port behind every flop through the clock
 gates, so its table shows where a chain changes clock and how many latches it
 passes.
+A step from one clock to the other without a latch fails as well, because the
+two trees differ by about 3.5 ns in shift.
+A placed design without lockup latches fails on both steps of chain 0, for
+example with ``FAIL chain 0 steps from core_clk to hclk at
+u_ahb.hrdata\[12\]$_DFFE_PN0P_ without a lockup latch``.
 
 The bench holds the block in shift mode.
 

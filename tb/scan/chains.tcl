@@ -63,10 +63,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr length
 
     # clock changes along the chain
+    # Both trees see one clock in shift but with their own insertion delays, so every step between them needs a latch.
     set clock [clock_port [pin_net $target CLK]]
     dict incr domains $clock
     if {$previous_clock ne "" && $clock ne $previous_clock} {
       dict incr changes "$previous_clock to $clock"
+      if {!$passed} {
+        puts "FAIL chain $chain steps from $previous_clock to $clock at $name without a lockup latch"
+        incr failures
+      }
     }
     set previous_clock $clock
 
