@@ -471,6 +471,9 @@ depending on the load of the machine.
      - 1,764
      - 260
 
+The database after global routing (``5_1_grt.odb``) has the same chains and
+passes in the same way.
+
 ``tb/scan/break_chain.tcl`` writes a copy of a database with one defect, and
 ``tb/scan/refuse.sh <database>`` makes both copies and fails unless the
 script refuses each of them with the expected line.
@@ -575,6 +578,8 @@ The ``core_clk`` port registers sit 85 ps ahead of the mean of all registers,
 so the west and east port paths lose or gain about that much against their
 budgets.
 Among themselves they have a skew of only 0.162 ns.
+After global routing (``5_1_grt.odb``) the utilization is 59.4% and no
+insertion delay moves by more than 3 ps.
 
 The script refuses a database it can't read, a clock that the SDC leaves
 ideal, a clock without port registers, and a clock whose port net still
