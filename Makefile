@@ -18,7 +18,8 @@ OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platf
            openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final gds cells flow-ci flow-checks timing check-floorplan \
-        check-floorplan-bad check-constraints-bad picture layout-picture congestion clean-flow test signoff
+        check-floorplan-bad check-constraints-bad picture layout-picture congestion clean-flow test signoff \
+        scan-shift port-clocks
 
 synth:
 	$(ORFS) synth
@@ -90,6 +91,15 @@ picture:
 	MAA_DEF=$(RESULTS)/3_3_place_gp.def $(OPENROAD) $(ROOT)/flow/write_def.tcl
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MAA_DEF=$(RESULTS)/3_3_place_gp.def \
 	  MAA_PICTURE=$(ROOT)/runs/placement.png klayout -zz -r $(ROOT)/flow/picture.py
+
+# scan shift simulation through every chain, and the clock figures of the registers at the ports, on a database
+# after the clock tree
+CHECK_DB ?= $(RESULTS)/6_final.odb
+scan-shift:
+	bash scripts/scan_shift.sh $(CHECK_DB)
+
+port-clocks:
+	MAA_DB=$(CHECK_DB) $(OPENROAD) $(ROOT)/scripts/port_clocks.tcl
 
 # small picture of the routed design for the records
 layout-picture:
