@@ -288,6 +288,9 @@ tap and, for GMSK, the three second-pulse taps.
 Lanes 4 and 5 turn the symbols of the other modulations.
 A GMSK symbol turns by quarter turns, so its turned value (1 + c)/2 or
 (1 - c)/2 needs no multiplier.
+A reference word adds two lanes and the rounding half of round14 as one
+carry-save layer ahead of a single 35-bit carry, and the choice of the second
+lane (live for GMSK, held otherwise) has its own copy of the GMSK flag.
 A pass takes two cycles a symbol.
 Each symbol moves through fixed stages, named by its age in two-cycle slots.
 
@@ -324,6 +327,8 @@ slot, so the I parts are added in the first cycle and the Q parts in the
 second, on the same three adders.
 The running sums of the accumulators share two adders the same way, with
 lanes 5 and 7 held from the first cycle because the lanes move on.
+These two adders select their operands on their own copy of ``ph``, which
+takes 184 select loads off the slot phase.
 The sums are as wide as 142 symbols need: 24 bits for a sum of 16-bit
 values, 30 bits for its running sum and 46 bits for the running sum of an
 accumulator, which grows by at most 2^31 a symbol.
@@ -374,6 +379,11 @@ is the multiply's.
   The first shifts, adds the low halves and keeps the carry and the high half
   of the shifted term, already inverted for a subtraction.
   The second adds the high halves.
+  It also shifts the low halves of x and y for the next step into
+  ``x_low`` and ``y_low`` and registers the next direction from the new sign
+  of y (or of z), so the first cycle shifts only the high halves.
+  Their bits enter the adders from the top, and the carries start from
+  registers.
 * Before the CORDIC steps, two cycles add the term and carry as loaded.
   The operands are loaded inverted with a carry of one when they must be
   negated, so these cycles complete the negation.

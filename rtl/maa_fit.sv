@@ -85,17 +85,25 @@ module maa_fit
   logic [2:0]  regen_cycle;
   logic [7:0]  slot;
   logic        ph;
+  // The two shared running-sum adders select their operands on their own
+  // copy of ph, to take 184 loads off the main one.
+  logic        running_ph;
 
   // The modulation is held from start, because it stays fixed for the burst
   // and the sequencer's register would otherwise drive the solve operands,
   // the reference address and clock-gate enables through the decode below.
   logic [1:0]  burst_modulation;
+  logic        regen_gmsk;
 
+  // The reference sum has its own copy of the GMSK flag, because its 140
+  // select loads behind the decode took a carry chain's worth of time.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_modulation <= '0;
+      regen_gmsk <= 1'b0;
     end else if (stage == IDLE && start) begin
       burst_modulation <= modulation;
+      regen_gmsk <= modulation == 2'd0;
     end
   end
 
@@ -201,6 +209,7 @@ module maa_fit
       regen_cycle <= '0;
       slot <= '0;
       ph <= 1'b0;
+      running_ph <= 1'b0;
       done <= 1'b0;
       mac_done <= 1'b0;
       solve_start <= 1'b0;
@@ -240,11 +249,13 @@ module maa_fit
               stage <= PASS;
               count <= '0;
               ph <= 1'b0;
+              running_ph <= 1'b0;
             end
           end
         end
         PASS: begin
           ph <= ~ph;
+          running_ph <= ~running_ph;
           if (ph) begin
             count <= count + 10'd1;
             if (count == pass_slots - 10'd1) begin
@@ -276,6 +287,7 @@ module maa_fit
             pass <= pass + 2'd1;
             count <= '0;
             ph <= 1'b0;
+            running_ph <= 1'b0;
           end
         end
         default: begin
@@ -593,11 +605,21 @@ module maa_fit
   // lanes 4 and 5 turn symbols from the second cycle on, so their main tap is
   // kept from the last cycle of slot n + 6. A lane holds at most four
   // products of 16-bit values, 2^32, so the two halves are added in 35 bits.
+  // The rounding half of round14 goes in as a carry-save term, so the word
+  // takes one carry chain instead of two in a row.
+  logic signed [34:0] regen_main [4];
+  logic signed [34:0] regen_other [4];
+  logic signed [34:0] regen_save [4];
+  logic signed [34:0] regen_carry [4];
   logic signed [34:0] regen_sum [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      regen_sum[i] = 35'(lane_acc[i]) + (gmsk ? 35'(lane_acc[4+i]) : second_part[i]);
+      regen_main[i] = 35'(lane_acc[i]);
+      regen_other[i] = regen_gmsk ? 35'(lane_acc[4+i]) : second_part[i];
+      regen_save[i] = regen_main[i] ^ regen_other[i] ^ 35'sd8192;
+      regen_carry[i] = 35'((regen_main[i] & regen_other[i]) | ((regen_main[i] | regen_other[i]) & 35'sd8192)) <<< 1;
+      regen_sum[i] = regen_save[i] + regen_carry[i];
     end
   end
 
@@ -608,10 +630,10 @@ module maa_fit
       end
     end
     if (stage == REGEN && regen_cycle == 3'd2) begin
-      regen_word <= {round14(40'(regen_sum[0])),
-                     round14(40'(regen_sum[1])),
-                     round14(40'(regen_sum[2])),
-                     round14(40'(regen_sum[3]))};
+      regen_word <= {sat16(40'(regen_sum[0] >>> 14)),
+                     sat16(40'(regen_sum[1] >>> 14)),
+                     sat16(40'(regen_sum[2] >>> 14)),
+                     sat16(40'(regen_sum[3] >>> 14))};
       regen_address <= slot - 8'd7;
     end
   end
@@ -879,8 +901,8 @@ module maa_fit
   logic signed [45:0] next_running_a;
   logic signed [45:0] next_running_b;
 
-  assign next_running_a = (ph ? running_p : running_re) + 46'(ph ? held_p : lane_acc[3]);
-  assign next_running_b = (ph ? running_rd : running_im) + 46'(ph ? held_rd : lane_acc[4]);
+  assign next_running_a = (running_ph ? running_p : running_re) + 46'(running_ph ? held_p : lane_acc[3]);
+  assign next_running_b = (running_ph ? running_rd : running_im) + 46'(running_ph ? held_rd : lane_acc[4]);
 
   always_ff @(posedge clk) begin
     if (stage == LOAD_STATE || stage == REGEN) begin

@@ -10,14 +10,14 @@ mkdir -p $out
 
 verilator --binary -j 2 -Wno-fatal -Wno-SPECIFYIGN -Wno-DECLFILENAME --timing \
   --top-module maa_fit_tb -Mdir $out/fit_obj -o fit_tb \
-  tb/unit/maa_fit_tb.sv rtl/maa_fit_pkg.sv rtl/maa_fit.sv rtl/maa_fit_solve.sv rtl/maa_mac.sv \
+  tb/unit/maa_fit_tb.sv rtl/maa_fit_pkg.sv rtl/maa_fit.sv rtl/maa_fit_solve.sv rtl/maa_mac.sv rtl/maa_mac_multiplier.sv rtl/maa_mac_adder.sv \
   rtl/maa_sram_1p_512x64.sv \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   > $out/fit_build.log
 
 # the same bench in four-state simulation
 iverilog -g2012 -o $out/fit_tb.vvp \
-  tb/unit/maa_fit_tb.sv rtl/maa_fit_pkg.sv rtl/maa_fit.sv rtl/maa_fit_solve.sv rtl/maa_mac.sv \
+  tb/unit/maa_fit_tb.sv rtl/maa_fit_pkg.sv rtl/maa_fit.sv rtl/maa_fit_solve.sv rtl/maa_mac.sv rtl/maa_mac_multiplier.sv rtl/maa_mac_adder.sv \
   rtl/maa_sram_1p_512x64.sv \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   > $out/fit_icarus_build.log 2>&1
