@@ -352,6 +352,9 @@ module maa_fit_solve
   logic               cordic_load;
   logic               cordic_run;
   logic               cordic_add;
+  // The adder operand selects are registered from the next EXEC age, since
+  // as decodes they sat in front of the 130 or so select loads.
+  logic               first_half;
   logic               cordic_high;
   logic               cordic_plain;
   logic        [31:0] x_part;
@@ -365,15 +368,13 @@ module maa_fit_solve
 
   assign cordic_load = exec_age == 3'd2;
   assign cordic_run = exec_age >= 3'd3;
-  assign cordic_high = cordic_add || cordic_load;
-  assign cordic_plain = cordic_add || !cordic_run;
 
   // Add and sub run on the x adder in two cycles, low half first.
   always_comb begin
     if (add_sub) begin
-      x_part = (exec_age == 3'd0) ? a[31:0] : a[63:32];
-      x_addend = ((exec_age == 3'd0) ? b[31:0] : b[63:32]) ^ {32{subtract}};
-      x_carry_in = (exec_age == 3'd0) ? subtract : x_carry;
+      x_part = first_half ? a[31:0] : a[63:32];
+      x_addend = (first_half ? b[31:0] : b[63:32]) ^ {32{subtract}};
+      x_carry_in = first_half ? subtract : x_carry;
     end else begin
       x_part = cordic_high ? x[63:32] : x[31:0];
       x_addend = cordic_plain ? x_term : (turn_up ? y_shift[31:0] : ~y_shift[31:0]);
@@ -498,7 +499,6 @@ module maa_fit_solve
       done <= 1'b0;
       last_valid <= 1'b0;
       last_dst <= '0;
-      exec_age <= '0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -514,13 +514,11 @@ module maa_fit_solve
           step <= step + 3'd1;
           if (operands_ready) begin
             step <= '0;
-            exec_age <= '0;
             state <= EXEC;
           end
         end
         EXEC: begin
           step <= 3'd1;
-          exec_age <= (exec_age == 3'd7) ? exec_age : exec_age + 3'd1;
           if (exec_done && (step != 3'd0 || !serial)) begin
             state <= WRITE;
           end
@@ -534,7 +532,6 @@ module maa_fit_solve
             done <= 1'b1;
             state <= IDLE;
           end else if (next_ready) begin
-            exec_age <= '0;
             state <= EXEC;
           end else begin
             state <= FETCH;
@@ -746,13 +743,49 @@ module maa_fit_solve
     end
   end
 
-  // CORDIC step half
+  // EXEC age and CORDIC step half
+  logic [2:0] exec_age_next;
+  logic       cordic_add_next;
+
+  always_comb begin
+    exec_age_next = exec_age;
+    case (state)
+      FETCH: begin
+        if (operands_ready) begin
+          exec_age_next = '0;
+        end
+      end
+      EXEC: begin
+        if (exec_age != 3'd7) begin
+          exec_age_next = exec_age + 3'd1;
+        end
+      end
+      WRITE: begin
+        if (pc + 8'd1 != last && next_ready) begin
+          exec_age_next = '0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign cordic_add_next = (state == EXEC && cordic_run && (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])
+                            && count != 6'd24) ? !cordic_add : cordic_add;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      exec_age <= '0;
       cordic_add <= 1'b0;
-    end else if (state == EXEC && cordic_run && (code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0])
-                 && count != 6'd24) begin
-      cordic_add <= !cordic_add;
+      first_half <= 1'b1;
+      cordic_high <= 1'b0;
+      cordic_plain <= 1'b1;
+    end else begin
+      exec_age <= exec_age_next;
+      cordic_add <= cordic_add_next;
+      first_half <= exec_age_next == 3'd0;
+      cordic_high <= cordic_add_next || exec_age_next == 3'd2;
+      cordic_plain <= cordic_add_next || exec_age_next < 3'd3;
     end
   end
 
