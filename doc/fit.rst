@@ -380,10 +380,11 @@ is the multiply's.
   of the shifted term, already inverted for a subtraction.
   The second adds the high halves.
   It also shifts the low halves of x and y for the next step into
-  ``x_low`` and ``y_low`` and registers the next direction from the new sign
-  of y (or of z), so the first cycle shifts only the high halves.
+  ``x_low`` and ``y_low``, so the first cycle shifts only the high halves.
   Their bits enter the adders from the top, and the carries start from
   registers.
+  The adder operand selects (low or high half, loaded term or shifted
+  operand) are registered from the next EXEC age.
 * Before the CORDIC steps, two cycles add the term and carry as loaded.
   The operands are loaded inverted with a carry of one when they must be
   negated, so these cycles complete the negation.
@@ -625,3 +626,28 @@ RTL, because ABC picks a different carry structure each time, so a path
 near zero slack here is not safe.
 An earlier run showed the divide step into ``remainder`` at -0.68 ns, which
 led to decoding the square root's bit select with the instruction.
+
+Timing at placement of the whole block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole block was synthesized and globally placed by the flow (slow corner,
+9.615 ns, 300 ps uncertainty, 5% derate, wires estimated from the placement,
+ideal clocks).
+Before this round the fit held the worst paths of the block, all ending in
+long carry chains that ABC maps as ripples of about 0.2 ns a bit there.
+
+* The CORDIC low cycle shifted x and y by the step count and then added the
+  low halves, so ``y_step[0]`` (about 20 loads through buffers) and five
+  multiplexer levels sat in front of a 32-bit carry.
+  The same adder feeds ``x``, ``remainder`` (the divide load) and the
+  add and sub result, so these endpoints failed as well.
+* The reference word added two lanes behind a select decoded from
+  ``burst_modulation``, then added the rounding half in a second carry.
+* The running sums selected their operands on ``ph``, which also drives
+  most of the pass multiplexers.
+
+The changes are described with the solve datapath, regeneration and the
+pass sums above.
+None of them adds a cycle, and the unit bench and the block bench give the
+same figures as before (burst cycles 7,206, deadline slack 291 cycles).
+

@@ -321,11 +321,6 @@ module maa_fit_solve
     return shifted;
   endfunction
 
-  // The direction of the next step, vectoring ? (y >= 0) : (z < 0), is
-  // registered in the high cycle before it from the new sign of y (z does
-  // not change there), because as a decode of y's sign it sat in front of
-  // the 130 or so loads that start both low-half adds.
-  //
   // The low half of each operand is shifted in the high cycle before its
   // step and held in x_low/y_low, so the low cycle shifts only the high half,
   // whose bits reach the top of the adder. This keeps the shifter off the
@@ -333,6 +328,7 @@ module maa_fit_solve
   logic        [31:0] x_low;
   logic        [31:0] y_low;
 
+  assign turn_up = vectoring ? (y >= 0) : (z < 0);
   assign x_shift = shift_down({x[63:32], 32'd0}, x_step) | {32'd0, x_low};
   assign y_shift = shift_down({y[63:32], 32'd0}, y_step) | {32'd0, y_low};
 
@@ -657,7 +653,6 @@ module maa_fit_solve
       y_step <= '0;
       x_low <= x[31:0];
       y_low <= y[31:0];
-      turn_up <= (code == OP_VECTOR[3:0]) ? !y_sum[31] : z[31] ^ turn_flip;
       if (code == OP_VECTOR[3:0]) begin
         z <= turn_flip ? 32'sh8000_0000 : 32'sd0;
       end else if (turn_flip) begin
@@ -732,7 +727,6 @@ module maa_fit_solve
             x[63:32] <= x_sum[31:0];
             y[63:32] <= y_sum[31:0];
             x_low <= 32'(shift_down({32'd0, x[31:0]}, x_step));
-            turn_up <= vectoring ? !y_sum[31] : z[31];
             y_low <= 32'(shift_down({32'd0, y[31:0]}, y_step));
             count <= count + 6'd1;
           end
