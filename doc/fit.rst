@@ -651,3 +651,54 @@ pass sums above.
 None of them adds a cycle, and the unit bench and the block bench give the
 same figures as before (burst cycles 7,206, deadline slack 291 cycles).
 
+Two whole-block trial placements checked the changes.
+The first still had the step direction registered from the end of the y
+carry in the high cycle, and that register became the worst endpoint of the
+fit (-1.51 ns), so the direction went back to a decode of the sign bits.
+The second run has the RTL as it stands.
+
+.. list-table:: worst setup slack at placement (ns)
+   :header-rows: 1
+
+   * - endpoints
+     - before
+     - first trial
+     - present RTL
+   * - ``u_solve`` x, ``mem_wdata``, ``remainder``
+     - -1.78
+     - -1.28
+     - -0.45
+   * - ``regen_word``
+     - -1.37
+     - 0.26
+     - -0.48
+   * - ``running_rd``
+     - -0.79
+     - -0.19
+     - -0.53
+   * - ``running_p``, ``running_re``
+     - -0.57
+     - -0.25
+     - -0.94
+   * - worst of the fit
+     - -1.78
+     - -1.51
+     - -0.94
+   * - failing fit endpoints
+     - 240
+     - 172
+     - 157
+   * - worst of the block, total negative (ns)
+     - -1.78, -188.6
+     - -1.51, -111.2
+     - -1.24, -72.3
+
+The solve paths now start at ``y[63]`` through the step direction, or at the
+operand selects, and then run the whole 32-bit ripple carry.
+That carry alone takes about 6.5 ns at placement, so these paths cannot reach
+0.3 ns of margin while ABC maps the adds as ripples, unless a CORDIC step
+takes a third cycle (24 cycles for each of the burst's CORDIC operations,
+more than the fit may add).
+The running sums and the reference words start at ``mac_acc`` and move by
+up to 0.7 ns between the two runs, with the placement of the lanes.
+None of these endpoints has the margin yet.
