@@ -95,8 +95,8 @@ module maa_fit
   logic [1:0]  burst_modulation;
   logic        regen_gmsk;
 
-  // The reference sum has its own copy of the GMSK flag, because its 140
-  // select loads behind the decode took a carry chain's worth of time.
+  // The reference sum selects on its own copy of the GMSK flag, to keep the
+  // decode and 140 select loads off the start of its carry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_modulation <= '0;
