@@ -288,6 +288,9 @@ tap and, for GMSK, the three second-pulse taps.
 Lanes 4 and 5 turn the symbols of the other modulations.
 A GMSK symbol turns by quarter turns, so its turned value (1 + c)/2 or
 (1 - c)/2 needs no multiplier.
+A reference word adds two lanes and the rounding half of round14 as one
+carry-save layer ahead of a single 35-bit carry, and the choice of the second
+lane (live for GMSK, held otherwise) has its own copy of the GMSK flag.
 A pass takes two cycles a symbol.
 Each symbol moves through fixed stages, named by its age in two-cycle slots.
 
@@ -324,6 +327,8 @@ slot, so the I parts are added in the first cycle and the Q parts in the
 second, on the same three adders.
 The running sums of the accumulators share two adders the same way, with
 lanes 5 and 7 held from the first cycle because the lanes move on.
+These two adders select their operands on their own copy of ``ph``, which
+takes 184 select loads off the slot phase.
 The sums are as wide as 142 symbols need: 24 bits for a sum of 16-bit
 values, 30 bits for its running sum and 46 bits for the running sum of an
 accumulator, which grows by at most 2^31 a symbol.
@@ -374,6 +379,12 @@ is the multiply's.
   The first shifts, adds the low halves and keeps the carry and the high half
   of the shifted term, already inverted for a subtraction.
   The second adds the high halves.
+  It also shifts the low halves of x and y for the next step into
+  ``x_low`` and ``y_low``, so the first cycle shifts only the high halves.
+  Their bits enter the adders from the top, and the carries start from
+  registers.
+  The adder operand selects (low or high half, loaded term or shifted
+  operand) are registered from the next EXEC age.
 * Before the CORDIC steps, two cycles add the term and carry as loaded.
   The operands are loaded inverted with a carry of one when they must be
   negated, so these cycles complete the negation.
@@ -615,3 +626,79 @@ RTL, because ABC picks a different carry structure each time, so a path
 near zero slack here is not safe.
 An earlier run showed the divide step into ``remainder`` at -0.68 ns, which
 led to decoding the square root's bit select with the instruction.
+
+Timing at placement of the whole block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole block was synthesized and globally placed by the flow (slow corner,
+9.615 ns, 300 ps uncertainty, 5% derate, wires estimated from the placement,
+ideal clocks).
+Before this round the fit held the worst paths of the block, all ending in
+long carry chains that ABC maps as ripples of about 0.2 ns a bit there.
+
+* The CORDIC low cycle shifted x and y by the step count and then added the
+  low halves, so ``y_step[0]`` (about 20 loads through buffers) and five
+  multiplexer levels sat in front of a 32-bit carry.
+  The same adder feeds ``x``, ``remainder`` (the divide load) and the
+  add and sub result, so these endpoints failed as well.
+* The reference word added two lanes behind a select decoded from
+  ``burst_modulation``, then added the rounding half in a second carry.
+* The running sums selected their operands on ``ph``, which also drives
+  most of the pass multiplexers.
+
+The changes are described with the solve datapath, regeneration and the
+pass sums above.
+None of them adds a cycle, and the unit bench and the block bench give the
+same figures as before (burst cycles 7,206, deadline slack 291 cycles).
+
+Two whole-block trial placements checked the changes.
+The first still had the step direction registered from the end of the y
+carry in the high cycle, and that register became the worst endpoint of the
+fit (-1.51 ns), so the direction went back to a decode of the sign bits.
+The second run has the RTL as it stands.
+
+.. list-table:: worst setup slack at placement (ns)
+   :header-rows: 1
+
+   * - endpoints
+     - before
+     - first trial
+     - present RTL
+   * - ``u_solve`` x, ``mem_wdata``, ``remainder``
+     - -1.78
+     - -1.28
+     - -0.45
+   * - ``regen_word``
+     - -1.37
+     - 0.26
+     - -0.48
+   * - ``running_rd``
+     - -0.79
+     - -0.19
+     - -0.53
+   * - ``running_p``, ``running_re``
+     - -0.57
+     - -0.25
+     - -0.94
+   * - worst of the fit
+     - -1.78
+     - -1.51
+     - -0.94
+   * - failing fit endpoints
+     - 240
+     - 172
+     - 157
+   * - worst of the block, total negative (ns)
+     - -1.78, -188.6
+     - -1.51, -111.2
+     - -1.24, -72.3
+
+The solve paths now start at ``y[63]`` through the step direction, or at the
+operand selects, and then run the whole 32-bit ripple carry.
+That carry alone takes about 6.5 ns at placement, so these paths cannot reach
+0.3 ns of margin while ABC maps the adds as ripples, unless a CORDIC step
+takes a third cycle (24 cycles for each of the burst's CORDIC operations,
+more than the fit may add).
+The running sums and the reference words start at ``mac_acc`` and move by
+up to 0.7 ns between the two runs, with the placement of the lanes.
+None of these endpoints has the margin yet.
