@@ -37,6 +37,8 @@ Symbol n is centred at front-end output (``timing`` + 16 n) / 8.
 We write this as output c + 2n + f/8 with c = (``timing`` + 4) >> 3 and
 f = ((``timing`` + 4) & 7) - 4, so that f lies in -4 to 3.
 The matched filter has five taps, on outputs c + 2n + j for j = -2 to 2.
+The detector registers f and c (as c >> 1 and its parity) at start, and the
+sync unit holds ``timing`` for the whole burst.
 Tap j sits 8j - f sixteenths of a symbol from the symbol centre, so its pulse
 value is ``PULSE0[|8j - f|]`` (indices 0 to 20 are used).
 
@@ -238,6 +240,17 @@ For QAM the nearest grid point is always the answer for its own subset, and
 the moved point for the other one, so one slicer (``maa_slicer``) serves both
 subsets of a predecessor with a single grid search and error compare.
 
+The slicer works on the sample directly rather than on a shifted copy.
+A component is outside the grid when y >= 64 or y < -64 in 16QAM (96 in
+32QAM), and its error is then measured from the outer level (48 or 80).
+Inside the grid the column is y[7:5] plus 2 or 3 (modulo 8), and the error
+is y[4:0] - 16.
+For example, y = -37 in 32QAM has y[7:5] = 6 and y[4:0] = 27, so the column is
+1 (level -48) and the error 11.
+The three candidates (nearest, I moved, Q moved) and their level codes are
+formed beside the error compare, whose result then only steers a final
+select.
+
 Add, compare, select
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -352,7 +365,7 @@ The expected depths, at the slow corner, are:
 
 - codes: 32:1 survivor select, training substitution, feedback code logic, about 5.5 ns
 - cancel: half select of the sample, 10:1 table select, two pair sums and a three-input sum (13 bits), saturation, about 6.5 ns
-- slice: 13-bit offset add, clamp, error subtract, magnitude compare, neighbour select and subset swap, about 6.5 ns (the 32QAM symbol index is formed from the registered point in the next stage)
+- slice: constant compares and 12-bit error sizes, 11-bit size compare, three-way candidate select, about 4 ns (the 32QAM symbol index is formed from the registered point in the next stage)
 - branch metric: shift-add product, two adds, about 5.5 ns
 - ACS: 20-bit add, 20-bit subtract, sign, 2:1 select with its fan-out to 20 metric, 20 survivor and 6 decision bits, about 6 ns
 
@@ -483,7 +496,7 @@ flow's clock gating), counting cells without the ABC buffers and the macros.
      - 1,156
    * - ``maa_slicer``
      - 2
-     - 970
+     - 1,066
    * - ``maa_sram_1p_256x48``
      - 2
      - 460
@@ -492,7 +505,7 @@ flow's clock gating), counting cells without the ABC buffers and the macros.
      - 19,006
    * - total
      -
-     - 27,634, of them 3,961 flip-flops
+     - 27,735, of them 3,966 flip-flops
 
 In the flow's synthesis of the whole block, where the detector is one kept
 unit, it comes to 26,153 cells with its two memory wrappers, of them 3,825
@@ -511,10 +524,11 @@ The unit is still about 3.4 times the 7,600 cells that the specification
 (Units) plans at 8 ACS.
 
 A static timing run of the unit netlist after fan-out repair, without wires,
-leaves 1.6 ns of slack on the worst register path (``kind`` through the setup
-tap angle and the sine table to a multiplier operand, 7.8 ns).
+leaves 1.7 ns of slack on the worst register path (``kind`` through the setup
+tap angle and the sine table to a multiplier operand, 7.7 ns).
 The next ones are the code stage (7.2 ns from ``code_half``) and the cancel
 stage (6.7 ns).
+The slice stage is 4.2 ns, of which 1.2 ns is the fan-out of ``kind``.
 These figures have no placement, clock tree or extraction.
 
 Verification

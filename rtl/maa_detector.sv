@@ -79,15 +79,17 @@ module maa_detector #(
 
   // symbol n is centred at output 2n + centre + offset/8
   assign centre = 6'((10'(sync_timing) + 10'd4) >> 3);
-  assign tap_offset = 4'(((sync_timing + 9'd4) & 9'd7) - 9'd4);
-  assign centre_odd = centre[0];
 
-
+  // The tap offset and centre parity are registered at start to keep the wire
+  // from the sync unit off the setup tap path. The sync unit holds its timing
+  // for the whole burst, so the copies never differ from it.
   always_ff @(posedge clk) begin
     if (stage == IDLE && start) begin
       kind <= modulation;
       training <= tsc_table[26*tsc +: 26];
       word_offset <= centre[5:1];
+      centre_odd <= centre[0];
+      tap_offset <= 4'(((sync_timing + 9'd4) & 9'd7) - 9'd4);
     end
   end
 

@@ -1,7 +1,9 @@
 // Best point of both subsets: point and level codes per component.
 // For QAM the nearest grid point is the best point of its own subset, and the
 // best point of the other subset is that point with one component moved, so
-// the grid search and the error compare are shared by both subsets.
+// the grid search and the error compare are shared by both subsets. The three
+// candidates (nearest, I moved, Q moved) are coded from the sample in parallel
+// with the error compare, which then only steers the final select.
 module maa_slicer (
   input  logic [1:0]         modulation,
   input  logic signed [10:0] sample_i,
@@ -11,29 +13,14 @@ module maa_slicer (
   output logic [7:0]         code_q
 );
 
-  // nearest grid column and its error, 16 per level step of 2
-  function automatic logic [2:0] grid(input logic signed [10:0] y, input logic wide);
-    logic signed [12:0] shifted;
-    shifted = 13'(y) + (wide ? 13'sd96 : 13'sd64);
-    if (shifted < 0) begin
-      grid = 3'd0;
-    end else if (shifted[12:5] > (wide ? 8'd5 : 8'd3)) begin
-      grid = wide ? 3'd5 : 3'd3;
-    end else begin
-      grid = shifted[7:5];
-    end
-  endfunction
+  localparam int NEAR = 0;
+  localparam int MOVE_I = 1;
+  localparam int MOVE_Q = 2;
 
-  function automatic logic signed [12:0] grid_error(input logic signed [10:0] y, input logic [2:0] g, input logic wide);
-    logic signed [12:0] level;
-    level = ($signed({9'd0, g, 1'b0}) - (wide ? 13'sd5 : 13'sd3)) <<< 4;
-    grid_error = 13'(y) - level;
-  endfunction
-
-  function automatic logic [2:0] neighbour(input logic [2:0] g, input logic signed [12:0] e, input logic wide);
+  function automatic logic [2:0] neighbour(input logic [2:0] g, input logic negative, input logic wide);
     logic [2:0] top;
     top = wide ? 3'd5 : 3'd3;
-    if (!e[12]) begin
+    if (!negative) begin
       neighbour = (g == top) ? g - 3'd1 : g + 3'd1;
     end else begin
       neighbour = (g == 3'd0) ? 3'd1 : g - 3'd1;
@@ -59,38 +46,65 @@ module maa_slicer (
   endfunction
 
   logic               wide;
-  logic [2:0]         grid_i;
-  logic [2:0]         grid_q;
-  logic signed [12:0] error_i;
-  logic signed [12:0] error_q;
-  logic [12:0]        size_i;
-  logic [12:0]        size_q;
-  logic               move_i;
-  logic               parity;
-  logic [2:0]         moved_i;
-  logic [2:0]         moved_q;
-  logic [5:0]         near_point;
-  logic [5:0]         moved_point;
-  logic [5:0]         choice [2];
+  logic signed [10:0] sample [2];
+  logic [2:0]         grid [2];
+  logic [2:0]         moved [2];
+  logic [10:0]        size [2];
 
-  // QAM: nearest grid point, and the other subset's point by moving the
-  // component with the larger error
   assign wide = modulation[0];
-  assign grid_i = grid(sample_i, wide);
-  assign grid_q = grid(sample_q, wide);
-  assign error_i = grid_error(sample_i, grid_i, wide);
-  assign error_q = grid_error(sample_q, grid_q, wide);
-  assign size_i = error_i[12] ? -error_i : error_i;
-  assign size_q = error_q[12] ? -error_q : error_q;
-  assign move_i = size_i >= size_q;
-  assign parity = grid_i[0] ^ grid_q[0];
-  assign moved_i = move_i ? neighbour(grid_i, error_i, wide) : grid_i;
-  assign moved_q = move_i ? grid_q : neighbour(grid_q, error_q, wide);
+  assign sample[0] = sample_i;
+  assign sample[1] = sample_q;
 
-  assign near_point = alphabet_point(grid_i, grid_q, wide);
-  assign moved_point = alphabet_point(moved_i, moved_q, wide);
-  assign choice[0] = parity ? moved_point : near_point;
-  assign choice[1] = parity ? near_point : moved_point;
+  // Nearest grid column and the size of its error, per component. Outside
+  // the grid (beyond the outer decision levels at 64 or 96) the error is
+  // measured from the outer level at 48 or 80, inside it is the distance of
+  // the low five bits from the cell centre.
+  for (genvar c = 0; c < 2; c++) begin : g_component
+    logic signed [11:0] outer;
+    logic signed [11:0] limit;
+    logic               below;
+    logic               above;
+    logic [2:0]         inner;
+    logic               negative;
+    logic [11:0]        size_below;
+    logic [11:0]        size_above;
+    logic [4:0]         size_inner;
+
+    assign outer = wide ? 12'sd80 : 12'sd48;
+    assign limit = wide ? 12'sd96 : 12'sd64;
+    assign below = 12'(sample[c]) < -limit;
+    assign above = 12'(sample[c]) >= limit;
+    assign inner = sample[c][7:5] + (wide ? 3'd3 : 3'd2);
+    assign size_below = -12'(sample[c]) - outer;
+    assign size_above = 12'(sample[c]) - outer;
+    assign size_inner = sample[c][4] ? {1'b0, sample[c][3:0]} : 5'd16 - 5'(sample[c][3:0]);
+
+    assign grid[c] = below ? 3'd0 : (above ? (wide ? 3'd5 : 3'd3) : inner);
+    assign negative = below | (!above & !sample[c][4]);
+    assign moved[c] = neighbour(grid[c], negative, wide);
+    assign size[c] = below ? size_below[10:0] : (above ? size_above[10:0] : 11'(size_inner));
+  end
+
+  // candidate points and their codes
+  logic [5:0] candidate [3];
+  logic [3:0] candidate_i [3];
+  logic [3:0] candidate_q [3];
+
+  assign candidate[NEAR] = alphabet_point(grid[0], grid[1], wide);
+  assign candidate[MOVE_I] = alphabet_point(moved[0], grid[1], wide);
+  assign candidate[MOVE_Q] = alphabet_point(grid[0], moved[1], wide);
+
+  for (genvar o = 0; o < 3; o++) begin : g_candidate
+    assign candidate_i[o] = level_code(candidate[o][5:3], wide);
+    assign candidate_q[o] = level_code(candidate[o][2:0], wide);
+  end
+
+  // the component with the larger error moves
+  logic move_i;
+  logic parity;
+
+  assign move_i = size[0] >= size[1];
+  assign parity = grid[0][0] ^ grid[1][0];
 
   // 8PSK
   logic       larger_i;
@@ -110,14 +124,15 @@ module maa_slicer (
 
   // Point and codes per subset. The point is the symbol index for GMSK and
   // 8PSK and the grid column and row for QAM, whose index is formed in the
-  // next stage to keep the slicer path short.
+  // next stage to keep the slicer path short. Subset 0 takes the moved point
+  // when the nearest one has odd parity, subset 1 when it has even parity.
   for (genvar p = 0; p < 2; p++) begin : g_subset
-    logic [2:0] final_i;
-    logic [2:0] final_q;
+    logic       use_moved;
+    logic [1:0] option;
     logic [2:0] phase;
 
-    assign final_i = choice[p][5:3];
-    assign final_q = choice[p][2:0];
+    assign use_moved = parity ^ p[0];
+    assign option = !use_moved ? 2'(NEAR) : (move_i ? 2'(MOVE_I) : 2'(MOVE_Q));
     assign phase = p ? phase_odd : phase_even;
 
     always_comb begin
@@ -140,15 +155,10 @@ module maa_slicer (
             default: begin code_i[4*p +: 4] = 4'b0001; code_q[4*p +: 4] = 4'b1001; end
           endcase
         end
-        2'd2: begin
-          point[6*p +: 6] = choice[p];
-          code_i[4*p +: 4] = level_code(final_i, 1'b0);
-          code_q[4*p +: 4] = level_code(final_q, 1'b0);
-        end
         default: begin
-          point[6*p +: 6] = choice[p];
-          code_i[4*p +: 4] = level_code(final_i, 1'b1);
-          code_q[4*p +: 4] = level_code(final_q, 1'b1);
+          point[6*p +: 6] = candidate[option];
+          code_i[4*p +: 4] = candidate_i[option];
+          code_q[4*p +: 4] = candidate_q[option];
         end
       endcase
     end

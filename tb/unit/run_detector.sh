@@ -15,7 +15,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   "$root/tb/unit/maa_detector_tb.sv" \
   "$root/rtl/maa_detector.sv" "$root/rtl/maa_acs.sv" "$root/rtl/maa_slicer.sv" \
   "$root/rtl/maa_branch_metric.sv" "$root/rtl/maa_feedback_code.sv" "$root/rtl/maa_quarter_sine.sv" \
-  "$root/rtl/maa_sram_1p_256x48.sv" "$root/rtl/maa_mac.sv" \
+  "$root/rtl/maa_sram_1p_256x48.sv" "$root/rtl/maa_mac.sv" "$root/rtl/maa_mac_multiplier.sv" "$root/rtl/maa_mac_adder.sv" \
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   > "$build/verilator_$num_acs.log" 2>&1
 
@@ -35,7 +35,7 @@ iverilog -g2012 -DFUNCTIONAL -s maa_detector_tb -o "$build/icarus.vvp" \
   "$root/tb/unit/maa_detector_tb.sv" \
   "$root/rtl/maa_detector.sv" "$root/rtl/maa_acs.sv" "$root/rtl/maa_slicer.sv" \
   "$root/rtl/maa_branch_metric.sv" "$root/rtl/maa_feedback_code.sv" "$root/rtl/maa_quarter_sine.sv" \
-  "$root/rtl/maa_sram_1p_256x48.sv" "$root/rtl/maa_mac.sv" \
+  "$root/rtl/maa_sram_1p_256x48.sv" "$root/rtl/maa_mac.sv" "$root/rtl/maa_mac_multiplier.sv" "$root/rtl/maa_mac_adder.sv" \
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   > "$build/icarus.log" 2>&1
 for vector in "$build"/vectors/case_*.hex; do
