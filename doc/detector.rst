@@ -508,8 +508,8 @@ flow's clock gating), counting cells without the ABC buffers and the macros.
      - 27,735, of them 3,966 flip-flops
 
 In the flow's synthesis of the whole block, where the detector is one kept
-unit, it comes to 26,153 cells with its two memory wrappers, of them 3,825
-flip-flops.
+unit, it comes to 33,217 cells without its two memory wrappers (233 cells
+each), of them 3,595 flip-flops.
 
 Branch preparation costs about 4,400 cells per lane (codes, feedback table
 select, cancel sums, slicer and branch metrics), so the interleaved halves
