@@ -215,6 +215,41 @@ module maa_frontend (
 
   logic write_last;
 
+  // Tap select of the pair adders, one-hot and registered
+  // The far tap is picked by the step for 128 bits of window, which as a
+  // binary select needed a long buffer tree in front of the pair adders. The
+  // next step is therefore decoded here, in the same order of priority as the
+  // sequence below, and kept one-hot.
+  logic [3:0] step_next;
+  logic [7:0] far_select;
+
+  always_comb begin
+    step_next = step;
+    if (abort) begin
+      step_next = step;
+    end else if (start) begin
+      step_next = '0;
+    end else if (state == RUN && stepping && !last_step) begin
+      if (step == 4'd7 && group == 7'd0) begin
+        step_next = 4'd0;
+      end else if (step == 4'd9 && group == 7'(LAST_GROUP)) begin
+        step_next = 4'd8;
+      end else if (step == 4'd9) begin
+        step_next = 4'd0;
+      end else begin
+        step_next = step + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      far_select <= 8'd1;
+    end else begin
+      far_select <= 8'd1 << step_next[2:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -291,7 +326,12 @@ module maa_frontend (
     logic [31:0] far;
     logic [16:0] pair_sum;
 
-    assign far = window[2*O + 15 - 2*step[2:0]];
+    always_comb begin
+      far = '0;
+      for (int s = 0; s < 8; s++) begin
+        far = far | ({32{far_select[s]}} & window[2*O + 15 - 2*s]);
+      end
+    end
 
     maa_mac_adder #(
       .WIDTH(17)

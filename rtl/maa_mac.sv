@@ -19,8 +19,11 @@ module maa_mac (
     logic signed [15:0] b_in;
     logic        [1:0]  op_operand;
     logic signed [15:0] a_operand;
-    logic signed [15:0] b_operand;
-    logic        [1:0]  op_product;
+    logic        [7:0]  one_operand;
+    logic        [7:0]  two_operand;
+    logic        [7:0]  minus_operand;
+    logic               load_product;
+    logic               write_product;
     logic signed [31:0] product_next;
     logic signed [31:0] product;
     logic signed [39:0] sum;
@@ -55,75 +58,93 @@ module maa_mac (
     end
 
     // operation pipeline
+    // Load and write are decoded into flops of their own, so that no compare
+    // sits in front of the accumulator.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         op_operand <= OP_HOLD;
-        op_product <= OP_HOLD;
+        load_product <= 1'b0;
+        write_product <= 1'b0;
       end else begin
         op_operand <= op_in;
-        op_product <= op_operand;
+        load_product <= (op_operand == OP_LOAD);
+        write_product <= (op_operand != OP_HOLD);
+      end
+    end
+
+    // Booth digits
+    // The b operand is recoded before its register, and a subtraction is
+    // folded into the digit signs there, so the multiplier stage starts at
+    // the partial products.
+    logic [16:0] recoded;
+    logic [7:0]  one_in;
+    logic [7:0]  two_in;
+    logic [7:0]  minus_in;
+
+    assign recoded = {b_in, 1'b0};
+
+    always_comb begin
+      for (int k = 0; k < 8; k++) begin
+        logic [2:0] digit;
+
+        digit = recoded[2*k +: 3];
+        one_in[k] = digit[1] ^ digit[0];
+        two_in[k] = (digit == 3'b100) || (digit == 3'b011);
+
+        // A zero digit with the sign set gives all ones plus a carry, which
+        // is zero again, so a subtraction needs no special case.
+        minus_in[k] = digit[2] ^ (op_in == OP_SUB);
       end
     end
 
     // operands and product
-    // A subtraction negates the product inside the multiplier, so the
-    // accumulate stage is a plain add.
+    // The accumulation is split at bit 16. The low half is added into the
+    // product inside the multiplier's adder tree, a cycle ahead of the high
+    // half, so neither carry chain crosses the whole 40 bits. The product
+    // register keeps its value over a hold, which leaves its low half equal
+    // to the low half of the accumulator.
+    logic [15:0] offset;
+
+    assign offset = (op_operand == OP_LOAD) ? 16'd0 : product[15:0];
+
     maa_mac_multiplier u_multiplier (
       .a      (a_operand),
-      .b      (b_operand),
-      .negate (op_operand == OP_SUB),
+      .one    (one_operand),
+      .two    (two_operand),
+      .minus  (minus_operand),
+      .offset (offset),
       .product(product_next)
     );
 
     always_ff @(posedge clk) begin
       a_operand <= a_in;
-      b_operand <= b_in;
-      product <= product_next;
+      one_operand <= one_in;
+      two_operand <= two_in;
+      minus_operand <= minus_in;
+      if (op_operand != OP_HOLD) begin
+        product <= product_next;
+      end
     end
 
-    // accumulate
-    // The upper 16 bits are added for both carries and selected, so that the
-    // 40-bit add keeps its margin.
-    logic [39:0] base;
-    logic [39:0] addend;
-    logic [24:0] lower;
-    logic [15:0] upper_carry;
-    logic [15:0] upper_plain;
+    // accumulate high half
+    logic [23:0] base;
+    logic [23:0] upper;
 
-    assign base = (op_product == OP_LOAD) ? 40'd0 : acc[40*lane +: 40];
-    assign addend = 40'(product);
+    assign base = load_product ? 24'd0 : acc[40*lane + 16 +: 24];
 
     maa_mac_adder #(
-      .WIDTH(25)
-    ) u_lower (
-      .a       ({1'b0, base[23:0]}),
-      .b       ({1'b0, addend[23:0]}),
+      .WIDTH(24)
+    ) u_upper (
+      .a       (base),
+      .b       ({{8{product[31]}}, product[31:16]}),
       .carry_in(1'b0),
-      .sum     (lower)
+      .sum     (upper)
     );
 
-    maa_mac_adder #(
-      .WIDTH(16)
-    ) u_upper_plain (
-      .a       (base[39:24]),
-      .b       (addend[39:24]),
-      .carry_in(1'b0),
-      .sum     (upper_plain)
-    );
-
-    maa_mac_adder #(
-      .WIDTH(16)
-    ) u_upper_carry (
-      .a       (base[39:24]),
-      .b       (addend[39:24]),
-      .carry_in(1'b1),
-      .sum     (upper_carry)
-    );
-
-    assign sum = {lower[24] ? upper_carry : upper_plain, lower[23:0]};
+    assign sum = {upper, product[15:0]};
 
     always_ff @(posedge clk) begin
-      if (op_product != OP_HOLD) begin
+      if (write_product) begin
         acc[40*lane +: 40] <= sum;
       end
     end

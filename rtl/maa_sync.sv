@@ -390,7 +390,8 @@ module maa_sync (
   logic [5:0]  pushed;
   logic [31:0] history [5];
   logic [34:0] window;
-  logic [34:0] window_added;
+  logic [32:0] change_next;
+  logic [32:0] change;
   logic [34:0] window_next;
   logic [35:0] window_margin;
   logic        compare;
@@ -428,7 +429,7 @@ module maa_sync (
 
       if (capture_energy[2]) begin
         queue_count <= 3'd4;
-        pace <= 1'b0;
+        pace <= 1'b1;
       end else if (queue_count != '0) begin
         pace <= !pace;
         if (push) begin
@@ -441,21 +442,28 @@ module maa_sync (
 
   // Window arithmetic on adders of our own, see maa_mac_adder. The margin is
   // best minus window, negative exactly when the window is larger.
+  // The change of the window (entering lag minus leaving lag) is registered
+  // in the cycle before each push, so the update is a single add. The first
+  // push after a capture waits a cycle for it.
   maa_mac_adder #(
-    .WIDTH(35)
-  ) u_window_add (
-    .a       (window),
-    .b       (35'(queue[0])),
-    .carry_in(1'b0),
-    .sum     (window_added)
+    .WIDTH(33)
+  ) u_window_change (
+    .a       ({1'b0, queue[0]}),
+    .b       ({1'b1, ~history[4]}),
+    .carry_in(1'b1),
+    .sum     (change_next)
   );
+
+  always_ff @(posedge clk) begin
+    change <= change_next;
+  end
 
   maa_mac_adder #(
     .WIDTH(35)
-  ) u_window_sub (
-    .a       (window_added),
-    .b       (~35'(history[4])),
-    .carry_in(1'b1),
+  ) u_window_update (
+    .a       (window),
+    .b       ({{2{change[32]}}, change}),
+    .carry_in(1'b0),
     .sum     (window_next)
   );
 
@@ -508,12 +516,18 @@ module maa_sync (
 
   // Parabola: ratio = min(127, 64 |N| / D) by restoring division. Eight quotient
   // bits cover 64 |N| < 256 D, and a larger quotient comes out as all ones.
+  logic signed [33:0] slope_next;
   logic signed [33:0] slope;
   logic [33:0]        slope_size;
+  logic signed [34:0] curve_next;
   logic signed [34:0] curve;
   logic [41:0]        remainder;
   logic [41:0]        divisor;
+  logic [21:0]        reduced_low;
+  logic [21:0]        reduced_high;
   logic [42:0]        reduced;
+  logic               divide_phase;
+  logic               divide_carry;
   logic [7:0]         ratio;
   logic [3:0]         divide_count;
   logic [6:0]         ratio_final;
@@ -526,7 +540,7 @@ module maa_sync (
     .a       (34'(energy_plus)),
     .b       (~34'(energy_minus)),
     .carry_in(1'b1),
-    .sum     (slope)
+    .sum     (slope_next)
   );
 
   maa_mac_adder #(
@@ -544,8 +558,17 @@ module maa_sync (
     .a       (curve_partial),
     .b       (~35'(energy_minus)),
     .carry_in(1'b1),
-    .sum     (curve)
+    .sum     (curve_next)
   );
+
+  // Slope and curve are registered, so the division starts a cycle after the
+  // search ends and each load has a single adder in front of it.
+  logic divide_start;
+
+  always_ff @(posedge clk) begin
+    slope <= slope_next;
+    curve <= curve_next;
+  end
 
   maa_mac_adder #(
     .WIDTH(34)
@@ -556,38 +579,62 @@ module maa_sync (
     .sum     (slope_size)
   );
 
-  // One subtraction gives both the compare and the new remainder.
+  // One subtraction gives both the compare and the new remainder. Each step
+  // takes two cycles: the carry out of the low 21 bits is registered in the
+  // first, and the high bits complete the compare in the second. Remainder
+  // and divisor hold over both, and the division still ends well inside the
+  // refine pass.
   maa_mac_adder #(
-    .WIDTH(43)
-  ) u_divide (
-    .a       ({1'b0, remainder}),
-    .b       ({1'b1, ~divisor}),
+    .WIDTH(22)
+  ) u_divide_low (
+    .a       ({1'b0, remainder[20:0]}),
+    .b       ({1'b0, ~divisor[20:0]}),
     .carry_in(1'b1),
-    .sum     (reduced)
+    .sum     (reduced_low)
   );
+
+  maa_mac_adder #(
+    .WIDTH(22)
+  ) u_divide_high (
+    .a       ({1'b0, remainder[41:21]}),
+    .b       ({1'b1, ~divisor[41:21]}),
+    .carry_in(divide_carry),
+    .sum     (reduced_high)
+  );
+
+  assign reduced = {reduced_high, reduced_low[20:0]};
 
   // The division runs beside the refine pass, which needs only the lag.
   logic divide_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      divide_start <= 1'b0;
       divide_count <= '0;
+      divide_phase <= 1'b0;
       divide_last <= 1'b0;
     end else begin
-      divide_last <= (divide_count == 4'd1);
-      if (search_end) begin
+      divide_start <= search_end;
+      divide_last <= (divide_count == 4'd1) && divide_phase;
+      if (divide_start) begin
         divide_count <= 4'd8;
+        divide_phase <= 1'b0;
       end else if (divide_count != '0) begin
-        divide_count <= divide_count - 4'd1;
+        divide_phase <= !divide_phase;
+        if (divide_phase) begin
+          divide_count <= divide_count - 4'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (search_end) begin
+    if (divide_start) begin
       remainder <= 42'(slope_size) << 6;
       divisor <= 42'(curve[33:0]) << 7;
       ratio <= '0;
+    end else if (divide_count != '0 && !divide_phase) begin
+      divide_carry <= reduced_low[21];
     end else if (divide_count != '0) begin
       if (!reduced[42]) begin
         remainder <= reduced[41:0];
