@@ -196,16 +196,20 @@ Most of the datapath is its eight multipliers.
 Each is a radix-4 Booth multiplier written out in ``maa_mac_multiplier``,
 so the size does not depend on a synthesis option, and at about 1,050 cells
 it is the bulk of a lane.
-A subtraction flips the Booth digits' signs instead of inverting the product,
-so the accumulate stage is a plain 40-bit add.
+The b operand is recoded into Booth digits before the operand register, and
+a subtraction flips the digits' signs there instead of inverting the product.
+The accumulation is split at bit 16.
+The low 16 bits of the accumulator join the multiplier's adder tree as one
+more row, so the product register holds product plus low half, and the
+accumulate stage a cycle later adds only the upper 24 bits.
+The product register keeps its value over a hold, so its low half always
+equals the low half of the accumulator, and a load puts zero into that row.
 The flow maps every ``+`` to a Kogge-Stone adder, which is larger than a
 Brent-Kung adder and faster than these adders need to be.
 The accumulator and the front end's pre-add and rounding adders are therefore
 instances of ``maa_mac_adder``, a Brent-Kung adder.
 Synthesized alone, the datapath has 13,340 cells with its accumulator on
 Kogge-Stone adders and 11,992 with Brent-Kung adders.
-The accumulator keeps its carry select on top of them, which costs 57 cells
-and gains 0.26 ns.
 The front end has no operand registers of its own (196 flip-flops), because
 the datapath registers its operands anyway, and one rounding serves both of
 its captures.
@@ -217,13 +221,64 @@ capture port delivers one word a cycle, so those words must be held here.
 The datapath lane is about 1,500 cells, against the 1,250 that the plan
 allows, so the datapath stays about a fifth above its plan.
 
-Synthesized alone with the same settings and timed at the slow corner
-without wires or fanout repair, the datapath's longest path is 6.76 ns (a
-product through the 40-bit add).
-In the front end the longest path runs from the step counter through the far
-sample select and a pre-add into the datapath's operand register, about 4 ns
-of logic behind the step counter, whose fanout of about 400 is left to the
-flow's repair.
+In the front end the longest path runs from the far sample select through a
+pre-add into the datapath's operand register.
+The select is a one-hot register of its own (``far_select``), loaded from the
+step counter's next value, because as a binary select the step counter fed
+about 400 mux inputs and its buffer tree alone took 2.9 ns at placement.
+
+Timing at placement
+-------------------
+
+Synthesis recovers area on every path that its own timing model lets pass,
+so a ``maa_mac_adder`` or a multiplier's final add ends up close to a ripple
+adder, and placement adds about 3 to 3.5 ns (fanout buffers, wires, derate
+and the scan flop's setup) to the logic delay of a path in this design.
+A faster adder structure is therefore undone, and each fix below puts a
+register into the carry chain or takes a select off it instead.
+The slacks are setup slacks after global placement of the whole block at the
+slow corner, with 300 ps of uncertainty, before and after these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - change
+     - slack before (ns)
+     - slack after (ns)
+   * - ``maa_mac`` operation to ``acc`` (40-bit accumulate)
+     - the low 16 bits are accumulated in the multiplier stage, the accumulate stage adds 24 bits, load and write are decoded a stage ahead
+     - -0.67
+     - +1.13
+   * - ``maa_mac`` operation and operands to ``product``
+     - Booth digits and the subtraction are recoded before the operand register
+     - -0.29
+     - +0.06
+   * - front end step counter to the datapath's b operand
+     - one-hot far tap select register
+     - -0.48
+     - +0.31
+   * - sync energies to ``remainder`` and ``fine``
+     - slope and curvature registered
+     - -0.92
+     - +1.07 (``remainder[35]``)
+   * - sync ``divisor`` to ``remainder`` and ``ratio``
+     - two cycles a division step
+     - -0.45
+     - above +0.6
+   * - sync ``queue`` to ``window``
+     - window change registered a cycle ahead
+     - -0.20
+     - above +0.6
+
+The datapath gains 64 flip-flops (the Booth digits take 24 bits a lane where
+the b operand took 16), the sync 105 and the front end 8.
+Sync takes one cycle more per burst (286), and the front end and the
+datapath's throughput and latency are unchanged.
+
+The product path is still the datapath's longest, a 32-bit final add behind
+the adder tree that synthesis leaves close to a ripple adder, and its margin
+is below the 0.3 ns that clock tree and routing are expected to take.
 
 Verification
 ------------

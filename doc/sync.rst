@@ -10,7 +10,7 @@ around it.
 Two 16-symbol windows of the training sequence at that lag give the phase,
 gain and frequency through a CORDIC that turns one window after the other.
 The correlations and the few products run on the shared datapath (owner 1),
-and a burst takes 285 cycles.
+and a burst takes 286 cycles.
 ``model/maa_model/sync.py`` is the bit-exact reference.
 
 Why the core
@@ -210,14 +210,14 @@ Schedule
      - cycles
      - work
    * - search
-     - 217
+     - 218
      - 10 passes of 20 cycles, each with 17 reads, 16 correlation steps for four lags (lanes 2p and 2p + 1 for lag 4P + p) and two square steps, then the last pass's window
    * - window
      - (overlaps)
      - the four energies of a pass enter the window every second cycle
    * - refine
      - 29
-     - 22 reads (k = 2 to 23), lanes 0 to 5 for A, B and P, with the eight-bit restoring division beside it
+     - 22 reads (k = 2 to 23), lanes 0 to 5 for A, B and P, with the eight-bit restoring division (two cycles a step) beside it
    * - CORDIC
      - 34
      - A, then B, 16 iterations each, each loaded straight from its lanes
@@ -277,6 +277,33 @@ The CORDIC, with its two 23-bit shifters, is the longest path, about 6.6 ns
 of logic from the iteration counter (fanout 86 before repair) into y.
 The window compare has a cycle of its own and the energy sum P is added in two
 20-bit halves, because with ripple adders both missed the cycle.
+
+Timing at placement
+-------------------
+
+Synthesis recovers area on every adder that its own timing model lets pass,
+so a ``maa_mac_adder`` ends up close to a ripple adder, and placement adds
+about 3 to 3.5 ns to the logic delay of a path in this design.
+Two adders in series on 34 to 43 bits therefore missed the cycle at placement,
+and the fix is a register between them rather than a faster adder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - change
+     - cost
+   * - energies to ``remainder`` and ``divisor`` (slope, then its magnitude, and the curvature in two subtractions)
+     - slope and curvature are registered, and the division starts a cycle after the search
+     - 70 flip-flops, no cycle (the division runs beside the refine pass)
+   * - ``remainder`` and ``divisor`` around the 43-bit subtraction
+     - each division step takes two cycles, with the carry out of the low 21 bits registered in the first
+     - two flip-flops, 8 more cycles, still beside the refine pass
+   * - ``queue`` and ``history`` to ``window`` (add, then subtract)
+     - the change of the window is registered in the cycle before each push, and the first push after a capture waits a cycle for it
+     - 33 flip-flops, one cycle (285 to 286)
+
+The slack of these paths is listed in :doc:`frontend` with the datapath's.
 
 Accuracy
 --------
@@ -455,7 +482,7 @@ pulse or filter is caught there first.
    * - ``custom_m2``, ``custom_m3``
      - random codes that are not cyclic, with imbalances off the standard steps
 
-All 20 cases match the model in 285 cycles in both simulators, and a case
+All 20 cases match the model in 286 cycles in both simulators, and a case
 with one wrong expected value is rejected.
 The trial netlist of an earlier version of sync passed four of the cases in
 Icarus with the kit's cell models, its unreset flip-flops starting unknown.
