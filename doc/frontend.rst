@@ -179,14 +179,14 @@ They are the same measurement as in the block's cells record.
    * - ``maa_mac``
      - 20,025
      - 864
-     - 11,997
-     - 864
+     - 13,441
+     - 928
      - 10,000
    * - ``maa_frontend``
      - 6,691
      - 1,281
-     - 5,917
-     - 1,084
+     - 5,499
+     - 1,092
      - 3,000
 
 The burst buffer wrappers add 299 cells and 159 flip-flops each to the front
@@ -218,8 +218,11 @@ What remains in the front end is mostly the window (704 flip-flops), the
 8:1 far sample select (four 32-bit words) and the eight 17-bit pre-adds.
 The window cannot be narrower than the 22 words that one group reads, and the
 capture port delivers one word a cycle, so those words must be held here.
-The datapath lane is about 1,500 cells, against the 1,250 that the plan
-allows, so the datapath stays about a fifth above its plan.
+The datapath lane is about 1,680 cells, against the 1,250 that the plan
+allows, so the datapath is about a third above its plan.
+The timing stages described below added 1,419 cells to the datapath, mostly
+the sixteen extra bits in each multiplier's adder tree, and took 424 from the
+front end, where the one-hot tap select is smaller than the binary one.
 
 In the front end the longest path runs from the far sample select through a
 pre-add into the datapath's operand register.

@@ -303,6 +303,8 @@ and the fix is a register between them rather than a faster adder.
      - the change of the window is registered in the cycle before each push, and the first push after a capture waits a cycle for it
      - 33 flip-flops, one cycle (285 to 286)
 
+These stages brought sync from 7,316 to 7,431 cells and from 872 to 974
+flip-flops, measured as above.
 The slack of these paths is listed in :doc:`frontend` with the datapath's.
 
 Accuracy
