@@ -62,7 +62,7 @@ listed in ``signoff/pending``.
      - The cell budget missed multipliers, fanout buffers and clock leaves by about 8,000 cells.
      - medium
      - Estimates corrected; ``NUM_ACS`` set from the first synthesis.
-     - first synthesis count per unit (runs ``cells``); the design is far above the corrected plan, see :doc:`specification`
+     - count per unit (run ``cells``), before and after the units were restructured for size; the design is still 2.7 times the required size, see :doc:`specification`
    * - R10
      - A core reset in mid-record misframes every later record.
      - medium
@@ -106,8 +106,8 @@ listed in ``signoff/pending``.
    * - R18
      - The scan step from ``hclk`` to ``core_clk`` flops is hold-critical across two trees.
      - low
-     - Lockup latch at the chain's domain change.
-     - *open*: chains are stitched without the latch yet; ``shift`` hold in ``signoff`` and the scan shift simulation come with the routed design
+     - The ``hclk`` flops lead their chain, with one lockup latch at the change to ``core_clk`` flops, put in by the stitch step.
+     - sign-off's crossing and structure checks on the placed trial netlist; scan shift simulation ``scripts/scan_shift.sh`` through all eight chains on the clock tree database of run ``merged-trial``; *open*: ``shift`` hold in ``signoff`` on the routed design
    * - S1
      - A carrier that stops sending after the strobe hangs the block until a core reset.
      - high

@@ -90,17 +90,21 @@ the planned size at either value.
 The first synthesis with every unit kept (run ``cells`` in ``runs/``, RTL of
 commit 2a41c45) gave about 135,000 cells without the synthesis buffers,
 against about 36,000 planned at 8 ACS.
-Most of the excess is in three units: ``maa_fit`` (49,600 cells, 4,060
-flip-flops), ``maa_detector`` (36,600) and ``maa_sync`` (9,600).
-The fit computes its solve in a 64-bit serial unit and selects lane operands
-in wide multiplexers, where the plan assumed the shared multiplier datapath
-and a few accumulators; the detector prepares every branch of every state in
-parallel.
-The register map holds about 1,700 table bits in flip-flops, which the plan's
-1,900 cells for ``maa_regs`` did not count (7,500 measured).
-The planned size is therefore not corrected to the measured figure yet: the
-fit, detector and sync units are to be restructured towards the plan first,
-and the figure that is left then becomes the planned size.
+The fit, detector, multiplier datapath, sync, front end and register units
+were then restructured for size without a change of function: serial solve
+arithmetic on shared adders, one slicer and branch lane per half-step with both
+trellis halves interleaved, a hand-written Booth multiplier, narrower sums
+proven against the model, and the table read-back by decoded words.
+That brought the block to 95,915 cells with the units kept and 88,045 flat
+(RTL of commit 8bf741c), and the register stages of the following timing round
+to 89,643 flat (RTL of commit a556e99).
+What is left is listed per unit in the run record ``cells``: mainly the fit's
+solve unit and its wide sums, the detector's eight one-cycle ACS units and two
+branch lanes, and the 1,712 table bits that four units read in parallel.
+As the plan rules for a design still above 33,000 cells at 8 ACS, the planned
+size is corrected to the measured 89,643 cells.
+The required size of about 33,000 cells is missed by a factor of 2.7, and that
+miss stays listed among the open items.
 
 Data flow and schedule
 ----------------------

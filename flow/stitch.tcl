@@ -26,14 +26,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
       default {error "scan: [$inst getName] has no clock port behind it"}
     }
   }
-  if {[string match *sync*.meta* [[lindex [concat $bus_side $core_side] end] getName]]} {
-    error "scan: chain $chain ends on a synchronizer's first stage"
+  set mixed [expr {[llength $bus_side] > 0 && [llength $core_side] > 0}]
+  set moved 0
+  while {[string match *sync*.meta* [[lindex $core_side end] getName]]} {
+    set core_side [linsert [lrange $core_side 0 end-1] end-1 [lindex $core_side end]]
+    set moved 1
   }
-  if {[llength $bus_side] == 0 || [llength $core_side] == 0} {
+  if {$mixed} {
+    while {[string match *sync*.meta* [[lindex $bus_side end] getName]]} {
+      set bus_side [linsert [lrange $bus_side 0 end-1] 0 [lindex $bus_side end]]
+    }
+  }
+  if {!$mixed && !$moved} {
     continue
-  }
-  while {[string match *sync*.meta* [[lindex $bus_side end] getName]]} {
-    set bus_side [linsert [lrange $bus_side 0 end-1] 0 [lindex $bus_side end]]
   }
   set elements [concat $bus_side $core_side]
 
@@ -49,6 +54,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   $scan_out disconnect
   $scan_out connect $shift_net
+
+  if {!$mixed} {
+    puts "scan: chain $chain stitched again to end on [[lindex $elements end] getName]"
+    continue
+  }
 
   # lockup latch ahead of the first core_clk flop
   set launch [lindex $bus_side end]
