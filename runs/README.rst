@@ -89,6 +89,46 @@ marks a figure that the stage reached does not give yet.
      - not run
      - 2.089
      - 147,527
+   * - ``synthesis-options``
+     - c8a2817
+     - global placement (ripple adders)
+     - -5.89
+     - -909.5
+     - not run
+     - not run
+     - not run
+     - not run
+     - 107,514 with units kept (Booth, ripple)
+   * - ``merged-trial``
+     - 8c10d57
+     - detailed routing
+     - -0.22 after the repair at global routing
+     - not run
+     - 619 hold buffers after the tree
+     - none at global routing
+     - router markers 43,905 after the first pass, 0 after the tenth and again after antenna repair
+     - not run
+     - 98,033 synthesized
+   * - ``size-restructure``
+     - 8bf741c
+     - clock tree
+     - -1.78 at placement, -0.91 after the tree
+     - -188.6 at placement
+     - 1,102 hold buffers after the tree
+     - not run
+     - not run
+     - 1.711 at placement
+     - 107,922
+   * - ``timing-round``
+     - a556e99
+     - global placement
+     - -0.33
+     - -15.0
+     - not run
+     - not run
+     - not run
+     - 1.720
+     - 107,475
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 

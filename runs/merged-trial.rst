@@ -31,8 +31,8 @@ Its purpose was to find what the later stages need before the RTL freezes.
      - 61 min 8 s (pin access 21 min, routing 11 min)
      - no overflow on any layer, 33.5% of the derated resources in use; setup -1.32 ns before the repair and -0.22 ns after it (9 endpoints, the fit's divider); antenna violations 21, then 0 after repair
    * - detailed routing
-     - still running when this record was written
-     - 43,905 violations after the first pass and 9,790 after the second
+     - about 2 h at 8 threads, still in a third antenna round when this record was written
+     - router markers 43,905, 9,790, 8,912, 370, 76, 32, 23, 22, 22 and 0 over ten passes; then 42 antenna violations, repaired, and a second routing from 925 markers to 0 in four passes
 
 Clock tree
 ----------
@@ -86,4 +86,4 @@ globally placed design had shown (runs ``test-control-trees`` and
 ``fit-timing-placement``) does not occur once the placement is legal, and the
 power grid was left as it is.
 
-Not run: the finishing stage, GDS and sign-off on this trial.
+Not run: the finishing stage, GDS and sign-off on this trial, which was stopped with the session.

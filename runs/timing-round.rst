@@ -1,0 +1,71 @@
+Timing round at placement
+=========================
+
+RTL of commit a556e99, the frozen RTL: the restructured units of
+``size-restructure`` with register stages at the causes of its placement
+failures.
+``make place`` at 8 threads (13 min 32 s for the global placement with the
+scan stitching) and ``make timing``.
+
+The changes, unit by unit:
+
+- fit: the CORDIC low halves pre-shifted in the high cycle, so the low-half
+  adds start from registers; the adder operand selects of the solve unit
+  registered from the next program step instead of decoded in front of about
+  130 loads; the reference word's two lanes and rounding added in one
+  carry-save layer with a single carry; a copy of the slot phase for the
+  running-sum adders;
+- multiplier datapath: the low 16 bits of the accumulator added inside the
+  multiplier's tree a stage earlier, Booth digits of the second operand formed
+  ahead of their register;
+- sync: slope and curvature registered before the division, two cycles a
+  division step with the low carry registered, the window change registered a
+  cycle ahead;
+- front end: a one-hot select of the far tap;
+- detector: the slicer's candidates formed beside the error compare, and the
+  tap offset registered at the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``size-restructure`` (8bf741c)
+     - this run (a556e99)
+   * - cells after synthesis, without ABC buffers
+     - 88,045
+     - 89,643
+   * - die (53% starting utilization, 2:1)
+     - 3,563.72 x 1,791.86 um
+     - 3,577.98 x 1,798.99 um (6,436,750 um2)
+   * - standard cells at global placement
+     - 107,922, 1.711 mm2
+     - 107,475, 1.720 mm2
+   * - worst setup slack, TNS, failing endpoints
+     - -1.78 ns, -188.6 ns, 325
+     - -0.33 ns, -15.0 ns, 104
+   * - longest burst, least deadline slack (bench ``workload``)
+     - 7,206 and 291 cycles
+     - 7,207 and 290 cycles
+
+.. code-block:: text
+
+   u_fit              worst   -0.334  endpoints    104  u_fit.regen_word[4]$_DFFE_PP_/D <- u_fit.regen_gmsk$_DFFE_PN0P_/Q
+   2       -0.308  u_fit      u_fit      u_fit.u_solve.quotient_less[28]$_SDFFE_PP1P_/D <- u_fit.u_solve.rooting$_DFFE_PP_/Q
+   10      -0.246  u_fit      u_fit      u_fit.u_solve.remainder[6]$_SDFFE_PP0P_/D <- u_fit.u_solve.rooting$_DFFE_PP_/Q
+   wns max -0.33
+   tns max -15.00
+
+The target for placement, -0.48 ns, is met, and every failing endpoint is in
+the fit.
+The multiplier datapath grew by 12% (12,022 to 13,441 cells with the units
+kept), mostly for the 16 extra bits in each lane's adder tree.
+
+On the first attempt the stitch hook stopped the flow, because chain 0 would
+have ended on a synchronizer's first stage; the hook now stitches such a chain
+again to end on the second stage (chain 7 here).
+
+A lower ABC delay target (``ABC_CLOCK_PERIOD_IN_PS`` of 6,000 on make's
+command line) gave the same netlist, cell for cell, so it did not reach the
+synthesis script; it was not pursued.
+
+Not run: the clock tree, routing and sign-off on this RTL.
