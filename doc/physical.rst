@@ -486,7 +486,7 @@ before the new value of the flop ahead of it arrives, and it passes that value
 on at the falling edge.
 A chain has the same length in cycles with its latches as without them.
 
-On the current flow's clock tree database (``4_cts.odb``) all 14,140 scan
+On the clock tree database of the run ``merged-trial`` (``4_cts.odb``) all 14,140 scan
 flops are on the chains, and the shift of 2,024 cycles passes on every chain.
 The trace and build take under a minute and the shift 6 to 10 minutes,
 depending on the load of the machine.

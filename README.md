@@ -20,7 +20,7 @@ The figures below come from the frozen RTL (commit a556e99, unchanged in every l
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better (-0.48 ns at global placement for this milestone) | -0.33 ns at global placement, TNS -15.0 ns, all 104 failing endpoints in the fit; not yet timed after the tree on this RTL (the trial: -0.22 ns after the repair at global routing) | `timing-round`, `merged-trial` |
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better (-0.48 ns or better at global placement before the tree) | -0.33 ns at global placement, TNS -15.0 ns, all 104 failing endpoints in the fit; not yet timed after the tree on this RTL (the trial: -0.22 ns after the repair at global routing) | `timing-round`, `merged-trial` |
 | hold, slow and fast, 40 ps | closed | repaired by the flow after the tree (1,102 hold buffers, 1.1% of the area, on 8bf741c); not yet judged by sign-off | `size-restructure` |
 | maximum transition | 1.2 ns | `scan_en` 0.99 ns, resets 0.48 ns at placement; not yet judged by sign-off | `timing-round` |
 | port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | `signoff --early`: sdc, constrained, exceptions pass | CI |
