@@ -121,10 +121,10 @@ marks a figure that the stage reached does not give yet.
      - 107,922
    * - ``timing-round``
      - a556e99
-     - global placement
-     - -0.33
-     - -15.0
-     - not run
+     - clock tree
+     - -0.33 at placement, +0.002 after the tree and its repair
+     - -15.0 at placement
+     - 2,288 hold buffers after the tree
      - not run
      - not run
      - 1.720

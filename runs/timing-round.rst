@@ -68,4 +68,25 @@ A lower ABC delay target (``ABC_CLOCK_PERIOD_IN_PS`` of 6,000 on make's
 command line) gave the same netlist, cell for cell, so it did not reach the
 synthesis script; it was not pursued.
 
-Not run: the clock tree, routing and sign-off on this RTL.
+Clock tree
+----------
+
+``make cts`` then continued from this placement (9 min 20 s at 8 threads for
+the resize, detailed placement, tree and repair):
+
+.. code-block:: text
+
+   [INFO CTS-0037] Total number of delay buffers: 371
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.739 |      -73.2 |      -62.6 |    222 | u_fit.u_solve.quotient_less\[28\]$_SDFFE_PP1P_/D
+       final |       0 |      33 |       58 |      0 |    10 |    +0.0% |    0.002 |      -69.2 |        0.0 |      0 | u_detector.branch\[3\]\[70\]$_DFFE_PP_/D
+   [INFO RSZ-0046] Found 1981 endpoints with hold violations.
+       final |       0 |    2288 |            0 |    +1.0% |   0.050 |   0.000 | u_sync.queue[0][1]$_DFFE_PP_/SCD
+   [INFO RSZ-0032] Inserted 2288 hold buffers.
+
+After the tree the worst setup slack was -0.74 ns (222 endpoints), and the
+repair closed it to +0.002 ns with 58 buffers and 33 resized cells.
+The hold repair took 2,288 buffers (1.0% of the area); most of them sit on the
+scan inputs and the macro data inputs, where the tree's spread between gated
+and free branches and the late macro clocks fall.
+
+Not run: routing, GDS and sign-off on this RTL.

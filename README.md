@@ -15,13 +15,13 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 ![Placed maa](runs/placement.png)
 
-**Status: RTL frozen at commit a556e99 and placed; a trial on an earlier merge was routed; not signed off.**
+**Status: RTL frozen at commit a556e99, placed and clock tree built; a trial on an earlier merge was routed; not signed off.**
 The figures below come from the frozen RTL (commit a556e99, unchanged in every later commit) and from the runs named in the table (records in `runs/`); the routed figures come from the trial `merged-trial` on an earlier merge of the units (commit 8c10d57).
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better (-0.48 ns or better at global placement before the tree) | -0.33 ns at global placement, TNS -15.0 ns, all 104 failing endpoints in the fit; not yet timed after the tree on this RTL (the trial: -0.22 ns after the repair at global routing) | `timing-round`, `merged-trial` |
-| hold, slow and fast, 40 ps | closed | repaired by the flow after the tree (1,102 hold buffers, 1.1% of the area, on 8bf741c); not yet judged by sign-off | `size-restructure` |
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better (-0.48 ns or better at global placement before the tree) | -0.33 ns at global placement, TNS -15.0 ns, all 104 failing endpoints in the fit; +0.002 ns after the clock tree and its repair; not yet timed after routing (the trial on an earlier merge: -0.22 ns after the repair at global routing) | `timing-round`, `merged-trial` |
+| hold, slow and fast, 40 ps | closed | repaired by the flow after the tree (2,288 hold buffers, 1.0% of the area); not yet judged by sign-off | `timing-round` |
 | maximum transition | 1.2 ns | `scan_en` 0.99 ns, resets 0.48 ns at placement; not yet judged by sign-off | `timing-round` |
 | port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | `signoff --early`: sdc, constrained, exceptions pass | CI |
 | clock tree | registers at ports near the mean arrival | `core_clk` port registers 3.71 to 3.92 ns against a mean of 3.95 ns over all registers; `hclk` 1.18 to 1.38 ns | `size-restructure` |
@@ -53,14 +53,13 @@ Closed in this commit:
 - constraints for `func` and `shift`, and the flow through global placement on the planned floorplan, with the power grid, pins, scan, shared tie cells, one lockup latch at the chain's clock change, and CI (`make test`);
 - the clock tree, global routing and detailed routing with antenna repair, tried on an earlier merge of the RTL; the fill without decap and the GDS are set up but not yet run; `make signoff` runs the flow to GDS, the whole sign-off and the project's own scripts, and has not been run yet.
 
-Open, each listed with its figure in `signoff/pending`:
+Open (the first four are listed with their figures in `signoff/pending`):
 
-- setup: -0.33 ns at placement in the fit, still to be closed after the tree and routing on the frozen RTL;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
 - 16QAM and 32QAM detection fails on future-symbol ISI (design review S2), and the residual frequency case (S4) is measured but not fixed; the metric form needs a decision, since the requirements ask for the matched-filter metric;
 - the GMSK floor is 0.052 degrees against 0.05;
 - a carrier whose samples come late can get its record after the deadline;
-- the frozen RTL has not yet been through the clock tree, routing, GDS and `make signoff`; revision B is still to come.
+- the frozen RTL has not yet been routed, filled and written to GDS, and `make signoff` has not been run; revision B is still to come.
 
 ## Tools
 
