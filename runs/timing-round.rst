@@ -89,4 +89,15 @@ The hold repair took 2,288 buffers (1.0% of the area); most of them sit on the
 scan inputs and the macro data inputs, where the tree's spread between gated
 and free branches and the late macro clocks fall.
 
+``make port-clocks`` on ``4_cts.odb``:
+
+.. code-block:: text
+
+   4_cts.odb: core utilization 58.6% (standard cells 1.962 mm2, macros 1.745 mm2, core 6.321 mm2)
+   clock      sinks                count      min     mean      max     skew
+   core_clk   port registers          74    4.087    4.196    4.429    0.342
+   core_clk   all registers        13864    3.820    4.300    4.801    0.981
+   core_clk   macro pins              15    4.181    4.361    4.498    0.317
+   hclk       port registers          81    0.786    0.848    0.896    0.110
+
 Not run: routing, GDS and sign-off on this RTL.

@@ -24,7 +24,7 @@ The figures below come from the frozen RTL (commit a556e99, unchanged in every l
 | hold, slow and fast, 40 ps | closed | repaired by the flow after the tree (2,288 hold buffers, 1.0% of the area); not yet judged by sign-off | `timing-round` |
 | maximum transition | 1.2 ns | `scan_en` 0.99 ns, resets 0.48 ns at placement; not yet judged by sign-off | `timing-round` |
 | port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | `signoff --early`: sdc, constrained, exceptions pass | CI |
-| clock tree | registers at ports near the mean arrival | `core_clk` port registers 3.71 to 3.92 ns against a mean of 3.95 ns over all registers; `hclk` 1.18 to 1.38 ns | `size-restructure` |
+| clock tree | registers at ports near the mean arrival | `core_clk` port registers 4.09 to 4.43 ns against a mean of 4.30 ns over all registers (placement parasitics, `make port-clocks`); `hclk` 0.79 to 0.90 ns | `timing-round` |
 | routing | no overflow, no DRC | trial: no overflow at global routing, 0 router markers after detailed routing and antenna repair | `merged-trial` |
 | static IR drop | 3% per rail | not run | |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 290 cycles (nominal sample rate; late samples can pass the deadline, see `signoff/pending`) | bench `workload` |
