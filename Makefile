@@ -19,7 +19,7 @@ OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platf
 
 .PHONY: synth floorplan place cts route final gds cells flow-ci flow-checks timing check-floorplan \
         check-floorplan-bad check-constraints-bad picture layout-picture congestion clean-flow test signoff \
-        scan-shift port-clocks
+        scan-shift port-clocks antenna-strict check-antenna-bad
 
 synth:
 	$(ORFS) synth
@@ -101,12 +101,21 @@ scan-shift:
 port-clocks:
 	MAA_DB=$(CHECK_DB) $(OPENROAD) $(ROOT)/scripts/port_clocks.tcl
 
+# the GDS against a stricter copy of the kit's antenna deck, which judges the wires at the memories' pins
+antenna-strict:
+	bash scripts/antenna_strict.sh $(RESULTS)/6_final.gds maa $(REPORTS)/antenna_strict
+
+# the antenna count must refuse a report with one violation in it
+check-antenna-bad:
+	! python3 scripts/antenna_count.py tests/cases/antenna/violation.lyrdb > $(WORK)/antenna_bad.log
+	grep -q "Ant.b_Metal2 *1$$" $(WORK)/antenna_bad.log
+
 # small picture of the routed design for the records
 layout-picture:
 	MAA_GDS=$(RESULTS)/6_final.gds MAA_PICTURE=$(ROOT)/runs/layout.png klayout -zz -r $(ROOT)/flow/layout_picture.py
 
 flow-ci: place
-	$(MAKE) flow-checks check-constraints-bad check-floorplan check-floorplan-bad timing
+	$(MAKE) flow-checks check-constraints-bad check-floorplan check-floorplan-bad check-antenna-bad timing
 
 # project test: function checks, placement with its checks, then the early sign-off of the placed design
 # A partial sign-off run counts as passed only when its verdict is PARTIAL and no check printed FAIL.
@@ -142,6 +151,8 @@ signoff: final
 	bash tb/reset/run.sh 2>&1 | tee $(CHECKS)/reset.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	MAA_DB=$(RESULTS)/6_final.odb $(OPENROAD) $(ROOT)/scripts/port_clocks.tcl 2>&1 | tee $(CHECKS)/port_clocks.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) --no-print-directory antenna-strict 2>&1 | tee $(CHECKS)/antenna_strict.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	tail -n 1 $(CHECKS)/maa.log; \
 	exit $$status

@@ -72,6 +72,8 @@ export POST_CTS_TCL = $(MAA_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
+# Antenna diodes at the memories' pins, which check_antennas cannot judge (flow/macro_antenna.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(MAA_ROOT)/flow/macro_antenna.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -19,7 +19,7 @@ stage_inputs=(
    flow/supply_check.tcl flow/make_tracks.tcl flow/fastroute.tcl"
   "flow/stitch.tcl flow/scan_lib.tcl"
   "flow/post_cts.tcl"
-  ""
+  "flow/macro_antenna.tcl"
   ""
 )
 stage_marks=(1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.gds)

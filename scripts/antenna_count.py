@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Counts the violations in a KLayout antenna report and fails on any, or on a report it cannot read.
+
+usage: antenna_count.py REPORT.lyrdb
+"""
+import collections
+import sys
+import xml.etree.ElementTree as ET
+
+
+def main(path):
+    try:
+        root = ET.parse(path).getroot()
+    except (OSError, ET.ParseError) as err:
+        print(f"antenna: FAIL cannot read {path}: {err}")
+        return 1
+    if root.tag != "report-database":
+        print(f"antenna: FAIL {path} is not a KLayout report database")
+        return 1
+    top = root.find("categories")
+    categories = [] if top is None else [c.findtext("name") for c in top.findall("category")]
+    if not categories:
+        print(f"antenna: FAIL {path} has no rule categories, so the deck did not run")
+        return 1
+    items = root.find("items")
+    if items is None:
+        print(f"antenna: FAIL {path} has no items section")
+        return 1
+    counts = collections.Counter()
+    for item in items.findall("item"):
+        name = item.findtext("category")
+        if name is None:
+            print(f"antenna: FAIL an item in {path} has no category")
+            return 1
+        counts[name.strip("'")] += 1
+    for name, count in sorted(counts.items()):
+        print(f"antenna: {name:<12} {count}")
+    total = sum(counts.values())
+    print(f"antenna: {len(categories)} rules, {total} violations")
+    if total:
+        print("antenna: FAIL")
+        return 1
+    print("antenna: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 2:
+        print(__doc__.strip())
+        sys.exit(2)
+    sys.exit(main(sys.argv[1]))
