@@ -142,9 +142,12 @@ clean-flow:
 # full sign-off of the routed block: every check in both modes, then the project's own scripts
 # Each part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/maa
+# SIGNOFF_ARGS=--record renews runs/signoff.csv with this run's figures
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 signoff: final
 	@mkdir -p $(CHECKS); status=0; \
-	signoff run signoff/maa.toml --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/maa.log; \
+	signoff run signoff/maa.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/maa.log; \
 	grep -q "^SIGNOFF PASS" $(CHECKS)/maa.log || status=1; \
 	bash scripts/scan_shift.sh $(RESULTS)/6_final.odb 2>&1 | tee $(CHECKS)/scan_shift.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \

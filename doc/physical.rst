@@ -374,6 +374,25 @@ The flow's own global route, after detailed placement and the clock tree, had
 no overflow on any layer in the run ``merged-trial`` (33.5% of the derated
 resources in use, 53% on Metal2), with the grid unchanged.
 
+The memories' abstracts carry no antenna values, so ``check_antennas`` cannot
+judge a wire that ends on a memory input (the gate inside is unknown to it),
+nor one that a memory output drives into a cell (the memory's driver joins the
+net only through upper metal).
+Before global routing, ``flow/macro_antenna.tcl`` puts an ``sg13g2_antennanp``
+beside every memory input pin and beside every cell input that a memory
+output drives, and the placer legalizes them.
+On the frozen netlist that is 3,308 diodes: 2,860 at memory inputs (the BIST
+and test pins included) and 448 at cells driven by memories.
+The flow's own antenna repair then runs at global and at detailed routing for
+every other net.
+Sign-off's ``antenna`` check reads ``check_antennas`` too, so it does not see
+the memories' wires either.
+``make antenna-strict`` runs the kit's antenna deck on the GDS in a stricter
+copy, made at run time, that takes only a diode as protection, and fails on
+any violation; ``make signoff`` runs it after sign-off.
+``make check-antenna-bad`` (in ``flow-ci``) shows its count failing on a
+report with one violation (``tests/cases/antenna/violation.lyrdb``).
+
 Checks
 ------
 
