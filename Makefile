@@ -19,7 +19,7 @@ OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platf
 
 .PHONY: synth floorplan place cts route final gds cells flow-ci flow-checks timing check-floorplan \
         check-floorplan-bad check-constraints-bad picture layout-picture congestion clean-flow test signoff \
-        scan-shift port-clocks antenna-strict check-antenna-bad
+        scan-shift port-clocks antenna-strict check-antenna-bad eco
 
 synth:
 	$(ORFS) synth
@@ -48,6 +48,19 @@ final:
 	$(STAMPS) record $(ROOT) $(WORK) $(VARIANT)
 
 gds: final
+
+# Timing ECO on the routed database of ECO_FROM with sign-off's parasitics (ECO_SPEF, a folder with CORNER.spef), into
+# the variant ECO_VARIANT, then its final report and GDS
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+ECO_SPEF ?= $(ROOT)/build/signoff/maa/parasitics
+ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
+           FLOW_VARIANT=$(ECO_VARIANT)
+eco:
+	$(ECO_MAKE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco MAA_ECO_FROM=$(ECO_FROM) \
+	  MAA_ECO_SPEF=$(ECO_SPEF)
+	cp $(WORK)/results/ihp-sg13g2/maa/$(ECO_VARIANT)/6_1_fill.sdc $(WORK)/results/ihp-sg13g2/maa/$(ECO_VARIANT)/6_final.sdc
+	$(ECO_MAKE) do-6_report do-gds
 
 # cell count per unit, from a synthesis that keeps the units
 cells:
@@ -139,23 +152,27 @@ test:
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/ihp-sg13g2/maa/$(VARIANT)
 
-# full sign-off of the routed block: every check in both modes, then the project's own scripts
-# Each part runs even when an earlier one fails, and the target fails if any did.
+# full sign-off of the routed block: every check in both modes, with the project's own scripts beside it
+# Each part runs even when another fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/maa
 # SIGNOFF_ARGS=--record renews runs/signoff.csv with this run's figures
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 signoff: final
 	@mkdir -p $(CHECKS); status=0; \
+	own() { name=$$1; shift; "$$@" > $(CHECKS)/$$name.log 2>&1; echo $$? > $(CHECKS)/$$name.rc; }; \
+	rm -f $(CHECKS)/{scan_shift,reset,port_clocks,antenna_strict}.rc; \
+	own scan_shift bash scripts/scan_shift.sh $(RESULTS)/6_final.odb & \
+	own reset bash tb/reset/run.sh & \
+	own port_clocks env MAA_DB=$(RESULTS)/6_final.odb $(OPENROAD) $(ROOT)/scripts/port_clocks.tcl & \
+	own antenna_strict $(MAKE) --no-print-directory antenna-strict & \
 	signoff run signoff/maa.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/maa.log; \
 	grep -q "^SIGNOFF PASS" $(CHECKS)/maa.log || status=1; \
-	bash scripts/scan_shift.sh $(RESULTS)/6_final.odb 2>&1 | tee $(CHECKS)/scan_shift.log; \
-	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	bash tb/reset/run.sh 2>&1 | tee $(CHECKS)/reset.log; \
-	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	MAA_DB=$(RESULTS)/6_final.odb $(OPENROAD) $(ROOT)/scripts/port_clocks.tcl 2>&1 | tee $(CHECKS)/port_clocks.log; \
-	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) --no-print-directory antenna-strict 2>&1 | tee $(CHECKS)/antenna_strict.log; \
-	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	wait; \
+	for name in scan_shift reset port_clocks antenna_strict; do \
+	  rc=$$(cat $(CHECKS)/$$name.rc 2>/dev/null || echo missing); \
+	  echo "$$name: exit $$rc, log $(CHECKS)/$$name.log: $$(tail -n 1 $(CHECKS)/$$name.log)"; \
+	  test "$$rc" = 0 || status=1; \
+	done; \
 	tail -n 1 $(CHECKS)/maa.log; \
 	exit $$status
