@@ -49,7 +49,7 @@ final:
 
 gds: final
 
-# Timing ECO on the routed database of ECO_FROM with sign-off's parasitics (ECO_SPEF, a folder with CORNER.spef), into
+# Timing ECO on the routed database of ECO_FROM with sign-off's parasitics (ECO_SPEF, a sign-off run's folder), into
 # the variant ECO_VARIANT, then its final report and GDS
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
@@ -122,6 +122,7 @@ antenna-strict:
 check-antenna-bad:
 	! python3 scripts/antenna_count.py tests/cases/antenna/violation.lyrdb > $(WORK)/antenna_bad.log
 	grep -q "Ant.b_Metal2 *1$$" $(WORK)/antenna_bad.log
+	grep -q "Ant.b_Metal2 *at 100,100, no ratio given" $(WORK)/antenna_bad.log
 
 # small picture of the routed design for the records
 layout-picture:

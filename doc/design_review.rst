@@ -57,7 +57,7 @@ listed in ``signoff/pending``.
      - Macro supply straps parallel to Metal5 stripes are never crossed; a strip stripe may miss a macro's supply band.
      - high
      - TopMetal1 macro grid over the turned macros; Metal5 offsets per strip.
-     - flow supply check in CI; ``signoff`` grid and ir on the routed design
+     - flow supply check in CI; ``signoff`` grid (7 of 7 items) and ir (2 of 2) pass on the routed design of run ``first-pass``
    * - R9
      - The cell budget missed multipliers, fanout buffers and clock leaves by about 8,000 cells.
      - medium
@@ -107,7 +107,7 @@ listed in ``signoff/pending``.
      - The scan step from ``hclk`` to ``core_clk`` flops is hold-critical across two trees.
      - low
      - The ``hclk`` flops lead their chain, with one lockup latch at the change to ``core_clk`` flops, put in by the stitch step.
-     - sign-off's crossing and structure checks on the placed trial netlist; scan shift simulation ``scripts/scan_shift.sh`` through all eight chains on the clock tree database of run ``merged-trial``; *open*: ``shift`` hold in ``signoff`` on the routed design
+     - sign-off's crossing and structure checks on the routed design and scan shift simulation ``scripts/scan_shift.sh`` through all eight chains of the final database (run ``first-pass``); *open*: ``shift`` hold in ``signoff`` on the routed design of run ``first-pass`` misses by up to 2.94 ns on functional paths from the ``hclk`` registers into the core's synchronizers, and by 2.38 ns at the bus outputs, because the ``hclk`` tree is about 3.1 ns shorter than the ``core_clk`` tree (``signoff/pending``)
    * - S1
      - A carrier that stops sending after the strobe hangs the block until a core reset.
      - high

@@ -661,3 +661,38 @@ On ``4_cts.odb``, a copy of ``func.sdc`` that ends with
 ``FAIL core_clk is an ideal clock``, and a copy that holds every bus port except
 ``hclk`` at 0 by case analysis stops it with
 ``FAIL hclk has no registers at the ports``.
+
+Timing ECO
+----------
+
+``make eco`` repairs the routed database of a variant (``ECO_FROM``, default
+``base``) with the parasitics that a sign-off run extracted (``ECO_SPEF``, by
+default the parasitics folder of ``build/signoff/maa``), and writes the
+variant ``eco``, whose final report and GDS the flow's own steps then make.
+``flow/eco.tcl`` runs inside the flow's environment:
+
+1. It reads the routed database, the flow's SDC with the tree flagged as
+   built, and sign-off's parasitics for the slow, fast and typical corners,
+   and reports the worst setup and hold slack and the TNS before any change.
+2. It removes the fill and starts an incremental global route.
+3. Clock buffers that drive more than eight loads get their loads split,
+   eight at a time in order along x, behind buffers of the same kind.
+4. Registers whose clock comes from an upper net of the tree, 200 um or more
+   from its buffer, move to the nearest leaf buffer of the same tree that
+   drives fewer than eight loads.
+5. A chain of the ``core_clk`` tree's own delay buffer goes between the
+   ``hclk`` port and its tree, as many as bring the ``hclk`` registers' mean
+   arrival up to the ``core_clk`` registers' mean at the slow corner.
+   In functional mode the crossings between the two clocks are bounded
+   without clock latency and the bus budgets count from the ``hclk``
+   registers' mean arrival, so neither changes; in shift mode the one scan
+   clock then reaches both register sets at about the same time.
+6. The flow's own repair of slew, capacitance and fanout, then of setup and
+   of hold, with the flow's margins (``SETUP_SLACK_MARGIN`` may add one).
+7. Only new and resized cells move in legalization; every net on a new,
+   resized or moved cell loses its wires and is routed again, with antenna
+   repair rounds as in the flow; the fill goes back.
+
+The script fails on missing parasitics, on a clock tree it cannot read, on
+antenna violations left after the flow's number of rounds and on unrouted
+nets.

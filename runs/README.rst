@@ -129,6 +129,16 @@ marks a figure that the stage reached does not give yet.
      - not run
      - 1.720
      - 107,475
+   * - ``first-pass``
+     - a556e99
+     - GDS and ``make signoff``
+     - -1.300 after routing, extracted (sign-off); -0.067 at global routing
+     - -127.4 after routing
+     - ``func`` -0.075 at the fast corner, ``shift`` -2.94; hold buffers 2,288 after the tree and 158 at global routing
+     - none at global routing
+     - router markers 0; sign-off DRC maximal rule set 0, extra rules running at this commit
+     - 1.995
+     - 89,643 synthesized
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 

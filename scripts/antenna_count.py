@@ -32,9 +32,22 @@ def main(path):
         if name is None:
             print(f"antenna: FAIL an item in {path} has no category")
             return 1
-        counts[name.strip("'")] += 1
+        name = name.strip("'")
+        counts[name] += 1
+        # the place and the largest cumulative ratio that the deck attached to the marker
+        place, ratio = "", None
+        values = item.find("values")
+        for value in [] if values is None else values.findall("value"):
+            text = value.text or ""
+            if text.startswith("polygon: ("):
+                place = text[len("polygon: ("):].split(";")[0]
+            elif text.startswith("[#sum_") and "float:" in text:
+                figure = float(text.split("float:")[1])
+                ratio = figure if ratio is None else max(ratio, figure)
+        shown = "no ratio given" if ratio is None else f"ratio {ratio:.2f}"
+        print(f"antenna: {name:<16} at {place or 'an unknown place'}, {shown}")
     for name, count in sorted(counts.items()):
-        print(f"antenna: {name:<12} {count}")
+        print(f"antenna: {name:<16} {count}")
     total = sum(counts.values())
     print(f"antenna: {len(categories)} rules, {total} violations")
     if total:

@@ -13,28 +13,32 @@ offset and a per-symbol error trace, leaves on the east edge within
 The block is one flat level, `maa`, in IHP SG13G2 at 104 MHz, with ten SRAM
 macros and an AHB-Lite register interface at 50 MHz.
 
-![Placed maa](runs/placement.png)
+![Routed maa](runs/layout.png)
 
-**Status: RTL frozen at commit a556e99, placed and clock tree built; a trial on an earlier merge was routed; not signed off.**
-The figures below come from the frozen RTL (commit a556e99, unchanged in every later commit) and from the runs named in the table (records in `runs/`); the routed figures come from the trial `merged-trial` on an earlier merge of the units (commit 8c10d57).
+**Status: RTL frozen at commit a556e99; routed, filled and written to GDS; `make signoff` run in both modes, its DRC still running at this commit; not signed off.**
+The figures below come from the frozen RTL (commit a556e99, unchanged in every later commit) and from the runs named in the table (records in `runs/`).
+The routed figures come from run `first-pass`: the flow of commit 97f8049 to GDS and `make signoff` on it, recorded in `runs/first-pass.rst` and `runs/signoff.csv`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better (-0.48 ns or better at global placement before the tree) | -0.33 ns at global placement, TNS -15.0 ns, all 104 failing endpoints in the fit; +0.002 ns after the clock tree and its repair; not yet timed after routing (the trial on an earlier merge: -0.22 ns after the repair at global routing) | `timing-round`, `merged-trial` |
-| hold, slow and fast, 40 ps | closed | repaired by the flow after the tree (2,288 hold buffers, 1.0% of the area); not yet judged by sign-off | `timing-round` |
-| maximum transition | 1.2 ns | `scan_en` 0.99 ns, resets 0.48 ns at placement; not yet judged by sign-off | `timing-round` |
-| port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | `signoff --early`: sdc, constrained, exceptions pass | CI |
-| clock tree | registers at ports near the mean arrival | `core_clk` port registers 4.09 to 4.43 ns against a mean of 4.30 ns over all registers (placement parasitics, `make port-clocks`); `hclk` 0.79 to 0.90 ns | `timing-round` |
-| routing | no overflow, no DRC | trial: no overflow at global routing, 0 router markers after detailed routing and antenna repair | `merged-trial` |
-| static IR drop | 3% per rail | not run | |
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | -1.300 ns, TNS -127.4 ns, 261 endpoints (sign-off, extracted); the flow read -0.067 ns at global routing on its own wire estimates | `first-pass` |
+| hold, 40 ps, every corner | 0 or better | `func`: -0.075 ns at the fast corner (117 endpoints); `shift`: -2.94 ns at the slow corner (48 endpoints), and -2.38 ns output hold on 31 bus outputs | `first-pass` |
+| maximum transition, capacitance, fanout | 1.2 ns, Liberty's, 8 | 250 pins over 1.2 ns (worst 1.90 ns), 32 pins over capacitance (worst 94.7 fF on memory outputs, 64 fF), 17 clock buffers with 16 or 32 loads | `first-pass` |
+| clock tree | registers at ports within 1.2 ns of the mean in `shift`; clock pin slew 150 ps at typical | `func` within the window; `shift` 3.09 ns (the `hclk` registers); 351 ps on 3 clock pins; `core_clk` port registers 4.09 to 4.43 ns against a 4.30 ns mean (`make port-clocks`) | `first-pass` |
+| port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc, constrained and exceptions pass | `first-pass` |
+| routing | no overflow, no DRC, LVS clean | no overflow at global routing (33.15% in use); 0 router markers; sign-off routing and antenna pass; sign-off DRC: the maximal rule set found 0 errors, the extra rule sets were still running at this commit; LVS passes (13 of 13) | `first-pass` |
+| antennas at the memories' pins | no violation in a strict copy of the kit's deck | one net at a cumulative ratio of 200.15 against 200 (`make antenna-strict`) | `first-pass` |
+| static IR drop | 3% per rail | VDD 0.19%, VSS 0.15% (sign-off ir, supplies ideal at the TopMetal1 pins) | `first-pass` |
+| power | | sign-off power passes; figure to come with the run's report | `first-pass` |
+| function of the final netlist | the bench passes; netlist equal to the RTL | gatesim passes (24 of 24); equal to the synthesized netlist (equiv); the `rtl` check cannot pair 1,052 registers by name and fails | `first-pass` |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 290 cycles (nominal sample rate; late samples can pass the deadline, see `signoff/pending`) | bench `workload` |
 | longest burst | 7,500 cycles | 7,207 cycles | bench `workload` |
-| size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized, 107,475 placed; planned size corrected to 89,643; 10 SRAMs on the planned floorplan | `timing-round`, `cells` |
-| outline | 2:1 at 53% starting utilization | 3,577.98 x 1,798.99 um (6,436,750 um2), ratio 1.989 | `timing-round` |
+| size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized (91,913 logic cells as sign-off counts them), 10 SRAMs; planned size corrected to 89,643 | `timing-round`, `cells`, `first-pass` |
+| outline and utilization | 2:1 at 53% starting utilization | 3,577.98 x 1,798.99 um (6,436,750 um2); 59.2% after routing (standard cells 1.995 mm2, macros 1.745 mm2) | `timing-round`, `first-pass` |
 | perfect GMSK transmitter | below 0.05 degrees RMS | 0.052 degrees (0.062 worst over the timing sweep) | model accuracy |
 | perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.10% except 13.2% and 8.7% at T/4 and 5T/16; 16QAM and 32QAM about 30% (detection fails) | model accuracy |
-| coverage | 90% of lines and branches | 99.0% of lines, 98.7% of branches | `signoff --only coverage` on 8bf741c's RTL with the present bench |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; the six survivors are explained in `tb/README.rst` | `signoff --only mutants` on the RTL of 8bf741c |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | `first-pass` (frozen RTL) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20; the five survivors are explained in `tb/README.rst` | `first-pass` (frozen RTL) |
 | revision B (hold 60 ps, 0.8 ns transition, hold buffers under 8%) | by ECO | not started | |
 
 ## What is closed and what is open
@@ -47,19 +51,23 @@ Closed in this commit:
 
 - the specification (`doc/`), with the interface, every unit, the physical design and the design review table;
 - the bit-exact model and its nine test cases;
-- the whole RTL at full size, `NUM_ACS` = 8, restructured for size (135,315 to 95,915 cells with the units kept) and for timing at placement, and frozen;
-- the self-checking top-level testbench: twelve runs, passing on the RTL and on the RTL as Yosys reads it, coverage 99.0% of lines and 98.7% of branches, mutants above both bars;
-- the four-state reset check (`tb/reset/run.sh`), the scan shift simulation through all eight chains (`make scan-shift`) and the port clock figures (`make port-clocks`), each seen failing on a bad input;
-- constraints for `func` and `shift`, and the flow through global placement on the planned floorplan, with the power grid, pins, scan, shared tie cells, one lockup latch at the chain's clock change, and CI (`make test`);
-- the clock tree, global routing and detailed routing with antenna repair, tried on an earlier merge of the RTL; the fill without decap and the GDS are set up but not yet run; `make signoff` runs the flow to GDS, the whole sign-off and the project's own scripts, and has not been run yet.
+- the whole RTL at full size, `NUM_ACS` = 8, restructured for size and timing, and frozen;
+- the self-checking top-level testbench: twelve runs, passing on the RTL, on the synthesized and on the final netlist, coverage 99.1% of lines and 98.7% of branches, mutants above both bars;
+- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test`);
+- `make signoff`: the flow to GDS, the whole `signoff run` in both modes, and beside it the scan shift simulation through all eight chains (passes on the final database), the four-state reset check (passes), the port clock figures and the strict antenna check, each of the project's scripts seen failing on a bad input;
+- sign-off passes lock, design, bench, size, placement, structure, antenna, crossings, coverage, equiv, grid, parasitics, corners, macros, gatesim, mutants, exceptions, constrained, sdc, power, routing, ir and lvs on the routed design.
 
-Open (the first four are listed with their figures in `signoff/pending`):
+Open (each listed with its figures in `signoff/pending`):
 
+- setup, hold, slew, capacitance and fanout on the routed design: the flow repaired against wire estimates far lighter than sign-off's extraction; `make eco` (below) is the scripted stage that repairs the routed database with sign-off's parasitics, and has not yet been signed off;
+- `shift` hold, output hold and port skew: the `hclk` tree is about 3.1 ns shorter than the `core_clk` tree, and one scan clock drives both in shift;
+- the `rtl` check cannot pair 1,052 registers by name (480 netlist flops without an RTL name);
+- one net over the strict antenna ratio by 0.08%;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
 - 16QAM and 32QAM detection fails on future-symbol ISI (design review S2), and the residual frequency case (S4) is measured but not fixed; the metric form needs a decision, since the requirements ask for the matched-filter metric;
 - the GMSK floor is 0.052 degrees against 0.05;
 - a carrier whose samples come late can get its record after the deadline;
-- the frozen RTL has not yet been routed, filled and written to GDS, and `make signoff` has not been run; revision B is still to come.
+- revision B is still to come.
 
 ## Tools
 
@@ -77,7 +85,9 @@ The project needs these installed tools and nothing else:
 | `make test` | the test command that CI runs: lock, design, bench and mutants in `signoff`, the flow through global placement with its checks, then `signoff run --early` on the placed design |
 | `bash tb/run.sh` | the twelve testbench runs on the RTL with Verilator |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, built under `build/flow`; a stage whose inputs are unchanged in content is kept |
-| `make signoff` | the flow to GDS, then `signoff run signoff/maa.toml` with every check in both modes, then the scan shift simulation, the four-state reset check and the port clock figures |
+| `make signoff` | the flow to GDS, then `signoff run signoff/maa.toml` with every check in both modes, and beside it the scan shift simulation, the four-state reset check, the port clock figures and the strict antenna check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make eco` | timing ECO on the routed database with the parasitics of a sign-off run (`ECO_SPEF`), into the variant `eco`, then its final report and GDS |
+| `make antenna-strict` | the final GDS against a stricter copy of the kit's antenna deck |
 | `make scan-shift`, `make port-clocks` | the scan shift simulation through all eight chains and the clock figures of the registers at the ports, on `CHECK_DB` (default `6_final.odb`) |
 | `bash tb/reset/run.sh` | the four-state reset check in Icarus |
 | `make cells` | cell count per unit, with the units kept |
