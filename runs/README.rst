@@ -136,7 +136,7 @@ marks a figure that the stage reached does not give yet.
      - -127.4 after routing
      - ``func`` -0.075 at the fast corner, ``shift`` -2.94; hold buffers 2,288 after the tree and 158 at global routing
      - none at global routing
-     - router markers 0; sign-off DRC maximal rule set 0, extra rules running at this commit
+     - router markers 0; sign-off DRC 0 (maximal and extra rule sets)
      - 1.995
      - 89,643 synthesized
 

@@ -68,7 +68,22 @@ rule.
 Sign-off
 --------
 
-At this commit the run had finished every check but drc (whose maximal rule set had found 0 errors); the results are in ``signoff/pending`` and below.
+The run's last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL maa (not signed off): 25 passed; failed: rtl, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC passed with 0 errors in the maximal rule set and in the five extra rule
+sets, LVS passed (13 of 13), and power read 49.46 mW with the activity of the
+bench's ``workload`` run.
+``--record`` wrote the run's figures to ``runs/signoff.csv`` (record: not
+compared, since there was no earlier record).
+The project's scripts beside it: scan shift passed through all eight chains
+on ``6_final.odb``, the four-state reset check passed, the port clock figures
+are in the README, and the strict antenna check failed on one net (listed in
+``signoff/pending``).
+The misses are in ``signoff/pending`` with their figures, and their causes below.
 
 Causes of the misses, read from the reports
 -------------------------------------------

@@ -15,7 +15,7 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 ![Routed maa](runs/layout.png)
 
-**Status: RTL frozen at commit a556e99; routed, filled and written to GDS; `make signoff` run in both modes, its DRC still running at this commit; not signed off.**
+**Status: RTL frozen at commit a556e99; routed, filled and written to GDS; `make signoff` run to its verdict in both modes: `SIGNOFF FAIL maa (not signed off): 25 passed; failed: rtl, slack, clocks, electrical`. Not signed off.**
 The figures below come from the frozen RTL (commit a556e99, unchanged in every later commit) and from the runs named in the table (records in `runs/`).
 The routed figures come from run `first-pass`: the flow of commit 97f8049 to GDS and `make signoff` on it, recorded in `runs/first-pass.rst` and `runs/signoff.csv`.
 
@@ -26,10 +26,10 @@ The routed figures come from run `first-pass`: the flow of commit 97f8049 to GDS
 | maximum transition, capacitance, fanout | 1.2 ns, Liberty's, 8 | 250 pins over 1.2 ns (worst 1.90 ns), 32 pins over capacitance (worst 94.7 fF on memory outputs, 64 fF), 17 clock buffers with 16 or 32 loads | `first-pass` |
 | clock tree | registers at ports within 1.2 ns of the mean in `shift`; clock pin slew 150 ps at typical | `func` within the window; `shift` 3.09 ns (the `hclk` registers); 351 ps on 3 clock pins; `core_clk` port registers 4.09 to 4.43 ns against a 4.30 ns mean (`make port-clocks`) | `first-pass` |
 | port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc, constrained and exceptions pass | `first-pass` |
-| routing | no overflow, no DRC, LVS clean | no overflow at global routing (33.15% in use); 0 router markers; sign-off routing and antenna pass; sign-off DRC: the maximal rule set found 0 errors, the extra rule sets were still running at this commit; LVS passes (13 of 13) | `first-pass` |
+| routing | no overflow, no DRC, LVS clean | no overflow at global routing (33.15% in use); 0 router markers; sign-off routing and antenna pass; sign-off DRC passes (0 errors in the maximal rule set and in the five extra rule sets); LVS passes (13 of 13) | `first-pass` |
 | antennas at the memories' pins | no violation in a strict copy of the kit's deck | one net at a cumulative ratio of 200.15 against 200 (`make antenna-strict`) | `first-pass` |
 | static IR drop | 3% per rail | VDD 0.19%, VSS 0.15% (sign-off ir, supplies ideal at the TopMetal1 pins) | `first-pass` |
-| power | | sign-off power passes; figure to come with the run's report | `first-pass` |
+| power | | 49.46 mW (sign-off power, bench `workload` activity; passes) | `first-pass` |
 | function of the final netlist | the bench passes; netlist equal to the RTL | gatesim passes (24 of 24); equal to the synthesized netlist (equiv); the `rtl` check cannot pair 1,052 registers by name and fails | `first-pass` |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 290 cycles (nominal sample rate; late samples can pass the deadline, see `signoff/pending`) | bench `workload` |
 | longest burst | 7,500 cycles | 7,207 cycles | bench `workload` |
@@ -55,7 +55,7 @@ Closed in this commit:
 - the self-checking top-level testbench: twelve runs, passing on the RTL, on the synthesized and on the final netlist, coverage 99.1% of lines and 98.7% of branches, mutants above both bars;
 - the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test`);
 - `make signoff`: the flow to GDS, the whole `signoff run` in both modes, and beside it the scan shift simulation through all eight chains (passes on the final database), the four-state reset check (passes), the port clock figures and the strict antenna check, each of the project's scripts seen failing on a bad input;
-- sign-off passes lock, design, bench, size, placement, structure, antenna, crossings, coverage, equiv, grid, parasitics, corners, macros, gatesim, mutants, exceptions, constrained, sdc, power, routing, ir and lvs on the routed design.
+- sign-off passes 25 checks on the routed design, among them lock, design, bench, size, placement, structure, antenna, crossings, coverage, equiv, grid, parasitics, corners, macros, gatesim, mutants, exceptions, constrained, sdc, power, routing, ir, drc and lvs; frozen, rebuilt, levels, faults and record had nothing to judge (the run with `--record` wrote `runs/signoff.csv`).
 
 Open (each listed with its figures in `signoff/pending`):
 
