@@ -17,7 +17,7 @@ ORFS = $(STAMPS) restore $(ROOT) $(WORK) $(VARIANT) && $(ORFS_MAKE)
 OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
            openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final gds cells flow-ci flow-checks timing check-floorplan \
+.PHONY: synth floorplan place cts grt route final gds cells flow-ci flow-checks timing check-floorplan \
         check-floorplan-bad check-constraints-bad picture layout-picture congestion clean-flow test signoff \
         scan-shift port-clocks antenna-strict check-antenna-bad eco
 
@@ -37,6 +37,10 @@ place:
 cts:
 	$(ORFS) cts
 	$(STAMPS) record $(ROOT) $(WORK) $(VARIANT)
+
+# global routing with its repairs alone, where a flow change is judged before detailed routing
+grt:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route

@@ -1,4 +1,8 @@
-# Antenna diodes at the memories' edges, before global routing
+# Before global routing: the wire estimates in the sign-off extraction's terms for the repairs of this stage
+# (flow/parasitics.tcl), then antenna diodes at the memories' edges.
+source $::env(MAA_ROOT)/flow/parasitics.tcl
+
+# Antenna diodes at the memories' edges
 # The memories' abstracts carry no antenna values, so check_antennas cannot judge a wire that ends on a memory input,
 # nor one that a memory output drives into a gate: the gate inside the memory is unknown to it, and the memory's
 # driver diffusion is reached only through upper metal. Each memory input gets an sg13g2_antennanp beside its pin,

@@ -18,7 +18,7 @@ stage_inputs=(
   "flow/netlist.tcl flow/scan.tcl flow/ties.tcl flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
    flow/supply_check.tcl flow/make_tracks.tcl flow/fastroute.tcl"
   "flow/stitch.tcl flow/scan_lib.tcl"
-  "flow/post_cts.tcl"
+  "flow/post_cts.tcl flow/clock_fixes.tcl flow/parasitics.tcl"
   "flow/macro_antenna.tcl"
   ""
 )

@@ -84,7 +84,7 @@ The project needs these installed tools and nothing else:
 |---|---|
 | `make test` | the test command that CI runs: lock, design, bench and mutants in `signoff`, the flow through global placement with its checks, then `signoff run --early` on the placed design |
 | `bash tb/run.sh` | the twelve testbench runs on the RTL with Verilator |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, built under `build/flow`; a stage whose inputs are unchanged in content is kept |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, built under `build/flow` (`make grt` stops after global routing and its repairs); a stage whose inputs are unchanged in content is kept |
 | `make signoff` | the flow to GDS, then `signoff run signoff/maa.toml` with every check in both modes, and beside it the scan shift simulation, the four-state reset check, the port clock figures and the strict antenna check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make eco` | timing ECO on the routed database with the parasitics of a sign-off run (`ECO_SPEF`), into the variant `eco`, then its final report and GDS |
 | `make antenna-strict` | the final GDS against a stricter copy of the kit's antenna deck |
