@@ -662,6 +662,51 @@ On ``4_cts.odb``, a copy of ``func.sdc`` that ends with
 ``hclk`` at 0 by case analysis stops it with
 ``FAIL hclk has no registers at the ports``.
 
+Clock corrections after the tree
+--------------------------------
+
+``flow/post_cts.tcl`` reads the SDC with the tree flagged as built, sets the
+wire estimates in sign-off's terms (``flow/parasitics.tcl``, below), and runs
+the procedures of ``flow/clock_fixes.tcl`` before the timing repair:
+
+1. clock buffers that drive more than eight loads get their loads split,
+   eight at a time in order along x, behind buffers of the same kind (the
+   tree builder drives 16 or 32 branches from the first buffer of a small
+   gated tree);
+2. registers whose clock comes from an upper net of the tree, 200 um or more
+   from its buffer, move to the nearest leaf buffer of the same tree that
+   drives fewer than eight loads;
+3. a chain of the ``core_clk`` tree's delay buffer goes between the ``hclk``
+   port and its tree, as many (rounded to the nearest) as bring the ``hclk``
+   registers' mean arrival to the ``core_clk`` registers' mean at the slow
+   corner, so that in ``shift`` the one scan clock reaches both register sets
+   at about the same time.
+
+The SDC is then read again, so that the bus budgets follow the ``hclk`` tree's
+new latency, and the flow's repair runs.
+The ECO below calls the same procedures, which find nothing to do on a tree
+that this step has corrected.
+Figures: run ``clock-fixes``.
+
+Wire estimates
+--------------
+
+The platform's wire values are correlated to the extraction rules at their
+nominal values; sign-off extracts with the same rules at their maximum at the
+slow corner and their minimum at the fast one, and with 20 ohm per cut on Via1
+to Via4 against the platform's 2 ohm.
+``flow/parasitics.tcl`` reads the platform's values from its ``setRC.tcl`` and
+sets them again per corner, with capacitance x1.12 at slow and x0.88 at fast
+and sign-off's via resistance at every corner; it fails when that file does
+not give all five layers and both wire values (seen failing on a copy with
+one layer renamed).
+It runs in the step after the tree and before global routing (from
+``flow/macro_antenna.tcl``).
+In run ``first-pass`` the flow read -0.067 ns at global routing and sign-off
+-1.300 ns; with these terms the repair at global routing of run
+``clock-fixes`` starts from -1.503 ns.
+Whether its result now agrees with sign-off is not yet measured.
+
 Timing ECO
 ----------
 

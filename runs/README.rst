@@ -139,6 +139,16 @@ marks a figure that the stage reached does not give yet.
      - router markers 0; sign-off DRC 0 (maximal and extra rule sets)
      - 1.995
      - 89,643 synthesized
+   * - ``clock-fixes``
+     - a556e99
+     - global routing, repair running at this commit
+     - -0.042 after the tree; -1.503 at the start of the repair at global routing (scaled estimates)
+     - -94.5 after the tree
+     - 2,407 hold buffers after the tree, hold 0 with 0.05 ns margin
+     - none at global routing
+     - not run
+     - 1.970 after the tree
+     - 89,643 synthesized
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 

@@ -18,6 +18,7 @@ macros and an AHB-Lite register interface at 50 MHz.
 **Status: RTL frozen at commit a556e99; routed, filled and written to GDS; `make signoff` run to its verdict in both modes: `SIGNOFF FAIL maa (not signed off): 25 passed; failed: rtl, slack, clocks, electrical`. Not signed off.**
 The figures below come from the frozen RTL (commit a556e99, unchanged in every later commit) and from the runs named in the table (records in `runs/`).
 The routed figures come from run `first-pass`: the flow of commit 97f8049 to GDS and `make signoff` on it, recorded in `runs/first-pass.rst` and `runs/signoff.csv`.
+Run `clock-fixes` (`runs/clock-fixes.rst`, flow of commit 71351e4) moves the clock corrections into the step after the tree and sets the flow's wire estimates in sign-off's terms; after the tree the `hclk` registers come at 4.35 ns against 4.30 ns for `core_clk` (they were 3.1 ns early), and its global routing was still repairing at this commit, so its routed and sign-off figures are still to come.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -60,7 +61,7 @@ Closed in this commit:
 Open (each listed with its figures in `signoff/pending`):
 
 - setup, hold, slew, capacitance and fanout on the routed design: the flow repaired against wire estimates far lighter than sign-off's extraction; `make eco` (below) is the scripted stage that repairs the routed database with sign-off's parasitics, and has not yet been signed off;
-- `shift` hold, output hold and port skew: the `hclk` tree is about 3.1 ns shorter than the `core_clk` tree, and one scan clock drives both in shift;
+- `shift` hold, output hold and port skew: the `hclk` tree was about 3.1 ns shorter than the `core_clk` tree in `first-pass`, and one scan clock drives both in shift; run `clock-fixes` matches the two after the tree, not yet signed off;
 - the `rtl` check cannot pair 1,052 registers by name (480 netlist flops without an RTL name);
 - one net over the strict antenna ratio by 0.08%;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
