@@ -14,12 +14,13 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/f
 # A stage whose inputs are unchanged in content is kept, whatever the dates of a fresh checkout.
 STAMPS = $(ROOT)/scripts/stage_stamps.sh
 ORFS = $(STAMPS) restore $(ROOT) $(WORK) $(VARIANT) && $(ORFS_MAKE)
-OPENROAD = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-           openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD_AT = MAA_ROOT=$(ROOT) MAA_PLACED=$(PLACED) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+              openroad -exit -no_init -threads
+OPENROAD = $(OPENROAD_AT) $(NUM_CORES)
 
 .PHONY: synth floorplan place cts grt route final gds cells flow-ci flow-checks timing check-floorplan \
         check-floorplan-bad check-constraints-bad picture layout-picture congestion clean-flow test signoff \
-        scan-shift port-clocks antenna-strict check-antenna-bad eco
+        scan-shift port-clocks antenna-strict check-antenna-bad eco closure
 
 synth:
 	$(ORFS) synth
@@ -57,7 +58,7 @@ gds: final
 # the variant ECO_VARIANT, then its final report and GDS
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
-ECO_SPEF ?= $(ROOT)/build/signoff/maa/parasitics
+ECO_SPEF ?= $(ROOT)/build/signoff/closure/parasitics
 ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
            FLOW_VARIANT=$(ECO_VARIANT)
 eco:
@@ -115,8 +116,14 @@ CHECK_DB ?= $(RESULTS)/6_final.odb
 scan-shift:
 	bash scripts/scan_shift.sh $(CHECK_DB)
 
-port-clocks:
-	MAA_DB=$(CHECK_DB) $(OPENROAD) $(ROOT)/scripts/port_clocks.tcl
+# Each corner and mode in a session of its own, two threads each, all six side by side; the logs are kept.
+PORT_CLOCK_RUNS := $(foreach corner,slow typ fast,$(foreach mode,func shift,port-clocks-$(corner)-$(mode)))
+port-clocks: $(PORT_CLOCK_RUNS)
+	@for run in $(PORT_CLOCK_RUNS); do echo "$$run: $$(tail -n 1 $(CHECKS)/$$run.log)"; done
+port-clocks-%:
+	@mkdir -p $(CHECKS)
+	MAA_DB=$(CHECK_DB) MAA_CORNER=$(word 1,$(subst -, ,$*)) MAA_SDC=$(ROOT)/constraints/$(word 2,$(subst -, ,$*)).sdc \
+	  $(OPENROAD_AT) 2 $(ROOT)/scripts/port_clocks.tcl > $(CHECKS)/$@.log 2>&1
 
 # the GDS against a stricter copy of the kit's antenna deck, which judges the wires at the memories' pins
 antenna-strict:
@@ -133,7 +140,7 @@ layout-picture:
 	MAA_GDS=$(RESULTS)/6_final.gds MAA_PICTURE=$(ROOT)/runs/layout.png klayout -zz -r $(ROOT)/flow/layout_picture.py
 
 flow-ci: place
-	$(MAKE) flow-checks check-constraints-bad check-floorplan check-floorplan-bad check-antenna-bad timing
+	$(MAKE) flow-checks check-constraints-bad check-floorplan check-floorplan-bad check-antenna-bad $(CHECKS_BAD) timing
 
 # project test: function checks, placement with its checks, then the early sign-off of the placed design
 # A partial sign-off run counts as passed only when its verdict is PARTIAL and no check printed FAIL.
@@ -154,27 +161,43 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+include scripts/checks.mk
+include flow/revb.mk
+
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/ihp-sg13g2/maa/$(VARIANT)
+
+# Closure ECO: sign-off extracts the flow's routed database, and the timing ECO repairs it with those parasitics into
+# the variant eco, which is the revision A layout that sign-off judges.
+CLOSURE_OUT := build/signoff/closure
+SIGNOFF_JOBS ?= 8
+FINAL := $(WORK)/results/ihp-sg13g2/maa/eco
+closure: final
+	@mkdir -p $(CHECKS)
+	signoff run signoff/maa.toml -D variant=base --only parasitics -j $(SIGNOFF_JOBS) --out $(CLOSURE_OUT) 2>&1 \
+	  | tee $(CHECKS)/closure.log
+	ls $(CLOSURE_OUT)/parasitics/*.spef
+	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_VARIANT=eco ECO_SPEF=$(ROOT)/$(CLOSURE_OUT)/parasitics
 
 # full sign-off of the routed block: every check in both modes, with the project's own scripts beside it
 # Each part runs even when another fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/maa
 # SIGNOFF_ARGS=--record renews runs/signoff.csv with this run's figures
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 8
-signoff: final
+OWN_CHECKS := scan_shift reset port_clocks antenna_strict hold_share
+signoff: closure
 	@mkdir -p $(CHECKS); status=0; \
 	own() { name=$$1; shift; "$$@" > $(CHECKS)/$$name.log 2>&1; echo $$? > $(CHECKS)/$$name.rc; }; \
-	rm -f $(CHECKS)/{scan_shift,reset,port_clocks,antenna_strict}.rc; \
-	own scan_shift bash scripts/scan_shift.sh $(RESULTS)/6_final.odb & \
+	for name in $(OWN_CHECKS); do rm -f $(CHECKS)/$$name.rc; done; \
+	own scan_shift bash scripts/scan_shift.sh $(FINAL)/6_final.odb & \
 	own reset bash tb/reset/run.sh & \
-	own port_clocks env MAA_DB=$(RESULTS)/6_final.odb $(OPENROAD) $(ROOT)/scripts/port_clocks.tcl & \
-	own antenna_strict $(MAKE) --no-print-directory antenna-strict & \
+	own port_clocks $(MAKE) --no-print-directory -j 6 port-clocks CHECK_DB=$(FINAL)/6_final.odb & \
+	own antenna_strict $(MAKE) --no-print-directory antenna-strict VARIANT=eco & \
+	own hold_share $(MAKE) --no-print-directory check-hold-share REVB_DB=$(FINAL)/6_final.odb & \
 	signoff run signoff/maa.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/maa.log; \
 	grep -q "^SIGNOFF PASS" $(CHECKS)/maa.log || status=1; \
 	wait; \
-	for name in scan_shift reset port_clocks antenna_strict; do \
+	for name in $(OWN_CHECKS); do \
 	  rc=$$(cat $(CHECKS)/$$name.rc 2>/dev/null || echo missing); \
 	  echo "$$name: exit $$rc, log $(CHECKS)/$$name.log: $$(tail -n 1 $(CHECKS)/$$name.log)"; \
 	  test "$$rc" = 0 || status=1; \

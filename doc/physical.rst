@@ -15,17 +15,22 @@ The logic fills the middle, and the flow places it without regions.
 
    The placed design: macros in grey, standard-cell area in steps of 20% of
    each 40 um square (darker is denser), signal pins in red.
-All figures below are from the run ``test-control-trees`` of the run records,
-and the flow recomputes them from the netlist on every run.
+Figures without a run name below are from the run ``test-control-trees`` of
+the run records.
 
 Outline
 -------
 
-The core is sized from the synthesized netlist at 53% utilization with a
-height of half the width.
+The die is fixed at 3,577.98 x 1,798.99 um (6,436,750 um2), with the core
+10 um inside it, in ``flow/config.mk``.
+That is the outline of the frozen netlist at RTL freeze, sized at 53%
+utilization with a height of half the width, and chip integration plans with
+it, so a change of synthesis no longer moves it.
 The netlist is counted after the ABC buffers are removed, the flops are
 replaced by scan flops and the held reset pins have their tie cells, because
-all three happen before the core is sized.
+all three happen before the floorplan.
+The frozen netlist of run ``register-names`` starts at 53.0% of the core
+(``IFP-0104``).
 
 Every flop of the kit has a reset pin, so a register without a reset holds
 that pin high with a tie cell.
@@ -41,19 +46,17 @@ On the netlist of the run ``fit-timing-placement`` that makes 1,692 tie cells.
 
    * - item
      - value
-   * - standard cells after synthesis, scan replacement and tie cells
-     - 1.927 mm2 (128,239 cells, of them 14,426 scan flops and 13,003 tie cells)
+   * - die
+     - 3,577.98 x 1,798.99 um
+   * - core, 10 um inside the die
+     - 3,557.98 x 1,778.99 um
    * - macros
      - 1.745 mm2
-   * - core area, (1.927 + 1.745) / 0.53, on whole rows and sites
-     - 6.922 mm2
-   * - core, width x height
-     - 3,721.9 x 1,859.8 um
-   * - die, with a 10 um margin
-     - 3,742.3 x 1,881.1 um (ratio 1.989)
+   * - starting utilization of the frozen netlist (run ``register-names``)
+     - 53.0%
 
 For example, the ring columns need a core height of at least
-2 x 685.49 + 3 x 10 = 1,401 um, and with 1,860 um they leave a gap of 467 um
+2 x 685.49 + 3 x 10 = 1,401 um, and with 1,779 um they leave a gap of 378 um
 between the two rings of a column.
 That is more than the 120 um that the west pins and the front end's data need,
 so the gap is kept at mid-height and no net has to cross a ring.
@@ -248,10 +251,16 @@ Static IR drop has not been analysed yet.
 Clocks
 ------
 
-``core_clk`` enters at the west edge in the middle of column 1's gap, and its
-tree will be built with leaf clusters of 8 at most and buffers every 200 um,
-because the kit's fanout limit of 8 binds the tree too.
-The 30 macro clock pins sit on the same tree as the registers.
+``core_clk`` enters at the west edge in the middle of column 1's gap.
+The tree builder clocks the clock gates and memories on one tree and the
+registers on another, and builds a small tree below every gate.
+Both start from a root buffer in the middle of the die, with
+``sg13g2_buf_16`` every 600 um on the trunk, leaves of eight (the kit's
+fanout limit binds the tree too), and the gates and memories clustered by
+eight within 100 um, so that each gate sits near its registers
+(``flow/config_cts.mk``).
+The stock settings took 4.46 ns on average to reach the registers at the slow
+corner, these 3.0 ns (run ``clock-tree``, with the trials that led to them).
 ``hclk`` enters on the north edge above the ring channel, next to
 ``maa_ahb``.
 In shift mode the tester drives both clock ports with ``scan_clk``.
@@ -676,7 +685,11 @@ the procedures of ``flow/clock_fixes.tcl`` before the timing repair:
 2. registers whose clock comes from an upper net of the tree, 200 um or more
    from its buffer, move to the nearest leaf buffer of the same tree that
    drives fewer than eight loads;
-3. a chain of the ``core_clk`` tree's delay buffer goes between the ``hclk``
+3. every leaf net of the ``hclk`` tree that is more than 0.05 ns earlier than
+   its latest leaf gets copies of its own buffer in front of its registers,
+   one a round, because the tree builder balances the small tree's own leaves
+   badly against the three gates below it;
+4. a chain of the ``core_clk`` tree's delay buffer goes between the ``hclk``
    port and its tree, as many (rounded to the nearest) as bring the ``hclk``
    registers' mean arrival to the ``core_clk`` registers' mean at the slow
    corner, so that in ``shift`` the one scan clock reaches both register sets
@@ -686,7 +699,10 @@ The SDC is then read again, so that the bus budgets follow the ``hclk`` tree's
 new latency, and the flow's repair runs.
 The ECO below calls the same procedures, which find nothing to do on a tree
 that this step has corrected.
-Figures: run ``clock-fixes``.
+The chain is buffer delay while the ``core_clk`` tree is largely wire, so the
+two match at the slow corner only: at typical the ``hclk`` registers come
+0.18 ns early and at fast 0.26 ns (run ``clock-tree``).
+Figures: runs ``clock-fixes`` and ``clock-tree``.
 
 Wire estimates
 --------------

@@ -261,3 +261,90 @@ proc maa_match_hclk {block prefix} {
   }
   return $chain
 }
+
+# Leaf nets of a clock brought to the latest one. The tree builder balances a small tree with gated branches coarsely:
+# with buffers every 600 um, the hclk registers on the tree's own leaves came up to 0.97 ns ahead of those behind its
+# clock gates (run clock-tree-trials), more than the port skew allows. Each round puts one more copy of the leaf's own
+# buffer after the driver of every leaf net that is over 0.05 ns earlier than the latest leaf was at the start, until
+# none is or 16 rounds have passed. Returns the number of buffers added.
+proc maa_balance_leaves {block clock prefix} {
+  set added 0
+  set previous [dict create]
+  for {set round 0} {$round < 16} {incr round} {
+    set moved [dict create]
+    sta::find_timing_cmd 1
+    set sums [dict create]
+    set counts [dict create]
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set arrival [maa_arrival [get_full_name $pin]]
+      if {$arrival eq ""} {
+        continue
+      }
+      set name [[[$inst findITerm [file tail [get_full_name $pin]]] getNet] getName]
+      dict incr counts $name
+      if {![dict exists $sums $name]} {
+        dict set sums $name 0.0
+      }
+      dict set sums $name [expr {[dict get $sums $name] + $arrival}]
+    }
+    if {![dict size $counts]} {
+      maa_fail "$clock clocks no registers"
+    }
+    set latest 0.0
+    dict for {name count} $counts {
+      dict set sums $name [expr {[dict get $sums $name] / $count}]
+      set latest [expr {max($latest, [dict get $sums $name])}]
+    }
+    if {$round == 0} {
+      set target $latest
+    }
+    # A leaf that the last buffer moved by under 0.03 ns is left as it is, because more buffers would not move it.
+    set early {}
+    dict for {name mean} $sums {
+      if {$target - $mean <= 0.05} {
+        continue
+      }
+      if {[dict exists $previous $name] && $mean - [dict get $previous $name] < 0.03} {
+        puts [format "clock_fixes: %s leaf %s left at %.3f ns" $clock $name $mean]
+        continue
+      }
+      lappend early $name
+    }
+    puts [format "clock_fixes: %s round %d, leaves %.3f to %.3f ns, %d leaf nets early" $clock $round \
+      [tcl::mathfunc::min {*}[dict values $sums]] $latest [llength $early]]
+    if {![llength $early]} {
+      break
+    }
+    foreach name $early {
+      set net [$block findNet $name]
+      set output [$net getFirstOutput]
+      if {$output eq "NULL"} {
+        maa_fail "leaf net $name of $clock has no driving cell"
+      }
+      set driver [$output getInst]
+      # a clock gate's own leaf gets a buffer of the tree's leaf size instead of a copy of the gate
+      set master [$driver getMaster]
+      if {![string match sg13g2_buf_* [$master getName]]} {
+        set master [[ord::get_db] findMaster sg13g2_buf_8]
+      }
+      set terms {}
+      foreach term [$net getITerms] {
+        if {[[$term getMTerm] getIoType] eq "INPUT"} {
+          lappend terms $term
+        }
+      }
+      lassign [$driver getLocation] x y
+      set leaf [maa_buffer $block $master $net $terms ${prefix}_${clock}_balance_$added $x $y]
+      dict set moved [$leaf getName] [dict get $sums $name]
+      incr added
+    }
+    set previous $moved
+    estimate_parasitics -placement
+  }
+  puts "clock_fixes: $added buffers added on the leaves of $clock"
+  return $added
+}

@@ -44,9 +44,10 @@ export PRE_FLOORPLAN_TCL = $(MAA_ROOT)/flow/netlist.tcl
 export REMOVE_ABC_BUFFERS = 1
 # The netlist step shares tie cells among eight loads each (flow/ties.tcl).
 export SKIP_REPAIR_TIE_FANOUT = 1
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 10
+# The outline is fixed at the figure of RTL freeze (53% starting utilization of the frozen netlist, 2:1, 10 um
+# margin), so that a change of synthesis cannot move the outline that chip integration plans with.
+export DIE_AREA = 0 0 3577.98 1798.99
+export CORE_AREA = 10 10 3567.98 1788.99
 # The macro and pin script runs as the footprint hook, because ORFS then keeps the pins where the script put them.
 # The kit's pad views, which that hook would load too, are left out.
 export FOOTPRINT_TCL = $(MAA_ROOT)/flow/floorplan.tcl
@@ -63,22 +64,16 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(MAA_ROOT)/flow/stitch.tcl
 
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-# Buffers every 200 um on the trunk: at 100 um the tree took 4.6 ns to reach the registers in a trial on a 3.5 mm die.
-export CTS_BUF_DISTANCE = 200
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(MAA_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# repair margins of every stage from placement on
+# The first pass met the flow's own slew and capacitance estimates and then missed sign-off's on 250 and 32 pins.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
-# routing
-# Antenna diodes at the memories' pins, which check_antennas cannot judge (flow/macro_antenna.tcl)
-export PRE_GLOBAL_ROUTE_TCL = $(MAA_ROOT)/flow/macro_antenna.tcl
+# routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# finishing
-# Decap cells are left out of the fill, because placed after detailed routing they break the kit's Metal1 rules.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Settings read only from the clock tree on, and from global routing on, are kept apart, so that a change there
+# rebuilds only the stages that read them.
+include $(MAA_ROOT)/flow/config_cts.mk
+include $(MAA_ROOT)/flow/config_route.mk

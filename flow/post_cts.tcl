@@ -11,6 +11,7 @@ source $::env(MAA_ROOT)/flow/clock_fixes.tcl
 set block [ord::get_db_block]
 maa_split_clock_buffers $block cts
 maa_move_far_sinks $block
+maa_balance_leaves $block hclk cts
 maa_match_hclk $block cts
 estimate_parasitics -placement
 puts [format "clock_fixes: mean arrival core_clk %.3f ns, hclk %.3f ns after the corrections" \

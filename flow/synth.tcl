@@ -15,7 +15,29 @@ if { $::env(SYNTH_HIERARCHICAL) } {
 }
 # Booth-encoded multipliers
 # They take 29% of the cells off the multiplier lanes (run synthesis-options).
-synth -top $::env(DESIGN_NAME) -flatten -booth -run :fine
+synth -top $::env(DESIGN_NAME) -flatten -booth -run :coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+
+# small arrays
+# Arrays stay as many words as the RTL has, and a register that indexes one stays out of its read port, because a
+# widened array or a merged register gives flops without the RTL's register names.
+memory -nomap -nordff -nowiden
+opt_clean
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
@@ -26,7 +48,11 @@ synth -top $::env(DESIGN_NAME) -run fine: \
 
 chformal -remove
 delete t:\$print
-renames -wire
+# Each flip-flop takes the name of the register bit that it holds, so that the layout's registers pair with the
+# RTL's by name: single-bit nets first, then the flops named after the net that each drives. Tcl's own rename
+# hides the Yosys command of that name.
+splitnets
+yosys rename -wire t:*DFF*
 opt -purge
 
 # clock gates

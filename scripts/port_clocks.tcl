@@ -52,8 +52,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib [lsort [glob $kit/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib]] {
+# corner
+# One corner a session, as sign-off times them, so that a tree and a delay chain can be compared corner by corner.
+set corner slow
+if {[info exists ::env(MAA_CORNER)]} {
+  set corner $::env(MAA_CORNER)
+}
+set corners {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+if {![dict exists $corners $corner]} {
+  refuse "unknown corner $corner"
+}
+lassign [dict get $corners $corner] cell_corner macro_corner
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+set macro_libs [lsort [glob -nocomplain $kit/sg13g2_sram/lib/RM_IHPSG13_*_$macro_corner.lib]]
+if {![llength $macro_libs]} {
+  refuse "no memory views at $macro_corner"
+}
+foreach lib $macro_libs {
   read_liberty $lib
 }
 
@@ -110,17 +125,22 @@ foreach clock $clocks {
 }
 
 # port registers
-# Test ports are left out, because functional mode holds them constant and they reach only the scan paths.
+# Test ports are left out in functional mode, because it holds them constant and they reach only the scan paths. In
+# shift mode scan_en blocks every functional input of the flops, so there only the scan ports count.
+set shift [expr {[file tail $sdc] eq "shift.sdc"}]
 set at_port [dict create]
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {![regexp {^(test_mode|scan_)} [get_name $port]]} {
+  if {[regexp {^(test_mode|scan_)} [get_name $port]] == !$shift} {
+    continue
+  }
+  if {!$shift || [regexp {^scan_in} [get_name $port]]} {
     lappend data_inputs $port
   }
 }
 set data_outputs {}
 foreach port [all_outputs] {
-  if {![regexp {^scan_} [get_name $port]]} {
+  if {[regexp {^scan_} [get_name $port]] == $shift} {
     lappend data_outputs $port
   }
 }
@@ -203,8 +223,78 @@ puts ""
 puts "[file tail $database]: core utilization [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]%\
   (standard cells [format %.3f [expr {$cell_area / 1e6}]] mm2, macros [format %.3f [expr {$macro_area / 1e6}]] mm2,\
   core [format %.3f [expr {$core_area / 1e6}]] mm2)"
-puts "insertion delay (ns), slow corner, placement parasitics"
+puts "insertion delay (ns), $corner corner, [file tail $sdc], placement parasitics"
 puts [format "%-10s %-16s %9s %8s %8s %8s %8s" clock sinks count min mean max skew]
 foreach row $rows {
   puts $row
 }
+
+# clocks of the worst setup paths into registers
+# Launch and capture latency from the expanded path reports, and the reconvergence credit for the tree that the two
+# share.
+set paths_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] port_clocks_[pid].txt]
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 20 \
+  -sort_by_slack -format full_clock_expanded -digits 3 > $paths_file
+set channel [open $paths_file]
+set text [read $channel]
+close $channel
+file delete $paths_file
+set blocks [lrange [regexp -all -inline -indices {Startpoint: } $text] 0 19]
+if {![llength $blocks]} {
+  refuse "no setup path reported"
+}
+puts ""
+puts "worst setup paths, $corner corner: clock latency at launch and capture (ns), reconvergence credit (ns)"
+puts [format "%8s %8s %8s %8s  %s" slack launch capture credit endpoint]
+set starts {}
+foreach match $blocks {
+  lappend starts [lindex $match 0]
+}
+set after [lindex [regexp -all -inline -indices {Startpoint: } $text] [llength $starts]]
+lappend starts [expr {$after eq "" ? [string length $text] : [lindex $after 0]}]
+set credits {}
+for {set index 0} {$index < [llength $starts] - 1} {incr index} {
+  set block [string range $text [lindex $starts $index] [expr {[lindex $starts [expr {$index + 1}]] - 1}]]
+  if {![regexp {Startpoint: (\S+)} $block -> start] || ![regexp {Endpoint: (\S+)} $block -> end] ||
+      ![regexp {\n\s*(-?[0-9.]+)\s+slack} $block -> slack]} {
+    refuse "unparsed path report for path [expr {$index + 1}]"
+  }
+  set credit ""
+  regexp {\n\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $block -> credit
+  # Each latency is the arrival at the register's clock pin less its clock edge.
+  set launch ""
+  set capture ""
+  set launch_edge ""
+  set edge ""
+  foreach line [split $block "\n"] {
+    if {$launch_edge eq "" && [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> launch_edge]} {
+      continue
+    }
+    if {$edge eq "" && $launch ne "" && [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> edge]} {
+      continue
+    }
+    if {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)/\S+ \(} $line -> time pin]} {
+      if {$launch eq "" && $pin eq $start} {
+        set launch [format %.3f [expr {$time - $launch_edge}]]
+      } elseif {$edge ne "" && $capture eq "" && $pin eq $end} {
+        set capture [expr {$time - $edge}]
+      }
+    }
+  }
+  # A port at either end has no clock pin there.
+  if {$launch eq "" || $capture eq ""} {
+    puts [format "%8.3f %8s %8s %8s  %s" $slack [expr {$launch eq "" ? "port" : $launch}] \
+      [expr {$capture eq "" ? "port" : [format %.3f $capture]}] - $end]
+    continue
+  }
+  if {$credit eq ""} {
+    refuse "no reconvergence line in the path to $end"
+  }
+  lappend credits $credit
+  puts [format "%8.3f %8.3f %8.3f %8.3f  %s" $slack $launch $capture $credit $end]
+}
+if {![llength $credits]} {
+  refuse "no register-to-register path among the worst setup paths"
+}
+puts [format "mean reconvergence credit over %d paths: %.3f ns" [llength $credits] \
+  [expr {[tcl::mathop::+ {*}$credits] / [llength $credits]}]]

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Content stamps for the flow stages, so that a fresh checkout reuses a build whose inputs are unchanged.
 # usage: stage_stamps.sh restore|record ROOT WORK VARIANT
-# restore: each stage whose stamp matches its inputs, in order, gets its files touched, so make takes them as current
+# restore: each stage whose stamp matches its inputs, in order, gets its files touched, so make takes them as current;
+# the first that doesn't is removed with every later stage
 # record: each stage that is newer than the stage before it gets the stamp of its present inputs
 set -euo pipefail
 
@@ -18,8 +19,8 @@ stage_inputs=(
   "flow/netlist.tcl flow/scan.tcl flow/ties.tcl flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
    flow/supply_check.tcl flow/make_tracks.tcl flow/fastroute.tcl"
   "flow/stitch.tcl flow/scan_lib.tcl"
-  "flow/post_cts.tcl flow/clock_fixes.tcl flow/parasitics.tcl"
-  "flow/macro_antenna.tcl"
+  "flow/config_cts.mk flow/post_cts.tcl flow/clock_fixes.tcl flow/parasitics.tcl"
+  "flow/config_route.mk flow/macro_antenna.tcl"
   ""
 )
 stage_marks=(1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.gds)
@@ -34,7 +35,16 @@ for stage in 0 1 2 3 4 5; do
   mark=$results/${stage_marks[$stage]}
   case $mode in
     restore)
-      if [ ! -f "$mark" ] || [ "$(cat "$stamps/$number" 2>/dev/null)" != "$digest" ]; then
+      if [ ! -f "$mark" ]; then
+        exit 0
+      fi
+      # The flow tracks only some inputs by date, so a stage whose inputs changed is removed with all after it.
+      if [ "$(cat "$stamps/$number" 2>/dev/null)" != "$digest" ]; then
+        for later in $(seq "$number" 6); do
+          find "$work"/{results,logs,reports}/ihp-sg13g2/maa/"$variant" -maxdepth 1 -name "${later}_*" -delete \
+            2>/dev/null || true
+        done
+        echo "stamps: stage $number changed, removed with the stages after it"
         exit 0
       fi
       find "$work"/{results,logs,reports,objects}/ihp-sg13g2/maa/"$variant" -maxdepth 1 -name "${number}_*" \

@@ -73,3 +73,8 @@ max = 7500
 [[goal]]
 figure = "bench_deadline_slack_cycles"
 min = 0
+
+# outline at RTL freeze: 53% starting utilization, 2:1, die 3,577.98 x 1,798.99 um
+[[goal]]
+figure = "die_area_um2"
+max = 6437000

@@ -2,10 +2,14 @@ include = "signoff/maa.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout signed off is the one after the closure ECO (variant eco); -D variant=base judges the flow's own.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/maa/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/maa/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/maa/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/maa/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/maa/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -26,6 +30,11 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# registers that synthesis replaces
+[[retimed]]
+registers = ["u_detector.word_address[*]"]
+reason = "the detector's word address only ever loads 64 plus a five-bit symbol index, so synthesis ties its bits 5 to 7 to those constants and removes their flops"
 
 # scan, added by the flow after synthesis
 [[inserted]]

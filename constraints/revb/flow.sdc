@@ -1,0 +1,6 @@
+# Foligno-MAA revision B flow constraints
+
+# Revision B keeps every constraint of revision A and tightens only the hold uncertainty and the maximum transition.
+source $::env(MAA_ROOT)/constraints/flow.sdc
+set_clock_uncertainty -hold 0.06 [all_clocks]
+set_max_transition 0.8 [current_design]
