@@ -42,6 +42,7 @@ cts:
 # global routing with its repairs alone, where a flow change is judged before detailed routing
 grt:
 	$(ORFS) grt
+	$(STAMPS) record $(ROOT) $(WORK) $(VARIANT)
 
 route:
 	$(ORFS) route
@@ -149,7 +150,7 @@ partial = grep -q "^SIGNOFF PARTIAL" $(1) && ! grep -q "^FAIL" $(1)
 
 test:
 	@mkdir -p $(CHECKS); passed=0; failed=0; \
-	signoff run signoff/maa.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function \
+	signoff run signoff/maa.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-function \
 	  2>&1 | tee $(CHECKS)/ci-function.log; \
 	if $(call partial,$(CHECKS)/ci-function.log); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "test: function checks failed"; fi; \

@@ -728,8 +728,13 @@ Timing ECO
 
 ``make eco`` repairs the routed database of a variant (``ECO_FROM``, default
 ``base``) with the parasitics that a sign-off run extracted (``ECO_SPEF``, by
-default the parasitics folder of ``build/signoff/maa``), and writes the
+default the parasitics folder of ``build/signoff/closure``), and writes the
 variant ``eco``, whose final report and GDS the flow's own steps then make.
+``make closure`` runs it as a stage of ``make signoff``: sign-off first
+extracts the flow's routed database (``signoff run -D variant=base --only
+parasitics``), and the ECO then repairs with exactly those parasitics, so the
+layout that sign-off judges (``[vars] variant = "eco"`` in
+``signoff/maa.toml``) is the one after the repair.
 ``flow/eco.tcl`` runs inside the flow's environment:
 
 1. It reads the routed database, the flow's SDC with the tree flagged as

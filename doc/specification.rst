@@ -255,6 +255,41 @@ macro.
 ``maa_mbist`` runs a March C- pass over all ten macros when an accepted
 ``bist_start`` rises.
 
+Known limitations
+-----------------
+
+The frozen RTL keeps the matched-filter (Ungerboeck) metric that the
+requirements state, and three accuracy cases fall short of them.
+Each was measured in the reference model, and none is changed in revision A
+or B, since both keep the frozen function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - measured
+     - cause
+     - change for a later functional revision
+   * - 16QAM and 32QAM detection
+     - 75 to 110 of 122 symbols wrong without noise, and 3 to 7 for 8PSK at
+       timing offsets of T/4 and 5T/16
+     - slicing within a subset on the matched-filter output fails on the
+       future-symbol ISI of this pulse
+     - a whitened metric ahead of the trellis, which needs the stated metric
+       to change
+   * - residual frequency
+     - 2 to 62 wrong 8PSK symbols at 5 to 19 degrees of residual rotation at
+       the burst's tails
+     - phase and frequency are estimated once, before detection
+     - a second estimation pass on the decided symbols
+   * - GMSK floor
+     - 0.052 degrees RMS on a perfect transmitter, 0.062 at T/4, against 0.05
+     - the 41-entry main pulse table leaves out the taps three symbols away
+     - a 57-entry table, 0.039 degrees in the model
+
+Late samples are covered under the schedule above: the record is correct but
+leaves after the deadline.
+
 Revision B
 ----------
 

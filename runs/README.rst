@@ -149,6 +149,26 @@ marks a figure that the stage reached does not give yet.
      - not run
      - 1.970 after the tree
      - 89,643 synthesized
+   * - ``register-names``
+     - a556e99
+     - placement, then ``signoff run --only rtl,equiv`` on it
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 188,359 synthesized
+   * - ``clock-tree``
+     - a556e99
+     - global routing, repair stopped short
+     - +0.002 after the tree; -0.491 after the repair at global routing
+     - -12.5 (endpoints) after global routing
+     - 3,171 hold buffers after the tree, -0.112 ns against the 0.13 ns margin on one scan input at global routing
+     - none at global routing
+     - not run
+     - not run
+     - 188,359 synthesized
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 

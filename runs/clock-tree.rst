@@ -145,3 +145,57 @@ The shorter tree costs less derate, but its spread is wider (1.12 ns against
 The repair after the tree met setup anyway at placement parasitics; whether
 the skew costs more than the derate saves is for global routing and sign-off
 to show.
+
+Global routing
+--------------
+
+``make grt`` at 10 threads (70 min): no overflow, 33.49% of the derated
+resources in use (Metal2 53.23%, Metal3 48.04%, Metal4 29.43%, Metal5
+21.23%), 10.48 m of wire.
+``repair_design`` fixed 210 slew, 61 fanout and 34 capacitance violations
+with the 20% margins, and the timing repair started from -1.700 ns and
+stopped short:
+
+.. code-block:: text
+
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.700 |     -340.9 |     -827.0 |   1815 | u_sync.remainder\[37\]$_DFFE_PP_/D
+       final |       9 |    1097 |      616 |      0 |   393 |    +0.2% |   -0.491 |      -96.9 |      -12.5 |     85 | u_fit.regen_word\[44\]$_DFFE_PP_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+       final |       0 |      13 |            0 |    +0.3% |  -0.112 |  -0.112 | u_ahb.bus_wdata[17]$_DFFE_PP_/SCD
+
+The worst path, timed again on ``5_1_grt.odb`` with the global routes
+(-0.552 ns), shows the cause in its clock paths:
+
+.. code-block:: text
+
+        1    0.229    0.334    0.393    0.393 ^ core_clk (in)
+        2    0.150    0.086    0.293    0.686 ^ wire41045/X (sg13g2_buf_16)
+        1    0.034    0.037    0.176    0.862 ^ delaybuf_294_core_clk/X (sg13g2_buf_16)
+   ...  11 more delay buffers to delaybuf_305_core_clk, 0.11 ns each
+        1    0.026    0.032    0.111    2.220 ^ clkbuf_regs_0_core_clk/X (sg13g2_buf_16)
+                      0.046    0.004    3.629 ^ u_fit.regen_gmsk$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
+   ...
+                      0.038    0.004   12.485 ^ u_fit.regen_word[44]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+                               0.065   12.250   clock reconvergence pessimism
+
+The registers without a clock gate hang on a tree of their own, which the
+tree builder balanced against the gates' trees with a chain of twelve delay
+buffers at its root.
+Here the launch register comes at 3.63 ns and the capture register behind a
+gate at 2.87 ns, and the two paths share only the port's buffer, so the
+5% derate works on nearly all of both.
+Every one of the 20 worst paths after the tree launched from the register
+tree into a gated register 0.7 to 1.0 ns earlier.
+
+The first guess was that the delay chain was too long, and a step that takes
+buffers out of it until the two groups' mean arrivals match was tried after
+the tree.
+It found nothing to take out: at the placement's wire terms the registers on
+that tree came at 3.554 ns on average and those behind the gates at
+3.558 ns, so the chain is right on average, and the early capture registers
+are the tail of the gated trees' spread (2.75 to 3.87 ns over all registers).
+The step was dropped again.
+The fix still to be tried is to balance against the wire terms that sign-off
+extracts with (the tree builder uses the platform's nominal clock wire), and
+to narrow the gated trees' spread; this run's database is the start of the
+next routing run.

@@ -34,12 +34,6 @@ Fix
 Synthesis now runs the coarse steps itself so that the memory pass gets
 ``-nowiden`` and ``-nordff``, splits multi-bit nets, and names each flop after
 the register bit it drives (``rename -wire`` ahead of the flop mapping).
-One difference was left: the detector's ``word_address`` only loads 64 plus a
-five-bit symbol index, so synthesis replaces its bits 5 to 7 with constants
-and removes those flops.
-That register is listed under ``[[retimed]]`` in ``signoff/maa.toml``, so
-what it feeds rests on the check's random runs.
-
 .. list-table::
    :header-rows: 1
 
@@ -57,11 +51,23 @@ what it feeds rests on the check's random runs.
      - 5 of 6
    * - next states not matched
      - 2,526
-     - 1 (``u_detector.u_survivor_0.addr_q[6]``, fed by ``word_address[6]``)
+     - 1 (``u_detector.u_survivor_0.addr_q[6]``)
 
-The figures on the right are from the placed database before the
-``[[retimed]]`` entry was added; the check with that entry has not been run
-yet, and the full sign-off of the routed database will run it.
+The one difference left comes from the detector's ``word_address``, which
+only loads 64 plus a five-bit symbol index and has no reset.
+Synthesis ties its bit 6 to 1 and removes the flop, and the check takes the
+unpaired RTL register as a free input, so ``addr_q[6]`` cannot be proved.
+Listing ``word_address`` under ``[[retimed]]`` was tried and refused:
+
+.. code-block:: text
+
+   OPEN  rtl          0 of 1 items passed, 2169 s
+           error run: nothing behind [[retimed]] changed in the random cycles (u_detector.u_survivor_0.addr_q[6])
+
+so the entry was taken out again and the item stays in ``signoff/pending``.
+A ``keep`` attribute on that flop did not stop Yosys from removing its
+constant bits in a small trial; keeping such flops is the next attempt.
+
 The synthesized netlist has 188,359 cells (188,144 before the change) and
 13,896 flops, and the core's starting utilization in the fixed outline is
 53.0% (``IFP-0104``).

@@ -22,13 +22,17 @@ stage_inputs=(
   "flow/config_cts.mk flow/post_cts.tcl flow/clock_fixes.tcl flow/parasitics.tcl"
   "flow/config_route.mk flow/macro_antenna.tcl"
   ""
+  ""
 )
-stage_marks=(1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.gds)
+stage_marks=(1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.gds)
+# Global routing is a stage of its own, so that a routing run can start from a kept global route.
+stage_files=("1_*" "2_*" "3_*" "4_*" "5_1_*" "5_[2-9]_* 5_route*" "6_*")
+last=$((${#stage_marks[@]} - 1))
 
 digest=$(echo "$FLOW_HOME $PDK_ROOT" | sha256sum | cut -d' ' -f1)
 mkdir -p "$stamps"
 previous=""
-for stage in 0 1 2 3 4 5; do
+for stage in $(seq 0 $last); do
   number=$((stage + 1))
   files=$(cd "$root" && for pattern in ${stage_inputs[$stage]}; do ls $pattern; done | sort)
   digest=$( (echo "$digest"; cd "$root" && cat $files) | sha256sum | cut -d' ' -f1)
@@ -40,15 +44,19 @@ for stage in 0 1 2 3 4 5; do
       fi
       # The flow tracks only some inputs by date, so a stage whose inputs changed is removed with all after it.
       if [ "$(cat "$stamps/$number" 2>/dev/null)" != "$digest" ]; then
-        for later in $(seq "$number" 6); do
-          find "$work"/{results,logs,reports}/ihp-sg13g2/maa/"$variant" -maxdepth 1 -name "${later}_*" -delete \
-            2>/dev/null || true
+        for later in $(seq "$stage" $last); do
+          for pattern in ${stage_files[$later]}; do
+            find "$work"/{results,logs,reports}/ihp-sg13g2/maa/"$variant" -maxdepth 1 -name "$pattern" -delete \
+              2>/dev/null || true
+          done
         done
         echo "stamps: stage $number changed, removed with the stages after it"
         exit 0
       fi
-      find "$work"/{results,logs,reports,objects}/ihp-sg13g2/maa/"$variant" -maxdepth 1 -name "${number}_*" \
-        -exec touch {} + 2>/dev/null || true
+      for pattern in ${stage_files[$stage]}; do
+        find "$work"/{results,logs,reports,objects}/ihp-sg13g2/maa/"$variant" -maxdepth 1 -name "$pattern" \
+          -exec touch {} + 2>/dev/null || true
+      done
       if [ "$number" -eq 1 ]; then
         find "$results" "$work"/objects/ihp-sg13g2/maa/"$variant" -maxdepth 2 -type f ! -name "[2-6]_*" \
           -exec touch {} + 2>/dev/null || true

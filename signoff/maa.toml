@@ -31,11 +31,6 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# registers that synthesis replaces
-[[retimed]]
-registers = ["u_detector.word_address[*]"]
-reason = "the detector's word address only ever loads 64 plus a five-bit symbol index, so synthesis ties its bits 5 to 7 to those constants and removes their flops"
-
 # scan, added by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -30,11 +30,6 @@ name = "shift"
 sdc = ["constraints/revb/shift.sdc"]
 vars = { MAA_ROOT = "." }
 
-# registers that synthesis replaces
-[[retimed]]
-registers = ["u_detector.word_address[*]"]
-reason = "the detector's word address only ever loads 64 plus a five-bit symbol index, so synthesis ties its bits 5 to 7 to those constants and removes their flops"
-
 # scan, added by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
