@@ -199,3 +199,13 @@ The fix still to be tried is to balance against the wire terms that sign-off
 extracts with (the tree builder uses the platform's nominal clock wire), and
 to narrow the gated trees' spread; this run's database is the start of the
 next routing run.
+
+A trial on the repaired database after the tree (placement's wire terms, in a
+session of its own) measured the gated trees' spread: of 2,861 leaf nets,
+320 reach their registers 0.2 to 0.65 ns before the mean of 3.589 ns.
+Putting buffers in front of the 395 leaf nets more than 0.15 ns early until
+none was took 781 buffers in four rounds and moved the worst setup slack
+only from -0.077 to -0.064 ns (TNS -0.342 to -0.141 ns) at those wire terms,
+with hold still met (+0.030 ns).
+It is not in the flow; whether it pays at global routing's wire terms is
+still to be measured.
