@@ -96,34 +96,11 @@ dict for {name entry} $before {
     incr removed
   }
 }
-set rewired 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-puts "eco: $added cells added, $changed resized or moved, $removed removed; $rewired nets to route again"
-global_route -end_incremental
-
-# the router's settings of the flow's detailed routing step
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-log_cmd detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-if {[check_antennas]} {
-  eco_fail "antenna violations remain after $rounds rounds of repair"
-}
-if {![design_is_routed]} {
-  eco_fail "nets are left unrouted"
+puts "eco: $added cells added, $changed resized or moved, $removed removed"
+source $::env(MAA_ROOT)/flow/eco_route.tcl
+set failure [maa_route_again $touched $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+if {$failure ne ""} {
+  eco_fail $failure
 }
 
 filler_placement $::env(FILL_CELLS)

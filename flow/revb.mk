@@ -1,1 +1,59 @@
 # Revision B: the ECO on the routed revision A database, and the hand-off views
+
+.PHONY: revb views
+
+# ECO into the variant revb, then its final report and GDS
+# REVB_SPEF may name a sign-off run's parasitics folder of revision A (build/signoff/maa/parasitics). Left empty,
+# revision A is extracted the way sign-off does it, in a session of its own, into the variant's results.
+REVB_SPEF ?=
+REVB_RESULTS := $(WORK)/results/ihp-sg13g2/maa/revb
+REVB_PARASITICS := $(if $(REVB_SPEF),$(abspath $(REVB_SPEF)),$(REVB_RESULTS)/reva_parasitics)
+REVB_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
+            FLOW_VARIANT=revb SDC_FILE=$(ROOT)/constraints/revb/flow.sdc MAA_SDC_FLOW=$(ROOT)/constraints/revb/flow.sdc
+revb:
+	test -s $(WORK)/results/ihp-sg13g2/maa/eco/6_final.odb
+	rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_1_fill.sdc
+	$(if $(REVB_SPEF),,$(REVB_MAKE) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=6_0_revb_extract \
+	  MAA_VIEW=spef MAA_VIEW_DB=$(WORK)/results/ihp-sg13g2/maa/eco/6_final.odb MAA_VIEW_DIR=$(REVB_PARASITICS))
+	$(REVB_MAKE) run RUN_SCRIPT=$(ROOT)/eco/revb.tcl RUN_LOG_NAME_STEM=6_0_revb MAA_REVB_SPEF=$(REVB_PARASITICS)
+	test -s $(REVB_RESULTS)/6_1_fill.odb
+	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc
+	$(REVB_MAKE) do-6_report do-gds
+
+# Views of revision A (variant eco, after the closure ECO) and revision B (variant revb) under build/views/A and
+# build/views/B: GDS, abstract LEF, Liberty at each corner, netlist, parasitics at each corner, and the SDC of each mode.
+# Every part runs in an openroad session of its own, each Liberty corner too (flow/views.tcl).
+VIEWS := $(ROOT)/build/views
+VIEW_CORNERS := slow typ fast
+VIEW_FILES := maa.gds maa.lef maa.v func.sdc shift.sdc $(foreach corner,$(VIEW_CORNERS),maa_$(corner).lib maa_$(corner).spef)
+view_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
+           FLOW_VARIANT=$(2) run RUN_SCRIPT=$(ROOT)/flow/views.tcl MAA_VIEW_DB=$(WORK)/results/ihp-sg13g2/maa/$(2)/6_final.odb \
+           MAA_VIEW_DIR=$(VIEWS)/$(1)
+
+# one revision's views: folder, variant, folder of the mode SDCs
+define views_of
+	test -s $(WORK)/results/ihp-sg13g2/maa/$(2)/6_final.odb
+	test -s $(WORK)/results/ihp-sg13g2/maa/$(2)/6_final.gds
+	rm -rf $(VIEWS)/$(1)
+	mkdir -p $(VIEWS)/$(1)
+	cp $(WORK)/results/ihp-sg13g2/maa/$(2)/6_final.gds $(VIEWS)/$(1)/maa.gds
+	$(call view_run,$(1),$(2)) MAA_VIEW=spef RUN_LOG_NAME_STEM=views_spef
+	$(call view_run,$(1),$(2)) MAA_VIEW=lef RUN_LOG_NAME_STEM=views_lef
+	$(call view_run,$(1),$(2)) MAA_VIEW=netlist CORNERS=slow RUN_LOG_NAME_STEM=views_netlist
+	for corner in $(VIEW_CORNERS); do \
+	  $(call view_run,$(1),$(2)) MAA_VIEW=liberty CORNERS=$$corner MAA_VIEW_SDC=$(3)/func.sdc \
+	    RUN_LOG_NAME_STEM=views_liberty_$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(call view_run,$(1),$(2)) MAA_VIEW=sdc CORNERS=slow MAA_VIEW_SDC=$(3)/$$mode.sdc MAA_VIEW_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
+	done
+endef
+
+views:
+	$(call views_of,A,eco,$(ROOT)/constraints)
+	$(call views_of,B,revb,$(ROOT)/constraints/revb)
+	@missing=0; for revision in A B; do for file in $(VIEW_FILES); do \
+	  if [ ! -s $(VIEWS)/$$revision/$$file ]; then echo "views: $$revision/$$file is missing or empty"; missing=1; fi; \
+	done; done; test $$missing -eq 0
+	@echo "views: $(words $(VIEW_FILES)) views each of revisions A and B in $(VIEWS)"
