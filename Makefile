@@ -20,7 +20,7 @@ OPENROAD = $(OPENROAD_AT) $(NUM_CORES)
 
 .PHONY: synth floorplan place cts grt route final gds cells flow-ci flow-checks timing check-floorplan \
         check-floorplan-bad check-constraints-bad picture layout-picture congestion clean-flow test signoff \
-        scan-shift port-clocks antenna-strict check-antenna-bad eco closure
+        scan-shift port-clocks antenna-strict check-antenna-bad eco closure signoff-revb
 
 synth:
 	$(ORFS) synth
@@ -204,4 +204,26 @@ signoff: closure
 	  test "$$rc" = 0 || status=1; \
 	done; \
 	tail -n 1 $(CHECKS)/maa.log; \
+	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	exit $$status
+
+# Revision B from revision A's signed-off layout, its own sign-off, and its own checks beside it
+REVB_OUT := build/signoff/maa_revb
+REVB_CHECKS := eco_counts hold_share_revb macros_unchanged
+signoff-revb: revb
+	@mkdir -p $(CHECKS); status=0; \
+	own() { name=$$1; shift; "$$@" > $(CHECKS)/$$name.log 2>&1; echo $$? > $(CHECKS)/$$name.rc; }; \
+	for name in $(REVB_CHECKS); do rm -f $(CHECKS)/$$name.rc; done; \
+	own eco_counts $(MAKE) --no-print-directory check-eco-counts & \
+	own hold_share_revb $(MAKE) --no-print-directory check-hold-share & \
+	own macros_unchanged $(MAKE) --no-print-directory check-macros & \
+	signoff run signoff/maa_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(REVB_OUT) 2>&1 | tee $(CHECKS)/maa_revb.log; \
+	grep -q "^SIGNOFF PASS" $(CHECKS)/maa_revb.log || status=1; \
+	wait; \
+	for name in $(REVB_CHECKS); do \
+	  rc=$$(cat $(CHECKS)/$$name.rc 2>/dev/null || echo missing); \
+	  echo "$$name: exit $$rc, log $(CHECKS)/$$name.log: $$(tail -n 1 $(CHECKS)/$$name.log)"; \
+	  test "$$rc" = 0 || status=1; \
+	done; \
+	tail -n 1 $(CHECKS)/maa_revb.log; \
 	exit $$status

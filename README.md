@@ -87,6 +87,8 @@ The project needs these installed tools and nothing else:
 | `bash tb/run.sh` | the twelve testbench runs on the RTL with Verilator |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, built under `build/flow` (`make grt` stops after global routing and its repairs); a stage whose inputs are unchanged in content is kept |
 | `make signoff` | the flow to GDS, `make closure`, then `signoff run signoff/maa.toml` on the variant `eco` with every check in both modes, and beside it the scan shift simulation, the four-state reset check, the port clock figures, the strict antenna check and the hold-buffer share; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make revb`, `make signoff-revb` | revision B by ECO (`eco/revb.tcl`) on revision A's signed-off layout into the variant `revb`, then its final report and GDS; and its sign-off with `signoff/maa_revb.toml` beside the ECO count, hold-buffer share and macro checks (`make signoff` ends with it) |
+| `make views` | the hand-off views of A and B under `build/views/`: GDS, abstract LEF, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner, SDC per mode |
 | `make closure` | sign-off's extraction of the routed database (`--only parasitics`), then `make eco` with those parasitics into the variant `eco`, the revision A layout that sign-off judges |
 | `make eco` | timing ECO on the routed database with the parasitics of a sign-off run (`ECO_SPEF`, by default `make closure`'s), into the variant `eco`, then its final report and GDS |
 | `make check-eco-counts`, `make check-hold-share`, `make check-macros` | revision B's ECO counts against 3% and 2%, the hold buffers' share of standard-cell area against 8%, and the macros unchanged, on `REVA_DB` and `REVB_DB` |
