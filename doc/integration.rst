@@ -1,42 +1,172 @@
 Integration notes
 =================
 
-This page is for the chip team that places ``maa`` in the measurement ASIC.
+``maa`` is one flat block in IHP SG13G2 with ten SRAM macros.
+Its die is fixed at 3,577.98 x 1,798.99 um, with the core 10 um inside it.
+Samples come in from the down-converter at the west edge, result records
+leave at the east edge towards the capture block, the AHB-Lite fabric
+connects at the north edge, and scan and memory BIST use the south edge.
+Signals are routed on Metal1 to Metal5 and the block's power grid ends on
+TopMetal1, which leaves TopMetal2 over the block to the chip.
 
-Views
------
+The block is not signed off yet.
+The last full sign-off is run ``first-pass``, which ended in
+``SIGNOFF FAIL`` on the rtl, slack, clocks and electrical checks.
+The current flow, with the new clock tree, has reached global routing only
+(run ``clock-tree``, where the timing repair stopped at -0.491 ns).
+No routed database of it exists yet, and neither revision A nor revision B
+has been built or signed off on it.
+The open items and their figures are listed in ``signoff/pending`` and in the
+README.
+Figures taken from a run name it, and the views that the chip will use have
+not been written yet.
 
-``make views`` writes the hand-off views of the routed block under
-``build/views/``: GDS, LEF abstract, Liberty at the slow, typical and fast
-corners, the final Verilog netlist, SPEF at each corner, and the two SDC
-files (``func`` and ``shift``).
-The Liberty views are written one corner per session, so that the fast view
-carries the fast clock-to-output times.
+Pins
+----
 
-Clocks and resets
------------------
+The pins of each group are placed in one span of their edge, next to the
+macros or the channel that they serve.
+Pins on the west and east edges are on Metal3 and pins on the north and south
+edges on Metal2, at least 1 um apart and at least 20 um from a corner.
+The pin placer chooses the order inside a span, and the positions must be
+taken from the LEF abstract.
 
-``core_clk`` (104 MHz) enters on the west edge and ``hclk`` (50 MHz) on the north
-edge.
-The two are asynchronous inside the block, and no timing relation between
-them is needed at the chip level.
-In ``shift`` mode the tester drives both clock ports with ``scan_clk`` (25 MHz)
-in phase.
+.. list-table::
+   :header-rows: 1
 
-``core_rst_n`` and ``hresetn`` can be asserted at any time, without a clock.
-``core_rst_n`` is released inside the block through two ``core_clk``
-flip-flops, so the chip may release it asynchronously.
-``hresetn`` releases the AHB subordinate's state machine directly and the rest
-of the ``hclk`` logic through two flip-flops; the AHB master must be reset by
-the same ``hresetn``, so that it drives IDLE on the first edge after the
-release.
-``bist_start`` is asynchronous and synchronized inside.
+   * - edge
+     - ports
+     - layer
+     - count
+     - span
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``dc_valid``, ``dc_carrier[1:0]``,
+       ``dc_data[31:0]``, ``dc_slot``
+     - Metal3
+     - 38
+     - 160 um, centred on the gap between the two rings of the west column
+   * - north
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
+       ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - Metal2
+     - 88
+     - over the 200 um channel between the ring columns, 10 um in from each
+       side
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+       ``bist_start``, ``bist_done``, ``bist_fail``
+     - Metal2
+     - 21
+     - 150 um, starting 20 um east of ``u_burst_1``
+   * - east
+     - ``res_valid``, ``res_data[31:0]``
+     - Metal3
+     - 33
+     - 150 um, starting 20 um above ``u_trace``
 
-Port timing
------------
+That makes 180 pins in all.
+If the north strip of macros were ever too short for the second survivor
+macro, ``flow/pins.tcl`` would move the result pins to the south-east corner,
+below ``u_trace``.
+On the fixed outline the strip holds both survivor macros, and the result
+pins stand above the trace FIFO.
 
-Port budgets in ``func`` mode count from the mean clock arrival at the
-block's registers.
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - edge
+     - period
+     - mode
+   * - ``core_clk``
+     - ``core_clk``
+     - west
+     - 9.615 ns (104 MHz)
+     - ``func``
+   * - ``hclk``
+     - ``hclk``
+     - north
+     - 20 ns (50 MHz)
+     - ``func``
+   * - ``scan_clk``
+     - ``core_clk`` and ``hclk``
+     -
+     - 40 ns (25 MHz)
+     - ``shift``
+
+``core_clk`` and ``hclk`` are asynchronous inside the block, and no timing
+relation between them is needed at the chip level.
+In ``shift`` the tester drives both clock ports in phase from one source.
+All clocks have 300 ps of setup uncertainty and 40 ps of hold uncertainty
+(60 ps in revision B), with a 5% derate on cells and nets.
+
+Both trees start at their port and have their own insertion delay, which the
+chip must plan around.
+The figures below are from run ``clock-tree`` (``make port-clocks`` on
+``4_cts.odb``, one session per corner and mode).
+They are estimates before routing, taken with placement parasitics and the
+platform's wire terms, and they will change once the block is routed and
+extracted.
+The Liberty and SPEF views will carry the routed figures.
+
+.. list-table:: Clock insertion delay from the port, run ``clock-tree`` (ns)
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` registers, min / mean / max
+     - ``core_clk`` port registers
+     - ``hclk`` port registers
+     - ``shift`` port registers
+   * - slow
+     - 2.751 / 3.254 / 3.868
+     - 3.004 to 3.318
+     - 3.225 to 3.378
+     - 2.788 to 3.414
+   * - typical
+     - 1.955 / 2.316 / 2.818
+     - 2.083 to 2.352
+     - 2.077 to 2.229
+     - 2.070 to 2.436
+   * - fast
+     - 1.454 / 1.774 / 2.221
+     - 1.576 to 1.807
+     - 1.454 to 1.627
+     - 1.591 to 1.925
+
+A chain of delay buffers ahead of the ``hclk`` tree brings the mean arrival
+of the ``hclk`` registers to that of the ``core_clk`` registers at the slow
+corner (3.28 against 3.25 ns).
+The chain is buffer delay while the ``core_clk`` tree is largely wire, so the
+``hclk`` registers come 0.18 ns early at typical and 0.26 ns early at fast.
+The chain is there for ``shift``, where one scan clock feeds both trees.
+In run ``first-pass``, before the chain, the ``hclk`` registers were clocked
+at 0.73 ns against a ``core_clk`` mean of 3.83 ns in ``shift`` at the slow
+corner, and that broke shift hold and the port skew window.
+
+Port budgets
+------------
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from the clock pin.
+The SDC does this with ``at_mean_arrival``, which takes the register whose
+clock arrival is nearest the mean of that clock's registers at every corner
+and sets the port delays against its clock pin.
+An input delay of 4.3 ns on ``dc_*`` therefore means that the data must be at
+the pin 4.3 ns after the clock edge reaches that register.
+The budgets hold as stated when the chip clocks its own registers on these
+paths at the block's mean insertion delay.
+For example, with the estimates above, a down-converter register clocked
+3.25 ns after the edge at the block's ``core_clk`` pin has 4.3 ns at the slow
+corner from its clock edge to the ``dc_*`` pins.
+If the chip clocks that register earlier, its path gains the difference, and
+if later, it loses it.
+The spread of the block's own port registers around the mean is covered by
+the block's timing.
 
 .. list-table::
    :header-rows: 1
@@ -50,37 +180,275 @@ block's registers.
    * - ``res_*``
      - ``core_clk``
      - output delay 3.8 ns
-   * - ``h*`` inputs
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``
      - ``hclk``
      - input delay 9 ns
-   * - ``h*`` outputs
+   * - ``hreadyout``, ``hresp``, ``hrdata``
      - ``hclk``
      - output delay 8 ns
+   * - ``bist_start``
+     - ``core_clk``
+     - input delay 4.8 ns
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - output delay 4.8 ns
-   * - every timed port in ``shift``
+   * - timed ports in ``shift``
      - ``scan_clk``
      - 10 ns in, 10 ns out
 
-Inputs are specified for a ``sg13g2_buf_4`` driver and outputs for a 20 fF
+The minimum input and output delays are 0 in both modes.
+Inputs are specified for an ``sg13g2_buf_4`` driver and outputs for a 20 fF
 load.
+The Liberty views are timed with the propagated tree, and a chip timed with
+them needs no budgets of its own.
+The budgets are meant for planning the paths before the views exist.
 
-Power
+Resets and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` and ``hclk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on both clock ports
+
+``test_mode`` is static and must be 0 in normal operation.
+In ``func`` the SDC assumes ``scan_in[7:0]`` held at 0, and nothing samples
+``scan_out[7:0]``.
+While ``scan_en`` is high the memory enables are held off, and a shift never
+writes a macro.
+The eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+The ``hclk`` flip-flops all sit on chain 0, separated from its ``core_clk``
+flip-flops by one lockup latch.
+
+``core_rst_n`` and ``hresetn`` can be asserted at any time, without a clock.
+``core_rst_n`` is released inside the block through two ``core_clk``
+flip-flops, so the chip may release it asynchronously.
+Inside the block it is bounded to 9.6 ns from the pin and has no hold check.
+``hresetn`` is released as AHB-Lite does it, just after an ``hclk`` edge, and
+it is timed as an ``hclk`` input with the 9 ns bus budget.
+It releases the AHB subordinate's state machine directly and the rest of the
+``hclk`` logic through two flip-flops.
+The AHB master must be reset by the same ``hresetn``, so that it drives IDLE
+on the first edge after the release.
+While the core alone is in reset, ``dc_valid`` is ignored, nothing is sent on
+``res_valid``, and AHB transfers to core registers complete with an ERROR
+response.
+The reset pins must be held high during a shift, because ``test_mode``
+bypasses both reset synchronizers and passes them straight to the
+flip-flops.
+
+Memory BIST is started by a rising ``bist_start`` while ``run`` and ``busy``
+are both 0.
+``bist_start`` passes a two-flop synchronizer on ``core_clk``, which lets a
+tester drive it from another clock, and it is still timed as a ``core_clk``
+input.
+The March C- pass covers all ten macros and reports on ``bist_done`` and
+``bist_fail``, and the ``BIST_MAP`` register names the failing macros.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``, and the macros'
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to it inside.
+The block's supply pins are its TopMetal1 stripes.
+Offsets count from the core's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width, spacing (um)
+     - pitch (um)
+     - offset (um)
+   * - Metal1
+     - horizontal
+     - 0.44
+     - row pitch, followpins
+     -
+   * - Metal5
+     - horizontal
+     - 2.0, 2.0
+     - 60.48
+     - 28.0
+   * - TopMetal1
+     - vertical
+     - 2.2, 2.0
+     - 75.6
+     - 13.6
+
+Metal1 and Metal5 join TopMetal1 through via stacks where they cross.
+The macros in the north and south strips get extra Metal5 pairs at a 40 um
+pitch over their supply straps.
+The turned macros (rings and trace FIFO) are fed by the TopMetal1 stripes,
+and where no regular pair falls inside a macro's supply band the flow adds
+one more TopMetal1 pair there.
+The TopMetal1 pitch is therefore not quite regular near the ring columns and
+the trace FIFO, and the exact stripes are in the LEF abstract.
+
+The block contains no TopMetal2.
+The chip's TopMetal2 grid runs across the block and joins each TopMetal1 pin
+with TopVia2 wherever it crosses it.
+
+The block's static IR drop was measured once, on the routed database of run
+``first-pass``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop in the block
+     - limit for block and chip together
+   * - ``VDD``
+     - 0.19%
+     - 3%
+   * - ``VSS``
+     - 0.15%
+     - 3%
+
+That figure is the static drop at the power of the testbench's workload run
+(49.46 mW in ``func``, run ``first-pass``), with the supplies held ideal along
+each TopMetal1 pin.
+It assumes that the chip feeds every TopMetal1 stripe.
+The drops in the chip's grid, in the TopVia2 stacks and along each TopMetal1
+stripe between two TopMetal2 crossings all belong to the chip's share.
+Because the drops of the two levels add, the chip's share is what the
+block's figure leaves of the 3% on each rail.
+The figure was measured before the new clock tree and the closure ECO, and
+it will be measured again on the signed-off database.
+
+Antennas at the memories
+------------------------
+
+The memories' abstracts carry no antenna values, so the router's antenna
+check cannot judge a wire that ends on a memory input or one that a memory
+output drives into a cell.
+Before global routing, ``flow/macro_antenna.tcl`` places an
+``sg13g2_antennanp`` diode beside every memory input pin and beside every
+cell input that a memory output drives, and the placer legalizes them.
+In run ``first-pass`` that was 3,308 diodes, 2,860 at memory inputs (BIST
+and test pins included) and 448 at cells driven by memories.
+The flow's own antenna repair handles all other nets at global and detailed
+routing.
+
+Sign-off's antenna check is blind to the same wires, and ``make
+antenna-strict`` therefore runs the kit's antenna deck on the GDS in a stricter copy
+that accepts only a diode as protection.
+In run ``first-pass`` one net failed it.
+``mac_acc[209]`` reaches a cumulative Metal4 ratio of 200.15 against 200 at
+the input of ``_198340_``.
+The flow's repair put two diodes on it, but the strict copy does not count
+them for this gate up to Metal4.
+It is listed in ``signoff/pending``.
+All of this is inside the block and needs nothing from the chip.
+
+Views
 -----
 
-The block's supply pins are on TopMetal1; the chip's TopMetal2 grid feeds
-them from above.
-TopMetal2 is not used inside the block.
-The static IR drop figure of the block is measured with the supply taken at
-its TopMetal1 pins, so the chip-level grid's own drop adds to it, and the
-3% budget per rail is shared between the two levels.
+``make signoff`` builds revision A and revision B from a clean checkout.
+It runs the flow to GDS, then ``make closure``, where sign-off extracts the
+routed database and the timing ECO repairs it with those parasitics into the
+variant ``eco``, which is revision A.
+It then signs A off, and ends with ``make signoff-revb``, which applies the
+revision B ECO (``eco/revb.tcl``) to A's routed database into the variant
+``revb`` and signs B off.
+The run takes hours.
 
-Test
-----
+``make views`` then writes the hand-off views of both revisions, A from the
+variant ``eco`` into ``build/views/A`` and B from the variant ``revb`` into
+``build/views/B``.
+It fails if either routed database or GDS is missing, and if any of the files
+below is missing or empty.
+Each part is written in an OpenROAD session of its own.
 
-Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south
-edge, with ``test_mode`` and ``scan_en`` held at 1 during shift.
-Memory BIST is started by a rising ``bist_start`` while the block is idle and
-reports on ``bist_done`` and ``bist_fail``; ``BIST_MAP`` names the failing
-memories.
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``maa.gds``
+     - the routed, filled layout
+   * - ``maa.lef``
+     - abstract with the pins, with the occupied layers blocked
+   * - ``maa_slow.lib``, ``maa_typ.lib``, ``maa_fast.lib``
+     - timing model of ``func`` per corner, with the propagated tree
+   * - ``maa.v``
+     - netlist without the physical-only cells
+   * - ``maa_slow.spef``, ``maa_typ.spef``, ``maa_fast.spef``
+     - parasitics per corner
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints per mode, with the port budgets resolved against the
+       layout's registers
+
+Each Liberty corner is written in a session of its own, because with several
+corners loaded the timing model gives every view the slow corner's
+clock-to-output times, which would hide hold misses at the chip level.
+The parasitics come from one extraction done as sign-off does it, with the
+capacitance scaled by 1.12 at slow, 1.00 at typical and 0.88 at fast.
+The views live under ``build/`` and are never committed.
+They have not been written yet, because no routed database of the current
+flow exists.
+
+Revision A and revision B
+-------------------------
+
+Revision B is an ECO on the routed revision A database for the foundry's
+revised hold and slew guidance.
+Function, clock tree, macros, pins and outline are frozen.
+The LEF abstract and the pins of B are therefore identical to A's, and the
+chip floorplan does not change between them.
+The GDS, netlist, Liberty and SPEF differ, and B must be timed with its own
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - hold uncertainty
+     - 40 ps
+     - 60 ps
+   * - maximum transition, core nets
+     - 1.2 ns
+     - 0.8 ns
+   * - hold buffers
+     -
+     - under 8% of standard-cell area
+   * - cells added or resized by the ECO
+     -
+     - at most 3% of instances
+   * - cells moved by the ECO
+     -
+     - at most 2% of instances
+   * - SDC
+     - ``constraints/``
+     - ``constraints/revb/``
+   * - sign-off configuration
+     - ``signoff/maa.toml``
+     - ``signoff/maa_revb.toml``
+   * - variant
+     - ``eco``
+     - ``revb``
+
+The SDC files of B read A's files and then tighten only the hold uncertainty
+and the maximum transition.
+Setup, periods and port budgets are the same in both.
+B's sign-off holds logic, ports, clock tree, pins, pin order and outline to
+A's database through its ``[frozen]`` table.
+After the tree of run ``clock-tree`` the hold buffers were 2.6% of
+standard-cell area, with revision A's 40 ps of hold uncertainty.
+The ECO has not yet run on a routed database, and B's counts and its hold
+buffer share are not measured.

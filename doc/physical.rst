@@ -75,6 +75,7 @@ Every macro keeps 10 um from the core edge and from its neighbours, and
 lower-left corners are moved outwards onto the site and row grid, so a spacing
 is never below 10 um.
 A turned macro is as wide as its master is high.
+The corners below are those of the fixed outline (run ``clock-tree``).
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +93,7 @@ A turned macro is as wide as its master is high.
    * - ``u_ring_0``
      - R90
      - east
-     - 20.16, 1,175.58
+     - 20.16, 1,092.42
      - column 1, north edge
    * - ``u_ring_2``
      - R270
@@ -102,7 +103,7 @@ A turned macro is as wide as its master is high.
    * - ``u_ring_3``
      - R270
      - west
-     - 605.76, 1,175.58
+     - 605.76, 1,092.42
      - column 2, north edge
    * - ``u_burst_0``
      - MX
@@ -117,22 +118,22 @@ A turned macro is as wide as its master is high.
    * - ``u_reference``
      - R0
      - south
-     - 1,001.28, 1,666.98
+     - 1,001.28, 1,583.82
      - north strip, 10 um east of column 2
    * - ``u_survivor_0``
      - R0
      - south
-     - 1,796.16, 1,738.80
+     - 1,796.16, 1,655.64
      - north strip
    * - ``u_survivor_1``
      - R0
      - south
-     - 2,402.88, 1,738.80
+     - 2,402.88, 1,655.64
      - north strip
    * - ``u_trace``
      - R270
      - west
-     - 3,584.64, 593.46
+     - 3,420.48, 551.88
      - east edge, centred on the core height
 
 The north strip needs 784.48 + 2 x 596.48 + 3 x 10 = 2,007 um east of
