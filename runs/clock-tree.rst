@@ -209,3 +209,10 @@ only from -0.077 to -0.064 ns (TNS -0.342 to -0.141 ns) at those wire terms,
 with hold still met (+0.030 ns).
 It is not in the flow; whether it pays at global routing's wire terms is
 still to be measured.
+
+The tree and global routing were built a second time from the same inputs at
+the same thread counts, after the trial step above had been dropped, and gave
+the same figures to the last digit (3,171 hold buffers after the tree, -0.491 ns
+and 85 endpoints after the repair at global routing, 10.48 m of wire).
+That database (``5_1_grt.odb``, stamped as its own stage) is where the next
+routing run starts.

@@ -13,7 +13,7 @@ offset and a per-symbol error trace, leaves on the east edge within
 The block is one flat level, `maa`, in IHP SG13G2 at 104 MHz, with ten SRAM
 macros and an AHB-Lite register interface at 50 MHz.
 
-![Routed maa](runs/layout.png)
+![Routed maa, run first-pass](runs/layout.png)
 
 **Status: RTL frozen at commit a556e99. Not signed off.** The last full sign-off is run `first-pass` (flow of commit 97f8049): `SIGNOFF FAIL maa (not signed off): 25 passed; failed: rtl, slack, clocks, electrical`.
 Since then the flow keeps the RTL's register names through synthesis (run `register-names`), fixes the outline at RTL freeze's figure, and builds the clock tree from the middle of the die with strong buffers (run `clock-tree`); that database is routed globally with no overflow but its timing repair stops at -0.491 ns, so detailed routing, the closure ECO (`make signoff` now runs `make eco` with sign-off's parasitics before signing off) and the sign-off of the new database are still to come.
