@@ -1,8 +1,9 @@
 # Timing ECO on the routed and filled database
 # Run inside the flow's environment (make eco). It reads the routed database of the variant MAA_ECO_FROM with the
-# sign-off parasitics of each corner (MAA_ECO_SPEF, the parasitics folder of a sign-off run), repairs slew, setup and hold there,
-# lets only new and changed cells move, routes the nets whose pins changed, fills again and writes 6_1_fill.odb of
-# this variant, from which the flow's final report and GDS steps go on.
+# sign-off parasitics of each corner (MAA_ECO_SPEF, the parasitics folder of a sign-off run), delays the clock leaves
+# of registers that miss setup where the paths they launch have room (flow/useful_skew.tcl), repairs transition,
+# setup and hold there, lets only new and changed cells move, routes the nets whose pins changed, fills again and
+# writes 6_1_fill.odb of this variant, from which the flow's final report and GDS steps go on.
 
 # The flow's own SDC is read, with the tree flagged as built, so that the port budgets follow the clock arrivals.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -11,36 +12,34 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/../$::env(MAA_ECO_FROM)/6_final.odb
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(MAA_SDC_FLOW)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# wire terms of the nets that the ECO changes, in the sign-off extraction's terms
+source $::env(MAA_ROOT)/flow/parasitics.tcl
 
 source $::env(MAA_ROOT)/flow/clock_fixes.tcl
+source $::env(MAA_ROOT)/flow/eco_common.tcl
+source $::env(MAA_ROOT)/flow/useful_skew.tcl
 proc eco_fail {message} {
   puts "eco: FAIL $message"
   exit 1
 }
 
-# sign-off names each file after its corner's Liberty, as slow_1p08V_125C.spef
-foreach corner {slow fast typ} {
-  set spef [glob -nocomplain $::env(MAA_ECO_SPEF)/${corner}_*.spef]
-  if {[llength $spef] != 1} {
-    eco_fail "no single sign-off parasitics file for corner $corner in $::env(MAA_ECO_SPEF)"
-  }
-  log_cmd read_spef -corner $corner [lindex $spef 0]
+set failure [maa_read_spef_folder $::env(MAA_ECO_SPEF) $::env(CORNERS)]
+if {$failure ne ""} {
+  eco_fail $failure
 }
 
 # slack before the repair, with the sign-off parasitics
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+foreach corner $::env(CORNERS) {
+  report_checks -scenes $corner -path_delay min_max -format end -group_path_count 1 -digits 3
+}
 
 set block [ord::get_db_block]
 remove_fillers
-# the cells as they stand before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-global_route -start_incremental
+lassign [maa_snapshot $block] before net_terms
+set diode_pairs [maa_pair_diodes $block eco]
 
 # the clock trees' corrections of the step after the tree; on a database built with them they find nothing to do
 maa_split_clock_buffers $block eco
@@ -48,46 +47,40 @@ maa_move_far_sinks $block
 maa_match_hclk $block eco
 puts [format "eco: mean arrival core_clk %.3f ns, hclk %.3f ns" [maa_mean_arrival core_clk] [maa_mean_arrival hclk]]
 
+# useful skew at the leaves whose registers miss setup
+maa_useful_skew $block eco
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# transition
+# scan_in is held at 0 in the functional mode, which would hide its wires from repair_design. They run from the
+# south edge to the chains' first flops, and sign-off judges their slew in the shift mode.
+unset_case_analysis [get_ports {scan_in[*]}]
+set offenders [maa_slew_offenders slow eco]
+maa_split_ties $block $offenders eco
 repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+maa_slew_offenders slow eco
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+# setup, then hold
+# The margins are smaller than the flow's, because the parasitics here are sign-off's own and only the nets that
+# the ECO changes are estimated: 30 ps for setup, 50 ps for hold (the flow's 0.13 ns covered the gap between its
+# wire estimates and sign-off's extraction, run first-pass).
+repair_timing_helper -setup -setup_margin 0.03
+repair_timing_helper -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# nets on a new, resized or moved cell lose their wires and are routed again
-set touched [dict create]
-set changed 0
+maa_follow_diodes $block $diode_pairs $before eco
+maa_place_changed $block $before
+
+# cells added, changed and removed, and the nets to route again
 set added 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq $now} {
-      continue
-    }
-    incr changed
-  } else {
+  if {![dict exists $before $name]} {
     incr added
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    incr changed
   }
 }
 set removed 0
@@ -97,11 +90,17 @@ dict for {name entry} $before {
   }
 }
 puts "eco: $added cells added, $changed resized or moved, $removed removed"
+set touched [maa_touched_nets $block $before $net_terms]
 source $::env(MAA_ROOT)/flow/eco_route.tcl
 set failure [maa_route_again $touched $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
 if {$failure ne ""} {
   eco_fail $failure
 }
+
+# slack after the ECO, with the flow's estimates on the rerouted nets
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
 filler_placement $::env(FILL_CELLS)
 global_connect

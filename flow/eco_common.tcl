@@ -1,0 +1,266 @@
+# Steps shared by the timing ECO of revision A (flow/eco.tcl) and the revision B ECO (eco/revb.tcl), both on a routed
+# database. Procedures that can fail return the reason, or an empty string.
+
+# parasitics of a sign-off run, one SPEF file per corner named after it (slow_1p08V_125C.spef and so on), or the
+# flow's own extraction (flow/views.tcl: maa_slow.spef and so on). Sign-off writes flat names with slashes under the
+# divider |, so each file's own divider is set while it is read.
+proc maa_read_spef_folder {folder corners} {
+  if {$folder eq "" || ![file isdirectory $folder]} {
+    return "no parasitics folder '$folder'"
+  }
+  foreach corner $corners {
+    set spef [glob -nocomplain -directory $folder *${corner}*.spef]
+    if {[llength $spef] != 1} {
+      return "no single parasitics file for corner $corner in $folder"
+    }
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} [lindex $spef 0]] 1]
+    sta::set_path_divider $divider
+    log_cmd read_spef -corner $corner [lindex $spef 0]
+    sta::set_path_divider /
+  }
+  return ""
+}
+
+# Nets over the transition limit at CORNER: for each net, the worst load slew, the driver, its loads and its length
+# (routed, or else the pins' half perimeter, marked hpwl). "driver" means the driver's own pin is over the limit,
+# "wire" that only loads are. Returns a dict of net name to {driver cell, loads, slew, driver pin}.
+proc maa_slew_offenders {corner tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner -digits 3 -no_line_splits
+  set text [sta::redirect_string_end]
+  set worst [dict create]
+  set over [dict create]
+  set found [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set net_name [[sta::sta_to_db_net $net] getName]
+    if {![dict exists $worst $net_name] || [lindex [dict get $worst $net_name] 0] < $slew} {
+      dict set worst $net_name [list $slew $name]
+    }
+    dict lappend over $net_name $name
+  }
+  puts "$tag: [dict size $worst] nets over the transition limit at $corner"
+  puts [format "%-44s %-26s %-44s %5s %8s %6s %-6s" net "driver cell" "driver pin" loads length slew cause]
+  dict for {net_name entry} $worst {
+    lassign $entry slew pin_name
+    set net [$block findNet $net_name]
+    set driver_term [$net getFirstOutput]
+    if {$driver_term ne "NULL"} {
+      set driver_cell [[[$driver_term getInst] getMaster] getName]
+      set driver_pin [$driver_term getName]
+    } else {
+      set driver_cell port
+      set driver_pin [lindex [lmap term [$net getBTerms] {$term getName}] 0]
+    }
+    set loads [expr {[llength [$net getITerms]] - ($driver_term ne "NULL")}]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set length [format %.0f [expr {[$wire getLength] / double($dbu)}]]
+    } else {
+      set box [$net getTermBBox]
+      set length [format %.0fhpwl [expr {([$box dx] + [$box dy]) / double($dbu)}]]
+    }
+    set cause [expr {$driver_pin in [dict get $over $net_name] ? "driver" : "wire"}]
+    puts [format "%-44s %-26s %-44s %5d %8s %6.3f %-6s" $net_name $driver_cell $driver_pin $loads $length $slew $cause]
+    dict set found $net_name [list $driver_cell $loads $slew $driver_pin]
+  }
+  return $found
+}
+
+# Tie cells beside their far loads. repair_design leaves constant nets alone, but sign-off judges their slew as well.
+# The netlist step shares a tie cell among eight loads, which can lie millimetres apart. On a tie net among OFFENDERS,
+# the load nearest the tie keeps it, and every other load gets a tie cell of its own beside it. Returns the number
+# of tie cells added.
+proc maa_split_ties {block offenders prefix} {
+  set ties 0
+  dict for {net_name entry} $offenders {
+    if {![string match sg13g2_tie* [lindex $entry 0]]} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    set master [[$driver getInst] getMaster]
+    lassign [[$driver getInst] getLocation] tx ty
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lassign [[$term getInst] getLocation] x y
+        lappend loads [list [expr {abs($x - $tx) + abs($y - $ty)}] $term]
+      }
+    }
+    foreach load [lrange [lsort -integer -index 0 $loads] 1 end] {
+      set term [lindex $load 1]
+      set tie [odb::dbInst_create $block $master ${prefix}_tie_$ties]
+      set tie_net [odb::dbNet_create $block ${prefix}_tie_${ties}_net]
+      [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+      $term disconnect
+      $term connect $tie_net
+      $tie setLocation {*}[[$term getInst] getLocation]
+      $tie setPlacementStatus PLACED
+      incr ties
+    }
+  }
+  puts "$prefix: $ties tie cells added beside far loads"
+  return $ties
+}
+
+# Antenna diodes and their pins. Each antenna diode is paired with the pin that it stands beside (the nearest other
+# pin of its net), and follows that pin to its new net after the repairs (maa_follow_diodes). A buffer at the driver
+# end of a memory's long output net would otherwise leave the diodes at the far gates on the memory's short net, and
+# that net as long as before. Returns the pairs as a flat list of diode pin and pin.
+proc maa_pair_diodes {block prefix} {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diode_pairs {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $diode_master} {
+      continue
+    }
+    set diode_term [$inst findITerm A]
+    set net [$diode_term getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach term [$net getITerms] {
+      if {[[$term getInst] getMaster] eq $diode_master} {
+        continue
+      }
+      lassign [$term getAvgXY] ok tx ty
+      set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $term
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      lappend diode_pairs $diode_term $best
+    }
+  }
+  puts "$prefix: [expr {[llength $diode_pairs] / 2}] antenna diodes paired with their pins"
+  return $diode_pairs
+}
+
+# The diodes follow their pins to new nets, and every new gate on a memory's output gets a diode of its own, as the
+# flow gives the memories' loads before global routing (flow/macro_antenna.tcl). BEFORE holds the names of the cells
+# before the repairs. Returns the number of diodes that moved and that were added.
+proc maa_follow_diodes {block diode_pairs before prefix} {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set reconnected 0
+  foreach {diode_term pin} $diode_pairs {
+    set net [$pin getNet]
+    if {$net ne "NULL" && $net ne [$diode_term getNet]} {
+      $diode_term disconnect
+      $diode_term connect $net
+      incr reconnected
+    }
+  }
+  set added_diodes 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $before [$inst getName]] || [$master getType] in {CORE_SPACER CORE_WELLTAP} ||
+        $master eq $diode_master} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+        set diode [odb::dbInst_create $block $diode_master ${prefix}_macro_diode_$added_diodes]
+        [$diode findITerm A] connect $net
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        incr added_diodes
+      }
+    }
+  }
+  puts "$prefix: $reconnected antenna diodes follow their pins to new nets, $added_diodes added at new gates on memory outputs"
+  return [list $reconnected $added_diodes]
+}
+
+# Detailed placement in which only new and resized cells move: every cell that BEFORE knows with the same master is
+# locked around it.
+proc maa_place_changed {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Fill and tap cells carry no function and are placed whole again after every ECO: they are no change, and the ECO
+# counts leave them out.
+proc maa_counted {inst} {
+  return [expr {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}}]
+}
+
+# The counted cells as they stand (name to master, location and orientation) and the nets' pin counts, taken after
+# the fill is removed; then the incremental global route starts. The nets that the repairs change are estimated from
+# their incremental global routes, and every other net keeps its extracted parasitics. Without a source the resizer
+# gives new nets no wire at all (EST-0027). Returns the two dicts.
+proc maa_snapshot {block} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[maa_counted $inst]} {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  set net_terms [dict create]
+  foreach net [$block getNets] {
+    dict set net_terms [$net getName] [llength [$net getITerms]]
+  }
+  log_cmd global_route -start_incremental
+  est::set_parasitics_src global_routing
+  return [list $before $net_terms]
+}
+
+# The nets to route again: every net on a new, resized or moved cell, and every net whose pins changed in number (a
+# buffer that took some of its loads, a diode that followed its pin). Returns a dict of net name to net.
+proc maa_touched_nets {block before net_terms} {
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $net_terms $name] ||
+        [dict get $net_terms $name] != [llength [$net getITerms]])} {
+      dict set touched $name $net
+    }
+  }
+  return $touched
+}

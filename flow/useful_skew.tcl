@@ -1,0 +1,168 @@
+# Useful skew at the leaves of the clock trees, for the timing ECO on the routed database (flow/eco.tcl)
+#
+# At global routing of run clock-tree the worst setup paths end at registers behind clock gates whose leaves come up
+# to 0.7 ns ahead of the ungated registers that launch into them (u_fit.regen_word: capture clock 3.17 ns, launch
+# 3.63 ns, slack -0.55 ns), while the paths that the same registers launch keep 6 to 7 ns of slack. The tree builder
+# balances gated against ungated branches only coarsely, and the data paths there are already sized up, so a later
+# clock at those leaves is the repair at the cause.
+#
+# Each leaf net of a clock tree that drives a register with a setup miss gets copies of its own leaf buffer in front
+# of the leaf buffer's input. It gets as much delay as its worst register needs plus NEED_MARGIN, and no more than
+# the worst slack of the paths that its registers launch minus KEEP_MARGIN. A leaf is left alone where it drives a
+# macro, a clock gate, a port register (one reached from a data input or reaching an output, as the port budgets and
+# the shift-mode port skew count them) or any other cell than registers, antenna diodes and the tree builder's dummy
+# loads. Rounds repeat, since a later leaf gives the leaves before it more room.
+# Hold is repaired afterwards by the caller.
+#
+# The caller has read the SDC with the tree flagged as built and the parasitics, and sourced flow/clock_fixes.tcl.
+# Returns the number of buffers added.
+
+# the slack of a pin's worst path, in ns, or "" where no constrained path passes it
+proc maa_pin_slack {pin_name} {
+  set pins [get_pins -quiet $pin_name]
+  if {![llength $pins]} {
+    return ""
+  }
+  set slack [get_property $pins slack_max]
+  if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+    return ""
+  }
+  return $slack
+}
+
+proc maa_port_registers {} {
+  set names [dict create]
+  foreach port [all_inputs -no_clocks] {
+    if {[regexp {^(test_mode|scan_en)} [get_name $port]]} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[$pin instance] ne "NULL"} {
+        dict set names [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {[$pin instance] ne "NULL"} {
+        dict set names [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+  return $names
+}
+
+proc maa_useful_skew {block prefix {need_margin 0.05} {keep_margin 0.25} {rounds 6} {max_chain 8}} {
+  set port_regs [maa_port_registers]
+  puts "useful_skew: [dict size $port_regs] port registers kept out"
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::find_timing_cmd 1
+    # failing setup endpoints, by register
+    sta::redirect_string_begin
+    report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end -digits 4
+    set text [sta::redirect_string_end]
+    set need [dict create]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> pin_name slack]} {
+        continue
+      }
+      # the report's names are unescaped, and sta::find_pin takes them as they are
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL" || [$pin instance] eq "NULL"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm CLK] getNet]
+      set amount [expr {-$slack + $need_margin}]
+      if {![dict exists $need [$net getName]] || [dict get $need [$net getName]] < $amount} {
+        dict set need [$net getName] $amount
+      }
+    }
+    set changed 0
+    set table {}
+    dict for {net_name amount} $need {
+      set net [$block findNet $net_name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        lappend table [list $net_name $amount "" "" "driver is no clock buffer"]
+        continue
+      }
+      # room: the worst slack of the paths that the leaf's registers launch
+      set room ""
+      set reason ""
+      foreach term [$net getITerms] {
+        if {$term eq $driver} {
+          continue
+        }
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        # antenna diodes, and the tree builder's dummy loads that trim a leaf's delay
+        if {[$master getName] eq "sg13g2_antennanp" || [string match clkload* [$inst getName]]} {
+          continue
+        }
+        if {[$master isBlock]} {
+          set reason "drives a macro"
+          break
+        }
+        if {[[$term getMTerm] getName] ne "CLK" || [string match *lgcp* [$master getName]]} {
+          set reason "drives [$inst getName] ([$master getName]/[[$term getMTerm] getName])"
+          break
+        }
+        if {[dict exists $port_regs [$inst getName]]} {
+          set reason "drives a port register"
+          break
+        }
+        set q [maa_pin_slack [$inst getName]/Q]
+        if {$q ne "" && ($room eq "" || $q < $room)} {
+          set room $q
+        }
+      }
+      if {$reason ne ""} {
+        lappend table [list $net_name $amount $room "" $reason]
+        continue
+      }
+      if {$room eq ""} {
+        set room 1e3
+      }
+      # the leaf buffer's own delay is the step
+      set leaf [$driver getInst]
+      set master [$leaf getMaster]
+      lassign [maa_in_out $master] in out
+      set step [expr {[maa_arrival [$leaf getName]/$out] - [maa_arrival [$leaf getName]/$in]}]
+      # whole buffers: enough for the need where the room allows, else as many as the room takes
+      set chain [expr {min(int(ceil($amount / $step)), $max_chain)}]
+      while {$chain > 0 && $chain * $step > $room - $keep_margin} {
+        incr chain -1
+      }
+      if {$chain <= 0} {
+        lappend table [list $net_name $amount $room 0 "no room"]
+        continue
+      }
+      lassign [$leaf getLocation] x y
+      set input [$leaf findITerm $in]
+      set in_net [$input getNet]
+      for {set n 0} {$n < $chain} {incr n} {
+        set in_net [maa_buffer $block $master $in_net [list $input] ${prefix}_skew_$added $x $y]
+        incr added
+      }
+      incr changed
+      lappend table [list $net_name $amount $room $chain [format "%d x %.3f ns" $chain $step]]
+    }
+    puts "useful_skew: round $round, [dict size $need] leaf nets with setup misses, $changed delayed"
+    puts [format "%-44s %8s %8s %6s %s" "leaf net" need room chain note]
+    foreach row $table {
+      lassign $row net_name amount room chain note
+      set room_text [expr {$room eq "" ? "-" : [format %.3f $room]}]
+      puts [format "%-44s %8.3f %8s %6s %s" $net_name $amount $room_text $chain $note]
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "useful_skew: $added buffers added"
+  return $added
+}
