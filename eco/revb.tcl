@@ -81,6 +81,7 @@ set diode_pairs [maa_pair_diodes $block revb]
 
 # tie cells beside their far loads (flow/eco_common.tcl)
 maa_split_ties $block $offenders revb
+maa_open_repairs
 
 # transition repair
 # repair_design resizes the driver where that suffices, and otherwise buffers the net along its route, splitting
@@ -112,8 +113,8 @@ puts "revb: $fixed of [dict size $offenders] offending nets fixed, [dict size $l
 
 # setup, then hold
 # Setup repair acts only where the transition repair cost setup. It removes no buffer, so that no net of revision A
-# is merged.
-log_cmd repair_timing -setup -skip_buffer_removal -verbose
+# is merged, and sizes and swaps pins only (flow/eco_common.tcl, maa_open_repairs).
+log_cmd repair_timing -setup -sequence "sizeup,swap" -verbose
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports {scan_in[*]}]
 foreach object $held {

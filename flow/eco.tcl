@@ -58,14 +58,16 @@ report_tns -digits 3
 unset_case_analysis [get_ports {scan_in[*]}]
 set offenders [maa_slew_offenders slow eco]
 maa_split_ties $block $offenders eco
+maa_open_repairs
 repair_design_helper
 maa_slew_offenders slow eco
 
 # setup, then hold
 # The margins are smaller than the flow's, because the parasitics here are sign-off's own and only the nets that
 # the ECO changes are estimated: 30 ps for setup, 50 ps for hold (the flow's 0.13 ns covered the gap between its
-# wire estimates and sign-off's extraction, run first-pass).
-repair_timing_helper -setup -setup_margin 0.03
+# wire estimates and sign-off's extraction, run first-pass). Setup is repaired by sizing and pin swaps only
+# (flow/eco_common.tcl, maa_open_repairs).
+repair_timing_helper -setup -setup_margin 0.03 -sequence "sizeup,swap"
 repair_timing_helper -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports {scan_in[*]}]
 

@@ -219,9 +219,7 @@ proc maa_counted {inst} {
 }
 
 # The counted cells as they stand (name to master, location and orientation) and the nets' pin counts, taken after
-# the fill is removed; then the incremental global route starts. The nets that the repairs change are estimated from
-# their incremental global routes, and every other net keeps its extracted parasitics. Without a source the resizer
-# gives new nets no wire at all (EST-0027). Returns the two dicts.
+# the fill is removed. Returns the two dicts.
 proc maa_snapshot {block} {
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -233,9 +231,19 @@ proc maa_snapshot {block} {
   foreach net [$block getNets] {
     dict set net_terms [$net getName] [llength [$net getITerms]]
   }
-  log_cmd global_route -start_incremental
-  est::set_parasitics_src global_routing
   return [list $before $net_terms]
+}
+
+# Opens the incremental global route for the resizer's repairs; it stays open until the touched nets are routed
+# again (flow/eco_route.tcl). Every net keeps its extracted parasitics until a repair changes it; the resizer then
+# estimates it from its Steiner tree with the flow's wire terms. Without a source the resizer gives new nets no wire
+# at all (EST-0027). With global routes as the source it rebuilds nets from the routes read with the database, which
+# reach only some pins on a routed block (RSZ-0074, seen on a small routed design), so the setup repair also leaves
+# out the moves that rebuffer a net. The script's own edits (new cells and nets) come before this: made while it is
+# open, they stop the next repair (EST-0104, inconsistent parasitics state).
+proc maa_open_repairs {} {
+  log_cmd global_route -start_incremental
+  est::set_parasitics_src placement
 }
 
 # The nets to route again: every net on a new, resized or moved cell, and every net whose pins changed in number (a

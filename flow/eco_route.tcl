@@ -1,10 +1,19 @@
 # Routing after an ECO on a routed database, shared by the closure ECO (flow/eco.tcl) and revision B (eco/revb.tcl)
 
-# The touched nets lose their wires and are routed again with the flow's router settings and antenna rounds. Returns
-# an empty string, or the reason why the routing failed.
+# The caller has opened an incremental global route (global_route -start_incremental). The touched nets lose their
+# wires and are routed again, globally and then in detail, with the flow's router settings and antenna rounds. Each
+# touched net has one pin taken off and put back while the incremental route is open, so that the global router
+# routes it again also where the script changed it before the route was opened. Returns an empty string, or the
+# reason why the routing failed.
 proc maa_route_again {touched report} {
   set rewired 0
   dict for {name net} $touched {
+    set terms [$net getITerms]
+    if {[llength $terms]} {
+      set term [lindex $terms 0]
+      $term disconnect
+      $term connect $net
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
