@@ -65,9 +65,14 @@ proc maa_slew_offenders {corner tag} {
       set driver_pin [lindex [lmap term [$net getBTerms] {$term getName}] 0]
     }
     set loads [expr {[llength [$net getITerms]] - ($driver_term ne "NULL")}]
+    # a routed net's length where the database gives it as a number, else the pins' half perimeter
     set wire [$net getWire]
+    set routed ""
     if {$wire ne "NULL"} {
-      set length [format %.0f [expr {[$wire getLength] / double($dbu)}]]
+      set routed [$wire getLength]
+    }
+    if {[string is double -strict $routed]} {
+      set length [format %.0f [expr {$routed / double($dbu)}]]
     } else {
       set box [$net getTermBBox]
       set length [format %.0fhpwl [expr {([$box dx] + [$box dy]) / double($dbu)}]]
