@@ -47,7 +47,8 @@ maa_move_far_sinks $block
 maa_match_hclk $block eco
 puts [format "eco: mean arrival core_clk %.3f ns, hclk %.3f ns" [maa_mean_arrival core_clk] [maa_mean_arrival hclk]]
 
-# useful skew at the leaves whose registers miss setup
+# registers far out on their clock leaf, then useful skew at the leaves whose registers miss setup
+maa_buffer_far_clock_sinks $block eco
 maa_useful_skew $block eco
 report_worst_slack -max -digits 3
 report_tns -digits 3
@@ -58,6 +59,7 @@ report_tns -digits 3
 unset_case_analysis [get_ports {scan_in[*]}]
 set offenders [maa_slew_offenders slow eco]
 maa_split_ties $block $offenders eco
+maa_buffer_ports $block eco
 maa_open_repairs
 repair_design_helper
 maa_slew_offenders slow eco

@@ -277,3 +277,141 @@ proc maa_touched_nets {block before net_terms} {
   }
   return $touched
 }
+
+# A buffer at each port that switches and meets logic directly. Sign-off wants a buffer or pad at every such port
+# (run closure-eco, flow's database: scan_in[0] to [7], whose inputs the flow's port buffering skips under case
+# analysis, and scan_out[1], [5] and [6], which share their net with the last register of their chain). A delay cell
+# that the hold repair put at a port counts as its buffer, and a port tied to a constant does not switch. The buffer
+# stands inside the core, level with the port's pin. Returns the number added.
+proc maa_is_buffer {inst} {
+  set cell [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]}]
+}
+
+proc maa_buffer_ports {block prefix} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  lassign [maa_in_out $master] buffer_in buffer_out
+  set core [$block getCoreArea]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [get_clocks -quiet [$bterm getName]] ne ""} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set name ${prefix}_port_buffer_$added
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads {}
+      set logic 0
+      foreach term [$net getITerms] {
+        lappend loads $term
+        if {[[[$term getInst] getMaster] getName] ne "sg13g2_antennanp" && ![maa_is_buffer [$term getInst]]} {
+          incr logic
+        }
+      }
+      if {$logic == 0} {
+        continue
+      }
+      maa_buffer $block $master $net $loads $name $x $y
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set others 0
+      foreach term [$net getITerms] {
+        if {$term ne $driver} {
+          incr others
+        }
+      }
+      if {[maa_is_buffer [$driver getInst]] && $others == 0 && [llength [$net getBTerms]] == 1} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $master $name]
+      set port_net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm $buffer_in] connect $net
+      [$buffer findITerm $buffer_out] connect $port_net
+      $bterm disconnect
+      $bterm connect $port_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    } else {
+      continue
+    }
+    incr added
+    puts "$prefix: [$bterm getName] given a buffer"
+  }
+  puts "$prefix: $added ports given a buffer"
+  return $added
+}
+
+# Register clock pins with a slow transition: a leaf net can reach a register far from the rest of its cluster
+# (run closure-eco: 998 ps at typical on u_ahb.bus_wdata[8], 45 pins over the 150 ps of the clock rules). On each
+# leaf net, the registers whose clock pin transition at the slow corner is over LIMIT ns (the clock rules' 150 ps at
+# typical, taken at the slow corner, where transitions are longer) are grouped by place (within
+# 100 um of the group's first register), and each group gets a copy of the leaf buffer at its centre. Returns the
+# number of buffers added.
+proc maa_buffer_far_clock_sinks {block prefix {limit 0.15}} {
+  sta::find_timing_cmd 1
+  set dbu [$block getDbUnitsPerMicron]
+  set slow [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set term [$inst findITerm [file tail [get_full_name $pin]]]
+    set net [$term getNet]
+    dict lappend slow [$net getName] [list $term $slew]
+  }
+  set added 0
+  dict for {net_name entries} $slow {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    set groups {}
+    foreach entry $entries {
+      set term [lindex $entry 0]
+      lassign [$term getAvgXY] ok x y
+      set placed 0
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        lassign [lindex $groups $g] gx gy terms
+        if {abs($x - $gx) + abs($y - $gy) <= 100 * $dbu} {
+          lset groups $g [list $gx $gy [concat $terms [list $term]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list $term]]
+      }
+    }
+    foreach group $groups {
+      set terms [lindex $group 2]
+      set cx 0
+      set cy 0
+      foreach term $terms {
+        lassign [$term getAvgXY] ok x y
+        set cx [expr {$cx + $x}]
+        set cy [expr {$cy + $y}]
+      }
+      set cx [expr {round($cx / double([llength $terms]))}]
+      set cy [expr {round($cy / double([llength $terms]))}]
+      maa_buffer $block $master $net $terms ${prefix}_far_clock_$added $cx $cy
+      incr added
+    }
+    puts [format "%s: %s: %d registers over %.3f ns at the clock pin, %d buffers" $prefix $net_name \
+      [llength $entries] $limit [llength $groups]]
+  }
+  puts "$prefix: $added buffers before far registers on clock leaves"
+  return $added
+}
