@@ -47,6 +47,7 @@ maa_move_far_sinks $block
 maa_match_hclk $block eco
 puts [format "eco: mean arrival core_clk %.3f ns, hclk %.3f ns" [maa_mean_arrival core_clk] [maa_mean_arrival hclk]]
 
+maa_trim_hclk $block eco
 # registers far out on their clock leaf, then useful skew at the leaves whose registers miss setup
 maa_buffer_far_clock_sinks $block eco
 maa_useful_skew $block eco

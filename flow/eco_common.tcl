@@ -415,3 +415,46 @@ proc maa_buffer_far_clock_sinks {block prefix {limit 0.15}} {
   puts "$prefix: $added buffers before far registers on clock leaves"
   return $added
 }
+
+# The hclk delay chain shortened where hclk's registers come later than core_clk's. The step after the tree matched
+# hclk to core_clk on the flow's wire estimates; with sign-off's extraction the core_clk tree is faster (run
+# closure-eco: mean arrival at slow core_clk 2.901 ns, hclk 3.451 ns), and in shift mode, where one clock drives both
+# trees, the late hclk registers miss hold on data from the core (-0.376 ns at slow, u_regs.bus_rdata[4] to
+# u_ahb.hrdata[4]). Whole buffers are taken from the port end of the chain, as many as the gap holds, rounded to
+# the nearest. Returns the number removed.
+proc maa_trim_hclk {block prefix} {
+  set core_mean [maa_mean_arrival core_clk]
+  set bus_mean [maa_mean_arrival hclk]
+  set port_net [[$block findBTerm hclk] getNet]
+  set removed 0
+  while 1 {
+    set first ""
+    foreach term [$port_net getITerms] {
+      if {[string match *_hclk_delay_* [[$term getInst] getName]]} {
+        set first [$term getInst]
+      }
+    }
+    if {$first eq ""} {
+      break
+    }
+    lassign [maa_in_out [$first getMaster]] in out
+    set step [expr {[maa_arrival [$first getName]/$out] - [maa_arrival [$first getName]/$in]}]
+    if {$bus_mean - $core_mean < 0.5 * $step} {
+      break
+    }
+    set out_net [[$first findITerm $out] getNet]
+    foreach term [$out_net getITerms] {
+      if {$term ne [$first findITerm $out]} {
+        $term disconnect
+        $term connect $port_net
+      }
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $out_net
+    set bus_mean [expr {$bus_mean - $step}]
+    incr removed
+  }
+  puts [format "%s: %d buffers taken from the hclk delay chain; core_clk mean %.3f ns, hclk mean now about %.3f ns" \
+    $prefix $removed $core_mean $bus_mean]
+  return $removed
+}
