@@ -77,11 +77,11 @@ set offenders [maa_slew_offenders slow revb]
 # The kit has no tap cells, but a tap is physical only in the same way.
 remove_fillers
 lassign [maa_snapshot $block] before net_terms
+maa_open_repairs
 set diode_pairs [maa_pair_diodes $block revb]
 
 # tie cells beside their far loads (flow/eco_common.tcl)
 maa_split_ties $block $offenders revb
-maa_open_repairs
 
 # transition repair
 # repair_design resizes the driver where that suffices, and otherwise buffers the net along its route, splitting

@@ -39,6 +39,7 @@ foreach corner $::env(CORNERS) {
 set block [ord::get_db_block]
 remove_fillers
 lassign [maa_snapshot $block] before net_terms
+maa_open_repairs
 set diode_pairs [maa_pair_diodes $block eco]
 
 # the clock trees' corrections of the step after the tree; on a database built with them they find nothing to do
@@ -61,7 +62,6 @@ unset_case_analysis [get_ports {scan_in[*]}]
 set offenders [maa_slew_offenders slow eco]
 maa_split_ties $block $offenders eco
 maa_buffer_ports $block eco
-maa_open_repairs
 repair_design_helper
 maa_slew_offenders slow eco
 

@@ -239,13 +239,15 @@ proc maa_snapshot {block} {
   return [list $before $net_terms]
 }
 
-# Opens the incremental global route for the resizer's repairs; it stays open until the touched nets are routed
-# again (flow/eco_route.tcl). Every net keeps its extracted parasitics until a repair changes it; the resizer then
-# estimates it from its Steiner tree with the flow's wire terms. Without a source the resizer gives new nets no wire
-# at all (EST-0027). With global routes as the source it rebuilds nets from the routes read with the database, which
-# reach only some pins on a routed block (RSZ-0074, seen on a small routed design), so the setup repair also leaves
-# out the moves that rebuffer a net. The script's own edits (new cells and nets) come before this: made while it is
-# open, they stop the next repair (EST-0104, inconsistent parasitics state).
+# Opens the incremental global route for the script's edits and the resizer's repairs, right after the snapshot; it
+# stays open until the touched nets are routed again (flow/eco_route.tcl), so that the global router knows every net
+# that the ECO makes or changes. In run closure-eco the script's own edits (useful skew, ties) came before it opened,
+# and their new nets were left without global routes and unrouted. Every net keeps its extracted parasitics until a
+# repair changes it; the resizer then estimates it from its Steiner tree with the flow's wire terms. Without a source
+# the resizer gives new nets no wire at all (EST-0027). With global routes as the source it rebuilds nets from the
+# routes read with the database, which reach only some pins on a routed block (RSZ-0074, seen on a small routed
+# design), so the setup repair also leaves out the moves that rebuffer a net. Edits in a session whose parasitics
+# were estimated rather than read stop the next repair (EST-0104), which the ECO sessions, reading SPEF, do not meet.
 proc maa_open_repairs {} {
   log_cmd global_route -start_incremental
   est::set_parasitics_src placement

@@ -37,7 +37,7 @@ proc maa_route_again {touched report} {
   if {[check_antennas]} {
     return "antenna violations remain after $rounds rounds of repair"
   }
-  if {![design_is_routed]} {
+  if {![design_is_routed -verbose]} {
     return "nets are left unrouted"
   }
   return ""

@@ -169,6 +169,16 @@ marks a figure that the stage reached does not give yet.
      - not run
      - not run
      - 188,359 synthesized
+   * - ``closure-eco``
+     - a556e99
+     - detailed routing, fill, sign-off extraction, one ECO round (``closure-eco.rst``)
+     - -1.127 on the routed database (sign-off, extracted); +0.034 in the ECO session, whose routing failed
+     - -11.12 (sign-off) before the ECO
+     - func -0.078 ns at fast, shift -0.376 ns at slow before the ECO (sign-off)
+     - none at global routing
+     - 0 router markers, 0 antenna violations (flow's database)
+     - not run
+     - 188,359 synthesized
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 

@@ -13,21 +13,23 @@ offset and a per-symbol error trace, leaves on the east edge within
 The block is one flat level, `maa`, in IHP SG13G2 at 104 MHz, with ten SRAM
 macros and an AHB-Lite register interface at 50 MHz.
 
-![Routed maa, run first-pass](runs/layout.png)
+![Routed maa, run closure-eco: the flow's database before the ECO](runs/layout.png)
 
 **Status: RTL frozen at commit a556e99. Not signed off.** The last full sign-off is run `first-pass` (flow of commit 97f8049): `SIGNOFF FAIL maa (not signed off): 25 passed; failed: rtl, slack, clocks, electrical`.
-Since then the flow keeps the RTL's register names through synthesis (run `register-names`), fixes the outline at RTL freeze's figure, and builds the clock tree from the middle of the die with strong buffers (run `clock-tree`); that database is routed globally with no overflow but its timing repair stops at -0.491 ns, so detailed routing, the closure ECO (`make signoff` now runs `make eco` with sign-off's parasitics before signing off) and the sign-off of the new database are still to come.
-Revision B's constraints, sign-off configuration and checks are written; its ECO and the hand-off views have not been run on a routed database yet.
-The figures below name their runs (records in `runs/`): the routed and sign-off figures are from `first-pass`, and runs `register-names` and `clock-tree` ran the flow of commit e6a434b on the frozen RTL.
+Run `closure-eco` (this session's figures; flow of commit e6a434b to global routing, ECO scripts of commit 615807d) routed the new database in detail with no router marker and no antenna violation, had sign-off extract it, and ran sign-off's timing classes on it (`--only slack,clocks,electrical`): setup -1.127 ns, shift hold -0.376 ns, clock-pin transition 998 ps, 134 pins over the transition limit, 11 ports without a buffer.
+The closure ECO then read sign-off's own parasitics (it reads the same -1.127 ns as sign-off), delayed the early clock leaves of the failing registers (useful skew, 120 buffers), repaired transition, setup and hold (+0.034 ns setup, +0.051 ns hold in its session), but its routing left its own new nets unrouted and it wrote no database; the script is fixed and the round has to run again.
+`make signoff` as a whole has not run on this database; the next ECO round (hclk chain, far clock sinks, port buffers: commits 0e4734c and 3a29e00) is written and tried up to its repairs.
+Revision B's ECO and the hand-off views have not run on a routed database yet.
+The figures below name their runs (records in `runs/`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | -1.300 ns, TNS -127.4 ns, 261 endpoints (sign-off, extracted); the flow read -0.067 ns at global routing on its own wire estimates (`first-pass`). With sign-off's wire terms and the new tree the flow reads +0.002 ns after the tree and -0.491 ns after the repair at global routing, 85 endpoints (`clock-tree`) | `first-pass`, `clock-tree` |
-| hold, 40 ps, every corner | 0 or better | `func`: -0.075 ns at the fast corner (117 endpoints); `shift`: -2.94 ns at the slow corner (48 endpoints), and -2.38 ns output hold on 31 bus outputs (`first-pass`). The flow now repairs with a 0.13 ns margin: 3,171 hold buffers after the tree, 2.6% of standard-cell area (`clock-tree`, `make check-hold-share`) | `first-pass`, `clock-tree` |
-| maximum transition, capacitance, fanout | 1.2 ns, Liberty's, 8 | 250 pins over 1.2 ns (worst 1.90 ns), 32 pins over capacitance (worst 94.7 fF on memory outputs, 64 fF), 17 clock buffers with 16 or 32 loads | `first-pass` |
-| clock tree | registers at ports within 1.2 ns of the mean in `shift`; clock pin slew 150 ps at typical | `first-pass`: `func` within the window; `shift` 3.09 ns (the `hclk` registers); 351 ps on 3 clock pins. After the new tree (`make port-clocks`, placement parasitics): `core_clk` registers 2.75 to 3.87 ns at slow (mean 3.25, was 4.30), port registers 3.00 to 3.32; `hclk` port registers 3.23 to 3.38; `shift` port registers within 0.47 ns of the mean at slow, typical and fast | `first-pass`, `clock-tree` |
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | routed database before the ECO: -1.127 ns, 67 endpoints, 11.12 ns in all (sign-off, extracted; the ECO session reads -1.127 ns with the same parasitics); the ECO session reaches +0.034 ns, but its routing failed and it wrote no database (`runs/closure-eco.rst`) | `closure-eco` |
+| hold, 40 ps, every corner | 0 or better | before the ECO: `func` -0.078 ns at fast (1 endpoint); `shift` -0.376 ns slow, -0.251 typical, -0.231 fast (25, 30 and 49 endpoints, core_clk registers into the bus registers); shift output hold passes. The ECO session reaches +0.051 ns in `func`; its routing failed. Hold buffers after the tree 3,171, 2.6% of standard-cell area (`clock-tree`) | `closure-eco`, `clock-tree` |
+| maximum transition, capacitance, fanout, port buffers | 1.2 ns, Liberty's, 8; a buffer at each switching port | before the ECO: 134 pins over 1.2 ns at slow (worst 2.251 ns), 5 pins over capacitance (85.99 fF on a memory output, 64 fF), fanout passes; 11 ports without a buffer (`scan_in[0..7]`, `scan_out[1,5,6]`). The ECO session leaves 3 nets over the transition limit; its routing failed | `closure-eco` |
+| clock tree | registers at ports within 1.2 ns of the mean in `shift`; clock pin slew 150 ps at typical | before the ECO: port skew passes in both modes; clock-pin transition 998 ps at typical on `u_ahb.bus_wdata[8]`, 45 of 13,896 pins over 150 ps. The next ECO round buffers the far registers (tried up to its repairs). At placement parasitics after the tree (`make port-clocks`): `core_clk` registers 2.75 to 3.87 ns at slow (mean 3.25, was 4.30 in `first-pass`) | `closure-eco`, `clock-tree` |
 | port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc, constrained and exceptions pass | `first-pass` |
-| routing | no overflow, no DRC, LVS clean | no overflow at global routing (33.15% in use); 0 router markers; sign-off routing and antenna pass; sign-off DRC passes (0 errors in the maximal rule set and in the five extra rule sets); LVS passes (13 of 13) | `first-pass` |
+| routing | no overflow, no DRC, LVS clean | `closure-eco`: no overflow at global routing (33.49% in use); detailed routing 0 markers after 20 passes, 40 antenna violations repaired in four rounds, 8.16 m of wire; sign-off DRC and LVS not run on it. `first-pass`: sign-off routing, antenna, DRC (0 errors, maximal and five extra rule sets) and LVS (13 of 13) pass | `closure-eco`, `first-pass` |
 | antennas at the memories' pins | no violation in a strict copy of the kit's deck | one net at a cumulative ratio of 200.15 against 200 (`make antenna-strict`) | `first-pass` |
 | static IR drop | 3% per rail | VDD 0.19%, VSS 0.15% (sign-off ir, supplies ideal at the TopMetal1 pins) | `first-pass` |
 | power | | 49.46 mW (sign-off power, bench `workload` activity; passes) | `first-pass` |
@@ -56,19 +58,20 @@ Closed:
 - the self-checking top-level testbench: twelve runs, passing on the RTL, on the synthesized and on the final netlist, coverage 99.1% of lines and 98.7% of branches, mutants above both bars;
 - the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test`);
 - the outline, fixed at RTL freeze's 3,577.98 x 1,798.99 um;
+- detailed routing of the new database with no router marker and no antenna violation, and sign-off's extraction of it (`closure-eco`);
 - `make signoff`: the flow to GDS, the closure ECO with sign-off's parasitics (`make closure`), the whole `signoff run` in both modes, and beside it the scan shift simulation through all eight chains, the four-state reset check, the port clock figures at every corner and mode, the strict antenna check and the hold-buffer share, each of the project's scripts seen failing on a bad input;
 - in run `first-pass`, sign-off passed 25 checks on the routed design, among them placement, structure, antenna, crossings, equiv, grid, parasitics, corners, macros, gatesim, exceptions, constrained, sdc, power, routing, ir, drc and lvs.
 
 Open (each listed with its figures in `signoff/pending`):
 
-- setup, hold, slew, capacitance and fanout on a routed database with the new tree: the repair at global routing stops at -0.491 ns because the registers behind clock gates are clocked up to 1 ns before the ungated registers that launch into them (`runs/clock-tree.rst`); detailed routing, the closure ECO and sign-off of this database are next;
-- `shift` hold, output hold and port skew, and clock-pin slew: fixed in the flow after the tree (run `clock-tree`), not yet signed off;
+- sign-off of the routed database: the first closure ECO round repaired setup, hold and transition in its session but its routing failed and wrote no database, so the figures stand at those of the flow's routed database (run `closure-eco`); the next round (hclk delay chain trimmed for the shift hold misses, buffers before far clock sinks, port buffers) is written and tried up to its repairs, not routed;
+- `make signoff` as a whole (every check in both modes, with the own scripts) has not run on this database;
 - the `rtl` check: one next state left (`register-names`);
-- one net over the strict antenna ratio by 0.08% (`first-pass`);
+- one net over the strict antenna ratio by 0.08% (`first-pass`); not rerun on this database;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
 - 16QAM and 32QAM detection, the residual frequency case and the GMSK floor (see the specification's known limitations);
 - a carrier whose samples come late can get its record after the deadline;
-- revision B: the ECO and its sign-off need revision A's routed database; the hand-off views (`make views`) likewise.
+- revision B: the ECO and its sign-off need revision A's signed-off database; the hand-off views (`make views`) likewise.
 
 ## Tools
 
