@@ -4,6 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/../eco/6_final.odb
+source $::env(MAA_ROOT)/flow/eco_common.tcl
+maa_plain_names [ord::get_db_block] revb
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(MAA_SDC_FLOW)
 source $::env(MAA_ROOT)/flow/parasitics.tcl
@@ -20,7 +22,6 @@ proc revb_fail {message} {
 # default the flow's own extraction (flow/views.tcl), which make revb runs ahead of this script. The extraction cannot
 # run here, because extract_parasitics drops the router's patches from the database that it reads, and this session
 # writes the database back.
-source $::env(MAA_ROOT)/flow/eco_common.tcl
 if {![info exists ::env(MAA_REVB_SPEF)]} {
   revb_fail "MAA_REVB_SPEF names no parasitics folder"
 }

@@ -10,13 +10,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/../$::env(MAA_ECO_FROM)/6_final.odb
+source $::env(MAA_ROOT)/flow/eco_common.tcl
+maa_plain_names [ord::get_db_block] eco
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(MAA_SDC_FLOW)
 # wire terms of the nets that the ECO changes, in the sign-off extraction's terms
 source $::env(MAA_ROOT)/flow/parasitics.tcl
 
 source $::env(MAA_ROOT)/flow/clock_fixes.tcl
-source $::env(MAA_ROOT)/flow/eco_common.tcl
 source $::env(MAA_ROOT)/flow/useful_skew.tcl
 proc eco_fail {message} {
   puts "eco: FAIL $message"

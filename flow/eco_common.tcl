@@ -1,6 +1,33 @@
 # Steps shared by the timing ECO of revision A (flow/eco.tcl) and the revision B ECO (eco/revb.tcl), both on a routed
 # database. Procedures that can fail return the reason, or an empty string.
 
+# Clock-tree buffers and nets named after a net of a flattened module keep an escaped divider in the database
+# ("clkbuf_0_u_capture.u_ring_1\/_071_"), while sign-off's parasitics name them with a plain slash, as they name
+# the hold buffers and tie cells ("tie_u_capture.u_ring_3/_156__1542"). Read under either divider, one of the two
+# kinds is then not found (STA-1648, STA-1650) and its nets keep partial parasitics: 518 names of the memories' gated
+# clock trees in the routed database of run closure-eco. Each such name loses its escape here, ahead of reading the
+# parasitics; a name that would then clash with another stops the session. Returns the count, or fails.
+proc maa_plain_names {block tag} {
+  set count 0
+  foreach kind {Insts Nets} find {findInst findNet} {
+    foreach object [$block get$kind] {
+      set name [$object getName]
+      if {[string first "\\/" $name] < 0} {
+        continue
+      }
+      set plain [string map [list "\\/" "/"] $name]
+      if {[$block $find $plain] ne "NULL"} {
+        puts "$tag: FAIL $name cannot take the plain name $plain, which is taken"
+        exit 1
+      }
+      $object rename $plain
+      incr count
+    }
+  }
+  puts "$tag: $count names with an escaped divider given a plain slash"
+  return $count
+}
+
 # parasitics of a sign-off run, one SPEF file per corner named after it (slow_1p08V_125C.spef and so on), or the
 # flow's own extraction (flow/views.tcl: maa_slow.spef and so on). Sign-off writes flat names with slashes under the
 # divider |, so each file's own divider is set while it is read.
