@@ -173,12 +173,17 @@ clean-flow:
 CLOSURE_OUT := build/signoff/closure
 SIGNOFF_JOBS ?= 8
 FINAL := $(WORK)/results/ihp-sg13g2/maa/eco
+# An ECO database whose inputs are unchanged in content (scripts/closure_stamp.sh) is kept.
 closure: final
 	@mkdir -p $(CHECKS)
-	signoff run signoff/maa.toml -D variant=base --only parasitics -j $(SIGNOFF_JOBS) --out $(CLOSURE_OUT) 2>&1 \
-	  | tee $(CHECKS)/closure.log
-	ls $(CLOSURE_OUT)/parasitics/*.spef
-	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_VARIANT=eco ECO_SPEF=$(ROOT)/$(CLOSURE_OUT)/parasitics
+	if ! scripts/closure_stamp.sh check $(ROOT) $(WORK); then \
+	  set -o pipefail; \
+	  signoff run signoff/maa.toml -D variant=base --only parasitics -j $(SIGNOFF_JOBS) --out $(CLOSURE_OUT) 2>&1 \
+	    | tee $(CHECKS)/closure.log && \
+	  ls $(CLOSURE_OUT)/parasitics/*.spef && \
+	  $(MAKE) --no-print-directory eco ECO_FROM=base ECO_VARIANT=eco ECO_SPEF=$(ROOT)/$(CLOSURE_OUT)/parasitics && \
+	  scripts/closure_stamp.sh record $(ROOT) $(WORK); \
+	fi
 
 # full sign-off of the routed block: every check in both modes, with the project's own scripts beside it
 # Each part runs even when another fails, and the target fails if any did.
