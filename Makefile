@@ -20,7 +20,7 @@ OPENROAD = $(OPENROAD_AT) $(NUM_CORES)
 
 .PHONY: synth floorplan place cts grt route final gds cells flow-ci flow-checks timing check-floorplan \
         check-floorplan-bad check-constraints-bad picture layout-picture congestion clean-flow test signoff \
-        scan-shift port-clocks antenna-strict check-antenna-bad eco closure signoff-revb
+        scan-shift port-clocks antenna-strict check-antenna-bad eco closure signoff-revb signoff-revb-checks
 
 synth:
 	$(ORFS) synth
@@ -189,7 +189,9 @@ closure: final
 	fi
 
 # full sign-off of the routed block: every check in both modes, with the project's own scripts beside it
-# Each part runs even when another fails, and the target fails if any did.
+# Revision B is built from the ECO database meanwhile (it needs A's layout, not A's verdict) on REVB_CORES threads,
+# and is signed off once both have ended. Each part runs even when another fails, and the target fails if any did.
+REVB_CORES ?= 6
 SIGNOFF_OUT := build/signoff/maa
 # SIGNOFF_ARGS=--record renews runs/signoff.csv with this run's figures
 SIGNOFF_ARGS ?=
@@ -203,6 +205,7 @@ signoff: closure
 	own port_clocks $(MAKE) --no-print-directory -j 6 port-clocks CHECK_DB=$(FINAL)/6_final.odb & \
 	own antenna_strict $(MAKE) --no-print-directory antenna-strict VARIANT=eco & \
 	own hold_share $(MAKE) --no-print-directory check-hold-share REVB_DB=$(FINAL)/6_final.odb & \
+	rm -f $(CHECKS)/revb.rc; own revb $(MAKE) --no-print-directory revb NUM_CORES=$(REVB_CORES) & \
 	signoff run signoff/maa.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/maa.log; \
 	grep -q "^SIGNOFF PASS" $(CHECKS)/maa.log || status=1; \
 	wait; \
@@ -212,13 +215,18 @@ signoff: closure
 	  test "$$rc" = 0 || status=1; \
 	done; \
 	tail -n 1 $(CHECKS)/maa.log; \
-	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	rc=$$(cat $(CHECKS)/revb.rc 2>/dev/null || echo missing); \
+	echo "revb: exit $$rc, log $(CHECKS)/revb.log: $$(tail -n 1 $(CHECKS)/revb.log)"; \
+	if test "$$rc" = 0; then $(MAKE) --no-print-directory signoff-revb-checks || status=1; else status=1; fi; \
 	exit $$status
 
 # Revision B from revision A's signed-off layout, its own sign-off, and its own checks beside it
 REVB_OUT := build/signoff/maa_revb
 REVB_CHECKS := eco_counts hold_share_revb macros_unchanged
 signoff-revb: revb
+	$(MAKE) --no-print-directory signoff-revb-checks
+
+signoff-revb-checks:
 	@mkdir -p $(CHECKS); status=0; \
 	own() { name=$$1; shift; "$$@" > $(CHECKS)/$$name.log 2>&1; echo $$? > $(CHECKS)/$$name.rc; }; \
 	for name in $(REVB_CHECKS); do rm -f $(CHECKS)/$$name.rc; done; \
