@@ -202,6 +202,7 @@ proc revb_changes {block before} {
 set changed [revb_changes $block $before]
 
 # nets to route again (flow/eco_common.tcl)
+maa_check_port_nets $block revb
 set touched [maa_touched_nets $block $before $net_terms]
 source $::env(MAA_ROOT)/flow/eco_route.tcl
 set failure [maa_route_again $touched $::env(REPORTS_DIR)/6_0_revb_drc.rpt]

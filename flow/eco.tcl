@@ -96,6 +96,7 @@ dict for {name entry} $before {
   }
 }
 puts "eco: $added cells added, $changed resized or moved, $removed removed"
+maa_check_port_nets $block eco
 set touched [maa_touched_nets $block $before $net_terms]
 source $::env(MAA_ROOT)/flow/eco_route.tcl
 set failure [maa_route_again $touched $::env(REPORTS_DIR)/6_0_eco_drc.rpt]

@@ -309,9 +309,28 @@ proc maa_touched_nets {block before net_terms} {
 
 # A buffer at each port that switches and meets logic directly. Sign-off wants a buffer or pad at every such port
 # (run closure-eco, flow's database: scan_in[0] to [7], whose inputs the flow's port buffering skips under case
-# analysis, and scan_out[1], [5] and [6], which share their net with the last register of their chain). A delay cell
-# that the hold repair put at a port counts as its buffer, and a port tied to a constant does not switch. The buffer
-# stands inside the core, level with the port's pin. Returns the number added.
+# analysis, and scan_out[1], [5] and [6], which share their net with the last register of their chain). An output
+# driven by a buffer passes there even where the port's net also feeds the core (scan_out[0], [2], [4], [7]), and is
+# left alone. A delay cell that the hold repair put at a port counts as its buffer, and a port tied to a constant does
+# not switch. The buffer stands inside the core, level with the port's pin. Returns the number added.
+# Every net that bears a port's name must be that port's net: the netlist that sign-off writes takes a net and a port
+# of one name as one signal. Fails the session otherwise. Seen failing on the first ECO database of run
+# closure-eco-2, whose port buffers had moved scan_out[0], [2], [4] and [7] off their nets.
+proc maa_check_port_nets {block tag} {
+  set bad {}
+  foreach bterm [$block getBTerms] {
+    set named [$block findNet [$bterm getName]]
+    if {$named ne "NULL" && $named ne [$bterm getNet]} {
+      lappend bad [$bterm getName]
+    }
+  }
+  if {[llength $bad]} {
+    puts "$tag: FAIL nets named like the ports [join $bad {, }] are not those ports' nets"
+    exit 1
+  }
+  puts "$tag: every net named like a port is that port's net"
+}
+
 proc maa_is_buffer {inst} {
   set cell [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]}]
@@ -349,21 +368,21 @@ proc maa_buffer_ports {block prefix} {
       if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
         continue
       }
-      set others 0
-      foreach term [$net getITerms] {
-        if {$term ne $driver} {
-          incr others
-        }
-      }
-      if {[maa_is_buffer [$driver getInst]] && $others == 0 && [llength [$net getBTerms]] == 1} {
+      if {[maa_is_buffer [$driver getInst]] && [llength [$net getBTerms]] == 1} {
         continue
       }
+      # The port keeps its net, whose name is often the port's own, and the driver and the core's loads move to a
+      # new net. Moved the other way, a net named like the port but cut from it is one signal with the port in the
+      # netlist that sign-off writes: in a trial that made a loop through the buffer and a second driver on the port.
       set buffer [odb::dbInst_create $block $master $name]
-      set port_net [odb::dbNet_create $block ${name}_net]
-      [$buffer findITerm $buffer_in] connect $net
-      [$buffer findITerm $buffer_out] connect $port_net
-      $bterm disconnect
-      $bterm connect $port_net
+      set inner [odb::dbNet_create $block ${name}_net]
+      $inner setSigType [$net getSigType]
+      foreach term [$net getITerms] {
+        $term disconnect
+        $term connect $inner
+      }
+      [$buffer findITerm $buffer_in] connect $inner
+      [$buffer findITerm $buffer_out] connect $net
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
     } else {
