@@ -72,7 +72,17 @@ maa_slew_offenders slow eco
 # wire estimates and sign-off's extraction, run first-pass). Setup is repaired by sizing and pin swaps only
 # (flow/eco_common.tcl, maa_open_repairs).
 repair_timing_helper -setup -setup_margin 0.03 -sequence "sizeup,swap"
+# The registers below the ECO's clock buffers take 0.15 ns more hold uncertainty than the 0.04 ns of the SDC, for
+# the hold repair only (flow/eco_common.tcl, maa_eco_clock_pins).
+set eco_clock_pins [maa_eco_clock_pins $block eco]
+puts "eco: [llength $eco_clock_pins] register clock pins below the ECO's clock buffers take 0.19 ns of hold uncertainty"
+if {[llength $eco_clock_pins]} {
+  set_clock_uncertainty -hold 0.19 $eco_clock_pins
+}
 repair_timing_helper -hold -hold_margin 0.05
+if {[llength $eco_clock_pins]} {
+  set_clock_uncertainty -hold 0.04 $eco_clock_pins
+}
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 maa_follow_diodes $block $diode_pairs $before eco

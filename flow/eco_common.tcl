@@ -331,6 +331,53 @@ proc maa_check_port_nets {block tag} {
   puts "$tag: every net named like a port is that port's net"
 }
 
+# Hold uncertainty at the registers whose clock the ECO has delayed. Their clock now runs through the ECO's own
+# buffers (PREFIX_skew_*, PREFIX_far_clock_*) on nets that the session can only estimate, and the routed nets came out
+# slower: in run closure-eco-2 a register behind PREFIX_far_clock_23 was clocked 0.37 ns after the upper tree net at
+# the fast corner, and missed hold by 0.136 ns at sign-off where the session had left 0.05 ns. Returns the register
+# clock pins below those buffers (through buffers, inverters and clock gates), to which the caller gives more hold
+# uncertainty for the hold repair.
+proc maa_eco_clock_pins {block prefix} {
+  set front {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_skew_* [$inst getName]] || [string match ${prefix}_far_clock_* [$inst getName]]} {
+      lappend front $inst
+    }
+  }
+  set seen [dict create]
+  set registers [dict create]
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        foreach term [[$out getNet] getITerms] {
+          set load [$term getInst]
+          if {![$term isInputSignal] || [dict exists $seen [$load getName]]} {
+            continue
+          }
+          dict set seen [$load getName] 1
+          if {[[$load getMaster] isSequential]} {
+            dict set registers [$load getName] 1
+          } elseif {[[$load getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend next $load
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc maa_is_buffer {inst} {
   set cell [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]}]
