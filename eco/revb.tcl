@@ -116,7 +116,9 @@ puts "revb: $fixed of [dict size $offenders] offending nets fixed, [dict size $l
 # Setup repair acts only where the transition repair cost setup. It removes no buffer, so that no net of revision A
 # is merged, and sizes and swaps pins only (flow/eco_common.tcl, maa_open_repairs).
 log_cmd repair_timing -setup -sequence "sizeup,swap" -verbose
+maa_crossing_hold 1
 repair_timing_helper -hold
+maa_crossing_hold 0
 set_case_analysis 0 [get_ports {scan_in[*]}]
 foreach object $held {
   $object setDoNotTouch 0

@@ -64,6 +64,7 @@ set offenders [maa_slew_offenders slow eco]
 maa_split_ties $block $offenders eco
 maa_buffer_ports $block eco
 repair_design_helper
+maa_upsize_slew_drivers $block [maa_slew_offenders slow eco] eco
 maa_slew_offenders slow eco
 
 # setup, then hold
@@ -79,7 +80,10 @@ puts "eco: [llength $eco_clock_pins] register clock pins below the ECO's clock b
 if {[llength $eco_clock_pins]} {
   set_clock_uncertainty -hold 0.19 $eco_clock_pins
 }
+# hold across core_clk and hclk as the shift mode times it (flow/eco_common.tcl, maa_crossing_hold)
+maa_crossing_hold 1
 repair_timing_helper -hold -hold_margin 0.05
+maa_crossing_hold 0
 if {[llength $eco_clock_pins]} {
   set_clock_uncertainty -hold 0.04 $eco_clock_pins
 }

@@ -331,6 +331,54 @@ proc maa_check_port_nets {block tag} {
   puts "$tag: every net named like a port is that port's net"
 }
 
+# Drivers of the nets still over the transition limit after repair_design take the next larger size of their own
+# family, whatever its footprint (repair_design keeps to the footprint here). In the session of run closure-eco-2
+# three nets were left, two of them driven by a nand2b_1 and an a22oi_1 into a single load 120 to 130 um away
+# (1.35 ns at slow). A delay cell, a port or a cell of the largest size is left as it is. Returns the number resized.
+proc maa_upsize_slew_drivers {block offenders prefix} {
+  set resized 0
+  dict for {net_name entry} $offenders {
+    lassign $entry driver_cell loads slew driver_pin
+    if {$driver_cell eq "port" || [string match sg13g2_dlygate* $driver_cell] ||
+        ![regexp {^(sg13g2_.+_)([0-9]+)$} $driver_cell -> family size]} {
+      puts "$prefix: $net_name: driver $driver_cell left as it is"
+      continue
+    }
+    set bigger ""
+    foreach candidate {2 3 4 6 8 12 16} {
+      if {$candidate > $size && [set master [[ord::get_db] findMaster $family$candidate]] ne "NULL"} {
+        set bigger $master
+        break
+      }
+    }
+    set inst [[$block findITerm $driver_pin] getInst]
+    if {$bigger eq "" || [$inst isDoNotTouch]} {
+      puts "$prefix: $net_name: no larger $family cell for [$inst getName]"
+      continue
+    }
+    $inst swapMaster $bigger
+    incr resized
+    puts "$prefix: $net_name: [$inst getName] from $driver_cell to [$bigger getName]"
+  }
+  return $resized
+}
+
+# Hold across core_clk and hclk, for the hold repair. The functional SDC takes hold off the paths between the two
+# asynchronous clocks, but in the shift mode both clock ports carry the one scan clock, so those paths are same-edge
+# paths whose hold sign-off checks there, and the ECO session reads only the functional SDC. With the two hold
+# exceptions unset, the session times those paths at zero offset as the shift mode does: on the first ECO database of
+# run closure-eco-2 it gave u_ahb.bus_req to u_regs.u_request_sync.meta -0.1905 ns and u_regs.write_data[24] -0.0086
+# ns at the fast corner, sign-off's shift-mode figures to the picosecond. ON 1 unsets them, 0 sets them again.
+proc maa_crossing_hold {on} {
+  foreach {from to} {core_clk hclk hclk core_clk} {
+    if {$on} {
+      unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+    } else {
+      set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
+
 # Hold uncertainty at the registers whose clock the ECO has delayed. Their clock now runs through the ECO's own
 # buffers (PREFIX_skew_*, PREFIX_far_clock_*) on nets that the session can only estimate, and the routed nets came out
 # slower: in run closure-eco-2 a register behind PREFIX_far_clock_23 was clocked 0.37 ns after the upper tree net at

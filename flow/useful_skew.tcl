@@ -9,9 +9,10 @@
 # Each leaf net of a clock tree that drives a register with a setup miss gets copies of its own leaf buffer in front
 # of the leaf buffer's input. It gets as much delay as its worst register needs plus NEED_MARGIN, and no more than
 # the worst slack of the paths that its registers launch minus KEEP_MARGIN. A leaf is left alone where it drives a
-# macro, a clock gate, a port register (one reached from a data input or reaching an output, as the port budgets and
-# the shift-mode port skew count them) or any other cell than registers, antenna diodes and the tree builder's dummy
-# loads. Rounds repeat, since a later leaf gives the leaves before it more room.
+# macro, a clock gate or any other cell than registers, antenna diodes and the tree builder's dummy loads. Its port
+# registers (reached from a data input or reaching an output, as the port budgets and the shift-mode port skew count
+# them) move to a copy of the leaf buffer on the leaf's own input net, ahead of the delay, and keep their clock.
+# Rounds repeat, since a later leaf gives the leaves before it more room.
 # Hold is repaired afterwards by the caller.
 #
 # The caller has read the SDC with the tree flagged as built and the parasitics, and sourced flow/clock_fixes.tcl.
@@ -30,7 +31,14 @@ proc maa_pin_slack {pin_name} {
   return $slack
 }
 
+# Port registers are searched with test_mode and scan_in free: in the shift mode test_mode is 1, which opens other
+# paths to the ports than the functional mode's 0, and scan_in reaches the chains' first registers. The functional
+# mode's case analysis alone found 184 port registers on the routed database of run closure-eco-2, where sign-off's
+# shift-mode port skew counts 3,099, among them u_regs.bus_error, which the useful skew had then clocked 1.217 ns
+# after the mean; with both free the search finds 3,126, that one among them.
 proc maa_port_registers {} {
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports {scan_in[*]}]
   set names [dict create]
   foreach port [all_inputs -no_clocks] {
     if {[regexp {^(test_mode|scan_en)} [get_name $port]]} {
@@ -49,6 +57,8 @@ proc maa_port_registers {} {
       }
     }
   }
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports {scan_in[*]}]
   return $names
 }
 
@@ -73,7 +83,8 @@ proc maa_useful_skew {block prefix {need_margin 0.05} {keep_margin 0.25} {rounds
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+      if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL" ||
+          [dict exists $port_regs [$inst getName]]} {
         continue
       }
       set net [[$inst findITerm CLK] getNet]
@@ -94,6 +105,8 @@ proc maa_useful_skew {block prefix {need_margin 0.05} {keep_margin 0.25} {rounds
       # room: the worst slack of the paths that the leaf's registers launch
       set room ""
       set reason ""
+      set kept {}
+      set delayed 0
       foreach term [$net getITerms] {
         if {$term eq $driver} {
           continue
@@ -113,13 +126,17 @@ proc maa_useful_skew {block prefix {need_margin 0.05} {keep_margin 0.25} {rounds
           break
         }
         if {[dict exists $port_regs [$inst getName]]} {
-          set reason "drives a port register"
-          break
+          lappend kept $term
+          continue
         }
+        incr delayed
         set q [maa_pin_slack [$inst getName]/Q]
         if {$q ne "" && ($room eq "" || $q < $room)} {
           set room $q
         }
+      }
+      if {$reason eq "" && $delayed == 0} {
+        set reason "only port registers"
       }
       if {$reason ne ""} {
         lappend table [list $net_name $amount $room "" $reason]
@@ -145,12 +162,17 @@ proc maa_useful_skew {block prefix {need_margin 0.05} {keep_margin 0.25} {rounds
       lassign [$leaf getLocation] x y
       set input [$leaf findITerm $in]
       set in_net [$input getNet]
+      if {[llength $kept]} {
+        maa_buffer $block $master $in_net $kept ${prefix}_skew_keep_$added $x $y
+        incr added
+      }
       for {set n 0} {$n < $chain} {incr n} {
         set in_net [maa_buffer $block $master $in_net [list $input] ${prefix}_skew_$added $x $y]
         incr added
       }
       incr changed
-      lappend table [list $net_name $amount $room $chain [format "%d x %.3f ns" $chain $step]]
+      lappend table [list $net_name $amount $room $chain [format "%d x %.3f ns, %d port registers kept" $chain $step \
+        [llength $kept]]]
     }
     puts "useful_skew: round $round, [dict size $need] leaf nets with setup misses, $changed delayed"
     puts [format "%-44s %8s %8s %6s %s" "leaf net" need room chain note]
