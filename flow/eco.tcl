@@ -65,6 +65,7 @@ maa_split_ties $block $offenders eco
 maa_buffer_ports $block eco
 repair_design_helper
 maa_upsize_slew_drivers $block [maa_slew_offenders slow eco] eco
+maa_buffer_slew_nets $block [maa_slew_offenders slow eco] eco
 maa_slew_offenders slow eco
 
 # setup, then hold
@@ -73,15 +74,25 @@ maa_slew_offenders slow eco
 # wire estimates and sign-off's extraction, run first-pass). Setup is repaired by sizing and pin swaps only
 # (flow/eco_common.tcl, maa_open_repairs).
 repair_timing_helper -setup -setup_margin 0.03 -sequence "sizeup,swap"
-# The registers below the ECO's clock buffers take 0.15 ns more hold uncertainty than the 0.04 ns of the SDC, for
-# the hold repair only (flow/eco_common.tcl, maa_eco_clock_pins).
-set eco_clock_pins [maa_eco_clock_pins $block eco]
-puts "eco: [llength $eco_clock_pins] register clock pins below the ECO's clock buffers take 0.19 ns of hold uncertainty"
-if {[llength $eco_clock_pins]} {
-  set_clock_uncertainty -hold 0.19 $eco_clock_pins
+# The registers below the ECO's clock buffers take more hold uncertainty than the 0.04 ns of the SDC, for the hold
+# repair only (flow/eco_common.tcl, maa_eco_clock_pins): 0.19 ns below the useful-skew buffers, and 0.34 ns below the
+# far-sink buffers, whose registers sign-off found up to 0.242 ns later than the session did.
+set skew_pins [maa_eco_clock_pins $block {eco_skew_*}]
+set far_pins [maa_eco_clock_pins $block {eco_far_clock_*}]
+set eco_clock_pins [concat $skew_pins $far_pins]
+puts "eco: [llength $skew_pins] register clock pins below useful-skew buffers take 0.19 ns of hold uncertainty,\
+  [llength $far_pins] below far-sink buffers 0.34 ns"
+if {[llength $skew_pins]} {
+  set_clock_uncertainty -hold 0.19 $skew_pins
 }
-# hold across core_clk and hclk as the shift mode times it (flow/eco_common.tcl, maa_crossing_hold)
+if {[llength $far_pins]} {
+  set_clock_uncertainty -hold 0.34 $far_pins
+}
+# hold across core_clk and hclk as the shift mode times it (flow/eco_common.tcl, maa_crossing_hold), and scan_in
+# with the shift mode's input delay of 0 at the mean clock arrival: the functional SDC leaves scan_in untimed, and
+# sign-off found scan_in[5] to u_fit.e_q[15] 1 ps short in the shift mode at fast (run closure-eco-2)
 maa_crossing_hold 1
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[*]}]
 repair_timing_helper -hold -hold_margin 0.05
 maa_crossing_hold 0
 if {[llength $eco_clock_pins]} {

@@ -363,6 +363,35 @@ proc maa_upsize_slew_drivers {block offenders prefix} {
   return $resized
 }
 
+# A buffer right after the driver of each net that is still over the transition limit once its driver has been
+# sized up as far as its family goes; it takes all the net's loads. In run closure-eco-2 two such nets were left: an
+# a22oi_1, which has no larger size, 1.34 ns at slow, and a delay cell driving a memory data pin 185 um away (0.85 ns
+# against the pin's 0.595 ns at slow). Returns the number of buffers.
+proc maa_buffer_slew_nets {block offenders prefix} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set added 0
+  dict for {net_name entry} $offenders {
+    lassign $entry driver_cell loads slew driver_pin
+    if {$driver_cell eq "port"} {
+      puts "$prefix: $net_name: driven by a port, left as it is"
+      continue
+    }
+    set driver [$block findITerm $driver_pin]
+    set net [$driver getNet]
+    set terms {}
+    foreach term [$net getITerms] {
+      if {$term ne $driver} {
+        lappend terms $term
+      }
+    }
+    lassign [[$driver getInst] getLocation] x y
+    maa_buffer $block $master $net $terms ${prefix}_slew_buffer_$added $x $y
+    incr added
+    puts "$prefix: $net_name: a buffer after [$driver getName] for its [llength $terms] loads"
+  }
+  return $added
+}
+
 # Hold across core_clk and hclk, for the hold repair. The functional SDC takes hold off the paths between the two
 # asynchronous clocks, but in the shift mode both clock ports carry the one scan clock, so those paths are same-edge
 # paths whose hold sign-off checks there, and the ECO session reads only the functional SDC. With the two hold
@@ -380,16 +409,20 @@ proc maa_crossing_hold {on} {
 }
 
 # Hold uncertainty at the registers whose clock the ECO has delayed. Their clock now runs through the ECO's own
-# buffers (PREFIX_skew_*, PREFIX_far_clock_*) on nets that the session can only estimate, and the routed nets came out
-# slower: in run closure-eco-2 a register behind PREFIX_far_clock_23 was clocked 0.37 ns after the upper tree net at
-# the fast corner, and missed hold by 0.136 ns at sign-off where the session had left 0.05 ns. Returns the register
-# clock pins below those buffers (through buffers, inverters and clock gates), to which the caller gives more hold
-# uncertainty for the hold repair.
-proc maa_eco_clock_pins {block prefix} {
+# buffers (named by PATTERNS: eco_skew_*, eco_far_clock_*) on nets that the session can only estimate, and the routed
+# nets came out slower: in run closure-eco-2 a register behind eco_far_clock_23 was clocked 0.37 ns after the upper
+# tree net at the fast corner, and missed hold by 0.136 ns at sign-off where the session had left 0.05 ns; with
+# 0.15 ns more uncertainty, one behind eco_far_clock_25 still missed by 0.042 ns, 0.242 ns short of the session's
+# figure. Returns the register clock pins below those buffers (through buffers, inverters and clock gates), to which
+# the caller gives more hold uncertainty for the hold repair.
+proc maa_eco_clock_pins {block patterns} {
   set front {}
   foreach inst [$block getInsts] {
-    if {[string match ${prefix}_skew_* [$inst getName]] || [string match ${prefix}_far_clock_* [$inst getName]]} {
-      lappend front $inst
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend front $inst
+        break
+      }
     }
   }
   set seen [dict create]
