@@ -10,12 +10,12 @@ Signals are routed on Metal1 to Metal5 and the block's power grid ends on
 TopMetal1, which leaves TopMetal2 over the block to the chip.
 
 The block is not signed off yet.
-The last full sign-off is run ``first-pass``, which ended in
-``SIGNOFF FAIL`` on the rtl, slack, clocks and electrical checks.
-The current flow, with the new clock tree, has reached global routing only
-(run ``clock-tree``, where the timing repair stopped at -0.491 ns).
-No routed database of it exists yet, and neither revision A nor revision B
-has been built or signed off on it.
+The latest full sign-off is run ``closure-eco-2``: the routed database after
+the closure ECO passed every check but slack (hold at the fast corner, worst
+-0.042 ns on three endpoints), electrical (transition on eight pins at slow
+and one memory pin at typical) and the rtl check (one register that
+synthesis replaced by a constant).
+Revision B has been built by its ECO and routed, but not signed off.
 The open items and their figures are listed in ``signoff/pending`` and in the
 README.
 Figures taken from a run name it, and the views that the chip will use have
@@ -107,14 +107,16 @@ All clocks have 300 ps of setup uncertainty and 40 ps of hold uncertainty
 
 Both trees start at their port and have their own insertion delay, which the
 chip must plan around.
-The figures below are from run ``clock-tree`` (``make port-clocks`` on
-``4_cts.odb``, one session per corner and mode).
-They are estimates before routing, taken with placement parasitics and the
-platform's wire terms, and they will change once the block is routed and
-extracted.
-The Liberty and SPEF views will carry the routed figures.
+The figures below are from run ``closure-eco-2`` (``make port-clocks`` on the
+routed database after the closure ECO, one session per corner and mode).
+They are taken with placement parasitics and the platform's wire terms, not
+with the extraction, so they are estimates; the Liberty and SPEF views will
+carry the extracted figures.
+With sign-off's extraction at the slow corner, the ECO session read a mean
+arrival of 2.907 ns at the ``core_clk`` registers and 2.937 ns at the
+``hclk`` registers (run ``closure-eco-2``).
 
-.. list-table:: Clock insertion delay from the port, run ``clock-tree`` (ns)
+.. list-table:: Clock insertion delay from the port, run ``closure-eco-2``, placement parasitics (ns)
    :header-rows: 1
 
    * - corner
@@ -123,30 +125,36 @@ The Liberty and SPEF views will carry the routed figures.
      - ``hclk`` port registers
      - ``shift`` port registers
    * - slow
-     - 2.751 / 3.254 / 3.868
+     - 2.751 / 3.260 / 4.460
      - 3.004 to 3.318
-     - 3.225 to 3.378
-     - 2.788 to 3.414
+     - 2.746 to 3.025
+     - 2.789 to 3.414
    * - typical
-     - 1.955 / 2.316 / 2.818
+     - 1.955 / 2.320 / 3.083
      - 2.083 to 2.352
-     - 2.077 to 2.229
-     - 2.070 to 2.436
+     - 1.774 to 2.049
+     - 1.893 to 2.436
    * - fast
-     - 1.454 / 1.774 / 2.221
+     - 1.454 / 1.778 / 2.315
      - 1.576 to 1.807
-     - 1.454 to 1.627
-     - 1.591 to 1.925
+     - 1.241 to 1.506
+     - 1.383 to 1.925
 
+The latest ``core_clk`` registers (4.46 ns at slow) sit on leaves that the
+closure ECO delayed on purpose (useful skew) so that the paths into them meet
+setup; no port register is among them, since the ECO keeps port registers on
+an undelayed copy of their leaf buffer.
 A chain of delay buffers ahead of the ``hclk`` tree brings the mean arrival
-of the ``hclk`` registers to that of the ``core_clk`` registers at the slow
-corner (3.28 against 3.25 ns).
+of the ``hclk`` registers to that of the ``core_clk`` registers; the closure
+ECO took 5 of its buffers off, since with sign-off's extraction the
+``core_clk`` tree is faster than the flow read it (``hclk`` mean 3.451 to
+2.937 ns against 2.907 ns at slow).
 The chain is buffer delay while the ``core_clk`` tree is largely wire, so the
-``hclk`` registers come 0.18 ns early at typical and 0.26 ns early at fast.
-The chain is there for ``shift``, where one scan clock feeds both trees.
-In run ``first-pass``, before the chain, the ``hclk`` registers were clocked
-at 0.73 ns against a ``core_clk`` mean of 3.83 ns in ``shift`` at the slow
-corner, and that broke shift hold and the port skew window.
+``hclk`` registers come earlier than the ``core_clk`` ones at typical and
+fast.
+The chain is there for ``shift``, where one scan clock feeds both trees; the
+closure ECO repairs hold across the two trees as ``shift`` times it, and
+sign-off's ``shift`` port skew passes at every corner (run ``closure-eco-2``).
 
 Port budgets
 ------------
@@ -161,7 +169,7 @@ the pin 4.3 ns after the clock edge reaches that register.
 The budgets hold as stated when the chip clocks its own registers on these
 paths at the block's mean insertion delay.
 For example, with the estimates above, a down-converter register clocked
-3.25 ns after the edge at the block's ``core_clk`` pin has 4.3 ns at the slow
+3.26 ns after the edge at the block's ``core_clk`` pin has 4.3 ns at the slow
 corner from its clock edge to the ``dc_*`` pins.
 If the chip clocks that register earlier, its path gains the difference, and
 if later, it loses it.
@@ -312,22 +320,23 @@ The block's static IR drop was measured once, on the routed database of run
      - drop in the block
      - limit for block and chip together
    * - ``VDD``
-     - 0.19%
+     - 0.13%
      - 3%
    * - ``VSS``
      - 0.15%
      - 3%
 
 That figure is the static drop at the power of the testbench's workload run
-(49.46 mW in ``func``, run ``first-pass``), with the supplies held ideal along
+(48.7 mW in ``func``, sign-off's ir on the ECO database, run
+``closure-eco-2``), with the supplies held ideal along
 each TopMetal1 pin.
 It assumes that the chip feeds every TopMetal1 stripe.
 The drops in the chip's grid, in the TopVia2 stacks and along each TopMetal1
 stripe between two TopMetal2 crossings all belong to the chip's share.
 Because the drops of the two levels add, the chip's share is what the
 block's figure leaves of the 3% on each rail.
-The figure was measured before the new clock tree and the closure ECO, and
-it will be measured again on the signed-off database.
+The figure is that of revision A's database after the closure ECO; it will
+be measured again on the signed-off databases.
 
 Antennas at the memories
 ------------------------
@@ -346,12 +355,10 @@ routing.
 Sign-off's antenna check is blind to the same wires, and ``make
 antenna-strict`` therefore runs the kit's antenna deck on the GDS in a stricter copy
 that accepts only a diode as protection.
-In run ``first-pass`` one net failed it.
-``mac_acc[209]`` reaches a cumulative Metal4 ratio of 200.15 against 200 at
-the input of ``_198340_``.
-The flow's repair put two diodes on it, but the strict copy does not count
-them for this gate up to Metal4.
-It is listed in ``signoff/pending``.
+In run ``first-pass`` one net failed it (``mac_acc[209]``, a cumulative
+Metal4 ratio of 200.15 against 200).
+On the routed database after the closure ECO of run ``closure-eco-2``, routed
+afresh by the current flow, it finds no violation in its 31 rules.
 All of this is inside the block and needs nothing from the chip.
 
 Views
@@ -398,8 +405,8 @@ clock-to-output times, which would hide hold misses at the chip level.
 The parasitics come from one extraction done as sign-off does it, with the
 capacitance scaled by 1.12 at slow, 1.00 at typical and 0.88 at fast.
 The views live under ``build/`` and are never committed.
-They have not been written yet, because no routed database of the current
-flow exists.
+They have not been written yet: ``make views`` needs both revisions' routed
+databases, and revision B was not signed off in run ``closure-eco-2``.
 
 Revision A and revision B
 -------------------------
@@ -448,7 +455,10 @@ and the maximum transition.
 Setup, periods and port budgets are the same in both.
 B's sign-off holds logic, ports, clock tree, pins, pin order and outline to
 A's database through its ``[frozen]`` table.
-After the tree of run ``clock-tree`` the hold buffers were 2.6% of
-standard-cell area, with revision A's 40 ps of hold uncertainty.
-The ECO has not yet run on a routed database, and B's counts and its hold
-buffer share are not measured.
+On revision A's database after the closure ECO the hold buffers are 3.219%
+of standard-cell area (3,988 buffers, ``make check-hold-share``, run
+``closure-eco-2``).
+B's ECO session on that database added 949 cells and resized 523 of 121,732
+counted cells (1.21%), moved 236 (0.19%), and brought the hold buffers to
+4,657, 3.77% of the standard-cell area (run ``closure-eco-2``); B was routed
+but not signed off in that run, so these are the session's figures.

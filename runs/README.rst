@@ -179,6 +179,16 @@ marks a figure that the stage reached does not give yet.
      - 0 router markers, 0 antenna violations (flow's database)
      - not run
      - 188,359 synthesized
+   * - ``closure-eco-2``
+     - a556e99
+     - two closure ECO rounds on the routed database, ``make signoff`` on the second (``closure-eco-2.rst``)
+     - +0.0458 (sign-off, ECO scripts of d0cdd86)
+     - 0 (sign-off)
+     - func and shift -0.042 ns at fast, 2 and 3 endpoints (sign-off)
+     - none at global routing
+     - ECO routing 0 markers; sign-off LVS and DRC pass
+     - not run
+     - 188,359 synthesized
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 
