@@ -17,7 +17,7 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 **Status: RTL frozen at commit a556e99. Not signed off.**
 The figures below come from run `closure-eco-2` (record `runs/closure-eco-2.rst`) unless a row names another run: the routed database of run `closure-eco` (flow of commit e6a434b), the closure ECO with the scripts of commit d0cdd86, and `make signoff` on the result (sign-off 1.6d, `SIGNOFF_JOBS=8`).
-Sign-off passed 25 checks on that database (`SIGNOFF FAIL maa (not signed off): 25 passed; failed: slack, clocks, electrical, record; open: rtl`), among them structure, equiv, gatesim, crossings, placement, routing, antenna, grid, ir, power, macros, sdc, constrained, exceptions , DRC and LVS; clocks failed only on a stale pending row, since removed; it failed slack (hold: 2 functional and 3 shift-mode endpoints, worst -0.042 ns at fast) and electrical (transition: 8 pins at slow, worst 1.525 ns, and one memory pin at typical), and the rtl check stays open on one register.
+Sign-off passed 25 checks on that database (`SIGNOFF FAIL maa (not signed off): 25 passed; failed: slack, clocks, electrical, record; open: rtl`), among them structure, equiv, gatesim, crossings, placement, routing, antenna, grid, ir, power, macros, sdc, constrained, exceptions, DRC and LVS; clocks failed only on a stale pending row, since removed; it failed slack (hold: 2 functional and 3 shift-mode endpoints, worst -0.042 ns at fast) and electrical (transition: 8 pins at slow, worst 1.525 ns, and one memory pin at typical), and the rtl check stays open on one register.
 DRC passed (3 of 3 items, 2 h 36 min), LVS passed; the record check failed because `runs/signoff.csv` still holds the figures of run `first-pass` (setup -1.3004, hold -2.9442 ns), which only a passing run may renew.
 The next ECO round for those misses (commit 7437dfe) is written and tried up to its routing, not routed, so `make signoff` at this commit builds the ECO database again.
 Revision B's ECO ran on that database in the same `make signoff` and was routed (counts below), but its sign-off was stopped at its start for lack of time, so B is not signed off; the hand-off views have not been built.
