@@ -83,11 +83,14 @@ set diode_pairs [maa_pair_diodes $block revb]
 
 # tie cells beside their far loads (flow/eco_common.tcl)
 maa_split_ties $block $offenders revb
+maa_repeat_detours $block $offenders $::env(RESULTS_DIR)/../eco/6_final.odb revb
 
 # transition repair
 # repair_design resizes the driver where that suffices, and otherwise buffers the net along its route, splitting
-# its loads. A margin of 10% is kept, because every repaired net is routed again and extracted afresh at sign-off.
-log_cmd repair_design -slew_margin 10 -verbose
+# its loads. A margin of 20% is kept, because every repaired net is routed again and extracted afresh at sign-off:
+# with 10%, sign-off found 96 pins over 0.8 ns at slow on the routed database, most of them between 0.80 and 0.95 ns
+# on nets that the session had estimated at 0.72 ns or less (run closure-eco-2's B database, run revb-probe).
+log_cmd repair_design -slew_margin 20 -verbose
 puts "revb: after repair_design"
 set left [maa_slew_offenders slow revb]
 puts [format "%-44s %-26s %-26s %5s %5s %6s %6s" net "driver before" "driver now" loads now slew now]
@@ -116,7 +119,10 @@ puts "revb: $fixed of [dict size $offenders] offending nets fixed, [dict size $l
 # Setup repair acts only where the transition repair cost setup. It removes no buffer, so that no net of revision A
 # is merged, and sizes and swaps pins only (flow/eco_common.tcl, maa_open_repairs).
 log_cmd repair_timing -setup -sequence "sizeup,swap" -verbose
+# scan_in with the shift mode's input delay of 0 at the mean clock arrival, as in the closure ECO (flow/eco.tcl):
+# sign-off found scan_in[5] to u_fit.e_q[15] 18 ps short at fast in the shift mode (run revb-probe)
 maa_crossing_hold 1
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[*]}]
 repair_timing_helper -hold
 maa_crossing_hold 0
 set_case_analysis 0 [get_ports {scan_in[*]}]

@@ -62,6 +62,7 @@ report_tns -digits 3
 unset_case_analysis [get_ports {scan_in[*]}]
 set offenders [maa_slew_offenders slow eco]
 maa_split_ties $block $offenders eco
+maa_repeat_detours $block $offenders $::env(RESULTS_DIR)/../$::env(MAA_ECO_FROM)/6_final.odb eco
 maa_buffer_ports $block eco
 repair_design_helper
 maa_upsize_slew_drivers $block [maa_slew_offenders slow eco] eco

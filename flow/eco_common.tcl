@@ -392,6 +392,72 @@ proc maa_buffer_slew_nets {block offenders prefix} {
   return $added
 }
 
+# Repeaters on the detoured nets among OFFENDERS, from the wires in DATABASE (flow/detour_repeaters.py). Neither
+# repair_design nor a larger driver mends these nets, because the session estimates them from their pins: in run
+# closure-eco-2 u_regs.bus_rdata[27]'s net was routed 2,937 um for 631 um of half perimeter, 0.554 pF against an
+# estimate of 0.127 pF, and stayed at 1.525 ns at slow after its driver was sized up and the net routed again.
+proc maa_repeat_detours {block offenders database prefix {step 600}} {
+  set nets_file $::env(RESULTS_DIR)/${prefix}_detour_nets.txt
+  set points_file $::env(RESULTS_DIR)/${prefix}_detours.tcl
+  file delete -force $points_file
+  set file [open $nets_file w]
+  dict for {net_name entry} $offenders {
+    if {[lindex $entry 0] ne "port"} {
+      puts $file $net_name
+    }
+  }
+  close $file
+  if {![info exists ::env(OPENROAD_EXE)]} {
+    puts "$prefix: FAIL OPENROAD_EXE is not set, so the detoured nets can't be read"
+    exit 1
+  }
+  if {[catch {exec $::env(OPENROAD_EXE) -python -exit -no_init $::env(MAA_ROOT)/flow/detour_repeaters.py \
+                $database $nets_file $points_file $step >@ stdout 2>@ stderr} message] ||
+      ![file readable $points_file]} {
+    puts "$prefix: FAIL flow/detour_repeaters.py did not give the detoured nets: $message"
+    exit 1
+  }
+  source $points_file
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set added 0
+  foreach entry $::maa_detours {
+    lassign $entry net_name length hpwl points loads
+    set net [$block findNet [string map {\\/ /} $net_name]]
+    if {$net eq "NULL"} {
+      puts "$prefix: FAIL the detoured net $net_name is not in the session"
+      exit 1
+    }
+    set far {}
+    foreach load $loads {
+      lassign $load inst_name mterm index
+      set inst [$block findInst [string map {\\/ /} $inst_name]]
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $mterm]}]
+      if {$term eq "NULL" || [$term getNet] ne $net} {
+        puts "$prefix: FAIL $inst_name/$mterm is not a load of $net_name in the session"
+        exit 1
+      }
+      lappend far [list $term $index]
+    }
+    set current $net
+    set k 0
+    foreach point $points {
+      incr k
+      set moving {}
+      foreach pair $far {
+        if {[lindex $pair 1] >= $k} {
+          lappend moving [lindex $pair 0]
+        }
+      }
+      lassign $point x y
+      set current [maa_buffer $block $master $current $moving ${prefix}_detour_$added $x $y]
+      incr added
+    }
+    puts "$prefix: $net_name, $length um routed against $hpwl um of half perimeter: [llength $points] repeaters\
+      for [llength $far] loads"
+  }
+  return $added
+}
+
 # Hold across core_clk and hclk, for the hold repair. The functional SDC takes hold off the paths between the two
 # asynchronous clocks, but in the shift mode both clock ports carry the one scan clock, so those paths are same-edge
 # paths whose hold sign-off checks there, and the ECO session reads only the functional SDC. With the two hold

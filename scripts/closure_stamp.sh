@@ -14,7 +14,7 @@ base_stamp=$work/stamps/base/7
 stamp=$work/stamps/eco/closure
 gds=$work/results/ihp-sg13g2/maa/eco/6_final.gds
 inputs="flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/useful_skew.tcl flow/clock_fixes.tcl
-        flow/parasitics.tcl flow/config.mk constraints/*.sdc"
+        flow/detour_repeaters.py flow/parasitics.tcl flow/config.mk constraints/*.sdc"
 
 if [ ! -f "$base_stamp" ]; then
   echo "closure stamp: the routed base has no stamp"
