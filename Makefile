@@ -190,7 +190,7 @@ closure: final
 
 # full sign-off of the routed block: every check in both modes, with the project's own scripts beside it
 # Revision B is built from the ECO database meanwhile (it needs A's layout, not A's verdict) on REVB_CORES threads,
-# and is signed off once both have ended. Each part runs even when another fails, and the target fails if any did.
+# and signed off as soon as it is built. Each part runs even when another fails, and the target fails if any did.
 REVB_CORES ?= 6
 SIGNOFF_OUT := build/signoff/maa
 # SIGNOFF_ARGS=--record renews runs/signoff.csv with this run's figures
@@ -205,7 +205,7 @@ signoff: closure
 	own port_clocks $(MAKE) --no-print-directory -j 6 port-clocks CHECK_DB=$(FINAL)/6_final.odb & \
 	own antenna_strict $(MAKE) --no-print-directory antenna-strict VARIANT=eco & \
 	own hold_share $(MAKE) --no-print-directory check-hold-share REVB_DB=$(FINAL)/6_final.odb & \
-	rm -f $(CHECKS)/revb.rc; own revb $(MAKE) --no-print-directory revb NUM_CORES=$(REVB_CORES) & \
+	rm -f $(CHECKS)/revb.rc; own revb $(MAKE) --no-print-directory signoff-revb NUM_CORES=$(REVB_CORES) & \
 	signoff run signoff/maa.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/maa.log; \
 	grep -q "^SIGNOFF PASS" $(CHECKS)/maa.log || status=1; \
 	wait; \
@@ -216,8 +216,9 @@ signoff: closure
 	done; \
 	tail -n 1 $(CHECKS)/maa.log; \
 	rc=$$(cat $(CHECKS)/revb.rc 2>/dev/null || echo missing); \
-	echo "revb: exit $$rc, log $(CHECKS)/revb.log: $$(tail -n 1 $(CHECKS)/revb.log)"; \
-	if test "$$rc" = 0; then $(MAKE) --no-print-directory signoff-revb-checks || status=1; else status=1; fi; \
+	echo "revb: exit $$rc, log $(CHECKS)/revb.log"; \
+	grep -E "^(eco_counts|hold_share_revb|macros_unchanged): exit|^SIGNOFF" $(CHECKS)/revb.log || echo "revb: no verdict"; \
+	test "$$rc" = 0 || status=1; \
 	exit $$status
 
 # Revision B from revision A's signed-off layout, its own sign-off, and its own checks beside it
