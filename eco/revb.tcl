@@ -5,6 +5,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/../eco/6_final.odb
 source $::env(MAA_ROOT)/flow/eco_common.tcl
+source $::env(MAA_ROOT)/flow/clock_fixes.tcl
 maa_plain_names [ord::get_db_block] revb
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(MAA_SDC_FLOW)
