@@ -116,6 +116,12 @@ dict for {net_name entry} $offenders {
 }
 puts "revb: $fixed of [dict size $offenders] offending nets fixed, [dict size $left] nets over the limit now"
 
+# nets still over, as in the closure ECO: a larger driver, else a buffer after it
+# (the trial on the database of run closure-eco-2 left bist_ctl[109] at 0.833 ns, 1,103 um from its register)
+maa_upsize_slew_drivers $block $left revb
+maa_buffer_slew_nets $block [maa_slew_offenders slow revb] revb
+maa_slew_offenders slow revb
+
 # setup, then hold
 # Setup repair acts only where the transition repair cost setup. It removes no buffer, so that no net of revision A
 # is merged, and sizes and swaps pins only (flow/eco_common.tcl, maa_open_repairs).
