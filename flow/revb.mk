@@ -1,6 +1,6 @@
 # Revision B: the ECO on the routed revision A database, and the hand-off views
 
-.PHONY: revb views
+.PHONY: revb views views-a views-b
 
 # ECO into the variant revb, then its final report and GDS
 # REVB_SPEF may name a sign-off run's parasitics folder of revision A (build/signoff/maa/parasitics). Left empty,
@@ -50,10 +50,14 @@ define views_of
 	done
 endef
 
-views:
-	$(call views_of,A,eco,$(ROOT)/constraints)
-	$(call views_of,B,revb,$(ROOT)/constraints/revb)
+views: views-a views-b
 	@missing=0; for revision in A B; do for file in $(VIEW_FILES); do \
 	  if [ ! -s $(VIEWS)/$$revision/$$file ]; then echo "views: $$revision/$$file is missing or empty"; missing=1; fi; \
 	done; done; test $$missing -eq 0
 	@echo "views: $(words $(VIEW_FILES)) views each of revisions A and B in $(VIEWS)"
+
+views-a:
+	$(call views_of,A,eco,$(ROOT)/constraints)
+
+views-b:
+	$(call views_of,B,revb,$(ROOT)/constraints/revb)
