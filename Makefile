@@ -60,10 +60,11 @@ gds: final
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 ECO_SPEF ?= $(ROOT)/build/signoff/closure/parasitics
+ECO_SCRIPT ?= $(ROOT)/flow/eco.tcl
 ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
            FLOW_VARIANT=$(ECO_VARIANT)
 eco:
-	$(ECO_MAKE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco MAA_ECO_FROM=$(ECO_FROM) \
+	$(ECO_MAKE) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco MAA_ECO_FROM=$(ECO_FROM) \
 	  MAA_ECO_SPEF=$(ECO_SPEF)
 	cp $(WORK)/results/ihp-sg13g2/maa/$(ECO_VARIANT)/6_1_fill.sdc $(WORK)/results/ihp-sg13g2/maa/$(ECO_VARIANT)/6_final.sdc
 	$(ECO_MAKE) do-6_report do-gds

@@ -1,0 +1,81 @@
+# Last timing misses of the closure ECO's database, with sign-off's extraction of that database
+# Every net is extracted here, so the repair needs no allowance for estimated clock or repeater nets. Setup is
+# repaired by sizing and pin swaps, hold by delay cells, and only the nets whose pins changed are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/../$::env(MAA_ECO_FROM)/6_final.odb
+source $::env(MAA_ROOT)/flow/eco_common.tcl
+source $::env(MAA_ROOT)/flow/clock_fixes.tcl
+maa_plain_names [ord::get_db_block] trim
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(MAA_SDC_FLOW)
+source $::env(MAA_ROOT)/flow/parasitics.tcl
+
+set failure [maa_read_spef_folder $::env(MAA_ECO_SPEF) $::env(CORNERS)]
+if {$failure ne ""} {
+  puts "trim: FAIL $failure"
+  exit 1
+}
+
+# before
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+foreach corner $::env(CORNERS) {
+  report_checks -scenes $corner -path_delay min_max -format end -group_path_count 3 -digits 3
+}
+
+set block [ord::get_db_block]
+remove_fillers
+lassign [maa_snapshot $block] before net_terms
+maa_open_repairs
+set diode_pairs [maa_pair_diodes $block trim]
+
+# setup
+repair_timing_helper -setup -setup_margin 0.05 -sequence "sizeup,swap"
+
+# hold
+# The core_clk-hclk paths are timed as the shift mode times them, and scan_in gets the shift mode's input delay
+# (flow/eco.tcl gives the reasons). In run closure-eco-3 sign-off found scan_in[5] to u_fit.e_q[15] 0.4 ps short.
+unset_case_analysis [get_ports {scan_in[*]}]
+maa_crossing_hold 1
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[*]}]
+repair_timing_helper -hold -hold_margin 0.03
+maa_crossing_hold 0
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+maa_follow_diodes $block $diode_pairs $before trim
+maa_place_changed $block $before
+
+# changes and routing
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    incr changed
+  }
+}
+puts "trim: $added cells added, $changed resized or moved"
+maa_check_port_nets $block trim
+set touched [maa_touched_nets $block $before $net_terms]
+source $::env(MAA_ROOT)/flow/eco_route.tcl
+set failure [maa_route_again $touched $::env(REPORTS_DIR)/6_0_trim_drc.rpt]
+if {$failure ne ""} {
+  puts "trim: FAIL $failure"
+  exit 1
+}
+
+# after, with the flow's estimates on the rerouted nets
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
