@@ -173,20 +173,31 @@ clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/ihp-sg13g2/maa/$(VARIANT)
 
 # Closure ECO: sign-off extracts the flow's routed database, and the timing ECO repairs it with those parasitics into
-# the variant eco, which is the revision A layout that sign-off judges.
+# the variant eco. Sign-off then extracts that database, and the trim ECO repairs its last misses into the variant
+# trim, which is the revision A layout that sign-off judges.
 CLOSURE_OUT := build/signoff/closure
+TRIM_OUT := build/signoff/closure-trim
 SIGNOFF_JOBS ?= 8
-FINAL := $(WORK)/results/ihp-sg13g2/maa/eco
+FINAL := $(WORK)/results/ihp-sg13g2/maa/trim
 # An ECO database whose inputs are unchanged in content (scripts/closure_stamp.sh) is kept.
 closure: final
 	@mkdir -p $(CHECKS)
-	if ! scripts/closure_stamp.sh check $(ROOT) $(WORK); then \
+	if ! scripts/closure_stamp.sh check $(ROOT) $(WORK) eco; then \
 	  set -o pipefail; \
 	  signoff run signoff/maa.toml -D variant=base --only parasitics -j $(SIGNOFF_JOBS) --out $(CLOSURE_OUT) 2>&1 \
 	    | tee $(CHECKS)/closure.log && \
 	  ls $(CLOSURE_OUT)/parasitics/*.spef && \
 	  $(MAKE) --no-print-directory eco ECO_FROM=base ECO_VARIANT=eco ECO_SPEF=$(ROOT)/$(CLOSURE_OUT)/parasitics && \
-	  scripts/closure_stamp.sh record $(ROOT) $(WORK); \
+	  scripts/closure_stamp.sh record $(ROOT) $(WORK) eco; \
+	fi
+	if ! scripts/closure_stamp.sh check $(ROOT) $(WORK) trim; then \
+	  set -o pipefail; \
+	  signoff run signoff/maa.toml -D variant=eco --only parasitics -j $(SIGNOFF_JOBS) --out $(TRIM_OUT) 2>&1 \
+	    | tee $(CHECKS)/closure_trim.log && \
+	  ls $(TRIM_OUT)/parasitics/*.spef && \
+	  $(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=trim ECO_SPEF=$(ROOT)/$(TRIM_OUT)/parasitics \
+	    ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl && \
+	  scripts/closure_stamp.sh record $(ROOT) $(WORK) trim; \
 	fi
 
 # full sign-off of the routed block: every check in both modes, with the project's own scripts beside it
@@ -204,7 +215,7 @@ signoff: closure
 	own scan_shift bash scripts/scan_shift.sh $(FINAL)/6_final.odb & \
 	own reset bash tb/reset/run.sh & \
 	own port_clocks $(MAKE) --no-print-directory -j 6 port-clocks CHECK_DB=$(FINAL)/6_final.odb & \
-	own antenna_strict $(MAKE) --no-print-directory antenna-strict VARIANT=eco & \
+	own antenna_strict $(MAKE) --no-print-directory antenna-strict VARIANT=trim & \
 	own hold_share $(MAKE) --no-print-directory check-hold-share REVB_DB=$(FINAL)/6_final.odb & \
 	rm -f $(CHECKS)/revb.rc; own revb $(MAKE) --no-print-directory signoff-revb NUM_CORES=$(REVB_CORES) & \
 	signoff run signoff/maa.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/maa.log; \

@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(RESULTS_DIR)/../eco/6_final.odb
+log_cmd read_db $::env(RESULTS_DIR)/../trim/6_final.odb
 source $::env(MAA_ROOT)/flow/eco_common.tcl
 source $::env(MAA_ROOT)/flow/clock_fixes.tcl
 maa_plain_names [ord::get_db_block] revb
@@ -84,7 +84,7 @@ set diode_pairs [maa_pair_diodes $block revb]
 
 # tie cells beside their far loads (flow/eco_common.tcl)
 maa_split_ties $block $offenders revb
-maa_repeat_detours $block $offenders $::env(RESULTS_DIR)/../eco/6_final.odb revb
+maa_repeat_detours $block $offenders $::env(RESULTS_DIR)/../trim/6_final.odb revb
 
 # transition repair
 # repair_design resizes the driver where that suffices, and otherwise buffers the net along its route, splitting

@@ -11,16 +11,16 @@ REVB_PARASITICS := $(if $(REVB_SPEF),$(abspath $(REVB_SPEF)),$(REVB_RESULTS)/rev
 REVB_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
             FLOW_VARIANT=revb SDC_FILE=$(ROOT)/constraints/revb/flow.sdc MAA_SDC_FLOW=$(ROOT)/constraints/revb/flow.sdc
 revb:
-	test -s $(WORK)/results/ihp-sg13g2/maa/eco/6_final.odb
+	test -s $(WORK)/results/ihp-sg13g2/maa/trim/6_final.odb
 	rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_1_fill.sdc
 	$(if $(REVB_SPEF),,$(REVB_MAKE) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=6_0_revb_extract \
-	  MAA_VIEW=spef MAA_VIEW_DB=$(WORK)/results/ihp-sg13g2/maa/eco/6_final.odb MAA_VIEW_DIR=$(REVB_PARASITICS))
+	  MAA_VIEW=spef MAA_VIEW_DB=$(WORK)/results/ihp-sg13g2/maa/trim/6_final.odb MAA_VIEW_DIR=$(REVB_PARASITICS))
 	$(REVB_MAKE) run RUN_SCRIPT=$(ROOT)/eco/revb.tcl RUN_LOG_NAME_STEM=6_0_revb MAA_REVB_SPEF=$(REVB_PARASITICS)
 	test -s $(REVB_RESULTS)/6_1_fill.odb
 	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc
 	$(REVB_MAKE) do-6_report do-gds
 
-# Views of revision A (variant eco, after the closure ECO) and revision B (variant revb) under build/views/A and
+# Views of revision A (variant trim, after the closure ECO) and revision B (variant revb) under build/views/A and
 # build/views/B: GDS, abstract LEF, Liberty at each corner, netlist, parasitics at each corner, and the SDC of each mode.
 # Every part runs in an openroad session of its own, each Liberty corner too (flow/views.tcl).
 VIEWS := $(ROOT)/build/views
@@ -57,7 +57,7 @@ views: views-a views-b
 	@echo "views: $(words $(VIEW_FILES)) views each of revisions A and B in $(VIEWS)"
 
 views-a:
-	$(call views_of,A,eco,$(ROOT)/constraints)
+	$(call views_of,A,trim,$(ROOT)/constraints)
 
 views-b:
 	$(call views_of,B,revb,$(ROOT)/constraints/revb)

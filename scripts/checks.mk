@@ -1,7 +1,7 @@
 # The project's own checks of revision A and B databases
 CHECKS_BAD :=
 
-REVA_DB ?= $(WORK)/results/ihp-sg13g2/maa/eco/6_final.odb
+REVA_DB ?= $(WORK)/results/ihp-sg13g2/maa/trim/6_final.odb
 REVB_DB ?= $(WORK)/results/ihp-sg13g2/maa/revb/6_final.odb
 HOLD_BAR ?= 8
 

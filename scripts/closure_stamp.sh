@@ -1,23 +1,39 @@
 #!/bin/bash
-# Content stamp of the closure ECO's result, so that a fresh checkout keeps an ECO database whose inputs are unchanged.
-# usage: closure_stamp.sh check|record ROOT WORK
-# The inputs: the routed base database (its final stage's stamp), the sign-off command's version (its extraction
-# gives the ECO's parasitics), and the ECO's scripts, constraints and flow configuration.
-# check: exit 0 when the ECO's GDS exists and its stamp matches, 1 otherwise (also when the base has no stamp)
+# Content stamp of a closure ECO stage's result, so that a fresh checkout keeps an ECO database whose inputs are
+# unchanged.
+# usage: closure_stamp.sh check|record ROOT WORK [eco|trim]
+# The inputs: the database that the stage starts from (the routed base's final stamp, or the eco stage's stamp for
+# trim), the sign-off command's version (its extraction gives the stage's parasitics), and the ECO's scripts,
+# constraints and flow configuration.
+# check: exit 0 when the stage's GDS exists and its stamp matches, 1 otherwise (also when its start has no stamp)
 # record: writes the stamp of the present inputs
 set -euo pipefail
 
 mode=$1
 root=$2
 work=$3
-base_stamp=$work/stamps/base/7
-stamp=$work/stamps/eco/closure
-gds=$work/results/ihp-sg13g2/maa/eco/6_final.gds
+stage=${4:-eco}
 inputs="flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/useful_skew.tcl flow/clock_fixes.tcl
         flow/detour_repeaters.py flow/parasitics.tcl flow/config.mk constraints/*.sdc"
+case $stage in
+  eco)
+    base_stamp=$work/stamps/base/7
+    stamp=$work/stamps/eco/closure
+    ;;
+  trim)
+    base_stamp=$work/stamps/eco/closure
+    stamp=$work/stamps/trim/closure
+    inputs="$inputs flow/eco_trim.tcl"
+    ;;
+  *)
+    echo "closure_stamp.sh: unknown stage $stage" >&2
+    exit 2
+    ;;
+esac
+gds=$work/results/ihp-sg13g2/maa/$stage/6_final.gds
 
 if [ ! -f "$base_stamp" ]; then
-  echo "closure stamp: the routed base has no stamp"
+  echo "closure stamp: the start of stage $stage has no stamp"
   [ "$mode" = check ] && exit 1
   exit 2
 fi
@@ -28,10 +44,10 @@ digest=$( (cat "$base_stamp"; echo "$version"; cd "$root" && cat $files) | sha25
 case $mode in
   check)
     if [ -f "$gds" ] && [ "$(cat "$stamp" 2>/dev/null)" = "$digest" ]; then
-      echo "closure stamp: the ECO database's inputs are unchanged, kept"
+      echo "closure stamp: the $stage database's inputs are unchanged, kept"
       exit 0
     fi
-    echo "closure stamp: no ECO database for the present inputs"
+    echo "closure stamp: no $stage database for the present inputs"
     exit 1
     ;;
   record)

@@ -2,9 +2,10 @@ include = "signoff/maa.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout signed off is the one after the closure ECO (variant eco); -D variant=base judges the flow's own.
+# The layout signed off is the one after the closure ECO's trim stage (variant trim); -D variant=base judges the
+# flow's own, and -D variant=eco the closure ECO's first stage.
 [vars]
-variant = "eco"
+variant = "trim"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/maa/base/1_2_yosys.v"

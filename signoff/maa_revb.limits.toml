@@ -68,7 +68,7 @@ top_supply_layer = "TopMetal1"
 
 # function, clock tree, macros and pins stay as revision A routed them
 [frozen]
-start = "build/flow/results/ihp-sg13g2/maa/eco/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/maa/trim/6_final.odb"
 keep = ["logic", "ports", "clock_tree", "pins", "pin_order", "outline"]
 
 [[goal]]
