@@ -189,6 +189,16 @@ marks a figure that the stage reached does not give yet.
      - ECO routing 0 markers; sign-off LVS and DRC pass
      - not run
      - 188,359 synthesized
+   * - ``closure-eco-3``
+     - a556e99
+     - closure ECO with repeaters on detoured nets, ``make signoff``, then the trim ECO (``closure-eco-3.rst``)
+     - -0.1179 (sign-off, variant ``eco``); +0.0528 after the trim (sign-off slack, variant ``trim``)
+     - -0.118 (``eco``); 0 (``trim``)
+     - shift -0.0004 ns at fast, 1 endpoint (``eco``); +0.0178 ns (``trim``)
+     - none at global routing
+     - ECO and trim routing 0 markers; sign-off DRC and LVS pass on ``eco``
+     - 2.024 standard cells
+     - 188,359 synthesized
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 
