@@ -10,16 +10,20 @@ Signals are routed on Metal1 to Metal5 and the block's power grid ends on
 TopMetal1, which leaves TopMetal2 over the block to the chip.
 
 The block is not signed off yet.
-The latest full sign-off is run ``closure-eco-2``: the routed database after
-the closure ECO passed every check but slack (hold at the fast corner, worst
--0.042 ns on three endpoints), electrical (transition on eight pins at slow
-and one memory pin at typical) and the rtl check (one register that
-synthesis replaced by a constant).
-Revision B has been built by its ECO and routed, but not signed off.
+The latest full sign-off is run ``closure-eco-3``: the routed database after
+the closure ECO (variant ``eco``) passed every check, DRC and LVS among them,
+but slack (one setup endpoint at -0.118 ns, one hold endpoint at -0.0004 ns)
+and the rtl check (one register that synthesis replaced by a constant).
+The trim stage that now ends the closure ECO (variant ``trim``) repairs both
+slack misses, and sign-off's slack, electrical, clock, structure, equiv,
+routing and LVS checks pass on it; its full sign-off, DRC included, is still
+to run.
+Revision B was built from the variant ``eco`` in the same run.
 The open items and their figures are listed in ``signoff/pending`` and in the
 README.
-Figures taken from a run name it, and the views that the chip will use have
-not been written yet.
+Figures taken from a run name it.
+Revision A's views were written from the variant ``eco``; revision B's views
+have not been written yet.
 
 Pins
 ----
@@ -107,16 +111,17 @@ All clocks have 300 ps of setup uncertainty and 40 ps of hold uncertainty
 
 Both trees start at their port and have their own insertion delay, which the
 chip must plan around.
-The figures below are from run ``closure-eco-2`` (``make port-clocks`` on the
-routed database after the closure ECO, one session per corner and mode).
+The figures below are from run ``closure-eco-3`` (``make port-clocks`` on the
+routed database after the closure ECO, one session per corner and mode); run
+``closure-eco-2`` gave the same figures.
 They are taken with placement parasitics and the platform's wire terms, not
 with the extraction, so they are estimates; the Liberty and SPEF views will
 carry the extracted figures.
 With sign-off's extraction at the slow corner, the ECO session read a mean
 arrival of 2.907 ns at the ``core_clk`` registers and 2.937 ns at the
-``hclk`` registers (run ``closure-eco-2``).
+``hclk`` registers (runs ``closure-eco-2`` and ``closure-eco-3``).
 
-.. list-table:: Clock insertion delay from the port, run ``closure-eco-2``, placement parasitics (ns)
+.. list-table:: Clock insertion delay from the port, run ``closure-eco-3``, placement parasitics (ns)
    :header-rows: 1
 
    * - corner
@@ -154,7 +159,7 @@ The chain is buffer delay while the ``core_clk`` tree is largely wire, so the
 fast.
 The chain is there for ``shift``, where one scan clock feeds both trees; the
 closure ECO repairs hold across the two trees as ``shift`` times it, and
-sign-off's ``shift`` port skew passes at every corner (run ``closure-eco-2``).
+sign-off's ``shift`` port skew passes at every corner (run ``closure-eco-3``).
 
 Port budgets
 ------------
@@ -327,8 +332,9 @@ The block's static IR drop was measured once, on the routed database of run
      - 3%
 
 That figure is the static drop at the power of the testbench's workload run
-(48.7 mW in ``func``, sign-off's ir on the ECO database, run
-``closure-eco-2``), with the supplies held ideal along
+(48.6 mW in ``func``, sign-off's ir on the ECO database, run
+``closure-eco-3``; 0.13% and 0.15% in run ``closure-eco-2`` too), with the
+supplies held ideal along
 each TopMetal1 pin.
 It assumes that the chip feeds every TopMetal1 stripe.
 The drops in the chip's grid, in the TopVia2 stacks and along each TopMetal1
@@ -357,8 +363,8 @@ antenna-strict`` therefore runs the kit's antenna deck on the GDS in a stricter 
 that accepts only a diode as protection.
 In run ``first-pass`` one net failed it (``mac_acc[209]``, a cumulative
 Metal4 ratio of 200.15 against 200).
-On the routed database after the closure ECO of run ``closure-eco-2``, routed
-afresh by the current flow, it finds no violation in its 31 rules.
+On the routed database after the closure ECO of runs ``closure-eco-2`` and
+``closure-eco-3`` it finds no violation in its 31 rules.
 All of this is inside the block and needs nothing from the chip.
 
 Views
@@ -367,14 +373,15 @@ Views
 ``make signoff`` builds revision A and revision B from a clean checkout.
 It runs the flow to GDS, then ``make closure``, where sign-off extracts the
 routed database and the timing ECO repairs it with those parasitics into the
-variant ``eco``, which is revision A.
-It then signs A off, and ends with ``make signoff-revb``, which applies the
-revision B ECO (``eco/revb.tcl``) to A's routed database into the variant
-``revb`` and signs B off.
+variant ``eco``, and sign-off extracts that database and the trim ECO repairs
+its last misses into the variant ``trim``, which is revision A.
+It signs A off, and beside that runs ``make signoff-revb``, which applies
+the revision B ECO (``eco/revb.tcl``) to A's routed database into the variant
+``revb`` and signs B off as soon as it is built.
 The run takes hours.
 
 ``make views`` then writes the hand-off views of both revisions, A from the
-variant ``eco`` into ``build/views/A`` and B from the variant ``revb`` into
+variant ``trim`` into ``build/views/A`` and B from the variant ``revb`` into
 ``build/views/B``.
 It fails if either routed database or GDS is missing, and if any of the files
 below is missing or empty.
@@ -405,8 +412,10 @@ clock-to-output times, which would hide hold misses at the chip level.
 The parasitics come from one extraction done as sign-off does it, with the
 capacitance scaled by 1.12 at slow, 1.00 at typical and 0.88 at fast.
 The views live under ``build/`` and are never committed.
-They have not been written yet: ``make views`` needs both revisions' routed
-databases, and revision B was not signed off in run ``closure-eco-2``.
+In run ``closure-eco-3`` ``make views-a`` wrote all eleven files of revision
+A from the variant ``eco`` in about 30 minutes, before the trim stage existed;
+``make views`` now takes A from the variant ``trim``.
+Revision B's views were not written in that run.
 
 Revision A and revision B
 -------------------------
@@ -447,7 +456,7 @@ views.
      - ``signoff/maa.toml``
      - ``signoff/maa_revb.toml``
    * - variant
-     - ``eco``
+     - ``trim``
      - ``revb``
 
 The SDC files of B read A's files and then tighten only the hold uncertainty
@@ -455,10 +464,14 @@ and the maximum transition.
 Setup, periods and port budgets are the same in both.
 B's sign-off holds logic, ports, clock tree, pins, pin order and outline to
 A's database through its ``[frozen]`` table.
-On revision A's database after the closure ECO the hold buffers are 3.219%
-of standard-cell area (3,988 buffers, ``make check-hold-share``, run
-``closure-eco-2``).
-B's ECO session on that database added 949 cells and resized 523 of 121,732
-counted cells (1.21%), moved 236 (0.19%), and brought the hold buffers to
-4,657, 3.77% of the standard-cell area (run ``closure-eco-2``); B was routed
-but not signed off in that run, so these are the session's figures.
+On revision A's database after the trim stage the hold buffers are 3.269%
+of standard-cell area (4,054 buffers, ``make check-hold-share``, run
+``closure-eco-3``).
+In the same run B's ECO, on the variant ``eco``, repeated 60 detoured nets,
+added 1,313 cells and resized 1,032 of 121,848 counted cells (1.92%), moved
+455 (0.37%), and brought the hold buffers to 4,706, 3.79% of the
+standard-cell area (figures of B's ECO session). 
+Its sign-off passes slack (setup +0.0548 ns, hold +0.0370 ns), structure and
+equiv, and fails transition on 43 pins at slow; B is to be built again from
+the variant ``trim``.
+
