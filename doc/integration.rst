@@ -471,7 +471,7 @@ In the same run B's ECO, on the variant ``eco``, repeated 60 detoured nets,
 added 1,313 cells and resized 1,032 of 121,848 counted cells (1.92%), moved
 455 (0.37%), and brought the hold buffers to 4,706, 3.79% of the
 standard-cell area (figures of B's ECO session). 
-Its sign-off passes slack (setup +0.0548 ns, hold +0.0370 ns), structure and
-equiv, and fails transition on 43 pins at slow; B is to be built again from
+Its sign-off passes slack (setup +0.0548 ns, hold +0.0370 ns), clocks,
+structure and equiv, and fails transition on 43 pins at slow; B is to be built again from
 the variant ``trim``.
 

@@ -191,7 +191,8 @@ lock, structure and equiv pass; slack passes, 42 of 42 items (setup +0.0548
 ns at slow, hold +0.0370 ns at fast in ``shift``); electrical fails on 43 pins
 over 0.8 ns at slow, worst ``place29586/X`` at 1.774 ns and its load
 ``_303592_/B`` at 1.803 ns, and 2 pins at typical (96 pins on the previous B,
-run ``revb-probe``). The clocks check had not ended when the run was landed.
+run ``revb-probe``). The clocks check passes (13 of 13); the verdict of that partial run is
+``SIGNOFF FAIL maa_revb (not signed off): 5 passed; failed: electrical``.
 DRC, LVS and the rest were not run on B.
 
 The pictures ``layout.png`` (variant ``trim``) and ``layout_revb.png`` are

@@ -31,7 +31,7 @@ The `rtl` check stays open on one register. Revision B was built from the varian
 | hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | `trim`: +0.0178 ns at fast in both modes; `eco`: -0.0004 ns at fast in `shift` (`scan_in[5]` to `u_fit.e_q[15]`) | +0.0370 ns at fast in `shift`, +0.0425 ns in `func` | `closure-eco-3` |
 | hold buffers | B under 8% of standard-cell area | 4,054 buffers, 3.269% (`trim`, `make check-hold-share`) | 4,706 buffers, 3.753% (`make check-hold-share`) | `closure-eco-3` |
 | maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass on `eco` and `trim` (8 pins at slow and one memory pin at typical in `closure-eco-2`, fixed by repeaters on detoured nets) | fails: 43 pins over 0.8 ns at slow (worst `place29586/X` 1.774 ns and its load `_303592_/B` 1.803 ns) and 2 at typical; 96 pins before this round (run `revb-probe` on the previous B) | `closure-eco-3` |
-| clock tree | registers at ports within 1.2 ns of the mean in `shift`; clock pin slew 150 ps at typical | pass at every corner (`eco`, `trim`) | not finished when the run was landed | `closure-eco-3` |
+| clock tree | registers at ports within 1.2 ns of the mean in `shift`; clock pin slew 150 ps at typical | pass at every corner (`eco`, `trim`) | pass at every corner (`revb-check`) | `closure-eco-3` |
 | port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc, constrained and exceptions pass (`eco`) | same SDC budgets | `closure-eco-3` |
 | routing | no overflow, no DRC, LVS clean | `eco`: routing, LVS (13 of 13) and DRC (3 of 3 items; the memories are the kit's black boxes, density not checked) pass; `trim`: routing and LVS pass, DRC not run | routed with 0 markers after two antenna rounds (57 and 3 diodes); DRC and LVS not run | `closure-eco-3` |
 | antennas at the memories' pins | no violation in a strict copy of the kit's deck | 0 violations in 31 rules (`eco` and `trim`, `make antenna-strict`) | not run | `closure-eco-3` |
@@ -75,7 +75,7 @@ Open (each listed with its figures in `signoff/pending` where sign-off judges it
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
 - 16QAM and 32QAM detection, the residual frequency case and the GMSK floor (see the specification's known limitations);
 - a carrier whose samples come late can get its record after the deadline;
-- revision B: built from the variant `eco`, sign-off passes slack (42 of 42), structure and equiv but fails transition on 43 pins at slow; DRC, LVS and the other checks were not run on it; it is to be built again from the variant `trim`;
+- revision B: built from the variant `eco`, sign-off passes slack (42 of 42), clocks, structure and equiv but fails transition on 43 pins at slow; DRC, LVS and the other checks were not run on it; it is to be built again from the variant `trim`;
 - revision B's views and release 1.0.
 
 ## Tools
