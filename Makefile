@@ -20,7 +20,7 @@ OPENROAD = $(OPENROAD_AT) $(NUM_CORES)
 
 .PHONY: synth floorplan place cts grt route final gds cells flow-ci flow-checks timing check-floorplan \
         check-floorplan-bad check-constraints-bad picture layout-picture congestion clean-flow test signoff \
-        scan-shift port-clocks antenna-strict check-antenna-bad eco closure signoff-revb signoff-revb-checks
+        scan-shift port-clocks antenna-strict check-antenna-bad eco closure signoff-a signoff-revb signoff-revb-checks
 
 synth:
 	$(ORFS) synth
@@ -200,15 +200,30 @@ closure: final
 	  scripts/closure_stamp.sh record $(ROOT) $(WORK) trim; \
 	fi
 
-# full sign-off of the routed block: every check in both modes, with the project's own scripts beside it
-# Revision B is built from the ECO database meanwhile (it needs A's layout, not A's verdict) on REVB_CORES threads,
-# and signed off as soon as it is built. Each part runs even when another fails, and the target fails if any did.
+# full sign-off of the routed block: revision A (signoff-a) and revision B (signoff-revb) side by side
+# Revision B is built from revision A's trim database meanwhile (it needs A's layout, not A's verdict) on REVB_CORES
+# threads, and signed off as soon as it is built. Each part runs even when the other fails, and the target fails if
+# either did. Each part can also be run alone once the closure databases exist.
 REVB_CORES ?= 6
 SIGNOFF_OUT := build/signoff/maa
-# SIGNOFF_ARGS=--record renews runs/signoff.csv with this run's figures
+# SIGNOFF_ARGS=--record renews runs/signoff.csv (and runs/signoff_revb.csv) with this run's figures
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan_shift reset port_clocks antenna_strict hold_share
 signoff: closure
+	@mkdir -p $(CHECKS); status=0; \
+	rm -f $(CHECKS)/revb.rc; \
+	( $(MAKE) --no-print-directory signoff-revb NUM_CORES=$(REVB_CORES) > $(CHECKS)/revb.log 2>&1; \
+	  echo $$? > $(CHECKS)/revb.rc ) & \
+	$(MAKE) --no-print-directory signoff-a || status=1; \
+	wait; \
+	rc=$$(cat $(CHECKS)/revb.rc 2>/dev/null || echo missing); \
+	echo "revb: exit $$rc, log $(CHECKS)/revb.log"; \
+	grep -E "^(eco_counts|hold_share_revb|macros_unchanged): exit|^SIGNOFF" $(CHECKS)/revb.log || echo "revb: no verdict"; \
+	test "$$rc" = 0 || status=1; \
+	exit $$status
+
+# Revision A: sign-off of the trim database with the project's own scripts beside it
+signoff-a: closure
 	@mkdir -p $(CHECKS); status=0; \
 	own() { name=$$1; shift; "$$@" > $(CHECKS)/$$name.log 2>&1; echo $$? > $(CHECKS)/$$name.rc; }; \
 	for name in $(OWN_CHECKS); do rm -f $(CHECKS)/$$name.rc; done; \
@@ -217,7 +232,6 @@ signoff: closure
 	own port_clocks $(MAKE) --no-print-directory -j 6 port-clocks CHECK_DB=$(FINAL)/6_final.odb & \
 	own antenna_strict $(MAKE) --no-print-directory antenna-strict VARIANT=trim & \
 	own hold_share $(MAKE) --no-print-directory check-hold-share REVB_DB=$(FINAL)/6_final.odb & \
-	rm -f $(CHECKS)/revb.rc; own revb $(MAKE) --no-print-directory signoff-revb NUM_CORES=$(REVB_CORES) & \
 	signoff run signoff/maa.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/maa.log; \
 	grep -q "^SIGNOFF PASS" $(CHECKS)/maa.log || status=1; \
 	wait; \
@@ -227,10 +241,6 @@ signoff: closure
 	  test "$$rc" = 0 || status=1; \
 	done; \
 	tail -n 1 $(CHECKS)/maa.log; \
-	rc=$$(cat $(CHECKS)/revb.rc 2>/dev/null || echo missing); \
-	echo "revb: exit $$rc, log $(CHECKS)/revb.log"; \
-	grep -E "^(eco_counts|hold_share_revb|macros_unchanged): exit|^SIGNOFF" $(CHECKS)/revb.log || echo "revb: no verdict"; \
-	test "$$rc" = 0 || status=1; \
 	exit $$status
 
 # Revision B from revision A's signed-off layout, its own sign-off, and its own checks beside it
