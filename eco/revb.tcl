@@ -20,9 +20,11 @@ proc revb_fail {message} {
 
 # parasitics of revision A
 # MAA_REVB_SPEF is a folder with one SPEF file per corner, named after it: a sign-off run's parasitics folder, or by
-# default the flow's own extraction (flow/views.tcl), which make revb runs ahead of this script. The extraction cannot
-# run here, because extract_parasitics drops the router's patches from the database that it reads, and this session
-# writes the database back.
+# default sign-off's own extraction of revision A, which make revb runs ahead of this script, so that the repairs see
+# sign-off's wire terms (with the flow's extraction, run closure-eco-3's B database had 43 pins over 0.8 ns at slow
+# at sign-off, some on nets that this session had not touched). The extraction cannot run here, because
+# extract_parasitics drops the router's patches from the database that it reads, and this session writes the
+# database back.
 if {![info exists ::env(MAA_REVB_SPEF)]} {
   revb_fail "MAA_REVB_SPEF names no parasitics folder"
 }
@@ -131,6 +133,16 @@ log_cmd repair_timing -setup -sequence "sizeup,swap" -verbose
 maa_crossing_hold 1
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[*]}]
 repair_timing_helper -hold
+# Transition once more after the timing repairs: the setup repair's larger loads and the hold buffers come after
+# repair_design, and sign-off found nets at 0.80 to 0.95 ns at slow whose drivers the session had left alone (run
+# closure-eco-3's B database: _057129_ from an a22oi_1 over 213 um, 0.84 ns). Hold is repaired again after it, since
+# a larger driver shortens its paths.
+log_cmd repair_design -slew_margin 20 -verbose
+maa_upsize_slew_drivers $block [maa_slew_offenders slow revb] revb_late
+maa_buffer_slew_nets $block [maa_slew_offenders slow revb] revb_late
+repair_timing_helper -hold
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 maa_crossing_hold 0
 set_case_analysis 0 [get_ports {scan_in[*]}]
 foreach object $held {
@@ -223,6 +235,75 @@ source $::env(MAA_ROOT)/flow/eco_route.tcl
 set failure [maa_route_again $touched $::env(REPORTS_DIR)/6_0_revb_drc.rpt]
 if {$failure ne ""} {
   revb_fail $failure
+}
+
+# Second pass: the ECO's own routes that the router took round a crowded channel
+# On run closure-eco-3's B database, 11 nets that the ECO routed anew came out 1.5 to 3.5 times their length in
+# revision A (_043768_ from 413 to 1,428 um behind an inv_2: 0.94 ns at slow; net29584 from 470 to 1,164 um behind a
+# buf_1: 1.77 ns), and no net that the ECO left alone had grown. The routed nets that grew by more than 1.3 times, or
+# that the ECO made, are read from this session's routed database (eco/grown_nets.py), and those of them that are
+# detoured get repeaters along their new wires (flow/detour_repeaters.py); only those nets are routed again.
+set routed_db $::env(RESULTS_DIR)/6_0_revb_routed.odb
+set touched_file $::env(RESULTS_DIR)/revb_touched_nets.txt
+set grown_file $::env(RESULTS_DIR)/revb_grown_nets.txt
+orfs_write_db $routed_db
+set file [open $touched_file w]
+foreach name [dict keys $touched] {
+  puts $file $name
+}
+close $file
+file delete -force $grown_file
+if {[catch {exec $::env(OPENROAD_EXE) -python -exit -no_init $::env(MAA_ROOT)/eco/grown_nets.py \
+              $::env(RESULTS_DIR)/../trim/6_final.odb $routed_db $touched_file $grown_file 1.3 >@ stdout 2>@ stderr} \
+       message] || ![file readable $grown_file]} {
+  revb_fail "eco/grown_nets.py did not give the grown nets: $message"
+}
+set grown [dict create]
+set file [open $grown_file]
+foreach name [split [string trim [read $file]] \n] {
+  if {$name ne ""} {
+    dict set grown $name [list net]
+  }
+}
+close $file
+lassign [maa_snapshot $block] before_route net_terms_route
+maa_open_repairs
+set diode_pairs [maa_pair_diodes $block revb_route]
+# Repeaters every 400 um here rather than 600, and each such net's driver at least size 4 of its family, since no
+# repair follows: net29584's driver was a buf_1.
+set repeaters [maa_repeat_detours $block $grown $routed_db revb_route 400]
+puts "revb: $repeaters repeaters on the detoured nets of the first routing pass"
+foreach entry $::maa_detours {
+  set net [$block findNet [string map {\\/ /} [lindex $entry 0]]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_.+_)([0-9]+)$} $cell -> family size] || $size >= 4 || [string match sg13g2_dlygate* $cell]} {
+    continue
+  }
+  foreach candidate {4 6 8} {
+    set master [[ord::get_db] findMaster $family$candidate]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      puts "revb: [lindex $entry 0]: its driver [$inst getName] from $cell to [$master getName]"
+      break
+    }
+  }
+}
+if {$repeaters > 0} {
+  maa_follow_diodes $block $diode_pairs $before_route revb_route
+  maa_place_changed $block $before_route
+  maa_check_port_nets $block revb
+  set touched [maa_touched_nets $block $before_route $net_terms_route]
+  set failure [maa_route_again $touched $::env(REPORTS_DIR)/6_0_revb_drc.rpt]
+  if {$failure ne ""} {
+    revb_fail $failure
+  }
+} else {
+  global_route -end_incremental
 }
 
 # the counts again, with the router's antenna diodes

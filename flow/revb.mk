@@ -3,18 +3,22 @@
 .PHONY: revb views views-a views-b
 
 # ECO into the variant revb, then its final report and GDS
-# REVB_SPEF may name a sign-off run's parasitics folder of revision A (build/signoff/maa/parasitics). Left empty,
-# revision A is extracted the way sign-off does it, in a session of its own, into the variant's results.
+# REVB_SPEF may name a sign-off run's parasitics folder of revision A's trim database (build/signoff/maa/parasitics).
+# Left empty, sign-off extracts revision A's trim database in a run of its own (build/signoff/revb-reva), so that the
+# ECO repairs against sign-off's wire terms.
 REVB_SPEF ?=
 REVB_RESULTS := $(WORK)/results/ihp-sg13g2/maa/revb
-REVB_PARASITICS := $(if $(REVB_SPEF),$(abspath $(REVB_SPEF)),$(REVB_RESULTS)/reva_parasitics)
+REVB_REVA_OUT := build/signoff/revb-reva
+REVB_PARASITICS := $(if $(REVB_SPEF),$(abspath $(REVB_SPEF)),$(ROOT)/$(REVB_REVA_OUT)/parasitics)
 REVB_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
             FLOW_VARIANT=revb SDC_FILE=$(ROOT)/constraints/revb/flow.sdc MAA_SDC_FLOW=$(ROOT)/constraints/revb/flow.sdc
 revb:
 	test -s $(WORK)/results/ihp-sg13g2/maa/trim/6_final.odb
 	rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_1_fill.sdc
-	$(if $(REVB_SPEF),,$(REVB_MAKE) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=6_0_revb_extract \
-	  MAA_VIEW=spef MAA_VIEW_DB=$(WORK)/results/ihp-sg13g2/maa/trim/6_final.odb MAA_VIEW_DIR=$(REVB_PARASITICS))
+	$(if $(REVB_SPEF),,set -o pipefail; mkdir -p $(CHECKS); \
+	  signoff run signoff/maa.toml -D variant=trim --only parasitics -j $(SIGNOFF_JOBS) --out $(REVB_REVA_OUT) 2>&1 \
+	  | tee $(CHECKS)/revb_reva.log)
+	ls $(REVB_PARASITICS)/*.spef
 	$(REVB_MAKE) run RUN_SCRIPT=$(ROOT)/eco/revb.tcl RUN_LOG_NAME_STEM=6_0_revb MAA_REVB_SPEF=$(REVB_PARASITICS)
 	test -s $(REVB_RESULTS)/6_1_fill.odb
 	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc
