@@ -199,6 +199,26 @@ marks a figure that the stage reached does not give yet.
      - ECO and trim routing 0 markers; sign-off DRC and LVS pass on ``eco``
      - 2.024 standard cells
      - 188,359 synthesized
+   * - ``trim-signoff``
+     - a556e99
+     - full sign-off of the trim database (``make signoff-a``), 28 checks pass, rtl open
+     - +0.0528 (sign-off)
+     - 0
+     - +0.0178 ns at fast
+     - none at global routing
+     - sign-off DRC 0 markers, LVS clean
+     - 2.024 standard cells
+     - 188,349 synthesized (sign-off's count)
+   * - ``keep-register``
+     - a556e99, synthesis keeps ``word_address[6]``
+     - global placement; sign-off ``rtl`` on it passes its items
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 188,385 synthesized
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 
