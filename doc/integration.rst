@@ -10,20 +10,17 @@ Signals are routed on Metal1 to Metal5 and the block's power grid ends on
 TopMetal1, which leaves TopMetal2 over the block to the chip.
 
 The block is not signed off yet.
-The latest full sign-off is run ``closure-eco-3``: the routed database after
-the closure ECO (variant ``eco``) passed every check, DRC and LVS among them,
-but slack (one setup endpoint at -0.118 ns, one hold endpoint at -0.0004 ns)
-and the rtl check (one register that synthesis replaced by a constant).
-The trim stage that now ends the closure ECO (variant ``trim``) repairs both
-slack misses, and sign-off's slack, electrical, clock, structure, equiv,
-routing and LVS checks pass on it; its full sign-off, DRC included, is still
-to run.
-Revision B was built from the variant ``eco`` in the same run.
+Revision A's database (variant ``trim``) passes every sign-off check but
+``rtl`` in run ``trim-signoff``, DRC and LVS among them; ``rtl`` misses one
+register that synthesis replaced by a constant, and the synthesis that keeps
+it (run ``keep-register``) has not been routed yet.
+Revision B, built from that database in run ``revb-from-trim``, misses setup
+on one endpoint and the 0.8 ns transition limit on 15 pins.
 The open items and their figures are listed in ``signoff/pending`` and in the
 README.
 Figures taken from a run name it.
-Revision A's views were written from the variant ``eco``; revision B's views
-have not been written yet.
+The views of both revisions were written from those databases
+(``make views-a`` and ``make views-b``, all eleven files each).
 
 Pins
 ----
@@ -412,10 +409,9 @@ clock-to-output times, which would hide hold misses at the chip level.
 The parasitics come from one extraction done as sign-off does it, with the
 capacitance scaled by 1.12 at slow, 1.00 at typical and 0.88 at fast.
 The views live under ``build/`` and are never committed.
-In run ``closure-eco-3`` ``make views-a`` wrote all eleven files of revision
-A from the variant ``eco`` in about 30 minutes, before the trim stage existed;
-``make views`` now takes A from the variant ``trim``.
-Revision B's views were not written in that run.
+``make views-a`` wrote all eleven files of revision A from the variant
+``trim`` in about 10 minutes, and ``make views-b`` those of revision B from
+the variant ``revb`` in about 15 (run ``revb-from-trim``).
 
 Revision A and revision B
 -------------------------
@@ -466,12 +462,11 @@ B's sign-off holds logic, ports, clock tree, pins, pin order and outline to
 A's database through its ``[frozen]`` table.
 On revision A's database after the trim stage the hold buffers are 3.269%
 of standard-cell area (4,054 buffers, ``make check-hold-share``, run
-``closure-eco-3``).
-In the same run B's ECO, on the variant ``eco``, repeated 60 detoured nets,
-added 1,313 cells and resized 1,032 of 121,848 counted cells (1.92%), moved
-455 (0.37%), and brought the hold buffers to 4,706, 3.79% of the
-standard-cell area (figures of B's ECO session). 
-Its sign-off passes slack (setup +0.0548 ns, hold +0.0370 ns), clocks,
-structure and equiv, and fails transition on 43 pins at slow; B is to be built again from
-the variant ``trim``.
+``trim-signoff``).
+B's ECO (run ``revb-from-trim``) added 1,378 cells and resized 1,040 of
+121,851 counted cells (1.98% in the session; ``make check-eco-counts``: 2,418,
+1.984%, 0 moved) and brought the hold buffers to 4,710, 3.753% of the
+standard-cell area.
+Its sign-off passes hold and fails setup on one endpoint (-0.3315 ns) and the
+0.8 ns transition limit on 15 pins at slow.
 

@@ -269,9 +269,11 @@ close $file
 lassign [maa_snapshot $block] before_route net_terms_route
 maa_open_repairs
 set diode_pairs [maa_pair_diodes $block revb_route]
-# Repeaters every 400 um here rather than 600, and each such net's driver at least size 4 of its family, since no
-# repair follows: net29584's driver was a buf_1.
-set repeaters [maa_repeat_detours $block $grown $routed_db revb_route 400]
+# Repeaters every 600 um as in the first pass, and each such net's driver at least size 4 of its family, since no
+# repair follows: net29584's driver was a buf_1. Every 400 um was tried in run revb-from-trim and cost setup: six buf_8
+# repeaters on net46277 (2,641 um routed for 815 um of half perimeter) put 1.1 ns into u_regs.index[0] to
+# u_regs.bus_rdata[8], which missed by 0.331 ns at sign-off.
+set repeaters [maa_repeat_detours $block $grown $routed_db revb_route 600]
 puts "revb: $repeaters repeaters on the detoured nets of the first routing pass"
 foreach entry $::maa_detours {
   set net [$block findNet [string map {\\/ /} [lindex $entry 0]]]

@@ -35,6 +35,20 @@ set diode_pairs [maa_pair_diodes $block trim]
 # setup
 repair_timing_helper -setup -setup_margin 0.05 -sequence "sizeup,swap"
 
+# transition, for revision B's trim only (MAA_TRIM_SLEW set)
+# B's limit of 0.8 ns finds nets that B's ECO routed anew; with sign-off's extraction of B they are read as routed
+# (run revb-from-trim: 15 pins over 0.8 ns at slow on B's database, worst _275796_/B 0.907 ns behind a nand3_1). Setup
+# is repaired again after it, since the larger drivers load their inputs. Each net over the limit gets a larger
+# driver, else a buffer after it; repair_design stops here, as the setup repair has the global routes read back
+# (RSZ-0074 on a net that the repairs had not touched, run revb-trim).
+if {[info exists ::env(MAA_TRIM_SLEW)]} {
+  unset_case_analysis [get_ports {scan_in[*]}]
+  maa_upsize_slew_drivers $block [maa_slew_offenders slow trim] trim
+  maa_buffer_slew_nets $block [maa_slew_offenders slow trim] trim_late
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+  repair_timing_helper -setup -setup_margin 0.05 -sequence "sizeup,swap"
+}
+
 # hold
 # The core_clk-hclk paths are timed as the shift mode times them, and scan_in gets the shift mode's input delay
 # (flow/eco.tcl gives the reasons). In run closure-eco-3 sign-off found scan_in[5] to u_fit.e_q[15] 0.4 ps short.

@@ -13,40 +13,38 @@ offset and a per-symbol error trace, leaves on the east edge within
 The block is one flat level, `maa`, in IHP SG13G2 at 104 MHz, with ten SRAM
 macros and an AHB-Lite register interface at 50 MHz.
 
-![Routed maa after the closure ECO and its trim stage, run closure-eco-3](runs/layout.png)
+![Routed maa after the closure ECO and its trim stage, run closure-eco-3, signed off in run trim-signoff](runs/layout.png)
 
-![Revision B, routed from the closure ECO's database, run closure-eco-3](runs/layout_revb.png)
+![Revision B, built from the trim database in run revb-from-trim](runs/layout_revb.png)
 
 **Status: RTL frozen at commit a556e99. Not signed off.**
-The figures below come from run `closure-eco-3` (record `runs/closure-eco-3.rst`) unless a row names another run.
-That run took the routed database of run `closure-eco`, ran the closure ECO of commit 3c284c2 on it into the variant `eco`, and ran `make signoff` at commit 22917dc (sign-off 1.6d, `SIGNOFF_JOBS=8`, `SIGNOFF_ARGS=--record`).
-On the variant `eco` sign-off passed 27 checks, DRC (3 of 3 items) and LVS (13 of 13) among them, and failed only slack on two endpoints: `SIGNOFF FAIL maa (not signed off): 27 passed; failed: slack; open: rtl`.
-Those two misses were then repaired by the trim ECO (`flow/eco_trim.tcl`, commit 22917dc) into the variant `trim`, on which sign-off's slack, electrical, clocks, structure, equiv, routing, antenna, placement and LVS checks pass (`build/signoff/trim-check`); DRC and the other checks were not run on it in this run.
-From commit e094be2 on, `make closure` runs the trim as its second stage and `make signoff` judges the variant `trim`, so its first full run is still to come.
-The `rtl` check stays open on one register. Revision B was built from the variant `eco` in the same run; its figures are below.
+
+- Revision A: run `trim-signoff` (record `runs/trim-signoff.rst`) ran `make signoff-a` at commit 495e91b on the trim database of run `closure-eco-3`: `SIGNOFF FAIL maa (not signed off): 28 passed; failed: record; open: rtl`. Every check but `rtl` passes, DRC (0 markers) and LVS among them, and so do all the project's scripts. `record` failed only because the run renewed the figures that its pending row stood for; that row is now removed, which leaves `rtl` as the only item that fails on this database (sign-off has not been run again since).
+- The `rtl` miss has a fix (run `keep-register`, `runs/keep-register.rst`): synthesis keeps the detector's `word_address[6]` flop, and sign-off's `rtl` check then passes its items on the placed database. That change rebuilds everything from synthesis, which has not been routed yet, so the routed databases and all figures below are still those of the earlier synthesis.
+- Revision B: run `revb-from-trim` (record `runs/revb-from-trim.rst`) built B from the trim database at commit 1c862ce. Its sign-off fails `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow; the project's B checks pass. The trim ECO that repairs them on B's routed database (`flow/eco_trim.tcl` with `MAA_TRIM_SLEW`) is written and was tried in run `revb-trim`, but is not yet a stage of `make revb`.
 
 | target | required | revision A | revision B | run |
 |---|---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | `trim`: +0.0528 ns; `eco`: -0.1179 ns on one endpoint (`u_detector.mac_a[1]`) | +0.0548 ns (sign-off slack, `build/signoff/revb-check`) | `closure-eco-3` |
-| hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | `trim`: +0.0178 ns at fast in both modes; `eco`: -0.0004 ns at fast in `shift` (`scan_in[5]` to `u_fit.e_q[15]`) | +0.0370 ns at fast in `shift`, +0.0425 ns in `func` | `closure-eco-3` |
-| hold buffers | B under 8% of standard-cell area | 4,054 buffers, 3.269% (`trim`, `make check-hold-share`) | 4,706 buffers, 3.753% (`make check-hold-share`) | `closure-eco-3` |
-| maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass on `eco` and `trim` (8 pins at slow and one memory pin at typical in `closure-eco-2`, fixed by repeaters on detoured nets) | fails: 43 pins over 0.8 ns at slow (worst `place29586/X` 1.774 ns and its load `_303592_/B` 1.803 ns) and 2 at typical; 96 pins before this round (run `revb-probe` on the previous B) | `closure-eco-3` |
-| clock tree | registers at ports within 1.2 ns of the mean in `shift`; clock pin slew 150 ps at typical | pass at every corner (`eco`, `trim`) | pass at every corner (`revb-check`) | `closure-eco-3` |
-| port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc, constrained and exceptions pass (`eco`) | same SDC budgets | `closure-eco-3` |
-| routing | no overflow, no DRC, LVS clean | `eco`: routing, LVS (13 of 13) and DRC (3 of 3 items; the memories are the kit's black boxes, density not checked) pass; `trim`: routing and LVS pass, DRC not run | routed with 0 markers after two antenna rounds (57 and 3 diodes); DRC and LVS not run | `closure-eco-3` |
-| antennas at the memories' pins | no violation in a strict copy of the kit's deck | 0 violations in 31 rules (`eco` and `trim`, `make antenna-strict`) | not run | `closure-eco-3` |
-| static IR drop | 3% per rail | VDD 0.13%, VSS 0.15% (`eco`) | not run | `closure-eco-3` |
-| power | | 48.6 mW at the bench's `workload` activity (`eco`) | not run | `closure-eco-3` |
-| function of the final netlist | the bench passes; netlist equal to the RTL | gatesim (24 of 24) and equiv pass (`eco`; equiv also on `trim`); `rtl` fails on one next state, `u_detector.u_survivor_0.addr_q[6]`, whose RTL register synthesis replaced by a constant; scan shift passes through all eight chains (`eco`, `trim`); the four-state reset check passes | not judged by sign-off in this run; netlist changed only by buffers, sizes and repeaters | `closure-eco-3` |
-| ECO counts of B | at most 3% of instances added or resized, 2% moved | | 2,345 of 121,848 counted cells added or resized (1.925%), 0 moved (`make check-eco-counts` against the variant `eco`; B's session counted 455 cells displaced by legalisation, 0.37%); macros unchanged (`make check-macros`) | `closure-eco-3` |
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.0528 ns | -0.3315 ns on one endpoint (`u_regs.index[0]` to `u_regs.bus_rdata[8]`) | A `trim-signoff`, B `revb-from-trim` |
+| hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0178 ns at fast in both modes | passes (sign-off slack, hold items) | A `trim-signoff`, B `revb-from-trim` |
+| hold buffers | B under 8% of standard-cell area | 4,054 buffers, 3.269% (`make check-hold-share`) | 4,710 buffers, 3.753% | A `trim-signoff`, B `revb-from-trim` |
+| maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass (worst 1.145 ns at slow, 61.8 fF) | fails: 15 pins over 0.8 ns at slow (worst `_275796_/B` 0.907 ns), none at typical; capacitance, fanout and port buffers pass | A `trim-signoff`, B `revb-from-trim` |
+| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass: port skew 0.162 ns (hclk) and 0.160 ns (core_clk) at slow, clock pin slew 141 ps | see `runs/revb-from-trim.rst` | A `trim-signoff`, B `revb-from-trim` |
+| port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc, constrained and exceptions pass | same SDC budgets | `trim-signoff` |
+| routing | no overflow, no DRC, LVS clean | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | routed with 0 markers; see `runs/revb-from-trim.rst` for DRC and LVS | A `trim-signoff`, B `revb-from-trim` |
+| antennas at the memories' pins | no violation in a strict copy of the kit's deck | 0 violations (`make antenna-strict`) | not run | `trim-signoff` |
+| static IR drop | 3% per rail | VDD 0.13%, VSS 0.15% | see `runs/revb-from-trim.rst` | A `trim-signoff` |
+| power | | 48.65 mW at the bench's `workload` activity | see `runs/revb-from-trim.rst` | A `trim-signoff` |
+| function of the final netlist | the bench passes; netlist equal to the RTL | gatesim (24 of 24) and equiv pass; `rtl` open on one next state (`u_detector.u_survivor_0.addr_q[6]`); scan shift through all eight chains and the four-state reset check pass | equiv passes; netlist changed only by buffers, sizes and repeaters | A `trim-signoff`, B `revb-from-trim` |
+| ECO counts of B | at most 3% of instances added or resized, 2% moved | | 2,418 of 121,851 counted cells added or resized (1.984%), 0 moved (`make check-eco-counts`; the session counted 459 displaced by legalisation); macros unchanged (`make check-macros`) | `revb-from-trim` |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 290 cycles (nominal sample rate; late samples can pass the deadline, see `signoff/pending`) | same RTL | bench `workload` |
 | longest burst | 7,500 cycles | 7,207 cycles | same RTL | bench `workload` |
-| size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized (91,913 logic cells as sign-off counts them), 10 SRAMs; planned size corrected to 89,643; sign-off size passes | same netlist | `timing-round`, `cells`, `closure-eco-3` |
-| outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization (`register-names`); 59.6% after the ECO (standard cells 2.024 mm2, macros 1.745 mm2) | same outline | `register-names`, `closure-eco-3` |
+| size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized (92,016 logic cells as sign-off counts them), 10 SRAMs; planned size corrected to 89,643; sign-off size passes | same netlist | `timing-round`, `cells`, `trim-signoff` |
+| outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.6% after the ECO (standard cells 2.024 mm2, macros 1.745 mm2) | same outline | `register-names`, `trim-signoff` |
 | perfect GMSK transmitter | below 0.05 degrees RMS | 0.052 degrees (0.062 worst over the timing sweep) | same RTL | model accuracy |
 | perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.10% except 13.2% and 8.7% at T/4 and 5T/16; 16QAM and 32QAM about 30% (detection fails) | same RTL | model accuracy |
-| coverage | 90% of lines and branches | sign-off coverage passes (99.1% of lines, 98.7% of branches in `first-pass`) | same RTL | `closure-eco-3`, `first-pass` |
-| mutants caught | 85% of 30, 70% of 20 in control | sign-off mutants passes (29 of 30, 16 of 20 in `first-pass`; the five survivors are explained in `tb/README.rst`) | same RTL | `closure-eco-3`, `first-pass` |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | same RTL | `trim-signoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% (the survivors are explained in `tb/README.rst`) | same RTL | `trim-signoff` |
 
 ## What is closed and what is open
 
@@ -60,23 +58,21 @@ Closed:
 - the bit-exact model and its nine test cases;
 - the whole RTL at full size, `NUM_ACS` = 8, restructured for size and timing, and frozen;
 - the self-checking top-level testbench: twelve runs, passing on the RTL, on the synthesized and on the final netlist, coverage 99.1% of lines and 98.7% of branches, mutants above both bars;
-- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test`, 1,162 s on the last landed commit);
+- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test`, 1,266 s on the last landed commit);
 - the outline, fixed at RTL freeze's 3,577.98 x 1,798.99 um;
-- the closure ECO (`make closure`, kept by content stamps): useful skew at the early gated leaves, the hclk delay chain trimmed, buffers before far clock sinks, port buffers, repeaters on detoured nets, transition, setup and hold repair with sign-off's parasitics, and then the trim stage on sign-off's extraction of that result;
-- on revision A's variant `eco`, every sign-off check but slack and rtl, DRC and LVS included, and every project script (scan shift, reset, port clocks, strict antenna, hold-buffer share);
-- on the variant `trim`, sign-off's slack (setup +0.0528 ns, hold +0.0178 ns), electrical, clocks, structure, equiv, routing, antenna, placement and LVS checks, the scan shift, the strict antenna check and the hold-buffer share;
-- `make signoff`: the flow to GDS, both closure stages, the whole `signoff run` in both modes beside the project's scripts, and revision B built and signed off beside it, each of the project's scripts seen failing on a bad input;
-- revision A's views (`make views-a`) built from the variant `eco`.
+- the closure ECO (`make closure`, kept by content stamps) with its trim stage;
+- revision A's trim database: every sign-off check but `rtl` (run `trim-signoff`, DRC and LVS included) and every project script;
+- `make signoff`: the flow to GDS, both closure stages, revision A's sign-off with the project's scripts (`make signoff-a`) and beside it revision B's build, sign-off and checks (`make signoff-revb`);
+- the hand-off views of A (from the trim database) and of B (`make views-a`, `make views-b`, all eleven files each, this session's databases).
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- a full `make signoff` of the variant `trim`, which DRC and the remaining checks still need, and after it `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` (it holds the figures of the variant `eco`);
-- the `rtl` check: one next state left (`u_detector.u_survivor_0.addr_q[6]`, a register that synthesis replaced by a constant); two attempts failed (keeping register names, a `[[retimed]]` entry); the third, keeping that flop in synthesis, needs a rebuild from synthesis;
+- the `rtl` check on a routed layout: the synthesis fix is made and checked on a placed database (run `keep-register`); the layout, closure, revision B and sign-off from it are to be rebuilt;
+- revision B: one setup endpoint (-0.3315 ns) and 15 pins over 0.8 ns; the second routing pass's repeater step is now 600 um, and a trim stage for B is written but not in `make revb` yet;
+- release 1.0, which waits for both;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
 - 16QAM and 32QAM detection, the residual frequency case and the GMSK floor (see the specification's known limitations);
-- a carrier whose samples come late can get its record after the deadline;
-- revision B: built from the variant `eco`, sign-off passes slack (42 of 42), clocks, structure and equiv but fails transition on 43 pins at slow; DRC, LVS and the other checks were not run on it; it is to be built again from the variant `trim`;
-- revision B's views and release 1.0.
+- a carrier whose samples come late can get its record after the deadline.
 
 ## Tools
 
@@ -94,8 +90,9 @@ The project needs these installed tools and nothing else:
 | `make test` | the test command that CI runs: lock, design, bench and mutants in `signoff` beside the flow through global placement with its checks, then `signoff run --early` on the placed design |
 | `bash tb/run.sh` | the twelve testbench runs on the RTL with Verilator |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, built under `build/flow` (`make grt` stops after global routing and its repairs); a stage whose inputs are unchanged in content is kept |
-| `make signoff` | the flow to GDS, `make closure`, then `signoff run signoff/maa.toml` on the variant `trim` with every check in both modes, and beside it the scan shift simulation, the four-state reset check, the port clock figures, the strict antenna check, the hold-buffer share and the build of revision B (`make revb`, `REVB_CORES` threads); then revision B's sign-off and checks (`make signoff-revb-checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make revb`, `make signoff-revb`, `make signoff-revb-checks` | revision B by ECO (`eco/revb.tcl`) on revision A's layout after the closure ECO into the variant `revb`, then its final report and GDS; its sign-off with `signoff/maa_revb.toml` beside the ECO count, hold-buffer share and macro checks; the last without building B again (`make signoff` ends with it) |
+| `make signoff` | the flow to GDS and `make closure`, then `make signoff-a` and, beside it, `make signoff-revb` (`REVB_CORES` threads); each part's result lines are printed and either failing fails the target; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff-a` | `signoff run signoff/maa.toml` on the variant `trim` with every check in both modes, and beside it the scan shift simulation, the four-state reset check, the port clock figures, the strict antenna check and the hold-buffer share |
+| `make revb`, `make signoff-revb`, `make signoff-revb-checks` | revision B: sign-off's extraction of A's trim database (`--only parasitics`, or `REVB_SPEF`), the ECO (`eco/revb.tcl`) on that database into the variant `revb`, then its final report and GDS; its sign-off with `signoff/maa_revb.toml` beside the ECO count, hold-buffer share and macro checks; the last without building B again |
 | `make views`, `make views-a`, `make views-b` | the hand-off views of A and B (or of one) under `build/views/`: GDS, abstract LEF, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner, SDC per mode |
 | `make closure` | sign-off's extraction of the routed database (`--only parasitics`), then `make eco` with those parasitics into the variant `eco`; then sign-off's extraction of that database and the trim ECO (`flow/eco_trim.tcl`) into the variant `trim`, the revision A layout that sign-off judges; each stage is kept when its inputs are unchanged in content (`scripts/closure_stamp.sh`) |
 | `make eco` | a timing ECO on a routed database (`ECO_FROM`) with the parasitics of a sign-off run (`ECO_SPEF`) by the script `ECO_SCRIPT` (`flow/eco.tcl` by default), into the variant `ECO_VARIANT`, then its final report and GDS |
