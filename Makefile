@@ -6,7 +6,8 @@ RESULTS := $(WORK)/results/ihp-sg13g2/maa/$(VARIANT)
 LOGS := $(WORK)/logs/ihp-sg13g2/maa/$(VARIANT)
 REPORTS := $(WORK)/reports/ihp-sg13g2/maa/$(VARIANT)
 PLACED := $(RESULTS)/3_3_place_gp.odb
-export NUM_CORES ?= 8
+# The full-size flow runs at a fixed 12 threads (as CI does), which repeats exactly.
+export NUM_CORES ?= 12
 SHELL := /bin/bash
 
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \

@@ -374,7 +374,9 @@ variant ``eco``, and sign-off extracts that database and the trim ECO repairs
 its last misses into the variant ``trim``, which is revision A.
 It signs A off, and beside that runs ``make signoff-revb``, which applies
 the revision B ECO (``eco/revb.tcl``) to A's routed database into the variant
-``revb`` and signs B off as soon as it is built.
+``revb_eco``, lets sign-off extract that database and repairs its last setup
+and transition misses with the trim ECO under B's constraints into the variant
+``revb``, which is revision B, and signs B off as soon as it is built.
 The run takes hours.
 
 ``make views`` then writes the hand-off views of both revisions, A from the

@@ -19,6 +19,11 @@ synth -top $::env(DESIGN_NAME) -flatten -booth -run :coarse
 yosys proc
 check
 flatten
+# The detector's word_address has no reset and is always written 64 plus a five-bit symbol index, so its bit 6 is
+# loaded with a constant 1; opt_dff would replace that flop by the constant and leave u_survivor_0.addr_q[6]
+# without the RTL register that feeds it (run keep-register). A zero initial value keeps the flop through the
+# optimizations; it is taken off again before mapping, so the flop that is mapped has no initial value.
+setattr -set init 8'b00000000 w:u_detector.word_address
 opt_expr
 opt_clean
 check
@@ -54,6 +59,7 @@ delete t:\$print
 splitnets
 yosys rename -wire t:*DFF*
 opt -purge
+setattr -unset init w:u_detector.word_address*
 
 # clock gates
 # The test enable is tied low here and moved to scan_en in the scan step, because scan_en is a port that synthesis

@@ -219,6 +219,26 @@ marks a figure that the stage reached does not give yet.
      - not run
      - not run
      - 188,385 synthesized
+   * - ``revb-from-trim``
+     - a556e99, B's ECO at 1c862ce
+     - revision B's ECO on the trim database (``make revb``), its sign-off and checks (``revb-from-trim.rst``)
+     - -0.3315 (sign-off, B's limits)
+     - not read
+     - passes sign-off with B's 60 ps
+     - not read
+     - ECO routing 0 markers; sign-off DRC and LVS pass
+     - not read
+     - 188,359 synthesized (A's netlist)
+   * - ``revb-trim``
+     - a556e99, trim with ``MAA_TRIM_SLEW`` at 4b8de16
+     - the trim ECO on B's routed database with sign-off's extraction of it (``revb-from-trim.rst``); not signed off
+     - +0.050 (ECO session)
+     - not read
+     - not read
+     - not read
+     - ECO routing 0 markers
+     - not read
+     - 188,359 synthesized (A's netlist)
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 

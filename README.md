@@ -20,8 +20,8 @@ macros and an AHB-Lite register interface at 50 MHz.
 **Status: RTL frozen at commit a556e99. Not signed off.**
 
 - Revision A: run `trim-signoff` (record `runs/trim-signoff.rst`) ran `make signoff-a` at commit 495e91b on the trim database of run `closure-eco-3`: `SIGNOFF FAIL maa (not signed off): 28 passed; failed: record; open: rtl`. Every check but `rtl` passes, DRC (0 markers) and LVS among them, and so do all the project's scripts. `record` failed only because the run renewed the figures that its pending row stood for; that row is now removed, which leaves `rtl` as the only item that fails on this database (sign-off has not been run again since).
-- The `rtl` miss has a fix (run `keep-register`, `runs/keep-register.rst`): synthesis keeps the detector's `word_address[6]` flop, and sign-off's `rtl` check then passes its items on the placed database. That change rebuilds everything from synthesis, which has not been routed yet, so the routed databases and all figures below are still those of the earlier synthesis.
-- Revision B: run `revb-from-trim` (record `runs/revb-from-trim.rst`) built B from the trim database at commit 1c862ce. Its sign-off fails `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow; the project's B checks pass. The trim ECO that repairs them on B's routed database (`flow/eco_trim.tcl` with `MAA_TRIM_SLEW`) is written and was tried in run `revb-trim`, but is not yet a stage of `make revb`.
+- The `rtl` miss has a fix (run `keep-register`, `runs/keep-register.rst`): synthesis keeps the detector's `word_address[6]` flop, and sign-off's `rtl` check then passes its items on the placed database. The fix is in `flow/synth.tcl` on main; it rebuilds everything from synthesis, and no layout of it has been routed yet, so the routed databases and all figures below are still those of the earlier synthesis (commit a556e99's RTL with the synthesis of 495e91b).
+- Revision B: run `revb-from-trim` (record `runs/revb-from-trim.rst`) built B from the trim database at commit 1c862ce. Its sign-off fails `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow; the project's B checks pass. The trim ECO that repairs them on B's routed database (`flow/eco_trim.tcl` with `MAA_TRIM_SLEW`) was tried in run `revb-trim` (session setup +0.050 ns, not signed off) and is now the second stage of `make revb`, which has not been run as a whole yet.
 
 | target | required | revision A | revision B | run |
 |---|---|---|---|---|
@@ -67,8 +67,8 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- the `rtl` check on a routed layout: the synthesis fix is made and checked on a placed database (run `keep-register`); the layout, closure, revision B and sign-off from it are to be rebuilt;
-- revision B: one setup endpoint (-0.3315 ns) and 15 pins over 0.8 ns; the second routing pass's repeater step is now 600 um, and a trim stage for B is written but not in `make revb` yet;
+- the `rtl` check on a routed layout: the synthesis fix is on main and checked on a placed database (run `keep-register`); the layout, closure, revision B and sign-off from it are to be rebuilt;
+- revision B: one setup endpoint (-0.3315 ns) and 15 pins over 0.8 ns in run `revb-from-trim`; the second routing pass's repeater step is now 600 um, and `make revb` now ends with the trim stage, which has not been signed off;
 - release 1.0, which waits for both;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
 - 16QAM and 32QAM detection, the residual frequency case and the GMSK floor (see the specification's known limitations);
@@ -89,10 +89,10 @@ The project needs these installed tools and nothing else:
 |---|---|
 | `make test` | the test command that CI runs: lock, design, bench and mutants in `signoff` beside the flow through global placement with its checks, then `signoff run --early` on the placed design |
 | `bash tb/run.sh` | the twelve testbench runs on the RTL with Verilator |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, built under `build/flow` (`make grt` stops after global routing and its repairs); a stage whose inputs are unchanged in content is kept |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, built under `build/flow` at a fixed 12 threads (`NUM_CORES`, so that a run repeats exactly; `make grt` stops after global routing and its repairs); a stage whose inputs are unchanged in content is kept |
 | `make signoff` | the flow to GDS and `make closure`, then `make signoff-a` and, beside it, `make signoff-revb` (`REVB_CORES` threads); each part's result lines are printed and either failing fails the target; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-a` | `signoff run signoff/maa.toml` on the variant `trim` with every check in both modes, and beside it the scan shift simulation, the four-state reset check, the port clock figures, the strict antenna check and the hold-buffer share |
-| `make revb`, `make signoff-revb`, `make signoff-revb-checks` | revision B: sign-off's extraction of A's trim database (`--only parasitics`, or `REVB_SPEF`), the ECO (`eco/revb.tcl`) on that database into the variant `revb`, then its final report and GDS; its sign-off with `signoff/maa_revb.toml` beside the ECO count, hold-buffer share and macro checks; the last without building B again |
+| `make revb`, `make signoff-revb`, `make signoff-revb-checks` | revision B: sign-off's extraction of A's trim database (`--only parasitics`, or `REVB_SPEF`), the ECO (`eco/revb.tcl`) on that database into the variant `revb_eco` with its final report and GDS, then sign-off's extraction of `revb_eco` and the trim ECO (`flow/eco_trim.tcl` with B's SDC and its transition step) into the variant `revb`, B's layout; its sign-off with `signoff/maa_revb.toml` beside the ECO count, hold-buffer share and macro checks; the last without building B again |
 | `make views`, `make views-a`, `make views-b` | the hand-off views of A and B (or of one) under `build/views/`: GDS, abstract LEF, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner, SDC per mode |
 | `make closure` | sign-off's extraction of the routed database (`--only parasitics`), then `make eco` with those parasitics into the variant `eco`; then sign-off's extraction of that database and the trim ECO (`flow/eco_trim.tcl`) into the variant `trim`, the revision A layout that sign-off judges; each stage is kept when its inputs are unchanged in content (`scripts/closure_stamp.sh`) |
 | `make eco` | a timing ECO on a routed database (`ECO_FROM`) with the parasitics of a sign-off run (`ECO_SPEF`) by the script `ECO_SCRIPT` (`flow/eco.tcl` by default), into the variant `ECO_VARIANT`, then its final report and GDS |
