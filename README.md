@@ -20,7 +20,7 @@ macros and an AHB-Lite register interface at 50 MHz.
 **Status: RTL frozen at commit a556e99. Not signed off.**
 
 - Revision A: run `trim-signoff` (record `runs/trim-signoff.rst`) ran `make signoff-a` at commit 495e91b on the trim database of run `closure-eco-3`: `SIGNOFF FAIL maa (not signed off): 28 passed; failed: record; open: rtl`. Every check but `rtl` passes, DRC (0 markers) and LVS among them, and so do all the project's scripts. `record` failed only because the run renewed the figures that its pending row stood for; that row is now removed, which leaves `rtl` as the only item that fails on this database (sign-off has not been run again since).
-- The `rtl` miss has a fix (run `keep-register`, `runs/keep-register.rst`): synthesis keeps the detector's `word_address[6]` flop, and sign-off's `rtl` check then passes its items on the placed database. The fix is in `flow/synth.tcl` on main; it rebuilds everything from synthesis, and no layout of it has been routed yet, so the routed databases and all figures below are still those of the earlier synthesis (commit a556e99's RTL with the synthesis of 495e91b).
+- The `rtl` miss has a fix (run `keep-register`, `runs/keep-register.rst`): synthesis keeps the detector's `word_address[6]` flop, and sign-off's `rtl` check then passes its items on the placed database. The fix is in `flow/synth.tcl` on main (commit 4adebcd), and `signoff run --only rtl` on the placed database of main's flow passes the same items (1,232 s), so the pending rows for `rtl` are removed. The change rebuilds everything from synthesis; its routed layout is not finished yet, so the routed databases and all figures below are still those of the earlier synthesis (commit a556e99's RTL with the synthesis of 495e91b).
 - Revision B: run `revb-from-trim` (record `runs/revb-from-trim.rst`) built B from the trim database at commit 1c862ce. Its sign-off fails `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow; the project's B checks pass. The trim ECO that repairs them on B's routed database (`flow/eco_trim.tcl` with `MAA_TRIM_SLEW`) was tried in run `revb-trim` (session setup +0.050 ns, not signed off) and is now the second stage of `make revb`, which has not been run as a whole yet.
 
 | target | required | revision A | revision B | run |
@@ -67,7 +67,7 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- the `rtl` check on a routed layout: the synthesis fix is on main and checked on a placed database (run `keep-register`); the layout, closure, revision B and sign-off from it are to be rebuilt;
+- the `rtl` check on a routed layout: the synthesis fix is on main and passes on its placed database (run `keep-register`); the layout, closure, revision B and sign-off from it are being rebuilt;
 - revision B: one setup endpoint (-0.3315 ns) and 15 pins over 0.8 ns in run `revb-from-trim`; the second routing pass's repeater step is now 600 um, and `make revb` now ends with the trim stage, which has not been signed off;
 - release 1.0, which waits for both;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
