@@ -361,7 +361,12 @@ that accepts only a diode as protection.
 In run ``first-pass`` one net failed it (``mac_acc[209]``, a cumulative
 Metal4 ratio of 200.15 against 200).
 On the routed database after the closure ECO of runs ``closure-eco-2`` and
-``closure-eco-3`` it finds no violation in its 31 rules.
+``closure-eco-3`` it found no violation in its 31 rules.
+On the trim database of run ``rebuild`` it fails on one net that is not at a
+memory: ``_023426_``, an ``sg13g2_inv_1`` that drives only a clock gate's
+``GATE`` pin some 290 um away, at a ratio of 200.05 against 200.
+A diode beside such a gate, put in by the closure ECO, is the fix; it is not
+made yet, and this database is not handed off.
 All of this is inside the block and needs nothing from the chip.
 
 Views

@@ -239,6 +239,16 @@ marks a figure that the stage reached does not give yet.
      - ECO routing 0 markers
      - not read
      - 188,359 synthesized (A's netlist)
+   * - ``rebuild``
+     - a556e99, synthesis of 4adebcd
+     - the flow again from synthesis, closure ECO and trim, ``make signoff``: ``SIGNOFF PASS maa``, strict antenna fails on one net (``rebuild.rst``)
+     - -0.129 at global routing; +0.0339 (sign-off)
+     - -89.4 at global routing; 0 (sign-off)
+     - +0.0416 ns at fast (sign-off)
+     - none at global routing
+     - sign-off DRC 0 markers, LVS clean
+     - 2.030 standard cells
+     - 186,077 synthesized (Yosys); 188,375 (sign-off's count)
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 

@@ -13,38 +13,39 @@ offset and a per-symbol error trace, leaves on the east edge within
 The block is one flat level, `maa`, in IHP SG13G2 at 104 MHz, with ten SRAM
 macros and an AHB-Lite register interface at 50 MHz.
 
-![Routed maa after the closure ECO and its trim stage, run closure-eco-3, signed off in run trim-signoff](runs/layout.png)
+![Routed maa, revision A's trim database of run rebuild, which sign-off passes](runs/layout.png)
 
-![Revision B, built from the trim database in run revb-from-trim](runs/layout_revb.png)
+![Revision B, built in run revb-from-trim from the trim database of the earlier synthesis](runs/layout_revb.png)
 
-**Status: RTL frozen at commit a556e99. Not signed off.**
+**Status: RTL frozen at commit a556e99. Revision A: sign-off passes (`SIGNOFF PASS maa`, run `rebuild`), one project script (strict antenna) fails. Revision B: not signed off.**
 
-- Revision A: run `trim-signoff` (record `runs/trim-signoff.rst`) ran `make signoff-a` at commit 495e91b on the trim database of run `closure-eco-3`: `SIGNOFF FAIL maa (not signed off): 28 passed; failed: record; open: rtl`. Every check but `rtl` passes, DRC (0 markers) and LVS among them, and so do all the project's scripts. `record` failed only because the run renewed the figures that its pending row stood for; that row is now removed, which leaves `rtl` as the only item that fails on this database (sign-off has not been run again since).
-- The `rtl` miss has a fix (run `keep-register`, `runs/keep-register.rst`): synthesis keeps the detector's `word_address[6]` flop, and sign-off's `rtl` check then passes its items on the placed database. The fix is in `flow/synth.tcl` on main (commit 4adebcd), and `signoff run --only rtl` on the placed database of main's flow passes the same items (1,232 s), so the pending rows for `rtl` are removed. The change rebuilds everything from synthesis; its routed layout is not finished yet, so the routed databases and all figures below are still those of the earlier synthesis (commit a556e99's RTL with the synthesis of 495e91b).
-- Revision B: run `revb-from-trim` (record `runs/revb-from-trim.rst`) built B from the trim database at commit 1c862ce. Its sign-off fails `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow; the project's B checks pass. The trim ECO that repairs them on B's routed database (`flow/eco_trim.tcl` with `MAA_TRIM_SLEW`) was tried in run `revb-trim` (session setup +0.050 ns, not signed off) and is now the second stage of `make revb`, which has not been run as a whole yet.
+- Revision A: run `rebuild` (record `runs/rebuild.rst`) built the flow again at commit 4adebcd from the synthesis that keeps every register, through the closure ECO and its trim stage, and ran `make signoff SIGNOFF_ARGS=--record` on it: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. `rtl` passes (7 of 7), and so do DRC (0 markers), LVS, slack, electrical and clocks. Of the project's scripts, scan shift, four-state reset, port clocks and hold share pass; the strict antenna check fails on one net (ratio 200.05 against 200 at a clock gate's input, pending row `antenna_strict_reva`), so `make signoff-a` fails and issue-level closure of A waits for that fix.
+- Revision B: run `revb-from-trim` (record `runs/revb-from-trim.rst`) built B at commit 1c862ce from the trim database of the earlier synthesis (run `closure-eco-3`). Its sign-off failed `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow; the project's B checks passed. `make revb` now ends with the trim ECO on B's database (tried in run `revb-trim`: session setup +0.050 ns, not signed off). B has not been built from run `rebuild`'s database yet: that build was started beside A's sign-off and stopped after its first routing pass, since A's database is to change for the antenna fix.
 
-| target | required | revision A | revision B | run |
-|---|---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.0528 ns | -0.3315 ns on one endpoint (`u_regs.index[0]` to `u_regs.bus_rdata[8]`) | A `trim-signoff`, B `revb-from-trim` |
-| hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0178 ns at fast in both modes | passes (sign-off slack, hold items) | A `trim-signoff`, B `revb-from-trim` |
-| hold buffers | B under 8% of standard-cell area | 4,054 buffers, 3.269% (`make check-hold-share`) | 4,710 buffers, 3.753% | A `trim-signoff`, B `revb-from-trim` |
-| maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass (worst 1.145 ns at slow, 61.8 fF) | fails: 15 pins over 0.8 ns at slow (worst `_275796_/B` 0.907 ns), none at typical; capacitance, fanout and port buffers pass | A `trim-signoff`, B `revb-from-trim` |
-| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass: port skew 0.162 ns (hclk) and 0.160 ns (core_clk) at slow, clock pin slew 141 ps | see `runs/revb-from-trim.rst` | A `trim-signoff`, B `revb-from-trim` |
-| port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc, constrained and exceptions pass | same SDC budgets | `trim-signoff` |
-| routing | no overflow, no DRC, LVS clean | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | routed with 0 markers; see `runs/revb-from-trim.rst` for DRC and LVS | A `trim-signoff`, B `revb-from-trim` |
-| antennas at the memories' pins | no violation in a strict copy of the kit's deck | 0 violations (`make antenna-strict`) | not run | `trim-signoff` |
-| static IR drop | 3% per rail | VDD 0.13%, VSS 0.15% | see `runs/revb-from-trim.rst` | A `trim-signoff` |
-| power | | 48.65 mW at the bench's `workload` activity | see `runs/revb-from-trim.rst` | A `trim-signoff` |
-| function of the final netlist | the bench passes; netlist equal to the RTL | gatesim (24 of 24) and equiv pass; `rtl` open on one next state (`u_detector.u_survivor_0.addr_q[6]`); scan shift through all eight chains and the four-state reset check pass | equiv passes; netlist changed only by buffers, sizes and repeaters | A `trim-signoff`, B `revb-from-trim` |
-| ECO counts of B | at most 3% of instances added or resized, 2% moved | | 2,418 of 121,851 counted cells added or resized (1.984%), 0 moved (`make check-eco-counts`; the session counted 459 displaced by legalisation); macros unchanged (`make check-macros`) | `revb-from-trim` |
-| result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 290 cycles (nominal sample rate; late samples can pass the deadline, see `signoff/pending`) | same RTL | bench `workload` |
-| longest burst | 7,500 cycles | 7,207 cycles | same RTL | bench `workload` |
-| size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized (92,016 logic cells as sign-off counts them), 10 SRAMs; planned size corrected to 89,643; sign-off size passes | same netlist | `timing-round`, `cells`, `trim-signoff` |
-| outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.6% after the ECO (standard cells 2.024 mm2, macros 1.745 mm2) | same outline | `register-names`, `trim-signoff` |
-| perfect GMSK transmitter | below 0.05 degrees RMS | 0.052 degrees (0.062 worst over the timing sweep) | same RTL | model accuracy |
-| perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.10% except 13.2% and 8.7% at T/4 and 5T/16; 16QAM and 32QAM about 30% (detection fails) | same RTL | model accuracy |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | same RTL | `trim-signoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% (the survivors are explained in `tb/README.rst`) | same RTL | `trim-signoff` |
+Revision A's figures come from run `rebuild` (commit 4adebcd's flow and scripts, sign-off 1.6d); revision B's from run `revb-from-trim` (commit 1c862ce, on the earlier synthesis of commit 495e91b).
+
+| target | required | revision A (`rebuild`) | revision B (`revb-from-trim`) |
+|---|---|---|---|
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | -0.3315 ns on one endpoint (`u_regs.index[0]` to `u_regs.bus_rdata[8]`) |
+| hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0416 ns at fast in both modes | passes (sign-off slack, hold items) |
+| hold buffers | B under 8% of standard-cell area | 3,940 buffers, 3.178% (`make check-hold-share`) | 4,710 buffers, 3.753% |
+| maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass (worst 1.168 ns at slow, 61.51 fF, fanout 8) | fails: 15 pins over 0.8 ns at slow (worst `_275796_/B` 0.907 ns), none at typical; capacitance, fanout and port buffers pass |
+| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass: port skew at slow 0.108 ns (hclk), 0.283 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 133.8 ps | pass (13 of 13) |
+| port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc, constrained and exceptions pass | same SDC budgets |
+| routing | no overflow, no DRC, LVS clean | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | routed with 0 markers; DRC and LVS pass |
+| antennas at the memories' pins | no violation in a strict copy of the kit's deck | fails: one net (not at a memory) at 200.05 against 200, 8 markers (`make antenna-strict`) | not run |
+| static IR drop | 3% per rail | 0.129% (1.54 mV) | see `runs/revb-from-trim.rst` |
+| power | | 48.61 mW at the bench's `workload` activity | 48.72 mW |
+| function of the final netlist | the bench passes; netlist equal to the RTL | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | equiv passed; `rtl` missed one register on that synthesis |
+| ECO counts of B | at most 3% of instances added or resized, 2% moved | | 2,418 of 121,851 counted cells added or resized (1.984%), 0 moved (`make check-eco-counts`; the session counted 459 displaced by legalisation); macros unchanged (`make check-macros`) |
+| result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 290 cycles (nominal sample rate; late samples can pass the deadline, see `signoff/pending`) | same RTL |
+| longest burst | 7,500 cycles | 7,207 cycles | same RTL |
+| size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in `rebuild`), 10 SRAMs; planned size corrected to 89,643; sign-off size passes | same netlist |
+| outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
+| perfect GMSK transmitter | below 0.05 degrees RMS | 0.052 degrees (0.062 worst over the timing sweep; model accuracy) | same RTL |
+| perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.10% except 13.2% and 8.7% at T/4 and 5T/16; 16QAM and 32QAM about 30% (detection fails; model accuracy) | same RTL |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | same RTL |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% (the survivors are explained in `tb/README.rst`) | same RTL |
 
 ## What is closed and what is open
 
@@ -58,18 +59,18 @@ Closed:
 - the bit-exact model and its nine test cases;
 - the whole RTL at full size, `NUM_ACS` = 8, restructured for size and timing, and frozen;
 - the self-checking top-level testbench: twelve runs, passing on the RTL, on the synthesized and on the final netlist, coverage 99.1% of lines and 98.7% of branches, mutants above both bars;
-- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test`, 1,266 s on the last landed commit);
+- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test`, 1,250 s on the last landed commit);
 - the outline, fixed at RTL freeze's 3,577.98 x 1,798.99 um;
 - the closure ECO (`make closure`, kept by content stamps) with its trim stage;
-- revision A's trim database: every sign-off check but `rtl` (run `trim-signoff`, DRC and LVS included) and every project script;
+- revision A's sign-off: `SIGNOFF PASS maa` on the trim database of run `rebuild` (every check, `rtl`, DRC and LVS included), with the scan shift, reset, port clock and hold-share scripts passing;
 - `make signoff`: the flow to GDS, both closure stages, revision A's sign-off with the project's scripts (`make signoff-a`) and beside it revision B's build, sign-off and checks (`make signoff-revb`);
-- the hand-off views of A (from the trim database) and of B (`make views-a`, `make views-b`, all eleven files each, this session's databases).
+- the hand-off view flow of A and B (`make views-a`, `make views-b`, all eleven files each, built from the databases of runs `closure-eco-3` and `revb-from-trim`; not yet from run `rebuild`'s).
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- the `rtl` check on a routed layout: the synthesis fix is on main and passes on its placed database (run `keep-register`); the layout, closure, revision B and sign-off from it are being rebuilt;
-- revision B: one setup endpoint (-0.3315 ns) and 15 pins over 0.8 ns in run `revb-from-trim`; the second routing pass's repeater step is now 600 um, and `make revb` now ends with the trim stage, which has not been signed off;
-- release 1.0, which waits for both;
+- revision A's strict antenna check: one net at 200.05 against 200 (run `rebuild`, pending row `antenna_strict_reva`); the fix, a diode beside each gate that the check flags, put in by the closure ECO, is not made yet, so `make signoff-a` fails on it;
+- revision B: not built from run `rebuild`'s database yet; on the earlier synthesis one setup endpoint (-0.3315 ns) and 15 pins over 0.8 ns (run `revb-from-trim`); the second routing pass's repeater step is now 600 um, and `make revb` now ends with the trim stage, which has not been signed off;
+- the views of both revisions from the final databases, and release 1.0, which waits for A's antenna fix and for B;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
 - 16QAM and 32QAM detection, the residual frequency case and the GMSK floor (see the specification's known limitations);
 - a carrier whose samples come late can get its record after the deadline.
