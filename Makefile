@@ -180,6 +180,10 @@ CLOSURE_OUT := build/signoff/closure
 TRIM_OUT := build/signoff/closure-trim
 SIGNOFF_JOBS ?= 8
 FINAL := $(WORK)/results/ihp-sg13g2/maa/trim
+# The strict antenna check runs on the eco database's GDS beside sign-off's extraction of it, and the trim ECO puts a
+# diode at each gate that it flags (its markers' places in ECO_ANTENNA/points.txt); the check's own verdict there is
+# only read for the markers, and a report that can't be read stops the stage.
+ECO_ANTENNA := $(WORK)/results/ihp-sg13g2/maa/eco/antenna_strict
 # An ECO database whose inputs are unchanged in content (scripts/closure_stamp.sh) is kept.
 closure: final
 	@mkdir -p $(CHECKS)
@@ -193,11 +197,15 @@ closure: final
 	fi
 	if ! scripts/closure_stamp.sh check $(ROOT) $(WORK) trim; then \
 	  set -o pipefail; \
+	  { bash scripts/antenna_strict.sh $(ECO_ANTENNA)/../6_final.gds maa $(ECO_ANTENNA) > $(CHECKS)/closure_antenna.log 2>&1 \
+	    & antenna=$$!; }; \
 	  signoff run signoff/maa.toml -D variant=eco --only parasitics -j $(SIGNOFF_JOBS) --out $(TRIM_OUT) 2>&1 \
 	    | tee $(CHECKS)/closure_trim.log && \
 	  ls $(TRIM_OUT)/parasitics/*.spef && \
+	  { wait $$antenna || true; } && tail -n 3 $(CHECKS)/closure_antenna.log && \
+	  python3 scripts/antenna_count.py --points $(ECO_ANTENNA)/points.txt $(ECO_ANTENNA)/antenna.lyrdb && \
 	  $(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=trim ECO_SPEF=$(ROOT)/$(TRIM_OUT)/parasitics \
-	    ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl && \
+	    ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl MAA_ANTENNA_POINTS=$(ECO_ANTENNA)/points.txt && \
 	  scripts/closure_stamp.sh record $(ROOT) $(WORK) trim; \
 	fi
 

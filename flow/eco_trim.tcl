@@ -60,6 +60,80 @@ maa_crossing_hold 0
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 maa_follow_diodes $block $diode_pairs $before trim
+
+# antenna diodes at the gates that the strict antenna check flags on the database that this stage starts from
+# MAA_ANTENNA_POINTS names a file of marker centres, one "x y" line in um (scripts/antenna_count.py --points on make
+# antenna-strict's report of that database). The strict copy of the kit's deck counts only a diode as protection, so
+# a long net into one small gate whose driver's drain is under 0.16 um2 fails it, although the flow's antenna repair,
+# with the kit's rule, counts the driver (run rebuild: _023426_, an inv_1 into a clock gate's GATE pin 290 um away, at
+# 200.05 against 200). Each marker gets a diode on the net of the nearest signal input of the cell under it, placed
+# beside that cell and legalized with the other changed cells; its net is routed again.
+proc maa_strict_antenna_diodes {block path prefix} {
+  if {![file readable $path]} {
+    puts "$prefix: FAIL no antenna marker file $path"
+    exit 1
+  }
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set nets {}
+  foreach line $lines {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s*$} $line -> x y]} {
+      puts "$prefix: FAIL unread antenna marker line '$line'"
+      exit 1
+    }
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set best ""
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {$px < [$box xMin] || $px > [$box xMax] || $py < [$box yMin] || $py > [$box yMax]} {
+        continue
+      }
+      if {[$inst getMaster] eq $diode} {
+        continue
+      }
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        lassign [$term getAvgXY] ok tx ty
+        set distance [expr {abs($tx - $px) + abs($ty - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $term
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "$prefix: FAIL no cell input under the antenna marker at $x $y"
+      exit 1
+    }
+    set net [$best getNet]
+    if {[$net getName] in $nets} {
+      continue
+    }
+    lappend nets [$net getName]
+    set cell [$best getInst]
+    set name ${prefix}_antenna_diode_[llength $nets]
+    set inst [odb::dbInst_create $block $diode $name]
+    [$inst findITerm A] connect $net
+    $inst setLocation {*}[$cell getLocation]
+    $inst setPlacementStatus PLACED
+    puts "$prefix: $name on [$net getName] beside [$cell getName]/[[$best getMTerm] getName]"
+  }
+  puts "$prefix: [llength $nets] antenna diodes at gates that the strict antenna check flags"
+}
+if {[info exists ::env(MAA_ANTENNA_POINTS)]} {
+  maa_strict_antenna_diodes $block $::env(MAA_ANTENNA_POINTS) trim
+}
+
 maa_place_changed $block $before
 
 # changes and routing

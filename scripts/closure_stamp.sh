@@ -3,7 +3,8 @@
 # unchanged.
 # usage: closure_stamp.sh check|record ROOT WORK [eco|trim]
 # The inputs: the database that the stage starts from (the routed base's final stamp, or the eco stage's stamp for
-# trim), the sign-off command's version (its extraction gives the stage's parasitics), and the ECO's scripts,
+# trim), the sign-off command's version (its extraction gives the stage's parasitics), and the ECO's scripts (for trim,
+# also the strict antenna check whose markers get diodes),
 # constraints and flow configuration.
 # check: exit 0 when the stage's GDS exists and its stamp matches, 1 otherwise (also when its start has no stamp)
 # record: writes the stamp of the present inputs
@@ -23,7 +24,7 @@ case $stage in
   trim)
     base_stamp=$work/stamps/eco/closure
     stamp=$work/stamps/trim/closure
-    inputs="$inputs flow/eco_trim.tcl"
+    inputs="$inputs flow/eco_trim.tcl scripts/antenna_strict.sh scripts/antenna_count.py"
     ;;
   *)
     echo "closure_stamp.sh: unknown stage $stage" >&2
