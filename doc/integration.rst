@@ -365,8 +365,9 @@ On the routed database after the closure ECO of runs ``closure-eco-2`` and
 On the trim database of run ``rebuild`` it fails on one net that is not at a
 memory: ``_023426_``, an ``sg13g2_inv_1`` that drives only a clock gate's
 ``GATE`` pin some 290 um away, at a ratio of 200.05 against 200.
-A diode beside such a gate, put in by the closure ECO, is the fix; it is not
-made yet, and this database is not handed off.
+The closure's trim stage now puts a diode beside each gate that the strict
+check flags on the closure ECO's GDS; the database with that fix has not been
+signed off yet, and the database of run ``rebuild`` is not handed off.
 All of this is inside the block and needs nothing from the chip.
 
 Views

@@ -400,6 +400,14 @@ the memories' wires either.
 ``make antenna-strict`` runs the kit's antenna deck on the GDS in a stricter
 copy, made at run time, that takes only a diode as protection, and fails on
 any violation; ``make signoff`` runs it after sign-off.
+The copy flags any long net into a small gate whose driver's drain is under
+the 0.16 um2 it takes for a diode, not only the memories' wires: on the trim
+database of run ``rebuild`` it failed on one such net, an ``sg13g2_inv_1``
+into a clock gate's ``GATE`` pin 290 um away (200.05 against 200).
+``make closure`` therefore runs it on the closure ECO's GDS beside sign-off's
+extraction, and the trim stage puts an ``sg13g2_antennanp`` beside each gate
+that it flags (``antenna_count.py --points`` gives the markers' centres, and
+``flow/eco_trim.tcl`` takes the nearest signal input of the cell under each).
 ``make check-antenna-bad`` (in ``flow-ci``) shows its count failing on a
 report with one violation (``tests/cases/antenna/violation.lyrdb``).
 
