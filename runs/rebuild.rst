@@ -186,9 +186,10 @@ whole route counts against the one small gate; the flow's antenna repair,
 with the kit's rule, sees the driver and leaves it.
 The fix at that cause is a diode beside the gate (or a driver whose drain is
 large enough), put in by the closure ECO on the nets that the strict check
-flags, before its routing; it is not made yet, so ``make signoff-a`` fails on
-this script and the row ``antenna_strict_reva`` stands in
-``signoff/pending``.
+flags, before its routing. It was not in the flow of this run, so ``make
+signoff-a`` fails on this script and the row ``antenna_strict_reva`` stands
+in ``signoff/pending``; it is now the trim stage's (commit a8b891f), and the
+trim database with it has not been signed off yet.
 
 Revision B's build (``make signoff-revb``) ran beside the sign-off from this
 trim database through its first routing pass (2,627 s, then an antenna round
