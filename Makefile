@@ -120,13 +120,16 @@ scan-shift:
 	bash scripts/scan_shift.sh $(CHECK_DB)
 
 # Each corner and mode in a session of its own, two threads each, all six side by side; the logs are kept.
+# PORT_CLOCK_SDC is the folder of the mode SDCs (revision B's for B), PORT_CLOCK_TAG a prefix of the logs' names.
+PORT_CLOCK_SDC ?= $(ROOT)/constraints
+PORT_CLOCK_TAG ?=
 PORT_CLOCK_RUNS := $(foreach corner,slow typ fast,$(foreach mode,func shift,port-clocks-$(corner)-$(mode)))
 port-clocks: $(PORT_CLOCK_RUNS)
-	@for run in $(PORT_CLOCK_RUNS); do echo "$$run: $$(tail -n 1 $(CHECKS)/$$run.log)"; done
+	@for run in $(PORT_CLOCK_RUNS); do echo "$$run: $$(tail -n 1 $(CHECKS)/$(PORT_CLOCK_TAG)$$run.log)"; done
 port-clocks-%:
 	@mkdir -p $(CHECKS)
-	MAA_DB=$(CHECK_DB) MAA_CORNER=$(word 1,$(subst -, ,$*)) MAA_SDC=$(ROOT)/constraints/$(word 2,$(subst -, ,$*)).sdc \
-	  $(OPENROAD_AT) 2 $(ROOT)/scripts/port_clocks.tcl > $(CHECKS)/$@.log 2>&1
+	MAA_DB=$(CHECK_DB) MAA_CORNER=$(word 1,$(subst -, ,$*)) MAA_SDC=$(PORT_CLOCK_SDC)/$(word 2,$(subst -, ,$*)).sdc \
+	  $(OPENROAD_AT) 2 $(ROOT)/scripts/port_clocks.tcl > $(CHECKS)/$(PORT_CLOCK_TAG)$@.log 2>&1
 
 # the GDS against a stricter copy of the kit's antenna deck, which judges the wires at the memories' pins
 antenna-strict:
@@ -254,7 +257,7 @@ signoff-a: closure
 
 # Revision B from revision A's signed-off layout, its own sign-off, and its own checks beside it
 REVB_OUT := build/signoff/maa_revb
-REVB_CHECKS := eco_counts hold_share_revb macros_unchanged
+REVB_CHECKS := eco_counts hold_share_revb macros_unchanged scan_shift_revb port_clocks_revb antenna_strict_revb
 signoff-revb: revb
 	$(MAKE) --no-print-directory signoff-revb-checks
 
@@ -265,6 +268,10 @@ signoff-revb-checks:
 	own eco_counts $(MAKE) --no-print-directory check-eco-counts & \
 	own hold_share_revb $(MAKE) --no-print-directory check-hold-share & \
 	own macros_unchanged $(MAKE) --no-print-directory check-macros & \
+	own scan_shift_revb bash scripts/scan_shift.sh $(REVB_RESULTS)/6_final.odb $(ROOT)/build/scan/revb & \
+	own port_clocks_revb $(MAKE) --no-print-directory -j 6 port-clocks CHECK_DB=$(REVB_RESULTS)/6_final.odb \
+	  PORT_CLOCK_SDC=$(ROOT)/constraints/revb PORT_CLOCK_TAG=revb- & \
+	own antenna_strict_revb $(MAKE) --no-print-directory antenna-strict VARIANT=revb & \
 	signoff run signoff/maa_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(REVB_OUT) 2>&1 | tee $(CHECKS)/maa_revb.log; \
 	grep -q "^SIGNOFF PASS" $(CHECKS)/maa_revb.log || status=1; \
 	wait; \

@@ -5,8 +5,9 @@
 # Revision B in two stages, each against sign-off's extraction of the database that it repairs:
 # 1. eco/revb.tcl reads revision A's trim database and writes the variant revb_eco (hold at 60 ps, transition at
 #    0.8 ns, setup kept, two routing passes), then its final report and GDS;
-# 2. sign-off extracts revb_eco (build/signoff/revb-eco), and the trim ECO (flow/eco_trim.tcl with MAA_TRIM_SLEW, under
-#    B's SDC) repairs its last setup and transition misses into the variant revb, B's layout.
+# 2. sign-off extracts revb_eco (build/signoff/revb-eco), the strict antenna check reads its GDS meanwhile, and the trim
+#    ECO (flow/eco_trim.tcl with MAA_TRIM_SLEW, under B's SDC) repairs its last setup and transition misses and puts a
+#    diode at each gate that the antenna check flags, into the variant revb, B's layout.
 # REVB_SPEF may name a sign-off run's parasitics folder of revision A's trim database (build/signoff/maa/parasitics).
 # Left empty, sign-off extracts revision A's trim database in a run of its own (build/signoff/revb-reva), so that the
 # ECO repairs against sign-off's wire terms.
@@ -16,6 +17,7 @@ REVB_ECO_RESULTS := $(WORK)/results/ihp-sg13g2/maa/revb_eco
 REVB_REVA_OUT := build/signoff/revb-reva
 REVB_ECO_OUT := build/signoff/revb-eco
 REVB_SDC := $(ROOT)/constraints/revb/flow.sdc
+REVB_ANTENNA := $(REVB_ECO_RESULTS)/antenna_strict
 REVB_PARASITICS := $(if $(REVB_SPEF),$(abspath $(REVB_SPEF)),$(ROOT)/$(REVB_REVA_OUT)/parasitics)
 REVB_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
             FLOW_VARIANT=revb_eco SDC_FILE=$(REVB_SDC) MAA_SDC_FLOW=$(REVB_SDC)
@@ -32,11 +34,15 @@ revb:
 	cp $(REVB_ECO_RESULTS)/6_1_fill.sdc $(REVB_ECO_RESULTS)/6_final.sdc
 	$(REVB_MAKE) do-6_report do-gds
 	set -o pipefail; mkdir -p $(CHECKS); \
+	  { bash scripts/antenna_strict.sh $(REVB_ANTENNA)/../6_final.gds maa $(REVB_ANTENNA) > $(CHECKS)/revb_antenna.log 2>&1 \
+	    & antenna=$$!; }; \
 	  signoff run signoff/maa.toml -D variant=revb_eco --only parasitics -j $(SIGNOFF_JOBS) --out $(REVB_ECO_OUT) 2>&1 \
-	  | tee $(CHECKS)/revb_eco.log
+	  | tee $(CHECKS)/revb_eco.log; status=$$?; wait $$antenna; exit $$status
 	ls $(REVB_ECO_OUT)/parasitics/*.spef
+	python3 scripts/antenna_count.py --points $(REVB_ANTENNA)/points.txt $(REVB_ANTENNA)/antenna.lyrdb
 	$(MAKE) --no-print-directory eco ECO_FROM=revb_eco ECO_VARIANT=revb ECO_SPEF=$(ROOT)/$(REVB_ECO_OUT)/parasitics \
-	  ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl SDC_FILE=$(REVB_SDC) MAA_SDC_FLOW=$(REVB_SDC) MAA_TRIM_SLEW=1
+	  ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl SDC_FILE=$(REVB_SDC) MAA_SDC_FLOW=$(REVB_SDC) MAA_TRIM_SLEW=1 \
+	  MAA_ANTENNA_POINTS=$(REVB_ANTENNA)/points.txt
 	test -s $(REVB_RESULTS)/6_final.odb
 
 # Views of revision A (variant trim, after the closure ECO) and revision B (variant revb) under build/views/A and
