@@ -195,3 +195,17 @@ Revision B's build (``make signoff-revb``) ran beside the sign-off from this
 trim database through its first routing pass (2,627 s, then an antenna round
 1,173 s) and was stopped there, since B is to be built again from the
 database with that fix; nothing of B is judged here.
+
+Antenna fix, first steps
+------------------------
+
+``scripts/antenna_count.py --points`` on this run's strict report wrote the
+centres of its two marker places, (2018.085, 874.235) and
+(2018.085, 875.940); the trim stage's new procedure, run alone on the trim
+database with them, chose ``_345315_/GATE`` (net ``_023426_``) for both and
+would put one diode there, and it stopped with ``FAIL unread antenna marker
+line`` on a file holding ``2018.0 x``.
+On the test report of one violation (``tests/cases/antenna/violation.lyrdb``)
+``--points`` writes one place and exits 0, and on a missing report it fails.
+``make closure`` with the new trim stage was started on this run's eco
+database; its result is not part of this record.
