@@ -7,7 +7,9 @@ synthesis that keeps the detector's ``word_address[6]`` flop (run
 Nothing else in the flow changed since run ``closure-eco-3``.
 ``make cts``, ``make grt``, ``make route`` and ``make final`` ran one after
 the other at 12 threads (``NUM_CORES``, now the Makefile's fixed count) from
-an empty build folder, then ``make signoff SIGNOFF_ARGS=--record``.
+an empty build folder, then ``make signoff SIGNOFF_ARGS=--record`` at
+commit b540f03 (which removed the pending ``rtl`` rows and changed nothing
+that the flow reads).
 
 Flow
 ----

@@ -22,7 +22,7 @@ macros and an AHB-Lite register interface at 50 MHz.
 - Revision A: run `rebuild` (record `runs/rebuild.rst`) built the flow again at commit 4adebcd from the synthesis that keeps every register, through the closure ECO and its trim stage, and ran `make signoff SIGNOFF_ARGS=--record` on it: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. `rtl` passes (7 of 7), and so do DRC (0 markers), LVS, slack, electrical and clocks. Of the project's scripts, scan shift, four-state reset, port clocks and hold share pass; the strict antenna check fails on one net (ratio 200.05 against 200 at a clock gate's input, pending row `antenna_strict_reva`), so `make signoff-a` fails and A's closure waits for that fix (now in `make closure`, not yet signed off).
 - Revision B: run `revb-from-trim` (record `runs/revb-from-trim.rst`) built B at commit 1c862ce from the trim database of the earlier synthesis (run `closure-eco-3`). Its sign-off failed `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow; the project's B checks passed. `make revb` now ends with the trim ECO on B's database (tried in run `revb-trim`: session setup +0.050 ns, not signed off). B has not been built from run `rebuild`'s database yet: that build was started beside A's sign-off and stopped after its first routing pass, since A's database is to change for the antenna fix.
 
-Revision A's figures come from run `rebuild` (commit 4adebcd's flow and scripts, sign-off 1.6d); revision B's from run `revb-from-trim` (commit 1c862ce, on the earlier synthesis of commit 495e91b).
+Revision A's figures come from run `rebuild` (the flow built at commit 4adebcd, closure and sign-off run at commit b540f03, which changed only the pending rows and records; sign-off 1.6d); revision B's from run `revb-from-trim` (commit 1c862ce, on the earlier synthesis of commit 495e91b).
 
 | target | required | revision A (`rebuild`) | revision B (`revb-from-trim`) |
 |---|---|---|---|
