@@ -200,7 +200,7 @@ closure: final
 	fi
 	if ! scripts/closure_stamp.sh check $(ROOT) $(WORK) trim; then \
 	  set -o pipefail; \
-	  { bash scripts/antenna_strict.sh $(ECO_ANTENNA)/../6_final.gds maa $(ECO_ANTENNA) > $(CHECKS)/closure_antenna.log 2>&1 \
+	  { bash scripts/antenna_strict.sh $(WORK)/results/ihp-sg13g2/maa/eco/6_final.gds maa $(ECO_ANTENNA) > $(CHECKS)/closure_antenna.log 2>&1 \
 	    & antenna=$$!; }; \
 	  signoff run signoff/maa.toml -D variant=eco --only parasitics -j $(SIGNOFF_JOBS) --out $(TRIM_OUT) 2>&1 \
 	    | tee $(CHECKS)/closure_trim.log && \

@@ -34,7 +34,7 @@ revb:
 	cp $(REVB_ECO_RESULTS)/6_1_fill.sdc $(REVB_ECO_RESULTS)/6_final.sdc
 	$(REVB_MAKE) do-6_report do-gds
 	set -o pipefail; mkdir -p $(CHECKS); \
-	  { bash scripts/antenna_strict.sh $(REVB_ANTENNA)/../6_final.gds maa $(REVB_ANTENNA) > $(CHECKS)/revb_antenna.log 2>&1 \
+	  { bash scripts/antenna_strict.sh $(REVB_ECO_RESULTS)/6_final.gds maa $(REVB_ANTENNA) > $(CHECKS)/revb_antenna.log 2>&1 \
 	    & antenna=$$!; }; \
 	  signoff run signoff/maa.toml -D variant=revb_eco --only parasitics -j $(SIGNOFF_JOBS) --out $(REVB_ECO_OUT) 2>&1 \
 	  | tee $(CHECKS)/revb_eco.log; status=$$?; wait $$antenna; exit $$status

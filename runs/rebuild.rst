@@ -209,5 +209,11 @@ would put one diode there, and it stopped with ``FAIL unread antenna marker
 line`` on a file holding ``2018.0 x``.
 On the test report of one violation (``tests/cases/antenna/violation.lyrdb``)
 ``--points`` writes one place and exits 0, and on a missing report it fails.
-``make closure`` with the new trim stage was started on this run's eco
-database; its result is not part of this record.
+``make closure`` with the new trim stage was then started on this run's eco
+database and stopped at its first step: the strict check was given the GDS
+by a path through its report folder, which did not exist yet, so it printed
+``antenna: FAIL .../antenna_strict/../6_final.gds is missing``, the marker
+count could not read a report, and the stage failed before the ECO, as a
+check that can't run should.
+The path now names the GDS directly; the trim stage with the diodes has not
+run yet.
