@@ -19,7 +19,7 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 **Status: RTL frozen at commit a556e99. Revision A: sign-off passes (`SIGNOFF PASS maa`, run `rebuild`), one project script (strict antenna) fails. Revision B: not signed off.**
 
-- Revision A: run `rebuild` (record `runs/rebuild.rst`) built the flow again at commit 4adebcd from the synthesis that keeps every register, through the closure ECO and its trim stage, and ran `make signoff SIGNOFF_ARGS=--record` on it: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. `rtl` passes (7 of 7), and so do DRC (0 markers), LVS, slack, electrical and clocks. Of the project's scripts, scan shift, four-state reset, port clocks and hold share pass; the strict antenna check fails on one net (ratio 200.05 against 200 at a clock gate's input, pending row `antenna_strict_reva`), so `make signoff-a` fails and A's closure waits for that fix (now in `make closure`, not yet signed off).
+- Revision A: run `rebuild` (record `runs/rebuild.rst`) built the flow again at commit 4adebcd from the synthesis that keeps every register, through the closure ECO and its trim stage, and ran `make signoff SIGNOFF_ARGS=--record` on it: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. `rtl` passes (7 of 7), and so do DRC (0 markers), LVS, slack, electrical and clocks. Of the project's scripts, scan shift, four-state reset, port clocks and hold share pass; the strict antenna check fails on one net (ratio 200.05 against 200 at a clock gate's input, pending row `antenna_strict_reva`), so `make signoff-a` fails and A's closure waits for that fix (now in `make closure`, not run yet).
 - Revision B: run `revb-from-trim` (record `runs/revb-from-trim.rst`) built B at commit 1c862ce from the trim database of the earlier synthesis (run `closure-eco-3`). Its sign-off failed `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow; the project's B checks passed. `make revb` now ends with the trim ECO on B's database (tried in run `revb-trim`: session setup +0.050 ns, not signed off). B has not been built from run `rebuild`'s database yet: that build was started beside A's sign-off and stopped after its first routing pass, since A's database is to change for the antenna fix.
 
 Revision A's figures come from run `rebuild` (the flow built at commit 4adebcd, closure and sign-off run at commit b540f03, which changed only the pending rows and records; sign-off 1.6d); revision B's from run `revb-from-trim` (commit 1c862ce, on the earlier synthesis of commit 495e91b).
@@ -68,7 +68,7 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revision A's strict antenna check: one net at 200.05 against 200 (run `rebuild`, pending row `antenna_strict_reva`); the fix, a diode beside each gate that the check flags on the closure ECO's GDS, put in by the trim stage, is in `make closure` (commit a8b891f) and has not been through sign-off yet, so `make signoff-a` fails on the database of run `rebuild`;
+- revision A's strict antenna check: one net at 200.05 against 200 (run `rebuild`, pending row `antenna_strict_reva`); the fix, a diode beside each gate that the check flags on the closure ECO's GDS, put in by the trim stage, is in `make closure` (commits a8b891f and 0edafe7) and has not run yet (its first start stopped on a wrong GDS path, now fixed), so `make signoff-a` fails on the database of run `rebuild`;
 - revision B: not built from run `rebuild`'s database yet; on the earlier synthesis one setup endpoint (-0.3315 ns) and 15 pins over 0.8 ns (run `revb-from-trim`); the second routing pass's repeater step is now 600 um, and `make revb` now ends with the trim stage, which has not been signed off;
 - the views of both revisions from the final databases, and release 1.0, which waits for A's antenna fix and for B;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
