@@ -8,6 +8,7 @@
 # 2. sign-off extracts revb_eco (build/signoff/revb-eco), the strict antenna check reads its GDS meanwhile, and the trim
 #    ECO (flow/eco_trim.tcl with MAA_TRIM_SLEW, under B's SDC) repairs its last setup and transition misses and puts a
 #    diode at each gate that the antenna check flags, into the variant revb, B's layout.
+# Each stage is kept when its inputs are unchanged in content (scripts/closure_stamp.sh, stages revb_eco and revb).
 # REVB_SPEF may name a sign-off run's parasitics folder of revision A's trim database (build/signoff/maa/parasitics).
 # Left empty, sign-off extracts revision A's trim database in a run of its own (build/signoff/revb-reva), so that the
 # ECO repairs against sign-off's wire terms.
@@ -23,26 +24,36 @@ REVB_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/f
             FLOW_VARIANT=revb_eco SDC_FILE=$(REVB_SDC) MAA_SDC_FLOW=$(REVB_SDC)
 revb:
 	test -s $(WORK)/results/ihp-sg13g2/maa/trim/6_final.odb
-	rm -f $(REVB_ECO_RESULTS)/6_1_fill.odb $(REVB_ECO_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_1_fill.odb \
-	  $(REVB_RESULTS)/6_final.odb
-	$(if $(REVB_SPEF),,set -o pipefail; mkdir -p $(CHECKS); \
-	  signoff run signoff/maa.toml -D variant=trim --only parasitics -j $(SIGNOFF_JOBS) --out $(REVB_REVA_OUT) 2>&1 \
-	  | tee $(CHECKS)/revb_reva.log)
-	ls $(REVB_PARASITICS)/*.spef
-	$(REVB_MAKE) run RUN_SCRIPT=$(ROOT)/eco/revb.tcl RUN_LOG_NAME_STEM=6_0_revb MAA_REVB_SPEF=$(REVB_PARASITICS)
-	test -s $(REVB_ECO_RESULTS)/6_1_fill.odb
-	cp $(REVB_ECO_RESULTS)/6_1_fill.sdc $(REVB_ECO_RESULTS)/6_final.sdc
-	$(REVB_MAKE) do-6_report do-gds
-	set -o pipefail; mkdir -p $(CHECKS); \
+	if ! scripts/closure_stamp.sh check $(ROOT) $(WORK) revb_eco; then \
+	  set -o pipefail; \
+	  rm -f $(REVB_ECO_RESULTS)/6_1_fill.odb $(REVB_ECO_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_1_fill.odb \
+	    $(REVB_RESULTS)/6_final.odb && \
+	  $(if $(REVB_SPEF),true,mkdir -p $(CHECKS) && \
+	    signoff run signoff/maa.toml -D variant=trim --only parasitics -j $(SIGNOFF_JOBS) --out $(REVB_REVA_OUT) 2>&1 \
+	    | tee $(CHECKS)/revb_reva.log) && \
+	  ls $(REVB_PARASITICS)/*.spef && \
+	  $(REVB_MAKE) run RUN_SCRIPT=$(ROOT)/eco/revb.tcl RUN_LOG_NAME_STEM=6_0_revb MAA_REVB_SPEF=$(REVB_PARASITICS) && \
+	  test -s $(REVB_ECO_RESULTS)/6_1_fill.odb && \
+	  cp $(REVB_ECO_RESULTS)/6_1_fill.sdc $(REVB_ECO_RESULTS)/6_final.sdc && \
+	  $(REVB_MAKE) do-6_report do-gds && \
+	  scripts/closure_stamp.sh record $(ROOT) $(WORK) revb_eco; \
+	fi
+	if ! scripts/closure_stamp.sh check $(ROOT) $(WORK) revb; then \
+	  set -o pipefail; mkdir -p $(CHECKS); \
+	  rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_final.odb && \
 	  { bash scripts/antenna_strict.sh $(REVB_ECO_RESULTS)/6_final.gds maa $(REVB_ANTENNA) > $(CHECKS)/revb_antenna.log 2>&1 \
 	    & antenna=$$!; }; \
 	  signoff run signoff/maa.toml -D variant=revb_eco --only parasitics -j $(SIGNOFF_JOBS) --out $(REVB_ECO_OUT) 2>&1 \
-	  | tee $(CHECKS)/revb_eco.log; status=$$?; wait $$antenna; exit $$status
-	ls $(REVB_ECO_OUT)/parasitics/*.spef
-	python3 scripts/antenna_count.py --points $(REVB_ANTENNA)/points.txt $(REVB_ANTENNA)/antenna.lyrdb
-	$(MAKE) --no-print-directory eco ECO_FROM=revb_eco ECO_VARIANT=revb ECO_SPEF=$(ROOT)/$(REVB_ECO_OUT)/parasitics \
-	  ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl SDC_FILE=$(REVB_SDC) MAA_SDC_FLOW=$(REVB_SDC) MAA_TRIM_SLEW=1 \
-	  MAA_ANTENNA_POINTS=$(REVB_ANTENNA)/points.txt
+	    | tee $(CHECKS)/revb_eco.log && \
+	  ls $(REVB_ECO_OUT)/parasitics/*.spef && \
+	  { wait $$antenna || true; } && tail -n 3 $(CHECKS)/revb_antenna.log && \
+	  python3 scripts/antenna_count.py --points $(REVB_ANTENNA)/points.txt $(REVB_ANTENNA)/antenna.lyrdb && \
+	  $(MAKE) --no-print-directory eco ECO_FROM=revb_eco ECO_VARIANT=revb ECO_SPEF=$(ROOT)/$(REVB_ECO_OUT)/parasitics \
+	    ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl SDC_FILE=$(REVB_SDC) MAA_SDC_FLOW=$(REVB_SDC) MAA_TRIM_SLEW=1 \
+	    MAA_ANTENNA_POINTS=$(REVB_ANTENNA)/points.txt && \
+	  test -s $(REVB_RESULTS)/6_final.odb && \
+	  scripts/closure_stamp.sh record $(ROOT) $(WORK) revb; \
+	fi
 	test -s $(REVB_RESULTS)/6_final.odb
 
 # Views of revision A (variant trim, after the closure ECO) and revision B (variant revb) under build/views/A and

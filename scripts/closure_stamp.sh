@@ -1,10 +1,11 @@
 #!/bin/bash
 # Content stamp of a closure ECO stage's result, so that a fresh checkout keeps an ECO database whose inputs are
 # unchanged.
-# usage: closure_stamp.sh check|record ROOT WORK [eco|trim]
-# The inputs: the database that the stage starts from (the routed base's final stamp, or the eco stage's stamp for
-# trim), the sign-off command's version (its extraction gives the stage's parasitics), and the ECO's scripts (for trim,
-# also the strict antenna check whose markers get diodes),
+# usage: closure_stamp.sh check|record ROOT WORK [eco|trim|revb_eco|revb]
+# The inputs: the database that the stage starts from (the routed base's final stamp for eco, the eco stage's stamp
+# for trim, the trim stage's for revision B's first stage revb_eco, and revb_eco's for revision B's trim stage revb),
+# the sign-off command's version (its extraction gives the stage's parasitics), and the ECO's scripts (for trim and
+# revb, also the strict antenna check whose markers get diodes; for revision B's stages, also B's ECO script and SDC),
 # constraints and flow configuration.
 # check: exit 0 when the stage's GDS exists and its stamp matches, 1 otherwise (also when its start has no stamp)
 # record: writes the stamp of the present inputs
@@ -25,6 +26,17 @@ case $stage in
     base_stamp=$work/stamps/eco/closure
     stamp=$work/stamps/trim/closure
     inputs="$inputs flow/eco_trim.tcl scripts/antenna_strict.sh scripts/antenna_count.py"
+    ;;
+  revb_eco)
+    base_stamp=$work/stamps/trim/closure
+    stamp=$work/stamps/revb_eco/closure
+    inputs="$inputs eco/revb.tcl eco/grown_nets.py constraints/revb/*.sdc"
+    ;;
+  revb)
+    base_stamp=$work/stamps/revb_eco/closure
+    stamp=$work/stamps/revb/closure
+    inputs="$inputs eco/revb.tcl eco/grown_nets.py constraints/revb/*.sdc flow/eco_trim.tcl scripts/antenna_strict.sh
+            scripts/antenna_count.py"
     ;;
   *)
     echo "closure_stamp.sh: unknown stage $stage" >&2
