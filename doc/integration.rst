@@ -9,18 +9,16 @@ connects at the north edge, and scan and memory BIST use the south edge.
 Signals are routed on Metal1 to Metal5 and the block's power grid ends on
 TopMetal1, which leaves TopMetal2 over the block to the chip.
 
-The block is not signed off yet.
-Revision A's database (variant ``trim``) passes every sign-off check but
-``rtl`` in run ``trim-signoff``, DRC and LVS among them; ``rtl`` misses one
-register that synthesis replaced by a constant, and the synthesis that keeps
-it (run ``keep-register``) has not been routed yet.
-Revision B, built from that database in run ``revb-from-trim``, misses setup
+Revision A's database (variant ``trim``) is the one that run
+``reva-final`` built from an empty build folder and signed off; its record
+is ``runs/reva-final.rst``.
+Revision B has not yet been built and signed off from that database: its
+build in run ``reva-final`` was cut short with the session, and its last
+complete build (run ``revb-from-trim``, on an earlier synthesis) missed setup
 on one endpoint and the 0.8 ns transition limit on 15 pins.
 The open items and their figures are listed in ``signoff/pending`` and in the
 README.
 Figures taken from a run name it.
-The views of both revisions were written from those databases
-(``make views-a`` and ``make views-b``, all eleven files each).
 
 Pins
 ----
@@ -108,55 +106,61 @@ All clocks have 300 ps of setup uncertainty and 40 ps of hold uncertainty
 
 Both trees start at their port and have their own insertion delay, which the
 chip must plan around.
-The figures below are from run ``closure-eco-3`` (``make port-clocks`` on the
-routed database after the closure ECO, one session per corner and mode); run
-``closure-eco-2`` gave the same figures.
+The figures below are from run ``reva-final`` (``make port-clocks`` on
+revision A's trim database inside ``make signoff-a``, one session per corner
+and mode).
 They are taken with placement parasitics and the platform's wire terms, not
-with the extraction, so they are estimates; the Liberty and SPEF views will
-carry the extracted figures.
-With sign-off's extraction at the slow corner, the ECO session read a mean
-arrival of 2.907 ns at the ``core_clk`` registers and 2.937 ns at the
-``hclk`` registers (runs ``closure-eco-2`` and ``closure-eco-3``).
+with the extraction, so they are estimates; the Liberty and SPEF views carry
+the extracted figures.
+With sign-off's extraction at the slow corner, the closure ECO's session read
+a mean arrival of 2.890 ns at the ``core_clk`` registers (run
+``reva-final``, log ``6_0_eco``), and it brought the ``hclk`` registers to
+about 2.882 ns.
 
-.. list-table:: Clock insertion delay from the port, run ``closure-eco-3``, placement parasitics (ns)
+.. list-table:: Clock insertion delay from the port, run ``reva-final``, placement parasitics (ns)
    :header-rows: 1
 
    * - corner
      - ``core_clk`` registers, min / mean / max
-     - ``core_clk`` port registers
-     - ``hclk`` port registers
-     - ``shift`` port registers
+     - ``core_clk`` port registers, min / mean / max
+     - ``hclk`` port registers, min / mean / max
+     - ``shift`` port registers, min / mean / max
    * - slow
-     - 2.751 / 3.260 / 4.460
-     - 3.004 to 3.318
-     - 2.746 to 3.025
-     - 2.789 to 3.414
+     - 2.647 / 3.229 / 4.437
+     - 3.077 / 3.305 / 3.475
+     - 2.725 / 2.783 / 2.835
+     - 2.749 / 3.128 / 3.587
    * - typical
-     - 1.955 / 2.320 / 3.083
-     - 2.083 to 2.352
-     - 1.774 to 2.049
-     - 1.893 to 2.436
+     - 1.963 / 2.300 / 3.088
+     - 2.160 / 2.334 / 2.489
+     - 1.777 / 1.810 / 1.885
+     - 1.837 / 2.238 / 2.593
    * - fast
-     - 1.454 / 1.778 / 2.315
-     - 1.576 to 1.807
-     - 1.241 to 1.506
-     - 1.383 to 1.925
+     - 1.488 / 1.762 / 2.327
+     - 1.648 / 1.783 / 1.934
+     - 1.244 / 1.285 / 1.367
+     - 1.336 / 1.726 / 2.033
 
-The latest ``core_clk`` registers (4.46 ns at slow) sit on leaves that the
+The memories' clock pins are reached at 3.136 to 3.272 ns at slow.
+The 20 worst setup paths share the start of the tree between launch and
+capture for a mean reconvergence credit of 0.133 ns at slow, 0.082 ns at
+typical and 0.081 ns at fast in ``func``.
+
+The latest ``core_clk`` registers (4.44 ns at slow) sit on leaves that the
 closure ECO delayed on purpose (useful skew) so that the paths into them meet
 setup; no port register is among them, since the ECO keeps port registers on
 an undelayed copy of their leaf buffer.
 A chain of delay buffers ahead of the ``hclk`` tree brings the mean arrival
 of the ``hclk`` registers to that of the ``core_clk`` registers; the closure
 ECO took 5 of its buffers off, since with sign-off's extraction the
-``core_clk`` tree is faster than the flow read it (``hclk`` mean 3.451 to
-2.937 ns against 2.907 ns at slow).
+``core_clk`` tree is faster than the flow read it (``hclk`` mean 3.395 to
+about 2.882 ns against 2.890 ns at slow, run ``reva-final``).
 The chain is buffer delay while the ``core_clk`` tree is largely wire, so the
 ``hclk`` registers come earlier than the ``core_clk`` ones at typical and
 fast.
 The chain is there for ``shift``, where one scan clock feeds both trees; the
 closure ECO repairs hold across the two trees as ``shift`` times it, and
-sign-off's ``shift`` port skew passes at every corner (run ``closure-eco-3``).
+sign-off's ``shift`` port skew passes at every corner (run ``reva-final``).
 
 Port budgets
 ------------
@@ -171,7 +175,7 @@ the pin 4.3 ns after the clock edge reaches that register.
 The budgets hold as stated when the chip clocks its own registers on these
 paths at the block's mean insertion delay.
 For example, with the estimates above, a down-converter register clocked
-3.26 ns after the edge at the block's ``core_clk`` pin has 4.3 ns at the slow
+3.23 ns after the edge at the block's ``core_clk`` pin has 4.3 ns at the slow
 corner from its clock edge to the ``dc_*`` pins.
 If the chip clocks that register earlier, its path gains the difference, and
 if later, it loses it.
@@ -312,8 +316,8 @@ The block contains no TopMetal2.
 The chip's TopMetal2 grid runs across the block and joins each TopMetal1 pin
 with TopVia2 wherever it crosses it.
 
-The block's static IR drop was measured once, on the routed database of run
-``first-pass``:
+The block's static IR drop, from sign-off's ``ir`` check on revision A's
+trim database in run ``reva-final``:
 
 .. list-table::
    :header-rows: 1
@@ -322,24 +326,22 @@ The block's static IR drop was measured once, on the routed database of run
      - drop in the block
      - limit for block and chip together
    * - ``VDD``
-     - 0.13%
+     - 0.13% (1.54 mV)
      - 3%
    * - ``VSS``
-     - 0.15%
+     - 0.12% (1.43 mV)
      - 3%
 
 That figure is the static drop at the power of the testbench's workload run
-(48.6 mW in ``func``, sign-off's ir on the ECO database, run
-``closure-eco-3``; 0.13% and 0.15% in run ``closure-eco-2`` too), with the
-supplies held ideal along
-each TopMetal1 pin.
+(48.61 mW in ``func``, sign-off's ``power`` on the same database), with the
+supplies held ideal along each TopMetal1 pin.
 It assumes that the chip feeds every TopMetal1 stripe.
 The drops in the chip's grid, in the TopVia2 stacks and along each TopMetal1
 stripe between two TopMetal2 crossings all belong to the chip's share.
 Because the drops of the two levels add, the chip's share is what the
 block's figure leaves of the 3% on each rail.
-The figure is that of revision A's database after the closure ECO; it will
-be measured again on the signed-off databases.
+Revision B's drop has not been measured on a B built from this database;
+on the B of run ``revb-from-trim`` sign-off's ``ir`` passed too.
 
 Antennas at the memories
 ------------------------
@@ -362,12 +364,15 @@ In run ``first-pass`` one net failed it (``mac_acc[209]``, a cumulative
 Metal4 ratio of 200.15 against 200).
 On the routed database after the closure ECO of runs ``closure-eco-2`` and
 ``closure-eco-3`` it found no violation in its 31 rules.
-On the trim database of run ``rebuild`` it fails on one net that is not at a
-memory: ``_023426_``, an ``sg13g2_inv_1`` that drives only a clock gate's
-``GATE`` pin some 290 um away, at a ratio of 200.05 against 200.
-The closure's trim stage now puts a diode beside each gate that the strict
-check flags on the closure ECO's GDS; the database with that fix has not been
-signed off yet, and the database of run ``rebuild`` is not handed off.
+The copy also flags a long net into one small gate whose driver's drain is
+under the 0.16 um2 that it takes for a diode: on the closure ECO's database
+it finds one such net, ``_023426_``, an ``sg13g2_inv_1`` that drives only a
+clock gate's ``GATE`` pin some 290 um away, at a ratio of 200.05 against 200
+(runs ``rebuild`` and ``reva-final``).
+The closure's trim stage puts a diode beside each gate that the strict check
+flags on the closure ECO's GDS, here one beside that clock gate, and on the
+trim database that is handed off the check finds no violation in its 31 rules
+(run ``reva-final``).
 All of this is inside the block and needs nothing from the chip.
 
 Views
@@ -418,8 +423,11 @@ The parasitics come from one extraction done as sign-off does it, with the
 capacitance scaled by 1.12 at slow, 1.00 at typical and 0.88 at fast.
 The views live under ``build/`` and are never committed.
 ``make views-a`` wrote all eleven files of revision A from the variant
-``trim`` in about 10 minutes, and ``make views-b`` those of revision B from
-the variant ``revb`` in about 15 (run ``revb-from-trim``).
+``trim`` of run ``reva-final`` in about 7 minutes (at 2 threads, beside
+revision B's build).
+``make views-b`` wrote those of revision B from the variant ``revb`` of run
+``revb-from-trim`` in about 15 minutes; B's views from the final A database
+have not been written yet.
 
 Revision A and revision B
 -------------------------
@@ -468,9 +476,12 @@ and the maximum transition.
 Setup, periods and port budgets are the same in both.
 B's sign-off holds logic, ports, clock tree, pins, pin order and outline to
 A's database through its ``[frozen]`` table.
-On revision A's database after the trim stage the hold buffers are 3.269%
-of standard-cell area (4,054 buffers, ``make check-hold-share``, run
-``trim-signoff``).
+On revision A's database after the trim stage the hold buffers are 3.178%
+of standard-cell area (3,940 buffers, ``make check-hold-share``, run
+``reva-final``).
+The figures below are of the B built in run ``revb-from-trim`` from an
+earlier A database (on the synthesis before the one that keeps every
+register); B has not been built and signed off from the final A yet.
 B's ECO (run ``revb-from-trim``) added 1,378 cells and resized 1,040 of
 121,851 counted cells (1.98% in the session; ``make check-eco-counts``: 2,418,
 1.984%, 0 moved) and brought the hold buffers to 4,710, 3.753% of the

@@ -408,6 +408,10 @@ into a clock gate's ``GATE`` pin 290 um away (200.05 against 200).
 extraction, and the trim stage puts an ``sg13g2_antennanp`` beside each gate
 that it flags (``antenna_count.py --points`` gives the markers' centres, and
 ``flow/eco_trim.tcl`` takes the nearest signal input of the cell under each).
+In run ``reva-final`` the check flagged that same net on the closure ECO's
+GDS (8 markers at two places), the trim stage put one diode beside
+``_345315_/GATE``, and on the trim database the check found no violation in
+its 31 rules.
 ``make check-antenna-bad`` (in ``flow-ci``) shows its count failing on a
 report with one violation (``tests/cases/antenna/violation.lyrdb``).
 

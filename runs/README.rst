@@ -249,6 +249,16 @@ marks a figure that the stage reached does not give yet.
      - sign-off DRC 0 markers, LVS clean
      - 2.030 standard cells
      - 186,077 synthesized (Yosys); 188,375 (sign-off's count)
+   * - ``reva-final``
+     - a556e99, flow of 6729ab8
+     - ``make signoff`` from an empty build: flow, closure ECO and trim with the strict antenna diode, ``SIGNOFF PASS maa`` with every project script passing; B's build cut short (``reva-final.rst``)
+     - -0.129 at global routing; +0.0339 (sign-off)
+     - -89.4 at global routing; 0 (sign-off)
+     - +0.0416 ns at fast (sign-off)
+     - none at global routing
+     - sign-off DRC 0 markers, LVS clean
+     - 2.030 standard cells
+     - 186,077 synthesized (Yosys); 188,375 (sign-off's count)
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 

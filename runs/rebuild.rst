@@ -217,3 +217,7 @@ count could not read a report, and the stage failed before the ECO, as a
 check that can't run should.
 The path now names the GDS directly; the trim stage with the diodes has not
 run yet.
+
+It ran in run ``reva-final`` (``reva-final.rst``): one diode beside
+``_345315_/GATE``, and the strict check found no violation on the trim
+database, which sign-off passes.

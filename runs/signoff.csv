@@ -6,14 +6,14 @@ maa,core_area_um2,6.32072e+06
 maa,die_area_um2,6.43675e+06
 maa,excepted_endpoints,160
 maa,exceptions,12
-maa,hold_slack_ns,0.041576
+maa,hold_slack_ns,0.041574
 maa,max_delays_ns,9.6
 maa,period_ns,9.615
 maa,power_mw,48.6143
-maa,setup_slack_ns,0.033882
+maa,setup_slack_ns,0.033896
 maa,synth_cells,188375
 maa,timed_endpoints,63613
-maa,wire_length_um,8.17234e+06
+maa,wire_length_um,8.17238e+06
 maa_revb,bench_burst_cycles,7207
 maa_revb,bench_deadline_slack_cycles,290
 maa_revb,cell_area_um2,2.04854e+06

@@ -13,18 +13,18 @@ offset and a per-symbol error trace, leaves on the east edge within
 The block is one flat level, `maa`, in IHP SG13G2 at 104 MHz, with ten SRAM
 macros and an AHB-Lite register interface at 50 MHz.
 
-![Routed maa, revision A's trim database of run rebuild, which sign-off passes](runs/layout.png)
+![Routed maa, revision A's trim database of run reva-final, which sign-off passes](runs/layout.png)
 
 ![Revision B, built in run revb-from-trim from the trim database of the earlier synthesis](runs/layout_revb.png)
 
-**Status: RTL frozen at commit a556e99. Revision A: sign-off passes (`SIGNOFF PASS maa`, run `rebuild`), one project script (strict antenna) fails. Revision B: not signed off.**
+**Status: RTL frozen at commit a556e99. Revision A: signed off (`SIGNOFF PASS maa`, run `reva-final` at commit 6729ab8), with every project script passing. Revision B: not signed off; not yet built from the signed-off A.**
 
-- Revision A: run `rebuild` (record `runs/rebuild.rst`) built the flow again at commit 4adebcd from the synthesis that keeps every register, through the closure ECO and its trim stage, and ran `make signoff SIGNOFF_ARGS=--record` on it: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. `rtl` passes (7 of 7), and so do DRC (0 markers), LVS, slack, electrical and clocks. Of the project's scripts, scan shift, four-state reset, port clocks and hold share pass; the strict antenna check fails on one net (ratio 200.05 against 200 at a clock gate's input, pending row `antenna_strict_reva`), so `make signoff-a` fails and A's closure waits for that fix (now in `make closure`, not run yet).
-- Revision B: run `revb-from-trim` (record `runs/revb-from-trim.rst`) built B at commit 1c862ce from the trim database of the earlier synthesis (run `closure-eco-3`). Its sign-off failed `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow; the project's B checks passed. `make revb` now ends with the trim ECO on B's database (tried in run `revb-trim`: session setup +0.050 ns, not signed off). B has not been built from run `rebuild`'s database yet: that build was started beside A's sign-off and stopped after its first routing pass, since A's database is to change for the antenna fix.
+- Revision A: run `reva-final` (record `runs/reva-final.rst`) ran `make signoff SIGNOFF_ARGS=--record` at commit 6729ab8 from an empty build folder: the flow to GDS, the closure ECO and its trim stage (which put a diode beside the one clock gate input that the strict antenna check flagged), and sign-off of the trim database: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. `rtl` (7 of 7), DRC (0 markers), LVS (13 of 13), slack, electrical and clocks pass, and so do the project's scan shift, four-state reset, port clock, strict antenna (0 violations in 31 rules) and hold-share scripts.
+- Revision B: its build from that database ran beside A's sign-off in the same run and was cut short with the session, after the first ECO stage's two routing passes; nothing of it is judged. B's last complete build is run `revb-from-trim` (commit 1c862ce, from the trim database of the earlier synthesis of run `closure-eco-3`): its sign-off failed `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow, and the project's B checks passed. `make revb` now ends with the trim ECO on B's database (tried in run `revb-trim`: session setup +0.050 ns, not signed off), and each of B's two stages is kept by a content stamp.
 
-Revision A's figures come from run `rebuild` (the flow built at commit 4adebcd, closure and sign-off run at commit b540f03, which changed only the pending rows and records; sign-off 1.6d); revision B's from run `revb-from-trim` (commit 1c862ce, on the earlier synthesis of commit 495e91b).
+Revision A's figures come from run `reva-final` (commit 6729ab8, sign-off 1.6d); revision B's from run `revb-from-trim` (commit 1c862ce, on the earlier synthesis of commit 495e91b), which is not the A that is signed off.
 
-| target | required | revision A (`rebuild`) | revision B (`revb-from-trim`) |
+| target | required | revision A (`reva-final`) | revision B (`revb-from-trim`, from an earlier A) |
 |---|---|---|---|
 | setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | -0.3315 ns on one endpoint (`u_regs.index[0]` to `u_regs.bus_rdata[8]`) |
 | hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0416 ns at fast in both modes | passes (sign-off slack, hold items) |
@@ -33,14 +33,14 @@ Revision A's figures come from run `rebuild` (the flow built at commit 4adebcd, 
 | clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass: port skew at slow 0.108 ns (hclk), 0.283 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 133.8 ps | pass (13 of 13) |
 | port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc, constrained and exceptions pass | same SDC budgets |
 | routing | no overflow, no DRC, LVS clean | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | routed with 0 markers; DRC and LVS pass |
-| antennas at the memories' pins | no violation in a strict copy of the kit's deck | fails: one net (not at a memory) at 200.05 against 200, 8 markers (`make antenna-strict`) | not run |
-| static IR drop | 3% per rail | 0.129% (1.54 mV) | see `runs/revb-from-trim.rst` |
+| antennas at the memories' pins | no violation in a strict copy of the kit's deck | pass: 31 rules, 0 violations (`make antenna-strict`); sign-off's antenna check passes | not run |
+| static IR drop | 3% per rail | VDD 0.13% (1.54 mV), VSS 0.12% (1.43 mV) | see `runs/revb-from-trim.rst` |
 | power | | 48.61 mW at the bench's `workload` activity | 48.72 mW |
 | function of the final netlist | the bench passes; netlist equal to the RTL | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | equiv passed; `rtl` missed one register on that synthesis |
 | ECO counts of B | at most 3% of instances added or resized, 2% moved | | 2,418 of 121,851 counted cells added or resized (1.984%), 0 moved (`make check-eco-counts`; the session counted 459 displaced by legalisation); macros unchanged (`make check-macros`) |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 290 cycles (nominal sample rate; late samples can pass the deadline, see `signoff/pending`) | same RTL |
 | longest burst | 7,500 cycles | 7,207 cycles | same RTL |
-| size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in `rebuild`), 10 SRAMs; planned size corrected to 89,643; sign-off size passes | same netlist |
+| size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs; planned size corrected to 89,643; sign-off size passes | same netlist |
 | outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
 | perfect GMSK transmitter | below 0.05 degrees RMS | 0.052 degrees (0.062 worst over the timing sweep; model accuracy) | same RTL |
 | perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.10% except 13.2% and 8.7% at T/4 and 5T/16; 16QAM and 32QAM about 30% (detection fails; model accuracy) | same RTL |
@@ -62,15 +62,14 @@ Closed:
 - the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test`, 1,250 s on the last landed commit);
 - the outline, fixed at RTL freeze's 3,577.98 x 1,798.99 um;
 - the closure ECO (`make closure`, kept by content stamps) with its trim stage;
-- revision A's sign-off: `SIGNOFF PASS maa` on the trim database of run `rebuild` (every check, `rtl`, DRC and LVS included), with the scan shift, reset, port clock and hold-share scripts passing;
+- revision A's sign-off: `SIGNOFF PASS maa` on the trim database of run `reva-final` (every check, `rtl`, DRC and LVS included), built by `make signoff` from an empty build folder at commit 6729ab8, with the scan shift, reset, port clock, strict antenna and hold-share scripts passing;
 - `make signoff`: the flow to GDS, both closure stages, revision A's sign-off with the project's scripts (`make signoff-a`) and beside it revision B's build, sign-off and checks (`make signoff-revb`);
-- the hand-off view flow of A and B (`make views-a`, `make views-b`, all eleven files each, built from the databases of runs `closure-eco-3` and `revb-from-trim`; not yet from run `rebuild`'s).
+- the hand-off view flow of A and B (`make views-a`, `make views-b`, all eleven files each); A's all eleven from the signed-off trim database of run `reva-final`, B's from run `revb-from-trim`'s database, not yet from a B built on the signed-off A.
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revision A's strict antenna check: one net at 200.05 against 200 (run `rebuild`, pending row `antenna_strict_reva`); the fix, a diode beside each gate that the check flags on the closure ECO's GDS, put in by the trim stage, is in `make closure` (commits a8b891f and 0edafe7) and has not run yet (its first start stopped on a wrong GDS path, now fixed), so `make signoff-a` fails on the database of run `rebuild`;
-- revision B: not built from run `rebuild`'s database yet; on the earlier synthesis one setup endpoint (-0.3315 ns) and 15 pins over 0.8 ns (run `revb-from-trim`); the second routing pass's repeater step is now 600 um, and `make revb` now ends with the trim stage, which has not been signed off;
-- the views of both revisions from the final databases, and release 1.0, which waits for A's antenna fix and for B;
+- revision B: not built and signed off from the signed-off A yet (its build in run `reva-final` was cut short with the session); on the earlier synthesis one setup endpoint (-0.3315 ns) and 15 pins over 0.8 ns (run `revb-from-trim`); `make revb` now ends with the trim stage, which has not been signed off;
+- B's views from the final databases, and release 1.0, which waits for B;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
 - 16QAM and 32QAM detection, the residual frequency case and the GMSK floor (see the specification's known limitations);
 - a carrier whose samples come late can get its record after the deadline.
