@@ -176,7 +176,12 @@ The session stops here, so B's build is cut short; its figures so far, from
      - 5,215 nets touched, 3,859 lose their wires; detailed route 2,850 s,
        0 markers; an antenna round (1,367 s), then a second one for 2 nets
    * - second routing pass
-     - not reached when this record was written: the session ended first
+     - 1,638 of the 5,215 nets grew by more than 1.3 times or are new; 45
+       repeaters on the detoured ones, and drivers sized up to size 4; 91
+       nets touched, 46 lose their wires; detailed route 1,778 s
+   * - after that
+     - an antenna round was running when the session ended; the final
+       report, the GDS and B's trim stage were not reached
 
 ``make views-a NUM_CORES=2`` then wrote all eleven views of revision A from
 this trim database in about 7 minutes, beside B's build.

@@ -20,7 +20,7 @@ macros and an AHB-Lite register interface at 50 MHz.
 **Status: RTL frozen at commit a556e99. Revision A: signed off (`SIGNOFF PASS maa`, run `reva-final` at commit 6729ab8), with every project script passing. Revision B: not signed off; not yet built from the signed-off A.**
 
 - Revision A: run `reva-final` (record `runs/reva-final.rst`) ran `make signoff SIGNOFF_ARGS=--record` at commit 6729ab8 from an empty build folder: the flow to GDS, the closure ECO and its trim stage (which put a diode beside the one clock gate input that the strict antenna check flagged), and sign-off of the trim database: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. `rtl` (7 of 7), DRC (0 markers), LVS (13 of 13), slack, electrical and clocks pass, and so do the project's scan shift, four-state reset, port clock, strict antenna (0 violations in 31 rules) and hold-share scripts.
-- Revision B: its build from that database ran beside A's sign-off in the same run and was cut short with the session during its first ECO stage (eco/revb.tcl), after the first routing pass; nothing of it is judged. B's last complete build is run `revb-from-trim` (commit 1c862ce, from the trim database of the earlier synthesis of run `closure-eco-3`): its sign-off failed `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow, and the project's B checks passed. `make revb` now ends with the trim ECO on B's database (tried in run `revb-trim`: session setup +0.050 ns, not signed off), and each of B's two stages is kept by a content stamp.
+- Revision B: its build from that database ran beside A's sign-off in the same run and was cut short with the session during its first ECO stage (eco/revb.tcl), in an antenna round after its second routing pass; nothing of it is judged. B's last complete build is run `revb-from-trim` (commit 1c862ce, from the trim database of the earlier synthesis of run `closure-eco-3`): its sign-off failed `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow, and the project's B checks passed. `make revb` now ends with the trim ECO on B's database (tried in run `revb-trim`: session setup +0.050 ns, not signed off), and each of B's two stages is kept by a content stamp.
 
 Revision A's figures come from run `reva-final` (commit 6729ab8, sign-off 1.6d); revision B's from run `revb-from-trim` (commit 1c862ce, on the earlier synthesis of commit 495e91b), which is not the A that is signed off.
 
