@@ -12,10 +12,11 @@ TopMetal1, which leaves TopMetal2 over the block to the chip.
 Revision A's database (variant ``trim``) is the one that run
 ``reva-final`` built from an empty build folder and signed off; its record
 is ``runs/reva-final.rst``.
-Revision B has not yet been built and signed off from that database: its
-build in run ``reva-final`` was cut short with the session, and its last
-complete build (run ``revb-from-trim``, on an earlier synthesis) missed setup
-on one endpoint and the 0.8 ns transition limit on 15 pins.
+Run ``revb-signoff`` (commit 864d45c) kept that database by its content
+stamps, signed it off again with the same figures, and built revision B
+(variant ``revb``) from it; B's sign-off misses the 0.8 ns transition limit
+on one output port, so B is not signed off (record
+``runs/revb-signoff.rst``).
 The open items and their figures are listed in ``signoff/pending`` and in the
 README.
 Figures taken from a run name it.
@@ -340,8 +341,8 @@ The drops in the chip's grid, in the TopVia2 stacks and along each TopMetal1
 stripe between two TopMetal2 crossings all belong to the chip's share.
 Because the drops of the two levels add, the chip's share is what the
 block's figure leaves of the 3% on each rail.
-Revision B's drop has not been measured on a B built from this database;
-on the B of run ``revb-from-trim`` sign-off's ``ir`` passed too.
+Revision B's drop, from the same check on B's database in run
+``revb-signoff``: ``VDD`` 0.13% (1.55 mV), ``VSS`` 0.12% (1.43 mV), at 48.70 mW.
 
 Antennas at the memories
 ------------------------
@@ -425,9 +426,9 @@ The views live under ``build/`` and are never committed.
 ``make views-a`` wrote all eleven files of revision A from the variant
 ``trim`` of run ``reva-final`` in about 7 minutes (at 2 threads, beside
 revision B's build).
-``make views-b`` wrote those of revision B from the variant ``revb`` of run
-``revb-from-trim`` in about 15 minutes; B's views from the final A database
-have not been written yet.
+``make views`` then wrote all eleven files of both revisions in run
+``revb-signoff`` (at 2 threads, beside revision B's sign-off): A's from the
+variant ``trim``, B's from the variant ``revb`` that that run built from it.
 
 Revision A and revision B
 -------------------------
@@ -479,13 +480,16 @@ A's database through its ``[frozen]`` table.
 On revision A's database after the trim stage the hold buffers are 3.178%
 of standard-cell area (3,940 buffers, ``make check-hold-share``, run
 ``reva-final``).
-The figures below are of the B built in run ``revb-from-trim`` from an
-earlier A database (on the synthesis before the one that keeps every
-register); B has not been built and signed off from the final A yet.
-B's ECO (run ``revb-from-trim``) added 1,378 cells and resized 1,040 of
-121,851 counted cells (1.98% in the session; ``make check-eco-counts``: 2,418,
-1.984%, 0 moved) and brought the hold buffers to 4,710, 3.753% of the
-standard-cell area.
-Its sign-off passes hold and fails setup on one endpoint (-0.3315 ns) and the
-0.8 ns transition limit on 15 pins at slow.
-
+The figures below are of the B built in run ``revb-signoff`` from the A
+database that sign-off passes (record ``runs/revb-signoff.rst``).
+B's ECO added 1,487 cells and resized 1,002 of 122,127 counted cells
+(``make check-eco-counts``: 2,489, 2.038%, 0 moved; the count takes cells
+with a signal pin, so fill and tap cells are out, since the ECO removes the
+fill and places it again) and brought the hold buffers to 4,690, 3.735% of
+the standard-cell area (``make check-hold-share`` on B).
+Its sign-off (``signoff/maa_revb.toml``) passes hold (+0.0713 ns register to register, +0.0288 ns for a reset removal) and setup
+(+0.0234 ns) and misses the 0.8 ns transition limit on one pin: the output
+port ``scan_out[0]``, 0.855 ns at slow in both modes, behind an output
+buffer 2.5 mm from its pin.
+Until B is signed off, chip integration should treat B's views as not
+signed off, and A's as the signed-off ones.

@@ -259,6 +259,16 @@ marks a figure that the stage reached does not give yet.
      - sign-off DRC 0 markers, LVS clean
      - 2.030 standard cells
      - 186,077 synthesized (Yosys); 188,375 (sign-off's count)
+   * - ``revb-signoff``
+     - a556e99, flow of 864d45c
+     - ``make signoff``: A kept by its stamps and signed off again (``SIGNOFF PASS maa``, same figures); revision B built from it and judged: ``SIGNOFF FAIL maa_revb``, 29 passed, electrical fails on one port pin at 0.8548 ns (``revb-signoff.rst``)
+     - A +0.0339 (sign-off); B +0.0234 ns (sign-off, B's limits)
+     - 0 (sign-off, A and B)
+     - A +0.0416 ns, B +0.0713 ns register to register, +0.0288 ns for a reset removal at fast (sign-off)
+     - not run (A's flow kept)
+     - B's ECO routing 0 markers; sign-off DRC 0 markers and LVS clean on A and B
+     - 2.030 standard cells (A)
+     - 188,375 (sign-off's count, A)
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 

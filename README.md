@@ -13,31 +13,31 @@ offset and a per-symbol error trace, leaves on the east edge within
 The block is one flat level, `maa`, in IHP SG13G2 at 104 MHz, with ten SRAM
 macros and an AHB-Lite register interface at 50 MHz.
 
+![Revision B, built in run revb-signoff from the signed-off revision A](runs/layout_revb.png)
+
 ![Routed maa, revision A's trim database of run reva-final, which sign-off passes](runs/layout.png)
 
-![Revision B, built in run revb-from-trim from the trim database of the earlier synthesis](runs/layout_revb.png)
+**Status: RTL frozen at commit a556e99. Revision A: signed off (`SIGNOFF PASS maa`, runs `reva-final` at commit 6729ab8 and `revb-signoff` at commit 864d45c, with the same figures), with every project script passing. Revision B: built from that A in run `revb-signoff`, not signed off: sign-off misses the 0.8 ns transition limit on one output port. Release 1.0 is not made yet, since it waits for B.**
 
-**Status: RTL frozen at commit a556e99. Revision A: signed off (`SIGNOFF PASS maa`, run `reva-final` at commit 6729ab8), with every project script passing. Revision B: not signed off; not yet built from the signed-off A.**
+- Revision A: run `reva-final` (record `runs/reva-final.rst`) ran `make signoff SIGNOFF_ARGS=--record` at commit 6729ab8 from an empty build folder: the flow to GDS, the closure ECO and its trim stage (which put a diode beside the one clock gate input that the strict antenna check flagged), and sign-off of the trim database: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. `rtl` (7 of 7), DRC (0 markers), LVS (13 of 13), slack, electrical and clocks pass, and so do the project's scan shift, four-state reset, port clock, strict antenna (0 violations in 31 rules) and hold-share scripts. Run `revb-signoff` (`make signoff SIGNOFF_ARGS=--record` at commit 864d45c, record `runs/revb-signoff.rst`) kept that database by its content stamps and signed it off again: the same verdict and figures, `runs/signoff.csv` unchanged.
+- Revision B: run `revb-signoff` built B from that database (`make revb`: the ECO `eco/revb.tcl`, then the trim stage with B's SDC) and signed it off with `signoff/maa_revb.toml`: `SIGNOFF FAIL maa_revb (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record`, with `rtl` (7 of 7), DRC (862 rules, 0 markers), LVS (13 of 13), slack, clocks, frozen and the ECO count goals passing. The one miss is `electrical`: the output port `scan_out[0]` reads 0.8548 ns at slow in both modes against 0.8 ns, behind the output buffer `wire41605` (`buf_8`) 2.5 mm from its pin. The ECO's list of nets over the limit dropped port pins (the timer gives a port's pin no net), so neither B stage saw it. The list now takes a port's own net and stops on a pin that it can't resolve (`flow/eco_common.tcl`); a session on B's database with sign-off's parasitics then sized that buffer up to `buf_16`, and the port read 0.73 ns. B has not been built again with that change. The project's B scripts all pass: ECO counts, hold share, macros, scan shift, port clocks and strict antenna.
 
-- Revision A: run `reva-final` (record `runs/reva-final.rst`) ran `make signoff SIGNOFF_ARGS=--record` at commit 6729ab8 from an empty build folder: the flow to GDS, the closure ECO and its trim stage (which put a diode beside the one clock gate input that the strict antenna check flagged), and sign-off of the trim database: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. `rtl` (7 of 7), DRC (0 markers), LVS (13 of 13), slack, electrical and clocks pass, and so do the project's scan shift, four-state reset, port clock, strict antenna (0 violations in 31 rules) and hold-share scripts.
-- Revision B: its build from that database ran beside A's sign-off in the same run and was cut short with the session during its first ECO stage (eco/revb.tcl), in an antenna round after its second routing pass; nothing of it is judged. B's last complete build is run `revb-from-trim` (commit 1c862ce, from the trim database of the earlier synthesis of run `closure-eco-3`): its sign-off failed `slack` on one setup endpoint (-0.3315 ns) and `electrical` on 15 pins over 0.8 ns at slow, and the project's B checks passed. `make revb` now ends with the trim ECO on B's database (tried in run `revb-trim`: session setup +0.050 ns, not signed off), and each of B's two stages is kept by a content stamp.
+Revision A's figures come from runs `reva-final` (commit 6729ab8) and `revb-signoff` (commit 864d45c), which agree; revision B's come from run `revb-signoff` (commit 864d45c, sign-off 1.6d). Later commits change only records and the ECO's transition list named above.
 
-Revision A's figures come from run `reva-final` (commit 6729ab8, sign-off 1.6d); revision B's from run `revb-from-trim` (commit 1c862ce, on the earlier synthesis of commit 495e91b), which is not the A that is signed off.
-
-| target | required | revision A (`reva-final`) | revision B (`revb-from-trim`, from an earlier A) |
+| target | required | revision A (`reva-final`, `revb-signoff`) | revision B (`revb-signoff`) |
 |---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | -0.3315 ns on one endpoint (`u_regs.index[0]` to `u_regs.bus_rdata[8]`) |
-| hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0416 ns at fast in both modes | passes (sign-off slack, hold items) |
-| hold buffers | B under 8% of standard-cell area | 3,940 buffers, 3.178% (`make check-hold-share`) | 4,710 buffers, 3.753% |
-| maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass (worst 1.168 ns at slow, 61.51 fF, fanout 8) | fails: 15 pins over 0.8 ns at slow (worst `_275796_/B` 0.907 ns), none at typical; capacitance, fanout and port buffers pass |
-| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass: port skew at slow 0.108 ns (hclk), 0.283 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 133.8 ps | pass (13 of 13) |
-| port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc, constrained and exceptions pass | same SDC budgets |
-| routing | no overflow, no DRC, LVS clean | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | routed with 0 markers; DRC and LVS pass |
-| antennas at the memories' pins | no violation in a strict copy of the kit's deck | pass: 31 rules, 0 violations (`make antenna-strict`); sign-off's antenna check passes | not run |
-| static IR drop | 3% per rail | VDD 0.13% (1.54 mV), VSS 0.12% (1.43 mV) | see `runs/revb-from-trim.rst` |
-| power | | 48.61 mW at the bench's `workload` activity | 48.72 mW |
-| function of the final netlist | the bench passes; netlist equal to the RTL | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | equiv passed; `rtl` missed one register on that synthesis |
-| ECO counts of B | at most 3% of instances added or resized, 2% moved | | 2,418 of 121,851 counted cells added or resized (1.984%), 0 moved (`make check-eco-counts`; the session counted 459 displaced by legalisation); macros unchanged (`make check-macros`) |
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
+| hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0416 ns at fast in both modes | +0.0713 ns register to register at fast in both modes; +0.0288 ns for the reset removal `core_rst_n` to `u_core_reset_sync.meta` (shift, fast) |
+| hold buffers | B under 8% of standard-cell area | 3,940 buffers, 3.178% (`make check-hold-share`) | 4,690 buffers, 3.735% |
+| maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass (worst 1.168 ns at slow, 61.51 fF, fanout 8) | fails: 1 pin over 0.8 ns, the port `scan_out[0]` at 0.8548 ns at slow in `func` and `shift`; 0.690 ns there at typical; capacitance (61.68 fF), fanout (5 of 8) and port buffers pass |
+| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass: port skew at slow 0.108 ns (hclk), 0.283 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 133.8 ps | pass (13 of 13): port skew at slow 0.107 ns (hclk), 0.284 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 134.1 ps |
+| port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc, constrained and exceptions pass | same SDC budgets; sdc, constrained and exceptions pass |
+| routing | no overflow, no DRC, LVS clean | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | ECO routing 0 markers; routing, DRC (862 rules, 0 markers) and LVS (13 of 13) pass |
+| antennas at the memories' pins | no violation in a strict copy of the kit's deck | pass: 31 rules, 0 violations (`make antenna-strict`); sign-off's antenna check passes | pass: 31 rules, 0 violations on B's GDS; sign-off's antenna check passes |
+| static IR drop | 3% per rail | VDD 0.13% (1.54 mV), VSS 0.12% (1.43 mV) | VDD 0.13% (1.55 mV), VSS 0.12% (1.43 mV) |
+| power | | 48.61 mW at the bench's `workload` activity | 48.70 mW |
+| function of the final netlist | the bench passes; netlist equal to the RTL | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; frozen (6 of 6) passes; scan shift passes |
+| ECO counts of B | at most 3% of instances added or resized, 2% moved | | 1,487 added and 1,002 resized of 122,127 counted cells (2,489, 2.038%), 0 moved (`make check-eco-counts`; cells with a signal pin, fill and tap cells out); macros unchanged (`make check-macros`) |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 290 cycles (nominal sample rate; late samples can pass the deadline, see `signoff/pending`) | same RTL |
 | longest burst | 7,500 cycles | 7,207 cycles | same RTL |
 | size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs; planned size corrected to 89,643; sign-off size passes | same netlist |
@@ -59,17 +59,18 @@ Closed:
 - the bit-exact model and its nine test cases;
 - the whole RTL at full size, `NUM_ACS` = 8, restructured for size and timing, and frozen;
 - the self-checking top-level testbench: twelve runs, passing on the RTL, on the synthesized and on the final netlist, coverage 99.1% of lines and 98.7% of branches, mutants above both bars;
-- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test`, 1,250 s on the last landed commit);
+- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test`, 795 s on commit 864d45c);
 - the outline, fixed at RTL freeze's 3,577.98 x 1,798.99 um;
 - the closure ECO (`make closure`, kept by content stamps) with its trim stage;
-- revision A's sign-off: `SIGNOFF PASS maa` on the trim database of run `reva-final` (every check, `rtl`, DRC and LVS included), built by `make signoff` from an empty build folder at commit 6729ab8, with the scan shift, reset, port clock, strict antenna and hold-share scripts passing;
-- `make signoff`: the flow to GDS, both closure stages, revision A's sign-off with the project's scripts (`make signoff-a`) and beside it revision B's build, sign-off and checks (`make signoff-revb`);
-- the hand-off view flow of A and B (`make views-a`, `make views-b`, all eleven files each); A's all eleven from the signed-off trim database of run `reva-final`, B's from run `revb-from-trim`'s database, not yet from a B built on the signed-off A.
+- revision A's sign-off: `SIGNOFF PASS maa` on the trim database of run `reva-final` (every check, `rtl`, DRC and LVS included), built by `make signoff` from an empty build folder at commit 6729ab8, and again with the same figures in run `revb-signoff` at commit 864d45c, with the scan shift, reset, port clock, strict antenna and hold-share scripts passing;
+- `make signoff`: the flow to GDS, both closure stages, revision A's sign-off with the project's scripts (`make signoff-a`) and beside it revision B's build, sign-off and checks (`make signoff-revb`); in run `revb-signoff` it ran through to both verdicts;
+- revision B's build from the signed-off A (`make revb`, run `revb-signoff`), with its project scripts passing (ECO counts 2.038% added or resized and 0 moved, hold share 3.735%, macros unchanged, scan shift, port clocks, strict antenna);
+- the hand-off views: `make views` wrote all eleven files of A and of B in run `revb-signoff`, from the signed-off A and from that B.
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revision B: not built and signed off from the signed-off A yet (its build in run `reva-final` was cut short with the session); on the earlier synthesis one setup endpoint (-0.3315 ns) and 15 pins over 0.8 ns (run `revb-from-trim`); `make revb` now ends with the trim stage, which has not been signed off;
-- B's views from the final databases, and release 1.0, which waits for B;
+- revision B's sign-off: one pin over 0.8 ns, the output port `scan_out[0]` at 0.8548 ns at slow (run `revb-signoff`, row `maa_revb:electrical:slew/*` in `signoff/pending`); the ECO's transition list now reads ports, and B is to be built and signed off again with it;
+- release 1.0, which waits for B's sign-off;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
 - 16QAM and 32QAM detection, the residual frequency case and the GMSK floor (see the specification's known limitations);
 - a carrier whose samples come late can get its record after the deadline.
