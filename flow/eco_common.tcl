@@ -64,15 +64,26 @@ proc maa_slew_offenders {corner tag} {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
       continue
     }
+    # A port is a pin of the top instance, whose net the timer does not give: its net is the port's own (scan_out[0]
+    # behind an output buffer 2.5 mm from its pin, 0.855 ns at slow in B's sign-off of run revb-signoff, was dropped
+    # here). A pin that can't be found, or has no net, stops the session, since its net would go unrepaired.
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} {
-      continue
+      puts "$tag: FAIL $name is over the transition limit but is not a pin of the design"
+      exit 1
     }
-    set net [$pin net]
-    if {$net eq "NULL"} {
-      continue
+    if {[$pin is_top_level_port]} {
+      set term [$block findBTerm $name]
+      set db_net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    } else {
+      set net [$pin net]
+      set db_net [expr {$net eq "NULL" ? "NULL" : [sta::sta_to_db_net $net]}]
     }
-    set net_name [[sta::sta_to_db_net $net] getName]
+    if {$db_net eq "NULL"} {
+      puts "$tag: FAIL $name is over the transition limit but its net is not found"
+      exit 1
+    }
+    set net_name [$db_net getName]
     if {![dict exists $worst $net_name] || [lindex [dict get $worst $net_name] 0] < $slew} {
       dict set worst $net_name [list $slew $name]
     }
