@@ -212,11 +212,12 @@ closure: final
 	  scripts/closure_stamp.sh record $(ROOT) $(WORK) trim; \
 	fi
 
-# full sign-off of the routed block: revision A (signoff-a) and revision B (signoff-revb) side by side
-# Revision B is built from revision A's trim database meanwhile (it needs A's layout, not A's verdict) on REVB_CORES
-# threads, and signed off as soon as it is built. Each part runs even when the other fails, and the target fails if
-# either did. Each part can also be run alone once the closure databases exist.
-REVB_CORES ?= 6
+# full sign-off of the routed block: revision A (signoff-a) and revision B (signoff-revb-checks) side by side
+# Revision B is built first from revision A's trim database (it needs A's layout, not A's verdict), on all but one of
+# the machine's threads (REVB_CORES, flow/revb.mk). Then the two sign-offs run side by side on SIDE_JOBS jobs each,
+# A's even when B's build failed. The target fails if either part did. Each part can also be run alone once the
+# closure databases exist.
+SIDE_JOBS ?= 7
 SIGNOFF_OUT := build/signoff/maa
 # SIGNOFF_ARGS=--record renews runs/signoff.csv (and runs/signoff_revb.csv) with this run's figures
 SIGNOFF_ARGS ?=
@@ -224,9 +225,13 @@ OWN_CHECKS := scan_shift reset port_clocks antenna_strict hold_share
 signoff: closure
 	@mkdir -p $(CHECKS); status=0; \
 	rm -f $(CHECKS)/revb.rc; \
-	( $(MAKE) --no-print-directory signoff-revb NUM_CORES=$(REVB_CORES) > $(CHECKS)/revb.log 2>&1; \
-	  echo $$? > $(CHECKS)/revb.rc ) & \
-	$(MAKE) --no-print-directory signoff-a || status=1; \
+	$(MAKE) --no-print-directory revb > $(CHECKS)/revb.log 2>&1; build=$$?; \
+	echo "revb build: exit $$build, log $(CHECKS)/revb.log"; \
+	( if [ $$build = 0 ]; then \
+	    $(MAKE) --no-print-directory signoff-revb-checks SIGNOFF_JOBS=$(SIDE_JOBS) >> $(CHECKS)/revb.log 2>&1; \
+	    echo $$? > $(CHECKS)/revb.rc; \
+	  else echo $$build > $(CHECKS)/revb.rc; fi ) & \
+	$(MAKE) --no-print-directory signoff-a SIGNOFF_JOBS=$(SIDE_JOBS) || status=1; \
 	wait; \
 	rc=$$(cat $(CHECKS)/revb.rc 2>/dev/null || echo missing); \
 	echo "revb: exit $$rc, log $(CHECKS)/revb.log"; \

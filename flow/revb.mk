@@ -20,6 +20,10 @@ REVB_ECO_OUT := build/signoff/revb-eco
 REVB_SDC := $(ROOT)/constraints/revb/flow.sdc
 REVB_ANTENNA := $(REVB_ECO_RESULTS)/antenna_strict
 REVB_PARASITICS := $(if $(REVB_SPEF),$(abspath $(REVB_SPEF)),$(ROOT)/$(REVB_REVA_OUT)/parasitics)
+# Revision B's build runs at a fixed REVB_CORES threads, whichever target asks for it, and repeats exactly at that
+# count; its routing passes take most of its time and scale with the threads.
+REVB_CORES ?= 14
+revb: NUM_CORES = $(REVB_CORES)
 REVB_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
             FLOW_VARIANT=revb_eco SDC_FILE=$(REVB_SDC) MAA_SDC_FLOW=$(REVB_SDC)
 revb:

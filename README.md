@@ -91,7 +91,7 @@ The project needs these installed tools and nothing else:
 | `make test` | the test command that CI runs: lock, design, bench and mutants in `signoff` beside the flow through global placement with its checks, then `signoff run --early` on the placed design |
 | `bash tb/run.sh` | the twelve testbench runs on the RTL with Verilator |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, built under `build/flow` at a fixed 12 threads (`NUM_CORES`, so that a run repeats exactly; `make grt` stops after global routing and its repairs); a stage whose inputs are unchanged in content is kept |
-| `make signoff` | the flow to GDS and `make closure`, then `make signoff-a` and, beside it, `make signoff-revb` (`REVB_CORES` threads); each part's result lines are printed and either failing fails the target; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flow to GDS and `make closure`, then `make revb` (on `REVB_CORES` threads, 14), then `make signoff-a` and `make signoff-revb-checks` side by side (`SIDE_JOBS` jobs each, 7); each part's result lines are printed and either failing fails the target; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-a` | `signoff run signoff/maa.toml` on the variant `trim` with every check in both modes, and beside it the scan shift simulation, the four-state reset check, the port clock figures, the strict antenna check and the hold-buffer share |
 | `make revb`, `make signoff-revb`, `make signoff-revb-checks` | revision B: sign-off's extraction of A's trim database (`--only parasitics`, or `REVB_SPEF`), the ECO (`eco/revb.tcl`) on that database into the variant `revb_eco` with its final report and GDS, then sign-off's extraction of `revb_eco` with the strict antenna check on its GDS, and the trim ECO (`flow/eco_trim.tcl` with B's SDC, its transition step and a diode at each gate that the check flags) into the variant `revb`, B's layout; its sign-off with `signoff/maa_revb.toml` beside the ECO count, hold-buffer share, macro, scan shift, port clock and strict antenna checks on B; the last without building B again |
 | `make views`, `make views-a`, `make views-b` | the hand-off views of A and B (or of one) under `build/views/`: GDS, abstract LEF, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner, SDC per mode |
