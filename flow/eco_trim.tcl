@@ -121,8 +121,18 @@ proc maa_strict_antenna_diodes {block path prefix} {
     }
     lappend nets [$net getName]
     set cell [$best getInst]
-    set name ${prefix}_antenna_diode_[llength $nets]
+    # a name that the block doesn't hold yet: revision B's trim stage starts from a database in which revision A's
+    # trim stage has already placed trim_antenna_diode_1, and dbInst_create gives NULL for a name in use
+    set index [llength $nets]
+    while {[$block findInst ${prefix}_antenna_diode_$index] ne "NULL"} {
+      incr index
+    }
+    set name ${prefix}_antenna_diode_$index
     set inst [odb::dbInst_create $block $diode $name]
+    if {$inst eq "NULL"} {
+      puts "$prefix: FAIL no diode $name could be made on [$net getName]"
+      exit 1
+    }
     [$inst findITerm A] connect $net
     $inst setLocation {*}[$cell getLocation]
     $inst setPlacementStatus PLACED
