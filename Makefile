@@ -235,7 +235,7 @@ signoff: closure
 	wait; \
 	rc=$$(cat $(CHECKS)/revb.rc 2>/dev/null || echo missing); \
 	echo "revb: exit $$rc, log $(CHECKS)/revb.log"; \
-	grep -E "^(eco_counts|hold_share_revb|macros_unchanged): exit|^SIGNOFF" $(CHECKS)/revb.log || echo "revb: no verdict"; \
+	grep -E "^(eco_counts|hold_share_revb|macros_unchanged): exit|^SIGNOFF [A-Z]+ maa_revb" $(CHECKS)/revb.log || echo "revb: no verdict"; \
 	test "$$rc" = 0 || status=1; \
 	exit $$status
 

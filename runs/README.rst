@@ -269,6 +269,16 @@ marks a figure that the stage reached does not give yet.
      - B's ECO routing 0 markers; sign-off DRC 0 markers and LVS clean on A and B
      - 2.030 standard cells (A)
      - 188,375 (sign-off's count, A)
+   * - ``revb-final``
+     - a556e99, flow of 32f17fc
+     - ``make closure`` and ``make signoff``: A's closure built again with the transition list reading ports and signed off (``SIGNOFF PASS maa``, the same figures); B's first stage built with ``scan_out[0]``'s buffer sized up, its trim stage stopped on a diode name in use, so B was not judged; a probe of the mended trim stage passed ``electrical`` and ``slack`` (``revb-final.rst``)
+     - A +0.0339 (sign-off); B probe +0.0545 ns (``--only``)
+     - 0 (sign-off, A)
+     - A +0.0416 ns; B probe +0.0457 ns (``--only``)
+     - not run (A's flow kept)
+     - B's ECO routing 0 markers; sign-off DRC 0 markers and LVS clean on A
+     - 2.030 standard cells (A)
+     - 188,375 (sign-off's count, A)
 
 The cell count per unit of the committed RTL is in ``cells.rst``.
 

@@ -7,7 +7,8 @@
 set -euo pipefail
 gds=$1
 top=$2
-out=$3
+# the deck resolves a relative report path from the GDS's folder, so the folder is made absolute here
+out=$(realpath -m "$3")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 for file in "$gds" "$deck_dir/antenna.drc"; do
   if [ ! -f "$file" ]; then

@@ -13,18 +13,19 @@ offset and a per-symbol error trace, leaves on the east edge within
 The block is one flat level, `maa`, in IHP SG13G2 at 104 MHz, with ten SRAM
 macros and an AHB-Lite register interface at 50 MHz.
 
-![Revision B, built in run revb-signoff from the signed-off revision A](runs/layout_revb.png)
+![Revision B as built in run revb-signoff from the signed-off revision A (not signed off)](runs/layout_revb.png)
 
-![Routed maa, revision A's trim database of run reva-final, which sign-off passes](runs/layout.png)
+![Routed maa, revision A's trim database of run revb-final, which sign-off passes](runs/layout.png)
 
-**Status: RTL frozen at commit a556e99. Revision A: signed off (`SIGNOFF PASS maa`, runs `reva-final` at commit 6729ab8 and `revb-signoff` at commit 864d45c, with the same figures), with every project script passing. Revision B: built from that A in run `revb-signoff`, not signed off: sign-off misses the 0.8 ns transition limit on one output port. Release 1.0 is not made yet, since it waits for B.**
+**Status: RTL frozen at commit a556e99. Revision A: signed off (`SIGNOFF PASS maa`) in runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc, with A's closure built again), each with the same figures and every project script passing. Revision B: not signed off. Its last sign-off (run `revb-signoff`) missed the 0.8 ns transition limit on one output port; in run `revb-final` its build with the corrected transition list stopped in its trim stage, on a fault that commit 775ac6d mends, so B was not judged. Release 1.0 is not made, since it waits for B.**
 
-- Revision A: run `reva-final` (record `runs/reva-final.rst`) ran `make signoff SIGNOFF_ARGS=--record` at commit 6729ab8 from an empty build folder: the flow to GDS, the closure ECO and its trim stage (which put a diode beside the one clock gate input that the strict antenna check flagged), and sign-off of the trim database: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. `rtl` (7 of 7), DRC (0 markers), LVS (13 of 13), slack, electrical and clocks pass, and so do the project's scan shift, four-state reset, port clock, strict antenna (0 violations in 31 rules) and hold-share scripts. Run `revb-signoff` (`make signoff SIGNOFF_ARGS=--record` at commit 864d45c, record `runs/revb-signoff.rst`) kept that database by its content stamps and signed it off again: the same verdict and figures, `runs/signoff.csv` unchanged.
-- Revision B: run `revb-signoff` built B from that database (`make revb`: the ECO `eco/revb.tcl`, then the trim stage with B's SDC) and signed it off with `signoff/maa_revb.toml`: `SIGNOFF FAIL maa_revb (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record`, with `rtl` (7 of 7), DRC (862 rules, 0 markers), LVS (13 of 13), slack, clocks, frozen and the ECO count goals passing. The one miss is `electrical`: the output port `scan_out[0]` reads 0.8548 ns at slow in both modes against 0.8 ns, behind the output buffer `wire41605` (`buf_8`) 2.5 mm from its pin. The ECO's list of nets over the limit dropped port pins (the timer gives a port's pin no net), so neither B stage saw it. The list now takes a port's own net and stops on a pin that it can't resolve (`flow/eco_common.tcl`); a session on B's database with sign-off's parasitics then sized that buffer up to `buf_16`, and the port read 0.73 ns. B has not been built again with that change. The project's B scripts all pass: ECO counts, hold share, macros, scan shift, port clocks and strict antenna.
+- Revision A: run `revb-final` (record `runs/revb-final.rst`) ran `make closure` at commit a97cff5 and `make signoff SIGNOFF_ARGS=--record` at commit 32f17fc: the closure ECO and its trim stage built again with the ECO's transition list reading ports (it now also lists the input port `scan_in[0]`, 1.506 ns before the repair), then sign-off of the trim database: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with `rtl` (7 of 7), DRC (0 markers), LVS (13 of 13), and the project's scan shift, four-state reset, port clock, strict antenna (0 violations in 31 rules) and hold-share scripts passing. Every recorded figure equals runs `reva-final` and `revb-signoff` (`runs/signoff.csv` unchanged).
+- Revision B, run `revb-signoff` (commit 864d45c, record `runs/revb-signoff.rst`): `SIGNOFF FAIL maa_revb (not signed off): 29 passed; failed: electrical`, with `rtl`, DRC, LVS, slack, clocks, frozen and the ECO count goals passing and every B project script passing. The one miss: the output port `scan_out[0]` at 0.8548 ns at slow, behind the output buffer `wire41605` (`buf_8`) 2.5 mm from its pin, which the ECO's transition list dropped (the timer gives a port's pin no net).
+- Revision B, run `revb-final`: with the list reading ports (commit a97cff5), B's first stage sized `wire41605` up to `buf_16` and ended with 0 routing markers and 2.00% of cells added or resized, 0.38% moved (its session's count). Its trim stage stopped where it puts a diode at the strict antenna check's two markers: the name it gave the first diode was already held by A's diode in B's starting database. Commit 775ac6d names each diode afresh. A probe of the trim stage with that fix, on a variant that nothing else reads, passed sign-off's `electrical` (worst transition 0.7838 ns at slow, 0 pins over 0.8 ns) and `slack` (setup +0.0545 ns, hold +0.0457 ns) with `--only`; it is no sign-off, and DRC, LVS and the rest were not run on it. The fix changes a file that A's trim stage reads too, so the next `make signoff` builds A's trim stage and both B stages again (about 4 h 30 min with both sign-offs).
 
-Revision A's figures come from runs `reva-final` (commit 6729ab8) and `revb-signoff` (commit 864d45c), which agree; revision B's come from run `revb-signoff` (commit 864d45c, sign-off 1.6d). Later commits change only records and the ECO's transition list named above.
+Revision A's figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc), which agree; revision B's come from run `revb-signoff` (commit 864d45c, sign-off 1.6d), the last B that sign-off judged. Later commits change only records, the trim stage's diode names and the strict antenna script's handling of a relative report folder.
 
-| target | required | revision A (`reva-final`, `revb-signoff`) | revision B (`revb-signoff`) |
+| target | required | revision A (`reva-final`, `revb-signoff`, `revb-final`) | revision B (`revb-signoff`) |
 |---|---|---|---|
 | setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
 | hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0416 ns at fast in both modes | +0.0713 ns register to register at fast in both modes; +0.0288 ns for the reset removal `core_rst_n` to `u_core_reset_sync.meta` (shift, fast) |
@@ -62,14 +63,14 @@ Closed:
 - the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test`, 795 s on commit 864d45c);
 - the outline, fixed at RTL freeze's 3,577.98 x 1,798.99 um;
 - the closure ECO (`make closure`, kept by content stamps) with its trim stage;
-- revision A's sign-off: `SIGNOFF PASS maa` on the trim database of run `reva-final` (every check, `rtl`, DRC and LVS included), built by `make signoff` from an empty build folder at commit 6729ab8, and again with the same figures in run `revb-signoff` at commit 864d45c, with the scan shift, reset, port clock, strict antenna and hold-share scripts passing;
-- `make signoff`: the flow to GDS, both closure stages, revision A's sign-off with the project's scripts (`make signoff-a`) and beside it revision B's build, sign-off and checks (`make signoff-revb`); in run `revb-signoff` it ran through to both verdicts;
-- revision B's build from the signed-off A (`make revb`, run `revb-signoff`), with its project scripts passing (ECO counts 2.038% added or resized and 0 moved, hold share 3.735%, macros unchanged, scan shift, port clocks, strict antenna);
-- the hand-off views: `make views` wrote all eleven files of A and of B in run `revb-signoff`, from the signed-off A and from that B.
+- revision A's sign-off: `SIGNOFF PASS maa` on the trim database of run `reva-final` (every check, `rtl`, DRC and LVS included), built by `make signoff` from an empty build folder at commit 6729ab8, and again with the same figures in run `revb-signoff` at commit 864d45c and in run `revb-final` at commit 32f17fc (closure built again with the corrected transition list), with the scan shift, reset, port clock, strict antenna and hold-share scripts passing;
+- `make signoff`: the flow to GDS, both closure stages, revision B's build (`make revb`), then revision A's sign-off with the project's scripts (`make signoff-a`) beside B's sign-off and checks (`make signoff-revb-checks`); in run `revb-signoff` it ran through to both verdicts (B then built beside A's sign-off), and in run `revb-final` B's build stopped and A's sign-off ran alone;
+- revision B's build from the signed-off A in run `revb-signoff` (`make revb`), with its project scripts passing (ECO counts 2.038% added or resized and 0 moved, hold share 3.735%, macros unchanged, scan shift, port clocks, strict antenna); that B is superseded by the build with the corrected transition list, which is open;
+- the hand-off views: `make views` wrote all eleven files of A and of B in run `revb-signoff`, from the signed-off A and from that B (B's views are to be written again from the next B).
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revision B's sign-off: one pin over 0.8 ns, the output port `scan_out[0]` at 0.8548 ns at slow (run `revb-signoff`, row `maa_revb:electrical:slew/*` in `signoff/pending`); the ECO's transition list now reads ports, and B is to be built and signed off again with it;
+- revision B's sign-off: its last sign-off (run `revb-signoff`) has one pin over 0.8 ns, the output port `scan_out[0]` at 0.8548 ns at slow (row `maa_revb:electrical:slew/*` in `signoff/pending`); run `revb-final` built B's first stage with the corrected transition list, and its trim stage stopped on a diode name in use (mended in commit 775ac6d); a probe with the fix read 0 pins over 0.8 ns (`--only electrical,slack`, no sign-off); B is to be built and signed off by the next `make signoff`;
 - release 1.0, which waits for B's sign-off;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
 - 16QAM and 32QAM detection, the residual frequency case and the GMSK floor (see the specification's known limitations);
