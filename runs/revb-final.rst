@@ -161,12 +161,13 @@ Sign-off 1.6d on that database, ``--only electrical,slack`` with a copy of
 The worst transition at slow is 0.7838 ns (``place29286/A``) in both modes,
 0 pins over 0.8 ns, so ``scan_out[0]`` (now behind a ``buf_16``) is under
 it.
-The strict antenna check on the probe's GDS did not finish in the session:
-its first start named a relative report folder, which the deck resolves
-from the GDS's folder, so it ran its rules and then could not write its
-report and failed (``antenna: FAIL cannot read ...antenna.lyrdb``);
-``scripts/antenna_strict.sh`` now makes the folder absolute, and the second
-start was still running when the session ended.
+The strict antenna check on the probe's GDS (``scripts/antenna_strict.sh``)
+passes: ``antenna: 31 rules, 0 violations``, so the two diodes mend both
+markers.
+Its first start named a relative report folder, which the deck resolves
+from the GDS's folder, so it ran its rules, could not write its report and
+failed (``antenna: FAIL cannot read ...antenna.lyrdb``); the script now
+makes the folder absolute, and the second start gave that verdict.
 DRC, LVS, ``rtl``, ``frozen`` and the rest were not run on the probe.
 
 Next

@@ -21,7 +21,7 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 - Revision A: run `revb-final` (record `runs/revb-final.rst`) ran `make closure` at commit a97cff5 and `make signoff SIGNOFF_ARGS=--record` at commit 32f17fc: the closure ECO and its trim stage built again with the ECO's transition list reading ports (it now also lists the input port `scan_in[0]`, 1.506 ns before the repair), then sign-off of the trim database: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with `rtl` (7 of 7), DRC (0 markers), LVS (13 of 13), and the project's scan shift, four-state reset, port clock, strict antenna (0 violations in 31 rules) and hold-share scripts passing. Every recorded figure equals runs `reva-final` and `revb-signoff` (`runs/signoff.csv` unchanged).
 - Revision B, run `revb-signoff` (commit 864d45c, record `runs/revb-signoff.rst`): `SIGNOFF FAIL maa_revb (not signed off): 29 passed; failed: electrical`, with `rtl`, DRC, LVS, slack, clocks, frozen and the ECO count goals passing and every B project script passing. The one miss: the output port `scan_out[0]` at 0.8548 ns at slow, behind the output buffer `wire41605` (`buf_8`) 2.5 mm from its pin, which the ECO's transition list dropped (the timer gives a port's pin no net).
-- Revision B, run `revb-final`: with the list reading ports (commit a97cff5), B's first stage sized `wire41605` up to `buf_16` and ended with 0 routing markers and 2.00% of cells added or resized, 0.38% moved (its session's count). Its trim stage stopped where it puts a diode at the strict antenna check's two markers: the name it gave the first diode was already held by A's diode in B's starting database. Commit 775ac6d names each diode afresh. A probe of the trim stage with that fix, on a variant that nothing else reads, passed sign-off's `electrical` (worst transition 0.7838 ns at slow, 0 pins over 0.8 ns) and `slack` (setup +0.0545 ns, hold +0.0457 ns) with `--only`; it is no sign-off, and DRC, LVS and the rest were not run on it. The fix changes a file that A's trim stage reads too, so the next `make signoff` builds A's trim stage and both B stages again (about 4 h 30 min with both sign-offs).
+- Revision B, run `revb-final`: with the list reading ports (commit a97cff5), B's first stage sized `wire41605` up to `buf_16` and ended with 0 routing markers and 2.00% of cells added or resized, 0.38% moved (its session's count). Its trim stage stopped where it puts a diode at the strict antenna check's two markers: the name it gave the first diode was already held by A's diode in B's starting database. Commit 775ac6d names each diode afresh. A probe of the trim stage with that fix, on a variant that nothing else reads, passed sign-off's `electrical` (worst transition 0.7838 ns at slow, 0 pins over 0.8 ns) and `slack` (setup +0.0545 ns, hold +0.0457 ns) with `--only`, and the strict antenna script passed on its GDS (0 violations in 31 rules); it is no sign-off, and DRC, LVS and the rest were not run on it. The fix changes a file that A's trim stage reads too, so the next `make signoff` builds A's trim stage and both B stages again (about 4 h 30 min with both sign-offs).
 
 Revision A's figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc), which agree; revision B's come from run `revb-signoff` (commit 864d45c, sign-off 1.6d), the last B that sign-off judged. Later commits change only records, the trim stage's diode names and the strict antenna script's handling of a relative report folder.
 
