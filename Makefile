@@ -157,7 +157,7 @@ partial = grep -q "^SIGNOFF PARTIAL" $(1) && ! grep -q "^FAIL" $(1)
 # (run first-pass: global placement at 212% of a core with 12 threads); their log is printed once both have ended.
 test:
 	@mkdir -p $(CHECKS); passed=0; failed=0; \
-	signoff run signoff/maa.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function \
+	signoff run signoff/maa.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function \
 	  > $(CHECKS)/ci-function.log 2>&1 & function_checks=$$!; \
 	if $(MAKE) flow-ci; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "test: flow-ci failed"; fi; \

@@ -438,8 +438,9 @@ The timing report also lists the worst slew on the ``scan_en``,
 pins.
 
 ``make test`` is the project's test command, and CI runs it.
-It runs sign-off's ``lock``, ``design``, ``bench`` and ``mutants`` checks,
-then ``make flow-ci``, then ``signoff run --early`` on the placed design.
+It runs sign-off's ``lock``, ``design``, ``bench``, ``mutants`` and
+``coverage`` checks beside ``make flow-ci``, then ``signoff run --early`` on
+the placed design.
 A sign-off step passes when its verdict is ``SIGNOFF PARTIAL`` and no check
 printed ``FAIL``.
 The target always runs all three steps, prints ``N passed, N failed`` and fails
