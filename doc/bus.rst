@@ -33,10 +33,11 @@ raises its next request only after it has seen the acknowledge low.
 A write takes the same cycles.
 The master holds ``hwdata`` through the wait states, so the subordinate loads
 it into ``bus_wdata`` in the same cycle as ``bus_addr``.
-With ``hclk`` at 50 MHz and ``core_clk`` at 104 MHz a read or a write has about
-7 wait states.
+With ``hclk`` at 50 MHz and ``core_clk`` at 104 MHz a read or a write has 6
+or 7 wait states, depending on the clocks' phase.
 The next address phase may come in the last cycle of a transfer as usual.
-If the core has not yet dropped its acknowledge, that transfer simply waits.
+That transfer has 7 or 8 wait states, because it waits for the core to drop
+its acknowledge.
 
 Responses
 ---------
@@ -204,7 +205,7 @@ The core synchronizer shows that request at most two core cycles (19 ns)
 later, well inside the 16 quiet cycles (154 ns), so the core holds the
 acknowledge and the request gets ERROR like any other pending one.
 The argument holds while three ``hclk`` periods are shorter than 15
-``core_clk`` periods, that is for ``hclk`` above 21 MHz.
+``core_clk`` periods, that is for ``hclk`` at 21 MHz or faster.
 
 A write that the core performed before the reset is wiped by the reset.
 Since a core reset returns every core register and table to its reset value,
@@ -471,9 +472,6 @@ The figures below are those of each of the four runs.
      - one ``missed_clear`` pulse
    * - test-mode bypass, clock gate with ``enable`` and with ``test_enable``
      - pass
-
-A read of ``ID`` takes 9 or 10 ``hclk`` cycles from the bench's first drive
-to the response, depending on the phase, and a write of ``CTRL`` 10.
 
 Metastability is not simulated, except that the bench can hold the flag's
 third flip-flop at its old value for one edge.

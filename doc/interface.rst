@@ -25,7 +25,7 @@ Ports
      - in
      -
      - west
-     - core reset, asserted asynchronously, released through two ``core_clk`` flip-flops
+     - core reset, asserted asynchronously, released through two ``core_clk`` flip-flops, so ``dc_valid`` and ``dc_slot`` are ignored on the first two ``core_clk`` edges after it rises and taken from the third
    * - ``dc_valid``
      - in
      - ``core_clk``
@@ -60,7 +60,7 @@ Ports
      - in
      -
      - north
-     - AHB-Lite clock, 50 MHz, asynchronous to ``core_clk``
+     - AHB-Lite clock, 21 to 50 MHz, asynchronous to ``core_clk`` (the lower limit comes from the core reset, see :doc:`bus`)
    * - ``hresetn``
      - in
      -
@@ -129,9 +129,18 @@ been written to that ring since the last core reset or memory BIST, the
 carrier's record carries status ``NO_WINDOW``.
 The front end reads the first 686 words of the window, so it needs 21 of the
 samples written after the snapshot.
-If those 21 samples of carrier k have not all arrived 3,000 cycles after the
-accepted strobe, the carrier's record carries status ``TIMEOUT`` and the
-block goes on to the next carrier, whether or not the samples come later.
+The block gives them 3,000 cycles from the accept, which comes two cycles
+after ``dc_slot`` on the pins.
+The 21st of them always counts if it is on the pins no later than 2,999
+cycles after ``dc_slot`` (accept + 2,997), whether the carrier is still
+waiting for its turn or its front end is already running.
+If it comes later, a carrier whose front end has not started by the 3,000th
+cycle after the accept gets status ``TIMEOUT`` at its turn, even if the sample
+has come by then.
+A carrier whose front end has started by then is still measured, unless the
+front end has to wait for a sample in the 3,000th cycle after the accept or
+later, in which case it is stopped and the carrier gets ``TIMEOUT``.
+Either way the block then goes on to the next carrier.
 
 Records
 -------
@@ -169,7 +178,7 @@ of any record without knowing the previous one.
    * - 23:22
      - carrier
    * - 21:20
-     - modulation (0 GMSK, 1 8PSK, 2 16QAM, 3 32QAM)
+     - modulation (0 GMSK, 1 8PSK, 2 16QAM, 3 32QAM), the carrier's ``MOD`` in the active set, also in a ``DISABLED`` record
    * - 19:16
      - status
    * - 15:9
@@ -198,6 +207,9 @@ of any record without knowing the previous one.
    * - 4
      - ``DISABLED``
      - header only
+
+When more than one status applies, the record carries the first of
+``DISABLED``, ``NO_WINDOW``, ``TIMEOUT`` and ``NO_SYNC``.
 
 The summary and trace words are specified in the measurement section of the
 specification.
