@@ -143,8 +143,8 @@ module maa_fit
 
   logic        solve_start;
   logic        solve_done;
-  logic [7:0]  solve_first;
-  logic [7:0]  solve_last;
+  logic [8:0]  solve_first;
+  logic [8:0]  solve_last;
   logic [9:0]  pass_slots;
   logic [7:0]  pass_first;
   logic [4:0]  result_words;
@@ -153,11 +153,11 @@ module maa_fit
   always_comb begin
     case (pass)
       2'd1: begin
-        result_words = 5'd17;
+        result_words = 5'd18;
         load_words = 4'd4;
       end
       2'd2: begin
-        result_words = 5'd10;
+        result_words = 5'd9;
         load_words = 4'd8;
       end
       default: begin
@@ -173,16 +173,16 @@ module maa_fit
   always_ff @(posedge clk) begin
     case (pass)
       2'd1: begin
-        solve_first <= 8'(PROGRAM_ONE);
-        solve_last <= 8'(PROGRAM_TWO);
+        solve_first <= 9'(PROGRAM_ONE);
+        solve_last <= 9'(PROGRAM_TWO);
       end
       2'd2: begin
-        solve_first <= 8'(PROGRAM_TWO);
-        solve_last <= 8'(PROGRAM_GMSK);
+        solve_first <= 9'(PROGRAM_TWO);
+        solve_last <= 9'(PROGRAM_GMSK);
       end
       default: begin
-        solve_first <= gmsk ? 8'(PROGRAM_GMSK) : 8'(PROGRAM_LINEAR);
-        solve_last <= gmsk ? 8'(PROGRAM_LINEAR) : 8'(PROGRAM_END);
+        solve_first <= gmsk ? 9'(PROGRAM_GMSK) : 9'(PROGRAM_LINEAR);
+        solve_last <= gmsk ? 9'(PROGRAM_LINEAR) : 9'(PROGRAM_END);
       end
     endcase
   end
@@ -832,21 +832,16 @@ module maa_fit
     end
   end
 
-  // Z at age 5, first cycle, less the origin offset in pass 2
+  // Z at age 5, first cycle
   logic signed [15:0] z_i [6:8];
   logic signed [15:0] z_q [6:8];
   logic signed [15:0] z_new_i;
   logic signed [15:0] z_new_q;
   logic signed [15:0] z5_i;
   logic signed [15:0] z5_q;
-  logic signed [15:0] z_take_i;
-  logic signed [15:0] z_take_q;
 
   assign z_new_i = sat16((lane_acc[1] + 40'sd16384) >>> 15);
   assign z_new_q = sat16((lane_acc[2] + 40'sd16384) >>> 15);
-  assign z_take_i = (pass == 2'd2) ? sat16(40'(z5_i) - 40'(offset_i)) : z5_i;
-  assign z_take_q = (pass == 2'd2) ? sat16(40'(z5_q) - 40'(offset_q)) : z5_q;
-
 
   always_ff @(posedge clk) begin
     if (stage == PASS) begin
@@ -854,8 +849,8 @@ module maa_fit
         z5_i <= z_new_i;
         z5_q <= z_new_q;
       end else begin
-        z_i[6] <= z_take_i;
-        z_q[6] <= z_take_q;
+        z_i[6] <= z5_i;
+        z_q[6] <= z5_q;
         z_i[7] <= z_i[6];
         z_q[7] <= z_q[6];
         z_i[8] <= z_i[7];
@@ -903,6 +898,32 @@ module maa_fit
 
   assign next_running_a = (running_ph ? running_p : running_re) + 46'(running_ph ? held_p : lane_acc[3]);
   assign next_running_b = (running_ph ? running_rd : running_im) + 46'(running_ph ? held_rd : lane_acc[4]);
+
+  // Second running sum, of running_p >> 8 once running_p holds a symbol (age
+  // 9), read after pass 1 as the sum over t^2 |R|^2. Running_p stays below
+  // 2^45 there, so the sum stays below 2^42. The add is split over the two
+  // cycles of a slot, low half first, so that no 42-bit carry sits in one cycle.
+  logic [41:0] running_pp;
+  logic        running_pp_carry;
+  logic [21:0] next_pp_low;
+  logic [20:0] next_pp_high;
+
+  assign next_pp_low = {1'b0, running_pp[20:0]} + {1'b0, 21'(running_p >>> 8)};
+  assign next_pp_high = running_pp[41:21] + 21'(running_p >>> 29) + 21'(running_pp_carry);
+
+  always_ff @(posedge clk) begin
+    if (stage == LOAD_STATE || stage == REGEN) begin
+      running_pp <= '0;
+      running_pp_carry <= 1'b0;
+    end else if (stage == PASS && valid_age[9]) begin
+      if (!ph) begin
+        running_pp[20:0] <= next_pp_low[20:0];
+        running_pp_carry <= next_pp_low[21];
+      end else begin
+        running_pp[41:21] <= next_pp_high;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (stage == LOAD_STATE || stage == REGEN) begin
@@ -1250,9 +1271,6 @@ module maa_fit
             lane_a[5] = ph ? z_q[6] : z_i[6];
             lane_b[5] = ph ? d_q[6] : d_i[6];
             lane_op[5] = (!ph && first_6) ? LOAD : ADD;
-            lane_a[6] = ph ? z_i[6] : z_q[6];
-            lane_b[6] = ph ? d_q[6] : d_i[6];
-            lane_op[6] = ph ? SUB : (first_6 ? LOAD : ADD);
             lane_a[7] = ph ? d_i[6] : d_q[6];
             lane_b[7] = ph ? r_q[6] : r_i[6];
             lane_op[7] = ph ? SUB : (first_6 ? LOAD : ADD);
@@ -1418,12 +1436,12 @@ module maa_fit
           result_value = lane_value(5, mac_acc);
         end
         5'd9: begin
-          result_word = (pass == 2'd1) ? 6'(WORD_PD) : 6'(WORD_X_IM);
+          result_word = 6'(WORD_PD);
           result_value = lane_value(6, mac_acc);
         end
         5'd10: begin
-          result_word = (pass == 2'd1) ? 6'(WORD_C_P) : 6'(WORD_C_RD_IM);
-          result_value = (pass == 2'd1) ? 48'(running_p) : 48'(running_rd);
+          result_word = 6'(WORD_C_P);
+          result_value = 48'(running_p);
         end
         5'd11: begin
           result_word = 6'(WORD_SR_I);
@@ -1445,9 +1463,13 @@ module maa_fit
           result_word = 6'(WORD_C_SR_I);
           result_value = 48'(running_sr_i);
         end
-        default: begin
+        5'd16: begin
           result_word = 6'(WORD_C_SR_Q);
           result_value = 48'(running_sr_q);
+        end
+        default: begin
+          result_word = 6'(WORD_C2_P);
+          result_value = 48'(running_pp);
         end
       endcase
     end

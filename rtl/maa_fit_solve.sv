@@ -9,8 +9,8 @@ module maa_fit_solve
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [7:0]  first,
-  input  logic [7:0]  last,
+  input  logic [8:0]  first,
+  input  logic [8:0]  last,
   output logic        done,
   output logic        mem_req,
   output logic        mem_we,
@@ -27,7 +27,7 @@ module maa_fit_solve
   } state_t;
 
   state_t state;
-  logic [7:0] pc;
+  logic [8:0] pc;
   logic [2:0] step;
   logic [31:0] instruction;
 
@@ -41,7 +41,7 @@ module maa_fit_solve
   // no operand or memory request waits for the table. It serves the prefetch
   // and becomes the next instruction. A write moves pc on, so the read there
   // already looks two ahead.
-  logic [7:0]  rom_address;
+  logic [8:0]  rom_address;
   logic [31:0] rom_word;
   logic [5:0]  shift_amount;
   logic        add_sub;
@@ -51,8 +51,8 @@ module maa_fit_solve
   always_comb begin
     case (state)
       IDLE:    rom_address = first;
-      WRITE:   rom_address = pc + 8'd2;
-      default: rom_address = pc + 8'd1;
+      WRITE:   rom_address = pc + 9'd2;
+      default: rom_address = pc + 9'd1;
     endcase
   end
 
@@ -120,7 +120,7 @@ module maa_fit_solve
   assign next_instruction = rom_word;
   assign next_a_sel = next_instruction[21:15];
   assign next_b_sel = next_instruction[14:8];
-  assign has_next = pc + 8'd1 != last;
+  assign has_next = pc + 9'd1 != last;
   logic        want_a;
   logic        want_b;
 
@@ -523,8 +523,8 @@ module maa_fit_solve
           last_valid <= 1'b1;
           last_dst <= dst;
           step <= '0;
-          pc <= pc + 8'd1;
-          if (pc + 8'd1 == last) begin
+          pc <= pc + 9'd1;
+          if (pc + 9'd1 == last) begin
             done <= 1'b1;
             state <= IDLE;
           end else if (next_ready) begin
@@ -755,7 +755,7 @@ module maa_fit_solve
         end
       end
       WRITE: begin
-        if (pc + 8'd1 != last && next_ready) begin
+        if (pc + 9'd1 != last && next_ready) begin
           exec_age_next = '0;
         end
       end

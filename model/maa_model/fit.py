@@ -18,9 +18,6 @@ COUNT = LAST - FIRST + 1
 # front-end derotation step per output, in pi/16
 ROTATION_STEP = (4, 3, 2, 30)
 
-# sum of (n - 73.5)^2 over the fit range
-TIME_SQUARES = sum((2 * n - 147) ** 2 for n in range(FIRST, LAST + 1)) / 4
-
 CORDIC_STEPS = 24
 CORDIC_GAIN = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(CORDIC_STEPS))
 
@@ -47,9 +44,9 @@ RECIPROCAL = tuple(_q(180 / math.pi * 1024 * 8192 / ((i + 128.5) * 128)) for i i
 INVERSE_GAIN = _q(65536 / CORDIC_GAIN)
 GAIN_Q16 = _q(65536 * CORDIC_GAIN)
 
-# frequency and droop scales of the t-weighted correlation
-FREQ_SCALE = _q(COUNT * 2 ** 46 / (4 * math.pi * CORDIC_GAIN * TIME_SQUARES))
-DROOP_SCALE = _q(2 ** 24 * COUNT / (2 * CORDIC_GAIN * TIME_SQUARES))
+# frequency and droop scales of the t-weighted correlation, against sum t^2 |R|^2 / 2^11
+FREQ_SCALE = _q(2 ** 35 / (4 * math.pi * CORDIC_GAIN))
+DROOP_SCALE = _q(2 ** 21 / (2 * CORDIC_GAIN))
 
 
 def quarter(table, index):
@@ -232,17 +229,25 @@ def accumulate(values):
     return total, running
 
 
-def corrected(y, alpha, offset_i, offset_q):
-    z = []
-    for n in range(SYMBOLS):
-        zi, zq = rotate(y[n], phasor(alpha[n]))
-        z.append((sat(zi - offset_i, 16), sat(zq - offset_q, 16)))
-    return z
+def accumulate_twice(values):
+    """Sum of the running sums of the running sums, each taken >> 8 as it is added."""
+    total = 0
+    running = 0
+    second = 0
+    for v in values:
+        total += v
+        running += total
+        second += running >> 8
+    return second
+
+
+def corrected(y, alpha):
+    return [rotate(y[n], phasor(alpha[n])) for n in range(SYMBOLS)]
 
 
 def pass_one(y, ref, alpha):
     """Correlation with the reference, and the reference's own sums."""
-    z = corrected(y, alpha, 0, 0)
+    z = corrected(y, alpha)
     span = range(FIRST, LAST + 1)
     x_re = [z[n][0] * ref[n][0] + z[n][1] * ref[n][1] for n in span]
     x_im = [z[n][1] * ref[n][0] - z[n][0] * ref[n][1] for n in span]
@@ -250,12 +255,13 @@ def pass_one(y, ref, alpha):
     a_re, c_re = accumulate(x_re)
     a_im, c_im = accumulate(x_im)
     p, c_p = accumulate(power)
+    c2_p = accumulate_twice(power)
     rd_re, c_rd_re = accumulate([ref[n][2] * ref[n][0] + ref[n][3] * ref[n][1] for n in span])
     sr_i, c_sr_i = accumulate([ref[n][0] for n in span])
     sr_q, c_sr_q = accumulate([ref[n][1] for n in span])
     return {
         "a_re": check(a_re, 40), "a_im": check(a_im, 40), "c_re": check(c_re, 48), "c_im": check(c_im, 48),
-        "p": check(p, 40), "c_p": check(c_p, 48),
+        "p": check(p, 40), "c_p": check(c_p, 48), "c2_p": check(c2_p, 43),
         "pd": check(sum(ref[n][2] ** 2 + ref[n][3] ** 2 for n in span), 40),
         "rd_re": check(rd_re, 40), "c_rd_re": check(c_rd_re, 48),
         "sz_i": sum(z[n][0] for n in span), "sz_q": sum(z[n][1] for n in span),
@@ -264,9 +270,9 @@ def pass_one(y, ref, alpha):
     }
 
 
-def pass_two(y, ref, alpha, offset_i, offset_q):
-    """Correlation again, now also with the slope, origin offset removed."""
-    z = corrected(y, alpha, offset_i, offset_q)
+def pass_two(y, ref, alpha):
+    """Correlation again, now also with the slope."""
+    z = corrected(y, alpha)
     span = range(FIRST, LAST + 1)
     x_re = [z[n][0] * ref[n][0] + z[n][1] * ref[n][1] for n in span]
     x_im = [z[n][1] * ref[n][0] - z[n][0] * ref[n][1] for n in span]
@@ -276,7 +282,6 @@ def pass_two(y, ref, alpha, offset_i, offset_q):
     return {
         "a_re": check(a_re, 40), "a_im": check(a_im, 40), "c_re": check(c_re, 48), "c_im": check(c_im, 48),
         "x_re": check(sum(z[n][0] * ref[n][2] + z[n][1] * ref[n][3] for n in span), 40),
-        "x_im": check(sum(z[n][1] * ref[n][2] - z[n][0] * ref[n][3] for n in span), 40),
         "rd_im": check(rd_im, 40), "c_rd_im": check(c_rd_im, 48),
         "sz_i": sum(z[n][0] for n in span), "sz_q": sum(z[n][1] for n in span),
     }
@@ -390,6 +395,10 @@ CONSTANTS = (
     ("gain_q16", GAIN_Q16),
     ("freq_scale", FREQ_SCALE),
     ("droop_scale", DROOP_SCALE),
+    ("span_squared", 143 * 143),
+    ("running_weight", 576),
+    ("radian", _q(2 ** 32 / (2 * math.pi))),
+    ("two_pi", _q(2 * math.pi * 2 ** 12)),
     ("percent", 3125),
     ("unit", 1 << 39),
     ("per_count", _q(2 ** 32 / COUNT)),
@@ -401,11 +410,12 @@ CONSTANT = {name: value for name, value in CONSTANTS}
 # and the temporaries of the program.
 NAMES = (
     "timing", "sync_gain",
-    "a_re", "a_im", "c_re", "c_im", "p", "c_p", "pd", "rd_re", "c_rd_re", "rd_im", "c_rd_im", "x_re", "x_im",
-    "sz_i", "sz_q", "sr_i", "sr_q", "c_sr_i", "c_sr_q", "sd_i", "sd_q", "total", "peak",
+    "a_re", "a_im", "c_re", "c_im", "p", "c_p", "pd", "rd_re", "c_rd_re", "rd_im", "c_rd_im", "x_re",
+    "sz_i", "sz_q", "sr_i", "sr_q", "c_sr_i", "c_sr_q", "sd_i", "sd_q", "c2_p", "total", "peak",
+    "time_p", "centre", "time_power", "time_r_i", "time_r_q", "centred_r_i", "centred_r_q", "time_rd", "slope_time", "rest_i", "rest_q", "e_i", "e_q",
     "phase", "freq", "gain", "offset_i", "offset_q", "slope", "droop", "inverse",
     "rms", "peak_value", "origin", "freq_out", "phase_out", "fine_timing", "amplitude", "droop_out",
-    "den", "den_s", "v_re", "v_im", "mu_re", "mu_im", "b_re", "b_im",
+    "den_s", "mu_re", "mu_im",
     "t0", "t1", "t2", "t3", "t4", "t5", "t6",
 )
 
@@ -421,12 +431,48 @@ DENOMINATOR = [
     op("mul", "t0", "sr_i", "sr_i"),
     op("mul", "t1", "sr_q", "sr_q"),
     op("add", "t0", "t0", "t1"),
-    op("mul", "den", "p", "count"),
-    op("sub", "den", "den", "t0"),
-    op("shr", "den_s", "den", k=14),
+    op("mul", "t2", "p", "count"),
+    op("sub", "t2", "t2", "t0"),
+    op("shr", "den_s", "t2", k=14),
 ]
 
-# num = N A - SZ conj(SR), V0 = num / den in Q24
+# t-weighted reference sums, with t = n - 73.5: time_p = 2 sum t |R|^2,
+# centre = time_p 2^8 / P, time_r = 2 sum t R and centred_r = 2 sum (t - c) R
+# with c = centre / 2^9. time_power is sum t^2 |R|^2 less the parts along R and
+# along the offset, (sum t |R|^2)^2 / P and |sum (t - c) R|^2 / N, over 2^11.
+# The second running sum C2 gives 4 sum t^2 |R|^2 = 8 C2 + 143^2 P - 576 C.
+REFERENCE_TIME = [
+    op("shl", "t0", "c2_p", k=11),
+    op("mul", "t1", "p", "span_squared"),
+    op("add", "t0", "t0", "t1"),
+    op("mul", "t1", "c_p", "running_weight"),
+    op("sub", "t0", "t0", "t1"),
+    op("mul", "t1", "p", "span"),
+    op("shl", "t2", "c_p", k=1),
+    op("sub", "time_p", "t1", "t2"),
+    op("shl", "t1", "time_p", k=8),
+    op("div", "centre", "t1", "p"),
+    op("mul", "t1", "time_p", "centre", k=8),
+    op("sub", "t0", "t0", "t1"),
+    op("mul", "t1", "sr_i", "span"),
+    op("shl", "t2", "c_sr_i", k=1),
+    op("sub", "time_r_i", "t1", "t2"),
+    op("mul", "t1", "centre", "sr_i", k=8),
+    op("sub", "centred_r_i", "time_r_i", "t1"),
+    op("mul", "t1", "sr_q", "span"),
+    op("shl", "t2", "c_sr_q", k=1),
+    op("sub", "time_r_q", "t1", "t2"),
+    op("mul", "t1", "centre", "sr_q", k=8),
+    op("sub", "centred_r_q", "time_r_q", "t1"),
+    op("mul", "t1", "centred_r_i", "centred_r_i", k=16),
+    op("mul", "t2", "centred_r_q", "centred_r_q", k=16),
+    op("add", "t1", "t1", "t2"),
+    op("mul", "t1", "t1", "per_count", k=16),
+    op("sub", "t0", "t0", "t1"),
+    op("shr", "time_power", "t0", k=13),
+]
+
+# num = N A - SZ conj(SR), V0 = num / den in Q24, in t4 and t5
 CORRELATION = [
     op("mul", "t0", "sz_i", "sr_i"),
     op("mul", "t1", "sz_q", "sr_q"),
@@ -439,18 +485,40 @@ CORRELATION = [
     op("mul", "t3", "a_im", "count"),
     op("sub", "t3", "t3", "t0"),
     op("shl", "t2", "t2", k=10),
-    op("div", "v_re", "t2", "den_s"),
+    op("div", "t4", "t2", "den_s"),
     op("shl", "t3", "t3", k=10),
-    op("div", "v_im", "t3", "den_s"),
+    op("div", "t5", "t3", "den_s"),
 ]
 
-# pass 1 has no slope term
-NO_SLOPE = [
-    op("add", "t4", "v_re", "zero"),
-    op("add", "t5", "v_im", "zero"),
-]
 
-# H = (Re X - Re(conj(C) A) / P) / (PD - |C|^2 / P), mu = C / P in Q24, V = V0 - H mu
+def residuals(part, other, sign):
+    """N O0 = SZ - V0 SR and E = SD - mu SR, one component."""
+    combine = "sub" if sign < 0 else "add"
+    return [
+        op("mul", "t0", "t4", "sr_" + part),
+        op("mul", "t1", "t5", "sr_" + other),
+        op(combine, "t0", "t0", "t1"),
+        op("shr", "t0", "t0", k=24),
+        op("sub", "rest_" + part, "sz_" + part, "t0"),
+        op("mul", "t0", "mu_re", "sr_" + part),
+        op("mul", "t1", "mu_im", "sr_" + other),
+        op(combine, "t0", "t0", "t1"),
+        op("shr", "t0", "t0", k=24),
+        op("sub", "e_" + part, "sd_" + part, "t0"),
+    ]
+
+
+# mu = C / P in Q24, with C = sum D R*; the residuals of the gain-and-offset
+# fit, of the samples (N O0) and of the slope (E)
+MU = [
+    op("shr", "t0", "p", k=16),
+    op("shl", "t1", "rd_re", k=8),
+    op("div", "mu_re", "t1", "t0"),
+    op("shl", "t1", "rd_im", k=8),
+    op("div", "mu_im", "t1", "t0"),
+] + residuals("i", "q", -1) + residuals("q", "i", 1)
+
+# H = (Re X - Re(conj(mu) A) - Re(O0 conj(E))) / (PD - |C|^2 / P), V = V0 - H mu
 SLOPE = [
     op("shr", "t0", "p", k=12),
     op("shr", "t1", "a_re", k=12),
@@ -460,6 +528,11 @@ SLOPE = [
     op("add", "t1", "t1", "t2"),
     op("div", "t1", "t1", "t0"),
     op("sub", "t1", "x_re", "t1"),
+    op("mul", "t2", "rest_i", "e_i", k=16),
+    op("mul", "t3", "rest_q", "e_q", k=16),
+    op("add", "t2", "t2", "t3"),
+    op("mul", "t2", "t2", "per_count", k=16),
+    op("sub", "t1", "t1", "t2"),
     op("shl", "t1", "t1", k=14),
     op("shr", "t2", "rd_re", k=8),
     op("mul", "t2", "t2", "t2"),
@@ -471,17 +544,21 @@ SLOPE = [
     op("sub", "t2", "pd", "t2"),
     op("div", "slope", "t1", "t2"),
     op("sat", "slope", "slope", k=16),
-    op("shr", "t0", "p", k=16),
-    op("shr", "t1", "rd_re", k=6),
-    op("div", "mu_re", "t1", "t0"),
-    op("shr", "t1", "rd_im", k=6),
-    op("div", "mu_im", "t1", "t0"),
+    # slope_time = K2 2^8 / (CORDIC_GAIN PD'), the slope's share of a frequency
+    # step, with K2 = 2 Im sum t D R* - 2 sum t |R|^2 Im mu
+    op("mul", "t1", "rd_im", "span"),
+    op("shl", "t3", "c_rd_im", k=1),
+    op("sub", "time_rd", "t1", "t3"),
+    op("mul", "t3", "time_p", "mu_im", k=24),
+    op("sub", "t3", "time_rd", "t3"),
+    op("mul", "t3", "t3", "inverse_gain", k=8),
+    op("div", "slope_time", "t3", "t2"),
     op("mul", "t1", "mu_re", "slope"),
     op("shr", "t1", "t1", k=14),
-    op("sub", "t4", "v_re", "t1"),
+    op("sub", "t4", "t4", "t1"),
     op("mul", "t1", "mu_im", "slope"),
     op("shr", "t1", "t1", k=14),
-    op("sub", "t5", "v_im", "t1"),
+    op("sub", "t5", "t5", "t1"),
 ]
 
 # phase and gain from V
@@ -492,48 +569,31 @@ GAIN = [
     op("sat", "gain", "t6", k=16),
 ]
 
+# Frequency and slope are solved together: the frequency step divides by
+# time_power less the slope's share, K2 Im sum t D R* / PD' / 2^11, kept in t4.
+TIME_SLOPE = [
+    op("mul", "t4", "time_rd", "slope_time", k=16),
+    op("mul", "t4", "t4", "gain_q16", k=21),
+    op("sub", "t4", "time_power", "t4"),
+]
 
-def offset_terms(part_z, part_r, other_r, sign, slope):
-    """Offset component: (SZ - V0 SR - H (SD - mu SR)) / N."""
-    first, second = ("v_re", "v_im")
-    steps = [
-        op("mul", "t0", first, part_r),
-        op("mul", "t1", second, other_r),
-        op("sub" if sign < 0 else "add", "t0", "t0", "t1"),
-        op("shr", "t0", "t0", k=24),
-        op("sub", "t0", part_z, "t0"),
-    ]
-    if slope:
-        steps += [
-            op("mul", "t1", "mu_re", part_r),
-            op("mul", "t6", "mu_im", other_r),
-            op("sub" if sign < 0 else "add", "t1", "t1", "t6"),
-            op("shr", "t1", "t1", k=24),
-            op("sub", "t1", "sd_i" if part_z == "sz_i" else "sd_q", "t1"),
-            op("mul", "t1", "t1", "slope"),
-            op("shr", "t1", "t1", k=14),
-            op("sub", "t0", "t0", "t1"),
-        ]
-    return steps
-
-
-def offset(slope):
-    return (
-        offset_terms("sz_i", "sr_i", "sr_q", -1, slope)
-        + [op("mul", "t0", "t0", "per_count", k=32), op("add", "t2", "offset_i", "t0")]
-        + offset_terms("sz_q", "sr_q", "sr_i", 1, slope)
-        + [op("mul", "t0", "t0", "per_count", k=32), op("add", "t3", "offset_q", "t0")]
-        + [
-            op("turn_x", "t0", "t2", "t3"),
-            op("mul", "t0", "t0", "inverse_gain"),
-            op("shr", "t0", "t0", k=16),
-            op("sat", "offset_i", "t0", k=16),
-            op("turn_y", "t0", "t2", "t3"),
-            op("mul", "t0", "t0", "inverse_gain"),
-            op("shr", "t0", "t0", k=16),
-            op("sat", "offset_q", "t0", k=16),
-        ]
-    )
+# O = (N O0 - H E) / N in the frame of pass 2, kept in Q8 in rest_i and rest_q
+# for the t-weighted sum, and turned into the next frame. The extra bits keep
+# the CORDIC steps from turning a small offset by a wrong angle.
+OFFSET = [
+    op("mul", "t0", "e_i", "slope", k=14),
+    op("sub", "t0", "rest_i", "t0"),
+    op("mul", "rest_i", "t0", "per_count", k=24),
+    op("mul", "t0", "e_q", "slope", k=14),
+    op("sub", "t0", "rest_q", "t0"),
+    op("mul", "rest_q", "t0", "per_count", k=24),
+    op("turn_x", "t0", "rest_i", "rest_q"),
+    op("mul", "t0", "t0", "inverse_gain", k=24),
+    op("sat", "offset_i", "t0", k=16),
+    op("turn_y", "t0", "rest_i", "rest_q"),
+    op("mul", "t0", "t0", "inverse_gain", k=24),
+    op("sat", "offset_q", "t0", k=16),
+]
 
 
 # t-weighted correlation 2 sum (n - 73.5) Z R* = 143 A - 2 C
@@ -546,6 +606,18 @@ WEIGHTED = [
     op("sub", "t1", "t1", "t2"),
 ]
 
+# less the offset's share, O 2 sum (n - 73.5) R*
+WEIGHTED_OFFSET = [
+    op("mul", "t2", "time_r_i", "rest_i", k=8),
+    op("mul", "t3", "time_r_q", "rest_q", k=8),
+    op("add", "t2", "t2", "t3"),
+    op("sub", "t0", "t0", "t2"),
+    op("mul", "t2", "time_r_i", "rest_q", k=8),
+    op("mul", "t3", "time_r_q", "rest_i", k=8),
+    op("sub", "t2", "t2", "t3"),
+    op("sub", "t1", "t1", "t2"),
+]
+
 # less the slope term's share, H 2 sum (n - 73.5) D R*
 WEIGHTED_SLOPE = [
     op("mul", "t2", "rd_re", "span"),
@@ -554,59 +626,71 @@ WEIGHTED_SLOPE = [
     op("mul", "t2", "t2", "slope"),
     op("shr", "t2", "t2", k=14),
     op("sub", "t0", "t0", "t2"),
-    op("mul", "t2", "rd_im", "span"),
-    op("shl", "t3", "c_rd_im", k=1),
-    op("sub", "t2", "t2", "t3"),
-    op("mul", "t2", "t2", "slope"),
+    op("mul", "t2", "time_rd", "slope"),
     op("shr", "t2", "t2", k=14),
     op("sub", "t1", "t1", "t2"),
 ]
 
-# frequency from the t-weighted correlation, turned by the phase found
-FREQUENCY = [
-    op("turn_x", "b_re", "t0", "t1"),
-    op("turn_y", "b_im", "t0", "t1"),
-    op("shr", "t0", "b_im", k=16),
-    op("mul", "t0", "t0", "freq_scale"),
-    op("mul", "t1", "gain", "p"),
-    op("shr", "t1", "t1", k=16),
-    op("div", "t0", "t0", "t1"),
-    op("add", "freq", "freq", "t0"),
-    op("sat", "freq", "freq", k=32),
-    op("add", "phase", "phase", "turn"),
-    op("wrap", "phase", "phase"),
+
+def frequency(denominator):
+    """Frequency from the t-weighted correlation, turned by the phase found into t5 and t6."""
+    return [
+        op("turn_x", "t5", "t0", "t1"),
+        op("turn_y", "t6", "t0", "t1"),
+        op("shr", "t0", "t6", k=16),
+        op("mul", "t0", "t0", "freq_scale"),
+        op("mul", "t1", "gain", denominator),
+        op("shr", "t1", "t1", k=16),
+        op("div", "t0", "t0", "t1"),
+        op("add", "freq", "freq", "t0"),
+        op("sat", "freq", "freq", k=32),
+        op("add", "phase", "phase", "turn"),
+        op("wrap", "phase", "phase"),
+    ]
+
+
+# The slope drops its share of the frequency step, and the phase the share
+# that moves with the slope, (H / G) Im mu, taking G as 1 because it is
+# already close. t3 keeps the step on the droop word's scale, as
+# gain x step x 2 pi / 2^22.
+SLOPE_FREQUENCY = [
+    op("mul", "t3", "t0", "gain"),
+    op("mul", "t3", "t3", "two_pi", k=34),
+    op("mul", "t0", "t6", "slope_time", k=7),
+    op("div", "t0", "t0", "t4"),
+    op("sub", "t1", "slope", "t0"),
+    op("sat", "slope", "t1", k=16),
+    op("mul", "t1", "radian", "mu_im", k=24),
+    op("mul", "t1", "t1", "t0", k=14),
+    op("add", "t1", "phase", "t1"),
+    op("wrap", "phase", "t1"),
 ]
 
 # droop from the real part, less the reference's own t-weighted power
 DROOP = [
-    op("mul", "t0", "p", "span"),
-    op("shl", "t1", "c_p", k=1),
-    op("sub", "t2", "t0", "t1"),
     op("mul", "t1", "gain", "gain_q16", k=16),
-    op("mul", "t0", "t2", "t1", k=14),
-    op("sub", "t0", "b_re", "t0"),
+    op("mul", "t0", "time_p", "t1", k=14),
+    op("sub", "t0", "t5", "t0"),
     op("shr", "t0", "t0", k=8),
     op("mul", "t0", "t0", "droop_scale"),
-    op("shr", "t1", "p", k=8),
-    op("div", "t0", "t0", "t1"),
+    op("div", "t0", "t0", "time_power"),
     op("sat", "droop", "t0", k=24),
     # the gain took up the droop's share of sum (n - 73.5) |R|^2 / P
-    op("mul", "t0", "t2", "droop", k=11),
+    op("mul", "t0", "time_p", "droop", k=11),
     op("div", "t0", "t0", "p"),
     op("sub", "t0", "gain", "t0"),
     op("sat", "gain", "t0", k=16),
-    # and the offset its mean, droop sum (n - 73.5) R / N
-    op("mul", "t0", "sr_i", "span"),
-    op("shl", "t1", "c_sr_i", k=1),
-    op("sub", "t0", "t0", "t1"),
-    op("mul", "t0", "t0", "droop", k=24),
+    # and the offset the share of droop and frequency step b = (droop, t3),
+    # b sum (t - c) R / N
+    op("mul", "t0", "centred_r_i", "droop", k=24),
+    op("mul", "t6", "centred_r_q", "t3", k=24),
+    op("sub", "t0", "t0", "t6"),
     op("mul", "t0", "t0", "per_count", k=33),
     op("sub", "t0", "offset_i", "t0"),
     op("sat", "offset_i", "t0", k=16),
-    op("mul", "t0", "sr_q", "span"),
-    op("shl", "t1", "c_sr_q", k=1),
-    op("sub", "t0", "t0", "t1"),
-    op("mul", "t0", "t0", "droop", k=24),
+    op("mul", "t0", "centred_r_q", "droop", k=24),
+    op("mul", "t6", "centred_r_i", "t3", k=24),
+    op("add", "t0", "t0", "t6"),
     op("mul", "t0", "t0", "per_count", k=33),
     op("sub", "t0", "offset_q", "t0"),
     op("sat", "offset_q", "t0", k=16),
@@ -696,8 +780,9 @@ def fuse(program):
     return out
 
 
-PROGRAM_ONE = fuse(DENOMINATOR + CORRELATION + NO_SLOPE + GAIN + offset(False) + WEIGHTED + FREQUENCY)
-PROGRAM_TWO = fuse(CORRELATION + SLOPE + GAIN + offset(True) + WEIGHTED + WEIGHTED_SLOPE + FREQUENCY + DROOP)
+PROGRAM_ONE = fuse(DENOMINATOR + REFERENCE_TIME + CORRELATION + GAIN + WEIGHTED + frequency("time_power"))
+PROGRAM_TWO = fuse(CORRELATION + MU + SLOPE + GAIN + TIME_SLOPE + OFFSET + WEIGHTED + WEIGHTED_OFFSET + WEIGHTED_SLOPE
+                   + frequency("t4") + SLOPE_FREQUENCY + DROOP)
 PROGRAM_GMSK = fuse(RESULTS + RESULTS_GMSK)
 PROGRAM_LINEAR = fuse(RESULTS + RESULTS_LINEAR)
 
@@ -726,7 +811,7 @@ class Solver:
                 r = a - b
             elif code == "mul":
                 assert -(1 << 39) <= b < (1 << 39), (dst, b)
-                r = (a * b) >> k
+                r = check(a * b, WORD) >> k
             elif code == "div":
                 assert 0 <= b < (1 << 40), (dst, b)
                 r = divide(check(a << k, WORD), b)
@@ -780,9 +865,9 @@ def fit(out, modulation, tsc_bits, pulse_c0, pulse_c1, sync, symbols):
     word.update(pass_one(y, ref, alpha))
     solver.run(PROGRAM_ONE)
 
-    # pass 2: again, with timing, droop and the origin offset removed
+    # pass 2: again, with timing, droop and origin offset
     alpha = angles(modulation, timing, word["phase"], word["freq"])
-    word.update(pass_two(y, ref, alpha, word["offset_i"], word["offset_q"]))
+    word.update(pass_two(y, ref, alpha))
     solver.run(PROGRAM_TWO)
 
     # pass 3: apply all terms, error trace and statistics
@@ -847,8 +932,8 @@ def package_text():
     lines += table("point_q", 16, 6, point_q, "the same points, Q component")
     lines += table("constant_value", 65, 4, [v if v is not None else 0 for _, v in CONSTANTS],
                    "constant operands; the last entry stands for the phase found")
-    lines += ["  // solve program", "  function automatic logic [31:0] program_word(input logic [7:0] index);", "    case (index)"]
-    lines += [f"      8'd{i}: return 32'h{w:08x};" for i, w in enumerate(words)]
+    lines += ["  // solve program", "  function automatic logic [31:0] program_word(input logic [8:0] index);", "    case (index)"]
+    lines += [f"      9'd{i}: return 32'h{w:08x};" for i, w in enumerate(words)]
     lines += ["      default: return 32'h0;", "    endcase", "  endfunction", ""]
     lines += [f"  localparam int OP_{code.upper()} = {i};" for i, code in enumerate(OPS)]
     lines.append("")
