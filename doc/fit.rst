@@ -107,8 +107,8 @@ i = (alpha + 2^24) >> 25 and the remainder f = (alpha - (i << 25)) >> 9:
 
 with C and S from the second table round(2 pi 4096 sin(i pi/64)).
 The measured sample Y_n becomes
-Z_n = sat16((Y E + 2^14) >> 15) as a complex product, less the current
-origin offset (saturated) in pass 2.
+Z_n = sat16((Y E + 2^14) >> 15) as a complex product.
+Passes 1 and 2 keep the origin offset in Z and fit it beside the gain.
 
 Passes
 ------
@@ -117,6 +117,15 @@ Passes 1 and 2 run over the useful part, symbols 3 to 144 (N = 142, time
 t_n = n - 73.5), pass 3 over all 148.
 A running sum C of a sum S is the sum over the pass of S after each symbol,
 so that 143 S - 2 C = 2 sum t_n x_n.
+Pass 1 also forms the second running sum C2 of abs(R)^2, the sum over the
+pass of (C >> 8) after each symbol, which gives the second moment:
+
+.. math::
+
+   4 \sum t_n^2 \lvert R_n\rvert^2 = 2^{11} C_2 + 143^2 P - 576 C_P
+
+The shift by 8 as each term is added keeps C2 below 2^42 and costs less
+than 2^-20 of the moment.
 
 .. list-table:: pass sums
    :header-rows: 1
@@ -132,18 +141,18 @@ so that 143 S - 2 C = 2 sum t_n x_n.
      -
    * - 1
      - P = sum abs(R)^2, PD = sum abs(D)^2, Re sum D R*
-     - P and Re sum D R*
+     - P (and C2) and Re sum D R*
    * - 1
      - SR = sum R, SD = sum D
      - SR
    * - 2
-     - X = sum Z D*, Im sum D R*
+     - Re X = Re sum Z D*, Im sum D R*
      - Im sum D R*
 
 Solve
 -----
 
-The solve unit runs a program of 237 instructions on 64-bit words.
+The solve unit runs a program of 262 instructions on 64-bit words.
 Each instruction takes two operands (solve words or constants) and writes
 one word.
 
@@ -155,7 +164,7 @@ one word.
    * - add, sub
      - a + b, a - b
    * - mul
-     - (a b) >> k, with abs(b) below 2^39
+     - (a b) >> k, with abs(b) below 2^39 and the product within 64 bits
    * - div
      - (a << k) / b, b below 1 taken as 1, quotient clamped to 2^39 - 1
    * - shl, shr, sat
@@ -171,25 +180,62 @@ one word.
    * - wrap
      - a modulo 2^32
 
-After each correlation pass the program solves for the complex gain and the
-origin offset together,
+We fit the linearized model
 
 .. math::
 
-   G = \frac{N A - SZ\,\overline{SR}}{N P - |SR|^2}, \qquad
-   \Delta O = \frac{SZ - G\,SR}{N}
+   Z_n = G R_n + H D_n + O + b\, t_n R_n
 
-In pass 2 it first takes out the slope term: with mu = sum D R* / P,
-H = (Re X - Re(conj(mu) A)) / (PD - abs(sum D R*)^2 / P) and the gain becomes
-G - H mu, because D and R are far from orthogonal once the symbols turn.
-The phase of the gain corrects phi, and its length gives the gain in Q14.
-The offset is turned into the next frame.
-The frequency step comes from Im of 2 sum t Z R* (less H times the slope's
-own share) turned back by the phase found, divided by the gain, P and
-sum t^2 = 238,595.5.
-In pass 2 the real part gives the droop, less the reference's own term
-sum t abs(R)^2, and the droop's share is then taken out of the gain and the
-origin offset.
+with G and O complex, H real and b = G (delta + j omega) holding droop and
+frequency, and solve it as a chain of small steps.
+After pass 1 the program takes the reference's own sums once: T1 =
+sum t abs(R)^2, the weighted centre c = T1 / P, ST = sum t R,
+ST' = sum (t - c) R and the moment left after the gain and the offset have
+taken their parts,
+
+.. math::
+
+   T_2' = \sum t^2 \lvert R\rvert^2 - T_1^2 / P - \lvert ST'\rvert^2 / N
+
+Gain and origin offset are solved together,
+
+.. math::
+
+   V_0 = \frac{N A - SZ\,\overline{SR}}{N P - |SR|^2}, \qquad
+   O_0 = \frac{SZ - V_0\,SR}{N}
+
+In pass 1 the phase of V0 corrects phi, its length gives the gain in Q14,
+and the frequency step is Im of 2 sum t Z R* turned back by the phase
+found, divided by 2 K, the gain and T2'.
+Pass 1 leaves the offset alone, because a frequency error that is still
+large turns the burst and the offset takes up part of that turn.
+
+Pass 2 first takes out the slope term, since D and R are far from
+orthogonal once the symbols turn.
+With mu = sum D R* / P in Q24 and E = SD - mu SR (the slope's residual
+along the offset),
+
+.. math::
+
+   H_0 = \frac{\mathrm{Re}\big(X - \bar\mu A - O_0 \bar E\big)}
+              {PD - \lvert\textstyle\sum D R^*\rvert^2 / P}
+
+and V = V0 - H0 mu gives phase and gain.
+The offset becomes O = O0 - H0 E / N, kept in Q8 and turned into the next
+frame.
+The t-weighted correlation drops the shares of offset and slope,
+2 sum t Z R* - 2 O conj(ST) - 2 H0 sum t D R*, and is turned back by the
+phase found.
+Frequency and slope are then solved together to first order.
+The slope's share of the t-weighted sum along j t R is
+Q = Im sum t D R* - T1 Im(mu), so the frequency step divides by
+T2' - Q Im(sum t D R*) / PD' instead of T2' (PD' is the denominator of H0),
+and the slope and phase then drop their share of the step:
+H = H0 - G omega Q / PD', and phi moves by (H0 - H) Im(mu) / G with G taken
+as 1.
+The real part, less the gain's own share G T1, gives the droop over T2'.
+Gain and offset then drop the shares of droop and frequency step that they
+took up: the gain delta T1 / P, and the offset b ST' / N.
 The exact instruction order and the rounding shifts are those of the
 program lists in ``maa_model.fit``, which also generate the package the RTL
 reads.
@@ -327,6 +373,11 @@ slot, so the I parts are added in the first cycle and the Q parts in the
 second, on the same three adders.
 The running sums of the accumulators share two adders the same way, with
 lanes 5 and 7 held from the first cycle because the lanes move on.
+The second running sum of abs(R)^2 adds ``running_p >> 8`` once a symbol
+has reached it (age 9), the low 21 bits in the first cycle of the slot and
+the high bits with the registered carry in the second, so that no 42-bit
+carry sits in one cycle.
+Its word is the eighteenth result of pass 1.
 These two adders select their operands on their own copy of ``ph``, which
 takes 184 select loads off the slot phase.
 The sums are as wide as 142 symbols need: 24 bits for a sum of 16-bit
@@ -353,11 +404,11 @@ cycles 10 to 13 of the second state load.
    * - passes and their sums
      - 953 (GMSK 963)
    * - solves 1 and 2, state loads
-     - about 1,710
+     - about 1,880
    * - to ``mac_done``
-     - 3,317 to 3,336
+     - 3,488 to 3,509
    * - final solve and summary, total
-     - 3,549 to 3,651
+     - 3,723 to 3,827
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps, the
@@ -418,6 +469,8 @@ is the multiply's.
   program bounds and the quarter-turn test of the phase found are
   registered, so no operand load or memory request waits for a table or a
   compare.
+  The program counter has 9 bits, because the program holds more than 256
+  words.
 
 Since divides, add and sub use x, and divides also y, turn_y takes y from
 its turn_x only when no divide lies between them.
@@ -428,6 +481,11 @@ The fit grows by 38 cycles at most in the unit bench.
 
 Size
 ~~~~
+
+The figures of this section are from a synthesis with a program of 237
+words, a program counter of 8 bits and no second running sum.
+The 262-word program, the 9-bit counter and the 42-bit sum with its carry
+(43 flip-flops and two adders of about 21 bits) are not in them.
 
 With the flow's synthesis (units kept, ABC buffers removed), ``maa_fit`` has
 33,625 cells, of which 3,697 are flip-flops, against 42,310 and 4,132
@@ -525,6 +583,41 @@ the same sweep is 0.039 degree.
 The first-order timing term leaves about 0.1 percent at a residual of 1/32
 symbol, so the sync's timing must stay within that of the burst.
 
+The table below compares the fit with a least-squares fit in floating
+point of the same samples (default pulses at the sync's timing, main and
+second-pulse taps, slope term, origin offset, frequency and droop), with
+the transmitter's own symbols.
+
+.. list-table:: fit against least squares of the same samples
+   :header-rows: 1
+
+   * - burst
+     - fit
+     - least squares
+   * - GMSK, seed 0, lags 2.0281, -1.8469, -0.9719, 3.0281 (0.45/16 off the grid)
+     - 0.056 to 0.064 degree
+     - 0.051 to 0.060 degree
+   * - GMSK, 132 Hz, lag -7.1540, amplitude 20,234
+     - 0.064 degree, 131.93 Hz
+     - 0.059 degree, 131.97 Hz
+   * - GMSK, -145 Hz, lag -5.7149, amplitude 22,263
+     - 0.068 degree, -145.09 Hz
+     - 0.064 degree, -145.05 Hz
+   * - 8PSK, lag 2.0281, 15 bursts, median and worst
+     - 0.082 and 0.097 %
+     - 0.080 and 0.091 %
+   * - GMSK, 77.5 Hz, seeds 0 to 5, sync frequency 155 Hz off either way
+     - 77.37 to 77.57 Hz, 0.047 to 0.058 degree
+     - 77.39 to 77.56 Hz, 0.048 to 0.056 degree
+   * - 8PSK, droop -5e-4 per symbol, lag 4, seeds 0 to 11
+     - -4.98e-4 to -5.02e-4, 0.056 to 0.080 %
+     - -4.99e-4 to -5.02e-4, 0.054 to 0.064 %
+   * - 8PSK, -30 dBc leakage
+     - 0.062 %, -29.3 dB
+     - 0.056 %, -29.3 dB
+
+The remaining gap comes from the single linearized step of pass 2.
+
 Verification
 ------------
 
@@ -571,8 +664,6 @@ case with one expected trace word changed must fail.
 The clamped divide and the saturations of the solve program are not reached
 by these cases.
 
-Over the eight cases the solve unit runs 615 multiplies (103 with a
-negative b) and 149 divides (42 with a negative numerator).
 The clamped divide and the clamping of a saturation are not reached.
 
 A trial placement of ``maa_fit`` alone follows the flow's synthesis
