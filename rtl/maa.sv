@@ -370,7 +370,6 @@ module maa #(
     .tsc           (stage_tsc),
     .tsc_table     (tsc_table),
     .isi_table     (isi_table),
-    .pulse_c0_table(pulse_c0_table),
     .sync_timing   (sync_timing),
     .sync_gain     (sync_gain),
     .sync_phase    (sync_phase),

@@ -1,9 +1,10 @@
-// Symbol detector. Metric preparation runs the matched filter, phase ramp
-// removal and normalization on the shared multipliers and stores one sample
-// per symbol in spare survivor words. The trellis then runs outward from the
-// midamble in two halves with per-survivor feedback, both halves interleaved
-// on the same branch hardware, writing 96 decision bits per step. A traceback
-// per half packs the decided symbols eight to a word for the fit.
+// Symbol detector. Metric preparation interpolates the front-end output to
+// each symbol centre, removes the phase ramp and normalizes on the shared
+// multipliers, and stores one sample per symbol in spare survivor words. The
+// trellis then runs outward from the midamble in two halves with per-survivor
+// feedback, both halves interleaved on the same branch hardware, writing 96
+// decision bits per step. A traceback per half packs the decided symbols eight
+// to a word for the fit.
 module maa_detector #(
   parameter int NUM_ACS = 8
 ) (
@@ -17,7 +18,6 @@ module maa_detector #(
   input  logic [2:0]   tsc,
   input  logic [207:0] tsc_table,
   input  logic [319:0] isi_table,
-  input  logic [655:0] pulse_c0_table,
   input  logic [8:0]   sync_timing,
   input  logic [15:0]  sync_gain,
   input  logic [15:0]  sync_phase,
@@ -94,7 +94,7 @@ module maa_detector #(
   end
 
   // ------------------------------------------------------------------
-  // setup on the multipliers: energy, complex taps, feedback, angles
+  // setup on the multipliers: complex taps, feedback, angles
   // ------------------------------------------------------------------
 
   logic [5:0]         setup_count;
@@ -103,7 +103,6 @@ module maa_detector #(
   logic signed [9:0]  feedback [4][10];
   logic [20:0]        angle_first;
   logic [20:0]        angle_second;
-  logic [15:0]        energy_high;
   logic [15:0]        divisor;
   logic [23:0]        dividend;
   logic [15:0]        remainder;
@@ -127,6 +126,31 @@ module maa_detector #(
       default: row = {8'd51, 8'd72, 8'd113, 8'd91, 8'd68, 8'd45, 8'd23, 8'd80, 8'd48, 8'd16};
     endcase
     magnitude = (code >= 4'd1 && code <= 4'd10) ? row[8*(code - 4'd1) +: 8] : 8'd0;
+  endfunction
+
+  // interpolator weight by distance from the symbol centre in 1/16 symbol, Q14
+  function automatic logic signed [15:0] interpolator(input logic [4:0] distance);
+    case (distance)
+      5'd0: interpolator = 16'sd16384;
+      5'd1: interpolator = 16'sd16121;
+      5'd2: interpolator = 16'sd15327;
+      5'd3: interpolator = 16'sd13994;
+      5'd4: interpolator = 16'sd9469;
+      5'd5: interpolator = 16'sd5386;
+      5'd6: interpolator = 16'sd3386;
+      5'd7: interpolator = 16'sd1581;
+      5'd9: interpolator = -16'sd1321;
+      5'd10: interpolator = -16'sd2342;
+      5'd11: interpolator = -16'sd3014;
+      5'd12: interpolator = -16'sd1308;
+      5'd13: interpolator = -16'sd568;
+      5'd14: interpolator = -16'sd411;
+      5'd15: interpolator = -16'sd216;
+      5'd17: interpolator = 16'sd221;
+      5'd18: interpolator = 16'sd426;
+      5'd19: interpolator = 16'sd592;
+      default: interpolator = 16'sd0;
+    endcase
   endfunction
 
   function automatic logic [23:0] normalizer(input logic [1:0] form);
@@ -162,7 +186,7 @@ module maa_detector #(
   assign tap_angle = 8'(11'(tap_position) * 11'(rotation_step));
   assign tap_valid = (setup_count[2:0] >= 3'(centre_odd)) && (setup_count[2:0] <= 3'd4 + 3'(centre_odd));
   assign tap_distance = tap_position[6] ? 5'(-tap_position) : 5'(tap_position);
-  assign setup_tap = tap_valid ? $signed(pulse_c0_table[16*tap_distance +: 16]) : 16'sd0;
+  assign setup_tap = tap_valid ? interpolator(tap_distance) : 16'sd0;
 
   logic [16:0] trial;
 
@@ -192,13 +216,9 @@ module maa_detector #(
         end
       end
 
-      if (setup_count == 6'd9) begin
-        energy_high <= mac_acc[15 +: 16];
-      end
-
       // restoring division, one quotient bit per cycle
       if (setup_count == 6'd14) begin
-        divisor <= mac_acc[14 +: 16];
+        divisor <= {1'b0, sync_gain[15:1]};
         dividend <= normalizer(kind);
         remainder <= '0;
       end
@@ -321,8 +341,8 @@ module maa_detector #(
   logic signed [35:0] rotate_sum_i;
   logic signed [35:0] rotate_sum_q;
 
-  assign filter_sum_i = lane[0] + lane[1] + 36'sd32768;
-  assign filter_sum_q = lane[2] + lane[3] + 36'sd32768;
+  assign filter_sum_i = lane[0] + lane[1] + 36'sd16384;
+  assign filter_sum_q = lane[2] + lane[3] + 36'sd16384;
   assign rotate_sum_i = lane[4] + 36'sd8192;
   assign rotate_sum_q = lane[5] + 36'sd8192;
 
@@ -396,8 +416,8 @@ module maa_detector #(
     end
 
     if (event_line[12]) begin
-      filtered_i <= saturate16(filter_sum_i >>> 16);
-      filtered_q <= saturate16(filter_sum_q >>> 16);
+      filtered_i <= saturate16(filter_sum_i >>> 15);
+      filtered_q <= saturate16(filter_sum_q >>> 15);
       cosine <= lookup_cosine;
       sine <= lookup_sine;
     end
@@ -440,7 +460,6 @@ module maa_detector #(
       mac_op <= {8{OP_HOLD}};
       if (stage == SETUP) begin
         if (setup_count <= 6'd5) begin
-          mac_op[1:0] <= (setup_count == 6'd0) ? OP_LOAD : OP_ADD;
           mac_op[15:12] <= {OP_LOAD, OP_LOAD};
         end
         if (setup_count <= 6'd9) begin
@@ -451,7 +470,6 @@ module maa_detector #(
           6'd1:    mac_op[11:10] <= OP_SUB;
           6'd2:    mac_op[11:10] <= OP_LOAD;
           6'd3:    mac_op[11:10] <= OP_ADD;
-          6'd10:   mac_op[1:0] <= OP_LOAD;
           default: ;
         endcase
       end
@@ -479,8 +497,6 @@ module maa_detector #(
   always_ff @(posedge clk) begin
     if (stage == SETUP) begin
       if (setup_count <= 6'd5) begin
-        mac_a[15:0] <= setup_tap;
-        mac_b[15:0] <= setup_tap;
         mac_a[111:96] <= setup_tap;
         mac_b[111:96] <= lookup_sine;
         mac_a[127:112] <= setup_tap;
@@ -492,13 +508,9 @@ module maa_detector #(
       end
       mac_a[95:80] <= setup_count[0] ? sync_freq : sync_phase;
       mac_b[95:80] <= setup_count[0] ? 16'd27 : 16'd32;
-      if (setup_count == 6'd10) begin
-        mac_a[15:0] <= {1'b0, sync_gain[15:1]};
-        mac_b[15:0] <= energy_high;
-      end
     end
 
-    // matched filter, both outputs of a word at once
+    // interpolator, both outputs of a word at once
     if (data_valid) begin
       for (int half_word = 0; half_word < 2; half_word++) begin
         logic signed [15:0] tap;

@@ -11,7 +11,7 @@ package maa_tables_pkg;
 
   // modulation m, term k at [16(5m+k) +: 16], signed Q14
   localparam logic [20*16-1:0] ISI_DEFAULT =
-    320'hffff0007067125f84000ffff0007067125f84000ffff0007067125f84000ffff0007067125f84000;
+    320'h0000fff800911a2d40000000fff800911a2d40000000fff800911a2d40000000fff800911a2d4000;
 
   // main pulse at q/16 symbol at [16q +: 16], signed Q14
   localparam logic [41*16-1:0] PULSE_C0_DEFAULT =

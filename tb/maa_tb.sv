@@ -22,7 +22,7 @@ module maa_tb;
   localparam logic [25:0] TSC_DEFAULT [8] = '{26'h097_0897, 26'h0B7_78B7, 26'h10E_E90E, 26'h11E_D11E,
                                               26'h06B_906B, 26'h13A_C13A, 26'h29F_629F, 26'h3BC_4BBC};
   localparam int FILTER_DEFAULT [8] = '{-10, -117, -247, 2, 1105, 3135, 5469, 7047};
-  localparam int ISI_DEFAULT [5] = '{16384, 9720, 1649, 7, -1};
+  localparam int ISI_DEFAULT [5] = '{16384, 6701, 145, -8, 0};
   localparam int PULSE0_DEFAULT [41] = '{16384, 16330, 16168, 15901, 15534, 15074, 14527, 13904,
                                          13215, 12470, 11682, 10863, 10024, 9178, 8335, 7506,
                                          6701, 5928, 5194, 4506, 3867, 3282, 2752, 2277,

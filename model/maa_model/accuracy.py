@@ -185,7 +185,7 @@ def metric_spread():
                 figure(f"metric_spread_{NAMES[modulation]}_{pattern}", -1, "no sync")
                 continue
             stats = detector.new_stats()
-            detector.detect(out, modulation, bits, tables.ISI[modulation], tables.PULSE0, found, stats=stats)
+            detector.detect(out, modulation, bits, tables.ISI[modulation], found, stats=stats)
             spread = max(spread, stats["spread_max"])
             compare = max(compare, stats["compare_max"])
     figure("metric_spread_max", spread)

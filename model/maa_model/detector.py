@@ -4,6 +4,8 @@ import math
 
 import numpy as np
 
+from . import tables
+
 SYMBOLS = 148
 TRAINING_FIRST = 61
 TRAINING_LAST = 86
@@ -25,6 +27,10 @@ NORMALIZE = tuple(round(FRACTION * 65536 / unit) for unit in UNIT_LEVEL)
 
 # symbol rotation per symbol in 1/256 turn
 ROTATION = (64, 48, 32, -32)
+
+# The interpolator's weights end short of 20/16 symbol. At fraction -4 the
+# window reaches 20/16 on one side only, and a weight there would tilt it.
+INTERPOLATOR_REACH = 20
 
 # Feedback magnitudes in 1/16 level, by code 1 to 10. For 8PSK they are
 # cos(i pi/8) of a unit symbol. For QAM, codes 1 to 3 are the levels 1, 3 and 5,
@@ -76,33 +82,55 @@ def sine_lookup(index):
     return ((high, low), (-low, high), (-high, -low), (low, -high))[quadrant]
 
 
-def matched_taps(pulse_c0, timing, modulation):
-    """Real pulse taps and their complex form, which undoes the symbol rotation."""
+def interpolator_design(reach=INTERPOLATOR_REACH, lags=4):
+    """Interpolator weight by distance from the symbol centre, in 1/16 symbol.
+
+    The taps on the half-symbol grid at fraction f then carry the weights at
+    |8 j - f|. The weights are the least-squares choice over every f and lags
+    -4 to 4 that makes the response at k symbols equal the pulse at k symbols.
+    """
+    rows = []
+    target = []
+    for offset in range(-4, 4):
+        for k in range(-lags, lags + 1):
+            row = np.zeros(reach)
+            for j in range(-3, 4):
+                distance = abs(8 * j - offset)
+                if distance < reach:
+                    row[distance] += tables.combined_c0(np.array([(8 * j - offset) / 16 + k]))[0]
+            rows.append(row)
+            target.append(tables.combined_c0(np.array([float(k)]))[0])
+    weights, *_ = np.linalg.lstsq(np.array(rows), np.array(target), rcond=None)
+    return weights
+
+
+INTERPOLATOR = tuple(int(round(16384 * w)) for w in interpolator_design())
+
+
+def interpolator_taps(timing, modulation):
+    """Interpolator taps in complex form, which undoes the symbol rotation."""
     base = (timing + 4) >> 3
     offset = ((timing + 4) & 7) - 4
-    real = []
     complex_taps = []
     for j in range(-2, 3):
-        c0 = int(pulse_c0[abs(8 * j - offset)])
+        distance = abs(8 * j - offset)
+        weight = INTERPOLATOR[distance] if distance < INTERPOLATOR_REACH else 0
         c, s = sine_lookup((ROTATION[modulation] // 16 * (8 * j - offset)) & 255)
-        real.append(c0)
-        complex_taps.append((rounded_shift(c0 * c, 14), rounded_shift(c0 * s, 14)))
-    return base, real, complex_taps
+        complex_taps.append((rounded_shift(weight * c, 14), rounded_shift(weight * s, 14)))
+    return base, complex_taps
 
 
-def reciprocal(modulation, gain, energy):
-    scale = ((gain >> 1) * (energy >> 15)) >> 14
+def reciprocal(modulation, gain):
+    scale = gain >> 1
     if scale == 0:
         return 32767
     return min(32767, NORMALIZE[modulation] // scale)
 
 
-def metric_inputs(out, modulation, pulse_c0, sync):
+def metric_inputs(out, modulation, sync):
     out = np.asarray(out, dtype=np.int64)
-    base, taps, complex_taps = matched_taps(pulse_c0, int(sync["timing"]), modulation)
-    energy = sum(w * w for w in taps)
-    assert energy >> 15 < 32768
-    scale = reciprocal(modulation, int(sync["gain"]), energy)
+    base, complex_taps = interpolator_taps(int(sync["timing"]), modulation)
+    scale = reciprocal(modulation, int(sync["gain"]))
 
     phase = int(sync["phase"])
     freq = wrap(int(sync["freq"]), 16)
@@ -118,8 +146,8 @@ def metric_inputs(out, modulation, pulse_c0, sync):
             d_q = int(out[first + j, 1])
             acc_i += w_re * d_i - w_im * d_q
             acc_q += w_re * d_q + w_im * d_i
-        u_i = sat(rounded_shift(acc_i, 16), 16)
-        u_q = sat(rounded_shift(acc_q, 16), 16)
+        u_i = sat(rounded_shift(acc_i, 15), 16)
+        u_q = sat(rounded_shift(acc_q, 15), 16)
 
         index = ((angle + (1 << 12)) >> 13) & 255
         c, s = sine_lookup(index)
@@ -342,11 +370,11 @@ def new_stats():
     return {"branch_min": 0, "branch_max": 0, "compare_max": 0, "spread_max": 0}
 
 
-def detect(out, modulation, tsc_bits, isi_terms, pulse_c0, sync, stats=None, trace=None):
+def detect(out, modulation, tsc_bits, isi_terms, sync, stats=None, trace=None):
     bits = training_bits(tsc_bits)
     if stats is None:
         stats = new_stats()
-    samples, scale = metric_inputs(out, modulation, pulse_c0, sync)
+    samples, scale = metric_inputs(out, modulation, sync)
     table = feedback_table(modulation, isi_terms)
 
     # symbols 61 to 64 lie next to half one, 86 down to 83 next to half two
@@ -398,7 +426,7 @@ def write_quarter_sine(path):
 
 def ideal_sync(burst, out):
     """Sync results from the generator's own parameters, gain fitted to the buffer."""
-    from . import signal, tables
+    from . import signal
 
     m = np.arange(len(out))
     t = (m - 20) / 2 - burst.lag
@@ -421,7 +449,7 @@ def ideal_sync(burst, out):
 
 
 def bench_case(burst):
-    from . import frontend, signal, tables
+    from . import frontend, signal
 
     window = signal.window(burst)
     out = frontend.frontend(window, burst.modulation, tables.FILTER)
@@ -430,13 +458,11 @@ def bench_case(burst):
     isi_terms = tables.ISI[burst.modulation]
     stats = new_stats()
     trace = {}
-    symbols = detect(out, burst.modulation, tsc_bits, isi_terms, tables.PULSE0, sync, stats, trace)
+    symbols = detect(out, burst.modulation, tsc_bits, isi_terms, sync, stats, trace)
     return out, sync, symbols, trace, stats
 
 
 def write_case(path, burst):
-    from . import tables
-
     out, sync, symbols, trace, stats = bench_case(burst)
     words = [0] * 1024
     words[0] = burst.modulation
@@ -450,8 +476,6 @@ def write_case(path, burst):
     for m in range(4):
         for k in range(5):
             words[16 + 5 * m + k] = tables.ISI[m][k] & 0xFFFF
-    for q, value in enumerate(tables.PULSE0):
-        words[64 + q] = value & 0xFFFF
     for a in range(168):
         fields = [out[2 * a, 0], out[2 * a, 1], out[2 * a + 1, 0], out[2 * a + 1, 1]]
         word = 0

@@ -213,14 +213,11 @@ def combined_c1(t, taps=None):
 
 
 def isi_rho(k, taps=None):
-    """Response at k symbols of the detector's 5-tap matched filter, over its own energy.
+    """Pulse at k symbols, which the detector's sample at the symbol centre sees.
 
-    The taps sit on the half-symbol grid at -1 .. 1 symbol. The detector applies the
-    modulation's rotation, s_k = rho_k exp(-j k theta).
+    The detector applies the modulation's rotation, s_k = rho_k exp(-j k theta).
     """
-    j = np.arange(-2, 3) / 2
-    energy = np.sum(combined_c0(j, taps) ** 2)
-    return float(np.sum(combined_c0(j, taps) * combined_c0(j + k, taps)) / energy)
+    return float(combined_c0(np.array([float(k)]), taps)[0])
 
 
 def q14(value):

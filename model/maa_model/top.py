@@ -111,7 +111,7 @@ def measure(window, modulation, tsc_word, table=None, known=None):
     if not found["ok"]:
         return NO_SYNC, found, None, None, None
     if known is None:
-        symbols = detect(out, modulation, bits, table.isi[modulation], table.pulse0, found)
+        symbols = detect(out, modulation, bits, table.isi[modulation], found)
     else:
         symbols = list(known)
     summary, trace = fit(out, modulation, bits, table.pulse0, table.pulse1, found, symbols)

@@ -18,7 +18,6 @@ module maa_detector_tb;
   logic [2:0]   tsc;
   logic [207:0] tsc_table;
   logic [319:0] isi_table;
-  logic [655:0] pulse_c0_table;
   logic [8:0]   sync_timing;
   logic [15:0]  sync_gain;
   logic [15:0]  sync_phase;
@@ -48,7 +47,6 @@ module maa_detector_tb;
     .tsc            (tsc),
     .tsc_table      (tsc_table),
     .isi_table      (isi_table),
-    .pulse_c0_table (pulse_c0_table),
     .sync_timing    (sync_timing),
     .sync_gain      (sync_gain),
     .sync_phase     (sync_phase),
@@ -150,9 +148,6 @@ module maa_detector_tb;
     end
     for (int i = 0; i < 20; i++) begin
       isi_table[16*i +: 16] = vector[16 + i][15:0];
-    end
-    for (int q = 0; q < 41; q++) begin
-      pulse_c0_table[16*q +: 16] = vector[64 + q][15:0];
     end
     start = 1'b0;
     symbol_rd_en = 1'b0;

@@ -11,7 +11,7 @@ from maa_model import tables  # noqa: E402
 from maa_model import top  # noqa: E402
 from maa_model.signal import Burst  # noqa: E402
 
-# Far ISI terms of 16QAM and 32QAM, far above the defaults of 7 and -1, so that the feedback of
+# Far ISI terms of 16QAM and 32QAM, far from the defaults of -8 and 0, so that the feedback of
 # symbols three and four steps back moves the metrics.
 ISI_WRITES = [
     (top.ISI_BASE + 32 * 2 + 4 * 3, 0x0C00),
