@@ -116,8 +116,8 @@ listed in ``signoff/pending``.
    * - S2
      - Future-symbol ISI on the matched-filter output makes slicing pick wrong 16QAM and 32QAM points without noise.
      - high
-     - Not fixed. The model confirms the case: 16QAM and 32QAM bursts get 75 to 110 of 122 symbols wrong without noise, and 8PSK 3 to 7 at T/4 and 5T/16. A linear equalizer's tentative symbols did not help (30% and 43% wrong), because the pulse has a near-null at half the symbol rate. A whitened (Forney) metric would remove the fault, but the requirements ask for the matched-filter metric, so the choice is open.
-     - *open*: model accuracy figures (:doc:`measurement`); bench ``linear_freq`` compares records with the model only
+     - The detector takes the measurement filter's output at the symbol centre, where the future ISI is 0.41 of the main term (0.59 + 0.10 on a matched filter) and symmetric at every timing fraction. 8PSK and 16QAM then have no wrong symbols without noise. 32QAM keeps 49 to 73 of 122 wrong, because 0.41 of its largest point still exceeds the half distance inside a subset. A linear equalizer's tentative symbols do not help, because the pulse has a near-null at half the symbol rate. A whitened (Forney) metric would remove the rest, but the requirements ask for the Ungerboeck metric, so the choice is open.
+     - *open* for 32QAM: model accuracy figures (:doc:`measurement`); bench ``linear_freq`` compares records with the model only
    * - S3
      - EVM includes the origin offset.
      - high

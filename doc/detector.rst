@@ -4,10 +4,10 @@ Symbol detector
 The detector (``maa_detector``) turns the burst buffer into the 148 symbol
 decisions that the fit uses as its reference.
 It works in three phases on one carrier.
-Metric preparation runs a matched filter at the sync timing, removes the
-carrier phase ramp and normalizes each symbol to the alphabet grid, using the
-shared multipliers, and stores one sample per symbol in spare words of the
-survivor memories.
+Metric preparation interpolates the front-end output to each symbol centre,
+removes the carrier phase ramp and normalizes each symbol to the alphabet
+grid, using the shared multipliers, and stores one sample per symbol in spare
+words of the survivor memories.
 The trellis then runs outward from the midamble in two halves, symbols 60 down
 to 0 and 87 up to 147, each starting from the known training symbols beside it.
 The two halves run at the same time on one set of branch hardware, interleaved
@@ -15,7 +15,12 @@ cycle by cycle.
 A traceback per half stores the decided symbols, which the fit reads through
 the symbol port.
 
-The trellis has 16 states and works on the matched-filter (Ungerboeck) metric.
+The trellis has 16 states and works on the Ungerboeck metric, which
+correlates each candidate with the sample after cancelling the ISI of the
+decided symbols, without whitening.
+The front end's measurement filter serves as the receive filter, and the
+sample of a symbol is its output at the symbol centre, so the ISI terms are
+the combined pulse c0 at whole symbols.
 GMSK uses the full trellis (the state is the last four bits).
 8PSK, 16QAM and 32QAM use a reduced-state trellis: the state holds one subset
 bit for each of the last four symbols, the best point of a subset is chosen by
@@ -36,24 +41,93 @@ Timing and taps
 Symbol n is centred at front-end output (``timing`` + 16 n) / 8.
 We write this as output c + 2n + f/8 with c = (``timing`` + 4) >> 3 and
 f = ((``timing`` + 4) & 7) - 4, so that f lies in -4 to 3.
-The matched filter has five taps, on outputs c + 2n + j for j = -2 to 2.
+The interpolator has five taps, on outputs c + 2n + j for j = -2 to 2.
 The detector registers f and c (as c >> 1 and its parity) at start, and the
 sync unit holds ``timing`` for the whole burst.
-Tap j sits 8j - f sixteenths of a symbol from the symbol centre, so its pulse
-value is ``PULSE0[|8j - f|]`` (indices 0 to 20 are used).
+Tap j sits 8j - f sixteenths of a symbol from the symbol centre, and its
+weight p_j is the entry of the interpolator table at the distance ``|8j - f|``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance
+     - weight
+     - distance
+     - weight
+   * - 0
+     - 16384
+     - 10
+     - -2342
+   * - 1
+     - 16121
+     - 11
+     - -3014
+   * - 2
+     - 15327
+     - 12
+     - -1308
+   * - 3
+     - 13994
+     - 13
+     - -568
+   * - 4
+     - 9469
+     - 14
+     - -411
+   * - 5
+     - 5386
+     - 15
+     - -216
+   * - 6
+     - 3386
+     - 16
+     - 0
+   * - 7
+     - 1581
+     - 17
+     - 221
+   * - 8
+     - 0
+     - 18
+     - 426
+   * - 9
+     - -1321
+     - 19
+     - 592
+
+The weights are in Q14, and distances of 20 and more have weight 0.
+At f = -4 the window reaches 20 sixteenths on one side only, and a weight
+there would tilt the response.
+The table is the least-squares choice over the eight fractions and the lags
+-4 to 4 that makes the response to a symbol k places away equal c0(k), and it
+meets that within 0.0044 of the main term (worst at f = -4, where four taps
+are in reach).
+At f = 0 only the centre tap has weight, so the sample is the front-end
+output itself.
+The model computes the table (``interpolator_design`` in the model), and
+``maa_detector`` holds it as constants.
+For example, at f = 3 the taps sit at -19, -11, -3, 5 and 13 sixteenths and
+take the weights 592, -3014, 13994, 5386 and -568.
+
+We take the sample at the symbol centre rather than a matched-filter output.
+Five matched-filter taps on the half-symbol grid lie asymmetrically about the
+symbol away from f = 0, so the ISI one symbol before and after it differ
+(0.63 and 0.54 at f = -4), and the feedback of symmetric terms leaves a
+residue.
+The matched filter's ISI (0.59 and 0.10 of the main term) also leaves slicing
+almost no room on 8PSK, where the half distance inside a subset is 0.71.
+At the symbol centre the ISI is 0.41 and 0.009, and it is symmetric at every
+fraction.
 
 After the front end's derotation the pulse of a symbol is turned by the
-modulation's symbol rotation over the pulse's own length, so the pulse that
-the filter must match is complex, c0(t) exp(-j theta t).
+modulation's symbol rotation over the pulse's own length, c0(t) exp(-j theta t).
 Each tap therefore carries the phase r (8j - f) in 1/256 turn, with r = 4, 3, 2
-and -2 for GMSK, 8PSK, 16QAM and 32QAM (theta = pi/2, 3 pi/8, pi/4, -pi/4):
+and -2 for GMSK, 8PSK, 16QAM and 32QAM (theta = pi/2, 3 pi/8, pi/4, -pi/4),
+so that the taps interpolate the signal with the rotation undone:
 
    w_j = ((p_j cos a_j + 2^13) >> 14, (p_j sin a_j + 2^13) >> 14)
 
-where p_j is the pulse value and (cos a_j, sin a_j) come from the sine table
-below.
-Without this rotation the 8PSK residual after cancelling the ISI was about
-0.6 of a symbol, with it 0.0025.
+where (cos a_j, sin a_j) come from the sine table below.
 
 Per symbol
 ~~~~~~~~~~
@@ -66,8 +140,8 @@ For each of the 122 data and tail symbols we compute:
    * - quantity
      - definition
      - format
-   * - filter output u
-     - sat16((sum_j w_j d_(c+2n+j) + 2^15) >> 16), complex product per tap
+   * - interpolator output u
+     - sat16((sum_j w_j d_(c+2n+j) + 2^14) >> 15), complex product per tap
      - 16 bit per component
    * - ramp angle
      - (``phase`` << 5) + ``freq`` (2n - 147), mod 2^21
@@ -120,22 +194,21 @@ The odd points lie 1% inside the circle, which the metric absorbs.
 
 The reciprocal is R = min(32767, N / s0) by restoring division, with
 N = 8388608, 10485760, 3315888 and 4689374 (16 x 65536 over the grid level) and
-s0 = (((``gain`` >> 1) x (E >> 15)) >> 14), where E is the sum of the five
-squared pulse values.
-s0 is the filter's main term for a unit symbol, in the units of z.
+s0 = ``gain`` >> 1, the interpolator's output for a unit symbol in the units
+of z.
 
 Multiplier schedule
 ~~~~~~~~~~~~~~~~~~~
 
-Setup takes 40 cycles: lane 0 sums E and then forms s0, lanes 6 and 7 form the
-complex taps, lanes 1 to 4 form the feedback table (below), lane 5 forms the
-two starting angles (for symbols 60 and 87), and a 24-cycle division follows.
+Setup takes 40 cycles: lanes 6 and 7 form the complex taps, lanes 1 to 4 form
+the feedback table (below), lane 5 forms the two starting angles (for symbols
+60 and 87), and a 24-cycle division follows from cycle 15.
 After that one symbol is issued every eight cycles.
 The three burst-buffer words of a symbol are each read twice.
 In the first read of a word, lane h (h = 0, 1) multiplies output h of the word
 by the real tap part for I and lane 2 + h for Q, and in the second read the
 same lanes take the imaginary tap part, with a subtract on the I lanes.
-The filter output is then lanes 0 + 1 (I) and 2 + 3 (Q), so only two cross-lane
+The interpolator output is then lanes 0 + 1 (I) and 2 + 3 (Q), so only two cross-lane
 sums are needed.
 The phase ramp removal accumulates in one lane per component over two cycles
 (lane 4 for I, lane 5 for Q), and the normalization uses lanes 6 and 7.
@@ -190,8 +263,8 @@ Per predecessor, we first cancel the ISI of its four stored symbols:
    y = sat11(z - sum_(k=1..4) rho_k exp(+- j theta k) A_k)
 
 where A_k is the survivor's symbol k steps back in trellis order and rho_k is
-``ISI[m][k]`` (Q14, the response of this five-tap filter at k symbols over its
-own energy, ``ISI[m][0]`` is not used).
+``ISI[m][k]`` (Q14, the combined pulse c0 at k symbols, ``ISI[m][0]`` is not
+used).
 Every survivor starts with the four training symbols beside its half (61 to 64
 for half 1, 86 down to 83 for half 2), so the first steps cancel the training
 symbols' ISI exactly.
@@ -281,14 +354,14 @@ difference, and records the largest values:
      - largest compared difference
      - largest spread
    * - GMSK
-     - 5,344
-     - 18,688
+     - 4,576
+     - 17,888
    * - 8PSK
-     - 5,830
-     - 5,618
+     - 3,350
+     - 4,716
    * - 16QAM, 32QAM
-     - 516
-     - 558
+     - 450
+     - 486
 
 Step timing
 ~~~~~~~~~~~
@@ -555,7 +628,8 @@ All 23 cases are bit-exact in every run.
 Detection quality
 -----------------
 
-Symbol errors of the model against the transmitted symbols, noise free:
+Symbol errors of the model against the transmitted symbols in the noise-free
+cases of the unit bench:
 
 .. list-table::
    :header-rows: 1
@@ -570,50 +644,38 @@ Symbol errors of the model against the transmitted symbols, noise free:
      - 0
    * - 8PSK
      - 0
-     - 7 of 122
-     - 9 of 122
+     - 0
+     - 1 of 122
    * - 16QAM
-     - 91 and 86 of 122
-     - 92 of 122
+     - 0
+     - 0
      -
    * - 32QAM
-     - 95 and 101 of 122
-     - 105 of 122
+     - 49 and 60 of 122
+     - 66 of 122
      -
 
-Over the seven timing-fraction bursts, GMSK and 8PSK have no errors and
-16QAM and 32QAM fail as above.
-8PSK at the window edge (lag -8, -199 Hz, random data) has 4 errors, and the
-weak GMSK burst at lag +8 has none.
+Over the seven timing-fraction bursts, GMSK, 8PSK and 16QAM have no errors
+and the 32QAM burst has 72.
+The window-edge bursts (8PSK at lag -8 and -199 Hz, the weak GMSK burst at
+lag +8) have none.
+The full-scale 8PSK burst is clipped by the front end (its outputs reach
+32767), so it is not a perfect signal.
 
-The QAM failures, and the 8PSK errors on worst-case data, are the slicing
-hazard.
-Slicing sees the ISI of the symbols that are not yet decided (0.59 of the main
-term one symbol away), and for 16QAM and 32QAM that exceeds half the distance
-inside a subset.
-Even with the true past symbols cancelled, slicing on 16QAM picks a wrong
-point for 64 of 122 symbols, and on 32QAM for 90 of 122.
-On 8PSK the future ISI (0.59 + 0.10) is just below the half distance inside a
-subset (0.71), so only worst-case data fails, with 2 and 4 wrong slices in
-the two worst-case bursts.
-A second effect shows on 8PSK at the window edge (4 errors, symbols 6 to 9),
-where slicing with the true past makes no error.
-Two paths that merge in the reduced-state trellis share only the subsets of
-their last four symbols, and in the Ungerboeck form their metrics still miss
-the cross terms with the symbols that follow, so the compare can drop the
-right path.
-A whitened (Forney) metric for the linear modulations would remove both
-effects, because its ISI is causal in the trellis direction, but it is not
-the metric that the specification asks for.
-Tentative symbols from a linear MMSE equalizer on the prepared samples do not
-cure the slicing errors, because the response has a near null at half the symbol rate.
-With 13 taps such an equalizer still decides 30% (16QAM) and 43% (32QAM) of the
-symbols wrongly without noise.
-QAM detection is therefore not usable yet, although the hardware matches the
-model bit for bit.
+Slicing sees the ISI of the symbols that are not yet decided, 0.41 of the
+main term one symbol away and 0.009 two symbols away.
+On 8PSK that turns the sample by at most 25 degrees, well inside the 45
+degrees that slicing allows inside a subset.
+On 16QAM a single corner symbol one place ahead can reach 0.41 x 3 sqrt(2) =
+1.74 grid levels (d), just beyond the half distance of 1.41 d inside a
+subset, so only rare data patterns fail.
+On 32QAM it reaches 0.41 x sqrt(34) = 2.4 d, and slicing with the true past
+symbols cancelled still picks a wrong point for 51 of 122 symbols of the
+random burst, so 32QAM detection is not usable yet, although the hardware
+matches the model bit for bit.
 
-A residual frequency error (rotation at 74 symbols from the midamble) gives
-these errors over two 8PSK bursts: 0 at 0 degrees, 2 at 5, 9 at 10, 34 at 15
-and 62 at 19 degrees.
-GMSK has no errors up to 19 degrees.
+A residual frequency error, added to the sync results of the two random 8PSK
+bursts of the unit bench, gives no errors up to a rotation of 15 degrees at
+74 symbols from the midamble, 20 errors at 19 degrees and 40 at 25 degrees.
+The two random GMSK bursts have no errors up to 25 degrees.
 No re-estimation of phase and frequency after a first detection pass is done.

@@ -114,7 +114,7 @@ symbol, 1.0833 Msps), and the bus one every 24.
 The burst window of a carrier is 688 samples, from 665 samples before the
 strobe's pointer snapshot to 23 after it.
 It covers the 148-symbol burst, lags of -8 to +8 symbols, and the spans of the
-measurement filter and matched filter.
+measurement filter and the detector's interpolator.
 The front end stalls while the word it needs has not been written yet, so
 carrier 0 waits for its last 23 samples (up to 2,250 cycles).
 
@@ -137,7 +137,7 @@ other burst buffer.
      - 33 lags x 26 training symbols, energy window, interpolation, gain, phase, frequency
      - 500
    * - metric preparation
-     - phase ramp removal, matched filter, ISI terms scaled by gain
+     - interpolation to the symbol centre, phase ramp removal, ISI terms scaled by gain
      - 450
    * - trellis and traceback
      - 2 halves x 64 steps x 16 / ``NUM_ACS`` cycles, then 2 x 64 traceback steps
@@ -258,8 +258,9 @@ macro.
 Known limitations
 -----------------
 
-The frozen RTL keeps the matched-filter (Ungerboeck) metric that the
-requirements state, and three accuracy cases fall short of them.
+The detector keeps the Ungerboeck metric that the requirements state, on the
+measurement filter's output at the symbol centre (:doc:`detector`), and three
+accuracy cases fall short of the requirements.
 Each was measured in the reference model, and none is changed in revision A
 or B, since both keep the frozen function.
 
@@ -270,16 +271,15 @@ or B, since both keep the frozen function.
      - measured
      - cause
      - change for a later functional revision
-   * - 16QAM and 32QAM detection
-     - 75 to 110 of 122 symbols wrong without noise, and 3 to 7 for 8PSK at
-       timing offsets of T/4 and 5T/16
-     - slicing within a subset on the matched-filter output fails on the
-       future-symbol ISI of this pulse
+   * - 32QAM detection
+     - 49 to 73 of 122 symbols wrong without noise
+     - slicing within a subset fails on the future-symbol ISI of this pulse
+       (0.41 of the main term)
      - a whitened metric ahead of the trellis, which needs the stated metric
        to change
    * - residual frequency
-     - 2 to 62 wrong 8PSK symbols at 5 to 19 degrees of residual rotation at
-       the burst's tails
+     - 20 wrong 8PSK symbols in two bursts at 19 degrees of residual rotation
+       at the burst's tails, none up to 15 degrees
      - phase and frequency are estimated once, before detection
      - a second estimation pass on the decided symbols
    * - GMSK floor

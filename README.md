@@ -44,7 +44,7 @@ Revision A's figures come from runs `reva-final` (commit 6729ab8), `revb-signoff
 | size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs; planned size corrected to 89,643; sign-off size passes | same netlist |
 | outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
 | perfect GMSK transmitter | below 0.05 degrees RMS | 0.052 degrees (0.062 worst over the timing sweep; model accuracy) | same RTL |
-| perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.10% except 13.2% and 8.7% at T/4 and 5T/16; 16QAM and 32QAM about 30% (detection fails; model accuracy) | same RTL |
+| perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.167% worst over random bursts at every sixteenth of a symbol, 16QAM 0.128% worst over the timing sweep, no wrong symbols; 32QAM about 20% (detection fails); model accuracy | same RTL |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | same RTL |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% (the survivors are explained in `tb/README.rst`) | same RTL |
 
