@@ -2,6 +2,7 @@
 
 import argparse
 import math
+import sys
 
 import numpy as np
 
@@ -202,7 +203,12 @@ def full_scale(modulation):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--quick", action="store_true", help="one perfect GMSK burst instead of eight")
+    parser.add_argument("--check", action="store_true",
+                        help="judge the chain against the transmitter and least squares instead, exit 1 on a miss")
     args = parser.parse_args()
+    if args.check:
+        from . import checks
+        sys.exit(checks.main())
     laurent_floor()
     perfect_gmsk(1 if args.quick else 8)
     timing_sweep()
