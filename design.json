@@ -68,7 +68,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=gmsk_perfect",
+      "+test=gmsk_perfect +then=perfect_bounds",
       "+test=linear_freq +then=isi_tables",
       "+test=leakage +then=training_codes",
       "+test=window",

@@ -256,6 +256,10 @@ module maa_tb;
   longint      strobe_log [SLOT_MAX];
   int          slack_min = 1 << 30;
 
+  // Bounds of a case hold the required status in bits 35:32 and the largest RMS word in 31:0, a line per carrier.
+  logic [35:0] bound_words [4];
+  bit          have_bounds = 1'b0;
+
   function automatic int record_words(int status);
     case (status)
       STATUS_OK:       return 1 + SUMMARY_WORDS + TRACE_WORDS;
@@ -401,6 +405,8 @@ module maa_tb;
                      after_cycle[carrier] < 0 ? -1 : after_cycle[carrier] - strobe_cycle));
     if (active_config[carrier][0] && modulation != active_config[carrier][2:1])
       fail($sformatf("carrier %0d header modulation %0d, configured %0d", carrier, modulation, active_config[carrier][2:1]));
+    if (have_bounds && status != int'(bound_words[carrier][35:32]))
+      fail($sformatf("carrier %0d status %0d, bounds.hex requires %0d", carrier, status, bound_words[carrier][35:32]));
 
     record_carrier = carrier;
     record_status = status;
@@ -408,6 +414,14 @@ module maa_tb;
     record_position = 1;
     in_record = 1'b1;
     if (record_length == 1) finish_record();
+  endfunction
+
+  function automatic void check_bound(logic [31:0] word);
+    int rms = word[29:0];
+    int largest = bound_words[record_carrier][31:0];
+
+    note($sformatf("carrier %0d RMS word %0d, bound %0d", record_carrier, rms, largest));
+    if (rms > largest) fail($sformatf("carrier %0d RMS word %0d above its bound %0d", record_carrier, rms, largest));
   endfunction
 
   function automatic void receive_body(logic [31:0] word);
@@ -421,6 +435,7 @@ module maa_tb;
       fail($sformatf("word %0d of carrier %0d record has type %0d", record_position, record_carrier, word[31:30]));
     if (record_status != STATUS_OK && word != 32'h8000_0000)
       fail($sformatf("summary word %08x in a record with status %0d", word, record_status));
+    if (have_bounds && record_status == STATUS_OK && record_position == 1) check_bound(word);
     record_position++;
     if (record_position == record_length) finish_record();
   endfunction
@@ -857,6 +872,15 @@ module maa_tb;
       have_expected = expected_count > 0;
     end
     else note({"no expected records in ", folder});
+
+    have_bounds = 1'b0;
+    if (file_exists({folder, "bounds.hex"})) begin
+      for (int carrier = 0; carrier < 4; carrier++) bound_words[carrier] = '1;
+      $readmemh({folder, "bounds.hex"}, bound_words);
+      for (int carrier = 0; carrier < 4; carrier++)
+        if (bound_words[carrier][35:32] > STATUS_DISABLED) fail($sformatf("bounds.hex gives no status for carrier %0d", carrier));
+      have_bounds = 1'b1;
+    end
     note($sformatf("case %s: %0d writes, %0d stimulus words, %0d expected words", name, config_count, stimulus_count, expected_count));
   endtask
 
