@@ -21,7 +21,8 @@ OPENROAD = $(OPENROAD_AT) $(NUM_CORES)
 
 .PHONY: synth floorplan place cts grt route final gds cells flow-ci flow-checks timing check-floorplan \
         check-floorplan-bad check-constraints-bad picture layout-picture congestion clean-flow test signoff \
-        scan-shift port-clocks antenna-strict check-antenna-bad eco closure signoff-a signoff-revb signoff-revb-checks
+        scan-shift port-clocks antenna-strict check-antenna-bad eco closure signoff-a signoff-revb signoff-revb-checks \
+        accuracy
 
 synth:
 	$(ORFS) synth
@@ -140,6 +141,10 @@ check-antenna-bad:
 	! python3 scripts/antenna_count.py tests/cases/antenna/violation.lyrdb > $(WORK)/antenna_bad.log
 	grep -q "Ant.b_Metal2 *1$$" $(WORK)/antenna_bad.log
 	grep -q "Ant.b_Metal2 *at 100,100, no ratio given" $(WORK)/antenna_bad.log
+
+# accuracy of the bit-exact model against the transmitter's settings and a least-squares fit, on four processes
+accuracy:
+	cd model && python3 -m maa_model.accuracy --check
 
 # small picture of the routed design for the records
 layout-picture:
