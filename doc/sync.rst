@@ -7,10 +7,13 @@ We correlate the training code's 16-symbol core against the buffer at 40 lags
 on the half-symbol grid, pick the lag with the most energy in a 5-lag window,
 and place the timing within 1/16 symbol with a parabola through the energies
 around it.
-Two 16-symbol windows of the training sequence at that lag give the phase,
-gain and frequency through a CORDIC that turns one window after the other.
+The best window at least 4 symbols away is kept as a runner-up, and a
+22-symbol correlation at both lags decides which of the two is the burst.
+Two 16-symbol windows of the training sequence at the chosen lag give the
+phase, gain and frequency through a CORDIC that turns one window after the
+other.
 The correlations and the few products run on the shared datapath (owner 1),
-and a burst takes 286 cycles.
+and a burst takes 286 cycles, or 349 when the runner-up is chosen.
 ``model/maa_model/sync.py`` is the bit-exact reference.
 
 Why the core
@@ -31,6 +34,18 @@ turns the pulse between symbol instants.
 A correlation over all 26 symbols would also pick up the data symbols next
 to the training sequence, with a weight of 0.41 each, and that biases both
 the timing and the phase.
+
+The core's weak point is 8 symbols from the peak.
+There it overlaps 13 training symbols 8 places on, which correlate at -5 to
+-11 with the code for the eight standard codes, and three data symbols, and
+the outer points of 16QAM and 32QAM can lift that window above the true one.
+This happens in about one random 16QAM or 32QAM burst in 2,000, and in every
+16QAM burst with the largest point beside the midamble for TSC 3 and 7 at lags
+of 0 to +8 symbols.
+Over training symbols 2 to 23 the same lag holds exactly 16 shifted training
+symbols, which correlate at -8 or -12, and six data symbols, so its
+correlation stays well below the true one, and the runner-up check uses those
+22 symbols.
 
 Notation
 --------
@@ -54,6 +69,33 @@ centres lambda = 4 to 36, which are the lags -8 to +8 symbols.
 The first centre with the largest W wins (a later one must be strictly
 larger), and we call it lambda_b, with E-, E0 and E+ the energies at
 lambda_b - 1, lambda_b and lambda_b + 1.
+
+The runner-up lambda_r is found in the same sweep.
+A centre is far when it lies at least 8 lags (4 symbols) after the best
+centre so far, and for each centre in turn:
+
+* if its window is larger than the best one, the best becomes the runner-up
+  when the centre is far, and the centre becomes the best,
+* otherwise, if it is far and its window is larger than the runner-up's, it
+  becomes the runner-up.
+
+The runner-up keeps its own three energies.
+A search in which no window is far from the best of its time has no
+runner-up.
+
+Runner-up check
+---------------
+
+At a lag l the check forms
+
+* F(l) = sum over k = 2 to 23 of t_k r[142 + 2k + l],
+* f = (F >> 5) per component, which fits 16 bits without a clamp,
+* H(l) = f_I^2 + f_Q^2.
+
+When H at the runner-up is larger than H at lambda_b, the runner-up takes
+lambda_b's place with its three energies, and the fine timing, the refine
+pass and the ``ok`` test all follow from there.
+On a tie the best window stays.
 
 Fine timing
 -----------
@@ -118,7 +160,7 @@ The angle wraps at 16 bits.
    * - ``gain``
      - (s G_|q| + 2^12) >> 13, with s = (|A| + |B| + 64) >> 7 from the CORDIC magnitudes, at most 19,076, so the gain stays below 48,870
    * - ``ok``
-     - 1 when 32 E0 > P
+     - 1 when 32 E0 > P, at the chosen lag
 
 The mean of the two window angles is the phase at symbol 73.5.
 The term 256 rho q takes out the derotation's turn between the grid lag and
@@ -217,10 +259,16 @@ Schedule
      - the four energies of a pass enter the window every second cycle
    * - refine
      - 29
-     - 22 reads (k = 2 to 23), lanes 0 to 5 for A, B and P, with the eight-bit restoring division (two cycles a step) beside it
+     - 22 reads (k = 2 to 23), lanes 0 to 5 for A, B and P and lanes 6 and 7 for F at lambda_b, with the eight-bit restoring division (two cycles a step) beside it
    * - CORDIC
      - 34
      - A, then B, 16 iterations each, each loaded straight from its lanes
+   * - check
+     - (overlaps)
+     - 22 reads at the runner-up's lag into lanes 4 and 5, then two square steps that write H of the runner-up into lane 4 and H at lambda_b into lane 6, and the compare, all within the CORDIC
+   * - second refine
+     - 63
+     - only when the runner-up wins: refine, division and CORDIC again at its lag, with no check
    * - scale
      - 4
      - one datapath step for s G and turn F
@@ -241,6 +289,15 @@ held in sync.
 They write the energies into lanes 4 to 7, which the next pass loads one
 cycle later, and the energies enter a four-entry queue in that cycle.
 The imbalance is summed one symbol a cycle during the search.
+
+The check's reads start in the CORDIC's first cycle.
+Its square steps come three cycles after its last correlation step, and the
+compare of lanes 4 and 6 is registered when the second square has settled,
+which is the cycle before the CORDIC's last.
+The CORDIC's end then goes to the scale step or, when the runner-up wins, to a
+new refine pass.
+The division starts in the second cycle of each refine pass, so it follows a
+change of lag as well.
 
 As an example, pass 0 reads word 66 in its cycle 0 and word 82 in cycle 16.
 Word 66 reaches lanes 0 to 3 four cycles later as their first step (symbol
@@ -294,7 +351,7 @@ and the fix is a register between them rather than a faster adder.
      - change
      - cost
    * - energies to ``remainder`` and ``divisor`` (slope, then its magnitude, and the curvature in two subtractions)
-     - slope and curvature are registered, and the division starts a cycle after the search
+     - slope and curvature are registered, and the division starts in the refine pass's second cycle
      - 70 flip-flops, no cycle (the division runs beside the refine pass)
    * - ``remainder`` and ``divisor`` around the 43-bit subtraction
      - each division step takes two cycles, with the carry out of the low 21 bits registered in the first
@@ -306,6 +363,11 @@ and the fix is a register between them rather than a faster adder.
 These stages brought sync from 7,316 to 7,431 cells and from 872 to 974
 flip-flops, measured as above.
 The slack of these paths is listed in :doc:`frontend` with the datapath's.
+
+The runner-up check adds 151 flip-flops by count of its registers (the
+runner-up's window, centre and energies take 137) and adders of 36 and 31
+bits for its two compares.
+It has not been synthesized or placed.
 
 Accuracy
 --------
@@ -483,9 +545,12 @@ pulse or filter is caught there first.
      - no burst (``ok`` = 0), and a buffer of zeros (D = 0)
    * - ``custom_m2``, ``custom_m3``
      - random codes that are not cyclic, with imbalances off the standard steps
+   * - ``peak_m2``, ``sidelobe_m2``, ``sidelobe_m3``, ``given_m3``
+     - bursts whose window 8 symbols early outweighs the true one, so the runner-up wins: 16QAM with the largest point beside the midamble (TSC 3), two random bursts, and a 32QAM burst with given data at lag 6.375 (TSC 3, ``timing`` 262)
 
-All 20 cases match the model in 286 cycles in both simulators, and a case
-with one wrong expected value is rejected.
+All 24 cases match the model in both simulators, in 286 cycles, or 349 for
+the four above and ``noise_only``, where the runner-up wins as well.
+A case with one wrong expected value is rejected.
 The trial netlist of an earlier version of sync passed four of the cases in
 Icarus with the kit's cell models, its unreset flip-flops starting unknown.
 That check first failed because the divider's step counter had no reset and

@@ -3,7 +3,9 @@
 // buffer at 40 half-symbol lags, four lags per pass on the datapath, and the
 // best 5-lag energy window gives the lag, refined to 1/16 symbol by a parabola.
 // Two 16-symbol windows at that lag then give phase, gain and frequency
-// through one CORDIC that turns them in turn.
+// through one CORDIC that turns them in turn. While the CORDIC runs, the
+// 22-symbol correlation at the best window far from the winner is compared
+// with the winner's, and a larger one repeats the refine at its lag.
 module maa_sync (
   input  logic         clk,
   input  logic         rst_n,
@@ -36,6 +38,7 @@ module maa_sync (
   localparam int LAGS        = 40;
   localparam int CENTRE_LOW  = 4;
   localparam int CENTRE_HIGH = 36;
+  localparam int RUNNER_SPACING = 8;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -164,11 +167,15 @@ module maa_sync (
     end
   end
 
-  // Refine schedule, training symbols 2 to 23
+  // Refine schedule, training symbols 2 to 23, and the same reads at the
+  // runner-up's lag during the CORDIC
   logic [4:0] refine_k;
   logic       refine_reads;
+  logic       check_reads;
+  logic       runner_valid;
 
   assign refine_reads = (state == REFINE) && (refine_k <= 5'd23);
+  assign check_reads = (state == ROTATE) && runner_valid && (refine_k <= 5'd23);
 
   // Commands, delayed with the reads
   typedef struct packed {
@@ -177,6 +184,7 @@ module maa_sync (
     logic       square_load;
     logic       square_add;
     logic       refine;
+    logic       check;
     logic [4:0] k;
     logic       training;
     logic       training_next;
@@ -188,9 +196,12 @@ module maa_sync (
   logic [8:0] read_addr;
 
   logic signed [5:0] best_lag;
+  logic signed [5:0] runner_lag;
+  logic signed [5:0] read_lag;
   logic [8:0]        refine_output;
 
-  assign refine_output = 9'(142 + 2 * refine_k) + 9'(signed'(best_lag));
+  assign read_lag = (state == ROTATE) ? runner_lag : best_lag;
+  assign refine_output = 9'(142 + 2 * refine_k) + 9'(signed'(read_lag));
 
   always_comb begin
     command = '0;
@@ -209,10 +220,11 @@ module maa_sync (
       command.square_load = (position == 5'd19 && pass <= 4'd9);
       command.square_add = (position == 5'd0 && pass >= 4'd1 && pass <= 4'd10);
     end
-    if (refine_reads) begin
+    if (refine_reads || check_reads) begin
       read = 1'b1;
       read_addr = refine_output >> 1;
-      command.refine = 1'b1;
+      command.refine = refine_reads;
+      command.check = check_reads;
       command.k = refine_k;
     end
     command.training = !bits[command.k];
@@ -254,6 +266,10 @@ module maa_sync (
   logic signed [15:0] corr_q [4];
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
+  logic               sample_odd;
+  logic [6:0]         check_steps;
+  logic signed [15:0] runner_value;
+  logic signed [15:0] best_value;
   logic signed [15:0] sign;
   logic signed [15:0] sign_next;
   logic signed [15:0] operand_a [8];
@@ -263,8 +279,14 @@ module maa_sync (
   assign arrive = pipe[3];
   assign sign = arrive.training ? 16'sd1 : -16'sd1;
   assign sign_next = arrive.training_next ? 16'sd1 : -16'sd1;
-  assign sample_i = best_lag[0] ? bb_rd_data[31:16] : bb_rd_data[63:48];
-  assign sample_q = best_lag[0] ? bb_rd_data[15:0] : bb_rd_data[47:32];
+  assign sample_odd = arrive.check ? runner_lag[0] : best_lag[0];
+
+  // I in the first square step, Q in the second. A 22-symbol sum fits 21
+  // bits, so bits 20:5 need no clamp.
+  assign runner_value = check_steps[3] ? mac_acc[40*5 + 5 +: 16] : mac_acc[40*4 + 5 +: 16];
+  assign best_value = check_steps[3] ? mac_acc[40*7 + 5 +: 16] : mac_acc[40*6 + 5 +: 16];
+  assign sample_i = sample_odd ? bb_rd_data[31:16] : bb_rd_data[63:48];
+  assign sample_q = sample_odd ? bb_rd_data[15:0] : bb_rd_data[47:32];
 
   // The datapath registers its operands, so they are driven straight from
   // the arriving word and command.
@@ -323,18 +345,44 @@ module maa_sync (
         operation[4] = (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
         operation[5] = (arrive.k == 5'd5) ? OP_LOAD : OP_ADD;
       end
+      operation[6] = (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
+      operation[7] = (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
       operand_a[0] = sample_i;
       operand_a[1] = sample_q;
       operand_a[2] = sample_i;
       operand_a[3] = sample_q;
       operand_a[4] = sample_i;
       operand_a[5] = sample_q;
+      operand_a[6] = sample_i;
+      operand_a[7] = sample_q;
       operand_b[0] = sign;
       operand_b[1] = sign;
       operand_b[2] = sign;
       operand_b[3] = sign;
       operand_b[4] = sample_i;
       operand_b[5] = sample_q;
+      operand_b[6] = sign;
+      operand_b[7] = sign;
+    end
+
+    // runner-up's 22-symbol correlation in lanes 4 and 5
+    if (arrive.check) begin
+      operation[4] = (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
+      operation[5] = (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
+      operand_a[4] = sample_i;
+      operand_a[5] = sample_q;
+      operand_b[4] = sign;
+      operand_b[5] = sign;
+    end
+
+    // both 22-symbol energies, the runner-up's into lane 4, the best's into lane 6
+    if (check_steps[2] || check_steps[3]) begin
+      operation[4] = check_steps[2] ? OP_LOAD : OP_ADD;
+      operation[6] = check_steps[2] ? OP_LOAD : OP_ADD;
+      operand_a[4] = runner_value;
+      operand_b[4] = runner_value;
+      operand_a[6] = best_value;
+      operand_b[6] = best_value;
     end
 
     // gain and frequency scaling
@@ -373,6 +421,29 @@ module maa_sync (
     end
   end
 
+  // Runner-up check: squares three cycles after its last correlation step,
+  // and the compare when the second square has settled. It ends in the cycle
+  // that the CORDIC ends in.
+  logic [30:0] check_margin;
+  logic        runner_wins;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_steps <= '0;
+    end else begin
+      check_steps <= {check_steps[5:0], arrive.check && arrive.k == 5'd23};
+    end
+  end
+
+  maa_mac_adder #(
+    .WIDTH(31)
+  ) u_check_compare (
+    .a       ({1'b0, mac_acc[40*6 +: 30]}),
+    .b       ({1'b1, ~mac_acc[40*4 +: 30]}),
+    .carry_in(1'b1),
+    .sum     (check_margin)
+  );
+
   always_comb begin
     for (int lag = 0; lag < 4; lag++) begin
       corr_i[lag] = scaled(mac_acc[40*(2*lag) + 4 +: 17]);
@@ -383,6 +454,8 @@ module maa_sync (
   // Energy window over the lags. A lag enters every second cycle, the window
   // is compared with the best one in the cycle between, and a better window is
   // kept in the cycle after, so the 35-bit compare has a cycle to itself.
+  // The runner-up is the best window at least RUNNER_SPACING lags after the
+  // best one of its time, or a former best that a far window displaced.
   logic [31:0] queue [4];
   logic [2:0]  queue_count;
   logic        pace;
@@ -401,9 +474,19 @@ module maa_sync (
   logic [31:0] energy_minus;
   logic [31:0] energy_centre;
   logic [31:0] energy_plus;
+  logic [35:0] runner_margin;
+  logic        far;
+  logic        runner_better;
+  logic [34:0] runner_window;
+  logic [5:0]  runner_centre;
+  logic [31:0] runner_minus;
+  logic [31:0] runner_energy;
+  logic [31:0] runner_plus;
+  logic        take_runner;
   logic        search_end;
 
   assign push = (queue_count != '0) && !pace && !capture_energy[2];
+  assign far = 6'(pushed - best_centre) >= 6'(RUNNER_SPACING + 3);
   assign search_end = (state == SEARCH) && (pushed == 6'(LAGS)) && !compare && !better;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -413,14 +496,18 @@ module maa_sync (
       pushed <= '0;
       compare <= 1'b0;
       better <= 1'b0;
+      runner_better <= 1'b0;
     end else if (start) begin
       queue_count <= '0;
       pace <= 1'b0;
       pushed <= '0;
       compare <= 1'b0;
       better <= 1'b0;
+      runner_better <= 1'b0;
     end else begin
       compare <= push;
+      runner_better <= compare && pushed <= 6'(CENTRE_HIGH + 3) && far
+                       && !window_margin[35] && runner_margin[35];
 
       // The first window of the range always wins, so the best registers
       // need no other start value.
@@ -476,6 +563,15 @@ module maa_sync (
     .sum     (window_margin)
   );
 
+  maa_mac_adder #(
+    .WIDTH(36)
+  ) u_runner_compare (
+    .a       ({1'b0, runner_window}),
+    .b       ({1'b1, ~window}),
+    .carry_in(1'b1),
+    .sum     (runner_margin)
+  );
+
   always_ff @(posedge clk) begin
     if (start) begin
       for (int j = 0; j < 5; j++) begin
@@ -484,6 +580,7 @@ module maa_sync (
       window <= '0;
       best_window <= '0;
       best_centre <= 6'(CENTRE_LOW);
+      runner_window <= '0;
     end else begin
       if (capture_energy[2]) begin
         for (int lag = 0; lag < 4; lag++) begin
@@ -509,10 +606,51 @@ module maa_sync (
         energy_centre <= history[2];
         energy_plus <= history[1];
       end
+      if (better && far) begin
+        runner_window <= best_window;
+        runner_centre <= best_centre;
+        runner_minus <= energy_minus;
+        runner_energy <= energy_centre;
+        runner_plus <= energy_plus;
+      end
+      if (runner_better) begin
+        runner_window <= window;
+        runner_centre <= pushed - 6'd3;
+        runner_minus <= history[3];
+        runner_energy <= history[2];
+        runner_plus <= history[1];
+      end
+
+      // The refine repeats with the runner-up's energies, which then give the
+      // fine timing and the burst test.
+      if (take_runner) begin
+        best_centre <= runner_centre;
+        energy_minus <= runner_minus;
+        energy_centre <= runner_energy;
+        energy_plus <= runner_plus;
+      end
     end
   end
 
   assign best_lag = 6'(best_centre) - 6'sd20;
+  assign runner_lag = 6'(runner_centre) - 6'sd20;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      runner_valid <= 1'b0;
+      runner_wins <= 1'b0;
+    end else if (start || take_runner) begin
+      runner_valid <= 1'b0;
+      runner_wins <= 1'b0;
+    end else begin
+      if ((better && far) || runner_better) begin
+        runner_valid <= 1'b1;
+      end
+      if (check_steps[6]) begin
+        runner_wins <= check_margin[30];
+      end
+    end
+  end
 
   // Parabola: ratio = min(127, 64 |N| / D) by restoring division. Eight quotient
   // bits cover 64 |N| < 256 D, and a larger quotient comes out as all ones.
@@ -561,8 +699,8 @@ module maa_sync (
     .sum     (curve_next)
   );
 
-  // Slope and curve are registered, so the division starts a cycle after the
-  // search ends and each load has a single adder in front of it.
+  // Slope and curve are registered, so the division starts in the second
+  // cycle of a refine pass and each load has a single adder in front of it.
   logic divide_start;
 
   always_ff @(posedge clk) begin
@@ -614,7 +752,7 @@ module maa_sync (
       divide_phase <= 1'b0;
       divide_last <= 1'b0;
     end else begin
-      divide_start <= search_end;
+      divide_start <= (state == REFINE) && (refine_k == 5'd2);
       divide_last <= (divide_count == 4'd1) && divide_phase;
       if (divide_start) begin
         divide_count <= 4'd8;
@@ -758,6 +896,7 @@ module maa_sync (
   logic [15:0]        z;
 
   assign reload = (state == ROTATE) && (iteration == 5'd16) && !late;
+  assign take_runner = (state == ROTATE) && (iteration == 5'd16) && late && runner_wins;
   assign start_x = reload ? 23'(mac_acc[40*2 +: 23]) : 23'(mac_acc[40*0 +: 23]);
   assign start_y = reload ? 23'(mac_acc[40*3 +: 23]) : 23'(mac_acc[40*1 +: 23]);
 
@@ -814,14 +953,21 @@ module maa_sync (
           end
           if (capture_refine[2]) begin
             state <= ROTATE;
+            refine_k <= 5'd2;
             iteration <= '0;
             late <= 1'b0;
           end
         end
         ROTATE: begin
+          if (refine_k <= 5'd23) begin
+            refine_k <= refine_k + 5'd1;
+          end
           if (reload) begin
             iteration <= '0;
             late <= 1'b1;
+          end else if (take_runner) begin
+            state <= REFINE;
+            refine_k <= 5'd2;
           end else if (iteration == 5'd16) begin
             state <= SCALE;
             scale_issue <= 1'b1;

@@ -18,6 +18,10 @@ TRAINING_OUTPUT = 142
 CORE = range(5, 21)
 EARLY = range(2, 18)
 LATE = range(8, 24)
+FULL = range(2, 24)
+
+# the runner-up window lies at least 4 symbols from the best
+RUNNER_SPACING = 8
 
 CORDIC_STEPS = 16
 ATAN = [int(round(math.atan(2.0 ** -i) * 32768 / math.pi)) for i in range(CORDIC_STEPS)]
@@ -115,14 +119,32 @@ def sync(out, modulation, tsc_bits):
         cq = sat(int(total[1]) >> 4, 16)
         energy.append(ci * ci + cq * cq)
 
-    # 5-lag energy window, first largest wins
+    # 5-lag energy window, first largest wins, and the best window far from it
     best_window = -1
     best = CENTRE_LOW
+    runner_window = 0
+    runner = None
     for centre in range(CENTRE_LOW, CENTRE_HIGH + 1):
         window = sum(energy[centre - 2:centre + 3])
+        far = centre - best >= RUNNER_SPACING
         if window > best_window:
+            if far:
+                runner_window = best_window
+                runner = best
             best_window = window
             best = centre
+        elif window > runner_window and far:
+            runner_window = window
+            runner = centre
+
+    # The code's sidelobe 8 symbols off plus QAM data can outweigh the true
+    # window, but not the 22-symbol correlation, so that decides between the two.
+    def full_energy(index):
+        total = sum(t[k] * sample(k, FIRST_LAG + index) for k in FULL)
+        return (int(total[0]) >> 5) ** 2 + (int(total[1]) >> 5) ** 2
+
+    if runner is not None and full_energy(runner) > full_energy(best):
+        best = runner
     minus, centre_energy, plus = energy[best - 1], energy[best], energy[best + 1]
 
     # fine timing from the parabola through the three energies

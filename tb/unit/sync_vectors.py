@@ -17,6 +17,16 @@ from maa_model.sync import sync  # noqa: E402
 
 RTL = pathlib.Path(__file__).resolve().parents[2] / "rtl" / "maa_sync.sv"
 
+# 32QAM data symbols 3 to 60 and 87 to 144 of a burst at lag 6.375 with TSC 3
+SIDELOBE_EARLY = [
+    12, 17, 22, 3, 9, 14, 14, 3, 27, 20, 19, 15, 17, 3, 7, 10, 10, 2, 28, 22, 28, 1, 26, 29, 8, 12, 8, 29, 29,
+    31, 27, 26, 7, 3, 10, 7, 17, 24, 29, 20, 9, 26, 0, 23, 31, 6, 8, 23, 22, 10, 9, 26, 31, 11, 3, 9, 9, 3,
+]
+SIDELOBE_LATE = [
+    17, 5, 0, 14, 0, 16, 2, 5, 20, 4, 31, 12, 22, 20, 10, 17, 28, 16, 31, 25, 20, 14, 27, 26, 11, 3, 1, 12, 24,
+    24, 8, 19, 15, 15, 19, 15, 31, 12, 31, 4, 15, 21, 26, 23, 14, 2, 0, 16, 8, 5, 18, 1, 30, 1, 8, 12, 19, 6,
+]
+
 
 def function_values(text, name):
     body = re.search(r"function automatic [^;]*\b" + name + r"\(.*?endfunction", text, re.S).group(0)
@@ -97,6 +107,16 @@ def main():
     add("weak_m2", burst_out(signal.Burst(modulation=2, tsc=3, seed=30, amplitude=300.0, lag=-1.4)), 2, 3)
     add("strong_m1", burst_out(signal.Burst(modulation=1, tsc=6, seed=31, amplitude=30000.0, lag=4.6)), 1, 6)
     add("strong_m0", burst_out(signal.Burst(modulation=0, tsc=2, seed=32, amplitude=32000.0, lag=-6.1)), 0, 2)
+
+    # QAM data beside the midamble whose window outweighs the true one 8 symbols away
+    add("peak_m2", burst_out(signal.Burst(modulation=2, tsc=3, seed=33, pattern="peak")), 2, 3)
+    add("sidelobe_m2", burst_out(signal.Burst(modulation=2, tsc=7, seed=1105572, lag=0.81, phase=2.8)), 2, 7)
+    add("sidelobe_m3", burst_out(signal.Burst(modulation=3, tsc=7, seed=1103469, lag=4.51, phase=-1.0)), 3, 7)
+    symbols = [0] * 148
+    symbols[3:61] = SIDELOBE_EARLY
+    symbols[61:87] = tables.TSC[3]
+    symbols[87:145] = SIDELOBE_LATE
+    add("given_m3", burst_out(signal.Burst(modulation=3, tsc=3, lag=6.375, phase=1.0, symbols=symbols)), 3, 3)
 
     # no burst: noise alone and an empty buffer
     rng = np.random.default_rng(5)
