@@ -429,77 +429,82 @@ The phase error is taken against the phase at the reported timing.
    * - GMSK, EVM 5%
      - 40/40
      - 0.64
-     - 0.41
-     - 0.90
-     - 0.95
-     - 2.33
-     - 45
-     - 125
+     - 0.47
+     - 1.04
+     - 1.06
+     - 2.56
+     - 52
+     - 144
    * - 8PSK, EVM 5%
      - 40/40
-     - 0.51
-     - 0.46
-     - 1.12
-     - 0.99
-     - 2.76
-     - 55
-     - 158
+     - 0.72
+     - 0.53
+     - 1.30
+     - 1.11
+     - 3.06
+     - 64
+     - 183
    * - 16QAM, EVM 5%
      - 40/40
      - 0.67
-     - 0.45
-     - 1.26
-     - 0.90
-     - 2.21
-     - 60
-     - 217
+     - 0.52
+     - 1.47
+     - 1.02
+     - 2.56
+     - 69
+     - 250
    * - 32QAM, EVM 5%
      - 40/40
      - 0.64
-     - 0.44
-     - 0.87
-     - 0.93
-     - 2.28
-     - 62
-     - 195
+     - 0.50
+     - 1.00
+     - 1.05
+     - 2.56
+     - 70
+     - 224
    * - GMSK, EVM 15%
      - 40/40
      - 1.39
-     - 1.12
-     - 2.82
-     - 2.25
-     - 4.61
-     - 153
-     - 358
+     - 1.29
+     - 3.25
+     - 2.62
+     - 5.32
+     - 177
+     - 414
    * - 8PSK, EVM 15%
      - 40/40
      - 1.47
-     - 1.51
-     - 3.34
-     - 2.82
-     - 7.84
-     - 152
-     - 415
+     - 1.75
+     - 3.88
+     - 3.19
+     - 8.34
+     - 176
+     - 480
    * - 16QAM, EVM 15%
      - 40/40
      - 1.66
-     - 1.63
-     - 5.00
-     - 2.33
-     - 4.85
-     - 149
-     - 334
+     - 1.88
+     - 5.77
+     - 2.62
+     - 5.57
+     - 172
+     - 387
    * - 32QAM, EVM 15%
      - 40/40
-     - 1.12
-     - 1.58
-     - 3.22
-     - 2.21
-     - 6.03
-     - 158
-     - 336
+     - 1.66
+     - 1.83
+     - 3.71
+     - 2.59
+     - 6.78
+     - 182
+     - 386
 
 A timing error up to 0.5 is the 1/16 quantization itself.
+The script also counts missed bursts, with ``ok`` = 0 or a timing more than
+1/16 symbol off, at 0 Hz.
+None of 2,000 random 16QAM and 32QAM bursts was missed, and none of 1,088
+bursts with the largest point beside the midamble (every modulation, both
+patterns, every code, lags -8 to +8 symbols).
 Noise alone, at levels from 10 to 10,000 LSB, gave ``ok`` = 1 in none of 160
 windows.
 

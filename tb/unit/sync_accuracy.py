@@ -67,6 +67,20 @@ def main():
     for m in range(4):
         sweep(f"{names[m]} EVM 15%", bursts(m, evm=0.15))
 
+    # bursts whose data beside the midamble can outweigh the true window
+    def missed(burst):
+        ok, timing_error = measure(burst)[:2]
+        return not ok or abs(timing_error) > 1
+
+    qam = [signal.Burst(modulation=2 + n % 2, tsc=int(rng.integers(8)), seed=5000 + n,
+                        lag=float(rng.uniform(-8, 8)), phase=float(rng.uniform(-math.pi, math.pi)))
+           for n in range(50 * args.bursts)]
+    print(f"16QAM and 32QAM random data: missed {sum(missed(b) for b in qam)} of {len(qam)}")
+    patterned = [signal.Burst(modulation=m, tsc=tsc, seed=6000 + lag, lag=float(lag), pattern=pattern,
+                              phase=float(rng.uniform(-math.pi, math.pi)))
+                 for m in range(4) for pattern in ("peak", "alternate") for tsc in range(8) for lag in range(-8, 9)]
+    print(f"largest point beside the midamble: missed {sum(missed(b) for b in patterned)} of {len(patterned)}")
+
     # no burst: noise alone at several levels
     alarms = 0
     trials = 4 * args.bursts
