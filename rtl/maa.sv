@@ -53,7 +53,7 @@ module maa #(
   logic [8*26-1:0]  tsc_table;
   logic [8*16-1:0]  filter_table;
   logic [20*16-1:0] isi_table;
-  logic [41*16-1:0] pulse_c0_table;
+  logic [57*16-1:0] pulse_c0_table;
   logic [25*16-1:0] pulse_c1_table;
 
   // AHB to core handshake
@@ -370,7 +370,8 @@ module maa #(
     .tsc           (stage_tsc),
     .tsc_table     (tsc_table),
     .isi_table     (isi_table),
-    .pulse_c0_table(pulse_c0_table),
+    // matched taps reach word 20 at most
+    .pulse_c0_table(pulse_c0_table[41*16-1:0]),
     .sync_timing   (sync_timing),
     .sync_gain     (sync_gain),
     .sync_phase    (sync_phase),

@@ -18,7 +18,7 @@ module maa_fit
   input  logic [1:0]          modulation,
   input  logic [2:0]          tsc,
   input  logic [8*26-1:0]     tsc_table,
-  input  logic [41*16-1:0]    pulse_c0_table,
+  input  logic [57*16-1:0]    pulse_c0_table,
   input  logic [25*16-1:0]    pulse_c1_table,
   input  logic [8:0]          sync_timing,
   input  logic [15:0]         sync_gain,
@@ -93,17 +93,12 @@ module maa_fit
   // and the sequencer's register would otherwise drive the solve operands,
   // the reference address and clock-gate enables through the decode below.
   logic [1:0]  burst_modulation;
-  logic        regen_gmsk;
 
-  // The reference sum selects on its own copy of the GMSK flag, to keep the
-  // decode and 140 select loads off the start of its carry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_modulation <= '0;
-      regen_gmsk <= 1'b0;
     end else if (stage == IDLE && start) begin
       burst_modulation <= modulation;
-      regen_gmsk <= modulation == 2'd0;
     end
   end
 
@@ -234,7 +229,7 @@ module maa_fit
         end
         SETUP: begin
           count <= count + 10'd1;
-          if (count == 10'd29) begin
+          if (count == 10'd31) begin
             stage <= REGEN;
             count <= '0;
             regen_cycle <= '0;
@@ -304,7 +299,7 @@ module maa_fit
   //--------------------------------------------------------------------------
   // pulse coefficients: three table reads per tap, then times the gain
 
-  logic [2:0]  setup_tap;
+  logic [3:0]  setup_tap;
   logic [1:0]  setup_read;
   logic signed [6:0] setup_q;
   logic [5:0]  setup_index;
@@ -313,13 +308,13 @@ module maa_fit
   logic signed [15:0] table_middle;
   logic signed [15:0] table_high;
   logic signed [15:0] slope_raw;
-  logic [2:0]  scaled_tap [3];
+  logic [3:0]  scaled_tap [3];
   logic        scaled_valid [3];
-  logic signed [15:0] coef_c [8];
-  logic signed [15:0] coef_d [8];
+  logic signed [15:0] coef_c [10];
+  logic signed [15:0] coef_d [10];
   logic signed [16:0] difference;
 
-  // taps 0-4 are the main pulse for symbols n-2..n+2, taps 5-7 the second pulse for n-1..n+1
+  // taps 0-6 are the main pulse for symbols n-3..n+3, taps 7-9 the second pulse for n-1..n+1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_tap <= '0;
@@ -328,7 +323,7 @@ module maa_fit
       setup_tap <= '0;
       setup_read <= '0;
     end else if (setup_read == 2'd2) begin
-      setup_tap <= setup_tap + 3'd1;
+      setup_tap <= setup_tap + 4'd1;
       setup_read <= '0;
     end else begin
       setup_read <= setup_read + 2'd1;
@@ -338,12 +333,12 @@ module maa_fit
   logic signed [6:0] tap_k;
 
   // table words as arrays, so that a read is a word multiplexer
-  logic [15:0] main_pulse [41];
+  logic [15:0] main_pulse [57];
   logic [15:0] second_pulse [25];
   logic [25:0] training_code [8];
 
   always_comb begin
-    for (int q = 0; q < 41; q++) begin
+    for (int q = 0; q < 57; q++) begin
       main_pulse[q] = pulse_c0_table[16*q +: 16];
     end
     for (int q = 0; q < 25; q++) begin
@@ -357,13 +352,13 @@ module maa_fit
   // table index registered before the word multiplexer
   logic [5:0] index_held;
   logic [1:0] read_held;
-  logic [2:0] tap_held;
+  logic [3:0] tap_held;
   logic       read_active;
   logic       main_held;
   logic       second_held;
 
   always_comb begin
-    tap_k = (setup_tap < 3'd5) ? 7'(setup_tap) - 7'sd2 : 7'(setup_tap) - 7'sd6;
+    tap_k = (setup_tap < 4'd7) ? 7'(setup_tap) - 7'sd3 : 7'(setup_tap) - 7'sd8;
     setup_q = 7'(offset16) - (tap_k <<< 4) + 7'(setup_read) - 7'sd1;
     setup_index = 6'(setup_q[6] ? -setup_q : setup_q);
   end
@@ -372,7 +367,7 @@ module maa_fit
     if (!rst_n) begin
       read_active <= 1'b0;
     end else begin
-      read_active <= stage == SETUP && count < 10'd24;
+      read_active <= stage == SETUP && count < 10'd30;
     end
   end
 
@@ -380,7 +375,7 @@ module maa_fit
     index_held <= setup_index;
     read_held <= setup_read;
     tap_held <= setup_tap;
-    main_held <= setup_tap < 3'd5;
+    main_held <= setup_tap < 4'd7;
     second_held <= gmsk && setup_index < 6'd25;
   end
 
@@ -408,7 +403,7 @@ module maa_fit
 
   // the cycle after a tap's third word issues its two products with the gain
   logic       setup_issue;
-  logic [2:0] issue_tap;
+  logic [3:0] issue_tap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -485,25 +480,25 @@ module maa_fit
   logic signed [15:0] symbol_i;
   logic signed [15:0] symbol_q;
   logic [6:0]  symbol_angle;
-  logic signed [15:0] window_i [5];
-  logic signed [15:0] window_q [5];
-  logic        window_negative [5];
-  logic signed [15:0] fresh_i;
-  logic signed [15:0] fresh_q;
-  logic        fresh_negative;
+  logic signed [15:0] window_i [7];
+  logic signed [15:0] window_q [7];
+  logic        window_negative [7];
   logic signed [15:0] turned_i;
   logic signed [15:0] turned_q;
   logic        turned_negative;
-  logic signed [34:0] second_part [4];
+  logic signed [15:0] rotated_i;
+  logic signed [15:0] rotated_q;
   logic [7:0]  regen_symbol;
   logic        regen_active;
+  logic        regen_odd;
   logic [63:0] regen_word;
   logic [7:0]  regen_address;
-  logic [7:0]  fresh_symbol;
+  logic [7:0]  newest_symbol;
 
   // symbol u is asked for in the last cycle of slot u and arrives in slot u + 1
   assign regen_symbol = slot - 8'd6;
   assign regen_active = slot >= 8'd6 && slot <= 8'd153;
+  assign regen_odd = regen_symbol[0];
   assign symbol_rd_en = stage == REGEN && regen_cycle == 3'd3 && slot < 8'(SYMBOLS);
   assign symbol_rd_index = slot;
 
@@ -553,60 +548,85 @@ module maa_fit
     end
   end
 
-  // rotated symbol of slot u - 3, captured in the second cycle of slot u
-  assign fresh_symbol = slot - 8'd3;
+  // Symbols of the other modulations are turned in the first cycle of a slot,
+  // each of the four products on its own lane, and added here when they
+  // arrive in the last cycle. Bits 13 to 28 of the sum are all that is kept,
+  // so the sum is taken in 29 bits, with the negation of lane 6 and the
+  // rounding half as one carry-save term.
+  function automatic logic signed [15:0] turned_sum(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
+    logic [28:0] save;
+    logic [28:0] carry;
+    save = a ^ b ^ c;
+    carry = ((a & b) | ((a | b) & c)) << 1;
+    return 16'((save + carry) >> 13);
+  endfunction
+
+  assign rotated_i = turned_sum(lane_acc[4][28:0], ~lane_acc[6][28:0], 29'd4097);
+  assign rotated_q = turned_sum(lane_acc[5][28:0], lane_acc[7][28:0], 29'd4096);
+
+  // symbol u - 2 enters the window in the last cycle of slot u, at tap n+3 of slot u + 1
+  assign newest_symbol = slot - 8'd2;
 
   always_ff @(posedge clk) begin
-    if (stage == REGEN && regen_cycle == 3'd1) begin
-      if (slot >= 8'd3 && fresh_symbol < 8'(SYMBOLS)) begin
-        fresh_i <= gmsk ? turned_i : 16'((lane_acc[4] + 40'sd4096) >>> 13);
-        fresh_q <= gmsk ? turned_q : 16'((lane_acc[5] + 40'sd4096) >>> 13);
-      end else begin
-        fresh_i <= '0;
-        fresh_q <= '0;
-      end
-      fresh_negative <= turned_negative;
-    end
     if (stage == SETUP) begin
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < 7; k++) begin
         window_i[k] <= '0;
         window_q[k] <= '0;
         window_negative[k] <= 1'b0;
       end
     end else if (stage == REGEN && regen_cycle == 3'd3) begin
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 6; k++) begin
         window_i[k] <= window_i[k+1];
         window_q[k] <= window_q[k+1];
         window_negative[k] <= window_negative[k+1];
       end
-      window_i[4] <= fresh_i;
-      window_q[4] <= fresh_q;
-      window_negative[4] <= fresh_negative;
+      if (slot >= 8'd2 && newest_symbol < 8'(SYMBOLS)) begin
+        window_i[6] <= gmsk ? turned_i : rotated_i;
+        window_q[6] <= gmsk ? turned_q : rotated_q;
+      end else begin
+        window_i[6] <= '0;
+        window_q[6] <= '0;
+      end
+      window_negative[6] <= turned_negative;
     end
   end
 
-  // GMSK second-pulse pseudo-symbol of symbol n + j - 1 in cycle j + 1, zero at the burst edges
-  logic [1:0]  second_tap;
-  logic [7:0]  second_symbol;
-  logic        second_inside;
-  logic        second_flip;
+  // GMSK second-pulse pseudo-symbols, zero at the burst edges. Lanes 4 and 6
+  // take the one on I, symbol n - 1 or n in cycle 2 and n + 1 in cycle 3,
+  // lanes 5 and 7 the one on Q.
+  logic [2:0]  second_place_i;
+  logic [2:0]  second_place_q;
+  logic [7:0]  second_end_i;
+  logic [7:0]  second_end_q;
+  logic        second_flip_i;
+  logic        second_flip_q;
   logic signed [15:0] second_i;
   logic signed [15:0] second_q;
 
-  assign second_tap = 2'(regen_cycle - 3'd1);
-  assign second_symbol = regen_symbol + 8'(second_tap) - 8'd1;
-  assign second_inside = regen_symbol + 8'(second_tap) >= 8'd2 && second_symbol <= 8'd146;
-  assign second_flip = window_negative[second_tap] ^ window_negative[3'(second_tap) + 3'd2];
-  assign second_i = !second_inside ? 16'sd0 : second_flip ? -window_i[3'(second_tap) + 3'd1] : window_i[3'(second_tap) + 3'd1];
-  assign second_q = !second_inside ? 16'sd0 : second_flip ? -window_q[3'(second_tap) + 3'd1] : window_q[3'(second_tap) + 3'd1];
+  assign second_place_i = (regen_cycle == 3'd3) ? 3'd4 : regen_odd ? 3'd2 : 3'd3;
+  assign second_place_q = (regen_cycle == 3'd3) ? 3'd4 : regen_odd ? 3'd3 : 3'd2;
+  assign second_end_i = regen_symbol + 8'(second_place_i);
+  assign second_end_q = regen_symbol + 8'(second_place_q);
+  assign second_flip_i = window_negative[second_place_i - 3'd1] ^ window_negative[second_place_i + 3'd1];
+  assign second_flip_q = window_negative[second_place_q - 3'd1] ^ window_negative[second_place_q + 3'd1];
 
-  // Reference word of symbol n, written in the last cycle of slot n + 7. Lanes
-  // 4 to 7 hold the last main tap and, for GMSK, the second pulse; otherwise
-  // lanes 4 and 5 turn symbols from the second cycle on, so their main tap is
-  // kept from the last cycle of slot n + 6. A lane holds at most four
-  // products of 16-bit values, 2^32, so the two halves are added in 35 bits.
-  // The rounding half of round14 goes in as a carry-save term, so the word
-  // takes one carry chain instead of two in a row.
+  always_comb begin
+    second_i = second_flip_i ? -window_i[second_place_i] : window_i[second_place_i];
+    second_q = second_flip_q ? -window_q[second_place_q] : window_q[second_place_q];
+    if (second_end_i < 8'd4 || second_end_i > 8'd149) begin
+      second_i = '0;
+    end
+    if (second_end_q < 8'd4 || second_end_q > 8'd149) begin
+      second_q = '0;
+    end
+  end
+
+  // Reference word of symbol n, written in the last cycle of slot n + 7.
+  // Lanes 0 to 3 hold main taps n-3 to n, lanes 4 to 7 main taps n+1 to
+  // n+3 and, for GMSK, the second pulse. A lane holds at most four products
+  // of 16-bit values, 2^32, so the two halves are added in 35 bits. The
+  // rounding half of round14 goes in as a carry-save term, so the word takes
+  // one carry chain instead of two in a row.
   logic signed [34:0] regen_main [4];
   logic signed [34:0] regen_other [4];
   logic signed [34:0] regen_save [4];
@@ -616,7 +636,7 @@ module maa_fit
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       regen_main[i] = 35'(lane_acc[i]);
-      regen_other[i] = regen_gmsk ? 35'(lane_acc[4+i]) : second_part[i];
+      regen_other[i] = 35'(lane_acc[4+i]);
       regen_save[i] = regen_main[i] ^ regen_other[i] ^ 35'sd8192;
       regen_carry[i] = 35'((regen_main[i] & regen_other[i]) | ((regen_main[i] | regen_other[i]) & 35'sd8192)) <<< 1;
       regen_sum[i] = regen_save[i] + regen_carry[i];
@@ -624,11 +644,6 @@ module maa_fit
   end
 
   always_ff @(posedge clk) begin
-    if (stage == REGEN && regen_cycle == 3'd3) begin
-      for (int i = 0; i < 4; i++) begin
-        second_part[i] <= 35'(lane_acc[4+i]);
-      end
-    end
     if (stage == REGEN && regen_cycle == 3'd2) begin
       regen_word <= {sat16(40'(regen_sum[0] >>> 14)),
                      sat16(40'(regen_sum[1] >>> 14)),
@@ -1168,36 +1183,70 @@ module maa_fit
         // main pulse taps 0-3 on lanes 0-3, one tap a cycle
         if (regen_active) begin
           for (int i = 0; i < 4; i++) begin
-            lane_a[i] = (i < 2) ? coef_c[regen_cycle] : coef_d[regen_cycle];
+            lane_a[i] = (i < 2) ? coef_c[4'(regen_cycle)] : coef_d[4'(regen_cycle)];
             lane_b[i] = (i % 2 == 0) ? window_i[regen_cycle] : window_q[regen_cycle];
             lane_op[i] = (regen_cycle == 3'd0) ? LOAD : ADD;
           end
         end
 
-        // main pulse tap 4 on lanes 4-7, then the GMSK second pulse
-        if (regen_active && regen_cycle == 3'd0) begin
+        // Other modulations: symbol rotation in cycle 0, one product a lane,
+        // then main taps 4-6 on lanes 4-7.
+        if (!gmsk && regen_cycle == 3'd0) begin
+          lane_a[4] = symbol_i;
+          lane_b[4] = cosine_symbol;
+          lane_a[5] = symbol_i;
+          lane_b[5] = sine_symbol;
+          lane_a[6] = symbol_q;
+          lane_b[6] = sine_symbol;
+          lane_a[7] = symbol_q;
+          lane_b[7] = cosine_symbol;
           for (int i = 4; i < 8; i++) begin
-            lane_a[i] = (i < 6) ? coef_c[4] : coef_d[4];
-            lane_b[i] = (i % 2 == 0) ? window_i[4] : window_q[4];
             lane_op[i] = LOAD;
           end
         end
-        if (regen_active && gmsk && regen_cycle != 3'd0) begin
+        if (!gmsk && regen_active && regen_cycle != 3'd0) begin
           for (int i = 4; i < 8; i++) begin
-            lane_a[i] = (i < 6) ? coef_c[5 + 32'(second_tap)] : coef_d[5 + 32'(second_tap)];
-            lane_b[i] = (i % 2 == 0) ? second_i : second_q;
-            lane_op[i] = ADD;
+            lane_a[i] = (i < 6) ? coef_c[4'd3 + 4'(regen_cycle)] : coef_d[4'd3 + 4'(regen_cycle)];
+            lane_b[i] = (i % 2 == 0) ? window_i[3'd3 + regen_cycle] : window_q[3'd3 + regen_cycle];
+            lane_op[i] = (regen_cycle == 3'd1) ? LOAD : ADD;
           end
         end
 
-        // symbol rotation of the other modulations in cycles 1-2
-        if (!gmsk && (regen_cycle == 3'd1 || regen_cycle == 3'd2)) begin
-          lane_a[4] = (regen_cycle == 3'd1) ? symbol_i : symbol_q;
-          lane_b[4] = (regen_cycle == 3'd1) ? cosine_symbol : sine_symbol;
-          lane_op[4] = (regen_cycle == 3'd1) ? LOAD : SUB;
-          lane_a[5] = (regen_cycle == 3'd1) ? symbol_i : symbol_q;
-          lane_b[5] = (regen_cycle == 3'd1) ? sine_symbol : cosine_symbol;
-          lane_op[5] = (regen_cycle == 3'd1) ? LOAD : ADD;
+        // A GMSK symbol lies on I or on Q by the parity of its index, so of
+        // two neighbouring taps only one has a product on each lane. Lanes
+        // 4-7 take main taps 4 or 5, then 6, and second-pulse taps 7 or 8,
+        // then 9.
+        if (gmsk && regen_active) begin
+          for (int i = 4; i < 8; i++) begin
+            case (regen_cycle)
+              3'd0: begin
+                if ((i % 2 == 0) == regen_odd) begin
+                  lane_a[i] = (i < 6) ? coef_c[4] : coef_d[4];
+                  lane_b[i] = (i % 2 == 0) ? window_i[4] : window_q[4];
+                end else begin
+                  lane_a[i] = (i < 6) ? coef_c[5] : coef_d[5];
+                  lane_b[i] = (i % 2 == 0) ? window_i[5] : window_q[5];
+                end
+              end
+              3'd1: begin
+                lane_a[i] = (i < 6) ? coef_c[6] : coef_d[6];
+                lane_b[i] = (i % 2 == 0) ? window_i[6] : window_q[6];
+              end
+              3'd2: begin
+                if ((i % 2 == 0) == regen_odd) begin
+                  lane_a[i] = (i < 6) ? coef_c[7] : coef_d[7];
+                end else begin
+                  lane_a[i] = (i < 6) ? coef_c[8] : coef_d[8];
+                end
+                lane_b[i] = (i % 2 == 0) ? second_i : second_q;
+              end
+              default: begin
+                lane_a[i] = (i < 6) ? coef_c[9] : coef_d[9];
+                lane_b[i] = (i % 2 == 0) ? second_i : second_q;
+              end
+            endcase
+            lane_op[i] = (regen_cycle == 3'd0) ? LOAD : ADD;
+          end
         end
       end
       PASS: begin

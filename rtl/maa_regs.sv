@@ -34,7 +34,7 @@ module maa_regs (
   output logic [8*26-1:0]   tsc_table,
   output logic [8*16-1:0]   filter_table,
   output logic [20*16-1:0]  isi_table,
-  output logic [41*16-1:0]  pulse_c0_table,
+  output logic [57*16-1:0]  pulse_c0_table,
   output logic [25*16-1:0]  pulse_c1_table
 );
 
@@ -163,7 +163,7 @@ module maa_regs (
   assign select_tsc      = aligned && (word[9:3] == 7'd2);
   assign select_filter   = aligned && (word[9:3] == 7'd4);
   assign select_isi      = aligned && (word[9:5] == 5'd2) && (word[2:0] < 3'd5);
-  assign select_pulse0   = aligned && (word[9:6] == 4'd4) && (word[5:0] < 6'd41);
+  assign select_pulse0   = aligned && (word[9:6] == 4'd4) && (word[5:0] < 6'd57);
   assign select_pulse1   = aligned && (word[9:6] == 4'd5) && (word[5:0] < 6'd25);
 
   // Access rules
@@ -201,7 +201,7 @@ module maa_regs (
   logic [25:0] tsc_word       [8];
   logic [15:0] filter_word    [8];
   logic [15:0] isi_word       [4][5];
-  logic [15:0] pulse_c0_word  [41];
+  logic [15:0] pulse_c0_word  [57];
   logic [15:0] pulse_c1_word  [25];
   logic [6:0]  config_word    [4];
   logic [12:0] cycles_word    [4];
@@ -222,7 +222,7 @@ module maa_regs (
     end
   end
 
-  for (genvar q = 0; q < 41; q++) begin : g_pulse0_view
+  for (genvar q = 0; q < 57; q++) begin : g_pulse0_view
     assign pulse_c0_word[q] = pulse_c0_table[16*q +: 16];
   end
 
@@ -261,7 +261,7 @@ module maa_regs (
         isi_read = isi_read | (isi_word[m][k] & {16{low_select[k] & high_select[m]}});
       end
     end
-    for (int q = 0; q < 41; q++) begin
+    for (int q = 0; q < 57; q++) begin
       pulse0_read = pulse0_read | (pulse_c0_word[q] & {16{low_select[q % 8] & high_select[q / 8]}});
     end
     for (int q = 0; q < 25; q++) begin
@@ -341,7 +341,7 @@ module maa_regs (
           end
         end
       end
-      for (int q = 0; q < 41; q++) begin
+      for (int q = 0; q < 57; q++) begin
         if (store && hit_pulse0 && index == 6'(q)) begin
           pulse_c0_table[16*q +: 16] <= write_data[15:0];
         end

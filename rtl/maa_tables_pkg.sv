@@ -14,8 +14,8 @@ package maa_tables_pkg;
     320'hffff0007067125f84000ffff0007067125f84000ffff0007067125f84000ffff0007067125f84000;
 
   // main pulse at q/16 symbol at [16q +: 16], signed Q14
-  localparam logic [41*16-1:0] PULSE_C0_DEFAULT =
-    656'hffd6ffd4ffd5ffdaffe7fffc001e004e009100eb016001f402ab038b049705d2074108e50ac00cd20f1b119a144a17281a2d1d52208f23da27282a6f2da230b6339f365038bf3ae23cae3e1d3f283fca4000;
+  localparam logic [57*16-1:0] PULSE_C0_DEFAULT =
+    912'h00000000fffffffffffefffdfffcfffafff8fff6fff2ffeeffe9ffe4ffdfffdaffd6ffd4ffd5ffdaffe7fffc001e004e009100eb016001f402ab038b049705d2074108e50ac00cd20f1b119a144a17281a2d1d52208f23da27282a6f2da230b6339f365038bf3ae23cae3e1d3f283fca4000;
 
   // GMSK second pulse at q/16 symbol at [16q +: 16], signed Q14
   localparam logic [25*16-1:0] PULSE_C1_DEFAULT =

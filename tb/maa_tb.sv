@@ -23,12 +23,14 @@ module maa_tb;
                                               26'h06B_906B, 26'h13A_C13A, 26'h29F_629F, 26'h3BC_4BBC};
   localparam int FILTER_DEFAULT [8] = '{-10, -117, -247, 2, 1105, 3135, 5469, 7047};
   localparam int ISI_DEFAULT [5] = '{16384, 9720, 1649, 7, -1};
-  localparam int PULSE0_DEFAULT [41] = '{16384, 16330, 16168, 15901, 15534, 15074, 14527, 13904,
+  localparam int PULSE0_DEFAULT [57] = '{16384, 16330, 16168, 15901, 15534, 15074, 14527, 13904,
                                          13215, 12470, 11682, 10863, 10024, 9178, 8335, 7506,
                                          6701, 5928, 5194, 4506, 3867, 3282, 2752, 2277,
                                          1857, 1490, 1175, 907, 683, 500, 352, 235,
                                          145, 78, 30, -4, -25, -38, -43, -44,
-                                         -42};
+                                         -42, -38, -33, -28, -23, -18, -14, -10,
+                                         -8, -6, -4, -3, -2, -1, -1, 0,
+                                         0};
   localparam int PULSE1_DEFAULT [25] = '{1011, 1006, 990, 964, 928, 885, 833, 776,
                                          715, 650, 584, 518, 453, 390, 331, 276,
                                          226, 181, 142, 109, 80, 57, 38, 24,
@@ -270,7 +272,7 @@ module maa_tb;
     if (address >= ADDR_TSC && address < ADDR_TSC + 12'h20) return 32'h03FF_FFFF;
     if (address >= ADDR_FILTER && address < ADDR_FILTER + 12'h20) return 32'h0000_FFFF;
     if (address >= ADDR_ISI && address < ADDR_ISI + 12'h80 && address[4:2] < 5) return 32'h0000_FFFF;
-    if (address >= ADDR_PULSE0 && address <= ADDR_PULSE0 + 12'hA0) return 32'h0000_FFFF;
+    if (address >= ADDR_PULSE0 && address <= ADDR_PULSE0 + 12'hE0) return 32'h0000_FFFF;
     if (address >= ADDR_PULSE1 && address <= ADDR_PULSE1 + 12'h60) return 32'h0000_FFFF;
     return '0;
   endfunction
@@ -281,7 +283,7 @@ module maa_tb;
     for (int i = 0; i < 8; i++) table_shadow[(ADDR_FILTER >> 2) + i] = {16'd0, 16'(FILTER_DEFAULT[i])};
     for (int m = 0; m < 4; m++)
       for (int k = 0; k < 5; k++) table_shadow[(ADDR_ISI >> 2) + 8 * m + k] = {16'd0, 16'(ISI_DEFAULT[k])};
-    for (int q = 0; q <= 40; q++) table_shadow[(ADDR_PULSE0 >> 2) + q] = {16'd0, 16'(PULSE0_DEFAULT[q])};
+    for (int q = 0; q <= 56; q++) table_shadow[(ADDR_PULSE0 >> 2) + q] = {16'd0, 16'(PULSE0_DEFAULT[q])};
     for (int q = 0; q <= 24; q++) table_shadow[(ADDR_PULSE1 >> 2) + q] = {16'd0, 16'(PULSE1_DEFAULT[q])};
   endfunction
 
@@ -1364,9 +1366,9 @@ module maa_tb;
     logic [31:0] data;
     logic [31:0] saved;
     logic [11:0] unmapped [10] = '{12'h018, 12'h01C, 12'h060, 12'h0A0, 12'h114, 12'h180,
-                                   12'h3FC, 12'h4A4, 12'h564, 12'hFFC};
+                                   12'h3FC, 12'h4E4, 12'h564, 12'hFFC};
     logic [11:0] tables [5] = '{ADDR_TSC + 12'h1C, ADDR_FILTER + 12'h0C, ADDR_ISI + 12'h30,
-                                ADDR_PULSE0 + 12'hA0, ADDR_PULSE1 + 12'h60};
+                                ADDR_PULSE0 + 12'hE0, ADDR_PULSE1 + 12'h60};
     logic [31:0] table_masks [5] = '{32'h03FF_FFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
     logic [31:0] table_saved [5];
     logic [11:0] filter_address = ADDR_FILTER + 12'h8;
@@ -1390,7 +1392,7 @@ module maa_tb;
     for (int i = 0; i < 8; i++) expect_read(ADDR_FILTER + 12'(4 * i), {16'd0, 16'(FILTER_DEFAULT[i])});
     for (int m = 0; m < 4; m++)
       for (int k = 0; k < 5; k++) expect_read(ADDR_ISI + 12'(32 * m + 4 * k), {16'd0, 16'(ISI_DEFAULT[k])});
-    for (int q = 0; q <= 40; q++) expect_read(ADDR_PULSE0 + 12'(4 * q), {16'd0, 16'(PULSE0_DEFAULT[q])});
+    for (int q = 0; q <= 56; q++) expect_read(ADDR_PULSE0 + 12'(4 * q), {16'd0, 16'(PULSE0_DEFAULT[q])});
     for (int q = 0; q <= 24; q++) expect_read(ADDR_PULSE1 + 12'(4 * q), {16'd0, 16'(PULSE1_DEFAULT[q])});
 
     // read and write of every RW register

@@ -5,6 +5,7 @@ import math
 
 import numpy as np
 
+from . import fit
 from . import signal
 from . import tables
 from . import top
@@ -85,8 +86,9 @@ def laurent_floor():
     error = np.angle(d[useful] / reference(t[useful], 5, 4))
     figure("laurent_floor_all_outputs_deg", math.degrees(math.sqrt(np.mean(error ** 2))))
     centres = (t >= 3) & (t <= 144) & (m % 2 == 0)
-    error = np.angle(d[centres] / reference(t[centres], 2, 1))
-    figure("laurent_floor_fit_spans_deg", math.degrees(math.sqrt(np.mean(error ** 2))), "c0 over +-2, c1 over +-1 symbol")
+    error = np.angle(d[centres] / reference(t[centres], fit.MAIN_SPAN, fit.SECOND_SPAN))
+    note = f"c0 over +-{fit.MAIN_SPAN}, c1 over +-{fit.SECOND_SPAN} symbol"
+    figure("laurent_floor_fit_spans_deg", math.degrees(math.sqrt(np.mean(error ** 2))), note)
 
 
 def perfect_gmsk(count):

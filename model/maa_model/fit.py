@@ -27,7 +27,7 @@ CORDIC_GAIN = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(CORDIC_STEPS))
 WORD = 64
 
 # symbols on either side that reach a sample through the pulse tables
-MAIN_SPAN = 2
+MAIN_SPAN = 3
 SECOND_SPAN = 1
 
 
@@ -116,7 +116,7 @@ def geometry(timing):
 
 
 def pulse_coefficients(modulation, timing, gain, pulse_c0, pulse_c1):
-    """Pulse and slope taps for symbols n-2 .. n+2 (C0) and n-1 .. n+1 (C1), times the gain."""
+    """Pulse and slope taps for symbols n-3 .. n+3 (C0) and n-1 .. n+1 (C1), times the gain."""
     _, offset = geometry(timing)
     gain = min(gain, 32767)
 

@@ -36,7 +36,7 @@ GMSK_BT = 0.3
 GMSK_SPAN = 4
 FINE = 256
 
-PULSE0_TAPS = 41
+PULSE0_TAPS = 57
 PULSE1_TAPS = 25
 ISI_TERMS = 5
 
@@ -268,10 +268,10 @@ def package_text():
     lines += sv_constant("ISI_DEFAULT", 20, 16, [v for row in ISI for v in row],
                          "modulation m, term k at [16(5m+k) +: 16], signed Q14")
     lines.append("")
-    lines += sv_constant("PULSE_C0_DEFAULT", 41, 16, PULSE0,
+    lines += sv_constant("PULSE_C0_DEFAULT", PULSE0_TAPS, 16, PULSE0,
                          "main pulse at q/16 symbol at [16q +: 16], signed Q14")
     lines.append("")
-    lines += sv_constant("PULSE_C1_DEFAULT", 25, 16, PULSE1,
+    lines += sv_constant("PULSE_C1_DEFAULT", PULSE1_TAPS, 16, PULSE1,
                          "GMSK second pulse at q/16 symbol at [16q +: 16], signed Q14")
     lines += ["", "endpackage", ""]
     return "\n".join(lines)

@@ -162,9 +162,9 @@ class Block:
             k = ((address - ISI_BASE) & 31) >> 2
             if k < 5:
                 self.table.isi[m][k] = signed16(data)
-        elif PULSE0_BASE <= address < PULSE0_BASE + 4 * 41:
+        elif PULSE0_BASE <= address < PULSE0_BASE + 4 * tables.PULSE0_TAPS:
             self.table.pulse0[(address - PULSE0_BASE) >> 2] = signed16(data)
-        elif PULSE1_BASE <= address < PULSE1_BASE + 4 * 25:
+        elif PULSE1_BASE <= address < PULSE1_BASE + 4 * tables.PULSE1_TAPS:
             self.table.pulse1[(address - PULSE1_BASE) >> 2] = signed16(data)
 
     def strobe(self, cycle):

@@ -65,7 +65,7 @@ module maa_bus_tb;
   logic [8*26-1:0]   tsc_table;
   logic [8*16-1:0]   filter_table;
   logic [20*16-1:0]  isi_table;
-  logic [41*16-1:0]  pulse_c0_table;
+  logic [57*16-1:0]  pulse_c0_table;
   logic [25*16-1:0]  pulse_c1_table;
 
   maa_reset_sync u_core_reset_sync (
@@ -202,7 +202,7 @@ module maa_bus_tb;
   logic [8*26-1:0]  m_tsc_table;
   logic [8*16-1:0]  m_filter;
   logic [20*16-1:0] m_isi;
-  logic [41*16-1:0] m_pulse0;
+  logic [57*16-1:0] m_pulse0;
   logic [25*16-1:0] m_pulse1;
 
   task automatic model_reset();
@@ -261,7 +261,7 @@ module maa_bus_tb;
       value[15:0] = m_isi[16*(5*((w - 64) / 8) + (w % 8)) +: 16];
       writable    = 1'b1;
       is_table    = 1'b1;
-    end else if (w >= 256 && w < 297) begin
+    end else if (w >= 256 && w < 313) begin
       value[15:0] = m_pulse0[16*(w - 256) +: 16];
       writable    = 1'b1;
       is_table    = 1'b1;
@@ -289,7 +289,7 @@ module maa_bus_tb;
       m_filter[16*(w - 32) +: 16]     = data[15:0];
     end else if (w >= 64 && w < 96) begin
       m_isi[16*(5*((w - 64) / 8) + (w % 8)) +: 16] = data[15:0];
-    end else if (w >= 256 && w < 297) begin
+    end else if (w >= 256 && w < 313) begin
       m_pulse0[16*(w - 256) +: 16]    = data[15:0];
     end else if (w >= 320 && w < 345) begin
       m_pulse1[16*(w - 320) +: 16]    = data[15:0];
@@ -488,7 +488,7 @@ module maa_bus_tb;
     for (int w = 8; w < 24; w++) addresses.push_back(4*w);
     for (int w = 32; w < 40; w++) addresses.push_back(4*w);
     for (int m = 0; m < 4; m++) for (int k = 0; k < 5; k++) addresses.push_back('h100 + 32*m + 4*k);
-    for (int q = 0; q < 41; q++) addresses.push_back('h400 + 4*q);
+    for (int q = 0; q < 57; q++) addresses.push_back('h400 + 4*q);
     for (int q = 0; q < 25; q++) addresses.push_back('h500 + 4*q);
   endtask
 
@@ -873,8 +873,8 @@ module maa_bus_tb;
     queue_add(1'b0, 12'h018, 32'h0, 3'd2, 2'b00);
     queue_add(1'b0, 12'h018, 32'h0, 3'd2, 2'b10);
     queue_add(1'b1, 12'h114, 32'h1, 3'd2, 2'b10);
-    queue_add(1'b0, 12'h4a4, 32'h0, 3'd2, 2'b01);
-    queue_add(1'b0, 12'h4a4, 32'h0, 3'd2, 2'b10);
+    queue_add(1'b0, 12'h4e4, 32'h0, 3'd2, 2'b01);
+    queue_add(1'b0, 12'h4e4, 32'h0, 3'd2, 2'b10);
     queue_add(1'b0, 12'h564, 32'h0, 3'd2, 2'b10);
     queue_add(1'b0, 12'h002, 32'h0, 3'd2, 2'b10);
     queue_add(1'b1, 12'h080, 32'h5555, 3'd1, 2'b10);

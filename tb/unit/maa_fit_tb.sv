@@ -13,7 +13,7 @@ module maa_fit_tb;
   logic [63:0]  buffer [168];
   logic [7:0]   symbols [148];
   logic [15:0]  params [6];
-  logic [15:0]  pulse0 [41];
+  logic [15:0]  pulse0 [57];
   logic [15:0]  pulse1 [25];
   logic [25:0]  tsc_words [8];
   logic [29:0]  expected_summary [8];
@@ -26,7 +26,7 @@ module maa_fit_tb;
   logic [1:0]   modulation;
   logic [2:0]   tsc;
   logic [207:0] tsc_table;
-  logic [655:0] pulse_c0_table;
+  logic [911:0] pulse_c0_table;
   logic [399:0] pulse_c1_table;
   logic [8:0]   sync_timing;
   logic [15:0]  sync_gain;
@@ -154,7 +154,7 @@ module maa_fit_tb;
     sync_gain = params[3];
     sync_phase = params[4];
     sync_freq = params[5];
-    for (int q = 0; q < 41; q++) begin
+    for (int q = 0; q < 57; q++) begin
       pulse_c0_table[16*q +: 16] = pulse0[q];
     end
     for (int q = 0; q < 25; q++) begin
