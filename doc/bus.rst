@@ -59,7 +59,7 @@ Responses
    * - core-ready flag falls while the transfer waits for ``bus_ack``
      - ``maa_ahb``
      - ERROR
-   * - address not in the map (unaligned, a gap, ``ISI`` term 5 to 7, ``PULSE0`` above 40, ``PULSE1`` above 24)
+   * - address not in the map (unaligned, a gap, ``ISI`` term 5 to 7, ``PULSE0`` above 56, ``PULSE1`` above 24)
      - ``maa_regs``
      - ERROR
    * - write to ``ID``, ``STATUS``, ``BIST_MAP``, ``WINDOW`` or ``BURST_CYCLES``
@@ -394,17 +394,17 @@ are what a transfer on the first edge after a bus reset costs.
 
 Most of ``maa_regs`` is its tables, and we cannot bring it near the 1,900
 cells of the plan while the tables stay as specified.
-They hold 1,712 bits (``TSC`` 208, ``FILTER`` 128, ``ISI`` 320, ``PULSE0``
-656 and ``PULSE1`` 400), and these must be flip-flops, because the front end,
+They hold 1,968 bits (``TSC`` 208, ``FILTER`` 128, ``ISI`` 320, ``PULSE0``
+912 and ``PULSE1`` 400), and these must be flip-flops, because the front end,
 sync, detector and fit read their tables in parallel and the ten macros are
 all in use.
 Each table word has its own clock gate, so a write costs no multiplexer in
 front of the flip-flops.
-The read multiplexer over the 107 table words is the largest block of logic.
+The read multiplexer over the 123 table words is the largest block of logic.
 Each word is gated by the product of two one-of-eight decodes of the index,
 and the gated words are ORed, which the flow's ABC script maps at about 1.7
 cells per table bit (about 2,900 cells).
-The kit's reset-only flip-flop also needs an inverter behind most of the 723
+The kit's reset-only flip-flop also needs an inverter behind most of the 920
 table bits that reset to 1.
 
 .. list-table:: ``maa_regs`` in the flow's synthesis
@@ -449,7 +449,7 @@ The figures below are those of each of the four runs.
 
    * - case
      - result
-   * - reset value of all 116 addresses, write and pipelined readback of each
+   * - reset value of all 132 addresses, write and pipelined readback of each
      - pass
    * - table writes with ``RUN`` or ``BUSY`` set, read-only, unmapped, unaligned and narrow transfers
      - ERROR, nothing changed

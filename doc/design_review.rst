@@ -26,8 +26,8 @@ listed in ``signoff/pending``.
    * - R2
      - A GMSK reference from the main Laurent pulse alone reads 1.7 degrees RMS on a perfect transmitter.
      - high
-     - GMSK reference from both Laurent pulses.
-     - *open*: the model reads 0.052 degrees RMS on a perfect GMSK transmitter and up to 0.062 over the timing sweep, against 0.05; a 57-entry main pulse table brings it to 0.039 in the model. Bench ``gmsk_perfect`` checks the records against the model
+     - GMSK reference from both Laurent pulses, the main pulse over seven symbols from a 57-entry table.
+     - model accuracy: 0.037 degrees RMS on a perfect GMSK transmitter, at most 0.043 over random bursts at every T/16 timing. Bench ``gmsk_perfect`` checks the records against the model
    * - R3
      - Timing resolved only to half a symbol leaves floors of 2.7 degrees RMS (GMSK) and 6% EVM.
      - high

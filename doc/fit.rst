@@ -48,7 +48,7 @@ b_n the sign of the real symbol, and v_0 = v_147 = 0.
 Symbols outside 0 to 147 are zero.
 
 The pulse taps are scaled by the sync gain g (clamped to 32767), for
-k = -2 to 2 on the main pulse and k = -1 to 1 on the second pulse (GMSK only,
+k = -3 to 3 on the main pulse and k = -1 to 1 on the second pulse (GMSK only,
 zero otherwise), with q = q0 - 16k:
 
 .. math::
@@ -282,15 +282,50 @@ Schedule and hardware
 single-port macro) and the solve unit ``maa_fit_solve``.
 The modulation is held from ``start``, since the sequencer keeps it for the
 whole burst.
-Regeneration takes four cycles a symbol.
-Lanes 0 to 3 take four main taps of R and D, and lanes 4 to 7 the fifth main
-tap and, for GMSK, the three second-pulse taps.
-Lanes 4 and 5 turn the symbols of the other modulations.
+The setup forms the ten scaled tap pairs (c_k, d_k) on lanes 0 and 1, three
+table reads and one product pair a tap, in 32 cycles.
+Regeneration then takes four cycles a symbol, with the seven newest turned
+symbols in a shift window.
+Lanes 0 to 3 take main taps n-3 to n of R_I, R_Q, D_I and D_Q, one tap a
+cycle.
+Lanes 4 to 7 take main taps n+1 to n+3 and, for GMSK, the second pulse.
+
+.. list-table:: lanes 4 to 7 in regeneration
+   :header-rows: 1
+
+   * - cycle
+     - GMSK
+     - other modulations
+   * - 0
+     - main tap n+1 or n+2
+     - turn of symbol n+4, one product a lane
+   * - 1
+     - main tap n+3
+     - main tap n+1
+   * - 2
+     - second-pulse tap n-1 or n
+     - main tap n+2
+   * - 3
+     - second-pulse tap n+1
+     - main tap n+3
+
 A GMSK symbol turns by quarter turns, so its turned value (1 + c)/2 or
-(1 - c)/2 needs no multiplier.
-A reference word adds two lanes and the rounding half of round14 as one
-carry-save layer ahead of a single 35-bit carry, and the choice of the second
-lane (live for GMSK, held otherwise) has its own copy of the GMSK flag.
+(1 - c)/2 needs no multiplier, and it lies on I for an even index and on Q
+for an odd one.
+Of two neighbouring taps, only one therefore has a product on a given lane,
+and lanes 4 and 6 (I) take the one whose symbol lies on I while lanes 5 and
+7 (Q) take the other.
+For example, for an odd n lane 4 takes main tap n+1 in cycle 0 and
+second-pulse tap n-1 in cycle 2, and lane 5 takes n+2 and n.
+The other modulations turn a symbol in cycle 0 as s_I c, s_I s, s_Q s and
+s_Q c on lanes 4 to 7, and the window takes (s_I c - s_Q s + 2^12) >> 13 and
+(s_I s + s_Q c + 2^12) >> 13 from them in cycle 3.
+Only bits 13 to 28 of these sums are kept, so each is one carry-save layer
+ahead of a 29-bit carry.
+Every lane ends its symbol with its last operation in cycle 3, so a reference
+word adds lane i and lane i + 4 with no select between them, and the
+rounding half of round14 goes in as the third term of one carry-save layer
+ahead of a single 35-bit carry.
 A pass takes two cycles a symbol.
 Each symbol moves through fixed stages, named by its age in two-cycle slots.
 
@@ -349,15 +384,15 @@ cycles 10 to 13 of the second state load.
    * - part
      - cycles
    * - setup and regeneration
-     - 656
+     - 658
    * - passes and their sums
      - 953 (GMSK 963)
    * - solves 1 and 2, state loads
      - about 1,710
    * - to ``mac_done``
-     - 3,317 to 3,336
+     - 3,318 to 3,338
    * - final solve and summary, total
-     - 3,549 to 3,651
+     - 3,551 to 3,653
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps, the
@@ -477,6 +512,9 @@ Accuracy
 
 Figures from the bit-exact chain (front end, sync and fit on the transmitted
 symbols) with bursts from the transmitter model and no noise.
+The perfect bursts at lag s/16 use seed 40 + s, TSC s mod 8 and phase 0.5,
+the leakage and droop bursts seed 70 and TSC 0, and the 199 Hz bursts seed
+62 (16QAM) and 63 (32QAM), TSC 1 and phase -0.8.
 
 .. list-table::
    :header-rows: 1
@@ -487,41 +525,42 @@ symbols) with bursts from the transmitter model and no noise.
      - 16QAM (%)
      - 32QAM (%)
    * - perfect, lag 0
-     - 0.044
-     - 0.056
-     - 0.059
-     - 0.054
+     - 0.036
+     - 0.036
+     - 0.047
+     - 0.038
    * - perfect, worst of lags 0 to 8/16
-     - 0.062
-     - 0.115
-     - 0.128
-     - 0.123
-   * - -30 dBc leakage
-     - 1.449
+     - 0.039
+     - 0.051
      - 0.064
-     - 0.154
-     - 0.083
+     - 0.044
+   * - -30 dBc leakage
+     - 1.445
+     - 0.038
+     - 0.096
+     - 0.068
    * - leakage read as origin offset (dB)
+     - -29.2
      - -29.3
      - -29.3
-     - -29.4
      - -29.2
    * - droop 5e-4 per symbol
-     - 0.048
-     - 0.076
-     - 0.077
-     - 0.085
+     - 0.037
+     - 0.082
+     - 0.157
+     - 0.097
    * - 199 Hz
      -
      -
-     - 0.105
-     - 0.097
+     - 0.088
+     - 0.071
 
-GMSK misses the 0.05 degree bar by up to 0.012 degree.
-The cause is the main-pulse table, which ends at 2.5 symbols: the taps three
-symbols away (about -8/16384 each) are missing.
-With the table extended to q = 56 and seven main taps, the worst figure of
-the same sweep is 0.039 degree.
+On random data, perfect GMSK bursts read at most 0.043 degree over 16 bursts
+at each of the 16 timing fractions (lags -7 to 6 symbols plus s/16, random
+TSC and phase), and at most 0.033 degree over 128 bursts each at T/4 and
+3T/4.
+The main taps three symbols away are small (PULSE0[48] is -8), but a
+reference with five main taps reads up to 0.073 degree on the same bursts.
 The first-order timing term leaves about 0.1 percent at a residual of 1/32
 symbol, so the sync's timing must stay within that of the burst.
 

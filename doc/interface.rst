@@ -282,7 +282,7 @@ usual, and is then performed, or answered with ERROR if the core is in reset.
      - ``PULSE0[q]``
      - table
      - see below
-     - bits 15:0 main pulse at q/16 symbol, q = 0 to 40, signed Q14
+     - bits 15:0 main pulse at q/16 symbol, q = 0 to 56, signed Q14
    * - 0x500 + 4q
      - ``PULSE1[q]``
      - table

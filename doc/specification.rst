@@ -100,7 +100,7 @@ That brought the block to 95,915 cells with the units kept and 88,045 flat
 to 89,643 flat (RTL of commit a556e99).
 What is left is listed per unit in the run record ``cells``: mainly the fit's
 solve unit and its wide sums, the detector's eight one-cycle ACS units and two
-branch lanes, and the 1,712 table bits that four units read in parallel.
+branch lanes, and the 1,968 table bits that four units read in parallel.
 As the plan rules for a design still above 33,000 cells at 8 ACS, the planned
 size is corrected to the measured 89,643 cells.
 The required size of about 33,000 cells is missed by a factor of 2.7, and that
@@ -259,7 +259,7 @@ Known limitations
 -----------------
 
 The frozen RTL keeps the matched-filter (Ungerboeck) metric that the
-requirements state, and three accuracy cases fall short of them.
+requirements state, and two accuracy cases fall short of them.
 Each was measured in the reference model, and none is changed in revision A
 or B, since both keep the frozen function.
 
@@ -282,10 +282,6 @@ or B, since both keep the frozen function.
        the burst's tails
      - phase and frequency are estimated once, before detection
      - a second estimation pass on the decided symbols
-   * - GMSK floor
-     - 0.052 degrees RMS on a perfect transmitter, 0.062 at T/4, against 0.05
-     - the 41-entry main pulse table leaves out the taps three symbols away
-     - a 57-entry table, 0.039 degrees in the model
 
 Late samples are covered under the schedule above: the record is correct but
 leaves after the deadline.

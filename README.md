@@ -43,7 +43,7 @@ Revision A's figures come from runs `reva-final` (commit 6729ab8), `revb-signoff
 | longest burst | 7,500 cycles | 7,207 cycles | same RTL |
 | size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs; planned size corrected to 89,643; sign-off size passes | same netlist |
 | outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
-| perfect GMSK transmitter | below 0.05 degrees RMS | 0.052 degrees (0.062 worst over the timing sweep; model accuracy) | same RTL |
+| perfect GMSK transmitter | below 0.05 degrees RMS | present RTL: 0.037 degrees, at most 0.043 over random bursts at every T/16 timing and 0.033 at T/4 and 3T/4 (model accuracy); the built database carries the frozen RTL, which reads 0.052 (0.062 worst over the timing sweep) | same RTL |
 | perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.10% except 13.2% and 8.7% at T/4 and 5T/16; 16QAM and 32QAM about 30% (detection fails; model accuracy) | same RTL |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | same RTL |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% (the survivors are explained in `tb/README.rst`) | same RTL |
@@ -73,7 +73,7 @@ Open (each listed with its figures in `signoff/pending` where sign-off judges it
 - revision B's sign-off: its last sign-off (run `revb-signoff`) has one pin over 0.8 ns, the output port `scan_out[0]` at 0.8548 ns at slow (row `maa_revb:electrical:slew/*` in `signoff/pending`); run `revb-final` built B's first stage with the corrected transition list, and its trim stage stopped on a diode name in use (mended in commit 775ac6d); a probe with the fix read 0 pins over 0.8 ns (`--only electrical,slack`, no sign-off); B is to be built and signed off by the next `make signoff`;
 - release 1.0, which waits for B's sign-off;
 - the design is 2.7 times the required size (89,643 cells against about 33,000);
-- 16QAM and 32QAM detection, the residual frequency case and the GMSK floor (see the specification's known limitations);
+- 16QAM and 32QAM detection and the residual frequency case (see the specification's known limitations);
 - a carrier whose samples come late can get its record after the deadline.
 
 ## Tools
