@@ -600,6 +600,8 @@ module maa_fit
   logic [7:0]  second_end_q;
   logic        second_flip_i;
   logic        second_flip_q;
+  logic signed [15:0] second_word_i;
+  logic signed [15:0] second_word_q;
   logic signed [15:0] second_i;
   logic signed [15:0] second_q;
 
@@ -607,12 +609,42 @@ module maa_fit
   assign second_place_q = (regen_cycle == 3'd3) ? 3'd4 : regen_odd ? 3'd3 : 3'd2;
   assign second_end_i = regen_symbol + 8'(second_place_i);
   assign second_end_q = regen_symbol + 8'(second_place_q);
-  assign second_flip_i = window_negative[second_place_i - 3'd1] ^ window_negative[second_place_i + 3'd1];
-  assign second_flip_q = window_negative[second_place_q - 3'd1] ^ window_negative[second_place_q + 3'd1];
+
+  // window entry 2, 3 or 4 and the signs on either side
+  always_comb begin
+    case (second_place_i)
+      3'd2: begin
+        second_word_i = window_i[2];
+        second_flip_i = window_negative[1] ^ window_negative[3];
+      end
+      3'd3: begin
+        second_word_i = window_i[3];
+        second_flip_i = window_negative[2] ^ window_negative[4];
+      end
+      default: begin
+        second_word_i = window_i[4];
+        second_flip_i = window_negative[3] ^ window_negative[5];
+      end
+    endcase
+    case (second_place_q)
+      3'd2: begin
+        second_word_q = window_q[2];
+        second_flip_q = window_negative[1] ^ window_negative[3];
+      end
+      3'd3: begin
+        second_word_q = window_q[3];
+        second_flip_q = window_negative[2] ^ window_negative[4];
+      end
+      default: begin
+        second_word_q = window_q[4];
+        second_flip_q = window_negative[3] ^ window_negative[5];
+      end
+    endcase
+  end
 
   always_comb begin
-    second_i = second_flip_i ? -window_i[second_place_i] : window_i[second_place_i];
-    second_q = second_flip_q ? -window_q[second_place_q] : window_q[second_place_q];
+    second_i = second_flip_i ? -second_word_i : second_word_i;
+    second_q = second_flip_q ? -second_word_q : second_word_q;
     if (second_end_i < 8'd4 || second_end_i > 8'd149) begin
       second_i = '0;
     end
@@ -1183,8 +1215,8 @@ module maa_fit
         // main pulse taps 0-3 on lanes 0-3, one tap a cycle
         if (regen_active) begin
           for (int i = 0; i < 4; i++) begin
-            lane_a[i] = (i < 2) ? coef_c[4'(regen_cycle)] : coef_d[4'(regen_cycle)];
-            lane_b[i] = (i % 2 == 0) ? window_i[regen_cycle] : window_q[regen_cycle];
+            lane_a[i] = (i < 2) ? coef_c[{2'b00, regen_cycle[1:0]}] : coef_d[{2'b00, regen_cycle[1:0]}];
+            lane_b[i] = (i % 2 == 0) ? window_i[{1'b0, regen_cycle[1:0]}] : window_q[{1'b0, regen_cycle[1:0]}];
             lane_op[i] = (regen_cycle == 3'd0) ? LOAD : ADD;
           end
         end
@@ -1206,8 +1238,20 @@ module maa_fit
         end
         if (!gmsk && regen_active && regen_cycle != 3'd0) begin
           for (int i = 4; i < 8; i++) begin
-            lane_a[i] = (i < 6) ? coef_c[4'd3 + 4'(regen_cycle)] : coef_d[4'd3 + 4'(regen_cycle)];
-            lane_b[i] = (i % 2 == 0) ? window_i[3'd3 + regen_cycle] : window_q[3'd3 + regen_cycle];
+            case (regen_cycle)
+              3'd1: begin
+                lane_a[i] = (i < 6) ? coef_c[4] : coef_d[4];
+                lane_b[i] = (i % 2 == 0) ? window_i[4] : window_q[4];
+              end
+              3'd2: begin
+                lane_a[i] = (i < 6) ? coef_c[5] : coef_d[5];
+                lane_b[i] = (i % 2 == 0) ? window_i[5] : window_q[5];
+              end
+              default: begin
+                lane_a[i] = (i < 6) ? coef_c[6] : coef_d[6];
+                lane_b[i] = (i % 2 == 0) ? window_i[6] : window_q[6];
+              end
+            endcase
             lane_op[i] = (regen_cycle == 3'd1) ? LOAD : ADD;
           end
         end
