@@ -451,6 +451,8 @@ module maa_fit
     return sat16((value + 40'sd8192) >>> 14);
   endfunction
 
+  // The last tap is scaled in cycle 2 of regeneration, which first reads the
+  // taps in slot 6, so the setup ends before its products are in.
   always_ff @(posedge clk) begin
     if (scaled_valid[2]) begin
       coef_c[scaled_tap[2]] <= round14(lane_acc[0]);
