@@ -53,7 +53,7 @@ module maa #(
   logic [8*26-1:0]  tsc_table;
   logic [8*16-1:0]  filter_table;
   logic [20*16-1:0] isi_table;
-  logic [41*16-1:0] pulse_c0_table;
+  logic [57*16-1:0] pulse_c0_table;
   logic [25*16-1:0] pulse_c1_table;
 
   // AHB to core handshake
