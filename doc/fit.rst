@@ -404,11 +404,11 @@ cycles 10 to 13 of the second state load.
    * - passes and their sums
      - 953 (GMSK 963)
    * - solves 1 and 2, state loads
-     - about 1,880
+     - about 1,710
    * - to ``mac_done``
-     - 3,488 to 3,509
+     - 3,324 to 3,344
    * - final solve and summary, total
-     - 3,723 to 3,827
+     - 3,546 to 3,646
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps, the
@@ -417,6 +417,15 @@ prefetched.
 
 Solve datapath
 ~~~~~~~~~~~~~~
+
+An instruction waits in FETCH for operands that are still to be read, runs
+in EXEC and writes its result to the reference memory in one more cycle
+(WRITE).
+While an instruction runs, the operands of the next one are read into a and
+b in its first two EXEC cycles, unless the next one takes the result
+(forwarded) or a constant.
+A read returns three cycles after its request, and the operand counts as
+present in that cycle, because a holds it by the first EXEC cycle.
 
 The flow maps logic with the ABC area script, which turns every carry chain
 into a ripple of about 0.12 to 0.2 ns a bit at the slow corner, and a mapped
@@ -459,6 +468,9 @@ is the multiply's.
   The loop ends once the multiplier bits still to come all equal the pending
   Booth bit, which takes one step for every four bits of b, counting its sign
   bit (b = 7 takes one step, b = 8 two).
+  The multiplicand and multiplier follow a and b in every cycle outside EXEC,
+  so the first EXEC cycle is already a step, and a multiply takes its steps
+  and one cycle for the result shift.
 * One right shifter serves shr, the multiply's result and the saturation
   test.
   A left shift (shl, and the numerator of a divide) shifts the bit-reversed
@@ -475,9 +487,6 @@ is the multiply's.
 Since divides, add and sub use x, and divides also y, turn_y takes y from
 its turn_x only when no divide lies between them.
 The model's solver refuses a program that breaks this order.
-Against the schedule before these changes, a divide, an add and a sub take
-one cycle more, and the two state loads 7 and 1 cycles more.
-The fit grows by 38 cycles at most in the unit bench.
 
 Size
 ~~~~

@@ -183,12 +183,20 @@ module maa_fit_solve
 
   assign mem_wdata = result;
 
+  // An operand counts as here in the cycle its data returns, since it is in
+  // a or b by the instruction's first EXEC cycle.
+  logic a_arriving;
+  logic b_arriving;
+
+  assign a_arriving = return_valid[2] && !return_b[2];
+  assign b_arriving = return_valid[2] && return_b[2];
+
   // operands
   logic signed [63:0] a;
   logic signed [63:0] b;
   logic        operands_ready;
 
-  assign operands_ready = (!a_read || a_have) && (!b_read || b_have);
+  assign operands_ready = (!a_read || a_have || a_arriving) && (!b_read || b_have || b_arriving);
 
   // serial units
   logic signed [63:0] multiplicand;
@@ -432,8 +440,8 @@ module maa_fit_solve
   logic signed [63:0] exec_result;
   logic serial;
 
-  // operations that run past their first cycle
-  assign serial = code == OP_MUL[3:0] || code == OP_DIV[3:0] || code == OP_SQRT[3:0]
+  // operations whose first EXEC cycle loads their registers
+  assign serial = code == OP_DIV[3:0] || code == OP_SQRT[3:0]
                   || code == OP_VECTOR[3:0] || code == OP_TURN_X[3:0] || add_sub;
 
   assign product = sum;
@@ -484,7 +492,13 @@ module maa_fit_solve
   assign next_b_forward = !next_b_sel[6] && next_b_sel[5:0] == dst;
   assign next_a_read = !next_a_sel[6] && !next_a_forward;
   assign next_b_read = !next_b_sel[6] && !next_b_forward;
-  assign next_ready = (!next_a_read || a_have) && (!next_b_read || b_have);
+  assign next_ready = (!next_a_read || a_have || a_arriving) && (!next_b_read || b_have || b_arriving);
+
+  logic signed [63:0] next_a_fixed;
+  logic signed [63:0] next_b_fixed;
+
+  assign next_a_fixed = next_a_forward ? result : operand_constant(next_a_sel[3:0], turn);
+  assign next_b_fixed = next_b_forward ? result : operand_constant(next_b_sel[3:0], turn);
 
   // control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -561,48 +575,71 @@ module maa_fit_solve
         a_wait <= 1'b0;
         b_wait <= 1'b0;
       end
-      if (return_valid[2] && !return_b[2]) begin
+      if (a_arriving) begin
         a_have <= 1'b1;
       end
-      if (return_valid[2] && return_b[2]) begin
+      if (b_arriving) begin
         b_have <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // operand loads
+  logic signed [63:0] a_in;
+  logic signed [63:0] b_in;
+
+  always_comb begin
+    a_in = a;
+    b_in = b;
     if (state == FETCH && step == 3'd0) begin
       if (!a_read) begin
-        a <= a_fixed;
+        a_in = a_fixed;
       end
       if (!b_read) begin
-        b <= b_fixed;
+        b_in = b_fixed;
       end
     end
     if (state == WRITE) begin
       if (!next_a_read) begin
-        a <= next_a_forward ? result : operand_constant(next_a_sel[3:0], turn);
+        a_in = next_a_fixed;
       end
       if (!next_b_read) begin
-        b <= next_b_forward ? result : operand_constant(next_b_sel[3:0], turn);
+        b_in = next_b_fixed;
       end
     end
-    if (return_valid[2] && !return_b[2]) begin
-      a <= mem_rdata;
+    if (a_arriving) begin
+      a_in = mem_rdata;
     end
-    if (return_valid[2] && return_b[2]) begin
-      b <= mem_rdata;
+    if (b_arriving) begin
+      b_in = mem_rdata;
     end
   end
 
-  // datapath of the serial operations, loaded in the first EXEC cycle
+  always_ff @(posedge clk) begin
+    a <= a_in;
+    b <= b_in;
+  end
+
+  // The multiply takes a and b as they are loaded, in every cycle outside
+  // EXEC, so that its first EXEC cycle is already a step.
+  always_ff @(posedge clk) begin
+    if (state != EXEC) begin
+      multiplicand <= a_in;
+      multiplier <= b_in[39:0];
+      multiplier_carry <= 1'b0;
+      sum <= '0;
+    end else if (code == OP_MUL[3:0]) begin
+      sum <= sum + digit_low + digit_high + 64'(2'(negative_low) + 2'(negative_high));
+      multiplicand <= multiplicand <<< 4;
+      multiplier <= multiplier >>> 4;
+      multiplier_carry <= multiplier[3];
+    end
+  end
+
+  // datapath of the other serial operations, loaded in the first EXEC cycle
   always_ff @(posedge clk) begin
     if (state == EXEC && step == 3'd0) begin
-      multiplicand <= a;
-      multiplier <= b[39:0];
-      multiplier_carry <= 1'b0;
       negative <= numerator[63];
-      sum <= '0;
       divisor_1 <= (code == OP_SQRT[3:0]) ? 42'd1 : {2'd0, divisor_min};
       quotient <= '0;
       quotient_less <= '1;
@@ -660,12 +697,6 @@ module maa_fit_solve
       end
     end else if (state == EXEC) begin
       case (code)
-        OP_MUL[3:0]: begin
-          sum <= sum + digit_low + digit_high + 64'(2'(negative_low) + 2'(negative_high));
-          multiplicand <= multiplicand <<< 4;
-          multiplier <= multiplier >>> 4;
-          multiplier_carry <= multiplier[3];
-        end
         OP_DIV[3:0]: begin
           if (divide_check && overflow) begin
             quotient <= 40'h7F_FFFF_FFFF;
