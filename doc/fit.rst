@@ -152,7 +152,7 @@ than 2^-20 of the moment.
 Solve
 -----
 
-The solve unit runs a program of 262 instructions on 64-bit words.
+The solve unit runs a program of 261 instructions on 64-bit words.
 Each instruction takes two operands (solve words or constants) and writes
 one word.
 
@@ -404,11 +404,11 @@ cycles 10 to 13 of the second state load.
    * - passes and their sums
      - 953 (GMSK 963)
    * - solves 1 and 2, state loads
-     - about 1,710
+     - about 1,650
    * - to ``mac_done``
-     - 3,324 to 3,344
+     - 3,258 to 3,296
    * - final solve and summary, total
-     - 3,546 to 3,646
+     - 3,478 to 3,594
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps, the
@@ -468,6 +468,9 @@ is the multiply's.
   The loop ends once the multiplier bits still to come all equal the pending
   Booth bit, which takes one step for every four bits of b, counting its sign
   bit (b = 7 takes one step, b = 8 two).
+  The program therefore gives a multiply the narrower operand as b wherever
+  that operand is bounded below 2^39, that is a saturated word, a quotient,
+  or the partner of a constant of 2^24 or more (the 64-bit product bounds it).
   The multiplicand and multiplier follow a and b in every cycle outside EXEC,
   so the first EXEC cycle is already a step, and a multiply takes its steps
   and one cycle for the result shift.
@@ -493,7 +496,7 @@ Size
 
 The figures of this section are from a synthesis with a program of 237
 words, a program counter of 8 bits and no second running sum.
-The 262-word program, the 9-bit counter and the 42-bit sum with its carry
+The 261-word program, the 9-bit counter and the 42-bit sum with its carry
 (43 flip-flops and two adders of about 21 bits) are not in them.
 
 With the flow's synthesis (units kept, ABC buffers removed), ``maa_fit`` has

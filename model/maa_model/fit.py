@@ -422,6 +422,8 @@ NAMES = (
 SUMMARY_WORDS = ("rms", "peak_value", "origin", "freq_out", "phase_out", "fine_timing", "amplitude", "droop_out")
 
 
+# A multiply takes one step for every four bits of b, so b is the narrower
+# operand wherever that one stays below 2^39 for every burst.
 def op(code, dst, a, b="zero", k=0):
     return (code, dst, a, b, k)
 
@@ -457,12 +459,12 @@ REFERENCE_TIME = [
     op("mul", "t1", "sr_i", "span"),
     op("shl", "t2", "c_sr_i", k=1),
     op("sub", "time_r_i", "t1", "t2"),
-    op("mul", "t1", "centre", "sr_i", k=8),
+    op("mul", "t1", "sr_i", "centre", k=8),
     op("sub", "centred_r_i", "time_r_i", "t1"),
     op("mul", "t1", "sr_q", "span"),
     op("shl", "t2", "c_sr_q", k=1),
     op("sub", "time_r_q", "t1", "t2"),
-    op("mul", "t1", "centre", "sr_q", k=8),
+    op("mul", "t1", "sr_q", "centre", k=8),
     op("sub", "centred_r_q", "time_r_q", "t1"),
     op("mul", "t1", "centred_r_i", "centred_r_i", k=16),
     op("mul", "t2", "centred_r_q", "centred_r_q", k=16),
@@ -496,11 +498,11 @@ def residuals(part, other, sign):
     combine = "sub" if sign < 0 else "add"
     return [
         op("mul", "t0", "t4", "sr_" + part),
-        op("mul", "t1", "t5", "sr_" + other),
+        op("mul", "t1", "sr_" + other, "t5"),
         op(combine, "t0", "t0", "t1"),
         op("shr", "t0", "t0", k=24),
         op("sub", "rest_" + part, "sz_" + part, "t0"),
-        op("mul", "t0", "mu_re", "sr_" + part),
+        op("mul", "t0", "sr_" + part, "mu_re"),
         op("mul", "t1", "mu_im", "sr_" + other),
         op(combine, "t0", "t0", "t1"),
         op("shr", "t0", "t0", k=24),
@@ -509,29 +511,30 @@ def residuals(part, other, sign):
 
 
 # mu = C / P in Q24, with C = sum D R*; the residuals of the gain-and-offset
-# fit, of the samples (N O0) and of the slope (E)
+# fit, of the samples (N O0) and of the slope (E). t6 keeps P >> 16 for the
+# slope's denominator.
 MU = [
-    op("shr", "t0", "p", k=16),
+    op("shr", "t6", "p", k=16),
     op("shl", "t1", "rd_re", k=8),
-    op("div", "mu_re", "t1", "t0"),
+    op("div", "mu_re", "t1", "t6"),
     op("shl", "t1", "rd_im", k=8),
-    op("div", "mu_im", "t1", "t0"),
+    op("div", "mu_im", "t1", "t6"),
 ] + residuals("i", "q", -1) + residuals("q", "i", 1)
 
 # H = (Re X - Re(conj(mu) A) - Re(O0 conj(E))) / (PD - |C|^2 / P), V = V0 - H mu
 SLOPE = [
     op("shr", "t0", "p", k=12),
     op("shr", "t1", "a_re", k=12),
-    op("mul", "t1", "t1", "rd_re"),
+    op("mul", "t1", "rd_re", "t1"),
     op("shr", "t2", "a_im", k=12),
-    op("mul", "t2", "t2", "rd_im"),
+    op("mul", "t2", "rd_im", "t2"),
     op("add", "t1", "t1", "t2"),
     op("div", "t1", "t1", "t0"),
     op("sub", "t1", "x_re", "t1"),
     op("mul", "t2", "rest_i", "e_i", k=16),
     op("mul", "t3", "rest_q", "e_q", k=16),
     op("add", "t2", "t2", "t3"),
-    op("mul", "t2", "t2", "per_count", k=16),
+    op("mul", "t2", "per_count", "t2", k=16),
     op("sub", "t1", "t1", "t2"),
     op("shl", "t1", "t1", k=14),
     op("shr", "t2", "rd_re", k=8),
@@ -539,8 +542,7 @@ SLOPE = [
     op("shr", "t3", "rd_im", k=8),
     op("mul", "t3", "t3", "t3"),
     op("add", "t2", "t2", "t3"),
-    op("shr", "t3", "p", k=16),
-    op("div", "t2", "t2", "t3"),
+    op("div", "t2", "t2", "t6"),
     op("sub", "t2", "pd", "t2"),
     op("div", "slope", "t1", "t2"),
     op("sat", "slope", "slope", k=16),
@@ -583,10 +585,10 @@ TIME_SLOPE = [
 OFFSET = [
     op("mul", "t0", "e_i", "slope", k=14),
     op("sub", "t0", "rest_i", "t0"),
-    op("mul", "rest_i", "t0", "per_count", k=24),
+    op("mul", "rest_i", "per_count", "t0", k=24),
     op("mul", "t0", "e_q", "slope", k=14),
     op("sub", "t0", "rest_q", "t0"),
-    op("mul", "rest_q", "t0", "per_count", k=24),
+    op("mul", "rest_q", "per_count", "t0", k=24),
     op("turn_x", "t0", "rest_i", "rest_q"),
     op("mul", "t0", "t0", "inverse_gain", k=24),
     op("sat", "offset_i", "t0", k=16),
@@ -638,8 +640,8 @@ def frequency(denominator):
         op("turn_x", "t5", "t0", "t1"),
         op("turn_y", "t6", "t0", "t1"),
         op("shr", "t0", "t6", k=16),
-        op("mul", "t0", "t0", "freq_scale"),
-        op("mul", "t1", "gain", denominator),
+        op("mul", "t0", "freq_scale", "t0"),
+        op("mul", "t1", denominator, "gain"),
         op("shr", "t1", "t1", k=16),
         op("div", "t0", "t0", "t1"),
         op("add", "freq", "freq", "t0"),
@@ -668,7 +670,7 @@ SLOPE_FREQUENCY = [
 
 # droop from the real part, less the reference's own t-weighted power
 DROOP = [
-    op("mul", "t1", "gain", "gain_q16", k=16),
+    op("mul", "t1", "gain_q16", "gain", k=16),
     op("mul", "t0", "time_p", "t1", k=14),
     op("sub", "t0", "t5", "t0"),
     op("shr", "t0", "t0", k=8),
@@ -685,13 +687,13 @@ DROOP = [
     op("mul", "t0", "centred_r_i", "droop", k=24),
     op("mul", "t6", "centred_r_q", "t3", k=24),
     op("sub", "t0", "t0", "t6"),
-    op("mul", "t0", "t0", "per_count", k=33),
+    op("mul", "t0", "per_count", "t0", k=33),
     op("sub", "t0", "offset_i", "t0"),
     op("sat", "offset_i", "t0", k=16),
     op("mul", "t0", "centred_r_q", "droop", k=24),
     op("mul", "t6", "centred_r_i", "t3", k=24),
     op("add", "t0", "t0", "t6"),
-    op("mul", "t0", "t0", "per_count", k=33),
+    op("mul", "t0", "per_count", "t0", k=33),
     op("sub", "t0", "offset_q", "t0"),
     op("sat", "offset_q", "t0", k=16),
     # error trace scale, 2^39 / (gain x sync gain)
@@ -704,12 +706,12 @@ DROOP = [
 RESULTS = [
     op("mul", "t0", "gain", "gain"),
     op("shr", "t0", "t0", k=14),
-    op("mul", "t0", "t0", "p"),
+    op("mul", "t0", "p", "t0"),
     op("shr", "t6", "t0", k=28),
     op("mul", "t0", "offset_i", "offset_i"),
     op("mul", "t1", "offset_q", "offset_q"),
     op("add", "t0", "t0", "t1"),
-    op("mul", "t0", "t0", "count"),
+    op("mul", "t0", "count", "t0"),
     op("shl", "t0", "t0", k=14),
     op("div", "t0", "t0", "t6"),
     op("sat", "origin", "t0", k=31),
@@ -739,7 +741,7 @@ def percent(dst, src, scale):
         op("div", "t0", "t0", "t6"),
         op("sat", "t0", "t0", k=33),
         op("sqrt", "t0", "t0"),
-        op("mul", "t0", "t0", "percent"),
+        op("mul", "t0", "percent", "t0"),
         op("shr", dst, "t0", k=11),
     ]
 
