@@ -404,16 +404,16 @@ cycles 10 to 13 of the second state load.
    * - passes and their sums
      - 953 (GMSK 963)
    * - solves 1 and 2, state loads
-     - about 1,650
+     - about 1,570
    * - to ``mac_done``
-     - 3,258 to 3,296
+     - 3,175 to 3,193
    * - final solve and summary, total
-     - 3,478 to 3,594
+     - 3,386 to 3,476
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps, the
-two-cycle CORDIC steps and the memory reads of operands that are not
-prefetched.
+two-cycle CORDIC steps, the WRITE cycle of each instruction and the waits
+for operands that could not be read ahead.
 
 Solve datapath
 ~~~~~~~~~~~~~~
@@ -426,6 +426,14 @@ b in its first two EXEC cycles, unless the next one takes the result
 (forwarded) or a constant.
 A read returns three cycles after its request, and the operand counts as
 present in that cycle, because a holds it by the first EXEC cycle.
+A multiply, divide, square root, vector or turn_x ends with its last step,
+and WRITE takes the result from the unit's own registers (the product
+through the right shifter, the quotient or root, or x) for the memory and
+for the next instruction's operands.
+The one-cycle operations, add, sub and turn_y leave their result in a
+register at the end of EXEC instead.
+The written word has a multiplexer of its own, so that the path from a
+through the saturation test stays off the memory and the operand loads.
 
 The flow maps logic with the ABC area script, which turns every carry chain
 into a ripple of about 0.12 to 0.2 ns a bit at the slow corner, and a mapped
@@ -465,15 +473,16 @@ is the multiply's.
 * The multiply recodes the signed multiplier into radix-4 Booth digits, two a
   cycle, so neither operand is negated on load and no 3a multiple is formed.
   A negative digit adds the inverted multiple with a carry of one.
-  The loop ends once the multiplier bits still to come all equal the pending
-  Booth bit, which takes one step for every four bits of b, counting its sign
-  bit (b = 7 takes one step, b = 8 two).
+  The loop ends with the step after which the multiplier bits still to come
+  all equal the pending Booth bit, which takes one step for every four bits
+  of b, counting its sign bit (b = 7 takes one step, b = 8 two).
   The program therefore gives a multiply the narrower operand as b wherever
-  that operand is bounded below 2^39, that is a saturated word, a quotient,
-  or the partner of a constant of 2^24 or more (the 64-bit product bounds it).
+  that operand is bounded below 2^39, for example a saturated word, a
+  quotient, or the partner of a constant of 2^24 or more (the 64-bit product
+  bounds it).
   The multiplicand and multiplier follow a and b in every cycle outside EXEC,
-  so the first EXEC cycle is already a step, and a multiply takes its steps
-  and one cycle for the result shift.
+  so the first EXEC cycle is already a step and a multiply takes one EXEC
+  cycle a step.
 * One right shifter serves shr, the multiply's result and the saturation
   test.
   A left shift (shl, and the numerator of a divide) shifts the bit-reversed

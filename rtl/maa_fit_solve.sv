@@ -181,8 +181,6 @@ module maa_fit_solve
     end
   end
 
-  assign mem_wdata = result;
-
   // An operand counts as here in the cycle its data returns, since it is in
   // a or b by the instruction's first EXEC cycle.
   logic a_arriving;
@@ -418,7 +416,7 @@ module maa_fit_solve
   logic signed [63:0] digit_high;
   logic               negative_low;
   logic               negative_high;
-  logic               multiplier_empty;
+  logic               multiplier_last;
 
   function automatic logic signed [63:0] booth(input logic [2:0] bits, input logic signed [63:0] one);
     case (bits)
@@ -434,7 +432,7 @@ module maa_fit_solve
   assign digit_high = booth(multiplier[3:1], multiplicand <<< 2);
   assign negative_low = multiplier[1] && !(multiplier[0] && multiplier_carry);
   assign negative_high = multiplier[3] && !(multiplier[2] && multiplier[1]);
-  assign multiplier_empty = multiplier == {40{multiplier_carry}};
+  assign multiplier_last = multiplier[39:3] == {37{multiplier[3]}};
 
   logic exec_done;
   logic signed [63:0] exec_result;
@@ -446,25 +444,25 @@ module maa_fit_solve
 
   assign product = sum;
 
+  // The serial operations end with their last step and give their result
+  // from their own registers in WRITE (written below). The multiply ends
+  // once the multiplier bits after this step all equal the pending Booth
+  // bit, and a divide that overflows ends one cycle after its check.
   always_comb begin
     exec_done = 1'b0;
     exec_result = quick;
     case (code)
       OP_MUL[3:0]: begin
-        exec_done = multiplier_empty;
-        exec_result = right_out;
+        exec_done = multiplier_last;
       end
       OP_DIV[3:0]: begin
-        exec_done = count == 6'd0 && exec_age >= 3'd3;
-        exec_result = negative ? {{24{quotient_nonzero}}, ~quotient_less} : {24'd0, quotient};
+        exec_done = count <= 6'd1 && exec_age >= 3'd3;
       end
       OP_SQRT[3:0]: begin
-        exec_done = count == 6'd0;
-        exec_result = {32'd0, quotient[31:0]};
+        exec_done = count == 6'd1;
       end
       OP_VECTOR[3:0], OP_TURN_X[3:0]: begin
-        exec_done = count == 6'd24 && cordic_run;
-        exec_result = x;
+        exec_done = count == 6'd23 && cordic_add && cordic_run;
       end
       OP_ADD[3:0], OP_SUB[3:0]: begin
         exec_done = exec_age != 3'd0;
@@ -479,6 +477,23 @@ module maa_fit_solve
       end
     endcase
   end
+
+  // The result as written and forwarded. It has its own multiplexer, apart
+  // from the one-cycle operations, so that no path from a through the
+  // saturation test reaches the memory or the operand loads.
+  logic signed [63:0] written;
+
+  always_comb begin
+    case (code)
+      OP_MUL[3:0]:                   written = right_out;
+      OP_DIV[3:0]:                   written = negative ? {{24{quotient_nonzero}}, ~quotient_less} : {24'd0, quotient};
+      OP_SQRT[3:0]:                  written = {32'd0, quotient[31:0]};
+      OP_VECTOR[3:0], OP_TURN_X[3:0]: written = x;
+      default:                       written = result;
+    endcase
+  end
+
+  assign mem_wdata = written;
 
   // The next instruction skips FETCH when its operands are already here:
   // forwarded, constant, or prefetched and arrived.
@@ -497,8 +512,8 @@ module maa_fit_solve
   logic signed [63:0] next_a_fixed;
   logic signed [63:0] next_b_fixed;
 
-  assign next_a_fixed = next_a_forward ? result : operand_constant(next_a_sel[3:0], turn);
-  assign next_b_fixed = next_b_forward ? result : operand_constant(next_b_sel[3:0], turn);
+  assign next_a_fixed = next_a_forward ? written : operand_constant(next_a_sel[3:0], turn);
+  assign next_b_fixed = next_b_forward ? written : operand_constant(next_b_sel[3:0], turn);
 
   // control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -828,6 +843,9 @@ module maa_fit_solve
   always_ff @(posedge clk) begin
     if (state == EXEC && exec_done && (step != 3'd0 || !serial)) begin
       result <= add_sub ? {x_sum[31:0], x[31:0]} : exec_result;
+    end
+    if (state == WRITE) begin
+      result <= written;
     end
   end
 
