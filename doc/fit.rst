@@ -425,7 +425,7 @@ While an instruction runs, the operands of the next one are read into a and
 b in its first two EXEC cycles, unless the next one takes the result
 (forwarded) or a constant.
 A read returns three cycles after its request, and the operand counts as
-present in that cycle, because a holds it by the first EXEC cycle.
+present in that cycle, because a or b holds it by the first EXEC cycle.
 A multiply, divide, square root, vector or turn_x ends with its last step,
 and WRITE takes the result from the unit's own registers (the product
 through the right shifter, the quotient or root, or x) for the memory and
@@ -505,8 +505,9 @@ Size
 
 The figures of this section are from a synthesis with a program of 237
 words, a program counter of 8 bits and no second running sum.
-The 261-word program, the 9-bit counter and the 42-bit sum with its carry
-(43 flip-flops and two adders of about 21 bits) are not in them.
+The 261-word program, the 9-bit counter, the 42-bit sum with its carry
+(43 flip-flops and two adders of about 21 bits) and the solve unit's 64-bit
+multiplexer of the written word are not in them.
 
 With the flow's synthesis (units kept, ABC buffers removed), ``maa_fit`` has
 33,625 cells, of which 3,697 are flip-flops, against 42,310 and 4,132
