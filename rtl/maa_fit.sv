@@ -677,15 +677,24 @@ module maa_fit
     end
   end
 
+  // The sums are registered before the saturation, which then sits in the
+  // write cycle in front of the memory wrapper's data register, because the
+  // 35-bit carry and the saturation's wide select don't fit in one cycle.
+  logic signed [20:0] regen_scaled [4];
+
   always_ff @(posedge clk) begin
     if (stage == REGEN && regen_cycle == 3'd2) begin
-      regen_word <= {sat16(40'(regen_sum[0] >>> 14)),
-                     sat16(40'(regen_sum[1] >>> 14)),
-                     sat16(40'(regen_sum[2] >>> 14)),
-                     sat16(40'(regen_sum[3] >>> 14))};
+      for (int i = 0; i < 4; i++) begin
+        regen_scaled[i] <= regen_sum[i][34:14];
+      end
       regen_address <= slot - 8'd7;
     end
   end
+
+  assign regen_word = {sat16(40'(regen_scaled[0])),
+                       sat16(40'(regen_scaled[1])),
+                       sat16(40'(regen_scaled[2])),
+                       sat16(40'(regen_scaled[3]))};
 
   logic regen_write;
 
