@@ -152,7 +152,7 @@ than 2^-20 of the moment.
 Solve
 -----
 
-The solve unit runs a program of 262 instructions on 64-bit words.
+The solve unit runs a program of 261 instructions on 64-bit words.
 Each instruction takes two operands (solve words or constants) and writes
 one word.
 
@@ -235,7 +235,9 @@ H = H0 - G omega Q / PD', and phi moves by (H0 - H) Im(mu) / G with G taken
 as 1.
 The real part, less the gain's own share G T1, gives the droop over T2'.
 Gain and offset then drop the shares of droop and frequency step that they
-took up: the gain delta T1 / P, and the offset b ST' / N.
+took up: the gain delta c, and the offset b ST' / N.
+The program forms c once, as the centre word in 1/512 symbol, so the gain's
+share needs no division.
 The exact instruction order and the rounding shifts are those of the
 program lists in ``maa_model.fit``, which also generate the package the RTL
 reads.
@@ -439,11 +441,11 @@ cycles 10 to 13 of the second state load.
    * - passes and their sums
      - 953 (GMSK 963)
    * - solves 1 and 2, state loads
-     - about 1,880
+     - about 1,840
    * - to ``mac_done``
-     - 3,488 to 3,509
+     - 3,446 to 3,468
    * - final solve and summary, total
-     - 3,723 to 3,827
+     - 3,680 to 3,786
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps, the
@@ -519,7 +521,7 @@ Size
 
 The figures of this section are from a synthesis with a program of 237
 words, a program counter of 8 bits and no second running sum.
-The 262-word program, the 9-bit counter and the 42-bit sum with its carry
+The 261-word program, the 9-bit counter and the 42-bit sum with its carry
 (43 flip-flops and two adders of about 21 bits) are not in them.
 
 With the flow's synthesis (units kept, ABC buffers removed), ``maa_fit`` has

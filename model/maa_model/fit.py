@@ -649,15 +649,15 @@ def frequency(denominator):
     ]
 
 
-# The slope drops its share of the frequency step, and the phase the share
-# that moves with the slope, (H / G) Im mu, taking G as 1 because it is
-# already close. t3 keeps the step on the droop word's scale, as
-# gain x step x 2 pi / 2^22.
+# t3 keeps the step on the droop word's scale, as gain x step x 2 pi / 2^22.
+# The slope drops its share of the step, G omega Q / PD' = t3 slope_time K /
+# 2^19, and the phase the share that moves with the slope, (H / G) Im mu,
+# taking G as 1 because it is already close.
 SLOPE_FREQUENCY = [
     op("mul", "t3", "t0", "gain"),
     op("mul", "t3", "t3", "two_pi", k=34),
-    op("mul", "t0", "t6", "slope_time", k=7),
-    op("div", "t0", "t0", "t4"),
+    op("mul", "t0", "slope_time", "t3"),
+    op("mul", "t0", "t0", "gain_q16", k=35),
     op("sub", "t1", "slope", "t0"),
     op("sat", "slope", "t1", k=16),
     op("mul", "t1", "radian", "mu_im", k=24),
@@ -675,9 +675,8 @@ DROOP = [
     op("mul", "t0", "t0", "droop_scale"),
     op("div", "t0", "t0", "time_power"),
     op("sat", "droop", "t0", k=24),
-    # the gain took up the droop's share of sum (n - 73.5) |R|^2 / P
-    op("mul", "t0", "time_p", "droop", k=11),
-    op("div", "t0", "t0", "p"),
+    # the gain took up the droop's share at the weighted centre
+    op("mul", "t0", "droop", "centre", k=19),
     op("sub", "t0", "gain", "t0"),
     op("sat", "gain", "t0", k=16),
     # and the offset the share of droop and frequency step b = (droop, t3),
