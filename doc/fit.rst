@@ -152,7 +152,7 @@ than 2^-20 of the moment.
 Solve
 -----
 
-The solve unit runs a program of 261 instructions on 64-bit words.
+The solve unit runs a program of 268 instructions on 64-bit words.
 Each instruction takes two operands (solve words or constants) and writes
 one word.
 
@@ -212,8 +212,14 @@ large turns the burst and the offset takes up part of that turn.
 
 Pass 2 first takes out the slope term, since D and R are far from
 orthogonal once the symbols turn.
-With mu = sum D R* / P in Q24 and E = SD - mu SR (the slope's residual
-along the offset),
+Its share along R is mu, in Q24.
+The real part of mu is sum D R* / P, the share along R alone.
+The imaginary part is the share that the joint gain-and-offset fit gave V0,
+Im(N sum D R* - conj(SR) SD) / (N P - abs(SR)^2), so that V below takes back
+the part of the phase that went with the offset.
+The real part of the joint share would move the gain word by about two LSB
+at most and is left out.
+With E = SD - mu SR (the slope's residual along the offset),
 
 .. math::
 
@@ -233,11 +239,15 @@ T2' - Q Im(sum t D R*) / PD' instead of T2' (PD' is the denominator of H0),
 and the slope and phase then drop their share of the step:
 H = H0 - G omega Q / PD', and phi moves by (H0 - H) Im(mu) / G with G taken
 as 1.
+The phase of V belongs to the power-weighted centre c = T1 / P of the burst
+rather than to symbol 73.5, so phi also drops the frequency step times c.
+For example, an 8PSK burst with c = 7.3 symbols and a step of 2.8 Hz moves
+by 0.027 degree.
 The real part, less the gain's own share G T1, gives the droop over T2'.
 Gain and offset then drop the shares of droop and frequency step that they
 took up: the gain delta c, and the offset b ST' / N.
-The program forms c once, as the centre word in 1/512 symbol, so the gain's
-share needs no division.
+The program forms c once, as the centre word in 1/512 symbol, so neither
+share of c needs a division.
 The exact instruction order and the rounding shifts are those of the
 program lists in ``maa_model.fit``, which also generate the package the RTL
 reads.
@@ -441,11 +451,11 @@ cycles 10 to 13 of the second state load.
    * - passes and their sums
      - 953 (GMSK 963)
    * - solves 1 and 2, state loads
-     - about 1,840
+     - about 1,880
    * - to ``mac_done``
-     - 3,446 to 3,468
+     - 3,485 to 3,507
    * - final solve and summary, total
-     - 3,680 to 3,786
+     - 3,718 to 3,825
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps, the
@@ -521,7 +531,7 @@ Size
 
 The figures of this section are from a synthesis with a program of 237
 words, a program counter of 8 bits and no second running sum.
-The 261-word program, the 9-bit counter and the 42-bit sum with its carry
+The 268-word program, the 9-bit counter and the 42-bit sum with its carry
 (43 flip-flops and two adders of about 21 bits) are not in them.
 
 With the flow's synthesis (units kept, ABC buffers removed), ``maa_fit`` has

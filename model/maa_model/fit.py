@@ -508,14 +508,22 @@ def residuals(part, other, sign):
     ]
 
 
-# mu = C / P in Q24, with C = sum D R*; the residuals of the gain-and-offset
-# fit, of the samples (N O0) and of the slope (E)
+# mu in Q24 with C = sum D R*, Re mu = Re C / P and Im mu = Im(N C - conj(SR) SD)
+# / den; the residuals of the gain-and-offset fit, of the samples (N O0) and of
+# the slope (E). Im mu is the joint fit's, so that V = V0 - H mu also takes back
+# the phase share that the fit gave to the offset. The real part of that share
+# would move the gain by two LSB at most, so Re mu stays Re C / P.
 MU = [
     op("shr", "t0", "p", k=16),
     op("shl", "t1", "rd_re", k=8),
     op("div", "mu_re", "t1", "t0"),
-    op("shl", "t1", "rd_im", k=8),
-    op("div", "mu_im", "t1", "t0"),
+    op("mul", "t1", "rd_im", "count"),
+    op("mul", "t2", "sr_i", "sd_q"),
+    op("mul", "t3", "sr_q", "sd_i"),
+    op("sub", "t2", "t2", "t3"),
+    op("sub", "t1", "t1", "t2"),
+    op("shl", "t1", "t1", k=10),
+    op("div", "mu_im", "t1", "den_s"),
 ] + residuals("i", "q", -1) + residuals("q", "i", 1)
 
 # H = (Re X - Re(conj(mu) A) - Re(O0 conj(E))) / (PD - |C|^2 / P), V = V0 - H mu
@@ -652,16 +660,19 @@ def frequency(denominator):
 # t3 keeps the step on the droop word's scale, as gain x step x 2 pi / 2^22.
 # The slope drops its share of the step, G omega Q / PD' = t3 slope_time K /
 # 2^19, and the phase the share that moves with the slope, (H / G) Im mu,
-# taking G as 1 because it is already close.
+# taking G as 1 because it is already close. The phase of V is that of the
+# weighted centre, so the phase also drops step x centre.
 SLOPE_FREQUENCY = [
     op("mul", "t3", "t0", "gain"),
     op("mul", "t3", "t3", "two_pi", k=34),
+    op("mul", "t2", "t0", "centre", k=9),
     op("mul", "t0", "slope_time", "t3"),
     op("mul", "t0", "t0", "gain_q16", k=35),
     op("sub", "t1", "slope", "t0"),
     op("sat", "slope", "t1", k=16),
     op("mul", "t1", "radian", "mu_im", k=24),
     op("mul", "t1", "t1", "t0", k=14),
+    op("sub", "t1", "t1", "t2"),
     op("add", "t1", "phase", "t1"),
     op("wrap", "phase", "t1"),
 ]
