@@ -98,12 +98,15 @@ proven against the model, and the table read-back by decoded words.
 That brought the block to 95,915 cells with the units kept and 88,045 flat
 (RTL of commit 8bf741c), and the register stages of the following timing round
 to 89,643 flat (RTL of commit a556e99).
+The repairs of the measurement datapath (fit solve program, seven main pulse
+taps, the detector's interpolator and the sync's second lag) bring it to
+92,061 flat (trial synthesis of run ``datapath-repairs``).
 What is left is listed per unit in the run record ``cells``: mainly the fit's
 solve unit and its wide sums, the detector's eight one-cycle ACS units and two
 branch lanes, and the 1,968 table bits that four units read in parallel.
 As the plan rules for a design still above 33,000 cells at 8 ACS, the planned
 size is corrected to the measured 89,643 cells.
-The required size of about 33,000 cells is missed by a factor of 2.7, and that
+The required size of about 33,000 cells is missed by a factor of 2.8, and that
 miss stays listed among the open items.
 
 Data flow and schedule

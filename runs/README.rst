@@ -279,8 +279,18 @@ marks a figure that the stage reached does not give yet.
      - B's ECO routing 0 markers; sign-off DRC 0 markers and LVS clean on A
      - 2.030 standard cells (A)
      - 188,375 (sign-off's count, A)
+   * - ``datapath-repairs``
+     - cf2e529
+     - trial placements of the repaired RTL, then ``make signoff`` started (``datapath-repairs.rst``)
+     - -0.28 at placement
+     - -7.42 at placement
+     - not run
+     - not run
+     - not run
+     - 1.760
+     - 110,055
 
-The cell count per unit of the committed RTL is in ``cells.rst``.
+The cell count per unit of the frozen RTL is in ``cells.rst``.
 
 .. image:: placement.png
    :width: 100%

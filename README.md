@@ -13,67 +13,64 @@ offset and a per-symbol error trace, leaves on the east edge within
 The block is one flat level, `maa`, in IHP SG13G2 at 104 MHz, with ten SRAM
 macros and an AHB-Lite register interface at 50 MHz.
 
-![Revision B as built in run revb-signoff from the signed-off revision A (not signed off)](runs/layout_revb.png)
+![Revision B as built in run revb-signoff from the signed-off revision A of the frozen RTL (not signed off)](runs/layout_revb.png)
 
-![Routed maa, revision A's trim database of run revb-final, which sign-off passes](runs/layout.png)
+![Routed maa, revision A of the frozen RTL, trim database of run revb-final, which sign-off passes](runs/layout.png)
 
-**Status: RTL frozen at commit a556e99. Revision A: signed off (`SIGNOFF PASS maa`) in runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc, with A's closure built again), each with the same figures and every project script passing. Revision B: not signed off. Its last sign-off (run `revb-signoff`) missed the 0.8 ns transition limit on one output port; in run `revb-final` its build with the corrected transition list stopped in its trim stage, on a fault that commit 775ac6d mends, so B was not judged. Release 1.0 is not made, since it waits for B.**
+**Status: the measurement datapath is repaired in the RTL of commit cf2e529 (fit solve program, detector metric input, seven main pulse taps, sync lag check, faster solve unit); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings, and its trial placement is recorded in run `datapath-repairs`. Revisions A and B are to be built again from it and signed off; `make signoff` at commit cf2e529 (run `datapath-repairs`) builds them. The layouts pictured and the sign-off figures below are those of the frozen RTL: revision A signed off (`SIGNOFF PASS maa`, runs `reva-final`, `revb-signoff`, `revb-final`), revision B not signed off (one output port over 0.8 ns in run `revb-signoff`). Neither carries the repaired function. Release 1.0 is not made.**
 
-- Revision A: run `revb-final` (record `runs/revb-final.rst`) ran `make closure` at commit a97cff5 and `make signoff SIGNOFF_ARGS=--record` at commit 32f17fc: the closure ECO and its trim stage built again with the ECO's transition list reading ports (it now also lists the input port `scan_in[0]`, 1.506 ns before the repair), then sign-off of the trim database: `SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with `rtl` (7 of 7), DRC (0 markers), LVS (13 of 13), and the project's scan shift, four-state reset, port clock, strict antenna (0 violations in 31 rules) and hold-share scripts passing. Every recorded figure equals runs `reva-final` and `revb-signoff` (`runs/signoff.csv` unchanged).
-- Revision B, run `revb-signoff` (commit 864d45c, record `runs/revb-signoff.rst`): `SIGNOFF FAIL maa_revb (not signed off): 29 passed; failed: electrical`, with `rtl`, DRC, LVS, slack, clocks, frozen and the ECO count goals passing and every B project script passing. The one miss: the output port `scan_out[0]` at 0.8548 ns at slow, behind the output buffer `wire41605` (`buf_8`) 2.5 mm from its pin, which the ECO's transition list dropped (the timer gives a port's pin no net).
-- Revision B, run `revb-final`: with the list reading ports (commit a97cff5), B's first stage sized `wire41605` up to `buf_16` and ended with 0 routing markers and 2.00% of cells added or resized, 0.38% moved (its session's count). Its trim stage stopped where it puts a diode at the strict antenna check's two markers: the name it gave the first diode was already held by A's diode in B's starting database. Commit 775ac6d names each diode afresh. A probe of the trim stage with that fix, on a variant that nothing else reads, passed sign-off's `electrical` (worst transition 0.7838 ns at slow, 0 pins over 0.8 ns) and `slack` (setup +0.0545 ns, hold +0.0457 ns) with `--only`, and the strict antenna script passed on its GDS (0 violations in 31 rules); it is no sign-off, and DRC, LVS and the rest were not run on it. The fix changes a file that A's trim stage reads too, so the next `make signoff` builds A's trim stage and both B stages again (about 4 h 30 min with both sign-offs).
+The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commit cf2e529 and from the trial placement of run `datapath-repairs` (record `runs/datapath-repairs.rst`). The layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc) on the frozen RTL; revision B's from run `revb-signoff` (sign-off 1.6d).
 
-Revision A's figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc), which agree; revision B's come from run `revb-signoff` (commit 864d45c, sign-off 1.6d), the last B that sign-off judged. Later commits change only records, the trim stage's diode names and the strict antenna script's handling of a relative report folder.
-
-| target | required | revision A (`reva-final`, `revb-signoff`, `revb-final`) | revision B (`revb-signoff`) |
-|---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
-| hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0416 ns at fast in both modes | +0.0713 ns register to register at fast in both modes; +0.0288 ns for the reset removal `core_rst_n` to `u_core_reset_sync.meta` (shift, fast) |
-| hold buffers | B under 8% of standard-cell area | 3,940 buffers, 3.178% (`make check-hold-share`) | 4,690 buffers, 3.735% |
-| maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass (worst 1.168 ns at slow, 61.51 fF, fanout 8) | fails: 1 pin over 0.8 ns, the port `scan_out[0]` at 0.8548 ns at slow in `func` and `shift`; 0.690 ns there at typical; capacitance (61.68 fF), fanout (5 of 8) and port buffers pass |
-| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass: port skew at slow 0.108 ns (hclk), 0.283 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 133.8 ps | pass (13 of 13): port skew at slow 0.107 ns (hclk), 0.284 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 134.1 ps |
-| port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc, constrained and exceptions pass | same SDC budgets; sdc, constrained and exceptions pass |
-| routing | no overflow, no DRC, LVS clean | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | ECO routing 0 markers; routing, DRC (862 rules, 0 markers) and LVS (13 of 13) pass |
-| antennas at the memories' pins | no violation in a strict copy of the kit's deck | pass: 31 rules, 0 violations (`make antenna-strict`); sign-off's antenna check passes | pass: 31 rules, 0 violations on B's GDS; sign-off's antenna check passes |
-| static IR drop | 3% per rail | VDD 0.13% (1.54 mV), VSS 0.12% (1.43 mV) | VDD 0.13% (1.55 mV), VSS 0.12% (1.43 mV) |
-| power | | 48.61 mW at the bench's `workload` activity | 48.70 mW |
-| function of the final netlist | the bench passes; netlist equal to the RTL | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; frozen (6 of 6) passes; scan shift passes |
-| ECO counts of B | at most 3% of instances added or resized, 2% moved | | 1,487 added and 1,002 resized of 122,127 counted cells (2,489, 2.038%), 0 moved (`make check-eco-counts`; cells with a signal pin, fill and tap cells out); macros unchanged (`make check-macros`) |
-| result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 290 cycles (nominal sample rate; late samples can pass the deadline, see `signoff/pending`) | same RTL |
-| longest burst | 7,500 cycles | 7,207 cycles | same RTL |
-| size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs; planned size corrected to 89,643; sign-off size passes | same netlist |
-| outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
-| perfect GMSK transmitter | below 0.05 degrees RMS | present RTL: 0.037 degrees, at most 0.043 over random bursts at every T/16 timing and 0.033 at T/4 and 3T/4 (model accuracy); the built database carries the frozen RTL, which reads 0.052 (0.062 worst over the timing sweep) | same RTL |
-| perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.167% worst over random bursts at every sixteenth of a symbol, 16QAM 0.128% worst over the timing sweep, no wrong symbols; 32QAM about 20% (detection fails); model accuracy | same RTL |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | same RTL |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% (the survivors are explained in `tb/README.rst`) | same RTL |
+| target | required | repaired RTL (commit cf2e529) | revision A, frozen RTL (`reva-final`, `revb-signoff`, `revb-final`) | revision B, frozen RTL (`revb-signoff`) |
+|---|---|---|---|---|
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | not built yet; trial placement -0.28 ns, 77 endpoints, total -7.42 ns (frozen RTL at placement: -0.33 ns, 104, -15.0 ns) | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
+| hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | not built yet | +0.0416 ns at fast in both modes | +0.0713 ns register to register at fast in both modes; +0.0288 ns for the reset removal `core_rst_n` to `u_core_reset_sync.meta` (shift, fast) |
+| hold buffers | B under 8% of standard-cell area | not built yet | 3,940 buffers, 3.178% (`make check-hold-share`) | 4,690 buffers, 3.735% |
+| maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | not built yet | pass (worst 1.168 ns at slow, 61.51 fF, fanout 8) | fails: 1 pin over 0.8 ns, the port `scan_out[0]` at 0.8548 ns at slow in `func` and `shift`; 0.690 ns there at typical; capacitance (61.68 fF), fanout (5 of 8) and port buffers pass |
+| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | not built yet | pass: port skew at slow 0.108 ns (hclk), 0.283 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 133.8 ps | pass (13 of 13): port skew at slow 0.107 ns (hclk), 0.284 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 134.1 ps |
+| port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | same SDC | sign-off's sdc, constrained and exceptions pass | same SDC budgets; sdc, constrained and exceptions pass |
+| routing | no overflow, no DRC, LVS clean | not built yet | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | ECO routing 0 markers; routing, DRC (862 rules, 0 markers) and LVS (13 of 13) pass |
+| antennas at the memories' pins | no violation in a strict copy of the kit's deck | not built yet | pass: 31 rules, 0 violations (`make antenna-strict`); sign-off's antenna check passes | pass: 31 rules, 0 violations on B's GDS; sign-off's antenna check passes |
+| static IR drop | 3% per rail | not built yet | VDD 0.13% (1.54 mV), VSS 0.12% (1.43 mV) | VDD 0.13% (1.55 mV), VSS 0.12% (1.43 mV) |
+| power | | not built yet | 48.61 mW at the bench's `workload` activity | 48.70 mW |
+| function | the bench passes; netlist equal to the RTL | twelve bench runs pass on the RTL (sign-off `bench` 16 of 16); netlists not built yet | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; frozen (6 of 6) passes; scan shift passes |
+| ECO counts of B | at most 3% of instances added or resized, 2% moved | not built yet | | 1,487 added and 1,002 resized of 122,127 counted cells (2,489, 2.038%), 0 moved (`make check-eco-counts`; cells with a signal pin, fill and tap cells out); macros unchanged (`make check-macros`) |
+| result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 461 cycles in the bench's `workload` run (nominal sample rate; late samples can pass the deadline, see `signoff/pending`) | least slack 290 cycles in the bench's `workload` run | same RTL as A |
+| longest burst | 7,500 cycles | 7,036 cycles in the bench's `workload` run | 7,207 cycles in the bench's `workload` run | same RTL as A |
+| size | about 33,000 cells, 10 SRAMs | 92,061 cells in the trial synthesis (run `datapath-repairs`), 10 SRAMs; sign-off's size bar met | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs | same netlist as A |
+| outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | same outline, 53.7% starting utilization (trial floorplan), since the die stays at the limit | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
+| perfect GMSK transmitter | below 0.05 degrees RMS | 0.037 degrees at lag 0, 0.039 worst over the timing sweep, 0.040 worst over 242 random bursts at every sixteenth of a symbol (model accuracy, bit-exact with the RTL) | 0.052 degrees (0.062 worst over the timing sweep) | same RTL as A |
+| perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.021% worst over 244 random bursts at every sixteenth of a symbol with no wrong symbol, 16QAM 0.019% worst over the timing sweep with no wrong symbol; 32QAM 18 to 20% (detection fails) | 8PSK 13.2% and 8.7% at T/4 and 5T/16 (0.10% elsewhere); 16QAM and 32QAM about 30% (detection fails) | same RTL as A |
+| accuracy against the transmitter's settings and least squares | the fit is a least-squares fit; sync finds every burst | `make accuracy`: 15 of 15 lines pass (slope term, fit started 155 Hz off, droop, 8PSK decisions, GMSK floor, sync) | 0 of 15 (run `datapath-repairs`) | same RTL as A |
+| coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | 99.1% of lines, 98.7% of branches | same RTL as A |
+| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 85.0% (the survivors are explained in `tb/README.rst`) | 96.7% and 80% | same RTL as A |
 
 ## What is closed and what is open
 
-RTL freeze: the RTL of commit a556e99 is frozen.
-Later commits change no file under `rtl/`, and revision B is an ECO on the database built from it.
-For this netlist, 53% starting utilization and a 2:1 shape give a die of 3,577.98 x 1,798.99 um, 6,436,750 um2.
+The RTL of commit cf2e529 holds the repaired measurement datapath and replaces the RTL frozen at commit a556e99, from which the present layouts were built.
+The outline stays at the frozen RTL's 3,577.98 x 1,798.99 um (6,436,750 um2, 53% starting utilization and 2:1 for that netlist), because the die may not grow past 6,437,000 um2.
 
 Closed:
 
 - the specification (`doc/`), with the interface, every unit, the physical design, the design review table and the known accuracy limitations;
-- the bit-exact model and its nine test cases;
-- the whole RTL at full size, `NUM_ACS` = 8, restructured for size and timing, and frozen;
-- the self-checking top-level testbench: twelve runs, passing on the RTL, on the synthesized and on the final netlist, coverage 99.1% of lines and 98.7% of branches, mutants above both bars;
-- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test`, 795 s on commit 864d45c);
-- the outline, fixed at RTL freeze's 3,577.98 x 1,798.99 um;
+- the bit-exact model and its ten test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 15 of 15 lines);
+- the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath (commit cf2e529);
+- the self-checking top-level testbench: twelve runs, passing on the repaired RTL (and on the frozen RTL's synthesized and final netlists), coverage 99.0% of lines and 98.3% of branches, mutants above both bars, with bounds on the records of `perfect_bounds` taken from the transmitter's settings;
+- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage check, 834 s from a clean checkout of commit 0d5e0aa);
+- the outline, fixed at 3,577.98 x 1,798.99 um;
 - the closure ECO (`make closure`, kept by content stamps) with its trim stage;
-- revision A's sign-off: `SIGNOFF PASS maa` on the trim database of run `reva-final` (every check, `rtl`, DRC and LVS included), built by `make signoff` from an empty build folder at commit 6729ab8, and again with the same figures in run `revb-signoff` at commit 864d45c and in run `revb-final` at commit 32f17fc (closure built again with the corrected transition list), with the scan shift, reset, port clock, strict antenna and hold-share scripts passing;
+- revision A's sign-off on the frozen RTL: `SIGNOFF PASS maa` on the trim database of run `reva-final` (every check, `rtl`, DRC and LVS included), built by `make signoff` from an empty build folder at commit 6729ab8, and again with the same figures in run `revb-signoff` at commit 864d45c and in run `revb-final` at commit 32f17fc (closure built again with the corrected transition list), with the scan shift, reset, port clock, strict antenna and hold-share scripts passing;
 - `make signoff`: the flow to GDS, both closure stages, revision B's build (`make revb`), then revision A's sign-off with the project's scripts (`make signoff-a`) beside B's sign-off and checks (`make signoff-revb-checks`); in run `revb-signoff` it ran through to both verdicts (B then built beside A's sign-off), and in run `revb-final` B's build stopped and A's sign-off ran alone;
-- revision B's build from the signed-off A in run `revb-signoff` (`make revb`), with its project scripts passing (ECO counts 2.038% added or resized and 0 moved, hold share 3.735%, macros unchanged, scan shift, port clocks, strict antenna); that B is superseded by the build with the corrected transition list, which is open;
-- the hand-off views: `make views` wrote all eleven files of A and of B in run `revb-signoff`, from the signed-off A and from that B (B's views are to be written again from the next B).
+- revision B's build from the signed-off A of the frozen RTL in run `revb-signoff` (`make revb`), with its project scripts passing (ECO counts 2.038% added or resized and 0 moved, hold share 3.735%, macros unchanged, scan shift, port clocks, strict antenna); that B is superseded by the build with the corrected transition list, which is open;
+- the hand-off views: `make views` wrote all eleven files of A and of B of the frozen RTL in run `revb-signoff`.
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revision B's sign-off: its last sign-off (run `revb-signoff`) has one pin over 0.8 ns, the output port `scan_out[0]` at 0.8548 ns at slow (row `maa_revb:electrical:slew/*` in `signoff/pending`); run `revb-final` built B's first stage with the corrected transition list, and its trim stage stopped on a diode name in use (mended in commit 775ac6d); a probe with the fix read 0 pins over 0.8 ns (`--only electrical,slack`, no sign-off); B is to be built and signed off by the next `make signoff`;
-- release 1.0, which waits for B's sign-off;
-- the design is 2.7 times the required size (89,643 cells against about 33,000);
-- 16QAM and 32QAM detection and the residual frequency case (see the specification's known limitations);
+- revisions A and B of the repaired RTL: the flow, both closure stages, B's ECO, both sign-offs and the hand-off views, which `make signoff` and `make views` build (run `datapath-repairs` started them at commit cf2e529); until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
+- revision B's sign-off, which on the frozen RTL missed 0.8 ns at one output port (row `maa_revb:electrical:slew/*`);
+- release 1.0, which waits for both sign-offs;
+- the design is 2.8 times the required size (92,061 cells in the trial synthesis against about 33,000), and its starting utilization at the fixed outline is 53.7%;
+- 32QAM detection and the residual frequency case (see the specification's known limitations), and the detector's metric input, which is the measurement filter's output at the symbol centre rather than a matched filter;
 - a carrier whose samples come late can get its record after the deadline.
 
 ## Tools
