@@ -4,6 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it,
 working concrete cases through it.
 A second reading of the plan added cases S1 to S6.
+A reading of the repaired datapath added cases D1 to D4, each worked through
+the bit-exact model.
 Each finding below gives the failing case, its severity, the fix taken (or
 the reason for none) and the test or run that covers it.
 A covering item marked *open* does not exist yet or does not pass yet, and is
@@ -138,3 +140,23 @@ listed in ``signoff/pending``.
      - medium
      - The window check is taken at the accepted strobe (at least 665 words). The words after the snapshot are covered by the front end's wait and the 3,000-cycle timeout.
      - bench ``window`` (a carrier with 665 to 687 words is accepted)
+   * - D1
+     - A perfect 16QAM burst whose timing lies between the sync's 1/16-symbol steps (TSC 4, seed 104, lag 2.09375, 0 Hz, amplitude 8192) gets timing 194, half a step off. The detector then decides one symbol wrong and the record reads 5.08% EVM, where the fit on the sent symbols reads 0.061% and the bar is 0.2% with no wrong symbol. Half a step off the grid, 43 of 60 random 16QAM bursts have wrong symbols (up to 11.1% EVM), and 5 of 60 at 0.3 of a step. On the grid none do, and 8PSK has none either way. The accuracy sweeps and checks place linear bursts on the grid only.
+     - high
+     - Not fixed.
+     - *open*
+   * - D2
+     - A 16QAM burst with -35 dBc origin offset and no other impairment (TSC 7, seed 207, lag 1, phase 2.1 rad) gets one wrong symbol and reads 5.01% EVM, against 0.013% with the sent symbols and 0.015% without the offset. S3 keeps the offset out of the EVM, but only the fit estimates it, and the detector's sample still carries it. At -35 dBc 2 of 16 random 16QAM bursts fail, at -30 dBc 14 of 16 (up to 10.2%). 8PSK has none at -30 dBc.
+     - high
+     - Not fixed.
+     - *open*: bench ``leakage`` (16QAM at -35 dBc) compares records with the model only
+   * - D3
+     - The sync keeps one runner-up, so when the core's sidelobes 8 symbols before and after the burst both outweigh the true window, the check compares two sidelobes. A 16QAM burst with TSC 3 at lag 0 (seed 0, with symbols 55 to 60 set to alphabet points 12, 15, 15, 15, 15, 15 and symbols 87 to 92 to 0, 0, 12, 12, 12, 15) has windows of 186.0 and 192.3 million at -8 and +8 symbols against 176.8 million at the burst. The 22-symbol check gives 12.6 and 15.5 million to the sidelobes and 36.9 million to the burst, but never sees the burst. The record gets ``NO_SYNC`` (timing 291) where ``OK`` at timing 160 is required. A 32QAM burst with TSC 3 and a pattern of its own fails the same way at lags -0.2 to 0.4 symbols.
+     - medium
+     - Not fixed.
+     - *open*
+   * - D4
+     - The requirements ask for the trellis on the matched-filter (Ungerboeck) metric. The detector feeds the metric the measurement filter's output interpolated to the symbol centre, and its ISI table holds the combined pulse at whole symbols (0.41 and 0.009), where a filter matched to that pulse gives 0.62 and 0.14. The metric's form is Ungerboeck's, but its input is not a matched-filter output, so a reader of the requirements would not find the metric they name. The specification's known limitations present the change as keeping that metric.
+     - high
+     - Not fixed. Either a matched-filter input that meets the accuracy bars, or the customer's written acceptance of the changed metric.
+     - *open*
