@@ -266,7 +266,7 @@ with its real ISI terms, but feeds it the measurement filter's output
 interpolated to the symbol centre rather than a matched-filter output
 (:doc:`detector`), because the five matched-filter taps at the sync's
 fractional timing left wrong symbols on a perfect 8PSK transmitter.
-Two accuracy cases fall short of the requirements.
+The accuracy cases below fall short of the requirements.
 Each was measured in the reference model.
 
 .. list-table::
@@ -282,6 +282,18 @@ Each was measured in the reference model.
        (0.41 of the main term)
      - a whitened metric ahead of the trellis, which needs the stated metric
        to change
+   * - 16QAM detection off the sync's grid
+     - wrong symbols in 43 of 60 perfect bursts half a sync step (1/32 symbol)
+       off the 1/16 grid, and in 14 of 16 with a -30 dBc origin offset
+     - the same future-symbol ISI, with the residue of the timing step or
+       the offset, which only the fit removes
+     - as for 32QAM
+   * - sync with both sidelobes above the burst
+     - ``NO_SYNC`` on a 16QAM burst with TSC 3 whose data beside the
+       midamble lifts the windows 8 symbols before and after it (design
+       review D3)
+     - one runner-up is compared with the best window
+     - the 22-symbol check on both neighbours of the best window
    * - residual frequency
      - 20 wrong 8PSK symbols in two bursts at 19 degrees of residual rotation
        at the burst's tails, none up to 15 degrees
