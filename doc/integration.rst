@@ -9,6 +9,13 @@ connects at the north edge, and scan and memory BIST use the south edge.
 Signals are routed on Metal1 to Metal5 and the block's power grid ends on
 TopMetal1, which leaves TopMetal2 over the block to the chip.
 
+The figures of these notes come from the layouts of the RTL frozen at
+commit a556e99.
+The RTL of commit cf2e529 repairs the measurement datapath, and revisions A
+and B are to be built again from it; pins, outline, clocks and grid stay as
+described, and the figures that depend on the layout will be taken again
+from those builds.
+
 Revision A's database (variant ``trim``) is the one that run
 ``reva-final`` built from an empty build folder and signed off; its record
 is ``runs/reva-final.rst``.
