@@ -2,11 +2,13 @@
 
 import argparse
 import math
+import multiprocessing
 import sys
 
 import numpy as np
 
 from . import fit
+from . import least_squares
 from . import signal
 from . import tables
 from . import top
@@ -202,12 +204,133 @@ def full_scale(modulation):
     return math.floor(4096.0 * 32000 / peak)
 
 
+# The word and 8PSK sweeps run on three processes, and every random burst has its own seed.
+PROCESSES = 3
+WORD_BURSTS = 100
+PSK_BURSTS = 60
+WORDS = ("origin", "frequency", "phase", "timing", "amplitude", "droop")
+WORD_UNITS = ("dB", "Hz", "degree", "1/1000 symbol", "percent", "1e-6 per symbol")
+
+
+def word_burst(modulation, noisy, index):
+    rng = np.random.default_rng([12, modulation, int(noisy), index])
+    burst = Burst(modulation, tsc=int(rng.integers(8)), seed=int(rng.integers(1 << 20)),
+                  amplitude=float(rng.uniform(4096, 12288)), lag=float(rng.uniform(-8, 8)),
+                  phase=float(rng.uniform(0, 2 * math.pi)),
+                  frequency=float(rng.uniform(-signal.LARGEST_OFFSET, signal.LARGEST_OFFSET)),
+                  droop=float(rng.uniform(-2e-4, 2e-4)),
+                  origin_offset=float(rng.uniform(-40, -25)) if modulation else None)
+    if noisy and modulation == 0:
+        burst.phase_noise = 1.4
+    elif noisy:
+        burst.evm = 0.05
+    return burst
+
+
+def word_errors(burst):
+    """Summary words 2 to 7 less the least-squares fit of the same samples."""
+    from . import checks
+
+    table = top.Tables()
+    bits = top.tsc_bits(table.tsc[burst.tsc])
+    window = np.asarray(signal.window(burst), dtype=np.int64)
+    truth = signal.burst_symbols(burst)
+
+    # The fit takes the transmitted symbols, as least squares does, so that a wrong decision does not enter.
+    status, found, _, summary, _ = top.measure(window, burst.modulation, table.tsc[burst.tsc], table, truth)
+    if status != top.OK:
+        return {"status": status}
+    out = top.stage("frontend")(window, burst.modulation, table.filter)
+    main_taps = 2 * fit.MAIN_SPAN + 1
+    second_taps = 2 * fit.SECOND_SPAN + 1
+    timing = int(found["timing"])
+    reference = least_squares.fit(out, burst.modulation, bits, truth, timing, main_taps, second_taps)
+    words = dict(zip(SUMMARY, [signed30(v) for v in summary]))
+
+    errors = {"status": status, "origin": math.nan}
+    if burst.modulation != 0:
+        shape, _ = least_squares.reference(burst.modulation, bits, truth, timing, main_taps, second_taps)
+        power = np.mean(np.abs(reference.amplitude * shape[least_squares.FIRST:least_squares.LAST + 1]) ** 2)
+        errors["origin"] = (10 * math.log10(max(words["origin"], 1) / ORIGIN_ONE)
+                            - 10 * math.log10(abs(reference.offset) ** 2 / power))
+    errors["frequency"] = words["frequency"] * checks.FREQUENCY_UNIT - reference.frequency
+    errors["phase"] = checks.wrapped(words["phase"] * checks.ANGLE_UNIT - math.degrees(reference.phase))
+    errors["timing"] = 1000 * (words["timing"] / 1024 - reference.timing)
+    errors["amplitude"] = 100 * (words["amplitude"] / 16 / reference.amplitude - 1)
+    errors["droop"] = 1e6 * (words["droop"] * checks.DROOP_UNIT - reference.droop)
+    return errors
+
+
+def summary_words():
+    jobs = [word_burst(m, noisy, i) for noisy in (False, True) for m in range(4) for i in range(WORD_BURSTS)]
+    with multiprocessing.Pool(PROCESSES) as pool:
+        results = pool.map(word_errors, jobs, chunksize=4)
+
+    missing = 0
+    for noisy in (False, True):
+        for modulation in range(4):
+            group = [r for b, r in zip(jobs, results)
+                     if b.modulation == modulation and bool(b.evm or b.phase_noise) == noisy]
+            measured = [r for r in group if r["status"] == top.OK]
+            missing += len(group) - len(measured)
+            noise = ("1.4 degree phase noise" if modulation == 0 else "5% EVM") if noisy else "clean"
+            name = f"words_{NAMES[modulation]}_{'noisy' if noisy else 'clean'}"
+            figure(name + "_bursts", len(measured), f"of {len(group)}, {noise}")
+            for word, unit in zip(WORDS, WORD_UNITS):
+                values = np.array([r[word] for r in measured])
+                if not len(values) or np.isnan(values).all():
+                    continue
+                figure(f"{name}_{word}", float(np.max(np.abs(values))),
+                       f"{unit}, largest difference, RMS {math.sqrt(np.mean(values ** 2)):.4g}")
+    return missing
+
+
+def psk_burst(fraction, index):
+    rng = np.random.default_rng([13, fraction, index])
+    whole = int(rng.integers(-8, 9 if fraction == 0 else 8))
+    return Burst(1, tsc=int(rng.integers(8)), seed=int(rng.integers(1 << 20)), lag=whole + fraction / 16,
+                 phase=float(rng.uniform(0, 2 * math.pi)),
+                 frequency=float(rng.uniform(-signal.LARGEST_OFFSET, signal.LARGEST_OFFSET)))
+
+
+def psk_sweep():
+    jobs = [psk_burst(fraction, index) for fraction in range(16) for index in range(PSK_BURSTS)]
+    with multiprocessing.Pool(PROCESSES) as pool:
+        results = pool.map(measure, jobs, chunksize=4)
+
+    missing = sum(1 for r in results if r["status"] != top.OK)
+    measured = [(b, r) for b, r in zip(jobs, results) if r["status"] == top.OK]
+    for fraction in range(16):
+        group = [r for b, r in measured if round(16 * b.lag) % 16 == fraction]
+        worst_evm = max((r["rms"] for r in group), default=math.nan)
+        wrong = sum(r["errors"] for r in group)
+        figure(f"psk_{fraction}_16", worst_evm, f"percent, worst of {len(group)}, {wrong} wrong symbols")
+    burst, result = max(measured, key=lambda pair: pair[1]["rms"])
+    figure("psk_worst", result["rms"],
+           f"percent, lag {burst.lag:g}, {burst.frequency:.1f} Hz, TSC {burst.tsc}, seed {burst.seed}")
+    lags = [b.lag for b in jobs]
+    frequencies = [b.frequency for b in jobs]
+    figure("psk_wrong_symbols", sum(r["errors"] for _, r in measured),
+           f"{len(measured)} of {len(jobs)} bursts measured, lags {min(lags):g} to {max(lags):g}, "
+           f"{min(frequencies):.1f} to {max(frequencies):.1f} Hz")
+    return missing
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--quick", action="store_true", help="one perfect GMSK burst instead of eight")
     parser.add_argument("--check", action="store_true",
                         help="judge the chain against the transmitter and least squares instead, exit 1 on a miss")
+    parser.add_argument("--words", action="store_true",
+                        help="summary words 2 to 7 against least squares on random bursts, clean and noisy")
+    parser.add_argument("--8psk", dest="psk", action="store_true",
+                        help="perfect 8PSK at every sixteenth over lags of +/-8 symbols and +/-199 Hz")
     args = parser.parse_args()
+    if args.words or args.psk:
+        missing = (summary_words() if args.words else 0) + (psk_sweep() if args.psk else 0)
+        if missing:
+            figure("bursts_without_record", missing)
+        sys.exit(1 if missing else 0)
     if args.check:
         from . import checks
         sys.exit(checks.main())

@@ -183,9 +183,10 @@ def main():
         print(f"FIGURE burst_cycles {max(longest.burst_cycles)}  # {describe(longest, carrier)}")
         tightest = min(nominal, key=lambda s: s.slack)
         print(f"FIGURE deadline_slack_cycles {tightest.slack}  # {describe(tightest)}")
-        print(f"FIGURE carrier0_last_word {spread([s.last_words[0] for s in nominal])}  # cycles after the strobe")
         for k in range(4):
             print(f"FIGURE burst_cycles_{k} {spread([s.burst_cycles[k] for s in nominal])}")
+        for k in range(4):
+            print(f"FIGURE last_word_{k} {spread([s.last_words[k] for s in nominal])}  # cycles after the strobe")
         for name, first, last in STAGES:
             for carriers in ((0,), (1, 2, 3)):
                 values = [s.events[(last, k)] - s.events[(first, k)] for s in nominal for k in carriers]
