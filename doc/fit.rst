@@ -287,11 +287,14 @@ in 2^-14 units.
    * - 0
      - RMS error
      - 1/1024 degree (GMSK), 1/1000 percent
-     - GMSK sqrt(sum theta^2 / N); linear (3125 sqrt((E << 18) / Pref)) >> 11
+     - GMSK sqrt(sum theta^2 / N); linear (3125 sqrt((E << 18) / Pref)) >> 11,
+       with (E << 18) / Pref clamped to 2^32 - 1, so at most 99,998, which
+       reads as over range
    * - 1
      - peak error
      - as word 0
-     - GMSK largest abs(theta); linear as word 0 with N max abs(e)^2 for E
+     - GMSK largest abs(theta); linear as word 0 with N max abs(e)^2 for E,
+       also at most 99,998
    * - 2
      - origin offset
      - 2^-28, power ratio
@@ -320,6 +323,65 @@ in 2^-14 units.
 The origin offset in dB is 10 log10(word / 2^28), against the filtered
 reference, so it reads about 0.7 dB above the leakage set against the
 unfiltered burst.
+
+Words 2 to 7 agree with a floating-point least-squares fit of the same
+samples (``model/maa_model/least_squares.py`` with seven main and three
+second-pulse taps) within the figures below.
+Both fits are given the transmitted symbols, so that a wrong decision does
+not enter.
+The figures are the largest differences over 100 random bursts of each
+modulation, clean and again with noise, from
+
+.. code-block:: sh
+
+   cd model && python3 -m maa_model.accuracy --words
+
+Every burst has a random TSC, data, phase, amplitude (4,096 to 12,288), lag
+(-8 to +8 symbols), frequency (-199 to +199 Hz) and droop (-2e-4 to 2e-4
+per symbol), and the linear modulations an origin offset of -40 to -25 dBc.
+The linear columns give the worst of 8PSK, 16QAM and 32QAM.
+
+.. list-table:: summary words against least squares, largest difference
+   :header-rows: 1
+
+   * - word
+     - GMSK, clean
+     - GMSK, 1.4 degree phase noise
+     - linear, clean
+     - linear, 5% EVM
+   * - 2, origin offset
+     -
+     -
+     - 0.13 dB
+     - 0.11 dB
+   * - 3, frequency
+     - 0.07 Hz
+     - 1.0 Hz
+     - 0.16 Hz
+     - 0.50 Hz
+   * - 4, phase
+     - 0.022 degree
+     - 0.046 degree
+     - 0.12 degree
+     - 0.17 degree
+   * - 5, timing
+     - 0.0010 symbol
+     - 0.0010 symbol
+     - 0.0011 symbol
+     - 0.0011 symbol
+   * - 6, amplitude
+     - 0.06%
+     - 0.13%
+     - 0.05%
+     - 0.10%
+   * - 7, droop
+     - 3.4e-6 per symbol
+     - 29e-6 per symbol
+     - 2.7e-6 per symbol
+     - 3.5e-6 per symbol
+
+Least squares fits no origin offset to GMSK, so word 2 has no GMSK figure.
+The timing figure is about one step of word 5 (1/1024 symbol).
 
 Schedule and hardware
 ---------------------

@@ -116,7 +116,8 @@ strobe's pointer snapshot to 23 after it.
 It covers the 148-symbol burst, lags of -8 to +8 symbols, and the spans of the
 measurement filter and the detector's interpolator.
 The front end stalls while the word it needs has not been written yet, so
-carrier 0 waits for its last 23 samples (up to 2,250 cycles).
+carrier 0 waits for the 21 samples after the snapshot that it reads (up to
+2,016 cycles after the strobe at the nominal rate).
 
 Each burst goes through the stages below on one carrier at a time, sharing
 the multiplier datapath.
@@ -130,43 +131,70 @@ other burst buffer.
    * - stage
      - work
      - planned cycles
+     - RTL cycles
    * - front end
      - 688 ring reads, 336 outputs at 2 samples per symbol, 20 multiplies each
      - 860 (carrier 0 is paced by its last samples, done near 2,250)
+     - 872 (carrier 0 is done 2,040 cycles after the accept at its latest
+       sample phase)
    * - sync
      - 33 lags x 26 training symbols, energy window, interpolation, gain, phase, frequency
      - 500
-   * - metric preparation
-     - interpolation to the symbol centre, phase ramp removal, ISI terms scaled by gain
-     - 450
-   * - trellis and traceback
-     - 2 halves x 64 steps x 16 / ``NUM_ACS`` cycles, then 2 x 64 traceback steps
-     - 386 at 8 ACS
+     - 286 (349 when the runner-up wins)
+   * - metric preparation, trellis and traceback
+     - interpolation to the symbol centre, phase ramp removal, ISI terms scaled
+       by gain, then 2 halves x 64 steps x 16 / ``NUM_ACS`` cycles and
+       2 x 64 traceback steps
+     - 450 + 386 at 8 ACS
+     - 1,241 at 8 ACS
    * - reference
      - 296 samples x 5 pulse taps at the fine timing
      - 600
+     - 658
    * - fit
      - 3 passes x 148 symbols
      - 1,400
+     - passes 953 to 963, solves 1 and 2 with their state loads 1,546 to 1,609
    * - solve and record
      - divides and square roots, then 157 record words
      - 600
+     - final solve 206 to 287, then 157 record words
 
 Carrier 0 then finishes near 6,000 cycles after the strobe and carrier 3 near
 20,500, against 7,500 and 30,000.
 
-The RTL takes longer than planned in the detector (1,241 cycles at 8 ACS,
-with both halves of the trellis interleaved) and in the fit (3,549 to 3,651
-cycles, most of it in the solve program).
-On the frozen RTL the testbench's workload run measures a longest burst of
-7,206 cycles and a least deadline slack of 291 cycles.
+The RTL takes longer than planned in the detector, where the per-survivor
+feedback sets the length of a trellis step (:doc:`detector`), and in the
+fit, most of it in the solve programs.
+The front end of carrier k + 1 takes its 872 cycles beside carrier k's final
+solve and record (365 to 446 cycles), so about 430 to 510 of them add to
+every carrier after the first.
+
+The RTL column and the figures below come from the cycle sweep
+(``tb/cycles/run.sh``, described in ``tb/README.rst``), which plays random
+slots through the top-level testbench at the nominal sample rate.
+Its 600 slots (seed 1) give every carrier a random modulation, TSC, data,
+amplitude (4,096 to 24,000), lag within +/-8 symbols, phase and frequency
+within +/-199 Hz.
+Carrier 0 is at its latest sample phase, with its 21st sample after the
+snapshot 2,016 cycles after the strobe.
+Over these slots ``BURST_CYCLES`` reaches 7,233 on carrier 0 and 6,063 on
+carriers 1 to 3, and the last words of carriers 0 to 3 leave at most 7,236,
+12,833, 18,438 and 24,046 cycles after the strobe on the pins.
+The least deadline slack is therefore 264 cycles, on carrier 0.
+The worst slot has a 32QAM burst on carrier 0 (TSC 6, amplitude 19,721, lag
+-5.485 symbols, 182 Hz).
+No burst of the sweep made the sync take its runner-up, which would add 63
+cycles.
 
 The deadline holds for samples at the nominal rate.
 A carrier whose samples come late can still be measured, since the front end
 waits up to 3,000 cycles for the last 21 samples after the snapshot, but its
 record then leaves after the deadline.
 For example, a carrier 0 whose 21st sample after the snapshot comes 2,980
-cycles after the strobe gets a correct record 8,160 cycles after the strobe.
+cycles after the strobe gets a correct record whose last word leaves 8,068
+to 8,112 cycles after the strobe, over the sweep's 150 random GMSK bursts of
+that kind.
 
 Memories
 --------

@@ -39,12 +39,12 @@ Revision A's figures come from runs `reva-final` (commit 6729ab8), `revb-signoff
 | power | | 48.61 mW at the bench's `workload` activity | 48.70 mW |
 | function of the final netlist | the bench passes; netlist equal to the RTL | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; frozen (6 of 6) passes; scan shift passes |
 | ECO counts of B | at most 3% of instances added or resized, 2% moved | | 1,487 added and 1,002 resized of 122,127 counted cells (2,489, 2.038%), 0 moved (`make check-eco-counts`; cells with a signal pin, fill and tap cells out); macros unchanged (`make check-macros`) |
-| result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 290 cycles (nominal sample rate; late samples can pass the deadline, see `signoff/pending`) | same RTL |
-| longest burst | 7,500 cycles | 7,207 cycles | same RTL |
+| result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | present RTL, bench: least slack 264 cycles, on carrier 0, over 600 random slots at the nominal sample rate with carrier 0 at its latest sample phase (`tb/cycles/run.sh`, seed 1); late samples can pass the deadline, see `signoff/pending` | same RTL |
+| longest burst | 7,500 cycles | present RTL, bench: 7,233 cycles (`BURST_CYCLES[0]`), the worst of the same sweep | same RTL |
 | size | about 33,000 cells, 10 SRAMs | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs; planned size corrected to 89,643; sign-off size passes | same netlist |
 | outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
 | perfect GMSK transmitter | below 0.05 degrees RMS | present RTL: 0.037 degrees, at most 0.043 over random bursts at every T/16 timing and 0.033 at T/4 and 3T/4 (model accuracy); the built database carries the frozen RTL, which reads 0.052 (0.062 worst over the timing sweep) | same RTL |
-| perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.167% worst over random bursts at every sixteenth of a symbol, 16QAM 0.128% worst over the timing sweep, no wrong symbols; 32QAM about 20% (detection fails); model accuracy | same RTL |
+| perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | present RTL: 8PSK 0.083% worst over 960 random bursts at every sixteenth of a symbol, lags of -8 to +8 symbols and -199 to +199 Hz (`python3 -m maa_model.accuracy --8psk`), 16QAM 0.019% worst over the timing sweep, no wrong symbols; 32QAM about 20% (detection fails); model accuracy | same RTL |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | same RTL |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% (the survivors are explained in `tb/README.rst`) | same RTL |
 
