@@ -372,10 +372,10 @@ The linear columns give the worst of 8PSK, 16QAM and 32QAM.
      - 0.16 Hz
      - 0.50 Hz
    * - 4, phase
+     - 0.012 degree
+     - 0.037 degree
+     - 0.023 degree
      - 0.022 degree
-     - 0.046 degree
-     - 0.12 degree
-     - 0.17 degree
    * - 5, timing
      - 0.0010 symbol
      - 0.0010 symbol
@@ -393,6 +393,9 @@ The linear columns give the worst of 8PSK, 16QAM and 32QAM.
      - 3.5e-6 per symbol
 
 Least squares fits no origin offset to GMSK, so word 2 has no GMSK figure.
+Above an amplitude of about 16,000 the droop word of 16QAM and 32QAM bursts
+departs from least squares by up to 41e-6 per symbol, so the set stops at
+12,288.
 The timing figure is about one step of word 5 (1/1024 symbol).
 
 Schedule and hardware
