@@ -158,17 +158,22 @@ flow-ci: place
 CHECKS := $(ROOT)/build/signoff
 partial = grep -q "^SIGNOFF PARTIAL" $(1) && ! grep -q "^FAIL" $(1)
 
-# The function checks run beside the flow, whose synthesis takes one core and whose placement about two on average
-# (run first-pass: global placement at 212% of a core with 12 threads); their log is printed once both have ended.
+# The function checks and the model's accuracy check (four processes, under a minute) run beside the flow, whose
+# synthesis takes one core and whose placement about two on average (run first-pass: global placement at 212% of a
+# core with 12 threads); their logs are printed once all have ended.
 test:
 	@mkdir -p $(CHECKS); passed=0; failed=0; \
 	signoff run signoff/maa.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function \
 	  > $(CHECKS)/ci-function.log 2>&1 & function_checks=$$!; \
+	$(MAKE) --no-print-directory accuracy > $(CHECKS)/ci-accuracy.log 2>&1 & accuracy_check=$$!; \
 	if $(MAKE) flow-ci; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "test: flow-ci failed"; fi; \
 	wait $$function_checks; cat $(CHECKS)/ci-function.log; \
 	if $(call partial,$(CHECKS)/ci-function.log); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "test: function checks failed"; fi; \
+	if wait $$accuracy_check; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "test: accuracy check failed"; fi; \
+	cat $(CHECKS)/ci-accuracy.log; \
 	signoff run signoff/maa.toml --early $(PLACED) --out build/signoff/ci-early 2>&1 | tee $(CHECKS)/ci-early.log; \
 	if $(call partial,$(CHECKS)/ci-early.log); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "test: early sign-off failed"; fi; \

@@ -443,11 +443,11 @@ pins.
 
 ``make test`` is the project's test command, and CI runs it.
 It runs sign-off's ``lock``, ``design``, ``bench``, ``mutants`` and
-``coverage`` checks beside ``make flow-ci``, then ``signoff run --early`` on
-the placed design.
+``coverage`` checks and the model's accuracy check (``make accuracy``)
+beside ``make flow-ci``, then ``signoff run --early`` on the placed design.
 A sign-off step passes when its verdict is ``SIGNOFF PARTIAL`` and no check
 printed ``FAIL``.
-The target always runs all three steps, prints ``N passed, N failed`` and fails
+The target always runs all four steps, prints ``N passed, N failed`` and fails
 if any step failed.
 
 Scan chains and port clocks

@@ -86,7 +86,9 @@ The project needs these installed tools and nothing else:
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: lock, design, bench, mutants and coverage in `signoff` beside the flow through global placement with its checks, then `signoff run --early` on the placed design |
+| `make test` | the test command that CI runs: lock, design, bench, mutants and coverage in `signoff` and the accuracy check (`make accuracy`) beside the flow through global placement with its checks, then `signoff run --early` on the placed design |
+| `make accuracy` | the model's accuracy check against the transmitter's settings and a floating-point least-squares fit, 15 lines |
+| `bash tb/cycles/run.sh` | the cycle sweep: 600 random slots at the nominal sample rate and 150 with late samples through the testbench, with the worst burst and deadline slack |
 | `bash tb/run.sh` | the twelve testbench runs on the RTL with Verilator |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, built under `build/flow` at a fixed 12 threads (`NUM_CORES`, so that a run repeats exactly; `make grt` stops after global routing and its repairs); a stage whose inputs are unchanged in content is kept |
 | `make signoff` | the flow to GDS and `make closure`, then `make revb` (on `REVB_CORES` threads, 14), then `make signoff-a` and `make signoff-revb-checks` side by side (`SIDE_JOBS` jobs each, 7); each part's result lines are printed and either failing fails the target; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
