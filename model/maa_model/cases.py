@@ -205,12 +205,14 @@ def stall():
 def strobes():
     """The accepted strobe shares its cycle with carrier 3's last sample of the slot."""
     snapshot = 700
-    bursts = [Burst(0, seed=20), Burst(1, seed=21), Burst(2, seed=22), Burst(3, seed=23)]
+    # Noise at 8% EVM puts 8PSK samples near the decision boundaries, where a
+    # metric that is off by 128 on a diagonal point changes the decisions.
+    bursts = [Burst(0, seed=20), Burst(1, seed=21, evm=0.08), Burst(2, seed=22), Burst(3, seed=23)]
     first = nominal_cycle(3, snapshot - 1)
     case = single_strobe("strobes", "", bursts, total=snapshot + 50, strobes=[snapshot])
     case.strobes = [first, first + 4000]
     case.summary = ("The strobe comes with carrier 3's last sample of the slot, and a second strobe 4,000 cycles "
-                    "later is ignored and counted.")
+                    "later is ignored and counted. Carrier 1 is 8PSK at 8% EVM.")
     return case
 
 
