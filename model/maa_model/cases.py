@@ -223,11 +223,14 @@ def perfect_bounds():
         Burst(0, tsc=7, seed=2003, lag=2.0281, phase=3.9577),
         Burst(1, tsc=6, seed=20, lag=0.0, phase=5.2861),
         Burst(0, tsc=4, seed=4, lag=3.25),
-        checks.qam_sync_burst(),
+        # At lag 6.25 the true windows at lags 6 and 6.5 tie to within 8,000 of
+        # 174 million, and the runner-up must still move from the first to the
+        # larger second one.
+        dataclasses.replace(checks.qam_sync_burst(phase=1.4), lag=6.25),
     ]
     case = single_strobe("perfect_bounds",
                          "Perfect transmitters with bounds on status and RMS: GMSK 0.45/16 symbol off the grid, 8PSK "
-                         "at lag 0, GMSK at T/4, and 32QAM whose data resembles TSC 3.",
+                         "at lag 0, GMSK at T/4, and 32QAM at lag 6.25 whose data resembles TSC 3.",
                          bursts, snapshot=snapshot)
 
     # GMSK off the grid reads above 0.05 degree even in least squares, so its bound follows that fit.
