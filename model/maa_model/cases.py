@@ -205,12 +205,14 @@ def stall():
 def strobes():
     """The accepted strobe shares its cycle with carrier 3's last sample of the slot."""
     snapshot = 700
-    bursts = [Burst(0, seed=20), Burst(1, seed=21), Burst(2, seed=22), Burst(3, seed=23)]
+    # Noise at 8% EVM puts 8PSK samples near the decision boundaries, where a
+    # metric that is off by 128 on a diagonal point changes the decisions.
+    bursts = [Burst(0, seed=20), Burst(1, seed=21, evm=0.08), Burst(2, seed=22), Burst(3, seed=23)]
     first = nominal_cycle(3, snapshot - 1)
     case = single_strobe("strobes", "", bursts, total=snapshot + 50, strobes=[snapshot])
     case.strobes = [first, first + 4000]
     case.summary = ("The strobe comes with carrier 3's last sample of the slot, and a second strobe 4,000 cycles "
-                    "later is ignored and counted.")
+                    "later is ignored and counted. Carrier 1 is 8PSK at 8% EVM.")
     return case
 
 
@@ -221,11 +223,14 @@ def perfect_bounds():
         Burst(0, tsc=7, seed=2003, lag=2.0281, phase=3.9577),
         Burst(1, tsc=6, seed=20, lag=0.0, phase=5.2861),
         Burst(0, tsc=4, seed=4, lag=3.25),
-        checks.qam_sync_burst(),
+        # At lag 6.25 the true windows at lags 6 and 6.5 tie to within 8,000 of
+        # 174 million, and the runner-up must still move from the first to the
+        # larger second one.
+        dataclasses.replace(checks.qam_sync_burst(phase=1.4), lag=6.25),
     ]
     case = single_strobe("perfect_bounds",
                          "Perfect transmitters with bounds on status and RMS: GMSK 0.45/16 symbol off the grid, 8PSK "
-                         "at lag 0, GMSK at T/4, and 32QAM whose data resembles TSC 3.",
+                         "at lag 0, GMSK at T/4, and 32QAM at lag 6.25 whose data resembles TSC 3.",
                          bursts, snapshot=snapshot)
 
     # GMSK off the grid reads above 0.05 degree even in least squares, so its bound follows that fit.
