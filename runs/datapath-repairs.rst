@@ -113,11 +113,14 @@ On the RTL of commit a556e99 the bench's bound check printed:
    BENCH FAIL gmsk_perfect: carrier 2 RMS word 70 above its bound 51
    BENCH FAIL gmsk_perfect: carrier 3 status 3, bounds.hex requires 0
 
-At commit cf2e529 all twelve bench runs pass, and sign-off's function checks
-(``--only lock,design,bench,mutants,coverage``, before the phase-word step,
-which changes only the solve program) give design 14 of 14, bench 16 of 16,
-coverage 99.0% of lines and 98.3% of branches, mutants 90.0% and 85.0% in
-control.
+At commit cf2e529 all twelve bench runs pass.
+Two mutants then survived that no case reached (a carry of the sync's
+runner-up compare and a bit of the 8PSK branch product), so ``strobes`` and
+``perfect_bounds`` took bursts that reach them.
+Sign-off's function checks (``--only lock,design,bench,mutants,coverage``)
+at commit eeb3642 give lock 2 of 2, design 14 of 14, bench 16 of 16,
+coverage 99.0% of lines and 98.3% of branches, and mutants 96.7% and 85.0%
+in control.
 The workload run reads a longest burst of 7,036 cycles and a least deadline
 slack of 461 (7,207 and 290 on the frozen RTL).
 

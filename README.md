@@ -43,7 +43,7 @@ The repaired RTL's figures come from the testbench, the model and sign-off's fun
 | perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.083% worst over 960 random bursts at every sixteenth of a symbol, lags of -8 to +8 symbols and -199 to +199 Hz, with no wrong symbol (`python3 -m maa_model.accuracy --8psk`), 16QAM 0.019% worst over the timing sweep on the 1/16 grid with no wrong symbol, but wrong symbols half a sync step off the grid (43 of 60 bursts) and with an origin offset of -30 dBc (14 of 16; design review D1, D2); 32QAM 18 to 20% (detection fails) | 8PSK 13.2% and 8.7% at T/4 and 5T/16 (0.10% elsewhere); 16QAM and 32QAM about 30% (detection fails) | same RTL as A |
 | accuracy against the transmitter's settings and least squares | the fit is a least-squares fit; sync finds every burst | `make accuracy`: 15 of 15 lines pass (slope term, fit started 155 Hz off, droop, 8PSK decisions, GMSK floor, sync) | 0 of 15 (run `datapath-repairs`) | same RTL as A |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | 99.1% of lines, 98.7% of branches | same RTL as A |
-| mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 85.0% (the survivors are explained in `tb/README.rst`) | 96.7% and 80% | same RTL as A |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85.0% (the survivors are explained in `tb/README.rst`) | 96.7% and 80% | same RTL as A |
 
 ## What is closed and what is open
 
