@@ -56,7 +56,7 @@ Closed:
 - the bit-exact model and its ten test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 15 of 15 lines);
 - the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath (commit cf2e529);
 - the self-checking top-level testbench: twelve runs, passing on the repaired RTL (and on the frozen RTL's synthesized and final netlists), coverage 99.0% of lines and 98.3% of branches, mutants above both bars, with bounds on the records of `perfect_bounds` taken from the transmitter's settings;
-- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage check, 834 s from a clean checkout of commit 0d5e0aa);
+- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage and accuracy checks, 680 s from a clean checkout of commit 370ccf8);
 - the outline, fixed at 3,577.98 x 1,798.99 um;
 - the closure ECO (`make closure`, kept by content stamps) with its trim stage;
 - revision A's sign-off on the frozen RTL: `SIGNOFF PASS maa` on the trim database of run `reva-final` (every check, `rtl`, DRC and LVS included), built by `make signoff` from an empty build folder at commit 6729ab8, and again with the same figures in run `revb-signoff` at commit 864d45c and in run `revb-final` at commit 32f17fc (closure built again with the corrected transition list), with the scan shift, reset, port clock, strict antenna and hold-share scripts passing;
