@@ -100,7 +100,7 @@ That brought the block to 95,915 cells with the units kept and 88,045 flat
 to 89,643 flat (RTL of commit a556e99).
 The repairs of the measurement datapath (fit solve program, seven main pulse
 taps, the detector's interpolator and the sync's second lag) bring it to
-92,061 flat (trial synthesis of run ``datapath-repairs``).
+91,963 flat (commit cf2e529, run ``datapath-repairs``).
 What is left is listed per unit in the run record ``cells``: mainly the fit's
 solve unit and its wide sums, the detector's eight one-cycle ACS units and two
 branch lanes, and the 1,968 table bits that four units read in parallel.

@@ -163,7 +163,43 @@ write cycle, in front of the memory wrapper's data register.
    u_detector   worst -0.281  endpoints 54  u_detector.survivor[1][269]/D <- u_detector.pair_metric[2][22]/Q
    u_fit        worst -0.229  endpoints 23  u_fit.z5_q[2]/D <- u_mac.acc[98]/Q
 
+The flow
+--------
+
 ``make signoff SIGNOFF_ARGS=--record`` then started from an empty build folder
-at commit cf2e529.
-Not run yet: routing, the closure ECO, revision B and both sign-offs of the
-repaired RTL.
+at commit cf2e529 (12 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 190,755 cells, of which 98,792 ABC buffers that the floorplan removes,
+       so 91,963 (89,643 on the frozen RTL)
+   * - floorplan
+     - 53.7% starting utilization (``IFP-0104``) at the fixed outline
+   * - clock tree
+     - setup repair from -1.018 ns on 636 endpoints to -0.006 ns on 1
+       (frozen RTL: -0.739 ns on 222 to +0.002 ns); 1,842 hold buffers for
+       3,155 endpoints
+   * - global routing
+     - no overflow (Metal2 54.30%, Metal3 49.50%, Metal4 30.35%, Metal5
+       21.11%), 10,718,769 um
+   * - repair at global routing
+     - from -1.383 ns on 1,984 endpoints (frozen RTL: -1.503 ns on 1,918 in
+       ``clock-fixes``); after 2,650 iterations -0.893 ns, total -376 ns,
+       still running
+
+Sign-off's gate-level simulation of the synthesized netlist
+(``--only gatesim``, 8 jobs) passed all twelve runs from three random starts
+and from all ones; the final netlist does not exist yet, so the check itself
+reads ERROR.
+
+.. code-block:: text
+
+   ERROR gatesim      12 of 13 items passed, 136 s
+           error final/build: files.odb: there is no file build/flow/results/ihp-sg13g2/maa/trim/6_final.odb
+
+Not run yet: detailed routing, the closure ECO, revision B and both
+sign-offs of the repaired RTL.

@@ -37,8 +37,8 @@ The repaired RTL's figures come from the testbench, the model and sign-off's fun
 | ECO counts of B | at most 3% of instances added or resized, 2% moved | not built yet | | 1,487 added and 1,002 resized of 122,127 counted cells (2,489, 2.038%), 0 moved (`make check-eco-counts`; cells with a signal pin, fill and tap cells out); macros unchanged (`make check-macros`) |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 276 cycles, on carrier 0, over 600 random slots at the nominal sample rate with carrier 0 at its latest sample phase (`tb/cycles/run.sh`, seed 1; the bench's `workload` run reads 461); late samples can pass the deadline, see `signoff/pending` | least slack 290 cycles in the bench's `workload` run | same RTL as A |
 | longest burst | 7,500 cycles | 7,221 cycles (`BURST_CYCLES[0]`), the worst of the same sweep (the `workload` run reads 7,036) | 7,207 cycles in the bench's `workload` run | same RTL as A |
-| size | about 33,000 cells, 10 SRAMs | 92,061 cells in the trial synthesis (run `datapath-repairs`), 10 SRAMs; sign-off's size bar met | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs | same netlist as A |
-| outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | same outline, 53.7% starting utilization (trial floorplan), since the die stays at the limit | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
+| size | about 33,000 cells, 10 SRAMs | 91,963 cells synthesized at commit cf2e529 (run `datapath-repairs`), 10 SRAMs; sign-off's size bar met | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs | same netlist as A |
+| outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | same outline, 53.7% starting utilization (floorplan of run `datapath-repairs`), since the die stays at the limit | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
 | perfect GMSK transmitter | below 0.05 degrees RMS | 0.037 degrees at lag 0, 0.039 worst over the timing sweep, 0.040 worst over 242 random bursts at every sixteenth of a symbol (model accuracy, bit-exact with the RTL) | 0.052 degrees (0.062 worst over the timing sweep) | same RTL as A |
 | perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.083% worst over 960 random bursts at every sixteenth of a symbol, lags of -8 to +8 symbols and -199 to +199 Hz, with no wrong symbol (`python3 -m maa_model.accuracy --8psk`), 16QAM 0.019% worst over the timing sweep on the 1/16 grid with no wrong symbol, but wrong symbols half a sync step off the grid (43 of 60 bursts) and with an origin offset of -30 dBc (14 of 16; design review D1, D2); 32QAM 18 to 20% (detection fails) | 8PSK 13.2% and 8.7% at T/4 and 5T/16 (0.10% elsewhere); 16QAM and 32QAM about 30% (detection fails) | same RTL as A |
 | accuracy against the transmitter's settings and least squares | the fit is a least-squares fit; sync finds every burst | `make accuracy`: 15 of 15 lines pass (slope term, fit started 155 Hz off, droop, 8PSK decisions, GMSK floor, sync) | 0 of 15 (run `datapath-repairs`) | same RTL as A |
@@ -69,7 +69,7 @@ Open (each listed with its figures in `signoff/pending` where sign-off judges it
 - revisions A and B of the repaired RTL: the flow, both closure stages, B's ECO, both sign-offs and the hand-off views, which `make signoff` and `make views` build (run `datapath-repairs` started them at commit cf2e529); until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
 - revision B's sign-off, which on the frozen RTL missed 0.8 ns at one output port (row `maa_revb:electrical:slew/*`);
 - release 1.0, which waits for both sign-offs;
-- the design is 2.8 times the required size (92,061 cells in the trial synthesis against about 33,000), and its starting utilization at the fixed outline is 53.7%;
+- the design is 2.8 times the required size (91,963 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 53.7%;
 - 32QAM detection, 16QAM detection off the sync's 1/16 grid and with an origin offset, the sync's single runner-up and the residual frequency case (see the specification's known limitations and the design review's cases D1 to D3), and the detector's metric input, which is the measurement filter's output at the symbol centre rather than a matched filter;
 - a carrier whose samples come late can get its record after the deadline.
 
