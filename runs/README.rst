@@ -281,14 +281,14 @@ marks a figure that the stage reached does not give yet.
      - 188,375 (sign-off's count, A)
    * - ``datapath-repairs``
      - cf2e529
-     - trial placements of the repaired RTL, then ``make signoff`` started (``datapath-repairs.rst``)
-     - -0.28 at placement
-     - -7.42 at placement
+     - trial placements of the repaired RTL, then ``make signoff`` through the repair at global routing, stopped there: chains of up to 32 buffers from the clock tree stage's repair in the fit's running-sum adder (``datapath-repairs.rst``)
+     - -0.28 at placement (trial); -0.006 after the clock tree; -0.806 after the repair at global routing
+     - -7.42 at placement (trial)
+     - 1,842 hold buffers after the tree
+     - 0
      - not run
-     - not run
-     - not run
-     - 1.760
-     - 110,055
+     - 1.760 (trial)
+     - 110,055 (trial)
 
 The cell count per unit of the frozen RTL is in ``cells.rst``.
 

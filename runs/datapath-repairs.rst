@@ -187,9 +187,34 @@ at commit cf2e529 (12 threads).
      - no overflow (Metal2 54.30%, Metal3 49.50%, Metal4 30.35%, Metal5
        21.11%), 10,718,769 um
    * - repair at global routing
-     - from -1.383 ns on 1,984 endpoints (frozen RTL: -1.503 ns on 1,918 in
-       ``clock-fixes``); after 2,650 iterations -0.893 ns, total -376 ns,
-       still running
+     - setup from -1.383 ns on 1,984 endpoints (frozen RTL: -1.503 ns on
+       1,918 in ``clock-fixes``, repaired to -0.129 ns on 4 in ``rebuild``)
+       to -0.806 ns on 804 (931 resized, 665 buffers, 370 pin swaps) in about
+       two hours; worst ``u_frontend.u_burst_0/wdata_q[18]``
+
+The repair at global routing is far from the frozen RTL's result, so the
+run was not taken on to detailed routing.
+A global route of the clock-tree database in a scratch session (platform
+wire values, not the flow's scaled ones) read -1.05 ns and 863 failing
+endpoints: 547 inside the detector, 151 inside the fit, 48 from the
+multiplier datapath into the fit.
+The worst, ``u_mac.acc[121]`` to ``u_fit.running_p[19]`` and
+``running_re[19]``, passes through a chain of 32 ``sg13g2_buf_1`` named
+``rebuffer*`` (3.5 ns at slow) between two gates of the running-sum adder
+that sit 25 um apart.
+The clock tree stage's ``repair_timing`` inserted those 97 buffers (its
+setup table's "inserted" column), in chains of 32, 19 and 8 in the same
+adder; at the fast corner the hold path through the chain has 1.71 ns of
+slack, so the chain serves no hold fix either.
+
+.. code-block:: text
+
+   CHAIN 32 from _330977_ (2481.12,1232.28) head rebuffer42363 master sg13g2_buf_1
+   CHAIN 19 from _331013_ (2526.24,1171.8) head rebuffer42329 master sg13g2_buf_1
+   CHAIN 8 from _330710_ (2570.4,1096.2) head rebuffer42372 master sg13g2_buf_1
+
+Why the repair built these chains, and what holds the detector's trellis
+paths at global routing, is the next thing to find before the run goes on.
 
 Sign-off's gate-level simulation of the synthesized netlist
 (``--only gatesim``, 8 jobs) passed all twelve runs from three random starts

@@ -17,13 +17,13 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 ![Routed maa, revision A of the frozen RTL, trim database of run revb-final, which sign-off passes](runs/layout.png)
 
-**Status: the measurement datapath is repaired in the RTL of commit cf2e529 (fit solve program, detector metric input, seven main pulse taps, sync lag check, faster solve unit); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings, and its trial placement is recorded in run `datapath-repairs`. Revisions A and B are to be built again from it and signed off; `make signoff` at commit cf2e529 (run `datapath-repairs`) builds them. The layouts pictured and the sign-off figures below are those of the frozen RTL: revision A signed off (`SIGNOFF PASS maa`, runs `reva-final`, `revb-signoff`, `revb-final`), revision B not signed off (one output port over 0.8 ns in run `revb-signoff`). Neither carries the repaired function. Release 1.0 is not made.**
+**Status: the measurement datapath is repaired in the RTL of commit cf2e529 (fit solve program, detector metric input, seven main pulse taps, sync lag check, faster solve unit); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revisions A and B are to be built again from it and signed off; its first flow run (`datapath-repairs`) stopped after global routing, whose repair left -0.806 ns. The layouts pictured and the sign-off figures below are those of the frozen RTL: revision A signed off (`SIGNOFF PASS maa`, runs `reva-final`, `revb-signoff`, `revb-final`), revision B not signed off (one output port over 0.8 ns in run `revb-signoff`). Neither carries the repaired function. Release 1.0 is not made.**
 
 The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commit cf2e529 and from the trial placement of run `datapath-repairs` (record `runs/datapath-repairs.rst`). The layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc) on the frozen RTL; revision B's from run `revb-signoff` (sign-off 1.6d).
 
 | target | required | repaired RTL (commit cf2e529) | revision A, frozen RTL (`reva-final`, `revb-signoff`, `revb-final`) | revision B, frozen RTL (`revb-signoff`) |
 |---|---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | not built yet; trial placement -0.28 ns, 77 endpoints, total -7.42 ns (frozen RTL at placement: -0.33 ns, 104, -15.0 ns) | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | not built yet; trial placement -0.28 ns, 77 endpoints, total -7.42 ns (frozen RTL at placement: -0.33 ns, 104, -15.0 ns); -0.806 ns on 804 endpoints after the repair at global routing (frozen RTL: -0.129 ns on 4) | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
 | hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | not built yet | +0.0416 ns at fast in both modes | +0.0713 ns register to register at fast in both modes; +0.0288 ns for the reset removal `core_rst_n` to `u_core_reset_sync.meta` (shift, fast) |
 | hold buffers | B under 8% of standard-cell area | not built yet | 3,940 buffers, 3.178% (`make check-hold-share`) | 4,690 buffers, 3.735% |
 | maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | not built yet | pass (worst 1.168 ns at slow, 61.51 fF, fanout 8) | fails: 1 pin over 0.8 ns, the port `scan_out[0]` at 0.8548 ns at slow in `func` and `shift`; 0.690 ns there at typical; capacitance (61.68 fF), fanout (5 of 8) and port buffers pass |
@@ -66,7 +66,7 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revisions A and B of the repaired RTL: the flow, both closure stages, B's ECO, both sign-offs and the hand-off views, which `make signoff` and `make views` build (run `datapath-repairs` started them at commit cf2e529); until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
+- revisions A and B of the repaired RTL: the flow, both closure stages, B's ECO, both sign-offs and the hand-off views, which `make signoff` and `make views` build; run `datapath-repairs` (commit cf2e529) reached the repair at global routing and stopped there at -0.806 ns on 804 endpoints, with chains of up to 32 buffers that the clock tree stage's repair put into the fit's running-sum adder, a cause still to be found; until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
 - revision B's sign-off, which on the frozen RTL missed 0.8 ns at one output port (row `maa_revb:electrical:slew/*`);
 - release 1.0, which waits for both sign-offs;
 - the design is 2.8 times the required size (91,963 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 53.7%;
