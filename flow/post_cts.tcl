@@ -19,5 +19,8 @@ puts [format "clock_fixes: mean arrival core_clk %.3f ns, hclk %.3f ns after the
 
 # the SDC again, so that the bus budgets follow the hclk tree's new latency
 read_sdc $::env(MAA_SDC_FLOW)
-repair_timing_helper
+# The repair here leaves out the buffering move. On the repaired datapath it built chains of 32, 19 and 8 buf_1 between
+# neighbouring gates of the fit's running-sum adder (3.5 ns on running_p at global routing) that no later repair
+# undid; without it the repair closed setup at the tree with sizing and pin swaps alone (run datapath-repairs).
+repair_timing_helper -sequence unbuffer,sizedown,sizeup,swap,clone,split
 detailed_placement
