@@ -213,8 +213,22 @@ slack, so the chain serves no hold fix either.
    CHAIN 19 from _331013_ (2526.24,1171.8) head rebuffer42329 master sg13g2_buf_1
    CHAIN 8 from _330710_ (2570.4,1096.2) head rebuffer42372 master sg13g2_buf_1
 
-Why the repair built these chains, and what holds the detector's trellis
-paths at global routing, is the next thing to find before the run goes on.
+A probe of the clock tree stage without the repair's buffering move
+(``-sequence unbuffer,sizedown,sizeup,swap,clone,split``, scratch variant)
+closed setup at the tree at +0.002 ns with 163 resized cells, 47 pin swaps
+and no buffer, and the same scratch global route of it read -0.88 ns (TNS
+-235.5 ns against -206.0 ns), now with 606 of the failing endpoints inside
+the detector, worst ``u_detector.branch[0][20]`` to
+``u_detector.survivor[0][231]``.
+``flow/post_cts.tcl`` now leaves that move out, and ``make cts`` built the
+tree again with it.
+On the tree built with that change, the worst detector path at global
+routing (``branch[0][20]`` to ``survivor[0][231]``, -0.88 ns) has 8.6 ns of
+logic and wire, which fits the period, but its launch clock arrives at
+3.46 ns through the clock gate ``_353807_`` and ``cts_split_49`` and its
+capture clock at 2.65 ns through ``_353813_``: 0.81 ns of skew against it.
+Balancing the detector's gated branches of the tree is the next step before
+the run goes on.
 
 Sign-off's gate-level simulation of the synthesized netlist
 (``--only gatesim``, 8 jobs) passed all twelve runs from three random starts

@@ -66,7 +66,7 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revisions A and B of the repaired RTL: the flow, both closure stages, B's ECO, both sign-offs and the hand-off views, which `make signoff` and `make views` build; run `datapath-repairs` (commit cf2e529) reached the repair at global routing and stopped there at -0.806 ns on 804 endpoints, with chains of up to 32 buffers that the clock tree stage's repair put into the fit's running-sum adder, a cause still to be found; until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
+- revisions A and B of the repaired RTL: the flow, both closure stages, B's ECO, both sign-offs and the hand-off views, which `make signoff` and `make views` build; run `datapath-repairs` (commit cf2e529) reached the repair at global routing and stopped there at -0.806 ns on 804 endpoints, with chains of up to 32 buffers that the clock tree stage's repair put into the fit's running-sum adder (that repair now leaves out its buffering move) and 0.81 ns of clock skew against the detector's trellis paths between its gated branches, which is still to be balanced; until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
 - revision B's sign-off, which on the frozen RTL missed 0.8 ns at one output port (row `maa_revb:electrical:slew/*`);
 - release 1.0, which waits for both sign-offs;
 - the design is 2.8 times the required size (91,963 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 53.7%;
