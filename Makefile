@@ -151,7 +151,8 @@ layout-picture:
 	MAA_GDS=$(RESULTS)/6_final.gds MAA_PICTURE=$(ROOT)/runs/layout.png klayout -zz -r $(ROOT)/flow/layout_picture.py
 
 flow-ci: place
-	$(MAKE) flow-checks check-constraints-bad check-floorplan check-floorplan-bad check-antenna-bad $(CHECKS_BAD) timing
+	$(MAKE) flow-checks check-constraints-bad check-floorplan check-floorplan-bad check-antenna-bad check-acs $(CHECKS_BAD) \
+	  timing
 
 # project test: function checks, placement with its checks, then the early sign-off of the placed design
 # A partial sign-off run counts as passed only when its verdict is PARTIAL and no check printed FAIL.

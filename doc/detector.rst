@@ -330,6 +330,14 @@ Add, compare, select
 Each ACS adds the branch metric of both predecessors to their metrics,
 subtracts the two sums and selects by the sign of the difference
 (predecessor 1 wins only when its sum is strictly larger).
+The difference is taken from the four operands at once, as
+metric 1 + branch 1 + not metric 0 + not branch 0 + 2 through two carry-save
+stages and one 20-bit carry-propagate adder, so that the select waits for one
+carry chain; the two sums, of which the select keeps one, are formed beside it.
+``scripts/acs_equiv.sh`` proves by SAT that the unit's select and metric equal
+those of the plain form (two sums and their difference,
+``tests/cases/acs/reference.sv``) for every input, and refuses a copy with one
+carry bit dropped (``make check-acs check-acs-bad``, part of ``make test``).
 The new survivor is the branch's symbol followed by the first three symbols of
 the chosen predecessor's survivor.
 A state's decision is 6 bits, the predecessor bit and the 5-bit symbol index.
@@ -440,7 +448,7 @@ The expected depths, at the slow corner, are:
 - cancel: half select of the sample, 10:1 table select, two pair sums and a three-input sum (13 bits), saturation, about 6.5 ns
 - slice: constant compares and 12-bit error sizes, 11-bit size compare, three-way candidate select, about 4 ns (the 32QAM symbol index is formed from the registered point in the next stage)
 - branch metric: shift-add product, two adds, about 5.5 ns
-- ACS: 20-bit add, 20-bit subtract, sign, 2:1 select with its fan-out to 20 metric, 20 survivor and 6 decision bits, about 6 ns
+- ACS: two carry-save stages and a 20-bit add to the difference, sign and zero test, 2:1 select with its fan-out to 20 metric, 20 survivor and 6 decision bits
 
 Survivors
 ~~~~~~~~~

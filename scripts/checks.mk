@@ -46,3 +46,16 @@ check-macros-bad:
 	! MAA_BASE_DB=$(PLACED) MAA_ECO_DB=$(WORK)/tests/moved_macro.odb $(OPENROAD) $(ROOT)/scripts/macros_unchanged.tcl \
 	  > $(WORK)/tests/moved_macro.log 2>&1
 	grep -q "^macros_unchanged: FAIL 1 of the 10 macros" $(WORK)/tests/moved_macro.log
+
+# The add-compare-select unit against its plain form (scripts/acs_equiv.sh), and a faulty copy refused
+.PHONY: check-acs check-acs-bad
+check-acs:
+	mkdir -p $(WORK)/tests
+	bash $(ROOT)/scripts/acs_equiv.sh $(ROOT)/rtl/maa_acs.sv $(WORK)/tests/acs_equiv.log
+
+CHECKS_BAD += check-acs-bad
+check-acs-bad:
+	mkdir -p $(WORK)/tests
+	! bash $(ROOT)/scripts/acs_equiv.sh $(ROOT)/tests/cases/acs/dropped_carry.sv $(WORK)/tests/acs_dropped_carry.log \
+	  > $(WORK)/tests/acs_dropped_carry.out 2>&1
+	grep -q "^acs_equiv: FAIL .*dropped_carry.sv differs from the reference" $(WORK)/tests/acs_dropped_carry.out
