@@ -61,7 +61,11 @@ export FASTROUTE_TCL = $(MAA_ROOT)/flow/fastroute.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+# Routability-driven global placement: with the add-compare-select of one carry chain the global route of the clock
+# tree database needed 17 extra iterations to clear its overflow, at the register file's flops below the south-east
+# corner of the fourth capture memory (x 800 to 1400 um, y 1000 to 1200 um), and after the repair at global routing
+# had put 400 buffers in, the incremental route stopped on congestion (GRT-0116) there (run acs-carry-save).
+export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MAA_ROOT)/flow/stitch.tcl
 
 # repair margins of every stage from placement on

@@ -1,0 +1,148 @@
+Add-compare-select from one carry chain
+=======================================
+
+The repaired RTL's run ``datapath-repairs`` stopped at the repair at global
+routing.
+This run took up from the clock tree built without the buffering move
+(commit 5592711) and looked for the cause of the detector's failing paths.
+
+Clock skew at the detector's trellis
+------------------------------------
+
+All figures in this section are from scratch sessions on the clock tree
+database of commit 5592711.
+The figures at global routing come from a global route with the project's
+``flow/fastroute.tcl``.
+Where it says so, the wire values are the platform's own; elsewhere they are
+the flow's (``flow/parasitics.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placement estimate
+     - global routing
+   * - ``core_clk`` at its 14,206 register clock pins, slow corner (ns)
+     - 2.913 to 3.922, mean 3.538, standard deviation 0.164
+     - 2.572 to 5.161, mean 3.333, standard deviation 0.232 (platform wire
+       values)
+   * - setup, slow corner
+     - closed by the clock tree stage's repair
+     - -0.88 ns, TNS -235.5 ns (platform wire values); -1.372 ns, TNS
+       -890.5 ns on 2,001 endpoints, 1,152 of them inside the detector (flow
+       wire values)
+
+The tree builder's latency balancing inserted 334 delay buffers into the
+``core_clk`` tree.
+The worst detector path, ``branch[0][20]`` to ``survivor[0][231]``, is
+launched through seven of them, and its capture side has none.
+Its launch clock arrived 0.81 ns after its capture clock at global routing,
+against 0.27 ns in the placement estimate.
+The path itself is two 20-bit carry chains in series, the two sums and then
+their difference, followed by the compare and the select's fan-out.
+That comes to 8.6 ns of logic in a 9.615 ns period.
+
+Useful skew before the repair at global routing, tried and dropped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In this trial, ``flow/useful_skew.tcl`` ran on a first global route, from a
+hook before the stage's own route and repair.
+That is the procedure that the closure ECO uses.
+
+- It found 583 leaf nets with setup misses.
+- In five rounds it added 4,003 ``sg13g2_buf_16``, most leaves getting the
+  chain limit of eight.
+- Detailed placement then moved the cells by 6.9 um on average, and HPWL grew
+  by 11%.
+- The placement estimate read -14.78 ns.
+
+The stage was stopped, and the hook was not kept.
+At this size the procedure is for the last misses with sign-off's
+extraction, as in the closure ECO, and not for the start of the repair.
+
+Clock gates
+~~~~~~~~~~~
+
+All 349 clock gates (``sg13g2_slgcp_1``) drive one buffer, the root of their
+own subtree.
+Of these gates, 64 sit more than 100 um from that buffer, and the farthest sits
+422 um from it.
+The subtree of that farthest gate (``u_regs`` registers) came 1.2 ns later at
+global routing than in the placement estimate.
+The others came at most 0.06 ns later.
+This was read and not changed; no failing path runs through that subtree.
+
+The change
+----------
+
+``maa_acs`` now takes the difference from the four operands at once, as
+metric 1 + branch 1 + not metric 0 + not branch 0 + 2.
+It uses two carry-save stages and one 20-bit adder, and forms the two sums
+beside it for the kept metric (``doc/detector.rst``, Add, compare, select).
+``scripts/acs_equiv.sh`` proves the unit equal to the plain form by SAT for
+every input.
+It refuses ``tests/cases/acs/dropped_carry.sv``, a copy with one carry bit
+dropped (``make check-acs check-acs-bad``).
+
+The same scratch global route of the clock tree database was run for the
+variant ``acs`` (8 threads, flow wire values, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 5592711
+     - add-compare-select of one carry chain
+   * - worst setup (ns)
+     - -1.372
+     - -1.562
+   * - TNS (ns)
+     - -890.5
+     - -464.3
+   * - failing endpoints
+     - 2,001
+     - 1,082
+   * - of them inside the detector
+     - 1,152
+     - 281
+
+The worst paths are now inside the fit's solve unit (``z[31]`` from
+``turn[0]``, the 32-bit negation of ``z <= -turn`` as a ripple of 64 gates),
+the sync's ``late_size`` and the multiplier lanes' products.
+The frozen RTL had the same kind of paths there (it started the repair at
+global routing at -1.503 ns on 1,918 endpoints in run ``clock-fixes``).
+
+Function checks of the change, from ``signoff run ... --only
+lock,design,bench,mutants,coverage`` on the branch:
+
+- bench 16 of 16 items;
+- coverage 99.0% of lines and 98.3% of branches;
+- mutants 96.7% and 85.0% (control);
+- figures ``bench_burst_cycles`` 7,036 and ``bench_deadline_slack_cycles``
+  461.
+
+Flow
+----
+
+The flow was started from synthesis at the merged commit c65aad4, at 12
+threads.
+Its global routing stopped on congestion:
+
+- The first global route needed 17 extra iterations to clear its overflow:
+  35.51% of the derated resources, Metal3 51.00%, and 11,135,354 um.
+  Commit 5592711 had needed none: 34.16%, Metal3 50.04%, and 10,753,797 um.
+- repair_design then took 872 s: 165 resized and 400 buffers in 306 nets.
+- The incremental route after it ended on ``GRT-0116``, global routing
+  finished with congestion.
+
+The congestion reports put 412 congested gcells at the fifth iteration.
+Most of them lie in a band at x 800 to 1,400 um, y 1,000 to 1,200 um, below the
+south-east corner of ``u_capture.u_ring_3`` (606 to 991 um, 1,092 to
+1,778 um), with others over that memory.
+The register file's flops centre at (1,181, 1,060) um, and 469 of them lie in
+that band.
+The nets named in the last reports are the register file's (``responding``,
+``write_data``) and buffers of the repair.
+Global placement is therefore made routability-driven
+(``GPL_ROUTABILITY_DRIVEN`` 1 in ``flow/config.mk``), and the flow is run
+again from synthesis.
