@@ -81,8 +81,8 @@ It uses two carry-save stages and one 20-bit adder, and forms the two sums
 beside it for the kept metric (``doc/detector.rst``, Add, compare, select).
 ``scripts/acs_equiv.sh`` proves the unit equal to the plain form by SAT for
 every input.
-It refuses ``tests/cases/acs/dropped_carry.sv``, a copy with one carry bit
-dropped (``make check-acs check-acs-bad``).
+It refuses a copy of the unit, written by ``make check-acs-bad``, in which one
+carry bit is dropped (``make check-acs check-acs-bad``).
 
 The same scratch global route of the clock tree database was run for the
 variant ``acs`` (8 threads, flow wire values, slow corner):

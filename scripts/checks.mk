@@ -47,7 +47,8 @@ check-macros-bad:
 	  > $(WORK)/tests/moved_macro.log 2>&1
 	grep -q "^macros_unchanged: FAIL 1 of the 10 macros" $(WORK)/tests/moved_macro.log
 
-# The add-compare-select unit against its plain form (scripts/acs_equiv.sh), and a faulty copy refused
+# The add-compare-select unit against its plain form (scripts/acs_equiv.sh), and a faulty copy refused: the RTL with
+# the second carry-save stage's lowest carry bit at 0 instead of 1, so that its difference is one short
 .PHONY: check-acs check-acs-bad
 check-acs:
 	mkdir -p $(WORK)/tests
@@ -56,6 +57,9 @@ check-acs:
 CHECKS_BAD += check-acs-bad
 check-acs-bad:
 	mkdir -p $(WORK)/tests
-	! bash $(ROOT)/scripts/acs_equiv.sh $(ROOT)/tests/cases/acs/dropped_carry.sv $(WORK)/tests/acs_dropped_carry.log \
+	sed "s/operand_d\[METRIC_W-2:0\]), 1'b1};/operand_d[METRIC_W-2:0]), 1'b0};/" $(ROOT)/rtl/maa_acs.sv \
+	  > $(WORK)/tests/acs_dropped_carry.sv
+	! cmp -s $(ROOT)/rtl/maa_acs.sv $(WORK)/tests/acs_dropped_carry.sv
+	! bash $(ROOT)/scripts/acs_equiv.sh $(WORK)/tests/acs_dropped_carry.sv $(WORK)/tests/acs_dropped_carry.log \
 	  > $(WORK)/tests/acs_dropped_carry.out 2>&1
-	grep -q "^acs_equiv: FAIL .*dropped_carry.sv differs from the reference" $(WORK)/tests/acs_dropped_carry.out
+	grep -q "^acs_equiv: FAIL .*acs_dropped_carry.sv differs from the reference" $(WORK)/tests/acs_dropped_carry.out
