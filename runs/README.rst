@@ -289,6 +289,16 @@ marks a figure that the stage reached does not give yet.
      - not run
      - 1.760 (trial)
      - 110,055 (trial)
+   * - ``acs-carry-save``
+     - c65aad4, flow of 48ad62c
+     - clock skew read on the tree of 5592711; add-compare-select of one carry chain; routability-driven placement; ``make final`` to a routed GDS, then ``make closure`` (``acs-carry-save.rst``)
+     - -0.664 after the repair at global routing
+     - -40.5 after the repair at global routing
+     - 2,546 hold buffers after the tree; +0.037 ns against the 0.13 ns margin at global routing
+     - none at global routing, after 11 extra iterations
+     - detailed routing 0 markers
+     - not read
+     - 93,316 synthesized
 
 The cell count per unit of the frozen RTL is in ``cells.rst``.
 

@@ -146,3 +146,54 @@ The nets named in the last reports are the register file's (``responding``,
 Global placement is therefore made routability-driven
 (``GPL_ROUTABILITY_DRIVEN`` 1 in ``flow/config.mk``), and the flow is run
 again from synthesis.
+
+Flow with routability-driven placement
+--------------------------------------
+
+This is ``make final`` at commit 48ad62c, at 12 threads, from synthesis.
+The stage inputs are the same at commit 0c87176.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - synthesis
+     - 1 min 54 s
+     - 193,461 cells, less 100,145 ABC buffers that the floorplan removes:
+       93,316
+   * - floorplan
+     -
+     - 53.9% starting utilization (``IFP-0104``)
+   * - global placement
+     - 8 min 48 s
+     - routability mode: 19.30% artificial inflation, final weighted
+       congestion 1.102
+   * - clock tree
+     - 5 min 29 s
+     - setup repair from -1.522 ns on 426 endpoints to -0.543 ns on 70
+       (``u_mac`` products); 2,546 hold buffers
+   * - global routing
+     - 33 min 5 s with its repairs
+     - 11 extra iterations, then no overflow (36.75% of the derated
+       resources; Metal2 59.71%, Metal3 56.11%, Metal4 30.08%, Metal5
+       22.67%), 11,376,223 um; repair_design 60 resized, 237 buffers;
+       repair_timing from -1.643 ns on 863 endpoints (``u_fit.u_solve.z[31]``)
+       to -0.664 ns on 135, TNS -40.5 ns (1,217 resized, 666 buffers, 603 pin
+       swaps, 23 buffers removed), worst ``u_mac.g_lane[0].product[29]``;
+       hold +0.037 ns against the 0.13 ns margin with 2 buffers; 423 and 15
+       antenna diodes, then no violation
+   * - detailed routing
+     - 41 min 34 s
+     - 40,604 markers after the first pass, 0 after the eighth iteration;
+       8,972,508 um, 921,811 vias
+   * - fill, report, GDS
+     - 4 min 43 s for the report
+     -
+
+The repair at global routing ended 0.535 ns further from closure than the
+frozen RTL's (-0.129 ns on 4 endpoints in run ``rebuild``).
+The worst endpoints are the top bits of the multiplier lanes' products.
+The closure ECO, with useful skew and sizing against sign-off's extraction, is
+the next step (``make closure``).

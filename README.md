@@ -17,13 +17,13 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 ![Routed maa, revision A of the frozen RTL, trim database of run revb-final, which sign-off passes](runs/layout.png)
 
-**Status: the measurement datapath is repaired in the RTL of commit cf2e529 (fit solve program, detector metric input, seven main pulse taps, sync lag check, faster solve unit); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revisions A and B are to be built again from it and signed off; its first flow run (`datapath-repairs`) stopped after global routing, whose repair left -0.806 ns. The layouts pictured and the sign-off figures below are those of the frozen RTL: revision A signed off (`SIGNOFF PASS maa`, runs `reva-final`, `revb-signoff`, `revb-final`), revision B not signed off (one output port over 0.8 ns in run `revb-signoff`). Neither carries the repaired function. Release 1.0 is not made.**
+**Status: the measurement datapath is repaired in the RTL of commits cf2e529 and c65aad4 (fit solve program, detector metric input, seven main pulse taps, sync lag check, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revisions A and B are to be built again from it and signed off; its flow run `acs-carry-save` (commit 0c87176) has routed it with 0 markers, and the repair at global routing left -0.664 ns on 135 endpoints for the closure ECO, which has not yet run to its end. The layouts pictured and the sign-off figures below are those of the frozen RTL: revision A signed off (`SIGNOFF PASS maa`, runs `reva-final`, `revb-signoff`, `revb-final`), revision B not signed off (one output port over 0.8 ns in run `revb-signoff`). Neither carries the repaired function. Release 1.0 is not made.**
 
-The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commit cf2e529 and from the trial placement of run `datapath-repairs` (record `runs/datapath-repairs.rst`). The layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc) on the frozen RTL; revision B's from run `revb-signoff` (sign-off 1.6d).
+The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commits cf2e529 and c65aad4, and from the flow of run `acs-carry-save` at commit 0c87176 (record `runs/acs-carry-save.rst`; the earlier run `datapath-repairs` is in `runs/datapath-repairs.rst`). The layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc) on the frozen RTL; revision B's from run `revb-signoff` (sign-off 1.6d).
 
-| target | required | repaired RTL (commit cf2e529) | revision A, frozen RTL (`reva-final`, `revb-signoff`, `revb-final`) | revision B, frozen RTL (`revb-signoff`) |
+| target | required | repaired RTL (commits cf2e529, c65aad4) | revision A, frozen RTL (`reva-final`, `revb-signoff`, `revb-final`) | revision B, frozen RTL (`revb-signoff`) |
 |---|---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | not built yet; trial placement -0.28 ns, 77 endpoints, total -7.42 ns (frozen RTL at placement: -0.33 ns, 104, -15.0 ns); -0.806 ns on 804 endpoints after the repair at global routing (frozen RTL: -0.129 ns on 4) | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | not signed off; -0.664 ns on 135 endpoints, total -40.5 ns, after the repair at global routing (run `acs-carry-save`; frozen RTL: -0.129 ns on 4), for the closure ECO to take up | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
 | hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | not built yet | +0.0416 ns at fast in both modes | +0.0713 ns register to register at fast in both modes; +0.0288 ns for the reset removal `core_rst_n` to `u_core_reset_sync.meta` (shift, fast) |
 | hold buffers | B under 8% of standard-cell area | not built yet | 3,940 buffers, 3.178% (`make check-hold-share`) | 4,690 buffers, 3.735% |
 | maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | not built yet | pass (worst 1.168 ns at slow, 61.51 fF, fanout 8) | fails: 1 pin over 0.8 ns, the port `scan_out[0]` at 0.8548 ns at slow in `func` and `shift`; 0.690 ns there at typical; capacitance (61.68 fF), fanout (5 of 8) and port buffers pass |
@@ -37,8 +37,8 @@ The repaired RTL's figures come from the testbench, the model and sign-off's fun
 | ECO counts of B | at most 3% of instances added or resized, 2% moved | not built yet | | 1,487 added and 1,002 resized of 122,127 counted cells (2,489, 2.038%), 0 moved (`make check-eco-counts`; cells with a signal pin, fill and tap cells out); macros unchanged (`make check-macros`) |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 276 cycles, on carrier 0, over 600 random slots at the nominal sample rate with carrier 0 at its latest sample phase (`tb/cycles/run.sh`, seed 1; the bench's `workload` run reads 461); late samples can pass the deadline, see `signoff/pending` | least slack 290 cycles in the bench's `workload` run | same RTL as A |
 | longest burst | 7,500 cycles | 7,221 cycles (`BURST_CYCLES[0]`), the worst of the same sweep (the `workload` run reads 7,036) | 7,207 cycles in the bench's `workload` run | same RTL as A |
-| size | about 33,000 cells, 10 SRAMs | 91,963 cells synthesized at commit cf2e529 (run `datapath-repairs`), 10 SRAMs; sign-off's size bar met | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs | same netlist as A |
-| outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | same outline, 53.7% starting utilization (floorplan of run `datapath-repairs`), since the die stays at the limit | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
+| size | about 33,000 cells, 10 SRAMs | 93,316 cells synthesized at commit c65aad4 (run `acs-carry-save`), 10 SRAMs; sign-off's size bar met | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs | same netlist as A |
+| outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | same outline, 53.9% starting utilization (floorplan of run `acs-carry-save`), since the die stays at the limit | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
 | perfect GMSK transmitter | below 0.05 degrees RMS | 0.037 degrees at lag 0, 0.039 worst over the timing sweep, 0.040 worst over 242 random bursts at every sixteenth of a symbol (model accuracy, bit-exact with the RTL) | 0.052 degrees (0.062 worst over the timing sweep) | same RTL as A |
 | perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.083% worst over 960 random bursts at every sixteenth of a symbol, lags of -8 to +8 symbols and -199 to +199 Hz, with no wrong symbol (`python3 -m maa_model.accuracy --8psk`), 16QAM 0.019% worst over the timing sweep on the 1/16 grid with no wrong symbol, but wrong symbols half a sync step off the grid (43 of 60 bursts) and with an origin offset of -30 dBc (14 of 16; design review D1, D2); 32QAM 18 to 20% (detection fails) | 8PSK 13.2% and 8.7% at T/4 and 5T/16 (0.10% elsewhere); 16QAM and 32QAM about 30% (detection fails) | same RTL as A |
 | accuracy against the transmitter's settings and least squares | the fit is a least-squares fit; sync finds every burst | `make accuracy`: 15 of 15 lines pass (slope term, fit started 155 Hz off, droop, 8PSK decisions, GMSK floor, sync) | 0 of 15 (run `datapath-repairs`) | same RTL as A |
@@ -47,16 +47,16 @@ The repaired RTL's figures come from the testbench, the model and sign-off's fun
 
 ## What is closed and what is open
 
-The RTL of commit cf2e529 holds the repaired measurement datapath and replaces the RTL frozen at commit a556e99, from which the present layouts were built.
+The RTL of commits cf2e529 and c65aad4 holds the repaired measurement datapath and replaces the RTL frozen at commit a556e99, from which the present layouts were built.
 The outline stays at the frozen RTL's 3,577.98 x 1,798.99 um (6,436,750 um2, 53% starting utilization and 2:1 for that netlist), because the die may not grow past 6,437,000 um2.
 
 Closed:
 
 - the specification (`doc/`), with the interface, every unit, the physical design, the design review table and the known accuracy limitations;
 - the bit-exact model and its ten test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 15 of 15 lines);
-- the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath (commit cf2e529);
+- the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath (commits cf2e529 and c65aad4; the add-compare-select's carry-save difference is proven equal to its plain form by `make check-acs`);
 - the self-checking top-level testbench: twelve runs, passing on the repaired RTL (and on the frozen RTL's synthesized and final netlists), coverage 99.0% of lines and 98.3% of branches, mutants above both bars, with bounds on the records of `perfect_bounds` taken from the transmitter's settings;
-- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage and accuracy checks, 680 s from a clean checkout of commit 370ccf8);
+- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage and accuracy checks, 942 s from a clean checkout of commit 0c87176);
 - the outline, fixed at 3,577.98 x 1,798.99 um;
 - the closure ECO (`make closure`, kept by content stamps) with its trim stage;
 - revision A's sign-off on the frozen RTL: `SIGNOFF PASS maa` on the trim database of run `reva-final` (every check, `rtl`, DRC and LVS included), built by `make signoff` from an empty build folder at commit 6729ab8, and again with the same figures in run `revb-signoff` at commit 864d45c and in run `revb-final` at commit 32f17fc (closure built again with the corrected transition list), with the scan shift, reset, port clock, strict antenna and hold-share scripts passing;
@@ -66,10 +66,10 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revisions A and B of the repaired RTL: the flow, both closure stages, B's ECO, both sign-offs and the hand-off views, which `make signoff` and `make views` build; run `datapath-repairs` (commit cf2e529) reached the repair at global routing and stopped there at -0.806 ns on 804 endpoints, with chains of up to 32 buffers that the clock tree stage's repair put into the fit's running-sum adder (that repair now leaves out its buffering move) and 0.81 ns of clock skew against the detector's trellis paths between its gated branches, which is still to be balanced; until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
+- revisions A and B of the repaired RTL: both closure stages, B's ECO, both sign-offs and the hand-off views, which `make signoff` and `make views` build; run `acs-carry-save` (commit 0c87176) built the flow to a routed GDS (0 markers, 8,972,508 um, 921,811 vias) with -0.664 ns on 135 endpoints after the repair at global routing, and its closure ECO had not ended when the run stopped; until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
 - revision B's sign-off, which on the frozen RTL missed 0.8 ns at one output port (row `maa_revb:electrical:slew/*`);
 - release 1.0, which waits for both sign-offs;
-- the design is 2.8 times the required size (91,963 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 53.7%;
+- the design is 2.8 times the required size (93,316 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 53.9%;
 - 32QAM detection, 16QAM detection off the sync's 1/16 grid and with an origin offset, the sync's single runner-up and the residual frequency case (see the specification's known limitations and the design review's cases D1 to D3), and the detector's metric input, which is the measurement filter's output at the symbol centre rather than a matched filter;
 - a carrier whose samples come late can get its record after the deadline.
 
