@@ -291,12 +291,12 @@ marks a figure that the stage reached does not give yet.
      - 110,055 (trial)
    * - ``acs-carry-save``
      - c65aad4, flow of 48ad62c
-     - clock skew read on the tree of 5592711; add-compare-select of one carry chain; routability-driven placement; ``make final`` to a routed GDS, then ``make closure`` (``acs-carry-save.rst``)
-     - -0.664 after the repair at global routing
-     - -40.5 after the repair at global routing
-     - 2,546 hold buffers after the tree; +0.037 ns against the 0.13 ns margin at global routing
+     - clock skew read on the tree of 5592711; add-compare-select of one carry chain; routability-driven placement; ``make final`` to a routed GDS, then ``make closure`` through both stages; not signed off (``acs-carry-save.rst``)
+     - -0.664 after the repair at global routing; -0.165 on the routed database and +0.036 on the ``eco`` database (sign-off's extraction)
+     - -40.5 after the repair at global routing; 0 on the ``eco`` database (sign-off's extraction)
+     - 2,546 hold buffers after the tree; +0.056 ns on the ``eco`` database (sign-off's extraction)
      - none at global routing, after 11 extra iterations
-     - detailed routing 0 markers
+     - detailed routing and both ECO routes 0 markers; strict antenna 0 on the ``eco`` GDS
      - not read
      - 93,316 synthesized
 

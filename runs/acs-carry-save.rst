@@ -195,5 +195,66 @@ The stage inputs are the same at commit 0c87176.
 The repair at global routing ended 0.535 ns further from closure than the
 frozen RTL's (-0.129 ns on 4 endpoints in run ``rebuild``).
 The worst endpoints are the top bits of the multiplier lanes' products.
-The closure ECO, with useful skew and sizing against sign-off's extraction, is
-the next step (``make closure``).
+Closure ECO
+-----------
+
+``make closure`` at commit 078011a.
+Sign-off extracted the routed database (``--only parasitics``, 245 s), and
+the timing ECO (``flow/eco.tcl``, variant ``eco``) read that extraction.
+The flow's scaled estimates had read -0.664 ns at global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - before (sign-off's extraction of the routed database)
+     - setup -0.165 ns, TNS -0.837 ns; hold -0.007 ns
+   * - clock corrections
+     - 4 buffers taken from the ``hclk`` delay chain (``core_clk`` mean
+       3.000 ns, ``hclk`` about 2.966 ns); 30 buffers before registers far
+       out on 16 clock leaves
+   * - useful skew
+     - 10 leaf nets delayed in round 0, 8 in round 1, none in round 2; 23
+       buffers; setup +0.010 ns, TNS 0
+   * - transition
+     - repair_design on 161 slew misses
+   * - setup, then hold
+     - 4 cells sized up, 2 pin swaps; 77 hold buffers
+   * - totals
+     - 282 cells added, 93 resized or moved, 4 removed
+   * - routing
+     - detailed route 580 s, 0 markers; 11 antenna violations, 13 diodes,
+       detailed route 450 s, 0 markers and no antenna violation
+   * - after, in the session
+     - setup +0.054 ns, hold -0.064 ns (new nets read from global routes)
+
+Trim stage
+~~~~~~~~~~
+
+Sign-off extracted the ``eco`` database beside the strict antenna check of its
+GDS (``scripts/antenna_strict.sh``: 31 rules, 0 violations, PASS).
+The trim ECO (``flow/eco_trim.tcl``, variant ``trim``) read that extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - before (sign-off's extraction of ``eco``)
+     - setup +0.036 ns, TNS 0; hold +0.056 ns
+   * - strict antenna markers
+     - none, so no diode
+   * - totals
+     - 0 cells added, 1 resized or moved
+   * - routing
+     - detailed route 505 s, 0 markers, no antenna violation
+
+The closure stamps of ``eco`` and ``trim`` were recorded.
+The flow's report of the trim database gives a worst static IR drop of
+32.8 mV (2.73%); sign-off's own IR check has not yet read this database.
+
+.. image:: layout.png
+   :width: 100%
+
+The picture is the trim database's GDS (``make layout-picture VARIANT=trim``).

@@ -15,15 +15,15 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 ![Revision B as built in run revb-signoff from the signed-off revision A of the frozen RTL (not signed off)](runs/layout_revb.png)
 
-![Routed maa, revision A of the frozen RTL, trim database of run revb-final, which sign-off passes](runs/layout.png)
+![Routed maa from the repaired RTL, trim database of run acs-carry-save, revision A's layout before its sign-off](runs/layout.png)
 
-**Status: the measurement datapath is repaired in the RTL of commits cf2e529 and c65aad4 (fit solve program, detector metric input, seven main pulse taps, sync lag check, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revisions A and B are to be built again from it and signed off; its flow run `acs-carry-save` (commit 0c87176) has routed it with 0 markers, and the repair at global routing left -0.664 ns on 135 endpoints for the closure ECO, which has not yet run to its end. The layouts pictured and the sign-off figures below are those of the frozen RTL: revision A signed off (`SIGNOFF PASS maa`, runs `reva-final`, `revb-signoff`, `revb-final`), revision B not signed off (one output port over 0.8 ns in run `revb-signoff`). Neither carries the repaired function. Release 1.0 is not made.**
+**Status: the measurement datapath is repaired in the RTL of commits cf2e529 and c65aad4 (fit solve program, detector metric input, seven main pulse taps, sync lag check, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revisions A and B are to be built again from it and signed off; its flow run `acs-carry-save` (commit 0c87176) has routed it with 0 markers and taken it through both closure stages; the trim database, pictured below, is not yet signed off. Revision B's picture and the sign-off figures below are those of the frozen RTL: revision A signed off (`SIGNOFF PASS maa`, runs `reva-final`, `revb-signoff`, `revb-final`), revision B not signed off (one output port over 0.8 ns in run `revb-signoff`). Neither carries the repaired function. Release 1.0 is not made.**
 
 The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commits cf2e529 and c65aad4, and from the flow of run `acs-carry-save` at commit 0c87176 (record `runs/acs-carry-save.rst`; the earlier run `datapath-repairs` is in `runs/datapath-repairs.rst`). The layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc) on the frozen RTL; revision B's from run `revb-signoff` (sign-off 1.6d).
 
 | target | required | repaired RTL (commits cf2e529, c65aad4) | revision A, frozen RTL (`reva-final`, `revb-signoff`, `revb-final`) | revision B, frozen RTL (`revb-signoff`) |
 |---|---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | not signed off; -0.664 ns on 135 endpoints, total -40.5 ns, after the repair at global routing (run `acs-carry-save`; frozen RTL: -0.129 ns on 4), for the closure ECO to take up | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | not signed off; run `acs-carry-save`: -0.664 ns on 135 endpoints after the repair at global routing (frozen RTL: -0.129 ns on 4); with sign-off's extraction -0.165 ns on the routed database and +0.036 ns on the closure ECO's database | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
 | hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | not built yet | +0.0416 ns at fast in both modes | +0.0713 ns register to register at fast in both modes; +0.0288 ns for the reset removal `core_rst_n` to `u_core_reset_sync.meta` (shift, fast) |
 | hold buffers | B under 8% of standard-cell area | not built yet | 3,940 buffers, 3.178% (`make check-hold-share`) | 4,690 buffers, 3.735% |
 | maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | not built yet | pass (worst 1.168 ns at slow, 61.51 fF, fanout 8) | fails: 1 pin over 0.8 ns, the port `scan_out[0]` at 0.8548 ns at slow in `func` and `shift`; 0.690 ns there at typical; capacitance (61.68 fF), fanout (5 of 8) and port buffers pass |
@@ -66,7 +66,7 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revisions A and B of the repaired RTL: both closure stages, B's ECO, both sign-offs and the hand-off views, which `make signoff` and `make views` build; run `acs-carry-save` (commit 0c87176) built the flow to a routed GDS (0 markers, 8,972,508 um, 921,811 vias) with -0.664 ns on 135 endpoints after the repair at global routing, and its closure ECO had not ended when the run stopped; until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
+- revisions A and B of the repaired RTL: A's sign-off, B's ECO, B's sign-off and the hand-off views, which `make signoff` and `make views` build from the stamped closure databases; run `acs-carry-save` (commit 0c87176) built the flow to a routed GDS (0 markers, 8,972,508 um, 921,811 vias) and both closure stages: sign-off's extraction read -0.165 ns on the routed database and +0.036 ns setup, +0.056 ns hold on the ECO database, whose GDS passes the strict antenna check, and the trim stage resized one cell and routed with 0 markers; until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
 - revision B's sign-off, which on the frozen RTL missed 0.8 ns at one output port (row `maa_revb:electrical:slew/*`);
 - release 1.0, which waits for both sign-offs;
 - the design is 2.8 times the required size (93,316 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 53.9%;
