@@ -258,3 +258,23 @@ The flow's report of the trim database gives a worst static IR drop of
    :width: 100%
 
 The picture is the trim database's GDS (``make layout-picture VARIANT=trim``).
+
+Sign-off probe of the trim database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/maa.toml --only parasitics,slack,electrical -j 8``
+(sign-off 1.6d, own output folder) read:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 249 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_frontend.window[21][4]$_DFFE_PP_/D 1.212 ns (at most 1.2), place33922/X 1.207 ns (at most 1.2)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_capture.u_ring_3/u_macro/B_DOUT[29] 65.91 fF (at most 64)
+           (the same two in shift)
+   PASS  parasitics   3 of 3 items passed, 251 s
+   PASS  slack        42 of 42 items passed, 252 s
+   figures: period_ns=9.615 setup_slack_ns=0.031825 hold_slack_ns=0.048083
+
+The two transition misses and the memory output's load are listed in
+``signoff/pending``; the trim ECO left them, and the full sign-off of
+revision A has not been run.

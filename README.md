@@ -66,7 +66,7 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revisions A and B of the repaired RTL: A's sign-off, B's ECO, B's sign-off and the hand-off views, which `make signoff` and `make views` build from the stamped closure databases; run `acs-carry-save` (commit 0c87176) built the flow to a routed GDS (0 markers, 8,972,508 um, 921,811 vias) and both closure stages: sign-off's extraction read -0.165 ns on the routed database and +0.036 ns setup, +0.056 ns hold on the ECO database, whose GDS passes the strict antenna check, and the trim stage resized one cell and routed with 0 markers; until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
+- revisions A and B of the repaired RTL: A's sign-off, B's ECO, B's sign-off and the hand-off views, which `make signoff` and `make views` build from the stamped closure databases; run `acs-carry-save` (commit 0c87176) built the flow to a routed GDS (0 markers, 8,972,508 um, 921,811 vias) and both closure stages: sign-off's extraction read -0.165 ns on the routed database and +0.036 ns setup, +0.056 ns hold on the ECO database, whose GDS passes the strict antenna check, and the trim stage resized one cell and routed with 0 markers; a sign-off probe of the trim database passes `slack` (setup +0.0318 ns, hold +0.0481 ns) and fails `electrical` on two pins at 1.212 and 1.207 ns against 1.2 ns and one memory output at 65.91 fF against 64 fF (`signoff/pending`); until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
 - revision B's sign-off, which on the frozen RTL missed 0.8 ns at one output port (row `maa_revb:electrical:slew/*`);
 - release 1.0, which waits for both sign-offs;
 - the design is 2.8 times the required size (93,316 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 53.9%;
