@@ -377,7 +377,9 @@ proc maa_upsize_slew_drivers {block offenders prefix} {
 # A buffer right after the driver of each net that is still over the transition limit once its driver has been
 # sized up as far as its family goes; it takes all the net's loads. In run closure-eco-2 two such nets were left: an
 # a22oi_1, which has no larger size, 1.34 ns at slow, and a delay cell driving a memory data pin 185 um away (0.85 ns
-# against the pin's 0.595 ns at slow). Returns the number of buffers.
+# against the pin's 0.595 ns at slow). The buffer is placed at the driver's pin, not at its cell's origin, which for
+# a memory output lies hundreds of um away, and is legalized with the other changed cells. Returns the number of
+# buffers.
 proc maa_buffer_slew_nets {block offenders prefix} {
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set added 0
@@ -395,7 +397,11 @@ proc maa_buffer_slew_nets {block offenders prefix} {
         lappend terms $term
       }
     }
-    lassign [[$driver getInst] getLocation] x y
+    lassign [$driver getAvgXY] ok x y
+    if {!$ok} {
+      puts "$prefix: FAIL no place for $driver_pin"
+      exit 1
+    }
     maa_buffer $block $master $net $terms ${prefix}_slew_buffer_$added $x $y
     incr added
     puts "$prefix: $net_name: a buffer after [$driver getName] for its [llength $terms] loads"

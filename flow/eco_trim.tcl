@@ -35,19 +35,67 @@ set diode_pairs [maa_pair_diodes $block trim]
 # setup
 repair_timing_helper -setup -setup_margin 0.05 -sequence "sizeup,swap"
 
-# transition, for revision B's trim only (MAA_TRIM_SLEW set)
-# B's limit of 0.8 ns finds nets that B's ECO routed anew; with sign-off's extraction of B they are read as routed
-# (run revb-from-trim: 15 pins over 0.8 ns at slow on B's database, worst _275796_/B 0.907 ns behind a nand3_1). Setup
-# is repaired again after it, since the larger drivers load their inputs. Each net over the limit gets a larger
-# driver, else a buffer after it; repair_design stops here, as the setup repair has the global routes read back
-# (RSZ-0074 on a net that the repairs had not touched, run revb-trim).
-if {[info exists ::env(MAA_TRIM_SLEW)]} {
-  unset_case_analysis [get_ports {scan_in[*]}]
-  maa_upsize_slew_drivers $block [maa_slew_offenders slow trim] trim
-  maa_buffer_slew_nets $block [maa_slew_offenders slow trim] trim_late
-  set_case_analysis 0 [get_ports {scan_in[*]}]
-  repair_timing_helper -setup -setup_margin 0.05 -sequence "sizeup,swap"
+# Pins over the capacitance limit at CORNER (Liberty's, where the SDC gives none): a dict of net name to
+# {driver cell, loads, capacitance, driver pin}, as maa_slew_offenders gives for the transition limit. A pin or net
+# that can't be found stops the session, since its net would go unrepaired.
+proc maa_capacitance_offenders {corner tag} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -scenes $corner -digits 4 -no_line_splits
+  set text [sta::redirect_string_end]
+  set found [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit cap slack]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin is_top_level_port] || [set net [$pin net]] eq "NULL"} {
+      puts "$tag: FAIL $name is over the capacitance limit but its net is not found"
+      exit 1
+    }
+    set db_net [sta::sta_to_db_net $net]
+    set driver_term [$db_net getFirstOutput]
+    if {$driver_term eq "NULL"} {
+      puts "$tag: FAIL [$db_net getName] is over the capacitance limit but has no driving cell"
+      exit 1
+    }
+    set driver_cell [[[$driver_term getInst] getMaster] getName]
+    set loads [expr {[llength [$db_net getITerms]] - 1}]
+    puts "$tag: [$db_net getName] [format %.1f [expr {$cap * 1000}]] fF at $name (at most\
+      [format %.1f [expr {$limit * 1000}]]), driver $driver_cell, $loads loads"
+    dict set found [$db_net getName] [list $driver_cell $loads $cap [$driver_term getName]]
+  }
+  puts "$tag: [dict size $found] nets over the capacitance limit at $corner"
+  return $found
 }
+
+# transition and capacitance
+# Each net over the transition limit gets a larger driver, else a buffer after it. A memory output over its
+# capacitance limit gets a buffer at its pin, which takes all its loads, and a standard cell over it a larger size.
+# Revision A's sign-off probe of run acs-carry-save's trim database, which this stage had left to the closure ECO,
+# found a buf_1 driving 508 um to one flop (1.212 ns at slow against 1.2) and u_capture.u_ring_3/u_macro/B_DOUT[29]
+# driving 192 um to one buffer and a diode (65.9 fF against the memory's 64 fF). Revision B's limit of 0.8 ns finds
+# nets that B's ECO routed anew; with sign-off's extraction of B they are read as routed (run revb-from-trim: 15 pins
+# over 0.8 ns at slow on B's database, worst _275796_/B 0.907 ns behind a nand3_1). Setup is repaired again after it,
+# since the larger drivers load their inputs. repair_design stops here, as the setup repair has the global routes
+# read back (RSZ-0074 on a net that the repairs had not touched, run revb-trim).
+unset_case_analysis [get_ports {scan_in[*]}]
+set capacitance [maa_capacitance_offenders slow trim]
+set macro_capacitance [dict create]
+set cell_capacitance [dict create]
+dict for {net_name entry} $capacitance {
+  if {[[[[$block findITerm [lindex $entry 3]] getInst] getMaster] isBlock]} {
+    dict set macro_capacitance $net_name $entry
+  } else {
+    dict set cell_capacitance $net_name $entry
+  }
+}
+maa_buffer_slew_nets $block $macro_capacitance trim_macro
+maa_upsize_slew_drivers $block $cell_capacitance trim_cap
+maa_upsize_slew_drivers $block [maa_slew_offenders slow trim] trim
+maa_buffer_slew_nets $block [maa_slew_offenders slow trim] trim_late
+set_case_analysis 0 [get_ports {scan_in[*]}]
+repair_timing_helper -setup -setup_margin 0.05 -sequence "sizeup,swap"
 
 # hold
 # The core_clk-hclk paths are timed as the shift mode times them, and scan_in gets the shift mode's input delay

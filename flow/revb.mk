@@ -6,7 +6,7 @@
 # 1. eco/revb.tcl reads revision A's trim database and writes the variant revb_eco (hold at 60 ps, transition at
 #    0.8 ns, setup kept, two routing passes), then its final report and GDS;
 # 2. sign-off extracts revb_eco (build/signoff/revb-eco), the strict antenna check reads its GDS meanwhile, and the trim
-#    ECO (flow/eco_trim.tcl with MAA_TRIM_SLEW, under B's SDC) repairs its last setup and transition misses and puts a
+#    ECO (flow/eco_trim.tcl, under B's SDC) repairs its last setup, transition and capacitance misses and puts a
 #    diode at each gate that the antenna check flags, into the variant revb, B's layout.
 # Each stage is kept when its inputs are unchanged in content (scripts/closure_stamp.sh, stages revb_eco and revb).
 # REVB_SPEF may name a sign-off run's parasitics folder of revision A's trim database (build/signoff/maa/parasitics).
@@ -53,7 +53,7 @@ revb:
 	  { wait $$antenna || true; } && tail -n 3 $(CHECKS)/revb_antenna.log && \
 	  python3 scripts/antenna_count.py --points $(REVB_ANTENNA)/points.txt $(REVB_ANTENNA)/antenna.lyrdb && \
 	  $(MAKE) --no-print-directory eco ECO_FROM=revb_eco ECO_VARIANT=revb ECO_SPEF=$(ROOT)/$(REVB_ECO_OUT)/parasitics \
-	    ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl SDC_FILE=$(REVB_SDC) MAA_SDC_FLOW=$(REVB_SDC) MAA_TRIM_SLEW=1 \
+	    ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl SDC_FILE=$(REVB_SDC) MAA_SDC_FLOW=$(REVB_SDC) \
 	    MAA_ANTENNA_POINTS=$(REVB_ANTENNA)/points.txt && \
 	  test -s $(REVB_RESULTS)/6_final.odb && \
 	  scripts/closure_stamp.sh record $(ROOT) $(WORK) revb; \

@@ -275,6 +275,46 @@ Sign-off probe of the trim database
    PASS  slack        42 of 42 items passed, 252 s
    figures: period_ns=9.615 setup_slack_ns=0.031825 hold_slack_ns=0.048083
 
-The two transition misses and the memory output's load are listed in
-``signoff/pending``; the trim ECO left them, and the full sign-off of
-revision A has not been run.
+The trim ECO had no transition or capacitance step for revision A (only
+revision B's trim ran one), so it left these misses, although its own
+session with sign-off's extraction of ``eco`` read exactly the same three
+pins.
+
+Trim stage with a transition and capacitance step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_trim.tcl`` now repairs both limits for either revision before
+its hold repair.
+A memory output over its load limit gets a ``buf_4`` at the pin itself,
+which takes all the net's loads, and a standard-cell driver over either
+limit a larger size.
+The stage was run again on the same ``eco`` database with the same
+extraction and antenna markers (``make eco ECO_FROM=eco ECO_VARIANT=trim``
+with the arguments that ``make closure`` gives it; its stamp recorded):
+
+.. code-block:: text
+
+   trim: u_capture.u_ring_3/macro_dout\[29\] 65.9 fF at u_capture.u_ring_3/u_macro/B_DOUT[29] (at most 64.0), driver RM_IHPSG13_2P_1024x32_c2_bm_bist, 2 loads
+   trim: u_capture.u_ring_3/macro_dout\[29\]: a buffer at u_capture.u_ring_3/u_macro/B_DOUT[29] for its 2 loads
+   trim: net33920: place33922 from sg13g2_buf_1 to sg13g2_buf_2
+   trim: 2 cells added, 2 resized or moved
+
+The detailed route of the changed nets took 530 s with 0 markers.
+After this run the memory output's buffer moved into the shared
+``maa_buffer_slew_nets`` (``flow/eco_common.tcl``), which now places every
+such buffer at its driver's pin; a session of the changed script on the same
+database, stopped before the setup repair, made the same two changes.
+A second probe (same command, own output folder) then read:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 21 items passed, 243 s
+           fail pending/slew/*: nothing fails under the pending row maa:electrical:slew/*: remove the row
+           fail pending/capacitance/*: nothing fails under the pending row maa:electrical:capacitance/*: remove the row
+   PASS  parasitics   3 of 3 items passed, 244 s
+   PASS  slack        42 of 42 items passed, 244 s
+   figures: period_ns=9.615 setup_slack_ns=0.031826 hold_slack_ns=0.048083
+
+The two rows were removed.
+This database was not signed off in full, because the measurement repairs
+that followed change the RTL again.

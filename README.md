@@ -66,7 +66,7 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revisions A and B of the repaired RTL: A's sign-off, B's ECO, B's sign-off and the hand-off views, which `make signoff` and `make views` build from the stamped closure databases; run `acs-carry-save` (commit 0c87176) built the flow to a routed GDS (0 markers, 8,972,508 um, 921,811 vias) and both closure stages: sign-off's extraction read -0.165 ns on the routed database and +0.036 ns setup, +0.056 ns hold on the ECO database, whose GDS passes the strict antenna check, and the trim stage resized one cell and routed with 0 markers; a sign-off probe of the trim database passes `slack` (setup +0.0318 ns, hold +0.0481 ns) and fails `electrical` on two pins at 1.212 and 1.207 ns against 1.2 ns and one memory output at 65.91 fF against 64 fF (`signoff/pending`); until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
+- revisions A and B of the repaired RTL: A's sign-off, B's ECO, B's sign-off and the hand-off views, which `make signoff` and `make views` build from the stamped closure databases; run `acs-carry-save` (commit 0c87176) built the flow to a routed GDS (0 markers, 8,972,508 um, 921,811 vias) and both closure stages: sign-off's extraction read -0.165 ns on the routed database and +0.036 ns setup, +0.056 ns hold on the ECO database, whose GDS passes the strict antenna check, and the trim stage resized one cell and routed with 0 markers; a sign-off probe of the trim database passes `slack` (setup +0.0318 ns, hold +0.0481 ns) and failed `electrical` on two pins at 1.212 and 1.207 ns against 1.2 ns and one memory output at 65.91 fF against 64 fF, which the trim stage now repairs (a second probe after it passes `electrical`, `slack` and `parasitics`, setup +0.0318 ns, hold +0.0481 ns); until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
 - revision B's sign-off, which on the frozen RTL missed 0.8 ns at one output port (row `maa_revb:electrical:slew/*`);
 - release 1.0, which waits for both sign-offs;
 - the design is 2.8 times the required size (93,316 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 53.9%;
@@ -93,9 +93,9 @@ The project needs these installed tools and nothing else:
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, built under `build/flow` at a fixed 12 threads (`NUM_CORES`, so that a run repeats exactly; `make grt` stops after global routing and its repairs); a stage whose inputs are unchanged in content is kept |
 | `make signoff` | the flow to GDS and `make closure`, then `make revb` (on `REVB_CORES` threads, 14), then `make signoff-a` and `make signoff-revb-checks` side by side (`SIDE_JOBS` jobs each, 7); each part's result lines are printed and either failing fails the target; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-a` | `signoff run signoff/maa.toml` on the variant `trim` with every check in both modes, and beside it the scan shift simulation, the four-state reset check, the port clock figures, the strict antenna check and the hold-buffer share |
-| `make revb`, `make signoff-revb`, `make signoff-revb-checks` | revision B: sign-off's extraction of A's trim database (`--only parasitics`, or `REVB_SPEF`), the ECO (`eco/revb.tcl`) on that database into the variant `revb_eco` with its final report and GDS, then sign-off's extraction of `revb_eco` with the strict antenna check on its GDS, and the trim ECO (`flow/eco_trim.tcl` with B's SDC, its transition step and a diode at each gate that the check flags) into the variant `revb`, B's layout; its sign-off with `signoff/maa_revb.toml` beside the ECO count, hold-buffer share, macro, scan shift, port clock and strict antenna checks on B; the last without building B again |
+| `make revb`, `make signoff-revb`, `make signoff-revb-checks` | revision B: sign-off's extraction of A's trim database (`--only parasitics`, or `REVB_SPEF`), the ECO (`eco/revb.tcl`) on that database into the variant `revb_eco` with its final report and GDS, then sign-off's extraction of `revb_eco` with the strict antenna check on its GDS, and the trim ECO (`flow/eco_trim.tcl` with B's SDC, its transition and capacitance step and a diode at each gate that the check flags) into the variant `revb`, B's layout; its sign-off with `signoff/maa_revb.toml` beside the ECO count, hold-buffer share, macro, scan shift, port clock and strict antenna checks on B; the last without building B again |
 | `make views`, `make views-a`, `make views-b` | the hand-off views of A and B (or of one) under `build/views/`: GDS, abstract LEF, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner, SDC per mode |
-| `make closure` | sign-off's extraction of the routed database (`--only parasitics`), then `make eco` with those parasitics into the variant `eco`; then sign-off's extraction of that database, with the strict antenna check on its GDS beside it, and the trim ECO (`flow/eco_trim.tcl`, with a diode at each gate that the check flags) into the variant `trim`, the revision A layout that sign-off judges; each stage is kept when its inputs are unchanged in content (`scripts/closure_stamp.sh`) |
+| `make closure` | sign-off's extraction of the routed database (`--only parasitics`), then `make eco` with those parasitics into the variant `eco`; then sign-off's extraction of that database, with the strict antenna check on its GDS beside it, and the trim ECO (`flow/eco_trim.tcl`, with its transition and capacitance step and a diode at each gate that the check flags) into the variant `trim`, the revision A layout that sign-off judges; each stage is kept when its inputs are unchanged in content (`scripts/closure_stamp.sh`) |
 | `make eco` | a timing ECO on a routed database (`ECO_FROM`) with the parasitics of a sign-off run (`ECO_SPEF`) by the script `ECO_SCRIPT` (`flow/eco.tcl` by default), into the variant `ECO_VARIANT`, then its final report and GDS |
 | `make check-eco-counts`, `make check-hold-share`, `make check-macros` | revision B's ECO counts against 3% and 2%, the hold buffers' share of standard-cell area against 8%, and the macros unchanged, on `REVA_DB` and `REVB_DB` |
 | `make antenna-strict` | the final GDS against a stricter copy of the kit's antenna deck |
