@@ -152,7 +152,7 @@ than 2^-20 of the moment.
 Solve
 -----
 
-The solve unit runs a program of 267 instructions on 64-bit words.
+The solve unit runs a program of 291 instructions on 64-bit words.
 Each instruction takes two operands (solve words or constants) and writes
 one word.
 
@@ -190,12 +190,19 @@ with G and O complex, H real and b = G (delta + j omega) holding droop and
 frequency, and solve it as a chain of small steps.
 After pass 1 the program takes the reference's own sums once: T1 =
 sum t abs(R)^2, the weighted centre c = T1 / P, ST = sum t R,
-ST' = sum (t - c) R and the moment left after the gain and the offset have
-taken their parts,
+ST' = sum (t - c) R and the moment left after the joint gain-and-offset fit
+below has taken its part,
 
 .. math::
 
-   T_2' = \sum t^2 \lvert R\rvert^2 - T_1^2 / P - \lvert ST'\rvert^2 / N
+   T_2' = \sum t^2 \lvert R\rvert^2 - T_1^2 / P - \lvert ST'\rvert^2 P / \mathrm{den}
+
+with den = N P - abs(SR)^2.
+The program forms 2^32 P / den as (P << 18) / den_s, where den_s is
+den >> 14.
+It is about 2^32 / N, but abs(SR)^2 reaches several percent of N P on
+random data (6.3% on the 8PSK burst below), and with 1 / N in place of
+P / den the droop and the frequency step read about 0.5% low.
 
 Gain and origin offset are solved together,
 
@@ -239,15 +246,49 @@ T2' - Q Im(sum t D R*) / PD' instead of T2' (PD' is the denominator of H0),
 and the slope and phase then drop their share of the step:
 H = H0 - G omega Q / PD', and phi moves by (H0 - H) Im(mu) / G with G taken
 as 1.
-The phase of V belongs to the power-weighted centre c = T1 / P of the burst
-rather than to symbol 73.5, so phi also drops the frequency step times c.
-For example, an 8PSK burst with c = 7.3 symbols and a step of 2.8 Hz moves
-by 0.027 degree.
 The real part, less the gain's own share G T1, gives the droop over T2'.
-Gain and offset then drop the shares of droop and frequency step that they
-took up: the gain delta c, and the offset b ST' / N.
-The program forms c once, as the centre word in 1/512 symbol, so neither
-share of c needs a division.
+
+V and O came from the joint gain-and-offset fit, so they took up the term
+b t R in the same way as a sample.
+V took b kappa and O took b lambda, with
+
+.. math::
+
+   \kappa = \frac{N T_1 - \overline{SR}\,ST}{\mathrm{den}}
+          = c - \frac{\overline{SR}\,ST'}{\mathrm{den}}, \qquad
+   \lambda = \frac{ST'\,P}{\mathrm{den}}
+
+kappa is complex, and on random data conj(SR) ST' / den is as large as c.
+For example, the 8PSK burst ``Burst(1, tsc=2, seed=226178, lag=4,
+phase=0.8865, amplitude=10962, droop=-2e-3)`` has c = 4.12 symbols and
+kappa = 1.41 + 1.02j symbols.
+Gain, phase and offset therefore drop
+
+.. math::
+
+   \Delta G = G\,(\delta\,\mathrm{Re}\,\kappa - \omega\,\mathrm{Im}\,\kappa),
+   \qquad
+   \Delta\phi = \delta\,\mathrm{Im}\,\kappa + \omega\,\mathrm{Re}\,\kappa,
+   \qquad
+   \Delta O = b\,\lambda
+
+and the frequency step gains delta times the droop's part of the phase,
+delta^2 Im kappa, because the t-weighted sum was turned back by the phase
+of V and not by that of G.
+That last term is 0.18 Hz on the burst above.
+
+The program forms kappa in 2^-15 symbol from the centre word (c in 1/512
+symbol) and the words ``centred_r`` (2 ST'):
+Re kappa = (centre << 6) - Re(conj(SR) 2 ST') / den_s and
+Im kappa = -Im(conj(SR) 2 ST') / den_s, since 2^15 / den = 2 / den_s.
+Both are clamped to 24 bits (256 symbols) so that every product stays
+within 64 bits.
+The droop word and the step t3 hold G delta and G omega times 2^10, with
+G in Q14, so the gain drops (droop Re kappa - t3 Im kappa) >> 25.
+The phase takes omega Re kappa exactly from the step, and delta Im kappa
+with G taken as 1, as (((droop Im kappa) >> 14) 2^32 / (2 pi)) >> 25.
+The frequency then gains (droop x that phase share) >> 24, and the offset
+drops (b 2 ST' >> 24) (2^32 P / den) >> 33.
 The exact instruction order and the rounding shifts are those of the
 program lists in ``maa_model.fit``, which also generate the package the RTL
 reads.
@@ -364,17 +405,17 @@ The linear columns give the worst of 8PSK, 16QAM and 32QAM.
    * - 2, origin offset
      -
      -
-     - 0.13 dB
+     - 0.11 dB
      - 0.11 dB
    * - 3, frequency
      - 0.07 Hz
      - 1.0 Hz
-     - 0.16 Hz
+     - 0.15 Hz
      - 0.50 Hz
    * - 4, phase
-     - 0.012 degree
-     - 0.037 degree
-     - 0.023 degree
+     - 0.0045 degree
+     - 0.045 degree
+     - 0.008 degree
      - 0.022 degree
    * - 5, timing
      - 0.0010 symbol
@@ -382,12 +423,12 @@ The linear columns give the worst of 8PSK, 16QAM and 32QAM.
      - 0.0011 symbol
      - 0.0011 symbol
    * - 6, amplitude
-     - 0.06%
-     - 0.13%
-     - 0.05%
-     - 0.10%
+     - 0.03%
+     - 0.12%
+     - 0.03%
+     - 0.03%
    * - 7, droop
-     - 3.4e-6 per symbol
+     - 3.5e-6 per symbol
      - 29e-6 per symbol
      - 2.7e-6 per symbol
      - 3.5e-6 per symbol
@@ -516,11 +557,11 @@ cycles 10 to 13 of the second state load.
    * - passes and their sums
      - 953 (GMSK 963)
    * - solves 1 and 2, state loads
-     - about 1,570
+     - about 1,770
    * - to ``mac_done``
-     - 3,166 to 3,182
+     - 3,368 to 3,386
    * - final solve and summary, total
-     - 3,376 to 3,466
+     - 3,576 to 3,670
 
 The solve programs dominate.
 Most of their time goes to 4-bit multiply steps, radix-4 divide steps, the
@@ -617,7 +658,7 @@ Size
 
 The figures of this section are from a synthesis with a program of 237
 words, a program counter of 8 bits and no second running sum.
-The 267-word program, the 9-bit counter, the 42-bit sum with its carry
+The 291-word program, the 9-bit counter, the 42-bit sum with its carry
 (43 flip-flops and two adders of about 21 bits) and the solve unit's 64-bit
 multiplexer of the written word are not in them.
 
@@ -755,6 +796,11 @@ the transmitter's own symbols.
      - 0.056 %, -29.3 dB
 
 The remaining gap comes from the single linearized step of pass 2.
+The slope H is solved before the droop and keeps the droop's share, because
+only the frequency step's share is taken back from it.
+With a droop of 2e-3 per symbol the timing word moves by about 1/1000
+symbol where least squares moves by 1/3000, which leaves up to 0.13% EVM on
+8PSK against 0.01% for least squares.
 
 Verification
 ------------

@@ -440,8 +440,9 @@ DENOMINATOR = [
 
 # t-weighted reference sums, with t = n - 73.5: time_p = 2 sum t |R|^2,
 # centre = time_p 2^8 / P, time_r = 2 sum t R and centred_r = 2 sum (t - c) R
-# with c = centre / 2^9. time_power is sum t^2 |R|^2 less the parts along R and
-# along the offset, (sum t |R|^2)^2 / P and |sum (t - c) R|^2 / N, over 2^11.
+# with c = centre / 2^9. time_power is sum t^2 |R|^2 less its part in the joint
+# gain-and-offset fit, (sum t |R|^2)^2 / P + |sum (t - c) R|^2 P / den, over
+# 2^11, with 2^32 P / den = (P << 18) / den_s in t2.
 # The second running sum C2 gives 4 sum t^2 |R|^2 = 8 C2 + 143^2 P - 576 C.
 REFERENCE_TIME = [
     op("shl", "t0", "c2_p", k=11),
@@ -469,7 +470,9 @@ REFERENCE_TIME = [
     op("mul", "t1", "centred_r_i", "centred_r_i", k=16),
     op("mul", "t2", "centred_r_q", "centred_r_q", k=16),
     op("add", "t1", "t1", "t2"),
-    op("mul", "t1", "t1", "per_count", k=16),
+    op("shl", "t2", "p", k=18),
+    op("div", "t2", "t2", "den_s"),
+    op("mul", "t1", "t1", "t2", k=16),
     op("sub", "t0", "t0", "t1"),
     op("shr", "time_power", "t0", k=13),
 ]
@@ -659,15 +662,33 @@ def frequency(denominator):
     ]
 
 
+# kappa = (N T1 - conj(SR) ST) / den is the share of b t R that the joint
+# gain-and-offset fit gave V0, c less conj(SR) ST' / den. Re kappa goes into t4
+# and -Im kappa into t6, both in 2^-15 symbol.
+SHARE = [
+    op("mul", "t1", "centred_r_i", "sr_i"),
+    op("mul", "t2", "centred_r_q", "sr_q"),
+    op("add", "t1", "t1", "t2"),
+    op("div", "t1", "t1", "den_s"),
+    op("shl", "t4", "centre", k=6),
+    op("sub", "t4", "t4", "t1"),
+    op("sat", "t4", "t4", k=24),
+    op("mul", "t1", "centred_r_q", "sr_i"),
+    op("mul", "t2", "centred_r_i", "sr_q"),
+    op("sub", "t1", "t1", "t2"),
+    op("div", "t6", "t1", "den_s"),
+    op("sat", "t6", "t6", k=24),
+]
+
 # t3 keeps the step on the droop word's scale, as gain x step x 2 pi / 2^22.
 # The slope drops its share of the step, G omega Q / PD' = t3 slope_time K /
 # 2^19, and the phase the share that moves with the slope, (H / G) Im mu,
-# taking G as 1 because it is already close. The phase of V is that of the
-# weighted centre, so the phase also drops step x centre.
+# taking G as 1 because it is already close. V took up the step times kappa,
+# so the phase also drops step x Re kappa.
 SLOPE_FREQUENCY = [
     op("mul", "t3", "t0", "gain"),
     op("mul", "t3", "t3", "two_pi", k=34),
-    op("mul", "t2", "t0", "centre", k=9),
+    op("mul", "t2", "t0", "t4", k=15),
     op("mul", "t0", "slope_time", "t3"),
     op("mul", "t0", "t0", "gain_q16", k=35),
     op("sub", "t1", "slope", "t0"),
@@ -688,22 +709,34 @@ DROOP = [
     op("mul", "t0", "t0", "droop_scale"),
     op("div", "t0", "t0", "time_power"),
     op("sat", "droop", "t0", k=24),
-    # the gain took up the droop's share at the weighted centre
-    op("mul", "t0", "droop", "centre", k=19),
+    # gain and phase drop b kappa with b = (droop, t3), the phase with G as 1,
+    # and the step gains droop x the phase's part, since W was turned by V
+    op("mul", "t0", "droop", "t4"),
+    op("mul", "t1", "t3", "t6"),
+    op("add", "t0", "t0", "t1"),
+    op("shr", "t0", "t0", k=25),
     op("sub", "t0", "gain", "t0"),
     op("sat", "gain", "t0", k=16),
-    # and the offset the share of droop and frequency step b = (droop, t3),
-    # b sum (t - c) R / N
+    op("mul", "t0", "t6", "droop", k=14),
+    op("mul", "t0", "radian", "t0", k=25),
+    op("add", "t1", "phase", "t0"),
+    op("wrap", "phase", "t1"),
+    op("mul", "t0", "t0", "droop", k=24),
+    op("sub", "t0", "freq", "t0"),
+    op("sat", "freq", "t0", k=32),
+    # and the offset b lambda, lambda = ST' P / den
+    op("shl", "t2", "p", k=18),
+    op("div", "t2", "t2", "den_s"),
     op("mul", "t0", "centred_r_i", "droop", k=24),
     op("mul", "t6", "centred_r_q", "t3", k=24),
     op("sub", "t0", "t0", "t6"),
-    op("mul", "t0", "per_count", "t0", k=33),
+    op("mul", "t0", "t0", "t2", k=33),
     op("sub", "t0", "offset_i", "t0"),
     op("sat", "offset_i", "t0", k=16),
     op("mul", "t0", "centred_r_q", "droop", k=24),
     op("mul", "t6", "centred_r_i", "t3", k=24),
     op("add", "t0", "t0", "t6"),
-    op("mul", "t0", "per_count", "t0", k=33),
+    op("mul", "t0", "t0", "t2", k=33),
     op("sub", "t0", "offset_q", "t0"),
     op("sat", "offset_q", "t0", k=16),
     # error trace scale, 2^39 / (gain x sync gain)
@@ -794,7 +827,7 @@ def fuse(program):
 
 PROGRAM_ONE = fuse(DENOMINATOR + REFERENCE_TIME + CORRELATION + GAIN + WEIGHTED + frequency("time_power"))
 PROGRAM_TWO = fuse(CORRELATION + MU + SLOPE + GAIN + TIME_SLOPE + OFFSET + WEIGHTED + WEIGHTED_OFFSET + WEIGHTED_SLOPE
-                   + frequency("t4") + SLOPE_FREQUENCY + DROOP)
+                   + frequency("t4") + SHARE + SLOPE_FREQUENCY + DROOP)
 PROGRAM_GMSK = fuse(RESULTS + RESULTS_GMSK)
 PROGRAM_LINEAR = fuse(RESULTS + RESULTS_LINEAR)
 
