@@ -159,7 +159,7 @@ other burst buffer.
    * - fit
      - 3 passes x 148 symbols
      - 1,400
-     - passes 953 to 963, solves 1 and 2 with their state loads 1,533 to 1,597
+     - passes 953 to 963, solves 1 and 2 with their state loads 1,732 to 1,802
    * - solve and record
      - divides and square roots, then 157 record words
      - 600
@@ -183,10 +183,10 @@ amplitude (4,096 to 24,000), lag within +/-8 symbols, phase and frequency
 within +/-199 Hz.
 Carrier 0 is at its latest sample phase, with its 21st sample after the
 snapshot 2,016 cycles after the strobe.
-Over these slots ``BURST_CYCLES`` reaches 7,221 on carrier 0 and 6,052 on
-carriers 1 to 3, and the last words of carriers 0 to 3 leave at most 7,224,
-12,810, 18,404 and 24,001 cycles after the strobe on the pins.
-The least deadline slack is therefore 276 cycles, on carrier 0.
+Over these slots ``BURST_CYCLES`` reaches 7,426 on carrier 0 and 6,259 on
+carriers 1 to 3, and the last words of carriers 0 to 3 leave at most 7,429,
+13,226, 19,022 and 24,821 cycles after the strobe on the pins.
+The least deadline slack is therefore 71 cycles, on carrier 0.
 The worst slot has a 32QAM burst on carrier 0 (TSC 6, amplitude 19,721, lag
 -5.485 symbols, 182 Hz).
 No burst of the sweep made the sync take its runner-up, which would add 63
@@ -197,8 +197,8 @@ A carrier whose samples come late can still be measured, since the front end
 waits up to 3,000 cycles for the last 21 samples after the snapshot, but its
 record then leaves after the deadline.
 For example, a carrier 0 whose 21st sample after the snapshot comes 2,980
-cycles after the strobe gets a correct record whose last word leaves 8,056
-to 8,101 cycles after the strobe, over the sweep's 150 random GMSK bursts of
+cycles after the strobe gets a correct record whose last word leaves 8,253
+to 8,304 cycles after the strobe, over the sweep's 150 random GMSK bursts of
 that kind.
 
 Memories
