@@ -8,6 +8,7 @@ import time
 
 import numpy as np
 
+from . import fit
 from . import least_squares
 from . import signal
 from . import tables
@@ -40,6 +41,13 @@ NOISY_FREQUENCY_BAR = 2.0
 # A droop 2e-5 per symbol off is 4% of the droop set and leaves an amplitude ramp of 0.08% RMS.
 DROOP_BAR = 2e-5
 
+# An amplitude word 0.04% off alone gives 0.04% EVM, the fit's allowance above least squares. Perfect GMSK and
+# 8PSK bursts read within 0.02% of the transmitter's amplitude.
+AMPLITUDE_BAR = 0.04
+
+# least squares over the fit's own span of main pulse taps
+FIT_TAPS = 2 * fit.MAIN_SPAN + 1
+
 # record units of frequency, phase and droop
 FREQUENCY_UNIT = tables.SYMBOL_RATE / 2 ** 30
 ANGLE_UNIT = 360 / 2 ** 30
@@ -56,6 +64,21 @@ QAM_DATA_TWO = (17, 5, 0, 14, 0, 16, 2, 5, 20, 4, 31, 12, 22, 20, 10, 17, 28, 16
                 24, 24, 8, 19, 15, 15, 19, 15, 31, 12, 31, 4, 15, 21, 26, 23, 14, 2, 0, 16, 8, 5, 18, 1, 30, 1, 8, 12,
                 19, 6)
 
+# 16QAM and 32QAM bursts on TSC 3 whose data lifts both sidelobes of the code, 8 symbols either side, above the
+# true window (alphabet indices of symbols 3 to 60 and 87 to 144)
+SIDELOBE_16QAM = (
+    (13, 10, 8, 4, 4, 0, 1, 0, 2, 13, 10, 14, 8, 9, 15, 11, 10, 8, 8, 14, 4, 13, 10, 0, 6, 13, 8, 0, 12, 11, 13, 2, 1,
+     13, 0, 8, 1, 4, 7, 6, 6, 0, 0, 1, 0, 10, 8, 10, 4, 9, 12, 6, 12, 15, 15, 15, 15, 15),
+    (0, 0, 12, 12, 12, 15, 14, 2, 9, 11, 13, 8, 6, 4, 6, 7, 11, 14, 1, 14, 8, 5, 10, 9, 4, 5, 11, 9, 8, 5, 12, 6, 5, 14,
+     4, 3, 11, 9, 0, 1, 6, 13, 6, 12, 5, 3, 12, 14, 1, 0, 10, 5, 9, 2, 13, 7, 14, 12),
+)
+SIDELOBE_32QAM = (
+    (19, 8, 31, 30, 2, 6, 6, 5, 18, 11, 15, 7, 30, 21, 21, 3, 5, 28, 10, 27, 25, 0, 15, 17, 14, 3, 23, 8, 11, 13, 9,
+     14, 26, 14, 23, 29, 6, 8, 17, 6, 22, 21, 21, 30, 13, 29, 31, 28, 9, 2, 27, 29, 15, 3, 3, 9, 9, 9),
+    (22, 22, 4, 4, 0, 28, 1, 24, 22, 6, 27, 4, 12, 24, 24, 0, 8, 30, 18, 4, 10, 19, 0, 13, 8, 10, 20, 5, 29, 24, 20,
+     29, 2, 23, 28, 19, 17, 22, 23, 17, 17, 17, 23, 28, 26, 9, 28, 7, 20, 30, 31, 30, 25, 15, 3, 25, 26, 23),
+)
+
 
 def wrapped(degrees):
     return (degrees + 180) % 360 - 180
@@ -66,12 +89,15 @@ def transmitter_phase(burst):
     return math.degrees(burst.phase + tables.SYMBOL_ROTATION[burst.modulation] * (burst.lag + 10))
 
 
-def qam_sync_burst(phase=0.0):
+def training_three_burst(modulation, data, lag, phase):
     symbols = [0] * 148
-    symbols[3:61] = QAM_DATA_ONE
-    symbols[87:145] = QAM_DATA_TWO
+    symbols[3:61], symbols[87:145] = data
     symbols[61:87] = tables.TSC[3]
-    return Burst(3, tsc=3, lag=6.375, phase=phase, symbols=symbols)
+    return Burst(modulation, tsc=3, lag=lag, phase=phase, symbols=symbols)
+
+
+def qam_sync_burst(phase=0.0):
+    return training_three_burst(3, (QAM_DATA_ONE, QAM_DATA_TWO), 6.375, phase)
 
 
 def random_burst(modulation, test, index, fraction):
@@ -104,6 +130,7 @@ class Outcome:
     frequency: float = math.nan
     phase: float = math.nan
     droop: float = math.nan
+    amplitude: float = math.nan
     reference: least_squares.Result | None = None
 
 
@@ -142,6 +169,7 @@ def measure(burst, known=False, start_shift=0, main_taps=5):
         frequency=fields["frequency"] * FREQUENCY_UNIT,
         phase=fields["phase"] * ANGLE_UNIT,
         droop=fields["droop"] * DROOP_UNIT,
+        amplitude=fields["amplitude"] / 16,
     )
     outcome.reference = least_squares.fit(out, burst.modulation, bits, truth, int(found["timing"]), main_taps)
     return outcome
@@ -205,6 +233,10 @@ def frequency_error(o):
     return abs(o.frequency - o.reference.frequency)
 
 
+def amplitude_error(o):
+    return 100 * abs(o.amplitude / o.burst.amplitude - 1)
+
+
 # tests
 
 def slope_jobs():
@@ -260,13 +292,48 @@ def offset_test(pool):
     ]
 
 
+def droop_burst(modulation, droop, index):
+    rng = np.random.default_rng([7, modulation, round(droop * 1e5), index])
+    return Burst(modulation, tsc=int(rng.integers(8)), seed=int(rng.integers(1 << 20)),
+                 lag=float(rng.integers(-6, 6)), phase=float(rng.uniform(0, 2 * math.pi)),
+                 amplitude=float(rng.uniform(6000, 12000)), droop=droop if index % 2 else -droop)
+
+
+def droop_jobs():
+    ports = []
+    for index in range(8):
+        rng = np.random.default_rng([7, 8, index])
+        ports.append(Burst(1, tsc=int(rng.integers(8)), seed=int(rng.integers(1 << 20)), lag=4.0,
+                           phase=float(rng.uniform(0, 2 * math.pi)), amplitude=10962, droop=-2e-3))
+    psk = [Burst(1, tsc=2, seed=226178, lag=4.0, phase=0.8865, amplitude=10962, droop=-2e-3)]
+    psk += [droop_burst(1, droop, index) for droop in (1e-3, 2e-3) for index in range(10)]
+    gmsk = [Burst(0, tsc=0, seed=190810, lag=3.0, phase=5.5671, amplitude=6192, droop=-1e-3)]
+    gmsk += [droop_burst(0, droop, index) for droop in (5e-4, 1e-3) for index in range(10)]
+    return ports, psk, gmsk
+
+
 def droop_test(pool):
     bursts = [Burst(1, tsc=5, seed=seed, lag=4.0, droop=-5e-4) for seed in range(12)]
     outcomes = run(pool, measure_job, [(b, True) for b in bursts])
+    ports, psk, gmsk = droop_jobs()
+    ports_out = run(pool, measure_job, [(b, False, 0, FIT_TAPS) for b in ports])
+    psk_out = run(pool, measure_job, [(b, True, 0, FIT_TAPS) for b in psk])
+    gmsk_out = run(pool, measure_job, [(b, True, 0, FIT_TAPS) for b in gmsk])
+    large = ports_out + psk_out + gmsk_out
     return [
         worst("droop_word", outcomes, lambda o: abs(o.droop - o.burst.droop), DROOP_BAR, "per symbol",
               "droop word against the droop set"),
         worst("droop_evm", outcomes, rms_excess, EVM_EXCESS, "percent", "EVM above least squares"),
+        worst("droop_ports_evm", ports_out, rms_excess, EVM_EXCESS, "percent",
+              "EVM above least squares, droop -2e-3 at the ports"),
+        worst("droop_8psk_rms", psk_out, rms_excess, EVM_EXCESS, "percent",
+              "EVM above least squares, droop up to 2e-3"),
+        worst("droop_gmsk_rms", gmsk_out, rms_excess, GMSK_EXCESS, "degree",
+              "RMS above least squares, droop up to 1e-3"),
+        worst("droop_phase", large, phase_error, PHASE_BAR, "degree",
+              "phase word against the transmitter's phase, droop up to 2e-3"),
+        worst("droop_amplitude", large, amplitude_error, AMPLITUDE_BAR, "percent",
+              "amplitude word against the transmitter's amplitude, droop up to 2e-3"),
     ]
 
 
@@ -312,8 +379,12 @@ def sync_test(pool):
     named = [qam_sync_burst(phase) for phase in (0.0, 1.0, 2.5, 4.0)]
     random = [random_burst(2 + index % 2, 6, index, int(np.random.default_rng([6, index, 1]).integers(16)))
               for index in range(2400)]
+    sidelobes_16qam = [training_three_burst(2, SIDELOBE_16QAM, 0.0, phase) for phase in (0.0, 1.0, 2.5, 4.0)]
+    sidelobes_32qam = [training_three_burst(3, SIDELOBE_32QAM, fraction / 16, 0.7 * fraction)
+                       for fraction in range(-3, 7)]
     lines = []
-    for name, bursts in (("sync_32qam_data", named), ("sync_qam_random", random)):
+    for name, bursts in (("sync_32qam_data", named), ("sync_16qam_sidelobes", sidelobes_16qam),
+                         ("sync_32qam_sidelobes", sidelobes_32qam), ("sync_qam_random", random)):
         outcomes = run(pool, sync_job, bursts)
         missed = [o for o in outcomes if o.status != top.OK or o.timing != round(160 + 16 * o.burst.lag)]
         note = f"bursts without a record or at a wrong timing, of {len(outcomes)}"

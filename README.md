@@ -41,7 +41,7 @@ The repaired RTL's figures come from the testbench, the model and sign-off's fun
 | outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | same outline, 53.9% starting utilization (floorplan of run `acs-carry-save`), since the die stays at the limit | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
 | perfect GMSK transmitter | below 0.05 degrees RMS | 0.037 degrees at lag 0, 0.039 worst over the timing sweep, 0.040 worst over 242 random bursts at every sixteenth of a symbol (model accuracy, bit-exact with the RTL) | 0.052 degrees (0.062 worst over the timing sweep) | same RTL as A |
 | perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.083% worst over 960 random bursts at every sixteenth of a symbol, lags of -8 to +8 symbols and -199 to +199 Hz, with no wrong symbol (`python3 -m maa_model.accuracy --8psk`), 16QAM 0.019% worst over the timing sweep on the 1/16 grid with no wrong symbol, but wrong symbols half a sync step off the grid (43 of 60 bursts) and with an origin offset of -30 dBc (14 of 16; design review D1, D2); 32QAM 18 to 20% (detection fails) | 8PSK 13.2% and 8.7% at T/4 and 5T/16 (0.10% elsewhere); 16QAM and 32QAM about 30% (detection fails) | same RTL as A |
-| accuracy against the transmitter's settings and least squares | the fit is a least-squares fit; sync finds every burst | `make accuracy`: 15 of 15 lines pass (slope term, fit started 155 Hz off, droop, 8PSK decisions, GMSK floor, sync) | 0 of 15 (run `datapath-repairs`) | same RTL as A |
+| accuracy against the transmitter's settings and least squares | the fit is a least-squares fit; sync finds every burst | `make accuracy`: 15 of 22 lines pass (slope term, fit started 155 Hz off, droop at -5e-4, 8PSK decisions, GMSK floor, sync on random data); the five lines of droops up to 2e-3 and the two of QAM data that lifts both sync sidelobes fail (`signoff/pending`) | 0 of 15 (run `datapath-repairs`) | same RTL as A |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | 99.1% of lines, 98.7% of branches | same RTL as A |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85.0% (the survivors are explained in `tb/README.rst`) | 96.7% and 80% | same RTL as A |
 
@@ -53,7 +53,7 @@ The outline stays at the frozen RTL's 3,577.98 x 1,798.99 um (6,436,750 um2, 53%
 Closed:
 
 - the specification (`doc/`), with the interface, every unit, the physical design, the design review table and the known accuracy limitations;
-- the bit-exact model and its ten test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 15 of 15 lines);
+- the bit-exact model and its ten test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 15 of 22 lines pass);
 - the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath (commits cf2e529 and c65aad4; the add-compare-select's carry-save difference is proven equal to its plain form by `make check-acs`);
 - the self-checking top-level testbench: twelve runs, passing on the repaired RTL (and on the frozen RTL's synthesized and final netlists), coverage 99.0% of lines and 98.3% of branches, mutants above both bars, with bounds on the records of `perfect_bounds` taken from the transmitter's settings;
 - the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage and accuracy checks, 942 s from a clean checkout of commit 0c87176);
@@ -87,7 +87,7 @@ The project needs these installed tools and nothing else:
 | command | what it does |
 |---|---|
 | `make test` | the test command that CI runs: lock, design, bench, mutants and coverage in `signoff` and the accuracy check (`make accuracy`) beside the flow through global placement with its checks, then `signoff run --early` on the placed design |
-| `make accuracy` | the model's accuracy check against the transmitter's settings and a floating-point least-squares fit, 15 lines |
+| `make accuracy` | the model's accuracy check against the transmitter's settings and a floating-point least-squares fit, 22 lines |
 | `bash tb/cycles/run.sh` | the cycle sweep: 600 random slots at the nominal sample rate and 150 with late samples through the testbench, with the worst burst and deadline slack |
 | `bash tb/run.sh` | the twelve testbench runs on the RTL with Verilator |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, built under `build/flow` at a fixed 12 threads (`NUM_CORES`, so that a run repeats exactly; `make grt` stops after global routing and its repairs); a stage whose inputs are unchanged in content is kept |
