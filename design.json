@@ -71,7 +71,7 @@
       "+test=gmsk_perfect +then=perfect_bounds",
       "+test=linear_freq +then=isi_tables",
       "+test=leakage +then=training_codes",
-      "+test=window",
+      "+test=window +then=sync_sidelobes",
       "+test=stall",
       "+test=strobes",
       "+test=core_reset",

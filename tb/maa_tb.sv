@@ -262,6 +262,10 @@ module maa_tb;
   logic [35:0] bound_words [4];
   bit          have_bounds = 1'b0;
 
+  // Timing bounds of a case hold the smallest timing word in bits 63:32 and the largest in 31:0, a line per carrier.
+  logic [63:0] timing_words [4];
+  bit          have_timing = 1'b0;
+
   function automatic int record_words(int status);
     case (status)
       STATUS_OK:       return 1 + SUMMARY_WORDS + TRACE_WORDS;
@@ -409,6 +413,8 @@ module maa_tb;
       fail($sformatf("carrier %0d header modulation %0d, configured %0d", carrier, modulation, active_config[carrier][2:1]));
     if (have_bounds && status != int'(bound_words[carrier][35:32]))
       fail($sformatf("carrier %0d status %0d, bounds.hex requires %0d", carrier, status, bound_words[carrier][35:32]));
+    if (have_timing && status != STATUS_OK)
+      fail($sformatf("carrier %0d status %0d, timing.hex requires a measured record", carrier, status));
 
     record_carrier = carrier;
     record_status = status;
@@ -426,6 +432,16 @@ module maa_tb;
     if (rms > largest) fail($sformatf("carrier %0d RMS word %0d above its bound %0d", record_carrier, rms, largest));
   endfunction
 
+  function automatic void check_timing(logic [31:0] word);
+    int timing = int'({{2{word[29]}}, word[29:0]});
+    int smallest = int'(timing_words[record_carrier][63:32]);
+    int largest = int'(timing_words[record_carrier][31:0]);
+
+    note($sformatf("carrier %0d timing word %0d, bounds %0d to %0d", record_carrier, timing, smallest, largest));
+    if (timing < smallest || timing > largest)
+      fail($sformatf("carrier %0d timing word %0d outside %0d to %0d", record_carrier, timing, smallest, largest));
+  endfunction
+
   function automatic void receive_body(logic [31:0] word);
     logic [1:0] wanted = record_position <= SUMMARY_WORDS ? 2'b10 : 2'b01;
 
@@ -438,6 +454,7 @@ module maa_tb;
     if (record_status != STATUS_OK && word != 32'h8000_0000)
       fail($sformatf("summary word %08x in a record with status %0d", word, record_status));
     if (have_bounds && record_status == STATUS_OK && record_position == 1) check_bound(word);
+    if (have_timing && record_status == STATUS_OK && record_position == 6) check_timing(word);
     record_position++;
     if (record_position == record_length) finish_record();
   endfunction
@@ -882,6 +899,15 @@ module maa_tb;
       for (int carrier = 0; carrier < 4; carrier++)
         if (bound_words[carrier][35:32] > STATUS_DISABLED) fail($sformatf("bounds.hex gives no status for carrier %0d", carrier));
       have_bounds = 1'b1;
+    end
+
+    have_timing = 1'b0;
+    if (file_exists({folder, "timing.hex"})) begin
+      for (int carrier = 0; carrier < 4; carrier++) timing_words[carrier] = '1;
+      $readmemh({folder, "timing.hex"}, timing_words);
+      for (int carrier = 0; carrier < 4; carrier++)
+        if (timing_words[carrier] == '1) fail($sformatf("timing.hex gives no bounds for carrier %0d", carrier));
+      have_timing = 1'b1;
     end
     note($sformatf("case %s: %0d writes, %0d stimulus words, %0d expected words", name, config_count, stimulus_count, expected_count));
   endtask

@@ -33,7 +33,7 @@ The repaired RTL's figures come from the testbench, the model and sign-off's fun
 | antennas at the memories' pins | no violation in a strict copy of the kit's deck | not built yet | pass: 31 rules, 0 violations (`make antenna-strict`); sign-off's antenna check passes | pass: 31 rules, 0 violations on B's GDS; sign-off's antenna check passes |
 | static IR drop | 3% per rail | not built yet | VDD 0.13% (1.54 mV), VSS 0.12% (1.43 mV) | VDD 0.13% (1.55 mV), VSS 0.12% (1.43 mV) |
 | power | | not built yet | 48.61 mW at the bench's `workload` activity | 48.70 mW |
-| function | the bench passes; netlist equal to the RTL | twelve bench runs pass on the RTL (sign-off `bench` 16 of 16); netlists not built yet | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; frozen (6 of 6) passes; scan shift passes |
+| function | the bench passes; netlist equal to the RTL | eleven of the twelve bench runs pass on the RTL, and `window` then `sync_sidelobes` fails on the sync fault in `signoff/pending` (sign-off `bench` read 16 of 16 before that case); netlists not built yet | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; frozen (6 of 6) passes; scan shift passes |
 | ECO counts of B | at most 3% of instances added or resized, 2% moved | not built yet | | 1,487 added and 1,002 resized of 122,127 counted cells (2,489, 2.038%), 0 moved (`make check-eco-counts`; cells with a signal pin, fill and tap cells out); macros unchanged (`make check-macros`) |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 276 cycles, on carrier 0, over 600 random slots at the nominal sample rate with carrier 0 at its latest sample phase (`tb/cycles/run.sh`, seed 1; the bench's `workload` run reads 461); late samples can pass the deadline, see `signoff/pending` | least slack 290 cycles in the bench's `workload` run | same RTL as A |
 | longest burst | 7,500 cycles | 7,221 cycles (`BURST_CYCLES[0]`), the worst of the same sweep (the `workload` run reads 7,036) | 7,207 cycles in the bench's `workload` run | same RTL as A |
@@ -53,9 +53,9 @@ The outline stays at the frozen RTL's 3,577.98 x 1,798.99 um (6,436,750 um2, 53%
 Closed:
 
 - the specification (`doc/`), with the interface, every unit, the physical design, the design review table and the known accuracy limitations;
-- the bit-exact model and its ten test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 15 of 22 lines pass);
+- the bit-exact model and its eleven test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 15 of 22 lines pass);
 - the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath (commits cf2e529 and c65aad4; the add-compare-select's carry-save difference is proven equal to its plain form by `make check-acs`);
-- the self-checking top-level testbench: twelve runs, passing on the repaired RTL (and on the frozen RTL's synthesized and final netlists), coverage 99.0% of lines and 98.3% of branches, mutants above both bars, with bounds on the records of `perfect_bounds` taken from the transmitter's settings;
+- the self-checking top-level testbench: twelve runs, which passed on the repaired RTL and on the frozen RTL's synthesized and final netlists before `sync_sidelobes` was chained after `window`, a run that fails on the sync fault, coverage 99.0% of lines and 98.3% of branches, mutants above both bars, with bounds on the records of `perfect_bounds` and `sync_sidelobes` taken from the transmitter's settings;
 - the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage and accuracy checks, 942 s from a clean checkout of commit 0c87176);
 - the outline, fixed at 3,577.98 x 1,798.99 um;
 - the closure ECO (`make closure`, kept by content stamps) with its trim stage;
