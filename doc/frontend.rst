@@ -276,7 +276,7 @@ slow corner, with 300 ps of uncertainty, before and after these changes.
 
 The datapath gains 64 flip-flops (the Booth digits take 24 bits a lane where
 the b operand took 16), the sync 105 and the front end 8.
-Sync takes one cycle more per burst (286), and the front end and the
+Sync takes one cycle more per burst, and the front end and the
 datapath's throughput and latency are unchanged.
 
 The product path is still the datapath's longest, a 32-bit final add behind

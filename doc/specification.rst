@@ -145,7 +145,7 @@ other burst buffer.
    * - sync
      - 33 lags x 26 training symbols, energy window, interpolation, gain, phase, frequency
      - 500
-     - 286 (349 when the runner-up wins)
+     - 308 (371 when another candidate is chosen)
    * - metric preparation, trellis and traceback
      - interpolation to the symbol centre, phase ramp removal, ISI terms scaled
        by gain, then 2 halves x 64 steps x 16 / ``NUM_ACS`` cycles and
@@ -183,22 +183,22 @@ amplitude (4,096 to 24,000), lag within +/-8 symbols, phase and frequency
 within +/-199 Hz.
 Carrier 0 is at its latest sample phase, with its 21st sample after the
 snapshot 2,016 cycles after the strobe.
-Over these slots ``BURST_CYCLES`` reaches 7,221 on carrier 0 and 6,052 on
-carriers 1 to 3, and the last words of carriers 0 to 3 leave at most 7,224,
-12,810, 18,404 and 24,001 cycles after the strobe on the pins.
-The least deadline slack is therefore 276 cycles, on carrier 0.
+Over these slots ``BURST_CYCLES`` reaches 7,243 on carrier 0 and 6,074 on
+carriers 1 to 3, and the last words of carriers 0 to 3 leave at most 7,246,
+12,854, 18,470 and 24,089 cycles after the strobe on the pins.
+The least deadline slack is therefore 254 cycles, on carrier 0.
 The worst slot has a 32QAM burst on carrier 0 (TSC 6, amplitude 19,721, lag
 -5.485 symbols, 182 Hz).
-No burst of the sweep made the sync take its runner-up, which would add 63
-cycles.
+No burst of the sweep made the sync choose a candidate other than its best
+window, which would add 63 cycles.
 
 The deadline holds for samples at the nominal rate.
 A carrier whose samples come late can still be measured, since the front end
 waits up to 3,000 cycles for the last 21 samples after the snapshot, but its
 record then leaves after the deadline.
 For example, a carrier 0 whose 21st sample after the snapshot comes 2,980
-cycles after the strobe gets a correct record whose last word leaves 8,056
-to 8,101 cycles after the strobe, over the sweep's 150 random GMSK bursts of
+cycles after the strobe gets a correct record whose last word leaves 8,078
+to 8,123 cycles after the strobe, over the sweep's 150 random GMSK bursts of
 that kind.
 
 Memories
@@ -318,12 +318,6 @@ Each was measured in the reference model.
      - the same future-symbol ISI, with the residue of the timing step or
        the offset, which only the fit removes
      - as for 32QAM
-   * - sync with both sidelobes above the burst
-     - ``NO_SYNC`` on a 16QAM burst with TSC 3 whose data beside the
-       midamble lifts the windows 8 symbols before and after it (design
-       review D3)
-     - one runner-up is compared with the best window
-     - the 22-symbol check on both neighbours of the best window
    * - residual frequency
      - 20 wrong 8PSK symbols in two bursts at 19 degrees of residual rotation
        at the burst's tails, none up to 15 degrees

@@ -7,13 +7,15 @@ We correlate the training code's 16-symbol core against the buffer at 40 lags
 on the half-symbol grid, pick the lag with the most energy in a 5-lag window,
 and place the timing within 1/16 symbol with a parabola through the energies
 around it.
-The best window at least 4 symbols away is kept as a runner-up, and a
-22-symbol correlation at both lags decides which of the two is the burst.
+The search range is cut into three segments of 14 lags, and the best window
+of each segment is a candidate.
+A 22-symbol correlation at the candidates decides which one is the burst.
 Two 16-symbol windows of the training sequence at the chosen lag give the
 phase, gain and frequency through a CORDIC that turns one window after the
 other.
 The correlations and the few products run on the shared datapath (owner 1),
-and a burst takes 286 cycles, or 349 when the runner-up is chosen.
+and a burst takes 308 cycles, or 371 when a candidate other than the best
+window is chosen.
 ``model/maa_model/sync.py`` is the bit-exact reference.
 
 Why the core
@@ -39,13 +41,103 @@ The core's weak point is 8 symbols from the peak.
 There it overlaps 13 training symbols 8 places on, which correlate at -5 to
 -11 with the code for the eight standard codes, and three data symbols, and
 the outer points of 16QAM and 32QAM can lift that window above the true one.
-This happens in about one random 16QAM or 32QAM burst in 2,000, and in every
+This happens in about one random 16QAM or 32QAM burst in 2,000, in every
 16QAM burst with the largest point beside the midamble for TSC 3 and 7 at lags
-of 0 to +8 symbols.
+of 0 to +8 symbols, and data chosen on both sides of the midamble can lift the
+windows 8 symbols before and after the burst at once.
 Over training symbols 2 to 23 the same lag holds exactly 16 shifted training
 symbols, which correlate at -8 or -12, and six data symbols, so its
-correlation stays well below the true one, and the runner-up check uses those
+correlation stays well below the true one, and the candidate check uses those
 22 symbols.
+
+Which windows data can lift
+---------------------------
+
+A core correlation is linear in the symbols.
+At each lag it is a fixed training part plus one term for every data symbol,
+so data can raise the correlation by at most the sum of the magnitudes of
+those terms times the largest point of the alphabet (1.342 for 16QAM, 1.304
+for 32QAM and 1 for 8PSK).
+While the core and two symbols of ISI on each side stay inside the training
+sequence, up to 3 symbols from the burst, that sum is zero and the core sees
+only the code's periodic autocorrelation.
+Further out the data enter first through the tails of the pulse.
+We evaluated the bound with the model's front end, for every standard code,
+for 8PSK, 16QAM and 32QAM, and for bursts 0, 1/8 and 1/4 symbol off the grid.
+The table gives the largest window over any data, relative to the burst's own
+window, at offsets of 8 or more lags, where the main lobe has ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset (lags)
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+   * - 8PSK
+     - 0.003
+     - 0.012
+     - 0.035
+     - 0.086
+     - 0.231
+     - 0.540
+     - 0.867
+   * - 16QAM
+     - 0.004
+     - 0.019
+     - 0.053
+     - 0.112
+     - 0.286
+     - 0.586
+     - 1.005
+   * - 32QAM
+     - 0.004
+     - 0.019
+     - 0.051
+     - 0.108
+     - 0.278
+     - 0.574
+     - 0.983
+
+No data can therefore lift a window within 13 lags of the burst above the
+burst's own window, and from 14 lags on the bound no longer rules it out
+(1.005 for 16QAM).
+The burst's window is the best one within 13 lags of it, whatever the data.
+
+That sets the search.
+The 33 centres are cut into segments of 14 lags (centres 4 to 17, 18 to 31
+and 32 to 36).
+Every window of the segment that holds the burst lies within 13 lags of it,
+so the burst's window is the best of its segment, also at either end of the
++/-8 symbol range.
+A window that beats it lies at least 14 lags away, so when the best window
+overall is not the burst's, the burst's window is the best of another segment
+at least 14 lags from the best window.
+The candidates are the best windows of the three segments, and only those at
+least 14 lags from the best window are checked against it.
+Three candidates are also needed.
+Two windows that beat the burst can lie on both sides of it, 14 lags or more
+away, as in the 16QAM burst ``sides_m2`` below, with 186.0 and 192.3 million
+at -8 and +8 symbols against 176.8 million at the burst.
+
+A perfect linear burst is therefore found, ``ok`` at the transmitted timing,
+whenever its 22-symbol energy H (below) is larger than H at each candidate
+that is checked, because E0 and P at its own lag see no data.
+For 8PSK the same bound keeps H of any data below the burst's own up to 17
+lags from it, the farthest we evaluated (0.86), and for 16QAM and 32QAM up to
+14 lags (0.73).
+Further out, data that resembles the code can beat the burst, and then the
+record gets a wrong timing.
+For example, a 16QAM or 8PSK burst with TSC 0 at lag -8 symbols whose data
+16 symbols after the midamble was chosen to match the code is read at lag +8
+(``timing`` 287 and 288), with H 1.45 and 1.17 times the burst's.
+No correlation against the training code can tell such data from the
+burst.
+GMSK is not linear, so the bound was not evaluated for it.
 
 Notation
 --------
@@ -70,20 +162,11 @@ The first centre with the largest W wins (a later one must be strictly
 larger), and we call it lambda_b, with E-, E0 and E+ the energies at
 lambda_b - 1, lambda_b and lambda_b + 1.
 
-The runner-up lambda_r is found in the same sweep.
-A centre is far when it lies at least 8 lags (4 symbols) after the best
-centre so far, and for each centre in turn:
+The same sweep keeps the first largest W of each segment (centres 4 to 17, 18
+to 31 and 32 to 36) with its centre and three energies.
+These are the three candidates, and lambda_b is one of them.
 
-* if its window is larger than the best one, the best becomes the runner-up
-  when the centre is far, and the centre becomes the best,
-* otherwise, if it is far and its window is larger than the runner-up's, it
-  becomes the runner-up.
-
-The runner-up keeps its own three energies.
-A search in which no window is far from the best of its time has no
-runner-up.
-
-Runner-up check
+Candidate check
 ---------------
 
 At a lag l the check forms
@@ -92,10 +175,15 @@ At a lag l the check forms
 * f = (F >> 5) per component, which fits 16 bits without a clamp,
 * H(l) = f_I^2 + f_Q^2.
 
-When H at the runner-up is larger than H at lambda_b, the runner-up takes
-lambda_b's place with its three energies, and the fine timing, the refine
-pass and the ``ok`` test all follow from there.
-On a tie the best window stays.
+The other two candidates are taken in segment order, and one counts only when
+its centre is at least 14 lags from lambda_b.
+Starting from lambda_b, a candidate that counts replaces the choice when its
+H is larger than the H of the choice so far.
+A ``sides_m2`` burst gives H of 12.6 and 15.5 million at the two lifted
+windows and 36.9 million at the burst, for example.
+The chosen candidate takes lambda_b's place with its three energies, and the
+fine timing, the refine pass and the ``ok`` test all follow from there.
+On a tie the best window stays, and between the other two the earlier one.
 
 Fine timing
 -----------
@@ -261,14 +349,14 @@ Schedule
      - 29
      - 22 reads (k = 2 to 23), lanes 0 to 5 for A, B and P and lanes 6 and 7 for F at lambda_b, with the eight-bit restoring division (two cycles a step) beside it
    * - CORDIC
-     - 34
-     - A, then B, 16 iterations each, each loaded straight from its lanes
-   * - check
      - (overlaps)
-     - 22 reads at the runner-up's lag into lanes 4 and 5, then two square steps that write H of the runner-up into lane 4 and H at lambda_b into lane 6, and the compare, all within the CORDIC
+     - A, then B, 16 iterations each (34 cycles), each loaded straight from its lanes
+   * - check
+     - 56
+     - 22 reads at each of the other two candidates' lags, the first into lanes 4 and 5 and the second into lanes 0 and 1, then two square steps that write their H into lanes 4 and 0 and H at lambda_b into lane 6, and three compares
    * - second refine
      - 63
-     - only when the runner-up wins: refine, division and CORDIC again at its lag, with no check
+     - only when another candidate is chosen: refine, division and CORDIC again at its lag, with no check
    * - scale
      - 4
      - one datapath step for s G and turn F
@@ -290,12 +378,16 @@ They write the energies into lanes 4 to 7, which the next pass loads one
 cycle later, and the energies enter a four-entry queue in that cycle.
 The imbalance is summed one symbol a cycle during the search.
 
-The check's reads start in the CORDIC's first cycle.
-Its square steps come three cycles after its last correlation step, and the
-compare of lanes 4 and 6 is registered when the second square has settled,
-which is the cycle before the CORDIC's last.
-The CORDIC's end then goes to the scale step or, when the runner-up wins, to a
-new refine pass.
+The check's reads start in the CORDIC's first cycle and take 44 cycles, the
+second candidate's right after the first's.
+The square steps come three cycles after the last correlation step, and the
+compares of lanes 4, 0 and 6 are registered when the second square has
+settled, 22 cycles after the CORDIC's end.
+The CORDIC holds B's result until then.
+The check's end goes to the scale step or, when another candidate is chosen,
+to a new refine pass.
+Both candidates are read even when one of them is within 14 lags of
+lambda_b, so every burst takes the same 308 cycles up to that point.
 The division starts in the second cycle of each refine pass, so it follows a
 change of lag as well.
 
@@ -364,10 +456,15 @@ These stages brought sync from 7,316 to 7,431 cells and from 872 to 974
 flip-flops, measured as above.
 The slack of these paths is listed in :doc:`frontend` with the datapath's.
 
-The runner-up check adds 151 flip-flops by count of its registers (the
-runner-up's window, centre and energies take 137) and adders of 36 and 31
-bits for its two compares.
-It has not been synthesized or placed.
+The candidate check keeps three centres with their energies (306
+flip-flops) and the best window of the current segment (35), and it adds a
+36-bit compare for the segment and three 31-bit compares of H.
+The chosen candidate's energies are read through a three-way multiplexer
+rather than copied, so the multiplexer sits in front of the slope and
+curvature subtractions.
+Synthesized alone with Yosys (``read_slang``, ``synth``, ``abc`` on the kit's
+typical library), sync has 8,846 cells and 1,236 flip-flops.
+The check has not been placed.
 
 Accuracy
 --------
@@ -504,7 +601,8 @@ The script also counts missed bursts, with ``ok`` = 0 or a timing more than
 1/16 symbol off, at 0 Hz.
 None of 2,000 random 16QAM and 32QAM bursts was missed, and none of 1,088
 bursts with the largest point beside the midamble (every modulation, both
-patterns, every code, lags -8 to +8 symbols).
+patterns, every code, lags -8 to +8 symbols), and none of the 34 bursts of
+``sides_m2`` and ``sides0_m3`` at lags -1/2 to +1/2 symbol in steps of 1/16.
 Noise alone, at levels from 10 to 10,000 LSB, gave ``ok`` = 1 in none of 160
 windows.
 
@@ -551,10 +649,15 @@ pulse or filter is caught there first.
    * - ``custom_m2``, ``custom_m3``
      - random codes that are not cyclic, with imbalances off the standard steps
    * - ``peak_m2``, ``sidelobe_m2``, ``sidelobe_m3``, ``given_m3``
-     - bursts whose window 8 symbols early outweighs the true one, so the runner-up wins: 16QAM with the largest point beside the midamble (TSC 3), two random bursts, and a 32QAM burst with given data at lag 6.375 (TSC 3, ``timing`` 262)
+     - bursts whose window 8 symbols early outweighs the true one, so another candidate is chosen: 16QAM with the largest point beside the midamble (TSC 3), two random bursts, and a 32QAM burst with given data at lag 6.375 (TSC 3, ``timing`` 262)
+   * - ``sides_m2``, ``sides0_m3`` to ``sides2_m3``
+     - bursts with TSC 3 whose windows 8 symbols before and after both outweigh the true one: 16QAM at lag 0 (seed 0 with symbols 55 to 60 set to 12, 15, 15, 15, 15, 15 and 87 to 92 to 0, 0, 12, 12, 12, 15), and 32QAM at lags -0.2, 0.1 and 0.4 (seed 0 with 0, 0, 3, 9, 9, 9 and 22, 22, 4, 4, 0, 4)
 
-All 24 cases match the model in both simulators, in 286 cycles, or 349 for
-the four above and ``noise_only``, where the runner-up wins as well.
+For the ``sides`` cases ``sync_vectors.py`` also requires the model to report
+``ok`` within 1/16 symbol of the transmitter's timing before it writes them.
+All 28 cases match the model in both simulators, in 308 cycles, or 371 for
+the eight above and ``noise_only``, where another candidate is chosen as
+well.
 A case with one wrong expected value is rejected.
 The trial netlist of an earlier version of sync passed four of the cases in
 Icarus with the kit's cell models, its unreset flip-flops starting unknown.

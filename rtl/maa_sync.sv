@@ -4,8 +4,9 @@
 // best 5-lag energy window gives the lag, refined to 1/16 symbol by a parabola.
 // Two 16-symbol windows at that lag then give phase, gain and frequency
 // through one CORDIC that turns them in turn. While the CORDIC runs, the
-// 22-symbol correlation at the best window far from the winner is compared
-// with the winner's, and a larger one repeats the refine at its lag.
+// 22-symbol correlations at the best windows of the two other 14-lag
+// segments are compared with the winner's, and a larger one repeats the
+// refine at its lag.
 module maa_sync (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,7 +39,7 @@ module maa_sync (
   localparam int LAGS        = 40;
   localparam int CENTRE_LOW  = 4;
   localparam int CENTRE_HIGH = 36;
-  localparam int RUNNER_SPACING = 8;
+  localparam int SEGMENT     = 14;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -168,14 +169,17 @@ module maa_sync (
   end
 
   // Refine schedule, training symbols 2 to 23, and the same reads at the
-  // runner-up's lag during the CORDIC
+  // two other candidates' lags in turn during the CORDIC
   logic [4:0] refine_k;
   logic       refine_reads;
   logic       check_reads;
-  logic       runner_valid;
+  logic       checking;
+  logic       check_second;
+  logic       check_turn;
 
   assign refine_reads = (state == REFINE) && (refine_k <= 5'd23);
-  assign check_reads = (state == ROTATE) && runner_valid && (refine_k <= 5'd23);
+  assign check_reads = (state == ROTATE) && checking && (refine_k <= 5'd23);
+  assign check_turn = check_reads && !check_second && (refine_k == 5'd23);
 
   // Commands, delayed with the reads
   typedef struct packed {
@@ -185,6 +189,7 @@ module maa_sync (
     logic       square_add;
     logic       refine;
     logic       check;
+    logic       second;
     logic [4:0] k;
     logic       training;
     logic       training_next;
@@ -196,11 +201,12 @@ module maa_sync (
   logic [8:0] read_addr;
 
   logic signed [5:0] best_lag;
-  logic signed [5:0] runner_lag;
+  logic signed [5:0] first_lag;
+  logic signed [5:0] second_lag;
   logic signed [5:0] read_lag;
   logic [8:0]        refine_output;
 
-  assign read_lag = (state == ROTATE) ? runner_lag : best_lag;
+  assign read_lag = (state != ROTATE) ? best_lag : check_second ? second_lag : first_lag;
   assign refine_output = 9'(142 + 2 * refine_k) + 9'(signed'(read_lag));
 
   always_comb begin
@@ -225,6 +231,7 @@ module maa_sync (
       read_addr = refine_output >> 1;
       command.refine = refine_reads;
       command.check = check_reads;
+      command.second = check_second;
       command.k = refine_k;
     end
     command.training = !bits[command.k];
@@ -268,7 +275,8 @@ module maa_sync (
   logic signed [15:0] sample_q;
   logic               sample_odd;
   logic [6:0]         check_steps;
-  logic signed [15:0] runner_value;
+  logic signed [15:0] first_value;
+  logic signed [15:0] second_value;
   logic signed [15:0] best_value;
   logic signed [15:0] sign;
   logic signed [15:0] sign_next;
@@ -279,11 +287,12 @@ module maa_sync (
   assign arrive = pipe[3];
   assign sign = arrive.training ? 16'sd1 : -16'sd1;
   assign sign_next = arrive.training_next ? 16'sd1 : -16'sd1;
-  assign sample_odd = arrive.check ? runner_lag[0] : best_lag[0];
+  assign sample_odd = !arrive.check ? best_lag[0] : arrive.second ? second_lag[0] : first_lag[0];
 
   // I in the first square step, Q in the second. A 22-symbol sum fits 21
   // bits, so bits 20:5 need no clamp.
-  assign runner_value = check_steps[3] ? mac_acc[40*5 + 5 +: 16] : mac_acc[40*4 + 5 +: 16];
+  assign first_value = check_steps[3] ? mac_acc[40*5 + 5 +: 16] : mac_acc[40*4 + 5 +: 16];
+  assign second_value = check_steps[3] ? mac_acc[40*1 + 5 +: 16] : mac_acc[40*0 + 5 +: 16];
   assign best_value = check_steps[3] ? mac_acc[40*7 + 5 +: 16] : mac_acc[40*6 + 5 +: 16];
   assign sample_i = sample_odd ? bb_rd_data[31:16] : bb_rd_data[63:48];
   assign sample_q = sample_odd ? bb_rd_data[15:0] : bb_rd_data[47:32];
@@ -365,8 +374,8 @@ module maa_sync (
       operand_b[7] = sign;
     end
 
-    // runner-up's 22-symbol correlation in lanes 4 and 5
-    if (arrive.check) begin
+    // candidates' 22-symbol correlations, the first in lanes 4 and 5, the second in lanes 0 and 1
+    if (arrive.check && !arrive.second) begin
       operation[4] = (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
       operation[5] = (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
       operand_a[4] = sample_i;
@@ -374,13 +383,24 @@ module maa_sync (
       operand_b[4] = sign;
       operand_b[5] = sign;
     end
+    if (arrive.check && arrive.second) begin
+      operation[0] = (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
+      operation[1] = (arrive.k == 5'd2) ? OP_LOAD : OP_ADD;
+      operand_a[0] = sample_i;
+      operand_a[1] = sample_q;
+      operand_b[0] = sign;
+      operand_b[1] = sign;
+    end
 
-    // both 22-symbol energies, the runner-up's into lane 4, the best's into lane 6
+    // the three 22-symbol energies, into lanes 4, 0 and 6 (the best's)
     if (check_steps[2] || check_steps[3]) begin
+      operation[0] = check_steps[2] ? OP_LOAD : OP_ADD;
       operation[4] = check_steps[2] ? OP_LOAD : OP_ADD;
       operation[6] = check_steps[2] ? OP_LOAD : OP_ADD;
-      operand_a[4] = runner_value;
-      operand_b[4] = runner_value;
+      operand_a[0] = second_value;
+      operand_b[0] = second_value;
+      operand_a[4] = first_value;
+      operand_b[4] = first_value;
       operand_a[6] = best_value;
       operand_b[6] = best_value;
     end
@@ -421,28 +441,54 @@ module maa_sync (
     end
   end
 
-  // Runner-up check: squares three cycles after its last correlation step,
-  // and the compare when the second square has settled. It ends in the cycle
-  // that the CORDIC ends in.
-  logic [30:0] check_margin;
-  logic        runner_wins;
+  // Candidate check: squares three cycles after the second candidate's last
+  // correlation step, and the compares when the second square has settled.
+  // Each margin is negative exactly when its second energy is larger.
+  logic [30:0] first_margin;
+  logic [30:0] second_margin;
+  logic [30:0] order_margin;
+  logic        first_wins;
+  logic        second_wins;
+  logic        first_far;
+  logic        second_far;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_steps <= '0;
     end else begin
-      check_steps <= {check_steps[5:0], arrive.check && arrive.k == 5'd23};
+      check_steps <= {check_steps[5:0], arrive.check && arrive.second && arrive.k == 5'd23};
     end
   end
 
   maa_mac_adder #(
     .WIDTH(31)
-  ) u_check_compare (
+  ) u_first_compare (
     .a       ({1'b0, mac_acc[40*6 +: 30]}),
     .b       ({1'b1, ~mac_acc[40*4 +: 30]}),
     .carry_in(1'b1),
-    .sum     (check_margin)
+    .sum     (first_margin)
   );
+
+  maa_mac_adder #(
+    .WIDTH(31)
+  ) u_second_compare (
+    .a       ({1'b0, mac_acc[40*6 +: 30]}),
+    .b       ({1'b1, ~mac_acc[40*0 +: 30]}),
+    .carry_in(1'b1),
+    .sum     (second_margin)
+  );
+
+  maa_mac_adder #(
+    .WIDTH(31)
+  ) u_order_compare (
+    .a       ({1'b0, mac_acc[40*4 +: 30]}),
+    .b       ({1'b1, ~mac_acc[40*0 +: 30]}),
+    .carry_in(1'b1),
+    .sum     (order_margin)
+  );
+
+  assign first_wins = first_far && first_margin[30];
+  assign second_wins = second_far && (first_wins ? order_margin[30] : second_margin[30]);
 
   always_comb begin
     for (int lag = 0; lag < 4; lag++) begin
@@ -454,8 +500,8 @@ module maa_sync (
   // Energy window over the lags. A lag enters every second cycle, the window
   // is compared with the best one in the cycle between, and a better window is
   // kept in the cycle after, so the 35-bit compare has a cycle to itself.
-  // The runner-up is the best window at least RUNNER_SPACING lags after the
-  // best one of its time, or a former best that a far window displaced.
+  // The same compare runs against the best window of the current segment,
+  // and each segment keeps its best centre and energies as a candidate.
   logic [31:0] queue [4];
   logic [2:0]  queue_count;
   logic        pace;
@@ -470,24 +516,34 @@ module maa_sync (
   logic        compare;
   logic        better;
   logic [34:0] best_window;
+  logic [1:0]  best;
+  logic [35:0] segment_margin;
+  logic        segment_start;
+  logic [1:0]  segment;
+  logic        segment_better;
+  logic [34:0] segment_window;
+  logic [5:0]  candidate_centre [3];
+  logic [31:0] candidate_minus [3];
+  logic [31:0] candidate_energy [3];
+  logic [31:0] candidate_plus [3];
+  logic [1:0]  first;
+  logic [1:0]  second;
+  logic [1:0]  winner;
+  logic        check_done;
+  logic        take_other;
+  logic        search_end;
   logic [5:0]  best_centre;
   logic [31:0] energy_minus;
   logic [31:0] energy_centre;
   logic [31:0] energy_plus;
-  logic [35:0] runner_margin;
-  logic        far;
-  logic        runner_better;
-  logic [34:0] runner_window;
-  logic [5:0]  runner_centre;
-  logic [31:0] runner_minus;
-  logic [31:0] runner_energy;
-  logic [31:0] runner_plus;
-  logic        take_runner;
-  logic        search_end;
 
+  // The window in the compare is centred 3 lags behind the last one pushed.
   assign push = (queue_count != '0) && !pace && !capture_energy[2];
-  assign far = 6'(pushed - best_centre) >= 6'(RUNNER_SPACING + 3);
-  assign search_end = (state == SEARCH) && (pushed == 6'(LAGS)) && !compare && !better;
+  assign segment_start = (pushed == 6'(CENTRE_LOW + 3)) || (pushed == 6'(CENTRE_LOW + 3 + SEGMENT))
+                         || (pushed == 6'(CENTRE_LOW + 3 + 2 * SEGMENT));
+  assign segment = (pushed >= 6'(CENTRE_LOW + 3 + 2 * SEGMENT)) ? 2'd2
+                   : (pushed >= 6'(CENTRE_LOW + 3 + SEGMENT)) ? 2'd1 : 2'd0;
+  assign search_end = (state == SEARCH) && (pushed == 6'(LAGS)) && !compare && !better && !segment_better;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -496,23 +552,23 @@ module maa_sync (
       pushed <= '0;
       compare <= 1'b0;
       better <= 1'b0;
-      runner_better <= 1'b0;
+      segment_better <= 1'b0;
     end else if (start) begin
       queue_count <= '0;
       pace <= 1'b0;
       pushed <= '0;
       compare <= 1'b0;
       better <= 1'b0;
-      runner_better <= 1'b0;
+      segment_better <= 1'b0;
     end else begin
       compare <= push;
-      runner_better <= compare && pushed <= 6'(CENTRE_HIGH + 3) && far
-                       && !window_margin[35] && runner_margin[35];
 
-      // The first window of the range always wins, so the best registers
-      // need no other start value.
+      // The first window of the range and of each segment always wins, so
+      // the best registers need no other start value.
       better <= compare && pushed >= 6'(CENTRE_LOW + 3) && pushed <= 6'(CENTRE_HIGH + 3)
                 && (window_margin[35] || pushed == 6'(CENTRE_LOW + 3));
+      segment_better <= compare && pushed >= 6'(CENTRE_LOW + 3) && pushed <= 6'(CENTRE_HIGH + 3)
+                        && (segment_margin[35] || segment_start);
 
       if (capture_energy[2]) begin
         queue_count <= 3'd4;
@@ -565,11 +621,11 @@ module maa_sync (
 
   maa_mac_adder #(
     .WIDTH(36)
-  ) u_runner_compare (
-    .a       ({1'b0, runner_window}),
+  ) u_segment_compare (
+    .a       ({1'b0, segment_window}),
     .b       ({1'b1, ~window}),
     .carry_in(1'b1),
-    .sum     (runner_margin)
+    .sum     (segment_margin)
   );
 
   always_ff @(posedge clk) begin
@@ -579,8 +635,8 @@ module maa_sync (
       end
       window <= '0;
       best_window <= '0;
-      best_centre <= 6'(CENTRE_LOW);
-      runner_window <= '0;
+      best <= '0;
+      segment_window <= '0;
     end else begin
       if (capture_energy[2]) begin
         for (int lag = 0; lag < 4; lag++) begin
@@ -601,53 +657,81 @@ module maa_sync (
       // still holds the window that was compared.
       if (better) begin
         best_window <= window;
-        best_centre <= pushed - 6'd3;
-        energy_minus <= history[3];
-        energy_centre <= history[2];
-        energy_plus <= history[1];
+        best <= segment;
       end
-      if (better && far) begin
-        runner_window <= best_window;
-        runner_centre <= best_centre;
-        runner_minus <= energy_minus;
-        runner_energy <= energy_centre;
-        runner_plus <= energy_plus;
-      end
-      if (runner_better) begin
-        runner_window <= window;
-        runner_centre <= pushed - 6'd3;
-        runner_minus <= history[3];
-        runner_energy <= history[2];
-        runner_plus <= history[1];
+      if (segment_better) begin
+        segment_window <= window;
+        candidate_centre[segment] <= pushed - 6'd3;
+        candidate_minus[segment] <= history[3];
+        candidate_energy[segment] <= history[2];
+        candidate_plus[segment] <= history[1];
       end
 
-      // The refine repeats with the runner-up's energies, which then give the
-      // fine timing and the burst test.
-      if (take_runner) begin
-        best_centre <= runner_centre;
-        energy_minus <= runner_minus;
-        energy_centre <= runner_energy;
-        energy_plus <= runner_plus;
+      // The refine repeats with the other candidate's energies, which then
+      // give the fine timing and the burst test.
+      if (take_other) begin
+        best <= winner;
       end
     end
   end
 
+  always_comb begin
+    case (best)
+      2'd1: begin
+        best_centre = candidate_centre[1];
+        energy_minus = candidate_minus[1];
+        energy_centre = candidate_energy[1];
+        energy_plus = candidate_plus[1];
+      end
+      2'd2: begin
+        best_centre = candidate_centre[2];
+        energy_minus = candidate_minus[2];
+        energy_centre = candidate_energy[2];
+        energy_plus = candidate_plus[2];
+      end
+      default: begin
+        best_centre = candidate_centre[0];
+        energy_minus = candidate_minus[0];
+        energy_centre = candidate_energy[0];
+        energy_plus = candidate_plus[0];
+      end
+    endcase
+  end
+
+  // the other two segments, in order
+  assign first = (best == 2'd0) ? 2'd1 : 2'd0;
+  assign second = (best == 2'd2) ? 2'd1 : 2'd2;
   assign best_lag = 6'(best_centre) - 6'sd20;
-  assign runner_lag = 6'(runner_centre) - 6'sd20;
+  assign first_lag = 6'(candidate_centre[first]) - 6'sd20;
+  assign second_lag = 6'(candidate_centre[second]) - 6'sd20;
+
+  // A window that beats the true one lies at least a segment from it, so a
+  // candidate closer to the best window never takes over.
+  assign first_far = (first < best) ? (best_centre - candidate_centre[first] >= 6'(SEGMENT))
+                                    : (candidate_centre[first] - best_centre >= 6'(SEGMENT));
+  assign second_far = (second < best) ? (best_centre - candidate_centre[second] >= 6'(SEGMENT))
+                                      : (candidate_centre[second] - best_centre >= 6'(SEGMENT));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      runner_valid <= 1'b0;
-      runner_wins <= 1'b0;
-    end else if (start || take_runner) begin
-      runner_valid <= 1'b0;
-      runner_wins <= 1'b0;
+      checking <= 1'b0;
+      check_second <= 1'b0;
+      check_done <= 1'b0;
+      winner <= '0;
+    end else if (start || take_other) begin
+      checking <= 1'b0;
+      check_second <= 1'b0;
+      check_done <= 1'b0;
     end else begin
-      if ((better && far) || runner_better) begin
-        runner_valid <= 1'b1;
+      if (search_end) begin
+        checking <= 1'b1;
+      end
+      if (check_turn) begin
+        check_second <= 1'b1;
       end
       if (check_steps[6]) begin
-        runner_wins <= check_margin[30];
+        check_done <= 1'b1;
+        winner <= second_wins ? second : first_wins ? first : best;
       end
     end
   end
@@ -896,7 +980,7 @@ module maa_sync (
   logic [15:0]        z;
 
   assign reload = (state == ROTATE) && (iteration == 5'd16) && !late;
-  assign take_runner = (state == ROTATE) && (iteration == 5'd16) && late && runner_wins;
+  assign take_other = (state == ROTATE) && (iteration == 5'd16) && late && checking && check_done && (winner != best);
   assign start_x = reload ? 23'(mac_acc[40*2 +: 23]) : 23'(mac_acc[40*0 +: 23]);
   assign start_y = reload ? 23'(mac_acc[40*3 +: 23]) : 23'(mac_acc[40*1 +: 23]);
 
@@ -959,18 +1043,24 @@ module maa_sync (
           end
         end
         ROTATE: begin
-          if (refine_k <= 5'd23) begin
+          if (check_turn) begin
+            refine_k <= 5'd2;
+          end else if (refine_k <= 5'd23) begin
             refine_k <= refine_k + 5'd1;
           end
+
+          // B's CORDIC result holds until the check is done.
           if (reload) begin
             iteration <= '0;
             late <= 1'b1;
-          end else if (take_runner) begin
+          end else if (take_other) begin
             state <= REFINE;
             refine_k <= 5'd2;
           end else if (iteration == 5'd16) begin
-            state <= SCALE;
-            scale_issue <= 1'b1;
+            if (!checking || check_done) begin
+              state <= SCALE;
+              scale_issue <= 1'b1;
+            end
           end else begin
             iteration <= iteration + 5'd1;
           end

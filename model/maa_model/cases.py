@@ -224,7 +224,7 @@ def perfect_bounds():
         Burst(1, tsc=6, seed=20, lag=0.0, phase=5.2861),
         Burst(0, tsc=4, seed=4, lag=3.25),
         # At lag 6.25 the true windows at lags 6 and 6.5 tie to within 8,000 of
-        # 174 million, and the runner-up must still move from the first to the
+        # 174 million, and the candidate of their segment must still be the
         # larger second one.
         dataclasses.replace(checks.qam_sync_burst(phase=1.4), lag=6.25),
     ]

@@ -20,8 +20,10 @@ EARLY = range(2, 18)
 LATE = range(8, 24)
 FULL = range(2, 24)
 
-# the runner-up window lies at least 4 symbols from the best
-RUNNER_SPACING = 8
+# No data lifts a window within 13 lags of the true one above it, so the true
+# window is the largest of any 14-lag segment that holds it.
+SEGMENT = 14
+SEGMENTS = 3
 
 CORDIC_STEPS = 16
 ATAN = [int(round(math.atan(2.0 ** -i) * 32768 / math.pi)) for i in range(CORDIC_STEPS)]
@@ -119,32 +121,37 @@ def sync(out, modulation, tsc_bits):
         cq = sat(int(total[1]) >> 4, 16)
         energy.append(ci * ci + cq * cq)
 
-    # 5-lag energy window, first largest wins, and the best window far from it
+    # 5-lag energy window, first largest wins, overall and in each segment
     best_window = -1
     best = CENTRE_LOW
-    runner_window = 0
-    runner = None
+    segment_window = [-1] * SEGMENTS
+    candidates = [CENTRE_LOW] * SEGMENTS
     for centre in range(CENTRE_LOW, CENTRE_HIGH + 1):
         window = sum(energy[centre - 2:centre + 3])
-        far = centre - best >= RUNNER_SPACING
+        segment = (centre - CENTRE_LOW) // SEGMENT
+        if window > segment_window[segment]:
+            segment_window[segment] = window
+            candidates[segment] = centre
         if window > best_window:
-            if far:
-                runner_window = best_window
-                runner = best
             best_window = window
             best = centre
-        elif window > runner_window and far:
-            runner_window = window
-            runner = centre
 
-    # The code's sidelobe 8 symbols off plus QAM data can outweigh the true
-    # window, but not the 22-symbol correlation, so that decides between the two.
+    # A window that beats the true one lies at least a segment from it, so only
+    # candidates that far from the best are checked. One takes over only with a
+    # larger 22-symbol energy, the earlier segment on a tie.
     def full_energy(index):
         total = sum(t[k] * sample(k, FIRST_LAG + index) for k in FULL)
         return (int(total[0]) >> 5) ** 2 + (int(total[1]) >> 5) ** 2
 
-    if runner is not None and full_energy(runner) > full_energy(best):
-        best = runner
+    chosen = best
+    chosen_energy = full_energy(best)
+    for candidate in candidates:
+        if abs(candidate - best) >= SEGMENT:
+            value = full_energy(candidate)
+            if value > chosen_energy:
+                chosen = candidate
+                chosen_energy = value
+    best = chosen
     minus, centre_energy, plus = energy[best - 1], energy[best], energy[best + 1]
 
     # fine timing from the parabola through the three energies

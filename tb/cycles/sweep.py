@@ -196,8 +196,8 @@ def main():
         for k in range(4):
             done = [s.events[("frontend_done", k)] for s in nominal]
             print(f"STAGE carrier {k} front end done after the accept: {spread(done)}")
-        wins = sum(1 for s in nominal for k in range(4) if s.events[("sync_done", k)] - s.events[("sync_start", k)] > 300)
-        print(f"STAGE bursts whose sync took the runner-up: {wins} of {4 * len(nominal)}")
+        wins = sum(1 for s in nominal for k in range(4) if s.events[("sync_done", k)] - s.events[("sync_start", k)] > 340)
+        print(f"STAGE bursts whose sync took another candidate: {wins} of {4 * len(nominal)}")
     if late:
         ends = [s.late_end for s in late]
         print(f"FIGURE late_record_end {spread(ends)}  # carrier 0 GMSK, 21st sample {LATE_SAMPLE} cycles after "

@@ -2,6 +2,7 @@
 """Accuracy of the sync model on generated bursts: timing, phase, gain, frequency and ok."""
 
 import argparse
+import dataclasses
 import math
 import pathlib
 import sys
@@ -13,6 +14,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 from maa_model import signal, tables  # noqa: E402
 from maa_model.frontend import frontend  # noqa: E402
 from maa_model.sync import sync  # noqa: E402
+from sync_vectors import both_sidelobes  # noqa: E402
 
 
 def measure(burst, floor=0.0):
@@ -80,6 +82,10 @@ def main():
                               phase=float(rng.uniform(-math.pi, math.pi)))
                  for m in range(4) for pattern in ("peak", "alternate") for tsc in range(8) for lag in range(-8, 9)]
     print(f"largest point beside the midamble: missed {sum(missed(b) for b in patterned)} of {len(patterned)}")
+    phases = np.random.default_rng(8)
+    sides = [dataclasses.replace(burst, lag=lag / 16, phase=float(phases.uniform(-math.pi, math.pi)))
+             for _, burst in both_sidelobes()[:2] for lag in range(-8, 9)]
+    print(f"data lifting both windows 8 symbols off: missed {sum(missed(b) for b in sides)} of {len(sides)}")
 
     # no burst: noise alone at several levels
     alarms = 0

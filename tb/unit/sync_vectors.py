@@ -74,6 +74,21 @@ def write_case(folder, out, modulation, tsc, codes):
     return result
 
 
+def both_sidelobes():
+    """Seed-0 bursts with TSC 3 whose symbols 55 to 60 and 87 to 92 lift both windows 8 symbols off."""
+    cases = []
+    symbols = signal.burst_symbols(signal.Burst(modulation=2, tsc=3, seed=0))
+    symbols[55:61] = [12, 15, 15, 15, 15, 15]
+    symbols[87:93] = [0, 0, 12, 12, 12, 15]
+    cases.append(("sides_m2", signal.Burst(modulation=2, tsc=3, lag=0.0, phase=2.0, symbols=symbols)))
+    symbols = signal.burst_symbols(signal.Burst(modulation=3, tsc=3, seed=0))
+    symbols[55:61] = [0, 0, 3, 9, 9, 9]
+    symbols[87:93] = [22, 22, 4, 4, 0, 4]
+    for n, lag in enumerate((-0.2, 0.1, 0.4)):
+        cases.append((f"sides{n}_m3", signal.Burst(modulation=3, tsc=3, lag=lag, phase=1.0, symbols=list(symbols))))
+    return cases
+
+
 def burst_out(burst, floor=0.0):
     return frontend(signal.window(burst, floor=floor, seed=burst.seed), burst.modulation, tables.FILTER)
 
@@ -117,6 +132,15 @@ def main():
     symbols[61:87] = tables.TSC[3]
     symbols[87:145] = SIDELOBE_LATE
     add("given_m3", burst_out(signal.Burst(modulation=3, tsc=3, lag=6.375, phase=1.0, symbols=symbols)), 3, 3)
+
+    # QAM data on both sides of the midamble whose windows 8 symbols before and after both outweigh the true
+    # one. The model must find the transmitted timing here, or the vectors would check the RTL against a miss.
+    for name, burst in both_sidelobes():
+        found = sync(burst_out(burst), burst.modulation, tables.TSC[burst.tsc])
+        if not found["ok"] or abs(found["timing"] - 160 - 16 * burst.lag) > 1:
+            sys.exit(f"{name}: the model reads ok {found['ok']} at timing {found['timing']}, "
+                     f"the transmitter's timing is {160 + 16 * burst.lag:g}")
+        add(name, burst_out(burst), burst.modulation, burst.tsc)
 
     # no burst: noise alone and an empty buffer
     rng = np.random.default_rng(5)

@@ -70,7 +70,7 @@ Open (each listed with its figures in `signoff/pending` where sign-off judges it
 - revision B's sign-off, which on the frozen RTL missed 0.8 ns at one output port (row `maa_revb:electrical:slew/*`);
 - release 1.0, which waits for both sign-offs;
 - the design is 2.8 times the required size (93,316 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 53.9%;
-- 32QAM detection, 16QAM detection off the sync's 1/16 grid and with an origin offset, the sync's single runner-up and the residual frequency case (see the specification's known limitations and the design review's cases D1 to D3), and the detector's metric input, which is the measurement filter's output at the symbol centre rather than a matched filter;
+- 32QAM detection, 16QAM detection off the sync's 1/16 grid and with an origin offset and the residual frequency case (see the specification's known limitations and the design review's cases D1 and D2), and the detector's metric input, which is the measurement filter's output at the symbol centre rather than a matched filter;
 - a carrier whose samples come late can get its record after the deadline.
 
 ## Tools
