@@ -318,6 +318,12 @@ Each was measured in the reference model.
      - the same future-symbol ISI, with the residue of the timing step or
        the offset, which only the fit removes
      - as for 32QAM
+   * - sync on data that resembles the code
+     - a 16QAM or 8PSK burst with TSC 0 at lag -8 symbols, whose data 16
+       symbols after the midamble was chosen to match the code, is read at
+       lag +8 (:doc:`sync`)
+     - that data's 22-symbol correlation with the code exceeds the burst's
+     - none, since no correlation against the code separates the two
    * - residual frequency
      - 20 wrong 8PSK symbols in two bursts at 19 degrees of residual rotation
        at the burst's tails, none up to 15 degrees
