@@ -145,7 +145,7 @@ other burst buffer.
    * - sync
      - 33 lags x 26 training symbols, energy window, interpolation, gain, phase, frequency
      - 500
-     - 286 (349 when the runner-up wins)
+     - 308 (371 when another candidate is chosen)
    * - metric preparation, trellis and traceback
      - interpolation to the symbol centre, phase ramp removal, ISI terms scaled
        by gain, then 2 halves x 64 steps x 16 / ``NUM_ACS`` cycles and
@@ -189,8 +189,8 @@ carriers 1 to 3, and the last words of carriers 0 to 3 leave at most 7,429,
 The least deadline slack is therefore 71 cycles, on carrier 0.
 The worst slot has a 32QAM burst on carrier 0 (TSC 6, amplitude 19,721, lag
 -5.485 symbols, 182 Hz).
-No burst of the sweep made the sync take its runner-up, which would add 63
-cycles.
+No burst of the sweep made the sync choose a candidate other than its best
+window, which would add 63 cycles.
 
 The deadline holds for samples at the nominal rate.
 A carrier whose samples come late can still be measured, since the front end
@@ -318,12 +318,12 @@ Each was measured in the reference model.
      - the same future-symbol ISI, with the residue of the timing step or
        the offset, which only the fit removes
      - as for 32QAM
-   * - sync with both sidelobes above the burst
-     - ``NO_SYNC`` on a 16QAM burst with TSC 3 whose data beside the
-       midamble lifts the windows 8 symbols before and after it (design
-       review D3)
-     - one runner-up is compared with the best window
-     - the 22-symbol check on both neighbours of the best window
+   * - sync on data that resembles the code
+     - a 16QAM or 8PSK burst with TSC 0 at lag -8 symbols, whose data 16
+       symbols after the midamble was chosen to match the code, is read at
+       lag +8 (:doc:`sync`)
+     - that data's 22-symbol correlation with the code exceeds the burst's
+     - none, since no correlation against the code separates the two
    * - residual frequency
      - 20 wrong 8PSK symbols in two bursts at 19 degrees of residual rotation
        at the burst's tails, none up to 15 degrees
