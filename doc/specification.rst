@@ -312,11 +312,13 @@ Each was measured in the reference model.
        (0.41 of the main term)
      - a whitened metric ahead of the trellis, which needs the stated metric
        to change
-   * - 16QAM detection off the sync's grid
+   * - 16QAM detection
      - wrong symbols in 43 of 60 perfect bursts half a sync step (1/32 symbol)
-       off the 1/16 grid, and in 14 of 16 with a -30 dBc origin offset
-     - the same future-symbol ISI, with the residue of the timing step or
-       the offset, which only the fit removes
+       off the 1/16 grid, in 14 of 16 with a -30 dBc origin offset, and on
+       the grid in 2 of 320 at -199 to +199 Hz, 19 of 320 with a droop of up
+       to +/-5e-4 per symbol and 1 of 320 with neither
+     - the same future-symbol ISI, with the residue of the timing step, the
+       offset, the droop or the sync's estimates, which only the fit removes
      - as for 32QAM
    * - sync with both sidelobes above the burst
      - ``NO_SYNC`` on a 16QAM burst with TSC 3 whose data beside the

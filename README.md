@@ -40,7 +40,7 @@ The repaired RTL's figures come from the testbench, the model and sign-off's fun
 | size | about 33,000 cells, 10 SRAMs | 93,316 cells synthesized at commit c65aad4 (run `acs-carry-save`), 10 SRAMs; sign-off's size bar met | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs | same netlist as A |
 | outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | same outline, 53.9% starting utilization (floorplan of run `acs-carry-save`), since the die stays at the limit | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
 | perfect GMSK transmitter | below 0.05 degrees RMS | on the sync's 1/16 grid 0.037 degrees at lag 0, 0.039 worst over the timing sweep and 0.040 worst over 242 random bursts at every sixteenth of a symbol; not met between the grid steps, where 67 of 2,048 random bursts at any timing read above 0.05, up to 0.0625 (least squares with the fit's seven-tap reference up to 0.062, `python3 -m maa_model.limits --gmsk`); model accuracy, bit-exact with the RTL | 0.052 degrees (0.062 worst over the timing sweep) | same RTL as A |
-| perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.083% worst over 960 random bursts at every sixteenth of a symbol, lags of -8 to +8 symbols and -199 to +199 Hz, with no wrong symbol (`python3 -m maa_model.accuracy --8psk`), 16QAM 0.019% worst over the timing sweep on the 1/16 grid with no wrong symbol, but wrong symbols half a sync step off the grid (43 of 60 bursts) and with an origin offset of -30 dBc (14 of 16; design review D1, D2); 32QAM 18 to 20% (detection fails) | 8PSK 13.2% and 8.7% at T/4 and 5T/16 (0.10% elsewhere); 16QAM and 32QAM about 30% (detection fails) | same RTL as A |
+| perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.083% worst over 960 random bursts at every sixteenth of a symbol, lags of -8 to +8 symbols and -199 to +199 Hz, with no wrong symbol (`python3 -m maa_model.accuracy --8psk`), 16QAM 0.019% worst over the timing sweep on the 1/16 grid at 0 Hz without droop, with no wrong symbol, but wrong symbols on the grid in 1 of 320 random bursts at 0 Hz, 2 of 320 at -199 to +199 Hz and 19 of 320 with a droop of up to +/-5e-4 per symbol (up to 5.5% EVM; `python3 -m maa_model.limits --qam`), half a sync step off the grid (43 of 60 bursts) and with an origin offset of -30 dBc (14 of 16; design review D1, D2); 32QAM 18 to 20% (detection fails) | 8PSK 13.2% and 8.7% at T/4 and 5T/16 (0.10% elsewhere); 16QAM and 32QAM about 30% (detection fails) | same RTL as A |
 | accuracy against the transmitter's settings and least squares | the fit is a least-squares fit; sync finds every burst | `make accuracy`: 15 of 22 lines pass (slope term, fit started 155 Hz off, droop at -5e-4, 8PSK decisions, GMSK floor, sync on random data); the five lines of droops up to 2e-3 and the two of QAM data that lifts both sync sidelobes fail (`signoff/pending`) | 0 of 15 (run `datapath-repairs`) | same RTL as A |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | 99.1% of lines, 98.7% of branches | same RTL as A |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85.0% (the survivors are explained in `tb/README.rst`) | 96.7% and 80% | same RTL as A |
@@ -71,7 +71,7 @@ Open (each listed with its figures in `signoff/pending` where sign-off judges it
 - release 1.0, which waits for both sign-offs;
 - the design is 2.8 times the required size (93,316 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 53.9%;
 - the GMSK floor between the sync's 1/16-symbol steps, up to 0.0625 degrees on a perfect transmitter against 0.05, which least squares with the fit's reference also misses (0.062);
-- 32QAM detection, 16QAM detection off the sync's 1/16 grid and with an origin offset, the sync's single runner-up and the residual frequency case (see the specification's known limitations and the design review's cases D1 to D3), and the detector's metric input, which is the measurement filter's output at the symbol centre rather than a matched filter;
+- 32QAM detection, 16QAM detection off the sync's 1/16 grid, with an origin offset, with a carrier offset and with droop, the sync's single runner-up and the residual frequency case (see the specification's known limitations and the design review's cases D1 to D3), and the detector's metric input, which is the measurement filter's output at the symbol centre rather than a matched filter;
 - a carrier whose samples come late can get its record after the deadline.
 
 ## Tools
