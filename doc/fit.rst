@@ -763,9 +763,15 @@ The first-order timing term leaves about 0.1 percent at a residual of 1/32
 symbol, so the sync's timing must stay within that of the burst.
 
 The table below compares the fit with a least-squares fit in floating
-point of the same samples (default pulses at the sync's timing, main and
-second-pulse taps, slope term, origin offset, frequency and droop), with
-the transmitter's own symbols.
+point of the same samples (default pulses at the sync's timing, seven main
+and three second-pulse taps as in the fit's reference, slope term, origin
+offset, frequency and droop), with the transmitter's own symbols.
+The bursts are those of the accuracy check's slope, offset and droop lines
+and of the 8PSK leakage figure (:doc:`measurement`), printed by
+
+.. code-block:: sh
+
+   cd model && python3 -m maa_model.limits --fit
 
 .. list-table:: fit against least squares of the same samples
    :header-rows: 1
@@ -773,27 +779,27 @@ the transmitter's own symbols.
    * - burst
      - fit
      - least squares
-   * - GMSK, seed 0, lags 2.0281, -1.8469, -0.9719, 3.0281 (0.45/16 off the grid)
-     - 0.056 to 0.064 degree
-     - 0.051 to 0.060 degree
+   * - GMSK, lags 2.0281, -1.8469, -0.9719, 3.0281 (0.45/16 off the grid)
+     - 0.043 to 0.046 degree
+     - 0.043 to 0.047 degree
    * - GMSK, 132 Hz, lag -7.1540, amplitude 20,234
-     - 0.064 degree, 131.93 Hz
-     - 0.059 degree, 131.97 Hz
+     - 0.045 degree, 132.03 Hz
+     - 0.045 degree, 132.05 Hz
    * - GMSK, -145 Hz, lag -5.7149, amplitude 22,263
-     - 0.068 degree, -145.09 Hz
-     - 0.064 degree, -145.05 Hz
+     - 0.039 degree, -145.02 Hz
+     - 0.040 degree, -145.03 Hz
    * - 8PSK, lag 2.0281, 15 bursts, median and worst
-     - 0.082 and 0.097 %
-     - 0.080 and 0.091 %
+     - 0.054 and 0.057 %
+     - 0.053 and 0.058 %
    * - GMSK, 77.5 Hz, seeds 0 to 5, sync frequency 155 Hz off either way
-     - 77.37 to 77.57 Hz, 0.047 to 0.058 degree
-     - 77.39 to 77.56 Hz, 0.048 to 0.056 degree
+     - 77.45 to 77.54 Hz, 0.031 to 0.036 degree
+     - 77.45 to 77.54 Hz, 0.031 to 0.035 degree
    * - 8PSK, droop -5e-4 per symbol, lag 4, seeds 0 to 11
-     - -4.98e-4 to -5.02e-4, 0.056 to 0.080 %
-     - -4.99e-4 to -5.02e-4, 0.054 to 0.064 %
+     - -4.991e-4 to -5.003e-4, 0.015 to 0.032 %
+     - -4.998e-4 to -5.001e-4, 0.0062 to 0.0075 %
    * - 8PSK, -30 dBc leakage
-     - 0.062 %, -29.3 dB
-     - 0.056 %, -29.3 dB
+     - 0.012 %, -29.3 dB
+     - 0.007 %, -29.3 dB
 
 The remaining gap comes from the single linearized step of pass 2.
 The slope H is solved before the droop and keeps the droop's share, because
