@@ -779,3 +779,15 @@ layout that sign-off judges (``[vars] variant = "eco"`` in
 The script fails on missing parasitics, on a clock tree it cannot read, on
 antenna violations left after the flow's number of rounds and on unrouted
 nets.
+
+The trim stage (``flow/eco_trim.tcl``) then repairs the ECO database with
+sign-off's extraction of that database.
+It sizes cells and swaps pins for setup, mends every net over the transition
+or capacitance limit at slow, and repairs setup again, since the larger
+drivers load their inputs.
+A standard-cell driver over a limit takes the next size of its family, or a
+buffer after it where there is none, and a memory output over its 64 fF load
+gets a ``buf_4`` at the pin that takes all of its loads.
+Hold is repaired with delay cells last, diodes go beside the gates that the
+strict antenna check flags, and only the nets whose pins changed are routed
+again.

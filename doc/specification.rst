@@ -183,22 +183,23 @@ amplitude (4,096 to 24,000), lag within +/-8 symbols, phase and frequency
 within +/-199 Hz.
 Carrier 0 is at its latest sample phase, with its 21st sample after the
 snapshot 2,016 cycles after the strobe.
-Over these slots ``BURST_CYCLES`` reaches 7,426 on carrier 0 and 6,259 on
-carriers 1 to 3, and the last words of carriers 0 to 3 leave at most 7,429,
-13,226, 19,022 and 24,821 cycles after the strobe on the pins.
-The least deadline slack is therefore 71 cycles, on carrier 0.
+Over these slots ``BURST_CYCLES`` reaches 7,448 on carrier 0 and 6,281 on
+carriers 1 to 3, and the last words of carriers 0 to 3 leave at most 7,451,
+13,270, 19,088 and 24,909 cycles after the strobe on the pins.
+The least deadline slack is therefore 49 cycles, on carrier 0.
 The worst slot has a 32QAM burst on carrier 0 (TSC 6, amplitude 19,721, lag
 -5.485 symbols, 182 Hz).
 No burst of the sweep made the sync choose a candidate other than its best
-window, which would add 63 cycles.
+window, which adds 63 cycles, more than that slack, so such a burst on
+carrier 0 in the sweep's worst slot would miss the deadline by 14 cycles.
 
 The deadline holds for samples at the nominal rate.
 A carrier whose samples come late can still be measured, since the front end
 waits up to 3,000 cycles for the last 21 samples after the snapshot, but its
 record then leaves after the deadline.
 For example, a carrier 0 whose 21st sample after the snapshot comes 2,980
-cycles after the strobe gets a correct record whose last word leaves 8,253
-to 8,304 cycles after the strobe, over the sweep's 150 random GMSK bursts of
+cycles after the strobe gets a correct record whose last word leaves 8,275
+to 8,326 cycles after the strobe, over the sweep's 150 random GMSK bursts of
 that kind.
 
 Memories
