@@ -73,7 +73,7 @@
       "+test=leakage +then=training_codes",
       "+test=window +then=sync_sidelobes",
       "+test=stall",
-      "+test=strobes",
+      "+test=strobes +then=fine_edges",
       "+test=core_reset",
       "+test=bus_reset",
       "+test=ahb_race",

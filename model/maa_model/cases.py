@@ -281,7 +281,24 @@ def sync_sidelobes():
     return case
 
 
-CASES = (workload, gmsk_perfect, linear_freq, leakage, window, stall, strobes, perfect_bounds, sync_sidelobes)
+def fine_edges():
+    """Bursts in the sync's first segment whose ratio lies at a fine-timing threshold."""
+    # The lags and phases were searched so that 64|n|/d lies so close to a threshold (20, 36, 7 and 54 in turn)
+    # that a plus energy 16 off moves the fine offset by one.
+    bursts = [
+        Burst(0, tsc=1, seed=31, lag=-4.90605, phase=0.0041),
+        Burst(1, tsc=2, seed=32, lag=-3.34005, phase=0.0278),
+        Burst(0, tsc=4, seed=33, lag=-5.96645, phase=0.0603),
+        Burst(1, tsc=6, seed=34, lag=-4.27858, phase=0.0452),
+    ]
+    return single_strobe("fine_edges",
+                         "Perfect GMSK and 8PSK at lags -3.3 to -6 symbols, each on the edge of a fine-timing step "
+                         "of the sync, so that a plus energy 16 off changes the fine offset.",
+                         bursts)
+
+
+CASES = (workload, gmsk_perfect, linear_freq, leakage, window, stall, strobes, perfect_bounds, sync_sidelobes,
+         fine_edges)
 
 
 def main():
