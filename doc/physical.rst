@@ -31,8 +31,9 @@ replaced by scan flops and the held reset pins have their tie cells, because
 all three happen before the floorplan.
 The frozen netlist of run ``register-names`` starts at 53.0% of the core
 (``IFP-0104``).
-The netlist of the repaired measurement datapath has 4.1% more cells and
-starts at 53.9% in the same outline (floorplan of run ``acs-carry-save``),
+The netlist of the repaired measurement datapath has 4.2% more cells and
+starts at 54.0% in the same outline (floorplan of run
+``measurement-repairs``),
 because the die may not grow past the 6,437,000 um2 limit.
 
 Every flop of the kit has a reset pin, so a register without a reset holds

@@ -102,7 +102,8 @@ The repairs of the measurement datapath (fit solve program, seven main pulse
 taps, the detector's interpolator and the sync's second lag) bring it to
 91,963 flat (commit cf2e529, run ``datapath-repairs``), and the
 add-compare-select's carry-save difference to 93,316 (commit c65aad4, run
-``acs-carry-save``).
+``acs-carry-save``), and the fit's joint droop shares and the sync's segment
+candidates to 93,397 (commit 557ae52, run ``measurement-repairs``).
 What is left is listed per unit in the run record ``cells``: mainly the fit's
 solve unit and its wide sums, the detector's eight one-cycle ACS units and two
 branch lanes, and the 1,968 table bits that four units read in parallel.

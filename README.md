@@ -37,8 +37,8 @@ The repaired RTL's figures come from the testbench, the model and sign-off's fun
 | ECO counts of B | at most 3% of instances added or resized, 2% moved | not built yet | | 1,487 added and 1,002 resized of 122,127 counted cells (2,489, 2.038%), 0 moved (`make check-eco-counts`; cells with a signal pin, fill and tap cells out); macros unchanged (`make check-macros`) |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 49 cycles, on carrier 0, over 600 random slots at the nominal sample rate with carrier 0 at its latest sample phase (`tb/cycles/run.sh`, seed 1, commit 557ae52; the bench's `workload` run reads 238); late samples, and a carrier 0 burst whose sync takes another candidate window (63 cycles more), can pass the deadline, see `signoff/pending` | least slack 290 cycles in the bench's `workload` run | same RTL as A |
 | longest burst | 7,500 cycles | 7,448 cycles (`BURST_CYCLES[0]`), the worst of the same sweep (the `workload` run reads 7,259) | 7,207 cycles in the bench's `workload` run | same RTL as A |
-| size | about 33,000 cells, 10 SRAMs | 93,316 cells synthesized at commit c65aad4 (run `acs-carry-save`), 10 SRAMs; sign-off's size bar met | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs | same netlist as A |
-| outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | same outline, 53.9% starting utilization (floorplan of run `acs-carry-save`), since the die stays at the limit | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
+| size | about 33,000 cells, 10 SRAMs | 93,397 cells synthesized at commit 557ae52 (run `measurement-repairs`), 10 SRAMs; sign-off's size bar met | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs | same netlist as A |
+| outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | same outline, 54.0% starting utilization (floorplan of run `measurement-repairs`), since the die stays at the limit | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
 | perfect GMSK transmitter | below 0.05 degrees RMS | on the sync's 1/16 grid 0.037 degrees at lag 0, 0.039 worst over the timing sweep and 0.040 worst over 242 random bursts at every sixteenth of a symbol; not met between the grid steps, where 67 of 2,048 random bursts at any timing read above 0.05, up to 0.0625 (least squares with the fit's seven-tap reference up to 0.062, `python3 -m maa_model.limits --gmsk`); model accuracy, bit-exact with the RTL | 0.052 degrees (0.062 worst over the timing sweep) | same RTL as A |
 | perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.083% worst over 960 random bursts at every sixteenth of a symbol, lags of -8 to +8 symbols and -199 to +199 Hz, with no wrong symbol (`python3 -m maa_model.accuracy --8psk`), 16QAM 0.019% worst over the timing sweep on the 1/16 grid at 0 Hz without droop, with no wrong symbol, but wrong symbols on the grid in 1 of 320 random bursts at 0 Hz, 2 of 320 at -199 to +199 Hz and 19 of 320 with a droop of up to +/-5e-4 per symbol (up to 5.5% EVM; `python3 -m maa_model.limits --qam`), half a sync step off the grid (43 of 60 bursts) and with an origin offset of -30 dBc (14 of 16; design review D1, D2); 32QAM 18 to 20% (detection fails) | 8PSK 13.2% and 8.7% at T/4 and 5T/16 (0.10% elsewhere); 16QAM and 32QAM about 30% (detection fails) | same RTL as A |
 | accuracy against the transmitter's settings and least squares | the fit is a least-squares fit; sync finds every burst | `make accuracy`: 22 of 22 lines pass at commit 557ae52 (slope term, fit started 155 Hz off, droop up to 2e-3, 8PSK decisions, GMSK floor on the grid, sync on random data and on QAM data that lifts both sync sidelobes); the droop lines of 1e-3 and 2e-3 are held to the requirement bar above least squares, since the fit leaves the droop's share of the timing term (`signoff/pending`) | 0 of 15 (run `datapath-repairs`) | same RTL as A |
@@ -69,7 +69,7 @@ Open (each listed with its figures in `signoff/pending` where sign-off judges it
 - revisions A and B of the repaired RTL: A's sign-off, B's ECO, B's sign-off and the hand-off views, which `make signoff` and `make views` build from the stamped closure databases; run `acs-carry-save` (commit 0c87176) built the flow to a routed GDS (0 markers, 8,972,508 um, 921,811 vias) and both closure stages: sign-off's extraction read -0.165 ns on the routed database and +0.036 ns setup, +0.056 ns hold on the ECO database, whose GDS passes the strict antenna check, and the trim stage resized one cell and routed with 0 markers; a sign-off probe of the trim database passes `slack` (setup +0.0318 ns, hold +0.0481 ns) and failed `electrical` on two pins at 1.212 and 1.207 ns against 1.2 ns and one memory output at 65.91 fF against 64 fF, which the trim stage now repairs (a second probe after it passes `electrical`, `slack` and `parasitics`, setup +0.0318 ns, hold +0.0481 ns); until then the signed-off revision A and the unsigned revision B above are those of the frozen RTL;
 - revision B's sign-off, which on the frozen RTL missed 0.8 ns at one output port (row `maa_revb:electrical:slew/*`);
 - release 1.0, which waits for both sign-offs;
-- the design is 2.8 times the required size (93,316 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 53.9%;
+- the design is 2.8 times the required size (93,397 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 54.0%;
 - the GMSK floor between the sync's 1/16-symbol steps, up to 0.0625 degrees on a perfect transmitter against 0.05, which least squares with the fit's reference also misses (0.062);
 - 32QAM detection, 16QAM detection off the sync's 1/16 grid, with an origin offset, with a carrier offset and with droop, and the residual frequency case (see the specification's known limitations and the design review's cases D1 and D2), the sync's choice when data far from the burst matches the training code, and the detector's metric input, which is the measurement filter's output at the symbol centre rather than a matched filter;
 - a carrier whose samples come late can get its record after the deadline.
