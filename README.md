@@ -42,8 +42,8 @@ The repaired RTL's figures come from the testbench, the model and sign-off's fun
 | perfect GMSK transmitter | below 0.05 degrees RMS | on the sync's 1/16 grid 0.037 degrees at lag 0, 0.039 worst over the timing sweep and 0.040 worst over 242 random bursts at every sixteenth of a symbol; not met between the grid steps, where 67 of 2,048 random bursts at any timing read above 0.05, up to 0.0625 (least squares with the fit's seven-tap reference up to 0.062, `python3 -m maa_model.limits --gmsk`); model accuracy, bit-exact with the RTL | 0.052 degrees (0.062 worst over the timing sweep) | same RTL as A |
 | perfect 8PSK, 16QAM, 32QAM transmitter | below 0.2% RMS EVM | 8PSK 0.083% worst over 960 random bursts at every sixteenth of a symbol, lags of -8 to +8 symbols and -199 to +199 Hz, with no wrong symbol (`python3 -m maa_model.accuracy --8psk`), 16QAM 0.019% worst over the timing sweep on the 1/16 grid at 0 Hz without droop, with no wrong symbol, but wrong symbols on the grid in 1 of 320 random bursts at 0 Hz, 2 of 320 at -199 to +199 Hz and 19 of 320 with a droop of up to +/-5e-4 per symbol (up to 5.5% EVM; `python3 -m maa_model.limits --qam`), half a sync step off the grid (43 of 60 bursts) and with an origin offset of -30 dBc (14 of 16; design review D1, D2); 32QAM 18 to 20% (detection fails) | 8PSK 13.2% and 8.7% at T/4 and 5T/16 (0.10% elsewhere); 16QAM and 32QAM about 30% (detection fails) | same RTL as A |
 | accuracy against the transmitter's settings and least squares | the fit is a least-squares fit; sync finds every burst | `make accuracy`: 22 of 22 lines pass at commit 557ae52 (slope term, fit started 155 Hz off, droop up to 2e-3, 8PSK decisions, GMSK floor on the grid, sync on random data and on QAM data that lifts both sync sidelobes); the droop lines of 1e-3 and 2e-3 are held to the requirement bar above least squares, since the fit leaves the droop's share of the timing term (`signoff/pending`) | 0 of 15 (run `datapath-repairs`) | same RTL as A |
-| coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | 99.1% of lines, 98.7% of branches | same RTL as A |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85.0% (the survivors are explained in `tb/README.rst`) | 96.7% and 80% | same RTL as A |
+| coverage | 90% of lines and branches | 99.0% of lines, 98.4% of branches (sign-off `coverage` at commit 3817513) | 99.1% of lines, 98.7% of branches | same RTL as A |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0% (sign-off `mutants` at commit 97cb043; the survivors are explained in `tb/README.rst`) | 96.7% and 80% | same RTL as A |
 
 ## What is closed and what is open
 
@@ -55,7 +55,7 @@ Closed:
 - the specification (`doc/`), with the interface, every unit, the physical design, the design review table and the known accuracy limitations;
 - the bit-exact model and its eleven test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 22 of 22 lines);
 - the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath (commits cf2e529 and c65aad4; the add-compare-select's carry-save difference is proven equal to its plain form by `make check-acs`);
-- the self-checking top-level testbench: twelve runs, passing on the repaired RTL (and on the frozen RTL's synthesized and final netlists), coverage 99.0% of lines and 98.3% of branches, mutants above both bars, with bounds on the records of `perfect_bounds` and `sync_sidelobes` taken from the transmitter's settings;
+- the self-checking top-level testbench: twelve runs, passing on the repaired RTL (and on the frozen RTL's synthesized and final netlists), coverage 99.0% of lines and 98.4% of branches, mutants above both bars, with bounds on the records of `perfect_bounds` and `sync_sidelobes` taken from the transmitter's settings;
 - the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage and accuracy checks, 942 s from a clean checkout of commit 0c87176);
 - the outline, fixed at 3,577.98 x 1,798.99 um;
 - the closure ECO (`make closure`, kept by content stamps) with its trim stage;
