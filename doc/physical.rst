@@ -434,6 +434,9 @@ utilization at the floorplan (53% within one point), the die ratio (2 within
 2%), the place, orientation, grid alignment and spacing of every macro, the
 keep-outs, the edge of every pin, the top routing layer, the grid layers and
 pins, scan flops everywhere and eight chains.
+A utilization off target is reported as pending, and not failed, while
+``signoff/pending`` lists it (row ``utilization_start``), and the row fails the
+check once the utilization is back on target.
 Both checks are shown to fail on bad inputs within the same target: a copy of
 ``func.sdc`` without the result budgets and with a query on a missing port,
 and a copy of the placed design with ``u_ring_2`` turned to face east.

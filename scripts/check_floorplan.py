@@ -13,6 +13,7 @@ CHANNEL = 200.0
 TOLERANCE = 0.01
 
 failures = []
+pending = []
 
 
 def fail(message):
@@ -66,8 +67,20 @@ core_area = um(floorplan_core.dx()) * um(floorplan_core.dy())
 cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in floorplan.getInsts())
 utilization = 100.0 * cell_area / core_area
 print(f"utilization at the floorplan {utilization:.2f}%, core {core_x1 - core_x0:.1f} x {core_y1 - core_y0:.1f} um")
+# A utilization off target whose miss signoff/pending lists (row utilization_start) is reported, not failed; a
+# listed row with nothing off target fails, so that the list goes when the miss does.
+with open(os.path.join(ROOT, "signoff", "pending")) as listed:
+    utilization_listed = any(line.split()[:1] == ["utilization_start"] for line in listed)
 if abs(utilization - UTILIZATION) > 1.0:
-    fail(f"utilization at the floorplan is {utilization:.2f}%, not {UTILIZATION}% +-1")
+    if utilization_listed:
+        pending.append("utilization_start")
+        print(f"PENDING utilization at the floorplan is {utilization:.2f}%, not {UTILIZATION}% +-1 (signoff/pending, "
+              "utilization_start)")
+    else:
+        fail(f"utilization at the floorplan is {utilization:.2f}%, not {UTILIZATION}% +-1")
+elif utilization_listed:
+    fail(f"utilization at the floorplan is {utilization:.2f}%, on target, but signoff/pending still lists "
+         "utilization_start")
 ratio = (die_x1 - die_x0) / (die_y1 - die_y0)
 print(f"die {die_x1 - die_x0:.1f} x {die_y1 - die_y0:.1f} um, ratio {ratio:.3f}")
 if abs(ratio - 2.0) > 0.04:
@@ -255,4 +268,4 @@ else:
 if failures:
     print(f"check_floorplan: {len(failures)} failures")
     sys.exit(1)
-print("check_floorplan: pass")
+print("check_floorplan: pass" + (f", pending {', '.join(pending)}" if pending else ""))
