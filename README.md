@@ -56,9 +56,9 @@ Closed:
 - the bit-exact model and its eleven test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 22 of 22 lines);
 - the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath (commits cf2e529 and c65aad4; the add-compare-select's carry-save difference is proven equal to its plain form by `make check-acs`);
 - the self-checking top-level testbench: twelve runs, passing on the repaired RTL (and on the frozen RTL's synthesized and final netlists), coverage 99.0% of lines and 98.4% of branches, mutants above both bars, with bounds on the records of `perfect_bounds` and `sync_sidelobes` taken from the transmitter's settings;
-- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage and accuracy checks, 942 s from a clean checkout of commit 0c87176);
+- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage and accuracy checks, 946 s from a clean checkout of commit 49bae5b);
 - the outline, fixed at 3,577.98 x 1,798.99 um;
-- the closure ECO (`make closure`, kept by content stamps) with its trim stage;
+- the closure ECO (`make closure`, kept by content stamps) with its trim stage; every ECO script in the tree (`flow/eco*.tcl`, `flow/useful_skew.tcl`, `flow/clock_fixes.tcl`, `flow/detour_repeaters.py`, `eco/`) serves the rebuilt layout's closure or revision B, so none is kept outside the build;
 - revision A's sign-off on the frozen RTL: `SIGNOFF PASS maa` on the trim database of run `reva-final` (every check, `rtl`, DRC and LVS included), built by `make signoff` from an empty build folder at commit 6729ab8, and again with the same figures in run `revb-signoff` at commit 864d45c and in run `revb-final` at commit 32f17fc (closure built again with the corrected transition list), with the scan shift, reset, port clock, strict antenna and hold-share scripts passing;
 - `make signoff`: the flow to GDS, both closure stages, revision B's build (`make revb`), then revision A's sign-off with the project's scripts (`make signoff-a`) beside B's sign-off and checks (`make signoff-revb-checks`); in run `revb-signoff` it ran through to both verdicts (B then built beside A's sign-off), and in run `revb-final` B's build stopped and A's sign-off ran alone;
 - revision B's build from the signed-off A of the frozen RTL in run `revb-signoff` (`make revb`), with its project scripts passing (ECO counts 2.038% added or resized and 0 moved, hold share 3.735%, macros unchanged, scan shift, port clocks, strict antenna); that B is superseded by the build with the corrected transition list, which is open;
