@@ -89,3 +89,98 @@ Flow
        removed), worst ``u_detector.cancelled_i[1][1]``; hold +0.111 ns
        against the 0.13 ns margin with 11 buffers; 395, 14 and 1 antenna
        diodes, then no violation
+   * - detailed routing
+     - 59 min 22 s
+     - 0 markers after the tenth iteration (2,530 s); the antenna check then
+       found 42 violations, 55 diodes and a second route left 3, one more
+       round left none; 0 markers, 8,710,610 um, 929,554 vias, 61%
+       utilization
+   * - fill, report, GDS
+     - about 6 min
+     - flow IR report: worst static drop 31.8 mV on VDD, 41.0 mV on VSS
+
+The repair at global routing ended with the same worst slack as run
+``acs-carry-save`` (-0.594 ns against -0.664 ns) but on 931 endpoints
+instead of 135, TNS -181.1 ns against -40.5 ns.
+A scratch session on the global routing database (flow wire values) put 564
+of the failing endpoints in the detector, 273 in the fit, 73 in the
+multiplier lanes, 43 in the front end and 34 in the sync.
+Its worst path runs from ``u_sync.best[0]`` through the new candidate
+selector into the curvature subtraction (``u_sync.curve[32]``, -0.698 ns),
+launched 0.42 ns after its capture clock.
+Detailed routing started from there, because sign-off's extraction had
+taken run ``acs-carry-save`` from -0.664 ns at global routing to -0.165 ns
+on the routed database, within reach of the closure ECO.
+
+Closure ECO
+-----------
+
+``make closure`` went on from the routed database at commit 557ae52.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - before (sign-off's extraction of the routed database)
+     - setup -0.433 ns (``u_fit.u_reference/wdata_q[28]``), TNS -7.049 ns;
+       hold -0.065 ns (``u_capture.u_ring_3/u_macro/A_DIN[2]``)
+   * - clock corrections
+     - 5 buffers taken from the ``hclk`` delay chain (``core_clk`` mean
+       2.859 ns, ``hclk`` about 2.888 ns); 27 buffers before registers far
+       out on 19 clock leaves
+   * - useful skew
+     - 40 leaf nets delayed in round 0, 17 in round 1, none in round 2; 95
+       buffers; setup 0.000 ns, TNS 0
+   * - transition
+     - 13 nets over the limit at slow; repair_design resized 108 cells and
+       put 115 buffers in 131 nets; one delay cell's net then got a buffer
+       after it
+   * - setup, then hold
+     - 39 endpoints from -0.094 ns to +0.047 ns by 8 cells sized up and 2
+       pin swaps; 289 hold buffers
+   * - totals
+     - 551 cells added, 99 resized or moved, 5 removed
+   * - routing
+     - detailed route 861 s, 0 markers; 15 antenna violations, 27 diodes,
+       detailed route 494 s, 0 markers and no antenna violation
+   * - after, in the session
+     - setup +0.049 ns, hold -0.292 ns (new nets read from global routes,
+       with the ECO's extra hold uncertainty below the skew buffers)
+
+Trim stage
+~~~~~~~~~~
+
+Sign-off extracted the ``eco`` database beside the strict antenna check of
+its GDS, which found 18 violations (``scripts/antenna_strict.sh``, 31 rules).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - before (sign-off's extraction of ``eco``)
+     - setup -0.134 ns, TNS -0.614 ns; hold +0.045 ns
+   * - setup
+     - 14 endpoints, 10 pin swaps, worst +0.052 ns
+   * - capacitance and transition
+     - no net over the capacitance limit; 2 nets over the transition limit,
+       one driver from ``buf_1`` to ``buf_2``, one buffer after a delay cell
+   * - hold
+     - no miss
+   * - strict antenna markers
+     - 3 diodes, on ``net38120``, ``_027058_`` and ``net29897``
+   * - totals
+     - 4 cells added, 1 resized or moved
+   * - routing
+     - detailed route 542 s, 0 markers, no antenna violation; 8,727,848 um,
+       932,963 vias
+   * - after, in the session
+     - setup +0.052 ns, hold +0.045 ns
+
+The closure stamps of ``eco`` and ``trim`` were recorded.
+
+.. image:: layout.png
+   :width: 100%
+
+The picture is the trim database's GDS (``make layout-picture VARIANT=trim``).

@@ -15,9 +15,9 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 ![Revision B as built in run revb-signoff from the signed-off revision A of the frozen RTL (not signed off)](runs/layout_revb.png)
 
-![Routed maa from the repaired RTL, trim database of run acs-carry-save, revision A's layout before its sign-off](runs/layout.png)
+![Revision A of the repaired RTL, trim database of run measurement-repairs](runs/layout.png)
 
-**Status: the measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench and the accuracy check against the transmitter's settings. Revisions A and B are to be built again from it and signed off; the flow run `measurement-repairs` builds it now. The picture below is the trim database of the previous run `acs-carry-save` (RTL of commit c65aad4), which was not signed off. Revision B's picture and the sign-off figures below are those of the frozen RTL: revision A signed off (`SIGNOFF PASS maa`, runs `reva-final`, `revb-signoff`, `revb-final`), revision B not signed off (one output port over 0.8 ns in run `revb-signoff`). Neither carries the repaired function. Release 1.0 is not made.**
+**Status: the measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench and the accuracy check against the transmitter's settings. Revisions A and B are to be built again from it and signed off; the flow run `measurement-repairs` (commit 557ae52) builds it. The run has routed it with 0 markers and taken it through both closure stages; its trim database is pictured below. Revision B's picture and the sign-off figures below are those of the frozen RTL: revision A signed off (`SIGNOFF PASS maa`, runs `reva-final`, `revb-signoff`, `revb-final`), revision B not signed off (one output port over 0.8 ns in run `revb-signoff`). Neither carries the repaired function. Release 1.0 is not made.**
 
 The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commits cf2e529 and c65aad4, and from the flow of run `acs-carry-save` at commit 0c87176 (record `runs/acs-carry-save.rst`; the earlier run `datapath-repairs` is in `runs/datapath-repairs.rst`). The layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc) on the frozen RTL; revision B's from run `revb-signoff` (sign-off 1.6d).
 
