@@ -786,9 +786,11 @@ nets.
 
 The trim stage (``flow/eco_trim.tcl``) then repairs the ECO database with
 sign-off's extraction of that database.
-It sizes cells and swaps pins for setup, mends every net over the transition
-or capacitance limit at slow, and repairs setup again, since the larger
-drivers load their inputs.
+It sizes cells up for setup, mends every net over the transition or
+capacitance limit at slow, and repairs setup again, since the larger drivers
+load their inputs.
+It swaps no pins, because a swapped net keeps an extracted network that
+names its old pins, and the session would read it too fast.
 A standard-cell driver over a limit takes the next size of its family, or a
 buffer after it where there is none, and a memory output over its 64 fF load
 gets a ``buf_4`` at the pin that takes all of its loads.

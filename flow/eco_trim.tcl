@@ -33,7 +33,10 @@ maa_open_repairs
 set diode_pairs [maa_pair_diodes $block trim]
 
 # setup
-repair_timing_helper -setup -setup_margin 0.05 -sequence "sizeup,swap"
+# Sizing only: a pin swap leaves the extracted network of its nets naming the old pins, so the session reads the
+# swapped nets too fast. In run measurement-repairs ten swaps took the trim session from -0.134 to +0.052 ns, and
+# sign-off's extraction of the rerouted database read -0.123 ns on the same path (u_detector.mac_b[117]).
+repair_timing_helper -setup -setup_margin 0.05 -sequence "sizeup"
 
 # Pins over the capacitance limit at CORNER (Liberty's, where the SDC gives none): a dict of net name to
 # {driver cell, loads, capacitance, driver pin}, as maa_slew_offenders gives for the transition limit. A pin or net
@@ -95,7 +98,7 @@ maa_upsize_slew_drivers $block $cell_capacitance trim_cap
 maa_upsize_slew_drivers $block [maa_slew_offenders slow trim] trim
 maa_buffer_slew_nets $block [maa_slew_offenders slow trim] trim_late
 set_case_analysis 0 [get_ports {scan_in[*]}]
-repair_timing_helper -setup -setup_margin 0.05 -sequence "sizeup,swap"
+repair_timing_helper -setup -setup_margin 0.05 -sequence "sizeup"
 
 # hold
 # The core_clk-hclk paths are timed as the shift mode times them, and scan_in gets the shift mode's input delay

@@ -178,7 +178,55 @@ its GDS, which found 18 violations (``scripts/antenna_strict.sh``, 31 rules).
    * - after, in the session
      - setup +0.052 ns, hold +0.045 ns
 
-The closure stamps of ``eco`` and ``trim`` were recorded.
+Revision A's sign-off of this database (``make signoff-a``) failed
+``slack`` on one item:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 316 s
+           fail setup/func/slow_1p08V_125C: -0.12284 ns (at least 0), u_detector.centre_odd$_DFFE_PP_/Q to u_detector.mac_b[117]$_DFFE_PP_/D; 7 of 30401 endpoints miss, by 0.419 ns in all
+
+The ten pin swaps had carried the trim session from -0.134 ns to +0.052 ns,
+but a swapped net keeps the extracted network of its old pins, so the session
+read those nets too fast.
+The path still starts with a ``nand3_1`` driving 73.9 fF at 1.01 ns of slew.
+That sign-off was stopped after its other checks had passed as far as they
+had run (``rtl``, ``lvs``, ``ir``, ``routing``, ``power``, ``mutants``,
+``electrical`` and the rest up to that point; ``drc``, ``gatesim`` and
+``antenna`` had not ended), and its figures are not kept.
+
+Trim stage without pin swaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_trim.tcl`` now repairs setup by sizing up alone.
+The stage was run again from the same ``eco`` database, extraction and
+antenna markers (into a scratch variant, then copied to ``trim``; its stamp
+recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - setup
+     - 14 endpoints, 13 cells sized up, worst +0.010 ns
+   * - capacitance, transition, hold, antenna markers
+     - as before: one driver sized up, one buffer, no hold miss, 3 diodes
+   * - totals
+     - 4 cells added, 13 resized or moved
+   * - routing
+     - detailed route 686 s, 0 markers, no antenna violation
+   * - after, in the session
+     - setup +0.070 ns, hold +0.045 ns
+
+A sign-off probe (``--only parasitics,slack,electrical``) then passed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 239 s
+   PASS  parasitics   3 of 3 items passed, 240 s
+   PASS  slack        42 of 42 items passed, 240 s
+   figures: period_ns=9.615 setup_slack_ns=0.005318 hold_slack_ns=0.046146
 
 .. image:: layout.png
    :width: 100%
