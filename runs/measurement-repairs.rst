@@ -232,3 +232,26 @@ A sign-off probe (``--only parasitics,slack,electrical``) then passed:
    :width: 100%
 
 The picture is the trim database's GDS (``make layout-picture VARIANT=trim``).
+
+Revision A's sign-off
+---------------------
+
+``make signoff-a SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` at commit f7442fe
+(sign-off 1.6d) on the trim database without pin swaps:
+
+.. code-block:: text
+
+   PASS  placement 3/3, size 2/2, structure 7/7, bench 16/16, antenna 1/1, grid 7/7, crossings 8/8, equiv 6/6
+   PASS  parasitics 3/3, electrical 19/19, slack 42/42, corners 12/12, macros 19/19, coverage 3/3, mutants 2/2
+   PASS  gatesim 24/24, clocks 13/13, exceptions 3/3, constrained 19/19, sdc 23/23, power 4/4, routing 6/6
+   PASS  ir 2/2, lvs 13/13, rtl 7/7
+
+Beside it the project's scripts passed: scan shift, the four-state reset
+check, the port clock figures, the strict antenna check of the trim GDS (31
+rules, 0 violations) and the hold-buffer share (4,424 buffers, 3.409% of the
+standard-cell area).
+The IR logs read a worst static drop of 2.12 mV (0.18%) on VDD and 2.08 mV
+(0.17%) on VSS.
+DRC, whose extra decks run one thread each, had not ended when the run was
+stopped before the session's end, so the run gives no verdict and its
+figures were not recorded.
