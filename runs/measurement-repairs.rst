@@ -244,7 +244,7 @@ Revision A's sign-off
    PASS  placement 3/3, size 2/2, structure 7/7, bench 16/16, antenna 1/1, grid 7/7, crossings 8/8, equiv 6/6
    PASS  parasitics 3/3, electrical 19/19, slack 42/42, corners 12/12, macros 19/19, coverage 3/3, mutants 2/2
    PASS  gatesim 24/24, clocks 13/13, exceptions 3/3, constrained 19/19, sdc 23/23, power 4/4, routing 6/6
-   PASS  ir 2/2, lvs 13/13, rtl 7/7
+   PASS  ir 2/2, lvs 13/13, rtl 7/7, goals 3/3
 
 Beside it the project's scripts passed: scan shift, the four-state reset
 check, the port clock figures, the strict antenna check of the trim GDS (31
@@ -252,6 +252,12 @@ rules, 0 violations) and the hold-buffer share (4,424 buffers, 3.409% of the
 standard-cell area).
 The IR logs read a worst static drop of 2.12 mV (0.18%) on VDD and 2.08 mV
 (0.17%) on VSS.
-DRC, whose extra decks run one thread each, had not ended when the run was
-stopped before the session's end, so the run gives no verdict and its
-figures were not recorded.
+DRC failed on one marker after 4,294 s, so the run ends ``SIGNOFF FAIL``:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4294 s
+           fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (2051.40, 841.26) in maa
+
+The marker is listed in ``signoff/pending``; it has not been read yet.
+The run's figures were written to ``runs/signoff.csv``.

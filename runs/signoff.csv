@@ -1,19 +1,19 @@
 name,figure,value
-maa,bench_burst_cycles,7207
-maa,bench_deadline_slack_cycles,290
-maa,cell_area_um2,2.02993e+06
+maa,bench_burst_cycles,7259
+maa,bench_deadline_slack_cycles,238
+maa,cell_area_um2,2.11972e+06
 maa,core_area_um2,6.32072e+06
 maa,die_area_um2,6.43675e+06
 maa,excepted_endpoints,160
 maa,exceptions,12
-maa,hold_slack_ns,0.041574
+maa,hold_slack_ns,0.046146
 maa,max_delays_ns,9.6
 maa,period_ns,9.615
-maa,power_mw,48.6143
-maa,setup_slack_ns,0.033896
-maa,synth_cells,188375
-maa,timed_endpoints,63613
-maa,wire_length_um,8.17238e+06
+maa,power_mw,51.0487
+maa,setup_slack_ns,0.005318
+maa,synth_cells,195812
+maa,timed_endpoints,66297
+maa,wire_length_um,8.72788e+06
 maa_revb,bench_burst_cycles,7207
 maa_revb,bench_deadline_slack_cycles,290
 maa_revb,cell_area_um2,2.05447e+06

@@ -17,22 +17,22 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 ![Revision A of the repaired RTL, trim database of run measurement-repairs](runs/layout.png)
 
-**Status: the measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revision A is built again from it in run `measurement-repairs` (trim database of commit f7442fe, pictured below): its sign-off (`make signoff-a`) passed every check that ended, slack, electrical, LVS, `rtl`, gatesim, IR and the project's own scripts among them, but was stopped in DRC before the session's end, so revision A is not yet signed off. Revision B is not yet built from it; B's picture and column below are those of the frozen RTL, not signed off (one output port over 0.8 ns in run `revb-signoff`). Release 1.0 is not made.**
+**Status: the measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revision A is built again from it in run `measurement-repairs` (trim database of commit f7442fe, pictured below): its sign-off (`make signoff-a`) passed every check but DRC, slack, electrical, LVS, `rtl`, gatesim, IR and the project's own scripts among them, and DRC found one Metal2 spacing marker (M2.b at 2051.40, 841.26 um, `signoff/pending`), so revision A is not yet signed off. Revision B is not yet built from it; B's picture and column below are those of the frozen RTL, not signed off (one output port over 0.8 ns in run `revb-signoff`). Release 1.0 is not made.**
 
 The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commits 557ae52, 3817513 and 97cb043, and from run `measurement-repairs` (record `runs/measurement-repairs.rst`; the earlier runs `acs-carry-save` and `datapath-repairs` have records of their own). The layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc) on the frozen RTL; revision B's from run `revb-signoff` (sign-off 1.6d).
 
-| target | required | revision A, repaired RTL (run `measurement-repairs`, trim database of commit f7442fe; `make signoff-a`, sign-off 1.6d, stopped in DRC) | revision A, frozen RTL (`reva-final`, `revb-signoff`, `revb-final`) | revision B, frozen RTL (`revb-signoff`) |
+| target | required | revision A, repaired RTL (run `measurement-repairs`, trim database of commit f7442fe; `make signoff-a`, sign-off 1.6d: `SIGNOFF FAIL`, one DRC marker) | revision A, frozen RTL (`reva-final`, `revb-signoff`, `revb-final`) | revision B, frozen RTL (`revb-signoff`) |
 |---|---|---|---|---|
 | setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.0053 ns; sign-off's extraction read -0.433 ns on the routed database before the closure ECO | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
 | hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0461 ns | +0.0416 ns at fast in both modes | +0.0713 ns register to register at fast in both modes; +0.0288 ns for the reset removal `core_rst_n` to `u_core_reset_sync.meta` (shift, fast) |
 | hold buffers | B under 8% of standard-cell area | 4,424 buffers, 3.409% of standard-cell area (`make check-hold-share`) | 3,940 buffers, 3.178% (`make check-hold-share`) | 4,690 buffers, 3.735% |
 | maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass: worst 1.117 ns at slow (`clkbuf_0__178660_/A`), 62.76 fF (`u_frontend.u_burst_1/u_macro/A_DOUT[15]`), fanout 8; port buffers pass | pass (worst 1.168 ns at slow, 61.51 fF, fanout 8) | fails: 1 pin over 0.8 ns, the port `scan_out[0]` at 0.8548 ns at slow in `func` and `shift`; 0.690 ns there at typical; capacitance (61.68 fF), fanout (5 of 8) and port buffers pass |
-| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass (`clocks` 13 of 13, `corners` 12 of 12); port skew and clock pin slew figures not read from the stopped run | pass: port skew at slow 0.108 ns (hclk), 0.283 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 133.8 ps | pass (13 of 13): port skew at slow 0.107 ns (hclk), 0.284 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 134.1 ps |
+| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass (`clocks` 13 of 13, `corners` 12 of 12); port skew and clock pin slew figures in the run's report, not copied here | pass: port skew at slow 0.108 ns (hclk), 0.283 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 133.8 ps | pass (13 of 13): port skew at slow 0.107 ns (hclk), 0.284 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 134.1 ps |
 | port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | same SDC | sign-off's sdc, constrained and exceptions pass | same SDC budgets; sdc, constrained and exceptions pass |
-| routing | no overflow, no DRC, LVS clean | routing (6 of 6) and LVS (13 of 13) pass; DRC did not end before the stop (see below) | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | ECO routing 0 markers; routing, DRC (862 rules, 0 markers) and LVS (13 of 13) pass |
+| routing | no overflow, no DRC, LVS clean | routing (6 of 6) and LVS (13 of 13) pass; DRC fails on one marker, M2.b (Metal2 space 0.21 um) at (2051.40, 841.26) um | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | ECO routing 0 markers; routing, DRC (862 rules, 0 markers) and LVS (13 of 13) pass |
 | antennas at the memories' pins | no violation in a strict copy of the kit's deck | pass: 31 rules, 0 violations on the trim GDS (`make antenna-strict`); sign-off's antenna check passes | pass: 31 rules, 0 violations (`make antenna-strict`); sign-off's antenna check passes | pass: 31 rules, 0 violations on B's GDS; sign-off's antenna check passes |
 | static IR drop | 3% per rail | VDD 0.18% (2.12 mV), VSS 0.17% (2.08 mV) | VDD 0.13% (1.54 mV), VSS 0.12% (1.43 mV) | VDD 0.13% (1.55 mV), VSS 0.12% (1.43 mV) |
-| power | | not built yet | sign-off's `power` passes (4 of 4); its figure was not read from the stopped run | 48.70 mW |
+| power | | not built yet | sign-off's `power` passes (4 of 4); figure in `runs/signoff.csv` | 48.70 mW |
 | function | the bench passes; netlist equal to the RTL | the twelve bench runs pass on the RTL of commit 557ae52 (`bash tb/run.sh`), `window` then `sync_sidelobes` with records judged on the transmitter's settings; sign-off's bench (16 of 16), gatesim (24 of 24), equiv (6 of 6) and `rtl` (7 of 7) pass on the trim database; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; frozen (6 of 6) passes; scan shift passes |
 | ECO counts of B | at most 3% of instances added or resized, 2% moved | not built yet | | 1,487 added and 1,002 resized of 122,127 counted cells (2,489, 2.038%), 0 moved (`make check-eco-counts`; cells with a signal pin, fill and tap cells out); macros unchanged (`make check-macros`) |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 49 cycles, on carrier 0, over 600 random slots at the nominal sample rate with carrier 0 at its latest sample phase (`tb/cycles/run.sh`, seed 1, commit 557ae52; the bench's `workload` run reads 238); late samples, and a carrier 0 burst whose sync takes another candidate window (63 cycles more), can pass the deadline, see `signoff/pending` | least slack 290 cycles in the bench's `workload` run | same RTL as A |
@@ -66,7 +66,7 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revision A's sign-off of the repaired RTL: run `measurement-repairs` (commit 557ae52) routed it with 0 markers (8,710,610 um, 929,554 vias) and took it through both closure stages (sign-off's extraction: -0.433 ns on the routed database, -0.134 ns on the closure ECO's database, +0.0053 ns setup and +0.0461 ns hold on the trim database); `make signoff-a` at commit f7442fe passed every check that ended (slack, electrical, parasitics, corners, clocks, sdc, constrained, exceptions, routing, LVS, antenna, IR, power, equiv, `rtl`, gatesim, bench, coverage, mutants, placement, size, structure, crossings, grid, macros) and the project's scan shift, reset, port clock, strict antenna and hold-share scripts, and was stopped in DRC, which had not ended, before the session's end; `make signoff-a` repeats it from the stamped databases;
+- revision A's sign-off of the repaired RTL: run `measurement-repairs` (commit 557ae52) routed it with 0 markers (8,710,610 um, 929,554 vias) and took it through both closure stages (sign-off's extraction: -0.433 ns on the routed database, -0.134 ns on the closure ECO's database, +0.0053 ns setup and +0.0461 ns hold on the trim database); `make signoff-a` at commit f7442fe passed every check that ended (slack, electrical, parasitics, corners, clocks, sdc, constrained, exceptions, routing, LVS, antenna, IR, power, equiv, `rtl`, gatesim, bench, coverage, mutants, placement, size, structure, crossings, grid, macros) and the project's scan shift, reset, port clock, strict antenna and hold-share scripts, and failed DRC on one Metal2 spacing marker (M2.b at 2051.40, 841.26 um), which an ECO on the routed database must mend;
 - revision B of the repaired RTL: B's ECO from that A (`make revb`), B's sign-off and the hand-off views (`make views`); the B of the frozen RTL missed 0.8 ns at one output port (row `maa_revb:electrical:slew/*`);
 - release 1.0, which waits for both sign-offs;
 - the design is 2.8 times the required size (93,397 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 54.0%;
