@@ -196,7 +196,8 @@ SIGNOFF_JOBS ?= 8
 FINAL := $(WORK)/results/ihp-sg13g2/maa/trim
 # The strict antenna check runs on the eco database's GDS beside sign-off's extraction of it, and the trim ECO puts a
 # diode at each gate that it flags (its markers' places in ECO_ANTENNA/points.txt); the check's own verdict there is
-# only read for the markers, and a report that can't be read stops the stage.
+# only read for the markers, and a report that can't be read stops the stage. The nets of flow/reroute_trim.txt, whose
+# routing sign-off's DRC flagged, are routed again there.
 ECO_ANTENNA := $(WORK)/results/ihp-sg13g2/maa/eco/antenna_strict
 # An ECO database whose inputs are unchanged in content (scripts/closure_stamp.sh) is kept.
 closure: final
@@ -219,7 +220,8 @@ closure: final
 	  { wait $$antenna || true; } && tail -n 3 $(CHECKS)/closure_antenna.log && \
 	  python3 scripts/antenna_count.py --points $(ECO_ANTENNA)/points.txt $(ECO_ANTENNA)/antenna.lyrdb && \
 	  $(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=trim ECO_SPEF=$(ROOT)/$(TRIM_OUT)/parasitics \
-	    ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl MAA_ANTENNA_POINTS=$(ECO_ANTENNA)/points.txt && \
+	    ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl MAA_ANTENNA_POINTS=$(ECO_ANTENNA)/points.txt \
+	    MAA_REROUTE_NETS=$(ROOT)/flow/reroute_trim.txt && \
 	  scripts/closure_stamp.sh record $(ROOT) $(WORK) trim; \
 	fi
 

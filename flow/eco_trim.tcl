@@ -1,6 +1,7 @@
 # Last timing misses of the closure ECO's database, with sign-off's extraction of that database
 # Every net is extracted here, so the repair needs no allowance for estimated clock or repeater nets. Setup is
-# repaired by sizing and pin swaps, hold by delay cells, and only the nets whose pins changed are routed again.
+# repaired by sizing, hold by delay cells, and only the nets whose pins changed, with the nets that MAA_REROUTE_NETS
+# lists, are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -211,6 +212,43 @@ foreach inst [$block getInsts] {
 puts "trim: $added cells added, $changed resized or moved"
 maa_check_port_nets $block trim
 set touched [maa_touched_nets $block $before $net_terms]
+
+# nets routed again because sign-off's DRC flags their routing: MAA_REROUTE_NETS names a file of net names, one a line
+# ('#' starts a comment). Each loses its wires with the touched nets and is routed again beside them. A name that the
+# block doesn't hold, or a net without wires, stops the session, since the marker would stay.
+proc maa_reroute_listed {block path touched prefix} {
+  if {![file readable $path]} {
+    puts "$prefix: FAIL no net list $path"
+    exit 1
+  }
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set count 0
+  foreach line $lines {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 1} {
+      puts "$prefix: FAIL unread net list line '$line'"
+      exit 1
+    }
+    set net [$block findNet $line]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      puts "$prefix: FAIL listed net $line is not a routed net of the block"
+      exit 1
+    }
+    dict set touched $line $net
+    incr count
+    puts "$prefix: $line routed again (listed)"
+  }
+  puts "$prefix: $count listed nets routed again"
+  return $touched
+}
+if {[info exists ::env(MAA_REROUTE_NETS)] && $::env(MAA_REROUTE_NETS) ne ""} {
+  set touched [maa_reroute_listed $block $::env(MAA_REROUTE_NETS) $touched trim]
+}
 source $::env(MAA_ROOT)/flow/eco_route.tcl
 set failure [maa_route_again $touched $::env(REPORTS_DIR)/6_0_trim_drc.rpt]
 if {$failure ne ""} {

@@ -5,8 +5,8 @@
 # The inputs: the database that the stage starts from (the routed base's final stamp for eco, the eco stage's stamp
 # for trim, the trim stage's for revision B's first stage revb_eco, and revb_eco's for revision B's trim stage revb),
 # the sign-off command's version (its extraction gives the stage's parasitics), and the ECO's scripts (for trim and
-# revb, also the strict antenna check whose markers get diodes; for revision B's stages, also B's ECO script and SDC),
-# constraints and flow configuration.
+# revb, also the strict antenna check whose markers get diodes, for trim the list of nets routed again, and for
+# revision B's stages B's ECO script and SDC), constraints and flow configuration.
 # check: exit 0 when the stage's GDS exists and its stamp matches, 1 otherwise (also when its start has no stamp)
 # record: writes the stamp of the present inputs
 set -euo pipefail
@@ -25,7 +25,7 @@ case $stage in
   trim)
     base_stamp=$work/stamps/eco/closure
     stamp=$work/stamps/trim/closure
-    inputs="$inputs flow/eco_trim.tcl scripts/antenna_strict.sh scripts/antenna_count.py"
+    inputs="$inputs flow/eco_trim.tcl flow/reroute_trim.txt scripts/antenna_strict.sh scripts/antenna_count.py"
     ;;
   revb_eco)
     base_stamp=$work/stamps/trim/closure
