@@ -797,3 +797,8 @@ gets a ``buf_4`` at the pin that takes all of its loads.
 Hold is repaired with delay cells last, diodes go beside the gates that the
 strict antenna check flags, and only the nets whose pins changed are routed
 again.
+In revision A's trim stage the nets named in ``flow/reroute_trim.txt`` lose
+their wires and are routed again with them: the detailed router can leave
+5 nm jogs in Metal2 at an off-track pin whose corners break M2.b (0.21 um)
+in sign-off's DRC while its own check passes them, and each such net found
+by sign-off is listed there with its marker.

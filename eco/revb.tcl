@@ -84,6 +84,51 @@ lassign [maa_snapshot $block] before net_terms
 maa_open_repairs
 set diode_pairs [maa_pair_diodes $block revb]
 
+# held clock nets over the limit
+# A clock net over B's limit gets a sg13g2_buf_16, the kind of the trees' first buffers, at its driver, which takes all
+# its loads but the antenna diodes (they follow their pins below); the buffer and both nets are then held with the
+# rest of the clock network. The repairs below leave held nets alone, the detour repeaters stop on one (ODB-0373),
+# and a clock gate has no larger size. In run measurement-repairs the clock gate _358940_ (sg13g2_slgcp_1) of the 39
+# u_regs.write_data registers drove its tree's first buffer, clkbuf_0__178660_ (sg13g2_buf_16), over 1,247 um routed
+# around a memory (419 um of half perimeter): 1.117 ns at slow against B's 0.8.
+proc revb_buffer_clock_nets {block offenders_name prefix} {
+  upvar $offenders_name offenders
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach net_name [dict keys $offenders] {
+    lassign [dict get $offenders $net_name] driver_cell loads slew driver_pin
+    if {$driver_cell eq "port"} {
+      continue
+    }
+    set driver [$block findITerm $driver_pin]
+    if {$driver eq "NULL" || [set net [$driver getNet]] eq "NULL"} {
+      revb_fail "the driver $driver_pin of $net_name is not in the session"
+    }
+    if {![$net isDoNotTouch]} {
+      continue
+    }
+    set terms {}
+    foreach term [$net getITerms] {
+      if {$term ne $driver && ![$term isOutputSignal] && [[$term getInst] getMaster] ne $diode} {
+        lappend terms $term
+      }
+    }
+    $net setDoNotTouch 0
+    set name ${prefix}_clock_buffer_$count
+    set new_net [maa_buffer $block $master $net $terms $name {*}[[$driver getInst] getLocation]]
+    $net setDoNotTouch 1
+    $new_net setDoNotTouch 1
+    [$block findInst $name] setDoNotTouch 1
+    dict unset offenders $net_name
+    incr count
+    puts "$prefix: $name after $driver_pin on clock net $net_name ($slew ns), [llength $terms] loads"
+  }
+  puts "$prefix: $count held clock nets over the limit buffered"
+  return $count
+}
+revb_buffer_clock_nets $block offenders revb
+
 # tie cells beside their far loads (flow/eco_common.tcl)
 maa_split_ties $block $offenders revb
 maa_repeat_detours $block $offenders $::env(RESULTS_DIR)/../trim/6_final.odb revb
