@@ -85,16 +85,19 @@ maa_open_repairs
 set diode_pairs [maa_pair_diodes $block revb]
 
 # held clock nets over the limit
-# A clock net over B's limit gets a sg13g2_buf_16, the kind of the trees' first buffers, at its driver, which takes all
-# its loads but the antenna diodes (they follow their pins below); the buffer and both nets are then held with the
-# rest of the clock network. The repairs below leave held nets alone, the detour repeaters stop on one (ODB-0373),
-# and a clock gate has no larger size. In run measurement-repairs the clock gate _358940_ (sg13g2_slgcp_1) of the 39
-# u_regs.write_data registers drove its tree's first buffer, clkbuf_0__178660_ (sg13g2_buf_16), over 1,247 um routed
-# around a memory (419 um of half perimeter): 1.117 ns at slow against B's 0.8.
+# The driver of a clock net over B's limit moves to a new net into a sg13g2_buf_16, the kind of the trees' first
+# buffers, placed at it, and the buffer drives the old net with all its loads and diodes; the buffer and both nets are
+# then held with the rest of the clock network, and released with it before routing. The old net keeps its name, its
+# loads and its extracted network, so the driver's side is the new, short net (a net that kept its driver and lost its
+# loads to a buffer read the old network's load: _178660_ 1.004 ns after such a buffer). The repairs below leave held
+# nets alone, the detour repeaters stop on one (ODB-0373), and a clock gate has no larger size. In run
+# measurement-repairs the clock gate _358940_ (sg13g2_slgcp_1) of the 39 u_regs.write_data registers drove its tree's
+# first buffer, clkbuf_0__178660_ (sg13g2_buf_16), over 1,247 um routed around a memory (419 um of half perimeter):
+# 1.117 ns at slow against B's 0.8.
 proc revb_buffer_clock_nets {block offenders_name prefix} {
   upvar $offenders_name offenders
   set master [[ord::get_db] findMaster sg13g2_buf_16]
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  lassign [maa_in_out $master] in out
   set count 0
   foreach net_name [dict keys $offenders] {
     lassign [dict get $offenders $net_name] driver_cell loads slew driver_pin
@@ -108,21 +111,27 @@ proc revb_buffer_clock_nets {block offenders_name prefix} {
     if {![$net isDoNotTouch]} {
       continue
     }
-    set terms {}
-    foreach term [$net getITerms] {
-      if {$term ne $driver && ![$term isOutputSignal] && [[$term getInst] getMaster] ne $diode} {
-        lappend terms $term
-      }
-    }
-    $net setDoNotTouch 0
     set name ${prefix}_clock_buffer_$count
-    set new_net [maa_buffer $block $master $net $terms $name {*}[[$driver getInst] getLocation]]
-    $net setDoNotTouch 1
-    $new_net setDoNotTouch 1
-    [$block findInst $name] setDoNotTouch 1
+    set buffer [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    if {$buffer eq "NULL" || $new_net eq "NULL"} {
+      revb_fail "no buffer $name could be made on $net_name"
+    }
+    $new_net setSigType [$net getSigType]
+    $net setDoNotTouch 0
+    $driver disconnect
+    $driver connect $new_net
+    [$buffer findITerm $in] connect $new_net
+    [$buffer findITerm $out] connect $net
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    foreach object [list $net $new_net $buffer] {
+      $object setDoNotTouch 1
+    }
+    lappend ::held $new_net $buffer
     dict unset offenders $net_name
     incr count
-    puts "$prefix: $name after $driver_pin on clock net $net_name ($slew ns), [llength $terms] loads"
+    puts "$prefix: $name between $driver_pin and clock net $net_name ($slew ns, $loads loads)"
   }
   puts "$prefix: $count held clock nets over the limit buffered"
   return $count
