@@ -146,9 +146,11 @@ check-antenna-bad:
 accuracy:
 	cd model && python3 -m maa_model.accuracy --check
 
-# small picture of the routed design for the records
+# small picture of the routed design for the records: revision A with VARIANT=trim, revision B with VARIANT=revb
+# PICTURE=$(ROOT)/runs/layout_revb.png
+PICTURE ?= $(ROOT)/runs/layout.png
 layout-picture:
-	MAA_GDS=$(RESULTS)/6_final.gds MAA_PICTURE=$(ROOT)/runs/layout.png klayout -zz -r $(ROOT)/flow/layout_picture.py
+	MAA_GDS=$(RESULTS)/6_final.gds MAA_PICTURE=$(PICTURE) klayout -zz -r $(ROOT)/flow/layout_picture.py
 
 flow-ci: place
 	$(MAKE) flow-checks check-constraints-bad check-floorplan check-floorplan-bad check-antenna-bad check-acs $(CHECKS_BAD) \
