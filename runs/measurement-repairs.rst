@@ -261,3 +261,70 @@ DRC failed on one marker after 4,294 s, so the run ends ``SIGNOFF FAIL``:
 
 The marker is listed in ``signoff/pending``; it has not been read yet.
 The run's figures were written to ``runs/signoff.csv``.
+
+The M2.b marker and the trim stage again
+----------------------------------------
+
+The marker's edge pair, read from the DRC report, joins two corners
+0.21 um apart at (2051.38, 841.16) and (2051.425, 841.365) um.
+The Metal2 there belongs to ``net32938`` at the A2 pin of ``_272660_``
+(``sg13g2_a221oi_1``): the flow's detailed routing had left 5 nm jogs in
+it (segments from x 2051.345 to 2051.525 um and from y 841.260 to
+841.265 um), and the router's own check had passed them (0 markers after
+detailed routing).
+The same wires are in the routed, eco and trim databases, so no ECO made
+them.
+In the routed database's DEF 1,620 nets have a Metal2 segment of 20 nm or
+less, and only this one was flagged.
+
+The trim stage now routes again the nets of ``flow/reroute_trim.txt``
+(commit be109d1).
+It was run by hand with the inputs that ``make closure`` gives it (the eco
+stage's parasitics and strict antenna markers were unchanged) and its stamp
+recorded:
+
+.. code-block:: text
+
+   trim: 4 cells added, 13 resized or moved
+   trim: net32938 routed again (listed)
+   detailed route: 0 markers
+   after, in the session: setup +0.070 ns, hold +0.045 ns
+
+``net32938`` now leaves the pin by another path.
+
+Revision A's sign-off again
+---------------------------
+
+``make signoff-a SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` at commit be109d1,
+beside revision B's build, read DRC clean: 0 markers in every deck
+(5,110 s). It still ended ``SIGNOFF FAIL``, on the pending row alone:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5110 s
+           fail pending/rule/M2.b: nothing fails under the pending row maa:drc:rule/M2.b: remove the row
+
+Every other check passed, with the same figures as the run at commit
+f7442fe (setup +0.0053 ns, hold +0.0461 ns, 66,297 timed endpoints), and so
+did the project's scripts (strict antenna 0 of 31 rules, hold share 3.409%).
+The row was removed (commit fe37392) and ``make signoff-a`` run again.
+
+``make signoff-a SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` at commit fe37392
+(sign-off 1.6d), beside revision B's build and sign-off:
+
+.. code-block:: text
+
+   PASS  lock 2/2, design 14/14, size 2/2, structure 7/7, bench 16/16, crossings 8/8, equiv 6/6, placement 3/3
+   PASS  antenna 1/1, grid 7/7, coverage 3/3, parasitics 3/3, electrical 19/19, slack 42/42, corners 12/12
+   PASS  exceptions 3/3, constrained 19/19, clocks 13/13, sdc 23/23, power 4/4, gatesim 24/24, routing 6/6
+   PASS  ir 2/2, macros 19/19, lvs 13/13, mutants 2/2, rtl 7/7, drc 3/3 (4,797 s), goals 3/3
+   figures: setup_slack_ns=0.005318 hold_slack_ns=0.046146 power_mw=51.049 wire_length_um=8.7279e+06
+   SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's scripts passed beside it: scan shift through all eight
+chains, the four-state reset check, the port clock figures, the strict
+antenna check of the trim GDS (31 rules, 0 violations) and the hold-buffer
+share (4,424 buffers, 3.409%).
+Static IR drop: 2.12 mV (0.18%) on VDD, 2.08 mV (0.17%) on VSS.
+Revision A of the RTL of commit 557ae52 is signed off.
+``make views-a NUM_CORES=2`` then wrote its eleven hand-off files.
