@@ -328,3 +328,40 @@ share (4,424 buffers, 3.409%).
 Static IR drop: 2.12 mV (0.18%) on VDD, 2.08 mV (0.17%) on VSS.
 Revision A of the RTL of commit 557ae52 is signed off.
 ``make views-a NUM_CORES=2`` then wrote its eleven hand-off files.
+
+Revision B
+----------
+
+``make revb`` (14 threads) from revision A's trim database, beside A's
+sign-off.
+The first try, at commit be109d1, stopped in ``eco/revb.tcl`` with
+ODB-0373: among the 385 nets over 0.8 ns at slow on sign-off's extraction
+of A, the detour repeaters took ``_178660_``, a clock net that the script
+holds.
+It joins the clock gate ``_358940_`` (``sg13g2_slgcp_1``, which has no
+larger size) of the 39 ``u_regs.write_data`` registers to its tree's first
+buffer ``clkbuf_0__178660_`` (``sg13g2_buf_16``), 1,247 um routed around
+the memory ``u_capture.u_ring_3`` (419 um of half perimeter), at 1.117 ns.
+Commits 9842bac and e58af00 put a ``sg13g2_buf_16`` between the gate and
+that net instead; the first form, a buffer after the driver, read the old
+extracted network (1.004 ns) and the routing stopped on the held net.
+At commit e58af00 (``REVB_SPEF`` set to the extraction of A that the first
+try had made):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - ``revb_eco``
+     - 385 nets over 0.8 ns at the start, 0 after the repairs; 5,037 hold
+       buffers (3.88% in the session); two routing passes (16 repeaters on
+       detoured nets in the second), 0 router markers, 8,759,489 um;
+       1,445 cells added and 1,039 resized (1.94%), 458 moved (0.36%) of
+       128,001
+   * - sign-off's extraction of ``revb_eco``
+     - setup +0.088 ns, hold +0.107 ns; strict antenna 0 of 31 rules
+   * - trim under B's SDC
+     - one memory output over its load (``u_burst_1`` ``A_DOUT[40]``,
+       65.1 fF) buffered, 2 flops sized for transition, 2 cells added;
+       0 router markers, 8,759,241 um

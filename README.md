@@ -17,11 +17,11 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 ![Revision A of the repaired RTL, trim database of run measurement-repairs](runs/layout.png)
 
-**Status: the measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revision A is built again from it in run `measurement-repairs` (trim database of commit f7442fe, pictured below): its sign-off (`make signoff-a`) passed every check but DRC, slack, electrical, LVS, `rtl`, gatesim, IR and the project's own scripts among them, and DRC found one Metal2 spacing marker (M2.b at 2051.40, 841.26 um, `signoff/pending`), so revision A is not yet signed off. Revision B is not yet built from it; B's picture and column below are those of the frozen RTL, not signed off (one output port over 0.8 ns in run `revb-signoff`). Release 1.0 is not made.**
+**Status: the measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revision A is built again from it in run `measurement-repairs` and is signed off: `make signoff-a` at commit fe37392 reads `SIGNOFF PASS maa` on its trim database (pictured below), with the project's own scripts passing. Revision B is built from that A (`make revb` at commit e58af00) and is not signed off: B's ECO buffers one gated clock net that A routes around a memory, which B's frozen clock tree forbids (`signoff/pending`). Release 1.0 is not made.**
 
-The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commits 557ae52, 3817513 and 97cb043, and from run `measurement-repairs` (record `runs/measurement-repairs.rst`; the earlier runs `acs-carry-save` and `datapath-repairs` have records of their own). The layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc) on the frozen RTL; revision B's from run `revb-signoff` (sign-off 1.6d).
+The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commits 557ae52, 3817513 and 97cb043, and from run `measurement-repairs` (record `runs/measurement-repairs.rst`; revision A's sign-off at commit fe37392, sign-off 1.6d; the earlier runs `acs-carry-save` and `datapath-repairs` have records of their own). The frozen RTL's layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc).
 
-| target | required | revision A, repaired RTL (run `measurement-repairs`, trim database of commit f7442fe; `make signoff-a`, sign-off 1.6d: `SIGNOFF FAIL`, one DRC marker) | revision A, frozen RTL (`reva-final`, `revb-signoff`, `revb-final`) | revision B, frozen RTL (`revb-signoff`) |
+| target | required | revision A, repaired RTL (run `measurement-repairs`, trim database; `make signoff-a` at commit fe37392, sign-off 1.6d: `SIGNOFF PASS`) | revision A, frozen RTL (`reva-final`, `revb-signoff`, `revb-final`) | revision B, frozen RTL (`revb-signoff`) |
 |---|---|---|---|---|
 | setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.0053 ns; sign-off's extraction read -0.433 ns on the routed database before the closure ECO | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
 | hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0461 ns | +0.0416 ns at fast in both modes | +0.0713 ns register to register at fast in both modes; +0.0288 ns for the reset removal `core_rst_n` to `u_core_reset_sync.meta` (shift, fast) |
@@ -29,12 +29,12 @@ The repaired RTL's figures come from the testbench, the model and sign-off's fun
 | maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass: worst 1.117 ns at slow (`clkbuf_0__178660_/A`), 62.76 fF (`u_frontend.u_burst_1/u_macro/A_DOUT[15]`), fanout 8; port buffers pass | pass (worst 1.168 ns at slow, 61.51 fF, fanout 8) | fails: 1 pin over 0.8 ns, the port `scan_out[0]` at 0.8548 ns at slow in `func` and `shift`; 0.690 ns there at typical; capacitance (61.68 fF), fanout (5 of 8) and port buffers pass |
 | clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass (`clocks` 13 of 13, `corners` 12 of 12); port skew and clock pin slew figures in the run's report, not copied here | pass: port skew at slow 0.108 ns (hclk), 0.283 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 133.8 ps | pass (13 of 13): port skew at slow 0.107 ns (hclk), 0.284 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 134.1 ps |
 | port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | same SDC | sign-off's sdc, constrained and exceptions pass | same SDC budgets; sdc, constrained and exceptions pass |
-| routing | no overflow, no DRC, LVS clean | routing (6 of 6) and LVS (13 of 13) pass; DRC fails on one marker, M2.b (Metal2 space 0.21 um) at (2051.40, 841.26) um | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | ECO routing 0 markers; routing, DRC (862 rules, 0 markers) and LVS (13 of 13) pass |
+| routing | no overflow, no DRC, LVS clean | routing (6 of 6), DRC (0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass; the one Metal2 spacing marker of the run at commit f7442fe (M2.b at 2051.40, 841.26 um) is gone, its net routed again in the trim stage (`flow/reroute_trim.txt`) | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | ECO routing 0 markers; routing, DRC (862 rules, 0 markers) and LVS (13 of 13) pass |
 | antennas at the memories' pins | no violation in a strict copy of the kit's deck | pass: 31 rules, 0 violations on the trim GDS (`make antenna-strict`); sign-off's antenna check passes | pass: 31 rules, 0 violations (`make antenna-strict`); sign-off's antenna check passes | pass: 31 rules, 0 violations on B's GDS; sign-off's antenna check passes |
 | static IR drop | 3% per rail | VDD 0.18% (2.12 mV), VSS 0.17% (2.08 mV) | VDD 0.13% (1.54 mV), VSS 0.12% (1.43 mV) | VDD 0.13% (1.55 mV), VSS 0.12% (1.43 mV) |
-| power | | not built yet | sign-off's `power` passes (4 of 4); figure in `runs/signoff.csv` | 48.70 mW |
+| power | | 51.05 mW (sign-off's `power`, 4 of 4; `runs/signoff.csv`) | sign-off's `power` passes (4 of 4); figure in `runs/signoff.csv` | 48.70 mW |
 | function | the bench passes; netlist equal to the RTL | the twelve bench runs pass on the RTL of commit 557ae52 (`bash tb/run.sh`), `window` then `sync_sidelobes` with records judged on the transmitter's settings; sign-off's bench (16 of 16), gatesim (24 of 24), equiv (6 of 6) and `rtl` (7 of 7) pass on the trim database; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; frozen (6 of 6) passes; scan shift passes |
-| ECO counts of B | at most 3% of instances added or resized, 2% moved | not built yet | | 1,487 added and 1,002 resized of 122,127 counted cells (2,489, 2.038%), 0 moved (`make check-eco-counts`; cells with a signal pin, fill and tap cells out); macros unchanged (`make check-macros`) |
+| ECO counts of B | at most 3% of instances added or resized, 2% moved | not a target of A | | 1,487 added and 1,002 resized of 122,127 counted cells (2,489, 2.038%), 0 moved (`make check-eco-counts`; cells with a signal pin, fill and tap cells out); macros unchanged (`make check-macros`) |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 49 cycles, on carrier 0, over 600 random slots at the nominal sample rate with carrier 0 at its latest sample phase (`tb/cycles/run.sh`, seed 1, commit 557ae52; the bench's `workload` run reads 238); late samples, and a carrier 0 burst whose sync takes another candidate window (63 cycles more), can pass the deadline, see `signoff/pending` | least slack 290 cycles in the bench's `workload` run | same RTL as A |
 | longest burst | 7,500 cycles | 7,448 cycles (`BURST_CYCLES[0]`), the worst of the same sweep (the `workload` run reads 7,259) | 7,207 cycles in the bench's `workload` run | same RTL as A |
 | size | about 33,000 cells, 10 SRAMs | 93,397 cells synthesized at commit 557ae52 (run `measurement-repairs`), 10 SRAMs; sign-off's size bar met | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs | same netlist as A |
@@ -47,28 +47,28 @@ The repaired RTL's figures come from the testbench, the model and sign-off's fun
 
 ## What is closed and what is open
 
-The RTL of commits cf2e529 and c65aad4 holds the repaired measurement datapath and replaces the RTL frozen at commit a556e99, from which the present layouts were built.
+The RTL of commit 557ae52 holds the repaired measurement datapath and replaces the RTL frozen at commit a556e99; revision A of it is built in run `measurement-repairs` and signed off, and revision B is built from that A.
 The outline stays at the frozen RTL's 3,577.98 x 1,798.99 um (6,436,750 um2, 53% starting utilization and 2:1 for that netlist), because the die may not grow past 6,437,000 um2.
 
 Closed:
 
 - the specification (`doc/`), with the interface, every unit, the physical design, the design review table and the known accuracy limitations;
 - the bit-exact model and its eleven test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 22 of 22 lines);
-- the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath (commits cf2e529 and c65aad4; the add-compare-select's carry-save difference is proven equal to its plain form by `make check-acs`);
+- the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath (commit 557ae52; the add-compare-select's carry-save difference is proven equal to its plain form by `make check-acs`);
 - the self-checking top-level testbench: twelve runs, passing on the repaired RTL (and on the frozen RTL's synthesized and final netlists), coverage 99.0% of lines and 98.4% of branches, mutants above both bars, with bounds on the records of `perfect_bounds` and `sync_sidelobes` taken from the transmitter's settings;
 - the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage and accuracy checks, 946 s from a clean checkout of commit 49bae5b);
 - the outline, fixed at 3,577.98 x 1,798.99 um;
-- the closure ECO (`make closure`, kept by content stamps) with its trim stage; every ECO script in the tree (`flow/eco*.tcl`, `flow/useful_skew.tcl`, `flow/clock_fixes.tcl`, `flow/detour_repeaters.py`, `eco/`) serves the rebuilt layout's closure or revision B, so none is kept outside the build;
+- the closure ECO (`make closure`, kept by content stamps) with its trim stage, which also routes again the nets of `flow/reroute_trim.txt` whose routing sign-off's DRC flagged; every ECO script in the tree (`flow/eco*.tcl`, `flow/useful_skew.tcl`, `flow/clock_fixes.tcl`, `flow/detour_repeaters.py`, `eco/`) serves the rebuilt layout's closure or revision B, so none is kept outside the build;
+- revision A's sign-off of the repaired RTL: `SIGNOFF PASS maa` on the trim database of run `measurement-repairs` (`make signoff-a` at commit fe37392, every check, `rtl`, DRC and LVS included: setup +0.0053 ns, hold +0.0461 ns, IR 0.18%), with the scan shift, reset, port clock, strict antenna (0 of 31 rules) and hold-share (3.409%) scripts passing; `make views-a` wrote its eleven hand-off files;
 - revision A's sign-off on the frozen RTL: `SIGNOFF PASS maa` on the trim database of run `reva-final` (every check, `rtl`, DRC and LVS included), built by `make signoff` from an empty build folder at commit 6729ab8, and again with the same figures in run `revb-signoff` at commit 864d45c and in run `revb-final` at commit 32f17fc (closure built again with the corrected transition list), with the scan shift, reset, port clock, strict antenna and hold-share scripts passing;
 - `make signoff`: the flow to GDS, both closure stages, revision B's build (`make revb`), then revision A's sign-off with the project's scripts (`make signoff-a`) beside B's sign-off and checks (`make signoff-revb-checks`); in run `revb-signoff` it ran through to both verdicts (B then built beside A's sign-off), and in run `revb-final` B's build stopped and A's sign-off ran alone;
 - revision B's build from the signed-off A of the frozen RTL in run `revb-signoff` (`make revb`), with its project scripts passing (ECO counts 2.038% added or resized and 0 moved, hold share 3.735%, macros unchanged, scan shift, port clocks, strict antenna); that B is superseded by the build with the corrected transition list, which is open;
-- the hand-off views: `make views` wrote all eleven files of A and of B of the frozen RTL in run `revb-signoff`.
+- the hand-off views: `make views` wrote all eleven files of A and of B of the frozen RTL in run `revb-signoff`, and `make views-a` and `make views-b` those of the repaired RTL's A and B in run `measurement-repairs`.
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revision A's sign-off of the repaired RTL: run `measurement-repairs` (commit 557ae52) routed it with 0 markers (8,710,610 um, 929,554 vias) and took it through both closure stages (sign-off's extraction: -0.433 ns on the routed database, -0.134 ns on the closure ECO's database, +0.0053 ns setup and +0.0461 ns hold on the trim database); `make signoff-a` at commit f7442fe passed every check that ended (slack, electrical, parasitics, corners, clocks, sdc, constrained, exceptions, routing, LVS, antenna, IR, power, equiv, `rtl`, gatesim, bench, coverage, mutants, placement, size, structure, crossings, grid, macros) and the project's scan shift, reset, port clock, strict antenna and hold-share scripts, and failed DRC on one Metal2 spacing marker (M2.b at 2051.40, 841.26 um), which an ECO on the routed database must mend;
-- revision B of the repaired RTL: B's ECO from that A (`make revb`), B's sign-off and the hand-off views (`make views`); the B of the frozen RTL missed 0.8 ns at one output port (row `maa_revb:electrical:slew/*`);
-- release 1.0, which waits for both sign-offs;
+- revision B of the repaired RTL: built from the signed-off A (`make revb` at commit e58af00) and not signed off, since B's ECO puts a buffer into A's clock tree, which B's frozen clock tree forbids (row `maa_revb:frozen:clock_tree`): in A the clock gate `_358940_` of the 39 `u_regs.write_data` registers drives its tree's first buffer over 1,247 um around the memory `u_capture.u_ring_3`, 1.117 ns at slow against B's 0.8; the fix is still to be made, in A's clock tree or in that net's route;
+- release 1.0, which waits for B's sign-off;
 - the design is 2.8 times the required size (93,397 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 54.0%;
 - the GMSK floor between the sync's 1/16-symbol steps, up to 0.0625 degrees on a perfect transmitter against 0.05, which least squares with the fit's reference also misses (0.062);
 - 32QAM detection, 16QAM detection off the sync's 1/16 grid, with an origin offset, with a carrier offset and with droop, and the residual frequency case (see the specification's known limitations and the design review's cases D1 and D2), the sync's choice when data far from the burst matches the training code, and the detector's metric input, which is the measurement filter's output at the symbol centre rather than a matched filter;
@@ -97,7 +97,7 @@ The project needs these installed tools and nothing else:
 | `make signoff-a` | `signoff run signoff/maa.toml` on the variant `trim` with every check in both modes, and beside it the scan shift simulation, the four-state reset check, the port clock figures, the strict antenna check and the hold-buffer share |
 | `make revb`, `make signoff-revb`, `make signoff-revb-checks` | revision B: sign-off's extraction of A's trim database (`--only parasitics`, or `REVB_SPEF`), the ECO (`eco/revb.tcl`) on that database into the variant `revb_eco` with its final report and GDS, then sign-off's extraction of `revb_eco` with the strict antenna check on its GDS, and the trim ECO (`flow/eco_trim.tcl` with B's SDC, its transition and capacitance step and a diode at each gate that the check flags) into the variant `revb`, B's layout; its sign-off with `signoff/maa_revb.toml` beside the ECO count, hold-buffer share, macro, scan shift, port clock and strict antenna checks on B; the last without building B again |
 | `make views`, `make views-a`, `make views-b` | the hand-off views of A and B (or of one) under `build/views/`: GDS, abstract LEF, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner, SDC per mode |
-| `make closure` | sign-off's extraction of the routed database (`--only parasitics`), then `make eco` with those parasitics into the variant `eco`; then sign-off's extraction of that database, with the strict antenna check on its GDS beside it, and the trim ECO (`flow/eco_trim.tcl`, with its transition and capacitance step and a diode at each gate that the check flags) into the variant `trim`, the revision A layout that sign-off judges; each stage is kept when its inputs are unchanged in content (`scripts/closure_stamp.sh`) |
+| `make closure` | sign-off's extraction of the routed database (`--only parasitics`), then `make eco` with those parasitics into the variant `eco`; then sign-off's extraction of that database, with the strict antenna check on its GDS beside it, and the trim ECO (`flow/eco_trim.tcl`, with its transition and capacitance step, a diode at each gate that the check flags and the nets of `flow/reroute_trim.txt` routed again) into the variant `trim`, the revision A layout that sign-off judges; each stage is kept when its inputs are unchanged in content (`scripts/closure_stamp.sh`) |
 | `make eco` | a timing ECO on a routed database (`ECO_FROM`) with the parasitics of a sign-off run (`ECO_SPEF`) by the script `ECO_SCRIPT` (`flow/eco.tcl` by default), into the variant `ECO_VARIANT`, then its final report and GDS |
 | `make check-eco-counts`, `make check-hold-share`, `make check-macros` | revision B's ECO counts against 3% and 2%, the hold buffers' share of standard-cell area against 8%, and the macros unchanged, on `REVA_DB` and `REVB_DB` |
 | `make antenna-strict` | the final GDS against a stricter copy of the kit's antenna deck |
