@@ -9,21 +9,16 @@ connects at the north edge, and scan and memory BIST use the south edge.
 Signals are routed on Metal1 to Metal5 and the block's power grid ends on
 TopMetal1, which leaves TopMetal2 over the block to the chip.
 
-The figures of these notes come from the layouts of the RTL frozen at
-commit a556e99.
-The RTL of commit cf2e529 repairs the measurement datapath, and revisions A
-and B are to be built again from it; pins, outline, clocks and grid stay as
-described, and the figures that depend on the layout will be taken again
-from those builds.
-
-Revision A's database (variant ``trim``) is the one that run
-``reva-final`` built from an empty build folder and signed off; its record
-is ``runs/reva-final.rst``.
-Run ``revb-signoff`` (commit 864d45c) kept that database by its content
-stamps, signed it off again with the same figures, and built revision B
-(variant ``revb``) from it; B's sign-off misses the 0.8 ns transition limit
-on one output port, so B is not signed off (record
-``runs/revb-signoff.rst``).
+Revision A of the RTL of commit 557ae52, which repairs the measurement
+datapath, is built in run ``measurement-repairs`` (variant ``trim``) and
+signed off (``make signoff-a`` at commit fe37392, ``SIGNOFF PASS``; record
+``runs/measurement-repairs.rst``); pins, outline, clocks and grid are as
+described below.
+Revision B is built from that database (variant ``revb``, ``make revb`` at
+commit e58af00) and is not signed off: its ECO buffers one gated clock net,
+which B's frozen clock tree forbids.
+Figures below that name no run come from the layouts of the RTL frozen at
+commit a556e99 (runs ``reva-final`` and ``revb-signoff``).
 The open items and their figures are listed in ``signoff/pending`` and in the
 README.
 Figures taken from a run name it.
@@ -487,8 +482,9 @@ A's database through its ``[frozen]`` table.
 On revision A's database after the trim stage the hold buffers are 3.178%
 of standard-cell area (3,940 buffers, ``make check-hold-share``, run
 ``reva-final``).
-The figures below are of the B built in run ``revb-signoff`` from the A
-database that sign-off passes (record ``runs/revb-signoff.rst``).
+The figures below are of the B of the frozen RTL, built in run
+``revb-signoff`` from the A database that sign-off passed (record
+``runs/revb-signoff.rst``).
 B's ECO added 1,487 cells and resized 1,002 of 122,127 counted cells
 (``make check-eco-counts``: 2,489, 2.038%, 0 moved; the count takes cells
 with a signal pin, so fill and tap cells are out, since the ECO removes the
@@ -498,5 +494,11 @@ Its sign-off (``signoff/maa_revb.toml``) passes hold (+0.0713 ns register to reg
 (+0.0234 ns) and misses the 0.8 ns transition limit on one pin: the output
 port ``scan_out[0]``, 0.855 ns at slow in both modes, behind an output
 buffer 2.5 mm from its pin.
+The B of the repaired RTL (run ``measurement-repairs``) has 2,488 cells
+added or resized (1.944%) and none moved of 128,001 (``make
+check-eco-counts``), 5,037 hold buffers (3.838%); its ECO puts a
+``sg13g2_buf_16`` after the clock gate ``_358940_``, whose net runs
+1,247 um around the memory ``u_capture.u_ring_3`` in A, and sign-off's
+frozen check fails on that change.
 Until B is signed off, chip integration should treat B's views as not
 signed off, and A's as the signed-off ones.

@@ -301,12 +301,12 @@ marks a figure that the stage reached does not give yet.
      - 93,316 synthesized
    * - ``measurement-repairs``
      - 557ae52
-     - fit's joint droop shares and sync's segment candidates; ``make closure`` from synthesis through both stages, then revision A's sign-off (``measurement-repairs.rst``)
+     - fit's joint droop shares and sync's segment candidates; ``make closure`` from synthesis through both stages, the trim stage again with one net routed again, revision A's sign-off (``SIGNOFF PASS`` at commit fe37392), revision B's build (``measurement-repairs.rst``)
      - -0.594 after the repair at global routing; -0.433 on the routed database and -0.134 on the ``eco`` database (sign-off's extraction); +0.052 in the trim session
      - -181.1 after the repair at global routing; -0.614 on the ``eco`` database (sign-off's extraction)
      - 3,641 hold buffers after the tree; +0.045 ns on the ``eco`` database (sign-off's extraction)
      - none at global routing, after 15 extra iterations
-     - detailed routing and the ECO routes 0 markers; strict antenna 18 on the ``eco`` GDS, 3 diodes in the trim stage
+     - detailed routing and the ECO routes 0 markers; strict antenna 18 on the ``eco`` GDS, 3 diodes in the trim stage; sign-off's DRC 1 marker (M2.b) on the first trim database, 0 on the second
      - not read
      - 93,397 synthesized
 
