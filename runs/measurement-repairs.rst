@@ -365,3 +365,33 @@ try had made):
      - one memory output over its load (``u_burst_1`` ``A_DOUT[40]``,
        65.1 fF) buffered, 2 flops sized for transition, 2 cells added;
        0 router markers, 8,759,241 um
+
+B's sign-off, ``make signoff-revb-checks`` at commit e58af00 beside A's
+sign-off, was killed by the kernel's out-of-memory killer at 1,015 s, with
+A's sign-off, B's views and a routing trial running beside it; 22 checks
+had passed, ``frozen`` had failed on the buffer and ``electrical`` only on
+its old pending row.
+``make signoff-revb-checks SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` at commit
+121c3fb, alone:
+
+.. code-block:: text
+
+   OPEN  frozen       5 of 6 items passed
+           fail clock_tree: 2 changes: clkbuf_0__178660_ (was sg13g2_buf_16 on _358940_.GCLK ..., is sg13g2_buf_16
+           on revb_clock_buffer_0.X ...), revb_clock_buffer_0 (added)
+   PASS  electrical 19/19, slack 42/42, corners 12/12, clocks 13/13, routing 6/6, lvs 13/13, rtl 7/7, drc 3/3 (4,709 s)
+   figures: setup_slack_ns=0.08803 hold_slack_ns=0.075194 power_mw=51.124 eco_added_resized_pct=1.8858 eco_moved_pct=0.3592
+   SIGNOFF OPEN maa_revb (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+
+B's checks passed beside it: ECO counts (2,488 added or resized, 1.944%, 0
+moved), hold share (5,037 buffers, 3.838%), macros unchanged, scan shift,
+port clocks and strict antenna.
+Worst transition 0.793 ns at slow (``_318345_/A``); IR 0.18% on VDD, 0.17%
+on VSS.
+Revision B is not signed off: its ECO changes the frozen clock tree.
+In a trial on A's trim database the net routed again with the clock layers
+on Metal4-Metal5 came back on the same path (1,244 um on Metal2 and
+Metal3), although the memory does not obstruct Metal5.
+The fix is still to be made: the gate and its tree on one side of the
+memory in A, or a Metal5 route of the net over the memory in B.
+``make views-b NUM_CORES=2`` wrote B's eleven files.

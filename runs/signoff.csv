@@ -14,20 +14,20 @@ maa,setup_slack_ns,0.005318
 maa,synth_cells,195812
 maa,timed_endpoints,66297
 maa,wire_length_um,8.72788e+06
-maa_revb,bench_burst_cycles,7207
-maa_revb,bench_deadline_slack_cycles,290
-maa_revb,cell_area_um2,2.05447e+06
+maa_revb,bench_burst_cycles,7259
+maa_revb,bench_deadline_slack_cycles,238
+maa_revb,cell_area_um2,2.14263e+06
 maa_revb,core_area_um2,6.32072e+06
 maa_revb,die_area_um2,6.43675e+06
-maa_revb,eco_added_resized_pct,1.96807
-maa_revb,eco_moved_pct,0.374792
+maa_revb,eco_added_resized_pct,1.88578
+maa_revb,eco_moved_pct,0.359195
 maa_revb,excepted_endpoints,160
 maa_revb,exceptions,12
-maa_revb,hold_slack_ns,0.028769
+maa_revb,hold_slack_ns,0.075194
 maa_revb,max_delays_ns,9.6
 maa_revb,period_ns,9.615
-maa_revb,power_mw,48.6979
-maa_revb,setup_slack_ns,0.023365
-maa_revb,synth_cells,188375
-maa_revb,timed_endpoints,63613
-maa_revb,wire_length_um,8.20557e+06
+maa_revb,power_mw,51.124
+maa_revb,setup_slack_ns,0.08803
+maa_revb,synth_cells,195812
+maa_revb,timed_endpoints,66297
+maa_revb,wire_length_um,8.75924e+06

@@ -13,28 +13,28 @@ offset and a per-symbol error trace, leaves on the east edge within
 The block is one flat level, `maa`, in IHP SG13G2 at 104 MHz, with ten SRAM
 macros and an AHB-Lite register interface at 50 MHz.
 
-![Revision B as built in run revb-signoff from the signed-off revision A of the frozen RTL (not signed off)](runs/layout_revb.png)
+![Revision B of the repaired RTL, built in run measurement-repairs from the signed-off revision A (not signed off)](runs/layout_revb.png)
 
 ![Revision A of the repaired RTL, trim database of run measurement-repairs](runs/layout.png)
 
-**Status: the measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revision A is built again from it in run `measurement-repairs` and is signed off: `make signoff-a` at commit fe37392 reads `SIGNOFF PASS maa` on its trim database (pictured below), with the project's own scripts passing. Revision B is built from that A (`make revb` at commit e58af00) and is not signed off: B's ECO buffers one gated clock net that A routes around a memory, which B's frozen clock tree forbids (`signoff/pending`). Release 1.0 is not made.**
+**Status: the measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revision A is built again from it in run `measurement-repairs` and is signed off: `make signoff-a` at commit fe37392 reads `SIGNOFF PASS maa` on its trim database (pictured below), with the project's own scripts passing. Revision B is built from that A (`make revb` at commit e58af00) and is not signed off: `make signoff-revb-checks` at commit 121c3fb reads `SIGNOFF OPEN maa_revb` (29 checks passed, DRC and LVS among them; `frozen` open), since B's ECO buffers one gated clock net that A routes around a memory, which B's frozen clock tree forbids (`signoff/pending`). Release 1.0 is not made.**
 
 The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commits 557ae52, 3817513 and 97cb043, and from run `measurement-repairs` (record `runs/measurement-repairs.rst`; revision A's sign-off at commit fe37392, sign-off 1.6d; the earlier runs `acs-carry-save` and `datapath-repairs` have records of their own). The frozen RTL's layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc).
 
-| target | required | revision A, repaired RTL (run `measurement-repairs`, trim database; `make signoff-a` at commit fe37392, sign-off 1.6d: `SIGNOFF PASS`) | revision A, frozen RTL (`reva-final`, `revb-signoff`, `revb-final`) | revision B, frozen RTL (`revb-signoff`) |
+| target | required | revision A, repaired RTL (run `measurement-repairs`, trim database; `make signoff-a` at commit fe37392, sign-off 1.6d: `SIGNOFF PASS`) | revision A, frozen RTL (`reva-final`, `revb-signoff`, `revb-final`) | revision B, repaired RTL (`make revb` at commit e58af00; `make signoff-revb-checks` at commit 121c3fb: not signed off, `frozen` open) |
 |---|---|---|---|---|
-| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.0053 ns; sign-off's extraction read -0.433 ns on the routed database before the closure ECO | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0234 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[48]`) |
-| hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0461 ns | +0.0416 ns at fast in both modes | +0.0713 ns register to register at fast in both modes; +0.0288 ns for the reset removal `core_rst_n` to `u_core_reset_sync.meta` (shift, fast) |
-| hold buffers | B under 8% of standard-cell area | 4,424 buffers, 3.409% of standard-cell area (`make check-hold-share`) | 3,940 buffers, 3.178% (`make check-hold-share`) | 4,690 buffers, 3.735% |
-| maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass: worst 1.117 ns at slow (`clkbuf_0__178660_/A`), 62.76 fF (`u_frontend.u_burst_1/u_macro/A_DOUT[15]`), fanout 8; port buffers pass | pass (worst 1.168 ns at slow, 61.51 fF, fanout 8) | fails: 1 pin over 0.8 ns, the port `scan_out[0]` at 0.8548 ns at slow in `func` and `shift`; 0.690 ns there at typical; capacitance (61.68 fF), fanout (5 of 8) and port buffers pass |
-| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass (`clocks` 13 of 13, `corners` 12 of 12); port skew and clock pin slew figures in the run's report, not copied here | pass: port skew at slow 0.108 ns (hclk), 0.283 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 133.8 ps | pass (13 of 13): port skew at slow 0.107 ns (hclk), 0.284 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 134.1 ps |
+| setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.0053 ns; sign-off's extraction read -0.433 ns on the routed database before the closure ECO | +0.0339 ns (`u_fit.regen_gmsk` to `u_fit.regen_word[1]`) | +0.0880 ns |
+| hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0461 ns | +0.0416 ns at fast in both modes | +0.0752 ns |
+| hold buffers | B under 8% of standard-cell area | 4,424 buffers, 3.409% of standard-cell area (`make check-hold-share`) | 3,940 buffers, 3.178% (`make check-hold-share`) | 5,037 buffers, 3.838% (`make check-hold-share`) |
+| maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass: worst 1.117 ns at slow (`clkbuf_0__178660_/A`), 62.76 fF (`u_frontend.u_burst_1/u_macro/A_DOUT[15]`), fanout 8; port buffers pass | pass (worst 1.168 ns at slow, 61.51 fF, fanout 8) | pass (19 of 19): worst 0.793 ns at slow (`_318345_/A`), 62.77 fF (`u_frontend.u_burst_1/u_macro/A_DOUT[15]`); only with the clock buffer that `frozen` rejects, since the gate `_358940_` reads 1.117 ns without it |
+| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass (`clocks` 13 of 13, `corners` 12 of 12); port skew and clock pin slew figures in the run's report, not copied here | pass: port skew at slow 0.108 ns (hclk), 0.283 ns (core_clk), 0.725 ns (scan_clk, shift); clock pin slew 133.8 ps | `clocks` passes (13 of 13); `frozen` fails on the buffer `revb_clock_buffer_0` after the clock gate `_358940_` (row `maa_revb:frozen:clock_tree`) |
 | port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | same SDC | sign-off's sdc, constrained and exceptions pass | same SDC budgets; sdc, constrained and exceptions pass |
-| routing | no overflow, no DRC, LVS clean | routing (6 of 6), DRC (0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass; the one Metal2 spacing marker of the run at commit f7442fe (M2.b at 2051.40, 841.26 um) is gone, its net routed again in the trim stage (`flow/reroute_trim.txt`) | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | ECO routing 0 markers; routing, DRC (862 rules, 0 markers) and LVS (13 of 13) pass |
+| routing | no overflow, no DRC, LVS clean | routing (6 of 6), DRC (0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass; the one Metal2 spacing marker of the run at commit f7442fe (M2.b at 2051.40, 841.26 um) is gone, its net routed again in the trim stage (`flow/reroute_trim.txt`) | routing, DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | ECO routing 0 markers; routing (6 of 6), DRC (0 markers, 4,709 s) and LVS (13 of 13) pass |
 | antennas at the memories' pins | no violation in a strict copy of the kit's deck | pass: 31 rules, 0 violations on the trim GDS (`make antenna-strict`); sign-off's antenna check passes | pass: 31 rules, 0 violations (`make antenna-strict`); sign-off's antenna check passes | pass: 31 rules, 0 violations on B's GDS; sign-off's antenna check passes |
-| static IR drop | 3% per rail | VDD 0.18% (2.12 mV), VSS 0.17% (2.08 mV) | VDD 0.13% (1.54 mV), VSS 0.12% (1.43 mV) | VDD 0.13% (1.55 mV), VSS 0.12% (1.43 mV) |
-| power | | 51.05 mW (sign-off's `power`, 4 of 4; `runs/signoff.csv`) | sign-off's `power` passes (4 of 4); figure in `runs/signoff.csv` | 48.70 mW |
-| function | the bench passes; netlist equal to the RTL | the twelve bench runs pass on the RTL of commit 557ae52 (`bash tb/run.sh`), `window` then `sync_sidelobes` with records judged on the transmitter's settings; sign-off's bench (16 of 16), gatesim (24 of 24), equiv (6 of 6) and `rtl` (7 of 7) pass on the trim database; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; frozen (6 of 6) passes; scan shift passes |
-| ECO counts of B | at most 3% of instances added or resized, 2% moved | not a target of A | | 1,487 added and 1,002 resized of 122,127 counted cells (2,489, 2.038%), 0 moved (`make check-eco-counts`; cells with a signal pin, fill and tap cells out); macros unchanged (`make check-macros`) |
+| static IR drop | 3% per rail | VDD 0.18% (2.12 mV), VSS 0.17% (2.08 mV) | VDD 0.13% (1.54 mV), VSS 0.12% (1.43 mV) | VDD 0.18% (2.11 mV), VSS 0.17% (2.08 mV) |
+| power | | 51.05 mW (sign-off's `power`, 4 of 4; `runs/signoff.csv`) | sign-off's `power` passes (4 of 4); figure in `runs/signoff.csv` | 51.12 mW |
+| function | the bench passes; netlist equal to the RTL | the twelve bench runs pass on the RTL of commit 557ae52 (`bash tb/run.sh`), `window` then `sync_sidelobes` with records judged on the transmitter's settings; sign-off's bench (16 of 16), gatesim (24 of 24), equiv (6 of 6) and `rtl` (7 of 7) pass on the trim database; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv (6 of 6) and `rtl` (7 of 7) pass; scan shift passes; `frozen` 5 of 6 (the clock tree) |
+| ECO counts of B | at most 3% of instances added or resized, 2% moved | not a target of A | | 2,488 added or resized of 128,001 counted cells (1.944%), 0 moved (`make check-eco-counts`); sign-off's own count 1.886% added or resized and 0.359% moved; macros unchanged (`make check-macros`) |
 | result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 49 cycles, on carrier 0, over 600 random slots at the nominal sample rate with carrier 0 at its latest sample phase (`tb/cycles/run.sh`, seed 1, commit 557ae52; the bench's `workload` run reads 238); late samples, and a carrier 0 burst whose sync takes another candidate window (63 cycles more), can pass the deadline, see `signoff/pending` | least slack 290 cycles in the bench's `workload` run | same RTL as A |
 | longest burst | 7,500 cycles | 7,448 cycles (`BURST_CYCLES[0]`), the worst of the same sweep (the `workload` run reads 7,259) | 7,207 cycles in the bench's `workload` run | same RTL as A |
 | size | about 33,000 cells, 10 SRAMs | 93,397 cells synthesized at commit 557ae52 (run `measurement-repairs`), 10 SRAMs; sign-off's size bar met | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs | same netlist as A |
