@@ -409,13 +409,12 @@ module maa_fit_solve
   assign less_2 = {1'b0, remainder_next} - {1'b0, divisor_2};
   assign less_3 = {1'b0, remainder_next} - {1'b0, y[41:0]};
 
-  // multiply step: four multiplier bits a cycle, as two radix-4 Booth digits
-  // of the signed multiplier, so neither operand is negated on load. A negative
-  // digit adds the inverted multiple and a carry of one.
-  logic signed [63:0] digit_low;
-  logic signed [63:0] digit_high;
-  logic               negative_low;
-  logic               negative_high;
+  // multiply step: eight multiplier bits a cycle, as four radix-4 Booth
+  // digits of the signed multiplier, so neither operand is negated on load.
+  // A negative digit adds the inverted multiple and a carry of one.
+  logic signed [63:0] digit [4];
+  logic        [3:0]  digit_negative;
+  logic        [8:0]  booth_bits;
   logic               multiplier_last;
 
   function automatic logic signed [63:0] booth(input logic [2:0] bits, input logic signed [63:0] one);
@@ -428,11 +427,16 @@ module maa_fit_solve
     endcase
   endfunction
 
-  assign digit_low = booth({multiplier[1:0], multiplier_carry}, multiplicand);
-  assign digit_high = booth(multiplier[3:1], multiplicand <<< 2);
-  assign negative_low = multiplier[1] && !(multiplier[0] && multiplier_carry);
-  assign negative_high = multiplier[3] && !(multiplier[2] && multiplier[1]);
-  assign multiplier_last = multiplier[39:3] == {37{multiplier[3]}};
+  assign booth_bits = {multiplier[7:0], multiplier_carry};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      digit[i] = booth(booth_bits[2*i +: 3], multiplicand <<< (2 * i));
+      digit_negative[i] = booth_bits[2*i + 2] && !(booth_bits[2*i + 1] && booth_bits[2*i]);
+    end
+  end
+
+  assign multiplier_last = multiplier[39:7] == {33{multiplier[7]}};
 
   logic exec_done;
   logic signed [63:0] exec_result;
@@ -644,10 +648,11 @@ module maa_fit_solve
       multiplier_carry <= 1'b0;
       sum <= '0;
     end else if (code == OP_MUL[3:0]) begin
-      sum <= sum + digit_low + digit_high + 64'(2'(negative_low) + 2'(negative_high));
-      multiplicand <= multiplicand <<< 4;
-      multiplier <= multiplier >>> 4;
-      multiplier_carry <= multiplier[3];
+      sum <= sum + digit[0] + digit[1] + digit[2] + digit[3]
+             + 64'(3'(digit_negative[0]) + 3'(digit_negative[1]) + 3'(digit_negative[2]) + 3'(digit_negative[3]));
+      multiplicand <= multiplicand <<< 8;
+      multiplier <= multiplier >>> 8;
+      multiplier_carry <= multiplier[7];
     end
   end
 
