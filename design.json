@@ -67,12 +67,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +burst_limit=7500",
       "+test=gmsk_perfect +then=perfect_bounds",
       "+test=linear_freq +then=isi_tables",
       "+test=leakage +then=training_codes",
       "+test=window +then=sync_sidelobes",
-      "+test=stall",
+      "+test=stall +then=deadline_candidate",
       "+test=strobes +then=fine_edges",
       "+test=core_reset",
       "+test=bus_reset",

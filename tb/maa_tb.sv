@@ -928,6 +928,9 @@ module maa_tb;
   int burst_cycles_max = 0;
   int slots_read = 0;
 
+  // +burst_limit=N fails a slot whose BURST_CYCLES reads more than N on any carrier (runs at the nominal rate)
+  int burst_limit = 0;
+
   task automatic check_burst_cycles(input int slot);
     int index = slot % SLOT_MAX;
     logic [31:0] value [4];
@@ -943,6 +946,8 @@ module maa_tb;
       int cycles = value[carrier][12:0];
 
       if (value[carrier][31:13] != 0) fail($sformatf("BURST_CYCLES[%0d] reads %08x", carrier, value[carrier]));
+      if (burst_limit > 0 && cycles > burst_limit)
+        fail($sformatf("BURST_CYCLES[%0d] = %0d in slot %0d, over %0d", carrier, cycles, slot, burst_limit));
       if (cycles > latency + 2)
         fail($sformatf("BURST_CYCLES[%0d] = %0d, longer than the %0d cycles since the strobe", carrier, cycles, latency));
       if (status_log[index][carrier] == STATUS_OK) begin
@@ -1056,9 +1061,12 @@ module maa_tb;
     return 0;
   endfunction
 
-  // one of the seven cases from the model
+  // one of the cases from the model
   task automatic case_run(input string name);
     load_case(name);
+
+    // Every burst of deadline_candidate comes at the nominal rate, so its BURST_CYCLES are held to the deadline.
+    if (name == "deadline_candidate") burst_limit = DEADLINE;
 
     // Carrier 2 of the stall case is made late by 20 cycles, and carrier 3 sends only the samples it
     // needs, the last 20 cycles early.
@@ -1086,7 +1094,7 @@ module maa_tb;
     note($sformatf("%0d records (%0d OK, %0d NO_WINDOW, %0d TIMEOUT, %0d NO_SYNC, %0d DISABLED), %0d missed strobes",
                    records_received, status_count[0], status_count[1], status_count[2], status_count[3],
                    status_count[4], missed_predicted));
-    if (name == "workload") begin
+    if (name == "workload" || name == "deadline_candidate") begin
       $display("FIGURE burst_cycles %0d", burst_cycles_max);
       $display("FIGURE deadline_slack_cycles %0d", slack_min);
     end
@@ -1097,6 +1105,8 @@ module maa_tb;
     write_okay(ADDR_CTRL, 32'h0);
     expect_read(ADDR_STATUS, 32'h0);
     expected_position = 0;
+    slack_min = 1 << 30;
+    burst_cycles_max = 0;
     case_run(name);
   endtask
 
@@ -1697,11 +1707,14 @@ module maa_tb;
     string next_case;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
+    void'($value$plusargs("burst_limit=%d", burst_limit));
     case (test_name)
       "workload": watchdog_us = 2500.0;
       "bist", "registers": watchdog_us = 3000.0;
       default:    watchdog_us = 1000.0;
     endcase
+    // the five slots of deadline_candidate take 3.8 ms
+    if ($value$plusargs("then=%s", next_case) && next_case == "deadline_candidate") watchdog_us += 4000.0;
     for (int status = 0; status < 5; status++) status_count[status] = 0;
 
     reset_block();

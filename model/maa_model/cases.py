@@ -281,6 +281,47 @@ def sync_sidelobes():
     return case
 
 
+def candidate_symbols(seed=0):
+    """16QAM on TSC 3 with random data from seed, symbols 55 to 60 and 87 to 92 set so that the windows 8 symbols
+    from the burst rise above its own and the sync takes another candidate window (the data of sync_sidelobes)."""
+    symbols = list(signal.burst_symbols(Burst(2, tsc=3, seed=seed)))
+    symbols[55:61] = [12, 15, 15, 15, 15, 15]
+    symbols[87:93] = [0, 0, 12, 12, 12, 15]
+    return symbols
+
+
+def deadline_candidate():
+    """Five slots of carrier 0 alone at its latest nominal sample phase, each a 16QAM burst whose sync takes another
+    candidate window, with frequency, droop and origin offsets that widen the fit's operands."""
+    symbols = candidate_symbols()
+    bursts = [
+        Burst(2, tsc=3, symbols=symbols, amplitude=13087, lag=-3.125, phase=2.6340, frequency=184.425, droop=-1.367e-3),
+        Burst(2, tsc=3, symbols=symbols, amplitude=10722, lag=-1.9375, phase=4.0418, frequency=125.028,
+              droop=-1.5876e-3),
+        Burst(2, tsc=3, symbols=symbols, amplitude=12643, lag=-0.9375, phase=5.5632, frequency=52.344,
+              droop=-1.3234e-3),
+        Burst(2, tsc=3, symbols=symbols, amplitude=11582, lag=-3.0625, frequency=175.742, droop=-1.8943e-3,
+              origin_offset=-20.5),
+        Burst(2, tsc=3, symbols=symbols, amplitude=12872, lag=-7.875, frequency=2.659, droop=-7.786e-4,
+              origin_offset=-18.0),
+    ]
+    # Slots 800 samples apart, so that no burst reaches the window of another.
+    spacing = 800
+    snapshots = [700 + spacing * n for n in range(len(bursts))]
+    total = snapshots[-1] + 40
+    samples = [signal.stream(list(zip(snapshots, bursts)), total, floor=0.0, seed=100)]
+    samples += [signal.stream([], total, floor=1.0, seed=100 + k) for k in range(1, 4)]
+    cycles = [[nominal_cycle(k, p) for p in range(total)] for k in range(4)]
+    # Carrier 0's sample snapshot - 1 comes in the strobe's cycle, its latest phase at the nominal rate.
+    strobes = [nominal_cycle(0, s - 1) for s in snapshots]
+    writes = config([(1, 2, 3), (0, 0, 0), (0, 0, 0), (0, 0, 0)])
+    return Case("deadline_candidate",
+                "Carrier 0 alone at its latest nominal sample phase: five 16QAM bursts on TSC 3 whose data make the "
+                "sync take another candidate window, with droop, frequency and origin offsets; every record by "
+                "7,500 cycles after its strobe and BURST_CYCLES[0] at most 7,500.",
+                writes, samples, cycles, strobes)
+
+
 def fine_edges():
     """Bursts in the sync's first segment whose ratio lies at a fine-timing threshold."""
     # The lags and phases were searched so that 64|n|/d lies so close to a threshold (20, 36, 7 and 54 in turn)
@@ -298,7 +339,7 @@ def fine_edges():
 
 
 CASES = (workload, gmsk_perfect, linear_freq, leakage, window, stall, strobes, perfect_bounds, sync_sidelobes,
-         fine_edges)
+         fine_edges, deadline_candidate)
 
 
 def main():
