@@ -557,14 +557,14 @@ cycles 10 to 13 of the second state load.
    * - passes and their sums
      - 953 (GMSK 963)
    * - solves 1 and 2, state loads
-     - about 1,770
+     - about 1,675
    * - to ``mac_done``
-     - 3,368 to 3,386
+     - 3,284 to 3,298
    * - final solve and summary, total
-     - 3,576 to 3,670
+     - 3,501 to 3,569
 
 The solve programs dominate.
-Most of their time goes to 4-bit multiply steps, radix-4 divide steps, the
+Most of their time goes to radix-4 divide steps, 8-bit multiply steps, the
 two-cycle CORDIC steps, the WRITE cycle of each instruction and the waits
 for operands that could not be read ahead.
 
@@ -623,12 +623,12 @@ is the multiply's.
 * The square root runs on the divide's registers and its first trial
   subtraction: x holds the radicand, ``quotient`` the root and ``divisor_1``
   the trial 4 root + 1.
-* The multiply recodes the signed multiplier into radix-4 Booth digits, two a
-  cycle, so neither operand is negated on load and no 3a multiple is formed.
+* The multiply recodes the signed multiplier into radix-4 Booth digits, four
+  a cycle, so neither operand is negated on load and no 3a multiple is formed.
   A negative digit adds the inverted multiple with a carry of one.
   The loop ends with the step after which the multiplier bits still to come
-  all equal the pending Booth bit, which takes one step for every four bits
-  of b, counting its sign bit (b = 7 takes one step, b = 8 two).
+  all equal the pending Booth bit, which takes one step for every eight bits
+  of b, counting its sign bit (b = 127 takes one step, b = 128 two).
   The program therefore gives a multiply the narrower operand as b wherever
   that operand is bounded below 2^39, for example a saturated word, a
   quotient, or the partner of a constant of 2^24 or more (the 64-bit product

@@ -160,11 +160,11 @@ other burst buffer.
    * - fit
      - 3 passes x 148 symbols
      - 1,400
-     - passes 953 to 963, solves 1 and 2 with their state loads 1,732 to 1,802
+     - passes 953 to 963, solves 1 and 2 with their state loads 1,673 to 1,685
    * - solve and record
      - divides and square roots, then 157 record words
      - 600
-     - final solve 206 to 287, then 157 record words
+     - final solve 206 to 282, then 157 record words
 
 Carrier 0 then finishes near 6,000 cycles after the strobe and carrier 3 near
 20,500, against 7,500 and 30,000.
@@ -173,34 +173,46 @@ The RTL takes longer than planned in the detector, where the per-survivor
 feedback sets the length of a trellis step (:doc:`detector`), and in the
 fit, most of it in the solve programs.
 The front end of carrier k + 1 takes its 872 cycles beside carrier k's final
-solve and record (364 to 445 cycles), so about 430 to 510 of them add to
+solve and record (364 to 439 cycles), so about 430 to 510 of them add to
 every carrier after the first.
 
 The RTL column and the figures below come from the cycle sweep
-(``tb/cycles/run.sh``, described in ``tb/README.rst``), which plays random
-slots through the top-level testbench at the nominal sample rate.
-Its 600 slots (seed 1) give every carrier a random modulation, TSC, data,
-amplitude (4,096 to 24,000), lag within +/-8 symbols, phase and frequency
-within +/-199 Hz.
+(``tb/cycles/run.sh``, described in ``tb/README.rst``, seed 1, RTL of commit
+2db26f6), which plays random slots through the top-level testbench at the
+nominal sample rate.
 Carrier 0 is at its latest sample phase, with its 21st sample after the
 snapshot 2,016 cycles after the strobe.
-Over these slots ``BURST_CYCLES`` reaches 7,448 on carrier 0 and 6,281 on
-carriers 1 to 3, and the last words of carriers 0 to 3 leave at most 7,451,
-13,270, 19,088 and 24,909 cycles after the strobe on the pins.
-The least deadline slack is therefore 49 cycles, on carrier 0.
-The worst slot has a 32QAM burst on carrier 0 (TSC 6, amplitude 19,721, lag
--5.485 symbols, 182 Hz).
-No burst of the sweep made the sync choose a candidate other than its best
-window, which adds 63 cycles, more than that slack, so such a burst on
-carrier 0 in the sweep's worst slot would miss the deadline by 14 cycles.
+In 600 slots every carrier has a random modulation, TSC, data, amplitude
+(4,096 to 24,000), lag within +/-8 symbols, phase and frequency within
++/-199 Hz.
+In 300 more, carrier 0 is a 16QAM burst on TSC 3 whose data lift the windows
+8 symbols from the burst above its own, at amplitudes of 10,000 to 24,000
+(the largest samples clip), with droops of up to +/-2e-3 per symbol, in half
+of them an origin offset of -15 to -30 dBc and in half noise; in 158 of them
+the sync chose another candidate window.
+Over all 900 slots ``BURST_CYCLES`` reaches 7,381 on carrier 0 and 6,215 on
+carriers 1 to 3, and the last words of carriers 0 to 3 leave at most 7,384,
+13,159, 18,824 and 24,596 cycles after the strobe on the pins.
+The worst burst and the least deadline slack, 116 cycles, are those of a
+carrier 0 whose sync took another candidate (amplitude 17,392, lag -5.855
+symbols, 39 Hz, droop -9.3e-4 per symbol, origin offset -20 dBc, 1.7% EVM);
+without the other-candidate path the least slack is 178 cycles.
+The stages' data-dependent lengths are the sync's other candidate (63
+cycles), the passes (953 to 963), the solves, whose multiplies take a step
+for every eight bits of their multiplier (fit to ``mac_done`` 3,283 to
+3,302), and the final solve (206 to 282).
+Their largest values together on one carrier-0 burst would leave its last
+word 7,400 cycles after the strobe, 100 cycles inside the deadline.
+The bench's ``stall`` run then plays five such bursts on carrier 0
+(``deadline_candidate``), which end 7,319 to 7,383 cycles after the strobe.
 
 The deadline holds for samples at the nominal rate.
 A carrier whose samples come late can still be measured, since the front end
 waits up to 3,000 cycles for the last 21 samples after the snapshot, but its
 record then leaves after the deadline.
 For example, a carrier 0 whose 21st sample after the snapshot comes 2,980
-cycles after the strobe gets a correct record whose last word leaves 8,275
-to 8,326 cycles after the strobe, over the sweep's 150 random GMSK bursts of
+cycles after the strobe gets a correct record whose last word leaves 8,218
+to 8,224 cycles after the strobe, over the sweep's 150 random GMSK bursts of
 that kind.
 
 Memories

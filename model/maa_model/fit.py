@@ -422,7 +422,7 @@ NAMES = (
 SUMMARY_WORDS = ("rms", "peak_value", "origin", "freq_out", "phase_out", "fine_timing", "amplitude", "droop_out")
 
 
-# A multiply takes one step for every four bits of b, so b is the narrower
+# A multiply takes one step for every eight bits of b, so b is the narrower
 # operand wherever that one stays below 2^39 for every burst.
 def op(code, dst, a, b="zero", k=0):
     return (code, dst, a, b, k)

@@ -17,7 +17,7 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 ![Revision A of the repaired RTL, trim database of run measurement-repairs](runs/layout.png)
 
-**Status: the measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revision A is built again from it in run `measurement-repairs` and is signed off: `make signoff-a` at commit fe37392 reads `SIGNOFF PASS maa` on its trim database (pictured below), with the project's own scripts passing. Revision B is built from that A (`make revb` at commit e58af00) and is not signed off: `make signoff-revb-checks` at commit 121c3fb reads `SIGNOFF OPEN maa_revb` (29 checks passed, DRC and LVS among them; `frozen` open), since B's ECO buffers one gated clock net that A routes around a memory, which B's frozen clock tree forbids (`signoff/pending`). Release 1.0 is not made.**
+**Status: the RTL of commit 2db26f6 takes the fit solve unit's multiply eight multiplier bits a step, so that every record meets its deadline with the sync's other-candidate path, droop, origin offset and clipping included (least slack 116 cycles over the cycle sweep); revision A and B of that RTL are still to be built and signed off, and the layout figures below are of the RTL of commit 557ae52. The measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revision A is built again from it in run `measurement-repairs` and is signed off: `make signoff-a` at commit fe37392 reads `SIGNOFF PASS maa` on its trim database (pictured below), with the project's own scripts passing. Revision B is built from that A (`make revb` at commit e58af00) and is not signed off: `make signoff-revb-checks` at commit 121c3fb reads `SIGNOFF OPEN maa_revb` (29 checks passed, DRC and LVS among them; `frozen` open), since B's ECO buffers one gated clock net that A routes around a memory, which B's frozen clock tree forbids (`signoff/pending`). Release 1.0 is not made.**
 
 The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commits 557ae52, 3817513 and 97cb043, and from run `measurement-repairs` (record `runs/measurement-repairs.rst`; revision A's sign-off at commit fe37392, sign-off 1.6d; the earlier runs `acs-carry-save` and `datapath-repairs` have records of their own). The frozen RTL's layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc).
 
@@ -35,8 +35,8 @@ The repaired RTL's figures come from the testbench, the model and sign-off's fun
 | power | | 51.05 mW (sign-off's `power`, 4 of 4; `runs/signoff.csv`) | sign-off's `power` passes (4 of 4); figure in `runs/signoff.csv` | 51.12 mW |
 | function | the bench passes; netlist equal to the RTL | the twelve bench runs pass on the RTL of commit 557ae52 (`bash tb/run.sh`), `window` then `sync_sidelobes` with records judged on the transmitter's settings; sign-off's bench (16 of 16), gatesim (24 of 24), equiv (6 of 6) and `rtl` (7 of 7) pass on the trim database; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv and `rtl` (7 of 7) pass; scan shift through all eight chains and the four-state reset check pass | gatesim (24 of 24), equiv (6 of 6) and `rtl` (7 of 7) pass; scan shift passes; `frozen` 5 of 6 (the clock tree) |
 | ECO counts of B | at most 3% of instances added or resized, 2% moved | not a target of A | | 2,488 added or resized of 128,001 counted cells (1.944%), 0 moved (`make check-eco-counts`); sign-off's own count 1.886% added or resized and 0.359% moved; macros unchanged (`make check-macros`) |
-| result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | least slack 49 cycles, on carrier 0, over 600 random slots at the nominal sample rate with carrier 0 at its latest sample phase (`tb/cycles/run.sh`, seed 1, commit 557ae52; the bench's `workload` run reads 238); late samples, and a carrier 0 burst whose sync takes another candidate window (63 cycles more), can pass the deadline, see `signoff/pending` | least slack 290 cycles in the bench's `workload` run | same RTL as A |
-| longest burst | 7,500 cycles | 7,448 cycles (`BURST_CYCLES[0]`), the worst of the same sweep (the `workload` run reads 7,259) | 7,207 cycles in the bench's `workload` run | same RTL as A |
+| result deadline, carrier k by (k + 1) x 7,500 cycles | slack 0 or more | RTL of commit 2db26f6: least slack 116 cycles, on a carrier 0 whose sync took another candidate window (16QAM, droop -9.3e-4 per symbol, origin offset -20 dBc), over 900 random slots at the nominal sample rate with carrier 0 at its latest sample phase, 300 of them with data that lift the sync's other candidates (`tb/cycles/run.sh`, seed 1; 178 without the other-candidate path); the stages' largest lengths together leave 100 cycles; the bench's `deadline_candidate` case ends 7,319 to 7,383 cycles after its strobes; late samples can pass the deadline, see `signoff/pending` | least slack 290 cycles in the bench's `workload` run | same RTL as A |
+| longest burst | 7,500 cycles | RTL of commit 2db26f6: 7,381 cycles (`BURST_CYCLES[0]`), the worst of the same sweep | 7,207 cycles in the bench's `workload` run | same RTL as A |
 | size | about 33,000 cells, 10 SRAMs | 93,397 cells synthesized at commit 557ae52 (run `measurement-repairs`), 10 SRAMs; sign-off's size bar met | 89,643 cells synthesized in run `timing-round` (92,028 logic cells as sign-off counts them in run `rebuild`), 10 SRAMs | same netlist as A |
 | outline and utilization | 2:1 at 53% starting utilization; die at most 6,437,000 um2 | same outline, 54.0% starting utilization (floorplan of run `measurement-repairs`), since the die stays at the limit | 3,577.98 x 1,798.99 um (6,436,750 um2); 53.0% starting utilization; 59.7% after the ECO (standard cells 2.030 mm2, macros 1.745 mm2) | same outline |
 | perfect GMSK transmitter | below 0.05 degrees RMS | on the sync's 1/16 grid 0.037 degrees at lag 0, 0.039 worst over the timing sweep and 0.040 worst over 242 random bursts at every sixteenth of a symbol; not met between the grid steps, where 67 of 2,048 random bursts at any timing read above 0.05, up to 0.0625 (least squares with the fit's seven-tap reference up to 0.062, `python3 -m maa_model.limits --gmsk`); model accuracy, bit-exact with the RTL | 0.052 degrees (0.062 worst over the timing sweep) | same RTL as A |
@@ -67,12 +67,13 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
+- revision A and B of the RTL of commit 2db26f6, whose multiply step changes the function's timing: the layout is being built again, and A's closure ECO now buffers a clock gate's output that is over B's transition limit (`flow/clock_fixes.tcl`), so that B need not touch A's clock tree;
 - revision B of the repaired RTL: built from the signed-off A (`make revb` at commit e58af00) and not signed off, since B's ECO puts a buffer into A's clock tree, which B's frozen clock tree forbids (row `maa_revb:frozen:clock_tree`): in A the clock gate `_358940_` of the 39 `u_regs.write_data` registers drives its tree's first buffer over 1,247 um around the memory `u_capture.u_ring_3`, 1.117 ns at slow against B's 0.8; the fix is still to be made, in A's clock tree or in that net's route;
 - release 1.0, which waits for B's sign-off;
 - the design is 2.8 times the required size (93,397 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 54.0%;
 - the GMSK floor between the sync's 1/16-symbol steps, up to 0.0625 degrees on a perfect transmitter against 0.05, which least squares with the fit's reference also misses (0.062);
 - 32QAM detection, 16QAM detection off the sync's 1/16 grid, with an origin offset, with a carrier offset and with droop, and the residual frequency case (see the specification's known limitations and the design review's cases D1 and D2), the sync's choice when data far from the burst matches the training code, and the detector's metric input, which is the measurement filter's output at the symbol centre rather than a matched filter;
-- a carrier whose samples come late, or a carrier-0 burst whose sync takes another candidate window, can get its record after the deadline (least slack 49 cycles, cycle sweep seed 1).
+- a carrier whose samples come late can get its record after the deadline (at the nominal rate the least slack is 116 cycles, cycle sweep seed 1, RTL of commit 2db26f6).
 
 ## Tools
 
