@@ -85,58 +85,16 @@ maa_open_repairs
 set diode_pairs [maa_pair_diodes $block revb]
 
 # held clock nets over the limit
-# The driver of a clock net over B's limit moves to a new net into a sg13g2_buf_16, the kind of the trees' first
-# buffers, placed at it, and the buffer drives the old net with all its loads and diodes; the buffer and both nets are
-# then held with the rest of the clock network, and released with it before routing. The old net keeps its name, its
-# loads and its extracted network, so the driver's side is the new, short net (a net that kept its driver and lost its
-# loads to a buffer read the old network's load: _178660_ 1.004 ns after such a buffer). The repairs below leave held
-# nets alone, the detour repeaters stop on one (ODB-0373), and a clock gate has no larger size. In run
-# measurement-repairs the clock gate _358940_ (sg13g2_slgcp_1) of the 39 u_regs.write_data registers drove its tree's
-# first buffer, clkbuf_0__178660_ (sg13g2_buf_16), over 1,247 um routed around a memory (419 um of half perimeter):
-# 1.117 ns at slow against B's 0.8.
-proc revb_buffer_clock_nets {block offenders_name prefix} {
-  upvar $offenders_name offenders
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
-  lassign [maa_in_out $master] in out
-  set count 0
-  foreach net_name [dict keys $offenders] {
-    lassign [dict get $offenders $net_name] driver_cell loads slew driver_pin
-    if {$driver_cell eq "port"} {
-      continue
-    }
-    set driver [$block findITerm $driver_pin]
-    if {$driver eq "NULL" || [set net [$driver getNet]] eq "NULL"} {
-      revb_fail "the driver $driver_pin of $net_name is not in the session"
-    }
-    if {![$net isDoNotTouch]} {
-      continue
-    }
-    set name ${prefix}_clock_buffer_$count
-    set buffer [odb::dbInst_create $block $master $name]
-    set new_net [odb::dbNet_create $block ${name}_net]
-    if {$buffer eq "NULL" || $new_net eq "NULL"} {
-      revb_fail "no buffer $name could be made on $net_name"
-    }
-    $new_net setSigType [$net getSigType]
-    $net setDoNotTouch 0
-    $driver disconnect
-    $driver connect $new_net
-    [$buffer findITerm $in] connect $new_net
-    [$buffer findITerm $out] connect $net
-    $buffer setLocation {*}[[$driver getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    foreach object [list $net $new_net $buffer] {
-      $object setDoNotTouch 1
-    }
-    lappend ::held $new_net $buffer
-    dict unset offenders $net_name
-    incr count
-    puts "$prefix: $name between $driver_pin and clock net $net_name ($slew ns, $loads loads)"
+# The clock network is frozen, so a held net over B's limit can't be repaired here: the repairs below leave held nets
+# alone, and the detour repeaters stop on one (ODB-0373). Revision A's closure ECO buffers the clock gate outputs
+# over B's limit (flow/clock_fixes.tcl, maa_buffer_gate_outputs); a held net still over it stops the session.
+dict for {net_name entry} $offenders {
+  lassign $entry driver_cell loads slew driver_pin
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    revb_fail "the held clock net $net_name ($driver_cell $driver_pin) reads $slew ns, over B's limit, in A's clock tree"
   }
-  puts "$prefix: $count held clock nets over the limit buffered"
-  return $count
 }
-revb_buffer_clock_nets $block offenders revb
 
 # tie cells beside their far loads (flow/eco_common.tcl)
 maa_split_ties $block $offenders revb

@@ -348,3 +348,67 @@ proc maa_balance_leaves {block clock prefix} {
   puts "clock_fixes: $added buffers added on the leaves of $clock"
   return $added
 }
+
+# Clock gates whose output net is slow for revision B. Revision B keeps A's clock tree frozen under a transition limit
+# of 0.8 ns at slow (B's limits) where A's is 1.2 ns, so A's routed trees must already meet B's limit: a clock gate
+# (sg13g2_slgcp_1, which has no larger size) that drives its gated tree's first buffer over a long route does not. In
+# run measurement-repairs the gate _358940_ of the 39 u_regs.write_data registers drove clkbuf_0__178660_ over 1,247 um
+# routed around a memory (419 um of half perimeter): 1.117 ns at slow, where the next gate read 0.508 ns. A gate
+# whose output reads more than LIMIT at its loads moves onto a new short net into a sg13g2_buf_16, the kind of the
+# trees' first buffers, placed at the gate, and the buffer drives the old net with its loads and diodes; the old net
+# keeps its name and extracted network, so the new net is on the driver's side. Returns the number of buffers added.
+proc maa_buffer_gate_outputs {block limit prefix} {
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  if {$master eq "NULL"} {
+    maa_fail "no sg13g2_buf_16 in the libraries"
+  }
+  lassign [maa_in_out $master] in out
+  set count 0
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    set driver [$inst findITerm GCLK]
+    set net [$driver getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      incr loads
+      set pin_name [[$term getInst] getName]/[[$term getMTerm] getName]
+      set slew [get_property [get_pins $pin_name] slew_max]
+      if {![string is double -strict $slew]} {
+        maa_fail "no slew at $pin_name"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    set name ${prefix}_gate_buffer_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    if {$buffer eq "NULL" || $new_net eq "NULL"} {
+      maa_fail "no buffer $name could be made on [$net getName]"
+    }
+    $new_net setSigType [$net getSigType]
+    $driver disconnect
+    $driver connect $new_net
+    [$buffer findITerm $in] connect $new_net
+    [$buffer findITerm $out] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr count
+    puts [format "clock_fixes: %s between %s and clock net %s (%.3f ns at its %d loads, limit %.3f)" \
+      $name [$inst getName] [$net getName] $worst $loads $limit]
+  }
+  puts "clock_fixes: $count of $gates clock gate outputs buffered"
+  return $count
+}

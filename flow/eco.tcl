@@ -47,6 +47,8 @@ set diode_pairs [maa_pair_diodes $block eco]
 maa_split_clock_buffers $block eco
 maa_move_far_sinks $block
 maa_match_hclk $block eco
+# clock gates whose output is over revision B's transition limit of 0.8 ns at slow, less 10%: B keeps this tree frozen
+maa_buffer_gate_outputs $block 0.72 eco
 puts [format "eco: mean arrival core_clk %.3f ns, hclk %.3f ns" [maa_mean_arrival core_clk] [maa_mean_arrival hclk]]
 
 maa_trim_hclk $block eco
