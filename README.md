@@ -58,7 +58,7 @@ Closed:
 - the self-checking top-level testbench: twelve runs, passing on the repaired RTL (and on the frozen RTL's synthesized and final netlists), coverage 99.0% of lines and 98.4% of branches, mutants above both bars, with bounds on the records of `perfect_bounds` and `sync_sidelobes` taken from the transmitter's settings;
 - the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage and accuracy checks, 946 s from a clean checkout of commit 49bae5b);
 - the outline, fixed at 3,577.98 x 1,798.99 um;
-- the closure ECO (`make closure`, kept by content stamps) with its trim stage, which also routes again the nets of `flow/reroute_trim.txt` whose routing sign-off's DRC flagged; every ECO script in the tree (`flow/eco*.tcl`, `flow/useful_skew.tcl`, `flow/clock_fixes.tcl`, `flow/detour_repeaters.py`, `eco/`) serves the rebuilt layout's closure or revision B, so none is kept outside the build;
+- the closure ECO (`make closure`, kept by content stamps) with its trim stage, which also routes again the nets of `flow/reroute_trim.txt` whose routing sign-off's DRC flagged; every ECO script in the tree (`flow/eco*.tcl`, `flow/useful_skew.tcl`, `flow/clock_fixes.tcl`, `flow/detour_repeaters.py`, `eco/revb.tcl`, `eco/grown_nets.py`) serves the current layout's closure or revision B; the trim stage's net list of the layout of run `measurement-repairs` (`net32938`) is kept outside the build in `eco/retired/`, and ran at commit be109d1;
 - revision A's sign-off of the repaired RTL: `SIGNOFF PASS maa` on the trim database of run `measurement-repairs` (`make signoff-a` at commit fe37392, every check, `rtl`, DRC and LVS included: setup +0.0053 ns, hold +0.0461 ns, IR 0.18%), with the scan shift, reset, port clock, strict antenna (0 of 31 rules) and hold-share (3.409%) scripts passing; `make views-a` wrote its eleven hand-off files;
 - revision A's sign-off on the frozen RTL: `SIGNOFF PASS maa` on the trim database of run `reva-final` (every check, `rtl`, DRC and LVS included), built by `make signoff` from an empty build folder at commit 6729ab8, and again with the same figures in run `revb-signoff` at commit 864d45c and in run `revb-final` at commit 32f17fc (closure built again with the corrected transition list), with the scan shift, reset, port clock, strict antenna and hold-share scripts passing;
 - `make signoff`: the flow to GDS, both closure stages, revision B's build (`make revb`), then revision A's sign-off with the project's scripts (`make signoff-a`) beside B's sign-off and checks (`make signoff-revb-checks`); in run `revb-signoff` it ran through to both verdicts (B then built beside A's sign-off), and in run `revb-final` B's build stopped and A's sign-off ran alone;
