@@ -62,3 +62,6 @@ puts "macro antennas: $::maa_diodes diodes, $macro_inputs at memory inputs, $dri
 global_connect
 detailed_placement
 check_placement -verbose
+
+# the timing repair of this stage, kept going past the tool's stop on DRT-9419 (flow/grt_repair.tcl)
+source $::env(MAA_ROOT)/flow/grt_repair.tcl

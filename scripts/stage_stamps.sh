@@ -20,7 +20,7 @@ stage_inputs=(
    flow/supply_check.tcl flow/make_tracks.tcl flow/fastroute.tcl"
   "flow/stitch.tcl flow/scan_lib.tcl"
   "flow/config_cts.mk flow/post_cts.tcl flow/clock_fixes.tcl flow/parasitics.tcl"
-  "flow/config_route.mk flow/macro_antenna.tcl"
+  "flow/config_route.mk flow/macro_antenna.tcl flow/grt_repair.tcl"
   ""
   ""
 )
