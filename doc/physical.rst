@@ -744,6 +744,16 @@ In run ``first-pass`` the flow read -0.067 ns at global routing and sign-off
 ``clock-fixes`` starts from -1.503 ns.
 Whether its result now agrees with sign-off is not yet measured.
 
+The same hook sources ``flow/grt_repair.tcl``, which wraps the stock timing
+repair of global routing.
+On the RTL of commit 2db26f6 that repair stopped with DRT-9419 (a cell not
+found in the router's pin access) in the parasitic update right after the
+legalization that ``repair_timing`` runs by itself, since the pin access had
+not been told of the moved cells.
+On that error the wrapper legalizes again inside an incremental global route,
+which brings the pin access and the routes up to date, and runs the repair
+again, at most three times; any other error stops the stage.
+
 Timing ECO
 ----------
 
