@@ -748,11 +748,14 @@ The same hook sources ``flow/grt_repair.tcl``, which wraps the stock timing
 repair of global routing.
 On the RTL of commit 2db26f6 that repair stopped with DRT-9419 (a cell not
 found in the router's pin access) in the parasitic update right after the
-legalization that ``repair_timing`` runs by itself, since the pin access had
-not been told of the moved cells.
-On that error the wrapper legalizes again inside an incremental global route,
-which brings the pin access and the routes up to date, and runs the repair
-again, at most three times; any other error stops the stage.
+legalization that ``repair_timing`` runs by itself, and legalizing again inside
+an incremental global route then stopped the same way on another cell, so the
+pin access itself had lost track of cells.
+The repair at global routing therefore leaves buffers in place
+(``-skip_buffer_removal``; a removal that the repair takes back makes the cell
+anew), and should the error still come, the wrapper builds the pin access
+again, legalizes inside an incremental global route and runs the repair again,
+at most three times; any other error stops the stage.
 
 Timing ECO
 ----------
