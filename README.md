@@ -53,9 +53,9 @@ The outline stays at the frozen RTL's 3,577.98 x 1,798.99 um (6,436,750 um2, 53%
 Closed:
 
 - the specification (`doc/`), with the interface, every unit, the physical design, the design review table and the known accuracy limitations;
-- the bit-exact model and its eleven test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 22 of 22 lines);
-- the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath (commit 557ae52; the add-compare-select's carry-save difference is proven equal to its plain form by `make check-acs`);
-- the self-checking top-level testbench: twelve runs, passing on the repaired RTL (and on the frozen RTL's synthesized and final netlists), coverage 99.0% of lines and 98.4% of branches, mutants above both bars, with bounds on the records of `perfect_bounds` and `sync_sidelobes` taken from the transmitter's settings;
+- the bit-exact model and its twelve test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 22 of 22 lines);
+- the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath of commit 557ae52 and the solve unit's eight-bit multiply steps that bring every record within its deadline (commit 2db26f6; the add-compare-select's carry-save difference is proven equal to its plain form by `make check-acs`);
+- the self-checking top-level testbench: twelve runs, passing on the RTL of commit 2db26f6 (and on the frozen RTL's synthesized and final netlists), coverage 99.2% of lines and 98.6% of branches and mutants 96.7% and 90.0% (sign-off's function checks on the tests of commit 1741881), the case `deadline_candidate` holding carrier 0's records and `BURST_CYCLES` to 7,500 cycles when the sync takes another candidate window, with bounds on the records of `perfect_bounds` and `sync_sidelobes` taken from the transmitter's settings;
 - the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, and CI (`make test` with the coverage and accuracy checks, 946 s from a clean checkout of commit 49bae5b);
 - the outline, fixed at 3,577.98 x 1,798.99 um;
 - the closure ECO (`make closure`, kept by content stamps) with its trim stage, which also routes again the nets of `flow/reroute_trim.txt` whose routing sign-off's DRC flagged; every ECO script in the tree (`flow/eco*.tcl`, `flow/useful_skew.tcl`, `flow/clock_fixes.tcl`, `flow/detour_repeaters.py`, `eco/revb.tcl`, `eco/grown_nets.py`) serves the current layout's closure or revision B; the trim stage's net list of the layout of run `measurement-repairs` (`net32938`) is kept outside the build in `eco/retired/`, and ran at commit be109d1;
@@ -91,7 +91,7 @@ The project needs these installed tools and nothing else:
 | `make test` | the test command that CI runs: lock, design, bench, mutants and coverage in `signoff` and the accuracy check (`make accuracy`) beside the flow through global placement with its checks, then `signoff run --early` on the placed design |
 | `make accuracy` | the model's accuracy check against the transmitter's settings and a floating-point least-squares fit, 22 lines |
 | `cd model && python3 -m maa_model.limits` | the figures of the known limits: perfect GMSK at any timing (`--gmsk`), 16QAM on the grid with carrier offset and droop (`--qam`), and the fit against least squares (`--fit`) |
-| `bash tb/cycles/run.sh` | the cycle sweep: 600 random slots at the nominal sample rate and 150 with late samples through the testbench, with the worst burst and deadline slack |
+| `bash tb/cycles/run.sh` | the cycle sweep: 600 random slots at the nominal sample rate, 300 whose carrier 0 data lift the sync's other candidates and 150 with late samples through the testbench, with the worst burst and deadline slack |
 | `bash tb/run.sh` | the twelve testbench runs on the RTL with Verilator |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, built under `build/flow` at a fixed 12 threads (`NUM_CORES`, so that a run repeats exactly; `make grt` stops after global routing and its repairs); a stage whose inputs are unchanged in content is kept |
 | `make signoff` | the flow to GDS and `make closure`, then `make revb` (on `REVB_CORES` threads, 14), then `make signoff-a` and `make signoff-revb-checks` side by side (`SIDE_JOBS` jobs each, 7); each part's result lines are printed and either failing fails the target; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
