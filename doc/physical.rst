@@ -15,6 +15,7 @@ The logic fills the middle, and the flow places it without regions.
 
    The placed design: macros in grey, standard-cell area in steps of 20% of
    each 40 um square (darker is denser), signal pins in red.
+
 Figures without a run name below are from the run ``test-control-trees`` of
 the run records.
 

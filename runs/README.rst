@@ -309,6 +309,16 @@ marks a figure that the stage reached does not give yet.
      - detailed routing and the ECO routes 0 markers; strict antenna 18 on the ``eco`` GDS, 3 diodes in the trim stage; sign-off's DRC 1 marker (M2.b) on the first trim database, 0 on the second
      - not read
      - 93,397 synthesized
+   * - ``deadline-repair``
+     - 2db26f6
+     - solve unit's eight-bit multiply steps; ``make closure`` from synthesis, global routing three times (DRT-9419 in its timing repair, then ``flow/grt_repair.tcl``), the ``eco`` stage; the trim stage not yet ended (``deadline-repair.rst``)
+     - -0.436 after the repair at global routing; -0.547 on the routed database (sign-off's extraction); +0.045 in the ``eco`` session
+     - -30.1 after the repair at global routing; -3.163 on the routed database (sign-off's extraction)
+     - 3,151 hold buffers after the tree; -0.006 ns on the routed database (sign-off's extraction), -0.028 ns in the ``eco`` session
+     - none at global routing, after 22 extra iterations
+     - detailed routing and the ECO routes 0 markers
+     - not read
+     - 94,552 synthesized
 
 The cell count per unit of the frozen RTL is in ``cells.rst``.
 

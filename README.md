@@ -17,7 +17,7 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 ![Revision A of the repaired RTL, trim database of run measurement-repairs](runs/layout.png)
 
-**Status: the RTL of commit 2db26f6 takes the fit solve unit's multiply eight multiplier bits a step, so that every record meets its deadline with the sync's other-candidate path, droop, origin offset and clipping included (least slack 116 cycles over the cycle sweep); revision A and B of that RTL are still to be built and signed off, and the layout figures below are of the RTL of commit 557ae52. The measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revision A is built again from it in run `measurement-repairs` and is signed off: `make signoff-a` at commit fe37392 reads `SIGNOFF PASS maa` on its trim database (pictured below), with the project's own scripts passing. Revision B is built from that A (`make revb` at commit e58af00) and is not signed off: `make signoff-revb-checks` at commit 121c3fb reads `SIGNOFF OPEN maa_revb` (29 checks passed, DRC and LVS among them; `frozen` open), since B's ECO buffers one gated clock net that A routes around a memory, which B's frozen clock tree forbids (`signoff/pending`). Release 1.0 is not made.**
+**Status: the RTL of commit 2db26f6 takes the fit solve unit's multiply eight multiplier bits a step, so that every record meets its deadline with the sync's other-candidate path, droop, origin offset and clipping included (least slack 116 cycles over the cycle sweep); revision A of that RTL is routed and through the closure ECO's first stage in run `deadline-repair` (record `runs/deadline-repair.rst`: sign-off's extraction of the routed database at commit 48b469c read -0.547 ns setup and -0.006 ns hold before that stage), its trim stage and sign-off are still to run, and revision B of it is still to be built, so the layout figures below are of the RTL of commit 557ae52. The measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revision A is built again from it in run `measurement-repairs` and is signed off: `make signoff-a` at commit fe37392 reads `SIGNOFF PASS maa` on its trim database (pictured below), with the project's own scripts passing. Revision B is built from that A (`make revb` at commit e58af00) and is not signed off: `make signoff-revb-checks` at commit 121c3fb reads `SIGNOFF OPEN maa_revb` (29 checks passed, DRC and LVS among them; `frozen` open), since B's ECO buffers one gated clock net that A routes around a memory, which B's frozen clock tree forbids (`signoff/pending`). Release 1.0 is not made.**
 
 The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commits 557ae52, 3817513 and 97cb043, and from run `measurement-repairs` (record `runs/measurement-repairs.rst`; revision A's sign-off at commit fe37392, sign-off 1.6d; the earlier runs `acs-carry-save` and `datapath-repairs` have records of their own). The frozen RTL's layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc).
 
@@ -67,7 +67,7 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revision A and B of the RTL of commit 2db26f6, whose multiply step changes the function's timing: the layout is being built again, and A's closure ECO now buffers a clock gate's output that is over B's transition limit (`flow/clock_fixes.tcl`), so that B need not touch A's clock tree;
+- revision A and B of the RTL of commit 2db26f6, whose multiply step changes the function's timing: A is routed (0 markers) and through the closure ECO's `eco` stage in run `deadline-repair`, whose trim stage, sign-off and revision B are still to run; A's closure ECO now buffers a clock gate output over B's transition limit (`flow/clock_fixes.tcl`; one of 350 gates in this layout, 1.247 ns at slow), so that B need not touch A's clock tree; global routing's timing repair runs through `flow/grt_repair.tcl`, since the stock repair stopped there with the tool error DRT-9419;
 - revision B of the repaired RTL: built from the signed-off A (`make revb` at commit e58af00) and not signed off, since B's ECO puts a buffer into A's clock tree, which B's frozen clock tree forbids (row `maa_revb:frozen:clock_tree`): in A the clock gate `_358940_` of the 39 `u_regs.write_data` registers drives its tree's first buffer over 1,247 um around the memory `u_capture.u_ring_3`, 1.117 ns at slow against B's 0.8; the fix is still to be made, in A's clock tree or in that net's route;
 - release 1.0, which waits for B's sign-off;
 - the design is 2.8 times the required size (93,397 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 54.0%;
