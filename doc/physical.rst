@@ -34,7 +34,8 @@ The frozen netlist of run ``register-names`` starts at 53.0% of the core
 (``IFP-0104``).
 The netlist of the repaired measurement datapath has 4.2% more cells and
 starts at 54.0% in the same outline (floorplan of run
-``measurement-repairs``),
+``measurement-repairs``), and with the solve unit's eight-bit multiply steps
+at 54.2% (run ``deadline-repair``),
 because the die may not grow past the 6,437,000 um2 limit.
 
 Every flop of the kit has a reset pin, so a register without a reset holds

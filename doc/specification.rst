@@ -103,13 +103,15 @@ taps, the detector's interpolator and the sync's second lag) bring it to
 91,963 flat (commit cf2e529, run ``datapath-repairs``), and the
 add-compare-select's carry-save difference to 93,316 (commit c65aad4, run
 ``acs-carry-save``), and the fit's joint droop shares and the sync's segment
-candidates to 93,397 (commit 557ae52, run ``measurement-repairs``).
+candidates to 93,397 (commit 557ae52, run ``measurement-repairs``), and the
+solve unit's eight-bit multiply steps to 94,552 (commit 2db26f6, run
+``deadline-repair``).
 What is left is listed per unit in the run record ``cells``: mainly the fit's
 solve unit and its wide sums, the detector's eight one-cycle ACS units and two
 branch lanes, and the 1,968 table bits that four units read in parallel.
 As the plan rules for a design still above 33,000 cells at 8 ACS, the planned
 size is corrected to the measured 89,643 cells.
-The required size of about 33,000 cells is missed by a factor of 2.8, and that
+The required size of about 33,000 cells is missed by a factor of 2.9, and that
 miss stays listed among the open items.
 
 Data flow and schedule

@@ -70,7 +70,7 @@ Open (each listed with its figures in `signoff/pending` where sign-off judges it
 - revision A and B of the RTL of commit 2db26f6, whose multiply step changes the function's timing: A is routed (0 markers) and through the closure ECO's `eco` stage in run `deadline-repair`, whose trim stage, sign-off and revision B are still to run; A's closure ECO now buffers a clock gate output over B's transition limit (`flow/clock_fixes.tcl`; one of 350 gates in this layout, 1.247 ns at slow), so that B need not touch A's clock tree; global routing's timing repair runs through `flow/grt_repair.tcl`, since the stock repair stopped there with the tool error DRT-9419;
 - revision B of the repaired RTL: built from the signed-off A (`make revb` at commit e58af00) and not signed off, since B's ECO puts a buffer into A's clock tree, which B's frozen clock tree forbids (row `maa_revb:frozen:clock_tree`): in A the clock gate `_358940_` of the 39 `u_regs.write_data` registers drives its tree's first buffer over 1,247 um around the memory `u_capture.u_ring_3`, 1.117 ns at slow against B's 0.8; the fix is still to be made, in A's clock tree or in that net's route;
 - release 1.0, which waits for B's sign-off;
-- the design is 2.8 times the required size (93,397 cells synthesized against about 33,000), and its starting utilization at the fixed outline is 54.0%;
+- the design is 2.9 times the required size (94,552 cells synthesized at commit 2db26f6 against about 33,000; 93,397 at commit 557ae52), and its starting utilization at the fixed outline is 54.2% (54.0% at commit 557ae52);
 - the GMSK floor between the sync's 1/16-symbol steps, up to 0.0625 degrees on a perfect transmitter against 0.05, which least squares with the fit's reference also misses (0.062);
 - 32QAM detection, 16QAM detection off the sync's 1/16 grid, with an origin offset, with a carrier offset and with droop, and the residual frequency case (see the specification's known limitations and the design review's cases D1 and D2), the sync's choice when data far from the burst matches the training code, and the detector's metric input, which is the measurement filter's output at the symbol centre rather than a matched filter;
 - a carrier whose samples come late can get its record after the deadline (at the nominal rate the least slack is 116 cycles, cycle sweep seed 1, RTL of commit 2db26f6).
