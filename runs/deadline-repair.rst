@@ -135,7 +135,26 @@ Closure ECO
    * - after (the session's estimates on the rerouted nets)
      - setup +0.045 ns, TNS 0; hold -0.028 ns
 
-The trim stage (sign-off's extraction of the ``eco`` database, the strict
-antenna check, then ``flow/eco_trim.tcl``) started at 16:02 and had not ended
-when this record was written; revision A's sign-off and revision B are still
-to be run.
+Trim stage
+----------
+
+The trim stage ran at commit 85ac9d3 and was stopped in its routing, so it
+left no database; ``make closure`` runs it again from the kept ``eco`` stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - before (sign-off's extraction of the ``eco`` database)
+     - setup +0.053 ns, TNS 0; hold +0.055 ns
+   * - strict antenna check of the ``eco`` GDS
+     - 31 rules, 52 violations
+   * - repairs
+     - 0 nets over the transition limit, 1 over the capacitance limit
+       (``u_frontend.u_burst_1/macro_dout[14]``, 70.5 fF against 64.0 at
+       the memory's output), 5 diodes at gates that the antenna check flags
+       and 1 at a new gate on a memory output; 8 cells added, 0 resized or
+       moved, 0 listed nets routed again
+
+Revision A's sign-off and revision B are still to be run.

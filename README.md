@@ -17,7 +17,7 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 ![Revision A of the repaired RTL, trim database of run measurement-repairs](runs/layout.png)
 
-**Status: the RTL of commit 2db26f6 takes the fit solve unit's multiply eight multiplier bits a step, so that every record meets its deadline with the sync's other-candidate path, droop, origin offset and clipping included (least slack 116 cycles over the cycle sweep); revision A of that RTL is routed and through the closure ECO's first stage in run `deadline-repair` (record `runs/deadline-repair.rst`: sign-off's extraction of the routed database at commit 48b469c read -0.547 ns setup and -0.006 ns hold before that stage), its trim stage and sign-off are still to run, and revision B of it is still to be built, so the layout figures below are of the RTL of commit 557ae52. The measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revision A is built again from it in run `measurement-repairs` and is signed off (that RTL is now superseded by commit 2db26f6): `make signoff-a` at commit fe37392 reads `SIGNOFF PASS maa` on its trim database (pictured below), with the project's own scripts passing. Revision B is built from that A (`make revb` at commit e58af00) and is not signed off: `make signoff-revb-checks` at commit 121c3fb reads `SIGNOFF OPEN maa_revb` (29 checks passed, DRC and LVS among them; `frozen` open), since B's ECO buffers one gated clock net that A routes around a memory, which B's frozen clock tree forbids (`signoff/pending`). Release 1.0 is not made.**
+**Status: the RTL of commit 2db26f6 takes the fit solve unit's multiply eight multiplier bits a step, so that every record meets its deadline with the sync's other-candidate path, droop, origin offset and clipping included (least slack 116 cycles over the cycle sweep); revision A of that RTL is routed and through the closure ECO's first stage in run `deadline-repair` (record `runs/deadline-repair.rst`: sign-off's extraction read -0.547 ns setup and -0.006 ns hold on the routed database at commit 48b469c, and +0.053 ns and +0.055 ns on the `eco` database), its trim stage, stopped in its routing, and its sign-off are still to run, and revision B of it is still to be built, so the layout figures below are of the RTL of commit 557ae52. The measurement datapath is repaired in the RTL of commit 557ae52 (fit solve program with the droop and frequency step's shares taken from the joint gain-and-offset fit, detector metric input, seven main pulse taps, a sync that checks the best window of each 14-lag segment, faster solve unit, and an add-compare-select that takes its select from one carry chain); the RTL frozen at commit a556e99 is superseded. The repaired RTL passes the testbench, coverage, mutants and the accuracy check against the transmitter's settings. Revision A is built again from it in run `measurement-repairs` and is signed off (that RTL is now superseded by commit 2db26f6): `make signoff-a` at commit fe37392 reads `SIGNOFF PASS maa` on its trim database (pictured below), with the project's own scripts passing. Revision B is built from that A (`make revb` at commit e58af00) and is not signed off: `make signoff-revb-checks` at commit 121c3fb reads `SIGNOFF OPEN maa_revb` (29 checks passed, DRC and LVS among them; `frozen` open), since B's ECO buffers one gated clock net that A routes around a memory, which B's frozen clock tree forbids (`signoff/pending`). Release 1.0 is not made.**
 
 The figures of the RTL of commit 2db26f6 come from the testbench, the cycle sweep and sign-off's function checks on the tests of commit 1741881 and from run `deadline-repair` (commits 2db26f6 to 48b469c). The repaired RTL's figures come from the testbench, the model and sign-off's function checks at commits 557ae52, 3817513 and 97cb043, and from run `measurement-repairs` (record `runs/measurement-repairs.rst`; revision A's sign-off at commit fe37392, sign-off 1.6d; the earlier runs `acs-carry-save` and `datapath-repairs` have records of their own). The frozen RTL's layout figures come from runs `reva-final` (commit 6729ab8), `revb-signoff` (commit 864d45c) and `revb-final` (commit 32f17fc).
 
