@@ -311,12 +311,12 @@ marks a figure that the stage reached does not give yet.
      - 93,397 synthesized
    * - ``deadline-repair``
      - 2db26f6
-     - solve unit's eight-bit multiply steps; ``make closure`` from synthesis, global routing three times (DRT-9419 in its timing repair, then ``flow/grt_repair.tcl``), the ``eco`` stage; the trim stage not yet ended (``deadline-repair.rst``)
-     - -0.436 after the repair at global routing; -0.547 on the routed database (sign-off's extraction); +0.045 in the ``eco`` session
+     - solve unit's eight-bit multiply steps; ``make closure`` from synthesis, global routing three times (DRT-9419 in its timing repair, then ``flow/grt_repair.tcl``), the ``eco`` stage; the trim stage stopped in its routing (``deadline-repair.rst``)
+     - -0.436 after the repair at global routing; -0.547 on the routed database and +0.053 on the ``eco`` database (sign-off's extraction)
      - -30.1 after the repair at global routing; -3.163 on the routed database (sign-off's extraction)
-     - 3,151 hold buffers after the tree; -0.006 ns on the routed database (sign-off's extraction), -0.028 ns in the ``eco`` session
+     - 3,151 hold buffers after the tree; -0.006 ns on the routed database and +0.055 ns on the ``eco`` database (sign-off's extraction)
      - none at global routing, after 22 extra iterations
-     - detailed routing and the ECO routes 0 markers
+     - detailed routing and the ECO routes 0 markers; strict antenna 52 on the ``eco`` GDS
      - not read
      - 94,552 synthesized
 
