@@ -214,7 +214,7 @@ closure: final
 	fi
 	if ! scripts/closure_stamp.sh check $(ROOT) $(WORK) trim; then \
 	  set -o pipefail; \
-	  { bash scripts/antenna_strict.sh $(WORK)/results/ihp-sg13g2/maa/eco/6_final.gds maa $(ECO_ANTENNA) > $(CHECKS)/closure_antenna.log 2>&1 \
+	  { bash scripts/antenna_strict.sh $(WORK)/results/ihp-sg13g2/maa/eco/6_final.gds maa $(ECO_ANTENNA) keep > $(CHECKS)/closure_antenna.log 2>&1 \
 	    & antenna=$$!; }; \
 	  signoff run signoff/maa.toml -D variant=eco --only parasitics -j $(SIGNOFF_JOBS) --out $(TRIM_OUT) 2>&1 \
 	    | tee $(CHECKS)/closure_trim.log && \
@@ -222,7 +222,7 @@ closure: final
 	  { wait $$antenna || true; } && tail -n 3 $(CHECKS)/closure_antenna.log && \
 	  python3 scripts/antenna_count.py --points $(ECO_ANTENNA)/points.txt $(ECO_ANTENNA)/antenna.lyrdb && \
 	  $(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=trim ECO_SPEF=$(ROOT)/$(TRIM_OUT)/parasitics \
-	    ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl MAA_ANTENNA_POINTS=$(ECO_ANTENNA)/points.txt \
+	    ECO_SCRIPT=$(ROOT)/flow/eco_trim.tcl MAA_ANTENNA_POINTS=$(ECO_ANTENNA)/points.txt MAA_TRIM_CLOCK_SINKS=1 \
 	    MAA_REROUTE_NETS=$(ROOT)/flow/reroute_trim.txt && \
 	  scripts/closure_stamp.sh record $(ROOT) $(WORK) trim; \
 	fi

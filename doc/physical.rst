@@ -411,7 +411,8 @@ the 0.16 um2 it takes for a diode, not only the memories' wires: on the trim
 database of run ``rebuild`` it failed on one such net, an ``sg13g2_inv_1``
 into a clock gate's ``GATE`` pin 290 um away (200.05 against 200).
 ``make closure`` therefore runs it on the closure ECO's GDS beside sign-off's
-extraction, and the trim stage puts an ``sg13g2_antennanp`` beside each gate
+extraction (and keeps its report while the GDS, the kit's deck and the check's
+scripts are unchanged in content, as ``input.sha256`` beside it records), and the trim stage puts an ``sg13g2_antennanp`` beside each gate
 that it flags (``antenna_count.py --points`` gives the markers' centres, and
 ``flow/eco_trim.tcl`` takes the nearest signal input of the cell under each).
 In run ``reva-final`` the check flagged that same net on the closure ECO's
@@ -801,9 +802,22 @@ nets.
 
 The trim stage (``flow/eco_trim.tcl``) then repairs the ECO database with
 sign-off's extraction of that database.
+In revision A (``MAA_TRIM_CLOCK_SINKS=1`` from ``make closure``) it first
+buffers the register clock pins over 0.15 ns at slow on that extraction, as
+the ECO's own step does: in run ``deadline-repair`` the leaf net that the ECO
+had routed again to its new buffer ``eco_far_clock_8``, 700 um from the leaf
+buffer, left two registers beside that buffer at 152.7 and 151.6 ps at
+typical, against the clock rules' 150 ps.
+Revision B keeps A's clock tree, so its trim stage leaves clock pins alone.
 It sizes cells up for setup, mends every net over the transition or
 capacitance limit at slow, and repairs setup again, since the larger drivers
 load their inputs.
+The capacitance limit is read from the timer's list of every pin, not its
+list of violators, which leaves out pins less than 1 fF over: in run
+``deadline-repair`` it gave one memory output of ``u_frontend.u_burst_1``
+(70.5 fF) and missed its neighbour at 64.53 fF, which sign-off failed.
+A pin within 1 fF under its limit is mended too, since the stage's own routes
+add coupling to their neighbours.
 It swaps no pins, because a swapped net keeps an extracted network that
 names its old pins, and the session would read it too fast.
 A standard-cell driver over a limit takes the next size of its family, or a

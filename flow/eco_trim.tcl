@@ -33,26 +33,53 @@ lassign [maa_snapshot $block] before net_terms
 maa_open_repairs
 set diode_pairs [maa_pair_diodes $block trim]
 
+# register clock pins over the clock rules' transition, read on sign-off's extraction of the database that this stage
+# starts from (revision A only: MAA_TRIM_CLOCK_SINKS is 1 in make closure). The closure ECO's step judges them on the
+# routed database before its own routes, and in run deadline-repair the leaf net clknet_3_4__leaf__181149_, routed again
+# 700 um to that step's new buffer eco_far_clock_8, left two registers beside that buffer at 152.7 and 151.6 ps at
+# typical in sign-off (195 ps at slow), against 150. The same step runs here, with the same limit at the slow corner;
+# the setup and hold repairs below see its buffers. Revision B keeps A's clock tree, so its trim stage leaves it.
+if {[info exists ::env(MAA_TRIM_CLOCK_SINKS)] && $::env(MAA_TRIM_CLOCK_SINKS) == 1} {
+  maa_buffer_far_clock_sinks $block trim
+} else {
+  puts "trim: clock pins left as they are (MAA_TRIM_CLOCK_SINKS is not 1)"
+}
+
 # setup
 # Sizing only: a pin swap leaves the extracted network of its nets naming the old pins, so the session reads the
 # swapped nets too fast. In run measurement-repairs ten swaps took the trim session from -0.134 to +0.052 ns, and
 # sign-off's extraction of the rerouted database read -0.123 ns on the same path (u_detector.mac_b[117]).
 repair_timing_helper -setup -setup_margin 0.05 -sequence "sizeup"
 
-# Pins over the capacitance limit at CORNER (Liberty's, where the SDC gives none): a dict of net name to
-# {driver cell, loads, capacitance, driver pin}, as maa_slew_offenders gives for the transition limit. A pin or net
-# that can't be found stops the session, since its net would go unrepaired.
+# Pins over the capacitance limit at CORNER (Liberty's, where the SDC gives none), or less than
+# ::maa_cap_margin (pF) under it: a dict of net name to {driver cell, loads, capacitance, driver pin}, as
+# maa_slew_offenders gives for the transition limit. A pin or net that can't be found stops the session, since its net
+# would go unrepaired.
+# Every pin is listed and read here, since the timer's list of violators leaves out pins less than 1 fF over: in run
+# deadline-repair it gave u_frontend.u_burst_1/u_macro/A_DOUT[14] (70.5 fF) alone, and sign-off failed the trim
+# database on A_DOUT[12] of the same memory (64.53 fF against 64.0, already so in the eco database). The margin
+# covers the coupling that this stage's own routes add to a memory output's neighbours.
+set ::maa_cap_margin 0.001
 proc maa_capacitance_offenders {corner tag} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators -scenes $corner -digits 4 -no_line_splits
+  report_check_types -max_capacitance -scenes $corner -digits 6 -no_line_splits -max_count 10000000
   set text [sta::redirect_string_end]
   set found [dict create]
+  set read 0
   foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit cap slack]} {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit cap slack state]} {
+      continue
+    }
+    incr read
+    if {$slack >= $::maa_cap_margin} {
       continue
     }
     set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && [$pin is_top_level_port] && $state eq "MET"} {
+      puts "$tag: port $name is [format %.2f [expr {$slack * 1000}]] fF under its capacitance limit, left as it is"
+      continue
+    }
     if {$pin eq "NULL" || [$pin is_top_level_port] || [set net [$pin net]] eq "NULL"} {
       puts "$tag: FAIL $name is over the capacitance limit but its net is not found"
       exit 1
@@ -69,7 +96,12 @@ proc maa_capacitance_offenders {corner tag} {
       [format %.1f [expr {$limit * 1000}]]), driver $driver_cell, $loads loads"
     dict set found [$db_net getName] [list $driver_cell $loads $cap [$driver_term getName]]
   }
-  puts "$tag: [dict size $found] nets over the capacitance limit at $corner"
+  if {$read == 0} {
+    puts "$tag: FAIL the timer listed no pin for the capacitance limit at $corner"
+    exit 1
+  }
+  puts "$tag: $read pins read, [dict size $found] nets over the capacitance limit at $corner or within\
+    [expr {$::maa_cap_margin * 1000}] fF of it"
   return $found
 }
 

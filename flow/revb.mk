@@ -45,7 +45,7 @@ revb:
 	if ! scripts/closure_stamp.sh check $(ROOT) $(WORK) revb; then \
 	  set -o pipefail; mkdir -p $(CHECKS); \
 	  rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_final.odb && \
-	  { bash scripts/antenna_strict.sh $(REVB_ECO_RESULTS)/6_final.gds maa $(REVB_ANTENNA) > $(CHECKS)/revb_antenna.log 2>&1 \
+	  { bash scripts/antenna_strict.sh $(REVB_ECO_RESULTS)/6_final.gds maa $(REVB_ANTENNA) keep > $(CHECKS)/revb_antenna.log 2>&1 \
 	    & antenna=$$!; }; \
 	  signoff run signoff/maa.toml -D variant=revb_eco --only parasitics -j $(SIGNOFF_JOBS) --out $(REVB_ECO_OUT) 2>&1 \
 	    | tee $(CHECKS)/revb_eco.log && \

@@ -30,6 +30,10 @@ stage_files=("1_*" "2_*" "3_*" "4_*" "5_1_*" "5_[2-9]_* 5_route*" "6_*")
 last=$((${#stage_marks[@]} - 1))
 
 digest=$(echo "$FLOW_HOME $PDK_ROOT" | sha256sum | cut -d' ' -f1)
+# Every file of a stage gets one time, a second after the stage before it: files touched one after another within a
+# stage left a result a few nanoseconds older than its own source (2_floorplan.sdc against 2_1_floorplan.sdc), and make
+# then ran the flow again from global placement over a kept routed database.
+start=$(( $(date +%s) - 60 ))
 mkdir -p "$stamps"
 previous=""
 for stage in $(seq 0 $last); do
@@ -53,16 +57,16 @@ for stage in $(seq 0 $last); do
         echo "stamps: stage $number changed, removed with the stages after it"
         exit 0
       fi
-      for pattern in ${stage_files[$stage]}; do
-        find "$work"/{results,logs,reports,objects}/ihp-sg13g2/maa/"$variant" -maxdepth 1 -name "$pattern" \
-          -exec touch {} + 2>/dev/null || true
-      done
+      when="@$((start + number))"
       if [ "$number" -eq 1 ]; then
         find "$results" "$work"/objects/ihp-sg13g2/maa/"$variant" -maxdepth 2 -type f ! -name "[2-6]_*" \
-          -exec touch {} + 2>/dev/null || true
+          -exec touch -d "$when" {} + 2>/dev/null || true
       fi
+      for pattern in ${stage_files[$stage]}; do
+        find "$work"/{results,logs,reports,objects}/ihp-sg13g2/maa/"$variant" -maxdepth 1 -name "$pattern" \
+          -exec touch -d "$when" {} + 2>/dev/null || true
+      done
       echo "stamps: stage $number unchanged, kept"
-      sleep 1
       ;;
     record)
       if [ ! -f "$mark" ] || { [ -n "$previous" ] && [ ! "$mark" -nt "$previous" ]; }; then
