@@ -199,6 +199,26 @@ proc maa_strict_antenna_diodes {block path prefix} {
       puts "$prefix: FAIL no cell input under the antenna marker at $x $y"
       exit 1
     }
+    # Under a memory the gate is the memory's own, and its wire reaches the pin that its edge shows next to it, so
+    # every signal input within 1 um of the nearest one gets a diode, beside its pin: in run deadline-repair the
+    # markers 10 um inside u_capture.u_ring_3 lay as near A_BIST_DIN[16] as B_BIST_DIN[16], whose net (a tie net with
+    # a long Metal2 strap along the memory's edge) had its diodes only through Metal3, and one diode on the first of
+    # the two, placed at the memory's origin, left the ratio unchanged.
+    set picks [list $best]
+    if {[[[$best getInst] getMaster] isBlock]} {
+      set picks {}
+      foreach term [[$best getInst] getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        lassign [$term getAvgXY] ok tx ty
+        if {abs($tx - $px) + abs($ty - $py) <= $best_distance + $dbu} {
+          lappend picks $term
+        }
+      }
+    }
+    foreach best $picks {
     set net [$best getNet]
     if {[$net getName] in $nets} {
       continue
@@ -218,9 +238,16 @@ proc maa_strict_antenna_diodes {block path prefix} {
       exit 1
     }
     [$inst findITerm A] connect $net
-    $inst setLocation {*}[$cell getLocation]
+    if {[[$cell getMaster] isBlock]} {
+      # at the pin; legalization takes it to the nearest free site outside the memory
+      lassign [$best getAvgXY] ok tx ty
+      $inst setLocation $tx $ty
+    } else {
+      $inst setLocation {*}[$cell getLocation]
+    }
     $inst setPlacementStatus PLACED
     puts "$prefix: $name on [$net getName] beside [$cell getName]/[[$best getMTerm] getName]"
+    }
   }
   puts "$prefix: [llength $nets] antenna diodes at gates that the strict antenna check flags"
 }
