@@ -9,14 +9,15 @@ connects at the north edge, and scan and memory BIST use the south edge.
 Signals are routed on Metal1 to Metal5 and the block's power grid ends on
 TopMetal1, which leaves TopMetal2 over the block to the chip.
 
-Revision A of the RTL of commit 557ae52, which repairs the measurement
-datapath, is built in run ``measurement-repairs`` (variant ``trim``) and
-signed off (``make signoff-a`` at commit fe37392, ``SIGNOFF PASS``; record
-``runs/measurement-repairs.rst``); pins, outline, clocks and grid are as
-described below.
-Revision B is built from that database (variant ``revb``, ``make revb`` at
-commit e58af00) and is not signed off: its ECO buffers one gated clock net,
-which B's frozen clock tree forbids.
+Revision A of the RTL of commit 2db26f6 is built in run ``deadline-repair``
+(variant ``trim``) and signed off (``make signoff-a`` at commit b7d8e88,
+``SIGNOFF PASS``; record ``runs/deadline-repair.rst``); pins, outline,
+clocks and grid are as described below.
+The strict antenna check of the memories' wires still fails that database at
+two gates inside ``u_capture.u_ring_3`` (ratio 204.89 against 200, row
+``antenna_strict_ring_3`` in ``signoff/pending``).
+Revision B is built from that database (variant ``revb``) and is not signed
+off yet.
 Figures below that name no run come from the layouts of the RTL frozen at
 commit a556e99 (runs ``reva-final`` and ``revb-signoff``).
 The open items and their figures are listed in ``signoff/pending`` and in the
@@ -320,7 +321,10 @@ The chip's TopMetal2 grid runs across the block and joins each TopMetal1 pin
 with TopVia2 wherever it crosses it.
 
 The block's static IR drop, from sign-off's ``ir`` check on revision A's
-trim database in run ``reva-final``:
+trim database in run ``reva-final`` (the frozen RTL); on revision A of the RTL
+of commit 2db26f6 (run ``deadline-repair``, sign-off at commit b7d8e88) the same
+check reads ``VDD`` 0.334% (4.01 mV, at the ``core_clk`` tree buffer
+``clkbuf_5_0__f_core_clk``) and ``VSS`` 0.148% (1.77 mV) at 50.74 mW:
 
 .. list-table::
    :header-rows: 1

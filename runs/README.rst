@@ -311,13 +311,13 @@ marks a figure that the stage reached does not give yet.
      - 93,397 synthesized
    * - ``deadline-repair``
      - 2db26f6
-     - solve unit's eight-bit multiply steps; ``make closure`` from synthesis, global routing three times (DRT-9419 in its timing repair, then ``flow/grt_repair.tcl``), the ``eco`` stage; the trim stage stopped in its routing (``deadline-repair.rst``)
-     - -0.436 after the repair at global routing; -0.547 on the routed database and +0.053 on the ``eco`` database (sign-off's extraction)
-     - -30.1 after the repair at global routing; -3.163 on the routed database (sign-off's extraction)
-     - 3,151 hold buffers after the tree; -0.006 ns on the routed database and +0.055 ns on the ``eco`` database (sign-off's extraction)
+     - solve unit's eight-bit multiply steps; ``make closure`` from synthesis, global routing three times (DRT-9419 in its timing repair, then ``flow/grt_repair.tcl``), the ``eco`` stage, the trim stage twice (capacitance and clock pin misses of the first), revision A's sign-off (``SIGNOFF PASS`` at commit b7d8e88; ``deadline-repair.rst``)
+     - -0.436 after the repair at global routing; -0.547 on the routed database and +0.053 on the ``eco`` database (sign-off's extraction); +0.046 at sign-off
+     - -30.1 after the repair at global routing; -3.163 on the routed database (sign-off's extraction); 0 at sign-off
+     - 3,151 hold buffers after the tree; -0.006 ns on the routed database and +0.055 ns on the ``eco`` database (sign-off's extraction); +0.0405 ns at sign-off
      - none at global routing, after 22 extra iterations
-     - detailed routing and the ECO routes 0 markers; strict antenna 52 on the ``eco`` GDS
-     - not read
+     - detailed routing and the ECO routes 0 markers; sign-off's DRC 0 markers; strict antenna 52 on the ``eco`` GDS, 12 (two gates in a memory) on the trim GDS
+     - 2.123
      - 94,552 synthesized
 
 The cell count per unit of the frozen RTL is in ``cells.rst``.

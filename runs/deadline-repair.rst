@@ -138,8 +138,11 @@ Closure ECO
 Trim stage
 ----------
 
-The trim stage ran at commit 85ac9d3 and was stopped in its routing, so it
-left no database; ``make closure`` runs it again from the kept ``eco`` stage.
+The trim stage ran first at commit 85ac9d3 and was stopped in its routing. At
+commit 819713c it ran through from the kept ``eco`` stage (first trim
+database below), and sign-off's run on that database failed two checks. At
+commit b7d8e88 it ran again from the same ``eco`` stage and strict antenna
+report (second trim database), which revision A's sign-off judges.
 
 .. list-table::
    :header-rows: 1
@@ -149,12 +152,77 @@ left no database; ``make closure`` runs it again from the kept ``eco`` stage.
    * - before (sign-off's extraction of the ``eco`` database)
      - setup +0.053 ns, TNS 0; hold +0.055 ns
    * - strict antenna check of the ``eco`` GDS
-     - 31 rules, 52 violations
-   * - repairs
-     - 0 nets over the transition limit, 1 over the capacitance limit
-       (``u_frontend.u_burst_1/macro_dout[14]``, 70.5 fF against 64.0 at
-       the memory's output), 5 diodes at gates that the antenna check flags
-       and 1 at a new gate on a memory output; 8 cells added, 0 resized or
-       moved, 0 listed nets routed again
+     - 31 rules, 52 violations at a few gates (ratios up to 205)
+   * - first trim database (commit 819713c)
+     - 1 net over the capacitance limit
+       (``u_frontend.u_burst_1/u_macro/A_DOUT[14]``, 70.5 fF against 64.0)
+       given a buffer, 0 nets over the transition limit, 5 diodes at gates
+       that the antenna check flags and 1 at the new buffer; 8 cells added;
+       routing 0 violations
+   * - sign-off on the first trim database (``make signoff-a``, stopped
+       after LVS)
+     - ``electrical`` 17 of 19: ``A_DOUT[12]`` of the same memory at
+       64.53 fF in both modes, which the timer's list of violators leaves
+       out (it was so on the ``eco`` database too); ``clocks`` 11 of 13:
+       ``u_detector.tap_real[5][11]`` and ``tap_imag[5][11]`` at 152.7 and
+       151.6 ps at typical against 150, on the leaf net
+       ``clknet_3_4__leaf__181149_``, which the ECO had routed again 700 um
+       to its new buffer ``eco_far_clock_8`` beside them; lock, design,
+       size, structure, bench, crossings, equiv, placement, antenna, grid,
+       slack, corners, coverage, constrained, exceptions, sdc, power,
+       routing, gatesim, ir, macros, LVS and mutants passed
+   * - second trim database (commit b7d8e88)
+     - the capacitance limit read from every pin, with pins within 1 fF
+       under it mended too: 2 memory outputs given a buffer
+       (``A_DOUT[14]`` and ``A_DOUT[12]``); register clock pins over
+       0.15 ns at slow: 3, behind 2 new buffers (``trim_far_clock_*``);
+       5 diodes at flagged gates and 2 at the new buffers; 12 cells added,
+       0 resized or moved; routing 0 violations; the session's estimate
+       setup +0.053 ns, hold +0.055 ns
 
-Revision A's sign-off and revision B are still to be run.
+Revision A's sign-off
+---------------------
+
+``make signoff-a SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` at commit b7d8e88
+(sign-off 1.6d) on the second trim database, 75 minutes:
+``SIGNOFF PASS maa: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record``.
+The target itself failed, since the strict antenna check beside it failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - 42 of 42: setup +0.046 ns (func, slow), hold +0.0405 ns (shift,
+       fast); func at fast +0.0539 ns
+   * - electrical
+     - 19 of 19: worst capacitance ``u_frontend.u_burst_1/u_macro/A_DOUT[11]``
+       62.48 fF against 64; worst slew ``u_frontend.u_burst_0/u_macro/A_DIN[5]``
+       0.549 ns against the pin's 0.595
+   * - clocks
+     - 13 of 13: clock pin slew 129.0 ps at typical
+       (``u_detector.feedback[0][48]``); port skew at slow 0.133 ns
+       (``core_clk``), 0.083 ns (``hclk``), 0.584 ns (``scan_clk``, shift)
+   * - size
+     - 96,828 logic cells as sign-off counts them, buffers and ties aside
+       (at most 99,000); 198,163 synthesized cells
+   * - layout
+     - routing 6 of 6, 0 router violations, 8,918,626 um, 940,226 vias;
+       DRC 862 rules, 0 markers (4,390 s); LVS 13 of 13 (356,356 instances,
+       126,105 nets); antenna 0 nets; utilization 61.2% (standard cells
+       2.123 mm2, macros 1.745 mm2)
+   * - power and IR
+     - 50.74 mW (clock 27.97 mW); static drop VDD 0.334% (4.01 mV), VSS
+       0.148% (1.77 mV)
+   * - function
+     - bench 16 of 16, gatesim 24 of 24, equiv 6 of 6, ``rtl`` 7 of 7,
+       coverage 99.2% and 98.6%, mutants 96.7% and 90.0%
+   * - own scripts
+     - scan shift passes, four-state reset passes, port clocks written, hold
+       buffers 3,795 (2.917% of standard-cell area); strict antenna fails:
+       31 rules, 12 violations at two gates inside ``u_capture.u_ring_3``,
+       ratio 204.89 (``signoff/pending``, row ``antenna_strict_ring_3``)
+
+Revision B is still to be run.
