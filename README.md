@@ -53,7 +53,7 @@ Closed:
 - the bit-exact model and its twelve test cases, and the accuracy check against the transmitter's settings and a floating-point least-squares fit (`make accuracy`, 22 of 22 lines);
 - the whole RTL at full size, `NUM_ACS` = 8, with the repaired measurement datapath of commit 557ae52 and the solve unit's eight-bit multiply steps that bring every record within its deadline (commit 2db26f6; the add-compare-select's carry-save difference is proven equal to its plain form by `make check-acs`);
 - the self-checking top-level testbench: twelve runs, passing on the RTL of commit 2db26f6, coverage 99.2% of lines and 98.6% of branches and mutants 96.7% and 90.0% (sign-off's function checks on the tests of commit 1741881), the case `deadline_candidate` holding carrier 0's records and `BURST_CYCLES` to 7,500 cycles when the sync takes another candidate window, with bounds on the records of `perfect_bounds` and `sync_sidelobes` taken from the transmitter's settings;
-- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, global routing's timing repair through `flow/grt_repair.tcl` (the stock repair stopped there with the tool error DRT-9419), and CI (`make test` with the coverage and accuracy checks, 862 s from a clean checkout of commit 819713c);
+- the flow from synthesis to a routed, filled GDS of the full design on the planned floorplan, with the power grid, pins, scan, shared tie cells, the lockup latch, antenna diodes at the memories' pins, global routing's timing repair through `flow/grt_repair.tcl` (the stock repair stopped there with the tool error DRT-9419), and CI (`make test` with the coverage and accuracy checks, 800 s from a clean checkout of commit 4d87c1b);
 - the closure ECO (`make closure`, kept by content stamps) with its trim stage, which reads the capacitance limit from every pin, buffers revision A's register clock pins over the clock rules' transition, puts diodes at the gates that the strict antenna check flags and routes again the nets of `flow/reroute_trim.txt` (empty for this layout); every ECO script in the tree (`flow/eco*.tcl`, `flow/useful_skew.tcl`, `flow/clock_fixes.tcl`, `flow/detour_repeaters.py`, `eco/revb.tcl`, `eco/grown_nets.py`) serves the current layout's closure or revision B; the trim stage's net list of the layout of run `measurement-repairs` (`net32938`) is kept outside the build in `eco/retired/`, and ran at commit be109d1;
 - revision A's sign-off of the RTL of commit 2db26f6: `SIGNOFF PASS maa` on the trim database of run `deadline-repair` (`make signoff-a` at commit b7d8e88: setup +0.046 ns, hold +0.0405 ns, DRC 0 markers, LVS 13 of 13, IR 0.334%), with the scan shift, reset, port clock and hold-share (2.917%) scripts passing; the strict antenna script fails (open, below).
 
@@ -61,7 +61,8 @@ Open (each listed with its figures in `signoff/pending` where sign-off judges it
 
 - revision B of the RTL of commit 2db26f6: built from revision A's trim database of run `deadline-repair` with `make revb`, and not signed off; A's closure ECO buffers the one clock gate output over B's transition limit (`eco_gate_buffer_0`), so that B's ECO holds every clock net; the row `maa_revb:frozen:clock_tree`, from B of the RTL of commit 557ae52, stays until B's `frozen` check passes;
 - the strict antenna check on revision A: two gates inside the memory `u_capture.u_ring_3` at a ratio of 204.89 against 200, on a Metal1 and Metal2 piece without a diode; the trim stage's diode on the net of the nearest memory pin left the ratio unchanged, and the net is still to be found (row `antenna_strict_ring_3`);
-- the hand-off views of the RTL of commit 2db26f6 (`make views-a`, `make views-b`), still to be written;
+- revision A's trim stage again: since commit d74d83f the trim stage puts a diode on every memory input within 1 um of the nearest to a marker under a memory, at its pin, so a fresh `make closure` builds a trim database that differs from the one signed off at commit b7d8e88 by those diodes, and that database has not been built or signed off;
+- revision B's hand-off views (`make views-b`), still to be written; `make views-a` at commit b7d8e88 wrote all eleven files of revision A from the trim database signed off at commit b7d8e88;
 - release 1.0, which waits for B's sign-off;
 - the design is 2.9 times the required size (94,552 cells synthesized at commit 2db26f6 against about 33,000), and its starting utilization at the fixed outline is 54.2%;
 - the GMSK floor between the sync's 1/16-symbol steps, up to 0.0625 degrees on a perfect transmitter against 0.05, which least squares with the fit's reference also misses (0.062);
