@@ -126,10 +126,22 @@ dict for {net_name entry} $capacitance {
     dict set cell_capacitance $net_name $entry
   }
 }
-maa_buffer_slew_nets $block $macro_capacitance trim_macro
+# A prefix whose buffer names the block doesn't hold yet: revision B's trim stage starts from a database in which
+# revision A's trim stage has already placed trim_macro_slew_buffer_0, and dbInst_create gives NULL for a name in use
+# (revision B of run deadline-repair stopped there).
+proc maa_unused_prefix {block prefix} {
+  set name $prefix
+  set n 1
+  while {[$block findInst ${name}_slew_buffer_0] ne "NULL"} {
+    incr n
+    set name $prefix$n
+  }
+  return $name
+}
+maa_buffer_slew_nets $block $macro_capacitance [maa_unused_prefix $block trim_macro]
 maa_upsize_slew_drivers $block $cell_capacitance trim_cap
 maa_upsize_slew_drivers $block [maa_slew_offenders slow trim] trim
-maa_buffer_slew_nets $block [maa_slew_offenders slow trim] trim_late
+maa_buffer_slew_nets $block [maa_slew_offenders slow trim] [maa_unused_prefix $block trim_late]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 repair_timing_helper -setup -setup_margin 0.05 -sequence "sizeup"
 
