@@ -126,13 +126,13 @@ dict for {net_name entry} $capacitance {
     dict set cell_capacitance $net_name $entry
   }
 }
-# A prefix whose buffer names the block doesn't hold yet: revision B's trim stage starts from a database in which
-# revision A's trim stage has already placed trim_macro_slew_buffer_0, and dbInst_create gives NULL for a name in use
-# (revision B of run deadline-repair stopped there).
-proc maa_unused_prefix {block prefix} {
+# A prefix whose buffer (or diode) names the block doesn't hold yet: revision B's trim stage starts from a database in
+# which revision A's trim stage has already placed trim_macro_slew_buffer_0 and trim_macro_diode_0, and dbInst_create
+# gives NULL for a name in use (revision B of run deadline-repair stopped on both).
+proc maa_unused_prefix {block prefix {kind slew_buffer}} {
   set name $prefix
   set n 1
-  while {[$block findInst ${name}_slew_buffer_0] ne "NULL"} {
+  while {[$block findInst ${name}_${kind}_0] ne "NULL"} {
     incr n
     set name $prefix$n
   }
@@ -155,7 +155,7 @@ repair_timing_helper -hold -hold_margin 0.03
 maa_crossing_hold 0
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-maa_follow_diodes $block $diode_pairs $before trim
+maa_follow_diodes $block $diode_pairs $before [maa_unused_prefix $block trim macro_diode]
 
 # antenna diodes at the gates that the strict antenna check flags on the database that this stage starts from
 # MAA_ANTENNA_POINTS names a file of marker centres, one "x y" line in um (scripts/antenna_count.py --points on make
