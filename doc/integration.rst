@@ -16,8 +16,10 @@ clocks and grid are as described below.
 The strict antenna check of the memories' wires still fails that database at
 two gates inside ``u_capture.u_ring_3`` (ratio 204.89 against 200, row
 ``antenna_strict_ring_3`` in ``signoff/pending``).
-Revision B is built from that database (variant ``revb``) and is not signed
-off yet.
+Revision A was built again in run ``reva-diodes`` (record
+``runs/reva-diodes.rst``), whose trim stage adds diodes on the memory inputs
+next to those gates; that database is not yet signed off, and revision B is
+still to be built from it (variant ``revb``) and signed off.
 Figures below that name no run come from the layouts of the RTL frozen at
 commit a556e99 (runs ``reva-final`` and ``revb-signoff``).
 The open items and their figures are listed in ``signoff/pending`` and in the

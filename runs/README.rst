@@ -319,6 +319,16 @@ marks a figure that the stage reached does not give yet.
      - detailed routing and the ECO routes 0 markers; sign-off's DRC 0 markers; strict antenna 52 on the ``eco`` GDS, 12 (two gates in a memory) on the trim GDS
      - 2.123
      - 94,552 synthesized
+   * - ``reva-diodes``
+     - 2db26f6
+     - ``make closure`` from synthesis at commit 5d2d5e1, repeating run ``deadline-repair`` to the ``eco`` stage; the trim stage with diodes on memory inputs at their pins (``reva-diodes.rst``); not signed off
+     - -0.436 after the repair at global routing; -0.547 on the routed database (sign-off's extraction), as in ``deadline-repair``
+     - -30.1 after the repair at global routing, as in ``deadline-repair``
+     - 3,151 hold buffers after the tree; -0.006 ns on the routed database (sign-off's extraction)
+     - none at global routing
+     - detailed routing and the ``eco`` routes 0 markers; strict antenna 52 on the ``eco`` GDS; trim GDS not read
+     - not read
+     - 94,552 synthesized
 
 The cell count per unit of the frozen RTL is in ``cells.rst``.
 

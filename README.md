@@ -15,17 +15,17 @@ macros and an AHB-Lite register interface at 50 MHz.
 
 ![Revision A of the RTL of commit 2db26f6, trim database of run deadline-repair](runs/layout.png)
 
-**Status: revision A of the RTL of commit 2db26f6 is built in run `deadline-repair` and signed off: `make signoff-a` at commit b7d8e88 reads `SIGNOFF PASS maa` on its trim database (every check, `rtl`, DRC and LVS included), and the target itself fails, because the project's strict antenna check finds two gates inside the memory `u_capture.u_ring_3` at a ratio of 204.89 against 200 (`signoff/pending`, row `antenna_strict_ring_3`). Revision B of that A is being built and is not signed off. The RTL of commit 2db26f6 holds the repaired measurement datapath (fit solve program with the slope, droop and frequency shares taken from the joint gain-and-offset fit, 8PSK decisions, seven main pulse taps, a sync that checks the best window of each 14-lag segment, the add-compare-select's select from one carry chain) and the fit solve unit's multiply at eight multiplier bits a step, so that every record meets its deadline with the sync's other-candidate path, droop, origin offset and clipping included. Layouts of earlier RTL (the frozen RTL of commit a556e99 and the RTL of commit 557ae52, whose revision A was signed off at commit fe37392) are superseded; their runs keep their records in `runs/`. Release 1.0 is not made.**
+**Status: revision A of the RTL of commit 2db26f6 is built in run `deadline-repair` and signed off: `make signoff-a` at commit b7d8e88 reads `SIGNOFF PASS maa` on its trim database (every check, `rtl`, DRC and LVS included), and the target itself fails, because the project's strict antenna check finds two gates inside the memory `u_capture.u_ring_3` at a ratio of 204.89 against 200 (`signoff/pending`, row `antenna_strict_ring_3`). Revision A was built again from synthesis in run `reva-diodes` (`make closure` at commit 5d2d5e1, record `runs/reva-diodes.rst`): its stages up to the `eco` database repeat run `deadline-repair` figure for figure, and its trim stage adds the diodes on memory inputs of commit d74d83f against the strict antenna miss; that trim database is not yet signed off or read by the strict antenna check, and revision B is still to be built from it and signed off. The RTL of commit 2db26f6 holds the repaired measurement datapath (fit solve program with the slope, droop and frequency shares taken from the joint gain-and-offset fit, 8PSK decisions, seven main pulse taps, a sync that checks the best window of each 14-lag segment, the add-compare-select's select from one carry chain) and the fit solve unit's multiply at eight multiplier bits a step, so that every record meets its deadline with the sync's other-candidate path, droop, origin offset and clipping included. Layouts of earlier RTL (the frozen RTL of commit a556e99 and the RTL of commit 557ae52, whose revision A was signed off at commit fe37392) are superseded; their runs keep their records in `runs/`. Release 1.0 is not made.**
 
 The figures of revision A below come from run `deadline-repair` (record `runs/deadline-repair.rst`): the flow from commit 2db26f6 to commit 48b469c, the closure ECO's trim stage at commit b7d8e88 and `make signoff-a` at commit b7d8e88 (sign-off 1.6d; `runs/signoff.csv`). The testbench, cycle sweep and function figures come from the tests of commit 1741881 on the RTL of commit 2db26f6, and the accuracy figures from the model at commit 557ae52, whose records that RTL keeps bit for bit.
 
-| target | required | revision A, RTL of commit 2db26f6 (run `deadline-repair`, trim database; `make signoff-a` at commit b7d8e88, sign-off 1.6d: `SIGNOFF PASS`) | revision B, RTL of commit 2db26f6 (built from that A; its sign-off is still to run) |
+| target | required | revision A, RTL of commit 2db26f6 (run `deadline-repair`, trim database; `make signoff-a` at commit b7d8e88, sign-off 1.6d: `SIGNOFF PASS`) | revision B, RTL of commit 2db26f6 (still to be built from revision A's trim database of run `reva-diodes` and signed off) |
 |---|---|---|---|
 | setup slack, slow corner, 5% OCV, 300 ps uncertainty | 0 or better | +0.046 ns (func, slow); sign-off's extraction read -0.547 ns on the routed database before the closure ECO and +0.053 ns after its `eco` stage | not yet read |
 | hold, every corner (A 40 ps, B 60 ps uncertainty) | 0 or better | +0.0405 ns (shift, fast); +0.0539 ns in func at fast | not yet read |
-| hold buffers | B under 8% of standard-cell area | 3,795 buffers, 2.917% of standard-cell area (`make check-hold-share`) | 4,382 hold buffers, 3.37% of standard-cell area in B's ECO session (`eco/revb.tcl`); `make check-hold-share` still to run |
+| hold buffers | B under 8% of standard-cell area | 3,795 buffers, 2.917% of standard-cell area (`make check-hold-share`) | not yet read (B's ECO session on the trim database of run `deadline-repair` put 4,382 hold buffers, 3.37% of standard-cell area; that build was not finished) |
 | maximum transition (A 1.2 ns, B 0.8 ns), capacitance, fanout, port buffers | Liberty's, 8, a buffer at each switching port | pass (19 of 19): worst capacitance 62.48 fF at slow (`u_frontend.u_burst_1/u_macro/A_DOUT[11]`), worst slew 0.549 ns at a memory input whose own limit is 0.595 ns (`u_frontend.u_burst_0/u_macro/A_DIN[5]`), fanout 4 at most; port buffers pass | not yet read |
-| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass (13 of 13): clock pin slew 129.0 ps at typical (`u_detector.feedback[0][48]`); port skew at slow 0.133 ns (`core_clk`), 0.083 ns (`hclk`), 0.584 ns (`scan_clk`, shift); one clock gate output buffered for B's limit (`eco_gate_buffer_0`) | B's ECO holds every clock net (6,190 nets and cells) and found none over B's limit; `frozen` still to run |
+| clock tree | registers at ports within the skew bars; clock pin slew 150 ps at typical | pass (13 of 13): clock pin slew 129.0 ps at typical (`u_detector.feedback[0][48]`); port skew at slow 0.133 ns (`core_clk`), 0.083 ns (`hclk`), 0.584 ns (`scan_clk`, shift); one clock gate output buffered for B's limit (`eco_gate_buffer_0`) | not yet read (B's ECO holds every clock net; on the trim database of run `deadline-repair` it held 6,190 nets and cells and found none over B's limit) |
 | port budgets (`dc_*` 4.3 ns, `res_*` 3.8 ns, `h*` 9 and 8 ns, `bist_*` 4.8 ns) | in the SDC | sign-off's sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3) pass | same SDC budgets |
 | routing | no overflow, no DRC, LVS clean | routing (6 of 6, 0 router violations), DRC (862 rules, 0 markers; the memories are the kit's black boxes) and LVS (13 of 13) pass | not yet read |
 | antennas at the memories' pins | no violation in a strict copy of the kit's deck | **fails**: 12 violations of 31 rules on the trim GDS at two gates inside the memory `u_capture.u_ring_3`, ratio 204.89 against 200, Metal1 and Metal2 only (`make antenna-strict`; row `antenna_strict_ring_3`); sign-off's antenna check passes | not yet read |
@@ -59,10 +59,10 @@ Closed:
 
 Open (each listed with its figures in `signoff/pending` where sign-off judges it):
 
-- revision B of the RTL of commit 2db26f6: built from revision A's trim database of run `deadline-repair` with `make revb`, and not signed off; A's closure ECO buffers the one clock gate output over B's transition limit (`eco_gate_buffer_0`), so that B's ECO holds every clock net; the row `maa_revb:frozen:clock_tree`, from B of the RTL of commit 557ae52, stays until B's `frozen` check passes;
-- the strict antenna check on revision A: two gates inside the memory `u_capture.u_ring_3` at a ratio of 204.89 against 200, on a Metal1 and Metal2 piece without a diode; the trim stage's diode on the net of the nearest memory pin left the ratio unchanged, and the net is still to be found (row `antenna_strict_ring_3`);
-- revision A's trim stage again: since commit d74d83f the trim stage puts a diode on every memory input within 1 um of the nearest to a marker under a memory, at its pin, so a fresh `make closure` builds a trim database that differs from the one signed off at commit b7d8e88 by those diodes, and that database has not been built or signed off;
-- revision B's hand-off views (`make views-b`), still to be written; `make views-a` at commit b7d8e88 wrote all eleven files of revision A from the trim database signed off at commit b7d8e88;
+- revision B of the RTL of commit 2db26f6: still to be built with `make revb` from revision A's trim database of run `reva-diodes`, and signed off; A's closure ECO buffers the one clock gate output over B's transition limit (`eco_gate_buffer_0`), so that B's ECO holds every clock net; the row `maa_revb:frozen:clock_tree`, from B of the RTL of commit 557ae52, stays until B's `frozen` check passes;
+- the strict antenna check on revision A: on the trim database signed off at commit b7d8e88 it found two gates inside the memory `u_capture.u_ring_3` at a ratio of 204.89 against 200, on a Metal1 and Metal2 piece without a diode, which a diode on the nearest pin's net at the memory's origin had left unchanged (row `antenna_strict_ring_3`); since commit d74d83f the trim stage puts a diode on every memory input within 1 um of the nearest to such a marker, at its pin;
+- revision A's trim database of run `reva-diodes`: built at commit 5d2d5e1 (14 cells added: buffers on 2 memory outputs, 2 buffers before 3 far register clock pins, 7 diodes at gates that the strict check flags on the `eco` GDS and 2 at the new buffers; routing 0 violations, the flow's antenna check 0); it differs from the one signed off at commit b7d8e88 by those diodes, and is still to be signed off and read by the strict antenna check;
+- the hand-off views (`make views`), to be written from the databases that are signed off; `make views-a` at commit b7d8e88 wrote all eleven files of revision A from the trim database signed off at commit b7d8e88;
 - release 1.0, which waits for B's sign-off;
 - the design is 2.9 times the required size (94,552 cells synthesized at commit 2db26f6 against about 33,000), and its starting utilization at the fixed outline is 54.2%;
 - the GMSK floor between the sync's 1/16-symbol steps, up to 0.0625 degrees on a perfect transmitter against 0.05, which least squares with the fit's reference also misses (0.062);
